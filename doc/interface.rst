@@ -124,9 +124,9 @@ l1d_rsp_err       out  1
 Reads follow the rules of the L1 program port. A write is posted: it gets no
 response and enters the write-merge buffer when accepted. A write with no
 strobe set is accepted and has no effect. The L1 data cache writes a dirty
-line back as 16 beat writes with every strobe set. A write that fails (a tag
-parity error, or an SRAM window quarter in cache mode) is dropped and logged
-in ``ERR_LOG``.
+line back as 16 beat writes with every strobe set. A write that meets a tag
+parity error is dropped and logged in ``ERR_LOG``. A write to an SRAM window
+quarter in cache mode is dropped and logged nowhere, as for reads (section 6).
 
 2.4 L1 snoop port (core_clk)
 ----------------------------
@@ -152,7 +152,9 @@ snp_rsp_last      in   1      last beat of the response
 A clean or absent line is answered with one beat, ``snp_rsp_dirty`` = 0 and
 ``snp_rsp_last`` = 1. A dirty line is answered with 16 beats of the whole line,
 ``snp_rsp_dirty`` = 1 on each, ``snp_rsp_last`` on beat 15. ``snp_rsp_held``
-is sampled on the last beat. At most one snoop is outstanding.
+is sampled on the last beat. At most one snoop is outstanding. A snoop of a
+line that the L1 data cache is writing back is answered only after the last
+beat of that write has been accepted.
 
 2.5 Memory-side port (core_clk)
 -------------------------------
@@ -203,9 +205,11 @@ served. The port accepts up to eight read bursts and four write bursts that
 have not completed. Read data and write responses return in the order the
 bursts were accepted, whatever their identifiers. A burst gets SLVERR on every
 beat (read data zero, writes dropped) when any of these holds: its size is not
-3, its burst type is FIXED, it leaves its 128-byte line, or it touches an
-address outside the SRAM window or a quarter in cache mode. A DMA access never
-reaches a cache way.
+3, its burst type is FIXED or reserved, it is a WRAP burst whose length is not
+2, 4, 8 or 16 or whose address is not aligned to 8 bytes, it leaves its
+128-byte line, or it touches an address outside the SRAM window or a quarter in
+cache mode. A burst to a quarter whose way is changing mode waits until the
+change has finished. A DMA access never reaches a cache way.
 
 Before a DMA read of a line, the L1 data cache is snooped with
 ``snp_req_inv`` = 0, and before a DMA write with ``snp_req_inv`` = 1. Dirty data
@@ -289,8 +293,9 @@ initialization, the bank returns three request credits, one each bank cycle,
 and afterwards one for each request that leaves its landing buffer. The top
 sends a request only with a credit in hand. The bank starts with four response
 credits, spends one for each response row, and starts a data read, a write
-completion or a notice only with a credit in hand. The top returns a credit for
-each row it has forwarded. Refill rows need no credit: the bank writes each into
+completion or a notice only with a credit in hand. The top returns one credit
+for each row, at most one each bank cycle, and at the latest once it has
+forwarded the row. Refill rows need no credit: the bank writes each into
 the data macros in the bank cycle after it arrives, ahead of queued requests.
 
 3.2 L2 miss and victim
@@ -311,8 +316,13 @@ row is written, the tag is written valid and clean, and the parked request is
 served as if it had hit. A refill never waits on a queue credit or on its
 victim.
 
+Among several invalid ways the lowest-numbered is chosen. A hit or a refill
+makes its way the most recently used, and set/way operations and SRAM accesses
+leave the order unchanged.
+
 If no way may be allocated (every way in SRAM mode or leaving), a cacheable
-request is answered with an error row.
+request is answered with an error row that has ``rsp_data[8]`` set and the set
+in ``rsp_data[5:0]``. A parity error row has ``rsp_data[8]`` clear.
 
 3.3 Order inside a bank
 -----------------------
@@ -320,7 +330,9 @@ request is answered with an error row.
 Requests to one set are served in the order the bank received them. Requests
 to different sets can pass a request that waits for its refill. A bank issues
 one macro access in every bank cycle while it holds work that can go, with no
-bubble between reads and writes.
+bubble between reads and writes. A write that makes a clean line dirty also
+writes its tag macro, which is single-port, so it may delay the next lookup by
+one bank cycle.
 
 3.4 Tag storage
 ---------------
@@ -365,8 +377,11 @@ Offset     Name        Type  Fields
 =========  ==========  ====  =====================================================
 
 A write to WAY_MODE or CACHE_OP while a way change or a cache operation is in
-progress answers SLVERR and has no effect. ERR_LOG keeps the first error until
-cleared and counts all.
+progress answers SLVERR and has no effect. A write acts only when ``wstrb[0]``
+is set. A cache operation acts on the masked ways that are in cache mode, and
+operation 0 does nothing. ERR_LOG keeps the first error until cleared and counts
+all. Registers are addressed by whole words, so an offset that is not a
+multiple of 4 answers DECERR.
 
 6 Concurrent requests and their outcome
 =======================================
@@ -384,15 +399,22 @@ L1D read after L1D write to its line       the read waits until that write and e
 two L1D writes to one beat                 the later write's bytes win
 L1D writes that complete a row             merged and sent as one full-row write
 DMA access after an L1D write to its line  waits until that write and every older one have
-                                           been sent to the bank
-L1D read of a line with a DMA write that   the read waits until the DMA write has been done
-has been snooped                           in the bank
-DMA snoop of a line with an L1D read in    the snoop waits until that read has delivered its
-flight                                     last beat, and later L1D reads of the line wait for
-                                           the DMA access
+                                           been sent to the bank, at its history lookup and
+                                           again before it is sent; a write accepted but not
+                                           yet in the buffer counts
+L1D read of a line with a DMA access that  the read is sent to its bank only once the DMA
+has looked up the snoop history            access and the dirty data of its snoop are done in
+                                           the bank, also when a DMA reset drops the access
+DMA access to a line with an L1D read in   the history lookup waits until every L1D read of
+flight                                     the line accepted up to its cycle has delivered its
+                                           last beat; L1D reads accepted later wait for the
+                                           DMA access
 snoop history and an L1D read              an accepted L1D read removes the line's record; no
                                            record is written for a snoop if an L1D read of the
-                                           line was accepted after the snoop was sent
+                                           line was accepted in or after the cycle of the
+                                           history lookup
+L1D write to a line being snooped          the write leaves the buffer only after the dirty
+                                           data of the snoop has been sent to the bank
 DMA write and dirty L1D data               the snoop writes back and invalidates; the dirty
                                            line is written to the bank before the DMA write,
                                            and is kept even if a DMA reset drops the write

@@ -34,6 +34,7 @@ Wrapper             Ports                                             Content
 ==================  ================================================  =====================
 l2c_clock_gate      clk_in, enable, test_en, clk_out                  sg13g2_slgcp_1
 l2c_clock_mux       clk0, clk1, select, clk_out (select 1: clk1)      sg13g2_mux2_1
+l2c_clock_buf       clk_in, clk_out                                   sg13g2_buf_8
 l2c_reset_sync      clk, rst_in_n, test_mode, rst_out_n               two flops; test_mode
                                                                       passes rst_in_n
 l2c_bit_sync        clk, rst_n, d, q                                  two flops
@@ -99,9 +100,18 @@ Signal              Width  Description
 
 The destinations are ``l1p``, ``l1d``, ``wmb``, ``dma``, ``cfg`` and ``mem``.
 The crossbar gives a destination all rows of one response (up to its
-``last``) from one bank before it serves another bank, and it returns a response
-credit to a bank for each row taken. Every requester issues a read only when it
-can take the whole response, so no destination blocks a bank indefinitely.
+``last``) from one bank before it serves another bank. Every requester issues a
+read only when it can take the whole response, so no destination blocks a bank
+indefinitely. Write completions for ``wmb`` carry nothing the buffer needs, so
+the crossbar takes them itself and only logs their errors.
+
+Each bank has a response buffer of five rows. A credit that went back only when
+its row is forwarded would reach the bank five bank cycles after the bank spent
+it, which is one cycle too long for four credits. The crossbar therefore counts
+the credits held by the bank or spent on rows not yet captured, and returns a
+credit whenever those credits and the rows it holds fit in the five slots. A
+bank then streams one row every bank cycle to a destination that keeps up, and
+the buffer never overflows when a destination stalls.
 
 4 Refill channel
 ================
@@ -125,11 +135,18 @@ l1d_accept_line[24:0]      l1_port     its line address, bits [31:7]
 dma_query_line[24:0]       dma_port    line of the DMA access that wants to snoop or
                                        to be sent to its bank
 l1d_line_busy              l1_port     an accepted L1D read of dma_query_line has not
-                                       delivered its last beat
+                                       delivered its last beat, or an accepted L1D
+                                       write to it has not yet entered the buffer
 wmb_line_busy              wmb         the buffer holds a write to dma_query_line
+snoop_active               dma_port    a snoop request is raised, or its dirty data has
+                                       not yet been sent to the bank
+snoop_line[24:0]           dma_port    its line; the buffer sends no write to this line
+                                       while snoop_active is 1
 l1d_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
-dma_line_busy              dma_port    a DMA access to l1d_query_line has been snooped
-                                       or sent and is not complete in its bank
+dma_line_busy              dma_port    a DMA access to l1d_query_line has looked up
+                                       the snoop history and is not complete in its
+                                       bank, or dirty data of its snoop is not yet
+                                       written there
 wmb_query_line[24:0]       l1_port     same as l1d_query_line
 wmb_older_busy             wmb         the buffer holds a write to wmb_query_line
 =========================  ==========  ===============================================
@@ -151,14 +168,20 @@ core_clk_int                core_clk, or scan_clk in test mode
 cfg_clk_int, dma_clk_int    alike
 bank_clk[3:0]               gated divided clock, or scan_clk in test mode
 core_rst_sync_n             core_rst_n synchronized to core_clk_int
-cfg_rst_sync_n              cfg_rst_n and core_rst_n synchronized to cfg_clk_int
+cfg_rst_sync_n              cfg_rst_n alone, synchronized to cfg_clk_int
 cfg_core_rst_sync_n         core_rst_n alone, synchronized to cfg_clk_int
-dma_rst_sync_n              dma_rst_n and core_rst_n synchronized to dma_clk_int
+dma_rst_sync_n              dma_rst_n alone, synchronized to dma_clk_int
 dma_core_rst_sync_n         core_rst_n alone, synchronized to dma_clk_int
 dma_rst_core_sync_n         dma_rst_n synchronized to core_clk_int
 bank_fall                   see section 2
 bank_running[3:0]           gate enable of each bank
 ==========================  ====================================================
+
+The AXI4 and AXI4-Lite slaves are reset by ``dma_rst_sync_n`` and
+``cfg_rst_sync_n`` alone, so that they keep their record of accepted transfers
+through a core reset and can answer them with SLVERR. The logic behind them
+takes the core reset from the copies ``dma_core_rst_sync_n`` and
+``cfg_core_rst_sync_n``. Every reset input must be asserted at power-on.
 
 Input ``bank_wake[3:0]`` from the crossbar is 1 while it holds a request, a
 refill or an unreturned credit for the bank, or its request register is loaded
@@ -171,4 +194,91 @@ The divider ``bank_clk_div`` is a core_clk flop held at 0 in reset; its first
 rising edge follows the first core_clk edge after the core reset is released.
 The SDC defines ``bank_clk_div`` at the output of the clock buffer after it,
 and ``bank_clk0`` to ``bank_clk3`` at the output of each bank's clock
-multiplexer.
+multiplexer. Each bank's stop gate follows its multiplexer and has
+``test_mode`` on its test enable, so in test mode it passes scan_clk and its
+enable check stays on a live clock. The top instantiates the unit as
+``u_cru``, and the SDC finds these clocks at ``u_cru/u_bank_div_buf/u_buf/X``
+and ``u_cru/u_bank<b>_clk_mux/u_mux/X``.
+
+The unit samples ``bank_wake`` and ``bank_idle`` only in cycles where
+``bank_fall`` is 1, which are the cycles in which the crossbar loads anything
+bound for a bank. The gate enable therefore changes only at a falling edge of
+``bank_clk_div``, while the gate's latch is open, and a wake taken with a
+request register load lets the next rising edge through.
+
+7 L1 ports, write-merge buffer and memory-side port
+===================================================
+
+7.1 L1 ports and miss entries
+-----------------------------
+
+The L1 program port holds one request in its input register. The L1 data port
+has a queue of two, so that beat writes can be accepted in every cycle. Both
+ports refuse requests until the cycle after the core reset has been released. A
+line read leaves its input register in the cycle the crossbar takes it, and
+takes a miss entry at the same edge. The eight miss entries are shared by both
+ports. A request carries its entry number in ``req_id[2:0]``, with
+``req_id[3]`` 0 and the destination DEST_L1P or DEST_L1D. An entry is freed when
+the last beat of its response leaves the port. The reads of the two ports take
+the crossbar channel in turn, so misses are accepted at one every two core
+cycles while entries are free.
+
+An L1D read waits at the head of its queue while ``wmb_older_busy`` or
+``dma_line_busy`` is 1, and later L1D requests wait behind it. A read of a
+window quarter whose way is changing waits as well. A read of a quarter in
+cache mode is answered with one error beat, placed between two responses.
+
+Each port has a beat register and a register for the upper beat of a row, so a
+line leaves in 16 consecutive cycles while the L1 cache holds ready at 1. The
+latency of an uncontended hit to a running bank builds up as listed below, in
+core clock edges after the edge that accepts the request.
+
+===============================================  ========
+Step                                             Edge
+===============================================  ========
+crossbar request register loaded (bank_fall)     1 or 2
+bank input register (Q)                          2 or 3
+bank output register (P)                         10 or 11
+response buffer capture                          11 or 12
+beat register at the port                        12 or 13
+first beat transferred                           13 or 14
+===============================================  ========
+
+The worse bank phase gives 14 core cycles, within the specification's limit of
+16.
+
+7.2 Write-merge buffer
+----------------------
+
+The buffer holds four beats with their byte strobes. A write to a beat that an
+entry holds is merged into the youngest such entry in the same cycle, and the
+later bytes win. A write with no strobe set is accepted and dropped. In a cycle
+with ``bank_fall`` 1 the crossbar may take the entries on offer, so they are
+then closed to merging and a write to them takes a new entry.
+
+The oldest entry is drained first. If another entry holds the other beat of its
+row, both leave as one row write, which is a full-row write when both carry
+every strobe. A lone entry written in the previous cycle waits one cycle for its
+partner, because a dirty line arrives as pairs of beats on consecutive cycles.
+An entry waits while its line is ``snoop_line`` and ``snoop_active`` is 1. An
+entry in the SRAM window waits while its quarter is changing, and is dropped
+unsent when its quarter is in cache mode.
+
+7.3 Memory-side port
+--------------------
+
+The port takes one notice at a time and sends all its requests before it takes
+the next. A notice with a victim sends the 16-beat write from the 8 victim rows
+first, and then the one-beat read if the fetch is wanted. Requests therefore
+leave in the order of each bank's notices, and a read never passes a victim
+write taken before it. The bank of each outstanding read is kept in a FIFO of
+eight, and no read is sent while it is full. Pairs of response beats form the
+refill rows, which go to the bank at the head of the FIFO.
+
+7.4 Scan ports
+--------------
+
+Of the top's 12 scan chains, chains 0 to 7 run through the partitions, two each, with ``u_bank``\ *b* on ``scan_in[2b+1:2b]`` and
+``scan_out[2b+1:2b]``. Chains 8 and 9 are the top's core_clk chains, chain 10
+its cfg_clk chain and chain 11 its dma_clk chain. The top's own chains are
+stitched at scan insertion, and their outputs are tied to 0 in the RTL.

@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of Issoire-L2C
+# ============================================================================
+
+BUILD   ?= build
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+.PHONY: all ci lock model sim-top sim-bank early signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Flow stages (synthesis, floorplan, grid, scan, placement, views)
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	bash scripts/run_model.sh $(BUILD)/model
+
+# ----------------------------------------------------------------------------
+# Function checks of both levels (lock, design, bench, mutants)
+# ----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function-bank:
+	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-l2c_bank
+
+function-top:
+	$(SIGNOFF) run signoff/issoire_l2c.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-issoire_l2c
+
+# ----------------------------------------------------------------------------
+# Early constraint checks: placed partition, synthesized top
+# ----------------------------------------------------------------------------
+early-bank: $(BANK_PLACED_ODB)
+	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS) --early $(BANK_PLACED_ODB) --out $(BUILD)/signoff/early-l2c_bank
+
+early-top: $(TOP_SYNTH_V)
+	$(SIGNOFF) run signoff/issoire_l2c.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early-issoire_l2c
+
+early: early-bank early-top
+
+# ----------------------------------------------------------------------------
+# CI: function checks, partition flow to global placement, early checks,
+# floorplan and scan targets
+# ----------------------------------------------------------------------------
+CI_STEPS = lock function-bank function-top bank-global-place early-bank early-top check-floorplan
+
+lock:
+	$(SIGNOFF) lock
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== make $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Full sign-off of every level, outside CI
+# ----------------------------------------------------------------------------
+signoff: bank-final top-final
+	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/issoire_l2c.toml -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,119 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+=========================
+Issoire-L2C design review
+=========================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part in
+it. Each fault below was shown with a concrete failing case. The fix is in the
+specification and the interface description. Bench runs are the ``+test=NAME``
+runs of ``issoire_l2c_tb``, and model checks are the runs of ``make model``.
+
+The faults of the first review are listed in the table below.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+R1    Four L1D read misses to one bank fill its queue,   serious   Refill rows take their own channel and the      miss_storm (eight misses on one
+      and the first refill waits for a queue credit                data macros ahead of queued requests. The       bank, every victim dirty)
+      that only a finished miss can return.                        memory read goes out once a dirty victim is in
+                                                                   the line buffer.
+R2    Two line hits to banks 0 and 1 for one port        serious   Bank responses are credited, with a response    miss_storm (four banks to one
+      arrive together, and the second line has no place            buffer per bank in the crossbar and one line    stalled port, DMA reads with RREADY
+      to wait.                                                     at a time to each destination.                  low)
+R3    A DMA read snoops line X, an L1D read of X is      serious   No record is written when an L1D read of the    l2c_message.m, l2c_dma_pipeline.m,
+      accepted, L1D answers "not held" while its fill              line was accepted from the history lookup on,   races
+      is on the way, and the history then hides a later            and L1D reads wait for a DMA access that has
+      dirty line from a DMA read.                                  looked up the history.
+R4    With a queue depth of 2, a request credit comes    serious   A landing buffer of three entries is credited   workload (bank_mbyte_per_s); a
+      back after three bank cycles, so a bank takes two            apart from the queue.                           depth-2 build of it is not yet
+      rows in three cycles (3.7 GB/s).                                                                             covered
+R5    Eight back-to-back L1D misses take 8 x 16 core     serious   The miss pipeline accepts a miss every two      miss_storm (acceptance of a hit
+      cycles on one 64-bit port, so a miss cost of two             core cycles once full, and each port returns a  stream)
+      cycles cannot be seen at the port.                           line in 16 core cycles.
+R6    Bank port registers at 3.2 ns or later against     serious   The divider takes its clock early from the      not yet covered (clock tree stage
+      core registers at 2.7 ns need about 1,400 delay              trunk, partition port registers are clocked     not run)
+      cells on the request buses.                                  early and crossing registers late, within 0.3
+                                                                   ns.
+R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    not yet covered (sign-off timing not
+      for removal.                                                 delays on scan_clk.                             run)
+R8    A crossbar register loaded on a core edge that is  minor     The miss entry and the crossbar request         hit_latency (hit_latency_cycles,
+      also a bank edge makes the worst hit exactly 16              register load in one cycle, giving 14 to 15     both phases)
+      cycles.                                                      cycles.
+R9    A write miss is allocated into an already swept    serious   The way leaves victim choice in every bank and  way_change
+      set of a way changing to SRAM, and its dirty line            its refills finish before the sweep.
+      is never written back.
+R10   A core reset clears the core halves of the DMA     serious   The core reset reaches the cfg_clk and dma_clk  core_reset
+      FIFOs while the dma_clk halves keep their                    domains through their own synchronizers, and
+      pointers.                                                    accepted transfers end with SLVERR.
+R11   A DMA read of a line with a store in the write-    serious   A DMA access waits until that store and every   write_merge, races, l2c_message.m
+      merge buffer returns the old data.                           older one have gone to the bank.
+R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      not yet covered (fault injection
+      and the line is refilled without a report.                   invalid and logged. Tag writes change only      outside the bench)
+                                                                   their own way.
+N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
+      core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)
+      not yet released.                                            returns credits only after its own reset.
+====  =================================================  ========  ==============================================  ====================================
+
+2 Second review
+===============
+
+The second review worked through the corrected plan. Its cases are listed in
+the table below.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+S1    A read miss of a line whose dirty victim is still  serious   A memory read waits behind every victim of its  l2c_message.m (cacheable line),
+      in the memory-side port goes out first and                   line that has not sent its last beat.           miss_storm (read right behind the
+      returns the old data.                                                                                        miss that evicts its line)
+S2    An L1D read of line X is in flight when the snoop  serious   The history lookup waits for L1D reads of the   l2c_message.m, l2c_dma_pipeline.m,
+      of a DMA access to X is sent, so L1D answers "not            line in flight, and later reads wait for the    races
+      held" and the history records X.                             DMA access.
+S3    A bank reports idle with response credits still    serious   A bank reports idle only with all response      stopped_bank
+      out, its clock stops, and a returned credit                  credits home.
+      reaches a stopped bank.
+S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
+      into its own write, and a DMA reset between the              dirty data is written to the bank first and     write); the DMA reset variant is not
+      snoop and the write loses the bytes it does not              kept across a DMA reset.                        yet covered
+      cover.
+S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
+      consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
+      first way's field from an old read and loses its
+      dirty bit.
+S6    The tag macros keep their contents through a       serious   Every reset is followed by tag initialization   races (tag state after reset),
+      reset, so stale tags hit and old dirty lines are             of all sets before the bank returns credits,    core_reset
+      written back.                                                and a core reset empties the cache.
+====  =================================================  ========  ==============================================  ====================================
+
+3 Protocol model findings
+=========================
+
+The protocol models were run against the concurrency rules of the interface
+description. They found the faults in the table below, which changed that
+description.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+M1    A DMA write skips its snoop on a history record,   serious   A DMA access counts as busy for L1D reads from  l2c_message.m, l2c_dma_pipeline.m;
+      and an L1D read accepted before the write is sent            its history lookup, snooped or not.             bench not yet covered
+      reaches the bank first and caches the old line.
+M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m, l2c_dma_pipeline.m;
+      reset drops the write, and the read reaches the              the snoop is written, also when the access is   bench not yet covered
+      bank ahead of the snoop's dirty data.                        dropped.
+M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_message.m, l2c_dma_pipeline.m;
+      to the line again; the store leaves the write-               line while its snoop is raised or its dirty     bench not yet covered
+      merge buffer before the snoop's dirty data and is            data has not yet gone to the bank.
+      overwritten by it.
+M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m; bench not yet
+      a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    covered
+      the write-back leaves the buffer after the DMA               the buffer counts.
+      write and overwrites it.
+====  =================================================  ========  ==============================================  ====================================

@@ -1,0 +1,237 @@
+# ============================================================================
+# setup.tcl : views, corners and checks shared by all stages
+# ============================================================================
+
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams        {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+source $::env(FLOW_LEVEL_DIR)/settings.tcl
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The kit's SRAM views stop at -55 C, so their fast view goes with the -40 C cells.
+foreach sram $srams {
+  read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+}
+foreach {corner lib} [env_list FLOW_EXTRA_LIBS] {
+  read_liberty -corner $corner $lib
+}
+
+# ----------------------------------------------------------------------------
+# Physical views, for the stage that starts from the netlist
+# ----------------------------------------------------------------------------
+proc read_physical_views {} {
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach sram $::srams {
+    read_lef $::sram_dir/lef/$sram.lef
+  }
+  foreach lef [env_list FLOW_EXTRA_LEFS] {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A constraint that matches nothing stops the stage, because OpenSTA only warns.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line {STA-0(349|351|361|363|366|471|472|473)} $messages]
+  if {$misses > 0} {
+    utl::error FLW 1 "constraints in $::env(FLOW_SDC) match nothing ($misses warnings)"
+  }
+  source $::platform_dir/setRC.tcl
+}
+
+proc check_endpoints {} {
+  if {!$::check_unconstrained} {
+    utl::warn FLW 15 "unconstrained endpoints not checked at this level"
+    return
+  }
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -verbose
+  set messages [sta::redirect_string_end]
+
+  # Scan pins count only once the chains are stitched
+  set count 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> pin] && ![regexp {/SC[DE]$} $pin]} {
+      incr count
+      if {$count <= 10} {
+        utl::warn FLW 16 "unconstrained endpoint $pin"
+      }
+    }
+  }
+  if {$count > 0} {
+    utl::error FLW 2 "$count unconstrained endpoints"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+
+# The buffers that ABC leaves are removed before the outline is sized. A cell
+# that carries a generated clock is kept, since the constraints name its pin.
+proc remove_synthesis_buffers {} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set pin [get_pins -quiet [get_full_name $source]]
+      if {[llength $pin] > 0} {
+        set_dont_touch [get_cells -of_objects $pin]
+      }
+    }
+  }
+  remove_buffers
+}
+
+# ----------------------------------------------------------------------------
+# Stage database
+# ----------------------------------------------------------------------------
+proc open_stage {} {
+  read_db $::env(FLOW_IN)
+  read_constraints
+}
+
+proc save_stage {} {
+  write_db $::env(FLOW_OUT)
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage takes its data from a tie, a port or another
+# chain's clock, and feeds exactly one flop directly. The owner dictionary
+# gives the chain clocks of each flop.
+proc sync_first_stage {inst owner} {
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL"} {
+    return 0
+  }
+
+  # Scan connections do not count
+  set loads {}
+  foreach iterm [$q getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return 0
+  }
+  set d [[$inst findITerm D] getNet]
+  if {$d eq "NULL" || [llength [$d getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$d getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      if {[dict exists $owner [$driver getName]]} {
+        return [expr {[dict get $owner [$driver getName]] ne [dict get $owner [$inst getName]]}]
+      }
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Design checks
+# ----------------------------------------------------------------------------
+
+# Every supply pin of every instance must sit on a net.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          utl::warn FLW 3 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 4 "$open supply pins are unconnected"
+  }
+}
+
+# Macros must be fixed inside the core, apart from each other and in the
+# orientation that the floorplan gives their instance or master.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bad 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      utl::warn FLW 5 "$name is [$inst getPlacementStatus], not fixed"
+      incr bad
+    }
+    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+      utl::warn FLW 6 "$name lies outside the core"
+      incr bad
+    }
+    foreach key [list [$master getName] $name] {
+      if {[dict exists $::macro_orientation $key]} {
+        set wanted [dict get $::macro_orientation $key]
+      }
+    }
+    if {![info exists wanted]} {
+      utl::warn FLW 14 "$name has no orientation in the floorplan"
+      incr bad
+    } elseif {[$inst getOrient] ne $wanted} {
+      utl::warn FLW 7 "$name is [$inst getOrient], the floorplan wants $wanted"
+      incr bad
+    }
+    unset -nocomplain wanted
+    foreach other $boxes {
+      lassign $other other_name ox1 oy1 ox2 oy2
+      if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+        utl::warn FLW 8 "$name overlaps $other_name"
+        incr bad
+      }
+    }
+    lappend boxes [list $name $x1 $y1 $x2 $y2]
+  }
+  if {$bad > 0} {
+    utl::error FLW 9 "$bad macro placement faults"
+  }
+}

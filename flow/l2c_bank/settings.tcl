@@ -1,0 +1,59 @@
+# ============================================================================
+# settings.tcl : floorplan and scan targets of the bank partition
+# ============================================================================
+
+set design             l2c_bank
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.56
+set utilization_window {0.52 0.60}
+set placement_growth   1.08
+set column_width       200.0
+set core_margin        {7.68 7.56}
+set macro_halo         10.0
+set min_channel        40.0
+set min_band           60.0
+set pin_layers         {Metal3}
+
+# Die edge of the signal pins, first matching pattern wins
+set pin_sides {
+  * east
+}
+
+# Orientation of each macro kind, by master
+set macro_orientation {
+  RM_IHPSG13_1P_2048x64_c2_bm_bist R0
+  RM_IHPSG13_1P_64x64_c2_bm_bist   MX
+}
+
+# ----------------------------------------------------------------------------
+# Routing and supply layers
+# ----------------------------------------------------------------------------
+set min_routing_layer  Metal2
+set max_routing_layer  Metal5
+set supply_pin_layers  {TopMetal1}
+set grid_layers        {Metal1 Metal5 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# Scan chains: name, clocks, scan in, scan out
+# ----------------------------------------------------------------------------
+set scan_enable_port   scan_en
+set scan_chains {
+  {bank0 bank_clk scan_in[0] scan_out[0]}
+  {bank1 bank_clk scan_in[1] scan_out[1]}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.65
+set scan_band          40.0
+set setup_repair       1
+
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set check_unconstrained 1

@@ -1,0 +1,108 @@
+// ============================================================================
+// l2c_async_fifo.sv : Gray-pointer FIFO between two clocks
+// ============================================================================
+
+module l2c_async_fifo #(
+  parameter int unsigned WIDTH      = 64,
+  parameter int unsigned DEPTH_LOG2 = 2
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst_n,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_free,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+  localparam int unsigned DEPTH     = 1 << DEPTH_LOG2;
+  localparam int unsigned PTR_WIDTH = DEPTH_LOG2 + 1;
+
+  logic [WIDTH-1:0]     store_q [DEPTH];
+
+  logic [PTR_WIDTH-1:0] wr_bin_q;
+  logic [PTR_WIDTH-1:0] wr_gray_q;
+  logic [PTR_WIDTH-1:0] wr_bin_next;
+  logic [PTR_WIDTH-1:0] rd_gray_at_wr;
+  logic [PTR_WIDTH-1:0] rd_bin_at_wr;
+  logic [PTR_WIDTH-1:0] wr_used;
+  logic                 push;
+
+  logic [PTR_WIDTH-1:0] rd_bin_q;
+  logic [PTR_WIDTH-1:0] rd_gray_q;
+  logic [PTR_WIDTH-1:0] rd_bin_next;
+  logic [PTR_WIDTH-1:0] wr_gray_at_rd;
+  logic                 pop;
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+  assign push        = wr_valid & wr_ready;
+  assign wr_bin_next = wr_bin_q + 1'b1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      wr_bin_q  <= '0;
+      wr_gray_q <= '0;
+    end else if (push) begin
+      wr_bin_q  <= wr_bin_next;
+      wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+
+  always_ff @(posedge wr_clk)
+    if (push)
+      store_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_comb begin
+    rd_bin_at_wr[PTR_WIDTH-1] = rd_gray_at_wr[PTR_WIDTH-1];
+    for (int i = PTR_WIDTH - 2; i >= 0; i--)
+      rd_bin_at_wr[i] = rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
+  end
+
+  assign wr_used  = wr_bin_q - rd_bin_at_wr;
+  assign wr_free  = PTR_WIDTH'(DEPTH) - wr_used;
+  assign wr_ready = (wr_used != PTR_WIDTH'(DEPTH));
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+  assign pop         = rd_valid & rd_ready;
+  assign rd_bin_next = rd_bin_q + 1'b1;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n) begin
+      rd_bin_q  <= '0;
+      rd_gray_q <= '0;
+    end else if (pop) begin
+      rd_bin_q  <= rd_bin_next;
+      rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+
+  assign rd_valid = (rd_gray_q != wr_gray_at_rd);
+  assign rd_data  = store_q[rd_bin_q[DEPTH_LOG2-1:0]];
+
+  // --------------------------------------------------------------------------
+  // Pointer synchronizers
+  // --------------------------------------------------------------------------
+  for (genvar i = 0; i < PTR_WIDTH; i++) begin : g_sync
+    l2c_bit_sync u_wr_to_rd (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (wr_gray_q[i]),
+      .q     (wr_gray_at_rd[i])
+    );
+
+    l2c_bit_sync u_rd_to_wr (
+      .clk   (wr_clk),
+      .rst_n (wr_rst_n),
+      .d     (rd_gray_q[i]),
+      .q     (rd_gray_at_wr[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// ============================================================================
+// l2c_cfg_regs.sv : configuration registers in the core domain
+// ============================================================================
+
+module l2c_cfg_regs
+  import l2c_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // --------------------------------------------------------------------------
+  // Request and acknowledge levels from the cfg domain
+  // --------------------------------------------------------------------------
+  output logic                  core_up,
+  input  logic                  req,
+  input  logic                  req_write,
+  input  logic [11:0]           req_addr,
+  input  logic [7:0]            req_wdata,
+  input  logic                  req_wstrb,
+  output logic                  ack,
+  output logic [31:0]           ack_rdata,
+  output logic [1:0]            ack_resp,
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  output logic                  change_start,
+  output logic [NUM_WAYS-1:0]   change_mode,
+  output logic                  op_start,
+  output logic [1:0]            op_code,
+  output logic [NUM_WAYS-1:0]   op_mask,
+  input  logic                  change_busy,
+  input  logic                  op_busy,
+  input  logic [NUM_WAYS-1:0]   way_sram,
+  input  logic [NUM_WAYS-1:0]   way_changing,
+
+  // --------------------------------------------------------------------------
+  // Error log and clock state
+  // --------------------------------------------------------------------------
+  input  logic                  err_valid,
+  input  logic [1:0]            err_bank,
+  input  logic [5:0]            err_set,
+  input  logic [1:0]            err_way,
+  input  logic [NUM_BANKS-1:0]  bank_running
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4C32_0100;
+
+  localparam logic [11:0] ADDR_ID       = 12'h000;
+  localparam logic [11:0] ADDR_WAY_MODE = 12'h004;
+  localparam logic [11:0] ADDR_STATUS   = 12'h008;
+  localparam logic [11:0] ADDR_CACHE_OP = 12'h00C;
+  localparam logic [11:0] ADDR_ERR_LOG  = 12'h010;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLV  = 2'b10;
+  localparam logic [1:0] RESP_DEC  = 2'b11;
+
+  // --------------------------------------------------------------------------
+  // Handshake
+  // --------------------------------------------------------------------------
+  logic execute;
+  logic busy;
+  logic low_byte;
+
+  assign execute  = req & ~ack;
+  assign busy     = change_busy | op_busy;
+  assign low_byte = req_wstrb;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_up <= 1'b0;
+    else
+      core_up <= 1'b1;
+
+  // --------------------------------------------------------------------------
+  // Register state
+  // --------------------------------------------------------------------------
+  logic [NUM_WAYS-1:0] way_mode_q;
+  logic                log_valid_q;
+  logic [1:0]          log_bank_q;
+  logic [5:0]          log_set_q;
+  logic [1:0]          log_way_q;
+  logic [15:0]         log_count_q;
+  logic                log_clear;
+  logic [31:0]         status;
+  logic [31:0]         err_log;
+
+  assign status  = {19'd0, bank_running, op_busy, way_changing, way_sram};
+  assign err_log = {log_count_q, 5'd0, log_way_q, log_set_q, log_bank_q, log_valid_q};
+
+  assign change_start = execute & req_write & (req_addr == ADDR_WAY_MODE) & ~busy & low_byte;
+  assign change_mode  = req_wdata[NUM_WAYS-1:0];
+  assign op_start     = execute & req_write & (req_addr == ADDR_CACHE_OP) & ~busy & low_byte;
+  assign op_code      = req_wdata[1:0];
+  assign op_mask      = req_wdata[7:4];
+  assign log_clear    = execute & req_write & (req_addr == ADDR_ERR_LOG) & low_byte & req_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      way_mode_q <= '0;
+    else if (change_start)
+      way_mode_q <= change_mode;
+
+  // ERR_LOG keeps the first error until cleared and counts every one. An
+  // error in the cycle of the clear starts the new log.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      log_valid_q <= 1'b0;
+      log_bank_q  <= '0;
+      log_set_q   <= '0;
+      log_way_q   <= '0;
+      log_count_q <= '0;
+    end else if (log_clear) begin
+      log_valid_q <= err_valid;
+      log_bank_q  <= err_valid ? err_bank : 2'd0;
+      log_set_q   <= err_valid ? err_set : 6'd0;
+      log_way_q   <= err_valid ? err_way : 2'd0;
+      log_count_q <= 16'(err_valid);
+    end else if (err_valid) begin
+      if (!log_valid_q) begin
+        log_valid_q <= 1'b1;
+        log_bank_q  <= err_bank;
+        log_set_q   <= err_set;
+        log_way_q   <= err_way;
+      end
+      if (log_count_q != 16'hFFFF)
+        log_count_q <= log_count_q + 16'd1;
+    end
+
+  // --------------------------------------------------------------------------
+  // Access decode
+  // --------------------------------------------------------------------------
+  logic [31:0] read_data;
+  logic [1:0]  response;
+
+  always_comb begin
+    read_data = '0;
+    response  = RESP_OKAY;
+    case (req_addr)
+      ADDR_ID:
+        read_data = ID_VALUE;
+      ADDR_WAY_MODE: begin
+        read_data = {28'd0, way_mode_q};
+        if (req_write && busy)
+          response = RESP_SLV;
+      end
+      ADDR_STATUS:
+        read_data = status;
+      ADDR_CACHE_OP:
+        if (req_write && busy)
+          response = RESP_SLV;
+      ADDR_ERR_LOG:
+        read_data = err_log;
+      default:
+        response = RESP_DEC;
+    endcase
+    if (req_write)
+      read_data = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ack       <= 1'b0;
+      ack_rdata <= '0;
+      ack_resp  <= RESP_OKAY;
+    end else if (execute) begin
+      ack       <= 1'b1;
+      ack_rdata <= read_data;
+      ack_resp  <= response;
+    end else if (!req) begin
+      ack <= 1'b0;
+    end
+
+endmodule

@@ -1,0 +1,224 @@
+// ============================================================================
+// l2c_cru.sv : clock and reset unit
+// ============================================================================
+
+module l2c_cru
+  import l2c_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 cfg_clk,
+  input  logic                 dma_clk,
+  input  logic                 scan_clk,
+  input  logic                 core_rst_n,
+  input  logic                 cfg_rst_n,
+  input  logic                 dma_rst_n,
+  input  logic                 test_mode,
+
+  input  logic [NUM_BANKS-1:0] bank_wake,
+  input  logic [NUM_BANKS-1:0] bank_idle,
+
+  output logic                 core_clk_int,
+  output logic                 cfg_clk_int,
+  output logic                 dma_clk_int,
+  output logic [NUM_BANKS-1:0] bank_clk,
+
+  output logic                 core_rst_sync_n,
+  output logic                 cfg_rst_sync_n,
+  output logic                 cfg_core_rst_sync_n,
+  output logic                 dma_rst_sync_n,
+  output logic                 dma_core_rst_sync_n,
+  output logic                 dma_rst_core_sync_n,
+
+  output logic                 bank_fall,
+  output logic [NUM_BANKS-1:0] bank_running
+);
+
+  localparam int unsigned IDLE_COUNT_BITS = $clog2(IDLE_STOP_CYCLES);
+  localparam logic [IDLE_COUNT_BITS-1:0] IDLE_COUNT_LAST = IDLE_COUNT_BITS'(IDLE_STOP_CYCLES - 1);
+
+  logic                 bank_div_q;
+  logic                 bank_clk_div;
+  logic [NUM_BANKS-1:0] bank_clk_muxed;
+
+  // --------------------------------------------------------------------------
+  // Scan clock multiplexers
+  // --------------------------------------------------------------------------
+  l2c_clock_mux u_core_clk_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (core_clk_int)
+  );
+
+  l2c_clock_mux u_cfg_clk_mux (
+    .clk0    (cfg_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (cfg_clk_int)
+  );
+
+  l2c_clock_mux u_dma_clk_mux (
+    .clk0    (dma_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (dma_clk_int)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reset synchronizers
+  // --------------------------------------------------------------------------
+  l2c_reset_sync u_core_rst_sync (
+    .clk       (core_clk_int),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  l2c_reset_sync u_cfg_rst_sync (
+    .clk       (cfg_clk_int),
+    .rst_in_n  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_rst_sync_n)
+  );
+
+  l2c_reset_sync u_cfg_core_rst_sync (
+    .clk       (cfg_clk_int),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_core_rst_sync_n)
+  );
+
+  l2c_reset_sync u_dma_rst_sync (
+    .clk       (dma_clk_int),
+    .rst_in_n  (dma_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (dma_rst_sync_n)
+  );
+
+  l2c_reset_sync u_dma_core_rst_sync (
+    .clk       (dma_clk_int),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (dma_core_rst_sync_n)
+  );
+
+  l2c_reset_sync u_dma_rst_core_sync (
+    .clk       (core_clk_int),
+    .rst_in_n  (dma_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (dma_rst_core_sync_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bank clock divider
+  // --------------------------------------------------------------------------
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      bank_div_q <= 1'b0;
+    else
+      bank_div_q <= ~bank_div_q;
+
+  l2c_clock_buf u_bank_div_buf (
+    .clk_in  (bank_div_q),
+    .clk_out (bank_clk_div)
+  );
+
+  // A twin of the divider for the core domain, so that the divider output
+  // stays a clock net with a single load
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      bank_fall <= 1'b0;
+    else
+      bank_fall <= ~bank_fall;
+
+  // --------------------------------------------------------------------------
+  // Stop control per bank
+  // --------------------------------------------------------------------------
+  // Wake and idle are sampled only on edges where the divided clock falls.
+  // The gate latch is open in the low phase that follows, so the next rising
+  // edge passes, and the enable never changes while the latch is closed.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_stop
+    logic [IDLE_COUNT_BITS-1:0] idle_count_q;
+    logic                       idle_cycle;
+
+    assign idle_cycle = bank_idle[b] & ~bank_wake[b];
+
+    always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+      if (!core_rst_sync_n)
+        idle_count_q <= '0;
+      else if (bank_fall & ~idle_cycle)
+        idle_count_q <= '0;
+      else if (bank_fall & bank_running[b])
+        idle_count_q <= idle_count_q + 1'b1;
+
+    always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+      if (!core_rst_sync_n)
+        bank_running[b] <= 1'b1;
+      else if (bank_fall & bank_wake[b])
+        bank_running[b] <= 1'b1;
+      else if (bank_fall & idle_cycle & (idle_count_q == IDLE_COUNT_LAST))
+        bank_running[b] <= 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank clock multiplexers and stop gates
+  // --------------------------------------------------------------------------
+  // The gate follows the multiplexer, so in test mode it passes scan_clk
+  // through its test enable and its enable check stays on a live clock.
+  l2c_clock_mux u_bank0_clk_mux (
+    .clk0    (bank_clk_div),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (bank_clk_muxed[0])
+  );
+
+  l2c_clock_gate u_bank0_gate (
+    .clk_in  (bank_clk_muxed[0]),
+    .enable  (bank_running[0]),
+    .test_en (test_mode),
+    .clk_out (bank_clk[0])
+  );
+
+  l2c_clock_mux u_bank1_clk_mux (
+    .clk0    (bank_clk_div),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (bank_clk_muxed[1])
+  );
+
+  l2c_clock_gate u_bank1_gate (
+    .clk_in  (bank_clk_muxed[1]),
+    .enable  (bank_running[1]),
+    .test_en (test_mode),
+    .clk_out (bank_clk[1])
+  );
+
+  l2c_clock_mux u_bank2_clk_mux (
+    .clk0    (bank_clk_div),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (bank_clk_muxed[2])
+  );
+
+  l2c_clock_gate u_bank2_gate (
+    .clk_in  (bank_clk_muxed[2]),
+    .enable  (bank_running[2]),
+    .test_en (test_mode),
+    .clk_out (bank_clk[2])
+  );
+
+  l2c_clock_mux u_bank3_clk_mux (
+    .clk0    (bank_clk_div),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (bank_clk_muxed[3])
+  );
+
+  l2c_clock_gate u_bank3_gate (
+    .clk_in  (bank_clk_muxed[3]),
+    .enable  (bank_running[3]),
+    .test_en (test_mode),
+    .clk_out (bank_clk[3])
+  );
+
+endmodule

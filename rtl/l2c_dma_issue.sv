@@ -1,0 +1,348 @@
+// ============================================================================
+// l2c_dma_issue.sv : DMA row requests to the crossbar
+// ============================================================================
+
+module l2c_dma_issue
+  import l2c_pkg::*;
+#(
+  parameter int unsigned RBEAT_LOG2 = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  linked,
+  output logic                  idle,
+
+  // --------------------------------------------------------------------------
+  // Bursts from the snoop stage
+  // --------------------------------------------------------------------------
+  input  logic                  hand_valid,
+  output logic                  hand_ready,
+  input  logic [2:0]            hand_entry,
+  input  logic                  hand_write,
+  input  logic                  hand_error,
+  input  logic [24:0]           hand_line,
+  input  logic [3:0]            hand_beat,
+  input  logic [3:0]            hand_len,
+  input  logic                  hand_wrap,
+
+  input  logic                  dirty_valid,
+  output logic                  dirty_ready,
+  input  logic [2:0]            dirty_entry,
+  input  logic [27:0]           dirty_addr,
+  input  logic [127:0]          dirty_data,
+  output logic                  dirty_held,
+
+  // --------------------------------------------------------------------------
+  // Write beats from the DMA domain
+  // --------------------------------------------------------------------------
+  input  logic                  wbeat_valid,
+  output logic                  wbeat_ready,
+  input  logic [71:0]           wbeat_data,
+
+  // --------------------------------------------------------------------------
+  // Tracker
+  // --------------------------------------------------------------------------
+  output logic                  plan_valid,
+  output logic [3:0]            plan_data,
+  input  logic                  plan_room,
+  input  logic                  rows_pending,
+  input  logic [RBEAT_LOG2:0]   rbeat_space,
+
+  output logic                  error_beat_valid,
+  input  logic                  error_beat_ready,
+
+  output logic                  issue_valid,
+  output logic [2:0]            issue_entry,
+  output logic                  done_valid,
+  output logic [2:0]            done_entry,
+
+  // --------------------------------------------------------------------------
+  // Crossbar requester port
+  // --------------------------------------------------------------------------
+  output logic                  dma_bank_valid,
+  input  logic                  dma_bank_ready,
+  output logic [2:0]            dma_bank_op,
+  output logic                  dma_bank_sram,
+  output logic [27:0]           dma_bank_addr,
+  output logic [ID_BITS-1:0]    dma_bank_id,
+  output logic [127:0]          dma_bank_wdata,
+  output logic [15:0]           dma_bank_wstrb
+);
+
+  // --------------------------------------------------------------------------
+  // Burst state
+  // --------------------------------------------------------------------------
+  logic        busy_q;
+  logic [2:0]  entry_q;
+  logic        write_q;
+  logic        error_q;
+  logic [24:0] line_q;
+  logic        wrap_q;
+  logic [3:0]  mask_q;
+  logic [3:0]  beat_q;
+  logic [4:0]  left_q;
+  logic        first_q;
+  logic        wrap_odd_q;
+  logic [1:0]  read_bank_q;
+
+  // --------------------------------------------------------------------------
+  // Row step
+  // --------------------------------------------------------------------------
+  // A wrap burst that starts on the high beat of a row ends on the low beat
+  // of the same row. That row is read once and its low beat kept as a tail,
+  // or written once by holding its high beat until the end.
+  logic        step_high_first;
+  logic        step_two;
+  logic        step_capture;
+  logic        step_tail;
+  logic [4:0]  step_take;
+  logic [3:0]  step_next;
+  logic [2:0]  step_row;
+  logic [1:0]  step_beats;
+
+  always_comb begin
+    step_high_first = beat_q[0];
+    step_two        = 1'b0;
+    step_capture    = 1'b0;
+    step_tail       = 1'b0;
+    if (wrap_odd_q && first_q && left_q == 5'd2) begin
+      step_two = 1'b1;
+    end else if (wrap_odd_q && first_q) begin
+      step_capture = 1'b1;
+    end else if (!beat_q[0] && left_q >= 5'd2) begin
+      step_two  = 1'b1;
+      step_tail = wrap_odd_q && left_q == 5'd3;
+    end
+  end
+
+  assign step_take  = 5'd1 + 5'(step_two) + 5'(step_tail);
+  assign step_row   = beat_q[3:1];
+  assign step_beats = 2'd1 + 2'(step_two) + 2'(step_tail);
+
+  always_comb begin
+    if (wrap_q)
+      step_next = (beat_q & ~mask_q) | ((beat_q + 4'(step_take)) & mask_q);
+    else
+      step_next = beat_q + 4'(step_take);
+  end
+
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+  logic        request_free;
+  logic        back_free;
+  logic        read_go;
+  logic        write_go;
+  logic        error_go;
+  logic        error_pop;
+  logic        write_pop;
+  logic        write_request;
+  logic        gathered_q;
+  logic        tail_pending_q;
+  logic [71:0] half_q;
+  logic [71:0] hold_q;
+  logic [2:0]  hold_row_q;
+  logic        step_end;
+  logic        burst_end;
+  logic        abort;
+  logic [127:0] write_data;
+  logic [15:0]  write_strb;
+  logic [2:0]   write_row;
+
+  assign request_free = ~dma_bank_valid | dma_bank_ready;
+  assign back_free    = request_free & ~dirty_valid;
+  assign dirty_ready  = request_free;
+
+  // --------------------------------------------------------------------------
+  // Reads
+  // --------------------------------------------------------------------------
+  // Reads go to one bank at a time so that their rows return in order, and
+  // each is issued only with room for all of its beats in the R FIFO.
+  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room
+                 & (rbeat_space >= (RBEAT_LOG2+1)'(step_beats))
+                 & (~rows_pending | read_bank_q == line_q[1:0]);
+
+  assign plan_valid = read_go;
+  assign plan_data  = {step_high_first, step_two, step_capture, step_tail};
+
+  // --------------------------------------------------------------------------
+  // Writes
+  // --------------------------------------------------------------------------
+  // Two beats of a row are merged into one row write. Beats not written keep
+  // their strobes low, and the bank merges partial rows itself.
+  assign write_request = tail_pending_q | (step_two & gathered_q) | (~step_two & ~step_capture);
+  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid & (~write_request | back_free);
+  assign write_go      = write_pop & write_request;
+
+  always_comb begin
+    write_row  = step_row;
+    write_data = '0;
+    write_strb = '0;
+    if (tail_pending_q) begin
+      write_row  = hold_row_q;
+      write_data = {hold_q[63:0], wbeat_data[63:0]};
+      write_strb = {hold_q[71:64], wbeat_data[71:64]};
+    end else if (step_two && step_high_first) begin
+      write_data = {half_q[63:0], wbeat_data[63:0]};
+      write_strb = {half_q[71:64], wbeat_data[71:64]};
+    end else if (step_two) begin
+      write_data = {wbeat_data[63:0], half_q[63:0]};
+      write_strb = {wbeat_data[71:64], half_q[71:64]};
+    end else if (step_high_first) begin
+      write_data = {wbeat_data[63:0], 64'd0};
+      write_strb = {wbeat_data[71:64], 8'd0};
+    end else begin
+      write_data = {64'd0, wbeat_data[63:0]};
+      write_strb = {8'd0, wbeat_data[71:64]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bursts in error
+  // --------------------------------------------------------------------------
+  // A read waits until earlier rows have returned, then sends SLVERR beats.
+  // A write takes and drops its beats.
+  assign error_beat_valid = busy_q & linked & error_q & ~write_q & ~rows_pending;
+  assign error_go         = error_beat_valid & error_beat_ready;
+  assign error_pop        = busy_q & linked & error_q & write_q & wbeat_valid;
+
+  assign wbeat_ready = write_pop | error_pop;
+
+  // --------------------------------------------------------------------------
+  // Burst end and hand-over
+  // --------------------------------------------------------------------------
+  assign step_end = (read_go | (write_go & ~(step_two & step_tail & ~tail_pending_q)))
+                  & (left_q == step_take);
+  assign abort     = busy_q & ~linked;
+  assign burst_end = step_end
+                   | ((error_go | error_pop) & left_q == 5'd1)
+                   | (write_go & tail_pending_q)
+                   | abort;
+
+  assign hand_ready  = ~busy_q | burst_end;
+  assign done_valid  = burst_end;
+  assign done_entry  = entry_q;
+  assign idle        = ~busy_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      busy_q         <= 1'b0;
+      entry_q        <= '0;
+      write_q        <= 1'b0;
+      error_q        <= 1'b0;
+      line_q         <= '0;
+      wrap_q         <= 1'b0;
+      mask_q         <= '0;
+      beat_q         <= '0;
+      left_q         <= '0;
+      first_q        <= 1'b0;
+      wrap_odd_q     <= 1'b0;
+      read_bank_q    <= '0;
+      gathered_q     <= 1'b0;
+      tail_pending_q <= 1'b0;
+      half_q         <= '0;
+      hold_q         <= '0;
+      hold_row_q     <= '0;
+    end else begin
+      if (hand_valid && hand_ready) begin
+        busy_q         <= 1'b1;
+        entry_q        <= hand_entry;
+        write_q        <= hand_write;
+        error_q        <= hand_error;
+        line_q         <= hand_line;
+        wrap_q         <= hand_wrap;
+        mask_q         <= hand_wrap ? hand_len : 4'd0;
+        beat_q         <= hand_beat;
+        left_q         <= 5'(hand_len) + 5'd1;
+        first_q        <= 1'b1;
+        wrap_odd_q     <= hand_wrap & hand_beat[0];
+        gathered_q     <= 1'b0;
+        tail_pending_q <= 1'b0;
+      end else if (burst_end) begin
+        busy_q <= 1'b0;
+      end else if (read_go) begin
+        beat_q  <= step_next;
+        left_q  <= left_q - step_take;
+        first_q <= 1'b0;
+      end else if (error_go || error_pop) begin
+        left_q <= left_q - 5'd1;
+      end else if (write_pop) begin
+        if (step_capture) begin
+          hold_q     <= wbeat_data;
+          hold_row_q <= step_row;
+          beat_q     <= step_next;
+          left_q     <= left_q - 5'd1;
+          first_q    <= 1'b0;
+        end else if (step_two && !gathered_q) begin
+          half_q     <= wbeat_data;
+          gathered_q <= 1'b1;
+        end else if (step_two && step_tail) begin
+          gathered_q     <= 1'b0;
+          tail_pending_q <= 1'b1;
+          left_q         <= 5'd1;
+        end else begin
+          gathered_q <= 1'b0;
+          beat_q     <= step_next;
+          left_q     <= left_q - step_take;
+          first_q    <= 1'b0;
+        end
+      end
+
+      if (read_go)
+        read_bank_q <= line_q[1:0];
+    end
+
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+  logic request_load;
+
+  assign request_load = (dirty_valid & request_free) | read_go | write_go;
+  assign issue_valid  = request_load;
+  assign issue_entry  = dirty_valid ? dirty_entry : entry_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      dma_bank_valid <= 1'b0;
+      dma_bank_op    <= OP_READ_ROW;
+      dma_bank_addr  <= '0;
+      dma_bank_id    <= '0;
+      dma_bank_wdata <= '0;
+      dma_bank_wstrb <= '0;
+    end else if (request_load) begin
+      dma_bank_valid <= 1'b1;
+      if (dirty_valid) begin
+        dma_bank_op    <= OP_WRITE_ROW;
+        dma_bank_addr  <= dirty_addr;
+        dma_bank_id    <= {DEST_DMA, 1'b1, dirty_entry};
+        dma_bank_wdata <= dirty_data;
+        dma_bank_wstrb <= '1;
+      end else if (read_go) begin
+        dma_bank_op    <= OP_READ_ROW;
+        dma_bank_addr  <= {line_q, step_row};
+        dma_bank_id    <= {DEST_DMA, 1'b0, entry_q};
+        dma_bank_wdata <= '0;
+        dma_bank_wstrb <= '0;
+      end else begin
+        dma_bank_op    <= OP_WRITE_ROW;
+        dma_bank_addr  <= {line_q, write_row};
+        dma_bank_id    <= {DEST_DMA, 1'b1, entry_q};
+        dma_bank_wdata <= write_data;
+        dma_bank_wstrb <= write_strb;
+      end
+    end else if (dma_bank_ready) begin
+      dma_bank_valid <= 1'b0;
+    end
+
+  assign dma_bank_sram = 1'b1;
+
+  // Dirty snoop row still waiting for the crossbar
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dirty_held <= 1'b0;
+    else if (request_load)
+      dirty_held <= dirty_valid;
+    else if (dma_bank_ready)
+      dirty_held <= 1'b0;
+
+endmodule

@@ -1,0 +1,263 @@
+// ============================================================================
+// l2c_dma_snoop.sv : DMA burst check, ordering and L1D snoop
+// ============================================================================
+
+module l2c_dma_snoop
+  import l2c_pkg::*;
+#(
+  parameter int unsigned HISTORY_LOG2 = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         linked,
+  output logic         idle,
+
+  // --------------------------------------------------------------------------
+  // Bursts from the DMA domain
+  // --------------------------------------------------------------------------
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [34:0]  cmd_data,
+
+  input  logic [3:0]   way_sram,
+  input  logic [3:0]   way_changing,
+
+  // --------------------------------------------------------------------------
+  // Ordering queries
+  // --------------------------------------------------------------------------
+  input  logic         l1d_accept_valid,
+  input  logic [24:0]  l1d_accept_line,
+  output logic [24:0]  dma_query_line,
+  input  logic         l1d_line_busy,
+  input  logic         wmb_line_busy,
+
+  // --------------------------------------------------------------------------
+  // L1 snoop port
+  // --------------------------------------------------------------------------
+  output logic         snp_req_valid,
+  input  logic         snp_req_ready,
+  output logic [31:0]  snp_req_addr,
+  output logic         snp_req_inv,
+  input  logic         snp_rsp_valid,
+  output logic         snp_rsp_ready,
+  input  logic         snp_rsp_dirty,
+  input  logic         snp_rsp_held,
+  input  logic [63:0]  snp_rsp_data,
+  input  logic         snp_rsp_last,
+
+  // --------------------------------------------------------------------------
+  // Burst records, dirty rows and hand-over
+  // --------------------------------------------------------------------------
+  output logic         alloc_valid,
+  output logic         alloc_write,
+  output logic         alloc_error,
+  output logic [24:0]  alloc_line,
+  input  logic         alloc_ready,
+  input  logic [2:0]   alloc_entry,
+
+  output logic         dirty_valid,
+  input  logic         dirty_ready,
+  output logic [2:0]   dirty_entry,
+  output logic [27:0]  dirty_addr,
+  output logic [127:0] dirty_data,
+  input  logic         dirty_held,
+  output logic         snoop_busy,
+
+  output logic         hand_valid,
+  input  logic         hand_ready,
+  output logic [2:0]   hand_entry,
+  output logic         hand_write,
+  output logic         hand_error,
+  output logic [24:0]  hand_line,
+  output logic [3:0]   hand_beat,
+  output logic [3:0]   hand_len,
+  output logic         hand_wrap
+);
+
+  typedef enum logic [1:0] {
+    ST_CHECK,
+    ST_REQUEST,
+    ST_RESPONSE,
+    ST_HAND
+  } state_t;
+
+  state_t      state_q;
+  logic        burst_valid_q;
+  logic        burst_write_q;
+  logic [24:0] burst_line_q;
+  logic [3:0]  burst_beat_q;
+  logic [3:0]  burst_len_q;
+  logic        burst_wrap_q;
+  logic        burst_error_q;
+  logic [2:0]  burst_entry_q;
+  logic        tainted_q;
+  logic [3:0]  snoop_beat_q;
+  logic [63:0] snoop_half_q;
+
+  logic [1:0]  quarter;
+  logic        accept_hit;
+  logic        history_hit;
+  logic        record;
+  logic        hand_free;
+  logic        quarter_bad;
+  logic        query_clear;
+  logic        pass;
+  logic        direct;
+  logic        leave;
+  logic        drop;
+  logic        snoop_end;
+
+  assign quarter    = burst_line_q[9:8];
+  assign accept_hit = l1d_accept_valid & (l1d_accept_line == burst_line_q);
+  assign hand_free  = ~hand_valid | hand_ready;
+
+  assign dma_query_line = burst_line_q;
+
+  // --------------------------------------------------------------------------
+  // Check and query
+  // --------------------------------------------------------------------------
+  // The L1D read accepted in this very cycle may not show in l1d_line_busy
+  // yet, so its accept also holds the burst back.
+  assign quarter_bad = ~way_sram[quarter];
+  assign query_clear = ~wmb_line_busy & ~l1d_line_busy & ~accept_hit;
+  // A new burst waits for the last dirty row of the previous snoop, so that
+  // the write buffer holds writes for one snooped line at a time.
+  assign pass        = (state_q == ST_CHECK) & burst_valid_q & linked & ~way_changing[quarter] & ~dirty_held
+                     & (quarter_bad | query_clear) & alloc_ready;
+  assign direct      = pass & (quarter_bad | history_hit) & hand_free;
+  assign drop        = (state_q == ST_CHECK) & burst_valid_q & ~linked;
+  assign leave       = direct | ((state_q == ST_HAND) & hand_free) | drop;
+
+  assign alloc_valid = pass;
+  assign alloc_write = burst_write_q;
+  assign alloc_error = quarter_bad;
+  assign alloc_line  = burst_line_q;
+
+  assign cmd_ready = linked & (~burst_valid_q | leave);
+  assign idle      = ~burst_valid_q & ~hand_valid;
+
+  // --------------------------------------------------------------------------
+  // Snoop
+  // --------------------------------------------------------------------------
+  assign snp_req_valid = (state_q == ST_REQUEST);
+  assign snoop_busy    = (state_q == ST_REQUEST) | (state_q == ST_RESPONSE);
+  assign snp_req_addr  = {burst_line_q, 7'd0};
+  assign snp_req_inv   = burst_write_q;
+
+  // Two dirty beats make one full row, which is written before the burst's
+  // own access and kept even if the burst is dropped later.
+  assign dirty_valid   = (state_q == ST_RESPONSE) & snp_rsp_valid & snp_rsp_dirty & snoop_beat_q[0];
+  assign dirty_entry   = burst_entry_q;
+  assign dirty_addr    = {burst_line_q, snoop_beat_q[3:1]};
+  assign dirty_data    = {snp_rsp_data, snoop_half_q};
+  assign snp_rsp_ready = (state_q == ST_RESPONSE) & (~snp_rsp_dirty | ~snoop_beat_q[0] | dirty_ready);
+  assign snoop_end     = snp_rsp_valid & snp_rsp_ready & snp_rsp_last;
+
+  // No record when an L1D read of the line was accepted after the snoop was
+  // sent, because its fill may still be on the way.
+  assign record = snoop_end & ~snp_rsp_held & ~tainted_q & ~accept_hit;
+
+  l2c_dma_history #(
+    .ENTRIES_LOG2 (HISTORY_LOG2)
+  ) u_history (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .lookup_line  (burst_line_q),
+    .lookup_hit   (history_hit),
+    .remove_valid (l1d_accept_valid),
+    .remove_line  (l1d_accept_line),
+    .record_valid (record),
+    .record_line  (burst_line_q)
+  );
+
+  // --------------------------------------------------------------------------
+  // Burst register and state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state_q       <= ST_CHECK;
+      burst_valid_q <= 1'b0;
+      burst_write_q <= 1'b0;
+      burst_line_q  <= '0;
+      burst_beat_q  <= '0;
+      burst_len_q   <= '0;
+      burst_wrap_q  <= 1'b0;
+      burst_error_q <= 1'b0;
+      burst_entry_q <= '0;
+      tainted_q     <= 1'b0;
+      snoop_beat_q  <= '0;
+      snoop_half_q  <= '0;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        burst_valid_q <= 1'b1;
+        burst_write_q <= cmd_data[34];
+        burst_line_q  <= cmd_data[33:9];
+        burst_beat_q  <= cmd_data[8:5];
+        burst_len_q   <= cmd_data[4:1];
+        burst_wrap_q  <= cmd_data[0];
+      end else if (leave) begin
+        burst_valid_q <= 1'b0;
+      end
+
+      if (pass) begin
+        burst_entry_q <= alloc_entry;
+        burst_error_q <= quarter_bad;
+        tainted_q     <= 1'b0;
+        snoop_beat_q  <= '0;
+      end else if (accept_hit) begin
+        tainted_q <= 1'b1;
+      end
+
+      if (snp_rsp_valid && snp_rsp_ready) begin
+        snoop_beat_q <= snoop_beat_q + 1'b1;
+        if (!snoop_beat_q[0])
+          snoop_half_q <= snp_rsp_data;
+      end
+
+      case (state_q)
+        ST_CHECK:
+          if (pass && !direct)
+            state_q <= (quarter_bad || history_hit) ? ST_HAND : ST_REQUEST;
+        ST_REQUEST:
+          if (snp_req_ready)
+            state_q <= ST_RESPONSE;
+        ST_RESPONSE:
+          if (snoop_end)
+            state_q <= ST_HAND;
+        default:
+          if (hand_free)
+            state_q <= ST_CHECK;
+      endcase
+    end
+
+  // --------------------------------------------------------------------------
+  // Hand-over register
+  // --------------------------------------------------------------------------
+  logic hand_load;
+
+  assign hand_load = direct | ((state_q == ST_HAND) & hand_free);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hand_valid <= 1'b0;
+      hand_entry <= '0;
+      hand_write <= 1'b0;
+      hand_error <= 1'b0;
+      hand_line  <= '0;
+      hand_beat  <= '0;
+      hand_len   <= '0;
+      hand_wrap  <= 1'b0;
+    end else if (hand_load) begin
+      hand_valid <= 1'b1;
+      hand_entry <= direct ? alloc_entry : burst_entry_q;
+      hand_write <= burst_write_q;
+      hand_error <= direct ? quarter_bad : burst_error_q;
+      hand_line  <= burst_line_q;
+      hand_beat  <= burst_beat_q;
+      hand_len   <= burst_len_q;
+      hand_wrap  <= burst_wrap_q;
+    end else if (hand_ready) begin
+      hand_valid <= 1'b0;
+    end
+
+endmodule

@@ -1,0 +1,272 @@
+// ============================================================================
+// l2c_dma_track.sv : DMA burst tracker and response path
+// ============================================================================
+
+module l2c_dma_track
+  import l2c_pkg::*;
+#(
+  parameter int unsigned ENTRIES_LOG2 = 2,
+  parameter int unsigned RBEAT_LOG2   = 3
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   link_rst_n,
+
+  // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+  output logic                   linked,
+  input  logic                   front_idle,
+  input  logic                   back_idle,
+
+  // --------------------------------------------------------------------------
+  // Burst records
+  // --------------------------------------------------------------------------
+  input  logic                   alloc_valid,
+  input  logic                   alloc_write,
+  input  logic                   alloc_error,
+  input  logic [24:0]            alloc_line,
+  output logic                   alloc_ready,
+  output logic [2:0]             alloc_entry,
+
+  input  logic                   issue_valid,
+  input  logic [2:0]             issue_entry,
+
+  input  logic                   done_valid,
+  input  logic [2:0]             done_entry,
+
+  // --------------------------------------------------------------------------
+  // Read row plans and R beat space
+  // --------------------------------------------------------------------------
+  input  logic                   plan_valid,
+  input  logic [3:0]             plan_data,
+  output logic                   plan_room,
+  output logic                   rows_pending,
+  output logic [RBEAT_LOG2:0]    rbeat_space,
+
+  input  logic                   error_beat_valid,
+  output logic                   error_beat_ready,
+
+  // --------------------------------------------------------------------------
+  // FIFOs to the DMA domain
+  // --------------------------------------------------------------------------
+  output logic                   rbeat_valid,
+  input  logic                   rbeat_ready,
+  output logic [64:0]            rbeat_data,
+  input  logic [RBEAT_LOG2:0]    rbeat_free,
+
+  output logic                   bdone_valid,
+  output logic                   bdone_data,
+
+  // --------------------------------------------------------------------------
+  // Crossbar responses and ordering
+  // --------------------------------------------------------------------------
+  input  logic                   dma_rsp_valid,
+  output logic                   dma_rsp_ready,
+  input  logic [ID_BITS-1:0]     dma_rsp_id,
+  input  logic                   dma_rsp_err,
+  input  logic [127:0]           dma_rsp_data,
+
+  input  logic [24:0]            l1d_query_line,
+  output logic                   dma_line_busy
+);
+
+  localparam int unsigned ENTRIES = 1 << ENTRIES_LOG2;
+  localparam int unsigned PLANS   = 8;
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+  logic                    entry_valid_q [ENTRIES];
+  logic                    entry_write_q [ENTRIES];
+  logic                    entry_error_q [ENTRIES];
+  logic                    entry_done_q  [ENTRIES];
+  logic [4:0]              entry_count_q [ENTRIES];
+  logic [24:0]             entry_line_q  [ENTRIES];
+
+  logic [ENTRIES_LOG2:0]   head_q;
+  logic [ENTRIES_LOG2:0]   tail_q;
+  logic [ENTRIES_LOG2-1:0] head;
+  logic                    head_complete;
+  logic                    head_free;
+  logic                    alloc_take;
+
+  logic                    rsp_write;
+  logic [ENTRIES_LOG2-1:0] rsp_entry;
+  logic                    rsp_take;
+
+  assign head          = head_q[ENTRIES_LOG2-1:0];
+  assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
+  assign alloc_entry   = 3'(tail_q[ENTRIES_LOG2-1:0]);
+  assign alloc_take    = alloc_valid & alloc_ready;
+  assign head_complete = entry_valid_q[head] & entry_done_q[head] & (entry_count_q[head] == 5'd0);
+  assign head_free     = head_complete;
+
+  // A write is answered once its last row is issued. Row writes of the SRAM
+  // window cannot fail in the bank, and issued rows are already ordered
+  // ahead of any later access. The line stays busy until the rows complete.
+  // The B FIFO holds as many entries as the slave allows open writes, so it
+  // is never full here.
+  assign bdone_valid   = done_valid & entry_write_q[done_entry[ENTRIES_LOG2-1:0]] & linked;
+  assign bdone_data    = entry_error_q[done_entry[ENTRIES_LOG2-1:0]];
+
+  assign rsp_write = dma_rsp_id[3];
+  assign rsp_entry = dma_rsp_id[ENTRIES_LOG2-1:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_valid_q[e] <= 1'b0;
+        entry_write_q[e] <= 1'b0;
+        entry_error_q[e] <= 1'b0;
+        entry_done_q[e]  <= 1'b0;
+        entry_count_q[e] <= '0;
+        entry_line_q[e]  <= '0;
+      end
+    end else begin
+      if (alloc_take)
+        tail_q <= tail_q + 1'b1;
+      if (head_free)
+        head_q <= head_q + 1'b1;
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_take && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
+          entry_valid_q[e] <= 1'b1;
+          entry_write_q[e] <= alloc_write;
+          entry_error_q[e] <= alloc_error;
+          entry_done_q[e]  <= 1'b0;
+          entry_line_q[e]  <= alloc_line;
+        end else begin
+          if (head_free && head == ENTRIES_LOG2'(e))
+            entry_valid_q[e] <= 1'b0;
+          if (done_valid && done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+            entry_done_q[e] <= 1'b1;
+        end
+
+        entry_count_q[e] <= entry_count_q[e]
+                          + 5'(issue_valid && issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+                          - 5'(rsp_take && rsp_entry == ENTRIES_LOG2'(e));
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Line busy query
+  // --------------------------------------------------------------------------
+  always_comb begin
+    dma_line_busy = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entry_valid_q[e] && !entry_error_q[e] && entry_line_q[e] == l1d_query_line)
+        dma_line_busy = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read row plans
+  // --------------------------------------------------------------------------
+  // Each read row carries its plan in issue order: {high half first, two
+  // halves, keep low half as tail, tail beat after}. Reads to one bank at a
+  // time return in this order.
+  logic [3:0]           plan_q [PLANS];
+  logic [3:0]           plan_wr_q;
+  logic [3:0]           plan_rd_q;
+  logic [3:0]           plan;
+  logic                 plan_pop;
+  logic [1:0]           plan_beats;
+  logic [1:0]           new_plan_beats;
+  logic [RBEAT_LOG2:0]  reserved_q;
+
+  assign plan           = plan_q[plan_rd_q[2:0]];
+  assign plan_room      = (plan_wr_q - plan_rd_q) != 4'(PLANS);
+  assign rows_pending   = (plan_wr_q != plan_rd_q);
+  assign plan_beats     = 2'(plan[2]) + 2'd1 + 2'(plan[0]);
+  assign new_plan_beats = 2'(plan_data[2]) + 2'd1 + 2'(plan_data[0]);
+  assign rbeat_space    = (rbeat_free > reserved_q) ? rbeat_free - reserved_q : '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      plan_wr_q  <= '0;
+      plan_rd_q  <= '0;
+      reserved_q <= '0;
+    end else begin
+      if (plan_valid)
+        plan_wr_q <= plan_wr_q + 1'b1;
+      if (plan_pop)
+        plan_rd_q <= plan_rd_q + 1'b1;
+      reserved_q <= reserved_q
+                  + (plan_valid ? (RBEAT_LOG2+1)'(new_plan_beats) : '0)
+                  - (plan_pop ? (RBEAT_LOG2+1)'(plan_beats) : '0);
+    end
+
+  always_ff @(posedge clk)
+    if (plan_valid)
+      plan_q[plan_wr_q[2:0]] <= plan_data;
+
+  // --------------------------------------------------------------------------
+  // Response rows to R beats
+  // --------------------------------------------------------------------------
+  logic [1:0]  phase_q;
+  logic        read_row;
+  logic        last_phase;
+  logic [63:0] tail_data_q;
+  logic        tail_error_q;
+  logic [63:0] first_half;
+  logic [63:0] other_half;
+  logic [63:0] beat_data;
+  logic        beat_error;
+
+  assign read_row   = dma_rsp_valid & ~rsp_write & linked;
+  assign last_phase = (phase_q == plan_beats - 2'd1);
+  assign first_half = plan[3] ? dma_rsp_data[127:64] : dma_rsp_data[63:0];
+  assign other_half = plan[3] ? dma_rsp_data[63:0] : dma_rsp_data[127:64];
+
+  always_comb begin
+    beat_data  = first_half;
+    beat_error = dma_rsp_err;
+    if (phase_q == 2'd2 || (phase_q == 2'd1 && !plan[2])) begin
+      beat_data  = tail_data_q;
+      beat_error = tail_error_q;
+    end else if (phase_q == 2'd1) begin
+      beat_data = other_half;
+    end
+  end
+
+  assign rbeat_valid      = read_row | error_beat_valid;
+  assign rbeat_data       = read_row ? {beat_error, beat_data} : {1'b1, 64'd0};
+  assign error_beat_ready = ~read_row & rbeat_ready;
+
+  // Write completions are counted at once. Read rows are dropped at once
+  // while the DMA side is in reset, so the crossbar is never held.
+  assign dma_rsp_ready = rsp_write | ~linked | (rbeat_ready & last_phase);
+  assign rsp_take      = dma_rsp_valid & dma_rsp_ready;
+  assign plan_pop      = rsp_take & ~rsp_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase_q      <= '0;
+      tail_data_q  <= '0;
+      tail_error_q <= 1'b0;
+    end else begin
+      if (plan_pop)
+        phase_q <= '0;
+      else if (read_row && rbeat_ready)
+        phase_q <= phase_q + 1'b1;
+
+      if (plan_pop && plan[1]) begin
+        tail_data_q  <= dma_rsp_data[63:0];
+        tail_error_q <= dma_rsp_err;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+  // The DMA side accepts bursts only while linked. After a DMA or core reset
+  // the link returns once every issued access and snoop has completed.
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n)
+      linked <= 1'b0;
+    else if (front_idle && back_idle && head_q == tail_q && !rows_pending)
+      linked <= 1'b1;
+
+endmodule

@@ -1,0 +1,261 @@
+// ============================================================================
+// l2c_wmb.sv : write-merge buffer for L1D beat writes
+// ============================================================================
+
+module l2c_wmb
+  import l2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 bank_fall,
+
+  input  logic                 write_valid,
+  output logic                 write_ready,
+  input  logic [31:3]          write_addr,
+  input  logic [63:0]          write_data,
+  input  logic [7:0]           write_strb,
+
+  output logic                 wmb_bank_valid,
+  input  logic                 wmb_bank_ready,
+  output logic [2:0]           wmb_bank_op,
+  output logic                 wmb_bank_sram,
+  output logic [27:0]          wmb_bank_addr,
+  output logic [ID_BITS-1:0]   wmb_bank_id,
+  output logic [127:0]         wmb_bank_wdata,
+  output logic [15:0]          wmb_bank_wstrb,
+
+  input  logic [NUM_WAYS-1:0]  way_sram,
+  input  logic [NUM_WAYS-1:0]  way_changing,
+
+  input  logic [24:0]          wmb_query_line,
+  output logic                 wmb_older_busy,
+  input  logic [24:0]          dma_query_line,
+  output logic                 wmb_line_busy,
+  input  logic                 snoop_active,
+  input  logic [24:0]          snoop_line
+);
+
+  localparam int unsigned ENTRIES = 4;
+
+  function automatic logic [1:0] encode4(input logic [3:0] onehot);
+    return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
+  logic [ENTRIES-1:0]              valid_q;
+  logic [ENTRIES-1:0][31:3]        addr_q;
+  logic [ENTRIES-1:0][63:0]        data_q;
+  logic [ENTRIES-1:0][7:0]         strb_q;
+  logic [ENTRIES-1:0]              fresh_q;
+  logic [ENTRIES-1:0]              window_q;
+  // older_q[i][j]: entry i was written before entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
+  // pair_q[i][j]: entries i and j hold the two beats of one row
+  logic [ENTRIES-1:0][ENTRIES-1:0] pair_q;
+
+  // --------------------------------------------------------------------------
+  // Oldest entry and its row partner
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] head;
+  logic [1:0]         head_index;
+  logic               head_any;
+  logic [31:3]        head_addr;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] partner;
+  logic [1:0]         partner_index;
+  logic               partner_any;
+  logic               single;
+
+  // earlier[e][k]: entry k was written before entry e
+  logic [ENTRIES-1:0][ENTRIES-1:0] earlier;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_earlier
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_pair
+      assign earlier[e][k] = older_q[k][e];
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_head
+    assign head[e] = valid_q[e] & ~|(valid_q & earlier[e]);
+  end
+
+  assign head_index = encode4(head);
+  assign head_any   = |valid_q;
+  assign head_addr  = addr_q[head_index];
+  assign candidate  = valid_q & pair_q[head_index];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_partner
+    assign partner[e] = candidate[e] & ~|(candidate & earlier[e]);
+  end
+
+  assign partner_index = encode4(partner);
+  assign partner_any   = |partner;
+  assign single        = ((valid_q & (valid_q - 4'd1)) == '0) & head_any;
+
+  // --------------------------------------------------------------------------
+  // Drain, oldest first
+  // --------------------------------------------------------------------------
+  logic        head_window;
+  logic [1:0]  head_quarter;
+  logic        head_hold;
+  logic        head_drop;
+  logic        head_leave;
+  logic        low_is_head;
+  logic [63:0] other_data;
+  logic [7:0]  other_strb;
+
+  assign head_window  = window_q[head_index];
+  assign head_quarter = head_addr[16:15];
+
+  // A lone entry written last cycle waits one cycle for the other half of
+  // its row, because dirty lines arrive as beat pairs on consecutive cycles.
+  // A write to a line under snoop waits until the snoop's dirty data has gone
+  // to the bank, so that the older data never lands on top of it.
+  assign head_hold = (head_window & way_changing[head_quarter]) | (fresh_q[head_index] & single) | (snoop_active & (head_addr[31:7] == snoop_line));
+  assign head_drop = head_window & ~way_changing[head_quarter] & ~way_sram[head_quarter];
+
+  assign wmb_bank_valid = head_any & ~head_hold & ~head_drop;
+  assign head_leave     = (wmb_bank_valid & wmb_bank_ready) | (head_any & head_drop & bank_fall);
+
+  assign low_is_head    = ~head_addr[3];
+  assign other_data     = partner_any ? data_q[partner_index] : 64'd0;
+  assign other_strb     = partner_any ? strb_q[partner_index] : 8'd0;
+
+  assign wmb_bank_op    = OP_WRITE_ROW;
+  assign wmb_bank_sram  = head_window;
+  assign wmb_bank_addr  = head_addr[31:4];
+  assign wmb_bank_id    = {DEST_WMB, 4'd0};
+  assign wmb_bank_wdata = low_is_head ? {other_data, data_q[head_index]} : {data_q[head_index], other_data};
+  assign wmb_bank_wstrb = low_is_head ? {other_strb, strb_q[head_index]} : {strb_q[head_index], other_strb};
+
+  // --------------------------------------------------------------------------
+  // Merge decision
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] other_beat;
+  logic [ENTRIES-1:0] youngest;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] merge;
+  logic [1:0]         free_index;
+  logic               free_any;
+  logic               no_bytes;
+  logic               take;
+  logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] leave;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_match
+    assign match[e]      = valid_q[e] & (addr_q[e] == write_addr);
+    assign other_beat[e] = valid_q[e] & (addr_q[e][31:4] == write_addr[31:4]) & (addr_q[e][3] != write_addr[3]);
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_youngest
+    assign youngest[e] = match[e] & ~|(match & older_q[e]);
+  end
+
+  // The crossbar takes requests only on bank_fall cycles, so only then can
+  // the entries on offer leave under a merge.
+  assign blocked = bank_fall ? (head | partner) : '0;
+  assign merge   = youngest & ~blocked;
+
+  always_comb begin
+    free_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--)
+      if (!valid_q[e])
+        free_index = 2'(e);
+  end
+
+  assign free_any    = ~&valid_q;
+  assign no_bytes    = write_strb == 8'd0;
+  assign write_ready = no_bytes | (|merge) | free_any;
+  assign take        = write_valid & ~no_bytes & ((|merge) | free_any);
+
+  always_comb begin
+    allocate = '0;
+    if (take && !(|merge))
+      allocate[free_index] = 1'b1;
+  end
+
+  assign leave = head_leave ? (head | (wmb_bank_valid ? partner : '0)) : '0;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        valid_q[e] <= 1'b0;
+      else if (allocate[e])
+        valid_q[e] <= 1'b1;
+      else if (leave[e])
+        valid_q[e] <= 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        fresh_q[e] <= 1'b0;
+      else
+        fresh_q[e] <= allocate[e] | (take & merge[e]);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        addr_q[e]   <= '0;
+        window_q[e] <= 1'b0;
+      end else if (allocate[e]) begin
+        addr_q[e]   <= write_addr;
+        window_q[e] <= write_addr[31:17] == SRAM_BASE[31:17];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        strb_q[e] <= '0;
+      end else if (allocate[e]) begin
+        strb_q[e] <= write_strb;
+      end else if (take && merge[e]) begin
+        strb_q[e] <= strb_q[e] | write_strb;
+      end
+
+    for (genvar i = 0; i < 8; i++) begin : g_byte
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          data_q[e][8*i+:8] <= '0;
+        else if (take && (allocate[e] || merge[e]) && write_strb[i])
+          data_q[e][8*i+:8] <= write_data[8*i+:8];
+    end
+
+    // A new entry is younger than every entry held
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        older_q[e] <= '0;
+      end else begin
+        for (int k = 0; k < ENTRIES; k++)
+          if (allocate[e])
+            older_q[e][k] <= 1'b0;
+          else if (allocate[k])
+            older_q[e][k] <= valid_q[e];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        pair_q[e] <= '0;
+      end else begin
+        for (int k = 0; k < ENTRIES; k++)
+          if (allocate[e])
+            pair_q[e][k] <= other_beat[k];
+          else if (allocate[k])
+            pair_q[e][k] <= other_beat[e];
+      end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ordering queries
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] query_hit;
+  logic [ENTRIES-1:0] dma_hit;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_query
+    assign query_hit[e] = valid_q[e] & (addr_q[e][31:7] == wmb_query_line);
+    assign dma_hit[e]   = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
+  end
+
+  assign wmb_older_busy = |query_hit;
+  assign wmb_line_busy  = |dma_hit;
+
+endmodule

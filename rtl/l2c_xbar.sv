@@ -1,0 +1,494 @@
+// ============================================================================
+// l2c_xbar.sv : bank request and response crossbar
+// ============================================================================
+
+module l2c_xbar
+  import l2c_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           bank_fall,
+
+  // --------------------------------------------------------------------------
+  // Requesters
+  // --------------------------------------------------------------------------
+  input  logic                           l1_bank_valid,
+  output logic                           l1_bank_ready,
+  input  logic [2:0]                     l1_bank_op,
+  input  logic                           l1_bank_sram,
+  input  logic [27:0]                    l1_bank_addr,
+  input  logic [ID_BITS-1:0]             l1_bank_id,
+  input  logic [127:0]                   l1_bank_wdata,
+  input  logic [15:0]                    l1_bank_wstrb,
+
+  input  logic                           wmb_bank_valid,
+  output logic                           wmb_bank_ready,
+  input  logic [2:0]                     wmb_bank_op,
+  input  logic                           wmb_bank_sram,
+  input  logic [27:0]                    wmb_bank_addr,
+  input  logic [ID_BITS-1:0]             wmb_bank_id,
+  input  logic [127:0]                   wmb_bank_wdata,
+  input  logic [15:0]                    wmb_bank_wstrb,
+
+  input  logic                           dma_bank_valid,
+  output logic                           dma_bank_ready,
+  input  logic [2:0]                     dma_bank_op,
+  input  logic                           dma_bank_sram,
+  input  logic [27:0]                    dma_bank_addr,
+  input  logic [ID_BITS-1:0]             dma_bank_id,
+  input  logic [127:0]                   dma_bank_wdata,
+  input  logic [15:0]                    dma_bank_wstrb,
+
+  input  logic                           cfg_bank_valid,
+  output logic                           cfg_bank_ready,
+  input  logic [2:0]                     cfg_bank_op,
+  input  logic                           cfg_bank_sram,
+  input  logic [27:0]                    cfg_bank_addr,
+  input  logic [ID_BITS-1:0]             cfg_bank_id,
+  input  logic [127:0]                   cfg_bank_wdata,
+  input  logic [15:0]                    cfg_bank_wstrb,
+
+  // --------------------------------------------------------------------------
+  // Destinations
+  // --------------------------------------------------------------------------
+  output logic                           l1p_rsp_valid,
+  input  logic                           l1p_rsp_ready,
+  output logic [ID_BITS-1:0]             l1p_rsp_id,
+  output logic                           l1p_rsp_last,
+  output logic                           l1p_rsp_err,
+  output logic [127:0]                   l1p_rsp_data,
+
+  output logic                           l1d_rsp_valid,
+  input  logic                           l1d_rsp_ready,
+  output logic [ID_BITS-1:0]             l1d_rsp_id,
+  output logic                           l1d_rsp_last,
+  output logic                           l1d_rsp_err,
+  output logic [127:0]                   l1d_rsp_data,
+
+  output logic                           dma_rsp_valid,
+  input  logic                           dma_rsp_ready,
+  output logic [ID_BITS-1:0]             dma_rsp_id,
+  output logic                           dma_rsp_err,
+  output logic [127:0]                   dma_rsp_data,
+
+  output logic                           cfg_rsp_valid,
+  input  logic                           cfg_rsp_ready,
+
+  output logic                           mem_rsp_valid,
+  input  logic                           mem_rsp_ready,
+  output logic [1:0]                     mem_rsp_kind,
+  output logic                           mem_rsp_last,
+  output logic [127:0]                   mem_rsp_data,
+  output logic [1:0]                     mem_rsp_bank,
+
+  // --------------------------------------------------------------------------
+  // Refill rows from the memory-side port
+  // --------------------------------------------------------------------------
+  input  logic                           fill_valid,
+  output logic                           fill_ready,
+  input  logic [1:0]                     fill_bank,
+  input  logic [127:0]                   fill_data,
+
+  // --------------------------------------------------------------------------
+  // Way state, error log, clock control
+  // --------------------------------------------------------------------------
+  input  logic [NUM_WAYS-1:0]            way_sram,
+  input  logic [NUM_WAYS-1:0]            way_alloc,
+
+  output logic                           err_valid,
+  output logic [1:0]                     err_bank,
+  output logic [5:0]                     err_set,
+  output logic [1:0]                     err_way,
+
+  output logic [NUM_BANKS-1:0]           bank_wake,
+  output logic [NUM_BANKS-1:0]           bank_idle,
+
+  // --------------------------------------------------------------------------
+  // Bank partitions
+  // --------------------------------------------------------------------------
+  output logic [NUM_BANKS-1:0]           bank_req_valid,
+  output logic [NUM_BANKS-1:0][2:0]      bank_req_op,
+  output logic [NUM_BANKS-1:0]           bank_req_sram,
+  output logic [NUM_BANKS-1:0][27:0]     bank_req_addr,
+  output logic [NUM_BANKS-1:0][6:0]      bank_req_id,
+  output logic [NUM_BANKS-1:0][127:0]    bank_req_wdata,
+  output logic [NUM_BANKS-1:0][15:0]     bank_req_wstrb,
+  output logic [NUM_BANKS-1:0]           bank_fill_valid,
+  output logic [NUM_BANKS-1:0][127:0]    bank_fill_data,
+
+  input  logic [NUM_BANKS-1:0]           bank_rsp_valid,
+  input  logic [NUM_BANKS-1:0][1:0]      bank_rsp_kind,
+  input  logic [NUM_BANKS-1:0][6:0]      bank_rsp_id,
+  input  logic [NUM_BANKS-1:0]           bank_rsp_last,
+  input  logic [NUM_BANKS-1:0]           bank_rsp_err,
+  input  logic [NUM_BANKS-1:0][127:0]    bank_rsp_data,
+
+  output logic [NUM_WAYS-1:0]            bank_way_sram,
+  output logic [NUM_WAYS-1:0]            bank_way_alloc,
+  output logic [NUM_BANKS-1:0]           bank_rsp_credit,
+  input  logic [NUM_BANKS-1:0]           bank_req_credit,
+  input  logic [NUM_BANKS-1:0]           bank_ctl_idle
+);
+
+  localparam int unsigned REQUESTERS   = 4;
+  localparam int unsigned DESTINATIONS = 6;
+  localparam int unsigned ROW_SLOTS    = RSP_CREDITS + 1;
+
+  // Requester order of the arrays below
+  localparam int unsigned REQ_L1  = 0;
+  localparam int unsigned REQ_WMB = 1;
+  localparam int unsigned REQ_DMA = 2;
+  localparam int unsigned REQ_CFG = 3;
+
+  // First wanting index after last, wrapping round
+  function automatic logic [3:0] round_robin(input logic [3:0] want, input logic [1:0] last);
+    logic [3:0] upper;
+    logic [3:0] pool;
+    upper = want & (4'b1110 << last);
+    pool  = (upper != 4'd0) ? upper : want;
+    return pool & ~(pool - 4'd1);
+  endfunction
+
+  function automatic logic [1:0] encode4(input logic [3:0] onehot);
+    return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Request side
+  // --------------------------------------------------------------------------
+  logic [REQUESTERS-1:0]                   request_valid;
+  logic [REQUESTERS-1:0][2:0]              request_op;
+  logic [REQUESTERS-1:0]                   request_sram;
+  logic [REQUESTERS-1:0][27:0]             request_addr;
+  logic [REQUESTERS-1:0][ID_BITS-1:0]      request_id;
+  logic [REQUESTERS-1:0][127:0]            request_wdata;
+  logic [REQUESTERS-1:0][15:0]             request_wstrb;
+
+  assign request_valid = {cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
+  assign request_op    = {cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
+  assign request_sram  = {cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
+  assign request_addr  = {cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
+  assign request_id    = {cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
+  assign request_wdata = {cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
+  assign request_wstrb = {cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
+
+  logic [NUM_BANKS-1:0][REQUESTERS-1:0]    grant;
+  logic [NUM_BANKS-1:0][1:0]               req_credit_q;
+  logic [NUM_BANKS-1:0][1:0]               req_last_q;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
+    logic [REQUESTERS-1:0] want;
+    logic [1:0]            winner;
+
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_want
+      assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
+    end
+
+    // Loads only on edges where the bank clock falls, one request a bank cycle
+    assign grant[b] = (bank_fall && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
+    assign winner   = encode4(grant[b]);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_req_valid[b] <= 1'b0;
+      else if (bank_fall)
+        bank_req_valid[b] <= |grant[b];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        bank_req_op[b]    <= '0;
+        bank_req_sram[b]  <= 1'b0;
+        bank_req_addr[b]  <= '0;
+        bank_req_id[b]    <= '0;
+        bank_req_wdata[b] <= '0;
+        bank_req_wstrb[b] <= '0;
+        req_last_q[b]     <= '0;
+      end else if (|grant[b]) begin
+        bank_req_op[b]    <= request_op[winner];
+        bank_req_sram[b]  <= request_sram[winner];
+        bank_req_addr[b]  <= request_addr[winner];
+        bank_req_id[b]    <= request_id[winner];
+        bank_req_wdata[b] <= request_wdata[winner];
+        bank_req_wstrb[b] <= request_wstrb[winner];
+        req_last_q[b]     <= winner;
+      end
+
+    // Request credits, none out of reset
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        req_credit_q[b] <= 2'd0;
+      else if (bank_fall)
+        req_credit_q[b] <= req_credit_q[b] + 2'(bank_req_credit[b]) - 2'(|grant[b]);
+  end
+
+  logic [REQUESTERS-1:0] request_ready;
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_ready
+    assign request_ready[r] = grant[0][r] | grant[1][r] | grant[2][r] | grant[3][r];
+  end
+
+  assign l1_bank_ready  = request_ready[REQ_L1];
+  assign wmb_bank_ready = request_ready[REQ_WMB];
+  assign dma_bank_ready = request_ready[REQ_DMA];
+  assign cfg_bank_ready = request_ready[REQ_CFG];
+
+  // --------------------------------------------------------------------------
+  // Refill registers and way state
+  // --------------------------------------------------------------------------
+  assign fill_ready = bank_fall;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fill
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_fill_valid[b] <= 1'b0;
+      else if (bank_fall)
+        bank_fill_valid[b] <= fill_valid & (fill_bank == 2'(b));
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_fill_data[b] <= '0;
+      else if (bank_fall && fill_valid && fill_bank == 2'(b))
+        bank_fill_data[b] <= fill_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bank_way_sram  <= '0;
+      bank_way_alloc <= '0;
+    end else if (bank_fall) begin
+      bank_way_sram  <= way_sram;
+      bank_way_alloc <= way_alloc;
+    end
+
+  // --------------------------------------------------------------------------
+  // Response buffers
+  // --------------------------------------------------------------------------
+  logic [NUM_BANKS-1:0]                    head_valid;
+  logic [NUM_BANKS-1:0][1:0]               head_kind;
+  logic [NUM_BANKS-1:0][6:0]               head_id;
+  logic [NUM_BANKS-1:0]                    head_last;
+  logic [NUM_BANKS-1:0]                    head_err;
+  logic [NUM_BANKS-1:0][127:0]             head_data;
+  logic [NUM_BANKS-1:0]                    pop;
+  logic [NUM_BANKS-1:0]                    err_pending_q;
+  logic [NUM_BANKS-1:0][7:0]               err_where_q;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
+    logic [ROW_SLOTS-1:0][1:0]   slot_kind_q;
+    logic [ROW_SLOTS-1:0][6:0]   slot_id_q;
+    logic [ROW_SLOTS-1:0]        slot_last_q;
+    logic [ROW_SLOTS-1:0]        slot_err_q;
+    logic [ROW_SLOTS-1:0][127:0] slot_data_q;
+    logic [2:0]                  write_ptr_q;
+    logic [2:0]                  read_ptr_q;
+    logic [2:0]                  count_q;
+    logic [2:0]                  next_ptr;
+    logic                        push;
+    logic                        head_from_input;
+    logic [2:0]                  tokens_q;
+    logic [2:0]                  tokens_left;
+    logic                        credit_send;
+
+    // Capture from the partition edge
+    assign push = bank_fall & bank_rsp_valid[b];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        slot_kind_q <= '0;
+        slot_id_q   <= '0;
+        slot_last_q <= '0;
+        slot_err_q  <= '0;
+        slot_data_q <= '0;
+      end else if (push) begin
+        slot_kind_q[write_ptr_q] <= bank_rsp_kind[b];
+        slot_id_q[write_ptr_q]   <= bank_rsp_id[b];
+        slot_last_q[write_ptr_q] <= bank_rsp_last[b];
+        slot_err_q[write_ptr_q]  <= bank_rsp_err[b];
+        slot_data_q[write_ptr_q] <= bank_rsp_data[b];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        write_ptr_q <= '0;
+        read_ptr_q  <= '0;
+        count_q     <= '0;
+      end else begin
+        if (push)
+          write_ptr_q <= (write_ptr_q == 3'(ROW_SLOTS - 1)) ? 3'd0 : write_ptr_q + 3'd1;
+        read_ptr_q  <= next_ptr;
+        count_q     <= count_q + 3'(push) - 3'(pop[b]);
+      end
+
+    // The head's control fields are kept in their own flops, so that routing
+    // starts from registers and not from the slot multiplexer.
+    assign next_ptr        = pop[b] ? ((read_ptr_q == 3'(ROW_SLOTS - 1)) ? 3'd0 : read_ptr_q + 3'd1) : read_ptr_q;
+    assign head_from_input = push & (count_q == 3'(pop[b]));
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        head_valid[b] <= 1'b0;
+        head_kind[b]  <= '0;
+        head_id[b]    <= '0;
+        head_last[b]  <= 1'b0;
+        head_err[b]   <= 1'b0;
+      end else if (head_from_input) begin
+        head_valid[b] <= 1'b1;
+        head_kind[b]  <= bank_rsp_kind[b];
+        head_id[b]    <= bank_rsp_id[b];
+        head_last[b]  <= bank_rsp_last[b];
+        head_err[b]   <= bank_rsp_err[b];
+      end else begin
+        head_valid[b] <= count_q != 3'(pop[b]);
+        head_kind[b]  <= slot_kind_q[next_ptr];
+        head_id[b]    <= slot_id_q[next_ptr];
+        head_last[b]  <= slot_last_q[next_ptr];
+        head_err[b]   <= slot_err_q[next_ptr];
+      end
+
+    assign head_data[b] = slot_data_q[read_ptr_q];
+
+    // Credit return. tokens_q counts the credits held by the bank or spent on
+    // rows not yet captured. Returning a credit only when its row is forwarded
+    // closes the loop in five bank cycles, one too many for four credits, so
+    // the buffer has one spare slot and a credit goes back as soon as every
+    // token and every held row still fits in the slots.
+    assign tokens_left = tokens_q - 3'(push);
+    assign credit_send = bank_fall & (tokens_left != 3'(RSP_CREDITS)) & (count_q + tokens_q - 3'(pop[b]) < 3'(ROW_SLOTS));
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        tokens_q <= 3'(RSP_CREDITS);
+      else
+        tokens_q <= tokens_left + 3'(credit_send);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_rsp_credit[b] <= 1'b0;
+      else if (bank_fall)
+        bank_rsp_credit[b] <= credit_send;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_idle[b] <= 1'b0;
+      else if (bank_fall)
+        bank_idle[b] <= bank_ctl_idle[b];
+
+    assign bank_wake[b] = bank_req_valid[b] | (|grant[b]) | bank_fill_valid[b] | (bank_fall & fill_valid & (fill_bank == 2'(b))) | bank_rsp_credit[b] | (tokens_q != 3'(RSP_CREDITS));
+  end
+
+  // --------------------------------------------------------------------------
+  // Response routing, one whole response at a time per destination
+  // --------------------------------------------------------------------------
+  logic [DESTINATIONS-1:0][NUM_BANKS-1:0]  select;
+  logic [DESTINATIONS-1:0]                 dest_valid;
+  logic [DESTINATIONS-1:0]                 dest_ready;
+  logic [DESTINATIONS-1:0][1:0]            dest_bank;
+  logic [DESTINATIONS-1:0]                 locked_q;
+  logic [DESTINATIONS-1:0][1:0]            lock_bank_q;
+  logic [NUM_BANKS-1:0]                    offer_err_ok;
+
+  // An error row waits while its bank still has one to report, so every
+  // error reaches the log
+  assign offer_err_ok = ~(head_err & err_pending_q);
+
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_route
+    logic [NUM_BANKS-1:0] offer;
+    logic [NUM_BANKS-1:0] lock_mask;
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
+      assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
+      assign lock_mask[b] = lock_bank_q[d] == 2'(b);
+    end
+
+    assign select[d]     = locked_q[d] ? (offer & lock_mask) : round_robin(offer, lock_bank_q[d]);
+    assign dest_valid[d] = |select[d];
+    assign dest_bank[d]  = encode4(select[d]);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        locked_q[d]    <= 1'b0;
+        lock_bank_q[d] <= '0;
+      end else if (dest_valid[d] && dest_ready[d]) begin
+        locked_q[d]    <= ~head_last[dest_bank[d]];
+        lock_bank_q[d] <= dest_bank[d];
+      end
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (dest_ready[d])
+        pop = pop | select[d];
+  end
+
+  // Write completions carry nothing for the buffer, so they are taken here
+  // and only their errors are kept.
+  assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, l1d_rsp_ready, l1p_rsp_ready};
+
+  assign l1p_rsp_valid = dest_valid[DEST_L1P];
+  assign l1p_rsp_id    = head_id[dest_bank[DEST_L1P]];
+  assign l1p_rsp_last  = head_last[dest_bank[DEST_L1P]];
+  assign l1p_rsp_err   = head_err[dest_bank[DEST_L1P]];
+  assign l1p_rsp_data  = head_data[dest_bank[DEST_L1P]];
+
+  assign l1d_rsp_valid = dest_valid[DEST_L1D];
+  assign l1d_rsp_id    = head_id[dest_bank[DEST_L1D]];
+  assign l1d_rsp_last  = head_last[dest_bank[DEST_L1D]];
+  assign l1d_rsp_err   = head_err[dest_bank[DEST_L1D]];
+  assign l1d_rsp_data  = head_data[dest_bank[DEST_L1D]];
+
+  assign dma_rsp_valid = dest_valid[DEST_DMA];
+  assign dma_rsp_id    = head_id[dest_bank[DEST_DMA]];
+  assign dma_rsp_err   = head_err[dest_bank[DEST_DMA]];
+  assign dma_rsp_data  = head_data[dest_bank[DEST_DMA]];
+
+  assign cfg_rsp_valid = dest_valid[DEST_CFG];
+
+  assign mem_rsp_valid = dest_valid[DEST_MEM];
+  assign mem_rsp_kind  = head_kind[dest_bank[DEST_MEM]];
+  assign mem_rsp_last  = head_last[dest_bank[DEST_MEM]];
+  assign mem_rsp_data  = head_data[dest_bank[DEST_MEM]];
+  assign mem_rsp_bank  = dest_bank[DEST_MEM];
+
+  // --------------------------------------------------------------------------
+  // Error log, one report a cycle
+  // --------------------------------------------------------------------------
+  logic [NUM_BANKS-1:0] err_taken;
+  logic [NUM_BANKS-1:0] err_report;
+  logic [1:0]           err_report_bank;
+  logic [7:0]           err_report_where;
+
+  assign err_taken        = pop & head_err;
+  assign err_report       = round_robin(err_pending_q, err_bank);
+  assign err_report_bank  = encode4(err_report);
+  assign err_report_where = err_where_q[err_report_bank];
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_err
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        err_pending_q[b] <= 1'b0;
+        err_where_q[b]   <= '0;
+      end else if (err_taken[b]) begin
+        err_pending_q[b] <= 1'b1;
+        err_where_q[b]   <= head_data[b][7:0];
+      end else if (err_report[b]) begin
+        err_pending_q[b] <= 1'b0;
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+      err_bank  <= '0;
+      err_set   <= '0;
+      err_way   <= '0;
+    end else begin
+      err_valid <= |err_report;
+      if (|err_report) begin
+        err_bank <= err_report_bank;
+        err_set  <= err_report_where[5:0];
+        err_way  <= err_report_where[7:6];
+      end
+    end
+
+endmodule

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_model.sh : build and check the Murphi protocol models
+# ============================================================================
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${1:-$root/build/model}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+for tool in rumur gcc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL: $tool not found (Debian package rumur provides the checker)"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+passed=0
+failed=0
+
+# check NAME MODEL EXPECT [CONSTANT=VALUE ...]
+# EXPECT is pass, or fail for a run with one contract rule cleared.
+check() {
+  local name=$1 model=$2 expect=$3
+  shift 3
+  local dir=$out/$name
+  mkdir -p "$dir"
+  cp "$root/model/$model" "$dir/$name.m"
+
+  local pair key value
+  for pair in "$@"; do
+    key=${pair%%=*}
+    value=${pair#*=}
+    if ! grep -Eq "^\s*$key\s*:" "$dir/$name.m"; then
+      echo "FAIL: $name: constant $key not found in $model"
+      failed=$((failed + 1))
+      return
+    fi
+    sed -Ei "s/^(\s*$key\s*:\s*)[^;]+;/\1$value;/" "$dir/$name.m"
+  done
+
+  # Two threads at most, fixed when the verifier is generated.
+  if ! rumur --threads 2 --deadlock-detection stuck --pack-state off \
+       --output "$dir/$name.c" "$dir/$name.m" > "$dir/rumur.log" 2>&1; then
+    echo "FAIL: $name: rumur could not translate the model (see $dir/rumur.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! gcc -std=gnu11 -O2 -mcx16 -o "$dir/$name" "$dir/$name.c" -lpthread \
+       > "$dir/gcc.log" 2>&1; then
+    echo "FAIL: $name: verifier did not compile (see $dir/gcc.log)"
+    failed=$((failed + 1))
+    return
+  fi
+
+  local start=$SECONDS status
+  timeout 300 "$dir/$name" > "$dir/check.log" 2>&1
+  status=$?
+  local took=$((SECONDS - start))
+  local states
+  states=$(grep -Eo '^\s*[0-9]+ states' "$dir/check.log" | tail -1 | tr -d ' \t')
+  local found
+  found=$(grep -A2 'error trace for the error' "$dir/check.log" | grep -v '^\s*$' | sed -n 2p | sed 's/^\s*//')
+
+  if [ $status -eq 124 ]; then
+    echo "FAIL: $name: ran past 300 s"
+    failed=$((failed + 1))
+  elif [ "$expect" = pass ] && [ $status -eq 0 ] && grep -q 'No error found' "$dir/check.log"; then
+    echo "PASS: $name: no error, $states states, ${took} s"
+    passed=$((passed + 1))
+  elif [ "$expect" = fail ] && grep -q 'error(s) found' "$dir/check.log"; then
+    echo "PASS: $name: caught as expected ($found), ${took} s"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: $name: expected $expect, exit $status ${found:+($found)}, see $dir/check.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Message model, one line a run
+# ----------------------------------------------------------------------------
+check message_sram  l2c_message.m pass
+check message_cache l2c_message.m pass FIRST_LINE=1 LAST_LINE=1
+
+for rule in SNOOP_WAITS_FOR_L1D_READ L1D_READ_WAITS_FOR_DMA BUSY_FROM_HISTORY_LOOKUP \
+            BUSY_UNTIL_WRITE_BACK ACCEPT_CLEARS_RECORD NO_RECORD_AFTER_ACCEPT \
+            WRITE_BACK_ON_ITS_OWN DMA_WAITS_FOR_WMB L1D_READ_WAITS_FOR_WMB \
+            WMB_WAITS_FOR_SNOOP; do
+  check "message_without_${rule,,}" l2c_message.m fail "$rule=false"
+done
+check message_without_hold_read_behind_victim l2c_message.m fail \
+  HOLD_READ_BEHIND_VICTIM=false FIRST_LINE=1 LAST_LINE=1
+
+# ----------------------------------------------------------------------------
+# Pipeline model of the DMA snoop path
+# ----------------------------------------------------------------------------
+check pipeline l2c_dma_pipeline.m pass
+
+# The snoop response has a fixed length here and its dirty row enters the
+# ordered bank queue in the cycle it ends, so BUSY_UNTIL_WRITE_BACK and
+# WMB_WAITS_FOR_SNOOP cannot fail in this model; the message model covers
+# them. The buffer check at lookup is covered by the one before sending.
+for rule in BUSY_FROM_LOOKUP LOOKUP_SEES_ACCEPT RECORD_SEES_ACCEPT TAINT_FROM_LOOKUP \
+            WRITE_REGISTER_IN_QUERY L1D_READ_WAITS_FOR_DMA SEND_WAITS_FOR_WMB; do
+  check "pipeline_without_${rule,,}" l2c_dma_pipeline.m fail "$rule=false"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

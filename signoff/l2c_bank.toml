@@ -1,0 +1,63 @@
+# ============================================================================
+# l2c_bank.toml : sign-off configuration of the bank partition
+# ============================================================================
+include = "signoff/l2c_bank.limits.toml"
+design  = "designs/l2c_bank.json"
+
+[files]
+synth = "build/flow/l2c_bank/1_synth.v"
+odb   = "build/flow/l2c_bank/final.odb"
+gds   = "build/flow/l2c_bank/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/l2c_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/l2c_bank_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets, derived from the core period in the specification
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = ["req_*", "rsp_*", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 9.428]
+output_ns = [0.0, 9.428]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["bank_rst_n"]
+modes = ["func"]
+reason = "raw core reset, released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["bank_rst_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizer; the reset input is timed on scan_clk"

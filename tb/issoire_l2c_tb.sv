@@ -1,0 +1,2868 @@
+// ============================================================================
+// issoire_l2c_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module issoire_l2c_tb;
+
+  import l2c_ref_model::*;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic        core_clk      = 1'b0;
+  logic        cfg_clk       = 1'b0;
+  logic        dma_clk       = 1'b0;
+  logic        scan_clk      = 1'b0;
+  logic        core_rst_n    = 1'b0;
+  logic        cfg_rst_n     = 1'b0;
+  logic        dma_rst_n     = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [11:0] scan_in       = '0;
+  logic [11:0] scan_out;
+
+  logic        l1p_req_valid = 1'b0;
+  logic        l1p_req_ready;
+  logic [31:0] l1p_req_addr  = '0;
+  logic [3:0]  l1p_req_id    = '0;
+  logic        l1p_rsp_valid;
+  logic        l1p_rsp_ready = 1'b0;
+  logic [63:0] l1p_rsp_data;
+  logic [3:0]  l1p_rsp_id;
+  logic        l1p_rsp_last;
+  logic        l1p_rsp_err;
+
+  logic        l1d_req_valid = 1'b0;
+  logic        l1d_req_ready;
+  logic        l1d_req_write = 1'b0;
+  logic [31:0] l1d_req_addr  = '0;
+  logic [3:0]  l1d_req_id    = '0;
+  logic [63:0] l1d_req_wdata = '0;
+  logic [7:0]  l1d_req_wstrb = '0;
+  logic        l1d_rsp_valid;
+  logic        l1d_rsp_ready = 1'b0;
+  logic [63:0] l1d_rsp_data;
+  logic [3:0]  l1d_rsp_id;
+  logic        l1d_rsp_last;
+  logic        l1d_rsp_err;
+
+  logic        snp_req_valid;
+  logic        snp_req_ready = 1'b0;
+  logic [31:0] snp_req_addr;
+  logic        snp_req_inv;
+  logic        snp_rsp_valid = 1'b0;
+  logic        snp_rsp_ready;
+  logic        snp_rsp_dirty = 1'b0;
+  logic        snp_rsp_held  = 1'b0;
+  logic [63:0] snp_rsp_data  = '0;
+  logic        snp_rsp_last  = 1'b0;
+
+  logic        mem_req_valid;
+  logic        mem_req_ready = 1'b0;
+  logic        mem_req_write;
+  logic [31:0] mem_req_addr;
+  logic [63:0] mem_req_wdata;
+  logic        mem_req_last;
+  logic        mem_rsp_valid = 1'b0;
+  logic        mem_rsp_ready;
+  logic [63:0] mem_rsp_data  = '0;
+  logic        mem_rsp_last  = 1'b0;
+
+  logic [3:0]  dma_awid      = '0;
+  logic [31:0] dma_awaddr    = '0;
+  logic [7:0]  dma_awlen     = '0;
+  logic [2:0]  dma_awsize    = '0;
+  logic [1:0]  dma_awburst   = '0;
+  logic        dma_awvalid   = 1'b0;
+  logic        dma_awready;
+  logic [63:0] dma_wdata     = '0;
+  logic [7:0]  dma_wstrb     = '0;
+  logic        dma_wlast     = 1'b0;
+  logic        dma_wvalid    = 1'b0;
+  logic        dma_wready;
+  logic [3:0]  dma_bid;
+  logic [1:0]  dma_bresp;
+  logic        dma_bvalid;
+  logic        dma_bready    = 1'b0;
+  logic [3:0]  dma_arid      = '0;
+  logic [31:0] dma_araddr    = '0;
+  logic [7:0]  dma_arlen     = '0;
+  logic [2:0]  dma_arsize    = '0;
+  logic [1:0]  dma_arburst   = '0;
+  logic        dma_arvalid   = 1'b0;
+  logic        dma_arready;
+  logic [3:0]  dma_rid;
+  logic [63:0] dma_rdata;
+  logic [1:0]  dma_rresp;
+  logic        dma_rlast;
+  logic        dma_rvalid;
+  logic        dma_rready    = 1'b0;
+
+  logic [11:0] cfg_awaddr    = '0;
+  logic        cfg_awvalid   = 1'b0;
+  logic        cfg_awready;
+  logic [31:0] cfg_wdata     = '0;
+  logic [3:0]  cfg_wstrb     = '0;
+  logic        cfg_wvalid    = 1'b0;
+  logic        cfg_wready;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_bvalid;
+  logic        cfg_bready    = 1'b0;
+  logic [11:0] cfg_araddr    = '0;
+  logic        cfg_arvalid   = 1'b0;
+  logic        cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_rvalid;
+  logic        cfg_rready    = 1'b0;
+
+  issoire_l2c dut (.*);
+
+  // ==========================================================================
+  // Constants of the bench
+  // ==========================================================================
+  localparam logic [1:0]  RESP_OKAY    = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR  = 2'b10;
+  localparam logic [1:0]  RESP_DECERR  = 2'b11;
+
+  localparam logic [11:0] REG_ID       = 12'h000;
+  localparam logic [11:0] REG_WAY_MODE = 12'h004;
+  localparam logic [11:0] REG_STATUS   = 12'h008;
+  localparam logic [11:0] REG_CACHE_OP = 12'h00C;
+  localparam logic [11:0] REG_ERR_LOG  = 12'h010;
+  localparam logic [31:0] ID_VALUE     = 32'h4C32_0100;
+
+  // Cacheable regions. Code lines are only read (by L1P); data lines belong to L1D.
+  localparam logic [31:0] CODE_BASE    = 32'h0001_0000;
+  localparam logic [31:0] DATA_BASE    = 32'h0004_0000;
+  localparam logic [31:0] FAR_BASE     = 32'h0080_0000;
+  localparam int          SET_STRIDE   = 32'h8000;
+
+  localparam int          L1P          = 0;
+  localparam int          L1D          = 1;
+
+  // ==========================================================================
+  // Run control and reporting
+  // ==========================================================================
+  string       test_name       = "workload";
+  real         core_period     = 5.714;
+  real         dma_period      = 10.0;
+  int unsigned seed            = 1;
+  longint      watchdog_ns     = 2_000_000;
+  bit          dma_clock_on    = 1'b1;
+  bit          monitors_on     = 1'b0;
+  int          errors          = 0;
+  string       first_error     = "";
+  longint      cycle           = 0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // ==========================================================================
+  // Way modes as the bench has programmed them
+  // ==========================================================================
+  logic [3:0] way_sram      = 4'b0000;
+  logic [3:0] way_uncertain = 4'b0000;
+
+  // ==========================================================================
+  // Throughput count
+  // ==========================================================================
+  bit     counting     = 1'b0;
+  longint count_bytes  = 0;
+
+  // ==========================================================================
+  // L1 read requests and responses (both L1 ports)
+  // ==========================================================================
+  typedef struct {
+    bit          valid;
+    logic [31:0] addr;
+    longint      t_accept;
+    longint      cycle_accept;
+    int          beats;
+    bit          refilled;
+    int          outcome;
+  } l1_read_t;
+
+  l1_read_t    l1_reads [2][16];
+  int          l1_current [2]   = '{-1, -1};
+  int          l1_done    [2]   = '{0, 0};
+  int          l1_errors  [2]   = '{0, 0};
+  int          l1_rsp_ready_pct [2] = '{100, 100};
+  int          l1_hold_ready [2] = '{0, 0};
+  longint      last_latency [2] = '{0, 0};
+  longint      last_first_cycle [2] = '{0, 0};
+  bit          l1_contiguous = 1'b0;
+  longint      l1_rsp_first [2] = '{0, 0};
+
+  logic [1023:0] l1_line_data [2];
+
+  // ==========================================================================
+  // L1 program cache
+  // ==========================================================================
+  logic [31:0] l1p_queue [$];
+  int          l1p_gap_pct = 0;
+
+  // ==========================================================================
+  // L1 data cache: its lines, its requests and its snoop responder
+  // ==========================================================================
+  localparam int ST_ABSENT   = 0;
+  localparam int ST_QUEUED   = 1;
+  localparam int ST_FILLING  = 2;
+  localparam int ST_CLEAN    = 3;
+  localparam int ST_DIRTY    = 4;
+  localparam int ST_EVICTING = 5;
+
+  typedef struct {
+    bit          write;
+    logic [31:0] addr;
+    logic [63:0] wdata;
+    logic [7:0]  wstrb;
+  } l1d_req_t;
+
+  l1d_req_t      l1d_queue [$];
+  int            l1d_state [int];
+  logic [1023:0] l1d_data [int];
+  longint        l1d_fill_time [int];
+  int            l1d_evict_left [int];
+  int            l1d_pending_writes [int];
+  int            l1d_held [$];
+  int            l1d_capacity = 24;
+  int            l1d_gap_pct = 0;
+  int            l1d_snoop_line = -1;
+
+  // --------------------------------------------------------------------------
+  // Snoop responder
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [31:0] addr;
+    bit          inv;
+    longint      cycle_request;
+  } snoop_t;
+
+  snoop_t snoop_pending [$];
+  int     snoop_count [int];
+  int     snoop_delay_max = 4;
+  longint snoop_end_cycle = 0;
+
+  // ==========================================================================
+  // Next memory level: in order, whole lines
+  // ==========================================================================
+  typedef struct {
+    logic [31:0]   addr;
+    logic [1023:0] data;
+    longint        cycle_ready;
+  } mem_read_t;
+
+  mem_read_t     mem_reads [$];
+  int            mem_ready_pct = 100;
+  int            mem_latency_min = 8;
+  int            mem_latency_spread = 0;
+  int            mem_gap_pct = 0;
+  bit            mem_writing = 1'b0;
+  int            mem_write_beats = 0;
+  logic [31:0]   mem_write_addr = '0;
+  logic [1023:0] mem_write_data = '0;
+  int            mem_rsp_beat = 0;
+  int            mem_line_reads [int];
+  int            mem_line_writes [int];
+  int            mem_reads_total = 0;
+  int            mem_writes_total = 0;
+
+  // ==========================================================================
+  // DMA master (AXI4, dma_clk)
+  // ==========================================================================
+  typedef struct {
+    int            tag;
+    bit            write;
+    logic [3:0]    id;
+    logic [31:0]   addr;
+    logic [7:0]    len;
+    logic [2:0]    size;
+    logic [1:0]    burst;
+    logic [1023:0] data;
+    logic [127:0]  strb;
+    bit            expect_err;
+    bit            either;
+    longint        t_accept;
+    longint        t_core_reset;
+    int            beats;
+  } burst_t;
+
+  burst_t      dma_ar_queue [$];
+  burst_t      dma_aw_queue [$];
+  burst_t      dma_w_queue [$];
+  burst_t      dma_reads [$];
+  burst_t      dma_writes [$];
+  int unsigned dma_serial [int][16];
+  int          dma_tag_next = 1;
+  int          dma_w_beat = 0;
+  int          dma_rready_pct = 100;
+  int          dma_rready_hold = 0;
+  int          dma_bready_hold = 0;
+  int          dma_max_reads = 0;
+  int          dma_max_writes = 0;
+  int          dma_slverr = 0;
+  bit          dma_master_reset = 1'b0;
+
+  // ==========================================================================
+  // Configuration master (AXI4-Lite, cfg_clk)
+  // ==========================================================================
+  bit     cfg_busy = 1'b0;
+  bit     cfg_lost = 1'b0;
+  longint cfg_core_reset_ps = -1;
+
+  // ==========================================================================
+  // Reset behaviour of every port
+  // ==========================================================================
+  int core_reset_age = 0;
+  int core_release_age = 99;
+  int cfg_release_age = 99;
+  int dma_release_age = 99;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  bit traffic_on = 1'b0;
+  int traffic_code_lines = 64;
+  int traffic_data_lines = 64;
+  int traffic_window_lines = 16;
+  int traffic_dma_quarter = -1;
+  int traffic_l1d_writes_pct = 40;
+  int traffic_far_pct = 0;
+  int far_next = 0;
+
+  // L1D reads this line as soon as its snoop is seen, or once the snoop has
+  // taken the line away
+  int race_line = -1;
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+  class bench;
+
+    // ------------------------------------------------------------------------
+    // Run control and reporting
+    // ------------------------------------------------------------------------
+    static function automatic longint now_ps();
+      real t;
+      t = $realtime;
+      return longint'(t * 1000.0);
+    endfunction
+
+    static function automatic void fail(string message);
+      string line;
+      line = $sformatf("ERROR %0d ns: %s", now_ps() / 1000, message);
+      if (errors == 0) begin
+        first_error = line;
+      end
+      errors++;
+      if (errors <= 20) begin
+        $display("%s", line);
+      end
+    endfunction
+
+    static task automatic finish_run();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors, first: %s", errors, first_error);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Way modes as the bench has programmed them
+    // ------------------------------------------------------------------------
+    // 0: served, 1: error, 2: either
+    static function automatic int window_outcome(logic [31:0] addr);
+      logic [1:0] q;
+      if (!in_window(addr)) begin
+        return 0;
+      end
+      q = quarter_of(addr);
+      if (way_uncertain[q]) begin
+        return 2;
+      end
+      return way_sram[q] ? 0 : 1;
+    endfunction
+
+    static function automatic bit dma_writable(logic [31:0] addr);
+      return in_window(addr) && addr[14];
+    endfunction
+
+    static function automatic int line_of(logic [31:0] addr);
+      return int'(addr[31:7]);
+    endfunction
+
+    static function automatic logic [31:0] line_addr(int line);
+      logic [31:0] a;
+      a = 32'(line);
+      return {a[24:0], 7'b0};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Throughput count
+    // ------------------------------------------------------------------------
+    static function automatic void count(int bytes);
+      if (counting) begin
+        count_bytes += bytes;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // L1 read requests and responses (both L1 ports)
+    // ------------------------------------------------------------------------
+    static function automatic int l1_outstanding(int port);
+      int n;
+      n = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (l1_reads[port][i].valid) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    static function automatic int l1_free_id(int port);
+      for (int i = 0; i < 16; i++) begin
+        if (!l1_reads[port][i].valid) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function automatic void l1_accept(int port, int id, logic [31:0] addr);
+      if (l1_reads[port][id].valid) begin
+        fail($sformatf("L1%s id %0d reused while outstanding", port == L1P ? "P" : "D", id));
+      end
+      l1_reads[port][id].valid        = 1'b1;
+      l1_reads[port][id].addr         = {addr[31:7], 7'b0};
+      l1_reads[port][id].t_accept     = now_ps();
+      l1_reads[port][id].cycle_accept = cycle;
+      l1_reads[port][id].beats        = 0;
+      l1_reads[port][id].refilled     = 1'b0;
+      l1_reads[port][id].outcome      = window_outcome(addr);
+    endfunction
+
+    static function automatic bit l1_beat(int port, logic [3:0] id, logic [63:0] data, bit last, bit err);
+      string       name;
+      logic [31:0] addr;
+      int          k;
+      name = port == L1P ? "L1P" : "L1D";
+      if (!l1_reads[port][id].valid) begin
+        fail($sformatf("%s response for id %0d, which is not outstanding", name, id));
+        return 1'b0;
+      end
+      if (l1_current[port] >= 0 && l1_current[port] != int'(id)) begin
+        fail($sformatf("%s response for id %0d interleaved with id %0d", name, id, l1_current[port]));
+      end
+      k    = l1_reads[port][id].beats;
+      addr = l1_reads[port][id].addr + 32'(8 * k);
+      if (k == 0) begin
+        last_latency[port]     = cycle - l1_reads[port][id].cycle_accept;
+        last_first_cycle[port] = cycle;
+        l1_rsp_first[port]     = cycle;
+      end
+      if (err) begin
+        if (k != 0 || !last) begin
+          fail($sformatf("%s error response for %h is not a single last beat", name, l1_reads[port][id].addr));
+        end
+        if (data !== 64'h0) begin
+          fail($sformatf("%s error response for %h carries data %h", name, l1_reads[port][id].addr, data));
+        end
+        if (l1_reads[port][id].outcome == 0) begin
+          fail($sformatf("%s read of %h got an error response", name, l1_reads[port][id].addr));
+        end
+        l1_errors[port]++;
+        l1_reads[port][id].valid = 1'b0;
+        l1_current[port] = -1;
+        l1_done[port]++;
+        return 1'b1;
+      end
+      if (k == 0 && l1_reads[port][id].outcome == 1) begin
+        fail($sformatf("%s read of %h in a cache-mode window quarter was served", name, l1_reads[port][id].addr));
+      end
+      if (!read_ok(addr, data, l1_reads[port][id].t_accept, now_ps())) begin
+        fail($sformatf("%s read of %h beat %0d started %0d ns: got %h, versions%s", name,
+                       l1_reads[port][id].addr, k, l1_reads[port][id].t_accept / 1000, data, history(addr)));
+      end
+      if (l1_contiguous && k > 0 && cycle != l1_rsp_first[port] + k) begin
+        fail($sformatf("%s line %h beat %0d arrived %0d cycles after its first beat", name,
+                       l1_reads[port][id].addr, k, cycle - l1_rsp_first[port]));
+      end
+      l1_line_data[port][64*k +: 64] = data;
+      if (!l1_reads[port][id].refilled) begin
+        count(8);
+      end
+      if (last != (k == 15)) begin
+        fail($sformatf("%s read of %h: last is %0d on beat %0d", name, l1_reads[port][id].addr, last, k));
+      end
+      l1_reads[port][id].beats = k + 1;
+      l1_current[port] = int'(id);
+      if (last || k == 15) begin
+        l1_reads[port][id].valid = 1'b0;
+        l1_current[port] = -1;
+        l1_done[port]++;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // L1 data cache: its lines, its requests and its snoop responder
+    // ------------------------------------------------------------------------
+    static function automatic int l1d_line_state(int line);
+      return l1d_state.exists(line) ? l1d_state[line] : ST_ABSENT;
+    endfunction
+
+    static function automatic void l1d_push(bit write, logic [31:0] addr, logic [63:0] wdata, logic [7:0] wstrb);
+      l1d_req_t r;
+      r.write = write;
+      r.addr  = addr;
+      r.wdata = wdata;
+      r.wstrb = wstrb;
+      l1d_queue.push_back(r);
+    endfunction
+
+    // Line read into L1D, evicting the oldest line when the cache is full
+    static function automatic bit l1d_read(logic [31:0] addr);
+      int line;
+      line = line_of(addr);
+      if (l1d_line_state(line) != ST_ABSENT) begin
+        return 1'b0;
+      end
+      while (l1d_held.size() >= l1d_capacity) begin
+        l1d_evict(l1d_held[0]);
+      end
+      l1d_state[line] = ST_QUEUED;
+      l1d_push(1'b0, addr, '0, '0);
+      return 1'b1;
+    endfunction
+
+    static function automatic void l1d_evict(int line);
+      int st;
+      st = l1d_line_state(line);
+      foreach (l1d_held[i]) begin
+        if (l1d_held[i] == line) begin
+          l1d_held.delete(i);
+          break;
+        end
+      end
+      if (st == ST_DIRTY) begin
+        l1d_state[line]      = ST_EVICTING;
+        l1d_evict_left[line] = 16;
+        for (int k = 0; k < 16; k++) begin
+          l1d_push(1'b1, line_addr(line) + 32'(8 * k), l1d_data[line][64*k +: 64], 8'hff);
+        end
+      end else if (st == ST_CLEAN) begin
+        l1d_state[line] = ST_ABSENT;
+      end
+    endfunction
+
+    // Write-back writes of a snooped line that have not been presented are dropped
+    static function automatic void l1d_withdraw(int line);
+      l1d_req_t kept [$];
+      if (l1d_line_state(line) != ST_EVICTING) begin
+        return;
+      end
+      foreach (l1d_queue[i]) begin
+        if (!(i == 0 && l1d_req_valid) && l1d_queue[i].write && line_of(l1d_queue[i].addr) == line) begin
+          continue;
+        end
+        kept.push_back(l1d_queue[i]);
+      end
+      l1d_queue = kept;
+      l1d_state[line] = ST_DIRTY;
+      l1d_evict_left[line] = 0;
+      l1d_held.push_back(line);
+    endfunction
+
+    // Store that hits a held line: the line becomes dirty in L1D alone
+    static function automatic bit l1d_local_write(logic [31:0] addr, logic [63:0] data, logic [7:0] strb);
+      int          line;
+      int          k;
+      logic [63:0] beat;
+      line = line_of(addr);
+      k    = int'(addr[6:3]);
+      if (!(l1d_line_state(line) inside {ST_CLEAN, ST_DIRTY}) || l1d_snoop_line == line || dma_writable(addr)) begin
+        return 1'b0;
+      end
+      beat = l1d_data[line][64*k +: 64];
+      for (int i = 0; i < 8; i++) begin
+        if (strb[i]) begin
+          beat[8*i +: 8] = data[8*i +: 8];
+        end
+      end
+      l1d_data[line][64*k +: 64] = beat;
+      l1d_state[line] = ST_DIRTY;
+      void'(write_beat({addr[31:3], 3'b0}, beat, 8'hff, now_ps(), now_ps()));
+      return 1'b1;
+    endfunction
+
+    // Store that misses L1D: a posted beat write to the L2
+    static function automatic bit l1d_miss_write(logic [31:0] addr, logic [63:0] data, logic [7:0] strb);
+      int line;
+      line = line_of(addr);
+      if (l1d_line_state(line) != ST_ABSENT || dma_writable(addr)) begin
+        return 1'b0;
+      end
+      if (!l1d_pending_writes.exists(line)) begin
+        l1d_pending_writes[line] = 0;
+      end
+      l1d_pending_writes[line]++;
+      l1d_push(1'b1, addr, data, strb);
+      return 1'b1;
+    endfunction
+
+    static function automatic void l1d_accept(l1d_req_t r);
+      int line;
+      line = line_of(r.addr);
+      if (!r.write) begin
+        l1_accept(L1D, int'(l1d_req_id), r.addr);
+        l1d_state[line]     = ST_FILLING;
+        l1d_fill_time[line] = now_ps();
+        return;
+      end
+      count($countones(r.wstrb));
+      if (l1d_line_state(line) == ST_EVICTING) begin
+        l1d_evict_left[line]--;
+        if (l1d_evict_left[line] == 0) begin
+          l1d_state[line] = ST_ABSENT;
+        end
+        return;
+      end
+      l1d_pending_writes[line]--;
+      if (r.wstrb != 0 && window_outcome(r.addr) == 0) begin
+        void'(write_beat({r.addr[31:3], 3'b0}, r.wdata, r.wstrb, now_ps(), now_ps()));
+      end
+    endfunction
+
+    static function automatic void l1d_fill(logic [31:0] addr, bit err);
+      int line;
+      line = line_of(addr);
+      if (err) begin
+        l1d_state[line] = ST_ABSENT;
+        return;
+      end
+      l1d_state[line] = ST_CLEAN;
+      l1d_data[line]  = l1_line_data[L1D];
+      l1d_held.push_back(line);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // DMA master (AXI4, dma_clk)
+    // ------------------------------------------------------------------------
+    static function automatic logic [31:0] burst_beat_addr(burst_t b, int k);
+      logic [31:0] bytes;
+      logic [31:0] base;
+      if (b.burst == 2'b10) begin
+        bytes = 32'(int'(b.len) + 1) * 8;
+        base  = b.addr & ~(bytes - 1);
+        return base + ((b.addr - base + 32'(8 * k)) % bytes);
+      end
+      if (b.burst == 2'b00) begin
+        return b.addr;
+      end
+      return b.addr + 32'(8 * k);
+    endfunction
+
+    static function automatic void burst_outcome(ref burst_t b);
+      logic [31:0] first;
+      logic [31:0] last;
+      int          outcome;
+      b.expect_err = 1'b0;
+      b.either     = 1'b0;
+      first = b.addr;
+      last  = b.addr + 32'(int'(b.len) * 8) + 7;
+      if (b.size != 3'd3 || b.burst == 2'b00 || b.burst == 2'b11) begin
+        b.expect_err = 1'b1;
+      end
+      if (b.burst == 2'b01 && first[31:7] != last[31:7]) begin
+        b.expect_err = 1'b1;
+      end
+      if (b.burst == 2'b10 && !(b.len inside {8'd1, 8'd3, 8'd7, 8'd15})) begin
+        b.expect_err = 1'b1;
+      end
+      if (!in_window(first) || !in_window(last)) begin
+        b.expect_err = 1'b1;
+      end
+      outcome = window_outcome(first);
+      if (outcome == 1) begin
+        b.expect_err = 1'b1;
+      end
+      if (outcome == 2 && !b.expect_err) begin
+        b.either = 1'b1;
+      end
+    endfunction
+
+    static function automatic void dma_read(logic [31:0] addr, int beats, logic [1:0] burst, logic [2:0] size);
+      burst_t b;
+      b.tag   = dma_tag_next++;
+      b.write = 1'b0;
+      b.id    = 4'(random_below(16));
+      b.addr  = addr;
+      b.len   = 8'(beats - 1);
+      b.size  = size;
+      b.burst = burst;
+      b.data  = '0;
+      b.strb  = '0;
+      b.beats = 0;
+      b.t_core_reset = -1;
+      dma_ar_queue.push_back(b);
+    endfunction
+
+    static function automatic void dma_write(logic [31:0] addr, int beats, logic [1:0] burst, logic [2:0] size,
+                                      logic [1023:0] data, logic [127:0] strb);
+      burst_t b;
+      b.tag   = dma_tag_next++;
+      b.write = 1'b1;
+      b.id    = 4'(random_below(16));
+      b.addr  = addr;
+      b.len   = 8'(beats - 1);
+      b.size  = size;
+      b.burst = burst;
+      b.data  = data;
+      b.strb  = strb;
+      b.beats = 0;
+      b.t_core_reset = -1;
+      dma_aw_queue.push_back(b);
+    endfunction
+
+    static function automatic logic [1023:0] random_line();
+      logic [1023:0] d;
+      for (int k = 0; k < 32; k++) begin
+        d[32*k +: 32] = random32();
+      end
+      return d;
+    endfunction
+
+    static function automatic void dma_reset_master();
+      dma_ar_queue.delete();
+      dma_aw_queue.delete();
+      dma_w_queue.delete();
+      dma_reads.delete();
+      dma_writes.delete();
+      dma_w_beat = 0;
+    endfunction
+
+    // A response that leaves after the core reset has reached the DMA side must be
+    // SLVERR. The reset takes up to three dma_clk edges to get there.
+    static function automatic bit cut_by_core_reset(burst_t b);
+      return b.t_core_reset >= 0 && now_ps() > b.t_core_reset + longint'(4.0 * dma_period * 1000.0);
+    endfunction
+
+    static function automatic void dma_r_beat();
+      burst_t      b;
+      logic [31:0] a;
+      int          k;
+      bit          err_wanted;
+      if (dma_reads.size() == 0) begin
+        fail("DMA read data with no read burst outstanding");
+        return;
+      end
+      b = dma_reads[0];
+      k = b.beats;
+      a = burst_beat_addr(b, k);
+      if (dma_rid != b.id) begin
+        fail($sformatf("DMA read of %h: rid %0d, expected %0d", b.addr, dma_rid, b.id));
+      end
+      err_wanted = b.expect_err || cut_by_core_reset(b);
+      if (dma_rresp == RESP_SLVERR) begin
+        dma_slverr++;
+        if (!err_wanted && !b.either && b.t_core_reset < 0) begin
+          fail($sformatf("DMA read of %h beat %0d: unexpected SLVERR", b.addr, k));
+        end
+        if (dma_rdata !== 64'h0) begin
+          fail($sformatf("DMA read of %h beat %0d: SLVERR with data %h", b.addr, k, dma_rdata));
+        end
+      end else if (dma_rresp == RESP_OKAY) begin
+        if (err_wanted) begin
+          fail($sformatf("DMA read of %h beat %0d: OKAY where SLVERR is due", b.addr, k));
+        end else if (!read_ok(a, dma_rdata, b.t_accept, now_ps())) begin
+          fail($sformatf("DMA read of %h beat %0d (%h) started %0d ns: got %h, versions%s", b.addr, k, a,
+                         b.t_accept / 1000, dma_rdata, history(a)));
+        end
+      end else begin
+        fail($sformatf("DMA read of %h beat %0d: response %0d", b.addr, k, dma_rresp));
+      end
+      count(8);
+      if (dma_rlast != (k == int'(b.len))) begin
+        fail($sformatf("DMA read of %h: rlast %0d on beat %0d of %0d", b.addr, dma_rlast, k, int'(b.len) + 1));
+      end
+      dma_reads[0].beats = k + 1;
+      if (k == int'(b.len)) begin
+        void'(dma_reads.pop_front());
+      end
+    endfunction
+
+    static function automatic void dma_b_response();
+      burst_t b;
+      bit     err_wanted;
+      if (dma_writes.size() == 0) begin
+        fail("DMA write response with no write burst outstanding");
+        return;
+      end
+      b = dma_writes.pop_front();
+      if (dma_bid != b.id) begin
+        fail($sformatf("DMA write of %h: bid %0d, expected %0d", b.addr, dma_bid, b.id));
+      end
+      err_wanted = b.expect_err || cut_by_core_reset(b);
+      if (dma_bresp == RESP_SLVERR) begin
+        dma_slverr++;
+        if (!err_wanted && !b.either && b.t_core_reset < 0) begin
+          fail($sformatf("DMA write of %h: unexpected SLVERR", b.addr));
+        end
+      end else if (dma_bresp == RESP_OKAY) begin
+        if (err_wanted) begin
+          fail($sformatf("DMA write of %h: OKAY where SLVERR is due", b.addr));
+        end
+        for (int k = 0; k <= int'(b.len); k++) begin
+          logic [31:0] a;
+          int          line;
+          a = burst_beat_addr(b, k);
+          if (dma_serial.exists(b.tag) && dma_serial[b.tag][k] != 0) begin
+            settle(a, dma_serial[b.tag][k], now_ps());
+          end
+          line = line_of(a);
+          if (l1d_line_state(line) inside {ST_CLEAN, ST_DIRTY} && l1d_fill_time[line] < b.t_accept) begin
+            fail($sformatf("DMA write of %h completed while L1D still holds the line", a));
+          end
+        end
+      end else begin
+        fail($sformatf("DMA write of %h: response %0d", b.addr, dma_bresp));
+      end
+      if (dma_serial.exists(b.tag)) begin
+        dma_serial.delete(b.tag);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration master (AXI4-Lite, cfg_clk)
+    // ------------------------------------------------------------------------
+    static task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic [1:0] resp);
+      bit     aw_done;
+      bit     w_done;
+      bit     accepted;
+      longint t_accept;
+      while (cfg_busy) begin
+        @(posedge cfg_clk);
+      end
+      cfg_busy = 1'b1;
+      cfg_lost = 1'b0;
+      rdata    = '0;
+      resp     = 2'bxx;
+      @(posedge cfg_clk);
+      #1;
+      if (write) begin
+        cfg_awaddr  = addr;
+        cfg_awvalid = 1'b1;
+        cfg_wdata   = wdata;
+        cfg_wstrb   = 4'hf;
+        cfg_wvalid  = 1'b1;
+      end else begin
+        cfg_araddr  = addr;
+        cfg_arvalid = 1'b1;
+      end
+      aw_done  = !write;
+      w_done   = !write;
+      accepted = 1'b0;
+      t_accept = 0;
+      while (!cfg_lost) begin
+        @(posedge cfg_clk);
+        if (!cfg_rst_n) begin
+          cfg_lost = 1'b1;
+          break;
+        end
+        if (write) begin
+          if (cfg_awvalid && cfg_awready) begin
+            aw_done = 1'b1;
+          end
+          if (cfg_wvalid && cfg_wready) begin
+            w_done = 1'b1;
+          end
+          if (aw_done && w_done && !accepted) begin
+            accepted = 1'b1;
+            t_accept = now_ps();
+          end
+          if (cfg_bvalid && cfg_bready) begin
+            if (!accepted) begin
+              fail("configuration write response before its address and data were taken");
+            end
+            resp = cfg_bresp;
+            break;
+          end
+        end else begin
+          if (cfg_arvalid && cfg_arready) begin
+            accepted = 1'b1;
+            t_accept = now_ps();
+          end
+          if (cfg_rvalid && cfg_rready) begin
+            if (!accepted) begin
+              fail("configuration read response before its address was taken");
+            end
+            resp  = cfg_rresp;
+            rdata = cfg_rdata;
+            break;
+          end
+        end
+        #1;
+        if (aw_done) begin
+          cfg_awvalid = 1'b0;
+        end
+        if (w_done) begin
+          cfg_wvalid = 1'b0;
+        end
+        if (accepted) begin
+          cfg_arvalid = 1'b0;
+        end
+        cfg_bready = write && accepted && chance(70);
+        cfg_rready = !write && accepted && chance(70);
+      end
+      #1;
+      cfg_awvalid = 1'b0;
+      cfg_wvalid  = 1'b0;
+      cfg_arvalid = 1'b0;
+      cfg_bready  = 1'b0;
+      cfg_rready  = 1'b0;
+      // A transfer that the core reset overtook must end with SLVERR
+      if (!cfg_lost && cfg_core_reset_ps >= 0 && t_accept < cfg_core_reset_ps &&
+          now_ps() > cfg_core_reset_ps + longint'(8.0 * core_period * 1000.0) && resp != RESP_SLVERR) begin
+        fail($sformatf("configuration %s of %h accepted before the core reset answered %0d", write ? "write" : "read",
+                       addr, resp));
+      end
+      cfg_busy = 1'b0;
+    endtask
+
+    static task automatic cfg_write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] want);
+      logic [31:0] rdata;
+      logic [1:0]  resp;
+      cfg_access(1'b1, addr, data, rdata, resp);
+      if (!cfg_lost && resp !== want) begin
+        fail($sformatf("configuration write of %h to %h answered %0d, expected %0d", data, addr, resp, want));
+      end
+    endtask
+
+    static task automatic cfg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want);
+      logic [1:0] resp;
+      cfg_access(1'b0, addr, '0, data, resp);
+      if (!cfg_lost && resp !== want) begin
+        fail($sformatf("configuration read of %h answered %0d, expected %0d", addr, resp, want));
+      end
+    endtask
+
+    static task automatic cfg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value);
+      logic [31:0] data;
+      cfg_read(addr, data, RESP_OKAY);
+      if ((data & mask) !== (value & mask)) begin
+        fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequencing helpers
+    // ------------------------------------------------------------------------
+    static task automatic cycles(int n);
+      repeat (n) @(posedge core_clk);
+    endtask
+
+    static function automatic bit l1_idle();
+      int evicting;
+      evicting = 0;
+      foreach (l1d_state[line]) begin
+        if (l1d_state[line] inside {ST_QUEUED, ST_FILLING, ST_EVICTING}) begin
+          evicting++;
+        end
+      end
+      return l1p_queue.size() == 0 && l1d_queue.size() == 0 && l1_outstanding(L1P) == 0 &&
+             l1_outstanding(L1D) == 0 && !l1p_req_valid && !l1d_req_valid && evicting == 0;
+    endfunction
+
+    static function automatic bit dma_idle();
+      return dma_ar_queue.size() == 0 && dma_aw_queue.size() == 0 && dma_w_queue.size() == 0 &&
+             dma_reads.size() == 0 && dma_writes.size() == 0;
+    endfunction
+
+    static task automatic wait_idle(string what, int limit = 20000);
+      int n;
+      n = 0;
+      while (!(l1_idle() && dma_idle() && snoop_pending.size() == 0 && mem_reads.size() == 0) && n < limit) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= limit) begin
+        fail($sformatf("%s: traffic still outstanding after %0d cycles (L1P %0d L1D %0d queued %0d/%0d, DMA %0d/%0d, memory reads %0d)",
+                       what, limit, l1_outstanding(L1P), l1_outstanding(L1D), l1p_queue.size(), l1d_queue.size(),
+                       dma_reads.size(), dma_writes.size(), mem_reads.size()));
+        $display("  done: l1p %0d l1d %0d current %0d %0d", l1_done[0], l1_done[1], l1_current[0], l1_current[1]);
+        $display("  ports: l1p req %0d/%0d rsp %0d/%0d, l1d req %0d/%0d rsp %0d/%0d, snoop req %0d/%0d rsp %0d/%0d",
+                 l1p_req_valid, l1p_req_ready, l1p_rsp_valid, l1p_rsp_ready, l1d_req_valid, l1d_req_ready,
+                 l1d_rsp_valid, l1d_rsp_ready, snp_req_valid, snp_req_ready, snp_rsp_valid, snp_rsp_ready);
+        $display("  ports: mem req %0d/%0d rsp %0d/%0d, dma ar %0d/%0d aw %0d/%0d w %0d/%0d r %0d/%0d b %0d/%0d",
+                 mem_req_valid, mem_req_ready, mem_rsp_valid, mem_rsp_ready, dma_arvalid, dma_arready, dma_awvalid,
+                 dma_awready, dma_wvalid, dma_wready, dma_rvalid, dma_rready, dma_bvalid, dma_bready);
+      end
+    endtask
+
+    static task automatic wait_dma_idle(string what);
+      int n;
+      n = 0;
+      while (!dma_idle() && n < 20000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 20000) begin
+        fail($sformatf("%s: DMA bursts still outstanding after %0d cycles (%0d reads, %0d writes)", what, n,
+                       dma_reads.size(), dma_writes.size()));
+      end
+    endtask
+
+    static task automatic set_way_mode(logic [3:0] mode);
+      logic [31:0] status;
+      logic [3:0]  changed;
+      int          polls;
+      int          busy;
+      changed = mode ^ way_sram;
+      // L1D gives up its lines of a quarter that changes mode
+      do begin
+        busy = 0;
+        foreach (l1d_state[line]) begin
+          logic [31:0] a;
+          a = line_addr(line);
+          if (in_window(a) && changed[quarter_of(a)] && l1d_state[line] != ST_ABSENT) begin
+            busy++;
+            if (l1d_state[line] inside {ST_CLEAN, ST_DIRTY}) begin
+              l1d_evict(line);
+            end
+          end
+        end
+        @(posedge core_clk);
+      end while (busy > 0);
+      way_uncertain = changed;
+      cfg_write(REG_WAY_MODE, {28'h0, mode}, RESP_OKAY);
+      for (int q = 0; q < 4; q++) begin
+        if (changed[q]) begin
+          forget(WINDOW_BASE + 32'(q * 32'h8000), WINDOW_BASE + 32'(q * 32'h8000) + 32'h7fff);
+        end
+      end
+      way_sram      = mode;
+      way_uncertain = 4'b0000;
+      polls = 0;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        polls++;
+      end while (status[7:4] != 4'b0000 && polls < 2000);
+      if (status[3:0] != mode || status[7:4] != 0) begin
+        fail($sformatf("way change to %b ends with STATUS %h", mode, status));
+      end
+    endtask
+
+    static task automatic cache_op(int op, logic [3:0] ways);
+      logic [31:0] status;
+      int          polls;
+      cfg_write(REG_CACHE_OP, {24'h0, ways, 2'b00, 2'(op)}, RESP_OKAY);
+      polls = 0;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        polls++;
+      end while (status[8] && polls < 4000);
+      if (status[8]) begin
+        fail("cache operation never finished");
+      end
+    endtask
+
+    // L1D writes back every dirty line, then every cache way is flushed and the
+    // next level must hold exactly the image.
+    static task automatic final_flush_check(string what);
+      int mismatches;
+      int held[$];
+      held = l1d_held;
+      foreach (held[i]) begin
+        l1d_evict(held[i]);
+      end
+      wait_idle({what, " before the final flush"});
+      cycles(64);
+      cache_op(2, ~way_sram);
+      wait_idle({what, " after the final flush"});
+      mismatches = 0;
+      foreach (image[key]) begin
+        logic [31:0] a;
+        version_t    v;
+        a = {key[28:0], 3'b000};
+        if (in_window(a) || image[key].size() == 0) begin
+          continue;
+        end
+        v = image[key][image[key].size() - 1];
+        if (memory_beat(a) !== v.data) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("%s: after the flush memory holds %h at %h, expected %h", what, memory_beat(a), a,
+                           v.data));
+          end
+        end
+      end
+      if (mismatches > 3) begin
+        fail($sformatf("%s: %0d beats differ after the flush", what, mismatches));
+      end
+    endtask
+
+    static task automatic check_err_log_clear();
+      cfg_expect(REG_ERR_LOG, 32'h1, 32'h0);
+    endtask
+
+    static task automatic core_reset_pulse(int low_cycles, bit odd);
+      @(posedge core_clk);
+      #1;
+      core_rst_n = 1'b0;
+      dma_core_reset_mark();
+      cfg_core_reset_ps = now_ps();
+      repeat (low_cycles) @(posedge core_clk);
+      if (odd) begin
+        @(posedge core_clk);
+      end
+      core_reset_model();
+      #0.5;
+      core_rst_n = 1'b1;
+    endtask
+
+    static function automatic void dma_core_reset_mark();
+      foreach (dma_reads[i]) begin
+        dma_reads[i].t_core_reset = now_ps();
+      end
+      foreach (dma_writes[i]) begin
+        dma_writes[i].t_core_reset = now_ps();
+      end
+      foreach (dma_ar_queue[i]) begin
+        dma_ar_queue[i].t_core_reset = now_ps();
+      end
+      foreach (dma_aw_queue[i]) begin
+        dma_aw_queue[i].t_core_reset = now_ps();
+      end
+    endfunction
+
+    // The L1 caches and the next level's queue go down with the core reset
+    static function automatic void core_reset_model();
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          l1_reads[p][i].valid = 1'b0;
+        end
+        l1_current[p] = -1;
+      end
+      l1p_queue.delete();
+      l1d_queue.delete();
+      l1d_state.delete();
+      l1d_held.delete();
+      l1d_pending_writes.delete();
+      snoop_pending.delete();
+      core_reset();
+      way_sram = 4'b0000;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Traffic generators
+    // ------------------------------------------------------------------------
+    static function automatic logic [31:0] code_line(int i);
+      return CODE_BASE + 32'(128 * i);
+    endfunction
+
+    static function automatic logic [31:0] data_line(int i);
+      return DATA_BASE + 32'(128 * i);
+    endfunction
+
+    static function automatic logic [31:0] window_line(int q, int i);
+      return WINDOW_BASE + 32'(q * 32'h8000) + 32'(128 * i);
+    endfunction
+
+    // Bank b, set s, tag t: one line of the set that the bank serves
+    static function automatic logic [31:0] set_line(logic [31:0] base, int bank, int set, int t);
+      return base + 32'(t * SET_STRIDE) + 32'(set * 512) + 32'(bank * 128);
+    endfunction
+
+    static function automatic void l1d_write_row(logic [31:0] addr);
+      logic [31:0] a;
+      a = {addr[31:4], 4'b0};
+      void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+      void'(l1d_miss_write(a + 8, {random32(), random32()}, 8'hff));
+    endfunction
+
+    static function automatic void l1d_write_line(logic [31:0] addr);
+      for (int r = 0; r < 8; r++) begin
+        l1d_write_row(addr + 32'(16 * r));
+      end
+    endfunction
+
+    static function automatic logic [127:0] full_strobes(int beats);
+      logic [127:0] s;
+      s = '0;
+      for (int k = 0; k < beats; k++) begin
+        s[8*k +: 8] = 8'hff;
+      end
+      return s;
+    endfunction
+
+    static task automatic wait_queue_below(int n);
+      while (l1p_queue.size() > n || l1d_queue.size() > n) begin
+        @(posedge core_clk);
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Common steps of the runs
+    // ------------------------------------------------------------------------
+    static task automatic fill_window_lines(int q, int first, int n);
+      for (int i = first; i < first + n; i++) begin
+        dma_write(window_line(q, i), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      end
+      wait_dma_idle("window fill");
+    endtask
+
+    static task automatic read_lines_l1p(logic [31:0] base, int n);
+      for (int i = 0; i < n; i++) begin
+        l1p_queue.push_back(base + 32'(128 * i));
+      end
+    endtask
+
+    static task automatic check_l1_latency(int port, int bound, string what, inout longint worst, inout bit [1:0] phases);
+      if (last_latency[port] > worst) begin
+        worst = last_latency[port];
+      end
+      if (last_latency[port] > bound) begin
+        fail($sformatf("%s took %0d core cycles, more than %0d", what, last_latency[port], bound));
+      end
+    endtask
+
+    // One uncontended read, waited for; returns the latency and the accept parity
+    static task automatic single_read(int port, logic [31:0] addr, output longint latency, output int parity);
+      int done;
+      done = l1_done[port];
+      if (port == L1P) begin
+        l1p_queue.push_back(addr);
+      end else begin
+        void'(l1d_read(addr));
+      end
+      while (l1_done[port] == done) begin
+        @(posedge core_clk);
+      end
+      latency = last_latency[port];
+      parity  = int'((last_first_cycle[port] - latency) % 2);
+      if (port == L1D) begin
+        cycles(1);
+        l1d_evict(line_of(addr));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // stalls: mixed traffic with random delays on every handshake
+    // ------------------------------------------------------------------------
+    static task automatic run_stalls();
+      watchdog_ns = 500_000;
+      mem_ready_pct       = 60;
+      mem_latency_min     = 4;
+      mem_latency_spread  = 40;
+      mem_gap_pct         = 30;
+      l1p_gap_pct         = 30;
+      l1d_gap_pct         = 30;
+      l1_rsp_ready_pct    = '{70, 60};
+      dma_rready_pct      = 50;
+      snoop_delay_max     = 12;
+      l1d_capacity        = 8;
+      set_way_mode(4'b0100);
+      fill_window_lines(2, 128, 8);
+      fill_window_lines(2, 0, 8);
+      traffic_code_lines   = 96;
+      traffic_data_lines   = 320;
+      traffic_window_lines = 8;
+      traffic_dma_quarter  = 2;
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+        dma_traffic(2, 100000);
+      join_none
+      cycles(6000);
+      traffic_on = 1'b0;
+      wait_idle("traffic with stalls", 40000);
+      for (int i = 0; i < 8; i++) begin
+        dma_read(window_line(2, 128 + i), 16, 2'b01, 3'd3);
+        dma_read(window_line(2, i), 16, 2'b01, 3'd3);
+      end
+      wait_idle("DMA read back");
+      final_flush_check("stalls");
+      cfg_expect(REG_ID, 32'hffff_ffff, ID_VALUE);
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // hit_latency: uncontended hits to a running bank at both bank clock phases
+    // ------------------------------------------------------------------------
+    static task automatic run_hit_latency();
+      longint     worst;
+      longint     latency;
+      int         parity;
+      bit [1:0]   phases;
+      longint     by_phase [2];
+      watchdog_ns = 300_000;
+      read_lines_l1p(CODE_BASE, 4);
+      for (int b = 0; b < 4; b++) begin
+        void'(l1d_read(data_line(b)));
+      end
+      wait_idle("hit latency warm-up");
+      for (int b = 0; b < 4; b++) begin
+        l1d_evict(line_of(data_line(b)));
+      end
+      worst    = 0;
+      phases   = 2'b00;
+      by_phase = '{0, 0};
+      for (int port = 0; port < 2; port++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int i = 0; i < 6; i++) begin
+            cycles(random_below(3));
+            single_read(port, port == L1P ? code_line(b) : data_line(b), latency, parity);
+            phases[parity] = 1'b1;
+            if (latency > by_phase[parity]) begin
+              by_phase[parity] = latency;
+            end
+            if (latency > worst) begin
+              worst = latency;
+            end
+          end
+        end
+      end
+      wait_idle("hit latency");
+      if (phases != 2'b11) begin
+        fail($sformatf("hits reached only bank phase set %b", phases));
+      end
+      $display("hit latency by accept parity: %0d and %0d core cycles", by_phase[0], by_phase[1]);
+      $display("FIGURE hit_latency_cycles %0d", worst);
+      if (worst > 16) begin
+        fail($sformatf("an uncontended hit took %0d core cycles, more than 16", worst));
+      end
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // stopped_bank: hits, writes, DMA and cache operations to stopped banks
+    // ------------------------------------------------------------------------
+    // A stopped bank may take up to three bank cycles for its first tag read, one
+    // more bank cycle than a running one, so its first beat may come at 17.
+    static task automatic run_stopped_bank();
+      longint      worst;
+      longint      latency;
+      int          parity;
+      logic [31:0] status;
+      watchdog_ns = 400_000;
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 128, 4);
+      read_lines_l1p(CODE_BASE, 4);
+      wait_idle("stopped bank warm-up");
+      worst = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int b = 0; b < 4; b++) begin
+          cycles(80 + round);
+          cfg_read(REG_STATUS, status, RESP_OKAY);
+          if (status[12:9] != 4'b0000) begin
+            fail($sformatf("bank clocks %b still running after 40 idle bank cycles", status[12:9]));
+          end
+          single_read(L1P, code_line(b), latency, parity);
+          if (latency > worst) begin
+            worst = latency;
+          end
+          if (latency > 17) begin
+            fail($sformatf("hit to stopped bank %0d took %0d core cycles", b, latency));
+          end
+        end
+      end
+      $display("FIGURE stopped_hit_latency_cycles %0d", worst);
+
+      // Writes, DMA and a cache operation each wake the banks
+      cycles(80);
+      l1d_write_line(data_line(3));
+      wait_idle("write to stopped banks");
+      cycles(80);
+      void'(l1d_read(data_line(3)));
+      wait_idle("read after write");
+      cycles(80);
+      dma_write(window_line(3, 129), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      wait_idle("DMA write to a stopped bank");
+      cycles(80);
+      dma_read(window_line(3, 129), 16, 2'b01, 3'd3);
+      dma_read(window_line(3, 130) + 32, 4, 2'b10, 3'd3);
+      wait_idle("DMA read from a stopped bank");
+      cycles(80);
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[12:9] != 4'b0000) begin
+        fail($sformatf("bank clocks %b running before the cache operation", status[12:9]));
+      end
+      final_flush_check("stopped bank");
+      cycles(80);
+      read_lines_l1p(CODE_BASE, 8);
+      wait_idle("restart after flush");
+      check_err_log_clear();
+    endtask
+
+    static task automatic l1_traffic();
+      while (traffic_on) begin
+        if (l1p_queue.size() < 2) begin
+          l1p_queue.push_back(code_line(random_below(traffic_code_lines)));
+        end
+        if (l1d_queue.size() < 4) begin
+          int          choice;
+          logic [31:0] a;
+          choice = random_below(100);
+          a = data_line(random_below(traffic_data_lines));
+          if (traffic_dma_quarter >= 0 && chance(30)) begin
+            a = window_line(traffic_dma_quarter, random_below(traffic_window_lines) + (chance(30) ? 128 : 0));
+          end
+          if (chance(traffic_far_pct)) begin
+            // Streams through a region larger than the cache: refills and dirty victims
+            far_next = (far_next + 1) % 2048;
+            if (chance(50)) begin
+              l1d_write_line(FAR_BASE + 32'(128 * far_next));
+            end else begin
+              void'(l1d_read(FAR_BASE + 32'(128 * far_next)));
+            end
+          end else if (choice < traffic_l1d_writes_pct) begin
+            if (!l1d_local_write(a + 32'(8 * random_below(16)), {random32(), random32()}, 8'(random32()))) begin
+              l1d_write_row(a + 32'(16 * random_below(8)));
+            end
+          end else begin
+            void'(l1d_read(a));
+          end
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic dma_traffic(int q, int bursts);
+      for (int n = 0; n < bursts && traffic_on; n++) begin
+        int line;
+        while (dma_ar_queue.size() + dma_aw_queue.size() > 3) begin
+          @(posedge core_clk);
+        end
+        if (chance(50)) begin
+          line = 128 + random_below(traffic_window_lines);
+          dma_write(window_line(q, line), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        end else begin
+          line = chance(50) ? 128 + random_below(traffic_window_lines) : random_below(traffic_window_lines);
+          dma_read(window_line(q, line), 16, 2'b01, 3'd3);
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // core_reset: core reset in mid-traffic, at both bank clock phases
+    // ------------------------------------------------------------------------
+    static task automatic run_core_reset();
+      logic [31:0] status;
+      int          reads_before;
+      watchdog_ns = 600_000;
+      for (int round = 0; round < 2; round++) begin
+        set_way_mode(4'b1000);
+        fill_window_lines(3, 128, traffic_window_lines);
+        fill_window_lines(3, 0, traffic_window_lines);
+        traffic_dma_quarter = 3;
+        traffic_on = 1'b1;
+        fork
+          l1_traffic();
+          dma_traffic(3, 1000);
+        join_none
+        cycles(600);
+
+        // Configuration read outstanding across the reset
+        fork
+          begin
+            logic [31:0] data;
+            logic [1:0]  resp;
+            cfg_access(1'b0, REG_STATUS, '0, data, resp);
+          end
+        join_none
+        while (dma_reads.size() == 0 || dma_writes.size() == 0) begin
+          @(posedge core_clk);
+        end
+        traffic_on = 1'b0;
+        core_reset_pulse(6, round == 1);
+
+        // First cycle after the reset: one read on each L1 port and a DMA access.
+        // The second round offers the L1P read a cycle later, at the other bank phase.
+        reads_before = mem_reads_total;
+        void'(l1d_read(data_line(0)));
+        dma_read(window_line(3, 128), 16, 2'b01, 3'd3);
+        if (round == 1) begin
+          @(posedge core_clk);
+          #0.2;
+        end
+        l1p_queue.push_back(code_line(1));
+        wait_idle("first accesses after the core reset");
+        if (mem_reads_total < reads_before + 2) begin
+          fail("reads after the core reset were served without refills");
+        end
+        while (cfg_busy) begin
+          @(posedge core_clk);
+        end
+        cfg_expect(REG_WAY_MODE, 32'hf, 32'h0);
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        if (status[8:0] != 0) begin
+          fail($sformatf("STATUS %h after the core reset", status));
+        end
+        check_err_log_clear();
+      end
+
+      // Traffic resumes and the image holds
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 128, 8);
+      traffic_window_lines = 8;
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+        dma_traffic(3, 20);
+      join_none
+      cycles(1500);
+      traffic_on = 1'b0;
+      wait_idle("traffic after the core reset");
+      final_flush_check("core reset");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // cfg_reset: registers, SLVERR cases and a configuration reset mid-operation
+    // ------------------------------------------------------------------------
+    static task automatic run_cfg_reset();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [1:0]  resp;
+      watchdog_ns = 500_000;
+
+      // Register map
+      cfg_expect(REG_ID, 32'hffff_ffff, ID_VALUE);
+      cfg_write(REG_ID, 32'h1234_5678, RESP_OKAY);
+      cfg_expect(REG_ID, 32'hffff_ffff, ID_VALUE);
+      cfg_expect(REG_WAY_MODE, 32'hffff_ffff, 32'h0);
+      cfg_expect(REG_CACHE_OP, 32'hffff_ffff, 32'h0);
+      cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
+      cfg_read(12'h014, data, RESP_DECERR);
+      cfg_read(12'h7fc, data, RESP_DECERR);
+      cfg_write(12'h018, 32'hffff_ffff, RESP_DECERR);
+      cfg_write(REG_STATUS, 32'hffff_ffff, RESP_OKAY);
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
+
+      // Dirty lines in every way, then a way change that has work to do
+      traffic_on = 1'b1;
+      traffic_data_lines = 256;
+      fork
+        l1_traffic();
+      join_none
+      cycles(1500);
+      // The next level answers slowly so the way change is still sweeping when
+      // the configuration reset arrives
+      mem_ready_pct = 10;
+      way_uncertain = 4'b0100;
+      cfg_write(REG_WAY_MODE, 32'h4, RESP_OKAY);
+      cfg_access(1'b1, REG_CACHE_OP, 32'h22, data, resp);
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[6] && resp != RESP_SLVERR) begin
+        fail($sformatf("CACHE_OP during a way change answered %0d", resp));
+      end
+      cfg_access(1'b1, REG_WAY_MODE, 32'h0, data, resp);
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[6] && resp != RESP_SLVERR) begin
+        fail($sformatf("WAY_MODE write during a way change answered %0d", resp));
+      end
+      if (!status[6]) begin
+        fail("the way change ended before the configuration reset could meet it");
+      end
+
+      // Configuration reset during the change; the change carries on
+      @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b1;
+      cfg_read(REG_ID, data, RESP_OKAY);
+      if (data != ID_VALUE) begin
+        fail($sformatf("first read after the configuration reset returned %h", data));
+      end
+      cfg_expect(REG_WAY_MODE, 32'hf, 32'h4);
+      mem_ready_pct = 100;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[7:4] != 0 || status[8]);
+      forget(WINDOW_BASE + 32'h1_0000, WINDOW_BASE + 32'h1_7fff);
+      way_sram = 4'b0100;
+      way_uncertain = 4'b0000;
+      if (status[3:0] != 4'b0100) begin
+        fail($sformatf("STATUS %h after the way change", status));
+      end
+
+      // Reset with a write in flight: the write is lost or done, never half done
+      fork
+        cfg_access(1'b1, REG_CACHE_OP, 32'h000000f1, data, resp);
+      join_none
+      @(posedge cfg_clk);
+      @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b0;
+      repeat (2) @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b1;
+      while (cfg_busy) begin
+        @(posedge cfg_clk);
+      end
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[8]);
+      cfg_expect(REG_WAY_MODE, 32'hf, 32'h4);
+
+      // A cache operation while busy answers SLVERR
+      cfg_write(REG_CACHE_OP, 32'h000000b1, RESP_OKAY);
+      cfg_access(1'b1, REG_CACHE_OP, 32'h000000b1, data, resp);
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[8] && resp != RESP_SLVERR) begin
+        fail($sformatf("CACHE_OP while busy answered %0d", resp));
+      end
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[8]);
+      traffic_on = 1'b0;
+      wait_idle("configuration reset traffic");
+      set_way_mode(4'b0000);
+      final_flush_check("configuration reset");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // dma_reset: DMA reset with dma_clk stopped mid-burst under L1 traffic
+    // ------------------------------------------------------------------------
+    static task automatic run_dma_reset();
+      int done_before;
+      watchdog_ns = 600_000;
+      set_way_mode(4'b1100);
+      fill_window_lines(2, 128, 16);
+      fill_window_lines(2, 0, 16);
+      traffic_dma_quarter = 2;
+      traffic_window_lines = 16;
+      for (int round = 0; round < 2; round++) begin
+        traffic_on = 1'b1;
+        fork
+          l1_traffic();
+          dma_traffic(2, 1000);
+        join_none
+        cycles(500);
+        while (dma_reads.size() == 0 || dma_writes.size() == 0 || !dma_wvalid) begin
+          @(posedge core_clk);
+        end
+        @(negedge dma_clk);
+        dma_clock_on = 1'b0;
+        traffic_on = 1'b0;
+        cycles(3);
+        #0.7;
+        dma_rst_n = 1'b0;
+        dma_master_reset = 1'b1;
+        dma_reset_master();
+        dma_arvalid = 1'b0;
+        dma_awvalid = 1'b0;
+        dma_wvalid  = 1'b0;
+        dma_rready  = 1'b0;
+        dma_bready  = 1'b0;
+
+        // Core side carries on while the DMA domain is down
+        traffic_on = 1'b1;
+        fork
+          l1_traffic();
+        join_none
+        done_before = l1_done[L1P] + l1_done[L1D];
+        cycles(round == 0 ? 600 : 60);
+        if (l1_done[L1P] + l1_done[L1D] == done_before) begin
+          fail("no L1 read completed while the DMA domain was in reset");
+        end
+        traffic_on = 1'b0;
+        cycles(2);
+        dma_clock_on = 1'b1;
+        repeat (3) @(posedge dma_clk);
+        #2;
+        dma_rst_n = 1'b1;
+        dma_master_reset = 1'b0;
+
+        // First cycle after the reset
+        dma_read(window_line(2, 3), 16, 2'b01, 3'd3);
+        dma_write(window_line(2, 131), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        wait_idle("first DMA accesses after the DMA reset");
+      end
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+        dma_traffic(2, 40);
+      join_none
+      cycles(1500);
+      traffic_on = 1'b0;
+      wait_idle("traffic after the DMA reset");
+      for (int i = 0; i < 16; i++) begin
+        dma_read(window_line(2, 128 + i), 16, 2'b01, 3'd3);
+        dma_read(window_line(2, i), 16, 2'b01, 3'd3);
+      end
+      wait_idle("DMA read back");
+      final_flush_check("DMA reset");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // way_change: mode changes under traffic, window accesses and their errors
+    // ------------------------------------------------------------------------
+    static task automatic run_way_change();
+      int errors_before;
+      watchdog_ns = 800_000;
+      traffic_data_lines = 512;
+      traffic_code_lines = 128;
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+      join_none
+      cycles(2500);
+
+      // Way 3 to SRAM while dirty lines sit in it and reads of the quarter wait
+      fork
+        begin
+          cycles(6);
+          l1p_queue.push_back(window_line(3, 140));
+          void'(l1d_read(window_line(3, 141)));
+        end
+      join_none
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 128, 8);
+      fill_window_lines(3, 0, 8);
+      traffic_dma_quarter = 3;
+      traffic_window_lines = 8;
+      fork
+        dma_traffic(3, 30);
+      join_none
+      cycles(1500);
+
+      // Errors for quarters still in cache mode
+      traffic_on = 1'b0;
+      wait_idle("traffic before the error cases", 40000);
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      void'(l1d_miss_write(window_line(1, 6), 64'h5555_aaaa_5555_aaaa, 8'hff));
+      l1p_queue.push_back(window_line(1, 5));
+      void'(l1d_read(window_line(0, 7)));
+      dma_read(window_line(1, 9), 16, 2'b01, 3'd3);
+      dma_write(window_line(2, 9), 4, 2'b01, 3'd3, random_line(), full_strobes(4));
+      wait_idle("window errors", 40000);
+      if (l1_errors[L1P] + l1_errors[L1D] < errors_before + 2) begin
+        fail("reads of cache-mode quarters were not answered with errors");
+      end
+
+      // Back to cache, then ways 0 and 1 to SRAM, all under traffic
+      traffic_dma_quarter = -1;
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+      join_none
+      set_way_mode(4'b0000);
+      cycles(1000);
+      set_way_mode(4'b0011);
+      fill_window_lines(0, 128, 4);
+      fill_window_lines(1, 0, 4);
+      dma_read(window_line(0, 130), 16, 2'b10, 3'd3);
+      l1p_queue.push_back(window_line(0, 129));
+      cycles(1000);
+      traffic_on = 1'b0;
+      wait_idle("traffic after the changes", 40000);
+      final_flush_check("way change");
+      set_way_mode(4'b0000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // dma: bursts, outstanding limits, snoops, snoop history and SLVERR
+    // ------------------------------------------------------------------------
+    static task automatic run_dma();
+      int          snoops_before;
+      int          x;
+      logic [31:0] a;
+      watchdog_ns = 600_000;
+      set_way_mode(4'b1100);
+      fill_window_lines(2, 128, 16);
+      fill_window_lines(2, 0, 16);
+      fill_window_lines(3, 128, 8);
+
+      // Every burst shape inside a line
+      for (int i = 0; i < 24; i++) begin
+        int len;
+        len = 1 + random_below(16);
+        a = window_line(2 + random_below(2), 128 + random_below(8));
+        a = a + 32'(8 * random_below(17 - len));
+        dma_read(a, len, 2'b01, 3'd3);
+        a = window_line(2, 128 + random_below(16));
+        case (random_below(4))
+          0: dma_read(a + 32'(8 * random_below(16)), 2, 2'b10, 3'd3);
+          1: dma_read(a + 32'(8 * random_below(16)), 4, 2'b10, 3'd3);
+          2: dma_read(a + 32'(8 * random_below(16)), 8, 2'b10, 3'd3);
+          default: dma_read(a + 32'(8 * random_below(16)), 16, 2'b10, 3'd3);
+        endcase
+        len = 1 + random_below(16);
+        a = window_line(2, 128 + random_below(16));
+        a = a + 32'(8 * random_below(17 - len));
+        begin
+          logic [127:0] strb;
+          strb = '0;
+          for (int k = 0; k < 16; k++) begin
+            strb[8*k +: 8] = chance(70) ? 8'hff : 8'(random32());
+          end
+          dma_write(a, len, chance(70) ? 2'b01 : 2'b10, 3'd3, random_line(), strb);
+        end
+      end
+      wait_idle("DMA burst shapes");
+
+      // Eight reads and four writes pile up behind RREADY and BREADY held low
+      dma_rready_hold = 1;
+      dma_bready_hold = 1;
+      for (int i = 0; i < 10; i++) begin
+        dma_read(window_line(2, 128 + i), 16, 2'b01, 3'd3);
+      end
+      for (int i = 0; i < 6; i++) begin
+        dma_write(window_line(3, 128 + i), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      end
+      repeat (600) @(posedge dma_clk);
+      if (dma_max_reads < 8 || dma_max_writes < 4) begin
+        fail($sformatf("DMA port took %0d read and %0d write bursts, not 8 and 4", dma_max_reads, dma_max_writes));
+      end
+      dma_rready_hold = 0;
+      dma_bready_hold = 0;
+      wait_idle("DMA outstanding limits");
+
+      // Snoops: dirty L1D data reaches the DMA read, a DMA write invalidates L1D
+      for (int i = 0; i < 4; i++) begin
+        void'(l1d_read(window_line(2, i)));
+        void'(l1d_read(window_line(2, 130 + i)));
+      end
+      wait_idle("L1D fills of window lines");
+      for (int i = 0; i < 4; i++) begin
+        void'(l1d_local_write(window_line(2, i) + 32'(8 * i), {random32(), random32()}, 8'hff));
+      end
+      for (int i = 0; i < 4; i++) begin
+        dma_read(window_line(2, i), 16, 2'b01, 3'd3);
+        dma_write(window_line(2, 130 + i) + 16, 4, 2'b01, 3'd3, random_line(), full_strobes(4));
+      end
+      wait_idle("DMA snoops");
+      for (int i = 0; i < 4; i++) begin
+        if (l1d_line_state(line_of(window_line(2, 130 + i))) != ST_ABSENT) begin
+          fail($sformatf("L1D still holds %h after a DMA write", window_line(2, 130 + i)));
+        end
+      end
+
+      // Snoop history: a repeated read of a line that L1D does not hold is not
+      // snooped. The L1D read first clears any record the line may have.
+      x = line_of(window_line(2, 140));
+      void'(l1d_read(window_line(2, 140)));
+      wait_idle("L1D read before the history check");
+      l1d_evict(x);
+      snoops_before = snoop_count.exists(x) ? snoop_count[x] : 0;
+      dma_read(window_line(2, 140), 16, 2'b01, 3'd3);
+      wait_idle("first snooped read");
+      dma_read(window_line(2, 140), 8, 2'b01, 3'd3);
+      wait_idle("repeated read");
+      if (!snoop_count.exists(x) || snoop_count[x] != snoops_before + 1) begin
+        fail($sformatf("line %h was snooped %0d times for two reads", window_line(2, 140),
+                       snoop_count.exists(x) ? snoop_count[x] - snoops_before : 0));
+      end
+
+      // An L1D read removes the record, so the next DMA read snoops again
+      void'(l1d_read(window_line(2, 140)));
+      wait_idle("L1D read of a recorded line");
+      dma_read(window_line(2, 140), 16, 2'b01, 3'd3);
+      wait_idle("read after the L1D read");
+      if (snoop_count[x] != snoops_before + 2) begin
+        fail($sformatf("line %h was not snooped after an L1D read", window_line(2, 140)));
+      end
+
+      // SLVERR cases
+      dma_slverr = 0;
+      dma_read(window_line(2, 5), 4, 2'b01, 3'd2);
+      dma_read(window_line(2, 5), 4, 2'b00, 3'd3);
+      dma_read(window_line(2, 5) + 120, 2, 2'b01, 3'd3);
+      dma_read(window_line(2, 5), 17, 2'b01, 3'd3);
+      dma_read(DATA_BASE, 4, 2'b01, 3'd3);
+      dma_read(window_line(0, 5), 4, 2'b01, 3'd3);
+      dma_write(window_line(2, 140), 4, 2'b00, 3'd3, random_line(), full_strobes(4));
+      dma_write(window_line(2, 140) + 112, 4, 2'b01, 3'd3, random_line(), full_strobes(4));
+      dma_write(window_line(1, 140), 4, 2'b01, 3'd3, random_line(), full_strobes(4));
+      dma_write(CODE_BASE, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+      dma_write(window_line(2, 141), 4, 2'b01, 3'd1, random_line(), full_strobes(4));
+      wait_idle("DMA SLVERR cases");
+      if (dma_slverr < 4 + 4 + 2 + 17 + 4 + 4 + 5) begin
+        fail($sformatf("only %0d SLVERR beats and responses", dma_slverr));
+      end
+
+      // Read back every line touched
+      for (int i = 0; i < 16; i++) begin
+        dma_read(window_line(2, 128 + i), 16, 2'b01, 3'd3);
+        dma_read(window_line(2, i), 16, 2'b10, 3'd3);
+      end
+      for (int i = 0; i < 8; i++) begin
+        dma_read(window_line(3, 128 + i), 16, 2'b01, 3'd3);
+      end
+      wait_idle("DMA read back");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // write_merge: merging, pairing into rows and ordering against reads and DMA
+    // ------------------------------------------------------------------------
+    static task automatic run_write_merge();
+      logic [31:0] a;
+      watchdog_ns = 500_000;
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 0, 8);
+
+      // Same beat twice, the later bytes win; partial strobes merge; empty strobes do nothing
+      for (int i = 0; i < 16; i++) begin
+        a = data_line(i) + 32'(8 * random_below(16));
+        void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+        void'(l1d_miss_write(a, {random32(), random32()}, 8'(random32())));
+        void'(l1d_miss_write(a ^ 32'h8, {random32(), random32()}, 8'h00));
+        void'(l1d_miss_write(a ^ 32'h8, {random32(), random32()}, 8'(random32())));
+        if (chance(50)) begin
+          void'(l1d_read(data_line(i)));
+        end
+      end
+      wait_idle("merged writes");
+
+      // Rows completed by two beats, and reads right behind them
+      for (int i = 16; i < 48; i++) begin
+        l1d_write_line(data_line(i));
+        if (i % 3 == 0) begin
+          void'(l1d_read(data_line(i)));
+        end
+      end
+      wait_idle("paired rows");
+      for (int i = 0; i < 48; i++) begin
+        void'(l1d_read(data_line(i)));
+        if (l1d_queue.size() > 8) begin
+          wait_queue_below(4);
+        end
+      end
+      wait_idle("read back");
+
+      // Store then DMA on one window line
+      for (int i = 0; i < 8; i++) begin
+        a = window_line(3, i) + 32'(8 * random_below(16));
+        void'(l1d_miss_write(a, {random32(), random32()}, 8'(random32())));
+        while (l1d_queue.size() > 0 || l1d_req_valid) begin
+          @(posedge core_clk);
+        end
+        if (i % 2 == 0) begin
+          dma_read(window_line(3, i), 16, 2'b01, 3'd3);
+        end else begin
+          dma_write({a[31:4], 4'b0}, 2, 2'b01, 3'd3, random_line(), {112'h0, 8'h0f, 8'hf0});
+          dma_read(window_line(3, i), 16, 2'b01, 3'd3);
+        end
+      end
+      wait_idle("store then DMA");
+      for (int i = 0; i < 8; i++) begin
+        void'(l1d_read(window_line(3, i)));
+      end
+      wait_idle("window read back");
+      final_flush_check("write merge");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // miss_storm: review cases on misses, victims, credits and acceptance
+    // ------------------------------------------------------------------------
+    static task automatic run_miss_storm();
+      longint      accepted [$];
+      longint      worst_gap;
+      int          done_before;
+      logic [31:0] a;
+      watchdog_ns = 800_000;
+
+      // Eight misses on bank 0, every victim dirty
+      for (int s = 0; s < 8; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          l1d_write_line(set_line(DATA_BASE, 0, s, t));
+        end
+        wait_queue_below(16);
+      end
+      wait_idle("dirty sets of bank 0");
+      cycles(40);
+      for (int s = 0; s < 8; s++) begin
+        if (s % 2 == 0) begin
+          l1p_queue.push_back(set_line(FAR_BASE, 0, s, 0));
+        end else begin
+          void'(l1d_read(set_line(FAR_BASE, 0, s, 0)));
+        end
+      end
+      wait_idle("miss storm");
+      if (mem_writes_total < 8) begin
+        fail($sformatf("miss storm wrote back %0d victims, expected 8", mem_writes_total));
+      end
+
+      // A read right behind the miss that evicts its dirty line
+      a = set_line(DATA_BASE, 1, 9, 0);
+      for (int t = 0; t < 4; t++) begin
+        l1d_write_line(set_line(DATA_BASE, 1, 9, t));
+      end
+      wait_idle("dirty set 9");
+      for (int t = 0; t < 4; t++) begin
+        l1p_queue.push_back(set_line(FAR_BASE, 1, 9, t));
+        void'(l1d_read(set_line(DATA_BASE, 1, 9, t)));
+      end
+      wait_idle("reads overtaking victims");
+
+      // Back-to-back writes to two ways of one set keep both dirty bits
+      for (int t = 0; t < 4; t++) begin
+        l1p_queue.push_back(set_line(FAR_BASE, 2, 10, t));
+      end
+      wait_idle("set 10 filled");
+      for (int r = 0; r < 8; r++) begin
+        for (int t = 0; t < 2; t++) begin
+          l1d_write_row(set_line(FAR_BASE, 2, 10, t) + 32'(16 * r));
+        end
+      end
+      wait_idle("writes to two ways");
+      for (int t = 4; t < 8; t++) begin
+        l1p_queue.push_back(set_line(FAR_BASE, 2, 10, t));
+      end
+      wait_idle("set 10 replaced");
+      for (int t = 0; t < 2; t++) begin
+        if (!mem_line_writes.exists(line_of(set_line(FAR_BASE, 2, 10, t)))) begin
+          fail($sformatf("dirty line %h was replaced without a write-back", set_line(FAR_BASE, 2, 10, t)));
+        end
+      end
+
+      // Acceptance of a stream of L2 hits, and each line in 16 core cycles
+      for (int i = 0; i < 8; i++) begin
+        l1p_queue.push_back(code_line(i));
+      end
+      wait_idle("code lines");
+      l1_contiguous = 1'b1;
+      accepted.delete();
+      fork
+        begin
+          int n;
+          n = 0;
+          while (n < 8) begin
+            @(posedge core_clk);
+            if (l1p_req_valid && l1p_req_ready) begin
+              accepted.push_back(cycle);
+              n++;
+            end
+          end
+        end
+      join_none
+      for (int i = 0; i < 8; i++) begin
+        l1p_queue.push_back(code_line(i));
+      end
+      wait_idle("hit stream");
+      l1_contiguous = 1'b0;
+      worst_gap = 0;
+      for (int i = 1; i < accepted.size(); i++) begin
+        if (accepted[i] - accepted[i - 1] > worst_gap) begin
+          worst_gap = accepted[i] - accepted[i - 1];
+        end
+      end
+      $display("FIGURE miss_accept_interval_cycles %0d", worst_gap);
+      if (accepted.size() == 8 && worst_gap > 2) begin
+        fail($sformatf("a stream of eight L1 misses was accepted with a gap of %0d core cycles", worst_gap));
+      end
+
+      // Four banks answer one port that stalls for 60 cycles; other ports go on
+      for (int b = 0; b < 4; b++) begin
+        void'(l1d_read(data_line(b)));
+      end
+      wait_idle("L1D lines");
+      for (int b = 0; b < 4; b++) begin
+        l1d_evict(line_of(data_line(b)));
+      end
+      l1_hold_ready[L1D] = 1;
+      for (int b = 0; b < 4; b++) begin
+        void'(l1d_read(data_line(b)));
+      end
+      cycles(4);
+      done_before = l1_done[L1P];
+      read_lines_l1p(CODE_BASE, 4);
+      cycles(120);
+      if (l1_done[L1P] < done_before + 4) begin
+        fail("L1P reads stopped while the L1D port stalled");
+      end
+      l1_hold_ready[L1D] = 0;
+      wait_idle("L1D stall");
+
+      // DMA reads from all four banks with RREADY held low
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 128, 4);
+      dma_rready_hold = 1;
+      for (int i = 0; i < 4; i++) begin
+        dma_read(window_line(3, 128 + i), 16, 2'b01, 3'd3);
+      end
+      done_before = l1_done[L1P];
+      read_lines_l1p(CODE_BASE, 4);
+      repeat (120) @(posedge dma_clk);
+      if (l1_done[L1P] < done_before + 4) begin
+        fail("L1P reads stopped while DMA read data was held");
+      end
+      dma_rready_hold = 0;
+      wait_idle("DMA stall");
+      final_flush_check("miss storm");
+      check_err_log_clear();
+    endtask
+
+    static task automatic run_races();
+      int            x;
+      logic [31:0]   a;
+      logic [1023:0] d;
+      watchdog_ns = 500_000;
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 0, 16);
+      fill_window_lines(3, 128, 16);
+
+      // L1D read accepted just after the snoop of a DMA read: no history record
+      for (int i = 0; i < 4; i++) begin
+        a = window_line(3, i);
+        race_line = line_of(a);
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("DMA read racing an L1D read");
+        void'(l1d_local_write(a + 32'(8 * i), {random32(), random32()}, 8'hff));
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("DMA read after the race");
+      end
+
+      // L1D read accepted just after the snoop of a DMA write: it sees the write
+      for (int i = 0; i < 4; i++) begin
+        a = window_line(3, 130 + i);
+        d = random_line();
+        void'(l1d_read(a));
+        wait_idle("L1D holds the line");
+        race_line = line_of(a);
+        dma_write(a, 16, 2'b01, 3'd3, d, full_strobes(16));
+        wait_idle("DMA write racing an L1D read");
+        if (l1d_line_state(line_of(a)) != ST_CLEAN || l1d_data[line_of(a)] != d) begin
+          fail($sformatf("L1D read of %h after the snoop of a DMA write missed the write", a));
+        end
+        l1d_evict(line_of(a));
+      end
+
+      // DMA read sent while an L1D read of the line is in flight
+      for (int i = 0; i < 4; i++) begin
+        a = window_line(3, 4 + i);
+        void'(l1d_read(a));
+        while (l1d_line_state(line_of(a)) != ST_FILLING) begin
+          @(posedge core_clk);
+        end
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("DMA read behind an L1D fill");
+      end
+
+      // Partial DMA write over dirty L1D data
+      for (int i = 0; i < 4; i++) begin
+        logic [127:0] strb;
+        a = window_line(3, 8 + i);
+        void'(l1d_read(a));
+        wait_idle("L1D fill");
+        for (int k = 0; k < 16; k += 3) begin
+          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'(random32())));
+        end
+        for (int k = 0; k < 16; k++) begin
+          strb[8*k +: 8] = 8'(random32());
+        end
+        dma_write(a, 16, 2'b01, 3'd3, random_line(), strb);
+        wait_idle("partial DMA write");
+        dma_read(a, 16, 2'b10, 3'd3);
+        void'(l1d_read(a));
+        wait_idle("read back");
+      end
+
+      // Store then DMA read and DMA write on one line
+      for (int i = 0; i < 4; i++) begin
+        a = window_line(3, 12 + i) + 32'(8 * i);
+        void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+        while (l1d_queue.size() > 0 || l1d_req_valid) begin
+          @(posedge core_clk);
+        end
+        dma_read(window_line(3, 12 + i), 16, 2'b01, 3'd3);
+        void'(l1d_miss_write(a + 8, {random32(), random32()}, 8'hff));
+        while (l1d_queue.size() > 0 || l1d_req_valid) begin
+          @(posedge core_clk);
+        end
+        dma_write(a, 2, 2'b01, 3'd3, random_line(), {112'h0, 16'hff00});
+        wait_idle("store then DMA");
+        void'(l1d_read(window_line(3, 12 + i)));
+        wait_idle("read back");
+      end
+
+      // Snoop history records only lines that L1D does not hold
+      x = line_of(window_line(3, 150));
+      dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
+      dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
+      wait_idle("history");
+      if (!snoop_count.exists(x) || snoop_count[x] != 1) begin
+        fail($sformatf("two DMA reads of a line that L1D never held were snooped %0d times",
+                       snoop_count.exists(x) ? snoop_count[x] : 0));
+      end
+      void'(l1d_read(window_line(3, 150)));
+      wait_idle("history cleared");
+      void'(l1d_local_write(window_line(3, 150) + 40, 64'h1111_2222_3333_4444, 8'hff));
+      dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
+      wait_idle("history after an L1D read");
+
+      // Tag state after reset: nothing hits, dirty data is gone
+      l1d_write_line(data_line(5));
+      wait_idle("dirty line before reset");
+      core_reset_pulse(4, 1'b0);
+      x = mem_reads_total;
+      void'(l1d_read(data_line(5)));
+      l1p_queue.push_back(code_line(5));
+      wait_idle("reads after reset");
+      if (mem_reads_total != x + 2) begin
+        fail($sformatf("%0d refills for two reads after the core reset", mem_reads_total - x));
+      end
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // workload: sustained full-row traffic on all four banks
+    // ------------------------------------------------------------------------
+    static task automatic run_workload();
+      longint t_start;
+      longint t_end;
+      longint mbyte_per_s;
+      logic [31:0] status;
+      watchdog_ns = 900_000;
+      set_way_mode(4'b1100);
+      fill_window_lines(2, 128, 16);
+      fill_window_lines(3, 128, 16);
+      fill_window_lines(2, 0, 8);
+      read_lines_l1p(CODE_BASE, 64);
+      for (int i = 0; i < 64; i++) begin
+        void'(l1d_read(data_line(i)));
+        wait_queue_below(8);
+      end
+      wait_idle("workload warm-up");
+
+      // Measurement window
+      traffic_on = 1'b1;
+      traffic_code_lines = 64;
+      traffic_data_lines = 160;
+      traffic_window_lines = 16;
+      traffic_dma_quarter = 2;
+      traffic_far_pct = 8;
+      fork
+        l1_traffic();
+        dma_traffic(2, 100000);
+        dma_traffic(3, 100000);
+      join_none
+      cycles(200);
+      count_bytes = 0;
+      counting = 1'b1;
+      t_start = now_ps();
+      cycles(4000);
+      counting = 1'b0;
+      t_end = now_ps();
+      mbyte_per_s = count_bytes * 1000000 / (t_end - t_start);
+      $display("counted %0d bytes in %0d ns", count_bytes, (t_end - t_start) / 1000);
+      $display("FIGURE bank_mbyte_per_s %0d", mbyte_per_s);
+
+      // Banks stop when idle and restart under traffic
+      traffic_on = 1'b0;
+      wait_idle("workload window");
+      cycles(80);
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[12:9] != 4'b0000) begin
+        fail($sformatf("bank clocks %b still running after the traffic stopped", status[12:9]));
+      end
+      traffic_on = 1'b1;
+      fork
+        l1_traffic();
+        dma_traffic(2, 100000);
+      join_none
+      cycles(800);
+
+      // DMA domain reset and stopped mid-burst while L1 traffic runs
+      while (dma_reads.size() == 0 || !dma_wvalid) begin
+        @(posedge core_clk);
+      end
+      @(negedge dma_clk);
+      dma_clock_on = 1'b0;
+      #0.7;
+      dma_rst_n = 1'b0;
+      dma_master_reset = 1'b1;
+      dma_reset_master();
+      dma_arvalid = 1'b0;
+      dma_awvalid = 1'b0;
+      dma_wvalid  = 1'b0;
+      dma_rready  = 1'b0;
+      dma_bready  = 1'b0;
+      cycles(500);
+      dma_clock_on = 1'b1;
+      repeat (3) @(posedge dma_clk);
+      #2;
+      dma_rst_n = 1'b1;
+      dma_master_reset = 1'b0;
+      fork
+        dma_traffic(3, 100000);
+      join_none
+      cycles(1000);
+      traffic_on = 1'b0;
+      wait_idle("workload end");
+      final_flush_check("workload");
+      check_err_log_clear();
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // cfg_clk toggles on every core_clk rising edge, so its rising edges fall on
+  // every other core_clk rising edge as the chip divider gives them.
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin : dma_clock
+    #1.3;
+    forever begin
+      #(dma_period / 2.0);
+      if (dma_clock_on) begin
+        dma_clk = ~dma_clk;
+      end else begin
+        dma_clk = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin : watchdog
+    do begin
+      #1000;
+    end while (bench::now_ps() / 1000 < watchdog_ns);
+    bench::fail($sformatf("watchdog after %0d ns", watchdog_ns));
+    bench::finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // L1 program cache
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : l1p_agent
+    if (monitors_on && core_rst_n) begin
+      if (l1p_req_valid && l1p_req_ready) begin
+        bench::l1_accept(L1P, int'(l1p_req_id), l1p_req_addr);
+        void'(l1p_queue.pop_front());
+        l1p_req_valid <= 1'b0;
+      end
+      if (l1p_rsp_valid && l1p_rsp_ready) begin
+        void'(bench::l1_beat(L1P, l1p_rsp_id, l1p_rsp_data, l1p_rsp_last, l1p_rsp_err));
+      end
+    end
+    #1;
+    if (!core_rst_n) begin
+      l1p_req_valid = 1'b0;
+      l1p_rsp_ready = 1'b0;
+    end else begin
+      if (!l1p_req_valid && l1p_queue.size() > 0 && !chance(l1p_gap_pct)) begin
+        int id;
+        id = bench::l1_free_id(L1P);
+        if (id >= 0) begin
+          l1p_req_valid = 1'b1;
+          l1p_req_addr  = l1p_queue[0] | 32'(random_below(128));
+          l1p_req_id    = 4'(id);
+        end
+      end
+      l1p_rsp_ready = l1_hold_ready[L1P] == 0 && chance(l1_rsp_ready_pct[L1P]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L1 data cache: its lines, its requests and its snoop responder
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : l1d_agent
+    if (monitors_on && core_rst_n) begin
+      if (l1d_req_valid && l1d_req_ready) begin
+        bench::l1d_accept(l1d_queue[0]);
+        void'(l1d_queue.pop_front());
+        l1d_req_valid <= 1'b0;
+      end
+      if (l1d_rsp_valid && l1d_rsp_ready) begin
+        logic [31:0] addr;
+        addr = l1_reads[L1D][l1d_rsp_id].addr;
+        if (bench::l1_beat(L1D, l1d_rsp_id, l1d_rsp_data, l1d_rsp_last, l1d_rsp_err)) begin
+          bench::l1d_fill(addr, l1d_rsp_err);
+        end
+      end
+    end
+    #1;
+    if (!core_rst_n) begin
+      l1d_req_valid = 1'b0;
+      l1d_rsp_ready = 1'b0;
+    end else begin
+      if (!l1d_req_valid && l1d_queue.size() > 0 && !chance(l1d_gap_pct)) begin
+        if (l1d_queue[0].write) begin
+          l1d_req_valid = 1'b1;
+          l1d_req_write = 1'b1;
+          l1d_req_addr  = l1d_queue[0].addr;
+          l1d_req_wdata = l1d_queue[0].wdata;
+          l1d_req_wstrb = l1d_queue[0].wstrb;
+        end else begin
+          int id;
+          id = bench::l1_free_id(L1D);
+          if (id >= 0) begin
+            l1d_req_valid = 1'b1;
+            l1d_req_write = 1'b0;
+            l1d_req_addr  = l1d_queue[0].addr | 32'(random_below(128));
+            l1d_req_id    = 4'(id);
+            l1d_req_wdata = {random32(), random32()};
+            l1d_req_wstrb = 8'(random32());
+          end
+        end
+      end
+      l1d_rsp_ready = l1_hold_ready[L1D] == 0 && chance(l1_rsp_ready_pct[L1D]);
+    end
+  end
+
+  always @(posedge core_clk) begin : snoop_monitor
+    if (monitors_on && core_rst_n) begin
+      if (snp_req_valid && snp_req_ready) begin
+        snoop_t s;
+        int     line;
+        if (snp_req_addr[6:0] != 0) begin
+          bench::fail($sformatf("snoop address %h is not a line address", snp_req_addr));
+        end
+        if (snoop_pending.size() > 0 && snoop_pending[snoop_pending.size() - 1].cycle_request == cycle) begin
+          bench::fail($sformatf("two snoops in one cycle (%h)", snp_req_addr));
+        end
+        if (!in_window(snp_req_addr)) begin
+          bench::fail($sformatf("snoop of %h outside the SRAM window", snp_req_addr));
+        end
+        line = bench::line_of(snp_req_addr);
+        if (bench::l1d_line_state(line) == ST_FILLING) begin
+          bench::fail($sformatf("snoop of %h while an L1D read of the line is in flight", snp_req_addr));
+        end
+        if (!snoop_count.exists(line)) begin
+          snoop_count[line] = 0;
+        end
+        snoop_count[line]++;
+        s.addr      = {snp_req_addr[31:7], 7'b0};
+        s.inv       = snp_req_inv;
+        s.cycle_request = cycle;
+        snoop_pending.push_back(s);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin : snoop_ready
+    #1;
+    snp_req_ready = core_rst_n && chance(80);
+  end
+
+  initial begin : snoop_responder
+    forever begin
+      @(posedge core_clk);
+      #1;
+      if (snoop_pending.size() > 0 && core_rst_n) begin
+        snoop_t      s;
+        int          line;
+        int          st;
+        bit          dirty;
+        bit          held;
+        int          beats;
+        bit          cut;
+        s = snoop_pending[0];
+        if (s.cycle_request < snoop_end_cycle) begin
+          bench::fail($sformatf("snoop of %h sent before the previous snoop was answered", s.addr));
+        end
+        line = bench::line_of(s.addr);
+        l1d_snoop_line = line;
+        repeat (random_below(snoop_delay_max + 1)) begin
+          @(posedge core_clk);
+          #1;
+        end
+
+        // A line on its way out is answered from the write-back data. The write
+        // already presented must be taken first, and the rest are withdrawn.
+        if (bench::l1d_line_state(line) == ST_EVICTING) begin
+          while (core_rst_n && l1d_req_valid && l1d_req_write && bench::line_of(l1d_req_addr) == line) begin
+            @(posedge core_clk);
+            #1;
+          end
+          bench::l1d_withdraw(line);
+        end
+        st    = bench::l1d_line_state(line);
+        dirty = st == ST_DIRTY;
+        held  = (st == ST_CLEAN || st == ST_DIRTY) && !s.inv;
+        beats = dirty ? 16 : 1;
+        cut   = !core_rst_n;
+        for (int k = 0; k < beats && !cut; k++) begin
+          snp_rsp_valid = 1'b1;
+          snp_rsp_dirty = dirty;
+          snp_rsp_held  = held;
+          snp_rsp_data  = dirty ? l1d_data[line][64*k +: 64] : 64'h0;
+          snp_rsp_last  = k == beats - 1;
+          do begin
+            @(posedge core_clk);
+          end while (core_rst_n && !snp_rsp_ready);
+          cut = !core_rst_n;
+          snoop_end_cycle = cycle;
+          #1;
+          snp_rsp_valid = 1'b0;
+          if (k < beats - 1 && chance(20)) begin
+            @(posedge core_clk);
+            #1;
+          end
+        end
+        if (!cut && core_rst_n) begin
+          if (st == ST_CLEAN || st == ST_DIRTY) begin
+            if (s.inv) begin
+              l1d_state[line] = ST_ABSENT;
+              foreach (l1d_held[i]) begin
+                if (l1d_held[i] == line) begin
+                  l1d_held.delete(i);
+                  break;
+                end
+              end
+            end else begin
+              l1d_state[line] = ST_CLEAN;
+            end
+          end
+          void'(snoop_pending.pop_front());
+          if (race_line == line && bench::l1d_read(s.addr)) begin
+            race_line = -1;
+          end
+        end
+        snp_rsp_valid  = 1'b0;
+        snp_rsp_last   = 1'b0;
+        l1d_snoop_line = -1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next memory level: in order, whole lines
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : mem_agent
+    if (monitors_on && core_rst_n) begin
+      if (mem_req_valid && mem_req_ready) begin
+        if (mem_req_addr[6:0] != 0) begin
+          bench::fail($sformatf("memory request address %h is not a line address", mem_req_addr));
+        end
+        if (in_window(mem_req_addr)) begin
+          bench::fail($sformatf("memory request for %h inside the SRAM window", mem_req_addr));
+        end
+        if (mem_writing && !mem_req_write) begin
+          bench::fail($sformatf("memory read of %h inside the line write of %h", mem_req_addr, mem_write_addr));
+        end
+        if (mem_req_write) begin
+          if (!mem_writing) begin
+            mem_writing     = 1'b1;
+            mem_write_beats = 0;
+            mem_write_addr  = mem_req_addr;
+          end else if (mem_req_addr != mem_write_addr) begin
+            bench::fail($sformatf("memory write beat address %h inside the write of %h", mem_req_addr, mem_write_addr));
+          end
+          mem_write_data[64*mem_write_beats +: 64] = mem_req_wdata;
+          if (mem_req_last != (mem_write_beats == 15)) begin
+            bench::fail($sformatf("memory write of %h: last is %0d on beat %0d", mem_write_addr, mem_req_last,
+                           mem_write_beats));
+          end
+          bench::count(8);
+          mem_write_beats++;
+          if (mem_req_last || mem_write_beats == 16) begin
+            int line;
+            line = bench::line_of(mem_write_addr);
+            for (int k = 0; k < 16; k++) begin
+              logic [31:0] a;
+              a = mem_write_addr + 32'(8 * k);
+              if (!read_ok(a, mem_write_data[64*k +: 64], 0, bench::now_ps())) begin
+                bench::fail($sformatf("victim write of %h beat %0d: %h was never that beat's value", mem_write_addr, k,
+                               mem_write_data[64*k +: 64]));
+              end
+              memory_write(a, mem_write_data[64*k +: 64]);
+            end
+            if (!mem_line_writes.exists(line)) begin
+              mem_line_writes[line] = 0;
+            end
+            mem_line_writes[line]++;
+            mem_writes_total++;
+            mem_writing = 1'b0;
+          end
+        end else begin
+          mem_read_t r;
+          int        line;
+          if (!mem_req_last) begin
+            bench::fail($sformatf("memory read of %h without last", mem_req_addr));
+          end
+          r.addr = mem_req_addr;
+          for (int k = 0; k < 16; k++) begin
+            r.data[64*k +: 64] = memory_beat(mem_req_addr + 32'(8 * k));
+          end
+          r.cycle_ready = cycle + mem_latency_min + random_below(mem_latency_spread + 1);
+          mem_reads.push_back(r);
+          line = bench::line_of(mem_req_addr);
+          if (!mem_line_reads.exists(line)) begin
+            mem_line_reads[line] = 0;
+          end
+          mem_line_reads[line]++;
+          mem_reads_total++;
+          for (int p = 0; p < 2; p++) begin
+            for (int i = 0; i < 16; i++) begin
+              if (l1_reads[p][i].valid && l1_reads[p][i].addr == mem_req_addr && l1_reads[p][i].beats == 0) begin
+                l1_reads[p][i].refilled = 1'b1;
+              end
+            end
+          end
+        end
+      end
+      if (mem_rsp_valid && mem_rsp_ready) begin
+        bench::count(8);
+        mem_rsp_beat++;
+        if (mem_rsp_beat == 16) begin
+          mem_rsp_beat = 0;
+          void'(mem_reads.pop_front());
+        end
+        mem_rsp_valid <= 1'b0;
+      end
+    end
+    #1;
+    if (!core_rst_n) begin
+      mem_req_ready = 1'b0;
+      mem_rsp_valid = 1'b0;
+      mem_reads.delete();
+      mem_rsp_beat = 0;
+      mem_writing  = 1'b0;
+    end else begin
+      mem_req_ready = chance(mem_ready_pct);
+      if (!mem_rsp_valid && mem_reads.size() > 0 && cycle >= mem_reads[0].cycle_ready && !chance(mem_gap_pct)) begin
+        mem_rsp_valid = 1'b1;
+        mem_rsp_data  = mem_reads[0].data[64*mem_rsp_beat +: 64];
+        mem_rsp_last  = mem_rsp_beat == 15;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // DMA master (AXI4, dma_clk)
+  // --------------------------------------------------------------------------
+  always @(posedge dma_clk) begin : dma_agent
+    if (monitors_on && core_rst_n && dma_rst_n && !dma_master_reset) begin
+      if (dma_arvalid && dma_arready) begin
+        burst_t b;
+        b = dma_ar_queue.pop_front();
+        bench::burst_outcome(b);
+        b.t_accept = bench::now_ps();
+        dma_reads.push_back(b);
+        dma_arvalid <= 1'b0;
+      end
+      if (dma_awvalid && dma_awready) begin
+        burst_t b;
+        b = dma_aw_queue.pop_front();
+        bench::burst_outcome(b);
+        b.t_accept = bench::now_ps();
+        dma_writes.push_back(b);
+        dma_w_queue.push_back(b);
+        dma_awvalid <= 1'b0;
+      end
+      if (dma_wvalid && dma_wready) begin
+        burst_t      b;
+        logic [31:0] a;
+        b = dma_w_queue[0];
+        a = bench::burst_beat_addr(b, dma_w_beat);
+        if (!b.expect_err && b.strb[8*dma_w_beat +: 8] != 0) begin
+          dma_serial[b.tag][dma_w_beat] = write_beat(a, b.data[64*dma_w_beat +: 64], b.strb[8*dma_w_beat +: 8],
+                                                     bench::now_ps(), NEVER);
+        end
+        bench::count($countones(b.strb[8*dma_w_beat +: 8]));
+        dma_w_beat++;
+        if (dma_w_beat > int'(b.len)) begin
+          dma_w_beat = 0;
+          void'(dma_w_queue.pop_front());
+        end
+        dma_wvalid <= 1'b0;
+      end
+      if (dma_rvalid && dma_rready) begin
+        bench::dma_r_beat();
+      end
+      if (dma_bvalid && dma_bready) begin
+        bench::dma_b_response();
+      end
+      if (dma_reads.size() > dma_max_reads) begin
+        dma_max_reads = dma_reads.size();
+      end
+      if (dma_writes.size() > dma_max_writes) begin
+        dma_max_writes = dma_writes.size();
+      end
+      if (dma_reads.size() > 8) begin
+        bench::fail($sformatf("DMA port holds %0d read bursts", dma_reads.size()));
+      end
+      if (dma_writes.size() > 4) begin
+        bench::fail($sformatf("DMA port holds %0d write bursts", dma_writes.size()));
+      end
+    end
+    #1;
+    if (!dma_rst_n || dma_master_reset) begin
+      dma_arvalid = 1'b0;
+      dma_awvalid = 1'b0;
+      dma_wvalid  = 1'b0;
+      dma_rready  = 1'b0;
+      dma_bready  = 1'b0;
+    end else begin
+      if (!dma_arvalid && dma_ar_queue.size() > 0) begin
+        dma_arvalid = 1'b1;
+        dma_arid    = dma_ar_queue[0].id;
+        dma_araddr  = dma_ar_queue[0].addr;
+        dma_arlen   = dma_ar_queue[0].len;
+        dma_arsize  = dma_ar_queue[0].size;
+        dma_arburst = dma_ar_queue[0].burst;
+      end
+      if (!dma_awvalid && dma_aw_queue.size() > 0) begin
+        dma_awvalid = 1'b1;
+        dma_awid    = dma_aw_queue[0].id;
+        dma_awaddr  = dma_aw_queue[0].addr;
+        dma_awlen   = dma_aw_queue[0].len;
+        dma_awsize  = dma_aw_queue[0].size;
+        dma_awburst = dma_aw_queue[0].burst;
+      end
+      if (!dma_wvalid && dma_w_queue.size() > 0) begin
+        dma_wvalid = 1'b1;
+        dma_wdata  = dma_w_queue[0].data[64*dma_w_beat +: 64];
+        dma_wstrb  = dma_w_queue[0].strb[8*dma_w_beat +: 8];
+        dma_wlast  = dma_w_beat == int'(dma_w_queue[0].len);
+      end
+      dma_rready = dma_rready_hold == 0 && chance(dma_rready_pct);
+      dma_bready = dma_bready_hold == 0 && chance(80);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset behaviour of every port
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : reset_check_core
+    if (!core_rst_n) begin
+      core_reset_age++;
+      core_release_age = 0;
+    end else begin
+      core_reset_age = 0;
+      if (core_release_age < 99) begin
+        core_release_age++;
+      end
+    end
+    if (monitors_on && (core_reset_age >= 2 || (core_rst_n && core_release_age <= 2))) begin
+      if (l1p_req_ready || l1d_req_ready || snp_rsp_ready || mem_rsp_ready) begin
+        bench::fail($sformatf("core port ready during core reset (l1p %0d l1d %0d snp %0d mem %0d)", l1p_req_ready,
+                       l1d_req_ready, snp_rsp_ready, mem_rsp_ready));
+      end
+      if (!core_rst_n && (l1p_rsp_valid || l1d_rsp_valid || snp_req_valid || mem_req_valid)) begin
+        bench::fail("core port valid during core reset");
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin : reset_check_cfg
+    if (!cfg_rst_n || !core_rst_n) begin
+      cfg_release_age = 0;
+    end else if (cfg_release_age < 99) begin
+      cfg_release_age++;
+    end
+    if (monitors_on && core_reset_age >= 2 && (cfg_awready || cfg_wready || cfg_arready)) begin
+      bench::fail("configuration port ready during core reset");
+    end
+    if (monitors_on && cfg_release_age <= 2 && cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready)) begin
+      bench::fail("configuration port ready less than two cfg_clk edges after its reset");
+    end
+    if (monitors_on && !cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
+      bench::fail("configuration port ready or valid during cfg_rst_n");
+    end
+  end
+
+  always @(posedge dma_clk) begin : reset_check_dma
+    if (!dma_rst_n || !core_rst_n) begin
+      dma_release_age = 0;
+    end else if (dma_release_age < 99) begin
+      dma_release_age++;
+    end
+    if (monitors_on && (!dma_rst_n || core_reset_age >= 2) && (dma_awready || dma_wready || dma_arready)) begin
+      bench::fail("DMA port ready during reset");
+    end
+    if (monitors_on && !dma_rst_n && (dma_bvalid || dma_rvalid)) begin
+      bench::fail("DMA port valid during dma_rst_n");
+    end
+    if (monitors_on && dma_release_age <= 2 && dma_rst_n && core_rst_n &&
+        (dma_awready || dma_wready || dma_arready)) begin
+      bench::fail("DMA port ready less than two dma_clk edges after its reset");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : race_trigger
+    if (race_line >= 0 && snp_req_valid && snp_req_ready && bench::line_of(snp_req_addr) == race_line) begin
+      if (bench::l1d_read(bench::line_addr(race_line))) begin
+        race_line = -1;
+      end
+    end
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    reseed(seed);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        l1_reads[p][i] = '{1'b0, 32'h0, 0, 0, 0, 1'b0, 0};
+      end
+    end
+    l1_line_data[0] = '0;
+    l1_line_data[1] = '0;
+
+    // Reset acts before any output is judged
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    dma_rst_n  = 1'b0;
+    bench::cycles(4);
+    monitors_on = 1'b1;
+    bench::cycles(4);
+    #1;
+    cfg_rst_n  = 1'b1;
+    dma_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    bench::cycles(4);
+
+    case (test_name)
+      "workload":     bench::run_workload();
+      "hit_latency":  bench::run_hit_latency();
+      "stopped_bank": bench::run_stopped_bank();
+      "core_reset":   bench::run_core_reset();
+      "cfg_reset":    bench::run_cfg_reset();
+      "dma_reset":    bench::run_dma_reset();
+      "way_change":   bench::run_way_change();
+      "dma":          bench::run_dma();
+      "write_merge":  bench::run_write_merge();
+      "miss_storm":   bench::run_miss_storm();
+      "races":        bench::run_races();
+      "stalls":       bench::run_stalls();
+      default:        bench::fail($sformatf("unknown run %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
