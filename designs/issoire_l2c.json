@@ -80,7 +80,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hit_latency",
+      "+test=stopped_bank",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=dma_reset",
+      "+test=way_change",
+      "+test=dma",
+      "+test=write_merge",
+      "+test=miss_storm",
+      "+test=races",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -138,10 +138,17 @@ l1d_line_busy              l1_port     an accepted L1D read of dma_query_line ha
                                        delivered its last beat, or an accepted L1D
                                        write to it has not yet entered the buffer
 wmb_line_busy              wmb         the buffer holds a write to dma_query_line
-snoop_active               dma_port    a snoop request is raised, or its dirty data has
-                                       not yet been sent to the bank
+snoop_active               dma_port    the answer to a snoop has turned out dirty and
+                                       its last dirty row has not yet been taken by
+                                       the crossbar
 snoop_line[24:0]           dma_port    its line; the buffer sends no write to this line
                                        while snoop_active is 1
+dma_issue_line[24:0]       dma_port    line of the burst whose rows are being sent
+wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line
+l1d_write_pending          l1_port     an accepted L1D write to dma_issue_line has not
+                                       yet entered the buffer; the DMA port sends no
+                                       row of that line while this or wmb_issue_busy
+                                       is 1
 l1d_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
 dma_line_busy              dma_port    a DMA access to l1d_query_line has looked up
                                        the snoop history and is not complete in its

@@ -431,13 +431,13 @@ Each finished with no error, on two threads.
 ==============================  ======================================  ===========  ==========
 Run                             Size                                    States       Time
 ==============================  ======================================  ===========  ==========
-message, SRAM line              one DMA access, queue of 2, buffer 1    1,844,376    44 s
+message, SRAM line              one DMA access, queue of 2, buffer 1    1,844,376    39 to 44 s
 message, cacheable line         queue of 2, memory queue of 2           1,454        below 1 s
-pipeline                        one line, history 1, tracker 2,         771,542      205 s
+pipeline                        one line, history 1, tracker 2,         771,542      168 to 205 s
                                 buffer 1, bank queue 2
 ==============================  ======================================  ===========  ==========
 
-Every run with one rule cleared failed within 6 s, except in the cases named
+Every run with one rule cleared failed within 10 s, except in the cases named
 below. In the pipeline model a snoop response has a fixed length, and its dirty
 row enters the ordered bank queue in the cycle the response ends. The pipeline
 model therefore cannot fail on the two rules that order that dirty data (the

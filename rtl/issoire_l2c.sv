@@ -272,6 +272,9 @@ module issoire_l2c
   logic                          wmb_line_busy;
   logic                          snoop_active;
   logic [24:0]                   snoop_line;
+  logic [24:0]                   dma_issue_line;
+  logic                          wmb_issue_busy;
+  logic                          l1d_write_pending;
 
   logic                          err_valid;
   logic [1:0]                    err_bank;
@@ -338,6 +341,8 @@ module issoire_l2c
     .l1d_accept_line  (l1d_accept_line),
     .dma_query_line   (dma_query_line),
     .l1d_line_busy    (l1d_line_busy),
+    .dma_issue_line   (dma_issue_line),
+    .l1d_write_pending (l1d_write_pending),
     .l1d_query_line   (l1d_query_line),
     .dma_line_busy    (dma_line_busy),
     .wmb_query_line   (wmb_query_line),
@@ -370,6 +375,8 @@ module issoire_l2c
     .wmb_older_busy (wmb_older_busy),
     .dma_query_line (dma_query_line),
     .wmb_line_busy  (wmb_line_busy),
+    .dma_issue_line (dma_issue_line),
+    .wmb_issue_busy (wmb_issue_busy),
     .snoop_active   (snoop_active),
     .snoop_line     (snoop_line)
   );
@@ -445,6 +452,8 @@ module issoire_l2c
     .wmb_line_busy       (wmb_line_busy),
     .snoop_active        (snoop_active),
     .snoop_line          (snoop_line),
+    .dma_issue_line      (dma_issue_line),
+    .dma_issue_busy      (wmb_issue_busy | l1d_write_pending),
     .l1d_query_line      (l1d_query_line),
     .dma_line_busy       (dma_line_busy)
   );

@@ -46,9 +46,8 @@ module l2c_bank
 
   // Partial write states
   localparam logic [1:0] MERGE_IDLE  = 2'd0;
-  localparam logic [1:0] MERGE_READ  = 2'd1;
-  localparam logic [1:0] MERGE_LOAD  = 2'd2;
-  localparam logic [1:0] MERGE_WRITE = 2'd3;
+  localparam logic [1:0] MERGE_LOAD  = 2'd1;
+  localparam logic [1:0] MERGE_WRITE = 2'd2;
 
   // Miss engine states
   localparam logic [2:0] ENGINE_IDLE     = 3'd0;
@@ -102,6 +101,9 @@ module l2c_bank
   logic [3:0]   way_alloc_q;
   logic         credit_back_q;
 
+  // Payloads load in every cycle, because a valid bit fanning out to 128
+  // enables does not fit the port budget. Only the valid bits give them
+  // meaning.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q    <= 1'b0;
@@ -118,21 +120,17 @@ module l2c_bank
       credit_back_q <= 1'b0;
     end else begin
       in_valid_q    <= req_valid;
+      in_op_q       <= req_op;
+      in_sram_q     <= req_sram;
+      in_addr_q     <= req_addr;
+      in_id_q       <= req_id;
+      in_wdata_q    <= req_wdata;
+      in_wstrb_q    <= req_wstrb;
       fill_valid_q  <= req_fill_valid;
+      fill_data_q   <= req_fill_data;
       way_sram_q    <= ctl_way_sram;
       way_alloc_q   <= ctl_way_alloc;
       credit_back_q <= ctl_rsp_credit;
-      if (req_valid) begin
-        in_op_q    <= req_op;
-        in_sram_q  <= req_sram;
-        in_addr_q  <= req_addr;
-        in_id_q    <= req_id;
-        in_wdata_q <= req_wdata;
-        in_wstrb_q <= req_wstrb;
-      end
-      if (req_fill_valid) begin
-        fill_data_q <= req_fill_data;
-      end
     end
   end
 
@@ -161,6 +159,7 @@ module l2c_bank
   logic [SLOTS-1:0] slot_older_q [SLOTS];
   logic [2:0]       slot_op_q    [SLOTS];
   logic [SLOTS-1:0] slot_sram_q;
+  logic [SLOTS-1:0] slot_partial_q;
   logic [27:0]      slot_addr_q  [SLOTS];
   logic [6:0]       slot_id_q    [SLOTS];
   logic [127:0]     slot_wdata_q [SLOTS];
@@ -168,26 +167,36 @@ module l2c_bank
 
   logic             look_valid_q;
   logic [SLOTS-1:0] look_slot_q;
-  logic             look_commit;
-  logic             look_block;
+  logic             look_claim;
+  logic             look_go;
+  logic             look_likely;
+  logic             look_stale;
   logic [5:0]       look_set;
-  logic [2:0]       look_row;
-  logic [16:0]      look_tag;
-  logic [1:0]       look_way;
-  logic [3:0]       look_way_hot;
-  logic             look_access;
   logic             look_maint;
-  logic             look_cached;
-  logic             look_line;
-  logic             look_write;
   logic             look_partial;
-  logic             look_clean;
-  logic             look_drop;
+
+  logic             decide_valid_q;
+  logic [SLOTS-1:0] decide_slot_q;
+  logic             decide_claim_q;
+  logic             decide_go_q;
+  logic             decide_likely_q;
+  logic             decide_stale_q;
+  logic [3:0]       decide_hit_q;
+  logic [39:0]      decide_tag_q [2];
+  logic [3:0]       decide_way_sram_q;
+  logic             decide_commit;
+  logic             decide_block;
+  logic             decide_reply;
+  logic             decide_benign;
+  logic [5:0]       decide_set;
+  logic             decide_line;
+  logic             decide_partial;
 
   logic             tag_commit_valid_q;
   logic [5:0]       tag_commit_set_q;
   logic [1:0]       tag_commit_way_q;
   logic [19:0]      tag_commit_field_q;
+  logic             tag_commit_load;
   logic             tag_fill_valid_q;
   logic [5:0]       tag_fill_set_q;
   logic [1:0]       tag_fill_way_q;
@@ -203,6 +212,7 @@ module l2c_bank
   logic [15:0]      merge_strb_q;
   logic             merge_busy;
   logic             merge_pending;
+  logic             merge_claimed;
 
   logic [2:0]       engine_state_q;
   logic [1:0]       engine_way_q;
@@ -224,10 +234,9 @@ module l2c_bank
 
   logic             fill_write;
   logic             line_active_q;
+  logic             line_coming;
   logic             macro_taken;
   logic             reply_taken;
-  logic             look_go;
-  logic             look_stale;
   logic             commit_hit;
   logic             commit_parity;
   logic             commit_noway;
@@ -241,6 +250,7 @@ module l2c_bank
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_alloc;
   logic [SLOTS-1:0] in_place;
+  logic             in_partial;
   logic [3:0]       occupancy;
   logic [3:0]       park_count;
   logic [1:0]       held_q;
@@ -250,6 +260,7 @@ module l2c_bank
   assign slot_free  = ~slot_valid_q;
   assign slot_alloc = slot_free & (~slot_free + 1'b1);
   assign in_place   = in_valid_q ? slot_alloc : '0;
+  assign in_partial = ~in_op_q[2] & in_op_q[1] & ~(&in_wstrb_q);
   assign occupancy  = count_ones(slot_valid_q) + 4'(in_valid_q);
   assign park_count = count_ones(slot_park_q);
 
@@ -271,10 +282,11 @@ module l2c_bank
   // Slot update
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q <= '0;
-      slot_park_q  <= '0;
-      slot_block_q <= '0;
-      slot_sram_q  <= '0;
+      slot_valid_q   <= '0;
+      slot_park_q    <= '0;
+      slot_block_q   <= '0;
+      slot_sram_q    <= '0;
+      slot_partial_q <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         slot_older_q[i] <= '0;
         slot_op_q[i]    <= '0;
@@ -286,30 +298,31 @@ module l2c_bank
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (in_place[i]) begin
-          slot_valid_q[i] <= 1'b1;
-          slot_park_q[i]  <= 1'b0;
-          slot_block_q[i] <= 1'b0;
-          slot_older_q[i] <= '0;
-          slot_op_q[i]    <= in_op_q;
-          slot_sram_q[i]  <= in_sram_q;
-          slot_addr_q[i]  <= in_addr_q;
-          slot_id_q[i]    <= in_id_q;
-          slot_wdata_q[i] <= in_wdata_q;
-          slot_wstrb_q[i] <= in_wstrb_q;
+          slot_valid_q[i]   <= 1'b1;
+          slot_park_q[i]    <= 1'b0;
+          slot_block_q[i]   <= 1'b0;
+          slot_older_q[i]   <= '0;
+          slot_op_q[i]      <= in_op_q;
+          slot_sram_q[i]    <= in_sram_q;
+          slot_partial_q[i] <= in_partial;
+          slot_addr_q[i]    <= in_addr_q;
+          slot_id_q[i]      <= in_id_q;
+          slot_wdata_q[i]   <= in_wdata_q;
+          slot_wstrb_q[i]   <= in_wstrb_q;
         end else begin
           slot_older_q[i] <= slot_older_q[i] | (in_place & {SLOTS{slot_valid_q[i]}});
         end
 
         // A miss stays in its slot, parked until its refill is tagged. Since it
         // holds back its set, a refill never lands under a lookup of that set.
-        if (look_slot_q[i] & look_commit) begin
+        if (decide_slot_q[i] & decide_valid_q & decide_commit) begin
           slot_valid_q[i] <= commit_miss;
           slot_park_q[i]  <= commit_miss;
           slot_block_q[i] <= 1'b0;
         end
 
-        if (look_slot_q[i] & look_valid_q & ~look_commit) begin
-          slot_block_q[i] <= look_block;
+        if (decide_slot_q[i] & decide_valid_q & ~decide_commit) begin
+          slot_block_q[i] <= decide_block;
         end
 
         if (tag_fill_slot_q[i] & tag_fill_write) begin
@@ -323,14 +336,15 @@ module l2c_bank
   // Lookup choice
   // --------------------------------------------------------------------------
   logic [5:0]       slot_set [SLOTS];
+  logic [SLOTS-1:0] slot_flight;
   logic [SLOTS-1:0] slot_behind;
   logic [SLOTS-1:0] slot_hazard;
   logic [SLOTS-1:0] slot_ready;
   logic [SLOTS-1:0] slot_choice;
   logic [SLOTS-1:0] pick;
-  logic             look_likely;
   logic [5:0]       in_set;
   logic             in_behind;
+  logic             in_hazard;
   logic             in_ready;
   logic             launch;
   logic [SLOTS-1:0] launch_slot;
@@ -339,17 +353,21 @@ module l2c_bank
 
   assign in_set = in_addr_q[10:5];
 
-  // The slot in the tag stage is passed over while its resources are free,
-  // since it will most likely commit. Otherwise it is looked up again, so a
-  // waiting hit takes the first free cycle of the data macros. A younger
-  // request to its set may start its lookup behind it, and is dropped in the
-  // tag stage if the older one did not leave cleanly.
-  assign look_likely = look_valid_q & ~reply_taken & credit_ok & (look_maint | (~macro_taken & ~(look_partial & merge_busy)));
+  // A lookup that holds its resources in the tag stage will most likely
+  // commit, so its slot is passed over there and in the decide stage. A slot
+  // that did not get them is looked up again at once, so a waiting hit takes
+  // the first free cycle of the data macros. A younger request to the set of
+  // a slot in flight may start its lookup behind it, and is found stale in
+  // the tag stage if the older one did not leave cleanly.
+  assign slot_flight = ({SLOTS{look_valid_q & look_likely}} & look_slot_q)
+                     | ({SLOTS{decide_valid_q & decide_likely_q}} & decide_slot_q);
 
   // Requests to one set go in arrival order, so a slot waits behind any older
-  // slot of its set, parked misses and set/way operations included. A slot
-  // of a set with a partial write or a victim still in progress is passed
-  // over, so that other sets can use the lookup meanwhile.
+  // slot of its set, parked misses and set/way operations included. A set
+  // with a partial write or a victim still in progress is passed over, so
+  // that other sets can use the lookup meanwhile. A set/way operation whose
+  // victim is on its way out has left its slot already, so the input
+  // register checks the engine's set as well.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       slot_set[i] = slot_addr_q[i][10:5];
@@ -359,12 +377,12 @@ module l2c_bank
     for (int i = 0; i < SLOTS; i++) begin
       slot_behind[i] = 1'b0;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_behind[i] = slot_behind[i] | (slot_valid_q[j] & ~(look_slot_q[j] & look_likely) & slot_older_q[j][i] & (slot_set[j] == slot_set[i]));
+        slot_behind[i] = slot_behind[i] | (slot_valid_q[j] & ~slot_flight[j] & slot_older_q[j][i] & (slot_set[j] == slot_set[i]));
       end
       slot_hazard[i] = (merge_busy & (merge_set_q == slot_set[i])) | (~engine_idle & (engine_set_q == slot_set[i]));
       slot_ready[i]  = slot_valid_q[i] & ~slot_park_q[i] & ~slot_behind[i] & ~slot_hazard[i] & (~slot_block_q[i] | engine_open);
-      slot_choice[i] = slot_ready[i] & ~(look_slot_q[i] & look_likely);
-      in_behind      = in_behind | (slot_valid_q[i] & ~(look_slot_q[i] & look_likely) & (slot_set[i] == in_set));
+      slot_choice[i] = slot_ready[i] & ~slot_flight[i];
+      in_behind      = in_behind | (slot_valid_q[i] & ~slot_flight[i] & (slot_set[i] == in_set));
     end
 
     // Oldest ready slot first
@@ -376,7 +394,8 @@ module l2c_bank
     end
   end
 
-  assign in_ready = in_valid_q & ~in_behind;
+  assign in_hazard = (merge_busy & (merge_set_q == in_set)) | (~engine_idle & (engine_set_q == in_set));
+  assign in_ready  = in_valid_q & ~in_behind & ~in_hazard;
 
   // Tag writes own the tag macros, so no lookup starts beside one
   assign launch      = ~init_busy & ~tag_commit_valid_q & ~tag_fill_valid_q & ((|pick) | in_ready);
@@ -392,14 +411,13 @@ module l2c_bank
     end
   end
 
-  // A second lookup of the slot in the tag stage is dropped when the first
-  // one commits
+  // Lookups of a slot that commits in the decide stage are dropped
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid_q <= 1'b0;
       look_slot_q  <= '0;
     end else begin
-      look_valid_q <= launch & ~(look_commit & (|(launch_slot & look_slot_q)));
+      look_valid_q <= launch & ~(decide_valid_q & decide_commit & (|(launch_slot & decide_slot_q)));
       if (launch) begin
         look_slot_q <= launch_slot;
       end
@@ -412,25 +430,32 @@ module l2c_bank
   logic [2:0]   look_op;
   logic         look_sram;
   logic [27:0]  look_addr;
-  logic [6:0]   look_id;
   logic [127:0] look_wdata;
   logic [15:0]  look_wstrb;
+  logic [2:0]   look_row;
+  logic [16:0]  look_tag;
+  logic [1:0]   look_way;
+  logic [3:0]   look_way_hot;
+  logic         look_access;
+  logic         look_cached;
+  logic         look_line;
+  logic         look_write;
 
   // Fields of the looked-up slot
   always_comb begin
-    look_op    = '0;
-    look_sram  = 1'b0;
-    look_addr  = '0;
-    look_id    = '0;
-    look_wdata = '0;
-    look_wstrb = '0;
+    look_op      = '0;
+    look_sram    = 1'b0;
+    look_partial = 1'b0;
+    look_addr    = '0;
+    look_wdata   = '0;
+    look_wstrb   = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      look_op    = look_op    | (slot_op_q[i]    & {3{look_slot_q[i]}});
-      look_sram  = look_sram  | (slot_sram_q[i]  & look_slot_q[i]);
-      look_addr  = look_addr  | (slot_addr_q[i]  & {28{look_slot_q[i]}});
-      look_id    = look_id    | (slot_id_q[i]    & {7{look_slot_q[i]}});
-      look_wdata = look_wdata | (slot_wdata_q[i] & {128{look_slot_q[i]}});
-      look_wstrb = look_wstrb | (slot_wstrb_q[i] & {16{look_slot_q[i]}});
+      look_op      = look_op      | (slot_op_q[i]    & {3{look_slot_q[i]}});
+      look_sram    = look_sram    | (slot_sram_q[i]    & look_slot_q[i]);
+      look_partial = look_partial | (slot_partial_q[i] & look_slot_q[i]);
+      look_addr    = look_addr    | (slot_addr_q[i]  & {28{look_slot_q[i]}});
+      look_wdata   = look_wdata   | (slot_wdata_q[i] & {128{look_slot_q[i]}});
+      look_wstrb   = look_wstrb   | (slot_wstrb_q[i] & {16{look_slot_q[i]}});
     end
   end
 
@@ -445,12 +470,154 @@ module l2c_bank
   assign look_cached  = look_access & ~look_sram;
   assign look_line    = look_access & ~look_op[1] & ~look_op[0];
   assign look_write   = look_access & look_op[1];
-  assign look_partial = look_write & ~(&look_wstrb);
-  assign look_clean   = ~look_op[1];
-  assign look_drop    = look_op[1] | look_op[0];
+
+  // Resources, all known from registers early in the cycle. The reply slot
+  // and its credit are claimed here and handed back by the decide stage when
+  // the lookup has nothing to send.
+  assign look_claim  = look_valid_q & ~reply_taken & credit_ok;
+  assign look_go     = look_claim & look_access & ~macro_taken & ~(look_partial & merge_claimed);
+  assign look_likely = look_claim & (look_maint | look_go);
+
+  // A lookup is stale when an older request of its set is still in a slot,
+  // when the request in the decide stage is of its set and does not leave as
+  // a plain hit, or when its set has a tag write, a partial write or a victim
+  // in progress. Nothing that happens after this cycle can change its
+  // outcome, so the decide stage takes the flag as it is.
+  logic look_older;
+  logic decide_ahead;
+
+  always_comb begin
+    look_older   = 1'b0;
+    decide_ahead = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        look_older   = look_older   | (look_slot_q[i] & slot_valid_q[j] & ~(decide_valid_q & decide_slot_q[j]) & slot_older_q[j][i] & (slot_set[j] == look_set));
+        decide_ahead = decide_ahead | (look_slot_q[i] & decide_slot_q[j] & slot_older_q[j][i]);
+      end
+    end
+  end
+
+  assign look_stale = look_older
+                    | (decide_valid_q & decide_ahead & (decide_set == look_set) & ~decide_benign)
+                    | (tag_commit_valid_q & (tag_commit_set_q == look_set))
+                    | (merge_busy & (merge_set_q == look_set))
+                    | (~engine_idle & (engine_set_q == look_set));
 
   // Tag fields as read
   logic [63:0] tag_rdata [2];
+  logic [19:0] look_field [4];
+  logic [3:0]  look_parity;
+  logic [3:0]  tag_match;
+  logic [3:0]  hit_hot;
+  logic [1:0]  hit_way;
+  logic        look_write_hit;
+
+  always_comb begin
+    look_field[0] = tag_rdata[0][19:0];
+    look_field[1] = tag_rdata[0][39:20];
+    look_field[2] = tag_rdata[1][19:0];
+    look_field[3] = tag_rdata[1][39:20];
+  end
+
+  // Only the compare and the data macro controls depend on the tag macro
+  // output in this cycle, since its clock to output leaves less than half
+  // the period. Everything else is decided from the registered word one
+  // cycle later. The way modes come from registers, so a mode change takes
+  // effect between two lookups, never inside one.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_match[w]   = ~way_sram_q[w] & look_field[w][17] & (look_field[w][16:0] == look_tag);
+      look_parity[w] = ^look_field[w];
+    end
+  end
+
+  // A way in SRAM mode never hits for a cacheable access, and an SRAM
+  // window access takes its way from the address without a compare
+  assign hit_hot = look_sram ? look_way_hot : tag_match;
+  assign hit_way = {hit_hot[3] | hit_hot[2], hit_hot[3] | hit_hot[1]};
+
+  // A full-row write goes into the data macros here, so it also checks the
+  // parity of every cache way and is dropped on an error, as the decide stage
+  // will find
+  assign look_write_hit = look_go & look_write & ~look_partial & ~look_stale & (|hit_hot)
+                        & ~(look_cached & (|(look_parity & ~way_sram_q)));
+
+  // Tag stage results for the decide stage
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_valid_q    <= 1'b0;
+      decide_slot_q     <= '0;
+      decide_claim_q    <= 1'b0;
+      decide_go_q       <= 1'b0;
+      decide_likely_q   <= 1'b0;
+      decide_stale_q    <= 1'b0;
+      decide_hit_q      <= '0;
+      decide_tag_q[0]   <= '0;
+      decide_tag_q[1]   <= '0;
+      decide_way_sram_q <= '0;
+    end else begin
+      decide_valid_q    <= look_valid_q & ~(decide_valid_q & decide_commit & (|(look_slot_q & decide_slot_q)));
+      decide_slot_q     <= look_slot_q;
+      decide_claim_q    <= look_claim;
+      decide_go_q       <= look_go;
+      decide_likely_q   <= look_likely;
+      decide_stale_q    <= look_stale;
+      decide_hit_q      <= hit_hot;
+      decide_tag_q[0]   <= tag_rdata[0][39:0];
+      decide_tag_q[1]   <= tag_rdata[1][39:0];
+      decide_way_sram_q <= way_sram_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decide stage
+  // --------------------------------------------------------------------------
+  logic [2:0]  decide_op;
+  logic        decide_sram;
+  logic [27:0] decide_addr;
+  logic [6:0]  decide_id;
+  logic [2:0]  decide_row;
+  logic [16:0] decide_tag;
+  logic [1:0]  decide_way;
+  logic [3:0]  decide_way_hot;
+  logic        decide_access;
+  logic        decide_maint;
+  logic        decide_cached;
+  logic        decide_write;
+  logic        decide_clean;
+  logic        decide_drop;
+
+  // Fields of the decided slot
+  always_comb begin
+    decide_op      = '0;
+    decide_sram    = 1'b0;
+    decide_partial = 1'b0;
+    decide_addr    = '0;
+    decide_id      = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      decide_op      = decide_op      | (slot_op_q[i]   & {3{decide_slot_q[i]}});
+      decide_sram    = decide_sram    | (slot_sram_q[i]    & decide_slot_q[i]);
+      decide_partial = decide_partial | (slot_partial_q[i] & decide_slot_q[i]);
+      decide_addr    = decide_addr    | (slot_addr_q[i] & {28{decide_slot_q[i]}});
+      decide_id      = decide_id      | (slot_id_q[i]   & {7{decide_slot_q[i]}});
+    end
+  end
+
+  // Request decode
+  assign decide_set     = decide_addr[10:5];
+  assign decide_row     = decide_addr[2:0];
+  assign decide_tag     = decide_addr[27:11];
+  assign decide_way     = decide_addr[12:11];
+  assign decide_way_hot = 4'b0001 << decide_way;
+  assign decide_access  = ~decide_op[2];
+  assign decide_maint   = decide_op[2];
+  assign decide_cached  = decide_access & ~decide_sram;
+  assign decide_line    = decide_access & ~decide_op[1] & ~decide_op[0];
+  assign decide_write   = decide_access & decide_op[1];
+  assign decide_clean   = ~decide_op[1];
+  assign decide_drop    = decide_op[1] | decide_op[0];
+
+  // Registered tag fields
   logic [19:0] way_field [4];
   logic [16:0] way_tag   [4];
   logic [3:0]  way_valid;
@@ -458,10 +625,10 @@ module l2c_bank
   logic [3:0]  way_parity;
 
   always_comb begin
-    way_field[0] = tag_rdata[0][19:0];
-    way_field[1] = tag_rdata[0][39:20];
-    way_field[2] = tag_rdata[1][19:0];
-    way_field[3] = tag_rdata[1][39:20];
+    way_field[0] = decide_tag_q[0][19:0];
+    way_field[1] = decide_tag_q[0][39:20];
+    way_field[2] = decide_tag_q[1][19:0];
+    way_field[3] = decide_tag_q[1][39:20];
     for (int w = 0; w < 4; w++) begin
       way_tag[w]    = way_field[w][16:0];
       way_valid[w]  = way_field[w][17];
@@ -470,27 +637,13 @@ module l2c_bank
     end
   end
 
-  // Compare and hit way, kept shallow because the hit way feeds the data
-  // macro address in this cycle. The way modes come from registers, so a
-  // mode change takes effect between two lookups, never inside one.
-  logic [3:0] tag_match;
-  logic [3:0] hit_hot;
   logic       hit;
-  logic [1:0] hit_way;
+  logic [1:0] decide_hit_way;
   logic       hit_dirty;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      tag_match[w] = ~way_sram_q[w] & way_valid[w] & (way_tag[w] == look_tag);
-    end
-  end
-
-  // A way in SRAM mode never hits for a cacheable access, and an SRAM
-  // window access takes its way from the address without a compare
-  assign hit_hot   = look_sram ? look_way_hot : tag_match;
-  assign hit       = |hit_hot;
-  assign hit_way   = {hit_hot[3] | hit_hot[2], hit_hot[3] | hit_hot[1]};
-  assign hit_dirty = |(hit_hot & way_dirty);
+  assign hit            = |decide_hit_q;
+  assign decide_hit_way = {decide_hit_q[3] | decide_hit_q[2], decide_hit_q[3] | decide_hit_q[1]};
+  assign hit_dirty      = |(decide_hit_q & way_dirty);
 
   // Parity is checked on every cache way a cacheable access reads, so an
   // upset that hides a dirty line reports instead of refilling
@@ -498,7 +651,7 @@ module l2c_bank
   logic       parity_error;
   logic [1:0] parity_way;
 
-  assign parity_hot   = look_sram ? 4'b0000 : (look_maint ? (way_parity & look_way_hot) : (way_parity & ~way_sram_q));
+  assign parity_hot   = decide_sram ? 4'b0000 : (decide_maint ? (way_parity & decide_way_hot) : (way_parity & ~decide_way_sram_q));
   assign parity_error = |parity_hot;
 
   // Lowest way in error
@@ -510,9 +663,9 @@ module l2c_bank
   logic        target_dirty;
   logic [16:0] target_tag;
 
-  assign target_valid = |(look_way_hot & way_valid);
-  assign target_dirty = |(look_way_hot & way_dirty);
-  assign target_tag   = way_tag[look_way];
+  assign target_valid = |(decide_way_hot & way_valid);
+  assign target_dirty = |(decide_way_hot & way_dirty);
+  assign target_tag   = way_tag[decide_way];
 
   // Victim choice
   logic [3:0]  candidate;
@@ -529,66 +682,44 @@ module l2c_bank
   l2c_bank_lru u_lru (
     .clk       (bank_clk),
     .rst_n     (rst_n),
-    .read_set  (look_set),
+    .read_set  (decide_set),
     .candidate (candidate),
     .empty     (candidate & ~way_valid),
     .victim    (victim_hot),
-    .touch     (commit_hit & look_cached),
-    .touch_set (look_set),
-    .touch_way (hit_way)
+    .touch     (commit_hit & decide_cached),
+    .touch_set (decide_set),
+    .touch_way (decide_hit_way)
   );
 
-  // A lookup is stale when an older request of its set is still in a slot,
-  // or when the request ahead of it has just changed the set with a tag
-  // write not yet done or a partial write not yet written back. No term is
-  // needed for the engine, because a later request of its set can take
-  // neither the data macros while the victim is read nor the response
-  // channel while the notice, victim rows and completion go out.
-  logic look_older;
-
-  always_comb begin
-    look_older = 1'b0;
-    for (int j = 0; j < SLOTS; j++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        look_older = look_older | (look_slot_q[i] & slot_valid_q[j] & slot_older_q[j][i] & (slot_set[j] == look_set));
-      end
-    end
-  end
-
-  assign look_stale = look_older
-                    | (tag_commit_valid_q & (tag_commit_set_q == look_set))
-                    | (merge_busy & (merge_set_q == look_set));
-
-  // --------------------------------------------------------------------------
-  // Commit of the tag stage
-  // --------------------------------------------------------------------------
+  // Commit. A hit commits exactly when the tag stage let its write through.
   logic needs_engine;
   logic maint_dirty;
+  logic decide_live;
 
   assign credit_ok   = (rsp_credit_q != 3'd0) | credit_back_q;
-  assign macro_taken = fill_write | merge_pending | line_active_q | engine_reading;
-  assign reply_taken = line_active_q | engine_replying;
-  assign maint_dirty = look_clean & target_valid & target_dirty;
+  assign maint_dirty = decide_clean & target_valid & target_dirty;
+  assign decide_live = decide_valid_q & ~decide_stale_q;
 
-  // The data macros are enabled before the compare is known, so a miss
-  // costs a read that nobody takes
-  assign look_go = look_valid_q & look_access & ~macro_taken & ~reply_taken & credit_ok & ~(look_partial & merge_busy);
+  assign commit_hit    = decide_live & decide_go_q & hit & ~parity_error;
+  assign commit_parity = decide_live & decide_claim_q & parity_error;
+  assign commit_noway  = decide_live & decide_claim_q & decide_cached & ~hit & ~parity_error & ~(|candidate);
+  assign needs_engine  = decide_live & ~parity_error & ((decide_cached & ~hit & (|candidate)) | (decide_maint & maint_dirty));
+  assign commit_miss   = needs_engine & decide_cached & engine_open;
+  assign commit_evict  = needs_engine & decide_maint & engine_idle;
+  assign commit_maint  = decide_live & decide_claim_q & decide_maint & ~parity_error & ~maint_dirty;
 
-  assign commit_hit    = look_go & ~look_stale & hit & ~parity_error;
-  assign commit_parity = look_valid_q & ~look_stale & parity_error & ~reply_taken & credit_ok;
-  assign commit_noway  = look_valid_q & ~look_stale & look_cached & ~hit & ~parity_error & ~(|candidate) & ~reply_taken & credit_ok;
-  assign needs_engine  = look_valid_q & ~look_stale & ~parity_error & ((look_cached & ~hit & (|candidate)) | (look_maint & maint_dirty));
-  assign commit_miss   = needs_engine & look_cached & engine_open;
-  assign commit_evict  = needs_engine & look_maint & engine_idle;
-  assign commit_maint  = look_valid_q & ~look_stale & look_maint & ~parity_error & ~maint_dirty & ~reply_taken & credit_ok;
+  assign decide_commit = commit_hit | commit_parity | commit_noway | commit_miss | commit_evict | commit_maint;
+  assign decide_block  = needs_engine & ~commit_miss & ~commit_evict;
+  assign decide_reply  = commit_hit | commit_parity | commit_noway | commit_maint;
 
-  assign look_commit = commit_hit | commit_parity | commit_noway | commit_miss | commit_evict | commit_maint;
-  assign look_block  = needs_engine & ~commit_miss & ~commit_evict;
+  // A plain hit leaves its set as the next lookup found it
+  assign decide_benign = commit_hit & ~decide_partial & ~tag_commit_load;
 
   // --------------------------------------------------------------------------
   // Data macros
   // --------------------------------------------------------------------------
   logic         merge_write;
+  logic         line_start;
   logic         line_wants;
   logic         line_issue;
   logic         victim_issue;
@@ -606,22 +737,32 @@ module l2c_bank
   logic [5:0]   fetch_set;
   logic [2:0]   fill_row_q;
 
+  // A line read that may commit in the decide stage keeps the data macros
+  // and the reply channel for its second row
+  assign line_coming   = decide_go_q & decide_line;
+  assign macro_taken   = fill_write | merge_pending | line_active_q | engine_reading | line_coming;
+  assign reply_taken   = line_active_q | engine_replying | line_coming;
+  assign merge_claimed = merge_busy | (decide_go_q & decide_partial);
+
   // Refill rows take the macros first, then a pending write-back of a partial
   // write, then the rows of a line read, then victim reads, then the tag stage
   assign merge_write  = merge_pending & ~fill_write;
-  assign line_wants   = line_active_q & (engine_state_q != ENGINE_DRAIN) & credit_ok;
+  assign line_start   = commit_hit & decide_line;
+  assign line_wants   = (line_active_q | line_start) & credit_ok;
   assign line_issue   = line_wants & ~fill_write & ~merge_pending;
   assign victim_issue = engine_reading & ~fill_write & ~merge_pending & ~line_wants;
 
   assign data_enable = fill_write | merge_write | line_issue | victim_issue | look_go;
-  assign data_write  = fill_write | merge_write | (commit_hit & look_write & ~look_partial);
+  assign data_write  = fill_write | merge_write | look_write_hit;
 
-  // Row address
+  // Row address. The hit way arrives late, so it only enters the last select.
   always_comb begin
     if (fill_write) begin
       data_addr = {fetch_way, fetch_set, fill_row_q};
     end else if (merge_write) begin
       data_addr = {merge_way_q, merge_set_q, merge_row_q};
+    end else if (line_issue & line_start) begin
+      data_addr = {decide_hit_way, decide_set, 3'd1};
     end else if (line_issue) begin
       data_addr = {line_way_q, line_set_q, line_row_q};
     end else if (victim_issue) begin
@@ -698,9 +839,10 @@ module l2c_bank
   assign merge_busy    = merge_state_q != MERGE_IDLE;
   assign merge_pending = merge_state_q == MERGE_WRITE;
 
-  // The row is read in the commit cycle and written back at least three
-  // cycles later. Until then its set is held back, so no later access can
-  // read the old row or be overwritten by the merge.
+  // The row is read in the tag stage and written back at least three cycles
+  // later. Until then its set is held back, so no later access can read the
+  // old row or be overwritten by the merge. The write data is taken in the
+  // tag stage, where no other partial write can hold the merge.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_state_q <= MERGE_IDLE;
@@ -712,17 +854,16 @@ module l2c_bank
     end else begin
       case (merge_state_q)
         MERGE_IDLE: begin
-          if (commit_hit & look_partial) begin
-            merge_state_q <= MERGE_READ;
-            merge_way_q   <= hit_way;
-            merge_set_q   <= look_set;
-            merge_row_q   <= look_row;
-            merge_data_q  <= look_wdata;
-            merge_strb_q  <= look_wstrb;
+          if (look_go & look_partial) begin
+            merge_data_q <= look_wdata;
+            merge_strb_q <= look_wstrb;
           end
-        end
-        MERGE_READ: begin
-          merge_state_q <= MERGE_LOAD;
+          if (commit_hit & decide_partial) begin
+            merge_state_q <= MERGE_LOAD;
+            merge_way_q   <= decide_hit_way;
+            merge_set_q   <= decide_set;
+            merge_row_q   <= decide_row;
+          end
         end
         MERGE_LOAD: begin
           merge_state_q <= MERGE_WRITE;
@@ -744,7 +885,8 @@ module l2c_bank
   // --------------------------------------------------------------------------
   // Line reads
   // --------------------------------------------------------------------------
-  // Row 0 leaves from the tag stage, rows 1 to 7 from here
+  // Row 0 leaves from the tag stage, row 1 from the decide stage when it
+  // commits, rows 2 to 7 from here
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_active_q <= 1'b0;
@@ -752,12 +894,12 @@ module l2c_bank
       line_set_q    <= '0;
       line_row_q    <= '0;
       line_id_q     <= '0;
-    end else if (commit_hit & look_line) begin
+    end else if (line_start) begin
       line_active_q <= 1'b1;
-      line_way_q    <= hit_way;
-      line_set_q    <= look_set;
-      line_row_q    <= 3'd1;
-      line_id_q     <= look_id;
+      line_way_q    <= decide_hit_way;
+      line_set_q    <= decide_set;
+      line_row_q    <= line_issue ? 3'd2 : 3'd1;
+      line_id_q     <= decide_id;
     end else if (line_issue) begin
       line_active_q <= line_row_q != 3'd7;
       line_row_q    <= line_row_q + 3'd1;
@@ -776,7 +918,7 @@ module l2c_bank
   // until the first victim has drained
   assign engine_open     = engine_idle & (park_count < 4'(BANK_QUEUE_DEPTH));
   assign drain_issue     = (engine_state_q == ENGINE_DRAIN) & credit_ok;
-  assign engine_reply    = ((engine_state_q == ENGINE_NOTICE) | (engine_state_q == ENGINE_COMPLETE)) & ~line_active_q & credit_ok;
+  assign engine_reply    = ((engine_state_q == ENGINE_NOTICE) | (engine_state_q == ENGINE_COMPLETE)) & ~line_active_q & ~line_coming & credit_ok;
 
   // The notice payload is read from the engine two cycles after it leaves,
   // so a notice without victim waits one tail cycle before the engine takes
@@ -799,25 +941,25 @@ module l2c_bank
           if (commit_miss) begin
             engine_state_q       <= victim_dirty ? ENGINE_READ : ENGINE_NOTICE;
             engine_way_q         <= victim_way;
-            engine_set_q         <= look_set;
+            engine_set_q         <= decide_set;
             engine_row_q         <= 3'd0;
-            engine_id_q          <= look_id;
+            engine_id_q          <= decide_id;
             engine_fetch_q       <= 1'b1;
             engine_victim_q      <= victim_dirty;
             engine_maint_q       <= 1'b0;
-            engine_fetch_line_q  <= look_addr[27:3];
-            engine_victim_line_q <= {victim_tag, look_set, look_addr[4:3]};
+            engine_fetch_line_q  <= decide_addr[27:3];
+            engine_victim_line_q <= {victim_tag, decide_set, decide_addr[4:3]};
           end else if (commit_evict) begin
             engine_state_q       <= ENGINE_READ;
-            engine_way_q         <= look_way;
-            engine_set_q         <= look_set;
+            engine_way_q         <= decide_way;
+            engine_set_q         <= decide_set;
             engine_row_q         <= 3'd0;
-            engine_id_q          <= look_id;
+            engine_id_q          <= decide_id;
             engine_fetch_q       <= 1'b0;
             engine_victim_q      <= 1'b1;
             engine_maint_q       <= 1'b1;
             engine_fetch_line_q  <= '0;
-            engine_victim_line_q <= {target_tag, look_set, look_addr[4:3]};
+            engine_victim_line_q <= {target_tag, decide_set, decide_addr[4:3]};
           end
         end
         ENGINE_READ: begin
@@ -895,8 +1037,8 @@ module l2c_bank
     end else begin
       if (commit_miss) begin
         fetch_way_q[fetch_tail_q]  <= victim_way;
-        fetch_set_q[fetch_tail_q]  <= look_set;
-        fetch_slot_q[fetch_tail_q] <= look_slot_q;
+        fetch_set_q[fetch_tail_q]  <= decide_set;
+        fetch_slot_q[fetch_tail_q] <= decide_slot_q;
         fetch_tail_q               <= (fetch_tail_q == FETCH_BITS'(BANK_QUEUE_DEPTH - 1)) ? '0 : fetch_tail_q + 1'b1;
       end
       if (fill_write) begin
@@ -912,24 +1054,23 @@ module l2c_bank
   // --------------------------------------------------------------------------
   // Tag writes
   // --------------------------------------------------------------------------
-  logic        tag_commit_load;
   logic [19:0] tag_commit_field;
   logic [1:0]  tag_commit_way;
 
   // Invalidate on a parity error, mark dirty on the first write to a clean
   // line, and clean or invalidate for a set/way operation
-  assign tag_commit_load = commit_parity | (commit_hit & look_cached & look_write & ~hit_dirty) | commit_evict | (commit_maint & look_drop);
+  assign tag_commit_load = commit_parity | (commit_hit & decide_cached & decide_write & ~hit_dirty) | commit_evict | (commit_maint & decide_drop);
 
   always_comb begin
     if (commit_parity) begin
       tag_commit_field = '0;
       tag_commit_way   = parity_way;
-    end else if (look_maint) begin
-      tag_commit_field = look_drop ? 20'd0 : {~^target_tag, 1'b0, 1'b1, target_tag};
-      tag_commit_way   = look_way;
+    end else if (decide_maint) begin
+      tag_commit_field = decide_drop ? 20'd0 : {~^target_tag, 1'b0, 1'b1, target_tag};
+      tag_commit_way   = decide_way;
     end else begin
-      tag_commit_field = {^look_tag, 1'b1, 1'b1, look_tag};
-      tag_commit_way   = hit_way;
+      tag_commit_field = {^decide_tag, 1'b1, 1'b1, decide_tag};
+      tag_commit_way   = decide_hit_way;
     end
   end
 
@@ -950,7 +1091,7 @@ module l2c_bank
     end else begin
       tag_commit_valid_q <= tag_commit_load;
       if (tag_commit_load) begin
-        tag_commit_set_q   <= look_set;
+        tag_commit_set_q   <= decide_set;
         tag_commit_way_q   <= tag_commit_way;
         tag_commit_field_q <= tag_commit_field;
       end
@@ -1023,57 +1164,52 @@ module l2c_bank
   // Response pipeline
   // --------------------------------------------------------------------------
   logic       reply_issue;
-  logic       look_reply;
+  logic       other_issue;
+  logic       refund;
   logic [1:0] reply_kind;
   logic [6:0] reply_id;
   logic       reply_last;
   logic [1:0] reply_source;
-  logic [8:0] reply_info;
+  logic [8:0] decide_info;
 
-  // One reply each cycle
-  assign look_reply  = commit_hit | commit_parity | commit_noway | commit_maint;
-  assign reply_issue = drain_issue | line_issue | engine_reply | look_reply;
+  // One reply slot each cycle. A lookup claims its slot in the tag stage and
+  // enters the pipeline from the decide stage one register later, so its row
+  // still reaches the output four cycles after the request.
+  assign other_issue = drain_issue | line_issue | engine_reply;
+  assign reply_issue = other_issue | look_claim;
+  assign refund      = decide_claim_q & ~decide_reply;
 
   // Victim rows have the channel to themselves from their notice on
   always_comb begin
     reply_kind   = RSP_DATA;
-    reply_id     = look_id;
-    reply_last   = ~(commit_hit & look_line);
-    reply_source = (commit_hit & ~look_write) ? SOURCE_MACRO : SOURCE_INFO;
-    reply_info   = '0;
+    reply_id     = engine_id_q;
+    reply_last   = 1'b1;
+    reply_source = SOURCE_INFO;
     if (drain_issue) begin
       reply_kind   = RSP_VICTIM;
       reply_id     = {DEST_MEM, engine_id_q[3:0]};
       reply_last   = engine_row_q == 3'd7;
       reply_source = SOURCE_BUFFER;
     end else if (line_issue) begin
-      reply_id     = line_id_q;
-      reply_last   = line_row_q == 3'd7;
+      reply_id     = line_start ? decide_id : line_id_q;
+      reply_last   = ~line_start & (line_row_q == 3'd7);
       reply_source = SOURCE_MACRO;
-    end else if (engine_reply & (engine_state_q == ENGINE_NOTICE)) begin
+    end else if (engine_state_q == ENGINE_NOTICE) begin
       reply_kind   = RSP_NOTE;
       reply_id     = {DEST_MEM, engine_id_q[3:0]};
       reply_last   = ~engine_victim_q;
       reply_source = SOURCE_NOTICE;
-    end else if (engine_reply) begin
-      reply_id     = engine_id_q;
-      reply_last   = 1'b1;
-      reply_source = SOURCE_INFO;
-    end else if (commit_parity) begin
-      reply_info = {1'b0, parity_way, look_set};
-    end else if (commit_noway) begin
-      reply_info = {1'b1, 2'd0, look_set};
     end
   end
+
+  assign decide_info = commit_parity ? {1'b0, parity_way, decide_set} : {1'b1, 2'd0, decide_set};
 
   logic       reply1_valid_q;
   logic [1:0] reply1_kind_q;
   logic [6:0] reply1_id_q;
   logic       reply1_last_q;
-  logic       reply1_err_q;
   logic [1:0] reply1_source_q;
   logic [2:0] reply1_row_q;
-  logic [8:0] reply1_info_q;
   logic       reply2_valid_q;
   logic [1:0] reply2_kind_q;
   logic [6:0] reply2_id_q;
@@ -1090,10 +1226,8 @@ module l2c_bank
       reply1_kind_q   <= '0;
       reply1_id_q     <= '0;
       reply1_last_q   <= 1'b0;
-      reply1_err_q    <= 1'b0;
       reply1_source_q <= '0;
       reply1_row_q    <= '0;
-      reply1_info_q   <= '0;
       reply2_valid_q  <= 1'b0;
       reply2_kind_q   <= '0;
       reply2_id_q     <= '0;
@@ -1103,25 +1237,30 @@ module l2c_bank
       reply2_row_q    <= '0;
       reply2_info_q   <= '0;
     end else begin
-      reply1_valid_q <= reply_issue;
-      if (reply_issue) begin
+      reply1_valid_q <= other_issue;
+      if (other_issue) begin
         reply1_kind_q   <= reply_kind;
         reply1_id_q     <= reply_id;
         reply1_last_q   <= reply_last;
-        reply1_err_q    <= ~drain_issue & ~line_issue & ~engine_reply & (commit_parity | commit_noway);
         reply1_source_q <= reply_source;
         reply1_row_q    <= engine_row_q;
-        reply1_info_q   <= reply_info;
       end
-      reply2_valid_q <= reply1_valid_q;
-      if (reply1_valid_q) begin
+      reply2_valid_q <= reply1_valid_q | decide_reply;
+      if (decide_reply) begin
+        reply2_kind_q   <= RSP_DATA;
+        reply2_id_q     <= decide_id;
+        reply2_last_q   <= ~line_start;
+        reply2_err_q    <= commit_parity | commit_noway;
+        reply2_source_q <= (commit_hit & ~decide_write) ? SOURCE_MACRO : SOURCE_INFO;
+        reply2_info_q   <= (commit_parity | commit_noway) ? decide_info : 9'd0;
+      end else if (reply1_valid_q) begin
         reply2_kind_q   <= reply1_kind_q;
         reply2_id_q     <= reply1_id_q;
         reply2_last_q   <= reply1_last_q;
-        reply2_err_q    <= reply1_err_q;
+        reply2_err_q    <= 1'b0;
         reply2_source_q <= reply1_source_q;
         reply2_row_q    <= reply1_row_q;
-        reply2_info_q   <= reply1_info_q;
+        reply2_info_q   <= '0;
       end
     end
   end
@@ -1164,7 +1303,7 @@ module l2c_bank
     if (!rst_n) begin
       rsp_credit_q <= 3'(RSP_CREDITS);
     end else begin
-      rsp_credit_q <= rsp_credit_q - 3'(reply_issue) + 3'(credit_back_q);
+      rsp_credit_q <= rsp_credit_q - 3'(reply_issue) + 3'(credit_back_q) + 3'(refund);
     end
   end
 
@@ -1175,8 +1314,8 @@ module l2c_bank
   // an empty response pipeline
   logic quiet;
 
-  assign quiet = ~init_busy & ~in_valid_q & ~(|slot_valid_q) & ~look_valid_q & ~line_active_q & ~merge_busy & engine_idle
-               & (fetch_count_q == 3'd0) & ~fill_valid_q & ~tag_commit_valid_q & ~tag_fill_valid_q
+  assign quiet = ~init_busy & ~in_valid_q & ~(|slot_valid_q) & ~look_valid_q & ~decide_valid_q & ~line_active_q & ~merge_busy
+               & engine_idle & (fetch_count_q == 3'd0) & ~fill_valid_q & ~tag_commit_valid_q & ~tag_fill_valid_q
                & (rsp_credit_q == 3'(RSP_CREDITS)) & (held_q == 2'd0);
 
   always_ff @(posedge bank_clk or negedge rst_n) begin

@@ -31,6 +31,8 @@ module l2c_dma_issue
   input  logic [27:0]           dirty_addr,
   input  logic [127:0]          dirty_data,
   output logic                  dirty_held,
+  output logic [24:0]           issue_line,
+  input  logic                  issue_line_busy,
 
   // --------------------------------------------------------------------------
   // Write beats from the DMA domain
@@ -149,7 +151,11 @@ module l2c_dma_issue
   logic [15:0]  write_strb;
   logic [2:0]   write_row;
 
-  assign request_free = ~dma_bank_valid | dma_bank_ready;
+  // The request register is reloaded only once empty, so that the crossbar's
+  // grant, which depends on the L1 requests of the same cycle, reaches no
+  // further into the port. A row every two core cycles still outruns the
+  // AXI data rate.
+  assign request_free = ~dma_bank_valid;
   assign back_free    = request_free & ~dirty_valid;
   assign dirty_ready  = request_free;
 
@@ -158,7 +164,12 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // Reads go to one bank at a time so that their rows return in order, and
   // each is issued only with room for all of its beats in the R FIFO.
-  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room
+  // Writes of the line still in the L1 port or the write-merge buffer go to
+  // the bank first. They come from a write-back that the L1 data cache
+  // finished before it answered the snoop, so they are older than this access.
+  assign issue_line = line_q;
+
+  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy
                  & (rbeat_space >= (RBEAT_LOG2+1)'(step_beats))
                  & (~rows_pending | read_bank_q == line_q[1:0]);
 
@@ -171,7 +182,7 @@ module l2c_dma_issue
   // Two beats of a row are merged into one row write. Beats not written keep
   // their strobes low, and the bank merges partial rows itself.
   assign write_request = tail_pending_q | (step_two & gathered_q) | (~step_two & ~step_capture);
-  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid & (~write_request | back_free);
+  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid & (~write_request | (back_free & ~issue_line_busy));
   assign write_go      = write_pop & write_request;
 
   always_comb begin

@@ -93,6 +93,7 @@ module l2c_dma_snoop
   logic        tainted_q;
   logic [3:0]  snoop_beat_q;
   logic [63:0] snoop_half_q;
+  logic        dirty_seen_q;
 
   logic [1:0]  quarter;
   logic        accept_hit;
@@ -140,7 +141,10 @@ module l2c_dma_snoop
   // Snoop
   // --------------------------------------------------------------------------
   assign snp_req_valid = (state_q == ST_REQUEST);
-  assign snoop_busy    = (state_q == ST_REQUEST) | (state_q == ST_RESPONSE);
+  // The write buffer holds writes to the line only once the answer turns out
+  // dirty. Holding them from the request on could deadlock, because the L1
+  // data cache finishes a write-back of the line before it answers.
+  assign snoop_busy    = (state_q == ST_RESPONSE) & (dirty_seen_q | (snp_rsp_valid & snp_rsp_dirty));
   assign snp_req_addr  = {burst_line_q, 7'd0};
   assign snp_req_inv   = burst_write_q;
 
@@ -187,6 +191,7 @@ module l2c_dma_snoop
       tainted_q     <= 1'b0;
       snoop_beat_q  <= '0;
       snoop_half_q  <= '0;
+      dirty_seen_q  <= 1'b0;
     end else begin
       if (cmd_valid && cmd_ready) begin
         burst_valid_q <= 1'b1;
@@ -204,12 +209,14 @@ module l2c_dma_snoop
         burst_error_q <= quarter_bad;
         tainted_q     <= 1'b0;
         snoop_beat_q  <= '0;
+        dirty_seen_q  <= 1'b0;
       end else if (accept_hit) begin
         tainted_q <= 1'b1;
       end
 
       if (snp_rsp_valid && snp_rsp_ready) begin
         snoop_beat_q <= snoop_beat_q + 1'b1;
+        dirty_seen_q <= dirty_seen_q | snp_rsp_dirty;
         if (!snoop_beat_q[0])
           snoop_half_q <= snp_rsp_data;
       end

@@ -84,6 +84,8 @@ module l2c_l1_port
   output logic [24:0]          l1d_accept_line,
   input  logic [24:0]          dma_query_line,
   output logic                 l1d_line_busy,
+  input  logic [24:0]          dma_issue_line,
+  output logic                 l1d_write_pending,
   output logic [24:0]          l1d_query_line,
   input  logic                 dma_line_busy,
   output logic [24:0]          wmb_query_line,
@@ -376,6 +378,9 @@ module l2c_l1_port
   // --------------------------------------------------------------------------
   // Queued writes count as well, because they have not yet reached the
   // write-merge buffer where the DMA port would otherwise see them.
+  assign l1d_write_pending = (data_valid_q & data_write_q & (data_addr_q[31:7] == dma_issue_line))
+                           | (queued_valid_q & queued_write_q & (queued_addr_q[31:7] == dma_issue_line));
+
   always_comb begin
     l1d_line_busy = (data_valid_q & (data_addr_q[31:7] == dma_query_line)) | (queued_valid_q & (queued_addr_q[31:7] == dma_query_line));
     for (int e = 0; e < ENTRIES; e++)

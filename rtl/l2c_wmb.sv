@@ -31,6 +31,8 @@ module l2c_wmb
   output logic                 wmb_older_busy,
   input  logic [24:0]          dma_query_line,
   output logic                 wmb_line_busy,
+  input  logic [24:0]          dma_issue_line,
+  output logic                 wmb_issue_busy,
   input  logic                 snoop_active,
   input  logic [24:0]          snoop_line
 );
@@ -257,5 +259,12 @@ module l2c_wmb
 
   assign wmb_older_busy = |query_hit;
   assign wmb_line_busy  = |dma_hit;
+
+  always_comb begin
+    wmb_issue_busy = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (valid_q[e] && addr_q[e][31:7] == dma_issue_line)
+        wmb_issue_busy = 1'b1;
+  end
 
 endmodule

@@ -63,7 +63,7 @@ check() {
   status=$?
   local took=$((SECONDS - start))
   local states
-  states=$(grep -Eo '^\s*[0-9]+ states' "$dir/check.log" | tail -1 | tr -d ' \t')
+  states=$(grep -Eo '^\s*[0-9]+ states' "$dir/check.log" | tail -1 | grep -Eo '[0-9]+')
   local found
   found=$(grep -A2 'error trace for the error' "$dir/check.log" | grep -v '^\s*$' | sed -n 2p | sed 's/^\s*//')
 

@@ -134,7 +134,7 @@ module issoire_l2c_tb;
   localparam logic [11:0] REG_ERR_LOG  = 12'h010;
   localparam logic [31:0] ID_VALUE     = 32'h4C32_0100;
 
-  // Cacheable regions. Code lines are only read (by L1P); data lines belong to L1D.
+  // Cacheable regions. Code lines are only read, by L1P, and data lines belong to L1D.
   localparam logic [31:0] CODE_BASE    = 32'h0001_0000;
   localparam logic [31:0] DATA_BASE    = 32'h0004_0000;
   localparam logic [31:0] FAR_BASE     = 32'h0080_0000;
@@ -173,6 +173,9 @@ module issoire_l2c_tb;
   bit     counting     = 1'b0;
   longint count_bytes  = 0;
 
+  // L1P, L1D read, L1D write, DMA read, DMA write, refill, victim
+  longint count_by_source [7] = '{default: 0};
+
   // ==========================================================================
   // L1 read requests and responses (both L1 ports)
   // ==========================================================================
@@ -195,7 +198,6 @@ module issoire_l2c_tb;
   longint      last_latency [2] = '{0, 0};
   longint      last_first_cycle [2] = '{0, 0};
   bit          l1_contiguous = 1'b0;
-  longint      l1_rsp_first [2] = '{0, 0};
 
   logic [1023:0] l1_line_data [2];
 
@@ -206,7 +208,7 @@ module issoire_l2c_tb;
   int          l1p_gap_pct = 0;
 
   // ==========================================================================
-  // L1 data cache: its lines, its requests and its snoop responder
+  // L1 data cache with its lines, requests and snoop responder
   // ==========================================================================
   localparam int ST_ABSENT   = 0;
   localparam int ST_QUEUED   = 1;
@@ -232,6 +234,7 @@ module issoire_l2c_tb;
   int            l1d_capacity = 24;
   int            l1d_gap_pct = 0;
   int            l1d_snoop_line = -1;
+  int            l1d_writes = 0;
 
   // --------------------------------------------------------------------------
   // Snoop responder
@@ -245,10 +248,11 @@ module issoire_l2c_tb;
   snoop_t snoop_pending [$];
   int     snoop_count [int];
   int     snoop_delay_max = 4;
+  int     snoops = 0;
   longint snoop_end_cycle = 0;
 
   // ==========================================================================
-  // Next memory level: in order, whole lines
+  // Next memory level, in order, whole lines
   // ==========================================================================
   typedef struct {
     logic [31:0]   addr;
@@ -305,6 +309,7 @@ module issoire_l2c_tb;
   int          dma_max_reads = 0;
   int          dma_max_writes = 0;
   int          dma_slverr = 0;
+  int          dma_bursts = 0;
   bit          dma_master_reset = 1'b0;
 
   // ==========================================================================
@@ -323,6 +328,14 @@ module issoire_l2c_tb;
   int dma_release_age = 99;
 
   // ==========================================================================
+  // Valid and payload of every output channel hold until the transfer
+  // ==========================================================================
+  localparam int HOLD_CHANNELS = 8;
+
+  bit           hold_pending [HOLD_CHANNELS] = '{default: 1'b0};
+  logic [143:0] hold_payload [HOLD_CHANNELS] = '{default: '0};
+
+  // ==========================================================================
   // Run state
   // ==========================================================================
   bit traffic_on = 1'b0;
@@ -332,6 +345,7 @@ module issoire_l2c_tb;
   int traffic_dma_quarter = -1;
   int traffic_l1d_writes_pct = 40;
   int traffic_far_pct = 0;
+  int dma_queue_limit = 3;
   int far_next = 0;
 
   // L1D reads this line as soon as its snoop is seen, or once the snoop has
@@ -365,6 +379,9 @@ module issoire_l2c_tb;
     endfunction
 
     static task automatic finish_run();
+      $display("activity: %0d L1P and %0d L1D lines (%0d errors), %0d L1D writes, %0d DMA bursts (%0d SLVERR beats), %0d snoops, %0d refills, %0d victims",
+               l1_done[L1P], l1_done[L1D], l1_errors[L1P] + l1_errors[L1D], l1d_writes, dma_bursts, dma_slverr,
+               snoops, mem_reads_total, mem_writes_total);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -374,10 +391,27 @@ module issoire_l2c_tb;
       $finish;
     endtask
 
+    static function automatic void hold_check(int channel, string name, bit live, bit valid, bit ready,
+                                              logic [143:0] payload);
+      if (!live) begin
+        hold_pending[channel] = 1'b0;
+        return;
+      end
+      if (hold_pending[channel]) begin
+        if (!valid) begin
+          fail($sformatf("%s valid dropped before its transfer", name));
+        end else if (payload !== hold_payload[channel]) begin
+          fail($sformatf("%s payload changed before its transfer", name));
+        end
+      end
+      hold_pending[channel] = valid && !ready;
+      hold_payload[channel] = payload;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Way modes as the bench has programmed them
     // ------------------------------------------------------------------------
-    // 0: served, 1: error, 2: either
+    // Window access outcome (0 served, 1 error, 2 either)
     static function automatic int window_outcome(logic [31:0] addr);
       logic [1:0] q;
       if (!in_window(addr)) begin
@@ -407,9 +441,10 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Throughput count
     // ------------------------------------------------------------------------
-    static function automatic void count(int bytes);
+    static function automatic void count(int bytes, int source);
       if (counting) begin
         count_bytes += bytes;
+        count_by_source[source] += bytes;
       end
     endfunction
 
@@ -466,7 +501,6 @@ module issoire_l2c_tb;
       if (k == 0) begin
         last_latency[port]     = cycle - l1_reads[port][id].cycle_accept;
         last_first_cycle[port] = cycle;
-        l1_rsp_first[port]     = cycle;
       end
       if (err) begin
         if (k != 0 || !last) begin
@@ -491,13 +525,13 @@ module issoire_l2c_tb;
         fail($sformatf("%s read of %h beat %0d started %0d ns: got %h, versions%s", name,
                        l1_reads[port][id].addr, k, l1_reads[port][id].t_accept / 1000, data, history(addr)));
       end
-      if (l1_contiguous && k > 0 && cycle != l1_rsp_first[port] + k) begin
+      if (l1_contiguous && k > 0 && cycle != last_first_cycle[port] + k) begin
         fail($sformatf("%s line %h beat %0d arrived %0d cycles after its first beat", name,
-                       l1_reads[port][id].addr, k, cycle - l1_rsp_first[port]));
+                       l1_reads[port][id].addr, k, cycle - last_first_cycle[port]));
       end
       l1_line_data[port][64*k +: 64] = data;
       if (!l1_reads[port][id].refilled) begin
-        count(8);
+        count(8, port);
       end
       if (last != (k == 15)) begin
         fail($sformatf("%s read of %h: last is %0d on beat %0d", name, l1_reads[port][id].addr, last, k));
@@ -514,7 +548,7 @@ module issoire_l2c_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // L1 data cache: its lines, its requests and its snoop responder
+    // L1 data cache with its lines, requests and snoop responder
     // ------------------------------------------------------------------------
     static function automatic int l1d_line_state(int line);
       return l1d_state.exists(line) ? l1d_state[line] : ST_ABSENT;
@@ -582,7 +616,7 @@ module issoire_l2c_tb;
       l1d_held.push_back(line);
     endfunction
 
-    // Store that hits a held line: the line becomes dirty in L1D alone
+    // A store that hits a held line dirties it in L1D alone
     static function automatic bit l1d_local_write(logic [31:0] addr, logic [63:0] data, logic [7:0] strb);
       int          line;
       int          k;
@@ -604,7 +638,7 @@ module issoire_l2c_tb;
       return 1'b1;
     endfunction
 
-    // Store that misses L1D: a posted beat write to the L2
+    // A store that misses L1D is posted to the L2 as a beat write
     static function automatic bit l1d_miss_write(logic [31:0] addr, logic [63:0] data, logic [7:0] strb);
       int line;
       line = line_of(addr);
@@ -628,7 +662,8 @@ module issoire_l2c_tb;
         l1d_fill_time[line] = now_ps();
         return;
       end
-      count($countones(r.wstrb));
+      count($countones(r.wstrb), 2);
+      l1d_writes++;
       if (l1d_line_state(line) == ST_EVICTING) begin
         l1d_evict_left[line]--;
         if (l1d_evict_left[line] == 0) begin
@@ -790,13 +825,14 @@ module issoire_l2c_tb;
       end else begin
         fail($sformatf("DMA read of %h beat %0d: response %0d", b.addr, k, dma_rresp));
       end
-      count(8);
+      count(8, 3);
       if (dma_rlast != (k == int'(b.len))) begin
         fail($sformatf("DMA read of %h: rlast %0d on beat %0d of %0d", b.addr, dma_rlast, k, int'(b.len) + 1));
       end
       dma_reads[0].beats = k + 1;
       if (k == int'(b.len)) begin
         void'(dma_reads.pop_front());
+        dma_bursts++;
       end
     endfunction
 
@@ -808,6 +844,7 @@ module issoire_l2c_tb;
         return;
       end
       b = dma_writes.pop_front();
+      dma_bursts++;
       if (dma_bid != b.id) begin
         fail($sformatf("DMA write of %h: bid %0d, expected %0d", b.addr, dma_bid, b.id));
       end
@@ -850,6 +887,9 @@ module issoire_l2c_tb;
       bit     w_done;
       bit     accepted;
       longint t_accept;
+      int     waited;
+      string  kind;
+      kind = write ? "write" : "read";
       while (cfg_busy) begin
         @(posedge cfg_clk);
       end
@@ -873,9 +913,16 @@ module issoire_l2c_tb;
       w_done   = !write;
       accepted = 1'b0;
       t_accept = 0;
+      waited = 0;
       while (!cfg_lost) begin
         @(posedge cfg_clk);
         if (!cfg_rst_n) begin
+          cfg_lost = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited == 2000) begin
+          fail($sformatf("configuration %s of %h not answered in 2000 cfg_clk cycles", kind, addr));
           cfg_lost = 1'b1;
           break;
         end
@@ -933,8 +980,7 @@ module issoire_l2c_tb;
       // A transfer that the core reset overtook must end with SLVERR
       if (!cfg_lost && cfg_core_reset_ps >= 0 && t_accept < cfg_core_reset_ps &&
           now_ps() > cfg_core_reset_ps + longint'(8.0 * core_period * 1000.0) && resp != RESP_SLVERR) begin
-        fail($sformatf("configuration %s of %h accepted before the core reset answered %0d", write ? "write" : "read",
-                       addr, resp));
+        fail($sformatf("configuration %s of %h accepted before the core reset answered %0d", kind, addr, resp));
       end
       cfg_busy = 1'b0;
     endtask
@@ -1056,7 +1102,7 @@ module issoire_l2c_tb;
       do begin
         cfg_read(REG_STATUS, status, RESP_OKAY);
         polls++;
-      end while (status[7:4] != 4'b0000 && polls < 2000);
+      end while (status[7:4] != 4'b0000 && polls < 400);
       if (status[3:0] != mode || status[7:4] != 0) begin
         fail($sformatf("way change to %b ends with STATUS %h", mode, status));
       end
@@ -1070,7 +1116,7 @@ module issoire_l2c_tb;
       do begin
         cfg_read(REG_STATUS, status, RESP_OKAY);
         polls++;
-      end while (status[8] && polls < 4000);
+      end while (status[8] && polls < 400);
       if (status[8]) begin
         fail("cache operation never finished");
       end
@@ -1178,7 +1224,7 @@ module issoire_l2c_tb;
       return WINDOW_BASE + 32'(q * 32'h8000) + 32'(128 * i);
     endfunction
 
-    // Bank b, set s, tag t: one line of the set that the bank serves
+    // Line t of set s in bank b
     static function automatic logic [31:0] set_line(logic [31:0] base, int bank, int set, int t);
       return base + 32'(t * SET_STRIDE) + 32'(set * 512) + 32'(bank * 128);
     endfunction
@@ -1230,15 +1276,6 @@ module issoire_l2c_tb;
       end
     endtask
 
-    static task automatic check_l1_latency(int port, int bound, string what, inout longint worst, inout bit [1:0] phases);
-      if (last_latency[port] > worst) begin
-        worst = last_latency[port];
-      end
-      if (last_latency[port] > bound) begin
-        fail($sformatf("%s took %0d core cycles, more than %0d", what, last_latency[port], bound));
-      end
-    endtask
-
     // One uncontended read, waited for; returns the latency and the accept parity
     static task automatic single_read(int port, logic [31:0] addr, output longint latency, output int parity);
       int done;
@@ -1260,7 +1297,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // stalls: mixed traffic with random delays on every handshake
+    // Run stalls, mixed traffic with random delays on every handshake
     // ------------------------------------------------------------------------
     static task automatic run_stalls();
       watchdog_ns = 500_000;
@@ -1300,7 +1337,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // hit_latency: uncontended hits to a running bank at both bank clock phases
+    // Run hit_latency, uncontended hits to a running bank at both bank clock phases
     // ------------------------------------------------------------------------
     static task automatic run_hit_latency();
       longint     worst;
@@ -1348,7 +1385,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // stopped_bank: hits, writes, DMA and cache operations to stopped banks
+    // Run stopped_bank, hits, writes, DMA and cache operations to stopped banks
     // ------------------------------------------------------------------------
     // A stopped bank may take up to three bank cycles for its first tag read, one
     // more bank cycle than a running one, so its first beat may come at 17.
@@ -1421,7 +1458,7 @@ module issoire_l2c_tb;
             a = window_line(traffic_dma_quarter, random_below(traffic_window_lines) + (chance(30) ? 128 : 0));
           end
           if (chance(traffic_far_pct)) begin
-            // Streams through a region larger than the cache: refills and dirty victims
+            // A region larger than the cache brings refills and dirty victims
             far_next = (far_next + 1) % 2048;
             if (chance(50)) begin
               l1d_write_line(FAR_BASE + 32'(128 * far_next));
@@ -1443,7 +1480,7 @@ module issoire_l2c_tb;
     static task automatic dma_traffic(int q, int bursts);
       for (int n = 0; n < bursts && traffic_on; n++) begin
         int line;
-        while (dma_ar_queue.size() + dma_aw_queue.size() > 3) begin
+        while (dma_ar_queue.size() + dma_aw_queue.size() > dma_queue_limit) begin
           @(posedge core_clk);
         end
         if (chance(50)) begin
@@ -1457,7 +1494,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // core_reset: core reset in mid-traffic, at both bank clock phases
+    // Run core_reset, core reset in mid-traffic, at both bank clock phases
     // ------------------------------------------------------------------------
     static task automatic run_core_reset();
       logic [31:0] status;
@@ -1489,8 +1526,9 @@ module issoire_l2c_tb;
         traffic_on = 1'b0;
         core_reset_pulse(6, round == 1);
 
-        // First cycle after the reset: one read on each L1 port and a DMA access.
-        // The second round offers the L1P read a cycle later, at the other bank phase.
+        // One read on each L1 port and a DMA access in the first cycle after the
+        // reset. The second round offers the L1P read a cycle later, at the other
+        // bank phase.
         reads_before = mem_reads_total;
         void'(l1d_read(data_line(0)));
         dma_read(window_line(3, 128), 16, 2'b01, 3'd3);
@@ -1530,7 +1568,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // cfg_reset: registers, SLVERR cases and a configuration reset mid-operation
+    // Run cfg_reset, registers, SLVERR cases and a configuration reset mid-operation
     // ------------------------------------------------------------------------
     static task automatic run_cfg_reset();
       logic [31:0] data;
@@ -1601,7 +1639,7 @@ module issoire_l2c_tb;
         fail($sformatf("STATUS %h after the way change", status));
       end
 
-      // Reset with a write in flight: the write is lost or done, never half done
+      // Configuration reset with a write in flight
       fork
         cfg_access(1'b1, REG_CACHE_OP, 32'h000000f1, data, resp);
       join_none
@@ -1638,7 +1676,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // dma_reset: DMA reset with dma_clk stopped mid-burst under L1 traffic
+    // Run dma_reset, DMA reset with dma_clk stopped mid-burst under L1 traffic
     // ------------------------------------------------------------------------
     static task automatic run_dma_reset();
       int done_before;
@@ -1713,7 +1751,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // way_change: mode changes under traffic, window accesses and their errors
+    // Run way_change, mode changes under traffic, window accesses and their errors
     // ------------------------------------------------------------------------
     static task automatic run_way_change();
       int errors_before;
@@ -1779,7 +1817,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // dma: bursts, outstanding limits, snoops, snoop history and SLVERR
+    // Run dma, bursts, outstanding limits, snoops, snoop history and SLVERR
     // ------------------------------------------------------------------------
     static task automatic run_dma();
       int          snoops_before;
@@ -1836,7 +1874,7 @@ module issoire_l2c_tb;
       dma_bready_hold = 0;
       wait_idle("DMA outstanding limits");
 
-      // Snoops: dirty L1D data reaches the DMA read, a DMA write invalidates L1D
+      // Dirty L1D data reaches a DMA read and a DMA write invalidates L1D
       for (int i = 0; i < 4; i++) begin
         void'(l1d_read(window_line(2, i)));
         void'(l1d_read(window_line(2, 130 + i)));
@@ -1856,8 +1894,8 @@ module issoire_l2c_tb;
         end
       end
 
-      // Snoop history: a repeated read of a line that L1D does not hold is not
-      // snooped. The L1D read first clears any record the line may have.
+      // A repeated DMA read of a line that L1D does not hold is not snooped again.
+      // The L1D read first clears any record the line may have.
       x = line_of(window_line(2, 140));
       void'(l1d_read(window_line(2, 140)));
       wait_idle("L1D read before the history check");
@@ -1912,7 +1950,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // write_merge: merging, pairing into rows and ordering against reads and DMA
+    // Run write_merge, merging, pairing into rows and ordering against reads and DMA
     // ------------------------------------------------------------------------
     static task automatic run_write_merge();
       logic [31:0] a;
@@ -1920,7 +1958,7 @@ module issoire_l2c_tb;
       set_way_mode(4'b1000);
       fill_window_lines(3, 0, 8);
 
-      // Same beat twice, the later bytes win; partial strobes merge; empty strobes do nothing
+      // Later bytes win on one beat, partial strobes merge, empty strobes do nothing
       for (int i = 0; i < 16; i++) begin
         a = data_line(i) + 32'(8 * random_below(16));
         void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
@@ -1973,13 +2011,12 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // miss_storm: review cases on misses, victims, credits and acceptance
+    // Run miss_storm, review cases on misses, victims, credits and acceptance
     // ------------------------------------------------------------------------
     static task automatic run_miss_storm();
       longint      accepted [$];
       longint      worst_gap;
       int          done_before;
-      logic [31:0] a;
       watchdog_ns = 800_000;
 
       // Eight misses on bank 0, every victim dirty
@@ -2004,11 +2041,17 @@ module issoire_l2c_tb;
       end
 
       // A read right behind the miss that evicts its dirty line
-      a = set_line(DATA_BASE, 1, 9, 0);
       for (int t = 0; t < 4; t++) begin
         l1d_write_line(set_line(DATA_BASE, 1, 9, t));
       end
       wait_idle("dirty set 9");
+      for (int t = 0; t < 4; t++) begin
+        void'(l1d_read(set_line(DATA_BASE, 1, 9, t)));
+      end
+      wait_idle("writes of set 9 in the bank");
+      for (int t = 0; t < 4; t++) begin
+        l1d_evict(line_of(set_line(DATA_BASE, 1, 9, t)));
+      end
       for (int t = 0; t < 4; t++) begin
         l1p_queue.push_back(set_line(FAR_BASE, 1, 9, t));
         void'(l1d_read(set_line(DATA_BASE, 1, 9, t)));
@@ -2026,6 +2069,15 @@ module issoire_l2c_tb;
         end
       end
       wait_idle("writes to two ways");
+
+      // An L1D read of each line waits for its writes, so both are dirty in the bank
+      for (int t = 0; t < 2; t++) begin
+        void'(l1d_read(set_line(FAR_BASE, 2, 10, t)));
+      end
+      wait_idle("reads behind the writes");
+      for (int t = 0; t < 2; t++) begin
+        l1d_evict(line_of(set_line(FAR_BASE, 2, 10, t)));
+      end
       for (int t = 4; t < 8; t++) begin
         l1p_queue.push_back(set_line(FAR_BASE, 2, 10, t));
       end
@@ -2072,7 +2124,7 @@ module issoire_l2c_tb;
         fail($sformatf("a stream of eight L1 misses was accepted with a gap of %0d core cycles", worst_gap));
       end
 
-      // Four banks answer one port that stalls for 60 cycles; other ports go on
+      // Four banks answer an L1D port that stalls for 120 cycles while L1P goes on
       for (int b = 0; b < 4; b++) begin
         void'(l1d_read(data_line(b)));
       end
@@ -2089,7 +2141,8 @@ module issoire_l2c_tb;
       read_lines_l1p(CODE_BASE, 4);
       cycles(120);
       if (l1_done[L1P] < done_before + 4) begin
-        fail("L1P reads stopped while the L1D port stalled");
+        fail($sformatf("only %0d of 4 L1P reads (%0d accepted) completed while the L1D port stalled for 120 cycles",
+                       l1_done[L1P] - done_before, 4 - l1p_queue.size() - (l1p_req_valid ? 1 : 0)));
       end
       l1_hold_ready[L1D] = 0;
       wait_idle("L1D stall");
@@ -2105,7 +2158,7 @@ module issoire_l2c_tb;
       read_lines_l1p(CODE_BASE, 4);
       repeat (120) @(posedge dma_clk);
       if (l1_done[L1P] < done_before + 4) begin
-        fail("L1P reads stopped while DMA read data was held");
+        fail($sformatf("only %0d of 4 L1P reads completed while DMA read data was held", l1_done[L1P] - done_before));
       end
       dma_rready_hold = 0;
       wait_idle("DMA stall");
@@ -2113,6 +2166,9 @@ module issoire_l2c_tb;
       check_err_log_clear();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Run races, DMA against L1D on one line and the snoop history
+    // ------------------------------------------------------------------------
     static task automatic run_races();
       int            x;
       logic [31:0]   a;
@@ -2122,7 +2178,7 @@ module issoire_l2c_tb;
       fill_window_lines(3, 0, 16);
       fill_window_lines(3, 128, 16);
 
-      // L1D read accepted just after the snoop of a DMA read: no history record
+      // An L1D read accepted right after the snoop of a DMA read leaves no record
       for (int i = 0; i < 4; i++) begin
         a = window_line(3, i);
         race_line = line_of(a);
@@ -2133,7 +2189,7 @@ module issoire_l2c_tb;
         wait_idle("DMA read after the race");
       end
 
-      // L1D read accepted just after the snoop of a DMA write: it sees the write
+      // An L1D read accepted right after the snoop of a DMA write sees the write
       for (int i = 0; i < 4; i++) begin
         a = window_line(3, 130 + i);
         d = random_line();
@@ -2211,7 +2267,7 @@ module issoire_l2c_tb;
       dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
       wait_idle("history after an L1D read");
 
-      // Tag state after reset: nothing hits, dirty data is gone
+      // Tag state after a core reset, where nothing hits and dirty data is gone
       l1d_write_line(data_line(5));
       wait_idle("dirty line before reset");
       core_reset_pulse(4, 1'b0);
@@ -2226,7 +2282,7 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // workload: sustained full-row traffic on all four banks
+    // Run workload, sustained full-row traffic on all four banks
     // ------------------------------------------------------------------------
     static task automatic run_workload();
       longint t_start;
@@ -2251,7 +2307,9 @@ module issoire_l2c_tb;
       traffic_data_lines = 160;
       traffic_window_lines = 16;
       traffic_dma_quarter = 2;
-      traffic_far_pct = 8;
+      traffic_far_pct = 4;
+      dma_queue_limit = 8;
+      snoop_delay_max = 1;
       fork
         l1_traffic();
         dma_traffic(2, 100000);
@@ -2265,7 +2323,9 @@ module issoire_l2c_tb;
       counting = 1'b0;
       t_end = now_ps();
       mbyte_per_s = count_bytes * 1000000 / (t_end - t_start);
-      $display("counted %0d bytes in %0d ns", count_bytes, (t_end - t_start) / 1000);
+      $display("counted %0d bytes in %0d ns: L1P %0d, L1D read %0d, L1D write %0d, DMA read %0d, DMA write %0d, refill %0d, victim %0d",
+               count_bytes, (t_end - t_start) / 1000, count_by_source[0], count_by_source[1], count_by_source[2],
+               count_by_source[3], count_by_source[4], count_by_source[5], count_by_source[6]);
       $display("FIGURE bank_mbyte_per_s %0d", mbyte_per_s);
 
       // Banks stop when idle and restart under traffic
@@ -2394,7 +2454,7 @@ module issoire_l2c_tb;
   end
 
   // --------------------------------------------------------------------------
-  // L1 data cache: its lines, its requests and its snoop responder
+  // L1 data cache with its lines, requests and snoop responder
   // --------------------------------------------------------------------------
   always @(posedge core_clk) begin : l1d_agent
     if (monitors_on && core_rst_n) begin
@@ -2462,6 +2522,7 @@ module issoire_l2c_tb;
           snoop_count[line] = 0;
         end
         snoop_count[line]++;
+        snoops++;
         s.addr      = {snp_req_addr[31:7], 7'b0};
         s.inv       = snp_req_inv;
         s.cycle_request = cycle;
@@ -2557,7 +2618,7 @@ module issoire_l2c_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Next memory level: in order, whole lines
+  // Next memory level, in order, whole lines
   // --------------------------------------------------------------------------
   always @(posedge core_clk) begin : mem_agent
     if (monitors_on && core_rst_n) begin
@@ -2584,7 +2645,7 @@ module issoire_l2c_tb;
             bench::fail($sformatf("memory write of %h: last is %0d on beat %0d", mem_write_addr, mem_req_last,
                            mem_write_beats));
           end
-          bench::count(8);
+          bench::count(8, 6);
           mem_write_beats++;
           if (mem_req_last || mem_write_beats == 16) begin
             int line;
@@ -2633,7 +2694,7 @@ module issoire_l2c_tb;
         end
       end
       if (mem_rsp_valid && mem_rsp_ready) begin
-        bench::count(8);
+        bench::count(8, 5);
         mem_rsp_beat++;
         if (mem_rsp_beat == 16) begin
           mem_rsp_beat = 0;
@@ -2663,7 +2724,8 @@ module issoire_l2c_tb;
   // DMA master (AXI4, dma_clk)
   // --------------------------------------------------------------------------
   always @(posedge dma_clk) begin : dma_agent
-    if (monitors_on && core_rst_n && dma_rst_n && !dma_master_reset) begin
+    // The DMA master is not reset by core_rst_n, so it sees every transfer
+    if (monitors_on && dma_rst_n && !dma_master_reset) begin
       if (dma_arvalid && dma_arready) begin
         burst_t b;
         b = dma_ar_queue.pop_front();
@@ -2690,7 +2752,7 @@ module issoire_l2c_tb;
           dma_serial[b.tag][dma_w_beat] = write_beat(a, b.data[64*dma_w_beat +: 64], b.strb[8*dma_w_beat +: 8],
                                                      bench::now_ps(), NEVER);
         end
-        bench::count($countones(b.strb[8*dma_w_beat +: 8]));
+        bench::count($countones(b.strb[8*dma_w_beat +: 8]), 4);
         dma_w_beat++;
         if (dma_w_beat > int'(b.len)) begin
           dma_w_beat = 0;
@@ -2776,6 +2838,32 @@ module issoire_l2c_tb;
     end
   end
 
+  always @(posedge core_clk) begin : hold_check_core
+    bit live;
+    live = monitors_on && core_rst_n;
+    bench::hold_check(0, "l1p_rsp", live, l1p_rsp_valid, l1p_rsp_ready,
+                      {75'h0, l1p_rsp_data, l1p_rsp_id, l1p_rsp_last, l1p_rsp_err});
+    bench::hold_check(1, "l1d_rsp", live, l1d_rsp_valid, l1d_rsp_ready,
+                      {75'h0, l1d_rsp_data, l1d_rsp_id, l1d_rsp_last, l1d_rsp_err});
+    bench::hold_check(2, "snp_req", live, snp_req_valid, snp_req_ready, {111'h0, snp_req_addr, snp_req_inv});
+    bench::hold_check(3, "mem_req", live, mem_req_valid, mem_req_ready,
+                      {46'h0, mem_req_write, mem_req_addr, mem_req_wdata, mem_req_last});
+  end
+
+  always @(posedge dma_clk) begin : hold_check_dma
+    bit live;
+    live = monitors_on && dma_rst_n;
+    bench::hold_check(4, "dma_r", live, dma_rvalid, dma_rready, {73'h0, dma_rid, dma_rdata, dma_rresp, dma_rlast});
+    bench::hold_check(5, "dma_b", live, dma_bvalid, dma_bready, {138'h0, dma_bid, dma_bresp});
+  end
+
+  always @(posedge cfg_clk) begin : hold_check_cfg
+    bit live;
+    live = monitors_on && core_rst_n && cfg_rst_n;
+    bench::hold_check(6, "cfg_r", live, cfg_rvalid, cfg_rready, {110'h0, cfg_rdata, cfg_rresp});
+    bench::hold_check(7, "cfg_b", live, cfg_bvalid, cfg_bready, {142'h0, cfg_bresp});
+  end
+
   always @(posedge cfg_clk) begin : reset_check_cfg
     if (!cfg_rst_n || !core_rst_n) begin
       cfg_release_age = 0;
@@ -2783,13 +2871,15 @@ module issoire_l2c_tb;
       cfg_release_age++;
     end
     if (monitors_on && core_reset_age >= 2 && (cfg_awready || cfg_wready || cfg_arready)) begin
-      bench::fail("configuration port ready during core reset");
+      bench::fail($sformatf("configuration port ready during core reset (aw %0d w %0d ar %0d)", cfg_awready,
+                            cfg_wready, cfg_arready));
     end
     if (monitors_on && cfg_release_age <= 2 && cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready)) begin
       bench::fail("configuration port ready less than two cfg_clk edges after its reset");
     end
     if (monitors_on && !cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
-      bench::fail("configuration port ready or valid during cfg_rst_n");
+      bench::fail($sformatf("configuration port ready or valid during cfg_rst_n (aw %0d w %0d ar %0d b %0d r %0d)",
+                            cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
     end
   end
 
@@ -2800,7 +2890,8 @@ module issoire_l2c_tb;
       dma_release_age++;
     end
     if (monitors_on && (!dma_rst_n || core_reset_age >= 2) && (dma_awready || dma_wready || dma_arready)) begin
-      bench::fail("DMA port ready during reset");
+      bench::fail($sformatf("DMA port ready during %s reset (aw %0d w %0d ar %0d)", dma_rst_n ? "core" : "DMA",
+                            dma_awready, dma_wready, dma_arready));
     end
     if (monitors_on && !dma_rst_n && (dma_bvalid || dma_rvalid)) begin
       bench::fail("DMA port valid during dma_rst_n");

@@ -93,16 +93,25 @@ proc check_endpoints {} {
 
 # The buffers that ABC leaves are removed before the outline is sized. A cell
 # that carries a generated clock is kept, since the constraints name its pin.
+# It is released again afterwards, because global_connect skips dont_touch
+# cells and would leave it without supply.
 proc remove_synthesis_buffers {} {
+  set kept {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       set pin [get_pins -quiet [get_full_name $source]]
       if {[llength $pin] > 0} {
-        set_dont_touch [get_cells -of_objects $pin]
+        lappend kept {*}[get_cells -of_objects $pin]
       }
     }
   }
+  if {[llength $kept] > 0} {
+    set_dont_touch $kept
+  }
   remove_buffers
+  if {[llength $kept] > 0} {
+    unset_dont_touch $kept
+  }
 }
 
 # ----------------------------------------------------------------------------
