@@ -108,10 +108,12 @@ M1    A DMA write skips its snoop on a history record,   serious   A DMA access 
 M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m, l2c_dma_pipeline.m;
       reset drops the write, and the read reaches the              the snoop is written, also when the access is   bench not yet covered
       bank ahead of the snoop's dirty data.                        dropped.
-M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_message.m, l2c_dma_pipeline.m;
-      to the line again; the store leaves the write-               line while its snoop is raised or its dirty     bench not yet covered
-      merge buffer before the snoop's dirty data and is            data has not yet gone to the bank.
-      overwritten by it.
+M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_message.m and l2c_dma_pipeline.m
+      to the line again; the store leaves the write-               line once its snoop answer is dirty, until the  check the stronger rule (hold from the
+      merge buffer before the snoop's dirty data and is            last dirty row has gone to the crossbar. A      snoop request on); the RTL's rule is
+      overwritten by it.                                           hold from the snoop request on deadlocks when   not modelled; bench not yet covered
+                                                                   L1D must first finish a write-back of the
+                                                                   line that is longer than the buffer.
 M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m; bench not yet
       a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    covered
       the write-back leaves the buffer after the DMA               the buffer counts.

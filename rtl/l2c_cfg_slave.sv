@@ -56,7 +56,8 @@ module l2c_cfg_slave (
   // A core reset sets lost. A transfer already accepted is then answered
   // with SLVERR, and none is accepted until the core is up again.
   logic        lost_q;
-  logic        open;
+  logic        live_q;
+  logic        open_q;
   logic        req_rst_n;
 
   assign req_rst_n = rst_n & core_rst_n;
@@ -78,15 +79,29 @@ module l2c_cfg_slave (
   logic        write_ready;
   logic        start;
   logic        start_write;
-  logic        finish;
+  logic        nothing_held;
 
-  assign open = core_up & ~lost_q;
+  // Live follows both resets with one edge of delay, so that no ready is
+  // raised on the edge that releases either of them.
+  always_ff @(posedge clk or negedge req_rst_n)
+    if (!req_rst_n)
+      live_q <= 1'b0;
+    else
+      live_q <= 1'b1;
 
-  // A half-accepted write still takes its other half, so that it can be
-  // answered after a core reset.
-  assign cfg_arready = open & ~ar_full_q;
-  assign cfg_awready = (open | w_full_q) & ~aw_full_q;
-  assign cfg_wready  = (open | aw_full_q) & ~w_full_q;
+  assign nothing_held = (state_q == ST_IDLE) & ~ar_full_q & ~aw_full_q & ~w_full_q;
+
+  always_ff @(posedge clk or negedge req_rst_n)
+    if (!req_rst_n)
+      open_q <= 1'b0;
+    else
+      open_q <= live_q & core_up & ~lost_q;
+
+  // A write with one half taken before a core reset takes its other half
+  // once the core side is out of reset, and is then answered with SLVERR.
+  assign cfg_arready = open_q & ~ar_full_q;
+  assign cfg_awready = (open_q | (live_q & w_full_q)) & ~aw_full_q;
+  assign cfg_wready  = (open_q | (live_q & aw_full_q)) & ~w_full_q;
 
   assign read_ready  = ar_full_q;
   assign write_ready = aw_full_q & w_full_q;
@@ -96,14 +111,15 @@ module l2c_cfg_slave (
   always_ff @(posedge clk or negedge core_rst_n)
     if (!core_rst_n)
       lost_q <= 1'b1;
-    else if (state_q == ST_IDLE && !ar_full_q && !aw_full_q && !w_full_q)
+    else if (nothing_held)
       lost_q <= 1'b0;
 
   // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
-  assign finish = (cfg_bvalid & cfg_bready) | (cfg_rvalid & cfg_rready);
-
+  // The response handshake is decoded from the ports in this process, not
+  // through a separate net, because Verilator evaluated that net one edge
+  // late here and dropped a valid before its ready.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state_q         <= ST_IDLE;
@@ -167,18 +183,17 @@ module l2c_cfg_slave (
             end
           end
         default:
-          if (finish) begin
-            state_q <= ST_IDLE;
-            if (cfg_bvalid) begin
-              aw_full_q    <= 1'b0;
-              w_full_q     <= 1'b0;
-              write_turn_q <= 1'b0;
-            end else begin
-              ar_full_q    <= 1'b0;
-              write_turn_q <= 1'b1;
-            end
-            cfg_bvalid <= 1'b0;
-            cfg_rvalid <= 1'b0;
+          if (cfg_bvalid && cfg_bready) begin
+            state_q      <= ST_IDLE;
+            aw_full_q    <= 1'b0;
+            w_full_q     <= 1'b0;
+            write_turn_q <= 1'b0;
+            cfg_bvalid   <= 1'b0;
+          end else if (cfg_rvalid && cfg_rready) begin
+            state_q      <= ST_IDLE;
+            ar_full_q    <= 1'b0;
+            write_turn_q <= 1'b1;
+            cfg_rvalid   <= 1'b0;
           end
       endcase
     end

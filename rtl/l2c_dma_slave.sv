@@ -108,6 +108,7 @@ module l2c_dma_slave
   // A core reset sets flush. Every burst already accepted is then answered
   // here with SLVERR, and nothing is accepted until all have completed.
   logic        flush_q;
+  logic        core_live_q;
   logic [3:0]  reads_open_q;
   logic [2:0]  writes_open_q;
   logic        open;
@@ -121,6 +122,14 @@ module l2c_dma_slave
       flush_q <= 1'b1;
     else if (reads_open_q == 4'd0 && writes_open_q == 3'd0)
       flush_q <= 1'b0;
+
+  // W beats of a burst accepted before a core reset are taken only once the
+  // core side is out of reset again, one edge after its synchronizer.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_live_q <= 1'b0;
+    else
+      core_live_q <= 1'b1;
 
   // --------------------------------------------------------------------------
   // Address hold registers and command push
@@ -264,7 +273,7 @@ module l2c_dma_slave
 
   assign wdata_open  = (write_data_q != write_wr_q);
   assign wdata_drop  = write_error_q[write_data_q[1:0]] | flush_q;
-  assign dma_wready  = wdata_open & (wdata_drop | wbeat_ready);
+  assign dma_wready  = wdata_open & core_live_q & (wdata_drop | wbeat_ready);
   assign wbeat_valid = dma_wvalid & wdata_open & ~wdata_drop;
   assign wbeat_data  = {dma_wstrb, dma_wdata};
 
