@@ -99,11 +99,20 @@ Signal              Width  Description
 ==================  =====  ====================================================
 
 The destinations are ``l1p``, ``l1d``, ``wmb``, ``dma``, ``cfg`` and ``mem``.
-The crossbar gives a destination all rows of one response (up to its
-``last``) from one bank before it serves another bank. Every requester issues a
-read only when it can take the whole response, so no destination blocks a bank
-indefinitely. Write completions for ``wmb`` carry nothing the buffer needs, so
-the crossbar takes them itself and only logs their errors.
+The ``l1p`` and ``l1d`` channels have no ready. Each L1 port instead gives the
+crossbar the state of its two line buffers (``<d>_buffer_busy[1:0]``,
+``<d>_buffer_entry[1:0][2:0]``) and the buffer it streams from
+(``<d>_stream_slot``). A row is offered to an L1 port only when its line holds
+a buffer or a buffer is free, and an offered row is always taken. Rows of the
+line being streamed go first, and rows of the other line fill the other core
+cycle of the bank cycle, so lines from two banks interleave on the channel and
+neither bank waits. The crossbar gives every other destination all rows of one
+response (up to its ``last``) from one bank before it serves another bank.
+Every requester issues a read only when it can take the whole response, so no
+destination blocks a bank indefinitely. The single exception is the third line
+read of an L1 port, described in section 7.1. Write completions for ``wmb``
+carry nothing the buffer needs, so the crossbar takes them itself and only logs
+their errors.
 
 Each bank has a response buffer of five rows. A credit that went back only when
 its row is forwarded would reach the bank five bank cycles after the bank spent
@@ -125,7 +134,13 @@ crossbar takes at most one refill row per bank cycle for each bank.
 =======================
 
 Snoop and ordering queries between the L1 ports unit, the write-merge buffer and
-the DMA port are combinational and all in the core domain.
+the DMA port are combinational and all in the core domain. The DMA port
+registers the answers to its own queries (``l1d_line_busy``, ``wmb_line_busy``
+and its history lookup) and the L1D accepts before it acts on them, because
+they cross the column. The history lookup of a burst is therefore the cycle
+before its tracker entry is allocated, and the rules of the interface
+description, section 6, apply to that cycle. Its history record is written one
+cycle after the snoop response ends, once the accepts of that cycle are seen.
 
 =========================  ==========  ===============================================
 Signal                     From        Meaning
@@ -222,23 +237,38 @@ request register load lets the next rising edge through.
 The L1 program port holds one request in its input register. The L1 data port
 has a queue of two, so that beat writes can be accepted in every cycle. Both
 ports refuse requests until the cycle after the core reset has been released. A
-line read leaves its input register in the cycle the crossbar takes it, and
-takes a miss entry at the same edge. The eight miss entries are shared by both
-ports. A request carries its entry number in ``req_id[2:0]``, with
-``req_id[3]`` 0 and the destination DEST_L1P or DEST_L1D. An entry is freed when
-the last beat of its response leaves the port. The reads of the two ports take
-the crossbar channel in turn, so misses are accepted at one every two core
-cycles while entries are free.
+line read leaves its input register as soon as it takes a miss entry, and the
+two ports take entries in turn, so misses are accepted at one every two core
+cycles while entries are free. The eight miss entries are shared by both ports.
+A request carries its entry number in ``req_id[2:0]``, with ``req_id[3]`` 0 and
+the destination DEST_L1P or DEST_L1D. An entry is freed when the last beat of
+its response leaves the port.
+
+Each port has two line buffers of eight rows. A buffer is taken by the first
+row of a line and freed when the line's last beat is loaded into the beat
+register. A port sends a line read only while it has fewer than two lines in
+flight (sent and not fully loaded into the beat register), or fewer than three
+while the line it streams is past its eighth beat. The third read then finds a
+free buffer when its rows arrive, about 12 core cycles later. Only if the L1
+cache stalls in that window do its rows wait in their bank's response buffer,
+which then holds up that one bank until the port moves again. Reads that have
+an entry but may not be sent wait in order of acceptance, one queue for each
+port, and the first read of a port goes straight from its input register to the
+crossbar when that queue is empty, in the cycle it takes its entry. The two
+ports take the crossbar request channel in turn at every ``bank_fall`` edge,
+so a port whose bank has no request credit does not hold up the other.
 
 An L1D read waits at the head of its queue while ``wmb_older_busy`` or
 ``dma_line_busy`` is 1, and later L1D requests wait behind it. A read of a
 window quarter whose way is changing waits as well. A read of a quarter in
 cache mode is answered with one error beat, placed between two responses.
 
-Each port has a beat register and a register for the upper beat of a row, so a
-line leaves in 16 consecutive cycles while the L1 cache holds ready at 1. The
-latency of an uncontended hit to a running bank builds up as listed below, in
-core clock edges after the edge that accepts the request.
+Each port has a beat register. A row that arrives while the port waits for it
+is loaded into the beat register at the edge that writes it into its buffer,
+and the upper beat follows from the buffer, so a line leaves in 16 consecutive
+cycles while the L1 cache holds ready at 1. The latency of an uncontended hit
+to a running bank builds up as listed below, in core clock edges after the edge
+that accepts the request.
 
 ===============================================  ========
 Step                                             Edge
@@ -247,7 +277,7 @@ crossbar request register loaded (bank_fall)     1 or 2
 bank input register (Q)                          2 or 3
 bank output register (P)                         10 or 11
 response buffer capture                          11 or 12
-beat register at the port                        12 or 13
+line buffer and beat register at the port        12 or 13
 first beat transferred                           13 or 14
 ===============================================  ========
 

@@ -217,18 +217,20 @@ module issoire_l2c
   logic [15:0]                   cfg_bank_wstrb;
 
   logic                          l1p_row_valid;
-  logic                          l1p_row_ready;
   logic [ID_BITS-1:0]            l1p_row_id;
-  logic                          l1p_row_last;
   logic                          l1p_row_err;
   logic [127:0]                  l1p_row_data;
+  logic [1:0]                    l1p_buffer_busy;
+  logic [1:0][2:0]               l1p_buffer_entry;
+  logic                          l1p_stream_slot;
 
   logic                          l1d_row_valid;
-  logic                          l1d_row_ready;
   logic [ID_BITS-1:0]            l1d_row_id;
-  logic                          l1d_row_last;
   logic                          l1d_row_err;
   logic [127:0]                  l1d_row_data;
+  logic [1:0]                    l1d_buffer_busy;
+  logic [1:0][2:0]               l1d_buffer_entry;
+  logic                          l1d_stream_slot;
 
   logic                          dma_row_valid;
   logic                          dma_row_ready;
@@ -287,6 +289,7 @@ module issoire_l2c
   l2c_l1_port u_l1_port (
     .clk              (core_clk_int),
     .rst_n            (core_rst_sync_n),
+    .bank_fall        (bank_fall),
     .l1p_req_valid    (l1p_req_valid),
     .l1p_req_ready    (l1p_req_ready),
     .l1p_req_addr     (l1p_req_addr),
@@ -324,17 +327,19 @@ module issoire_l2c
     .l1_bank_wdata    (l1_bank_wdata),
     .l1_bank_wstrb    (l1_bank_wstrb),
     .l1p_row_valid    (l1p_row_valid),
-    .l1p_row_ready    (l1p_row_ready),
     .l1p_row_id       (l1p_row_id),
-    .l1p_row_last     (l1p_row_last),
     .l1p_row_err      (l1p_row_err),
     .l1p_row_data     (l1p_row_data),
+    .l1p_buffer_busy  (l1p_buffer_busy),
+    .l1p_buffer_entry (l1p_buffer_entry),
+    .l1p_stream_slot  (l1p_stream_slot),
     .l1d_row_valid    (l1d_row_valid),
-    .l1d_row_ready    (l1d_row_ready),
     .l1d_row_id       (l1d_row_id),
-    .l1d_row_last     (l1d_row_last),
     .l1d_row_err      (l1d_row_err),
     .l1d_row_data     (l1d_row_data),
+    .l1d_buffer_busy  (l1d_buffer_busy),
+    .l1d_buffer_entry (l1d_buffer_entry),
+    .l1d_stream_slot  (l1d_stream_slot),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -593,17 +598,19 @@ module issoire_l2c
     .cfg_bank_wdata  (cfg_bank_wdata),
     .cfg_bank_wstrb  (cfg_bank_wstrb),
     .l1p_rsp_valid   (l1p_row_valid),
-    .l1p_rsp_ready   (l1p_row_ready),
     .l1p_rsp_id      (l1p_row_id),
-    .l1p_rsp_last    (l1p_row_last),
     .l1p_rsp_err     (l1p_row_err),
     .l1p_rsp_data    (l1p_row_data),
+    .l1p_buffer_busy  (l1p_buffer_busy),
+    .l1p_buffer_entry (l1p_buffer_entry),
+    .l1p_stream_slot  (l1p_stream_slot),
     .l1d_rsp_valid   (l1d_row_valid),
-    .l1d_rsp_ready   (l1d_row_ready),
     .l1d_rsp_id      (l1d_row_id),
-    .l1d_rsp_last    (l1d_row_last),
     .l1d_rsp_err     (l1d_row_err),
     .l1d_rsp_data    (l1d_row_data),
+    .l1d_buffer_busy  (l1d_buffer_busy),
+    .l1d_buffer_entry (l1d_buffer_entry),
+    .l1d_stream_slot  (l1d_stream_slot),
     .dma_rsp_valid   (dma_row_valid),
     .dma_rsp_ready   (dma_row_ready),
     .dma_rsp_id      (dma_row_id),

@@ -1,5 +1,5 @@
 // ============================================================================
-// l2c_l1_beats.sv : response rows split into L1 beats
+// l2c_l1_beats.sv : line buffers and beat output of one L1 port
 // ============================================================================
 
 module l2c_l1_beats
@@ -8,10 +8,14 @@ module l2c_l1_beats
   input  logic                clk,
   input  logic                rst_n,
 
+  output logic [1:0]          buffer_busy,
+  output logic [1:0][2:0]     buffer_entry,
+  output logic                stream_slot,
+  output logic                stream_second_half,
+  output logic                line_done,
+
   input  logic                row_valid,
-  output logic                row_ready,
   input  logic [2:0]          row_entry,
-  input  logic                row_last,
   input  logic                row_err,
   input  logic [127:0]        row_data,
 
@@ -30,23 +34,138 @@ module l2c_l1_beats
   output logic                rsp_err
 );
 
-  logic        out_free;
-  logic        row_take;
-  logic [2:0]  out_entry_q;
-  logic        out_entry_valid_q;
-  logic        half_valid_q;
-  logic        half_last_q;
-  logic [63:0] half_data_q;
-  logic        in_line_q;
+  // --------------------------------------------------------------------------
+  // Line buffers, taken by the first row of a line
+  // --------------------------------------------------------------------------
+  logic [1:0][7:0][127:0] line_q;
+  logic [1:0][3:0]        rows_q;
+  logic [1:0]             busy_q;
+  logic [1:0]             line_err_q;
+  logic [1:0][2:0]        line_entry_q;
 
-  assign out_free  = ~rsp_valid | rsp_ready;
-  assign err_taken = err_valid & out_free & ~half_valid_q & ~in_line_q;
-  assign row_ready = out_free & ~half_valid_q & ~err_taken;
-  assign row_take  = row_valid & row_ready;
+  // Beat to load next into the port register
+  logic                   active_q;
+  logic                   slot_q;
+  logic [3:0]             beat_q;
+
+  logic                   out_free;
+  logic                   current_slot;
+  logic [3:0]             current_beat;
+  logic [3:0]             wanted_row;
+  logic                   stored;
+  logic                   passing;
+  logic                   load;
+  logic [127:0]           beat_row;
+  logic                   beat_err;
+  logic [2:0]             beat_entry;
+  logic                   beat_final;
+  logic                   other_waiting;
+  logic [1:0]             row_match;
+  logic                   row_slot;
+
+  // The crossbar offers a row only if its line holds a buffer or one is free
+  for (genvar s = 0; s < 2; s++) begin : g_match
+    assign row_match[s] = busy_q[s] & (line_entry_q[s] == row_entry);
+  end
+
+  assign row_slot = row_match[1] | (~row_match[0] & busy_q[0]);
+
+  assign out_free     = ~rsp_valid | rsp_ready;
+  assign current_slot = active_q ? slot_q : row_slot;
+  assign current_beat = active_q ? beat_q : 4'd0;
+  assign wanted_row   = {1'b0, current_beat[3:1]};
+
+  // The row for the next beat is either held or arriving this cycle, in which
+  // case it goes straight to the port register to keep the hit latency.
+  assign stored  = active_q & (rows_q[slot_q] > wanted_row);
+  assign passing = row_valid & (row_slot == current_slot) & (rows_q[current_slot] == wanted_row);
+
+  // An error beat of the port goes only between two lines
+  assign err_taken = err_valid & out_free & ~active_q;
+  assign load      = out_free & ~err_taken & (stored | passing);
+
+  assign beat_row      = stored ? line_q[slot_q][wanted_row[2:0]] : row_data;
+  assign beat_err      = stored ? line_err_q[slot_q] : row_err;
+  assign beat_entry    = stored ? line_entry_q[slot_q] : row_entry;
+  assign beat_final    = beat_err | (current_beat == 4'd15);
+  assign other_waiting = (rows_q[~current_slot] != 4'd0) | (row_valid & (row_slot != current_slot));
+
+  assign buffer_busy        = busy_q;
+  assign buffer_entry       = line_entry_q;
+  assign stream_slot        = slot_q;
+  assign stream_second_half = active_q & beat_q[3];
+  assign line_done          = load & beat_final;
+
+  // --------------------------------------------------------------------------
+  // Row capture
+  // --------------------------------------------------------------------------
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic arriving;
+    logic leaving;
+
+    assign arriving = row_valid & (row_slot == 1'(s));
+    assign leaving  = load & beat_final & (current_slot == 1'(s));
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        busy_q[s] <= 1'b0;
+      else if (arriving && !row_match[s])
+        busy_q[s] <= 1'b1;
+      else if (leaving)
+        busy_q[s] <= 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        rows_q[s] <= '0;
+      else if (leaving)
+        rows_q[s] <= '0;
+      else if (arriving)
+        rows_q[s] <= rows_q[s] + 4'd1;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        line_err_q[s]   <= 1'b0;
+        line_entry_q[s] <= '0;
+      end else if (arriving && !row_match[s]) begin
+        line_err_q[s]   <= row_err;
+        line_entry_q[s] <= row_entry;
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        line_q[s] <= '0;
+      else if (arriving)
+        line_q[s][rows_q[s][2:0]] <= row_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Line order, oldest first
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      slot_q   <= 1'b0;
+      beat_q   <= '0;
+    end else if (load && beat_final) begin
+      active_q <= other_waiting;
+      slot_q   <= ~current_slot;
+      beat_q   <= '0;
+    end else if (load) begin
+      active_q <= 1'b1;
+      slot_q   <= current_slot;
+      beat_q   <= current_beat + 4'd1;
+    end else if (!active_q && row_valid) begin
+      active_q <= 1'b1;
+      slot_q   <= row_slot;
+      beat_q   <= '0;
+    end
 
   // --------------------------------------------------------------------------
   // Beat register at the port
   // --------------------------------------------------------------------------
+  logic [2:0] out_entry_q;
+  logic       out_entry_valid_q;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rsp_valid         <= 1'b0;
@@ -56,18 +175,14 @@ module l2c_l1_beats
       rsp_err           <= 1'b0;
       out_entry_q       <= '0;
       out_entry_valid_q <= 1'b0;
-    end else if (row_take) begin
+    end else if (load) begin
       rsp_valid         <= 1'b1;
-      rsp_data          <= row_err ? 64'd0 : row_data[63:0];
-      rsp_id            <= entry_id[row_entry];
-      rsp_last          <= row_err;
-      rsp_err           <= row_err;
-      out_entry_q       <= row_entry;
+      rsp_data          <= beat_err ? 64'd0 : (current_beat[0] ? beat_row[127:64] : beat_row[63:0]);
+      rsp_id            <= entry_id[beat_entry];
+      rsp_last          <= beat_final;
+      rsp_err           <= beat_err;
+      out_entry_q       <= beat_entry;
       out_entry_valid_q <= 1'b1;
-    end else if (half_valid_q && out_free) begin
-      rsp_valid         <= 1'b1;
-      rsp_data          <= half_data_q;
-      rsp_last          <= half_last_q;
     end else if (err_taken) begin
       rsp_valid         <= 1'b1;
       rsp_data          <= '0;
@@ -77,24 +192,6 @@ module l2c_l1_beats
       out_entry_valid_q <= 1'b0;
     end else if (out_free) begin
       rsp_valid         <= 1'b0;
-    end
-
-  // --------------------------------------------------------------------------
-  // Upper beat of the row
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      half_valid_q <= 1'b0;
-      half_last_q  <= 1'b0;
-      half_data_q  <= '0;
-      in_line_q    <= 1'b0;
-    end else if (row_take) begin
-      half_valid_q <= ~row_err;
-      half_last_q  <= row_last;
-      half_data_q  <= row_data[127:64];
-      in_line_q    <= ~row_last;
-    end else if (out_free) begin
-      half_valid_q <= 1'b0;
     end
 
   // The entry stays busy until its last beat has left the port

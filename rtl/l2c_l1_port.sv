@@ -7,6 +7,7 @@ module l2c_l1_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 bank_fall,
 
   // --------------------------------------------------------------------------
   // L1 program port
@@ -61,18 +62,20 @@ module l2c_l1_port
   output logic [15:0]          l1_bank_wstrb,
 
   input  logic                 l1p_row_valid,
-  output logic                 l1p_row_ready,
   input  logic [ID_BITS-1:0]   l1p_row_id,
-  input  logic                 l1p_row_last,
   input  logic                 l1p_row_err,
   input  logic [127:0]         l1p_row_data,
+  output logic [1:0]           l1p_buffer_busy,
+  output logic [1:0][2:0]      l1p_buffer_entry,
+  output logic                 l1p_stream_slot,
 
   input  logic                 l1d_row_valid,
-  output logic                 l1d_row_ready,
   input  logic [ID_BITS-1:0]   l1d_row_id,
-  input  logic                 l1d_row_last,
   input  logic                 l1d_row_err,
   input  logic [127:0]         l1d_row_data,
+  output logic [1:0]           l1d_buffer_busy,
+  output logic [1:0][2:0]      l1d_buffer_entry,
+  output logic                 l1d_stream_slot,
 
   // --------------------------------------------------------------------------
   // Way state and ordering queries
@@ -252,6 +255,7 @@ module l2c_l1_port
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0]        entry_valid_q;
   logic [ENTRIES-1:0]        entry_is_data_q;
+  logic [ENTRIES-1:0]        entry_window_q;
   logic [ENTRIES-1:0][3:0]   entry_id_q;
   logic [ENTRIES-1:0][24:0]  entry_line_q;
   logic [2:0]                free_index;
@@ -267,40 +271,133 @@ module l2c_l1_port
 
   assign free_any = ~&entry_valid_q;
 
-  // --------------------------------------------------------------------------
-  // Line reads to the crossbar
-  // --------------------------------------------------------------------------
-  logic prog_issue;
-  logic data_issue;
-  logic pick_data;
-  logic last_data_q;
-  logic issued;
+  // A read takes an entry as soon as its checks pass, so acceptance never
+  // waits for a line buffer. The two ports take entries in turn.
+  logic prog_ok;
+  logic data_ok;
+  logic take_prog;
+  logic take_data;
+  logic take_turn_q;
 
-  assign prog_issue = prog_valid_q & ~prog_wait & ~prog_error & free_any;
-  assign data_issue = data_read & ~data_wait & ~data_error & free_any;
-  assign pick_data  = data_issue & (~prog_issue | ~last_data_q);
-
-  assign l1_bank_valid = prog_issue | data_issue;
-  assign l1_bank_op    = OP_READ_LINE;
-  assign l1_bank_sram  = pick_data ? data_window_q : prog_window_q;
-  assign l1_bank_addr  = pick_data ? {data_addr_q[31:7], 3'b000} : {prog_line_q, 3'b000};
-  assign l1_bank_id    = {pick_data ? DEST_L1D : DEST_L1P, 1'b0, free_index};
-  assign l1_bank_wdata = '0;
-  assign l1_bank_wstrb = '0;
-  assign issued        = l1_bank_valid & l1_bank_ready;
+  assign prog_ok   = prog_valid_q & ~prog_wait & ~prog_error & free_any;
+  assign data_ok   = data_read & ~data_wait & ~data_error & free_any;
+  assign take_data = data_ok & (~prog_ok | take_turn_q);
+  assign take_prog = prog_ok & ~take_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      last_data_q <= 1'b0;
-    else if (issued)
-      last_data_q <= pick_data;
+      take_turn_q <= 1'b0;
+    else if (prog_ok && data_ok)
+      take_turn_q <= ~take_data;
 
+  // --------------------------------------------------------------------------
+  // Entries waiting for a line buffer, in order for each port
+  // --------------------------------------------------------------------------
+  logic [1:0][ENTRIES-1:0][2:0] wait_entry_q;
+  logic [1:0][2:0]              wait_head_q;
+  logic [1:0][2:0]              wait_tail_q;
+  logic [1:0][3:0]              wait_count_q;
+  logic [1:0]                   waiting;
+  logic [1:0][2:0]              wait_first;
+  logic [1:0]                   take;
+  logic [1:0]                   push;
+  logic [1:0]                   pop;
+
+  assign take = {take_data, take_prog};
+
+  for (genvar p = 0; p < 2; p++) begin : g_wait
+    assign waiting[p]    = wait_count_q[p] != 4'd0;
+    assign wait_first[p] = wait_entry_q[p][wait_head_q[p]];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        wait_entry_q[p] <= '0;
+      else if (push[p])
+        wait_entry_q[p][wait_tail_q[p]] <= free_index;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        wait_head_q[p]  <= '0;
+        wait_tail_q[p]  <= '0;
+        wait_count_q[p] <= '0;
+      end else begin
+        wait_head_q[p]  <= wait_head_q[p] + 3'(pop[p]);
+        wait_tail_q[p]  <= wait_tail_q[p] + 3'(push[p]);
+        wait_count_q[p] <= wait_count_q[p] + 4'(push[p]) - 4'(pop[p]);
+      end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line reads to the crossbar
+  // --------------------------------------------------------------------------
+  // A port has two line buffers, so it sends two line reads freely and a
+  // third once the line it streams is in its second half. The third then
+  // finds a free buffer when its rows arrive, unless the L1 cache stalls in
+  // between, and in that case only the third read's bank waits.
+  logic [1:0][1:0]   in_flight_q;
+  logic [1:0]        stream_second_half;
+  logic [1:0]        line_done;
+  logic [1:0]        send_allowed;
+  logic [1:0]        candidate;
+  logic [1:0][2:0]   candidate_entry;
+  logic [1:0][24:0]  candidate_line;
+  logic [1:0]        candidate_window;
+  logic              pick_data;
+  logic              issue_turn_q;
+  logic              issued;
+  logic [1:0]        issued_port;
+
+  for (genvar p = 0; p < 2; p++) begin : g_flight
+    assign send_allowed[p] = ~in_flight_q[p][1] | (~in_flight_q[p][0] & stream_second_half[p]);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        in_flight_q[p] <= '0;
+      else
+        in_flight_q[p] <= in_flight_q[p] + 2'(issued_port[p]) - 2'(line_done[p]);
+  end
+
+  assign candidate_entry[0]  = waiting[0] ? wait_first[0] : free_index;
+  assign candidate_line[0]   = waiting[0] ? entry_line_q[wait_first[0]] : prog_line_q;
+  assign candidate_window[0] = waiting[0] ? entry_window_q[wait_first[0]] : prog_window_q;
+
+  assign candidate_entry[1]  = waiting[1] ? wait_first[1] : free_index;
+  assign candidate_line[1]   = waiting[1] ? entry_line_q[wait_first[1]] : data_addr_q[31:7];
+  assign candidate_window[1] = waiting[1] ? entry_window_q[wait_first[1]] : data_window_q;
+
+  assign candidate = send_allowed & (waiting | take);
+  assign pick_data = candidate[1] & (~candidate[0] | issue_turn_q);
+
+  assign l1_bank_valid = |candidate;
+  assign l1_bank_op    = OP_READ_LINE;
+  assign l1_bank_sram  = candidate_window[pick_data];
+  assign l1_bank_addr  = {candidate_line[pick_data], 3'b000};
+  assign l1_bank_id    = {pick_data ? DEST_L1D : DEST_L1P, 1'b0, candidate_entry[pick_data]};
+  assign l1_bank_wdata = '0;
+  assign l1_bank_wstrb = '0;
+  assign issued        = l1_bank_valid & l1_bank_ready;
+  assign issued_port   = issued ? {pick_data, ~pick_data} : 2'b00;
+
+  // The ports take the request channel in turn at each bank edge, whether or
+  // not the bank had room, so one port's busy bank never holds up the other.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      issue_turn_q <= 1'b0;
+    else if (bank_fall && candidate[0] && candidate[1])
+      issue_turn_q <= ~pick_data;
+
+  assign pop  = issued_port & waiting;
+  assign push = take & ~(issued_port & ~waiting);
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       entry_valid_q <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++)
-        if (issued && free_index == 3'(e))
+        if (|take && free_index == 3'(e))
           entry_valid_q[e] <= 1'b1;
         else if (entry_done[e])
           entry_valid_q[e] <= 1'b0;
@@ -309,12 +406,14 @@ module l2c_l1_port
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       entry_is_data_q <= '0;
+      entry_window_q  <= '0;
       entry_id_q      <= '0;
       entry_line_q    <= '0;
-    end else if (issued) begin
-      entry_is_data_q[free_index] <= pick_data;
-      entry_id_q[free_index]      <= pick_data ? data_id_q : prog_id_q;
-      entry_line_q[free_index]    <= l1_bank_addr[27:3];
+    end else if (|take) begin
+      entry_is_data_q[free_index] <= take_data;
+      entry_window_q[free_index]  <= take_data ? data_window_q : prog_window_q;
+      entry_id_q[free_index]      <= take_data ? data_id_q : prog_id_q;
+      entry_line_q[free_index]    <= take_data ? data_addr_q[31:7] : prog_line_q;
     end
 
   // --------------------------------------------------------------------------
@@ -326,52 +425,58 @@ module l2c_l1_port
   logic [ENTRIES-1:0] data_done;
 
   l2c_l1_beats u_prog_beats (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .row_valid  (l1p_row_valid),
-    .row_ready  (l1p_row_ready),
-    .row_entry  (l1p_row_id[2:0]),
-    .row_last   (l1p_row_last),
-    .row_err    (l1p_row_err),
-    .row_data   (l1p_row_data),
-    .entry_id   (entry_id_q),
-    .err_valid  (prog_valid_q & prog_error),
-    .err_taken  (prog_err_taken),
-    .err_id     (prog_id_q),
-    .entry_done (prog_done),
-    .rsp_valid  (l1p_rsp_valid),
-    .rsp_ready  (l1p_rsp_ready),
-    .rsp_data   (l1p_rsp_data),
-    .rsp_id     (l1p_rsp_id),
-    .rsp_last   (l1p_rsp_last),
-    .rsp_err    (l1p_rsp_err)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .buffer_busy        (l1p_buffer_busy),
+    .buffer_entry       (l1p_buffer_entry),
+    .stream_slot        (l1p_stream_slot),
+    .stream_second_half (stream_second_half[0]),
+    .line_done          (line_done[0]),
+    .row_valid     (l1p_row_valid),
+    .row_entry     (l1p_row_id[2:0]),
+    .row_err       (l1p_row_err),
+    .row_data      (l1p_row_data),
+    .entry_id      (entry_id_q),
+    .entry_done    (prog_done),
+    .err_valid     (prog_valid_q & prog_error),
+    .err_taken     (prog_err_taken),
+    .err_id        (prog_id_q),
+    .rsp_valid     (l1p_rsp_valid),
+    .rsp_ready     (l1p_rsp_ready),
+    .rsp_data      (l1p_rsp_data),
+    .rsp_id        (l1p_rsp_id),
+    .rsp_last      (l1p_rsp_last),
+    .rsp_err       (l1p_rsp_err)
   );
 
   l2c_l1_beats u_data_beats (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .row_valid  (l1d_row_valid),
-    .row_ready  (l1d_row_ready),
-    .row_entry  (l1d_row_id[2:0]),
-    .row_last   (l1d_row_last),
-    .row_err    (l1d_row_err),
-    .row_data   (l1d_row_data),
-    .entry_id   (entry_id_q),
-    .err_valid  (data_read & data_error),
-    .err_taken  (data_err_taken),
-    .err_id     (data_id_q),
-    .entry_done (data_done),
-    .rsp_valid  (l1d_rsp_valid),
-    .rsp_ready  (l1d_rsp_ready),
-    .rsp_data   (l1d_rsp_data),
-    .rsp_id     (l1d_rsp_id),
-    .rsp_last   (l1d_rsp_last),
-    .rsp_err    (l1d_rsp_err)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .buffer_busy        (l1d_buffer_busy),
+    .buffer_entry       (l1d_buffer_entry),
+    .stream_slot        (l1d_stream_slot),
+    .stream_second_half (stream_second_half[1]),
+    .line_done          (line_done[1]),
+    .row_valid     (l1d_row_valid),
+    .row_entry     (l1d_row_id[2:0]),
+    .row_err       (l1d_row_err),
+    .row_data      (l1d_row_data),
+    .entry_id      (entry_id_q),
+    .entry_done    (data_done),
+    .err_valid     (data_read & data_error),
+    .err_taken     (data_err_taken),
+    .err_id        (data_id_q),
+    .rsp_valid     (l1d_rsp_valid),
+    .rsp_ready     (l1d_rsp_ready),
+    .rsp_data      (l1d_rsp_data),
+    .rsp_id        (l1d_rsp_id),
+    .rsp_last      (l1d_rsp_last),
+    .rsp_err       (l1d_rsp_err)
   );
 
   assign entry_done = prog_done | data_done;
-  assign prog_leave = (issued & ~pick_data) | prog_err_taken;
-  assign data_leave = (issued & pick_data) | data_err_taken | (write_valid & write_ready);
+  assign prog_leave = take_prog | prog_err_taken;
+  assign data_leave = take_data | data_err_taken | (write_valid & write_ready);
 
   // --------------------------------------------------------------------------
   // Lines of L1D requests accepted and not yet done

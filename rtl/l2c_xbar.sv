@@ -52,18 +52,20 @@ module l2c_xbar
   // Destinations
   // --------------------------------------------------------------------------
   output logic                           l1p_rsp_valid,
-  input  logic                           l1p_rsp_ready,
   output logic [ID_BITS-1:0]             l1p_rsp_id,
-  output logic                           l1p_rsp_last,
   output logic                           l1p_rsp_err,
   output logic [127:0]                   l1p_rsp_data,
+  input  logic [1:0]                     l1p_buffer_busy,
+  input  logic [1:0][2:0]                l1p_buffer_entry,
+  input  logic                           l1p_stream_slot,
 
   output logic                           l1d_rsp_valid,
-  input  logic                           l1d_rsp_ready,
   output logic [ID_BITS-1:0]             l1d_rsp_id,
-  output logic                           l1d_rsp_last,
   output logic                           l1d_rsp_err,
   output logic [127:0]                   l1d_rsp_data,
+  input  logic [1:0]                     l1d_buffer_busy,
+  input  logic [1:0][2:0]                l1d_buffer_entry,
+  input  logic                           l1d_stream_slot,
 
   output logic                           dma_rsp_valid,
   input  logic                           dma_rsp_ready,
@@ -377,41 +379,80 @@ module l2c_xbar
   end
 
   // --------------------------------------------------------------------------
-  // Response routing, one whole response at a time per destination
+  // Response routing
   // --------------------------------------------------------------------------
   logic [DESTINATIONS-1:0][NUM_BANKS-1:0]  select;
   logic [DESTINATIONS-1:0]                 dest_valid;
   logic [DESTINATIONS-1:0]                 dest_ready;
   logic [DESTINATIONS-1:0][1:0]            dest_bank;
-  logic [DESTINATIONS-1:0]                 locked_q;
-  logic [DESTINATIONS-1:0][1:0]            lock_bank_q;
   logic [NUM_BANKS-1:0]                    offer_err_ok;
 
   // An error row waits while its bank still has one to report, so every
   // error reaches the log
   assign offer_err_ok = ~(head_err & err_pending_q);
 
+  // An L1 port has two line buffers. A row is offered to it only when its
+  // line holds one of them or one is free, and such rows are taken at once,
+  // so lines may interleave here. Rows of the line the port streams go
+  // first, so that its beats never wait on another line.
+  logic [1:0][1:0]      buffer_busy;
+  logic [1:0][1:0][2:0] buffer_entry;
+  logic [1:0]           stream_slot;
+
+  assign buffer_busy  = {l1d_buffer_busy, l1p_buffer_busy};
+  assign buffer_entry = {l1d_buffer_entry, l1p_buffer_entry};
+  assign stream_slot  = {l1d_stream_slot, l1p_stream_slot};
+
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_route
     logic [NUM_BANKS-1:0] offer;
-    logic [NUM_BANKS-1:0] lock_mask;
+    logic [1:0]           last_bank_q;
 
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
-      assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
-      assign lock_mask[b] = lock_bank_q[d] == 2'(b);
+    if (d == DEST_L1P || d == DEST_L1D) begin : g_line_buffer
+      logic [NUM_BANKS-1:0][1:0] holds;
+      logic [NUM_BANKS-1:0]      streaming;
+      logic                      room;
+
+      assign room = ~&buffer_busy[d];
+
+      for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
+        for (genvar s = 0; s < 2; s++) begin : g_slot
+          assign holds[b][s] = buffer_busy[d][s] & (buffer_entry[d][s] == head_id[b][2:0]);
+        end
+
+        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b] & (room | (|holds[b]));
+        assign streaming[b] = offer[b] & holds[b][stream_slot[d]];
+      end
+
+      assign select[d] = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          last_bank_q <= '0;
+        else if (dest_valid[d])
+          last_bank_q <= dest_bank[d];
+    end else begin : g_whole_line
+      logic                 locked_q;
+      logic [NUM_BANKS-1:0] lock_mask;
+
+      for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
+        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
+        assign lock_mask[b] = last_bank_q == 2'(b);
+      end
+
+      assign select[d] = locked_q ? (offer & lock_mask) : round_robin(offer, last_bank_q);
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          locked_q    <= 1'b0;
+          last_bank_q <= '0;
+        end else if (dest_valid[d] && dest_ready[d]) begin
+          locked_q    <= ~head_last[dest_bank[d]];
+          last_bank_q <= dest_bank[d];
+        end
     end
 
-    assign select[d]     = locked_q[d] ? (offer & lock_mask) : round_robin(offer, lock_bank_q[d]);
     assign dest_valid[d] = |select[d];
     assign dest_bank[d]  = encode4(select[d]);
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        locked_q[d]    <= 1'b0;
-        lock_bank_q[d] <= '0;
-      end else if (dest_valid[d] && dest_ready[d]) begin
-        locked_q[d]    <= ~head_last[dest_bank[d]];
-        lock_bank_q[d] <= dest_bank[d];
-      end
   end
 
   always_comb begin
@@ -422,18 +463,16 @@ module l2c_xbar
   end
 
   // Write completions carry nothing for the buffer, so they are taken here
-  // and only their errors are kept.
-  assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, l1d_rsp_ready, l1p_rsp_ready};
+  // and only their errors are kept. The L1 ports always have room.
+  assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
 
   assign l1p_rsp_valid = dest_valid[DEST_L1P];
   assign l1p_rsp_id    = head_id[dest_bank[DEST_L1P]];
-  assign l1p_rsp_last  = head_last[dest_bank[DEST_L1P]];
   assign l1p_rsp_err   = head_err[dest_bank[DEST_L1P]];
   assign l1p_rsp_data  = head_data[dest_bank[DEST_L1P]];
 
   assign l1d_rsp_valid = dest_valid[DEST_L1D];
   assign l1d_rsp_id    = head_id[dest_bank[DEST_L1D]];
-  assign l1d_rsp_last  = head_last[dest_bank[DEST_L1D]];
   assign l1d_rsp_err   = head_err[dest_bank[DEST_L1D]];
   assign l1d_rsp_data  = head_data[dest_bank[DEST_L1D]];
 
