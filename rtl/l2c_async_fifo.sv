@@ -54,8 +54,11 @@ module l2c_async_fifo #(
       wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
     end
 
+  // The free slot at the write pointer loads in every cycle with room, so
+  // that wr_valid stays off the store enables. The reader never sees the
+  // slot before the pointer passes it.
   always_ff @(posedge wr_clk)
-    if (push)
+    if (wr_ready)
       store_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_comb begin

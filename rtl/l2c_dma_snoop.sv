@@ -95,6 +95,13 @@ module l2c_dma_snoop
   logic [63:0] snoop_half_q;
   logic        dirty_seen_q;
 
+  logic        accept_valid_q;
+  logic [24:0] accept_line_q;
+  logic        lookup_valid_q;
+  logic        lookup_clear_q;
+  logic        lookup_known_q;
+  logic        record_pending_q;
+
   logic [1:0]  quarter;
   logic        accept_hit;
   logic        history_hit;
@@ -109,23 +116,47 @@ module l2c_dma_snoop
   logic        snoop_end;
 
   assign quarter    = burst_line_q[9:8];
-  assign accept_hit = l1d_accept_valid & (l1d_accept_line == burst_line_q);
-  assign hand_free  = ~hand_valid | hand_ready;
+  assign accept_hit = accept_valid_q & (accept_line_q == burst_line_q);
+  // A burst is handed over only into an empty register, so that the issue
+  // stage's request checks do not reach the command FIFO.
+  assign hand_free  = ~hand_valid;
 
   assign dma_query_line = burst_line_q;
 
   // --------------------------------------------------------------------------
-  // Check and query
+  // Lookup registers
   // --------------------------------------------------------------------------
-  // The L1D read accepted in this very cycle may not show in l1d_line_busy
-  // yet, so its accept also holds the burst back.
+  // The query answers, the history lookup and the L1D accepts cross the
+  // column, so they are registered and a burst passes in the cycle after its
+  // lookup. A read accepted in the lookup cycle still holds it back through
+  // accept_hit, and a read accepted later finds the tracker entry busy before
+  // it can be sent. A record that such a read has not yet removed is never
+  // used, because the read then shows in l1d_line_busy.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      accept_valid_q <= 1'b0;
+      accept_line_q  <= '0;
+      lookup_valid_q <= 1'b0;
+      lookup_clear_q <= 1'b0;
+      lookup_known_q <= 1'b0;
+    end else begin
+      accept_valid_q <= l1d_accept_valid;
+      accept_line_q  <= l1d_accept_line;
+      lookup_valid_q <= burst_valid_q & ~leave;
+      lookup_clear_q <= ~wmb_line_busy & ~l1d_line_busy;
+      lookup_known_q <= history_hit;
+    end
+
+  // --------------------------------------------------------------------------
+  // Check
+  // --------------------------------------------------------------------------
   assign quarter_bad = ~way_sram[quarter];
-  assign query_clear = ~wmb_line_busy & ~l1d_line_busy & ~accept_hit;
+  assign query_clear = lookup_valid_q & lookup_clear_q & ~accept_hit;
   // A new burst waits for the last dirty row of the previous snoop, so that
   // the write buffer holds writes for one snooped line at a time.
   assign pass        = (state_q == ST_CHECK) & burst_valid_q & linked & ~way_changing[quarter] & ~dirty_held
                      & (quarter_bad | query_clear) & alloc_ready;
-  assign direct      = pass & (quarter_bad | history_hit) & hand_free;
+  assign direct      = pass & (quarter_bad | lookup_known_q) & hand_free;
   assign drop        = (state_q == ST_CHECK) & burst_valid_q & ~linked;
   assign leave       = direct | ((state_q == ST_HAND) & hand_free) | drop;
 
@@ -138,28 +169,100 @@ module l2c_dma_snoop
   assign idle      = ~burst_valid_q & ~hand_valid;
 
   // --------------------------------------------------------------------------
+  // Snoop response registers
+  // --------------------------------------------------------------------------
+  // Beats land in the main register, or in the spare one while the main one
+  // is held, so that snp_rsp_ready comes straight from a flop and the beats
+  // still arrive at full rate. The data registers load without regard to the
+  // input valid, to keep it off their enables. Ready is 0 in reset.
+  logic        beat_valid_q;
+  logic        beat_dirty_q;
+  logic        beat_held_q;
+  logic        beat_last_q;
+  logic [63:0] beat_data_q;
+  logic        spare_valid_q;
+  logic        spare_dirty_q;
+  logic        spare_held_q;
+  logic        spare_last_q;
+  logic [63:0] spare_data_q;
+  logic        beat_take;
+  logic        beat_free;
+  logic        rsp_take;
+  logic        spare_next;
+
+  assign beat_free  = ~beat_valid_q | beat_take;
+  assign rsp_take   = snp_rsp_valid & snp_rsp_ready;
+  assign spare_next = ~beat_free & (spare_valid_q | rsp_take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_valid_q  <= 1'b0;
+      spare_valid_q <= 1'b0;
+      snp_rsp_ready <= 1'b0;
+    end else begin
+      if (beat_free)
+        beat_valid_q <= spare_valid_q | rsp_take;
+      spare_valid_q <= spare_next;
+      snp_rsp_ready <= ~spare_next;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_dirty_q  <= 1'b0;
+      beat_held_q   <= 1'b0;
+      beat_last_q   <= 1'b0;
+      beat_data_q   <= '0;
+      spare_dirty_q <= 1'b0;
+      spare_held_q  <= 1'b0;
+      spare_last_q  <= 1'b0;
+      spare_data_q  <= '0;
+    end else if (beat_free && spare_valid_q) begin
+      beat_dirty_q <= spare_dirty_q;
+      beat_held_q  <= spare_held_q;
+      beat_last_q  <= spare_last_q;
+      beat_data_q  <= spare_data_q;
+    end else if (beat_free) begin
+      beat_dirty_q <= snp_rsp_dirty;
+      beat_held_q  <= snp_rsp_held;
+      beat_last_q  <= snp_rsp_last;
+      beat_data_q  <= snp_rsp_data;
+    end else if (!spare_valid_q) begin
+      spare_dirty_q <= snp_rsp_dirty;
+      spare_held_q  <= snp_rsp_held;
+      spare_last_q  <= snp_rsp_last;
+      spare_data_q  <= snp_rsp_data;
+    end
+
+  // --------------------------------------------------------------------------
   // Snoop
   // --------------------------------------------------------------------------
   assign snp_req_valid = (state_q == ST_REQUEST);
   // The write buffer holds writes to the line only once the answer turns out
   // dirty. Holding them from the request on could deadlock, because the L1
   // data cache finishes a write-back of the line before it answers.
-  assign snoop_busy    = (state_q == ST_RESPONSE) & (dirty_seen_q | (snp_rsp_valid & snp_rsp_dirty));
+  assign snoop_busy    = (state_q == ST_RESPONSE) & (dirty_seen_q | (beat_valid_q & beat_dirty_q));
   assign snp_req_addr  = {burst_line_q, 7'd0};
   assign snp_req_inv   = burst_write_q;
 
   // Two dirty beats make one full row, which is written before the burst's
   // own access and kept even if the burst is dropped later.
-  assign dirty_valid   = (state_q == ST_RESPONSE) & snp_rsp_valid & snp_rsp_dirty & snoop_beat_q[0];
+  assign dirty_valid   = (state_q == ST_RESPONSE) & beat_valid_q & beat_dirty_q & snoop_beat_q[0];
   assign dirty_entry   = burst_entry_q;
   assign dirty_addr    = {burst_line_q, snoop_beat_q[3:1]};
-  assign dirty_data    = {snp_rsp_data, snoop_half_q};
-  assign snp_rsp_ready = (state_q == ST_RESPONSE) & (~snp_rsp_dirty | ~snoop_beat_q[0] | dirty_ready);
-  assign snoop_end     = snp_rsp_valid & snp_rsp_ready & snp_rsp_last;
+  assign dirty_data    = {beat_data_q, snoop_half_q};
+  assign beat_take     = (state_q == ST_RESPONSE) & beat_valid_q & (~beat_dirty_q | ~snoop_beat_q[0] | dirty_ready);
+  assign snoop_end     = beat_take & beat_last_q;
 
-  // No record when an L1D read of the line was accepted after the snoop was
-  // sent, because its fill may still be on the way.
-  assign record = snoop_end & ~snp_rsp_held & ~tainted_q & ~accept_hit;
+  // No record when an L1D read of the line was accepted from the lookup
+  // cycle on, because its fill may still be on the way. The record is written
+  // one cycle after the snoop ends, once the accept of that cycle is seen.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      record_pending_q <= 1'b0;
+    else
+      record_pending_q <= snoop_end & ~beat_held_q & ~tainted_q & ~accept_hit;
+
+  assign record = record_pending_q & ~accept_hit;
 
   l2c_dma_history #(
     .ENTRIES_LOG2 (HISTORY_LOG2)
@@ -168,8 +271,8 @@ module l2c_dma_snoop
     .rst_n        (rst_n),
     .lookup_line  (burst_line_q),
     .lookup_hit   (history_hit),
-    .remove_valid (l1d_accept_valid),
-    .remove_line  (l1d_accept_line),
+    .remove_valid (accept_valid_q),
+    .remove_line  (accept_line_q),
     .record_valid (record),
     .record_line  (burst_line_q)
   );
@@ -214,17 +317,17 @@ module l2c_dma_snoop
         tainted_q <= 1'b1;
       end
 
-      if (snp_rsp_valid && snp_rsp_ready) begin
+      if (beat_take) begin
         snoop_beat_q <= snoop_beat_q + 1'b1;
-        dirty_seen_q <= dirty_seen_q | snp_rsp_dirty;
+        dirty_seen_q <= dirty_seen_q | beat_dirty_q;
         if (!snoop_beat_q[0])
-          snoop_half_q <= snp_rsp_data;
+          snoop_half_q <= beat_data_q;
       end
 
       case (state_q)
         ST_CHECK:
           if (pass && !direct)
-            state_q <= (quarter_bad || history_hit) ? ST_HAND : ST_REQUEST;
+            state_q <= (quarter_bad || lookup_known_q) ? ST_HAND : ST_REQUEST;
         ST_REQUEST:
           if (snp_req_ready)
             state_q <= ST_RESPONSE;

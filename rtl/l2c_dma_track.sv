@@ -91,9 +91,8 @@ module l2c_dma_track
   logic                    head_free;
   logic                    alloc_take;
 
-  logic                    rsp_write;
-  logic [ENTRIES_LOG2-1:0] rsp_entry;
   logic                    rsp_take;
+  logic [ENTRIES_LOG2-1:0] rsp_entry;
 
   assign head          = head_q[ENTRIES_LOG2-1:0];
   assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
@@ -110,7 +109,6 @@ module l2c_dma_track
   assign bdone_valid   = done_valid & entry_write_q[done_entry[ENTRIES_LOG2-1:0]] & linked;
   assign bdone_data    = entry_error_q[done_entry[ENTRIES_LOG2-1:0]];
 
-  assign rsp_write = dma_rsp_id[3];
   assign rsp_entry = dma_rsp_id[ENTRIES_LOG2-1:0];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -203,6 +201,36 @@ module l2c_dma_track
       plan_q[plan_wr_q[2:0]] <= plan_data;
 
   // --------------------------------------------------------------------------
+  // Response row register
+  // --------------------------------------------------------------------------
+  // Rows are registered as they arrive, so that neither the crossbar's head
+  // selection nor its ready reaches the R FIFO in one cycle. A row is counted
+  // complete for its entry when the crossbar hands it over. The row fields
+  // load whenever the register is free, to keep the crossbar's valid off
+  // their enables.
+  logic         row_valid_q;
+  logic         row_write_q;
+  logic         row_error_q;
+  logic [127:0] row_data_q;
+  logic         row_leave;
+
+  assign dma_rsp_ready = ~row_valid_q | row_leave;
+  assign rsp_take      = dma_rsp_valid & dma_rsp_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      row_valid_q <= 1'b0;
+      row_write_q <= 1'b0;
+      row_error_q <= 1'b0;
+      row_data_q  <= '0;
+    end else if (dma_rsp_ready) begin
+      row_valid_q <= dma_rsp_valid;
+      row_write_q <= dma_rsp_id[3];
+      row_error_q <= dma_rsp_err;
+      row_data_q  <= dma_rsp_data;
+    end
+
+  // --------------------------------------------------------------------------
   // Response rows to R beats
   // --------------------------------------------------------------------------
   logic [1:0]  phase_q;
@@ -215,14 +243,14 @@ module l2c_dma_track
   logic [63:0] beat_data;
   logic        beat_error;
 
-  assign read_row   = dma_rsp_valid & ~rsp_write & linked;
+  assign read_row   = row_valid_q & ~row_write_q & linked;
   assign last_phase = (phase_q == plan_beats - 2'd1);
-  assign first_half = plan[3] ? dma_rsp_data[127:64] : dma_rsp_data[63:0];
-  assign other_half = plan[3] ? dma_rsp_data[63:0] : dma_rsp_data[127:64];
+  assign first_half = plan[3] ? row_data_q[127:64] : row_data_q[63:0];
+  assign other_half = plan[3] ? row_data_q[63:0] : row_data_q[127:64];
 
   always_comb begin
     beat_data  = first_half;
-    beat_error = dma_rsp_err;
+    beat_error = row_error_q;
     if (phase_q == 2'd2 || (phase_q == 2'd1 && !plan[2])) begin
       beat_data  = tail_data_q;
       beat_error = tail_error_q;
@@ -235,11 +263,10 @@ module l2c_dma_track
   assign rbeat_data       = read_row ? {beat_error, beat_data} : {1'b1, 64'd0};
   assign error_beat_ready = ~read_row & rbeat_ready;
 
-  // Write completions are counted at once. Read rows are dropped at once
-  // while the DMA side is in reset, so the crossbar is never held.
-  assign dma_rsp_ready = rsp_write | ~linked | (rbeat_ready & last_phase);
-  assign rsp_take      = dma_rsp_valid & dma_rsp_ready;
-  assign plan_pop      = rsp_take & ~rsp_write;
+  // Write completions leave at once. Read rows are dropped at once while the
+  // DMA side is in reset, so the crossbar is never held.
+  assign row_leave = row_valid_q & (row_write_q | ~linked | (rbeat_ready & last_phase));
+  assign plan_pop  = row_leave & ~row_write_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -253,8 +280,8 @@ module l2c_dma_track
         phase_q <= phase_q + 1'b1;
 
       if (plan_pop && plan[1]) begin
-        tail_data_q  <= dma_rsp_data[63:0];
-        tail_error_q <= dma_rsp_err;
+        tail_data_q  <= row_data_q[63:0];
+        tail_error_q <= row_error_q;
       end
     end
 
