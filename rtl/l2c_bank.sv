@@ -167,6 +167,7 @@ module l2c_bank
 
   logic             look_valid_q;
   logic [SLOTS-1:0] look_slot_q;
+  logic [SLOTS-1:0] look_payload_slot_q;
   logic             look_claim;
   logic             look_go;
   logic             look_likely;
@@ -177,11 +178,17 @@ module l2c_bank
 
   logic             decide_valid_q;
   logic [SLOTS-1:0] decide_slot_q;
+  logic [2:0]       decide_op_q;
+  logic             decide_sram_q;
+  logic             decide_partial_q;
+  logic [27:0]      decide_addr_q;
+  logic [6:0]       decide_id_q;
   logic             decide_claim_q;
   logic             decide_go_q;
   logic             decide_likely_q;
   logic             decide_stale_q;
   logic [3:0]       decide_hit_q;
+  logic [3:0]       decide_parity_q;
   logic [39:0]      decide_tag_q [2];
   logic [3:0]       decide_way_sram_q;
   logic             decide_commit;
@@ -190,7 +197,6 @@ module l2c_bank
   logic             decide_benign;
   logic [5:0]       decide_set;
   logic             decide_line;
-  logic             decide_partial;
 
   logic             tag_commit_valid_q;
   logic [5:0]       tag_commit_set_q;
@@ -353,12 +359,12 @@ module l2c_bank
 
   assign in_set = in_addr_q[10:5];
 
-  // A lookup that holds its resources in the tag stage will most likely
-  // commit, so its slot is passed over there and in the decide stage. A slot
+  // A lookup that holds its resources in the T stage will most likely
+  // commit, so its slot is passed over there and in the D stage. A slot
   // that did not get them is looked up again at once, so a waiting hit takes
   // the first free cycle of the data macros. A younger request to the set of
   // a slot in flight may start its lookup behind it, and is found stale in
-  // the tag stage if the older one did not leave cleanly.
+  // the T stage if the older one did not leave cleanly.
   assign slot_flight = ({SLOTS{look_valid_q & look_likely}} & look_slot_q)
                      | ({SLOTS{decide_valid_q & decide_likely_q}} & decide_slot_q);
 
@@ -411,13 +417,19 @@ module l2c_bank
     end
   end
 
-  // Lookups of a slot that commits in the decide stage are dropped
+  // Lookups of a slot that commits in the D stage are dropped. The slot is
+  // held twice, because the write data select loads one copy with some 1,000
+  // inputs, which would otherwise slow the control that hangs on the other.
+  // The payload copy loads in every cycle, since it only matters while
+  // look_valid_q is set, and so synthesis cannot merge the two.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      look_valid_q <= 1'b0;
-      look_slot_q  <= '0;
+      look_valid_q        <= 1'b0;
+      look_slot_q         <= '0;
+      look_payload_slot_q <= '0;
     end else begin
-      look_valid_q <= launch & ~(decide_valid_q & decide_commit & (|(launch_slot & decide_slot_q)));
+      look_valid_q        <= launch & ~(decide_valid_q & decide_commit & (|(launch_slot & decide_slot_q)));
+      look_payload_slot_q <= launch_slot;
       if (launch) begin
         look_slot_q <= launch_slot;
       end
@@ -425,11 +437,12 @@ module l2c_bank
   end
 
   // --------------------------------------------------------------------------
-  // Tag stage
+  // T stage
   // --------------------------------------------------------------------------
   logic [2:0]   look_op;
   logic         look_sram;
   logic [27:0]  look_addr;
+  logic [6:0]   look_id;
   logic [127:0] look_wdata;
   logic [15:0]  look_wstrb;
   logic [2:0]   look_row;
@@ -447,6 +460,7 @@ module l2c_bank
     look_sram    = 1'b0;
     look_partial = 1'b0;
     look_addr    = '0;
+    look_id      = '0;
     look_wdata   = '0;
     look_wstrb   = '0;
     for (int i = 0; i < SLOTS; i++) begin
@@ -454,8 +468,9 @@ module l2c_bank
       look_sram    = look_sram    | (slot_sram_q[i]    & look_slot_q[i]);
       look_partial = look_partial | (slot_partial_q[i] & look_slot_q[i]);
       look_addr    = look_addr    | (slot_addr_q[i]  & {28{look_slot_q[i]}});
-      look_wdata   = look_wdata   | (slot_wdata_q[i] & {128{look_slot_q[i]}});
-      look_wstrb   = look_wstrb   | (slot_wstrb_q[i] & {16{look_slot_q[i]}});
+      look_id      = look_id      | (slot_id_q[i]    & {7{look_slot_q[i]}});
+      look_wdata   = look_wdata   | (slot_wdata_q[i] & {128{look_payload_slot_q[i]}});
+      look_wstrb   = look_wstrb   | (slot_wstrb_q[i] & {16{look_payload_slot_q[i]}});
     end
   end
 
@@ -472,17 +487,17 @@ module l2c_bank
   assign look_write   = look_access & look_op[1];
 
   // Resources, all known from registers early in the cycle. The reply slot
-  // and its credit are claimed here and handed back by the decide stage when
+  // and its credit are claimed here and handed back by the D stage when
   // the lookup has nothing to send.
   assign look_claim  = look_valid_q & ~reply_taken & credit_ok;
   assign look_go     = look_claim & look_access & ~macro_taken & ~(look_partial & merge_claimed);
   assign look_likely = look_claim & (look_maint | look_go);
 
   // A lookup is stale when an older request of its set is still in a slot,
-  // when the request in the decide stage is of its set and does not leave as
+  // when the request in the D stage is of its set and does not leave as
   // a plain hit, or when its set has a tag write, a partial write or a victim
   // in progress. Nothing that happens after this cycle can change its
-  // outcome, so the decide stage takes the flag as it is.
+  // outcome, so the D stage takes the flag as it is.
   logic look_older;
   logic decide_ahead;
 
@@ -519,11 +534,11 @@ module l2c_bank
     look_field[3] = tag_rdata[1][39:20];
   end
 
-  // Only the compare and the data macro controls depend on the tag macro
-  // output in this cycle, since its clock to output leaves less than half
-  // the period. Everything else is decided from the registered word one
-  // cycle later. The way modes come from registers, so a mode change takes
-  // effect between two lookups, never inside one.
+  // Only the compare, the parity of each way and the data macro controls
+  // depend on the tag macro output in this cycle, since its clock to output
+  // leaves less than half the period. Everything else is decided from
+  // registers one cycle later. The way modes come from registers, so a mode
+  // change takes effect between two lookups, never inside one.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       tag_match[w]   = ~way_sram_q[w] & look_field[w][17] & (look_field[w][16:0] == look_tag);
@@ -537,32 +552,44 @@ module l2c_bank
   assign hit_way = {hit_hot[3] | hit_hot[2], hit_hot[3] | hit_hot[1]};
 
   // A full-row write goes into the data macros here, so it also checks the
-  // parity of every cache way and is dropped on an error, as the decide stage
+  // parity of every cache way and is dropped on an error, as the D stage
   // will find
   assign look_write_hit = look_go & look_write & ~look_partial & ~look_stale & (|hit_hot)
                         & ~(look_cached & (|(look_parity & ~way_sram_q)));
 
-  // Tag stage results for the decide stage
+  // T stage results for the D stage
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_valid_q    <= 1'b0;
       decide_slot_q     <= '0;
+      decide_op_q       <= '0;
+      decide_sram_q     <= 1'b0;
+      decide_partial_q  <= 1'b0;
+      decide_addr_q     <= '0;
+      decide_id_q       <= '0;
       decide_claim_q    <= 1'b0;
       decide_go_q       <= 1'b0;
       decide_likely_q   <= 1'b0;
       decide_stale_q    <= 1'b0;
       decide_hit_q      <= '0;
+      decide_parity_q   <= '0;
       decide_tag_q[0]   <= '0;
       decide_tag_q[1]   <= '0;
       decide_way_sram_q <= '0;
     end else begin
       decide_valid_q    <= look_valid_q & ~(decide_valid_q & decide_commit & (|(look_slot_q & decide_slot_q)));
       decide_slot_q     <= look_slot_q;
+      decide_op_q       <= look_op;
+      decide_sram_q     <= look_sram;
+      decide_partial_q  <= look_partial;
+      decide_addr_q     <= look_addr;
+      decide_id_q       <= look_id;
       decide_claim_q    <= look_claim;
       decide_go_q       <= look_go;
       decide_likely_q   <= look_likely;
       decide_stale_q    <= look_stale;
       decide_hit_q      <= hit_hot;
+      decide_parity_q   <= look_parity;
       decide_tag_q[0]   <= tag_rdata[0][39:0];
       decide_tag_q[1]   <= tag_rdata[1][39:0];
       decide_way_sram_q <= way_sram_q;
@@ -570,12 +597,8 @@ module l2c_bank
   end
 
   // --------------------------------------------------------------------------
-  // Decide stage
+  // D stage
   // --------------------------------------------------------------------------
-  logic [2:0]  decide_op;
-  logic        decide_sram;
-  logic [27:0] decide_addr;
-  logic [6:0]  decide_id;
   logic [2:0]  decide_row;
   logic [16:0] decide_tag;
   logic [1:0]  decide_way;
@@ -587,42 +610,25 @@ module l2c_bank
   logic        decide_clean;
   logic        decide_drop;
 
-  // Fields of the decided slot
-  always_comb begin
-    decide_op      = '0;
-    decide_sram    = 1'b0;
-    decide_partial = 1'b0;
-    decide_addr    = '0;
-    decide_id      = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      decide_op      = decide_op      | (slot_op_q[i]   & {3{decide_slot_q[i]}});
-      decide_sram    = decide_sram    | (slot_sram_q[i]    & decide_slot_q[i]);
-      decide_partial = decide_partial | (slot_partial_q[i] & decide_slot_q[i]);
-      decide_addr    = decide_addr    | (slot_addr_q[i] & {28{decide_slot_q[i]}});
-      decide_id      = decide_id      | (slot_id_q[i]   & {7{decide_slot_q[i]}});
-    end
-  end
-
   // Request decode
-  assign decide_set     = decide_addr[10:5];
-  assign decide_row     = decide_addr[2:0];
-  assign decide_tag     = decide_addr[27:11];
-  assign decide_way     = decide_addr[12:11];
+  assign decide_set     = decide_addr_q[10:5];
+  assign decide_row     = decide_addr_q[2:0];
+  assign decide_tag     = decide_addr_q[27:11];
+  assign decide_way     = decide_addr_q[12:11];
   assign decide_way_hot = 4'b0001 << decide_way;
-  assign decide_access  = ~decide_op[2];
-  assign decide_maint   = decide_op[2];
-  assign decide_cached  = decide_access & ~decide_sram;
-  assign decide_line    = decide_access & ~decide_op[1] & ~decide_op[0];
-  assign decide_write   = decide_access & decide_op[1];
-  assign decide_clean   = ~decide_op[1];
-  assign decide_drop    = decide_op[1] | decide_op[0];
+  assign decide_access  = ~decide_op_q[2];
+  assign decide_maint   = decide_op_q[2];
+  assign decide_cached  = decide_access & ~decide_sram_q;
+  assign decide_line    = decide_access & ~decide_op_q[1] & ~decide_op_q[0];
+  assign decide_write   = decide_access & decide_op_q[1];
+  assign decide_clean   = ~decide_op_q[1];
+  assign decide_drop    = decide_op_q[1] | decide_op_q[0];
 
   // Registered tag fields
   logic [19:0] way_field [4];
   logic [16:0] way_tag   [4];
   logic [3:0]  way_valid;
   logic [3:0]  way_dirty;
-  logic [3:0]  way_parity;
 
   always_comb begin
     way_field[0] = decide_tag_q[0][19:0];
@@ -633,7 +639,6 @@ module l2c_bank
       way_tag[w]    = way_field[w][16:0];
       way_valid[w]  = way_field[w][17];
       way_dirty[w]  = way_field[w][18];
-      way_parity[w] = ^way_field[w];
     end
   end
 
@@ -651,7 +656,7 @@ module l2c_bank
   logic       parity_error;
   logic [1:0] parity_way;
 
-  assign parity_hot   = decide_sram ? 4'b0000 : (decide_maint ? (way_parity & decide_way_hot) : (way_parity & ~decide_way_sram_q));
+  assign parity_hot   = decide_sram_q ? 4'b0000 : (decide_maint ? (decide_parity_q & decide_way_hot) : (decide_parity_q & ~decide_way_sram_q));
   assign parity_error = |parity_hot;
 
   // Lowest way in error
@@ -682,7 +687,7 @@ module l2c_bank
   l2c_bank_lru u_lru (
     .clk       (bank_clk),
     .rst_n     (rst_n),
-    .read_set  (decide_set),
+    .read_set  (look_set),
     .candidate (candidate),
     .empty     (candidate & ~way_valid),
     .victim    (victim_hot),
@@ -691,7 +696,7 @@ module l2c_bank
     .touch_way (decide_hit_way)
   );
 
-  // Commit. A hit commits exactly when the tag stage let its write through.
+  // Commit. A hit commits exactly when the T stage let its write through.
   logic needs_engine;
   logic maint_dirty;
   logic decide_live;
@@ -713,7 +718,7 @@ module l2c_bank
   assign decide_reply  = commit_hit | commit_parity | commit_noway | commit_maint;
 
   // A plain hit leaves its set as the next lookup found it
-  assign decide_benign = commit_hit & ~decide_partial & ~tag_commit_load;
+  assign decide_benign = commit_hit & ~decide_partial_q & ~tag_commit_load;
 
   // --------------------------------------------------------------------------
   // Data macros
@@ -737,15 +742,15 @@ module l2c_bank
   logic [5:0]   fetch_set;
   logic [2:0]   fill_row_q;
 
-  // A line read that may commit in the decide stage keeps the data macros
+  // A line read that may commit in the D stage keeps the data macros
   // and the reply channel for its second row
   assign line_coming   = decide_go_q & decide_line;
   assign macro_taken   = fill_write | merge_pending | line_active_q | engine_reading | line_coming;
   assign reply_taken   = line_active_q | engine_replying | line_coming;
-  assign merge_claimed = merge_busy | (decide_go_q & decide_partial);
+  assign merge_claimed = merge_busy | (decide_go_q & decide_partial_q);
 
   // Refill rows take the macros first, then a pending write-back of a partial
-  // write, then the rows of a line read, then victim reads, then the tag stage
+  // write, then the rows of a line read, then victim reads, then the T stage
   assign merge_write  = merge_pending & ~fill_write;
   assign line_start   = commit_hit & decide_line;
   assign line_wants   = (line_active_q | line_start) & credit_ok;
@@ -839,10 +844,10 @@ module l2c_bank
   assign merge_busy    = merge_state_q != MERGE_IDLE;
   assign merge_pending = merge_state_q == MERGE_WRITE;
 
-  // The row is read in the tag stage and written back at least three cycles
+  // The row is read in the T stage and written back at least three cycles
   // later. Until then its set is held back, so no later access can read the
   // old row or be overwritten by the merge. The write data is taken in the
-  // tag stage, where no other partial write can hold the merge.
+  // T stage, where no other partial write can hold the merge.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_state_q <= MERGE_IDLE;
@@ -858,7 +863,7 @@ module l2c_bank
             merge_data_q <= look_wdata;
             merge_strb_q <= look_wstrb;
           end
-          if (commit_hit & decide_partial) begin
+          if (commit_hit & decide_partial_q) begin
             merge_state_q <= MERGE_LOAD;
             merge_way_q   <= decide_hit_way;
             merge_set_q   <= decide_set;
@@ -885,7 +890,7 @@ module l2c_bank
   // --------------------------------------------------------------------------
   // Line reads
   // --------------------------------------------------------------------------
-  // Row 0 leaves from the tag stage, row 1 from the decide stage when it
+  // Row 0 leaves from the T stage, row 1 from the D stage when it
   // commits, rows 2 to 7 from here
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -899,7 +904,7 @@ module l2c_bank
       line_way_q    <= decide_hit_way;
       line_set_q    <= decide_set;
       line_row_q    <= line_issue ? 3'd2 : 3'd1;
-      line_id_q     <= decide_id;
+      line_id_q     <= decide_id_q;
     end else if (line_issue) begin
       line_active_q <= line_row_q != 3'd7;
       line_row_q    <= line_row_q + 3'd1;
@@ -922,7 +927,9 @@ module l2c_bank
 
   // The notice payload is read from the engine two cycles after it leaves,
   // so a notice without victim waits one tail cycle before the engine takes
-  // the next miss
+  // the next miss. While idle, the engine loads the D stage's request in
+  // every cycle and only its state waits for the commit, which keeps the
+  // late commit off some 70 enables.
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state_q       <= ENGINE_IDLE;
@@ -938,28 +945,19 @@ module l2c_bank
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
+          engine_way_q         <= decide_maint ? decide_way : victim_way;
+          engine_set_q         <= decide_set;
+          engine_row_q         <= 3'd0;
+          engine_id_q          <= decide_id_q;
+          engine_fetch_q       <= ~decide_maint;
+          engine_victim_q      <= decide_maint | victim_dirty;
+          engine_maint_q       <= decide_maint;
+          engine_fetch_line_q  <= decide_maint ? 25'd0 : decide_addr_q[27:3];
+          engine_victim_line_q <= {decide_maint ? target_tag : victim_tag, decide_set, decide_addr_q[4:3]};
           if (commit_miss) begin
-            engine_state_q       <= victim_dirty ? ENGINE_READ : ENGINE_NOTICE;
-            engine_way_q         <= victim_way;
-            engine_set_q         <= decide_set;
-            engine_row_q         <= 3'd0;
-            engine_id_q          <= decide_id;
-            engine_fetch_q       <= 1'b1;
-            engine_victim_q      <= victim_dirty;
-            engine_maint_q       <= 1'b0;
-            engine_fetch_line_q  <= decide_addr[27:3];
-            engine_victim_line_q <= {victim_tag, decide_set, decide_addr[4:3]};
+            engine_state_q <= victim_dirty ? ENGINE_READ : ENGINE_NOTICE;
           end else if (commit_evict) begin
-            engine_state_q       <= ENGINE_READ;
-            engine_way_q         <= decide_way;
-            engine_set_q         <= decide_set;
-            engine_row_q         <= 3'd0;
-            engine_id_q          <= decide_id;
-            engine_fetch_q       <= 1'b0;
-            engine_victim_q      <= 1'b1;
-            engine_maint_q       <= 1'b1;
-            engine_fetch_line_q  <= '0;
-            engine_victim_line_q <= {target_tag, decide_set, decide_addr[4:3]};
+            engine_state_q <= ENGINE_READ;
           end
         end
         ENGINE_READ: begin
@@ -1062,7 +1060,7 @@ module l2c_bank
   assign tag_commit_load = commit_parity | (commit_hit & decide_cached & decide_write & ~hit_dirty) | commit_evict | (commit_maint & decide_drop);
 
   always_comb begin
-    if (commit_parity) begin
+    if (parity_error) begin
       tag_commit_field = '0;
       tag_commit_way   = parity_way;
     end else if (decide_maint) begin
@@ -1090,11 +1088,9 @@ module l2c_bank
       tag_fill_slot_q    <= '0;
     end else begin
       tag_commit_valid_q <= tag_commit_load;
-      if (tag_commit_load) begin
-        tag_commit_set_q   <= decide_set;
-        tag_commit_way_q   <= tag_commit_way;
-        tag_commit_field_q <= tag_commit_field;
-      end
+      tag_commit_set_q   <= decide_set;
+      tag_commit_way_q   <= tag_commit_way;
+      tag_commit_field_q <= tag_commit_field;
       if (fill_done) begin
         tag_fill_valid_q <= 1'b1;
         tag_fill_set_q   <= fetch_set;
@@ -1172,8 +1168,8 @@ module l2c_bank
   logic [1:0] reply_source;
   logic [8:0] decide_info;
 
-  // One reply slot each cycle. A lookup claims its slot in the tag stage and
-  // enters the pipeline from the decide stage one register later, so its row
+  // One reply slot each cycle. A lookup claims its slot in the T stage and
+  // enters the pipeline from the D stage one register later, so its row
   // still reaches the output four cycles after the request.
   assign other_issue = drain_issue | line_issue | engine_reply;
   assign reply_issue = other_issue | look_claim;
@@ -1191,7 +1187,7 @@ module l2c_bank
       reply_last   = engine_row_q == 3'd7;
       reply_source = SOURCE_BUFFER;
     end else if (line_issue) begin
-      reply_id     = line_start ? decide_id : line_id_q;
+      reply_id     = line_start ? decide_id_q : line_id_q;
       reply_last   = ~line_start & (line_row_q == 3'd7);
       reply_source = SOURCE_MACRO;
     end else if (engine_state_q == ENGINE_NOTICE) begin
@@ -1202,7 +1198,7 @@ module l2c_bank
     end
   end
 
-  assign decide_info = commit_parity ? {1'b0, parity_way, decide_set} : {1'b1, 2'd0, decide_set};
+  assign decide_info = parity_error ? {1'b0, parity_way, decide_set} : {1'b1, 2'd0, decide_set};
 
   logic       reply1_valid_q;
   logic [1:0] reply1_kind_q;
@@ -1246,9 +1242,9 @@ module l2c_bank
         reply1_row_q    <= engine_row_q;
       end
       reply2_valid_q <= reply1_valid_q | decide_reply;
-      if (decide_reply) begin
+      if (decide_claim_q) begin
         reply2_kind_q   <= RSP_DATA;
-        reply2_id_q     <= decide_id;
+        reply2_id_q     <= decide_id_q;
         reply2_last_q   <= ~line_start;
         reply2_err_q    <= commit_parity | commit_noway;
         reply2_source_q <= (commit_hit & ~decide_write) ? SOURCE_MACRO : SOURCE_INFO;

@@ -18,20 +18,34 @@ module l2c_bank_lru (
   // used less recently. Bits 0 to 5 hold the pairs 0/1, 0/2, 0/3, 1/2, 1/3
   // and 2/3.
   logic [5:0] order_q [64];
-  logic [5:0] order;
+  logic [5:0] read_order_q;
   logic [5:0] touched;
   logic [3:0] oldest;
   logic [3:0] first_empty;
 
   // --------------------------------------------------------------------------
+  // Order read
+  // --------------------------------------------------------------------------
+  // The set is read one cycle ahead of the victim choice, so the wide select
+  // stays off the choice. A touch of the same set in the read cycle is
+  // forwarded, because it lands only at the end of that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_order_q <= '0;
+    end else if (touch & (touch_set == read_set)) begin
+      read_order_q <= touched;
+    end else begin
+      read_order_q <= order_q[read_set];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Victim choice
   // --------------------------------------------------------------------------
-  assign order = order_q[read_set];
-
-  assign oldest[0] = candidate[0] & (~candidate[1] |  order[0]) & (~candidate[2] |  order[1]) & (~candidate[3] |  order[2]);
-  assign oldest[1] = candidate[1] & (~candidate[0] | ~order[0]) & (~candidate[2] |  order[3]) & (~candidate[3] |  order[4]);
-  assign oldest[2] = candidate[2] & (~candidate[0] | ~order[1]) & (~candidate[1] | ~order[3]) & (~candidate[3] |  order[5]);
-  assign oldest[3] = candidate[3] & (~candidate[0] | ~order[2]) & (~candidate[1] | ~order[4]) & (~candidate[2] | ~order[5]);
+  assign oldest[0] = candidate[0] & (~candidate[1] |  read_order_q[0]) & (~candidate[2] |  read_order_q[1]) & (~candidate[3] |  read_order_q[2]);
+  assign oldest[1] = candidate[1] & (~candidate[0] | ~read_order_q[0]) & (~candidate[2] |  read_order_q[3]) & (~candidate[3] |  read_order_q[4]);
+  assign oldest[2] = candidate[2] & (~candidate[0] | ~read_order_q[1]) & (~candidate[1] | ~read_order_q[3]) & (~candidate[3] |  read_order_q[5]);
+  assign oldest[3] = candidate[3] & (~candidate[0] | ~read_order_q[2]) & (~candidate[1] | ~read_order_q[4]) & (~candidate[2] | ~read_order_q[5]);
 
   assign first_empty = empty & ~{empty[2:0], 1'b0} & ~{empty[1:0], 2'b0} & ~{empty[0], 3'b0};
 
