@@ -5,7 +5,7 @@
 module l2c_bank
   import l2c_pkg::*;
 #(
-  parameter int unsigned BANK_QUEUE_DEPTH = 4
+  parameter int unsigned BANK_QUEUE_DEPTH = 2
 ) (
   input  logic         bank_clk,
   input  logic         bank_rst_n,
