@@ -13,7 +13,8 @@ beside the netlist (``1_synth.v.sha256``). Timing is at the slow corner with
 placement parasitics, scan flops, 5% OCV and the specification's uncertainty.
 Hold is the fast corner's worst slack before any hold repair. Overflow is the
 global placer's final density overflow, since no run has been routed, and no
-DRC has been run. Area is the placed standard-cell area.
+DRC has been run. Area is the placed standard-cell area. The WNS of a top
+run is core_clk's, and the top runs have no setup repair.
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -24,4 +25,8 @@ bank-02     l2c_bank     first RTL       detailed placement   failed    failed  
 bank-03     l2c_bank     later RTL       detailed placement   -0.897    -204.7     -0.217   0.10      n/a   n/a
 bank-04     l2c_bank     9757adf51609    detailed placement   -1.078    -446.7     -0.220   0.10      n/a   409,750
 top-01      issoire_l2c  first top RTL   scan stitching       -5.431    n/a        n/a      0.10      n/a   n/a
+bank-05     l2c_bank     c045c08f1f31    detailed placement   -1.156    -144.3     -0.219   0.10      n/a   405,598
+bank-06     l2c_bank     96c18cbbf80e    detailed placement   -0.036    -0.1       -0.236   0.10      n/a   404,368
+top-02      issoire_l2c  0ad59f6c0302    detailed placement   -12.622   -36929.9   0.168    0.10      n/a   905,273
+top-03      issoire_l2c  2467a0ba6be6    detailed placement   -16.456   -73221.7   0.078    0.10      n/a   1,380,539
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
