@@ -29,6 +29,15 @@ modes = ["func"]
 input_ns = [0.0, 9.428]
 output_ns = [0.0, 9.428]
 
+# Test pins in both modes and every port in scan shift: 20% of the period,
+# with the top's input driver and output load
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
