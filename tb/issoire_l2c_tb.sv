@@ -118,7 +118,120 @@ module issoire_l2c_tb;
   logic        cfg_rvalid;
   logic        cfg_rready    = 1'b0;
 
-  issoire_l2c dut (.*);
+  // ==========================================================================
+  // Design input pins
+  // ==========================================================================
+  // The bench variables above are copied to the pins only on falling clock
+  // edges. Verilator 5.046 does not re-evaluate design logic after a write
+  // that resumes from a delay, so a flop could otherwise take a stale input.
+  logic         core_rst_n_pin         = 1'b0;
+  logic         l1p_req_valid_pin      = 1'b0;
+  logic [31:0]  l1p_req_addr_pin       = '0;
+  logic [3:0]   l1p_req_id_pin         = '0;
+  logic         l1p_rsp_ready_pin      = 1'b0;
+  logic         l1d_req_valid_pin      = 1'b0;
+  logic         l1d_req_write_pin      = 1'b0;
+  logic [31:0]  l1d_req_addr_pin       = '0;
+  logic [3:0]   l1d_req_id_pin         = '0;
+  logic [63:0]  l1d_req_wdata_pin      = '0;
+  logic [7:0]   l1d_req_wstrb_pin      = '0;
+  logic         l1d_rsp_ready_pin      = 1'b0;
+  logic         snp_req_ready_pin      = 1'b0;
+  logic         snp_rsp_valid_pin      = 1'b0;
+  logic         snp_rsp_dirty_pin      = 1'b0;
+  logic         snp_rsp_held_pin       = 1'b0;
+  logic [63:0]  snp_rsp_data_pin       = '0;
+  logic         snp_rsp_last_pin       = 1'b0;
+  logic         mem_req_ready_pin      = 1'b0;
+  logic         mem_rsp_valid_pin      = 1'b0;
+  logic [63:0]  mem_rsp_data_pin       = '0;
+  logic         mem_rsp_last_pin       = 1'b0;
+
+  logic         cfg_rst_n_pin          = 1'b0;
+  logic [11:0]  cfg_awaddr_pin         = '0;
+  logic         cfg_awvalid_pin        = 1'b0;
+  logic [31:0]  cfg_wdata_pin          = '0;
+  logic [3:0]   cfg_wstrb_pin          = '0;
+  logic         cfg_wvalid_pin         = 1'b0;
+  logic         cfg_bready_pin         = 1'b0;
+  logic [11:0]  cfg_araddr_pin         = '0;
+  logic         cfg_arvalid_pin        = 1'b0;
+  logic         cfg_rready_pin         = 1'b0;
+
+  logic         dma_rst_n_pin          = 1'b0;
+  logic [3:0]   dma_awid_pin           = '0;
+  logic [31:0]  dma_awaddr_pin         = '0;
+  logic [7:0]   dma_awlen_pin          = '0;
+  logic [2:0]   dma_awsize_pin         = '0;
+  logic [1:0]   dma_awburst_pin        = '0;
+  logic         dma_awvalid_pin        = 1'b0;
+  logic [63:0]  dma_wdata_pin          = '0;
+  logic [7:0]   dma_wstrb_pin          = '0;
+  logic         dma_wlast_pin          = 1'b0;
+  logic         dma_wvalid_pin         = 1'b0;
+  logic         dma_bready_pin         = 1'b0;
+  logic [3:0]   dma_arid_pin           = '0;
+  logic [31:0]  dma_araddr_pin         = '0;
+  logic [7:0]   dma_arlen_pin          = '0;
+  logic [2:0]   dma_arsize_pin         = '0;
+  logic [1:0]   dma_arburst_pin        = '0;
+  logic         dma_arvalid_pin        = 1'b0;
+  logic         dma_rready_pin         = 1'b0;
+
+  issoire_l2c dut (
+    .*,
+    .core_rst_n    (core_rst_n_pin),
+    .l1p_req_valid (l1p_req_valid_pin),
+    .l1p_req_addr  (l1p_req_addr_pin),
+    .l1p_req_id    (l1p_req_id_pin),
+    .l1p_rsp_ready (l1p_rsp_ready_pin),
+    .l1d_req_valid (l1d_req_valid_pin),
+    .l1d_req_write (l1d_req_write_pin),
+    .l1d_req_addr  (l1d_req_addr_pin),
+    .l1d_req_id    (l1d_req_id_pin),
+    .l1d_req_wdata (l1d_req_wdata_pin),
+    .l1d_req_wstrb (l1d_req_wstrb_pin),
+    .l1d_rsp_ready (l1d_rsp_ready_pin),
+    .snp_req_ready (snp_req_ready_pin),
+    .snp_rsp_valid (snp_rsp_valid_pin),
+    .snp_rsp_dirty (snp_rsp_dirty_pin),
+    .snp_rsp_held  (snp_rsp_held_pin),
+    .snp_rsp_data  (snp_rsp_data_pin),
+    .snp_rsp_last  (snp_rsp_last_pin),
+    .mem_req_ready (mem_req_ready_pin),
+    .mem_rsp_valid (mem_rsp_valid_pin),
+    .mem_rsp_data  (mem_rsp_data_pin),
+    .mem_rsp_last  (mem_rsp_last_pin),
+    .cfg_rst_n     (cfg_rst_n_pin),
+    .cfg_awaddr    (cfg_awaddr_pin),
+    .cfg_awvalid   (cfg_awvalid_pin),
+    .cfg_wdata     (cfg_wdata_pin),
+    .cfg_wstrb     (cfg_wstrb_pin),
+    .cfg_wvalid    (cfg_wvalid_pin),
+    .cfg_bready    (cfg_bready_pin),
+    .cfg_araddr    (cfg_araddr_pin),
+    .cfg_arvalid   (cfg_arvalid_pin),
+    .cfg_rready    (cfg_rready_pin),
+    .dma_rst_n     (dma_rst_n_pin),
+    .dma_awid      (dma_awid_pin),
+    .dma_awaddr    (dma_awaddr_pin),
+    .dma_awlen     (dma_awlen_pin),
+    .dma_awsize    (dma_awsize_pin),
+    .dma_awburst   (dma_awburst_pin),
+    .dma_awvalid   (dma_awvalid_pin),
+    .dma_wdata     (dma_wdata_pin),
+    .dma_wstrb     (dma_wstrb_pin),
+    .dma_wlast     (dma_wlast_pin),
+    .dma_wvalid    (dma_wvalid_pin),
+    .dma_bready    (dma_bready_pin),
+    .dma_arid      (dma_arid_pin),
+    .dma_araddr    (dma_araddr_pin),
+    .dma_arlen     (dma_arlen_pin),
+    .dma_arsize    (dma_arsize_pin),
+    .dma_arburst   (dma_arburst_pin),
+    .dma_arvalid   (dma_arvalid_pin),
+    .dma_rready    (dma_rready_pin)
+  );
 
   // ==========================================================================
   // Constants of the bench
@@ -1165,6 +1278,9 @@ module issoire_l2c_tb;
       @(posedge core_clk);
       #1;
       core_rst_n = 1'b0;
+
+      // Marks carry the time at which the pin falls
+      @(negedge core_clk);
       dma_core_reset_mark();
       cfg_core_reset_ps = now_ps();
       repeat (low_cycles) @(posedge core_clk);
@@ -2419,6 +2535,70 @@ module issoire_l2c_tb;
     end while (bench::now_ps() / 1000 < watchdog_ns);
     bench::fail($sformatf("watchdog after %0d ns", watchdog_ns));
     bench::finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // Design input pins
+  // --------------------------------------------------------------------------
+  // Configuration pins move on the falling edge of core_clk as well, because
+  // every falling edge of cfg_clk coincides with a rising edge of core_clk.
+  always @(negedge core_clk) begin : core_pins
+    core_rst_n_pin    = core_rst_n;
+    l1p_req_valid_pin = l1p_req_valid;
+    l1p_req_addr_pin  = l1p_req_addr;
+    l1p_req_id_pin    = l1p_req_id;
+    l1p_rsp_ready_pin = l1p_rsp_ready;
+    l1d_req_valid_pin = l1d_req_valid;
+    l1d_req_write_pin = l1d_req_write;
+    l1d_req_addr_pin  = l1d_req_addr;
+    l1d_req_id_pin    = l1d_req_id;
+    l1d_req_wdata_pin = l1d_req_wdata;
+    l1d_req_wstrb_pin = l1d_req_wstrb;
+    l1d_rsp_ready_pin = l1d_rsp_ready;
+    snp_req_ready_pin = snp_req_ready;
+    snp_rsp_valid_pin = snp_rsp_valid;
+    snp_rsp_dirty_pin = snp_rsp_dirty;
+    snp_rsp_held_pin  = snp_rsp_held;
+    snp_rsp_data_pin  = snp_rsp_data;
+    snp_rsp_last_pin  = snp_rsp_last;
+    mem_req_ready_pin = mem_req_ready;
+    mem_rsp_valid_pin = mem_rsp_valid;
+    mem_rsp_data_pin  = mem_rsp_data;
+    mem_rsp_last_pin  = mem_rsp_last;
+    cfg_rst_n_pin     = cfg_rst_n;
+    cfg_awaddr_pin    = cfg_awaddr;
+    cfg_awvalid_pin   = cfg_awvalid;
+    cfg_wdata_pin     = cfg_wdata;
+    cfg_wstrb_pin     = cfg_wstrb;
+    cfg_wvalid_pin    = cfg_wvalid;
+    cfg_bready_pin    = cfg_bready;
+    cfg_araddr_pin    = cfg_araddr;
+    cfg_arvalid_pin   = cfg_arvalid;
+    cfg_rready_pin    = cfg_rready;
+    dma_rst_n_pin     = dma_rst_n;
+  end
+
+  // The DMA pins also follow the DMA reset at once, since dma_clk is stopped
+  // while that reset asserts.
+  always @(negedge dma_clk or negedge dma_rst_n_pin) begin : dma_pins
+    dma_awid_pin    = dma_awid;
+    dma_awaddr_pin  = dma_awaddr;
+    dma_awlen_pin   = dma_awlen;
+    dma_awsize_pin  = dma_awsize;
+    dma_awburst_pin = dma_awburst;
+    dma_awvalid_pin = dma_awvalid;
+    dma_wdata_pin   = dma_wdata;
+    dma_wstrb_pin   = dma_wstrb;
+    dma_wlast_pin   = dma_wlast;
+    dma_wvalid_pin  = dma_wvalid;
+    dma_bready_pin  = dma_bready;
+    dma_arid_pin    = dma_arid;
+    dma_araddr_pin  = dma_araddr;
+    dma_arlen_pin   = dma_arlen;
+    dma_arsize_pin  = dma_arsize;
+    dma_arburst_pin = dma_arburst;
+    dma_arvalid_pin = dma_arvalid;
+    dma_rready_pin  = dma_rready;
   end
 
   // --------------------------------------------------------------------------

@@ -59,19 +59,19 @@ module l2c_bank_tb;
   // Partition pins
   // --------------------------------------------------------------------------
   logic         bank_clk = 1'b0;
-  logic         bank_rst_n;
-  logic         test_mode;
-  logic         scan_en;
-  logic [1:0]   scan_in;
+  logic         bank_rst_n     = 1'b0;
+  logic         test_mode      = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic [1:0]   scan_in        = 2'b00;
   logic [1:0]   scan_out;
-  logic         req_valid;
+  logic         req_valid      = 1'b0;
   logic [2:0]   req_op;
   logic         req_sram;
   logic [27:0]  req_addr;
   logic [6:0]   req_id;
   logic [127:0] req_wdata;
   logic [15:0]  req_wstrb;
-  logic         req_fill_valid;
+  logic         req_fill_valid = 1'b0;
   logic [127:0] req_fill_data;
   logic         rsp_valid;
   logic [1:0]   rsp_kind;
@@ -79,9 +79,9 @@ module l2c_bank_tb;
   logic         rsp_last;
   logic         rsp_err;
   logic [127:0] rsp_data;
-  logic [3:0]   ctl_way_sram;
-  logic [3:0]   ctl_way_alloc;
-  logic         ctl_rsp_credit;
+  logic [3:0]   ctl_way_sram   = 4'b0000;
+  logic [3:0]   ctl_way_alloc  = 4'b1111;
+  logic         ctl_rsp_credit = 1'b0;
   logic         ctl_req_credit;
   logic         ctl_idle;
 
@@ -126,6 +126,7 @@ module l2c_bank_tb;
   longint       cycle = 0;
 
   // reset and tag initialization
+  logic         bank_rst_n_next = 1'b0;
   bit           in_reset;
   bit           initialized;
   longint       release_cycle;
@@ -805,11 +806,20 @@ module l2c_bank_tb;
   endfunction
 
   // Outputs are sampled and inputs driven on the falling edge, so that neither
-  // side ever moves on the edge where the bank samples.
+  // side ever moves on the edge where the bank samples. The reset pin is
+  // released before the check, so the release cycle is counted as the bank
+  // sees it, and asserted after the check, which would otherwise read outputs
+  // that the reset has not cleared yet.
   always @(negedge bank_clk) begin
     cycle++;
+    if (bank_rst_n_next && !bank_rst_n)
+      bank_rst_n = 1'b1;
     if (checking && !failed)
       check_outputs();
+    if (!bank_rst_n_next && bank_rst_n) begin
+      bank_rst_n = 1'b0;
+      clear_bench();
+    end
     drive_inputs();
     if (trace && (req_valid || ctl_req_credit || rsp_valid || req_fill_valid))
       $display("trace %0d: request %0b op %0d address 0x%08h id 0x%02h | credit %0b | row %0b kind %0d id 0x%02h last %0b",
@@ -819,6 +829,16 @@ module l2c_bank_tb;
     if (cycle > WATCHDOG_LIMIT)
       fail("watchdog: the run did not end");
   end
+
+  // A reset asserted on a falling edge must clear the outputs before the
+  // next rising edge
+  always @(posedge bank_clk)
+    if (checking && !failed && bank_rst_n !== 1'b1) begin
+      if (rsp_valid !== 1'b0)
+        fail("rsp_valid while the bank is in reset");
+      if (ctl_req_credit !== 1'b0)
+        fail("request credit while the bank is in reset");
+    end
 
   // ==========================================================================
   // Sequencing
@@ -855,11 +875,10 @@ module l2c_bank_tb;
   task automatic reset_bank(input int low_cycles);
     @(posedge bank_clk);
     #(period_ns * 0.3);
-    bank_rst_n = 1'b0;
-    clear_bench();
+    bank_rst_n_next = 1'b0;
     repeat (low_cycles) @(posedge bank_clk);
     #(period_ns * 0.25);
-    bank_rst_n = 1'b1;
+    bank_rst_n_next = 1'b1;
   endtask
 
   task automatic wait_ready();
@@ -1699,22 +1718,12 @@ module l2c_bank_tb;
       end
     clear_bench();
 
-    test_mode      = 1'b0;
-    scan_en        = 1'b0;
-    scan_in        = 2'b00;
-    bank_rst_n     = 1'b0;
-    req_valid      = 1'b0;
-    req_fill_valid = 1'b0;
-    ctl_rsp_credit = 1'b0;
-    ctl_way_sram   = 4'b0000;
-    ctl_way_alloc  = 4'b1111;
-
     // outputs are judged only once the reset has reached every flop
     wait_cycles(4);
     checking = 1'b1;
     wait_cycles(2);
     #(period_ns * 0.25);
-    bank_rst_n = 1'b1;
+    bank_rst_n_next = 1'b1;
 
     $display("run %s, seed %0d, bank clock %.3f ns", test_name, seed, period_ns);
     case (test_name)
