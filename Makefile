@@ -24,7 +24,7 @@ model:
 # ----------------------------------------------------------------------------
 # Function checks of both levels (lock, design, bench, mutants)
 # ----------------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-bank:
 	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-l2c_bank
