@@ -48,8 +48,12 @@ l2c_tag_sram        clk, enable, write, addr[5:0], wmask[63:0],       RM_IHPSG13
 ==================================
 
 The clock and reset unit gives the core domain ``bank_fall``, which is 1 in a
-core cycle that ends with a falling edge of ``bank_clk_div``. It is a core_clk
-flop that toggles with the divider from the same reset. Every core_clk register
+core cycle that ends with a falling edge of ``bank_clk_div``. It is given as a
+set of core_clk flops, one for each group of loads (the request and the
+response side of each bank in the crossbar, the refill handshake, the L1 ports
+and the stop control). Every copy toggles with the divider from the same reset,
+so all are in phase, and each carries a keep attribute so that synthesis does
+not merge them. Every core_clk register
 that drives a bank input loads only when ``bank_fall`` is 1, and every core_clk
 register that captures a bank output loads only when ``bank_fall`` is 1. A bank
 register therefore never samples a value that changes on its own edge, and the
@@ -80,8 +84,9 @@ The prefixes are ``l1``, ``wmb``, ``dma`` and ``cfg``. A request taken by the
 crossbar is sent to its bank in the order taken, and requests of one requester
 to one bank keep their order. The crossbar arbitrates round robin between
 requesters for each bank. It loads a bank's request register in the cycle it
-takes a request for an idle bank, and raises that bank's wake request in the
-same cycle.
+takes a request for an idle bank. The bank's wake request is already 1 in that
+cycle, because it is raised by any requester register that offers a request
+for the bank.
 
 Each destination gets rows on a response channel:
 
@@ -114,6 +119,11 @@ read of an L1 port, described in section 7.1. Write completions for ``wmb``
 carry nothing the buffer needs, so the crossbar takes them itself and only logs
 their errors.
 
+The routing decision depends on the heads of every bank, so it ends in a
+register, and a buffer moves its head in the cycle after a row is taken. A bank
+is not offered in that cycle, so it sends at most one row every two core
+cycles, which matches the rate at which it produces them.
+
 Each bank has a response buffer of five rows. A credit that went back only when
 its row is forwarded would reach the bank five bank cycles after the bank spent
 it, which is one cycle too long for four credits. The crossbar therefore counts
@@ -142,6 +152,26 @@ before its tracker entry is allocated, and the rules of the interface
 description, section 6, apply to that cycle. Its history record is written one
 cycle after the snoop response ends, once the accepts of that cycle are seen.
 
+Two further checks are arranged so that no path goes across the column and
+back in one cycle. The DMA tracker gives the L1 port its entries
+(``dma_entry_busy``, ``dma_entry_line``), and the L1 port compares them with
+the read at the head of its queue itself. The comparison starts from registers
+at both ends, so it crosses the column once and its answer is exact in the
+cycle the read is sent.
+
+The DMA port compares ``l1d_write_line`` with its issue line and registers the
+result. A write accepted up to the history lookup of an access is held in the
+L1 port at least one cycle before the access can send its first row, and it
+stays there until ``wmb_issue_busy`` sees it in the buffer, so the registered
+answer misses none of them. The comparison is also made with the line of the
+next burst, so a burst starts without an extra cycle. A write queued behind an
+L1D read that waits for a DMA access is not reported, to avoid a deadlock with
+that access. Such a write was accepted after the access's history lookup, and
+any other access to its line is still held at its lookup by ``l1d_line_busy``.
+
+The DMA tracker counts a response row one cycle after the crossbar hands it
+over, so an entry stays busy one cycle longer than its last row.
+
 =========================  ==========  ===============================================
 Signal                     From        Meaning
 =========================  ==========  ===============================================
@@ -160,16 +190,18 @@ snoop_line[24:0]           dma_port    its line; the buffer sends no write to th
                                        while snoop_active is 1
 dma_issue_line[24:0]       dma_port    line of the burst whose rows are being sent
 wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line
-l1d_write_pending          l1_port     an accepted L1D write to dma_issue_line has not
-                                       yet entered the buffer; the DMA port sends no
-                                       row of that line while this or wmb_issue_busy
-                                       is 1
-l1d_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
-dma_line_busy              dma_port    a DMA access to l1d_query_line has looked up
-                                       the snoop history and is not complete in its
-                                       bank, or dirty data of its snoop is not yet
-                                       written there
-wmb_query_line[24:0]       l1_port     same as l1d_query_line
+l1d_write_held[1:0]        l1_port     an accepted L1D write has not yet entered the
+                                       buffer, one bit for each request register
+l1d_write_line[1:0][24:0]  l1_port     its line; the DMA port sends no row of
+                                       dma_issue_line while such a write or
+                                       wmb_issue_busy matches it
+dma_entry_busy[3:0]        dma_port    the tracker entry holds a DMA access that has
+                                       looked up the snoop history and is not
+                                       complete in its bank, or dirty data of its
+                                       snoop is not yet written there; an L1D read
+                                       of its line is not sent
+dma_entry_line[3:0][24:0]  dma_port    line of each tracker entry
+wmb_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
 wmb_older_busy             wmb         the buffer holds a write to wmb_query_line
 =========================  ==========  ===============================================
 
@@ -195,7 +227,8 @@ cfg_core_rst_sync_n         core_rst_n alone, synchronized to cfg_clk_int
 dma_rst_sync_n              dma_rst_n alone, synchronized to dma_clk_int
 dma_core_rst_sync_n         core_rst_n alone, synchronized to dma_clk_int
 dma_rst_core_sync_n         dma_rst_n synchronized to core_clk_int
-bank_fall                   see section 2
+bank_fall[9:0]              see section 2; bits 0 to 8 to the crossbar,
+                            bit 9 to the L1 ports
 bank_running[3:0]           gate enable of each bank
 ==========================  ====================================================
 
@@ -205,9 +238,11 @@ through a core reset and can answer them with SLVERR. The logic behind them
 takes the core reset from the copies ``dma_core_rst_sync_n`` and
 ``cfg_core_rst_sync_n``. Every reset input must be asserted at power-on.
 
-Input ``bank_wake[3:0]`` from the crossbar is 1 while it holds a request, a
-refill or an unreturned credit for the bank, or its request register is loaded
-this cycle. Input ``bank_idle[3:0]`` is the bank's ``ctl_idle`` as captured by
+Input ``bank_wake[3:0]`` from the crossbar is 1 while a requester register
+offers a request for the bank, or the crossbar holds a request, a refill or an
+unreturned credit for it. It is built from registers only, and the write-merge
+buffer gives ``wmb_bank_pending[3:0]`` (the banks of the rows it holds) for
+it. Input ``bank_idle[3:0]`` is the bank's ``ctl_idle`` as captured by
 the crossbar. The gate enable of bank *b* rises with ``bank_wake[b]`` and falls
 after 16 bank cycles with ``bank_idle[b]`` 1 and ``bank_wake[b]`` 0. It is 1 out
 of reset.
@@ -225,8 +260,9 @@ and ``u_cru/u_bank<b>_clk_mux/u_mux/X``.
 The unit samples ``bank_wake`` and ``bank_idle`` only in cycles where
 ``bank_fall`` is 1, which are the cycles in which the crossbar loads anything
 bound for a bank. The gate enable therefore changes only at a falling edge of
-``bank_clk_div``, while the gate's latch is open, and a wake taken with a
-request register load lets the next rising edge through.
+``bank_clk_div``, while the gate's latch is open. A wake is 1 at the latest on
+the edge that loads the request register, so the next rising edge passes and
+captures the request.
 
 7 L1 ports, write-merge buffer and memory-side port
 ===================================================
@@ -253,18 +289,24 @@ free buffer when its rows arrive, about 12 core cycles later. Only if the L1
 cache stalls in that window do its rows wait in their bank's response buffer,
 which then holds up that one bank until the port moves again. Reads that have
 an entry but may not be sent wait in order of acceptance, one queue for each
-port, and the first read of a port goes straight from its input register to the
-crossbar when that queue is empty, in the cycle it takes its entry. The two
-ports take the crossbar request channel in turn at every ``bank_fall`` edge,
-so a port whose bank has no request credit does not hold up the other.
+port. Each port has a request register that drives the crossbar, and the first
+read of a port goes straight from its input register into it when that queue is
+empty, on the edge that takes its entry. A read granted on a ``bank_fall`` edge
+is replaced on the next edge, when no grant can occur, so the grant never
+reaches the register enables. The two ports take the crossbar request channel
+in turn at every ``bank_fall`` edge, so a port whose bank has no request credit
+does not hold up the other.
 
 An L1D read waits at the head of its queue while ``wmb_older_busy`` or
-``dma_line_busy`` is 1, and later L1D requests wait behind it. A read of a
+a tracker entry of the DMA port holds its line, and later L1D requests wait
+behind it. A read of a
 window quarter whose way is changing waits as well. A read of a quarter in
 cache mode is answered with one error beat, placed between two responses.
 
-Each port has a beat register. A row that arrives while the port waits for it
-is loaded into the beat register at the edge that writes it into its buffer,
+Each port registers the rows it gets from the crossbar before they reach its
+buffers, and the buffer state it gives the crossbar counts a registered row as
+stored. Each port has a beat register. A registered row that the port waits
+for is loaded into the beat register at the edge that writes it into its buffer,
 and the upper beat follows from the buffer, so a line leaves in 16 consecutive
 cycles while the L1 cache holds ready at 1. The latency of an uncontended hit
 to a running bank builds up as listed below, in core clock edges after the edge
@@ -273,25 +315,29 @@ that accepts the request.
 ===============================================  ========
 Step                                             Edge
 ===============================================  ========
-crossbar request register loaded (bank_fall)     1 or 2
-bank input register (Q)                          2 or 3
-bank output register (P)                         10 or 11
-response buffer capture                          11 or 12
-line buffer and beat register at the port        12 or 13
-first beat transferred                           13 or 14
+port request register loaded                     1
+crossbar request register loaded (bank_fall)     2 or 3
+bank input register (Q)                          3 or 4
+bank output register (P)                         11 or 12
+response buffer capture                          12 or 13
+row register at the port                         13 or 14
+line buffer and beat register at the port        14 or 15
+first beat transferred                           15 or 16
 ===============================================  ========
 
-The worse bank phase gives 14 core cycles, within the specification's limit of
-16.
+The worse bank phase gives 16 core cycles, which is the specification's limit.
 
 7.2 Write-merge buffer
 ----------------------
 
 The buffer holds four beats with their byte strobes. A write to a beat that an
 entry holds is merged into the youngest such entry in the same cycle, and the
-later bytes win. A write with no strobe set is accepted and dropped. In a cycle
-with ``bank_fall`` 1 the crossbar may take the entries on offer, so they are
-then closed to merging and a write to them takes a new entry.
+later bytes win. A write with no strobe set is accepted and dropped. The row
+to be sent next leaves the entries for a request register that drives the
+crossbar, so it is closed to merging and a later write to it takes a new entry.
+A row granted on a ``bank_fall`` edge is replaced on the next edge. The row in
+the register still counts for the ordering queries until it is granted, and it
+waits, or is dropped, under the same rules as an entry.
 
 The oldest entry is drained first. If another entry holds the other beat of its
 row, both leave as one row write, which is a full-row write when both carry

@@ -147,12 +147,20 @@ module issoire_l2c
   logic                          dma_rst_sync_n;
   logic                          dma_core_rst_sync_n;
   logic                          dma_rst_core_sync_n;
-  logic                          bank_fall;
+  // bank_fall copies: crossbar (request and response side of each bank,
+  // refill), L1 ports
+  localparam int unsigned FALL_XBAR   = 2 * NUM_BANKS + 1;
+  localparam int unsigned FALL_L1     = FALL_XBAR;
+  localparam int unsigned FALL_COPIES = FALL_XBAR + 1;
+
+  logic [FALL_COPIES-1:0]        bank_fall;
   logic [NUM_BANKS-1:0]          bank_running;
   logic [NUM_BANKS-1:0]          bank_wake;
   logic [NUM_BANKS-1:0]          bank_idle;
 
-  l2c_cru u_cru (
+  l2c_cru #(
+    .FALL_COPIES (FALL_COPIES)
+  ) u_cru (
     .core_clk            (core_clk),
     .cfg_clk             (cfg_clk),
     .dma_clk             (dma_clk),
@@ -197,6 +205,7 @@ module issoire_l2c
   logic [ID_BITS-1:0]            wmb_bank_id;
   logic [127:0]                  wmb_bank_wdata;
   logic [15:0]                   wmb_bank_wstrb;
+  logic [NUM_BANKS-1:0]          wmb_bank_pending;
 
   logic                          dma_bank_valid;
   logic                          dma_bank_ready;
@@ -267,8 +276,8 @@ module issoire_l2c
   logic [24:0]                   l1d_accept_line;
   logic [24:0]                   dma_query_line;
   logic                          l1d_line_busy;
-  logic [24:0]                   l1d_query_line;
-  logic                          dma_line_busy;
+  logic [3:0]                    dma_entry_busy;
+  logic [3:0][24:0]              dma_entry_line;
   logic [24:0]                   wmb_query_line;
   logic                          wmb_older_busy;
   logic                          wmb_line_busy;
@@ -276,7 +285,8 @@ module issoire_l2c
   logic [24:0]                   snoop_line;
   logic [24:0]                   dma_issue_line;
   logic                          wmb_issue_busy;
-  logic                          l1d_write_pending;
+  logic [1:0]                    l1d_write_held;
+  logic [1:0][24:0]              l1d_write_line;
 
   logic                          err_valid;
   logic [1:0]                    err_bank;
@@ -289,7 +299,7 @@ module issoire_l2c
   l2c_l1_port u_l1_port (
     .clk              (core_clk_int),
     .rst_n            (core_rst_sync_n),
-    .bank_fall        (bank_fall),
+    .bank_fall        (bank_fall[FALL_L1]),
     .l1p_req_valid    (l1p_req_valid),
     .l1p_req_ready    (l1p_req_ready),
     .l1p_req_addr     (l1p_req_addr),
@@ -346,10 +356,10 @@ module issoire_l2c
     .l1d_accept_line  (l1d_accept_line),
     .dma_query_line   (dma_query_line),
     .l1d_line_busy    (l1d_line_busy),
-    .dma_issue_line   (dma_issue_line),
-    .l1d_write_pending (l1d_write_pending),
-    .l1d_query_line   (l1d_query_line),
-    .dma_line_busy    (dma_line_busy),
+    .l1d_write_held   (l1d_write_held),
+    .l1d_write_line   (l1d_write_line),
+    .dma_entry_busy   (dma_entry_busy),
+    .dma_entry_line   (dma_entry_line),
     .wmb_query_line   (wmb_query_line),
     .wmb_older_busy   (wmb_older_busy)
   );
@@ -360,7 +370,6 @@ module issoire_l2c
   l2c_wmb u_wmb (
     .clk            (core_clk_int),
     .rst_n          (core_rst_sync_n),
-    .bank_fall      (bank_fall),
     .write_valid    (write_valid),
     .write_ready    (write_ready),
     .write_addr     (write_addr),
@@ -374,6 +383,7 @@ module issoire_l2c
     .wmb_bank_id    (wmb_bank_id),
     .wmb_bank_wdata (wmb_bank_wdata),
     .wmb_bank_wstrb (wmb_bank_wstrb),
+    .wmb_bank_pending (wmb_bank_pending),
     .way_sram       (way_sram),
     .way_changing   (way_changing),
     .wmb_query_line (wmb_query_line),
@@ -458,9 +468,11 @@ module issoire_l2c
     .snoop_active        (snoop_active),
     .snoop_line          (snoop_line),
     .dma_issue_line      (dma_issue_line),
-    .dma_issue_busy      (wmb_issue_busy | l1d_write_pending),
-    .l1d_query_line      (l1d_query_line),
-    .dma_line_busy       (dma_line_busy)
+    .wmb_issue_busy      (wmb_issue_busy),
+    .l1d_write_held      (l1d_write_held),
+    .l1d_write_line      (l1d_write_line),
+    .dma_entry_busy      (dma_entry_busy),
+    .dma_entry_line      (dma_entry_line)
   );
 
   // --------------------------------------------------------------------------
@@ -564,7 +576,7 @@ module issoire_l2c
   l2c_xbar u_xbar (
     .clk             (core_clk_int),
     .rst_n           (core_rst_sync_n),
-    .bank_fall       (bank_fall),
+    .bank_fall       (bank_fall[FALL_XBAR-1:0]),
     .l1_bank_valid   (l1_bank_valid),
     .l1_bank_ready   (l1_bank_ready),
     .l1_bank_op      (l1_bank_op),
@@ -581,6 +593,7 @@ module issoire_l2c
     .wmb_bank_id     (wmb_bank_id),
     .wmb_bank_wdata  (wmb_bank_wdata),
     .wmb_bank_wstrb  (wmb_bank_wstrb),
+    .wmb_bank_pending (wmb_bank_pending),
     .dma_bank_valid  (dma_bank_valid),
     .dma_bank_ready  (dma_bank_ready),
     .dma_bank_op     (dma_bank_op),

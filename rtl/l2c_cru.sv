@@ -4,6 +4,9 @@
 
 module l2c_cru
   import l2c_pkg::*;
+#(
+  parameter int unsigned FALL_COPIES = 1
+)
 (
   input  logic                 core_clk,
   input  logic                 cfg_clk,
@@ -29,8 +32,8 @@ module l2c_cru
   output logic                 dma_core_rst_sync_n,
   output logic                 dma_rst_core_sync_n,
 
-  output logic                 bank_fall,
-  output logic [NUM_BANKS-1:0] bank_running
+  output logic [FALL_COPIES-1:0] bank_fall,
+  output logic [NUM_BANKS-1:0]   bank_running
 );
 
   localparam int unsigned IDLE_COUNT_BITS = $clog2(IDLE_STOP_CYCLES);
@@ -123,13 +126,26 @@ module l2c_cru
     .clk_out (bank_clk_div)
   );
 
-  // A twin of the divider for the core domain, so that the divider output
-  // stays a clock net with a single load
+  // Twins of the divider for the core domain, one for each group of loads,
+  // so that the divider output stays a clock net with a single load and no
+  // twin drives more than one unit. Every twin toggles from the same reset,
+  // so all stay in phase, and keep stops synthesis from merging them.
+  (* keep *) logic [FALL_COPIES-1:0] fall_q;
+  (* keep *) logic                   stop_fall_q;
+
   always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
     if (!core_rst_sync_n)
-      bank_fall <= 1'b0;
+      fall_q <= '0;
     else
-      bank_fall <= ~bank_fall;
+      fall_q <= ~fall_q;
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      stop_fall_q <= 1'b0;
+    else
+      stop_fall_q <= ~stop_fall_q;
+
+  assign bank_fall = fall_q;
 
   // --------------------------------------------------------------------------
   // Stop control per bank
@@ -146,17 +162,17 @@ module l2c_cru
     always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
       if (!core_rst_sync_n)
         idle_count_q <= '0;
-      else if (bank_fall & ~idle_cycle)
+      else if (stop_fall_q & ~idle_cycle)
         idle_count_q <= '0;
-      else if (bank_fall & bank_running[b])
+      else if (stop_fall_q & bank_running[b])
         idle_count_q <= idle_count_q + 1'b1;
 
     always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
       if (!core_rst_sync_n)
         bank_running[b] <= 1'b1;
-      else if (bank_fall & bank_wake[b])
+      else if (stop_fall_q & bank_wake[b])
         bank_running[b] <= 1'b1;
-      else if (bank_fall & idle_cycle & (idle_count_q == IDLE_COUNT_LAST))
+      else if (stop_fall_q & idle_cycle & (idle_count_q == IDLE_COUNT_LAST))
         bank_running[b] <= 1'b0;
   end
 

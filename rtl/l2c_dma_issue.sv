@@ -32,7 +32,9 @@ module l2c_dma_issue
   input  logic [127:0]          dirty_data,
   output logic                  dirty_held,
   output logic [24:0]           issue_line,
-  input  logic                  issue_line_busy,
+  input  logic                  wmb_issue_busy,
+  input  logic [1:0]            l1d_write_held,
+  input  logic [1:0][24:0]      l1d_write_line,
 
   // --------------------------------------------------------------------------
   // Write beats from the DMA domain
@@ -168,6 +170,38 @@ module l2c_dma_issue
   // the bank first. They come from a write-back that the L1 data cache
   // finished before it answered the snoop, so they are older than this access.
   assign issue_line = line_q;
+
+  // The writes held in the L1 port are compared here and the result is
+  // registered, because they come from across the column. A write accepted
+  // before the access's history lookup is in the L1 port at least one cycle
+  // before the first row can be sent, and it stays there until it is in the
+  // write-merge buffer, where wmb_issue_busy sees it at once. The register
+  // is taken for both the current line and the next burst's, so the first
+  // row of a burst needs no extra cycle.
+  logic [1:0] held_on_line;
+  logic [1:0] held_on_hand;
+  logic       line_held_q;
+  logic       hand_held_q;
+  logic       line_new_q;
+  logic       issue_line_busy;
+
+  for (genvar w = 0; w < 2; w++) begin : g_held
+    assign held_on_line[w] = l1d_write_held[w] & (l1d_write_line[w] == line_q);
+    assign held_on_hand[w] = l1d_write_held[w] & (l1d_write_line[w] == hand_line);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      line_held_q <= 1'b0;
+      hand_held_q <= 1'b0;
+      line_new_q  <= 1'b0;
+    end else begin
+      line_held_q <= |held_on_line;
+      hand_held_q <= |held_on_hand;
+      line_new_q  <= hand_valid & hand_ready;
+    end
+
+  assign issue_line_busy = wmb_issue_busy | (line_new_q ? hand_held_q : line_held_q);
 
   assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy
                  & (rbeat_space >= (RBEAT_LOG2+1)'(step_beats))

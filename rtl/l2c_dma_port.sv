@@ -70,11 +70,13 @@ module l2c_dma_port
   output logic [24:0]          dma_query_line,
   input  logic                 l1d_line_busy,
   input  logic                 wmb_line_busy,
-  input  logic [24:0]          l1d_query_line,
-  output logic                 dma_line_busy,
+  output logic [3:0]           dma_entry_busy,
+  output logic [3:0][24:0]     dma_entry_line,
   output logic                 snoop_active,
   output logic [24:0]          dma_issue_line,
-  input  logic                 dma_issue_busy,
+  input  logic                 wmb_issue_busy,
+  input  logic [1:0]           l1d_write_held,
+  input  logic [1:0][24:0]     l1d_write_line,
   output logic [24:0]          snoop_line,
   input  logic [NUM_WAYS-1:0]  way_sram,
   input  logic [NUM_WAYS-1:0]  way_changing,
@@ -383,7 +385,9 @@ module l2c_dma_port
     .dirty_data       (dirty_data),
     .dirty_held       (dirty_held),
     .issue_line       (dma_issue_line),
-    .issue_line_busy  (dma_issue_busy),
+    .wmb_issue_busy   (wmb_issue_busy),
+    .l1d_write_held   (l1d_write_held),
+    .l1d_write_line   (l1d_write_line),
     .wbeat_valid      (wbeat_valid),
     .wbeat_ready      (wbeat_ready),
     .wbeat_data       (wbeat_data),
@@ -445,8 +449,8 @@ module l2c_dma_port
     .dma_rsp_id       (dma_rsp_id),
     .dma_rsp_err      (dma_rsp_err),
     .dma_rsp_data     (dma_rsp_data),
-    .l1d_query_line   (l1d_query_line),
-    .dma_line_busy    (dma_line_busy)
+    .entry_busy       (dma_entry_busy),
+    .entry_line       (dma_entry_line)
   );
 
   // Snooped line for the write buffer: the snoop itself, then its last dirty

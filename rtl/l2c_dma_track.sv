@@ -67,8 +67,8 @@ module l2c_dma_track
   input  logic                   dma_rsp_err,
   input  logic [127:0]           dma_rsp_data,
 
-  input  logic [24:0]            l1d_query_line,
-  output logic                   dma_line_busy
+  output logic [(1<<ENTRIES_LOG2)-1:0]       entry_busy,
+  output logic [(1<<ENTRIES_LOG2)-1:0][24:0] entry_line
 );
 
   localparam int unsigned ENTRIES = 1 << ENTRIES_LOG2;
@@ -92,7 +92,8 @@ module l2c_dma_track
   logic                    alloc_take;
 
   logic                    rsp_take;
-  logic [ENTRIES_LOG2-1:0] rsp_entry;
+  logic                    rsp_take_q;
+  logic [ENTRIES_LOG2-1:0] rsp_entry_q;
 
   assign head          = head_q[ENTRIES_LOG2-1:0];
   assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
@@ -109,7 +110,17 @@ module l2c_dma_track
   assign bdone_valid   = done_valid & entry_write_q[done_entry[ENTRIES_LOG2-1:0]] & linked;
   assign bdone_data    = entry_error_q[done_entry[ENTRIES_LOG2-1:0]];
 
-  assign rsp_entry = dma_rsp_id[ENTRIES_LOG2-1:0];
+  // A row is counted one cycle after the crossbar hands it over, so that its
+  // head selection does not reach the counts. The entry then stays busy one
+  // cycle longer, which only delays the reads that wait for it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rsp_take_q  <= 1'b0;
+      rsp_entry_q <= '0;
+    end else begin
+      rsp_take_q  <= rsp_take;
+      rsp_entry_q <= dma_rsp_id[ENTRIES_LOG2-1:0];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -145,18 +156,18 @@ module l2c_dma_track
 
         entry_count_q[e] <= entry_count_q[e]
                           + 5'(issue_valid && issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
-                          - 5'(rsp_take && rsp_entry == ENTRIES_LOG2'(e));
+                          - 5'(rsp_take_q && rsp_entry_q == ENTRIES_LOG2'(e));
       end
     end
 
   // --------------------------------------------------------------------------
   // Line busy query
   // --------------------------------------------------------------------------
-  always_comb begin
-    dma_line_busy = 1'b0;
-    for (int e = 0; e < ENTRIES; e++)
-      if (entry_valid_q[e] && !entry_error_q[e] && entry_line_q[e] == l1d_query_line)
-        dma_line_busy = 1'b1;
+  // The L1 port compares its reads with these registers itself, so the
+  // query does not go across the column and back in one cycle.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_busy
+    assign entry_busy[e] = entry_valid_q[e] & ~entry_error_q[e];
+    assign entry_line[e] = entry_line_q[e];
   end
 
   // --------------------------------------------------------------------------

@@ -14,10 +14,10 @@ module l2c_l1_beats
   output logic                stream_second_half,
   output logic                line_done,
 
-  input  logic                row_valid,
-  input  logic [2:0]          row_entry,
-  input  logic                row_err,
-  input  logic [127:0]        row_data,
+  input  logic                row_in_valid,
+  input  logic [2:0]          row_in_entry,
+  input  logic                row_in_err,
+  input  logic [127:0]        row_in_data,
 
   input  logic [7:0][3:0]     entry_id,
   output logic [7:0]          entry_done,
@@ -33,6 +33,31 @@ module l2c_l1_beats
   output logic                rsp_last,
   output logic                rsp_err
 );
+
+  // --------------------------------------------------------------------------
+  // Row register
+  // --------------------------------------------------------------------------
+  // Rows from the crossbar are registered before they reach the buffers and
+  // the beat register, so the crossbar's selection, which depends on the
+  // buffer state, does not come back here in the same cycle. The buffer state
+  // given to the crossbar counts the registered row as already stored.
+  logic         row_valid;
+  logic [2:0]   row_entry;
+  logic         row_err;
+  logic [127:0] row_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+      row_entry <= '0;
+      row_err   <= 1'b0;
+      row_data  <= '0;
+    end else begin
+      row_valid <= row_in_valid;
+      row_entry <= row_in_entry;
+      row_err   <= row_in_err;
+      row_data  <= row_in_data;
+    end
 
   // --------------------------------------------------------------------------
   // Line buffers, taken by the first row of a line
@@ -84,14 +109,31 @@ module l2c_l1_beats
   assign err_taken = err_valid & out_free & ~active_q;
   assign load      = out_free & ~err_taken & (stored | passing);
 
-  assign beat_row      = stored ? line_q[slot_q][wanted_row[2:0]] : row_data;
+  // The buffer row of the held beat is picked by a one-hot register rather
+  // than by slot_q and beat_q, which would each drive 1024 multiplexer inputs
+  // on the path to the beat register.
+  logic [1:0][7:0] row_select_q;
+  logic [127:0]    stored_row;
+
+  always_comb begin
+    stored_row = '0;
+    for (int s = 0; s < 2; s++)
+      for (int r = 0; r < 8; r++)
+        if (row_select_q[s][r])
+          stored_row = stored_row | line_q[s][r];
+  end
+
+  assign beat_row      = stored ? stored_row : row_data;
   assign beat_err      = stored ? line_err_q[slot_q] : row_err;
   assign beat_entry    = stored ? line_entry_q[slot_q] : row_entry;
   assign beat_final    = beat_err | (current_beat == 4'd15);
   assign other_waiting = (rows_q[~current_slot] != 4'd0) | (row_valid & (row_slot != current_slot));
 
-  assign buffer_busy        = busy_q;
-  assign buffer_entry       = line_entry_q;
+  for (genvar s = 0; s < 2; s++) begin : g_state
+    assign buffer_busy[s]  = busy_q[s] | (row_valid & (row_slot == 1'(s)));
+    assign buffer_entry[s] = busy_q[s] ? line_entry_q[s] : row_entry;
+  end
+
   assign stream_slot        = slot_q;
   assign stream_second_half = active_q & beat_q[3];
   assign line_done          = load & beat_final;
@@ -141,23 +183,40 @@ module l2c_l1_beats
   // --------------------------------------------------------------------------
   // Line order, oldest first
   // --------------------------------------------------------------------------
+  logic       next_active;
+  logic       next_slot;
+  logic [3:0] next_beat;
+
+  always_comb begin
+    next_active = active_q;
+    next_slot   = slot_q;
+    next_beat   = beat_q;
+    if (load && beat_final) begin
+      next_active = other_waiting;
+      next_slot   = ~current_slot;
+      next_beat   = '0;
+    end else if (load) begin
+      next_active = 1'b1;
+      next_slot   = current_slot;
+      next_beat   = current_beat + 4'd1;
+    end else if (!active_q && row_valid) begin
+      next_active = 1'b1;
+      next_slot   = row_slot;
+      next_beat   = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      active_q <= 1'b0;
-      slot_q   <= 1'b0;
-      beat_q   <= '0;
-    end else if (load && beat_final) begin
-      active_q <= other_waiting;
-      slot_q   <= ~current_slot;
-      beat_q   <= '0;
-    end else if (load) begin
-      active_q <= 1'b1;
-      slot_q   <= current_slot;
-      beat_q   <= current_beat + 4'd1;
-    end else if (!active_q && row_valid) begin
-      active_q <= 1'b1;
-      slot_q   <= row_slot;
-      beat_q   <= '0;
+      active_q     <= 1'b0;
+      slot_q       <= 1'b0;
+      beat_q       <= '0;
+      row_select_q <= 16'd1;
+    end else begin
+      active_q     <= next_active;
+      slot_q       <= next_slot;
+      beat_q       <= next_beat;
+      row_select_q <= 16'd1 << {next_slot, next_beat[3:1]};
     end
 
   // --------------------------------------------------------------------------

@@ -87,10 +87,10 @@ module l2c_l1_port
   output logic [24:0]          l1d_accept_line,
   input  logic [24:0]          dma_query_line,
   output logic                 l1d_line_busy,
-  input  logic [24:0]          dma_issue_line,
-  output logic                 l1d_write_pending,
-  output logic [24:0]          l1d_query_line,
-  input  logic                 dma_line_busy,
+  output logic [1:0]           l1d_write_held,
+  output logic [1:0][24:0]     l1d_write_line,
+  input  logic [3:0]           dma_entry_busy,
+  input  logic [3:0][24:0]     dma_entry_line,
   output logic [24:0]          wmb_query_line,
   input  logic                 wmb_older_busy
 );
@@ -229,6 +229,7 @@ module l2c_l1_port
   logic [1:0]  data_quarter;
   logic        data_wait;
   logic        data_error;
+  logic        dma_line_busy;
 
   assign prog_quarter = prog_line_q[9:8];
   assign prog_wait    = prog_window_q & way_changing[prog_quarter];
@@ -236,10 +237,17 @@ module l2c_l1_port
 
   assign data_read    = data_valid_q & ~data_write_q;
   assign data_quarter = data_addr_q[16:15];
+
+  // DMA accesses to the line that have looked up the snoop history
+  always_comb begin
+    dma_line_busy = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (dma_entry_busy[e] && dma_entry_line[e] == data_addr_q[31:7])
+        dma_line_busy = 1'b1;
+  end
   assign data_wait    = (data_window_q & way_changing[data_quarter]) | wmb_older_busy | dma_line_busy;
   assign data_error   = data_window_q & ~way_changing[data_quarter] & ~way_sram[data_quarter];
 
-  assign l1d_query_line = data_addr_q[31:7];
   assign wmb_query_line = data_addr_q[31:7];
 
   // --------------------------------------------------------------------------
@@ -331,7 +339,8 @@ module l2c_l1_port
   // Line reads to the crossbar
   // --------------------------------------------------------------------------
   // A port has two line buffers, so it sends two line reads freely and a
-  // third once the line it streams is in its second half. The third then
+  // third once the line it streams is in its second half. A read counts as
+  // sent once it is in the port's request register. The third then
   // finds a free buffer when its rows arrive, unless the L1 cache stalls in
   // between, and in that case only the third read's bank waits.
   logic [1:0][1:0]   in_flight_q;
@@ -366,24 +375,66 @@ module l2c_l1_port
   assign candidate_window[1] = waiting[1] ? entry_window_q[wait_first[1]] : data_window_q;
 
   assign candidate = send_allowed & (waiting | take);
-  assign pick_data = candidate[1] & (~candidate[0] | issue_turn_q);
 
-  assign l1_bank_valid = |candidate;
+  // Each port loads its next line read into its own request register, which
+  // drives the crossbar. A read granted on a bank_fall edge is dropped or
+  // replaced on the following edge, when no grant can happen, so the grant
+  // never reaches the register enables in the same cycle.
+  logic [1:0]        out_valid_q;
+  logic [1:0]        out_taken_q;
+  logic [1:0][2:0]   out_entry_q;
+  logic [1:0][24:0]  out_line_q;
+  logic [1:0]        out_window_q;
+  logic [1:0]        out_free;
+  logic [1:0]        offered;
+
+  assign out_free = ~out_valid_q | out_taken_q;
+  assign offered  = out_valid_q & ~out_taken_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_out
+    assign issued_port[p] = out_free[p] & candidate[p];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        out_valid_q[p] <= 1'b0;
+      else if (out_free[p])
+        out_valid_q[p] <= candidate[p];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        out_entry_q[p]  <= '0;
+        out_line_q[p]   <= '0;
+        out_window_q[p] <= 1'b0;
+      end else if (issued_port[p]) begin
+        out_entry_q[p]  <= candidate_entry[p];
+        out_line_q[p]   <= candidate_line[p];
+        out_window_q[p] <= candidate_window[p];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        out_taken_q[p] <= 1'b0;
+      else
+        out_taken_q[p] <= issued & (pick_data == 1'(p));
+  end
+
+  assign pick_data = offered[1] & (~offered[0] | issue_turn_q);
+
+  assign l1_bank_valid = |offered;
   assign l1_bank_op    = OP_READ_LINE;
-  assign l1_bank_sram  = candidate_window[pick_data];
-  assign l1_bank_addr  = {candidate_line[pick_data], 3'b000};
-  assign l1_bank_id    = {pick_data ? DEST_L1D : DEST_L1P, 1'b0, candidate_entry[pick_data]};
+  assign l1_bank_sram  = out_window_q[pick_data];
+  assign l1_bank_addr  = {out_line_q[pick_data], 3'b000};
+  assign l1_bank_id    = {pick_data ? DEST_L1D : DEST_L1P, 1'b0, out_entry_q[pick_data]};
   assign l1_bank_wdata = '0;
   assign l1_bank_wstrb = '0;
   assign issued        = l1_bank_valid & l1_bank_ready;
-  assign issued_port   = issued ? {pick_data, ~pick_data} : 2'b00;
 
   // The ports take the request channel in turn at each bank edge, whether or
   // not the bank had room, so one port's busy bank never holds up the other.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       issue_turn_q <= 1'b0;
-    else if (bank_fall && candidate[0] && candidate[1])
+    else if (bank_fall && offered[0] && offered[1])
       issue_turn_q <= ~pick_data;
 
   assign pop  = issued_port & waiting;
@@ -432,10 +483,10 @@ module l2c_l1_port
     .stream_slot        (l1p_stream_slot),
     .stream_second_half (stream_second_half[0]),
     .line_done          (line_done[0]),
-    .row_valid     (l1p_row_valid),
-    .row_entry     (l1p_row_id[2:0]),
-    .row_err       (l1p_row_err),
-    .row_data      (l1p_row_data),
+    .row_in_valid  (l1p_row_valid),
+    .row_in_entry  (l1p_row_id[2:0]),
+    .row_in_err    (l1p_row_err),
+    .row_in_data   (l1p_row_data),
     .entry_id      (entry_id_q),
     .entry_done    (prog_done),
     .err_valid     (prog_valid_q & prog_error),
@@ -457,10 +508,10 @@ module l2c_l1_port
     .stream_slot        (l1d_stream_slot),
     .stream_second_half (stream_second_half[1]),
     .line_done          (line_done[1]),
-    .row_valid     (l1d_row_valid),
-    .row_entry     (l1d_row_id[2:0]),
-    .row_err       (l1d_row_err),
-    .row_data      (l1d_row_data),
+    .row_in_valid  (l1d_row_valid),
+    .row_in_entry  (l1d_row_id[2:0]),
+    .row_in_err    (l1d_row_err),
+    .row_in_data   (l1d_row_data),
     .entry_id      (entry_id_q),
     .entry_done    (data_done),
     .err_valid     (data_read & data_error),
@@ -482,9 +533,12 @@ module l2c_l1_port
   // Lines of L1D requests accepted and not yet done
   // --------------------------------------------------------------------------
   // Queued writes count as well, because they have not yet reached the
-  // write-merge buffer where the DMA port would otherwise see them.
-  assign l1d_write_pending = (data_valid_q & data_write_q & (data_addr_q[31:7] == dma_issue_line))
-                           | (queued_valid_q & queued_write_q & (queued_addr_q[31:7] == dma_issue_line));
+  // write-merge buffer where the DMA port would otherwise see them. A write
+  // queued behind a read that waits for a DMA access is left out, to avoid a
+  // deadlock with that access. It was accepted after the access's history
+  // lookup, and any other access to its line is still held at its lookup.
+  assign l1d_write_held = {queued_valid_q & queued_write_q & ~(data_read & dma_line_busy), data_valid_q & data_write_q};
+  assign l1d_write_line = {queued_addr_q[31:7], data_addr_q[31:7]};
 
   always_comb begin
     l1d_line_busy = (data_valid_q & (data_addr_q[31:7] == dma_query_line)) | (queued_valid_q & (queued_addr_q[31:7] == dma_query_line));

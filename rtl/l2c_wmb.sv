@@ -7,7 +7,6 @@ module l2c_wmb
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 bank_fall,
 
   input  logic                 write_valid,
   output logic                 write_ready,
@@ -23,6 +22,7 @@ module l2c_wmb
   output logic [ID_BITS-1:0]   wmb_bank_id,
   output logic [127:0]         wmb_bank_wdata,
   output logic [15:0]          wmb_bank_wstrb,
+  output logic [NUM_BANKS-1:0] wmb_bank_pending,
 
   input  logic [NUM_WAYS-1:0]  way_sram,
   input  logic [NUM_WAYS-1:0]  way_changing,
@@ -115,19 +115,88 @@ module l2c_wmb
   assign head_hold = (head_window & way_changing[head_quarter]) | (fresh_q[head_index] & single) | (snoop_active & (head_addr[31:7] == snoop_line));
   assign head_drop = head_window & ~way_changing[head_quarter] & ~way_sram[head_quarter];
 
-  assign wmb_bank_valid = head_any & ~head_hold & ~head_drop;
-  assign head_leave     = (wmb_bank_valid & wmb_bank_ready) | (head_any & head_drop & bank_fall);
-
   assign low_is_head    = ~head_addr[3];
   assign other_data     = partner_any ? data_q[partner_index] : 64'd0;
   assign other_strb     = partner_any ? strb_q[partner_index] : 8'd0;
 
+  // --------------------------------------------------------------------------
+  // Request register to the crossbar
+  // --------------------------------------------------------------------------
+  // The row leaves the entries when it is loaded here. A row granted on a
+  // bank_fall edge is replaced on the next edge, when no grant can happen, so
+  // the grant never reaches the entries in the same cycle. The hold and drop
+  // checks are made again here, because the way state or a snoop may change
+  // while the row waits for its bank. The snoop check is registered, because
+  // snoop_line comes from across the column. A write newer than the snoop's
+  // dirty data reaches this register only after the registered check sees
+  // snoop_active, and an older row let through in its first cycle still goes
+  // to the bank ahead of the dirty rows.
+  logic         out_valid_q;
+  logic         out_taken_q;
+  logic [31:4]  out_addr_q;
+  logic         out_window_q;
+  logic [127:0] out_data_q;
+  logic [15:0]  out_strb_q;
+  logic [1:0]   out_quarter;
+  logic         out_hold;
+  logic         out_snooped_q;
+  logic         out_drop;
+  logic         out_free;
+  logic         out_load;
+
+  assign out_quarter = out_addr_q[16:15];
+  assign out_hold    = (out_window_q & way_changing[out_quarter]) | out_snooped_q;
+  assign out_drop    = out_window_q & ~way_changing[out_quarter] & ~way_sram[out_quarter];
+  assign out_free    = ~out_valid_q | out_taken_q | out_drop;
+  assign out_load    = out_free & head_any & ~head_hold & ~head_drop;
+  assign head_leave  = out_load | (head_any & head_drop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_snooped_q <= 1'b0;
+    else
+      out_snooped_q <= snoop_active & ((out_load ? head_addr[31:7] : out_addr_q[31:7]) == snoop_line);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_taken_q <= 1'b0;
+    end else begin
+      if (out_free)
+        out_valid_q <= out_load;
+      out_taken_q <= wmb_bank_valid & wmb_bank_ready;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_addr_q   <= '0;
+      out_window_q <= 1'b0;
+      out_data_q   <= '0;
+      out_strb_q   <= '0;
+    end else if (out_load) begin
+      out_addr_q   <= head_addr[31:4];
+      out_window_q <= head_window;
+      out_data_q   <= low_is_head ? {other_data, data_q[head_index]} : {data_q[head_index], other_data};
+      out_strb_q   <= low_is_head ? {other_strb, strb_q[head_index]} : {strb_q[head_index], other_strb};
+    end
+
+  assign wmb_bank_valid = out_valid_q & ~out_taken_q & ~out_hold & ~out_drop;
   assign wmb_bank_op    = OP_WRITE_ROW;
-  assign wmb_bank_sram  = head_window;
-  assign wmb_bank_addr  = head_addr[31:4];
+  assign wmb_bank_sram  = out_window_q;
+  assign wmb_bank_addr  = out_addr_q;
   assign wmb_bank_id    = {DEST_WMB, 4'd0};
-  assign wmb_bank_wdata = low_is_head ? {other_data, data_q[head_index]} : {data_q[head_index], other_data};
-  assign wmb_bank_wstrb = low_is_head ? {other_strb, strb_q[head_index]} : {strb_q[head_index], other_strb};
+  assign wmb_bank_wdata = out_data_q;
+  assign wmb_bank_wstrb = out_strb_q;
+
+  // Banks of every row held, for the bank clock wake
+  always_comb begin
+    wmb_bank_pending = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (valid_q[e])
+        wmb_bank_pending[addr_q[e][8:7]] = 1'b1;
+    if (out_valid_q)
+      wmb_bank_pending[out_addr_q[8:7]] = 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Merge decision
@@ -153,9 +222,8 @@ module l2c_wmb
     assign youngest[e] = match[e] & ~|(match & older_q[e]);
   end
 
-  // The crossbar takes requests only on bank_fall cycles, so only then can
-  // the entries on offer leave under a merge.
-  assign blocked = bank_fall ? (head | partner) : '0;
+  // Entries loaded into the request register this cycle take no merge
+  assign blocked = out_load ? (head | partner) : '0;
   assign merge   = youngest & ~blocked;
 
   always_comb begin
@@ -176,7 +244,7 @@ module l2c_wmb
       allocate[free_index] = 1'b1;
   end
 
-  assign leave = head_leave ? (head | (wmb_bank_valid ? partner : '0)) : '0;
+  assign leave = head_leave ? (head | (out_load ? partner : '0)) : '0;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -257,11 +325,15 @@ module l2c_wmb
     assign dma_hit[e]   = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
   end
 
-  assign wmb_older_busy = |query_hit;
-  assign wmb_line_busy  = |dma_hit;
+  // A row in the request register counts until the crossbar has taken it
+  logic out_pending;
+
+  assign out_pending    = out_valid_q & ~out_taken_q;
+  assign wmb_older_busy = (|query_hit) | (out_pending & (out_addr_q[31:7] == wmb_query_line));
+  assign wmb_line_busy  = (|dma_hit) | (out_pending & (out_addr_q[31:7] == dma_query_line));
 
   always_comb begin
-    wmb_issue_busy = 1'b0;
+    wmb_issue_busy = out_pending & (out_addr_q[31:7] == dma_issue_line);
     for (int e = 0; e < ENTRIES; e++)
       if (valid_q[e] && addr_q[e][31:7] == dma_issue_line)
         wmb_issue_busy = 1'b1;

@@ -7,7 +7,7 @@ module l2c_xbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           bank_fall,
+  input  logic [2*NUM_BANKS:0]           bank_fall,
 
   // --------------------------------------------------------------------------
   // Requesters
@@ -29,6 +29,7 @@ module l2c_xbar
   input  logic [ID_BITS-1:0]             wmb_bank_id,
   input  logic [127:0]                   wmb_bank_wdata,
   input  logic [15:0]                    wmb_bank_wstrb,
+  input  logic [NUM_BANKS-1:0]           wmb_bank_pending,
 
   input  logic                           dma_bank_valid,
   output logic                           dma_bank_ready,
@@ -142,6 +143,11 @@ module l2c_xbar
   localparam int unsigned REQ_DMA = 2;
   localparam int unsigned REQ_CFG = 3;
 
+  // Copies of bank_fall: request side of each bank, response side of each
+  // bank, then refill handshake and way state
+  localparam int unsigned FALL_RESPONSE = NUM_BANKS;
+  localparam int unsigned FALL_FILL     = 2 * NUM_BANKS;
+
   // First wanting index after last, wrapping round
   function automatic logic [3:0] round_robin(input logic [3:0] want, input logic [1:0] last);
     logic [3:0] upper;
@@ -187,13 +193,13 @@ module l2c_xbar
     end
 
     // Loads only on edges where the bank clock falls, one request a bank cycle
-    assign grant[b] = (bank_fall && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
+    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
     assign winner   = encode4(grant[b]);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_req_valid[b] <= 1'b0;
-      else if (bank_fall)
+      else if (bank_fall[b])
         bank_req_valid[b] <= |grant[b];
 
     always_ff @(posedge clk or negedge rst_n)
@@ -219,8 +225,18 @@ module l2c_xbar
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         req_credit_q[b] <= 2'd0;
-      else if (bank_fall)
+      else if (bank_fall[b])
         req_credit_q[b] <= req_credit_q[b] + 2'(bank_req_credit[b]) - 2'(|grant[b]);
+  end
+
+  // Requests on offer, from the requesters' registers
+  logic [NUM_BANKS-1:0] wake_want;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_wake
+    assign wake_want[b] = (l1_bank_valid & (l1_bank_addr[4:3] == 2'(b)))
+                        | wmb_bank_pending[b]
+                        | (dma_bank_valid & (dma_bank_addr[4:3] == 2'(b)))
+                        | (cfg_bank_valid & (cfg_bank_addr[4:3] == 2'(b)));
   end
 
   logic [REQUESTERS-1:0] request_ready;
@@ -237,19 +253,19 @@ module l2c_xbar
   // --------------------------------------------------------------------------
   // Refill registers and way state
   // --------------------------------------------------------------------------
-  assign fill_ready = bank_fall;
+  assign fill_ready = bank_fall[FALL_FILL];
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fill
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_fill_valid[b] <= 1'b0;
-      else if (bank_fall)
+      else if (bank_fall[b])
         bank_fill_valid[b] <= fill_valid & (fill_bank == 2'(b));
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_fill_data[b] <= '0;
-      else if (bank_fall && fill_valid && fill_bank == 2'(b))
+      else if (bank_fall[b] && fill_valid && fill_bank == 2'(b))
         bank_fill_data[b] <= fill_data;
   end
 
@@ -257,7 +273,7 @@ module l2c_xbar
     if (!rst_n) begin
       bank_way_sram  <= '0;
       bank_way_alloc <= '0;
-    end else if (bank_fall) begin
+    end else if (bank_fall[FALL_FILL]) begin
       bank_way_sram  <= way_sram;
       bank_way_alloc <= way_alloc;
     end
@@ -272,6 +288,7 @@ module l2c_xbar
   logic [NUM_BANKS-1:0]                    head_err;
   logic [NUM_BANKS-1:0][127:0]             head_data;
   logic [NUM_BANKS-1:0]                    pop;
+  logic [NUM_BANKS-1:0]                    pop_q;
   logic [NUM_BANKS-1:0]                    err_pending_q;
   logic [NUM_BANKS-1:0][7:0]               err_where_q;
 
@@ -292,7 +309,7 @@ module l2c_xbar
     logic                        credit_send;
 
     // Capture from the partition edge
-    assign push = bank_fall & bank_rsp_valid[b];
+    assign push = bank_fall[FALL_RESPONSE + b] & bank_rsp_valid[b];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -318,13 +335,13 @@ module l2c_xbar
         if (push)
           write_ptr_q <= (write_ptr_q == 3'(ROW_SLOTS - 1)) ? 3'd0 : write_ptr_q + 3'd1;
         read_ptr_q  <= next_ptr;
-        count_q     <= count_q + 3'(push) - 3'(pop[b]);
+        count_q     <= count_q + 3'(push) - 3'(pop_q[b]);
       end
 
     // The head's control fields are kept in their own flops, so that routing
     // starts from registers and not from the slot multiplexer.
-    assign next_ptr        = pop[b] ? ((read_ptr_q == 3'(ROW_SLOTS - 1)) ? 3'd0 : read_ptr_q + 3'd1) : read_ptr_q;
-    assign head_from_input = push & (count_q == 3'(pop[b]));
+    assign next_ptr        = pop_q[b] ? ((read_ptr_q == 3'(ROW_SLOTS - 1)) ? 3'd0 : read_ptr_q + 3'd1) : read_ptr_q;
+    assign head_from_input = push & (count_q == 3'(pop_q[b]));
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -340,7 +357,7 @@ module l2c_xbar
         head_last[b]  <= bank_rsp_last[b];
         head_err[b]   <= bank_rsp_err[b];
       end else begin
-        head_valid[b] <= count_q != 3'(pop[b]);
+        head_valid[b] <= count_q != 3'(pop_q[b]);
         head_kind[b]  <= slot_kind_q[next_ptr];
         head_id[b]    <= slot_id_q[next_ptr];
         head_last[b]  <= slot_last_q[next_ptr];
@@ -355,7 +372,7 @@ module l2c_xbar
     // the buffer has one spare slot and a credit goes back as soon as every
     // token and every held row still fits in the slots.
     assign tokens_left = tokens_q - 3'(push);
-    assign credit_send = bank_fall & (tokens_left != 3'(RSP_CREDITS)) & (count_q + tokens_q - 3'(pop[b]) < 3'(ROW_SLOTS));
+    assign credit_send = bank_fall[FALL_RESPONSE + b] & (tokens_left != 3'(RSP_CREDITS)) & (count_q + tokens_q - 3'(pop_q[b]) < 3'(ROW_SLOTS));
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -366,16 +383,19 @@ module l2c_xbar
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_rsp_credit[b] <= 1'b0;
-      else if (bank_fall)
+      else if (bank_fall[FALL_RESPONSE + b])
         bank_rsp_credit[b] <= credit_send;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_idle[b] <= 1'b0;
-      else if (bank_fall)
+      else if (bank_fall[FALL_RESPONSE + b])
         bank_idle[b] <= bank_ctl_idle[b];
 
-    assign bank_wake[b] = bank_req_valid[b] | (|grant[b]) | bank_fill_valid[b] | (bank_fall & fill_valid & (fill_bank == 2'(b))) | bank_rsp_credit[b] | (tokens_q != 3'(RSP_CREDITS));
+    // The wake is built from registers only. A request on offer for the bank
+    // raises it before the edge that loads the request register, so the
+    // first gated edge still captures the request.
+    assign bank_wake[b] = wake_want[b] | bank_req_valid[b] | bank_fill_valid[b] | (fill_valid & (fill_bank == 2'(b))) | bank_rsp_credit[b] | (tokens_q != 3'(RSP_CREDITS));
   end
 
   // --------------------------------------------------------------------------
@@ -388,8 +408,9 @@ module l2c_xbar
   logic [NUM_BANKS-1:0]                    offer_err_ok;
 
   // An error row waits while its bank still has one to report, so every
-  // error reaches the log
-  assign offer_err_ok = ~(head_err & err_pending_q);
+  // error reaches the log. A bank whose row was taken in the previous cycle
+  // is not offered, because its head moves only now.
+  assign offer_err_ok = ~(head_err & err_pending_q) & ~pop_q;
 
   // An L1 port has two line buffers. A row is offered to it only when its
   // line holds one of them or one is free, and such rows are taken at once,
@@ -462,6 +483,15 @@ module l2c_xbar
         pop = pop | select[d];
   end
 
+  // The buffers move their heads one cycle after a row is taken, so the
+  // routing decision, which spans every bank, ends in a register. A bank
+  // then sends at most one row every two core cycles, which is its own rate.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pop_q <= '0;
+    else
+      pop_q <= pop;
+
   // Write completions carry nothing for the buffer, so they are taken here
   // and only their errors are kept. The L1 ports always have room.
   assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
@@ -497,7 +527,7 @@ module l2c_xbar
   logic [1:0]           err_report_bank;
   logic [7:0]           err_report_where;
 
-  assign err_taken        = pop & head_err;
+  assign err_taken        = pop_q & head_err;
   assign err_report       = round_robin(err_pending_q, err_bank);
   assign err_report_bank  = encode4(err_report);
   assign err_report_where = err_where_q[err_report_bank];
