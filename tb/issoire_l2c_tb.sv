@@ -528,7 +528,7 @@ module issoire_l2c_tb;
     static function automatic int window_outcome(logic [31:0] addr);
       logic [1:0] q;
       if (!in_window(addr)) begin
-        return 0;
+        return way_sram == 4'b1111 ? 1 : 0;
       end
       q = quarter_of(addr);
       if (way_uncertain[q]) begin
@@ -1123,6 +1123,56 @@ module issoire_l2c_tb;
       end
     endtask
 
+    // Two reads with the second address offered in the cycle the first is
+    // taken, and RREADY held high, so the second request starts as early as
+    // the slave allows
+    static task automatic cfg_read_pair(input logic [11:0] first, input logic [31:0] first_value,
+                                        input logic [11:0] second, input logic [31:0] second_value);
+      logic [11:0] addr [2];
+      logic [31:0] value [2];
+      int          sent;
+      int          got;
+      int          waited;
+      addr  = '{first, second};
+      value = '{first_value, second_value};
+      while (cfg_busy) begin
+        @(posedge cfg_clk);
+      end
+      cfg_busy = 1'b1;
+      @(posedge cfg_clk);
+      #1;
+      cfg_araddr  = addr[0];
+      cfg_arvalid = 1'b1;
+      cfg_rready  = 1'b1;
+      sent   = 0;
+      got    = 0;
+      waited = 0;
+      while (got < 2 && waited < 2000) begin
+        @(posedge cfg_clk);
+        waited++;
+        if (cfg_arvalid && cfg_arready) begin
+          sent++;
+        end
+        if (cfg_rvalid && cfg_rready) begin
+          if (cfg_rresp !== RESP_OKAY || cfg_rdata !== value[got]) begin
+            fail($sformatf("back-to-back read %0d of %h returned %h with response %0d, expected %h", got,
+                           addr[got], cfg_rdata, cfg_rresp, value[got]));
+          end
+          got++;
+        end
+        #1;
+        cfg_arvalid = sent < 2;
+        cfg_araddr  = addr[sent < 2 ? sent : 1];
+      end
+      if (got < 2) begin
+        fail($sformatf("back-to-back reads of %h and %h: %0d answers in 2000 cfg_clk cycles", first, second, got));
+      end
+      #1;
+      cfg_arvalid = 1'b0;
+      cfg_rready  = 1'b0;
+      cfg_busy    = 1'b0;
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequencing helpers
     // ------------------------------------------------------------------------
@@ -1182,9 +1232,12 @@ module issoire_l2c_tb;
     endtask
 
     static task automatic set_way_mode(logic [3:0] mode);
-      logic [31:0] status;
+      way_mode_write(mode);
+      way_mode_wait(mode);
+    endtask
+
+    static task automatic way_mode_write(logic [3:0] mode);
       logic [3:0]  changed;
-      int          polls;
       int          busy;
       changed = mode ^ way_sram;
       // L1D gives up its lines of a quarter that changes mode
@@ -1211,6 +1264,11 @@ module issoire_l2c_tb;
       end
       way_sram      = mode;
       way_uncertain = 4'b0000;
+    endtask
+
+    static task automatic way_mode_wait(logic [3:0] mode);
+      logic [31:0] status;
+      int          polls;
       polls = 0;
       do begin
         cfg_read(REG_STATUS, status, RESP_OKAY);
@@ -1706,6 +1764,24 @@ module issoire_l2c_tb;
       cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
 
+      // Back-to-back reads
+      cfg_read_pair(REG_ID, ID_VALUE, REG_WAY_MODE, 32'h0);
+      cfg_read_pair(REG_ERR_LOG, 32'h0, REG_ID, ID_VALUE);
+
+      // With every way in SRAM mode a cacheable write finds no way to allocate.
+      // Its error completion is logged like a parity error, with way 0.
+      set_way_mode(4'b1111);
+      void'(l1d_miss_write(set_line(DATA_BASE, 2, 5, 0) + 32'h18, {random32(), random32()}, 8'hff));
+      wait_idle("write with no way to allocate");
+
+      // A lone beat waits in the write-merge buffer for its partner before it
+      // goes to the bank, so the log is read only after a pause
+      cycles(100);
+      cfg_expect(REG_ERR_LOG, 32'hffff_ffff, {16'd1, 5'd0, 2'd0, 6'd5, 2'd2, 1'b1});
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      set_way_mode(4'b0000);
+      check_err_log_clear();
+
       // Dirty lines in every way, then a way change that has work to do
       traffic_on = 1'b1;
       traffic_data_lines = 256;
@@ -1870,7 +1946,10 @@ module issoire_l2c_tb;
     // Run way_change, mode changes under traffic, window accesses and their errors
     // ------------------------------------------------------------------------
     static task automatic run_way_change();
-      int errors_before;
+      int          errors_before;
+      int          done_before;
+      int          waited;
+      logic [31:0] status;
       watchdog_ns = 800_000;
       traffic_data_lines = 512;
       traffic_code_lines = 128;
@@ -1912,6 +1991,31 @@ module issoire_l2c_tb;
         fail("reads of cache-mode quarters were not answered with errors");
       end
 
+      // While quarter 2 changes, reads of the cache-mode quarters answer errors
+      // at once and a read of the SRAM quarter is served without waiting
+      mem_ready_pct = 10;
+      errors_before = l1_errors[L1D];
+      done_before   = l1_done[L1D];
+      way_mode_write(4'b1100);
+      void'(l1d_read(window_line(0, 20)));
+      void'(l1d_read(window_line(1, 21)));
+      void'(l1d_read(window_line(3, 40)));
+      waited = 0;
+      while (l1_done[L1D] < done_before + 3 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (!status[6]) begin
+        fail("the change of way 2 ended before the reads of the other quarters were answered");
+      end
+      if (l1_done[L1D] != done_before + 3 || l1_errors[L1D] != errors_before + 2) begin
+        fail($sformatf("reads of quarters 0, 1 and 3 during a change of quarter 2: %0d done, %0d errors",
+                       l1_done[L1D] - done_before, l1_errors[L1D] - errors_before));
+      end
+      mem_ready_pct = 100;
+      way_mode_wait(4'b1100);
+
       // Back to cache, then ways 0 and 1 to SRAM, all under traffic
       traffic_dma_quarter = -1;
       traffic_on = 1'b1;
@@ -1929,6 +2033,12 @@ module issoire_l2c_tb;
       traffic_on = 1'b0;
       wait_idle("traffic after the changes", 40000);
       final_flush_check("way change");
+
+      // Way 1 back to cache alone, while way 0 stays in SRAM mode with its data
+      set_way_mode(4'b0001);
+      l1p_queue.push_back(window_line(0, 129));
+      dma_read(window_line(0, 128), 16, 2'b01, 3'd3);
+      wait_idle("quarter 0 after way 1 left SRAM mode");
       set_way_mode(4'b0000);
     endtask
 
@@ -1938,6 +2048,9 @@ module issoire_l2c_tb;
     static task automatic run_dma();
       int          snoops_before;
       int          x;
+      int          parity;
+      longint      latency;
+      longint      worst;
       logic [31:0] a;
       watchdog_ns = 600_000;
       set_way_mode(4'b1100);
@@ -2034,6 +2147,68 @@ module issoire_l2c_tb;
       if (snoop_count[x] != snoops_before + 2) begin
         fail($sformatf("line %h was not snooped after an L1D read", window_line(2, 140)));
       end
+
+      // An L1D read removes the record from whichever history entry holds it
+      for (int i = 0; i < 5; i++) begin
+        a = window_line(2, 8 + i);
+        x = line_of(a);
+        void'(l1d_read(a));
+        wait_idle("L1D read before a history record");
+        l1d_evict(x);
+        snoops_before = snoop_count.exists(x) ? snoop_count[x] : 0;
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("snooped read");
+        dma_read(a, 4, 2'b01, 3'd3);
+        wait_idle("read on the record");
+        void'(l1d_read(a));
+        wait_idle("L1D read removing the record");
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("read after the removal");
+        if (snoop_count[x] != snoops_before + 2) begin
+          fail($sformatf("line %h: %0d snoops for a read, a read on its record and a read after an L1D read", a,
+                         snoop_count[x] - snoops_before));
+        end
+        l1d_evict(x);
+      end
+
+      // Once a DMA read has delivered its last beat, an L1D read of the line
+      // goes to the bank at once and meets the uncontended hit latency. The
+      // reads are of one row, so the L1D read follows the bank access closely.
+      worst = 0;
+      for (int i = 0; i < 8; i++) begin
+        a = window_line(2, 4 + i);
+        dma_read(a + 32'(16 * i), 2, 2'b01, 3'd3);
+        while (dma_ar_queue.size() > 0 || dma_reads.size() > 0) begin
+          @(posedge core_clk);
+        end
+        single_read(L1D, a, latency, parity);
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+      $display("L1D read behind a finished DMA read: %0d core cycles at worst", worst);
+      if (worst > 16) begin
+        fail($sformatf("an L1D read behind a finished DMA read of its line took %0d core cycles", worst));
+      end
+
+      // WRAP writes of every length starting on odd beats, each on its own line
+      x = 0;
+      for (int n = 1; n <= 4; n++) begin
+        for (int start = 1; start < (1 << n); start += 2) begin
+          logic [127:0] strb;
+          for (int k = 0; k < 16; k++) begin
+            strb[8*k +: 8] = chance(70) ? 8'hff : 8'(random32());
+          end
+          a = window_line(2, 128 + x) + 32'(8 * ((1 << n) * random_below(16 >> n) + start));
+          dma_write(a, 1 << n, 2'b10, 3'd3, random_line(), strb);
+          x++;
+        end
+      end
+      wait_idle("WRAP writes from odd beats");
+      for (int i = 0; i < x; i++) begin
+        dma_read(window_line(2, 128 + i), 16, 2'b01, 3'd3);
+      end
+      wait_idle("WRAP writes read back");
 
       // SLVERR cases
       dma_slverr = 0;
