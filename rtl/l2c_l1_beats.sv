@@ -148,13 +148,16 @@ module l2c_l1_beats
     assign arriving = row_valid & (row_slot == 1'(s));
     assign leaving  = load & beat_final & (current_slot == 1'(s));
 
+    // Leaving takes priority over arriving, because an error row is a whole
+    // line and, when it goes straight to the beat register, it arrives and
+    // leaves in the same cycle.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         busy_q[s] <= 1'b0;
-      else if (arriving && !row_match[s])
-        busy_q[s] <= 1'b1;
       else if (leaving)
         busy_q[s] <= 1'b0;
+      else if (arriving && !row_match[s])
+        busy_q[s] <= 1'b1;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
