@@ -274,15 +274,18 @@ channel width, the top is sized as follows:
 * die width ``W_top = 2 x W_b + W_col + 2c``;
 * die height ``H_top = 2 x H_b + c``.
 
-The figures below are the plan's estimates. They are replaced by the figures
-from synthesis when it has run.
+The plan's estimates and the outlines that the floorplan stage derived from
+the synthesized netlists are compared below. The top is far larger than
+planned (about 63,900 cells of logic and 13,329 flops after synthesis, against
+16,000 cells), so its column is over three times the planned width.
 
-=============  ===================  ======================================  ==================
-Level          Outline (estimate)   Basis                                   From synthesis
-=============  ===================  ======================================  ==================
-l2c_bank       1,810 x 980 um       about 340,000 um2 of cells at 56%       (to be filled)
-issoire_l2c    4,050 x 2,050 um     column about 380 um wide, c = 30 um     (to be filled)
-=============  ===================  ======================================  ==================
+=============  ===================  ======================================  ==================================
+Level          Outline (estimate)   Basis                                   From synthesis (run)
+=============  ===================  ======================================  ==================================
+l2c_bank       1,810 x 980 um       about 340,000 um2 of cells at 56%       core 1,799 x 1,002 um (bank-06)
+issoire_l2c    4,050 x 2,050 um     column about 380 um wide, c = 30 um     die 4,905 x 2,094 um, column
+                                                                            1,256 um, c = 20.16 um (top-03)
+=============  ===================  ======================================  ==================================
 
 6.3 Power grid
 --------------
@@ -303,23 +306,23 @@ corner (1.08 V) each level may therefore lose at most 16.2 mV on each rail.
 
 Every partition port is registered at the partition edge, and so is the top
 side of every crossing. A crossing has one core period (5.714 ns) from the
-launching edge to the capturing edge (section 4). The bank-side setup
-uncertainty is 3% of the bank period, and the crossing registers of the two
-sides are clocked within 0.3 ns of each other (section 7.2). The partition is
-given 1.5 ns for its pin-to-register and register-to-pin paths, because its port
-registers sit in the pin column, and the top takes the rest. The budget is
-derived below.
+launching edge to the capturing edge (section 4). The partition keeps 2.0 ns of
+it for its pin-to-register and register-to-pin paths, setup uncertainty
+included, because a port such as ``req_fill_valid`` enables a whole 128-bit
+register (a 1.5 ns share was missed by 0.34 ns in the first synthesized
+netlist). The top takes the rest for its register, the bus route from the
+central column and the 0.3 ns offset between the crossing registers of the two
+sides (section 7.2). Seen from the bank clock, the outside part starts half a
+bank period early. The derivation is given below.
 
 ========================================================  ===========================  ========
 Item                                                      Derivation                   Value
 ========================================================  ===========================  ========
 crossing window                                           one core period              5.714 ns
-setup uncertainty                                         3% of 11.428 ns              0.343 ns
-clock offset between the crossing registers               clock latency budget         0.300 ns
-partition share, each direction                           port registers at the pins   1.500 ns
-top share (clock to output, bus route, setup)             5.714 - 0.343 - 0.3 - 1.5    3.571 ns
-partition input and output delay, maximum, from the       5.714 - 0.343 - 1.5          3.871 ns
-falling edge of bank_clk
+partition share, each direction, with uncertainty         port registers at the pins   2.000 ns
+top share (clock to output, bus route, clock offset)      5.714 - 2.0                  3.714 ns
+partition input and output delay, maximum, from the       11.428 - 5.714 + 3.714       9.428 ns
+rising edge of bank_clk
 ========================================================  ===========================  ========
 
 The partition's own configuration holds these delays. Hold across the boundary

@@ -23,8 +23,14 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-if {$setup_repair} {
+# 1 repairs every failing endpoint, 2 only the worst path of each group,
+# which bounds the run time on a top that misses by far
+if {$setup_repair == 1} {
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+  global_connect
+  detailed_placement
+} elseif {$setup_repair == 2} {
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
   global_connect
   detailed_placement
 }

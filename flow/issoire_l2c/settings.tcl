@@ -64,10 +64,10 @@ set scan_chains {
 set place_density      0.65
 set scan_band          40.0
 
-# Setup repair at placement made no pass in 17 minutes on the top's 5285
-# failing endpoints, so the top is timed without it until its RTL paths are
-# shortened.
-set setup_repair       0
+# Full setup repair at placement made no pass in 17 minutes on the top's 5285
+# failing endpoints, so the top repairs only the worst path of each group until
+# its RTL paths are shortened.
+set setup_repair       2
 
 # ----------------------------------------------------------------------------
 # Constraints
