@@ -1450,6 +1450,36 @@ module issoire_l2c_tb;
       end
     endtask
 
+    // Reads with no way to allocate
+    static task automatic noway_read(int port, int i);
+      if (port == L1P) begin
+        l1p_queue.push_back(code_line(i));
+      end else begin
+        void'(l1d_read(data_line(i)));
+      end
+    endtask
+
+    static task automatic expect_l1_errors(int port, int earlier, int n, string what);
+      if (l1_errors[port] != earlier + n) begin
+        fail($sformatf("%s: L1%s got %0d error responses, %0d expected", what, port == L1P ? "P" : "D",
+                       l1_errors[port] - earlier, n));
+      end
+    endtask
+
+    // Window lines 128 to 135 of a quarter in SRAM mode, twice on L1P and once on L1D
+    static task automatic window_reads(int q, string what);
+      for (int i = 0; i < 16; i++) begin
+        l1p_queue.push_back(window_line(q, 128 + i % 8));
+      end
+      for (int i = 0; i < 8; i++) begin
+        void'(l1d_read(window_line(q, 128 + i)));
+      end
+      wait_idle(what, 4000);
+      for (int i = 0; i < 8; i++) begin
+        l1d_evict(line_of(window_line(q, 128 + i)));
+      end
+    endtask
+
     // One uncontended read, waited for; returns the latency and the accept parity
     static task automatic single_read(int port, logic [31:0] addr, output longint latency, output int parity);
       int done;
@@ -1742,12 +1772,13 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Run cfg_reset, registers, SLVERR cases and a configuration reset mid-operation
+    // Run cfg_reset, registers, error cases and a configuration reset mid-operation
     // ------------------------------------------------------------------------
     static task automatic run_cfg_reset();
       logic [31:0] data;
       logic [31:0] status;
       logic [1:0]  resp;
+      int          errors_before;
       watchdog_ns = 500_000;
 
       // Register map
@@ -1778,6 +1809,28 @@ module issoire_l2c_tb;
       // goes to the bank, so the log is read only after a pause
       cycles(100);
       cfg_expect(REG_ERR_LOG, 32'hffff_ffff, {16'd1, 5'd0, 2'd0, 6'd5, 2'd2, 1'b1});
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+
+      // Line reads with no way, one alone, then window reads behind it
+      fill_window_lines(0, 128, 8);
+      for (int port = 0; port < 2; port++) begin
+        errors_before = l1_errors[port];
+        noway_read(port, 5);
+        wait_idle("single read with no way", 4000);
+        expect_l1_errors(port, errors_before, 1, "single read with no way");
+        window_reads(0, "window reads after a single read with no way");
+      end
+
+      // Four in flight on each port in turn
+      for (int port = 0; port < 2; port++) begin
+        errors_before = l1_errors[port];
+        for (int i = 0; i < 4; i++) begin
+          noway_read(port, i);
+        end
+        wait_idle("four reads with no way", 4000);
+        expect_l1_errors(port, errors_before, 4, "four reads with no way");
+      end
+      window_reads(0, "window reads after four reads with no way");
       cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       set_way_mode(4'b0000);
       check_err_log_clear();
@@ -2039,6 +2092,30 @@ module issoire_l2c_tb;
       l1p_queue.push_back(window_line(0, 129));
       dma_read(window_line(0, 128), 16, 2'b01, 3'd3);
       wait_idle("quarter 0 after way 1 left SRAM mode");
+
+      // Every way in SRAM mode, one read with no way among each four window
+      // reads while L1P holds its response ready low
+      set_way_mode(4'b1111);
+      fill_window_lines(1, 128, 8);
+      errors_before = l1_errors[L1P];
+      for (int round = 0; round < 12; round++) begin
+        l1_hold_ready[L1P] = 1;
+        for (int i = 0; i < 4; i++) begin
+          if (i == round % 4) begin
+            noway_read(L1P, round);
+          end else begin
+            l1p_queue.push_back(window_line(1, 128 + random_below(8)));
+          end
+        end
+        cycles(40 + random_below(20));
+        l1_hold_ready[L1P] = 0;
+        l1_rsp_ready_pct[L1P] = round < 6 ? 100 : 50;
+        wait_idle("reads with no way under back-pressure", 4000);
+      end
+      l1_rsp_ready_pct[L1P] = 100;
+      expect_l1_errors(L1P, errors_before, 12, "reads with no way under back-pressure");
+      window_reads(1, "window reads after reads with no way under back-pressure");
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       set_way_mode(4'b0000);
     endtask
 
