@@ -14,6 +14,7 @@ all: place
 # Flow stages (synthesis, floorplan, grid, scan, placement, views)
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/route.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -69,7 +70,8 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off of every level, outside CI
 # ----------------------------------------------------------------------------
-signoff: bank-final top-final
+# The top has no stages past placement yet, so its run judges a placed design
+signoff: bank-final top-place
 	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/issoire_l2c.toml -j $(JOBS)
 

@@ -30,6 +30,6 @@ bank-06     l2c_bank     96c18cbbf80e    detailed placement   -0.036    -0.1    
 top-02      issoire_l2c  0ad59f6c0302    detailed placement   -12.622   -36929.9   0.168    0.10      n/a   905,273
 top-03      issoire_l2c  2467a0ba6be6    detailed placement   -16.456   -73221.7   0.078    0.10      n/a   1,380,539
 route-01    l2c_bank     d6d5523a036a    detail route, cut    0.046     0.0        0.060    0         6752  465,023
-route-02    l2c_bank     08f1827a29a1    detail route, cut    -0.135    -0.190     0.065    0         PASS0 467,399
+route-02    l2c_bank     08f1827a29a1    detail route, cut    -0.135    -0.190     0.065    0         14k   467,399
 top-04      issoire_l2c  ff5e151121ca    detailed placement   -3.073    -9579.4    0.154    0.10      n/a   1,396,936
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

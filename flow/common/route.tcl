@@ -1,0 +1,131 @@
+# ============================================================================
+# route.tcl : global and detailed routing of a level
+# ============================================================================
+
+source $::env(FLOW_COMMON_DIR)/setup.tcl
+set ::clock_tree_built 1
+open_stage
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# Crowding Metal2 slows detailed routing most, so the lower layers give up
+# more of their capacity to the global router. The usual 0.65, 0.5 and 0.15
+# left 2,612 overflows after ten rounds, and 0.4, 0.3 and 0.15 still left 80
+# after fifty, all at the corner of a data macro and the pin column. The
+# upper layers carry those routes over the macro corner with 0.05.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
+
+set report_dir [file dirname $::env(FLOW_OUT)]
+set stage      [file rootname [file tail $::env(FLOW_OUT)]]
+
+proc report_slack {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1]
+      utl::report [format "%-4s %-3s worst slack %7.3f ns" $corner $side [get_property [lindex $path 0] slack]]
+    }
+  }
+  report_tns -digits 3
+  report_clock_latency -digits 3
+}
+
+switch $::env(FLOW_ROUTE_STEP) {
+  global {
+    # ------------------------------------------------------------------------
+    # Antenna diodes at the inputs
+    # ------------------------------------------------------------------------
+
+    # The level above sees this block only through its abstract, which has no
+    # antenna values, so its wires into the inputs are never checked. A diode
+    # beside each input pin protects the gates behind it.
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set core  [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+      set inst [odb::dbInst_create $block $diode "antenna_[$bterm getName]"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr count
+    }
+    utl::report "$count input diodes"
+    global_connect
+    detailed_placement
+    check_placement -verbose
+
+    # ------------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------------
+    global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -verbose
+
+    # ------------------------------------------------------------------------
+    # Repair on routed parasitics
+    # ------------------------------------------------------------------------
+    estimate_parasitics -global_routing
+    repair_design -match_cell_footprint
+    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion_repair.rpt
+
+    # ------------------------------------------------------------------------
+    # Antenna repair on the global routes
+    # ------------------------------------------------------------------------
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file $report_dir/${stage}_antennas.rpt
+
+    estimate_parasitics -global_routing
+    report_slack
+    report_design_area
+    check_supplies
+    check_endpoints
+    save_stage
+  }
+
+  detail {
+    # ------------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------------
+
+    # A run that has not converged by the 40th pass is stopped and reported.
+    detailed_route \
+      -output_drc $report_dir/${stage}_drc.rpt \
+      -droute_end_iter 40 \
+      -verbose 1
+    set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
+    utl::report "$markers routing markers"
+    if {$markers > 0} {
+      utl::warn FLW 41 "$markers routing markers remain, see ${stage}_drc.rpt"
+    }
+    check_antennas -report_file $report_dir/${stage}_antennas.rpt
+    check_supplies
+    check_endpoints
+
+    # Extraction drops the router's patches, so the database is written first.
+    save_stage
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    report_slack
+  }
+
+  default {
+    utl::error FLW 42 "unknown routing step $::env(FLOW_ROUTE_STEP)"
+  }
+}
