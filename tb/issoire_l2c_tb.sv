@@ -2180,6 +2180,19 @@ module issoire_l2c_tb;
       dma_bready_hold = 0;
       wait_idle("DMA outstanding limits");
 
+      // The master stalls R with the beat FIFO's read pointer at each of its
+      // sixteen values. Every round moves the pointer by 33 beats.
+      for (int i = 0; i < 16; i++) begin
+        dma_read(window_line(2, 128 + i % 8) + 32'(8 * i), 1, 2'b01, 3'd3);
+        wait_idle("single-beat DMA read");
+        dma_rready_hold = 1;
+        dma_read(window_line(2, 136 + i % 4), 16, 2'b01, 3'd3);
+        dma_read(window_line(3, 128 + i % 4), 16, 2'b01, 3'd3);
+        repeat (80) @(posedge dma_clk);
+        dma_rready_hold = 0;
+        wait_idle("R beats behind a stalled master");
+      end
+
       // Dirty L1D data reaches a DMA read and a DMA write invalidates L1D
       for (int i = 0; i < 4; i++) begin
         void'(l1d_read(window_line(2, i)));
@@ -2252,9 +2265,10 @@ module issoire_l2c_tb;
       // goes to the bank at once and meets the uncontended hit latency. The
       // reads are of one row, so the L1D read follows the bank access closely.
       worst = 0;
-      for (int i = 0; i < 8; i++) begin
-        a = window_line(2, 4 + i);
-        dma_read(a + 32'(16 * i), 2, 2'b01, 3'd3);
+      for (int i = 0; i < 32; i++) begin
+        a = window_line(2, 4 + i % 8);
+        cycles(random_below(32));
+        dma_read(a + 32'(16 * (i % 8)), 2, 2'b01, 3'd3);
         while (dma_ar_queue.size() > 0 || dma_reads.size() > 0) begin
           @(posedge core_clk);
         end
@@ -2266,6 +2280,27 @@ module issoire_l2c_tb;
       $display("L1D read behind a finished DMA read: %0d core cycles at worst", worst);
       if (worst > 16) begin
         fail($sformatf("an L1D read behind a finished DMA read of its line took %0d core cycles", worst));
+      end
+
+      // Likewise behind a DMA write once its response has arrived. The response
+      // leaves with the last row's issue, so the bound adds that row's bank
+      // stages and response capture (8 and 3 core cycles) to the hit's 16.
+      worst = 0;
+      for (int i = 0; i < 32; i++) begin
+        a = window_line(2, 4 + i % 8);
+        cycles(random_below(32));
+        dma_write(a + 32'(16 * (i % 8)), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        while (dma_aw_queue.size() > 0 || dma_writes.size() > 0) begin
+          @(posedge core_clk);
+        end
+        single_read(L1D, a, latency, parity);
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+      $display("L1D read behind a finished DMA write: %0d core cycles at worst", worst);
+      if (worst > 27) begin
+        fail($sformatf("an L1D read behind a finished DMA write of its line took %0d core cycles", worst));
       end
 
       // WRAP writes of every length starting on odd beats, each on its own line
