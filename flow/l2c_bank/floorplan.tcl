@@ -173,7 +173,8 @@ foreach a $macros {
 # partition is mirrored so that this corner lands next to the die centre,
 # where the stop gates are placed.
 set clock_y 20.16
-place_pin -pin_name bank_clk -layer Metal3 -location [list $die_width $clock_y] -pin_size {0.8 0.8}
+# The location is the pin centre, so the pin is set half its size inside the edge
+place_pin -pin_name bank_clk -layer Metal3 -location [list [expr {$die_width - 0.4}] $clock_y] -pin_size {0.8 0.8}
 
 set pin_groups {
   {bank_rst_n test_mode scan_en scan_in[*] scan_out[*]}
