@@ -7,14 +7,18 @@ Flow runs
 ===========
 
 Every run of the flow is listed below, with the figures of the last stage it
-reached. The runs were made on an uncommitted tree, so the source state is the
+reached. Most runs were made on an uncommitted tree, so the source state is the
 first twelve digits of the hash of the synthesis inputs, which the flow keeps
-beside the netlist (``1_synth.v.sha256``). Timing is at the slow corner with
-placement parasitics, scan flops, 5% OCV and the specification's uncertainty.
-Hold is the fast corner's worst slack before any hold repair. Overflow is the
-global placer's final density overflow, since no run has been routed, and no
-DRC has been run. Area is the placed standard-cell area. The WNS of a top
-run is core_clk's, and the top runs have no setup repair.
+beside the netlist (``1_synth.v.sha256``). bank-07 is commit bdbe390 and top-04
+the RTL of commit 448db0b. Timing is at the slow corner with placement
+parasitics, scan flops, 5% OCV and the specification's uncertainty, or with
+global-route parasitics for the route rows. Hold is the fast corner's worst
+slack, before any hold repair on placement rows and after it on route rows.
+Overflow is the global placer's final density overflow on placement rows and
+the global router's on route rows. DRC is the detailed router's marker count
+where it ran. Area is the placed standard-cell area. The WNS of a top run is
+core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
+worst path of each group.
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -32,4 +36,5 @@ top-03      issoire_l2c  2467a0ba6be6    detailed placement   -16.456   -73221.7
 route-01    l2c_bank     d6d5523a036a    detail route, cut    0.046     0.0        0.060    0         6752  465,023
 route-02    l2c_bank     08f1827a29a1    detail route, cut    -0.135    -0.190     0.065    0         14k   467,399
 top-04      issoire_l2c  ff5e151121ca    detailed placement   -3.073    -9579.4    0.154    0.10      n/a   1,396,936
+bank-07     l2c_bank     1c80453c2c5b    detailed placement   -0.345    -0.773     -0.230   0.10      n/a   366,558
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
