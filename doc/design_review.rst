@@ -43,8 +43,9 @@ R6    Bank port registers at 3.2 ns or later against     serious   The divider t
 R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    not yet covered (sign-off timing not
       for removal.                                                 delays on scan_clk.                             run)
 R8    A crossbar register loaded on a core edge that is  minor     The miss entry and the crossbar request         hit_latency (hit_latency_cycles,
-      also a bank edge makes the worst hit exactly 16              register load in one cycle, giving 14 to 15     both phases)
-      cycles.                                                      cycles.
+      also a bank edge makes the worst hit exactly 16              register load in one cycle, giving 14 to 15     both phases): 16 since the timing
+      cycles.                                                      cycles. Registers added for timing at the top   registers were added, no margin left
+                                                                   took the margin back (16 cycles).
 R9    A write miss is allocated into an already swept    serious   The way leaves victim choice in every bank and  way_change
       set of a way changing to SRAM, and its dirty line            its refills finish before the sweep.
       is never written back.

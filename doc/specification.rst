@@ -71,12 +71,20 @@ cache mode. A write narrower than a row is a read-modify-write, so every data
 macro write is a full row. A tag write drives the tag macro's bit masks so that
 only its own way's 20 bits change.
 
-A bank issues one macro access every bank cycle while it has work, in the five
-stages Q, T, D, O and P described in the interface description, section 3. Its
-queue depth ``BANK_QUEUE_DEPTH`` is 4, and may be set from 2 to 6 after the
-first synthesis to bring the partition nearest 15,000 cells. The depth sets
-how many misses can park, not the bank rate, because a fixed landing buffer of
-three entries covers the three-cycle request credit loop.
+A bank issues one macro access every bank cycle while it has work, in five
+stages. Q captures the request in the input register and queues it. T presents
+the set to the tag macros, compares the tags and drives the data macros'
+address and enable in the same cycle. D makes every commit decision (hit,
+parity error, miss, victim, tag and LRU writes). O captures the data macros'
+output in registers at their pins, and P holds the response in the output
+register at the partition edge.
+
+The queue depth ``BANK_QUEUE_DEPTH`` may be set from 2 to 6. It was set to 2
+after the first synthesis, the setting nearest the planned 15,000 cells
+(18,249, 20,703 and 23,322 cells at depths 2, 4 and 6, in the run record
+bank-synth-depth). The depth sets how many misses can park, not the bank rate,
+because a fixed landing buffer of three entries covers the three-cycle request
+credit loop.
 
 2.4 DMA and coherence
 ---------------------
@@ -123,9 +131,11 @@ testbench therefore adds refills and dirty victims on the memory-side port, and
 counts each byte that a bank reads or writes once.
 
 The first beat of an uncontended L2 hit to a running bank must return within 16
-core cycles. The budget below leaves at least one cycle of margin, and the
-microarchitecture description, section 7.1, gives the edges that the design
-reaches.
+core cycles. The plan's budget below left at least one cycle of margin. The
+design now takes 16 core cycles at the worse bank phase, because timing closure
+at the top added a request register at each L1 port and a row register before
+the L1 line buffers. The microarchitecture description, section 7.1, gives the
+edges that the design reaches.
 
 ===============================================================  ===========
 Segment                                                          Core cycles
