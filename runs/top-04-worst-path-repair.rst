@@ -13,7 +13,7 @@ The top RTL of commit 448db0b (``bank_fall`` copies, a wake from registers,
 request and row registers at the L1 ports and the write buffer, registered
 crossbar pop) and the partition at queue depth 2 were taken from synthesis to
 detailed placement in a build folder of their own, with the flow of commit
-b76fd20 (``make top-timing BUILD=build/lead/run1``, 8 threads). The placement
+b76fd20 (``make top-timing`` with ``BUILD`` set to a folder of its own, 8 threads). The placement
 stage now repairs setup on the worst path of each group only
 (``repair_timing -repair_tns 0``), because full repair made no pass in 17
 minutes on top-02.
