@@ -87,7 +87,7 @@ module l2c_dma_issue
   logic [4:0]  left_q;
   logic        first_q;
   logic        wrap_odd_q;
-  logic [1:0]  read_bank_q;
+  logic [7:0]  read_set_q;
 
   // --------------------------------------------------------------------------
   // Row step
@@ -164,8 +164,10 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
-  // Reads go to one bank at a time so that their rows return in order, and
-  // each is issued only with room for all of its beats in the R FIFO.
+  // Reads go to one set of one bank at a time so that their rows return in
+  // order, because a bank lets other sets pass a set that waits for a partial
+  // write or a refill. Each read is issued only with room for all of its
+  // beats in the R FIFO.
   // Writes of the line still in the L1 port or the write-merge buffer go to
   // the bank first. They come from a write-back that the L1 data cache
   // finished before it answered the snoop, so they are older than this access.
@@ -205,7 +207,7 @@ module l2c_dma_issue
 
   assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy
                  & (rbeat_space >= (RBEAT_LOG2+1)'(step_beats))
-                 & (~rows_pending | read_bank_q == line_q[1:0]);
+                 & (~rows_pending | read_set_q == line_q[7:0]);
 
   assign plan_valid = read_go;
   assign plan_data  = {step_high_first, step_two, step_capture, step_tail};
@@ -282,7 +284,7 @@ module l2c_dma_issue
       left_q         <= '0;
       first_q        <= 1'b0;
       wrap_odd_q     <= 1'b0;
-      read_bank_q    <= '0;
+      read_set_q     <= '0;
       gathered_q     <= 1'b0;
       tail_pending_q <= 1'b0;
       half_q         <= '0;
@@ -334,7 +336,7 @@ module l2c_dma_issue
       end
 
       if (read_go)
-        read_bank_q <= line_q[1:0];
+        read_set_q <= line_q[7:0];
     end
 
   // --------------------------------------------------------------------------

@@ -174,8 +174,8 @@ module l2c_dma_track
   // Read row plans
   // --------------------------------------------------------------------------
   // Each read row carries its plan in issue order: {high half first, two
-  // halves, keep low half as tail, tail beat after}. Reads to one bank at a
-  // time return in this order.
+  // halves, keep low half as tail, tail beat after}. Reads to one set of one
+  // bank at a time return in this order.
   logic [3:0]           plan_q [PLANS];
   logic [3:0]           plan_wr_q;
   logic [3:0]           plan_rd_q;
