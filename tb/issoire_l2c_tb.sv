@@ -341,6 +341,7 @@ module issoire_l2c_tb;
   int            l1d_state [int];
   logic [1023:0] l1d_data [int];
   longint        l1d_fill_time [int];
+  longint        l1d_accept_cycle [int];
   int            l1d_evict_left [int];
   int            l1d_pending_writes [int];
   int            l1d_held [$];
@@ -363,6 +364,8 @@ module issoire_l2c_tb;
   int     snoop_delay_max = 4;
   int     snoops = 0;
   longint snoop_end_cycle = 0;
+  longint snoop_offer_cycle = 0;
+  bit     snoop_offered = 1'b0;
 
   // ==========================================================================
   // Next memory level, in order, whole lines
@@ -771,8 +774,9 @@ module issoire_l2c_tb;
       line = line_of(r.addr);
       if (!r.write) begin
         l1_accept(L1D, int'(l1d_req_id), r.addr);
-        l1d_state[line]     = ST_FILLING;
-        l1d_fill_time[line] = now_ps();
+        l1d_state[line]        = ST_FILLING;
+        l1d_fill_time[line]    = now_ps();
+        l1d_accept_cycle[line] = cycle;
         return;
       end
       count($countones(r.wstrb), 2);
@@ -2968,6 +2972,9 @@ module issoire_l2c_tb;
   end
 
   always @(posedge core_clk) begin : snoop_monitor
+    if (snp_req_valid && !snoop_offered) begin
+      snoop_offer_cycle = cycle;
+    end
     if (monitors_on && core_rst_n) begin
       if (snp_req_valid && snp_req_ready) begin
         snoop_t s;
@@ -2981,9 +2988,12 @@ module issoire_l2c_tb;
         if (!in_window(snp_req_addr)) begin
           bench::fail($sformatf("snoop of %h outside the SRAM window", snp_req_addr));
         end
+        // A read accepted after the history lookup waits for the DMA access and
+        // may still be in flight. The lookup is two cycles before the offer.
         line = bench::line_of(snp_req_addr);
-        if (bench::l1d_line_state(line) == ST_FILLING) begin
-          bench::fail($sformatf("snoop of %h while an L1D read of the line is in flight", snp_req_addr));
+        if (bench::l1d_line_state(line) == ST_FILLING && l1d_accept_cycle[line] + 2 <= snoop_offer_cycle) begin
+          bench::fail($sformatf("snoop of %h while an L1D read of the line accepted before its lookup is in flight",
+                                snp_req_addr));
         end
         if (!snoop_count.exists(line)) begin
           snoop_count[line] = 0;
@@ -2996,6 +3006,7 @@ module issoire_l2c_tb;
         snoop_pending.push_back(s);
       end
     end
+    snoop_offered = core_rst_n && snp_req_valid && !snp_req_ready;
   end
 
   always @(posedge core_clk) begin : snoop_ready
