@@ -26,15 +26,15 @@ produced it. Figures that rest on the SRAMs' Liberty models are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of 675ae5a | met |
-| Partition bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of 675ae5a | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.3% | CI run of 675ae5a | met |
-| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of 675ae5a | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 675ae5a | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 675ae5a | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, 675ae5a | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | not measured at the pins; a stopped-bank hit takes 16 core cycles | bench stopped_bank, 675ae5a | open |
-| Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, 675ae5a | missed |
+| Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
+| Partition bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.2% | CI run of ff552a1 | met |
+| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | not measured at the pins; a stopped-bank hit takes 16 core cycles | bench stopped_bank, ff552a1 | open |
+| Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup at placement, slow corner | WNS within -0.57 ns | -0.345 ns (TNS -0.77 ns, output port registers far from their pins) | bank-07, bdbe390 | met |
 | Top core_clk setup at placement, slow corner | WNS within -0.29 ns | -3.07 ns (dma_clk -2.34, bank clocks +4.6, cfg_clk +1.58) | top-04, RTL of 448db0b | missed |
 | Partition utilization | 56% | 56.4% of the free core area, core 1,799 x 964 um | bank-07, bdbe390 | met |
@@ -52,10 +52,10 @@ produced it. Figures that rest on the SRAMs' Liberty models are estimates.
 The items below were found by probes or reasoning and are not yet fixed. They are listed here so that
 no run hides them.
 
-- The top bench fails at some seeds that the sign-off runs do not use: `dma` with seeds 4 and 5 (a DMA
-  read-data mismatch in the burst-shapes section, cause not traced), and `workload` with seeds 31, 38
-  and 46 and `stalls` with seeds 15 and 17 ("snoop while an L1D read of the line is in flight": a DMA
-  snoop meeting an L1D read accepted after the DMA's history lookup).
+- A sweep of seeds 1 to 60 of the `dma`, `workload`, `stalls` and `races` runs passes (commit ff552a1).
+  It found a DMA read-ordering fault (fixed in 0151e2e) and a snoop check stricter than the rules
+  (fixed in ff552a1). The bench never puts an L1D accept in exactly the cycle of a DMA history lookup,
+  so the same-cycle rule is checked only by the Murphi models.
 - The throughput goal is missed by more than half. Banks are busy about half of the bank cycles; the
   L1 lines in flight per port, the DMA issue rate and refills (each a bank write and then a bank read
   for the requester) are the largest losses.
