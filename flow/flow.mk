@@ -93,7 +93,7 @@ bank-global-place: $(BANK)/3_1_global_place.odb
 bank-stitch:       $(BANK)/3_2_stitch.odb
 bank-detail-place: $(BANK)/3_3_detail_place.odb
 bank-timing:       $(BANK)/timing.rpt
-bank-abstract:     $(BANK)/l2c_bank.lef
+bank-abstract:     $(BANK)/l2c_bank_placed.lef
 bank-place:             bank-timing
 
 BANK_PLACED_ODB := $(BANK)/3_3_detail_place.odb
@@ -124,8 +124,8 @@ $(BANK)/timing.rpt: $(BANK)/3_3_detail_place.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/timing.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_REPORT=$@)
 	@sed -n '1,8p' $@
 
-# Abstract for the top, from the placed partition
-$(BANK)/l2c_bank.lef: $(BANK)/3_3_detail_place.odb flow-force
+# Abstract for the top's floorplan and placement, from the placed partition
+$(BANK)/l2c_bank_placed.lef: $(BANK)/3_3_detail_place.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/abstract.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 
@@ -135,7 +135,7 @@ $(BANK)/l2c_bank.lef: $(BANK)/3_3_detail_place.odb flow-force
 TOP       := $(FLOW_BUILD)/issoire_l2c
 TOP_SDC   ?= $(FLOW_DIR)/sdc/issoire_l2c_func.sdc
 TOP_RTL   ?= $(ISSOIRE_L2C_SOURCES)
-TOP_ENV    = FLOW_SDC=$(TOP_SDC) FLOW_EXTRA_LEFS=$(BANK)/l2c_bank.lef
+TOP_ENV    = FLOW_SDC=$(TOP_SDC) FLOW_EXTRA_LEFS=$(BANK)/l2c_bank_placed.lef
 
 TOP_SYNTH_V      := $(TOP)/1_synth.v
 TOP_PLACED_ODB   := $(TOP)/3_3_detail_place.odb
@@ -155,8 +155,8 @@ top-place:        top-timing
 $(TOP)/1_synth.v: flow-force
 	$(call flow_synth,issoire_l2c,$(TOP_RTL),$(TOP_SDC),$@,,l2c_bank)
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(BANK)/l2c_bank.lef flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/floorplan.tcl,$<,$@,$(TOP_SDC) $(BANK)/l2c_bank.lef,$(TOP_ENV))
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(BANK)/l2c_bank_placed.lef flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/floorplan.tcl,$<,$@,$(TOP_SDC) $(BANK)/l2c_bank_placed.lef,$(TOP_ENV))
 
 $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/scan_replace.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))

@@ -13,7 +13,7 @@ bank-repair:       $(BANK)/4_2_repair.odb
 bank-global-route: $(BANK)/5_1_global_route.odb
 bank-detail-route: $(BANK)/5_2_detail_route.odb
 bank-finish:       $(BANK)/final.odb
-bank-views:        $(BANK)/l2c_bank_routed.lef $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_typ.lib $(BANK)/l2c_bank_fast.lib
+bank-views:        $(BANK)/l2c_bank.lef $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_typ.lib $(BANK)/l2c_bank_fast.lib
 bank-final:        bank-finish bank-views
 
 $(BANK)/4_1_cts.odb: $(BANK_PLACED_ODB) flow-force
@@ -35,14 +35,17 @@ $(BANK)/6_final.odb: $(BANK)/5_2_detail_route.odb flow-force
 $(BANK)/final.odb: $(BANK)/6_final.odb
 	cp $< $@
 
+$(BANK)/final.gds: $(BANK)/final.odb
+	@test -f $@
+
 # ----------------------------------------------------------------------------
 # Views for the top, each timing view in a session of its own
 # ----------------------------------------------------------------------------
 
-# Abstract of the routed partition. Only it blocks Metal2 to Metal4 for the
-# top, so it will replace the placed partition's abstract of flow.mk once the
-# partition routes.
-$(BANK)/l2c_bank_routed.lef: $(BANK)/final.odb flow-force
+# Abstract of the routed partition, for sign-off of the top. The top itself is
+# placed over the placed partition's abstract, whose outline and pins are the
+# same, and blocks the partitions' layers by its own obstructions.
+$(BANK)/l2c_bank.lef: $(BANK)/final.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/views.tcl,$<,$@,$(BANK_SDC),FLOW_VIEW=lef)
 
 $(BANK)/l2c_bank_%.lib: $(BANK)/final.odb flow-force
@@ -54,3 +57,37 @@ $(BANK)/l2c_bank_%.lib: $(BANK)/final.odb flow-force
 bank-route-check: $(BANK)/final.odb
 	$(SIGNOFF) run signoff/l2c_bank.toml --only placement,macros,grid,routing,antenna,timing \
 	  --out $(BUILD)/signoff/route-l2c_bank -j 8
+
+# ----------------------------------------------------------------------------
+# Top level, from the placed top and the routed partition's views
+# ----------------------------------------------------------------------------
+.PHONY: top-cts top-repair top-global-route top-detail-route top-finish top-final
+
+TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
+TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast $(BANK)/l2c_bank_fast.lib"
+
+top-cts:          $(TOP)/4_1_cts.odb
+top-repair:       $(TOP)/4_2_repair.odb
+top-global-route: $(TOP)/5_1_global_route.odb
+top-detail-route: $(TOP)/5_2_detail_route.odb
+top-finish:       $(TOP)/final.odb
+top-final:        top-finish
+
+$(TOP)/4_1_cts.odb: $(TOP_PLACED_ODB) $(TOP_VIEWS) flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/cts.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+
+$(TOP)/4_2_repair.odb: $(TOP)/4_1_cts.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_2_repair.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=global)
+
+$(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=detail)
+
+# The partition's GDS is merged into the top's
+$(TOP)/6_final.odb: $(TOP)/5_2_detail_route.odb $(BANK)/final.gds flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
+
+$(TOP)/final.odb: $(TOP)/6_final.odb
+	cp $< $@

@@ -45,6 +45,7 @@ check_endpoints
 # ----------------------------------------------------------------------------
 save_stage
 write_def $report_dir/final.def
+write_verilog $report_dir/final.v
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -59,6 +60,8 @@ foreach sram $srams {
   lappend lefs $sram_dir/lef/$sram.lef
   lappend gds  $sram_dir/gds/$sram.gds
 }
+lappend lefs {*}[env_list FLOW_EXTRA_LEFS]
+lappend gds  {*}[env_list FLOW_EXTRA_GDS]
 set file [open $platform_dir/sg13g2.lyt]
 set tech [read $file]
 close $file

@@ -29,7 +29,11 @@ estimate_parasitics -placement
 # Both corners are loaded, so each repair sees the other's slack. The
 # margins cover the change from placement estimates to routed parasitics, and
 # hold buffers are capped at 10% of the instances.
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+if {$setup_repair == 1} {
+  repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+} else {
+  repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+}
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
 global_connect

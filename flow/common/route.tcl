@@ -11,12 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
 # Crowding Metal2 slows detailed routing most, so the lower layers give up
-# more of their capacity to the global router. The usual 0.65, 0.5 and 0.15
-# left 2,612 overflows after ten rounds, and 0.4, 0.3 and 0.15 still left 80
-# after fifty, all at the corner of a data macro and the pin column. The
-# upper layers carry those routes over the macro corner with 0.05.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+# more of their capacity to the global router. Metal4 and Metal5 keep more,
+# because at 0.15 the partition overflowed by one track where its pin column
+# meets the datapath band, and Metal5 is the only layer over the macros.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
 
 set report_dir [file dirname $::env(FLOW_OUT)]
@@ -75,13 +74,22 @@ switch $::env(FLOW_ROUTE_STEP) {
     # ------------------------------------------------------------------------
     # Repair on routed parasitics
     # ------------------------------------------------------------------------
+    # repair_design legalizes its own buffers, and one that it put on a route
+    # over a data macro lay more than 100 rows from the nearest free row
     estimate_parasitics -global_routing
-    repair_design -match_cell_footprint
-    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+    if {[catch {repair_design -match_cell_footprint} message]} {
+      utl::warn FLW 43 "repair_design stopped at legalization ($message), legalizing again with a wider search"
+      detailed_placement -max_displacement {1000 200}
+    }
+    if {$setup_repair == 1} {
+      repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+    } else {
+      repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+    }
     repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement {1000 200}
     global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion_repair.rpt
 
     # ------------------------------------------------------------------------

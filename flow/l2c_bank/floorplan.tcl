@@ -70,7 +70,9 @@ set data_width   [um [$data_master getWidth]]
 set data_height  [um [$data_master getHeight]]
 set tag_width    [um [$tag_master getWidth]]
 set tag_height   [um [$tag_master getHeight]]
-set macro_area   [expr {2 * $data_width * $data_height + 2 * $tag_width * $tag_height}]
+# Utilization counts the keep-out ring as taken, so the ring is part of each macro here
+set macro_area   [expr {2 * ($data_width + 2 * $macro_halo) * ($data_height + 2 * $macro_halo) \
+                      + 2 * ($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $macro_halo)}]
 set macro_gap    [expr {2 * $macro_halo}]
 set site_width   0.48
 set row_height   3.78
@@ -197,7 +199,10 @@ foreach group $pin_groups {
   set_io_pin_constraint -pin_names $names -group -order
   lappend pin_list {*}$names
 }
-set_io_pin_constraint -pin_names $pin_list -region right:[expr {$clock_y + 10}]-*
+# The pins stay level with the datapath band. Spread over the whole edge, the
+# nets from the upper pins crossed the data macros, where Metal5 alone is
+# free and the macro grid leaves it no room.
+set_io_pin_constraint -pin_names $pin_list -region right:[expr {$clock_y + 10}]-$pin_region_top
 place_pins -hor_layers $pin_layers -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 foreach bterm [$block getBTerms] {

@@ -7,15 +7,18 @@ set design             l2c_bank
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set target_utilization 0.56
-set utilization_window {0.52 0.60}
-set placement_growth   1.08
-set column_width       200.0
+# The growth is the placed cell area after the tree and repair over the
+# synthesized area with scan flops, measured on the partition
+set target_utilization 0.54
+set utilization_window {0.44 0.56}
+set placement_growth   1.25
+set column_width       240.0
 set core_margin        {7.68 7.56}
 set macro_halo         10.0
 set min_channel        40.0
 set min_band           60.0
 set pin_layers         {Metal3}
+set pin_region_top     560.0
 
 # Die edge of the signal pins, first matching pattern wins
 set pin_sides {
@@ -48,8 +51,11 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.65
+set place_density      0.58
 set scan_band          40.0
+set port_register_margin 12.0
+set port_register_depth  150.0
+set port_register_gap    12.0
 set setup_repair       1
 
 
