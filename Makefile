@@ -17,6 +17,13 @@ include flow/flow.mk
 include flow/route.mk
 
 # ----------------------------------------------------------------------------
+# Own checks beside sign-off: scan shift, reset, restart latency, flat timing,
+# recovery and removal, clock insertion and skew, hold buffers, utilization
+# ----------------------------------------------------------------------------
+include scripts/sim/checks.mk
+include scripts/sta/checks.mk
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 model:
@@ -68,12 +75,25 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Full sign-off of every level, outside CI
+# Full sign-off of every level and the own checks, outside CI
 # ----------------------------------------------------------------------------
-# The top has no stages past placement yet, so its run judges a placed design
-signoff: bank-final top-place
-	$(SIGNOFF) run signoff/l2c_bank.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/issoire_l2c.toml -j $(JOBS)
+OWN_CHECKS = scan-shift reset-sim restart-latency flat-timing recovery-removal \
+             clock-insertion-skew hold-buffer-share utilization
+
+# Every level and check runs even when an earlier one fails, and the target
+# fails at the end if any did.
+signoff: bank-final top-final
+	@failed=0; \
+	for level in l2c_bank issoire_l2c; do \
+	  echo "=== signoff run $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*

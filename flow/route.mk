@@ -5,13 +5,14 @@
 # ----------------------------------------------------------------------------
 # Bank partition
 # ----------------------------------------------------------------------------
-.PHONY: bank-cts bank-repair bank-global-route bank-detail-route bank-finish \
+.PHONY: bank-cts bank-repair bank-global-route bank-detail-route bank-eco bank-finish \
         bank-views bank-final bank-route-check
 
 bank-cts:          $(BANK)/4_1_cts.odb
 bank-repair:       $(BANK)/4_2_repair.odb
 bank-global-route: $(BANK)/5_1_global_route.odb
 bank-detail-route: $(BANK)/5_2_detail_route.odb
+bank-eco:          $(BANK)/5_3_eco.odb
 bank-finish:       $(BANK)/final.odb
 bank-views:        $(BANK)/l2c_bank.lef $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_typ.lib $(BANK)/l2c_bank_fast.lib
 bank-final:        bank-finish bank-views
@@ -28,8 +29,12 @@ $(BANK)/5_1_global_route.odb: $(BANK)/4_2_repair.odb flow-force
 $(BANK)/5_2_detail_route.odb: $(BANK)/5_1_global_route.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/route.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_ROUTE_STEP=detail)
 
+# Hold is repaired again on the extracted wires of the routed partition
+$(BANK)/5_3_eco.odb: $(BANK)/5_2_detail_route.odb flow-force
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV))
+
 # The finish stage also writes final.def and final.gds beside its database.
-$(BANK)/6_final.odb: $(BANK)/5_2_detail_route.odb flow-force
+$(BANK)/6_final.odb: $(BANK)/5_3_eco.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/finish.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/final.odb: $(BANK)/6_final.odb

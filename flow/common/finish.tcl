@@ -71,6 +71,8 @@ foreach lef $lefs {
 }
 regsub {<lef-files>\s*</lef-files>} $tech $entries tech
 regsub {<map-file>[^<]*</map-file>} $tech "<map-file>$platform_dir/sg13g2.map</map-file>" tech
+# Only the listed LEFs are read, since the folder also holds the level's own abstracts
+regsub {<read-lef-with-def>true</read-lef-with-def>} $tech {<read-lef-with-def>false</read-lef-with-def>} tech
 set file [open $report_dir/final.lyt w]
 puts -nonewline $file $tech
 close $file

@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.tcl : hold repair on extracted parasitics of a routed level
+# ============================================================================
+
+source $::env(FLOW_COMMON_DIR)/setup.tcl
+set ::clock_tree_built 1
+open_stage
+
+set block [ord::get_db_block]
+set report_dir [file dirname $::env(FLOW_OUT)]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
+
+proc report_slack {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1]
+      utl::report [format "%-4s %-3s worst slack %7.3f ns" $corner $side [get_property [lindex $path 0] slack]]
+    }
+  }
+  report_tns -digits 3
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+
+# The placement and global-route estimates put the partition's clock tree at
+# 1.5 to 2.4 ns, the extracted wires at 0.84 to 0.93 ns. With the shorter
+# data paths the SRAMs' data inputs, whose hold time is 1.0 ns at the slow
+# corner, missed hold by 0.6 ns, so hold is repaired again here.
+set spef [file rootname $::env(FLOW_OUT)]_routed.spef
+exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
+  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+read_spef $spef
+report_slack
+
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+# ----------------------------------------------------------------------------
+# Repair and incremental route
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+detailed_placement
+global_connect
+
+# Every net of a new or moved cell loses its wires and is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "[dict size $touched] nets routed again"
+# The new routes may crowd the old ones where the cells moved, which the
+# detailed router resolves
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+detailed_route \
+  -output_drc $report_dir/5_3_eco_drc.rpt \
+  -droute_end_iter 40 \
+  -verbose 1
+set markers [regexp -all -line {^violation type} [exec cat $report_dir/5_3_eco_drc.rpt]]
+utl::report "$markers routing markers"
+if {$markers > 0} {
+  utl::warn FLW 44 "$markers routing markers remain, see 5_3_eco_drc.rpt"
+}
+check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+check_supplies
+check_endpoints
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage
+extract_parasitics -ext_model_file $rules
+report_slack

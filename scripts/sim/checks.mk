@@ -1,0 +1,137 @@
+# ============================================================================
+# checks.mk : scan shift, reset and restart latency checks
+# ============================================================================
+
+BUILD        ?= build
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+CHECK_JOBS   ?= 4
+CHECKS_BUILD := $(BUILD)/checks
+
+.PHONY: sim-checks sim-checks-test scan-shift scan-shift-test scan-shift-bank scan-shift-bank-test \
+        scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test
+
+sim-checks: scan-shift reset-sim restart-latency
+
+sim-checks-test: scan-shift-test reset-sim-test restart-latency-test
+
+# A bad case must fail, and for the expected reason.
+#   $(1) check name  $(2) log  $(3) expected reason (extended regular expression)
+define sim_expect_failure
+	@if grep -Eq "^$(1): PASS" $(2); then \
+	  echo "$(1)-test: FAIL the bad case passed"; exit 1; \
+	elif grep -Eq "^$(1): FAIL $(3)" $(2); then \
+	  echo "$(1)-test: PASS bad case failed with: $$(grep -E '^$(1): FAIL' $(2) | cut -d' ' -f3-)"; \
+	else \
+	  echo "$(1)-test: FAIL the bad case did not fail as expected, see $(2)"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain, on gate-level netlists
+# ----------------------------------------------------------------------------
+# SCAN_STAGE=placed takes netlists written from the placed, stitched databases
+# instead of the final ones, while no final netlist exists.
+SCAN_STAGE    ?= final
+SCAN_LEVEL    ?= issoire_l2c
+SCAN_PLACED   := $(CHECKS_BUILD)/scan-netlists
+ifeq ($(SCAN_STAGE),placed)
+SCAN_TOP_V    ?= $(SCAN_PLACED)/issoire_l2c.v
+SCAN_BANK_V   ?= $(SCAN_PLACED)/l2c_bank.v
+else
+SCAN_TOP_V    ?= $(BUILD)/flow/issoire_l2c/final.v
+SCAN_BANK_V   ?= $(BUILD)/flow/l2c_bank/final.v
+endif
+SCAN_TOP_LOG  ?= $(BUILD)/flow/issoire_l2c/3_2_stitch.log
+SCAN_BANK_LOG ?= $(BUILD)/flow/l2c_bank/3_2_stitch.log
+
+# Check of one level against a partition netlist
+#   $(1) level  $(2) partition netlist  $(3) output folder
+scan_top_netlist = $(if $(filter issoire_l2c,$(1)),--top $(SCAN_TOP_V) --log $(SCAN_TOP_LOG),--log $(SCAN_BANK_LOG))
+scan_check = $(PYTHON) scripts/sim/scan_shift.py --level $(1) $(call scan_top_netlist,$(1)) \
+  --bank $(2) --bank-log $(SCAN_BANK_LOG) --threads $(CHECK_JOBS) --out $(3)
+
+# Written again whenever the database is newer. The databases are no
+# prerequisites, so that these targets never start a flow stage.
+#   $(1) level
+define write_placed_netlist
+	@mkdir -p $(SCAN_PLACED)
+	@odb=$(BUILD)/flow/$(1)/3_3_detail_place.odb; out=$(SCAN_PLACED)/$(1).v; \
+	if [ ! -f $$odb ]; then echo "scan-shift: FAIL no $$odb"; exit 1; fi; \
+	if [ ! -f $$out ] || [ $$odb -nt $$out ]; then \
+	  NETLIST_ODB=$$odb NETLIST_OUT=$$out $(OPENROAD) -exit -no_init -threads $(CHECK_JOBS) \
+	    scripts/sim/write_netlist.tcl > $(SCAN_PLACED)/$(1).log 2>&1 || { echo "scan-shift: FAIL netlist of $(1) not written"; rm -f $$out; exit 1; }; \
+	fi; \
+	echo "scan-netlists: $$out from $$odb"
+endef
+
+scan-netlist-l2c_bank:
+	$(call write_placed_netlist,l2c_bank)
+
+scan-netlist-issoire_l2c:
+	$(call write_placed_netlist,issoire_l2c)
+
+scan-netlists: scan-netlist-l2c_bank scan-netlist-issoire_l2c
+
+ifeq ($(SCAN_STAGE),placed)
+SCAN_NEEDS = scan-netlist-l2c_bank $(if $(filter issoire_l2c,$(SCAN_LEVEL)),scan-netlist-issoire_l2c)
+endif
+
+scan-shift: $(SCAN_NEEDS)
+	@$(call scan_check,$(SCAN_LEVEL),$(SCAN_BANK_V),$(CHECKS_BUILD)/scan-shift/$(SCAN_LEVEL))
+
+scan-shift-bank: $(if $(SCAN_NEEDS),scan-netlist-l2c_bank)
+	@$(call scan_check,l2c_bank,$(SCAN_BANK_V),$(CHECKS_BUILD)/scan-shift/l2c_bank)
+
+# One scan link of the partition is cut in a copy of its netlist
+#   $(1) level
+define scan_test
+	@mkdir -p $(CHECKS_BUILD)/scan-shift-test/$(1)
+	@test -f $(SCAN_BANK_V) || { echo "scan-shift-test: FAIL no $(SCAN_BANK_V)"; exit 1; }
+	@sed -f tests/scan/cut_link.sed $(SCAN_BANK_V) > $(CHECKS_BUILD)/scan-shift-test/$(1)/l2c_bank_cut.v
+	@! cmp -s $(SCAN_BANK_V) $(CHECKS_BUILD)/scan-shift-test/$(1)/l2c_bank_cut.v || { echo "scan-shift-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(call scan_check,$(1),$(CHECKS_BUILD)/scan-shift-test/$(1)/l2c_bank_cut.v,$(CHECKS_BUILD)/scan-shift-test/$(1)) \
+	  > $(CHECKS_BUILD)/scan-shift-test/$(1)/check.log 2>&1 || true
+	$(call sim_expect_failure,scan-shift,$(CHECKS_BUILD)/scan-shift-test/$(1)/check.log,chain [0-9]+: pattern not reproduced)
+endef
+
+scan-shift-test: $(SCAN_NEEDS)
+	$(call scan_test,$(SCAN_LEVEL))
+
+scan-shift-bank-test: $(if $(SCAN_NEEDS),scan-netlist-l2c_bank)
+	$(call scan_test,l2c_bank)
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ----------------------------------------------------------------------------
+reset-sim:
+	@$(PYTHON) scripts/sim/reset_sim.py --out $(CHECKS_BUILD)/reset-sim
+
+# The memory-side request valid loses its reset in a copy of the RTL
+RESET_TEST := $(CHECKS_BUILD)/reset-sim-test
+
+reset-sim-test:
+	@rm -rf $(RESET_TEST) && mkdir -p $(RESET_TEST)/rtl
+	@cp rtl/*.sv $(RESET_TEST)/rtl/
+	@sed -i -f tests/reset/drop_reset.sed $(RESET_TEST)/rtl/l2c_mem_port.sv
+	@! cmp -s rtl/l2c_mem_port.sv $(RESET_TEST)/rtl/l2c_mem_port.sv || { echo "reset-sim-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/reset_sim.py --rtl $(RESET_TEST)/rtl --out $(RESET_TEST)/out > $(RESET_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,reset-sim,$(RESET_TEST)/check.log,all: control output unknown after release at cycle [0-9]+:.* mem_req_valid)
+
+# ----------------------------------------------------------------------------
+# Restart latency of a stopped bank at the tag macro pins
+# ----------------------------------------------------------------------------
+restart-latency:
+	@$(PYTHON) scripts/sim/restart_latency.py --threads $(CHECK_JOBS) --out $(CHECKS_BUILD)/restart-latency
+
+# The bank clock gate enables rise two bank cycles late in a copy of the RTL
+RESTART_TEST := $(CHECKS_BUILD)/restart-latency-test
+
+restart-latency-test:
+	@rm -rf $(RESTART_TEST) && mkdir -p $(RESTART_TEST)/rtl
+	@cp rtl/*.sv $(RESTART_TEST)/rtl/
+	@sed -i -f tests/restart/late_enable.sed $(RESTART_TEST)/rtl/l2c_cru.sv
+	@! cmp -s rtl/l2c_cru.sv $(RESTART_TEST)/rtl/l2c_cru.sv || { echo "restart-latency-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/restart_latency.py --rtl $(RESTART_TEST)/rtl --threads $(CHECK_JOBS) \
+	  --out $(RESTART_TEST)/out > $(RESTART_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,restart-latency,$(RESTART_TEST)/check.log,bank [0-3] (rise|fall) phase.*(no tag read within|first tag read after))

@@ -1,0 +1,285 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top with its partitions
+# ============================================================================
+
+set mode      $::env(STA_MODE)
+set corner    $::env(STA_CORNER)
+set top       $::env(STA_TOP)
+set partition $::env(STA_PARTITION)
+set out_dir   $::env(STA_OUT)
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams        {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+file mkdir $out_dir
+set results [open $out_dir/$mode.$corner.txt w]
+
+# Every figure goes to the results file as one line of key=value fields.
+proc result {kind args} {
+  puts $::results "$kind [join $args { }]"
+  flush $::results
+}
+
+proc ns {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format %.4f $value]
+}
+
+# ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM views stop at -55 C, so their fast view goes with the -40 C cells.
+set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+foreach sram $srams {
+  read_liberty $sram_dir/lib/${sram}_[dict get $sram_views $corner].lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists, linked flat
+# ----------------------------------------------------------------------------
+read_verilog $::env(STA_PARTITION_NETLIST)
+read_verilog $::env(STA_TOP_NETLIST)
+link_design $top
+
+set copies {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] eq $partition} {
+    lappend copies [get_full_name $inst]
+  }
+}
+set leaves [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
+result session mode=$mode corner=$corner top=$top partition=$partition \
+  copies=[llength $copies] cells=$leaves
+foreach copy $copies {
+  set count [llength [get_cells -quiet -filter "is_hierarchical == 0" $copy/*]]
+  result copy name=$copy cells=$count
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics, the partition's once for each copy
+# ----------------------------------------------------------------------------
+proc read_parasitics {level file args} {
+  if {$file eq ""} {
+    result parasitics level=$level file=none
+    return
+  }
+  read_spef {*}$args $file
+  result parasitics level=$level file=$file
+}
+
+read_parasitics $top $::env(STA_TOP_SPEF)
+foreach copy $copies {
+  read_parasitics $copy $::env(STA_PARTITION_SPEF) -path $copy
+}
+
+set annotation [sta::redirect_string_begin]
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+    result annotation unannotated_drivers=$count
+  }
+  if {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+    result annotation partial_drivers=$count
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode, with the clock trees propagated
+# ----------------------------------------------------------------------------
+# A constraint that matches nothing only warns, so the warnings are counted.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc $::env(STA_SDC)
+set messages [sta::redirect_string_end]
+puts $messages
+set unmatched [regexp -all -line {^Warning (349|351|361|363|366|471|472|473):} $messages]
+result constraints sdc=$::env(STA_SDC) unmatched=$unmatched
+
+# ============================================================================
+# Setup and hold by path group
+# ============================================================================
+
+# Recovery and removal have their own group, which is judged further below.
+set skipped {asynchronous unconstrained}
+foreach group [sta::path_group_names] {
+  if {$group in $skipped} {
+    continue
+  }
+  set label [string map {{ } _} $group]
+  foreach {check side} {setup max hold min} {
+    set worst [find_timing_paths -path_group [list $group] -path_delay $side -sort_by_slack \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $worst] == 0} {
+      result group name=$label check=$check endpoints=0
+      continue
+    }
+    # Each search frees the paths of the one before, so the worst path is
+    # read out first.
+    set wns [get_property [lindex $worst 0] slack]
+    set endpoint [get_full_name [get_property [lindex $worst 0] endpoint]]
+    set failing [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+    set tns 0.0
+    foreach path $failing {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    result group name=$label check=$check wns=[ns $wns] tns=[ns $tns] failing=[llength $failing] \
+      worst=$endpoint
+  }
+}
+
+set report $out_dir/$mode.$corner.paths.rpt
+sta::redirect_file_begin $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+sta::redirect_file_end
+
+# ============================================================================
+# Recovery and removal at every asynchronous pin
+# ============================================================================
+
+# A pin held at a constant (a flop without reset, its pin tied high) is no
+# reset endpoint. Slack at the pin is the worst of its checks, so recovery
+# (or the set_max_delay bound that replaces it) on the max side and removal
+# on the min side.
+set tied 0
+set endpoints 0
+set recovery_missing {}
+set removal_missing 0
+set worst [dict create recovery {1e30 none} removal {1e30 none}]
+set failing [dict create recovery 0 removal 0]
+foreach pin [all_registers -async_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied
+    continue
+  }
+  incr endpoints
+  set name [get_full_name $pin]
+  foreach {check property} {recovery slack_max removal slack_min} {
+    set slack [get_property $pin $property]
+    if {abs($slack) > 1e20} {
+      if {$check eq "recovery"} {
+        lappend recovery_missing $name
+      } else {
+        incr removal_missing
+      }
+      continue
+    }
+    if {$slack < 0} {
+      dict incr failing $check
+    }
+    if {$slack < [lindex [dict get $worst $check] 0]} {
+      dict set worst $check [list $slack $name]
+    }
+  }
+}
+result async endpoints=$endpoints tied=$tied \
+  recovery_wns=[ns [lindex [dict get $worst recovery] 0]] recovery_pin=[lindex [dict get $worst recovery] 1] \
+  recovery_failing=[dict get $failing recovery] recovery_unchecked=[llength $recovery_missing] \
+  removal_wns=[ns [lindex [dict get $worst removal] 0]] removal_pin=[lindex [dict get $worst removal] 1] \
+  removal_failing=[dict get $failing removal] removal_unchecked=$removal_missing
+foreach name [lrange $recovery_missing 0 9] {
+  result unchecked pin=$name
+}
+
+set report $out_dir/$mode.$corner.async.rpt
+sta::redirect_file_begin $report
+foreach {check side} {recovery max removal min} {
+  set pin [lindex [dict get $worst $check] 1]
+  if {$pin ne "none"} {
+    report_checks -to [get_pins $pin] -path_delay $side -format full_clock_expanded -digits 3
+  }
+}
+report_check_types -recovery -removal -violators -digits 3
+sta::redirect_file_end
+
+# ============================================================================
+# Clock insertion and skew at the sinks
+# ============================================================================
+
+# A register that divides a clock is the root of the generated clock's tree,
+# not a sink of its master. It is found by walking back from the generated
+# clock's source through single-input cells to a register output.
+set roots {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set pin [get_pins -quiet [get_full_name $source]]
+    for {set step 0} {$step < 8 && [llength $pin] > 0} {incr step} {
+      set inst [get_cells -of_objects $pin]
+      if {[llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]] > 0} {
+        lappend roots [get_full_name $inst]
+        break
+      }
+      set inputs [get_pins -quiet -of_objects $inst -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $inputs] \
+                     -filter "direction == output"]
+      set pin [lindex $drivers 0]
+    }
+  }
+}
+result roots count=[llength $roots] names=[join $roots ,]
+
+# Latency is the arrival less the clock's edge, so a divided clock counts
+# from its master's port. Latches open on the falling edge of GATE_N. Skew is
+# the spread of the late arrivals, so the 5% early derate is not counted in.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set rise_edge [sta::time_sta_ui [$clock time rise]]
+  set fall_edge [sta::time_sta_ui [$clock time fall]]
+  set late {}
+  set early {}
+  set unreached 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_full_name $inst] in $roots || [get_property $inst is_clock_gate]} {
+      continue
+    }
+    if {[get_property $pin lib_pin_name] eq "GATE_N"} {
+      set max [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
+      set min [expr {[get_property $pin arrival_min_fall] - $fall_edge}]
+    } else {
+      set max [expr {[get_property $pin arrival_max_rise] - $rise_edge}]
+      set min [expr {[get_property $pin arrival_min_rise] - $rise_edge}]
+    }
+    if {abs($max) > 1e20 || abs($min) > 1e20} {
+      incr unreached
+      continue
+    }
+    lappend late [list $max [get_full_name $pin]]
+    lappend early [list $min [get_full_name $pin]]
+  }
+  if {[llength $late] == 0} {
+    result clock name=$name sinks=0 unreached=$unreached
+    continue
+  }
+  set late [lsort -real -index 0 $late]
+  set early [lsort -real -index 0 $early]
+  lassign [lindex $late end] insertion latest
+  lassign [lindex $late 0] first earliest
+  lassign [lindex $early 0] insertion_early -
+  result clock name=$name sinks=[llength $late] unreached=$unreached insertion=[ns $insertion] first=[ns $first] \
+    skew=[ns [expr {$insertion - $first}]] early=[ns $insertion_early] latest=$latest earliest=$earliest
+}
+
+set report $out_dir/$mode.$corner.clocks.rpt
+sta::redirect_file_begin $report
+report_clock_properties
+report_clock_latency -digits 3
+sta::redirect_file_end
+
+result end status=complete
+close $results
