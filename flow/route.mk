@@ -81,7 +81,10 @@ top-final:        top-finish
 $(TOP)/4_1_cts.odb: $(TOP_PLACED_ODB) $(TOP_VIEWS) flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/cts.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
-$(TOP)/4_2_repair.odb: $(TOP)/4_1_cts.odb flow-force
+$(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/clock_roots.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+
+$(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_2_repair.odb flow-force

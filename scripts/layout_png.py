@@ -12,6 +12,8 @@ width_px = int(globals().get("width", "900"))
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lef_paths
+# Only the listed LEFs, not every LEF beside the DEF
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold repair on extracted parasitics of a routed level
+# eco.tcl : repair and antennas on extracted parasitics
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/setup.tcl
@@ -39,6 +39,15 @@ exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
 read_spef $spef
 report_slack
 
+# An instance name that ends in a bus index, such as the input diodes'
+# antenna_req_wdata[100], reads as a net in SPEF coupling entries, and the
+# power analysis then rejects the parasitics.
+foreach inst [$block getInsts] {
+  if {[regexp {\]$} [$inst getName]]} {
+    $inst rename [string map {[ _ ] {}} [$inst getName]]
+  }
+}
+
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
@@ -48,6 +57,7 @@ foreach inst [$block getInsts] {
 # Repair and incremental route
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+repair_design -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
@@ -79,16 +89,20 @@ utl::report "[dict size $touched] nets routed again"
 # detailed router resolves
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
+# Antennas are only reported here. Diodes added after this incremental route
+# left the guides congested (DRT-0352), and diodes added and routed in a later
+# session left 320 port nets without connected parasitics.
 detailed_route \
   -output_drc $report_dir/5_3_eco_drc.rpt \
   -droute_end_iter 40 \
   -verbose 1
+
+check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 set markers [regexp -all -line {^violation type} [exec cat $report_dir/5_3_eco_drc.rpt]]
 utl::report "$markers routing markers"
 if {$markers > 0} {
   utl::warn FLW 44 "$markers routing markers remain, see 5_3_eco_drc.rpt"
 }
-check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 check_supplies
 check_endpoints
 

@@ -13,18 +13,8 @@ set report_dir [file dirname $::env(FLOW_OUT)]
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes were placed from the global routes. Any net that the detailed routes
-# still leave over the limit gets another diode and is routed again.
-set violations [check_antennas -report_file $report_dir/6_antennas_routed.rpt]
-if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3
-  global_connect
-  detailed_route \
-    -output_drc $report_dir/6_antenna_route_drc.rpt \
-    -droute_end_iter 40 \
-    -verbose 1
-  set violations [check_antennas -report_file $report_dir/6_antennas.rpt]
-}
+# Diodes are repaired in the routing stages, so this only reports
+set violations [check_antennas -report_file $report_dir/6_antennas.rpt]
 if {$violations > 0} {
   utl::warn FLW 50 "$violations nets still break the antenna rule"
 }

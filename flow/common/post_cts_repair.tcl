@@ -34,7 +34,10 @@ if {$setup_repair == 1} {
 } else {
   repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
 }
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+# Running out of the buffer allowance is reported, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10} message]} {
+  utl::warn FLW 45 "hold repair stopped: $message"
+}
 
 global_connect
 detailed_placement

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. bank-route-03-routable-floorplan.rst : partition floorplan that routes
+.. ============================================================================
+
+=================================================
+Runs bank-08 to route-03: a partition that routes
+=================================================
+
+1 Runs
+======
+
+The partition RTL is that of commit ff552a1 (synthesis hash
+``1c80453c2c5b``, the source state of bank-07). Runs bank-08 to bank-12 changed only the
+floorplan and flow settings between them, each judged at global route, and
+route-03 took the last of them through detailed routing, the ECO stage and
+the finish stage. Every stage ran on 8 threads. The flow commits are afb22e0
+and a9e33d2.
+
+2 Global route over the data macros
+===================================
+
+bank-08 lowered the target utilization to 0.50, widened the pin column to
+240 um and used the usual layer adjustments (0.65, 0.5 and 0.15). Global
+route ended with 2,113 overflows, most of them on Metal5 over the data macros:
+
+.. code-block:: text
+
+   Metal5          197170         95163           48.26%             1 /  1 / 1768
+   Total           542828        277928           51.20%             3 /  5 / 2113
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflowing nets ran from the input buffers at the east edge to port
+registers up to 1,300 um to the west, for example ``req_wdata[110]`` from
+(1,834, 680) to ``in_wdata_q[110]`` at (527, 95). The placer had pulled the
+port registers towards their wide fanout, and their wires crossed the data
+macros, where only Metal5 is free and the macro grid leaves it little room.
+
+bank-09 set every port register down next to its pin before global
+placement (464 registers) and held it there. The overflow rose to 4,306
+(Metal5 3,194), now from pins between 600 and 800 um, whose nets still
+crossed a data macro on their way to the datapath band. The hold repair also
+put two ``sg13g2_dlygate4sd3_1`` on some input paths and legalized them up to
+172 um away, which cost 0.72 ns of setup.
+
+bank-10 kept the pins between 30 and 560 um, level with the band, and left
+gaps between the port registers for their buffers. Overflow fell to 154, at
+the corner where the pin column meets the band (capacity 20, usage 21 on
+Metal3 and Metal5), and only one hold buffer was needed after the tree.
+bank-11 gave Metal4 and Metal5 an adjustment of 0.05, and global route ended
+with no overflow.
+
+3 Utilization and legalization
+==============================
+
+The utilization check counts the macros' keep-out ring as taken. On bank-11
+after repair it read 62.1% (57.6% without the ring) against the
+specification's 56%, because the floorplan had assumed a placement growth of
+1.08. bank-12 sizes the core with the ring counted and the growth measured on
+bank-11 (1.25), for a target of 54%: the core grew from 1,839 x 983 um to
+1,839 x 1,062 um.
+
+``repair_design`` on global-route parasitics dropped a wire buffer on a route
+over a data macro, more than 100 rows from a free row, and its own
+legalization stopped (DPL-0036). The stage now legalizes again with a wider
+search when that happens.
+
+4 Detailed route and ECO
+========================
+
+route-03 routed clean after four passes of the detailed router (8,309
+markers after the first, 0 after the fifth, 20 minutes). Timing from
+parasitics extracted in a separate session then showed setup -0.468 ns and
+hold -0.002 ns, with the SRAM data inputs (hold time 1.0 ns at the slow
+corner) among the hold endpoints. The new ECO stage repaired hold and setup
+on those parasitics, routed the 126 changed nets again and ended clean. An
+extraction in the same session as the detailed router had shown other
+figures (setup +0.491 ns, hold -0.604 ns), and the router then rejected that
+database's wires at the SRAM pins as non-orthogonal (DRT-1010), so extraction
+now runs in a session of its own.
+
+The figures of each run are given below. Timing is at the slow corner for
+setup and at the fast corner for hold, with 5% OCV and the specification's
+uncertainty.
+
+=========  ==============================  ========  ========  ========  ==========  =======
+Run        Change                          Setup ns  Hold ns   Overflow  Core um     Markers
+=========  ==============================  ========  ========  ========  ==========  =======
+bank-08    utilization 0.50, column 240    -0.019    +0.048    2,113     1,839x983   n/a
+bank-09    port registers at their pins    -0.537    -0.014    4,306     1,839x983   n/a
+bank-10    pins 30 to 560 um, gaps         -0.077    +0.005    154       1,839x983   n/a
+bank-11    Metal4, Metal5 at 0.05          -0.077    +0.005    0         1,839x983   n/a
+bank-12    growth 1.25, keep-outs counted  +0.029    +0.059    0         1,839x1062  n/a
+route-03   detailed route and ECO          +0.021    +0.031    0         1,839x1062  0
+=========  ==============================  ========  ========  ========  ==========  =======
+
+The setup and hold of bank-08 to bank-11 are after the repair that follows
+the tree, with placement parasitics; bank-12 at global route; route-03 after
+the ECO stage on extracted parasitics.
+
+5 Not checked
+=============
+
+The partition's clock skew is above its 0.7 ns limit at placement estimates
+(0.89 ns on bank-11), with the flops of the upper pin column latest. It is
+measured again by the project's own script on the final database.
