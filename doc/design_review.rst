@@ -120,3 +120,22 @@ M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access 
       the write-back leaves the buffer after the DMA               the buffer counts.
       write and overwrites it.
 ====  =================================================  ========  ==============================================  ====================================
+
+4 Implementation findings
+=========================
+
+The project's own checks on the RTL and the placed netlists found the items
+below. They are open and are listed in the README.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Finding                                            Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+I1    The crossbar raises a stopped bank's wake as soon  minor     None yet. The specification's 3 bank cycles     restart latency script: 3.0 bank
+      as any requester holds a request for it, up to               are met from the earlier wake with no margin,   cycles at worst from the wake, 1.5
+      three core cycles before its request register                and the specification's derivation of 2 bank    from the request register
+      loads, where section 3 of the specification                  cycles from the register load reads 1.5 in
+      places the wake.                                             the RTL.
+I2    The gate enable of a stopped bank has no timing    minor     None. A wake one bank cycle late loses the      restart latency script, bad case
+      margin: the crossbar holds a request for one bank            request instead of delaying it, so the enable
+      cycle only.                                                  must stay on the core edge that raises it.
+====  =================================================  ========  ==============================================  ====================================

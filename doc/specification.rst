@@ -248,9 +248,12 @@ Inside ``l2c_bank`` the two data macros sit side by side along the north edge,
 R0, with their pins facing south. The two tag macros sit side by side along
 the south edge, MX, with their pins facing north. The datapath lies in the
 band between them, each 64-bit half under its own data macro, with the O-stage
-registers at the macro pins. A column about 200 um wide along the east edge
-holds the partition pins, the port registers, the request queue and the bank
-control.
+registers at the macro pins. A column 240 um wide along the east edge holds
+the port registers, the request queue and the bank control. The partition pins
+lie on that edge between 30 and 560 um from the south edge, level with the
+datapath band, and each port register is placed next to its pin. Spread over
+the whole edge, the upper pins' nets crossed a data macro, where only Metal5
+is free (run record bank-route-03).
 
 6.2 Sizes
 ---------
@@ -273,7 +276,10 @@ between the two macros of a row and ``W_pin`` the width of the pin column, the
 partition is sized as follows:
 
 * width ``W_b = 2 x 784.48 + g + 2h + W_pin``, set by the macro row;
-* core area ``A_core = A_bank / 0.56 + 1,084,246 + A_halo``;
+* core area ``A_core = 1.25 x A_bank / 0.54 + 1,084,246 + A_halo``, where
+  1.25 is the growth from the synthesized area with scan flops to the placed
+  area after the clock tree and repair, measured on run bank-11, and 54%
+  leaves room for the routing stages' buffers under the 56% limit;
 * height ``H_b = A_core / W_b``, which must be at least
   ``626.70 + 64.36 + 4h`` plus the datapath band.
 
@@ -292,9 +298,9 @@ planned (about 63,900 cells of logic and 13,329 flops after synthesis, against
 =============  ===================  ======================================  ==================================
 Level          Outline (estimate)   Basis                                   From synthesis (run)
 =============  ===================  ======================================  ==================================
-l2c_bank       1,810 x 980 um       about 340,000 um2 of cells at 56%       core 1,799 x 1,002 um (bank-06)
-issoire_l2c    4,050 x 2,050 um     column about 380 um wide, c = 30 um     die 4,905 x 2,094 um, column
-                                                                            1,256 um, c = 20.16 um (top-03)
+l2c_bank       1,810 x 980 um       about 340,000 um2 of cells at 56%       core 1,839 x 1,062 um (bank-12)
+issoire_l2c    4,050 x 2,050 um     column about 380 um wide, c = 30 um     core 4,923 x 2,177 um, column
+                                                                            1,213 um, c = 20.16 um (top-05)
 =============  ===================  ======================================  ==================================
 
 6.3 Power grid

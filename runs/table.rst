@@ -15,7 +15,9 @@ parasitics, scan flops, 5% OCV and the specification's uncertainty, or with
 global-route parasitics for the route rows. Hold is the fast corner's worst
 slack, before any hold repair on placement rows and after it on route rows.
 Overflow is the global placer's final density overflow on placement rows and
-the global router's on route rows. DRC is the detailed router's marker count
+the global router's on route rows. Rows marked cut were stopped at global
+route to change the floorplan, and route-03 gives its figures after the ECO
+stage on extracted parasitics (run record bank-route-03). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -37,4 +39,11 @@ route-01    l2c_bank     d6d5523a036a    detail route, cut    0.046     0.0     
 route-02    l2c_bank     08f1827a29a1    detail route, cut    -0.135    -0.190     0.065    0         14k   467,399
 top-04      issoire_l2c  ff5e151121ca    detailed placement   -3.073    -9579.4    0.154    0.10      n/a   1,396,936
 bank-07     l2c_bank     1c80453c2c5b    detailed placement   -0.345    -0.773     -0.230   0.10      n/a   366,558
+bank-08     l2c_bank     1c80453c2c5b    global route, cut    -0.019    n/a        +0.048   2,113     n/a   n/a
+bank-09     l2c_bank     1c80453c2c5b    global route, cut    -0.537    -4.940     -0.014   4,306     n/a   n/a
+bank-10     l2c_bank     1c80453c2c5b    global route, cut    -0.077    n/a        +0.005   154       n/a   n/a
+bank-11     l2c_bank     1c80453c2c5b    global route, cut    -0.077    n/a        +0.005   0         n/a   n/a
+bank-12     l2c_bank     1c80453c2c5b    global route         +0.029    0.0        +0.059   0         n/a   n/a
+route-03    l2c_bank     1c80453c2c5b    GDS and views        +0.021    0.0        +0.031   0         0     n/a
+top-05      issoire_l2c  3a30f2862779    detailed placement   -2.833    -7570.9    n/a      0.10      n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -63,16 +63,21 @@ foreach inst $cells {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The free area leaves out each macro with its keep-out ring
 set macro_area 0.0
 foreach inst $macros {
   set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+  set x1 [expr {max([um [$box xMin]] - $macro_halo, [um [$core xMin]])}]
+  set y1 [expr {max([um [$box yMin]] - $macro_halo, [um [$core yMin]])}]
+  set x2 [expr {min([um [$box xMax]] + $macro_halo, [um [$core xMax]])}]
+  set y2 [expr {min([um [$box yMax]] + $macro_halo, [um [$core yMax]])}]
+  set macro_area [expr {$macro_area + ($x2 - $x1) * ($y2 - $y1)}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 lassign $utilization_window low high
 verdict utilization [expr {$utilization < $low || $utilization > $high}] \
-  "[format %.3f $utilization] of the free core area, window $low to $high"
+  "[format %.3f $utilization] of the core less the macros and their keep-outs, window $low to $high"
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, fixed, inside the core, keep-out

@@ -30,13 +30,15 @@ proc report_slack {} {
 # ----------------------------------------------------------------------------
 
 # The placement and global-route estimates put the partition's clock tree at
-# 1.5 to 2.4 ns, the extracted wires at 0.84 to 0.93 ns. With the shorter
+# 1.5 to 2.4 ns, the extracted wires at 0.84 to 0.93 ns. The slow and fast
+# corners read the extraction with 12% more and less capacitance. With the shorter
 # data paths the SRAMs' data inputs, whose hold time is 1.0 ns at the slow
 # corner, missed hold by 0.6 ns, so hold is repaired again here.
 set spef [file rootname $::env(FLOW_OUT)]_routed.spef
 exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
   openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-read_spef $spef
+read_spef -corner slow [file rootname $spef]_slow.spef
+read_spef -corner fast [file rootname $spef]_fast.spef
 report_slack
 
 # An instance name that ends in a bus index, such as the input diodes'
@@ -56,8 +58,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair and incremental route
 # ----------------------------------------------------------------------------
+# The scan enable is released for the electrical repair, as after the tree
 global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0

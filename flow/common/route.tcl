@@ -69,7 +69,13 @@ switch $::env(FLOW_ROUTE_STEP) {
     # ------------------------------------------------------------------------
     # Global route
     # ------------------------------------------------------------------------
-    global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -verbose
+    # A level may go on to detailed routing with overflow left, when its
+    # environment says so, and the detailed router's markers then tell
+    set congestion {}
+    if {[info exists ::env(FLOW_ALLOW_CONGESTION)]} {
+      set congestion [list -allow_congestion -congestion_iterations $::env(FLOW_ALLOW_CONGESTION)]
+    }
+    global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -verbose {*}$congestion
 
     # ------------------------------------------------------------------------
     # Repair on routed parasitics
@@ -116,7 +122,7 @@ switch $::env(FLOW_ROUTE_STEP) {
     # A run that has not converged by the 40th pass is stopped and reported.
     detailed_route \
       -output_drc $report_dir/${stage}_drc.rpt \
-      -droute_end_iter 40 \
+      -droute_end_iter [expr {[info exists ::env(FLOW_DROUTE_ITER)] ? $::env(FLOW_DROUTE_ITER) : 40}] \
       -verbose 1
     set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
     utl::report "$markers routing markers"
