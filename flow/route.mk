@@ -14,7 +14,8 @@ bank-global-route: $(BANK)/5_1_global_route.odb
 bank-detail-route: $(BANK)/5_2_detail_route.odb
 bank-eco:          $(BANK)/5_3_eco.odb
 bank-finish:       $(BANK)/final.odb
-bank-views:        $(BANK)/l2c_bank.lef $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_typ.lib $(BANK)/l2c_bank_fast.lib
+bank-views:        $(BANK)/l2c_bank.lef $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_typ.lib $(BANK)/l2c_bank_fast.lib \
+                   $(BANK)/l2c_bank.spef
 bank-final:        bank-finish bank-views
 
 $(BANK)/4_1_cts.odb: $(BANK_PLACED_ODB) flow-force
@@ -56,6 +57,10 @@ $(BANK)/l2c_bank.lef: $(BANK)/final.odb flow-force
 $(BANK)/l2c_bank_%.lib: $(BANK)/final.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/views.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_VIEW=$*)
 
+# Parasitics of the routed partition, nominal and for the slow and fast corners
+$(BANK)/l2c_bank.spef: $(BANK)/final.odb flow/common/extract.tcl
+	FLOW_IN=$< FLOW_SPEF=$@ $(OPENROAD) -exit -no_init -threads 8 flow/common/extract.tcl > $(BANK)/l2c_bank_spef.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Layout and timing checks of the routed partition
 # ----------------------------------------------------------------------------
@@ -69,7 +74,10 @@ bank-route-check: $(BANK)/final.odb
 .PHONY: top-cts top-repair top-global-route top-detail-route top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
-TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast $(BANK)/l2c_bank_fast.lib"
+# The top goes on to detailed routing after ten rounds of overflow removal,
+# and its detailed router stops after 20 passes, so that a run ends in hours
+TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast $(BANK)/l2c_bank_fast.lib" \
+                FLOW_ALLOW_CONGESTION=10 FLOW_DROUTE_ITER=20
 
 top-cts:          $(TOP)/4_1_cts.odb
 top-repair:       $(TOP)/4_2_repair.odb

@@ -97,9 +97,60 @@ The setup and hold of bank-08 to bank-11 are after the repair that follows
 the tree, with placement parasitics; bank-12 at global route; route-03 after
 the ECO stage on extracted parasitics.
 
-5 Not checked
+5 Sign-off of the partition
+===========================
+
+The first finish stage repaired antennas and routed again in a session of
+its own. Sign-off on that database found 320 port nets without connected
+parasitics, although LVS passed:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 320 of 23673 loaded nets have no or partial parasitics
+   (unrouted or open?): ctl_way_alloc[0], ctl_way_alloc[1], ...
+
+The same nets were whole in the ECO stage's database, so antenna repair left
+the finish stage, which now only reports; that database is route-03. The
+power analysis had also rejected the parasitics, because the input diodes'
+names (``antenna_req_wdata[100]``) read as nets in SPEF coupling entries, and
+the ECO stage now renames them. Sign-off on route-03 read setup -0.759 ns at
+the slow corner, where it takes the capacitance 12% above the kit's nominal
+rules. The ECO stage was changed to read the extraction scaled the same way,
+and its run on that basis is route-04. The sign-off run of route-04
+(``signoff run --record``) gave the verdict below. DRC, LVS, IR drop, the
+bench on the netlist, equivalence, and hold and setup in every other mode and
+corner passed.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.12918 ns (at least 0), req_wdata[81] to
+   in_wdata_q[81]$_DFF_PN0_/D; 9 of 7379 endpoints miss, by 0.2781 ns in all
+   fail nets: 22 nets break an antenna rule: net537 on Metal3 at wire536/A (ratio 274.57, ...
+   SIGNOFF FAIL l2c_bank (not signed off): 25 passed; failed: antenna, slack,
+   electrical, record
+
+The three sign-off runs compare as follows.
+
+=====================================  ==============  ==============  ==============
+Figure                                 First finish    route-03        route-04
+=====================================  ==============  ==============  ==============
+Setup, slow corner (ns)                -0.683          -0.759          -0.129
+Setup endpoints missing                72              67              9
+Nets with partial parasitics           320             0               0
+Antenna nets over the ratio            0               19              22
+Capacitance misses, slow corner        50              39              36
+Slew misses, slow corner               44              18              2
+DRC, LVS                               not run, pass   pass, pass      pass, pass
+=====================================  ==============  ==============  ==============
+
+The record check failed on route-04 only because its pending row was still
+listed; the run wrote ``runs/signoff.csv``.
+
+6 Not checked
 =============
 
-The partition's clock skew is above its 0.7 ns limit at placement estimates
+The partition's clock skew was above its 0.7 ns limit at placement estimates
 (0.89 ns on bank-11), with the flops of the upper pin column latest. It is
-measured again by the project's own script on the final database.
+measured by the project's own flat timing script only once the top is
+routed. The antenna, capacitance and fanout misses of route-04 are not yet
+repaired.

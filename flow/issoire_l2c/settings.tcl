@@ -61,7 +61,10 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.65
+# The column holds 1.37 mm2 of cells in 2.69 mm2, and at a density of 0.65
+# the placer packed them into a block that left 12,395 overflows after ten
+# rounds of global routing (run top-06)
+set place_density      0.55
 set scan_band          40.0
 
 # Full setup repair at placement made no pass in 17 minutes on the top's 5285

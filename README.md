@@ -9,43 +9,57 @@ top holds the L1 ports and miss pipeline, the write-merge buffer, the crossbar w
 to the divided and gated bank clocks, the memory-side port, the DMA port, the configuration port and the
 clock and reset unit.
 
-![l2c_bank after detailed placement](runs/img/l2c_bank_placed.png)
+![l2c_bank after routing](runs/img/l2c_bank_routed.png)
 
-The picture shows `l2c_bank` after detailed placement (run bank-07, commit bdbe390): the data macros
-along the north edge, the tag macros along the south edge, the datapath band between them, and the
-column of port registers, queue and control along the east edge, where every partition pin lies.
+The picture shows `l2c_bank` after routing and fill (run route-04, flow of commit 21a6963): the data
+macros along the north edge, the tag macros along the south edge, the datapath band between them, and
+the column of port registers, queue and control along the east edge. The partition pins lie on that
+edge between 30 and 560 um, level with the band, and each port register sits next to its pin.
 
-**Status: not signed off.** Both levels are at full size and placed. The partition has had a first
-clock tree and route; the top has not. The sign-off command has not run in full on either level, and
-the top misses its core clock by far at placement. Every known miss is listed in `signoff/pending`.
+![issoire_l2c after detailed placement](runs/img/issoire_l2c_placed.png)
+
+The second picture shows `issoire_l2c` after detailed placement (run top-05): the four partitions with
+their pin edges facing the central column of the top's own logic.
+
+**Status: not signed off.** The partition is routed to GDS with its LEF, Liberty (slow, typical, fast),
+netlist and SPEF, and `signoff run` has run on it in full: 25 checks pass, among them DRC, LVS, IR drop,
+the bench on the netlist and equivalence, and it fails on 22 antenna nets, setup -0.129 ns on 9 input
+ports and the capacitance and fanout limits (run route-04). The top is placed and has its clock trees
+and repair; its routing was still running when this was written, and `signoff run` has not run on it in
+full. Every known miss is listed in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it. Figures that rest on the SRAMs' Liberty models are estimates.
+produced it. Figures that rest on the SRAMs' Liberty models are estimates. Timing is at the slow corner
+for setup and the fast corner for hold, with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
-| Partition bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
+| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-04 sign-off, 21a6963 | met |
 | Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.2% | CI run of ff552a1 | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
 | Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | route-04 sign-off, 21a6963 | met |
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | not measured at the pins; a stopped-bank hit takes 16 core cycles | bench stopped_bank, ff552a1 | open |
+| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
+| No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
+| Scan shift through all 12 chains | every bit | 1,761 x 8, 6,220, 6,221, 106 and 788 flops, all pass | `make scan-shift SCAN_STAGE=placed`, placed netlists of top-05 and bank-12 | met on the placed netlists |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
-| Partition setup at placement, slow corner | WNS within -0.57 ns | -0.345 ns (TNS -0.77 ns, output port registers far from their pins) | bank-07, bdbe390 | met |
-| Top core_clk setup at placement, slow corner | WNS within -0.29 ns | -3.07 ns (dma_clk -2.34, bank clocks +4.6, cfg_clk +1.58) | top-04, RTL of 448db0b | missed |
-| Partition utilization | 56% | 56.4% of the free core area, core 1,799 x 964 um | bank-07, bdbe390 | met |
-| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,249 cells (16,674 without buffers) at queue depth 2 | bank-synth-depth, 6aea7b6 | over plan by 20% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | about 63,900 cells of logic (132,049 with 68,197 synthesis buffers), 13,329 flops | top-04, RTL of 448db0b | missed |
-| Partition clock latency, skew | 5.1 ns, 0.7 ns | 1.45 to 1.71 ns inside the partition at global route (plus about 1.7 ns in the top) | route-02, before 813ffe0 | estimate |
-| Partition hold buffers | at most 10% of cell area | 396 buffers, 1.4% | route-02, before 813ffe0 | estimate |
-| Partition setup and hold after routing | no negative slack | global route only: setup -0.135 ns, hold +0.065 ns; detailed routing does not converge | route-02 | open |
-| Top clock trees, routing, both modes and corners after routing | no negative slack | not run | | open |
-| Skew and insertion at the top, IR drop, recovery and removal, restart latency script | specification | not run | | open |
-| DRC and LVS, both levels | clean | not run (no GDS) | | open |
+| Partition setup and hold after routing | no negative slack | setup -0.129 ns (9 input ports), hold +0.031 ns | route-04 sign-off | missed |
+| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 22 antenna nets; 36 capacitance, 2 slew and 4 fanout misses | route-04 sign-off | missed |
+| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-04 sign-off | met |
+| Partition utilization | 56% | 51.6% of the core less the macros and keep-outs | route-04, `scripts/sta` utilization | met |
+| Partition hold buffers | at most 10% of cell area | 2.22% (576 buffers) | route-04, `scripts/sta` hold-buffer-share | met |
+| Top core_clk setup at placement | WNS within -0.29 ns | -2.83 ns (dma_clk -2.15) | top-05 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -4.57 ns, hold -0.016 ns after 7,003 hold buffers | top-06, placement parasitics | missed |
+| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-04 sign-off | over plan by 22% |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | about 63,900 cells of logic, 13,329 flops | top-04, RTL of 448db0b | missed |
+| Top routing, GDS and sign-off, flat timing, skew and insertion, recovery and removal | specification | not finished | | open |
 
 ## Known weaknesses
 
@@ -72,9 +86,24 @@ no run hides them.
 - Mutants that survive the top bench: `rsp_last` of an L1 port without reset (its value while no
   response is valid is not specified), two address bits of the snooped line that are always 0 inside
   the SRAM window, and the configuration slave's `~ack`, which the ports cannot reach.
-- The partition's tree is balanced, so its port registers are not clocked early as the clock latency
-  budget plans. The `bank_clk` pin stands 0.4 um outside the partition's die edge.
-- No RTL freeze is declared yet.
+- The partition's tree is built by the stock tree builder, so its port registers are not on an early
+  branch as the clock latency budget plans. At placement estimates its register arrivals spread over
+  0.89 ns against the 0.7 ns skew limit (bank-11); the figure on extracted wires comes from flat timing,
+  which needs the routed top.
+- The top's clock tree is the stock one apart from the divider, which is hung on the core_clk root
+  buffer after the tree is built. The stop gates and multiplexers are not fenced at the die centre, and
+  the crossing registers are not clocked late, so hold at the crossings is met by 7,003 hold buffers,
+  6.97% of the top's cell area against the limit of 10% (top-06).
+- The top's column was placed at a density of 0.65, which packed its cells and left 12,395 overflows
+  after ten rounds of global routing (top-06). The flow now places it at 0.55 (run top-07).
+- `repair_timing` strings dozens of single-load buffers on some top paths (50 in series on one
+  core_clk path of top-05); removing them without other changes made the worst path worse.
+- The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
+  than the specification places it (design review I1). The restart latency meets the limit with no
+  margin.
+- Icarus cannot read the RTL as written (variable indices in `always_comb` of `l2c_l1_beats.sv` and
+  `l2c_wmb.sv`, an implicit cast in `l2c_dma_snoop.sv`), so the four-state reset simulation runs on the
+  RTL as elaborated by Yosys, which spreads unknowns more pessimistically than the RTL.
 
 ## Sign-off
 
@@ -82,8 +111,20 @@ The project's sign-off is the `signoff` command installed on the machine; only i
 counts as signed off. Each level has its configuration in `signoff/` (`l2c_bank.toml`,
 `issoire_l2c.toml`), which includes the locked limits of the specification (`*.limits.toml`, never
 edited here). Every known miss stands in `signoff/pending` with its figure or reason. The project's own
-scripts cover only what the command does not measure; of those, only the floorplan and scan target check
-(`scripts/check_floorplan.tcl`) exists so far.
+scripts cover only what the command does not measure, and each has a bad case that is seen to fail:
+
+| Target | Script | Checks |
+|---|---|---|
+| `scan-shift` | `scripts/sim/scan_shift.py` | shift through all 12 chains on the gate-level netlists (Verilator, cells from Liberty), lengths against the netlist |
+| `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
+| `restart-latency` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins |
+| `flat-timing`, `recovery-removal`, `clock-insertion-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock |
+| `hold-buffer-share`, `utilization` | `scripts/sta/layout_figures.tcl` | hold-buffer area per level against 10%; partition utilization against 56% |
+| `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition |
+
+`make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
+flat checks read the netlists and SPEF of the two sign-off runs, so they have not run on the design yet:
+the top has no final database.
 
 ## Using the repository
 
@@ -102,9 +143,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition, after a bad case that must fail |
 
 Other targets: `make bank-place` and `make top-place` (synthesis to detailed placement and the
-slow-corner timing report of each level), `make bank-route` (clock tree, repair and routing of the
-partition), `make model` (the Murphi protocol models, outside CI), `make signoff` (not yet complete: the
-top has no routing stages).
+slow-corner timing report of each level), `make bank-final` (clock tree, repair, routing, ECO, fill, GDS
+and the views of the partition), `make top-final` (the top's clock tree, repair, routing, fill and GDS
+over the partition's views), `make model` (the Murphi protocol models, outside CI) and `make signoff`.
+Each flow stage is run again only when the content of its inputs changes.
 
 ## Documents
 
