@@ -6,7 +6,7 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all ci lock model sim-top sim-bank early signoff clean
+.PHONY: all ci lock model sim-top sim-bank early signoff clean own-check-tests
 
 all: place
 
@@ -55,7 +55,15 @@ early: early-bank early-top
 # CI: function checks, partition flow to global placement, early checks,
 # floorplan and scan targets
 # ----------------------------------------------------------------------------
-CI_STEPS = lock function-bank function-top bank-global-place early-bank early-top check-floorplan
+CI_STEPS = lock function-bank function-top bank-global-place early-bank early-top check-floorplan \
+           own-check-tests
+
+# The bad case of every own check, each of which must fail. The scan check's
+# runs on the placed partition, which check-floorplan builds.
+own-check-tests:
+	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
+	  recovery-removal-test clock-insertion-skew-test hold-buffer-share-test utilization-test
+	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:
 	$(SIGNOFF) lock

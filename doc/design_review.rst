@@ -36,12 +36,14 @@ R4    With a queue depth of 2, a request credit comes    serious   A landing buf
 R5    Eight back-to-back L1D misses take 8 x 16 core     serious   The miss pipeline accepts a miss every two      miss_storm (acceptance of a hit
       cycles on one 64-bit port, so a miss cost of two             core cycles once full, and each port returns a  stream)
       cycles cannot be seen at the port.                           line in 16 core cycles.
-R6    Bank port registers at 3.2 ns or later against     serious   The divider takes its clock early from the      not yet covered (clock tree stage
-      core registers at 2.7 ns need about 1,400 delay              trunk, partition port registers are clocked     not run)
-      cells on the request buses.                                  early and crossing registers late, within 0.3
-                                                                   ns.
-R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    not yet covered (sign-off timing not
-      for removal.                                                 delays on scan_clk.                             run)
+R6    Bank port registers at 3.2 ns or later against     serious   The divider takes its clock early from the      partly: the top's clock roots stage
+      core registers at 2.7 ns need about 1,400 delay              trunk, partition port registers are clocked     (top-06) hangs the divider on the
+      cells on the request buses.                                  early and crossing registers late, within 0.3   root buffer; port registers and
+                                                                   ns.                                             crossing registers are not placed on
+                                                                                                                   their branches, and 7,003 hold
+                                                                                                                   buffers remain (top-06)
+R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    partition: sign-off timing of both
+      for removal.                                                 delays on scan_clk.                             modes (route-04); top: not yet run
 R8    A crossbar register loaded on a core edge that is  minor     The miss entry and the crossbar request         hit_latency (hit_latency_cycles,
       also a bank edge makes the worst hit exactly 16              register load in one cycle, giving 14 to 15     both phases): 16 since the timing
       cycles.                                                      cycles. Registers added for timing at the top   registers were added, no margin left

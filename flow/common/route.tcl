@@ -96,7 +96,8 @@ switch $::env(FLOW_ROUTE_STEP) {
 
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion_repair.rpt \
+      {*}[lrange $congestion 0 0]
 
     # ------------------------------------------------------------------------
     # Antenna repair on the global routes

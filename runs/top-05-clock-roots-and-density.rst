@@ -1,0 +1,77 @@
+.. ============================================================================
+.. top-05-clock-roots-and-density.rst : top clock roots and column density
+.. ============================================================================
+
+=====================================================
+Runs top-05 to top-07: clock roots and column density
+=====================================================
+
+1 Runs
+======
+
+The top RTL is that of commit ff552a1 (synthesis hash ``3a30f2862779``),
+placed over the abstract of the partition of bank-12 (core 4,923 x 2,177 um,
+column 1,213 um). top-05 is its placement, top-06 took it through the clock
+tree, the new clock roots stage, repair and global routing, and top-07 places
+it again at a lower density. Every stage ran on 8 threads. The clock tree of
+top-06 was built over the partition's views of the first ECO pass (route-03),
+not those of route-04.
+
+2 Placement
+===========
+
+top-05 repaired only the worst path of each group and ended at core_clk
+-2.833 ns (TNS -7,571 ns) and dma_clk -2.151 ns. Its worst path is dominated
+by 48 single-load ``rebuffer`` cells that the repair strung in series on one
+side path:
+
+.. code-block:: text
+
+   0.360    0.360 ^ u_wmb.valid_q[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+   0.145    0.857 ^ rebuffer12614/X (sg13g2_buf_1)
+   ...
+   0.110    6.928 ^ rebuffer12513/X (sg13g2_buf_1)
+   0.098    8.026 ^ u_wmb.out_snooped_q$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+Removing the 144 single-load ``rebuffer`` cells of the database without any
+other change took the worst slack from -2.833 to -3.347 ns on another path,
+so they were left in place.
+
+3 Clock roots
+=============
+
+On the stock tree the divider of the bank clocks hung on a leaf of core_clk
+about 2 ns from the port, so the bank clocks reached the partition pins at
+up to 3.1 ns, and every crossing into a partition missed hold by up to
+2.9 ns at the fast corner:
+
+.. code-block:: text
+
+   u_bank0/req_wdata[65] (l2c_bank)        4.085    1.231   -2.855 (VIOLATED)
+
+The repair then reached its buffer limit (RSZ-0060, 8,285 hold buffers). The
+new clock roots stage hangs the divider's clock pin on the net of the
+core_clk root buffer after the tree is built, as the specification's clock
+latency budget asks. The bank clocks' source latency fell from 1.37 to
+3.09 ns to 1.13 to 2.06 ns, and the repair ended with 7,003 hold buffers
+(6.97% of the cell area), setup -4.572 ns and hold -0.016 ns at placement
+parasitics.
+
+4 Global route and density
+==========================
+
+Global routing of top-06 had not removed its overflow after 25 of 50 rounds
+(half an hour), and a copy with ten rounds allowed ended with 12,395 overflows,
+most of them on Metal2 and Metal4 in the column:
+
+.. code-block:: text
+
+   Metal2          246765        165872           67.22%             1 /  5 / 3948
+   Metal4          714168        431440           60.41%             1 /  7 / 5686
+   Total          2267024       1206083           53.20%            13 / 15 / 12395
+
+The placement picture shows the cause. At a target density of 0.65 the
+placer packed the column's 1.37 mm2 of cells into a block and left its
+corners empty, while 0.52 would fill the column. top-07 places it at 0.55,
+and the top now goes on to detailed routing after ten rounds of overflow
+removal, with its detailed router limited to 20 passes.

@@ -96,7 +96,7 @@ no run hides them.
   6.97% of the top's cell area against the limit of 10% (top-06).
 - The top's column was placed at a density of 0.65, which packed its cells and left 12,395 overflows
   after ten rounds of global routing (top-06). The flow now places it at 0.55 (run top-07).
-- `repair_timing` strings dozens of single-load buffers on some top paths (50 in series on one
+- `repair_timing` strings dozens of single-load buffers on some top paths (48 in series on one
   core_clk path of top-05); removing them without other changes made the worst path worse.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
   than the specification places it (design review I1). The restart latency meets the limit with no
@@ -141,6 +141,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 | `bank-global-place` | the partition from synthesis through global placement; the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `early-bank`, `early-top` | `signoff run --early` on the placed partition and on the synthesized top |
 | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition, after a bad case that must fail |
+| `own-check-tests` | the bad case of every own check below, each of which must fail for its expected reason (the scan check on the placed partition) |
 
 Other targets: `make bank-place` and `make top-place` (synthesis to detailed placement and the
 slow-corner timing report of each level), `make bank-final` (clock tree, repair, routing, ECO, fill, GDS
