@@ -34,8 +34,12 @@ $(BANK)/5_2_detail_route.odb: $(BANK)/5_1_global_route.odb flow-force
 $(BANK)/5_3_eco.odb: $(BANK)/5_2_detail_route.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV))
 
+# A second pass repairs what the first pass's new buffers and routes left
+$(BANK)/5_4_eco.odb: $(BANK)/5_3_eco.odb flow-force
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV))
+
 # The finish stage also writes final.def and final.gds beside its database.
-$(BANK)/6_final.odb: $(BANK)/5_3_eco.odb flow-force
+$(BANK)/6_final.odb: $(BANK)/5_4_eco.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/finish.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/final.odb: $(BANK)/6_final.odb

@@ -8,6 +8,7 @@ open_stage
 
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(FLOW_OUT)]
+set stage      [file rootname [file tail $::env(FLOW_OUT)]]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -63,6 +64,72 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -match_cell_footprint
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Nets that repair_design leaves over the fanout limit of 8, such as a tag
+# macro's ten bit-mask pins on one net, are split in two
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads] > 8} {
+    set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    insert_buffer -net [$net getName] -load_pins [get_pins $half] -buffer_cell sg13g2_buf_4 \
+      -buffer_name fanout_split_buffer -net_name fanout_split_net
+  }
+}
+
+# A leaf of the clock tree that took an SRAM clock pin beside eight sinks
+# loses the tree builder's dummy load
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]] && [llength [$net getITerms]] > 9} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# The SRAMs' data outputs allow 64 fF at the typical and fast corners, which
+# the flow does not load, so each output with a long net gets a buffer just
+# below its pin
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $srams} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] - load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < 150 * $dbu} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set below [expr {[[$inst getBBox] yMin] < [[$block getCoreArea] yMin] + 100 * $dbu ? 15 : -15}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $below}]] \
+      -buffer_name sram_out_buffer -net_name sram_out_net
+  }
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
@@ -92,21 +159,21 @@ dict for {name net} $touched {
 utl::report "[dict size $touched] nets routed again"
 # The new routes may crowd the old ones where the cells moved, which the
 # detailed router resolves
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
 
 # Antennas are only reported here. Diodes added after this incremental route
 # left the guides congested (DRT-0352), and diodes added and routed in a later
 # session left 320 port nets without connected parasitics.
 detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
+  -output_drc $report_dir/${stage}_drc.rpt \
   -droute_end_iter 40 \
   -verbose 1
 
-check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
-set markers [regexp -all -line {^violation type} [exec cat $report_dir/5_3_eco_drc.rpt]]
+check_antennas -report_file $report_dir/${stage}_antennas.rpt
+set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
 utl::report "$markers routing markers"
 if {$markers > 0} {
-  utl::warn FLW 44 "$markers routing markers remain, see 5_3_eco_drc.rpt"
+  utl::warn FLW 44 "$markers routing markers remain, see ${stage}_drc.rpt"
 }
 check_supplies
 check_endpoints
