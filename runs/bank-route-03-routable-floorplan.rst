@@ -146,11 +146,34 @@ DRC, LVS                               not run, pass   pass, pass      pass, pas
 The record check failed on route-04 only because its pending row was still
 listed; the run wrote ``runs/signoff.csv``.
 
+route-05 adds a second ECO pass and three repairs that ``repair_design`` did
+not make: it splits nets over the fanout limit (a tag macro's ten bit-mask
+pins on one buffer), buffers each SRAM data output whose net spans more than
+150 um (the SRAMs allow 64 fF at the typical and fast corners, which the flow
+does not load), and removes the tree builder's dummy load from a clock leaf
+that took an SRAM clock pin beside eight sinks. The inserted buffers first
+shared their names with their nets, which stopped Yosys on the netlist
+(``Failed to detect width for identifier \sram_out5906``), and now have names
+of their own. Sign-off on route-05 against route-04:
+
+=====================================  ==============  ==============
+Figure                                 route-04        route-05
+=====================================  ==============  ==============
+Setup, slow corner (ns)                -0.129          -0.013
+Setup endpoints missing                9               3
+Capacitance misses, slow corner        36              11
+Slew misses, slow corner               2               2
+Fanout misses                          4               0
+Antenna nets over the ratio            22              20
+=====================================  ==============  ==============
+
 6 Not checked
 =============
 
 The partition's clock skew was above its 0.7 ns limit at placement estimates
 (0.89 ns on bank-11), with the flops of the upper pin column latest. It is
 measured by the project's own flat timing script only once the top is
-routed. The antenna, capacitance and fanout misses of route-04 are not yet
-repaired.
+routed. route-05 still misses on 20 antenna nets, 11 capacitance and 2 slew
+limits and setup on 3 input ports; the ECO stage adds no diodes, and
+``repair_design`` runs there on wire-load estimates (EST-0027), so it does
+not see the routed capacitance of the nets that its own buffers drive.

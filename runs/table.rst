@@ -17,8 +17,10 @@ slack, before any hold repair on placement rows and after it on route rows.
 Overflow is the global placer's final density overflow on placement rows and
 the global router's on route rows. Rows marked cut were stopped at global
 route to change the floorplan, and route-03 gives its figures after the ECO
-stage on extracted parasitics (run record bank-route-03), and route-04 the
-figures of the sign-off run on its final database. DRC is the detailed router's marker count
+stage on extracted parasitics (run record bank-route-03), and route-04 and
+route-05 the figures of the sign-off runs on their final databases. The top
+rows give setup and hold after the repair that follows the tree, at
+placement parasitics, and the global router's overflow after ten rounds. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -47,5 +49,8 @@ bank-11     l2c_bank     1c80453c2c5b    global route, cut    -0.077    n/a     
 bank-12     l2c_bank     1c80453c2c5b    global route         +0.029    0.0        +0.059   0         n/a   n/a
 route-03    l2c_bank     1c80453c2c5b    GDS and views        +0.021    0.0        +0.031   0         0     n/a
 route-04    l2c_bank     1c80453c2c5b    GDS and views        -0.129    -0.278     +0.031   0         0     421,358
+route-05    l2c_bank     1c80453c2c5b    GDS and views        -0.013    -0.019     +0.032   0         0     422,150
 top-05      issoire_l2c  3a30f2862779    detailed placement   -2.833    -7570.9    n/a      0.10      n/a   n/a
+top-06      issoire_l2c  3a30f2862779    global route, cut    -4.572    -8684.0    -0.016   12,395    n/a   n/a
+top-07      issoire_l2c  3a30f2862779    global route         -3.089    -12696.5   +0.058   2,193     n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -11,7 +11,7 @@ clock and reset unit.
 
 ![l2c_bank after routing](runs/img/l2c_bank_routed.png)
 
-The picture shows `l2c_bank` after routing and fill (run route-04, flow of commit 21a6963): the data
+The picture shows `l2c_bank` after routing and fill (run route-05, flow of commit b712489): the data
 macros along the north edge, the tag macros along the south edge, the datapath band between them, and
 the column of port registers, queue and control along the east edge. The partition pins lie on that
 edge between 30 and 560 um, level with the band, and each port register sits next to its pin.
@@ -22,11 +22,12 @@ The second picture shows `issoire_l2c` after detailed placement (run top-05): th
 their pin edges facing the central column of the top's own logic.
 
 **Status: not signed off.** The partition is routed to GDS with its LEF, Liberty (slow, typical, fast),
-netlist and SPEF, and `signoff run` has run on it in full: 25 checks pass, among them DRC, LVS, IR drop,
-the bench on the netlist and equivalence, and it fails on 22 antenna nets, setup -0.129 ns on 9 input
-ports and the capacitance and fanout limits (run route-04). The top is placed and has its clock trees
-and repair; its routing was still running when this was written, and `signoff run` has not run on it in
-full. Every known miss is listed in `signoff/pending`.
+netlist and SPEF, and `signoff run` has run on it in full with the verdict SIGNOFF OPEN: 25 checks pass,
+among them DRC, LVS, IR drop, the bench on the netlist and equivalence, and the three that fail are on
+the pending list: 20 antenna nets, setup -0.013 ns on 3 input ports, and 11 capacitance and 2 slew
+limits (run route-05, flow of commit b712489). The top is placed at a density of 0.55 and has its clock trees and repair; its global route ended with
+2,193 overflows after ten rounds (run top-07), and the repairs that follow it and the detailed routing
+had not finished when this was written, so `signoff run` has not run on the top in full. Every known miss is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -40,24 +41,25 @@ for setup and the fast corner for hold, with 5% OCV.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
-| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-04 sign-off, 21a6963 | met |
+| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-05 sign-off, b712489 | met |
 | Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.2% | CI run of ff552a1 | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
 | Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | route-04 sign-off, 21a6963 | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | route-05 sign-off, b712489 | met |
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
 | Scan shift through all 12 chains | every bit | 1,761 x 8, 6,220, 6,221, 106 and 788 flops, all pass | `make scan-shift SCAN_STAGE=placed`, placed netlists of top-05 and bank-12 | met on the placed netlists |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
-| Partition setup and hold after routing | no negative slack | setup -0.129 ns (9 input ports), hold +0.031 ns | route-04 sign-off | missed |
-| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 22 antenna nets; 36 capacitance, 2 slew and 4 fanout misses | route-04 sign-off | missed |
-| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-04 sign-off | met |
-| Partition utilization | 56% | 51.6% of the core less the macros and keep-outs | route-04, `scripts/sta` utilization | met |
-| Partition hold buffers | at most 10% of cell area | 2.22% (576 buffers) | route-04, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -2.83 ns (dma_clk -2.15) | top-05 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -4.57 ns, hold -0.016 ns after 7,003 hold buffers | top-06, placement parasitics | missed |
-| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-04 sign-off | over plan by 22% |
+| Partition setup and hold after routing | no negative slack | setup -0.013 ns (3 input ports), hold +0.032 ns | route-05 sign-off | missed |
+| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 20 antenna nets; 11 capacitance and 2 slew misses, fanout met | route-05 sign-off | missed |
+| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-05 sign-off | met |
+| Partition utilization | 56% | 51.7% of the core less the macros and keep-outs | route-05, `scripts/sta` utilization | met |
+| Partition hold buffers | at most 10% of cell area | 2.22% (577 buffers) | route-05, `scripts/sta` hold-buffer-share | met |
+| Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -3.09 ns, hold +0.058 ns after 6,938 hold buffers | top-07, placement parasitics | missed |
+| Top hold buffers | at most 10% of cell area | 6.97% (7,003 buffers) after the tree's repair | top-06, `scripts/sta` hold-buffer-share | estimate |
+| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-05 sign-off | over plan by 22% |
 | Top size | planned 16,000 cells, at most 48,000 synthesized | about 63,900 cells of logic, 13,329 flops | top-04, RTL of 448db0b | missed |
 | Top routing, GDS and sign-off, flat timing, skew and insertion, recovery and removal | specification | not finished | | open |
 
