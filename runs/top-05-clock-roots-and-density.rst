@@ -74,4 +74,4 @@ The placement picture shows the cause. At a target density of 0.65 the
 placer packed the column's 1.37 mm2 of cells into a block and left its
 corners empty, while 0.52 would fill the column. top-07 places it at 0.55,
 and the top now goes on to detailed routing after ten rounds of overflow
-removal, with its detailed router limited to 20 passes.
+removal, with its detailed router limited to four passes.
