@@ -102,7 +102,12 @@ switch $::env(FLOW_ROUTE_STEP) {
     # ------------------------------------------------------------------------
     # Antenna repair on the global routes
     # ------------------------------------------------------------------------
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    # A level may leave antennas to be reported, when its environment says
+    # so: on the top's congested column one round of repair took over half
+    # an hour
+    if {![info exists ::env(FLOW_SKIP_ANTENNAS)]} {
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    }
     global_connect
     check_placement -verbose
     check_antennas -report_file $report_dir/${stage}_antennas.rpt
