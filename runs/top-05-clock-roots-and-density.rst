@@ -75,3 +75,16 @@ placer packed the column's 1.37 mm2 of cells into a block and left its
 corners empty, while 0.52 would fill the column. top-07 places it at 0.55,
 and the top now goes on to detailed routing after ten rounds of overflow
 removal, with its detailed router limited to four passes.
+
+5 Route of top-07
+=================
+
+top-07's clock tree and repair were built over the partition's views of
+route-04. The partition's views of route-05 arrived afterwards, so ``make``
+would build the top's tree again. To finish within the session, the route and
+finish stages of top-07 were run on its repaired database with the flow's own
+scripts and settings outside ``make`` (so their databases carry no content
+hash, and ``make`` builds them again). Global routing ended with 2,193
+overflows after ten rounds. One round of antenna repair on those routes had
+not ended after half an hour, so the top's routing stage now leaves antennas
+to the finish stage's report.

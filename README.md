@@ -97,7 +97,10 @@ no run hides them.
   the crossing registers are not clocked late, so hold at the crossings is met by 7,003 hold buffers,
   6.97% of the top's cell area against the limit of 10% (top-06).
 - The top's column was placed at a density of 0.65, which packed its cells and left 12,395 overflows
-  after ten rounds of global routing (top-06). The flow now places it at 0.55 (run top-07).
+  after ten rounds of global routing (top-06). The flow now places it at 0.55, which still leaves
+  2,193 (run top-07), so the top goes on to detailed routing with overflow, its detailed router stops
+  after four passes, and its antennas are only reported. top-07's route and finish stages were run
+  outside `make` over a repair made with the partition views of route-04 (run record top-05).
 - `repair_timing` strings dozens of single-load buffers on some top paths (48 in series on one
   core_clk path of top-05); removing them without other changes made the worst path worse.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
@@ -134,7 +137,9 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts with OpenROAD and Yos
 Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) is needed only for
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs, in order:
+The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
+on a clean clone of commit 28000c2, with an empty home folder, passed all 8 steps in about 16 minutes
+(727 s in the steps). It runs, in order:
 
 | Step | What it checks |
 |---|---|
