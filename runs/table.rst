@@ -20,7 +20,10 @@ route to change the floorplan, and route-03 gives its figures after the ECO
 stage on extracted parasitics (run record bank-route-03), and route-04 and
 route-05 the figures of the sign-off runs on their final databases. The top
 rows give setup and hold after the repair that follows the tree, at
-placement parasitics, and the global router's overflow after ten rounds. DRC is the detailed router's marker count
+placement parasitics, and the global router's overflow after ten rounds; the
+second top-07 row gives sign-off's setup at the slow corner, the flow's hold
+at the fast corner on its own extraction, and the detailed router's markers
+after five passes. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -53,4 +56,5 @@ route-05    l2c_bank     1c80453c2c5b    GDS and views        -0.013    -0.019  
 top-05      issoire_l2c  3a30f2862779    detailed placement   -2.833    -7570.9    n/a      0.10      n/a   n/a
 top-06      issoire_l2c  3a30f2862779    global route, cut    -4.572    -8684.0    -0.016   12,395    n/a   n/a
 top-07      issoire_l2c  3a30f2862779    global route         -3.089    -12696.5   +0.058   2,193     n/a   n/a
+top-07      issoire_l2c  3a30f2862779    GDS, dirty           -4.921    -16930     +0.024   2,193     717   1,656,881
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

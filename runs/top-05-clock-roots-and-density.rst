@@ -88,3 +88,30 @@ hash, and ``make`` builds them again). Global routing ended with 2,193
 overflows after ten rounds. One round of antenna repair on those routes had
 not ended after half an hour, so the top's routing stage now leaves antennas
 to the finish stage's report.
+
+6 Detailed route and sign-off of top-07
+=======================================
+
+The detailed router ran five passes in an hour (56,779 markers after the
+first, 15,064 after the second, 717 after the fifth), and the finish stage
+streamed the GDS with the partition's GDS merged. The flow's own extraction
+then read setup -0.821 ns and hold +0.024 ns. Sign-off on the same database
+read far worse, because nets that the router left open or crowded carry no
+or partial parasitics:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 477 of 90389 loaded nets have no or partial parasitics
+   fail setup/func/slow_1p08V_125C: -4.9205 ns (at least 0), u_l1_port.out_valid_q[0]$_DFFE_PN0P_/Q
+     to u_xbar.bank_req_wdata[196]$_DFFE_PN0P_/D; 10146 of 27974 endpoints miss
+   fail recovery/func/slow_1p08V_125C: -3.9639 ns (at least 0), u_cru.u_core_rst_sync.u_stage2/Q
+     to u_dma_port.u_rbeat_fifo.g_sync[3].u_rd_to_wr.u_stage1/RESET_B; 9394 of 12227 endpoints miss
+
+Placement, grid, macros, corners, equivalence, the bench and coverage passed.
+The project's flat timing over both levels (``FLAT_FROM=flow``) gave setup
+-23.2 ns on the same open nets, 26,315 reset endpoints with recovery
+-17.1 ns and removal +0.258 ns, and core_clk insertion 4.43 ns with 0.67 ns
+skew. A weak multiplexer at the root of core_clk (``u_cru.u_core_clk_mux``,
+1.49 ns at the slow corner, select slew 4.4 ns) takes a third of that
+insertion. The bank clocks' skew (0.59 ns) is within its 0.7 ns limit, their
+insertion (9.0 to 10.4 ns) is not.

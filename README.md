@@ -16,18 +16,22 @@ macros along the north edge, the tag macros along the south edge, the datapath b
 the column of port registers, queue and control along the east edge. The partition pins lie on that
 edge between 30 and 560 um, level with the band, and each port register sits next to its pin.
 
-![issoire_l2c after detailed placement](runs/img/issoire_l2c_placed.png)
+![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed placement (run top-05): the four partitions with
-their pin edges facing the central column of the top's own logic.
+The second picture shows `issoire_l2c` after routing and fill (run top-07, flow of commit 522029f): the
+four partitions with their pin edges facing the central column of the top's own logic.
 
 **Status: not signed off.** The partition is routed to GDS with its LEF, Liberty (slow, typical, fast),
 netlist and SPEF, and `signoff run` has run on it in full with the verdict SIGNOFF OPEN: 25 checks pass,
 among them DRC, LVS, IR drop, the bench on the netlist and equivalence, and the three that fail are on
 the pending list: 20 antenna nets, setup -0.013 ns on 3 input ports, and 11 capacitance and 2 slew
-limits (run route-05, flow of commit b712489). The top is placed at a density of 0.55 and has its clock trees and repair; its global route ended with
-2,193 overflows after ten rounds (run top-07), and the repairs that follow it and the detailed routing
-had not finished when this was written, so `signoff run` has not run on the top in full. Every known miss is listed in `signoff/pending`.
+limits (run route-05, flow of commit b712489). The top is routed to GDS, but dirty (run top-07): its column was placed at a density of 0.55, global
+routing left 2,193 overflows after ten rounds, the detailed router stopped after five passes with 717
+markers, and 742 nets break the antenna rule. `signoff run` on the top misses setup by 4.92 ns and
+recovery by 3.96 ns at the slow corner, finds 477 nets without connected parasitics and many slew and
+capacitance misses, and passes placement, grid, macros, corners, equivalence and the bench; its
+remaining checks were still running when this was written. Every known miss is listed in
+`signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -58,10 +62,14 @@ for setup and the fast corner for hold, with 5% OCV.
 | Partition hold buffers | at most 10% of cell area | 2.22% (577 buffers) | route-05, `scripts/sta` hold-buffer-share | met |
 | Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07 | missed |
 | Top setup and hold after the clock tree | no negative slack | setup -3.09 ns, hold +0.058 ns after 6,938 hold buffers | top-07, placement parasitics | missed |
-| Top hold buffers | at most 10% of cell area | 6.97% (7,003 buffers) after the tree's repair | top-06, `scripts/sta` hold-buffer-share | estimate |
+| Top setup, recovery after routing | no negative slack | setup -4.92 ns (10,146 of 27,974 endpoints), recovery -3.96 ns (9,394 endpoints) | top-07 sign-off | missed |
+| Top routing, antennas | clean | 717 detailed-route markers, 477 nets without connected parasitics, 742 antenna nets | top-07 | missed |
+| Top hold buffers | at most 10% of cell area | 6.88% (6,938 buffers) | top-07, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -23.2 ns, hold -2.89 ns on nets that the unfinished top routing leaves open or crowded | top-07 over route-05, `make flat-timing FLAT_FROM=flow` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -17.1 ns, removal +0.258 ns | top-07 over route-05, `make recovery-removal` | missed |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 4.43/0.67, cfg_clk 1.32/0.05, dma_clk 3.92/0.43, bank clocks 9.0 to 10.4/0.59 | top-07 over route-05, `make clock-insertion-skew` | missed but for cfg_clk and bank skew |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-05 sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | about 63,900 cells of logic, 13,329 flops | top-04, RTL of 448db0b | missed |
-| Top routing, GDS and sign-off, flat timing, skew and insertion, recovery and removal | specification | not finished | | open |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-07 sign-off | missed |
 
 ## Known weaknesses
 
