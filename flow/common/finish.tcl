@@ -13,6 +13,16 @@ set report_dir [file dirname $::env(FLOW_OUT)]
 # Antennas
 # ----------------------------------------------------------------------------
 
+# An instance name that ends in a bus index, such as the input diodes'
+# antenna_scan_in[5], reads as a net in SPEF coupling entries, and the power
+# analysis then rejects the parasitics
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {\]$} [$inst getName]]} {
+    $inst rename [string map {[ _ ] {}} [$inst getName]]
+  }
+}
+
 # Diodes are repaired in the routing stages, so this only reports
 set violations [check_antennas -report_file $report_dir/6_antennas.rpt]
 if {$violations > 0} {
