@@ -115,3 +115,23 @@ skew. A weak multiplexer at the root of core_clk (``u_cru.u_core_clk_mux``,
 1.49 ns at the slow corner, select slew 4.4 ns) takes a third of that
 insertion. The bank clocks' skew (0.59 ns) is within its 0.7 ns limit, their
 insertion (9.0 to 10.4 ns) is not.
+
+7 Scan shift on the final netlists
+==================================
+
+The project's scan shift check on top-07 over route-05 passed eleven chains
+and failed chain 8:
+
+.. code-block:: text
+
+   8         6220    6220        -  LOST best delay 381 with 99 of 256 bits wrong, first at bit 1
+   scan-shift: FAIL chain 8: pattern not reproduced
+
+In the final netlist the divider flop ``u_cru.bank_div_q``, a member of
+chain 8, is clocked by ``net13389``, the output of the core_clk pin's root
+buffer, which feeds the ``A0`` input of the core clock multiplexer. In shift
+mode the multiplexer selects scan_clk, so the divider kept the functional
+clock. The clock roots stage now follows the tree up from the divider's leaf
+to the multiplexer's output; on a fresh clock tree of top-07 it moved the
+divider to ``core_clk_int``, with the bank clocks' source latency at 1.24 to
+2.88 ns. top-07 itself was not rebuilt.

@@ -53,7 +53,7 @@ for setup and the fast corner for hold, with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | 1,761 x 8, 6,220, 6,221, 106 and 788 flops, all pass | `make scan-shift SCAN_STAGE=placed`, placed netlists of top-05 and bank-12 | met on the placed netlists |
+| Scan shift through all 12 chains | every bit | placed netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops); final netlists: 11 pass, chain 8 loses 99 of 256 bits | `make scan-shift`, top-07 over route-05 | missed: fault of the clock roots stage, fixed in 2ae8d7d, not rerun |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup -0.013 ns (3 input ports), hold +0.032 ns | route-05 sign-off | missed |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 20 antenna nets; 11 capacitance and 2 slew misses, fanout met | route-05 sign-off | missed |
@@ -100,8 +100,11 @@ no run hides them.
   branch as the clock latency budget plans. At placement estimates its register arrivals spread over
   0.89 ns against the 0.7 ns skew limit (bank-11); the figure on extracted wires comes from flat timing,
   which needs the routed top.
-- The top's clock tree is the stock one apart from the divider, which is hung on the core_clk root
-  buffer after the tree is built. The stop gates and multiplexers are not fenced at the die centre, and
+- The top's clock tree is the stock one apart from the divider, which is hung on the core_clk trunk
+  after the tree is built. In top-07 the stage hung it on the pin's buffer, ahead of the multiplexer
+  that selects scan_clk in test mode, and the scan shift check found chain 8 broken on the final
+  netlist; the stage now takes the multiplexer's output (commit 2ae8d7d), but top-07 was not rebuilt.
+  A weak `sg13g2_mux2_1` at the root of core_clk takes 1.49 ns at the slow corner. The stop gates and multiplexers are not fenced at the die centre, and
   the crossing registers are not clocked late, so hold at the crossings is met by 7,003 hold buffers,
   6.97% of the top's cell area against the limit of 10% (top-06).
 - The top's column was placed at a density of 0.65, which packed its cells and left 12,395 overflows
