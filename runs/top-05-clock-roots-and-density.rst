@@ -135,3 +135,22 @@ clock. The clock roots stage now follows the tree up from the divider's leaf
 to the multiplexer's output; on a fresh clock tree of top-07 it moved the
 divider to ``core_clk_int``, with the bank clocks' source latency at 1.24 to
 2.88 ns. top-07 itself was not rebuilt.
+
+8 Routing faults of top-07
+==========================
+
+Sign-off's routing check found 208 shorts and 689 rule misses, among them
+274 Metal2 shorts and 149 Metal2 spacing misses, most of them between x =
+1,860 and 2,015 um and y = 700 and 1,510 um:
+
+.. code-block:: text
+
+   fail rules/Short/Metal2: 274 ... VDD and bank_req_wdata[34] at 1962.250 1262.497 um
+   fail shorts: 208 shorts: net17505 to net18007 on Metal2 at 1866.240 982.800 um, ...
+
+That is the channel beside the west partitions' pin edges near the die's
+horizontal middle, where the pins of all four partitions now lie (30 to
+560 um of each partition's edge, run record bank-route-03), together with
+the crossbar's bus registers. Spreading the pins further along the edge
+relieves the top but returned the partition's own overflow over its data
+macros, so the two levels' pin plans must be set together.

@@ -113,6 +113,9 @@ no run hides them.
   2,193 (run top-07), so the top goes on to detailed routing with overflow, its detailed router stops
   after four passes, and its antennas are only reported. top-07's route and finish stages were run
   outside `make` over a repair made with the partition views of route-04 (run record top-05).
+- The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
+  route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. The
+  top's shorts and spacing misses (208 and 689 in top-07) lie in the channels there.
 - `repair_timing` strings dozens of single-load buffers on some top paths (48 in series on one
   core_clk path of top-05); removing them without other changes made the worst path worse.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
