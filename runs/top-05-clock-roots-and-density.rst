@@ -151,6 +151,6 @@ Sign-off's routing check found 208 shorts and 689 rule misses, among them
 That is the channel beside the west partitions' pin edges near the die's
 horizontal middle, where the pins of all four partitions now lie (30 to
 560 um of each partition's edge, run record bank-route-03), together with
-the crossbar's bus registers. Spreading the pins further along the edge
-relieves the top but returned the partition's own overflow over its data
-macros, so the two levels' pin plans must be set together.
+the crossbar's bus registers. Spread over the whole edge, the pins had given
+the partition 4,306 global-route overflows over its data macros (bank-09), so
+the pin plan has to serve both levels; a plan for the top was not tried.
