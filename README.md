@@ -29,10 +29,10 @@ limits (run route-05, flow of commit b712489). The top is routed to GDS, but dir
 column was placed at a density of 0.55, global routing left 2,193 overflows after ten rounds, the
 detailed router stopped after five passes with 717 markers, and 742 nets break the antenna rule.
 `signoff run` on the top misses setup by 4.92 ns and recovery by 3.96 ns at the slow corner, finds 477
-nets without connected parasitics, 208 shorts and 689 rule misses beside the partitions' pin edges, and
-many slew and capacitance misses, and passes placement, grid, macros, corners, equivalence, the bench on
-the final netlist, mutants and the SDC checks; its DRC and LVS were still running when this was written.
-Every known miss is listed in `signoff/pending`.
+nets without connected parasitics, 208 shorts and 689 rule misses beside the partitions' pin edges (62
+shorts in LVS), and many slew and capacitance misses, and passes placement, grid, macros, corners,
+equivalence, the comparison with the RTL, the bench on the final netlist, mutants and the SDC checks;
+its DRC was still running when this was written. Every known miss is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
