@@ -40,10 +40,11 @@ R6    Bank port registers at 3.2 ns or later against     serious   The divider t
       core registers at 2.7 ns need about 1,400 delay              trunk, partition port registers are clocked     (top-06) hangs the divider on the
       cells on the request buses.                                  early and crossing registers late, within 0.3   root buffer; port registers and
                                                                    ns.                                             crossing registers are not placed on
-                                                                                                                   their branches, and 7,003 hold
-                                                                                                                   buffers remain (top-06)
-R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    partition: sign-off timing of both
-      for removal.                                                 delays on scan_clk.                             modes (route-04); top: not yet run
+                                                                                                                   their branches, and 6,938 hold
+                                                                                                                   buffers remain (top-07)
+R7    In the shift mode no reset endpoint is checked     serious   In the shift mode the reset inputs get input    sign-off timing of both modes
+      for removal.                                                 delays on scan_clk.                             (route-05, top-07) and the flat
+                                                                                                                   recovery and removal script
 R8    A crossbar register loaded on a core edge that is  minor     The miss entry and the crossbar request         hit_latency (hit_latency_cycles,
       also a bank edge makes the worst hit exactly 16              register load in one cycle, giving 14 to 15     both phases): 16 since the timing
       cycles.                                                      cycles. Registers added for timing at the top   registers were added, no margin left
