@@ -49,6 +49,12 @@ reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_bank*.bank_rst_n"]
+reason = "each partition releases the reset through its own two-stage synchronizer on bank_clk (l2c_reset_sync in l2c_bank), which the partition's own crossings check judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "dma_rst_n"]
 modes = ["func"]
@@ -59,3 +65,62 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n", "dma_rst_n"]
 modes = ["shift"]
 reason = "scan shift bypasses every reset synchronizer; the reset inputs are timed on scan_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dma_port.u_*_fifo.wr_gray_q", "u_dma_port.u_*_fifo.rd_gray_q",
+        "u_dma_port.u_bdone_fifo.wr_bin_q[2]", "u_dma_port.u_cmd_fifo.wr_bin_q[2]",
+        "u_dma_port.u_wbeat_fifo.wr_bin_q[2]", "u_dma_port.u_rbeat_fifo.wr_bin_q[3]",
+        "u_dma_port.u_rbeat_fifo.rd_bin_q[3]"]
+reason = "the DMA port's asynchronous FIFOs pass their Gray-coded pointers through two-stage synchronizers; synthesis merged each pointer's top Gray bit with the equal top bit of its binary count, so the binary register's name stands for it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dma_port.u_track.linked"]
+reason = "level flag of the DMA tracker, passed to dma_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dma_port.u_*_fifo.store_q"]
+reason = "FIFO words, written one cycle before the write pointer moves and read only where the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Structure: constant outputs and unread inputs that the interface defines
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "constant_output"
+names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]",
+         "mem_req_addr[4]", "mem_req_addr[5]", "mem_req_addr[6]",
+         "snp_req_addr[0]", "snp_req_addr[1]", "snp_req_addr[2]", "snp_req_addr[3]",
+         "snp_req_addr[4]", "snp_req_addr[5]", "snp_req_addr[6]"]
+reason = "line addresses of 128-byte lines: the interface specification gives bits [6:0] as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["dma_bresp[0]", "dma_rresp[0]"]
+reason = "the DMA port answers OKAY or SLVERR only, whose low response bit is zero"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]"]
+reason = "no register of the register map has a field in bits [15:13] (ID reads 0x4C32_0100, STATUS ends at bit 12, ERR_LOG's count starts at bit 16)"
+
+[[allow]]
+what = "unread_input"
+names = ["l1p_req_addr[0]", "l1p_req_addr[1]", "l1p_req_addr[2]", "l1p_req_addr[3]",
+         "l1p_req_addr[4]", "l1p_req_addr[5]", "l1p_req_addr[6]"]
+reason = "the L1 program port reads whole lines: the interface specification has it ignore bits [6:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["l1d_req_addr[0]", "l1d_req_addr[1]", "l1d_req_addr[2]"]
+reason = "the L1 data port writes whole 8-byte beats with byte strobes and reads whole lines: bits [2:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+         "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+         "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable field lies in the low byte and a write acts only when wstrb[0] is set (register map of the interface specification)"
