@@ -75,7 +75,7 @@ bank-route-check: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-repair top-global-route top-detail-route top-finish top-final
+.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 # The top goes on to detailed routing after ten rounds of overflow removal,
@@ -87,6 +87,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast 
 
 top-cts:          $(TOP)/4_1_cts.odb
 top-repair:       $(TOP)/4_2_repair.odb
+top-hold:         $(TOP)/4_3_hold.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_2_detail_route.odb
 top-finish:       $(TOP)/final.odb
@@ -101,7 +102,11 @@ $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 $(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
-$(TOP)/5_1_global_route.odb: $(TOP)/4_2_repair.odb flow-force
+# Hold is repaired with the fast corner alone loaded
+$(TOP)/4_3_hold.odb: $(TOP)/4_2_repair.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/hold_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_3_hold.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=global)
 
 $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow-force

@@ -2,6 +2,12 @@
 # post_cts_repair.tcl : setup and hold repair on the built tree
 # ============================================================================
 
+# A level may repair setup here with the slow corner alone loaded
+# (repair_corners in its settings), and hold in a stage of its own
+source $::env(FLOW_LEVEL_DIR)/settings.tcl
+if {[info exists repair_corners]} {
+  set ::flow_corners $repair_corners
+}
 source $::env(FLOW_COMMON_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage
@@ -26,17 +32,68 @@ estimate_parasitics -placement
 # Setup at the slow corner, hold at the fast corner
 # ----------------------------------------------------------------------------
 
+# repair_timing at placement can string a dozen or more rebuffer cells in a
+# row on a side path: the top's worst path at placement ran through sixteen
+# (1.5 ns, run top-07). A level whose settings ask for it has such chains
+# taken out before the repair here.
+if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    set in  [[$inst findITerm A] getNet]
+    set linked 0
+    if {$out ne "NULL" && [llength [$out getITerms]] == 2 && [llength [$out getBTerms]] == 0} {
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set linked 1
+        }
+      }
+    }
+    if {$in ne "NULL" && [llength [$in getITerms]] == 2} {
+      foreach iterm [$in getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set linked 1
+        }
+      }
+    }
+    if {$linked} {
+      lappend chained [$inst getName]
+    }
+  }
+  utl::report "[llength $chained] chained rebuffer cells removed"
+  # remove_buffers with no argument would strip every buffer, the tree's too
+  if {[llength $chained] > 0} {
+    remove_buffers [get_cells $chained]
+  }
+  estimate_parasitics -placement
+}
+
 # Both corners are loaded, so each repair sees the other's slack. The
 # margins cover the change from placement estimates to routed parasitics, and
-# hold buffers are capped at 10% of the instances.
-if {$setup_repair == 1} {
-  repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+# hold buffers are capped at 10% of the instances. A level may cap the passes
+# of a full repair, and may repair hold in a stage of its own with the fast
+# corner alone loaded (hold_repair.tcl).
+set mode $setup_repair
+if {[info exists post_cts_setup_repair]} {
+  set mode $post_cts_setup_repair
+}
+if {$mode == 1} {
+  set passes {}
+  if {[info exists setup_repair_passes]} {
+    set passes [list -max_passes $setup_repair_passes]
+  }
+  repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 {*}$passes
 } else {
   repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
 }
-# Running out of the buffer allowance is reported, and the stage goes on
-if {[catch {repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10} message]} {
-  utl::warn FLW 45 "hold repair stopped: $message"
+if {![info exists hold_session] || $hold_session ne "fast"} {
+  # Running out of the buffer allowance is reported, and the stage goes on
+  if {[catch {repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10} message]} {
+    utl::warn FLW 45 "hold repair stopped: $message"
+  }
 }
 
 global_connect
@@ -48,7 +105,7 @@ check_placement -verbose
 # Result
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $::flow_corners {
   foreach side {max min} {
     set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1]
     utl::report [format "%-4s %-3s worst slack %7.3f ns" $corner $side [get_property [lindex $path 0] slack]]

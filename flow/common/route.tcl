@@ -92,7 +92,11 @@ switch $::env(FLOW_ROUTE_STEP) {
     } else {
       repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
     }
-    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+    # A level that repairs hold with the fast corner alone does so before
+    # global routing (hold_repair.tcl)
+    if {![info exists hold_session] || $hold_session ne "fast"} {
+      repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+    }
 
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}

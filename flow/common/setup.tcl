@@ -20,17 +20,30 @@ proc env_list {name} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-
+# A stage may load one corner alone by setting ::flow_corners before it
+# sources this file: with both corners loaded, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner too, and hold repair
+# then pads paths that the fast corner alone does not need padded.
+if {![info exists ::flow_corners]} {
+  set ::flow_corners {slow fast}
+}
+set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 # The kit's SRAM views stop at -55 C, so their fast view goes with the -40 C cells.
+set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+define_corners {*}$::flow_corners
+foreach corner $::flow_corners {
+  read_liberty -corner $corner $platform_dir/lib/[dict get $cell_views $corner].lib
+}
 foreach sram $srams {
-  read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+  foreach corner $::flow_corners {
+    read_liberty -corner $corner $sram_dir/lib/${sram}_[dict get $sram_views $corner].lib
+  }
 }
 foreach {corner lib} [env_list FLOW_EXTRA_LIBS] {
-  read_liberty -corner $corner $lib
+  if {$corner in $::flow_corners} {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,17 @@
 # clock_roots.tcl : bank clock divider taken early from the core trunk
 # ============================================================================
 
+# The stage measures the bank clocks at the slow corner alone: with both
+# corners loaded, a divided clock's latency up to its divider is taken from
+# the other corner (0.41 ns for the slow corner's 0.85 ns at the core clock
+# multiplexer, in this stage's first trial).
+set ::flow_corners slow
 source $::env(FLOW_COMMON_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
@@ -54,6 +60,369 @@ if {$driver eq "" || [$trunk getName] eq [[$clock_pin getNet] getName]} {
 utl::report "divider [$divider getName] from [[$clock_pin getNet] getName] to [$trunk getName], driven by [$driver getName]"
 $clock_pin disconnect
 $clock_pin connect $trunk
+
+# ----------------------------------------------------------------------------
+# Clock multiplexers at the roots
+# ----------------------------------------------------------------------------
+
+# The core clock's test multiplexer took 0.58 ns at the slow corner as a
+# sg13g2_mux2_1, behind which every core_clk register hangs (run top-07's
+# sign-off). The multiplexers of every clock get the stronger cell.
+set db [ord::get_db]
+set strong_mux [$db findMaster sg13g2_mux2_2]
+foreach inst [$block getInsts] {
+  if {[string match u_cru.*_clk_mux.u_mux [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
+    $inst swapMaster $strong_mux
+    utl::report "[$inst getName] is now sg13g2_mux2_2"
+  }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock control at the die centre
+# ----------------------------------------------------------------------------
+
+# The specification places the divider, the stop gates and the bank clock
+# multiplexers together at the die centre, with equal routes to the four
+# partition clock pins; the core clock multiplexer that feeds the trunk and
+# the divider joins them. The placer had put them where their logic pulled
+# them. They are set down in a small cluster at the centre, and the detailed
+# placement at the end of the stage legalizes them.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set cluster {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_cru.u_core_clk_mux.u_mux $name] || [string match u_cru.u_bank_div_buf.u_buf $name] \
+        || [string match u_cru.u_bank*_clk_mux.u_mux $name] || [string match u_cru.u_bank*_gate.u_gate $name] \
+        || [string match clkbuf_*_u_cru.bank_clk_div* $name] || $name eq [$divider getName]} {
+    lappend cluster $inst
+  }
+}
+set column 0
+set row 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cluster] {
+  $inst setLocation [expr {$centre_x + ($column - 2) * 12 * $dbu}] [expr {$centre_y + ($row - 1) * 4 * $dbu}]
+  $inst setPlacementStatus PLACED
+  incr column
+  if {$column == 5} {
+    set column 0
+    incr row
+  }
+}
+utl::report [format "%d clock control cells set down at the die centre (%.1f, %.1f um)" [llength $cluster] \
+               [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Divider output and core clock feed
+# ----------------------------------------------------------------------------
+
+# The divider's output also feeds the crossbar's load enables (the core edges
+# where bank_clk_div falls), and with that load its clock-to-output took
+# 1.0 ns at the slow corner in this stage's first trial. A buffer beside it
+# takes every load but the clock buffer, so the bank clocks see a short net.
+set divider_q [$divider findITerm Q]
+set data_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$divider getName]/Q]]] {
+  if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ne [$buffer findITerm A]} {
+    lappend data_loads $pin
+  }
+}
+if {[llength $data_loads] > 0} {
+  lassign [$divider_q getAvgXY] - x y
+  insert_buffer -net [[$divider_q getNet] getName] -load_pins $data_loads \
+    -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4}]] \
+    -buffer_name divider_data_buffer -net_name divider_data_net
+  utl::report "[llength $data_loads] data loads of the divider moved behind a buffer"
+}
+
+# Repeaters stand along a clock route at most repeater_distance apart. On the
+# 1,071 um from the core_clk pin's buffer to the multiplexer at the centre,
+# two of them took the divider's clock pin from 0.67 to 0.88 ns at the slow
+# corner (this stage's second trial), so that route keeps its pin buffer
+# alone; each stop gate gets one buffer beside it (two, 300 um apart, gave
+# 0.83 ns from gate to pin).
+set repeater_distance 800.0
+proc add_repeaters {driver_iterm prefix first} {
+  set net [$driver_iterm getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1} {
+    utl::error FLW 72 "[[$driver_iterm getInst] getName] drives [llength $sinks] pins, one was expected"
+  }
+  lassign [$driver_iterm getAvgXY] - x0 y0
+  lassign [[lindex $sinks 0] getAvgXY] - x1 y1
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+  set count [expr {max(1, int(ceil($length / $::repeater_distance)))}]
+  # Inserted from the sink back to the driver, so each new buffer drives the
+  # last; with first set, the first buffer stands beside the driver
+  set added 0
+  for {set i [expr {$count - 1 + $first}]} {$i >= 1} {incr i -1} {
+    set fraction [expr {double($i - $first) / $count}]
+    set x [expr {($x0 + $fraction * ($x1 - $x0)) / $::dbu}]
+    set y [expr {($y0 + $fraction * ($y1 - $y0)) / $::dbu}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name ${prefix}_$i -net_name ${prefix}_net_$i
+    incr added
+  }
+  utl::report [format "%s: %.0f um to its sink, %d repeaters" [[$driver_iterm getInst] getName] $length $added]
+  return $added
+}
+
+# The tree builder's two buffers between the divider's buffer and the four
+# bank clock multiplexers (0.2 ns) go, since all of them now stand together
+set divided_tree {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_u_cru.bank_clk_div* [$inst getName]]} {
+    lappend divided_tree [$inst getName]
+  }
+}
+if {[llength $divided_tree] > 0} {
+  remove_buffers [get_cells $divided_tree]
+  utl::report "[llength $divided_tree] tree buffers taken out behind the divider"
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Bank clocks from the stop gates to the partition pins
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a net with one sink unbuffered, so each stop gate
+# (sg13g2_slgcp_1) drove its route to a partition's clock pin alone: 1.02 ns
+# at a slew of 1.42 ns, and a wire buffer put in by the electrical repair
+# added 0.5 ns (run top-07). A strong buffer now sits beside each gate and
+# further ones along the route, at most repeater_distance apart.
+set repeaters 0
+foreach gate [$block getInsts] {
+  if {![string match u_cru.u_bank*_gate.u_gate [$gate getName]]} {
+    continue
+  }
+  # Buffers that the tree builder's net repair put between the gate and the
+  # pin (one of 0.31 ns on each, at the slow corner) are taken out first
+  set net [[$gate findITerm GCLK] getNet]
+  set between {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set load_inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$load_inst getMaster] getName]]} {
+      break
+    }
+    lappend between [$load_inst getName]
+    set net [[$load_inst findITerm X] getNet]
+  }
+  if {[llength $between] > 0} {
+    utl::report "[$gate getName]: [llength $between] buffers taken out ahead of the partition pin"
+    remove_buffers [get_cells $between]
+    estimate_parasitics -placement
+  }
+  incr repeaters [add_repeaters [$gate findITerm GCLK] clkrep_[$gate getName] 1]
+}
+if {$repeaters == 0} {
+  utl::error FLW 73 "no stop gate found in u_cru"
+}
+estimate_parasitics -placement
+report_checks -path_delay max -to [get_pins u_bank0/req_valid] -format full_clock_expanded -digits 3
+
+# ----------------------------------------------------------------------------
+# Crossing registers clocked late
+# ----------------------------------------------------------------------------
+
+# The crossbar's registers that drive the partitions' inputs are clocked late,
+# towards the partitions' port registers: the bank clock pin's arrival plus
+# the partition's own clock tree path (max_clock_tree_path of its slow view),
+# capped by the core_clk insertion limit of the specification's latency
+# budget. Each leaf net of the core_clk tree that clocks such registers gets
+# a chain on their branch: delay cells first, a buffer to drive them last.
+# The partition's slow view gives its clock tree path from bank_clk as 0.727
+# to 0.835 ns (min_clock_tree_path, max_clock_tree_path); the specification's
+# latency budget caps core_clk registers at 2.7 ns. A leaf is delayed when its
+# registers miss the target by late_step or more, with the delay cells below,
+# each taken when the registers still miss by its rough delay at the slow
+# corner.
+set partition_port_latency 0.78
+set crossing_latency_limit 2.65
+set late_step              0.1
+set late_delays {
+  sg13g2_dlygate4sd3_1 0.75
+  sg13g2_dlygate4sd2_1 0.45
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_2         0.10
+}
+
+# Rising arrival at a pin, the worst of the loaded corners (the slow one).
+# Register names hold escaped bus indices, which get_pins reads as patterns,
+# so the registers' clock pins are looked up by their full names.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] $pin
+}
+proc sta_pin {pin_name} {
+  if {[dict exists $::register_clock_pins $pin_name]} {
+    return [dict get $::register_clock_pins $pin_name]
+  }
+  return [get_pins $pin_name]
+}
+proc late_arrival {pin_name} {
+  return [get_property [sta_pin $pin_name] arrival_max_rise]
+}
+
+# Registers whose output reaches a partition input through buffers and
+# inverters alone, each with the partition it drives
+proc crossing_registers {} {
+  set registers [dict create]
+  foreach bank [$::block getInsts] {
+    if {[[$bank getMaster] getName] ne "l2c_bank"} {
+      continue
+    }
+    foreach iterm [$bank getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" \
+            || [regexp {^(bank_clk|bank_rst_n|scan_|test_mode)} $name]} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 12} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] [$bank getName]
+          break
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+set registers [crossing_registers]
+utl::report "[dict size $registers] crossing registers drive the partitions' inputs"
+if {[dict size $registers] == 0} {
+  utl::error FLW 74 "no register drives a partition input"
+}
+
+# Target arrival of each partition's crossing registers
+set targets [dict create]
+foreach bank [lsort -unique [dict values $registers]] {
+  set pin_arrival [late_arrival $bank/bank_clk]
+  set target [expr {min($pin_arrival + $partition_port_latency, $crossing_latency_limit)}]
+  dict set targets $bank $target
+  utl::report [format "%s: clock pin's worst rising arrival %.3f ns, port registers %.3f ns, crossing registers aimed at %.3f ns" \
+                 $bank $pin_arrival [expr {$pin_arrival + $partition_port_latency}] $target]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 75 "net [$net getName] has no driving cell"
+}
+
+# Group the registers by leaf net and partition
+set leaves [dict create]
+dict for {name bank} $registers {
+  set iterm [[$block findInst $name] findITerm CLK]
+  set net [$iterm getNet]
+  dict lappend leaves [list [$net getName] $bank] "$name/CLK"
+}
+
+set chains 0
+set added 0
+dict for {key pins} $leaves {
+  lassign $key net_name bank
+  set target [dict get $targets $bank]
+  set arrival [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+  if {$target - $arrival < $late_step} {
+    continue
+  }
+  # the driving buffer, beside the registers
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [sta_pin $pin]] getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {double([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}]
+  set y [expr {double([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]
+  incr chains
+  insert_buffer -net $net_name -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell sg13g2_buf_4 \
+    -location [list $x $y] -buffer_name clklate_$chains -net_name clklate_net_$chains
+  incr added
+  # delay cells ahead of it until the registers reach their target; each new
+  # cell drives the input of the chain's current head
+  set first [sta::sta_to_db_pin [sta_pin [lindex $pins 0]]]
+  set head [net_driver [$first getNet]]
+  set link 0
+  while {1} {
+    set arrival [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+    set missing [expr {$target - $arrival}]
+    set cell ""
+    foreach {candidate delay} $late_delays {
+      if {$missing >= $delay} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq "" || $link >= 8} {
+      break
+    }
+    incr link
+    set head_input [$head findITerm A]
+    insert_buffer -load_pins [get_pins [$head getName]/A] \
+      -buffer_cell $cell -location [list $x $y] \
+      -buffer_name clklate_${chains}_$link -net_name clklate_net_${chains}_$link
+    set head [net_driver [$head_input getNet]]
+    incr added
+  }
+}
+utl::report "$chains leaf branches clocked late with $added cells"
+foreach bank [lsort [dict keys $targets]] {
+  set worst 1e9
+  set latest 0
+  dict for {name owner} $registers {
+    if {$owner eq $bank} {
+      set arrival [late_arrival $name/CLK]
+      set worst [expr {min($worst, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  utl::report [format "%s: crossing registers at %.3f to %.3f ns, target %.3f ns" $bank $worst $latest \
+                 [dict get $targets $bank]]
+}
+
+# The cells set down or added here are legalized
+global_connect
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_latency -digits 3

@@ -68,9 +68,22 @@ set place_density      0.55
 set scan_band          40.0
 
 # Full setup repair at placement made no pass in 17 minutes on the top's 5285
-# failing endpoints, so the top repairs only the worst path of each group until
-# its RTL paths are shortened.
+# failing endpoints, so placement repairs only the worst path of each group.
+# After the tree the repair covers every failing endpoint, with its passes
+# capped, once the chains of rebuffer cells that the placement repair strung
+# are taken out (run top-07: sixteen in a row on the worst path).
 set setup_repair       2
+set post_cts_setup_repair 1
+set setup_repair_passes   3000
+set remove_rebuffer_chains 1
+
+# Hold is repaired in a stage of its own with the fast corner alone loaded,
+# since with both corners the bank clocks take the slow corner's latency up
+# to the divider at the fast corner too (run top-07: 6,938 hold buffers).
+set hold_session       fast
+set hold_margin        0.05
+# and setup after the tree with the slow corner alone, as sign-off reads it
+set repair_corners     slow
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -1,0 +1,47 @@
+# ============================================================================
+# hold_repair.tcl : hold repair with the fast corner alone loaded
+# ============================================================================
+
+# With both corners loaded, a divided clock takes the slow corner's latency up
+# to its divider at the fast corner too. At the top, hold repair then saw the
+# crossbar's requests into the partitions miss by 1.57 ns at the fast corner
+# where the fast corner alone reads 0.72 ns (run top-07's clock roots stage),
+# and inserted 6,938 hold buffers, up to seven on a bit, which sign-off then
+# read as 1.0 ns of spare hold and 1.3 ns of lost setup. A level whose
+# settings ask for it repairs hold here, in a session of its own.
+set ::flow_corners fast
+source $::env(FLOW_COMMON_DIR)/setup.tcl
+set ::clock_tree_built 1
+open_stage
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+estimate_parasitics -placement
+
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# The scan enable is released, so that the shift paths into registers that
+# are clocked late get their hold repaired as well
+unset_case_analysis [get_ports $scan_enable_port]
+# Running out of the buffer allowance is reported, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+  utl::warn FLW 45 "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+check_supplies
+check_endpoints
+save_stage
