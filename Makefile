@@ -62,7 +62,7 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 # runs on the placed partition, which check-floorplan builds.
 own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
-	  recovery-removal-test clock-insertion-skew-test hold-buffer-share-test utilization-test
+	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:
@@ -86,7 +86,7 @@ ci:
 # Full sign-off of every level and the own checks, outside CI
 # ----------------------------------------------------------------------------
 OWN_CHECKS = scan-shift reset-sim restart-latency flat-timing recovery-removal \
-             clock-insertion-skew hold-buffer-share utilization
+             clock-insertion-skew crossing-skew hold-buffer-share utilization
 
 # Every level and check runs even when an earlier one fails, and the target
 # fails at the end if any did.

@@ -64,9 +64,19 @@ if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
     }
   }
   utl::report "[llength $chained] chained rebuffer cells removed"
-  # remove_buffers with no argument would strip every buffer, the tree's too
+  # remove_buffers takes its instances as separate arguments; with none, or
+  # with a list in one argument, it strips every buffer, the tree's too
+  # (17,590 buffers in this stage's first trial on the top)
+  set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
   if {[llength $chained] > 0} {
-    remove_buffers [get_cells $chained]
+    remove_buffers {*}$chained
+  }
+  set buffers_after [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
+  set removed [expr {$buffers_before - $buffers_after}]
+  if {$removed > [llength $chained]} {
+    utl::error FLW 78 "$removed buffers removed, [llength $chained] rebuffer cells were meant"
+  } elseif {$removed < [llength $chained]} {
+    utl::warn FLW 80 "$removed of [llength $chained] chained rebuffer cells removed"
   }
   estimate_parasitics -placement
 }

@@ -61,6 +61,39 @@ utl::report "divider [$divider getName] from [[$clock_pin getNet] getName] to [$
 $clock_pin disconnect
 $clock_pin connect $trunk
 
+# A buffer is taken out by joining its loads to its input net. remove_buffers
+# is not used: given names that get_cells does not match, it removed all
+# 14,598 buffers of the top, the clock trees' too (this stage's fourth trial).
+proc bypass_buffer {inst} {
+  if {$inst eq "NULL"} {
+    utl::error FLW 76 "buffer to take out not found"
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  if {[llength [$out_net getBTerms]] > 0} {
+    utl::error FLW 77 "[$inst getName] drives a port"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc buffer_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set buffers_at_start [buffer_count]
+
 # ----------------------------------------------------------------------------
 # Clock multiplexers at the roots
 # ----------------------------------------------------------------------------
@@ -183,10 +216,10 @@ foreach inst [$block getInsts] {
     lappend divided_tree [$inst getName]
   }
 }
-if {[llength $divided_tree] > 0} {
-  remove_buffers [get_cells $divided_tree]
-  utl::report "[llength $divided_tree] tree buffers taken out behind the divider"
+foreach name $divided_tree {
+  bypass_buffer [$block findInst $name]
 }
+utl::report "[llength $divided_tree] tree buffers taken out behind the divider"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -226,7 +259,9 @@ foreach gate [$block getInsts] {
   }
   if {[llength $between] > 0} {
     utl::report "[$gate getName]: [llength $between] buffers taken out ahead of the partition pin"
-    remove_buffers [get_cells $between]
+    foreach name $between {
+      bypass_buffer [$block findInst $name]
+    }
     estimate_parasitics -placement
   }
   incr repeaters [add_repeaters [$gate findITerm GCLK] clkrep_[$gate getName] 1]
@@ -417,6 +452,14 @@ foreach bank [lsort [dict keys $targets]] {
   }
   utl::report [format "%s: crossing registers at %.3f to %.3f ns, target %.3f ns" $bank $worst $latest \
                  [dict get $targets $bank]]
+}
+
+# The stage takes out a handful of buffers and adds some; losing many means a
+# removal went wrong
+set buffers_at_end [buffer_count]
+utl::report "buffers: $buffers_at_start at the start of the stage, $buffers_at_end at its end"
+if {$buffers_at_end < $buffers_at_start - 20} {
+  utl::error FLW 79 "the stage lost [expr {$buffers_at_start - $buffers_at_end}] buffers"
 }
 
 # The cells set down or added here are legalized

@@ -10,8 +10,8 @@ PYTHON   ?= python3
 STA_CHECKS    := $(BUILD)/checks
 STA_CHECK_ENV  = OPENROAD=$(OPENROAD) STA=$(STA) PYTHON=$(PYTHON)
 
-.PHONY: flat-timing recovery-removal clock-insertion-skew hold-buffer-share utilization \
-        flat-timing-test recovery-removal-test clock-insertion-skew-test \
+.PHONY: flat-timing recovery-removal clock-insertion-skew crossing-skew hold-buffer-share utilization \
+        flat-timing-test recovery-removal-test clock-insertion-skew-test crossing-skew-test \
         hold-buffer-share-test utilization-test flat-inputs
 
 # ----------------------------------------------------------------------------
@@ -99,6 +99,9 @@ recovery-removal: recovery-removal-test
 clock-insertion-skew: clock-insertion-skew-test
 	$(call sta_flat_check,clock-insertion-skew)
 
+crossing-skew: crossing-skew-test
+	$(call sta_flat_check,crossing-skew)
+
 # ----------------------------------------------------------------------------
 # Bad case of the flat checks
 # ----------------------------------------------------------------------------
@@ -140,6 +143,12 @@ recovery-removal-test:
 clock-insertion-skew-test:
 	$(call sta_expect_failure,clock-insertion-skew,$(FLAT_BAD_ENV) bash scripts/sta/run_flat.sh clock-insertion-skew \
 	  $(STA_CHECKS)/flat-timing-test/sessions $(STA_CHECKS)/clock-insertion-skew-test,core_clk skew)
+
+# The bad case's partition port registers are clocked six buffers after the
+# top register that drives them
+crossing-skew-test:
+	$(call sta_expect_failure,crossing-skew,$(FLAT_BAD_ENV) bash scripts/sta/run_flat.sh crossing-skew \
+	  $(STA_CHECKS)/flat-timing-test/sessions $(STA_CHECKS)/crossing-skew-test,u_bank0 crossing registers spread)
 
 # ----------------------------------------------------------------------------
 # Hold buffer share and utilization

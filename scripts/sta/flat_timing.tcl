@@ -275,6 +275,75 @@ foreach clock [all_clocks] {
     skew=[ns [expr {$insertion - $first}]] early=[ns $insertion_early] latest=$latest earliest=$earliest
 }
 
+# ============================================================================
+# Crossing registers on both sides of each partition's inputs
+# ============================================================================
+
+# The specification's clock latency budget has the top's registers that
+# drive a partition's inputs and the partition's port registers that take
+# them lie within 0.3 ns of each other at the slow corner. For each input pin
+# of a partition copy, the worst setup path through it gives one register of
+# each side: its startpoint in the top and its endpoint inside the copy. Both
+# clocks rise at time 0, so the rising arrival is the latency.
+# The register of a path's start or end pin, found by its name
+proc register_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  set inst [get_cells -quiet [file dirname $name]]
+  if {[llength $inst] != 1
+      || [llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]] == 0} {
+    return ""
+  }
+  return $inst
+}
+proc clock_arrival {inst} {
+  set clock_pin [lindex [get_pins -of_objects $inst -filter "is_register_clock == 1"] 0]
+  return [get_property $clock_pin arrival_max_rise]
+}
+foreach copy $copies {
+  set launch [dict create]
+  set capture [dict create]
+  foreach pin [get_pins -quiet $copy/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path endpoint_clock] eq ""} {
+      continue
+    }
+    set start [register_of [get_property $path startpoint]]
+    set end [register_of [get_property $path endpoint]]
+    if {$start eq "" || $end eq "" || ![string match $copy/* [get_full_name $end]] \
+          || [string match $copy/* [get_full_name $start]]} {
+      continue
+    }
+    dict set launch [get_full_name $start] $start
+    dict set capture [get_full_name $end] $end
+  }
+  if {[dict size $launch] == 0 || [dict size $capture] == 0} {
+    result crossing copy=$copy launch=[dict size $launch] capture=[dict size $capture]
+    continue
+  }
+  set launch_times {}
+  dict for {name inst} $launch {
+    lappend launch_times [list [clock_arrival $inst] $name]
+  }
+  set capture_times {}
+  dict for {name inst} $capture {
+    lappend capture_times [list [clock_arrival $inst] $name]
+  }
+  set launch_times [lsort -real -index 0 $launch_times]
+  set capture_times [lsort -real -index 0 $capture_times]
+  set all_times [lsort -real -index 0 [concat $launch_times $capture_times]]
+  result crossing copy=$copy launch=[llength $launch_times] capture=[llength $capture_times] \
+    launch_first=[ns [lindex $launch_times 0 0]] launch_last=[ns [lindex $launch_times end 0]] \
+    capture_first=[ns [lindex $capture_times 0 0]] capture_last=[ns [lindex $capture_times end 0]] \
+    spread=[ns [expr {[lindex $all_times end 0] - [lindex $all_times 0 0]}]] \
+    earliest=[lindex $all_times 0 1] latest=[lindex $all_times end 1]
+}
+
 set report $out_dir/$mode.$corner.clocks.rpt
 sta::redirect_file_begin $report
 report_clock_properties

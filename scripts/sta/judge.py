@@ -230,6 +230,42 @@ def clock_insertion_skew(paths, limits):
 
 
 # ----------------------------------------------------------------------------
+# crossing-skew
+# ----------------------------------------------------------------------------
+def crossing_skew(paths, limits):
+    faults = []
+    judged = []
+    print(f"{'copy':10} {'launch':>7} {'first':>7} {'last':>7} {'capture':>8} {'first':>7} {'last':>7} "
+          f"{'spread':>7} {'limit':>6}")
+    for path in paths:
+        records = read_results(path)
+        session = session_of(records, path)
+        if session["corner"] != "slow" or session["mode"] != "func":
+            continue
+        for record in [r for r in records if r["kind"] == "crossing"]:
+            copy = record["copy"]
+            limit = limit_for(limits, "crossing_skew", copy)
+            if limit is None:
+                raise Unreadable(f"no crossing skew limit for {copy}")
+            if int(record["launch"]) == 0 or int(record["capture"]) == 0:
+                faults.append(f"{copy}: {record['launch']} launching and {record['capture']} capturing "
+                              "registers found")
+                continue
+            spread = number(record, "spread", path)
+            print(f"{copy:10} {record['launch']:>7} {number(record, 'launch_first', path):7.3f} "
+                  f"{number(record, 'launch_last', path):7.3f} {record['capture']:>8} "
+                  f"{number(record, 'capture_first', path):7.3f} {number(record, 'capture_last', path):7.3f} "
+                  f"{spread:7.3f} {limit[0]:6.2f}")
+            judged.append(f"{copy} {spread:.3f}")
+            if spread > limit[0]:
+                faults.append(f"{copy} crossing registers spread {spread:.3f} ns, over {limit[0]} ns "
+                              f"({record['earliest']} to {record['latest']})")
+    if not judged and not faults:
+        raise Unreadable("no partition copy measured in func at the slow corner")
+    return faults, "spread ns: " + ", ".join(judged)
+
+
+# ----------------------------------------------------------------------------
 # hold-buffer-share and utilization
 # ----------------------------------------------------------------------------
 def hold_buffer_share(paths, limits):
@@ -299,6 +335,7 @@ CHECKS = {
     "flat-timing": flat_timing,
     "recovery-removal": recovery_removal,
     "clock-insertion-skew": clock_insertion_skew,
+    "crossing-skew": crossing_skew,
     "hold-buffer-share": hold_buffer_share,
     "utilization": utilization,
 }
