@@ -60,8 +60,12 @@ foreach sram $srams {
   lappend lefs $sram_dir/lef/$sram.lef
   lappend gds  $sram_dir/gds/$sram.gds
 }
-lappend lefs {*}[env_list FLOW_EXTRA_LEFS]
-lappend gds  {*}[env_list FLOW_EXTRA_GDS]
+# A relative path would be read from the DEF's folder: given as
+# build/flow/l2c_bank/l2c_bank_placed.lef, the partition's LEF was not found,
+# KLayout made a dummy macro, and the mirrored partitions landed elsewhere in
+# the GDS (run top-08's first stream)
+lappend lefs {*}[lmap path [env_list FLOW_EXTRA_LEFS] {file normalize $path}]
+lappend gds  {*}[lmap path [env_list FLOW_EXTRA_GDS] {file normalize $path}]
 set file [open $platform_dir/sg13g2.lyt]
 set tech [read $file]
 close $file

@@ -42,10 +42,10 @@ FLAT_PREPARE              = $(MAKE) --no-print-directory -f $(firstword $(MAKEFI
 else
 FLAT_TOP_NETLIST         ?= $(BUILD)/signoff/$(FLAT_TOP)/layout/final.v
 FLAT_PARTITION_NETLIST   ?= $(BUILD)/signoff/$(FLAT_PARTITION)/layout/final.v
-FLAT_TOP_SPEF_slow       ?= $(BUILD)/signoff/$(FLAT_TOP)/parasitics/slow.spef
-FLAT_TOP_SPEF_fast       ?= $(BUILD)/signoff/$(FLAT_TOP)/parasitics/fast.spef
-FLAT_PARTITION_SPEF_slow ?= $(BUILD)/signoff/$(FLAT_PARTITION)/parasitics/slow.spef
-FLAT_PARTITION_SPEF_fast ?= $(BUILD)/signoff/$(FLAT_PARTITION)/parasitics/fast.spef
+FLAT_TOP_SPEF_slow       ?= $(BUILD)/signoff/$(FLAT_TOP)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast       ?= $(BUILD)/signoff/$(FLAT_TOP)/parasitics/fast_1p32V_m40C.spef
+FLAT_PARTITION_SPEF_slow ?= $(BUILD)/signoff/$(FLAT_PARTITION)/parasitics/slow_1p08V_125C.spef
+FLAT_PARTITION_SPEF_fast ?= $(BUILD)/signoff/$(FLAT_PARTITION)/parasitics/fast_1p32V_m40C.spef
 FLAT_PREPARE              = true
 endif
 

@@ -281,46 +281,102 @@ foreach clock [all_clocks] {
 
 # The specification's clock latency budget has the top's registers that
 # drive a partition's inputs and the partition's port registers that take
-# them lie within 0.3 ns of each other at the slow corner. For each input pin
-# of a partition copy, the worst setup path through it gives one register of
-# each side: its startpoint in the top and its endpoint inside the copy. Both
-# clocks rise at time 0, so the rising arrival is the latency.
-# The register of a path's start or end pin, found by its name
-proc register_of {pin} {
-  set name [get_full_name $pin]
-  if {[string first / $name] < 0} {
-    return ""
-  }
-  set inst [get_cells -quiet [file dirname $name]]
-  if {[llength $inst] != 1
-      || [llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]] == 0} {
-    return ""
-  }
-  return $inst
+# them lie within 0.3 ns of each other at the slow corner. From each input
+# pin of a partition copy, the netlist is followed through buffers and
+# inverters: outward to the register that drives the pin, inward to the
+# registers whose data pin it reaches. (A search of timing paths through the
+# pins did not end within 40 minutes on the top.) Both clocks rise at time 0,
+# so the rising arrival is the latency.
+proc is_register {inst} {
+  return [expr {[llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]] > 0}]
+}
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [get_property $inst ref_name]]
 }
 proc clock_arrival {inst} {
   set clock_pin [lindex [get_pins -of_objects $inst -filter "is_register_clock == 1"] 0]
   return [get_property $clock_pin arrival_max_rise]
 }
+# Leaf pins on a net, with their direction
+proc leaf_pins {net direction} {
+  set found {}
+  if {[llength $net] != 1 || [catch {get_pins -quiet -of_objects $net} pins]} {
+    return $found
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne $direction} {
+      continue
+    }
+    lappend found $pin
+  }
+  return $found
+}
+proc registers_ahead {net depth} {
+  set found {}
+  foreach pin [leaf_pins $net input] {
+    set inst [get_cells -of_objects $pin]
+    if {[is_register $inst]} {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {[is_repeater $inst] && $depth < 8} {
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      lappend found {*}[registers_ahead [get_nets -of_objects $out] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+proc register_behind {net depth} {
+  foreach pin [leaf_pins $net output] {
+    set inst [get_cells -of_objects $pin]
+    if {[is_register $inst]} {
+      return $inst
+    }
+    if {[is_repeater $inst] && $depth < 8} {
+      set in [get_pins -of_objects $inst -filter "direction == input"]
+      return [register_behind [get_nets -of_objects $in] [expr {$depth + 1}]]
+    }
+  }
+  return ""
+}
 foreach copy $copies {
   set launch [dict create]
   set capture [dict create]
   foreach pin [get_pins -quiet $copy/*] {
-    if {[get_property $pin direction] ne "input"} {
+    # Clock, reset and test inputs carry no data across
+    if {[get_property $pin direction] ne "input"
+        || [regexp {(clk|rst_n|scan_\w+|test_mode)(\[|$)} [file tail [get_full_name $pin]]]} {
       continue
     }
-    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path endpoint_clock] eq ""} {
+    # A bus bit's net inside the copy is found with ? for its brackets
+    set port [file tail [get_full_name $pin]]
+    set inside {}
+    foreach net [get_nets -quiet $copy/[string map {[ ? ] ?} $port]] {
+      if {[get_full_name $net] eq "$copy/$port"} {
+        lappend inside $net
+      }
+    }
+    set outside [get_nets -quiet -of_objects $pin]
+    if {[llength $inside] != 1 || [llength $outside] == 0} {
       continue
     }
-    set start [register_of [get_property $path startpoint]]
-    set end [register_of [get_property $path endpoint]]
-    if {$start eq "" || $end eq "" || ![string match $copy/* [get_full_name $end]] \
-          || [string match $copy/* [get_full_name $start]]} {
+    set ends [registers_ahead $inside 0]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set start ""
+    foreach net $outside {
+      if {$net ne $inside && $start eq ""} {
+        set start [register_behind $net 0]
+      }
+    }
+    if {$start eq "" || [string match $copy/* [get_full_name $start]]} {
       continue
     }
     dict set launch [get_full_name $start] $start
-    dict set capture [get_full_name $end] $end
+    foreach end $ends {
+      dict set capture [get_full_name $end] $end
+    }
   }
   if {[dict size $launch] == 0 || [dict size $capture] == 0} {
     result crossing copy=$copy launch=[dict size $launch] capture=[dict size $capture]
