@@ -23,7 +23,12 @@ rows give setup and hold after the repair that follows the tree, at
 placement parasitics, and the global router's overflow after ten rounds; the
 second top-07 row gives sign-off's setup at the slow corner, the flow's hold
 at the fast corner on its own extraction, and the detailed router's markers
-after five passes. DRC is the detailed router's marker count
+after five passes. The first top-08 row gives setup after global routing and
+the hold of the stage that repairs it with the fast corner alone; the second
+gives sign-off's setup at the slow corner and hold at the fast corner, and
+the detailed router's markers (run record top-08). route-06a to route-06c are
+ECO trials on the partition, with sign-off's setup; none was landed (run
+record bank-eco-trials). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -57,4 +62,9 @@ top-05      issoire_l2c  3a30f2862779    detailed placement   -2.833    -7570.9 
 top-06      issoire_l2c  3a30f2862779    global route, cut    -4.572    -8684.0    -0.016   12,395    n/a   n/a
 top-07      issoire_l2c  3a30f2862779    global route         -3.089    -12696.5   +0.058   2,193     n/a   n/a
 top-07      issoire_l2c  3a30f2862779    GDS, dirty           -4.921    -16930     +0.024   2,193     717   1,656,881
+route-06a   l2c_bank     1c80453c2c5b    GDS, not landed      -0.821    -0.916     n/a      0         0     n/a
+route-06b   l2c_bank     1c80453c2c5b    GDS, not landed      -0.345    -6.827     n/a      0         0     n/a
+route-06c   l2c_bank     1c80453c2c5b    GDS, not landed      -0.215    -0.750     n/a      0         5     n/a
+top-08      issoire_l2c  3a30f2862779    global route         -3.268    -12035.1   +0.047   38        n/a   n/a
+top-08      issoire_l2c  3a30f2862779    GDS                  -5.154    -16280     -0.038   38        0     1,554,030
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

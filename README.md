@@ -18,21 +18,26 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after routing and fill (run top-07, flow of commit 522029f): the
-four partitions with their pin edges facing the central column of the top's own logic.
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-08, flow of commit
+35e1b48): the four partitions with their pin edges facing the central column of the top's own logic,
+which the placer spreads over the whole column at a density of 0.55.
 
 **Status: not signed off.** The partition is routed to GDS with its LEF, Liberty (slow, typical, fast),
 netlist and SPEF, and `signoff run` has run on it in full with the verdict SIGNOFF OPEN: 25 checks pass,
 among them DRC, LVS, IR drop, the bench on the netlist and equivalence, and the three that fail are on
 the pending list: 20 antenna nets, setup -0.013 ns on 3 input ports, and 11 capacitance and 2 slew
-limits (run route-05, flow of commit b712489). The top is routed to GDS, but dirty (run top-07): its
-column was placed at a density of 0.55, global routing left 2,193 overflows after ten rounds, the
-detailed router stopped after five passes with 717 markers, and 742 nets break the antenna rule.
-`signoff run` on the top misses setup by 4.92 ns and recovery by 3.96 ns at the slow corner, finds 477
-nets without connected parasitics, 208 shorts and 689 rule misses beside the partitions' pin edges (62
-shorts in LVS), and many slew and capacitance misses, and passes placement, grid, macros, corners,
-equivalence, the comparison with the RTL, the bench on the final netlist, mutants and the SDC checks;
-its DRC was still running when this was written. Every known miss is listed in `signoff/pending`.
+limits (run route-05, flow of commit b712489). The top is routed to GDS over route-05's views (run
+top-08, flow of commit 35e1b48 to detailed routing, 8051059 for the finish stage): the clock roots stage now sets the clock control cells down at the die
+centre and clocks the crossbar's registers into the partitions late, hold is repaired with the fast
+corner alone (335 hold buffers, against 6,938 in top-07), global routing leaves 38 overflows (2,193 in
+top-07), and detailed routing ends with no marker. `signoff run --record` on the top passes routing,
+LVS, IR drop, power, parasitics, placement, grid, macros, corners, structure, crossings, equivalence,
+the comparison with the RTL, the bench and gatesim, coverage, mutants and the SDC checks; it misses
+setup by 5.15 ns and recovery by 3.21 ns at the slow corner, finds 832 slew and 363 capacitance misses
+on fanout trees of `sg13g2_buf_1` that no stage repairs on the routed wires, 813 antenna nets, and hold
+misses of up to 0.26 ns in shift mode; the size check counts 64,410 cells against 48,000.
+The kit's DRC passes on the top's GDS (its density rules were not checked), with the partitions taken
+as black boxes that their own run checks. Every known miss is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -54,23 +59,24 @@ for setup and the fast corner for hold, with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | placed netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops); final netlists: 11 pass, chain 8 loses 99 of 256 bits | `make scan-shift`, top-07 over route-05 | missed: fault of the clock roots stage, fixed in 2ae8d7d, not rerun |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-08 over route-05 | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup -0.013 ns (3 input ports), hold +0.032 ns | route-05 sign-off | missed |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 20 antenna nets; 11 capacitance and 2 slew misses, fanout met | route-05 sign-off | missed |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-05 sign-off | met |
 | Partition utilization | 56% | 51.7% of the core less the macros and keep-outs | route-05, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.22% (577 buffers) | route-05, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -3.09 ns, hold +0.058 ns after 6,938 hold buffers | top-07, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -4.92 ns (10,146 of 27,974 endpoints), recovery -3.96 ns (9,394 endpoints) | top-07 sign-off | missed |
-| Top routing, antennas | clean | 717 detailed-route markers, 477 nets without connected parasitics, 742 antenna nets | top-07 | missed |
-| Top hold buffers | at most 10% of cell area | 6.88% (6,938 buffers) | top-07, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -23.2 ns, hold -2.89 ns on nets that the unfinished top routing leaves open or crowded | top-07 over route-05, `make flat-timing FLAT_FROM=flow` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -17.1 ns, removal +0.258 ns | top-07 over route-05, `make recovery-removal` | missed |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 4.43/0.67, cfg_clk 1.32/0.05, dma_clk 3.92/0.43, bank clocks 9.0 to 10.4/0.59 | top-07 over route-05, `make clock-insertion-skew` | missed but for cfg_clk and bank skew |
+| Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07; top-08 placed again, -2.837 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -2.89 ns (slow corner alone), hold +0.047 ns (fast corner alone) after 335 hold buffers | top-08, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -5.15 ns (8,073 of 27,974 endpoints), recovery -3.21 ns (9,112 endpoints), hold -0.038 ns (func, fast), -0.26 ns (shift) | top-08 sign-off | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers (global route 38 overflows); routing, DRC (density not checked) and LVS pass; 813 antenna nets | top-08 sign-off | routing, DRC and LVS met, antennas missed |
+| Top hold buffers | at most 10% of cell area | 0.35% (335 buffers) | top-08, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -5.15 ns (core_clk), -2.88 ns (dma_clk), -0.45 ns (cfg_clk); hold -0.14 ns (func, fast), -0.41 ns (shift) | top-08 over route-05, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -3.21 ns, removal +0.237 ns | top-08 over route-05, `make recovery-removal` | missed |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 3.14/0.76, cfg_clk 0.90/0.02, dma_clk 2.10/0.29, bank clocks 3.89 to 3.93/0.27 | top-08 over route-05, `make clock-insertion-skew` | met but for core_clk |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.92 to 0.96 ns: the top's registers at 2.88 to 3.14 ns, the port registers at 3.77 to 3.84 ns | top-08 over route-05, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-05 sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-07 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-08 sign-off | missed |
 
 ## Known weaknesses
 
@@ -101,23 +107,28 @@ no run hides them.
   branch as the clock latency budget plans. At placement estimates its register arrivals spread over
   0.89 ns against the 0.7 ns skew limit (bank-11); the figure on extracted wires comes from flat timing,
   which needs the routed top.
-- The top's clock tree is the stock one apart from the divider, which is hung on the core_clk trunk
-  after the tree is built. In top-07 the stage hung it on the pin's buffer, ahead of the multiplexer
-  that selects scan_clk in test mode, and the scan shift check found chain 8 broken on the final
-  netlist; the stage now takes the multiplexer's output (commit 2ae8d7d), but top-07 was not rebuilt.
-  A weak `sg13g2_mux2_1` at the root of core_clk takes 1.49 ns at the slow corner. The stop gates and multiplexers are not fenced at the die centre, and
-  the crossing registers are not clocked late, so hold at the crossings is met by 7,003 hold buffers,
-  6.97% of the top's cell area against the limit of 10% (top-06).
-- The top's column was placed at a density of 0.65, which packed its cells and left 12,395 overflows
-  after ten rounds of global routing (top-06). The flow now places it at 0.55, which still leaves
-  2,193 (run top-07), so the top goes on to detailed routing with overflow, its detailed router stops
-  after four passes, and its antennas are only reported. top-07's route and finish stages were run
-  outside `make` over a repair made with the partition views of route-04 (run record top-05).
+- The top's clock tree is the stock one apart from the clock roots stage, which hangs the divider on the
+  core clock multiplexer's output, sets the clock control cells down at the die centre and clocks the
+  crossbar's 1,260 registers into the partitions late with 712 delay and buffer cells on 323 leaf nets
+  (run top-08). The bank clock reaches the partition pins at about 1.8 ns at placement estimates, against
+  the budget's 1.7 ns. In shift mode the divider, clocked early by design, lies 1.47 ns ahead of the
+  scan_clk registers' mean, over sign-off's 1.2 ns. The partitions' own trees are stock, so their port
+  registers are not on an early branch.
+- With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
+  corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
+  the fast corner alone; the global route stage's repair and the flow's reports still load both.
+- No stage of the top repairs on routed wires: the repair after the tree sizes fanout trees of
+  `sg13g2_buf_1` on placement estimates that routing then loads with 200 to 340 fF, which gives most of
+  the 832 slew misses and much of the setup miss (top-08 sign-off). The flow's own report after detailed
+  routing (-0.77 ns) disagrees with sign-off's (-5.15 ns) and has not been explained.
+- The top's route stages add an antenna diode only beside each top-level input (813 antenna nets in
+  top-08), and the partitions' abstracts carry no antenna values, so the nets into them are not
+  protected by a rule check.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
-  route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. The
-  top's shorts and spacing misses (208 and 689 in top-07) lie in the channels there.
-- `repair_timing` strings dozens of single-load buffers on some top paths (48 in series on one
-  core_clk path of top-05); removing them without other changes made the worst path worse.
+  route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
+  shorts lay there; top-08, with 6,600 fewer hold buffers, routes clean.
+- `repair_timing` strings single-load buffers on some top paths (48 in series on one core_clk path of
+  top-05); top-08's repair after the tree takes out chained `rebuffer` cells (32) before it repairs.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
   than the specification places it (design review I1). The restart latency meets the limit with no
   margin.
@@ -138,13 +149,14 @@ scripts cover only what the command does not measure, and each has a bad case th
 | `scan-shift` | `scripts/sim/scan_shift.py` | shift through all 12 chains on the gate-level netlists (Verilator, cells from Liberty), lengths against the netlist |
 | `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
 | `restart-latency` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins |
-| `flat-timing`, `recovery-removal`, `clock-insertion-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock |
+| `flat-timing`, `recovery-removal`, `clock-insertion-skew`, `crossing-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock; spread of the clock arrivals of the top's registers into each partition and the partition's port registers that take them |
 | `hold-buffer-share`, `utilization` | `scripts/sta/layout_figures.tcl` | hold-buffer area per level against 10%; partition utilization against 56% |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition |
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
-flat checks read the netlists and SPEF of the two sign-off runs, so they have not run on the design yet:
-the top has no final database.
+flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
+flow's final databases instead). `make signoff` has not been run end to end from a clean checkout; its
+parts were run one by one on top-08 over route-05.
 
 ## Using the repository
 
