@@ -127,8 +127,9 @@ M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access 
 4 Implementation findings
 =========================
 
-The project's own checks on the RTL and the placed netlists found the items
-below. They are open and are listed in the README.
+The project's own checks on the RTL, the placed and the routed netlists found
+the items below. I1 to I3 are open and are listed in the README; I4 has its
+fix in the flow.
 
 ====  =================================================  ========  ==============================================  ====================================
 Case  Finding                                            Severity  Fix, or reason for none                         Covered by
@@ -141,4 +142,15 @@ I1    The crossbar raises a stopped bank's wake as soon  minor     None yet. The
 I2    The gate enable of a stopped bank has no timing    minor     None. A wake one bank cycle late loses the      restart latency script, bad case
       margin: the crossbar holds a request for one bank            request instead of delaying it, so the enable
       cycle only.                                                  must stay on the core edge that raises it.
+I3    The crossing registers on the two sides of the     major     None yet. The top's clock roots stage clocks    crossing-skew check: 0.92 to 0.96 ns
+      partition inputs lie 0.92 to 0.96 ns apart at the            its registers late towards the partitions'      in top-08 over route-05
+      slow corner after routing, against the 0.3 ns of             port registers at placement estimates; the
+      the clock latency budget: the partitions' port               routes from the die centre to the partitions
+      registers at 3.77 to 3.84 ns, the top's at 2.88              add about 0.8 ns, and core_clk's 2.7 ns limit
+      to 3.14 ns.                                                  keeps the top's registers from following.
+I4    With both corners loaded, the flow's timing        major     Setup is repaired with the slow corner alone    hold repair stage (top-08: 335 hold
+      reads a divided clock's latency up to its divider            and hold in a stage of its own with the fast    buffers against 6,938 in top-07)
+      from the other corner, so a hold repair with both            corner alone.
+      padded the crossings into the partitions with up
+      to seven delay cells a bit (top-07).
 ====  =================================================  ========  ==============================================  ====================================

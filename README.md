@@ -111,7 +111,8 @@ no run hides them.
   core clock multiplexer's output, sets the clock control cells down at the die centre and clocks the
   crossbar's 1,260 registers into the partitions late with 712 delay and buffer cells on 323 leaf nets
   (run top-08). The bank clock reaches the partition pins at about 1.8 ns at placement estimates, against
-  the budget's 1.7 ns. In shift mode the divider, clocked early by design, lies 1.47 ns ahead of the
+  the budget's 1.7 ns; on the routed wires the partitions' port registers lie 0.92 to 0.96 ns after the
+  crossbar's, against 0.3 ns (design review I3). In shift mode the divider, clocked early by design, lies 1.47 ns ahead of the
   scan_clk registers' mean, over sign-off's 1.2 ns. The partitions' own trees are stock, so their port
   registers are not on an early branch.
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
