@@ -45,7 +45,9 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it. Figures that rest on the SRAMs' Liberty models are estimates. Timing is at the slow corner
+produced it; top-08 is the flow of commit 35e1b48 to detailed routing and of 8051059 for its finish
+stage, over the partition of route-05 (flow of b712489). Figures that rest on the SRAMs' Liberty models
+are estimates. Timing is at the slow corner
 for setup and the fast corner for hold, with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -166,8 +168,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 28000c2, with an empty home folder, passed all 8 steps in about 16 minutes
-(727 s in the steps). It runs, in order:
+on a clean clone of commit 2b27161, with an empty home folder, passed all 8 steps in about 12 minutes
+(684 s in the steps); the commits after it change documents only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
