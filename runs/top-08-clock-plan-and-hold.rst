@@ -223,7 +223,23 @@ estimates (partition pins at 1.80 ns), falls short by about 0.8 ns once the
 routes from the die centre to the partitions are extracted, and the cap of
 2.7 ns on core_clk keeps the crossing registers from following them.
 
-8 Next
+8 ECO trial on the routed top, stopped
+======================================
+
+The partition's ECO stage in the form of trial route-06c (run record
+bank-eco-trials), with hold left to the fast-corner stage, was started on
+top-08's detailed route in a separate build folder. Its own extraction,
+written in a session of its own and read for each corner, gave the slow
+corner's worst setup as -5.154 ns, as sign-off does; the detailed route
+stage's report of -0.772 ns comes from an extraction inside that stage's
+session, which the flow does not otherwise use. The trial split 1,325
+drivers over 85% of the load limits, put diodes at 697 gate pins over the
+antenna ratio, and its setup repair ended at -4.251 ns on estimated wires;
+its incremental global route of 14,246 touched nets had not ended after 25
+minutes, and the trial was stopped before the end of the session. A repair
+of the top on its routed wires needs fewer touched nets in each pass.
+
+9 Next
 ======
 
 - A repair stage of the top on its routed wires: the partition's ECO stage

@@ -122,8 +122,10 @@ no run hides them.
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
 - No stage of the top repairs on routed wires: the repair after the tree sizes fanout trees of
   `sg13g2_buf_1` on placement estimates that routing then loads with 200 to 340 fF, which gives most of
-  the 832 slew misses and much of the setup miss (top-08 sign-off). The flow's own report after detailed
-  routing (-0.77 ns) disagrees with sign-off's (-5.15 ns) and has not been explained.
+  the 832 slew misses and much of the setup miss (top-08 sign-off). The detailed route stage's own report
+  (-0.77 ns) comes from an extraction inside its session; extracted in a session of its own and read
+  for each corner, as the partition's ECO stage does, the top reads -5.154 ns, as sign-off does (run
+  record top-08). A trial of that ECO stage on the top touched 14,246 nets and was stopped unfinished.
 - The top's route stages add an antenna diode only beside each top-level input (813 antenna nets in
   top-08), and the partitions' abstracts carry no antenna values, so the nets into them are not
   protected by a rule check.
