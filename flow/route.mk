@@ -79,11 +79,10 @@ bank-route-check: $(BANK)/final.odb
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 # The top goes on to detailed routing after ten rounds of overflow removal,
-# leaves its antennas to be reported, and its detailed router stops after
-# four passes, so that a run with the column's overflow left ends within a
-# working session
+# and its detailed router stops after four passes, so that a run with the
+# column's overflow left ends within a working session
 TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast $(BANK)/l2c_bank_fast.lib" \
-                FLOW_ALLOW_CONGESTION=10 FLOW_DROUTE_ITER=4 FLOW_SKIP_ANTENNAS=1
+                FLOW_ALLOW_CONGESTION=10 FLOW_DROUTE_ITER=4
 
 top-cts:          $(TOP)/4_1_cts.odb
 top-repair:       $(TOP)/4_2_repair.odb

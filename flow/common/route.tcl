@@ -62,6 +62,75 @@ switch $::env(FLOW_ROUTE_STEP) {
       incr count
     }
     utl::report "$count input diodes"
+
+    # A partition's abstract has no antenna values either, so the wires that
+    # cross its edge are checked against nothing. A level that names its
+    # partitions (diode_partitions in its settings) puts a diode beside each
+    # of their input pins, outside the edge, and beside each gate that a
+    # partition output drives.
+    if {[info exists diode_partitions]} {
+      set core_box [list [$core xMin] [$core yMin] [expr {[$core xMax] - [$diode getWidth]}] \
+        [expr {[$core yMax] - [$diode getHeight]}]]
+      set pin_diodes 0
+      set load_diodes 0
+      set edge_diodes 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $diode_partitions} {
+          continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          if {[$iterm isInputSignal]} {
+            # The pin's nearest edge of the partition, stepped out by two rows
+            lassign [$iterm getAvgXY] found px py
+            set gap [expr {2 * [$diode getHeight]}]
+            set edges [list \
+              [expr {$px - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$diode getWidth]}] $py] \
+              [expr {[$box xMax] - $px}] [list [expr {[$box xMax] + $gap}] $py] \
+              [expr {$py - [$box yMin]}] [list $px [expr {[$box yMin] - $gap - [$diode getHeight]}]] \
+              [expr {[$box yMax] - $py}] [list $px [expr {[$box yMax] + $gap}]]]
+            set best {}
+            foreach {distance spot} $edges {
+              if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $spot]
+              }
+            }
+            lassign [lindex $best 1] x y
+            set prefix antenna_pin
+            incr pin_diodes
+            set targets [list [list $x $y]]
+          } elseif {[$iterm isOutputSignal]} {
+            set targets {}
+            foreach load [$net getITerms] {
+              set other [$load getInst]
+              if {$other eq $inst || ![$load isInputSignal] || [[$other getMaster] isBlock]} {
+                continue
+              }
+              lassign [$other getLocation] x y
+              lappend targets [list $x $y]
+              incr load_diodes
+            }
+            set prefix antenna_load
+          } else {
+            continue
+          }
+          foreach target $targets {
+            lassign $target x y
+            set x [expr {min(max($x, [lindex $core_box 0]), [lindex $core_box 2])}]
+            set y [expr {min(max($y, [lindex $core_box 1]), [lindex $core_box 3])}]
+            set diode_inst [odb::dbInst_create $block $diode "${prefix}_[incr edge_diodes]"]
+            $diode_inst setLocation $x $y
+            $diode_inst setPlacementStatus PLACED
+            [$diode_inst findITerm A] connect $net
+          }
+        }
+      }
+      utl::report "$pin_diodes partition input diodes, $load_diodes diodes at partition output loads"
+    }
     global_connect
     detailed_placement
     check_placement -verbose
@@ -110,7 +179,8 @@ switch $::env(FLOW_ROUTE_STEP) {
     # so: on the top's congested column one round of repair took over half
     # an hour
     if {![info exists ::env(FLOW_SKIP_ANTENNAS)]} {
-      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+      set margin [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}]
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $margin
     }
     global_connect
     check_placement -verbose

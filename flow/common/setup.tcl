@@ -74,6 +74,50 @@ proc read_constraints {} {
     utl::error FLW 1 "constraints in $::env(FLOW_SDC) match nothing ($misses warnings)"
   }
   source $::platform_dir/setRC.tcl
+  scale_wire_rc
+  # A level may repair to a tighter slew than the Liberty limit, so that
+  # fanout trees are built strong enough before the wires are known
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition $::repair_max_transition [current_design]
+  }
+}
+
+# The platform's wire values are a fit to small designs. A level may scale
+# their capacitance per corner (wire_cap_scale in its settings) to what
+# sign-off's extraction reads on its own routed nets, so that repair sees
+# the loads of long wires.
+proc scale_wire_rc {} {
+  if {![info exists ::wire_cap_scale]} {
+    return
+  }
+  set file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set count 0
+  foreach {corner scale} $::wire_cap_scale {
+    if {$corner ni $::flow_corners} {
+      continue
+    }
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        incr count
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
+        set_wire_rc -corner $corner $kind -resistance $r -capacitance [expr {$c * $scale}]
+        incr count
+      }
+    }
+  }
+  # Five layers and two wire kinds a corner; a changed platform file stops here
+  set wanted 0
+  foreach corner [dict keys $::wire_cap_scale] {
+    if {$corner in $::flow_corners} {
+      incr wanted 7
+    }
+  }
+  if {$count != $wanted} {
+    utl::error FLW 90 "wire_cap_scale set $count wire values, $wanted expected"
+  }
 }
 
 proc check_endpoints {} {

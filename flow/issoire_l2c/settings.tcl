@@ -86,6 +86,28 @@ set hold_margin        0.05
 set repair_corners     slow
 
 # ----------------------------------------------------------------------------
+# Wire estimates and electrical repair
+# ----------------------------------------------------------------------------
+# On top-08's routed nets whose global-route estimate exceeded 80 fF (2,506
+# nets), sign-off's extraction read a median of 1.27 times the estimate at
+# the typical corner, and its slow corner scales that by 1.12: 1.4 in all.
+# Repair at the slow corner sees that; the fast corner keeps the platform's
+# values, which read short nets high. Sign-off then found sg13g2_buf_1
+# fanout trees at 200 to 400 fF (slews up to 2.5 ns, 832 slew misses), and
+# the fanout trees are built to a slew of 0.75 ns at the slow corner
+# instead of the Liberty limit of 2.5 ns.
+set wire_cap_scale         {slow 1.4 fast 1.0}
+set repair_max_transition  0.75
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The partitions' abstracts carry no antenna values: diodes stand beside
+# their input pins and beside the gates that their outputs drive
+set diode_partitions       {l2c_bank}
+set antenna_ratio_margin   10
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Paths through the partition stay unconstrained until its Liberty views
