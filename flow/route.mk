@@ -78,6 +78,7 @@ bank-route-check: $(BANK)/final.odb
 .PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
+TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
 # The top goes on to detailed routing after ten rounds of overflow removal,
 # and its detailed router stops after four passes, so that a run with the
 # column's overflow left ends within a working session
@@ -101,9 +102,10 @@ $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 $(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
-# Hold is repaired with the fast corner alone loaded
+# Hold is repaired with the fast corner alone loaded, in both modes (the
+# shift constraints are named in the level's settings)
 $(TOP)/4_3_hold.odb: $(TOP)/4_2_repair.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/hold_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/hold_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(TOP_SHIFT_SDC),$(TOP_ROUTE_ENV))
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_3_hold.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=global)

@@ -9,7 +9,15 @@
 # and inserted 6,938 hold buffers, up to seven on a bit, which sign-off then
 # read as 1.0 ns of spare hold and 1.3 ns of lost setup. A level whose
 # settings ask for it repairs hold here, in a session of its own.
+#
+# A level may name its scan shift constraints (hold_shift_sdc in its
+# settings): the stage then runs a second pass on its own result with
+# them, since in shift mode every domain runs on scan_clk, and registers on
+# the short cfg_clk and dma_clk trees launched into ports and synchronizers
+# timed against the longer core tree (run top-08's sign-off: hold -0.26 ns
+# on 36 outputs and 16 synchronizer inputs).
 set ::flow_corners fast
+set shift_pass [expr {[info exists ::env(FLOW_HOLD_PASS)] && $::env(FLOW_HOLD_PASS) eq "shift"}]
 source $::env(FLOW_COMMON_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage
@@ -22,14 +30,18 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# The scan enable is released, so that the shift paths into registers that
-# are clocked late get their hold repaired as well
-unset_case_analysis [get_ports $scan_enable_port]
+# In the functional pass the scan enable is released, so that the shift
+# paths into registers that are clocked late get their hold repaired as well
+if {!$shift_pass} {
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 # Running out of the buffer allowance is reported, and the stage goes on
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 45 "hold repair stopped: $message"
 }
-set_case_analysis 0 [get_ports $scan_enable_port]
+if {!$shift_pass} {
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 
 global_connect
 detailed_placement
@@ -44,4 +56,14 @@ report_design_area
 
 check_supplies
 check_endpoints
-save_stage
+
+if {$shift_pass || ![info exists hold_shift_sdc]} {
+  save_stage
+} else {
+  set func_db [file rootname $::env(FLOW_OUT)]_func.odb
+  write_db $func_db
+  utl::report "shift pass with $hold_shift_sdc"
+  exec env FLOW_IN=$func_db FLOW_SDC=$hold_shift_sdc FLOW_HOLD_PASS=shift \
+    openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/hold_repair.tcl >@ stdout 2>@ stderr
+  file delete $func_db
+}

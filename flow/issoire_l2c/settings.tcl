@@ -82,6 +82,8 @@ set remove_rebuffer_chains 1
 # to the divider at the fast corner too (run top-07: 6,938 hold buffers).
 set hold_session       fast
 set hold_margin        0.05
+# and again with the scan shift constraints, in a second pass of that stage
+set hold_shift_sdc     flow/sdc/issoire_l2c_shift.sdc
 # and setup after the tree with the slow corner alone, as sign-off reads it
 set repair_corners     slow
 
