@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 
 set locations [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -62,7 +62,11 @@ foreach inst [$block getInsts] {
 # The scan enable is released for the electrical repair, as after the tree
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design -match_cell_footprint
+# A level may repair to a margin below the slew and capacitance limits
+# (eco_design_margin in its settings, in percent): route-07's ECO stage left
+# a 2.84 ns slew that sign-off's extraction read over the limit of 2.507
+set design_margin [expr {[info exists eco_design_margin] ? $eco_design_margin : 0}]
+repair_design -match_cell_footprint -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Nets that repair_design leaves over the fanout limit of 8, such as a tag
@@ -132,7 +136,38 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+# A level may keep a setup margin here (eco_setup_margin in its settings):
+# sign-off's extraction read the partition's input ports 30 ps worse than
+# this stage's own (route-07: -0.005 against +0.026 ns)
+set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
+
+# A hold delay cell on a path that misses setup at the slow corner is made
+# one step shorter while the fast corner keeps more than eco_hold_keep (in
+# the level's settings) of hold slack (route-07: a sg13g2_dlygate4sd3_1 of 0.84 ns on an input port path
+# that missed setup by 5 ps kept 0.35 ns of hold)
+if {[info exists eco_hold_keep]} {
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set shortened 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate4sd*" *] {
+    if {![dict exists $shorter [get_property $cell ref_name]]} {
+      continue
+    }
+    set pin [get_pins [get_full_name $cell]/X]
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup < $eco_margin && $hold > $eco_hold_keep} {
+      set lib_cell [lindex [get_lib_cells */[dict get $shorter [get_property $cell ref_name]]] 0]
+      replace_cell $cell $lib_cell
+      if {[get_property $pin slack_min] < 0.05} {
+        utl::warn FLW 91 "[get_full_name $cell]: hold slack [get_property $pin slack_min] after shortening"
+      }
+      incr shortened
+    }
+  }
+  utl::report "$shortened hold delay cells shortened"
+}
+
+repair_timing -setup -setup_margin $eco_margin -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
 detailed_placement
 global_connect
 
@@ -140,7 +175,7 @@ global_connect
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -161,13 +196,30 @@ utl::report "[dict size $touched] nets routed again"
 # detailed router resolves
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
 
-# Antennas are only reported here. Diodes added after this incremental route
-# left the guides congested (DRT-0352), and diodes added and routed in a later
-# session left 320 port nets without connected parasitics.
+# No diode is added between this incremental route and the detailed route:
+# there they left the guides congested (DRT-0352). Diodes added and routed in
+# a later session left 320 port nets without connected parasitics.
 detailed_route \
   -output_drc $report_dir/${stage}_drc.rpt \
   -droute_end_iter 40 \
   -verbose 1
+
+# Nets that the new routes leave over the antenna ratio get diodes on their
+# detailed routes, and the router then mends only the nets that changed, for
+# as many rounds as the level's settings give (antenna_eco_rounds; route-07
+# left 11 nets over the ratio without them, route-07b none after two).
+set rounds [expr {[info exists antenna_eco_rounds] ? $antenna_eco_rounds : 0}]
+set margin [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}]
+for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+  utl::report "antenna round $round"
+  if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin]} {
+    global_connect
+    detailed_route \
+      -output_drc $report_dir/${stage}_drc.rpt \
+      -droute_end_iter 40 \
+      -verbose 1
+  }
+}
 
 check_antennas -report_file $report_dir/${stage}_antennas.rpt
 set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]

@@ -63,3 +63,24 @@ set setup_repair       1
 # Constraints
 # ----------------------------------------------------------------------------
 set check_unconstrained 1
+
+# ----------------------------------------------------------------------------
+# Wire estimates, antennas and the ECO stages
+# ----------------------------------------------------------------------------
+# Sign-off's extraction read long nets about 1.3 times the platform's
+# estimate at the typical corner, and the slow corner adds 12% (top-08's and
+# route-05's routed nets whose global-route estimate exceeded 80 fF). At
+# route-05 the repairs, working on the estimates, left 11 outputs over 300 fF
+# and 2 slews over 2.507 ns, and 20 nets over the antenna ratio of 200 after
+# repair with a margin of 10 at global route.
+set wire_cap_scale         {slow 1.4 fast 1.0}
+set antenna_ratio_margin   30
+# The ECO stages' new routes left 11 nets over the antenna ratio (route-07):
+# each ECO stage repairs antennas on its detailed routes
+set antenna_eco_rounds     3
+# route-07's ECO stages read setup +0.026 ns where sign-off read -0.005 ns
+# on an input port, behind a hold delay cell that kept 0.35 ns of hold; and
+# left a slew of 2.84 ns that their own extraction read under the limit
+set eco_setup_margin       0.05
+set eco_hold_keep          0.2
+set eco_design_margin      10
