@@ -28,7 +28,9 @@ the hold of the stage that repairs it with the fast corner alone; the second
 gives sign-off's setup at the slow corner and hold at the fast corner, and
 the detailed router's markers (run record top-08). route-06a to route-06c are
 ECO trials on the partition, with sign-off's setup; none was landed (run
-record bank-eco-trials). DRC is the detailed router's marker count
+record bank-eco-trials). route-07 to route-07d give sign-off's setup and
+hold on their final databases; route-07d was landed (run record
+bank-route-07). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -67,4 +69,8 @@ route-06b   l2c_bank     1c80453c2c5b    GDS, not landed      -0.345    -6.827  
 route-06c   l2c_bank     1c80453c2c5b    GDS, not landed      -0.215    -0.750     n/a      0         5     n/a
 top-08      issoire_l2c  3a30f2862779    global route         -3.268    -12035.1   +0.047   38        n/a   n/a
 top-08      issoire_l2c  3a30f2862779    GDS                  -5.154    -16280     -0.038   38        0     1,554,030
+route-07    l2c_bank     1c80453c2c5b    GDS, not landed      -0.005    -0.008     +0.040   0         0     427,300
+route-07b   l2c_bank     1c80453c2c5b    GDS, not landed      -0.005    -0.008     +0.036   0         0     427,410
+route-07c   l2c_bank     1c80453c2c5b    GDS, not landed      -0.003    -0.003     +0.036   0         0     n/a
+route-07d   l2c_bank     1c80453c2c5b    GDS and views        +0.023    0.0        +0.043   0         0     427,510
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

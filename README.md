@@ -11,7 +11,7 @@ clock and reset unit.
 
 ![l2c_bank after routing](runs/img/l2c_bank_routed.png)
 
-The picture shows `l2c_bank` after routing and fill (run route-05, flow of commit b712489): the data
+The picture shows `l2c_bank` after routing and fill (run route-07d, flow of commit 1cc1773): the data
 macros along the north edge, the tag macros along the south edge, the datapath band between them, and
 the column of port registers, queue and control along the east edge. The partition pins lie on that
 edge between 30 and 560 um, level with the band, and each port register sits next to its pin.
@@ -22,11 +22,13 @@ The second picture shows `issoire_l2c` after detailed routing, before fill (run 
 35e1b48): the four partitions with their pin edges facing the central column of the top's own logic,
 which the placer spreads over the whole column at a density of 0.55.
 
-**Status: not signed off.** The partition is routed to GDS with its LEF, Liberty (slow, typical, fast),
-netlist and SPEF, and `signoff run` has run on it in full with the verdict SIGNOFF OPEN: 25 checks pass,
-among them DRC, LVS, IR drop, the bench on the netlist and equivalence, and the three that fail are on
-the pending list: 20 antenna nets, setup -0.013 ns on 3 input ports, and 11 capacitance and 2 slew
-limits (run route-05, flow of commit b712489). The top is routed to GDS over route-05's views (run
+**Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
+Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on the build of commit
+1cc1773 (run route-07d) ends **SIGNOFF PASS l2c_bank**: 28 checks pass, among them DRC (density not
+checked), LVS, IR drop, antenna, slack (setup +0.023 ns, hold +0.043 ns), the electrical limits, the
+bench and gatesim on the netlist, equivalence and mutants, and it has no pending row. The route-05 misses
+(20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
+wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07). The top is routed to GDS over route-05's views (run
 top-08, flow of commit 35e1b48 to detailed routing, 8051059 for the finish stage): the clock roots stage now sets the clock control cells down at the die
 centre and clocks the crossbar's registers into the partitions late, hold is repaired with the fast
 corner alone (335 hold buffers, against 6,938 in top-07), global routing leaves 38 overflows (2,193 in
@@ -53,19 +55,20 @@ for setup and the fast corner for hold, with 5% OCV.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
-| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-05 sign-off, b712489 | met |
+| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-07d sign-off, 1cc1773 | met |
 | Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.2% | CI run of ff552a1 | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
 | Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | route-05 sign-off, b712489 | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (one more control mutant equivalent) | route-07d sign-off, 1cc1773 | met |
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
 | Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-08 over route-05 | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
-| Partition setup and hold after routing | no negative slack | setup -0.013 ns (3 input ports), hold +0.032 ns | route-05 sign-off | missed |
-| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | 20 antenna nets; 11 capacitance and 2 slew misses, fanout met | route-05 sign-off | missed |
-| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-05 sign-off | met |
+| Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
+| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
+| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
 | Partition utilization | 56% | 51.7% of the core less the macros and keep-outs | route-05, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.22% (577 buffers) | route-05, `scripts/sta` hold-buffer-share | met |
 | Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07; top-08 placed again, -2.837 | missed |
@@ -77,7 +80,7 @@ for setup and the fast corner for hold, with 5% OCV.
 | Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -3.21 ns, removal +0.237 ns | top-08 over route-05, `make recovery-removal` | missed |
 | Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 3.14/0.76, cfg_clk 0.90/0.02, dma_clk 2.10/0.29, bank clocks 3.89 to 3.93/0.27 | top-08 over route-05, `make clock-insertion-skew` | met but for core_clk |
 | Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.92 to 0.96 ns: the top's registers at 2.88 to 3.14 ns, the port registers at 3.77 to 3.84 ns | top-08 over route-05, `make crossing-skew` | missed |
-| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-05 sign-off | over plan by 22% |
+| Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
 | Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-08 sign-off | missed |
 
 ## Known weaknesses
