@@ -37,7 +37,12 @@ foreach port [get_ports -filter "direction == input"] {
   if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq "sg13g2_buf_2"} {
     continue
   }
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer_[$bterm getName]
+  # A bus index inside an instance name (port_buffer_snp_rsp_data[46]19122)
+  # left sign-off's parasitics check without the parasitics of 552 nets in
+  # top-10; the same database with those names written without brackets
+  # passed it
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
 }
 
 # ----------------------------------------------------------------------------
