@@ -23,7 +23,13 @@ estimate_parasitics -placement
 # The constraints hold the scan enable by case analysis, so repair_design
 # skipped it and left one buffer driving every scan flop (3,911 loads). It is
 # released for the electrical repair and held again for timing.
+# A level may release more held ports for this repair (repair_release_ports
+# in its settings): top-10's sign-off found 22 slews of up to 4.05 ns on the
+# test_mode net, which no repair had buffered.
 unset_case_analysis [get_ports $scan_enable_port]
+if {[info exists repair_release_ports]} {
+  unset_case_analysis [get_ports $repair_release_ports]
+}
 repair_design -match_cell_footprint
 read_constraints
 estimate_parasitics -placement

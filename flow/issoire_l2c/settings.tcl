@@ -100,6 +100,9 @@ set repair_corners     slow
 # instead of the Liberty limit of 2.5 ns.
 set wire_cap_scale         {slow 1.4 fast 1.0}
 set repair_max_transition  0.75
+# The electrical repair after the tree releases test_mode as well as the scan
+# enable (top-10: 22 slews up to 4.05 ns on the test_mode net)
+set repair_release_ports   {test_mode}
 
 # ----------------------------------------------------------------------------
 # Antennas
