@@ -30,7 +30,12 @@ the detailed router's markers (run record top-08). route-06a to route-06c are
 ECO trials on the partition, with sign-off's setup; none was landed (run
 record bank-eco-trials). route-07 to route-07d give sign-off's setup and
 hold on their final databases; route-07d was landed (run record
-bank-route-07). DRC is the detailed router's marker count
+bank-route-07). top-09 was stopped in its global route stage; its row gives setup after the
+tree at placement parasitics (slow-corner wires scaled by 1.4) and the hold
+of the stage that repairs it in both modes. The first top-10 row gives setup
+after global routing on scaled wires, the second sign-off's setup at the slow
+corner and hold at the fast corner, and the detailed router's markers (run
+record top-10). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -73,4 +78,7 @@ route-07    l2c_bank     1c80453c2c5b    GDS, not landed      -0.005    -0.008  
 route-07b   l2c_bank     1c80453c2c5b    GDS, not landed      -0.005    -0.008     +0.036   0         0     427,410
 route-07c   l2c_bank     1c80453c2c5b    GDS, not landed      -0.003    -0.003     +0.036   0         0     n/a
 route-07d   l2c_bank     1c80453c2c5b    GDS and views        +0.023    0.0        +0.043   0         0     427,510
+top-09      issoire_l2c  3a30f2862779    global route, cut    -3.846    -13230.7   +0.049   n/a       n/a   n/a
+top-10      issoire_l2c  3a30f2862779    global route         -3.384    -13350.2   +0.049   64        n/a   n/a
+top-10      issoire_l2c  3a30f2862779    GDS                  -2.963    -9640      -0.057   64        10    1,674,530
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

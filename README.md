@@ -18,9 +18,10 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-08, flow of commit
-35e1b48): the four partitions with their pin edges facing the central column of the top's own logic,
-which the placer spreads over the whole column at a density of 0.55.
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-10, flow of commit
+1d6fdfa): the four partitions with their pin edges facing the central column of the top's own logic,
+which the placer spreads over the whole column at a density of 0.55; the repair to a 0.75 ns slew fills
+the column more than in top-08.
 
 **Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
 Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on the build of commit
@@ -28,18 +29,24 @@ Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on t
 checked), LVS, IR drop, antenna, slack (setup +0.023 ns, hold +0.043 ns), the electrical limits, the
 bench and gatesim on the netlist, equivalence and mutants, and it has no pending row. The route-05 misses
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
-wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07). The top is routed to GDS over route-05's views (run
-top-08, flow of commit 35e1b48 to detailed routing, 8051059 for the finish stage): the clock roots stage now sets the clock control cells down at the die
-centre and clocks the crossbar's registers into the partitions late, hold is repaired with the fast
-corner alone (335 hold buffers, against 6,938 in top-07), global routing leaves 38 overflows (2,193 in
-top-07), and detailed routing ends with no marker. `signoff run --record` on the top passes routing,
-LVS, IR drop, power, parasitics, placement, grid, macros, corners, structure, crossings, equivalence,
-the comparison with the RTL, the bench and gatesim, coverage, mutants and the SDC checks; it misses
-setup by 5.15 ns and recovery by 3.21 ns at the slow corner, finds 832 slew and 363 capacitance misses
-on fanout trees of `sg13g2_buf_1` that no stage repairs on the routed wires, 813 antenna nets, and hold
-misses of up to 0.26 ns in shift mode; the size check counts 64,410 cells against 48,000.
-The kit's DRC passes on the top's GDS (its density rules were not checked), with the partitions taken
-as black boxes that their own run checks. Every known miss is listed in `signoff/pending`.
+wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
+
+The top is routed to GDS over route-07d's views (run top-10, flow of commit 1d6fdfa): every repair now
+works on wire loads scaled to what sign-off's extraction reads (1.4 times the platform's values at the
+slow corner) and to a slew of 0.75 ns, hold is repaired in both modes, and diodes stand at the
+partitions' edges. `signoff run --record` on it ends SIGNOFF FAIL with 17 checks passed; it reads setup -2.963 ns at the slow
+corner (top-08: -5.154), recovery -0.395 ns on 72 endpoints (9,112), 22 slews over the limit, all on the
+`test_mode` net that the repairs skip (832), no capacitance miss (363), 386 antenna nets (813), no
+hold miss in shift mode (-0.26 ns) and hold misses of up to 0.057 ns on 4 scan inputs of the partitions
+in functional mode. It fails routing, DRC (5 spacing violations) and LVS (4 shorts) on 10 markers that
+the detailed router's four passes left in one spot at the south edge of the column, where top-08 had
+routed clean. The names of 276 input port buffers (`port_buffer_snp_rsp_data[46]19122`) keep the
+parasitics of 552 nets from the parasitics check, and the power and IR drop checks stop on them without
+a result; with those names written without brackets the same database passes the parasitics check
+(commit 85dd478 fixes the stage that names them, for the next run). Equivalence, the RTL comparison,
+bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros, corners and the SDC
+checks pass. The size check counts 64,410 cells against 48,000. Every known miss is
+listed in `signoff/pending`; the run record is top-10 (`runs/top-10-calibrated-loads.rst`).
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -47,8 +54,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-08 is the flow of commit 35e1b48 to detailed routing and of 8051059 for its finish
-stage, over the partition of route-05 (flow of b712489). Figures that rest on the SRAMs' Liberty models
+produced it; top-10 is the flow of commit 1d6fdfa over the partition of route-07d (flow of 1cc1773),
+detailed placement with the flow of 03228fd (run record top-10). Figures that rest on the SRAMs' Liberty models
 are estimates. Timing is at the slow corner
 for setup and the fast corner for hold, with 5% OCV.
 
@@ -63,25 +70,25 @@ for setup and the fast corner for hold, with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-08 over route-05 | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-10 over route-07d | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
-| Partition utilization | 56% | 51.7% of the core less the macros and keep-outs | route-05, `scripts/sta` utilization | met |
-| Partition hold buffers | at most 10% of cell area | 2.22% (577 buffers) | route-05, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -2.84 ns (dma_clk -2.56) | top-07; top-08 placed again, -2.837 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -2.89 ns (slow corner alone), hold +0.047 ns (fast corner alone) after 335 hold buffers | top-08, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -5.15 ns (8,073 of 27,974 endpoints), recovery -3.21 ns (9,112 endpoints), hold -0.038 ns (func, fast), -0.26 ns (shift) | top-08 sign-off | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers (global route 38 overflows); routing, DRC (density not checked) and LVS pass; 813 antenna nets | top-08 sign-off | routing, DRC and LVS met, antennas missed |
-| Top hold buffers | at most 10% of cell area | 0.35% (335 buffers) | top-08, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -5.15 ns (core_clk), -2.88 ns (dma_clk), -0.45 ns (cfg_clk); hold -0.14 ns (func, fast), -0.41 ns (shift) | top-08 over route-05, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -3.21 ns, removal +0.237 ns | top-08 over route-05, `make recovery-removal` | missed |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 3.14/0.76, cfg_clk 0.90/0.02, dma_clk 2.10/0.29, bank clocks 3.89 to 3.93/0.27 | top-08 over route-05, `make clock-insertion-skew` | met but for core_clk |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.92 to 0.96 ns: the top's registers at 2.88 to 3.14 ns, the port registers at 3.77 to 3.84 ns | top-08 over route-05, `make crossing-skew` | missed |
+| Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
+| Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
+| Top core_clk setup at placement | WNS within -0.29 ns | -5.92 ns after the repair of each group's worst path, on wires scaled by 1.4 (top-08: -2.84 ns on the platform's wire values) | top-10 (placement of top-09) | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -3.85 ns (slow corner alone, scaled wires), hold +0.053 ns (func) and +0.049 ns (shift) at the fast corner after 128 and 214 hold buffers | top-10, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -2.963 ns (7,338 of 27,978 endpoints), recovery -0.395 ns (72 endpoints), output setup -1.058 ns (3), hold -0.057 ns (func, fast; 4 scan inputs of the partitions), shift hold met | top-10 sign-off, 1d6fdfa | missed |
+| Top routing, DRC, LVS, antennas | clean | 10 detailed-route markers after four passes (global route 64 overflows); routing, DRC (5 spacing) and LVS (4 shorts) fail on them; 386 antenna nets | top-10 sign-off, 1d6fdfa | missed |
+| Top hold buffers | at most 10% of cell area | 0.33% (342 buffers) | top-10, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -2.963 ns (core_clk), -2.218 ns (dma_clk), -0.276 ns (cfg_clk); hold -0.129 ns (func, fast, 254 endpoints on the bank clocks), -0.060 ns (shift, fast, 5 endpoints); 1,120 drivers without parasitics (the port buffer names) | top-10 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -0.396 ns, removal +0.222 ns | top-10 over route-07d, `make recovery-removal` | missed |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.61/0.44, cfg_clk 0.91/0.03, dma_clk 2.06/0.41, bank clocks 3.71 to 3.75/0.24 | top-10 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.23 to 1.28 ns | top-10 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-08 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-10 sign-off | missed |
 
 ## Known weaknesses
 
@@ -105,36 +112,54 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench: `rsp_last` of an L1 port without reset (its value while no
-  response is valid is not specified), two address bits of the snooped line that are always 0 inside
-  the SRAM window, and the configuration slave's `~ack`, which the ports cannot reach.
+- Mutants that survive the top bench (top-10 sign-off's draw): `rsp_last` of an L1 port without reset
+  (its value while no response is valid is not specified), two address bits of the snooped line that
+  are always 0 inside the SRAM window, and the configuration slave's `~ack`, which the ports cannot
+  reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
+  mutants in the logic of `in_behind` and one in that of `quiet`; none has a better test yet.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
-  branch as the clock latency budget plans. At placement estimates its register arrivals spread over
-  0.89 ns against the 0.7 ns skew limit (bank-11); the figure on extracted wires comes from flat timing,
-  which needs the routed top.
+  branch as the clock latency budget plans. Flat timing of top-10 over route-07d puts the bank clocks'
+  skew at 0.24 ns, within 0.7.
 - The top's clock tree is the stock one apart from the clock roots stage, which hangs the divider on the
   core clock multiplexer's output, sets the clock control cells down at the die centre and clocks the
   crossbar's 1,260 registers into the partitions late with 712 delay and buffer cells on 323 leaf nets
-  (run top-08). The bank clock reaches the partition pins at about 1.8 ns at placement estimates, against
-  the budget's 1.7 ns; on the routed wires the partitions' port registers lie 0.92 to 0.96 ns after the
-  crossbar's, against 0.3 ns (design review I3). In shift mode the divider, clocked early by design, lies 1.47 ns ahead of the
-  scan_clk registers' mean, over sign-off's 1.2 ns. The partitions' own trees are stock, so their port
-  registers are not on an early branch.
+  (top-08; 333 cells on 330 leaf nets in top-10). On the routed wires of top-10 the partitions' port
+  registers lie 1.23 to 1.28 ns after the crossbar's, against 0.3 ns (design review I3; top-08: 0.92 to
+  0.96): core_clk's insertion fell to 2.61 ns while the bank clocks stayed at 3.7 ns, and flat timing
+  finds hold misses of up to 0.129 ns on 254 crossings into the partitions at the fast corner, which
+  sign-off, reading the partition's Liberty view, does not. In shift mode the divider, clocked early by
+  design, lies 1.46 ns ahead of the scan_clk registers' mean, over sign-off's 1.2 ns.
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
-- No stage of the top repairs on routed wires: the repair after the tree sizes fanout trees of
-  `sg13g2_buf_1` on placement estimates that routing then loads with 200 to 340 fF, which gives most of
-  the 832 slew misses and much of the setup miss (top-08 sign-off). The detailed route stage's own report
-  (-0.77 ns) comes from an extraction inside its session; extracted in a session of its own and read
-  for each corner, as the partition's ECO stage does, the top reads -5.154 ns, as sign-off does (run
-  record top-08). A trial of that ECO stage on the top touched 14,246 nets and was stopped unfinished.
-- The top's route stages add an antenna diode only beside each top-level input (813 antenna nets in
-  top-08), and the partitions' abstracts carry no antenna values, so the nets into them are not
-  protected by a rule check.
+- No stage of the top repairs on routed wires. Since top-10 the repairs work on wire loads scaled to
+  sign-off's extraction and to a 0.75 ns slew, which took the slew misses from 832 to 22 and the
+  capacitance misses from 363 to none; the detailed placement's repair then took about an hour. The
+  22 slews left lie on the `test_mode` net (4.05 ns), which the repairs skip because the constraints
+  hold it by case analysis; the repair after the tree releases the scan enable, and from commit
+  75e0888 on `test_mode` as well, for the next run. The
+  detailed route stage's own report (-0.874 ns) comes from an extraction inside its session and reads
+  better than sign-off (-2.963 ns), as in top-08. A trial of the partition's ECO stage on top-08
+  touched 14,246 nets and was stopped unfinished.
+- The top's detailed route stops after four passes, and in top-10 left 10 markers (6 shorts, 4
+  spacing) within 35 um of one spot at the south edge of the column (x 2484 to 2517 um, y 14 to
+  46 um); a route repair stage on the routed database (the ECO pattern: destroy the marked nets' wires,
+  route them again) is not written yet.
+- The top's antenna repair on its global routes stopped with GRT-0232 after 700 diodes and 25 minutes
+  (top-10's first global route), so the top adds diodes beside each top-level input, beside each of the
+  partitions' 1,308 input pins and beside the 580 gates that partition outputs drive, and leaves the
+  rest reported: 386 antenna nets in top-10 (813 in top-08). The partitions' abstracts carry no antenna
+  values, so sign-off does not check the nets into them.
+- The clock tree stage named 276 input port buffers after their bus ports
+  (`port_buffer_snp_rsp_data[46]19122`); sign-off's parasitics check then reads 552 nets without
+  parasitics, and flat timing 1,120 drivers, so the timing figures of top-10 leave those port nets'
+  wires out. Commit 85dd478 names them without brackets; the same database with the names changed
+  passes that check. The top's stages from the clock tree on are therefore stale against the committed
+  flow until the next run.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
-  shorts lay there; top-08, with 6,600 fewer hold buffers, routes clean.
+  shorts lay there; top-08, with 6,600 fewer hold buffers, routed clean; top-10's 10 markers lie at
+  the column's south edge instead.
 - `repair_timing` strings single-load buffers on some top paths (48 in series on one core_clk path of
   top-05); top-08's repair after the tree takes out chained `rebuffer` cells (32) before it repairs.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
@@ -163,8 +188,9 @@ scripts cover only what the command does not measure, and each has a bad case th
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
-flow's final databases instead). `make signoff` has not been run end to end from a clean checkout; its
-parts were run one by one on top-08 over route-05.
+flow's final databases instead). `make signoff` has not been run end to end from a clean checkout (the
+top's detailed placement alone took about an hour in top-10); its parts were run one by one on top-10
+over route-07d.
 
 ## Using the repository
 
@@ -173,8 +199,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 2b27161, with an empty home folder, passed all 8 steps in about 12 minutes
-(684 s in the steps); the commits after it change documents only. It runs, in order:
+on a clean clone of commit 6c58609, with an empty home folder, passed all 8 steps in about 13 minutes
+(736 s in the steps); the commits after it change the top's route and clock tree stages and documents,
+which CI does not run. It runs, in order:
 
 | Step | What it checks |
 |---|---|
