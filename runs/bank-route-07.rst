@@ -72,9 +72,9 @@ gatesim, equivalence, mutants).
   extraction where sign-off read -0.005 ns, on input port ``req_wdata[79]``.
 - route-07b: in each ECO stage, ``repair_antennas`` on the detailed routes
   and a second ``detailed_route`` took the first stage from 11 nets to 2 and
-  then 0, with no routing marker. A first form of this in session 2, with
-  the diodes placed between the incremental global route and the detailed
-  route, had stopped on congested guides (DRT-0352).
+  then 0, with no routing marker. An earlier form, with the diodes placed
+  between the incremental global route and the detailed route, had stopped
+  on congested guides (DRT-0352; run record bank-eco-trials).
 - route-07c: the ECO's setup repair with a margin found no move on the
   input port path, whose 0.84 ns came mostly from a hold delay cell:
 

@@ -35,8 +35,8 @@ The top is routed to GDS over route-07d's views (run top-10, flow of commit 1d6f
 works on wire loads scaled to what sign-off's extraction reads (1.4 times the platform's values at the
 slow corner) and to a slew of 0.75 ns, hold is repaired in both modes, and diodes stand at the
 partitions' edges. `signoff run --record` on it ends SIGNOFF FAIL with 17 checks passed; it reads setup -2.963 ns at the slow
-corner (top-08: -5.154), recovery -0.395 ns on 72 endpoints (9,112), 22 slews over the limit, all on the
-`test_mode` net that the repairs skip (832), no capacitance miss (363), 386 antenna nets (813), no
+corner (top-08: -5.154), recovery -0.395 ns on 72 endpoints (9,112), 22 slews over the limit (832), all on the
+`test_mode` net that the repairs skipped, no capacitance miss (363), 386 antenna nets (813), no
 hold miss in shift mode (-0.26 ns) and hold misses of up to 0.057 ns on 4 scan inputs of the partitions
 in functional mode. It fails routing, DRC (5 spacing violations) and LVS (4 shorts) on 10 markers that
 the detailed router's four passes left in one spot at the south edge of the column, where top-08 had
