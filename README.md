@@ -199,9 +199,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 6c58609, with an empty home folder, passed all 8 steps in about 13 minutes
-(736 s in the steps); the commits after it change the top's route and clock tree stages and documents,
-which CI does not run. It runs, in order:
+on a clean clone of commit 9f0dbc5, with an empty home folder, passed all 8 steps in about 13 minutes
+(767 s in the steps); the commits after it change documents only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
