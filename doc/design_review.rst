@@ -146,7 +146,7 @@ I3    The crossing registers on the two sides of the     major     None yet. The
       partition inputs lie 0.92 to 0.96 ns apart at the            its registers late towards the partitions'      in top-08 over route-05, 1.23 to
       slow corner after routing, against the 0.3 ns of             port registers at placement estimates; the      1.28 ns in top-10 over route-07d
       the clock latency budget: the partitions' port               routes from the die centre to the partitions
-      registers at 3.77 to 3.84 ns, the top's at 2.88              add about 0.8 ns, and core_clk's 2.7 ns limit
+      registers at 3.77 to 3.84 ns, the top's at 2.88              add about 0.8 ns, and core_clk's 2.7 ns limit   and 1.20 to 1.24 ns in top-11
       to 3.14 ns (top-08). In top-10 core_clk's                    keeps the top's registers from following.
       insertion fell to 2.61 ns, the bank clocks'
       stayed at 3.7 ns, and flat timing finds hold

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. top-10-calibrated-loads.rst : top repair on calibrated wire loads, hold in
-.. both modes, diodes at the partitions' edges
+.. both modes, diodes at the partitions' edges (runs top-09 to top-11)
 .. ============================================================================
 
 =====================================================================
-Runs top-09 and top-10: calibrated wire loads, shift-mode hold
+Runs top-09 to top-11: calibrated wire loads, shift-mode hold
 =====================================================================
 
 1 Runs
@@ -182,3 +182,57 @@ dma_clk 2.06 / 0.41 ns. The crossing registers lie 1.23 to 1.28 ns apart
 0.33% of the top's cell area (342) and 2.39% of the partition's (633); the
 partition's utilization is 52.3%. The flat sessions read 1,120 drivers
 without parasitics, the same port buffer names.
+
+9 Run top-11
+============
+
+top-11 ran from the clock tree with the flow of commit 75e0888, over
+top-10's detailed placement and route-07d's views: the clock tree stage
+names its input port buffers without brackets (85dd478), and the repair
+after the tree releases ``test_mode`` as well as the scan enable (75e0888).
+Hold took 120 buffers in the functional pass and 161 in the shift pass;
+setup after the tree read -3.854 ns and after global routing -3.257 ns on
+scaled wires (63 overflows); the detailed router ended with no marker, after
+passes of 40,652, 7,980, 7,514, 80 and 0 violations.
+
+``signoff run --record`` on top-11 (in a worktree of commit 75e0888, whose
+pending rows it read), against top-10:
+
+====================  ==============================  ==============================
+Check                 top-10                          top-11
+====================  ==============================  ==============================
+slack, setup slow     -2.963 ns, 7,338 endpoints      -3.085 ns, 6,928 endpoints
+                      (TNS -9,640 ns)                 (TNS -9,213 ns)
+slack, recovery       -0.395 ns, 72 endpoints         -0.444 ns, 155 endpoints
+slack, output setup   -1.058 ns, 3 endpoints          -1.099 ns, 3 endpoints
+slack, setup typical  -0.660 ns, 189 endpoints        -0.774 ns, 190 endpoints
+slack, hold           -0.057 ns fast, 4 scan inputs   -0.055 ns fast, 7 scan inputs
+                      of the partitions               of the partitions
+electrical            22 slews (test_mode), fanout    fanout of clkbuf_0_cfg_clk_int
+                      of clkbuf_0_cfg_clk_int (16)    (16) only
+antenna               386 nets                        372 nets
+routing               10 markers                      pass
+parasitics            552 nets without parasitics     pass
+power, IR drop        not run (port buffer names)     power pass, IR drop pass
+DRC, LVS              fail at the 10 markers          pass (DRC density not checked)
+clocks                divider 1.46 ns early (shift)   divider 1.44 ns early (shift)
+====================  ==============================  ==============================
+
+Own checks on top-11 over route-07d: flat setup -3.085 ns (core_clk, 7,614
+endpoints with recovery), dma_clk -2.248 ns, cfg_clk -0.425 ns; hold -0.099
+ns on 175 endpoints of the bank clocks and -0.003 ns on 3 of core_clk at
+the fast corner, -0.051 ns on 6 scan_clk endpoints in shift mode; recovery
+-0.444 ns, removal +0.224 ns; clock insertion and skew core_clk 2.72 /
+0.46 ns (2.7 allowed), bank clocks 3.78 to 3.79 / 0.24 ns, cfg_clk 0.88 /
+0.03 ns, dma_clk 2.09 / 0.44 ns; crossing registers 1.20 to 1.24 ns apart;
+scan shift passes on all 12 chains; hold buffers 0.27% of the top's cell
+area (281). top-10's timing figures left the wires of 552 port nets out,
+so the two runs' setup and recovery figures do not compare exactly.
+
+The run ends SIGNOFF FAIL with 23 checks passed. Its one failed check,
+levels, failed only on the pending row that the run read at its start,
+which still said the partition was open; that row had already left
+``signoff/pending`` on main, and the rows that top-11 no longer needs
+(routing, parasitics, DRC, LVS, power, IR drop) leave it with this record. Open: size, antenna, slack,
+clocks (the shift-mode divider), electrical (one clock buffer's fanout)
+and goals (throughput).

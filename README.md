@@ -18,8 +18,8 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-10, flow of commit
-1d6fdfa): the four partitions with their pin edges facing the central column of the top's own logic,
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-11, flow of commit
+75e0888): the four partitions with their pin edges facing the central column of the top's own logic,
 which the placer spreads over the whole column at a density of 0.55; the repair to a 0.75 ns slew fills
 the column more than in top-08.
 
@@ -31,22 +31,23 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's views (run top-10, flow of commit 1d6fdfa): every repair now
-works on wire loads scaled to what sign-off's extraction reads (1.4 times the platform's values at the
-slow corner) and to a slew of 0.75 ns, hold is repaired in both modes, and diodes stand at the
-partitions' edges. `signoff run --record` on it ends SIGNOFF FAIL with 17 checks passed; it reads setup -2.963 ns at the slow
-corner (top-08: -5.154), recovery -0.395 ns on 72 endpoints (9,112), 22 slews over the limit (832), all on the
-`test_mode` net that the repairs skipped, no capacitance miss (363), 386 antenna nets (813), no
-hold miss in shift mode (-0.26 ns) and hold misses of up to 0.057 ns on 4 scan inputs of the partitions
-in functional mode. It fails routing, DRC (5 spacing violations) and LVS (4 shorts) on 10 markers that
-the detailed router's four passes left in one spot at the south edge of the column, where top-08 had
-routed clean. The names of 276 input port buffers (`port_buffer_snp_rsp_data[46]19122`) keep the
-parasitics of 552 nets from the parasitics check, and the power and IR drop checks stop on them without
-a result; with those names written without brackets the same database passes the parasitics check
-(commit 85dd478 fixes the stage that names them, for the next run). Equivalence, the RTL comparison,
-bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros, corners and the SDC
-checks pass. The size check counts 64,410 cells against 48,000. Every known miss is
-listed in `signoff/pending`; the run record is top-10 (`runs/top-10-calibrated-loads.rst`).
+The top is routed to GDS over route-07d's views (run top-11, flow of commit 75e0888, from top-10's
+detailed placement): every repair works on wire loads scaled to what sign-off's extraction reads (1.4
+times the platform's values at the slow corner) and to a slew of 0.75 ns, hold is repaired in both
+modes, and diodes stand at the partitions' edges. `signoff run --record` on it passes routing, LVS,
+IR drop, power, parasitics, DRC (density not checked), equivalence, the RTL comparison, bench, gatesim, coverage, mutants,
+structure, crossings, placement, grid, macros, corners and the SDC checks. It reads setup -3.085 ns at
+the slow corner (6,928 endpoints; top-08: -5.154 ns on 8,073), recovery -0.444 ns on 155 endpoints
+(9,112), output setup -1.099 ns, hold misses of up to 0.055 ns on 7 scan inputs of the partitions in
+functional mode and none in shift mode (top-08: -0.26 ns), no slew or capacitance miss (832 and 363),
+one clock buffer at a fanout of 16, and 372 antenna nets (813). The shift-mode divider
+lies 1.44 ns ahead of the scan_clk registers' mean (1.2 allowed), and the size check counts 64,410
+cells against 48,000. top-10, the run before it, had left 10 router markers (routing, DRC and LVS
+failed there) and named its port buffers with bus indices, which kept the parasitics of 552 nets from
+the parasitics check and stopped power and IR drop (run record top-10). Every known miss is listed in
+`signoff/pending`. The run ends SIGNOFF FAIL with 23 checks passed: its one failed check, levels,
+fails only on a pending row that the run read at its start (it ran in a worktree of commit 75e0888) and
+that said the partition was still open; that row is no longer in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -54,8 +55,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-10 is the flow of commit 1d6fdfa over the partition of route-07d (flow of 1cc1773),
-detailed placement with the flow of 03228fd (run record top-10). Figures that rest on the SRAMs' Liberty models
+produced it; top-11 is the flow of commit 75e0888 from the clock tree on, over top-10's detailed
+placement (flow of 03228fd) and the partition of route-07d (flow of 1cc1773) (run record top-10). Figures that rest on the SRAMs' Liberty models
 are estimates. Timing is at the slow corner
 for setup and the fast corner for hold, with 5% OCV.
 
@@ -70,7 +71,7 @@ for setup and the fast corner for hold, with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-10 over route-07d | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-11 over route-07d | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
@@ -79,16 +80,16 @@ for setup and the fast corner for hold, with 5% OCV.
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
 | Top core_clk setup at placement | WNS within -0.29 ns | -5.92 ns after the repair of each group's worst path, on wires scaled by 1.4 (top-08: -2.84 ns on the platform's wire values) | top-10 (placement of top-09) | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -3.85 ns (slow corner alone, scaled wires), hold +0.053 ns (func) and +0.049 ns (shift) at the fast corner after 128 and 214 hold buffers | top-10, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -2.963 ns (7,338 of 27,978 endpoints), recovery -0.395 ns (72 endpoints), output setup -1.058 ns (3), hold -0.057 ns (func, fast; 4 scan inputs of the partitions), shift hold met | top-10 sign-off, 1d6fdfa | missed |
-| Top routing, DRC, LVS, antennas | clean | 10 detailed-route markers after four passes (global route 64 overflows); routing, DRC (5 spacing) and LVS (4 shorts) fail on them; 386 antenna nets | top-10 sign-off, 1d6fdfa | missed |
-| Top hold buffers | at most 10% of cell area | 0.33% (342 buffers) | top-10, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -2.963 ns (core_clk), -2.218 ns (dma_clk), -0.276 ns (cfg_clk); hold -0.129 ns (func, fast, 254 endpoints on the bank clocks), -0.060 ns (shift, fast, 5 endpoints); 1,120 drivers without parasitics (the port buffer names) | top-10 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -0.396 ns, removal +0.222 ns | top-10 over route-07d, `make recovery-removal` | missed |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.61/0.44, cfg_clk 0.91/0.03, dma_clk 2.06/0.41, bank clocks 3.71 to 3.75/0.24 | top-10 over route-07d, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.23 to 1.28 ns | top-10 over route-07d, `make crossing-skew` | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -3.85 ns (slow corner alone, scaled wires), hold +0.056 ns (func) and +0.050 ns (shift) at the fast corner after 120 and 161 hold buffers | top-11, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -3.085 ns (6,928 of 27,978 endpoints), recovery -0.444 ns (155 endpoints), output setup -1.099 ns (3), hold -0.055 ns (func, fast; 7 scan inputs of the partitions), shift hold met | top-11 sign-off, 75e0888 | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers (global route 63 overflows); routing, DRC (density not checked) and LVS pass; 372 antenna nets | top-11 sign-off, 75e0888 | routing, DRC and LVS met, antennas missed |
+| Top hold buffers | at most 10% of cell area | 0.27% (281 buffers) | top-11, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -3.085 ns (core_clk), -2.248 ns (dma_clk), -0.425 ns (cfg_clk); hold -0.099 ns (func, fast, 175 endpoints on the bank clocks; -0.003 ns on 3 of core_clk), -0.051 ns (shift, fast, 6 endpoints) | top-11 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -0.444 ns, removal +0.224 ns | top-11 over route-07d, `make recovery-removal` | missed |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.72/0.46, cfg_clk 0.88/0.03, dma_clk 2.09/0.44, bank clocks 3.78 to 3.79/0.24 (top-10: core_clk 2.61/0.44) | top-11 over route-07d, `make clock-insertion-skew` | met but for core_clk insertion |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.20 to 1.24 ns | top-11 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-10 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-11 sign-off | missed |
 
 ## Known weaknesses
 
@@ -112,54 +113,52 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench (top-10 sign-off's draw): `rsp_last` of an L1 port without reset
+- Mutants that survive the top bench (top-10's and top-11's sign-off draws): `rsp_last` of an L1 port without reset
   (its value while no response is valid is not specified), two address bits of the snooped line that
   are always 0 inside the SRAM window, and the configuration slave's `~ack`, which the ports cannot
   reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
   mutants in the logic of `in_behind` and one in that of `quiet`; none has a better test yet.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
-  branch as the clock latency budget plans. Flat timing of top-10 over route-07d puts the bank clocks'
+  branch as the clock latency budget plans. Flat timing of top-11 over route-07d puts the bank clocks'
   skew at 0.24 ns, within 0.7.
 - The top's clock tree is the stock one apart from the clock roots stage, which hangs the divider on the
   core clock multiplexer's output, sets the clock control cells down at the die centre and clocks the
   crossbar's 1,260 registers into the partitions late with 712 delay and buffer cells on 323 leaf nets
-  (top-08; 333 cells on 330 leaf nets in top-10). On the routed wires of top-10 the partitions' port
-  registers lie 1.23 to 1.28 ns after the crossbar's, against 0.3 ns (design review I3; top-08: 0.92 to
-  0.96): core_clk's insertion fell to 2.61 ns while the bank clocks stayed at 3.7 ns, and flat timing
-  finds hold misses of up to 0.129 ns on 254 crossings into the partitions at the fast corner, which
-  sign-off, reading the partition's Liberty view, does not. In shift mode the divider, clocked early by
-  design, lies 1.46 ns ahead of the scan_clk registers' mean, over sign-off's 1.2 ns.
+  (top-08; 333 cells on 330 leaf nets in top-10). On the routed wires of top-11 the partitions' port
+  registers lie 1.20 to 1.24 ns after the crossbar's, against 0.3 ns (design review I3; top-08: 0.92 to
+  0.96; top-10: 1.23 to 1.28): core_clk's insertion is 2.6 to 2.7 ns while the bank clocks' is 3.8 ns,
+  and flat timing finds hold misses of up to 0.099 ns on 175 crossings into the partitions at the fast
+  corner (top-10: 0.129 ns on 254), which sign-off, reading the partition's Liberty view, does not. In
+  shift mode the divider, clocked early by design, lies 1.44 ns ahead of the scan_clk registers' mean,
+  over sign-off's 1.2 ns.
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
 - No stage of the top repairs on routed wires. Since top-10 the repairs work on wire loads scaled to
-  sign-off's extraction and to a 0.75 ns slew, which took the slew misses from 832 to 22 and the
-  capacitance misses from 363 to none; the detailed placement's repair then took about an hour. The
-  22 slews left lie on the `test_mode` net (4.05 ns), which the repairs skip because the constraints
-  hold it by case analysis; the repair after the tree releases the scan enable, and from commit
-  75e0888 on `test_mode` as well, for the next run. The
-  detailed route stage's own report (-0.874 ns) comes from an extraction inside its session and reads
-  better than sign-off (-2.963 ns), as in top-08. A trial of the partition's ECO stage on top-08
-  touched 14,246 nets and was stopped unfinished.
-- The top's detailed route stops after four passes, and in top-10 left 10 markers (6 shorts, 4
-  spacing) within 35 um of one spot at the south edge of the column (x 2484 to 2517 um, y 14 to
-  46 um); a route repair stage on the routed database (the ECO pattern: destroy the marked nets' wires,
-  route them again) is not written yet.
+  sign-off's extraction and to a 0.75 ns slew, which took the slew misses from 832 to 22 (top-10, all on
+  the `test_mode` net, which the repairs skipped) and then to none (top-11, which releases `test_mode`
+  for the repair after the tree), and the capacitance misses from 363 to none; the detailed
+  placement's repair then took about an hour. The detailed route stage's own report (-0.905 ns in
+  top-11) comes from an extraction inside its session and reads better than sign-off (-3.085 ns), as in
+  top-08. A trial of the partition's ECO stage on top-08 touched 14,246 nets and was stopped unfinished.
+- The top's detailed route stops after a fixed number of passes. top-11 ended with no marker, but
+  top-10 left 10 markers (6 shorts, 4 spacing) within 35 um of one spot at the south edge of the
+  column; a route repair stage on the routed database (the ECO pattern: destroy the marked nets'
+  wires, route them again) is not written yet.
 - The top's antenna repair on its global routes stopped with GRT-0232 after 700 diodes and 25 minutes
   (top-10's first global route), so the top adds diodes beside each top-level input, beside each of the
   partitions' 1,308 input pins and beside the 580 gates that partition outputs drive, and leaves the
-  rest reported: 386 antenna nets in top-10 (813 in top-08). The partitions' abstracts carry no antenna
+  rest reported: 372 antenna nets in top-11 (386 in top-10, 813 in top-08). The partitions' abstracts carry no antenna
   values, so sign-off does not check the nets into them.
-- The clock tree stage named 276 input port buffers after their bus ports
-  (`port_buffer_snp_rsp_data[46]19122`); sign-off's parasitics check then reads 552 nets without
-  parasitics, and flat timing 1,120 drivers, so the timing figures of top-10 leave those port nets'
-  wires out. Commit 85dd478 names them without brackets; the same database with the names changed
-  passes that check. The top's stages from the clock tree on are therefore stale against the committed
-  flow until the next run.
+- In top-10 the clock tree stage named 276 input port buffers after their bus ports
+  (`port_buffer_snp_rsp_data[46]19122`); sign-off's parasitics check then read 552 nets without
+  parasitics and its power and IR drop checks stopped, so top-10's timing figures leave those port
+  nets' wires out. Since commit 85dd478 the stage names them without brackets, and top-11 passes those
+  checks.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
-  shorts lay there; top-08, with 6,600 fewer hold buffers, routed clean; top-10's 10 markers lie at
-  the column's south edge instead.
+  shorts lay there; top-08 and top-11 routed clean; top-10's 10 markers lay at the column's south
+  edge instead.
 - `repair_timing` strings single-load buffers on some top paths (48 in series on one core_clk path of
   top-05); top-08's repair after the tree takes out chained `rebuffer` cells (32) before it repairs.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
@@ -189,7 +188,7 @@ scripts cover only what the command does not measure, and each has a bad case th
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
 flow's final databases instead). `make signoff` has not been run end to end from a clean checkout (the
-top's detailed placement alone took about an hour in top-10); its parts were run one by one on top-10
+top's detailed placement alone took about an hour in top-10); its parts were run one by one on top-11
 over route-07d.
 
 ## Using the repository
