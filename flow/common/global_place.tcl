@@ -134,9 +134,28 @@ if {[info exists port_register_margin]} {
   utl::report "[llength $held] port registers set down at their pins"
 }
 
-# Placement is not timing driven here, because the scan pins are still open
-# until the chains are stitched from this placement.
-global_placement -density $place_density -routability_driven -skip_io
+# With -skip_io the placer ignores the pins' nets and also drops its
+# timing-driven and routability-driven modes without a message: top-11's
+# placement came out the same to the last digit of its wire length with and
+# without -timing_driven, and no timing or routability iteration ran (top-12
+# trial). A level may place timing driven, with its pins (place_timing_driven
+# in its settings). The placer's own repair then works to about the Liberty
+# limit (2.5 ns, default_max_transition of the slow corner's cells), since
+# the repair after placement builds the trees to the level's tighter slew.
+# The partition keeps its placement without the pins' nets.
+if {[info exists place_timing_driven] && $place_timing_driven} {
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition 2.5 [current_design]
+  }
+  global_placement -density $place_density -routability_driven -timing_driven
+  # The placer's repair adds buffers, which join the supplies here
+  global_connect
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition $::repair_max_transition [current_design]
+  }
+} else {
+  global_placement -density $place_density -routability_driven -skip_io
+}
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

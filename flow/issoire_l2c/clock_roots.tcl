@@ -454,6 +454,57 @@ foreach bank [lsort [dict keys $targets]] {
                  [dict get $targets $bank]]
 }
 
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the clock nets too, but the tree builder
+# gave the root buffer of cfg_clk's tree 16 leaf buffers (top-11's sign-off:
+# clkbuf_0_cfg_clk_int at a fanout of 16 at every corner). The loads of a
+# clock net over the limit are split by position into equal groups of at
+# most eight, each behind a buffer of its own at the group's centre, so every
+# sink below the net gets the same one extra stage.
+set clock_fanout_limit 8
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $clock_fanout_limit} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil(double([llength $loads]) / $clock_fanout_limit))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set net_name [$net getName]
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set n [llength $group]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+      -buffer_name clksplit_${g}_$net_name -net_name clksplit_net_${g}_$net_name
+  }
+  utl::report "clock net $net_name: [llength $loads] loads split behind $groups buffers"
+  incr split_nets
+}
+utl::report "$split_nets clock nets over a fanout of $clock_fanout_limit split"
+
 # The stage takes out a handful of buffers and adds some; losing many means a
 # removal went wrong
 set buffers_at_end [buffer_count]

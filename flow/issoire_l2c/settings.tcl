@@ -65,6 +65,11 @@ set scan_chains {
 # the placer packed them into a block that left 12,395 overflows after ten
 # rounds of global routing (run top-06)
 set place_density      0.55
+# Global placement is timing driven, with the pins' nets: top-11's placement
+# (-skip_io, under which the placer runs neither its timing-driven nor its
+# routability-driven mode) read -14.0 ns after the repair to the slew limit,
+# with over half of each failing path's delay in buffers along long wires
+set place_timing_driven 1
 set scan_band          40.0
 
 # Full setup repair at placement made no pass in 17 minutes on the top's 5285
@@ -81,7 +86,10 @@ set remove_rebuffer_chains 1
 # since with both corners the bank clocks take the slow corner's latency up
 # to the divider at the fast corner too (run top-07: 6,938 hold buffers).
 set hold_session       fast
-set hold_margin        0.05
+# A margin of 0.05 ns left 7 scan inputs of the partitions 0.055 ns short in
+# functional mode at sign-off (top-11), after routing lengthened their
+# clocks' paths; 0.1 ns covers them
+set hold_margin        0.10
 # and again with the scan shift constraints, in a second pass of that stage
 set hold_shift_sdc     flow/sdc/issoire_l2c_shift.sdc
 # and setup after the tree with the slow corner alone, as sign-off reads it
@@ -111,6 +119,10 @@ set repair_release_ports   {test_mode}
 # their input pins and beside the gates that their outputs drive
 set diode_partitions       {l2c_bank}
 set antenna_ratio_margin   10
+# and two rounds of repair on the detailed routes: the repair on the global
+# routes stopped with GRT-0232 (top-10), and top-11 left 372 nets over the
+# ratio without either
+set route_antenna_rounds   2
 
 # ----------------------------------------------------------------------------
 # Constraints
