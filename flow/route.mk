@@ -80,14 +80,15 @@ bank-route-check: $(BANK)/final.odb
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
 # The top goes on to detailed routing after ten rounds of overflow removal,
-# leaves its antennas to be reported, and its detailed router stops after
-# four passes, so that a run with the column's overflow left ends within a
-# working session. Antenna repair on the top's global routes (top-10's first
-# global route stage, with the diodes at the partitions' edges already
-# placed) found 437 nets, put in 11 jumpers and 700 diodes, and stopped
-# after 25 minutes with GRT-0232, routing congestion too high.
+# leaves antennas to the rounds of repair on its detailed routes, and its
+# detailed router stops after eight passes, so that a run with the column's
+# overflow left ends within a working session (top-10 left 10 markers after
+# four). Antenna repair on the top's global routes (top-10's first global
+# route stage, with the diodes at the partitions' edges already placed)
+# found 437 nets, put in 11 jumpers and 700 diodes, and stopped after 25
+# minutes with GRT-0232, routing congestion too high.
 TOP_ROUTE_ENV = $(TOP_ENV) FLOW_EXTRA_LIBS="slow $(BANK)/l2c_bank_slow.lib fast $(BANK)/l2c_bank_fast.lib" \
-                FLOW_ALLOW_CONGESTION=10 FLOW_DROUTE_ITER=4 FLOW_SKIP_ANTENNAS=1
+                FLOW_ALLOW_CONGESTION=10 FLOW_DROUTE_ITER=8 FLOW_SKIP_ANTENNAS=1
 
 top-cts:          $(TOP)/4_1_cts.odb
 top-repair:       $(TOP)/4_2_repair.odb
