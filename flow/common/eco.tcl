@@ -208,18 +208,9 @@ detailed_route \
 # detailed routes, and the router then mends only the nets that changed, for
 # as many rounds as the level's settings give (antenna_eco_rounds; route-07
 # left 11 nets over the ratio without them, route-07b none after two).
-set rounds [expr {[info exists antenna_eco_rounds] ? $antenna_eco_rounds : 0}]
-set margin [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}]
-for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-  utl::report "antenna round $round"
-  if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin]} {
-    global_connect
-    detailed_route \
-      -output_drc $report_dir/${stage}_drc.rpt \
-      -droute_end_iter 40 \
-      -verbose 1
-  }
-}
+antenna_rounds [expr {[info exists antenna_eco_rounds] ? $antenna_eco_rounds : 0}] \
+  [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}] \
+  $report_dir/${stage}_drc.rpt 40
 
 check_antennas -report_file $report_dir/${stage}_antennas.rpt
 set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]

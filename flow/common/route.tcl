@@ -210,18 +210,10 @@ switch $::env(FLOW_ROUTE_STEP) {
     # the router mends the nets that changed. The top's repair on its global
     # routes stopped with GRT-0232 after 700 diodes (top-10), and top-11 left
     # 372 nets over the ratio without it.
-    set rounds [expr {[info exists route_antenna_rounds] ? $route_antenna_rounds : 0}]
-    set margin [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}]
-    for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-      utl::report "antenna round $round"
-      if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin]} {
-        global_connect
-        detailed_route \
-          -output_drc $report_dir/${stage}_drc.rpt \
-          -droute_end_iter [expr {[info exists ::env(FLOW_DROUTE_ITER)] ? $::env(FLOW_DROUTE_ITER) : 40}] \
-          -verbose 1
-      }
-    }
+    antenna_rounds [expr {[info exists route_antenna_rounds] ? $route_antenna_rounds : 0}] \
+      [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}] \
+      $report_dir/${stage}_drc.rpt \
+      [expr {[info exists ::env(FLOW_DROUTE_ITER)] ? $::env(FLOW_DROUTE_ITER) : 40}]
 
     set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
     utl::report "$markers routing markers"

@@ -172,6 +172,57 @@ proc remove_synthesis_buffers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna repair on detailed routes
+# ----------------------------------------------------------------------------
+
+# Each round puts diodes on the nets over the antenna ratio, and the router
+# then mends the nets that changed. The repair takes the wires of the nets
+# it reroutes, and its global reroute may mark their new guides congested,
+# which the router refuses (DRT-0352, on a clean rebuild of the partition at
+# commit 5b82b60, after 12 diodes; the stage stopped there, and taking the
+# diodes out again left 120 nets without wires). The guides are then written
+# again without the mark, and the router resolves the crowding itself.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set layer    [$guide getLayer]
+      set via      [$guide getViaLayer]
+      set box      [$guide getBox]
+      set terminal [$guide isConnectedToTerm]
+      set jumper   [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via $box 0]
+      $copy setIsConnectedToTerm $terminal
+      $copy setIsJumper $jumper
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+proc antenna_rounds {rounds margin drc_report iterations} {
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+    utl::report "antenna round $round"
+    if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin]} {
+      continue
+    }
+    global_connect
+    set route [list detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
+    if {[catch $route message]} {
+      if {![string match *DRT-0352* $message]} {
+        error $message
+      }
+      utl::warn FLW 92 "antenna round $round: $message; [clear_congested_guides] congested guides cleared"
+      {*}$route
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Stage database
 # ----------------------------------------------------------------------------
 proc open_stage {} {
