@@ -83,7 +83,7 @@ TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
 # leaves antennas to the rounds of repair on its detailed routes, and its
 # detailed router stops after eight passes, so that a run with the column's
 # overflow left ends within a working session (top-10 left 10 markers after
-# four). Antenna repair on the top's global routes (top-10's first global
+# four; top-12 had 145 after four and none after seven). Antenna repair on the top's global routes (top-10's first global
 # route stage, with the diodes at the partitions' edges already placed)
 # found 437 nets, put in 11 jumpers and 700 diodes, and stopped after 25
 # minutes with GRT-0232, routing congestion too high.

@@ -35,7 +35,9 @@ tree at placement parasitics (slow-corner wires scaled by 1.4) and the hold
 of the stage that repairs it in both modes. The first top-10 row gives setup
 after global routing on scaled wires, the second sign-off's setup at the slow
 corner and hold at the fast corner, and the detailed router's markers (run
-record top-10); the top-11 rows are read the same way. DRC is the detailed router's marker count
+record top-10); the top-11 rows are read the same way, and so are the top-12 rows, whose GDS row
+gives core_clk's sign-off slack (the run's worst, -2.354 ns, is on a dma_clk input) and the
+sign-off TNS of every setup endpoint (run record top-12). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -83,4 +85,6 @@ top-10      issoire_l2c  3a30f2862779    global route         -3.384    -13350.2
 top-10      issoire_l2c  3a30f2862779    GDS                  -2.963    -9640      -0.057   64        10    1,674,530
 top-11      issoire_l2c  3a30f2862779    global route         -3.257    -12561.2   +0.050   63        n/a   n/a
 top-11      issoire_l2c  3a30f2862779    GDS                  -3.085    -9213      -0.055   63        0     1,673,830
+top-12      issoire_l2c  3a30f2862779    global route         -1.563    -3193.8    +0.090   127       n/a   n/a
+top-12      issoire_l2c  3a30f2862779    GDS                  -1.073    -723.5     +0.050   127       0     1,720,700
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -18,10 +18,9 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-11, flow of commit
-75e0888): the four partitions with their pin edges facing the central column of the top's own logic,
-which the placer spreads over the whole column at a density of 0.55; the repair to a 0.75 ns slew fills
-the column more than in top-08.
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-12, flow of commit
+5b82b60): the four partitions with their pin edges facing the central column of the top's own logic,
+which the placer, timing driven since top-12, fills at a density of up to 0.63.
 
 **Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
 Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on the build of commit
@@ -31,23 +30,24 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's views (run top-11, flow of commit 75e0888, from top-10's
-detailed placement): every repair works on wire loads scaled to what sign-off's extraction reads (1.4
-times the platform's values at the slow corner) and to a slew of 0.75 ns, hold is repaired in both
-modes, and diodes stand at the partitions' edges. `signoff run --record` on it passes routing, LVS,
-IR drop, power, parasitics, DRC (density not checked), equivalence, the RTL comparison, bench, gatesim, coverage, mutants,
-structure, crossings, placement, grid, macros, corners and the SDC checks. It reads setup -3.085 ns at
-the slow corner (6,928 endpoints; top-08: -5.154 ns on 8,073), recovery -0.444 ns on 155 endpoints
-(9,112), output setup -1.099 ns, hold misses of up to 0.055 ns on 7 scan inputs of the partitions in
-functional mode and none in shift mode (top-08: -0.26 ns), no slew or capacitance miss (832 and 363),
-one clock buffer at a fanout of 16, and 372 antenna nets (813). The shift-mode divider
-lies 1.44 ns ahead of the scan_clk registers' mean (1.2 allowed), and the size check counts 64,410
-cells against 48,000. top-10, the run before it, had left 10 router markers (routing, DRC and LVS
-failed there) and named its port buffers with bus indices, which kept the parasitics of 552 nets from
-the parasitics check and stopped power and IR drop (run record top-10). Every known miss is listed in
-`signoff/pending`. The run ends SIGNOFF FAIL with 23 checks passed: its one failed check, levels,
-fails only on a pending row that the run read at its start (it ran in a worktree of commit 75e0888) and
-that said the partition was still open; that row is no longer in `signoff/pending`.
+The top is routed to GDS over route-07d's views (run top-12, flow of commit 5b82b60). Until top-11 its
+global placement ran with `-skip_io`, under which the placer ignores the pins' nets and runs neither its
+timing-driven nor its routability-driven mode; top-12 places timing driven with the pins' nets, which
+took the detailed placement's setup from -5.92 to -1.57 ns and the global route's wire length from
+10.25 to 8.97 m. It also repairs antennas in two rounds on its detailed routes (287 nets, then 6, then
+none), splits clock nets over a fanout of 8, and repairs hold to a margin of 0.1 ns (run record
+top-12). `signoff run --record` on it (commit 307d2d6) passes routing, DRC (density not checked),
+LVS, antenna, the electrical limits, IR drop, power, parasitics, equivalence, the RTL comparison,
+bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros, corners, the SDC
+checks and levels. It reads setup -2.354 ns at the slow corner on 2,443 endpoints (top-11: -3.085 ns
+on 6,928; TNS -723 ns against -9,213), the worst on an input of the DMA port whose cells were sized for
+shorter wires, and -1.073 ns on core_clk, through the crossbar's response selection into an L1 port's
+row register; recovery, typical-corner setup and functional hold are met (top-11: -0.444, -0.774 and
+-0.055 ns). It misses output setup by 0.733 ns on dma_wready and, in shift mode, output hold by 0.165
+ns on scan_out[10] and dma_awready; 374 port registers lie more than 1.2 ns from the scan_clk
+registers' mean in shift mode (1.50 ns at worst); and the size check counts 64,410 cells against
+48,000. The run ends **SIGNOFF OPEN issoire_l2c (not signed off)**: 26 checks pass, none fails, and size,
+slack, clocks and goals stay open under their rows in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -55,10 +55,10 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-11 is the flow of commit 75e0888 from the clock tree on, over top-10's detailed
-placement (flow of 03228fd) and the partition of route-07d (flow of 1cc1773) (run record top-10). Figures that rest on the SRAMs' Liberty models
-are estimates. Timing is at the slow corner
-for setup and the fast corner for hold, with 5% OCV.
+produced it; top-12 is the flow of commit 5b82b60 from global placement on, over the partition of
+route-07d (flow of 1cc1773), signed off at commit 307d2d6 (run record top-12). Figures that rest on the
+SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner for hold,
+with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ for setup and the fast corner for hold, with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-11 over route-07d | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-12 over route-07d | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
@@ -79,17 +79,17 @@ for setup and the fast corner for hold, with 5% OCV.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -5.92 ns after the repair of each group's worst path, on wires scaled by 1.4 (top-08: -2.84 ns on the platform's wire values) | top-10 (placement of top-09) | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -3.85 ns (slow corner alone, scaled wires), hold +0.056 ns (func) and +0.050 ns (shift) at the fast corner after 120 and 161 hold buffers | top-11, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -3.085 ns (6,928 of 27,978 endpoints), recovery -0.444 ns (155 endpoints), output setup -1.099 ns (3), hold -0.055 ns (func, fast; 7 scan inputs of the partitions), shift hold met | top-11 sign-off, 75e0888 | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers (global route 63 overflows); routing, DRC (density not checked) and LVS pass; 372 antenna nets | top-11 sign-off, 75e0888 | routing, DRC and LVS met, antennas missed |
-| Top hold buffers | at most 10% of cell area | 0.27% (281 buffers) | top-11, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -3.085 ns (core_clk), -2.248 ns (dma_clk), -0.425 ns (cfg_clk); hold -0.099 ns (func, fast, 175 endpoints on the bank clocks; -0.003 ns on 3 of core_clk), -0.051 ns (shift, fast, 6 endpoints) | top-11 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery -0.444 ns, removal +0.224 ns | top-11 over route-07d, `make recovery-removal` | missed |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.72/0.46, cfg_clk 0.88/0.03, dma_clk 2.09/0.44, bank clocks 3.78 to 3.79/0.24 (top-10: core_clk 2.61/0.44) | top-11 over route-07d, `make clock-insertion-skew` | met but for core_clk insertion |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.20 to 1.24 ns | top-11 over route-07d, `make crossing-skew` | missed |
+| Top core_clk setup at placement | WNS within -0.29 ns | -1.57 ns after the repair of each group's worst path, on wires scaled by 1.4, timing-driven placement (top-11: -5.92 ns) | top-12 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -1.52 ns (slow corner alone, scaled wires), hold +0.090 ns (func) and +0.091 ns (shift) at the fast corner after 314 and 906 hold buffers | top-12, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -2.354 ns (2,443 of 27,978 endpoints; core_clk -1.073 ns), recovery +1.252 ns, typical-corner setup +0.388 ns, output setup -0.733 ns (1), hold +0.050 ns (func, fast), output hold -0.165 ns (shift, 2 outputs) | top-12 sign-off, 307d2d6 | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 7 passes (global route 127 overflows); routing, DRC (density not checked), LVS and antenna pass (287 nets before two rounds of repair on the detailed routes) | top-12 sign-off, 307d2d6 | met |
+| Top hold buffers | at most 10% of cell area | 1.15% (1,212 buffers) | top-12, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -1.073 ns (core_clk), -2.354 ns (dma_clk), -0.304 ns (cfg_clk), -0.814 ns (max delay of dma_clk to core_clk crossings); hold -0.066 ns (func, fast, 160 endpoints on the bank clocks), -0.288 ns (shift, 2 to 4 endpoints) | top-12 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery +1.252 ns, removal +0.182 ns | top-12 over route-07d, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.66/0.42, cfg_clk 0.94/0.03, dma_clk 1.33/0.18, bank clocks 3.78 to 3.81/0.24 | top-12 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.20 to 1.25 ns | top-12 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-11 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-12 sign-off | missed |
 
 ## Known weaknesses
 
@@ -113,52 +113,61 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench (top-10's and top-11's sign-off draws): `rsp_last` of an L1 port without reset
+- Mutants that survive the top bench (top-10's, top-11's and top-12's sign-off draws): `rsp_last` of an L1 port without reset
   (its value while no response is valid is not specified), two address bits of the snooped line that
   are always 0 inside the SRAM window, and the configuration slave's `~ack`, which the ports cannot
   reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
   mutants in the logic of `in_behind` and one in that of `quiet`; none has a better test yet.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
-  branch as the clock latency budget plans. Flat timing of top-11 over route-07d puts the bank clocks'
+  branch as the clock latency budget plans. Flat timing of top-12 over route-07d puts the bank clocks'
   skew at 0.24 ns, within 0.7.
 - The top's clock tree is the stock one apart from the clock roots stage, which hangs the divider on the
-  core clock multiplexer's output, sets the clock control cells down at the die centre and clocks the
-  crossbar's 1,260 registers into the partitions late with 712 delay and buffer cells on 323 leaf nets
-  (top-08; 333 cells on 330 leaf nets in top-10). On the routed wires of top-11 the partitions' port
-  registers lie 1.20 to 1.24 ns after the crossbar's, against 0.3 ns (design review I3; top-08: 0.92 to
-  0.96; top-10: 1.23 to 1.28): core_clk's insertion is 2.6 to 2.7 ns while the bank clocks' is 3.8 ns,
-  and flat timing finds hold misses of up to 0.099 ns on 175 crossings into the partitions at the fast
-  corner (top-10: 0.129 ns on 254), which sign-off, reading the partition's Liberty view, does not. In
-  shift mode the divider, clocked early by design, lies 1.44 ns ahead of the scan_clk registers' mean,
-  over sign-off's 1.2 ns.
+  core clock multiplexer's output, sets the clock control cells down at the die centre, clocks the
+  crossbar's registers into the partitions late (227 leaf branches with 231 cells in top-12) and, since
+  top-12, splits clock nets over a fanout of 8. The late branches are capped by core_clk's insertion
+  limit of 2.7 ns, while the bank clocks reach the partitions' port registers at 3.7 to 3.8 ns: on the
+  routed wires of top-12 the partitions' port registers lie 1.20 to 1.25 ns after the crossbar's,
+  against 0.3 ns (design review I3; top-11: 1.20 to 1.24), and flat timing finds hold misses of up to
+  0.066 ns on 160 crossings into the partitions at the fast corner (top-11: 0.099 ns on 175), which
+  sign-off, reading the partition's Liberty view, does not. In shift mode 374 port registers lie more
+  than 1.2 ns from the scan_clk registers' mean, the worst a cfg_clk register on that clock's short tree
+  (1.50 ns; in top-11 the worst was the divider, clocked early by design, at 1.44 ns).
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
-- No stage of the top repairs on routed wires. Since top-10 the repairs work on wire loads scaled to
-  sign-off's extraction and to a 0.75 ns slew, which took the slew misses from 832 to 22 (top-10, all on
-  the `test_mode` net, which the repairs skipped) and then to none (top-11, which releases `test_mode`
-  for the repair after the tree), and the capacitance misses from 363 to none; the detailed
-  placement's repair then took about an hour. The detailed route stage's own report (-0.905 ns in
-  top-11) comes from an extraction inside its session and reads better than sign-off (-3.085 ns), as in
-  top-08. A trial of the partition's ECO stage on top-08 touched 14,246 nets and was stopped unfinished.
-- The top's detailed route stops after a fixed number of passes. top-11 ended with no marker, but
-  top-10 left 10 markers (6 shorts, 4 spacing) within 35 um of one spot at the south edge of the
-  column; a route repair stage on the routed database (the ECO pattern: destroy the marked nets'
-  wires, route them again) is not written yet.
-- The top's antenna repair on its global routes stopped with GRT-0232 after 700 diodes and 25 minutes
-  (top-10's first global route), so the top adds diodes beside each top-level input, beside each of the
-  partitions' 1,308 input pins and beside the 580 gates that partition outputs drive, and leaves the
-  rest reported: 372 antenna nets in top-11 (386 in top-10, 813 in top-08). The partitions' abstracts carry no antenna
-  values, so sign-off does not check the nets into them.
-- In top-10 the clock tree stage named 276 input port buffers after their bus ports
-  (`port_buffer_snp_rsp_data[46]19122`); sign-off's parasitics check then read 552 nets without
-  parasitics and its power and IR drop checks stopped, so top-10's timing figures leave those port
-  nets' wires out. Since commit 85dd478 the stage names them without brackets, and top-11 passes those
-  checks.
+- No stage of the top repairs on routed wires. The repairs work on wire loads scaled to sign-off's
+  extraction (1.4 at the slow corner) and to a 0.75 ns slew, yet top-12's worst path, an input of the
+  DMA port (dma_arlen[0] to u_dma_port.u_slave.read_error_q[7], -2.354 ns), runs through an
+  `sg13g2_inv_1`, a `nor4_1` and a `nand3_1` at slews of 0.65 to 1.04 ns on the routed wires, which
+  the estimates read short (top-11's flat timing had dma_clk at -2.248 ns as well). The detailed route
+  stage's own report (-0.491 ns in top-12, -0.905 ns in top-11) comes from an extraction inside its
+  session and reads better than sign-off. A trial of the partition's ECO stage on top-08 touched 14,246
+  nets and was stopped unfinished; top-12 has 2,443 failing endpoints, and an ECO stage at the top with
+  the slow corner alone for setup (both corners mix the divided clocks' latencies) is not written yet.
+- Up to five `sg13g2_dlygate4sd3_1` hold cells stand on dma_clk to core_clk data paths into
+  `u_dma_port.u_issue.dma_bank_wdata`, which then miss their functional 5.714 ns maximum delay by up to
+  0.814 ns (4 endpoints, in sign-off's setup figures and in flat timing). Their hold is a false path in
+  functional mode, so by reasoning they come from the shift-mode pass of the top's hold stage, where
+  both ends run on scan_clk, at the margin of 0.1 ns that top-12 gave both passes (0.05 ns and 161
+  shift-pass cells in top-11, 906 in top-12); no report has confirmed it. The functional pass needs
+  the larger margin (top-11's scan inputs of the partitions); the stage has one margin for both.
+- The top's detailed route runs up to eight passes (top-12 reached 0 markers after seven and had 145
+  left after four; top-10 left 10 markers after four). A route repair stage on the routed database
+  (destroy the marked nets' wires, route them again) is not written.
+- Antennas are repaired on the detailed routes, in two rounds at the top and in each ECO stage of the
+  partition. When the repair's global reroute marks a new guide congested, the router stops with
+  DRT-0352; the round then writes the guides again without the mark and routes once more, which
+  resolved a clean rebuild of the partition (below) to 0 markers and 0 antenna nets. The partitions'
+  abstracts carry no antenna values, so sign-off does not check the nets into them; diodes stand
+  beside the partitions' 1,308 input pins and 580 output loads.
+- Results do not repeat to the bit. Three runs of the partition's detailed placement stage on the same
+  input, at 8 threads, mirrored 11,061, 11,062 and 11,063 instances (`optimize_mirroring`), and so
+  every later stage differs from route-07d's on a rebuild. The flow's stage hashes say when a stage
+  must run again; they do not make its result the same.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
-  shorts lay there; top-08 and top-11 routed clean; top-10's 10 markers lay at the column's south
-  edge instead.
+  shorts lay there; top-08, top-11 and top-12 routed clean; top-10's 10 markers lay at the column's
+  south edge instead.
 - `repair_timing` strings single-load buffers on some top paths (48 in series on one core_clk path of
   top-05); top-08's repair after the tree takes out chained `rebuffer` cells (32) before it repairs.
 - The crossbar raises a stopped bank's wake as soon as a requester holds a request for it, earlier
@@ -187,9 +196,15 @@ scripts cover only what the command does not measure, and each has a bad case th
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
-flow's final databases instead). `make signoff` has not been run end to end from a clean checkout (the
-top's detailed placement alone took about an hour in top-10); its parts were run one by one on top-11
-over route-07d.
+flow's final databases instead). `make signoff` has not been run end to end from a clean checkout. A
+clean clone of commit 5b82b60 ran it (`JOBS=6`, empty home folder) and stopped after 23 minutes in the
+partition's first ECO stage, where an antenna round met DRT-0352; commit 307d2d6 resolves that case
+(run record top-12). A clean clone of 307d2d6 then ran `make bank-final` in 33 minutes, and `signoff
+run` on that partition ended **SIGNOFF PASS l2c_bank** (29 checks, setup +0.026 ns, hold +0.030 ns; its
+record check passed against the figures recorded for route-07d), though its placement differs from
+route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-12 ran from global placement to GDS
+in the working build in about 2 h 20 min on 8 threads, and its sign-off run and the own checks were run
+one by one.
 
 ## Using the repository
 
