@@ -75,7 +75,7 @@ bank-route-check: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-finish top-final
+.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -95,6 +95,7 @@ top-repair:       $(TOP)/4_2_repair.odb
 top-hold:         $(TOP)/4_3_hold.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_2_detail_route.odb
+top-eco:          $(TOP)/5_3_eco.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -117,6 +118,13 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_3_hold.odb flow-force
 
 $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=detail)
+
+# Electrical and setup repair on the extracted wires of the routed top, with
+# the slow corner alone loaded (both corners mix the divided clocks'
+# latencies), then an incremental route and antenna rounds. A trial stage:
+# top-final does not take it yet (run record top-12, ECO trial)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/eco.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # The partition's GDS is merged into the top's
 $(TOP)/6_final.odb: $(TOP)/5_2_detail_route.odb $(BANK)/final.gds flow-force

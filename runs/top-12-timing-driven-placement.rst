@@ -192,7 +192,33 @@ guides written again unmarked (commit 307d2d6) the same database routed to
 0 markers and 0 antenna nets.
 
 
-5 Open
+5 ECO trial on the routed top (not landed as a layout)
+=====================================================
+
+A session of OpenROAD on top-12's detailed route database with sign-off's
+slow-corner SPEF and the slow corner alone read -2.375 ns and TNS -719.9 ns
+(sign-off: -2.354 and -723.5). ``repair_design`` to the 0.75 ns slew found
+86 slew, 13 fanout violations and put 52 buffers on 99 nets (-1.525 ns);
+``repair_timing -setup`` over every failing endpoint, capped at 2,000
+passes, resized 729 cells and swapped pins on 283 (-0.939 ns, TNS -346.9
+ns, 1,625 endpoints), with ``makeBufferedNet failed`` warnings on the
+annotated nets. Nets that the repair changed read without parasitics there,
+so these figures are optimistic; nothing was routed.
+
+The ECO stage was then written for the top (``make top-eco``: the partition's
+ECO stage with the slow corner alone loaded, hold repair left out, and every
+failing endpoint repaired with the passes capped) and run on top-12. It made
+the same repairs and routed 4,874 nets again: the incremental global route
+took about 25 minutes, and the detailed router went from 21,665 markers to
+3,955, 3,417, 1,170, 809, 678 and 640 in its first seven passes (42
+minutes). The run was stopped there, as it was not converging within the
+session; top-final does not take the stage, and top-12's database stands.
+Upsized cells change their pins, so every net of a resized cell is routed
+again; in the crowded column that is too many. A next trial should bound the
+repair (fewer resized cells, or sizes that keep the footprint) or route the
+changed nets in a session that holds the others.
+
+6 Open
 ======
 
 - Setup at the slow corner: -2.354 ns on 2,443 endpoints. The DMA port's

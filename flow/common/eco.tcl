@@ -2,6 +2,13 @@
 # eco.tcl : repair and antennas on extracted parasitics
 # ============================================================================
 
+# A level may run the stage with one corner loaded (FLOW_CORNERS from its
+# make rule): at the top, both corners loaded mix the divided clocks'
+# latencies, so its ECO loads the slow corner alone, repairs setup and
+# leaves hold to the hold stage.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set ::flow_corners $::env(FLOW_CORNERS)
+}
 source $::env(FLOW_COMMON_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage
@@ -17,7 +24,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
 
 proc report_slack {} {
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     foreach side {max min} {
       set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1]
       utl::report [format "%-4s %-3s worst slack %7.3f ns" $corner $side [get_property [lindex $path 0] slack]]
@@ -38,8 +45,9 @@ proc report_slack {} {
 set spef [file rootname $::env(FLOW_OUT)]_routed.spef
 exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
   openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow [file rootname $spef]_slow.spef
-read_spef -corner fast [file rootname $spef]_fast.spef
+foreach corner $::flow_corners {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
 report_slack
 
 # An instance name that ends in a bus index, such as the input diodes'
@@ -134,8 +142,10 @@ foreach inst [$block getInsts] {
       -buffer_name sram_out_buffer -net_name sram_out_net
   }
 }
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+if {"fast" in $::flow_corners} {
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+}
 # A level may keep a setup margin here (eco_setup_margin in its settings):
 # sign-off's extraction read the partition's input ports 30 ps worse than
 # this stage's own (route-07: -0.005 against +0.026 ns)
@@ -167,7 +177,14 @@ if {[info exists eco_hold_keep]} {
   utl::report "$shortened hold delay cells shortened"
 }
 
-repair_timing -setup -setup_margin $eco_margin -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+# A level may repair every failing endpoint here, with its passes capped
+# (eco_setup_tns and eco_setup_passes in its settings); by default only the
+# worst path of each group is repaired
+set setup_options [list -repair_tns [expr {[info exists eco_setup_tns] ? $eco_setup_tns : 0}]]
+if {[info exists eco_setup_passes]} {
+  lappend setup_options -max_passes $eco_setup_passes
+}
+repair_timing -setup -setup_margin $eco_margin -sequence "unbuffer,sizeup,swap,buffer" {*}$setup_options
 detailed_placement
 global_connect
 

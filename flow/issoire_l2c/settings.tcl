@@ -125,6 +125,19 @@ set antenna_ratio_margin   10
 set route_antenna_rounds   2
 
 # ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+# The ECO stage (make top-eco, a trial that top-final does not take yet)
+# loads the slow corner alone (route.mk) and repairs every failing setup
+# endpoint on the extracted wires, its passes capped. A trial
+# on top-12's routed database with sign-off's slow-corner SPEF read -2.375 ns
+# (sign-off: -2.354), and electrical and setup repair took it to -0.939 ns
+# with 52 buffers, 729 resized cells and 283 pin swaps, before any routing.
+set eco_setup_tns       100
+set eco_setup_passes    2000
+set antenna_eco_rounds  2
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Paths through the partition stay unconstrained until its Liberty views

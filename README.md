@@ -141,9 +141,11 @@ no run hides them.
   `sg13g2_inv_1`, a `nor4_1` and a `nand3_1` at slews of 0.65 to 1.04 ns on the routed wires, which
   the estimates read short (top-11's flat timing had dma_clk at -2.248 ns as well). The detailed route
   stage's own report (-0.491 ns in top-12, -0.905 ns in top-11) comes from an extraction inside its
-  session and reads better than sign-off. A trial of the partition's ECO stage on top-08 touched 14,246
-  nets and was stopped unfinished; top-12 has 2,443 failing endpoints, and an ECO stage at the top with
-  the slow corner alone for setup (both corners mix the divided clocks' latencies) is not written yet.
+  session and reads better than sign-off. An ECO stage for the top (`make top-eco`: slow corner alone,
+  setup repair over every failing endpoint) is written but not part of `top-final`: on top-12's
+  extraction its repairs read -0.939 ns before routing, but they resized 729 cells, 4,874 nets had to be
+  routed again, and the detailed router still had 640 markers after seven passes when the trial was
+  stopped (run record top-12, ECO trial).
 - Up to five `sg13g2_dlygate4sd3_1` hold cells stand on dma_clk to core_clk data paths into
   `u_dma_port.u_issue.dma_bank_wdata`, which then miss their functional 5.714 ns maximum delay by up to
   0.814 ns (4 endpoints, in sign-off's setup figures and in flat timing). Their hold is a false path in
