@@ -215,8 +215,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit ad464d1, with an empty home folder, passed all 8 steps in about 12 minutes
-(693 s in the steps); the commit after it changes this line only. It runs, in order:
+on a clean clone of commit 1b314c3, with an empty home folder, passed all 8 steps in about 12 minutes
+(673 s in the steps); the commit after it changes this line only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
