@@ -176,12 +176,14 @@ The four maximum-delay misses are dma_clk to core_clk data paths into
             6.169   data arrival time, against 5.356 required: -0.814
 
 In functional mode these crossings have no hold check (the constraints make
-their hold a false path), so by that reasoning the cells can only come from
-the hold stage's shift pass, where both ends run on scan_clk; its margin rose
-from 0.05 to 0.10 ns in top-12 and its cell count from 161 to 906. A session
-that would have timed the shift-mode hold of one of these pins on the hold
-stage's database was stopped unfinished after ten minutes, so this is not
-confirmed by a report.
+their hold a false path), so the cells come from the hold stage's shift
+pass, where both ends run on scan_clk; its margin rose from 0.05 to 0.10 ns
+in top-12 and its cell count from 161 to 906. The cells' names agree: the
+final netlist's 1,212 hold cells are numbered hold56270 to hold57489, 1,220
+numbers for the 314 cells of the functional pass and the 906 of the shift
+pass in turn, and these five are hold56843 to hold56995, past the first
+314. A session that would have timed the shift-mode hold of one of these
+pins on the hold stage's database was stopped unfinished after ten minutes.
 
 The detailed route stage's antenna rounds met no DRT-0352 at the top. On a
 clean rebuild of the partition at commit 5b82b60 the first ECO stage's

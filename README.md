@@ -149,10 +149,10 @@ no run hides them.
 - Up to five `sg13g2_dlygate4sd3_1` hold cells stand on dma_clk to core_clk data paths into
   `u_dma_port.u_issue.dma_bank_wdata`, which then miss their functional 5.714 ns maximum delay by up to
   0.814 ns (4 endpoints, in sign-off's setup figures and in flat timing). Their hold is a false path in
-  functional mode, so by reasoning they come from the shift-mode pass of the top's hold stage, where
-  both ends run on scan_clk, at the margin of 0.1 ns that top-12 gave both passes (0.05 ns and 161
-  shift-pass cells in top-11, 906 in top-12); no report has confirmed it. The functional pass needs
-  the larger margin (top-11's scan inputs of the partitions); the stage has one margin for both.
+  functional mode, and their names fall among those of the shift-mode pass of the top's hold stage,
+  where both ends run on scan_clk, at the margin of 0.1 ns that top-12 gave both passes (0.05 ns and
+  161 shift-pass cells in top-11, 906 in top-12). The functional pass needs the larger margin (top-11's
+  scan inputs of the partitions); the stage has one margin for both.
 - The top's detailed route runs up to eight passes (top-12 reached 0 markers after seven and had 145
   left after four; top-10 left 10 markers after four). A route repair stage on the routed database
   (destroy the marked nets' wires, route them again) is not written.
