@@ -224,9 +224,18 @@ switch $::env(FLOW_ROUTE_STEP) {
     check_supplies
     check_endpoints
 
-    # Extraction drops the router's patches, so the database is written first.
+    # The slack is read from an extraction in a session of its own, with
+    # each corner's capacitance scaled as sign-off scales it. Extracted in
+    # this session, top-12's routes read -0.491 ns at the slow corner, where
+    # the same routes read -2.375 ns from the extraction in a session of
+    # its own and -2.354 ns at sign-off.
     save_stage
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set spef [file rootname $::env(FLOW_OUT)]_routed.spef
+    exec env FLOW_IN=$::env(FLOW_OUT) FLOW_SPEF=$spef \
+      openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+    foreach corner $::flow_corners {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
     report_slack
   }
 

@@ -455,6 +455,118 @@ foreach bank [lsort [dict keys $targets]] {
 }
 
 # ----------------------------------------------------------------------------
+# cfg_clk and dma_clk trees delayed towards the core tree
+# ----------------------------------------------------------------------------
+
+# The specification's latency budget puts the cfg_clk and dma_clk registers
+# at 2.4 ns at the slow corner and the core_clk registers at 2.2 to 2.6 ns,
+# but the tree builder gives the two small trees far less (top-12's
+# sign-off: 0.94 ns on cfg_clk, 1.33 ns on dma_clk, 2.66 ns on core_clk). In
+# shift mode scan_clk clocks all three trees through their test
+# multiplexers, so 374 port registers lay more than 1.2 ns from the scan_clk
+# mean, and the hold stage's shift pass put 906 hold cells on 488 endpoints.
+# Some of them sit on functional paths, which then missed setup: dma_wready
+# behind five of them (output setup -0.709 ns) and four dma_clk to core_clk
+# maximum-delay paths (-0.814 ns). A chain of buffers right behind each of
+# the two multiplexers now delays its whole tree until the registers' mean
+# arrival reaches the core_clk registers' mean, and at most the budget's
+# 2.4 ns. The ports' budgets are taken at a port register's clock pin, so
+# they move with the tree; the crossings between these clocks and core_clk
+# are bounded without clock latency.
+set small_tree_limit     2.4
+set small_tree_cell      sg13g2_buf_4
+set small_tree_max_links 24
+set small_tree_muxes {
+  cfg_clk u_cru.u_cfg_clk_mux.u_mux
+  dma_clk u_cru.u_dma_clk_mux.u_mux
+}
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 81 "no register clocked by $clock"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+lassign [mean_register_arrival core_clk] core_mean core_count
+set small_tree_target [expr {min($core_mean, $small_tree_limit)}]
+utl::report [format "core_clk: %d registers at a mean of %.3f ns; cfg_clk and dma_clk aimed at %.3f ns" \
+               $core_count $core_mean $small_tree_target]
+# A buffer put right behind the multiplexer drives the previous one, so each
+# adds one stage ahead of the whole tree
+proc delay_tree_root {mux clock link} {
+  lassign [$mux getLocation] x y
+  set net [[$mux findITerm X] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $::small_tree_cell \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name clkdly_${clock}_$link -net_name clkdly_net_${clock}_$link
+  # insert_buffer appends a number to the names it is given, so the new
+  # buffer is found as the multiplexer's one load
+  set net [[$mux findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkdly_${clock}_${link}* [[lindex $loads 0] getName]]} {
+    utl::error FLW 84 "[$mux getName] drives [lmap inst $loads {$inst getName}] after a buffer was put behind it"
+  }
+  [[[lindex $loads 0] findITerm X] getNet] setSigType CLOCK
+}
+
+# Timing the whole top again after each buffer took half a minute, so one
+# buffer measures the step, the count that the step gives follows, and one
+# more round corrects the count (in this stage's first trial, the count
+# from the first buffer's step gave 13 buffers, which took cfg_clk's
+# registers from a mean of 0.87 to 2.52 ns).
+dict for {clock mux_name} $small_tree_muxes {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 82 "clock multiplexer $mux_name not found"
+  }
+  lassign [mean_register_arrival $clock] start count
+  set links 0
+  if {$small_tree_target - $start >= 0.05} {
+    delay_tree_root $mux $clock [incr links]
+    estimate_parasitics -placement
+    lassign [mean_register_arrival $clock] mean count
+    set step [expr {$mean - $start}]
+    if {$step <= 0.01} {
+      utl::error FLW 83 "a buffer behind $mux_name moved $clock by [format %.3f $step] ns"
+    }
+    for {set round 0} {$round < 2} {incr round} {
+      # The first round aims at 80% of the gap and the second closes it by
+      # the mean step so far, rounded down, so that the mean stays at or
+      # below the target: the first buffer, which drives the tree's root
+      # buffer, moves the registers less than those behind it
+      set share [expr {$round == 0 ? 0.8 : 1.0}]
+      set more [expr {int(floor($share * ($small_tree_target - $mean) / $step))}]
+      set more [expr {min($more, $small_tree_max_links - $links)}]
+      if {$more <= 0} {
+        break
+      }
+      for {set i 0} {$i < $more} {incr i} {
+        delay_tree_root $mux $clock [incr links]
+      }
+      estimate_parasitics -placement
+      lassign [mean_register_arrival $clock] mean count
+      set step [expr {($mean - $start) / $links}]
+    }
+  } else {
+    set mean $start
+  }
+  utl::report [format "%s: %d registers from a mean of %.3f to %.3f ns with %d buffers behind %s" \
+                 $clock $count $start $mean $links $mux_name]
+}
+
+# ----------------------------------------------------------------------------
 # Clock nets over the fanout limit
 # ----------------------------------------------------------------------------
 
