@@ -59,7 +59,7 @@ $(BANK)/l2c_bank.lef: $(BANK)/final.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/views.tcl,$<,$@,$(BANK_SDC),FLOW_VIEW=lef)
 
 $(BANK)/l2c_bank_%.lib: $(BANK)/final.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/views.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_VIEW=$*)
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/views.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV) FLOW_VIEW=$*)
 
 # Parasitics of the routed partition, nominal and for the slow and fast corners
 $(BANK)/l2c_bank.spef: $(BANK)/final.odb flow/common/extract.tcl

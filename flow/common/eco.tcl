@@ -238,7 +238,13 @@ if {$markers > 0} {
 check_supplies
 check_endpoints
 
-# Extraction drops the router's patches, so the database is written first.
+# The slack is read from an extraction in a session of its own (an
+# extraction in this session does not reach the report: see route.tcl).
 save_stage
-extract_parasitics -ext_model_file $rules
+set final_spef [file rootname $::env(FLOW_OUT)]_final.spef
+exec env FLOW_IN=$::env(FLOW_OUT) FLOW_SPEF=$final_spef \
+  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+foreach corner $::flow_corners {
+  read_spef -corner $corner [file rootname $final_spef]_$corner.spef
+}
 report_slack

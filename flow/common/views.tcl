@@ -64,5 +64,16 @@ close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The wires come from an extraction in a session of its own, read back for
+# the view's corner. Extracted in this session, the partition's slow view
+# (route-07d) gave its clock tree path from bank_clk as 0.82 to 0.93 ns;
+# from the same extraction written out and read back, 1.22 to 1.45 ns. Flat
+# timing of top-12 put the partitions' port registers 1.7 ns behind their
+# clock pins at the slow corner, and found hold misses on 160 crossings into
+# them that sign-off of the top, reading the views, did not see.
+set spef [file rootname $::env(FLOW_OUT)]_extracted.spef
+exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
+  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+set corner_suffix [dict get {slow _slow typ {} fast _fast} $view]
+read_spef [file rootname $spef]$corner_suffix.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $::env(FLOW_OUT)
