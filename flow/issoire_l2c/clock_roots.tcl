@@ -282,13 +282,14 @@ report_checks -path_delay max -to [get_pins u_bank0/req_valid] -format full_cloc
 # capped by the core_clk insertion limit of the specification's latency
 # budget. Each leaf net of the core_clk tree that clocks such registers gets
 # a chain on their branch: delay cells first, a buffer to drive them last.
-# The partition's slow view gives its clock tree path from bank_clk as 0.727
-# to 0.835 ns (min_clock_tree_path, max_clock_tree_path); the specification's
-# latency budget caps core_clk registers at 2.7 ns. A leaf is delayed when its
-# registers miss the target by late_step or more, with the delay cells below,
-# each taken when the registers still miss by its rough delay at the slow
-# corner.
-set partition_port_latency 0.78
+# The partition's slow view gives its clock tree path from bank_clk as 1.22
+# to 1.45 ns (min_clock_tree_path, max_clock_tree_path, route-07d; the views
+# before their wires were read back gave 0.73 to 0.84 ns); the
+# specification's latency budget caps core_clk registers at 2.7 ns, so the
+# cap sets the target. A leaf is delayed when its registers miss the target
+# by late_step or more, with the delay cells below, each taken when the
+# registers still miss by its rough delay at the slow corner.
+set partition_port_latency 1.34
 set crossing_latency_limit 2.65
 set late_step              0.1
 set late_delays {
