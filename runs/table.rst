@@ -37,7 +37,9 @@ after global routing on scaled wires, the second sign-off's setup at the slow
 corner and hold at the fast corner, and the detailed router's markers (run
 record top-10); the top-11 rows are read the same way, and so are the top-12 rows, whose GDS row
 gives core_clk's sign-off slack (the run's worst, -2.354 ns, is on a dma_clk input) and the
-sign-off TNS of every setup endpoint (run record top-12). DRC is the detailed router's marker count
+sign-off TNS of every setup endpoint (run record top-12). The top-13 rows are read as top-12's (its
+worst, -1.138 ns, is on core_clk), and the top-14 rows too, except that its last row comes from a
+sign-off run of the slack check alone and its area was not measured (run record top-13). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -87,4 +89,8 @@ top-11      issoire_l2c  3a30f2862779    global route         -3.257    -12561.2
 top-11      issoire_l2c  3a30f2862779    GDS                  -3.085    -9213      -0.055   63        0     1,673,830
 top-12      issoire_l2c  3a30f2862779    global route         -1.563    -3193.8    +0.090   127       n/a   n/a
 top-12      issoire_l2c  3a30f2862779    GDS                  -1.073    -723.5     +0.050   127       0     1,720,700
+top-13      issoire_l2c  3a30f2862779    global route         -1.482    -3131.5    +0.090   138       n/a   n/a
+top-13      issoire_l2c  3a30f2862779    GDS                  -1.138    -589.6     +0.026   138       0     1,719,300
+top-14      issoire_l2c  3a30f2862779    global route         -1.606    -3726.3    +0.097   0         n/a   n/a
+top-14      issoire_l2c  3a30f2862779    GDS, not landed      -1.184    -903.9     -0.050   0         0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

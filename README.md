@@ -18,8 +18,8 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-12, flow of commit
-5b82b60): the four partitions with their pin edges facing the central column of the top's own logic,
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-13, flow of commit
+a0ce0f2): the four partitions with their pin edges facing the central column of the top's own logic,
 which the placer, timing driven since top-12, fills at a density of up to 0.63.
 
 **Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
@@ -30,24 +30,32 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's views (run top-12, flow of commit 5b82b60). Until top-11 its
-global placement ran with `-skip_io`, under which the placer ignores the pins' nets and runs neither its
-timing-driven nor its routability-driven mode; top-12 places timing driven with the pins' nets, which
-took the detailed placement's setup from -5.92 to -1.57 ns and the global route's wire length from
-10.25 to 8.97 m. It also repairs antennas in two rounds on its detailed routes (287 nets, then 6, then
-none), splits clock nets over a fanout of 8, and repairs hold to a margin of 0.1 ns (run record
-top-12). `signoff run --record` on it (commit 307d2d6) passes routing, DRC (density not checked),
-LVS, antenna, the electrical limits, IR drop, power, parasitics, equivalence, the RTL comparison,
-bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros, corners, the SDC
-checks and levels. It reads setup -2.354 ns at the slow corner on 2,443 endpoints (top-11: -3.085 ns
-on 6,928; TNS -723 ns against -9,213), the worst on an input of the DMA port whose cells were sized for
-shorter wires, and -1.073 ns on core_clk, through the crossbar's response selection into an L1 port's
-row register; recovery, typical-corner setup and functional hold are met (top-11: -0.444, -0.774 and
--0.055 ns). It misses output setup by 0.733 ns on dma_wready and, in shift mode, output hold by 0.165
-ns on scan_out[10] and dma_awready; 374 port registers lie more than 1.2 ns from the scan_clk
-registers' mean in shift mode (1.50 ns at worst); and the size check counts 64,410 cells against
-48,000. The run ends **SIGNOFF OPEN issoire_l2c (not signed off)**: 26 checks pass, none fails, and size,
-slack, clocks and goals stay open under their rows in `signoff/pending`.
+The top is routed to GDS over route-07d's partition (run top-13, flow of commit a0ce0f2, sign-off at
+commit 819e4b7). top-13 changed three things against top-12 (run record top-13). The cfg_clk and dma_clk
+trees are delayed by buffers behind their test multiplexers to the core_clk registers' mean (2.39 and
+2.29 ns against 0.87 and 1.15 ns), as the clock latency budget plans, so that in shift mode scan_clk
+reaches the three domains together: the hold stage's shift pass, whose cells had broken four dma_clk to
+core_clk maximum delays and the dma_wready output, fell from 906 to 323 cells. The partition's Liberty
+views are written from its extraction read back for each corner: written from an extraction made inside
+the same session, they read short, as if without the wires (clock tree path 0.82 to 0.93 ns at the slow
+corner, now 1.22 to 1.45 ns; input hold 0.03 ns at the fast corner, now 0.23 ns), so sign-off of the top
+had not seen the hold misses on the crossings into the partitions that flat timing found. And the
+detailed route stage reads its slack from an extraction in a session of its own: top-12's stage reported
+-0.491 ns where the same routes read -2.375 ns. `signoff run --record` on top-13 passes routing, DRC
+(density not checked), LVS, antenna, the electrical limits, IR drop, power, parasitics, equivalence, the
+RTL comparison, bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros,
+corners, the SDC checks and levels. It reads setup -1.138 ns at the slow corner on 2,121 endpoints
+(top-12: -2.354 ns on 2,443; TNS -590 ns against -723), the worst on core_clk (an L1 data port input
+through an `sg13g2_nand2_1` on 105 fF, and the crossbar's response selection into an L1 port's row
+register), and -0.521 ns on 13 inputs of the DMA port (dma_awaddr[21]: a port net of 115 fF at the
+crowded south pin field, then a hold cell of 0.81 ns); hold (+0.026 ns functional, +0.080 ns shift, fast
+corner), typical-corner setup (+0.597 ns), recovery, the maximum delays of the crossings and every
+output are met. In shift mode one port register lies more than 1.2 ns from the scan_clk registers' mean
+(top-12: 374): the bank clock divider, which the clock plan takes early from the core_clk trunk (1.44
+ns). The size check counts 64,410 cells against 48,000. The run ends **SIGNOFF OPEN issoire_l2c (not
+signed off)**: 26 checks pass, none fails, and size, slack, clocks and goals stay open under their rows
+in `signoff/pending`. A trial that spread the pins over the column's width (top-14, not landed) removed
+the global router's overflow and the DMA port's misses but lost 0.05 ns and 314 ns of TNS on core_clk.
 
 **RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -55,8 +63,9 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-12 is the flow of commit 5b82b60 from global placement on, over the partition of
-route-07d (flow of 1cc1773), signed off at commit 307d2d6 (run record top-12). Figures that rest on the
+produced it; top-13 is the flow of commit a0ce0f2 from the clock tree on, over top-12's placement and
+the partition of route-07d (flow of 1cc1773) with its views written again at commit a0ce0f2, signed
+off at commit 819e4b7 (run record top-13). Figures that rest on the
 SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner for hold,
 with 5% OCV.
 
@@ -71,7 +80,7 @@ with 5% OCV.
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-12 over route-07d | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-13 over route-07d | met |
 | Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
@@ -79,17 +88,17 @@ with 5% OCV.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -1.57 ns after the repair of each group's worst path, on wires scaled by 1.4, timing-driven placement (top-11: -5.92 ns) | top-12 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -1.52 ns (slow corner alone, scaled wires), hold +0.090 ns (func) and +0.091 ns (shift) at the fast corner after 314 and 906 hold buffers | top-12, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -2.354 ns (2,443 of 27,978 endpoints; core_clk -1.073 ns), recovery +1.252 ns, typical-corner setup +0.388 ns, output setup -0.733 ns (1), hold +0.050 ns (func, fast), output hold -0.165 ns (shift, 2 outputs) | top-12 sign-off, 307d2d6 | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 7 passes (global route 127 overflows); routing, DRC (density not checked), LVS and antenna pass (287 nets before two rounds of repair on the detailed routes) | top-12 sign-off, 307d2d6 | met |
-| Top hold buffers | at most 10% of cell area | 1.15% (1,212 buffers) | top-12, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -1.073 ns (core_clk), -2.354 ns (dma_clk), -0.304 ns (cfg_clk), -0.814 ns (max delay of dma_clk to core_clk crossings); hold -0.066 ns (func, fast, 160 endpoints on the bank clocks), -0.288 ns (shift, 2 to 4 endpoints) | top-12 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery +1.252 ns, removal +0.182 ns | top-12 over route-07d, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.66/0.42, cfg_clk 0.94/0.03, dma_clk 1.33/0.18, bank clocks 3.78 to 3.81/0.24 | top-12 over route-07d, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.20 to 1.25 ns | top-12 over route-07d, `make crossing-skew` | missed |
+| Top core_clk setup at placement | WNS within -0.29 ns | -1.57 ns after the repair of each group's worst path, on wires scaled by 1.4, timing-driven placement (top-11: -5.92 ns; top-13 keeps this placement) | top-12 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -1.52 ns (slow corner alone, scaled wires), hold +0.090 ns (func) and +0.100 ns (shift) at the fast corner after 794 and 323 hold buffers | top-13, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -1.138 ns (2,121 of 27,978 endpoints, TNS -589.6 ns; core_clk -1.138 ns, dma_clk -0.521 ns), recovery +1.286 ns, typical-corner setup +0.597 ns, hold +0.026 ns (func, fast) and +0.080 ns (shift, fast), outputs and crossing maximum delays met | top-13 sign-off, 819e4b7 | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 8 passes (global route 138 overflows); routing, DRC (density not checked), LVS and antenna pass (304 nets before two rounds of repair on the detailed routes) | top-13 sign-off, 819e4b7 | met |
+| Top hold buffers | at most 10% of cell area | 1.06% (1,117 buffers) | top-13, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -1.138 ns (core_clk, 2,108 endpoints), -0.521 ns (dma_clk, 13); hold -0.008 ns (func, fast, 2 endpoints on bank_clk0); cfg_clk, the crossings' maximum delays and shift mode met | top-13 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery +1.286 ns, removal +0.187 ns | top-13 over route-07d, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.46/0.43, cfg_clk 2.50/0.03, dma_clk 2.40/0.17, bank clocks 3.54 to 3.59/0.24 | top-13 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.18 to 1.25 ns | top-13 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-12 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-13 sign-off | missed |
 
 ## Known weaknesses
 
@@ -119,40 +128,48 @@ no run hides them.
   reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
   mutants in the logic of `in_behind` and one in that of `quiet`; none has a better test yet.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
-  branch as the clock latency budget plans. Flat timing of top-12 over route-07d puts the bank clocks'
-  skew at 0.24 ns, within 0.7.
+  branch as the clock latency budget plans: its slow view gives the clock tree path from bank_clk as
+  1.22 to 1.45 ns, where the plan leaves 1.0 ns to the port registers. Flat timing of top-13 over
+  route-07d puts the bank clocks' skew at 0.24 ns, within 0.7.
+- Until commit a0ce0f2 the partition's Liberty views were written from an extraction made inside the
+  view's session, which read short, as if without the wires (slow view: clock tree path 0.82 to 0.93
+  ns, now 1.22 to 1.45 ns; fast view: input hold 0.03 ns, now 0.23 ns). Every top run before top-13
+  was timed, repaired and signed off over those views; flat timing had shown the difference as hold
+  misses on the crossings into the partitions. The detailed route stage's slack report had the same
+  fault until commit d1b6735 (top-12: -0.491 ns reported, -2.375 ns on the same routes read back).
 - The top's clock tree is the stock one apart from the clock roots stage, which hangs the divider on the
   core clock multiplexer's output, sets the clock control cells down at the die centre, clocks the
-  crossbar's registers into the partitions late (227 leaf branches with 231 cells in top-12) and, since
-  top-12, splits clock nets over a fanout of 8. The late branches are capped by core_clk's insertion
-  limit of 2.7 ns, while the bank clocks reach the partitions' port registers at 3.7 to 3.8 ns: on the
-  routed wires of top-12 the partitions' port registers lie 1.20 to 1.25 ns after the crossbar's,
-  against 0.3 ns (design review I3; top-11: 1.20 to 1.24), and flat timing finds hold misses of up to
-  0.066 ns on 160 crossings into the partitions at the fast corner (top-11: 0.099 ns on 175), which
-  sign-off, reading the partition's Liberty view, does not. In shift mode 374 port registers lie more
-  than 1.2 ns from the scan_clk registers' mean, the worst a cfg_clk register on that clock's short tree
-  (1.50 ns; in top-11 the worst was the divider, clocked early by design, at 1.44 ns).
+  crossbar's registers into the partitions late (227 leaf branches with 231 cells), splits clock nets
+  over a fanout of 8 and, since top-13, delays the cfg_clk and dma_clk trees to the core tree. The late
+  branches are capped by core_clk's insertion limit of 2.7 ns, while the bank clocks reach the
+  partitions' port registers at about 3.7 ns: on the routed wires of top-13 the partitions' port
+  registers lie 1.18 to 1.25 ns after the crossbar's, against 0.3 ns (design review I3), and flat
+  timing finds hold misses of up to 0.008 ns on 2 crossings into a partition at the fast corner
+  (top-12: 0.066 ns on 160). In shift mode the divider, clocked early by the plan, lies 1.44 ns before
+  the scan_clk port registers' mean, against 1.2 ns (top-12: 374 port registers over, the worst a
+  cfg_clk register at 1.50 ns).
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
 - No stage of the top repairs on routed wires. The repairs work on wire loads scaled to sign-off's
-  extraction (1.4 at the slow corner) and to a 0.75 ns slew, yet top-12's worst path, an input of the
-  DMA port (dma_arlen[0] to u_dma_port.u_slave.read_error_q[7], -2.354 ns), runs through an
-  `sg13g2_inv_1`, a `nor4_1` and a `nand3_1` at slews of 0.65 to 1.04 ns on the routed wires, which
-  the estimates read short (top-11's flat timing had dma_clk at -2.248 ns as well). The detailed route
-  stage's own report (-0.491 ns in top-12, -0.905 ns in top-11) comes from an extraction inside its
-  session and reads better than sign-off. An ECO stage for the top (`make top-eco`: slow corner alone,
+  extraction (1.4 at the slow corner) and to a 0.75 ns slew, yet small cells end up on long routed
+  nets: top-13's worst path runs through an `sg13g2_nand2_1` on 105 fF (slew 0.98 ns), and its DMA
+  port inputs (-0.521 ns) through port nets of up to 256 fF, which the router detours around the
+  crowded south pin field (the pin placer packed that edge's 563 pins into 300 of the column's 1,190
+  um; dma_arlen[0]'s net ran about 900 um to an input buffer 120 um from its pin in top-12). Spreading
+  the pins (trial top-14, not landed) removed those misses and the global router's overflow, but
+  core_clk lost 0.05 ns and 314 ns of TNS. An ECO stage for the top (`make top-eco`: slow corner alone,
   setup repair over every failing endpoint) is written but not part of `top-final`: on top-12's
   extraction its repairs read -0.939 ns before routing, but they resized 729 cells, 4,874 nets had to be
   routed again, and the detailed router still had 640 markers after seven passes when the trial was
   stopped (run record top-12, ECO trial).
-- Up to five `sg13g2_dlygate4sd3_1` hold cells stand on dma_clk to core_clk data paths into
-  `u_dma_port.u_issue.dma_bank_wdata`, which then miss their functional 5.714 ns maximum delay by up to
-  0.814 ns (4 endpoints, in sign-off's setup figures and in flat timing). Their hold is a false path in
-  functional mode, and their names fall among those of the shift-mode pass of the top's hold stage,
-  where both ends run on scan_clk, at the margin of 0.1 ns that top-12 gave both passes (0.05 ns and
-  161 shift-pass cells in top-11, 906 in top-12). The functional pass needs the larger margin (top-11's
-  scan inputs of the partitions); the stage has one margin for both.
+- Hold cells of the top's hold stage stand on some failing setup paths: four cells in top-13 (two of
+  each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
+  (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
+  with the fast corner alone loaded, so it cannot see what a cell costs at the slow corner. In top-12
+  the shift pass's 906 cells had broken four dma_clk to core_clk maximum delays (-0.814 ns) and the
+  dma_wready output (-0.733 ns); with the small trees delayed to the core tree the pass put in 323
+  and those paths are met.
 - The top's detailed route runs up to eight passes (top-12 reached 0 markers after seven and had 145
   left after four; top-10 left 10 markers after four). A route repair stage on the routed database
   (destroy the marked nets' wires, route them again) is not written.
@@ -205,8 +222,9 @@ partition's first ECO stage, where an antenna round met DRT-0352; commit 307d2d6
 run` on that partition ended **SIGNOFF PASS l2c_bank** (29 checks, setup +0.026 ns, hold +0.030 ns; its
 record check passed against the figures recorded for route-07d), though its placement differs from
 route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-12 ran from global placement to GDS
-in the working build in about 2 h 20 min on 8 threads, and its sign-off run and the own checks were run
-one by one.
+in the working build in about 2 h 20 min on 8 threads, top-13 from the clock tree to GDS in about 2 h
+beside another run, and their sign-off runs (top-13: 90 minutes at -j 8, DRC most of it) and the own
+checks were run one by one.
 
 ## Using the repository
 
