@@ -122,7 +122,7 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench (top-10's, top-11's and top-12's sign-off draws): `rsp_last` of an L1 port without reset
+- Mutants that survive the top bench (the sign-off draws of top-10 to top-13): `rsp_last` of an L1 port without reset
   (its value while no response is valid is not specified), two address bits of the snooped line that
   are always 0 inside the SRAM window, and the configuration slave's `~ack`, which the ports cannot
   reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
@@ -233,8 +233,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 1b314c3, with an empty home folder, passed all 8 steps in about 12 minutes
-(673 s in the steps); the commit after it changes this line only. It runs, in order:
+on a clean clone of commit 6627c63, with an empty home folder, passed all 8 steps in about 14 minutes
+(720 s in the steps); the commit after it changes README text only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
