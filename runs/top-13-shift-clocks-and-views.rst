@@ -126,9 +126,11 @@ is now read from an extraction of its own; the last rows are sign-off's.
    sign-off core_clk, dma_clk, cfg_clk       -1.073, -2.354, -0.304     -1.138, -0.521, +1.645
    sign-off max-delay crossings              -0.814 ns (4 ends)         +1.152 ns
 
-The functional pass of the hold stage now pads the crossings into the
-partitions, whose views ask 0.23 ns of hold at the fast corner where they
-asked 0.03 ns; the shift pass found 257 endpoints instead of 488.
+The functional pass of the hold stage found 829 endpoints instead of 353.
+The partitions' views now ask 0.23 ns of hold at their inputs at the fast
+corner where they asked 0.03 ns, so the crossings into the partitions are
+the likely share of the rise; the endpoints were not listed. The shift
+pass found 257 endpoints instead of 488.
 
 Sign-off (``signoff run --record`` on commit 819e4b7, 90 minutes at -j 8
 beside top-14's detailed route, DRC most of it) ends SIGNOFF OPEN
