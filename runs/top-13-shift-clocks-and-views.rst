@@ -128,8 +128,11 @@ is now read from an extraction of its own; the last rows are sign-off's.
 
 The functional pass of the hold stage found 829 endpoints instead of 353.
 The partitions' views now ask 0.23 ns of hold at their inputs at the fast
-corner where they asked 0.03 ns, so the crossings into the partitions are
-the likely share of the rise; the endpoints were not listed. The shift
+corner where they asked 0.03 ns: a session on the database before the
+hold stage (fast corner alone, placement parasitics, scan enable free, as
+the stage runs) counts 829 endpoints within the 0.1 ns margin with the new
+views, 556 of them partition inputs, 37 scan inputs and 236 others, and
+with top-12's views the same 37 and 236 but 44 partition inputs. The shift
 pass found 257 endpoints instead of 488.
 
 Sign-off (``signoff run --record`` on commit 819e4b7, 90 minutes at -j 8
