@@ -154,9 +154,9 @@ no run hides them.
 - No stage of the top repairs on routed wires. The repairs work on wire loads scaled to sign-off's
   extraction (1.4 at the slow corner) and to a 0.75 ns slew, yet small cells end up on long routed
   nets: top-13's worst path runs through an `sg13g2_nand2_1` on 105 fF (slew 0.98 ns), and its DMA
-  port inputs (-0.521 ns) through port nets of up to 256 fF, which the router detours around the
-  crowded south pin field (the pin placer packed that edge's 563 pins into 300 of the column's 1,190
-  um; dma_arlen[0]'s net ran about 900 um to an input buffer 120 um from its pin in top-12). Spreading
+  port inputs (-0.521 ns) through long port nets at the crowded south pin field (dma_awaddr[21]: 115
+  fF). The pin placer packed that edge's 563 pins into 300 of the column's 1,190 um; in top-12 the port
+  nets read up to 256 fF, and dma_arlen[0]'s ran about 900 um to an input buffer 120 um from its pin. Spreading
   the pins (trial top-14, not landed) removed those misses and the global router's overflow, but
   core_clk lost 0.05 ns and 314 ns of TNS. An ECO stage for the top (`make top-eco`: slow corner alone,
   setup repair over every failing endpoint) is written but not part of `top-final`: on top-12's
@@ -170,8 +170,8 @@ no run hides them.
   the shift pass's 906 cells had broken four dma_clk to core_clk maximum delays (-0.814 ns) and the
   dma_wready output (-0.733 ns); with the small trees delayed to the core tree the pass put in 323
   and those paths are met.
-- The top's detailed route runs up to eight passes (top-12 reached 0 markers after seven and had 145
-  left after four; top-10 left 10 markers after four). A route repair stage on the routed database
+- The top's detailed route runs up to eight passes: top-13 reached 0 markers at the eighth, with 48
+  left after the seventh (top-12: 0 after seven, 145 after four; top-10 left 10 markers after four). A route repair stage on the routed database
   (destroy the marked nets' wires, route them again) is not written.
 - Antennas are repaired on the detailed routes, in two rounds at the top and in each ECO stage of the
   partition. When the repair's global reroute marks a new guide congested, the router stops with
@@ -185,7 +185,7 @@ no run hides them.
   must run again; they do not make its result the same.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
-  shorts lay there; top-08, top-11 and top-12 routed clean; top-10's 10 markers lay at the column's
+  shorts lay there; top-08 and top-11 to top-13 routed clean; top-10's 10 markers lay at the column's
   south edge instead.
 - `repair_timing` strings single-load buffers on some top paths (48 in series on one core_clk path of
   top-05); top-08's repair after the tree takes out chained `rebuffer` cells (32) before it repairs.
