@@ -39,7 +39,8 @@ record top-10); the top-11 rows are read the same way, and so are the top-12 row
 gives core_clk's sign-off slack (the run's worst, -2.354 ns, is on a dma_clk input) and the
 sign-off TNS of every setup endpoint (run record top-12). The top-13 rows are read as top-12's (its
 worst, -1.138 ns, is on core_clk), and the top-14 rows too, except that its last row comes from a
-sign-off run of the slack check alone and its area was not measured (run record top-13). DRC is the detailed router's marker count
+sign-off run of the slack check alone and its area was not measured; top-15 was stopped after its
+detailed placement, whose row gives the repair's end figures (run record top-13). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -93,4 +94,5 @@ top-13      issoire_l2c  3a30f2862779    global route         -1.482    -3131.5 
 top-13      issoire_l2c  3a30f2862779    GDS                  -1.138    -589.6     +0.026   138       0     1,719,300
 top-14      issoire_l2c  3a30f2862779    global route         -1.606    -3726.3    +0.097   0         n/a   n/a
 top-14      issoire_l2c  3a30f2862779    GDS, not landed      -1.184    -903.9     -0.050   0         0     n/a
+top-15      issoire_l2c  3a30f2862779    detailed placement   -1.960    -2026.7    n/a      n/a       n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

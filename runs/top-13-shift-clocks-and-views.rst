@@ -1,7 +1,8 @@
 .. ============================================================================
 .. top-13-shift-clocks-and-views.rst : cfg_clk and dma_clk trees delayed to
 .. the core tree, partition views with their wires, routed slack read from an
-.. extraction of its own (run top-13); spread pins as a trial (run top-14)
+.. extraction of its own (run top-13); spread pins as trials (runs top-14 and
+.. top-15)
 .. ============================================================================
 
 =====================================================================
@@ -239,8 +240,18 @@ lost 0.05 ns and 314 ns of TNS, and the repair after the tree ended with
 a larger TNS than it started with (the endpoint count rose from 4,221 to
 5,110 at its 1,700th pass). The L1 ports' pins, spread from 200 to 730 um
 on the north edge, may be the cause; the DMA port's pins are all on the
-south edge. The next trial spreads the south edge only. top-14's
-sign-off ran only its parasitics, slack and clocks checks.
+south edge. top-14's sign-off ran only its parasitics, slack and clocks
+checks.
+
+A third trial, top-15, placed the pins as top-13 did, held the north
+edge's pins where they were (``place_pin`` on each) and placed the south
+edge's again at 7 tracks. It was stopped after its detailed placement
+stage, where the repair of each group's worst path started from -2.565 ns
+(3,221 endpoints) and ended at -1.960 ns, TNS -2,027 ns; top-12's
+placement, which top-13 keeps, ended that repair at -1.566 ns, TNS
+-1,638, and top-14's at -1.375 ns, TNS -1,429. One placement of each is
+too few to tell the pin edges' share from the placer's spread between
+runs.
 
 6 Open
 ======
@@ -253,8 +264,10 @@ sign-off ran only its parasitics, slack and clocks checks.
   lines as their reason, and cells that end on long routed nets (the worst
   path's ``nand2_1`` on 105 fF) need repair on the routed wires, which the
   ECO stage trial of top-12 could not yet route back.
-- The DMA port's inputs (-0.521 ns): spreading the south edge's pins alone
-  is the next trial (section 5).
+- The DMA port's inputs (-0.521 ns): spreading the pins fixed them in
+  top-14 but cost core_clk TNS, and spreading the south edge alone read
+  worse at placement in top-15 (section 5); the pin edges need more than
+  one placement each to judge.
 - The hold stage repairs with the fast corner alone and so puts delay
   cells on paths that are critical at the slow corner (four cells on
   failing paths in top-13).
