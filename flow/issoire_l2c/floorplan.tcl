@@ -128,7 +128,22 @@ set margin 10.0
 set span "[expr {$column_x1 + $margin}]-[expr {$column_x2 - $margin}]"
 set_io_pin_constraint -pin_names [lsort -dictionary $north] -region top:$span
 set_io_pin_constraint -pin_names [lsort -dictionary $south] -region bottom:$span
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# The pins are spread over the column's width. At a least distance of two
+# tracks the pin placer packed them as tightly as it could: the south edge's
+# 563 pins stood in 300 um of its 1,190, and the north edge's 397 in 200 um
+# (top-12, top-13). Global routing overflowed along those stretches and the
+# detailed router detoured the port nets there (top-13: dma_awaddr[21] 115 fF,
+# dma_clk -0.521 ns). Spread, trial top-14 routed with no overflow and met
+# dma_clk (+0.712 ns). The least distance lets the larger edge's pins fill
+# pin_fill of the span on the vertical pin layers.
+set pin_fill 0.85
+set column_span [expr {$column_x2 - $column_x1 - 2 * $margin}]
+set most_pins [expr {max([llength $north], [llength $south])}]
+set pin_tracks [expr {max(2, int($pin_fill * [llength $pin_layers] * $column_span / ($most_pins * $site_width)))}]
+utl::report [format "%d north and %d south pins over %.0f um, at least %d tracks apart" \
+               [llength $north] [llength $south] $column_span $pin_tracks]
+place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance $pin_tracks -min_distance_in_tracks
 
 check_macros
 save_stage
