@@ -87,8 +87,10 @@ module l2c_cfg_sweep
   // Set operations
   // --------------------------------------------------------------------------
   // The index runs over {set, bank}, so that consecutive operations go to
-  // different banks.
-  assign request_free  = ~cfg_bank_valid | cfg_bank_ready;
+  // different banks. The request register is reloaded only once empty, so
+  // that the crossbar's grant reaches no further than cfg_bank_valid. Grants
+  // come on bank_fall edges only, so the rate is still one a bank cycle.
+  assign request_free  = ~cfg_bank_valid;
   assign request_load  = (state_q == ST_SWEEP) & request_free;
   assign last_index    = (index_q == 8'hFF);
   assign response_take = cfg_rsp_valid;
@@ -121,6 +123,9 @@ module l2c_cfg_sweep
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
+  // index_q is not cleared at a start. Every way's sweep ends by wrapping it
+  // to zero, and the configuration request then reaches no further than the
+  // state register.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state_q      <= ST_IDLE;
@@ -145,12 +150,10 @@ module l2c_cfg_sweep
             way_alloc    <= way_alloc & ~to_sram;
             change_busy  <= 1'b1;
             settle_q     <= 5'(SETTLE_CYCLES - 1);
-            index_q      <= '0;
           end else if (op_start && op_code != 2'd0 && op_ways != '0) begin
             state_q    <= ST_SWEEP;
             pending_q  <= op_ways;
             op_busy    <= 1'b1;
-            index_q    <= '0;
             cache_op_q <= (op_code == 2'd1) ? OP_CLEAN : (op_code == 2'd2) ? OP_FLUSH : OP_INVAL;
           end
         ST_SETTLE: begin

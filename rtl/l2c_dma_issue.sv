@@ -102,7 +102,6 @@ module l2c_dma_issue
   logic [4:0]  step_take;
   logic [3:0]  step_next;
   logic [2:0]  step_row;
-  logic [1:0]  step_beats;
 
   always_comb begin
     step_high_first = beat_q[0];
@@ -121,13 +120,33 @@ module l2c_dma_issue
 
   assign step_take  = 5'd1 + 5'(step_two) + 5'(step_tail);
   assign step_row   = beat_q[3:1];
-  assign step_beats = 2'd1 + 2'(step_two) + 2'(step_tail);
 
   always_comb begin
     if (wrap_q)
       step_next = (beat_q & ~mask_q) | ((beat_q + 4'(step_take)) & mask_q);
     else
       step_next = beat_q + 4'(step_take);
+  end
+
+  // Checks for each step size, selected once the step is known
+  logic       step_room;
+  logic       step_last;
+  logic [4:0] step_left;
+
+  always_comb begin
+    if (step_tail) begin
+      step_room = rbeat_space >= (RBEAT_LOG2+1)'(3);
+      step_last = left_q == 5'd3;
+      step_left = left_q - 5'd3;
+    end else if (step_two) begin
+      step_room = rbeat_space >= (RBEAT_LOG2+1)'(2);
+      step_last = left_q == 5'd2;
+      step_left = left_q - 5'd2;
+    end else begin
+      step_room = rbeat_space != '0;
+      step_last = left_q == 5'd1;
+      step_left = left_q - 5'd1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -171,21 +190,29 @@ module l2c_dma_issue
   // Writes of the line still in the L1 port or the write-merge buffer go to
   // the bank first. They come from a write-back that the L1 data cache
   // finished before it answered the snoop, so they are older than this access.
-  assign issue_line = line_q;
 
   // The writes held in the L1 port are compared here and the result is
   // registered, because they come from across the column. A write accepted
   // before the access's history lookup is in the L1 port at least one cycle
-  // before the first row can be sent, and it stays there until it is in the
-  // write-merge buffer, where wmb_issue_busy sees it at once. The register
-  // is taken for both the current line and the next burst's, so the first
-  // row of a burst needs no extra cycle.
+  // before the first row can be sent, and it stays there until the cycle in
+  // which the write-merge buffer takes it. The register is taken for both
+  // the current line and the next burst's, so the first row of a burst needs
+  // no extra cycle.
   logic [1:0] held_on_line;
   logic [1:0] held_on_hand;
   logic       line_held_q;
   logic       hand_held_q;
   logic       line_new_q;
+  logic       wmb_held_q;
   logic       issue_line_busy;
+
+  // The write-merge buffer's answer is registered as well, so issue_line
+  // shows the line of the next cycle, which is the waiting burst's while the
+  // stage is idle. A burst taken over at the end of another was compared
+  // under the old line and waits one cycle. The buffer takes its writes only
+  // from the L1 port, so one of the two registers sees each of them in every
+  // cycle.
+  assign issue_line = busy_q ? line_q : hand_line;
 
   for (genvar w = 0; w < 2; w++) begin : g_held
     assign held_on_line[w] = l1d_write_held[w] & (l1d_write_line[w] == line_q);
@@ -197,17 +224,30 @@ module l2c_dma_issue
       line_held_q <= 1'b0;
       hand_held_q <= 1'b0;
       line_new_q  <= 1'b0;
+      wmb_held_q  <= 1'b0;
     end else begin
       line_held_q <= |held_on_line;
       hand_held_q <= |held_on_hand;
       line_new_q  <= hand_valid & hand_ready;
+      wmb_held_q  <= wmb_issue_busy | (busy_q & hand_valid & hand_ready);
     end
 
-  assign issue_line_busy = wmb_issue_busy | (line_new_q ? hand_held_q : line_held_q);
+  assign issue_line_busy = wmb_held_q | (line_new_q ? hand_held_q : line_held_q);
+
+  // Set of the last read against the current line, kept as a flag
+  logic set_same_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      set_same_q <= 1'b1;
+    else if (hand_valid && hand_ready)
+      set_same_q <= read_go ? (hand_line[7:0] == line_q[7:0]) : (hand_line[7:0] == read_set_q);
+    else if (read_go)
+      set_same_q <= 1'b1;
 
   assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy
-                 & (rbeat_space >= (RBEAT_LOG2+1)'(step_beats))
-                 & (~rows_pending | read_set_q == line_q[7:0]);
+                 & step_room
+                 & (~rows_pending | set_same_q);
 
   assign plan_valid = read_go;
   assign plan_data  = {step_high_first, step_two, step_capture, step_tail};
@@ -259,7 +299,7 @@ module l2c_dma_issue
   // Burst end and hand-over
   // --------------------------------------------------------------------------
   assign step_end = (read_go | (write_go & ~(step_two & step_tail & ~tail_pending_q)))
-                  & (left_q == step_take);
+                  & step_last;
   assign abort     = busy_q & ~linked;
   assign burst_end = step_end
                    | ((error_go | error_pop) & left_q == 5'd1)
@@ -309,7 +349,7 @@ module l2c_dma_issue
         busy_q <= 1'b0;
       end else if (read_go) begin
         beat_q  <= step_next;
-        left_q  <= left_q - step_take;
+        left_q  <= step_left;
         first_q <= 1'b0;
       end else if (error_go || error_pop) begin
         left_q <= left_q - 5'd1;
@@ -330,7 +370,7 @@ module l2c_dma_issue
         end else begin
           gathered_q <= 1'b0;
           beat_q     <= step_next;
-          left_q     <= left_q - step_take;
+          left_q     <= step_left;
           first_q    <= 1'b0;
         end
       end
