@@ -350,9 +350,13 @@ unsent when its quarter is in cache mode.
 7.3 Memory-side port
 --------------------
 
-The port takes one notice at a time and sends all its requests before it takes
-the next. A notice with a victim sends the 16-beat write from the 8 victim rows
-first, and then the one-beat read if the fetch is wanted. Requests therefore
+The port takes one notice at a time. A notice with a victim sends the 16-beat
+write from the 8 victim rows first, and then the one-beat read if the fetch is
+wanted. The next notice is taken once every victim row of the last one is held
+in the port and its read is sent, which can be up to three beats before the
+write's last beat leaves. The victim rows wait in a row register and a spare
+half-row register, so that ``mem_req_ready`` steers only the request
+register's enable and the port's flags. Requests therefore
 leave in the order of each bank's notices, and a read never passes a victim
 write taken before it. The bank of each outstanding read is kept in a FIFO of
 eight, and no read is sent while it is full. Pairs of response beats form the
