@@ -73,7 +73,6 @@ module l2c_l1_beats
   logic                   slot_q;
   logic [3:0]             beat_q;
 
-  logic                   out_free;
   logic                   current_slot;
   logic [3:0]             current_beat;
   logic [3:0]             wanted_row;
@@ -87,15 +86,8 @@ module l2c_l1_beats
   logic                   other_waiting;
   logic [1:0]             row_match;
   logic                   row_slot;
+  logic                   room;
 
-  // The crossbar offers a row only if its line holds a buffer or one is free
-  for (genvar s = 0; s < 2; s++) begin : g_match
-    assign row_match[s] = busy_q[s] & (line_entry_q[s] == row_entry);
-  end
-
-  assign row_slot = row_match[1] | (~row_match[0] & busy_q[0]);
-
-  assign out_free     = ~rsp_valid | rsp_ready;
   assign current_slot = active_q ? slot_q : row_slot;
   assign current_beat = active_q ? beat_q : 4'd0;
   assign wanted_row   = {1'b0, current_beat[3:1]};
@@ -106,8 +98,8 @@ module l2c_l1_beats
   assign passing = row_valid & (row_slot == current_slot) & (rows_q[current_slot] == wanted_row);
 
   // An error beat of the port goes only between two lines
-  assign err_taken = err_valid & out_free & ~active_q;
-  assign load      = out_free & ~err_taken & (stored | passing);
+  assign err_taken = err_valid & room & ~active_q;
+  assign load      = room & ~err_taken & (stored | passing);
 
   // The buffer row of the held beat is picked by a one-hot register rather
   // than by slot_q and beat_q, which would each drive 1024 multiplexer inputs
@@ -129,11 +121,6 @@ module l2c_l1_beats
   assign beat_final    = beat_err | (current_beat == 4'd15);
   assign other_waiting = (rows_q[~current_slot] != 4'd0) | (row_valid & (row_slot != current_slot));
 
-  for (genvar s = 0; s < 2; s++) begin : g_state
-    assign buffer_busy[s]  = busy_q[s] | (row_valid & (row_slot == 1'(s)));
-    assign buffer_entry[s] = busy_q[s] ? line_entry_q[s] : row_entry;
-  end
-
   assign stream_slot        = slot_q;
   assign stream_second_half = active_q & beat_q[3];
   assign line_done          = load & beat_final;
@@ -141,23 +128,29 @@ module l2c_l1_beats
   // --------------------------------------------------------------------------
   // Row capture
   // --------------------------------------------------------------------------
+  logic [1:0]      busy_next;
+  logic [1:0][2:0] line_entry_next;
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic arriving;
     logic leaving;
+    logic taking;
 
     assign arriving = row_valid & (row_slot == 1'(s));
     assign leaving  = load & beat_final & (current_slot == 1'(s));
+    assign taking   = arriving & ~row_match[s];
 
     // Leaving takes priority over arriving, because an error row is a whole
     // line and, when it goes straight to the beat register, it arrives and
     // leaves in the same cycle.
+    assign busy_next[s]       = ~leaving & (busy_q[s] | taking);
+    assign line_entry_next[s] = taking ? row_entry : line_entry_q[s];
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         busy_q[s] <= 1'b0;
-      else if (leaving)
-        busy_q[s] <= 1'b0;
-      else if (arriving && !row_match[s])
-        busy_q[s] <= 1'b1;
+      else
+        busy_q[s] <= busy_next[s];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -171,7 +164,7 @@ module l2c_l1_beats
       if (!rst_n) begin
         line_err_q[s]   <= 1'b0;
         line_entry_q[s] <= '0;
-      end else if (arriving && !row_match[s]) begin
+      end else if (taking) begin
         line_err_q[s]   <= row_err;
         line_entry_q[s] <= row_entry;
       end
@@ -182,6 +175,38 @@ module l2c_l1_beats
       else if (arriving)
         line_q[s][rows_q[s][2:0]] <= row_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Buffer state given to the crossbar
+  // --------------------------------------------------------------------------
+  // The match and slot of the registered row, and the buffer state offered to
+  // the crossbar, are registered from the next buffer state and the row the
+  // crossbar hands over now. The crossbar's selection then starts from flops
+  // instead of from the match of the registered row.
+  logic [1:0] match_next;
+  logic       slot_next;
+
+  // The crossbar offers a row only if its line holds a buffer or one is free
+  for (genvar s = 0; s < 2; s++) begin : g_match
+    assign match_next[s] = busy_next[s] & (line_entry_next[s] == row_in_entry);
+  end
+
+  assign slot_next = match_next[1] | (~match_next[0] & busy_next[0]);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      row_match    <= '0;
+      row_slot     <= 1'b0;
+      buffer_busy  <= '0;
+      buffer_entry <= '0;
+    end else begin
+      row_match <= match_next;
+      row_slot  <= slot_next;
+      for (int s = 0; s < 2; s++) begin
+        buffer_busy[s]  <= busy_next[s] | (row_in_valid & (slot_next == 1'(s)));
+        buffer_entry[s] <= busy_next[s] ? line_entry_next[s] : row_in_entry;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Line order, oldest first
@@ -223,38 +248,68 @@ module l2c_l1_beats
     end
 
   // --------------------------------------------------------------------------
-  // Beat register at the port
+  // Beat register at the port, with a skid register
   // --------------------------------------------------------------------------
-  logic [2:0] out_entry_q;
-  logic       out_entry_valid_q;
+  // A beat is made whenever the skid register is empty. It goes straight to
+  // the port register if that frees in this cycle and waits in the skid
+  // register otherwise. rsp_ready arrives late, so it only picks the port
+  // register's next value and the skid's valid flop; everything else is
+  // ready before it.
+  localparam int unsigned BEAT_BITS = 64 + 4 + 1 + 1 + 3 + 1;
+
+  logic                 send_valid;
+  logic [BEAT_BITS-1:0] send_beat;
+  logic                 skid_valid_q;
+  logic [BEAT_BITS-1:0] skid_beat_q;
+  logic [2:0]           out_entry_q;
+  logic                 out_entry_valid_q;
+  logic [BEAT_BITS-1:0] port_beat;
+  logic                 free_valid;
+  logic [BEAT_BITS-1:0] free_beat;
+  logic                 stall_valid;
+  logic [BEAT_BITS-1:0] stall_beat;
+
+  assign room = ~skid_valid_q;
+
+  // Data, identifier, last, error, entry and whether the entry is one
+  assign send_valid = load | err_taken;
+  assign send_beat  = {(load && !beat_err) ? (current_beat[0] ? beat_row[127:64] : beat_row[63:0]) : 64'd0,
+                       load ? entry_id[beat_entry] : err_id,
+                       ~load | beat_final,
+                       ~load | beat_err,
+                       beat_entry,
+                       load};
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rsp_valid         <= 1'b0;
-      rsp_data          <= '0;
-      rsp_id            <= '0;
-      rsp_last          <= 1'b0;
-      rsp_err           <= 1'b0;
-      out_entry_q       <= '0;
-      out_entry_valid_q <= 1'b0;
-    end else if (load) begin
-      rsp_valid         <= 1'b1;
-      rsp_data          <= beat_err ? 64'd0 : (current_beat[0] ? beat_row[127:64] : beat_row[63:0]);
-      rsp_id            <= entry_id[beat_entry];
-      rsp_last          <= beat_final;
-      rsp_err           <= beat_err;
-      out_entry_q       <= beat_entry;
-      out_entry_valid_q <= 1'b1;
-    end else if (err_taken) begin
-      rsp_valid         <= 1'b1;
-      rsp_data          <= '0;
-      rsp_id            <= err_id;
-      rsp_last          <= 1'b1;
-      rsp_err           <= 1'b1;
-      out_entry_valid_q <= 1'b0;
-    end else if (out_free) begin
-      rsp_valid         <= 1'b0;
-    end
+    if (!rst_n)
+      skid_valid_q <= 1'b0;
+    else
+      skid_valid_q <= rsp_valid & ~rsp_ready & (skid_valid_q | send_valid);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      skid_beat_q <= '0;
+    else if (send_valid)
+      skid_beat_q <= send_beat;
+
+  // Port register contents when the port frees and when it stalls
+  assign port_beat   = {rsp_data, rsp_id, rsp_last, rsp_err, out_entry_q, out_entry_valid_q};
+  assign free_valid  = skid_valid_q | send_valid;
+  assign free_beat   = skid_valid_q ? skid_beat_q : (send_valid ? send_beat : port_beat);
+  assign stall_valid = rsp_valid | free_valid;
+  assign stall_beat  = rsp_valid ? port_beat : free_beat;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= rsp_ready ? free_valid : stall_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      {rsp_data, rsp_id, rsp_last, rsp_err, out_entry_q, out_entry_valid_q} <= '0;
+    else
+      {rsp_data, rsp_id, rsp_last, rsp_err, out_entry_q, out_entry_valid_q} <= rsp_ready ? free_beat : stall_beat;
 
   // The entry stays busy until its last beat has left the port
   always_comb begin
