@@ -180,24 +180,41 @@ module l2c_l1_port
       data_addr_q   <= '0;
       data_window_q <= 1'b0;
       data_id_q     <= '0;
-      data_wdata_q  <= '0;
-      data_wstrb_q  <= '0;
     end else if (data_advance && queued_valid_q) begin
       data_write_q  <= queued_write_q;
       data_addr_q   <= queued_addr_q;
       data_window_q <= queued_window_q;
       data_id_q     <= queued_id_q;
-      data_wdata_q  <= queued_wdata_q;
-      data_wstrb_q  <= queued_wstrb_q;
     end else if (data_advance && data_accept) begin
       data_write_q  <= l1d_req_write;
       data_addr_q   <= l1d_req_addr[31:3];
       data_window_q <= incoming_window;
       data_id_q     <= l1d_req_id;
-      data_wdata_q  <= l1d_req_wdata;
-      data_wstrb_q  <= l1d_req_wstrb;
     end
 
+  // Write data and strobes
+  // These load whenever the data stage holds no write, since a read never
+  // uses them. Only write_ready then gates them, and the read checks stay off
+  // these 72 enables.
+  logic wdata_load;
+
+  assign wdata_load = (queued_valid_q | data_accept) & (~write_valid | write_ready);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      data_wdata_q <= '0;
+      data_wstrb_q <= '0;
+    end else if (wdata_load && queued_valid_q) begin
+      data_wdata_q <= queued_wdata_q;
+      data_wstrb_q <= queued_wstrb_q;
+    end else if (wdata_load) begin
+      data_wdata_q <= l1d_req_wdata;
+      data_wstrb_q <= l1d_req_wstrb;
+    end
+
+  // A request is copied here whenever it is accepted, because the queue
+  // entry is empty then and its contents count only while queued_valid_q
+  // is set. This keeps write_ready off the queue's enables.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queued_write_q  <= 1'b0;
@@ -206,7 +223,7 @@ module l2c_l1_port
       queued_id_q     <= '0;
       queued_wdata_q  <= '0;
       queued_wstrb_q  <= '0;
-    end else if (data_accept && !data_advance) begin
+    end else if (data_accept) begin
       queued_write_q  <= l1d_req_write;
       queued_addr_q   <= l1d_req_addr[31:3];
       queued_window_q <= incoming_window;

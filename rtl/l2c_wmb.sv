@@ -39,10 +39,6 @@ module l2c_wmb
 
   localparam int unsigned ENTRIES = 4;
 
-  function automatic logic [1:0] encode4(input logic [3:0] onehot);
-    return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
-  endfunction
-
   logic [ENTRIES-1:0]              valid_q;
   logic [ENTRIES-1:0][31:3]        addr_q;
   logic [ENTRIES-1:0][63:0]        data_q;
@@ -53,19 +49,8 @@ module l2c_wmb
   logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
   // pair_q[i][j]: entries i and j hold the two beats of one row
   logic [ENTRIES-1:0][ENTRIES-1:0] pair_q;
-
-  // --------------------------------------------------------------------------
-  // Oldest entry and its row partner
-  // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0] head;
-  logic [1:0]         head_index;
-  logic               head_any;
-  logic [31:3]        head_addr;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] partner;
-  logic [1:0]         partner_index;
-  logic               partner_any;
-  logic               single;
+  // head_q: the oldest valid entry, one-hot
+  logic [ENTRIES-1:0]              head_q;
 
   // earlier[e][k]: entry k was written before entry e
   logic [ENTRIES-1:0][ENTRIES-1:0] earlier;
@@ -76,48 +61,83 @@ module l2c_wmb
     end
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_head
-    assign head[e] = valid_q[e] & ~|(valid_q & earlier[e]);
+  // --------------------------------------------------------------------------
+  // Oldest entry and its row partner
+  // --------------------------------------------------------------------------
+  logic               head_any;
+  logic [31:3]        head_addr;
+  logic               head_window;
+  logic               head_fresh;
+  logic [ENTRIES-1:0] head_pairs;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] partner;
+  logic [ENTRIES-1:0] row_entries;
+  logic               single;
+
+  always_comb begin
+    head_addr   = '0;
+    head_window = 1'b0;
+    head_fresh  = 1'b0;
+    head_pairs  = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (head_q[e]) begin
+        head_addr   = head_addr | addr_q[e];
+        head_window = head_window | window_q[e];
+        head_fresh  = head_fresh | fresh_q[e];
+        head_pairs  = head_pairs | pair_q[e];
+      end
   end
 
-  assign head_index = encode4(head);
-  assign head_any   = |valid_q;
-  assign head_addr  = addr_q[head_index];
-  assign candidate  = valid_q & pair_q[head_index];
+  assign head_any  = |head_q;
+  assign candidate = valid_q & head_pairs;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_partner
     assign partner[e] = candidate[e] & ~|(candidate & earlier[e]);
   end
 
-  assign partner_index = encode4(partner);
-  assign partner_any   = |partner;
-  assign single        = ((valid_q & (valid_q - 4'd1)) == '0) & head_any;
+  assign row_entries = head_q | partner;
+  assign single      = head_any & ~|(valid_q & ~head_q);
 
   // --------------------------------------------------------------------------
   // Drain, oldest first
   // --------------------------------------------------------------------------
-  logic        head_window;
-  logic [1:0]  head_quarter;
-  logic        head_hold;
-  logic        head_drop;
-  logic        head_leave;
-  logic        low_is_head;
-  logic [63:0] other_data;
-  logic [7:0]  other_strb;
+  logic [1:0] head_quarter;
+  logic       head_snooped;
+  logic       head_hold;
+  logic       head_drop;
 
-  assign head_window  = window_q[head_index];
   assign head_quarter = head_addr[16:15];
+  assign head_snooped = snoop_active & (head_addr[31:7] == snoop_line);
 
   // A lone entry written last cycle waits one cycle for the other half of
   // its row, because dirty lines arrive as beat pairs on consecutive cycles.
   // A write to a line under snoop waits until the snoop's dirty data has gone
   // to the bank, so that the older data never lands on top of it.
-  assign head_hold = (head_window & way_changing[head_quarter]) | (fresh_q[head_index] & single) | (snoop_active & (head_addr[31:7] == snoop_line));
-  assign head_drop = head_window & ~way_changing[head_quarter] & ~way_sram[head_quarter];
+  assign head_hold = (head_window & way_changing[head_quarter]) | (head_fresh & single) | head_snooped;
+  assign head_drop = head_any & head_window & ~way_changing[head_quarter] & ~way_sram[head_quarter];
 
-  assign low_is_head    = ~head_addr[3];
-  assign other_data     = partner_any ? data_q[partner_index] : 64'd0;
-  assign other_strb     = partner_any ? strb_q[partner_index] : 8'd0;
+  // Beats of the row, low and high
+  logic [63:0] low_data;
+  logic [63:0] high_data;
+  logic [7:0]  low_strb;
+  logic [7:0]  high_strb;
+
+  always_comb begin
+    low_data  = '0;
+    high_data = '0;
+    low_strb  = '0;
+    high_strb = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (row_entries[e] && !addr_q[e][3]) begin
+        low_data = low_data | data_q[e];
+        low_strb = low_strb | strb_q[e];
+      end
+      if (row_entries[e] && addr_q[e][3]) begin
+        high_data = high_data | data_q[e];
+        high_strb = high_strb | strb_q[e];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Request register to the crossbar
@@ -143,19 +163,22 @@ module l2c_wmb
   logic         out_drop;
   logic         out_free;
   logic         out_load;
+  logic         head_leave;
 
   assign out_quarter = out_addr_q[16:15];
   assign out_hold    = (out_window_q & way_changing[out_quarter]) | out_snooped_q;
   assign out_drop    = out_window_q & ~way_changing[out_quarter] & ~way_sram[out_quarter];
   assign out_free    = ~out_valid_q | out_taken_q | out_drop;
   assign out_load    = out_free & head_any & ~head_hold & ~head_drop;
-  assign head_leave  = out_load | (head_any & head_drop);
+  assign head_leave  = out_load | head_drop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       out_snooped_q <= 1'b0;
+    else if (out_free)
+      out_snooped_q <= head_snooped;
     else
-      out_snooped_q <= snoop_active & ((out_load ? head_addr[31:7] : out_addr_q[31:7]) == snoop_line);
+      out_snooped_q <= snoop_active & (out_addr_q[31:7] == snoop_line);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -167,17 +190,21 @@ module l2c_wmb
       out_taken_q <= wmb_bank_valid & wmb_bank_ready;
     end
 
+  // The row is copied whenever the register is free, and out_valid_q alone
+  // says whether it was taken. This keeps the late hold checks off the 170
+  // enables. The crossbar and the queries read the copy only while
+  // out_valid_q is set.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_addr_q   <= '0;
       out_window_q <= 1'b0;
       out_data_q   <= '0;
       out_strb_q   <= '0;
-    end else if (out_load) begin
+    end else if (out_free) begin
       out_addr_q   <= head_addr[31:4];
       out_window_q <= head_window;
-      out_data_q   <= low_is_head ? {other_data, data_q[head_index]} : {data_q[head_index], other_data};
-      out_strb_q   <= low_is_head ? {other_strb, strb_q[head_index]} : {strb_q[head_index], other_strb};
+      out_data_q   <= {high_data, low_data};
+      out_strb_q   <= {high_strb, low_strb};
     end
 
   assign wmb_bank_valid = out_valid_q & ~out_taken_q & ~out_hold & ~out_drop;
@@ -204,14 +231,10 @@ module l2c_wmb
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] other_beat;
   logic [ENTRIES-1:0] youngest;
-  logic [ENTRIES-1:0] blocked;
-  logic [ENTRIES-1:0] merge;
-  logic [1:0]         free_index;
+  logic [ENTRIES-1:0] free_entry;
   logic               free_any;
   logic               no_bytes;
-  logic               take;
-  logic [ENTRIES-1:0] allocate;
-  logic [ENTRIES-1:0] leave;
+  logic               offered;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign match[e]      = valid_q[e] & (addr_q[e] == write_addr);
@@ -222,29 +245,83 @@ module l2c_wmb
     assign youngest[e] = match[e] & ~|(match & older_q[e]);
   end
 
-  // Entries loaded into the request register this cycle take no merge
-  assign blocked = out_load ? (head | partner) : '0;
-  assign merge   = youngest & ~blocked;
-
-  always_comb begin
-    free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--)
-      if (!valid_q[e])
-        free_index = 2'(e);
+  // Lowest free entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free
+    if (e == 0) begin : g_first
+      assign free_entry[e] = ~valid_q[e];
+    end else begin : g_next
+      assign free_entry[e] = ~valid_q[e] & (&valid_q[e-1:0]);
+    end
   end
 
-  assign free_any    = ~&valid_q;
-  assign no_bytes    = write_strb == 8'd0;
-  assign write_ready = no_bytes | (|merge) | free_any;
-  assign take        = write_valid & ~no_bytes & ((|merge) | free_any);
+  assign free_any = ~&valid_q;
+  assign no_bytes = write_strb == 8'd0;
+  assign offered  = write_valid & ~no_bytes;
 
-  always_comb begin
-    allocate = '0;
-    if (take && !(|merge))
-      allocate[free_index] = 1'b1;
+  // Entries loaded into the request register this cycle take no merge. The
+  // outcome is formed both ways and out_load picks one at the end, because
+  // out_load settles late.
+  logic [ENTRIES-1:0] merge_stay;
+  logic [ENTRIES-1:0] merge_load;
+  logic [ENTRIES-1:0] allocate_stay;
+  logic [ENTRIES-1:0] allocate_load;
+  logic [ENTRIES-1:0] merge;
+  logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] written;
+  logic               ready_stay;
+  logic               ready_load;
+  logic [ENTRIES-1:0] leave;
+
+  assign merge_stay    = youngest;
+  assign merge_load    = youngest & ~row_entries;
+  assign allocate_stay = (offered && !(|merge_stay)) ? free_entry : '0;
+  assign allocate_load = (offered && !(|merge_load)) ? free_entry : '0;
+  assign ready_stay    = no_bytes | free_any | (|merge_stay);
+  assign ready_load    = no_bytes | free_any | (|merge_load);
+
+  assign merge       = out_load ? merge_load : merge_stay;
+  assign allocate    = out_load ? allocate_load : allocate_stay;
+  assign write_ready = out_load ? ready_load : ready_stay;
+  assign written     = allocate | (offered ? merge : '0);
+
+  assign leave = (head_leave ? head_q : '0) | (out_load ? partner : '0);
+
+  // The wide entry registers are written without waiting for out_load. The
+  // free entry takes every offered write, which only counts once valid_q is
+  // set, and the youngest match takes its bytes even when it is leaving for
+  // the request register, since it is no longer valid afterwards.
+  logic [ENTRIES-1:0] fill;
+  logic [ENTRIES-1:0] update;
+
+  assign fill   = offered ? free_entry : '0;
+  assign update = offered ? (free_entry | youngest) : '0;
+
+  // --------------------------------------------------------------------------
+  // Oldest entry after this cycle
+  // --------------------------------------------------------------------------
+  // The head moves to the oldest entry left behind, found ahead of time for
+  // both ways of leaving. A new entry is the head only when none is left.
+  logic [ENTRIES-1:0] after_head;
+  logic [ENTRIES-1:0] after_row;
+  logic [ENTRIES-1:0] second;
+  logic [ENTRIES-1:0] third;
+  logic [ENTRIES-1:0] survivor;
+
+  assign after_head = valid_q & ~head_q;
+  assign after_row  = valid_q & ~row_entries;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next_head
+    assign second[e] = after_head[e] & ~|(after_head & earlier[e]);
+    assign third[e]  = after_row[e] & ~|(after_row & earlier[e]);
   end
 
-  assign leave = head_leave ? (head | (out_load ? partner : '0)) : '0;
+  assign survivor = out_load ? third : head_drop ? second : head_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      head_q <= '0;
+    else
+      head_q <= (|survivor) ? survivor : allocate;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -262,13 +339,13 @@ module l2c_wmb
       if (!rst_n)
         fresh_q[e] <= 1'b0;
       else
-        fresh_q[e] <= allocate[e] | (take & merge[e]);
+        fresh_q[e] <= written[e];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         addr_q[e]   <= '0;
         window_q[e] <= 1'b0;
-      end else if (allocate[e]) begin
+      end else if (fill[e]) begin
         addr_q[e]   <= write_addr;
         window_q[e] <= write_addr[31:17] == SRAM_BASE[31:17];
       end
@@ -276,9 +353,9 @@ module l2c_wmb
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         strb_q[e] <= '0;
-      end else if (allocate[e]) begin
+      end else if (fill[e]) begin
         strb_q[e] <= write_strb;
-      end else if (take && merge[e]) begin
+      end else if (update[e]) begin
         strb_q[e] <= strb_q[e] | write_strb;
       end
 
@@ -286,7 +363,7 @@ module l2c_wmb
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
           data_q[e][8*i+:8] <= '0;
-        else if (take && (allocate[e] || merge[e]) && write_strb[i])
+        else if (update[e] && write_strb[i])
           data_q[e][8*i+:8] <= write_data[8*i+:8];
     end
 
