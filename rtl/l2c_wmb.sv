@@ -106,6 +106,22 @@ module l2c_wmb
   logic       head_hold;
   logic       head_drop;
 
+  // The sweep's way state is sampled here, so that the wide request
+  // multiplexer in the crossbar does not wait on wires from the sweep. Both
+  // bits lag by one cycle together, and the sweep waits 16 cycles after
+  // way_changing rises before its first set operation.
+  logic [NUM_WAYS-1:0] way_sram_q;
+  logic [NUM_WAYS-1:0] way_changing_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      way_sram_q     <= '0;
+      way_changing_q <= '0;
+    end else begin
+      way_sram_q     <= way_sram;
+      way_changing_q <= way_changing;
+    end
+
   assign head_quarter = head_addr[16:15];
   assign head_snooped = snoop_active & (head_addr[31:7] == snoop_line);
 
@@ -113,8 +129,8 @@ module l2c_wmb
   // its row, because dirty lines arrive as beat pairs on consecutive cycles.
   // A write to a line under snoop waits until the snoop's dirty data has gone
   // to the bank, so that the older data never lands on top of it.
-  assign head_hold = (head_window & way_changing[head_quarter]) | (head_fresh & single) | head_snooped;
-  assign head_drop = head_any & head_window & ~way_changing[head_quarter] & ~way_sram[head_quarter];
+  assign head_hold = (head_window & way_changing_q[head_quarter]) | (head_fresh & single) | head_snooped;
+  assign head_drop = head_any & head_window & ~way_changing_q[head_quarter] & ~way_sram_q[head_quarter];
 
   // Beats of the row, low and high
   logic [63:0] low_data;
@@ -166,8 +182,8 @@ module l2c_wmb
   logic         head_leave;
 
   assign out_quarter = out_addr_q[16:15];
-  assign out_hold    = (out_window_q & way_changing[out_quarter]) | out_snooped_q;
-  assign out_drop    = out_window_q & ~way_changing[out_quarter] & ~way_sram[out_quarter];
+  assign out_hold    = (out_window_q & way_changing_q[out_quarter]) | out_snooped_q;
+  assign out_drop    = out_window_q & ~way_changing_q[out_quarter] & ~way_sram_q[out_quarter];
   assign out_free    = ~out_valid_q | out_taken_q | out_drop;
   assign out_load    = out_free & head_any & ~head_hold & ~head_drop;
   assign head_leave  = out_load | head_drop;
