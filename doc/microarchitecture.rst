@@ -164,7 +164,10 @@ result. A write accepted up to the history lookup of an access is held in the
 L1 port at least one cycle before the access can send its first row, and it
 stays there until ``wmb_issue_busy`` sees it in the buffer, so the registered
 answer misses none of them. The comparison is also made with the line of the
-next burst, so a burst starts without an extra cycle. A write queued behind an
+next burst, so a burst starts without an extra cycle. The answer of
+``wmb_issue_busy`` is registered in the DMA port as well, and
+``dma_issue_line`` gives the line of the next cycle. A burst that follows
+another without an idle cycle therefore waits one cycle. A write queued behind an
 L1D read that waits for a DMA access is not reported, to avoid a deadlock with
 that access. Such a write was accepted after the access's history lookup, and
 any other access to its line is still held at its lookup by ``l1d_line_busy``.
@@ -305,7 +308,12 @@ cache mode is answered with one error beat, placed between two responses.
 
 Each port registers the rows it gets from the crossbar before they reach its
 buffers, and the buffer state it gives the crossbar counts a registered row as
-stored. Each port has a beat register. A registered row that the port waits
+stored. That state is loaded into flops from the row that the crossbar hands
+over, so the crossbar's selection starts from registers. Each port has a beat
+register with a skid register behind it. A beat is made whenever the skid
+register is empty, and it goes straight to the beat register when that frees
+in the same cycle, so ``l1p_rsp_ready`` and ``l1d_rsp_ready`` steer only the
+beat register's enable and the skid register's valid flag. A registered row that the port waits
 for is loaded into the beat register at the edge that writes it into its buffer,
 and the upper beat follows from the buffer, so a line leaves in 16 consecutive
 cycles while the L1 cache holds ready at 1. The latency of an uncontended hit
@@ -345,7 +353,9 @@ every strobe. A lone entry written in the previous cycle waits one cycle for its
 partner, because a dirty line arrives as pairs of beats on consecutive cycles.
 An entry waits while its line is ``snoop_line`` and ``snoop_active`` is 1. An
 entry in the SRAM window waits while its quarter is changing, and is dropped
-unsent when its quarter is in cache mode.
+unsent when its quarter is in cache mode. The buffer samples ``way_changing``
+and ``way_sram`` into flops of its own, so it follows a way change one cycle
+late, which the sweep's 16 settling cycles cover.
 
 7.3 Memory-side port
 --------------------
