@@ -67,9 +67,24 @@ module l2c_async_fifo #(
       rd_bin_at_wr[i] = rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
   end
 
-  assign wr_used  = wr_bin_q - rd_bin_at_wr;
-  assign wr_free  = PTR_WIDTH'(DEPTH) - wr_used;
-  assign wr_ready = (wr_used != PTR_WIDTH'(DEPTH));
+  // The free count is registered after this cycle's push, against the read
+  // pointer of this cycle, so it lags the reader by one cycle and never
+  // overstates the room. Its users then start from a flop rather than from
+  // the Gray decode and two subtractions.
+  logic [PTR_WIDTH-1:0] wr_bin_after;
+  logic [PTR_WIDTH-1:0] wr_free_q;
+
+  assign wr_bin_after = push ? wr_bin_next : wr_bin_q;
+  assign wr_used      = wr_bin_after - rd_bin_at_wr;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n)
+      wr_free_q <= PTR_WIDTH'(DEPTH);
+    else
+      wr_free_q <= PTR_WIDTH'(DEPTH) - wr_used;
+
+  assign wr_free  = wr_free_q;
+  assign wr_ready = (wr_free_q != '0);
 
   // --------------------------------------------------------------------------
   // Read side
