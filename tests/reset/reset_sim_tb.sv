@@ -207,27 +207,25 @@ module reset_sim_tb;
     note("cfg_rvalid", cfg_rvalid);
     note("cfg_rresp", cfg_rresp);
 
-    // Partition ports, by their names in the flattened model
+    // Partition ports, by their names in the flattened model. rsp_kind is
+    // left out: the memory-side port no longer reads it, so the flattened
+    // model keeps no wire of that name.
     note("u_bank0.rsp_valid", dut.\u_bank0.rsp_valid );
-    note("u_bank0.rsp_kind", dut.\u_bank0.rsp_kind );
     note("u_bank0.rsp_last", dut.\u_bank0.rsp_last );
     note("u_bank0.rsp_err", dut.\u_bank0.rsp_err );
     note("u_bank0.ctl_req_credit", dut.\u_bank0.ctl_req_credit );
     note("u_bank0.ctl_idle", dut.\u_bank0.ctl_idle );
     note("u_bank1.rsp_valid", dut.\u_bank1.rsp_valid );
-    note("u_bank1.rsp_kind", dut.\u_bank1.rsp_kind );
     note("u_bank1.rsp_last", dut.\u_bank1.rsp_last );
     note("u_bank1.rsp_err", dut.\u_bank1.rsp_err );
     note("u_bank1.ctl_req_credit", dut.\u_bank1.ctl_req_credit );
     note("u_bank1.ctl_idle", dut.\u_bank1.ctl_idle );
     note("u_bank2.rsp_valid", dut.\u_bank2.rsp_valid );
-    note("u_bank2.rsp_kind", dut.\u_bank2.rsp_kind );
     note("u_bank2.rsp_last", dut.\u_bank2.rsp_last );
     note("u_bank2.rsp_err", dut.\u_bank2.rsp_err );
     note("u_bank2.ctl_req_credit", dut.\u_bank2.ctl_req_credit );
     note("u_bank2.ctl_idle", dut.\u_bank2.ctl_idle );
     note("u_bank3.rsp_valid", dut.\u_bank3.rsp_valid );
-    note("u_bank3.rsp_kind", dut.\u_bank3.rsp_kind );
     note("u_bank3.rsp_last", dut.\u_bank3.rsp_last );
     note("u_bank3.rsp_err", dut.\u_bank3.rsp_err );
     note("u_bank3.ctl_req_credit", dut.\u_bank3.ctl_req_credit );
