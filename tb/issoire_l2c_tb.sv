@@ -427,6 +427,7 @@ module issoire_l2c_tb;
   int          dma_slverr = 0;
   int          dma_bursts = 0;
   bit          dma_master_reset = 1'b0;
+  bit          dma_w_hold = 1'b0;
 
   // ==========================================================================
   // Configuration master (AXI4-Lite, cfg_clk)
@@ -467,6 +468,26 @@ module issoire_l2c_tb;
   // L1D reads this line as soon as its snoop is seen, or once the snoop has
   // taken the line away
   int race_line = -1;
+
+  // L1D starts to write this line back as its snoop is seen, and stores to
+  // that one as soon as its dirty snoop answer has started
+  int evict_race_line = -1;
+  int store_race_line = -1;
+
+  // L1D answers the snoop of a line it is writing back only once the last
+  // write-back beat has been taken, instead of withdrawing the rest
+  bit snoop_drain_writeback = 1'b0;
+
+  // L1D holds back the last beat of a dirty snoop answer while this is set
+  bit snoop_hold_last = 1'b0;
+  bit snoop_last_waiting = 1'b0;
+
+  // L1P keeps this bank busy with line hits
+  int busy_bank = -1;
+
+  // Control outputs of the core ports as the power-on reset leaves them
+  logic [22:0] reset_controls;
+  bit          reset_controls_seen = 1'b0;
 
   // ==========================================================================
   // Bench procedures
@@ -1685,6 +1706,16 @@ module issoire_l2c_tb;
       end
     endtask
 
+    // Line hits on one bank, so that every other requester waits for its turn
+    static task automatic busy_bank_reads(int bank);
+      while (busy_bank == bank) begin
+        if (l1p_queue.size() < 2) begin
+          l1p_queue.push_back(code_line(bank + 4 * random_below(8)));
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
     static task automatic dma_traffic(int q, int bursts);
       for (int n = 0; n < bursts && traffic_on; n++) begin
         int line;
@@ -1835,6 +1866,20 @@ module issoire_l2c_tb;
         expect_l1_errors(port, errors_before, 4, "four reads with no way");
       end
       window_reads(0, "window reads after four reads with no way");
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+
+      // Five error rows in a row from each bank pass through every slot of its
+      // response buffer, and the log counts each one and keeps the first
+      errors_before = l1_errors[L1P];
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 5; i++) begin
+          noway_read(L1P, b + 4 * i);
+        end
+        wait_idle("five reads with no way on one bank", 4000);
+      end
+      expect_l1_errors(L1P, errors_before, 20, "five reads with no way on each bank");
+      cycles(20);
+      cfg_expect(REG_ERR_LOG, 32'hffff_07ff, {16'd20, 5'd0, 2'd0, 6'd0, 2'd0, 1'b1});
       cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       set_way_mode(4'b0000);
       check_err_log_clear();
@@ -2674,8 +2719,108 @@ module issoire_l2c_tb;
       dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
       wait_idle("history after an L1D read");
 
-      // Tag state after a core reset, where nothing hits and dirty data is gone
+      // L1D starts to write a dirty line back as the snoop of a DMA write
+      // arrives and answers once the write-back is taken. The DMA write waits
+      // for the write data of an earlier burst, so it is handed over late, and
+      // must still reach the bank after every write-back row. L1P keeps the
+      // line's bank busy, so the last write-back rows wait for the crossbar.
+      read_lines_l1p(CODE_BASE, 32);
+      wait_idle("code lines for the busy banks");
+      snoop_drain_writeback = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        int waited;
+        a = window_line(3, 16 + 5 * b);
+        x = line_of(a);
+        void'(l1d_read(a));
+        wait_idle("L1D fill before the write-back race");
+        for (int k = 0; k < 16; k++) begin
+          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
+        end
+        busy_bank = b;
+        fork
+          busy_bank_reads(b);
+        join_none
+        cycles(40);
+        dma_w_hold = 1'b1;
+        dma_write(window_line(3, 144 + (b + 1) % 4), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        evict_race_line = x;
+        dma_write(a + 112, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        waited = 0;
+        while ((evict_race_line >= 0 || l1d_line_state(x) != ST_ABSENT || snoop_pending.size() > 0) &&
+               waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 4000) begin
+          fail($sformatf("line %h was not written back across the snoop of a DMA write", a));
+        end
+        evict_race_line = -1;
+        dma_w_hold = 1'b0;
+        wait_dma_idle("DMA write across a write-back");
+        busy_bank = -1;
+        wait_idle("write-back race");
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("read back after the write-back race");
+      end
+      snoop_drain_writeback = 1'b0;
+
+      // L1D answers the snoop of a DMA write with dirty data and stores to the
+      // last row as soon as the answer has started. Before the last beat, L1P
+      // misses with a slow next level fill the line's bank, so the last dirty
+      // row waits for the bank. The store must still land after it.
+      for (int b = 0; b < 4; b++) begin
+        int waited;
+        a = window_line(3, 36 + 5 * b);
+        x = line_of(a);
+        void'(l1d_read(a));
+        wait_idle("L1D fill before the store race");
+        for (int k = 0; k < 16; k++) begin
+          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
+        end
+        store_race_line = x;
+        snoop_hold_last = 1'b1;
+        dma_write(a, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        waited = 0;
+        while (!snoop_last_waiting && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!snoop_last_waiting) begin
+          fail($sformatf("no dirty snoop answer for the DMA write of %h", a));
+        end
+        cycles(40);
+        mem_latency_min = 400;
+        for (int i = 0; i < 7; i++) begin
+          l1p_queue.push_back(set_line(FAR_BASE, b, 20 + i, 8 + b));
+        end
+        cycles(80);
+        snoop_hold_last = 1'b0;
+        wait_idle("store race");
+        mem_latency_min = 8;
+        if (store_race_line >= 0) begin
+          fail($sformatf("no store to %h during the snoop of a DMA write", a));
+        end
+        store_race_line = -1;
+        dma_read(a, 16, 2'b01, 3'd3);
+        void'(l1d_read(a));
+        wait_idle("read back after the store race");
+      end
+
+      // A core reset in the middle of an L1P line, its first beat held at the port
+      l1_hold_ready[L1P] = 1;
+      l1p_queue.push_back(code_line(7));
+      while (!l1p_rsp_valid) begin
+        @(posedge core_clk);
+      end
+      cycles(2);
+      core_reset_pulse(4, 1'b1);
+      l1_hold_ready[L1P] = 0;
+      cycles(8);
+
+      // Tag state after a core reset, where nothing hits and dirty data is gone.
+      // L1P takes a whole line first, so its port register holds a last beat.
       l1d_write_line(data_line(5));
+      l1p_queue.push_back(code_line(6));
       wait_idle("dirty line before reset");
       core_reset_pulse(4, 1'b0);
       x = mem_reads_total;
@@ -3038,8 +3183,14 @@ module issoire_l2c_tb;
         end
 
         // A line on its way out is answered from the write-back data. The write
-        // already presented must be taken first, and the rest are withdrawn.
-        if (bench::l1d_line_state(line) == ST_EVICTING) begin
+        // already presented must be taken first, and the rest are withdrawn,
+        // unless the run has L1D finish the write-back and answer clean.
+        if (bench::l1d_line_state(line) == ST_EVICTING && snoop_drain_writeback) begin
+          while (core_rst_n && bench::l1d_line_state(line) == ST_EVICTING) begin
+            @(posedge core_clk);
+            #1;
+          end
+        end else if (bench::l1d_line_state(line) == ST_EVICTING) begin
           while (core_rst_n && l1d_req_valid && l1d_req_write && bench::line_of(l1d_req_addr) == line) begin
             @(posedge core_clk);
             #1;
@@ -3052,6 +3203,14 @@ module issoire_l2c_tb;
         beats = dirty ? 16 : 1;
         cut   = !core_rst_n;
         for (int k = 0; k < beats && !cut; k++) begin
+          if (k == beats - 1 && dirty) begin
+            snoop_last_waiting = 1'b1;
+            while (snoop_hold_last && core_rst_n) begin
+              @(posedge core_clk);
+              #1;
+            end
+            snoop_last_waiting = 1'b0;
+          end
           snp_rsp_valid = 1'b1;
           snp_rsp_dirty = dirty;
           snp_rsp_held  = held;
@@ -3064,6 +3223,17 @@ module issoire_l2c_tb;
           snoop_end_cycle = cycle;
           #1;
           snp_rsp_valid = 1'b0;
+
+          // A store to the line misses once the answer is under way, so it is posted
+          if (k == 0 && store_race_line == line && dirty && s.inv) begin
+            if (!l1d_pending_writes.exists(line)) begin
+              l1d_pending_writes[line] = 0;
+            end
+            l1d_pending_writes[line] += 2;
+            bench::l1d_push(1'b1, s.addr + 32'd112, {random32(), random32()}, 8'hff);
+            bench::l1d_push(1'b1, s.addr + 32'd120, {random32(), random32()}, 8'hff);
+            store_race_line = -1;
+          end
           if (k < beats - 1 && chance(20)) begin
             @(posedge core_clk);
             #1;
@@ -3281,7 +3451,7 @@ module issoire_l2c_tb;
         dma_awsize  = dma_aw_queue[0].size;
         dma_awburst = dma_aw_queue[0].burst;
       end
-      if (!dma_wvalid && dma_w_queue.size() > 0) begin
+      if (!dma_wvalid && dma_w_queue.size() > 0 && !dma_w_hold) begin
         dma_wvalid = 1'b1;
         dma_wdata  = dma_w_queue[0].data[64*dma_w_beat +: 64];
         dma_wstrb  = dma_w_queue[0].strb[8*dma_w_beat +: 8];
@@ -3312,6 +3482,23 @@ module issoire_l2c_tb;
       end
       if (!core_rst_n && (l1p_rsp_valid || l1d_rsp_valid || snp_req_valid || mem_req_valid)) begin
         bench::fail("core port valid during core reset");
+      end
+    end
+
+    // A reset sets every control output, so each later core reset must leave
+    // them as the power-on reset did, whatever the traffic before it
+    if (monitors_on && core_reset_age >= 2) begin
+      logic [22:0] controls;
+      controls = {l1p_req_ready, l1p_rsp_valid, l1p_rsp_id, l1p_rsp_last, l1p_rsp_err,
+                  l1d_req_ready, l1d_rsp_valid, l1d_rsp_id, l1d_rsp_last, l1d_rsp_err,
+                  snp_req_valid, snp_req_inv, snp_rsp_ready,
+                  mem_req_valid, mem_req_write, mem_req_last, mem_rsp_ready};
+      if (!reset_controls_seen) begin
+        reset_controls      = controls;
+        reset_controls_seen = 1'b1;
+      end else if (controls !== reset_controls) begin
+        bench::fail($sformatf("core port control outputs %b during a core reset, %b after power-on", controls,
+                              reset_controls));
       end
     end
   end
@@ -3388,6 +3575,11 @@ module issoire_l2c_tb;
       if (bench::l1d_read(bench::line_addr(race_line))) begin
         race_line = -1;
       end
+    end
+    if (evict_race_line >= 0 && snp_req_valid && snp_req_ready &&
+        bench::line_of(snp_req_addr) == evict_race_line) begin
+      bench::l1d_evict(evict_race_line);
+      evict_race_line = -1;
     end
   end
 
