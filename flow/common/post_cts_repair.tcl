@@ -38,11 +38,13 @@ estimate_parasitics -placement
 # Setup at the slow corner, hold at the fast corner
 # ----------------------------------------------------------------------------
 
-# repair_timing at placement can string a dozen or more rebuffer cells in a
-# row on a side path: the top's worst path at placement ran through sixteen
-# (1.5 ns, run top-07). A level whose settings ask for it has such chains
-# taken out before the repair here.
-if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
+# repair_timing can string a dozen or more rebuffer cells in a row on a
+# path: the top's worst path at placement ran through sixteen (1.5 ns, run
+# top-07), and top-16's repair here put 22 in a row (2.4 ns) in front of
+# u_dma_port.u_issue.read_set_q[6] right after taking out the placement's 27.
+# A level whose settings ask for it has such chains taken out before the
+# repair and again after it.
+proc remove_chained_rebuffers {} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
@@ -87,6 +89,11 @@ if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
   estimate_parasitics -placement
 }
 
+set remove_chains [expr {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains}]
+if {$remove_chains} {
+  remove_chained_rebuffers
+}
+
 # Both corners are loaded, so each repair sees the other's slack. The
 # margins cover the change from placement estimates to routed parasitics, and
 # hold buffers are capped at 10% of the instances. A level may cap the passes
@@ -104,6 +111,9 @@ if {$mode == 1} {
   repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 {*}$passes
 } else {
   repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 0
+}
+if {$remove_chains} {
+  remove_chained_rebuffers
 }
 if {![info exists hold_session] || $hold_session ne "fast"} {
   # Running out of the buffer allowance is reported, and the stage goes on
