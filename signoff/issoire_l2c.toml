@@ -68,11 +68,8 @@ reason = "scan shift bypasses every reset synchronizer; the reset inputs are tim
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dma_port.u_*_fifo.wr_gray_q", "u_dma_port.u_*_fifo.rd_gray_q",
-        "u_dma_port.u_bdone_fifo.wr_bin_q[2]", "u_dma_port.u_cmd_fifo.wr_bin_q[2]",
-        "u_dma_port.u_wbeat_fifo.wr_bin_q[2]", "u_dma_port.u_rbeat_fifo.wr_bin_q[3]",
-        "u_dma_port.u_rbeat_fifo.rd_bin_q[3]"]
-reason = "the DMA port's asynchronous FIFOs pass their Gray-coded pointers through two-stage synchronizers; synthesis merged each pointer's top Gray bit with the equal top bit of its binary count, so the binary register's name stands for it"
+from = ["u_dma_port.u_*_fifo.wr_gray_q", "u_dma_port.u_*_fifo.rd_gray_q"]
+reason = "the DMA port's asynchronous FIFOs pass their Gray-coded pointers through two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,9 +86,7 @@ reason = "FIFO words, written one cycle before the write pointer moves and read 
 # ----------------------------------------------------------------------------
 [[allow]]
 what = "constant_output"
-names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]",
-         "mem_req_addr[4]", "mem_req_addr[5]", "mem_req_addr[6]",
-         "snp_req_addr[0]", "snp_req_addr[1]", "snp_req_addr[2]", "snp_req_addr[3]",
+names = ["snp_req_addr[0]", "snp_req_addr[1]", "snp_req_addr[2]", "snp_req_addr[3]",
          "snp_req_addr[4]", "snp_req_addr[5]", "snp_req_addr[6]"]
 reason = "line addresses of 128-byte lines: the interface specification gives bits [6:0] as zero"
 
