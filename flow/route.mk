@@ -22,7 +22,7 @@ $(BANK)/4_1_cts.odb: $(BANK_PLACED_ODB) flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/cts.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/4_2_repair.odb: $(BANK)/4_1_cts.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/rebuffer_chains.tcl,$(BANK_ENV))
 
 $(BANK)/5_1_global_route.odb: $(BANK)/4_2_repair.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/route.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_ROUTE_STEP=global)
@@ -75,7 +75,8 @@ bank-route-check: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-finish top-final
+.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-finish \
+        top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -96,6 +97,7 @@ top-hold:         $(TOP)/4_3_hold.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_2_detail_route.odb
 top-eco:          $(TOP)/5_3_eco.odb
+top-trim:         $(TOP)/5_3_trim.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -106,7 +108,7 @@ $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/clock_roots.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
 $(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/rebuffer_chains.tcl,$(TOP_ROUTE_ENV))
 
 # Hold is repaired with the fast corner alone loaded, in both modes (the
 # shift constraints are named in the level's settings)
@@ -126,8 +128,13 @@ $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow-force
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/eco.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
+# Chained rebuffer cells out and hold cells in on the routed wires, with the
+# fast corner alone loaded, then an incremental route
+$(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trim.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/rebuffer_chains.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=fast)
+
 # The partition's GDS is merged into the top's
-$(TOP)/6_final.odb: $(TOP)/5_2_detail_route.odb $(BANK)/final.gds flow-force
+$(TOP)/6_final.odb: $(TOP)/5_3_trim.odb $(BANK)/final.gds flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
 
 $(TOP)/final.odb: $(TOP)/6_final.odb

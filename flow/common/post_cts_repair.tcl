@@ -38,60 +38,13 @@ estimate_parasitics -placement
 # Setup at the slow corner, hold at the fast corner
 # ----------------------------------------------------------------------------
 
-# repair_timing can string a dozen or more rebuffer cells in a row on a
-# path: the top's worst path at placement ran through sixteen (1.5 ns, run
-# top-07), and top-16's repair here put 22 in a row (2.4 ns) in front of
-# u_dma_port.u_issue.read_set_q[6] right after taking out the placement's 27.
-# A level whose settings ask for it has such chains taken out before the
-# repair and again after it.
-proc remove_chained_rebuffers {} {
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set out [[$inst findITerm X] getNet]
-    set in  [[$inst findITerm A] getNet]
-    set linked 0
-    if {$out ne "NULL" && [llength [$out getITerms]] == 2 && [llength [$out getBTerms]] == 0} {
-      foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-          set linked 1
-        }
-      }
-    }
-    if {$in ne "NULL" && [llength [$in getITerms]] == 2} {
-      foreach iterm [$in getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-          set linked 1
-        }
-      }
-    }
-    if {$linked} {
-      lappend chained [$inst getName]
-    }
-  }
-  utl::report "[llength $chained] chained rebuffer cells removed"
-  # remove_buffers takes its instances as separate arguments; with none, or
-  # with a list in one argument, it strips every buffer, the tree's too
-  # (17,590 buffers in this stage's first trial on the top)
-  set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
-  if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-  }
-  set buffers_after [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
-  set removed [expr {$buffers_before - $buffers_after}]
-  if {$removed > [llength $chained]} {
-    utl::error FLW 78 "$removed buffers removed, [llength $chained] rebuffer cells were meant"
-  } elseif {$removed < [llength $chained]} {
-    utl::warn FLW 80 "$removed of [llength $chained] chained rebuffer cells removed"
-  }
-  estimate_parasitics -placement
-}
-
+# Chained rebuffer cells are taken out before the repair and again after it,
+# where the level's settings ask for it
+source $::env(FLOW_COMMON_DIR)/rebuffer_chains.tcl
 set remove_chains [expr {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains}]
 if {$remove_chains} {
   remove_chained_rebuffers
+  estimate_parasitics -placement
 }
 
 # Both corners are loaded, so each repair sees the other's slack. The
@@ -114,6 +67,7 @@ if {$mode == 1} {
 }
 if {$remove_chains} {
   remove_chained_rebuffers
+  estimate_parasitics -placement
 }
 if {![info exists hold_session] || $hold_session ne "fast"} {
   # Running out of the buffer allowance is reported, and the stage goes on
