@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 # Rebuffer chains
 # ----------------------------------------------------------------------------
 
-# The repairs at global route put chains back on some setup paths (top-16:
-# six in a row, 0.6 ns, on its worst path). They are taken out before the
+# The repairs can leave chains on setup paths (top-16: six in a row, 0.6
+# ns, on its worst path, from the repair after the tree). They are taken out before the
 # incremental route starts, since the router stops on the removed pins
 # (GRT-0703). The merged nets lose their wires, and after the start a cell
 # on each is set down in its place again, which marks the net for routing.
