@@ -148,8 +148,8 @@ I3    The crossing registers on the two sides of the     major     None yet. The
       the clock latency budget: the partitions' port               routes from the die centre to the partitions
       registers at 3.77 to 3.84 ns, the top's at 2.88              add about 0.8 ns, and core_clk's 2.7 ns limit   1.20 to 1.24 ns in top-11,
       to 3.14 ns (top-08). In top-10 core_clk's                    keeps the top's registers from following.       1.20 to 1.25 ns in top-12 and
-      insertion fell to 2.61 ns, the bank clocks'                  The partition's own tree puts its port          1.18 to 1.25 ns in top-13
-      stayed at 3.7 ns, and flat timing finds hold                 registers at its leaves, 1.22 to 1.45 ns
+      insertion fell to 2.61 ns, the bank clocks'                  The partition's own tree puts its port          1.18 to 1.25 ns in top-13,
+      stayed at 3.7 ns, and flat timing finds hold                 registers at its leaves, 1.22 to 1.45 ns        1.21 to 1.26 ns in top-16
       misses of up to 0.129 ns on 254 crossings at                 behind its clock pin (slow view), where the
       the fast corner.                                             plan leaves 1.0 ns.
 I4    With both corners loaded, the flow's timing        major     Setup is repaired with the slow corner alone    hold repair stage (top-08: 335 hold

@@ -40,7 +40,10 @@ gives core_clk's sign-off slack (the run's worst, -2.354 ns, is on a dma_clk inp
 sign-off TNS of every setup endpoint (run record top-12). The top-13 rows are read as top-12's (its
 worst, -1.138 ns, is on core_clk), and the top-14 rows too, except that its last row comes from a
 sign-off run of the slack check alone and its area was not measured; top-15 was stopped after its
-detailed placement, whose row gives the repair's end figures (run record top-13). DRC is the detailed router's marker count
+detailed placement, whose row gives the repair's end figures (run record top-13). The top-16 rows are read as top-13's,
+with the RTL of commit c86e8d2 from synthesis on; its detailed placement row gives the repair's end
+figures. top-17 takes top-16's database up to the clock roots and runs the flow of commit faebeaa from
+the repair after the tree, and of commit 0a38340 for its routed ECO stage (run record top-16). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -95,4 +98,8 @@ top-13      issoire_l2c  3a30f2862779    GDS                  -1.138    -589.6  
 top-14      issoire_l2c  3a30f2862779    global route         -1.606    -3726.3    +0.097   0         n/a   n/a
 top-14      issoire_l2c  3a30f2862779    GDS, not landed      -1.184    -903.9     -0.050   0         0     n/a
 top-15      issoire_l2c  3a30f2862779    detailed placement   -1.960    -2026.7    n/a      n/a       n/a   n/a
+top-16      issoire_l2c  cc542730b1e4    detailed placement   -1.443    -450.5     n/a      n/a       n/a   n/a
+top-16      issoire_l2c  cc542730b1e4    global route         -1.195    -816.7     +0.095   4         n/a   n/a
+top-16      issoire_l2c  cc542730b1e4    GDS                  -0.524    -96.2      -0.054   4         0     1,712,050
+top-17      issoire_l2c  cc542730b1e4    global route         -1.067    -406.2     +0.095   4         n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -18,9 +18,10 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-13, flow of commit
-a0ce0f2): the four partitions with their pin edges facing the central column of the top's own logic,
-which the placer, timing driven since top-12, fills at a density of up to 0.63.
+The second picture shows `issoire_l2c` after detailed routing, before fill (run top-16, flow of commit
+c3aa98f): the four partitions with their pin edges facing the central column of the top's own logic,
+which the placer, timing driven since top-12, fills at a density of up to 0.63, with the top's pins
+spread along the column's north and south edges.
 
 **Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
 Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on the build of commit
@@ -30,75 +31,76 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's partition (run top-13, flow of commit a0ce0f2, sign-off at
-commit 819e4b7). top-13 changed three things against top-12 (run record top-13). The cfg_clk and dma_clk
-trees are delayed by buffers behind their test multiplexers to the core_clk registers' mean (2.39 and
-2.29 ns against 0.87 and 1.15 ns), as the clock latency budget plans, so that in shift mode scan_clk
-reaches the three domains together: the hold stage's shift pass, whose cells had broken four dma_clk to
-core_clk maximum delays and the dma_wready output, fell from 906 to 323 cells. The partition's Liberty
-views are written from its extraction read back for each corner: written from an extraction made inside
-the same session, they read short, as if without the wires (clock tree path 0.82 to 0.93 ns at the slow
-corner, now 1.22 to 1.45 ns; input hold 0.03 ns at the fast corner, now 0.23 ns), so sign-off of the top
-had not seen the hold misses on the crossings into the partitions that flat timing found. And the
-detailed route stage reads its slack from an extraction in a session of its own: top-12's stage reported
--0.491 ns where the same routes read -2.375 ns. `signoff run --record` on top-13 passes routing, DRC
-(density not checked), LVS, antenna, the electrical limits, IR drop, power, parasitics, equivalence, the
-RTL comparison, bench, gatesim, coverage, mutants, structure, crossings, placement, grid, macros,
-corners, the SDC checks and levels. It reads setup -1.138 ns at the slow corner on 2,121 endpoints
-(top-12: -2.354 ns on 2,443; TNS -590 ns against -723), the worst on core_clk (an L1 data port input
-through an `sg13g2_nand2_1` on 105 fF, and the crossbar's response selection into an L1 port's row
-register), and -0.521 ns on 13 inputs of the DMA port (dma_awaddr[21]: a port net of 115 fF at the
-crowded south pin field, then a hold cell of 0.81 ns); hold (+0.026 ns functional, +0.080 ns shift, fast
-corner), typical-corner setup (+0.597 ns), recovery, the maximum delays of the crossings and every
-output are met. In shift mode one port register lies more than 1.2 ns from the scan_clk registers' mean
-(top-12: 374): the bank clock divider, which the clock plan takes early from the core_clk trunk (1.44
-ns). The size check counts 64,410 cells against 48,000. The run ends **SIGNOFF OPEN issoire_l2c (not
-signed off)**: 26 checks pass, none fails, and size, slack, clocks and goals stay open under their rows
-in `signoff/pending`. A trial that spread the pins over the column's width (top-14, not landed) removed
-the global router's overflow and the DMA port's misses but lost 0.05 ns and 314 ns of TNS on core_clk.
+The top is routed to GDS over route-07d's partition (run top-16: RTL of commit c86e8d2, flow of commit
+c3aa98f from synthesis on, sign-off at commit faebeaa). top-16 takes six RTL changes whose reasons are
+lines of top-13's sign-off report (run record top-16): a skid register behind each L1 port's beat
+register and the buffer state to the crossbar from flops, a registered head and request register in the
+write-merge buffer and its own copy of the sweep's way state, the memory-side port's victim rows held in
+registers so that `mem_req_ready` steers only the request register, the DMA issue stage's registered
+answer of the write-merge buffer, and the asynchronous FIFO's registered free count. The pins are spread
+over the column's width. The hit latency stays at 16 core cycles and the workload's throughput at 2,571
+MB/s. `signoff run --record` on top-16 reads setup -0.524 ns at the slow corner on 432 endpoints
+(top-13: -1.138 ns on 2,121; TNS -96.2 ns against -589.6), the worst from the DMA port's snoop state
+into its issue stage through six chained rebuffer cells that the repair after the tree put in, and hold
+-0.054 ns at the fast corner on one functional path (scan_in[0] into u_bank0's scan input); global
+routing left 4 overflows (top-13: 138) and the detailed router reached 0 markers in five passes (34
+minutes). The run ends **SIGNOFF FAIL issoire_l2c (not signed off)**: 24 checks pass, among them
+routing, DRC (density not checked), LVS, antenna, IR drop, power, equivalence, the RTL comparison,
+bench, gatesim, coverage and mutants; structure and crossings fail only on entries of the configuration
+that the new netlist no longer matches (the FIFOs' merged pointer names, and mem_req_addr[6:0], which
+are now flops that load themselves rather than constants), which commit c48955d removes, after which
+both checks pass on top-16 (a run of those two checks alone); size, slack, clocks and goals stay open
+under their rows in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit ff552a1 (the `rtl/` tree is unchanged since). A later RTL
-change needs a reason from a report, a review or a failing test, named in its commit message.
+**Flow after top-16.** The repair after the tree now takes chained rebuffer cells out after its setup
+repair as well (commit faebeaa), and a routed ECO stage (`5_3_trim`, commit d90fa33, part of
+`make top-final`) takes them out on the detailed routes and repairs hold with the fast corner alone. On
+top-16's detailed route the ECO stage took out 103 chained cells and put in one hold cell, and the slow
+corner read -0.505 ns and TNS -27.1 ns; top-16's landed layout does not include it.
+
+**RTL freeze.** The RTL was frozen at commit ff552a1. Commits d3a7a95 to c86e8d2 changed it for the
+routed timing, each with the report lines that call for it in its commit message; any later RTL change
+needs such a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-13 is the flow of commit a0ce0f2 from the clock tree on, over top-12's placement and
-the partition of route-07d (flow of 1cc1773) with its views written again at commit a0ce0f2, signed
-off at commit 819e4b7 (run record top-13). Figures that rest on the
+produced it; top-16 is the RTL of commit c86e8d2 and the flow of commit c3aa98f from synthesis on, over
+the partition of route-07d (flow of 1cc1773) with its views written again at commit a0ce0f2, signed off
+with the configuration and testbench of commit faebeaa (run record top-16). Figures that rest on the
 SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner for hold,
 with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL | all pass | 12 of 12 pass | CI run of ff552a1 | met |
+| Top bench, 12 runs on RTL and on the netlists | all pass | bench 12 of 12, gatesim on the synthesized and final netlists pass | top-16 sign-off (commit faebeaa) | met |
 | Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-07d sign-off, 1cc1773 | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.2% | CI run of ff552a1 | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.4% | top-16 sign-off | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of ff552a1 | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-16 sign-off, testbench of 055918d | met |
 | Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (one more control mutant equivalent) | route-07d sign-off, 1cc1773 | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, ff552a1 | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of ff552a1 | met, no margin |
-| No control output unknown after reset (Icarus, four-state) | none | 54 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of ff552a1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,220, 6,221, 106, 788 flops) | `make scan-shift`, top-13 over route-07d | met |
-| Sustained bank throughput | at least 5600 MB/s | 2567 | bench workload, ff552a1 | missed |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-16 sign-off | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of c86e8d2 | met, no margin |
+| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of c86e8d2 | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-16 over route-07d | met |
+| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-16 sign-off | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -1.57 ns after the repair of each group's worst path, on wires scaled by 1.4, timing-driven placement (top-11: -5.92 ns; top-13 keeps this placement) | top-12 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -1.52 ns (slow corner alone, scaled wires), hold +0.090 ns (func) and +0.100 ns (shift) at the fast corner after 794 and 323 hold buffers | top-13, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -1.138 ns (2,121 of 27,978 endpoints, TNS -589.6 ns; core_clk -1.138 ns, dma_clk -0.521 ns), recovery +1.286 ns, typical-corner setup +0.597 ns, hold +0.026 ns (func, fast) and +0.080 ns (shift, fast), outputs and crossing maximum delays met | top-13 sign-off, 819e4b7 | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 8 passes (global route 138 overflows); routing, DRC (density not checked), LVS and antenna pass (304 nets before two rounds of repair on the detailed routes) | top-13 sign-off, 819e4b7 | met |
-| Top hold buffers | at most 10% of cell area | 1.06% (1,117 buffers) | top-13, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -1.138 ns (core_clk, 2,108 endpoints), -0.521 ns (dma_clk, 13); hold -0.008 ns (func, fast, 2 endpoints on bank_clk0); cfg_clk, the crossings' maximum delays and shift mode met | top-13 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,315 reset endpoints: recovery +1.286 ns, removal +0.187 ns | top-13 over route-07d, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.46/0.43, cfg_clk 2.50/0.03, dma_clk 2.40/0.17, bank clocks 3.54 to 3.59/0.24 | top-13 over route-07d, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.18 to 1.25 ns | top-13 over route-07d, `make crossing-skew` | missed |
+| Top core_clk setup at placement | WNS within -0.29 ns | -1.443 ns after the repair of each group's worst path (TNS -450.5 ns, 1,354 endpoints), on wires scaled by 1.4, timing-driven placement | top-16 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -1.583 ns (slow corner alone, scaled wires; a chain of 22 rebuffer cells on the worst path), hold +0.100 ns (func) and +0.095 ns (shift) at the fast corner after 778 and 350 hold buffers | top-16, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -0.524 ns (432 of 28,563 endpoints, TNS -96.2 ns, all core_clk), hold -0.054 ns (func, fast, one path), recovery +0.790 ns, typical-corner setup +1.101 ns, shift mode, outputs and crossing maximum delays met | top-16 sign-off | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 5 passes (global route 4 overflows); routing, DRC (density not checked), LVS and antenna pass (248 nets before two rounds of repair on the detailed routes) | top-16 sign-off | met |
+| Top hold buffers | at most 10% of cell area | 1.07% (1,128 buffers) | top-16, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -0.523 ns (core_clk, 432 endpoints); hold -0.024 ns (func, fast, 13 crossings into partitions on bank_clk0, 2 and 3); cfg_clk, dma_clk, the crossings' maximum delays and shift mode met | top-16 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,607 reset endpoints: recovery +0.790 ns, removal +0.156 ns | top-16 over route-07d, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.28/0.28, cfg_clk 2.37/0.01, dma_clk 2.10/0.17, bank clocks 3.41 to 3.45/0.24 | top-16 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.21 to 1.26 ns | top-16 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,410 cells, buffers and ties aside; 13,329 flops | top-13 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,598 cells, buffers and ties aside; 13,627 flops | top-16 sign-off | missed |
 
 ## Known weaknesses
 
@@ -122,11 +124,15 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench (the sign-off draws of top-10 to top-13): `rsp_last` of an L1 port without reset
-  (its value while no response is valid is not specified), two address bits of the snooped line that
-  are always 0 inside the SRAM window, and the configuration slave's `~ack`, which the ports cannot
-  reach. The partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two
-  mutants in the logic of `in_behind` and one in that of `quiet`; none has a better test yet.
+- Mutants that survive the top bench (top-16's sign-off draw, testbench of commit 055918d): the
+  write-merge buffer's head drop forced off, which only delays a dropped write by a cycle (the
+  specification sets no time for the drop), and the configuration slave's `~ack`, which no port
+  sequence can reach. The checks of commit 055918d catch the earlier survivors (`rsp_last` of an L1
+  port without reset, two bits of the snooped line, a slot error flag of the crossbar). The
+  partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two mutants in the
+  logic of `in_behind` and one in that of `quiet`; none has a better test yet.
+- The memory-side port holds `mem_req_addr[6:0]` in flops that only ever load 0, so they are no longer
+  constant outputs to the structure check, and synthesis keeps seven flops for them.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
   branch as the clock latency budget plans: its slow view gives the clock tree path from bank_clk as
   1.22 to 1.45 ns, where the plan leaves 1.0 ns to the port registers. Flat timing of top-13 over
@@ -151,27 +157,23 @@ no run hides them.
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
-- No stage of the top repairs on routed wires. The repairs work on wire loads scaled to sign-off's
-  extraction (1.4 at the slow corner) and to a 0.75 ns slew, yet small cells end up on long routed
-  nets: top-13's worst path runs through an `sg13g2_nand2_1` on 105 fF (slew 0.98 ns), and its DMA
-  port inputs (-0.521 ns) through long port nets at the crowded south pin field (dma_awaddr[21]: 115
-  fF). The pin placer packed that edge's 563 pins into 300 of the column's 1,190 um; in top-12 the port
-  nets read up to 256 fF, and dma_arlen[0]'s ran about 900 um to an input buffer 120 um from its pin. Spreading
-  the pins (trial top-14, not landed) removed those misses and the global router's overflow, but
-  core_clk lost 0.05 ns and 314 ns of TNS. An ECO stage for the top (`make top-eco`: slow corner alone,
-  setup repair over every failing endpoint) is written but not part of `top-final`: on top-12's
-  extraction its repairs read -0.939 ns before routing, but they resized 729 cells, 4,874 nets had to be
-  routed again, and the detailed router still had 640 markers after seven passes when the trial was
-  stopped (run record top-12, ECO trial).
-- Hold cells of the top's hold stage stand on some failing setup paths: four cells in top-13 (two of
+- The repairs string chains of single-load rebuffer cells on setup paths: top-16's repair after the
+  tree left 106 chained cells, 22 of them in a row (2.4 ns) in front of one register, and six on the
+  worst routed path. The repair after the tree takes them out before and after its setup repair since
+  commit faebeaa, and the routed ECO stage (`5_3_trim`) takes out any left. The routed stage repairs
+  hold only, with the fast corner alone; it does not repair setup. The setup ECO written earlier
+  (`make top-eco`, not part of `top-final`) resized 729 cells on top-12 and did not route back within
+  the session (run record top-12, ECO trial).
+- Hold cells of the top's hold stage stood on some failing setup paths: four cells in top-13 (two of
   each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
   (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
   with the fast corner alone loaded, so it cannot see what a cell costs at the slow corner. In top-12
   the shift pass's 906 cells had broken four dma_clk to core_clk maximum delays (-0.814 ns) and the
   dma_wready output (-0.733 ns); with the small trees delayed to the core tree the pass put in 323
   and those paths are met.
-- The top's detailed route runs up to eight passes: top-13 reached 0 markers at the eighth, with 48
-  left after the seventh (top-12: 0 after seven, 145 after four; top-10 left 10 markers after four). A route repair stage on the routed database
+- The top's detailed route runs up to eight passes: top-16 reached 0 markers at the fifth, with the
+  pins spread over the column (top-13, pins packed: 0 at the eighth, 48 left after the seventh; top-10
+  left 10 markers after four). A route repair stage on the routed database
   (destroy the marked nets' wires, route them again) is not written.
 - Antennas are repaired on the detailed routes, in two rounds at the top and in each ECO stage of the
   partition. When the repair's global reroute marks a new guide congested, the router stops with
@@ -221,10 +223,10 @@ partition's first ECO stage, where an antenna round met DRT-0352; commit 307d2d6
 (run record top-12). A clean clone of 307d2d6 then ran `make bank-final` in 33 minutes, and `signoff
 run` on that partition ended **SIGNOFF PASS l2c_bank** (29 checks, setup +0.026 ns, hold +0.030 ns; its
 record check passed against the figures recorded for route-07d), though its placement differs from
-route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-12 ran from global placement to GDS
-in the working build in about 2 h 20 min on 8 threads, top-13 from the clock tree to GDS in about 2 h
-beside another run, and their sign-off runs (top-13: 90 minutes at -j 8, DRC most of it) and the own
-checks were run one by one.
+route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-16 ran from synthesis to GDS in the
+working build in about 2 h 10 min on 8 threads beside other runs (detailed placement 60 minutes,
+detailed route 34), and its sign-off run (61 minutes at -j 8, DRC most of it) and the own checks were
+run one by one.
 
 ## Using the repository
 
