@@ -102,4 +102,5 @@ top-16      issoire_l2c  cc542730b1e4    detailed placement   -1.443    -450.5  
 top-16      issoire_l2c  cc542730b1e4    global route         -1.195    -816.7     +0.095   4         n/a   n/a
 top-16      issoire_l2c  cc542730b1e4    GDS                  -0.524    -96.2      -0.054   4         0     1,712,050
 top-17      issoire_l2c  cc542730b1e4    global route         -1.067    -406.2     +0.095   4         n/a   n/a
+top-17      issoire_l2c  cc542730b1e4    GDS                  -0.366    -24.3      +0.027   4         0     1,711,025
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

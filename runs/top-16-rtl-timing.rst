@@ -1,13 +1,14 @@
 .. ============================================================================
-.. top-16-rtl-timing.rst : RTL changes for the routed paths (run top-16)
+.. top-16-rtl-timing.rst : RTL changes for the routed paths (runs top-16
+.. and top-17)
 .. ============================================================================
 
-=====================================================
-Run top-16: RTL changes for the routed setup paths
-=====================================================
+================================================================
+Runs top-16 and top-17: RTL changes for the routed setup paths
+================================================================
 
-1 Run
-=====
+1 Runs
+======
 
 top-16 is the first top run from synthesis since top-12. It takes the RTL
 of commit c86e8d2 (synthesis hash ``cc542730b1e4``) and the flow of
@@ -169,12 +170,104 @@ review I3).
   four passes, and the slow corner then read -0.505 ns with TNS -27.1 ns
   (before: -0.524, -96.2), on an extraction of its own.
 
-6 Open
+6 Run top-17
+============
+
+top-17 takes top-16's database up to the clock roots stage (same RTL,
+placement and tree) and runs the flow of commit faebeaa from the repair
+after the tree, and the routed ECO stage as of commit 0a38340, in a
+separate build folder on 8 threads, beside top-16's sign-off. Its layout is
+the one now in the working build.
+
+.. code-block:: text
+
+   stage                                       top-16                 top-17
+   repair after the tree: chained cells left   106                    0 (106 taken out after the repair)
+   repair after the tree (slow alone)          -1.583, TNS -569       -1.425, TNS -307
+   hold buffers (func, shift)                  778, 350               778, 350
+   global route: setup, TNS                    -1.195, -817           -1.067, -406
+   global route: overflow, wire length         4, 8.62 m              4, 8.61 m
+   detailed route: passes to 0 markers         5                      5
+   antenna nets, rounds                        248 -> 3 -> 0          221 -> 3 -> 0
+   detailed route stage's slack report         -0.524, TNS -96.2      -0.369, TNS -24.2
+   routed ECO: chained cells, hold cells       not run                0, 2 (fast hold -0.067 -> +0.027)
+   routed ECO: nets routed again, markers      not run                196, 0
+   sign-off setup, slow corner                 -0.524, 432 ends       -0.366, 110 ends
+   sign-off setup TNS, slow corner             -96.2                  -24.3
+   sign-off hold, fast corner                  -0.054 (1 path)        +0.027 (every corner met)
+
+Sign-off (``signoff run --record`` on commit 7cdebbb, 48 minutes at -j 10,
+DRC most of it) ends SIGNOFF OPEN issoire_l2c: 26 checks pass and none
+fails, among them routing, DRC (density not checked), LVS, antenna, IR drop
+(0.16%), power (352.5 mW), parasitics, equivalence, RTL comparison,
+structure, crossings, bench, gatesim, coverage (99.4% of lines, 98.4% of
+branches) and mutants (30 of 30, 18 of 20). Size (64,598 cells), slack,
+clocks and goals stay open under their pending rows. Hold is met at every
+corner (+0.027 ns functional and +0.053 ns shift at the fast corner),
+typical-corner setup is +1.103 ns and recovery +0.799 ns. The wire length
+is 6.58 m and the placed cell area 1,711,025 um2.
+
+The 110 failing endpoints are all on core_clk. Grouped by startpoint and
+endpoint register (sign-off's slow-corner report):
+
+.. code-block:: text
+
+   worst ns  ends  from -> to
+   -0.366     29   u_dma_port.u_snoop.beat_valid_q -> u_l1_port.write_addr
+   -0.363     21   u_dma_port.u_snoop.beat_valid_q -> u_l1_port.write_data
+   -0.335     43   u_dma_port.u_snoop.state_q -> u_l1_port.write_data
+   -0.322      1   l1d_req_addr -> u_l1_port.data_window_q
+   -0.306      1   u_dma_port.u_snoop.beat_valid_q -> u_dma_port.u_issue.set_same_q
+   -0.283      8   u_dma_port.u_snoop.state_q -> u_l1_port.write_strb
+   -0.258      1   u_dma_port.u_snoop.beat_valid_q -> u_l1_port.data_write_q
+   -0.253      4   u_dma_port.u_snoop.state_q -> u_l1_port.data_id_q
+   -0.050      1   u_xbar.err_pending_q -> u_mem_port.victim_line_q
+   -0.003      1   u_xbar.err_pending_q -> u_mem_port.row_q
+
+The worst path runs from the DMA port's snoop beat valid flag to the L1
+data port's write address register through about 24 gates and buffers,
+with no chain of rebuffer cells left (which unit each gate belongs to was
+not traced):
+
+.. code-block:: text
+
+   2   37.2304    0.1607    0.4523    2.5932 ^ u_dma_port.u_snoop.beat_valid_q$_DFFE_PN0P_/Q
+   ...
+   1   42.4803    0.2891    0.2786    5.5062 ^ _125398_/Y (sg13g2_nor2_2)
+   ...
+   1    5.8402    0.0616    0.0913    7.6476 ^ _166074_/Y (sg13g2_nand2_2)
+                                      -0.3656   slack (VIOLATED)
+
+Own checks on top-17 over route-07d: scan shift passes on all 12 chains
+(1,761 flops in each partition chain, 6,362, 6,363, 106 and 796 in the
+top's); the four-state reset simulation (50 control outputs) and the
+restart latency (3.0 bank cycles from the wake) pass; recovery +0.799 ns
+and removal +0.132 ns on 26,607 reset endpoints; clock insertion and skew
+within their limits (core_clk 2.26/0.27 ns, cfg_clk 2.37/0.01, dma_clk
+2.10/0.17, bank clocks 3.40 to 3.45/0.24); hold buffers 1.08% of the
+top's cell area (1,130); flat setup -0.366 ns on core_clk (110 endpoints,
+TNS -24.3 ns), flat hold at the fast corner -0.017 ns on 12 crossings from
+the crossbar's registers into the partitions (bank_clk0, bank_clk2,
+bank_clk3), shift mode, cfg_clk, dma_clk and the maximum delays met;
+crossing registers 1.21 to 1.27 ns apart (fails, design review I3).
+
+A setup ECO trial ran the ECO stage that ``make top-eco`` uses (slow
+corner alone, repair_design and setup repair over every failing endpoint)
+on top-17's routed ECO database, in a scratch folder, with its passes
+capped at 300. Its repairs read -0.099 ns and TNS -0.7 ns before routing
+(14 buffers, 89 resized cells, 61 pin swaps); 441 nets were routed again
+to 0 markers, and the extraction afterwards read -0.743 ns and TNS
+-148.0 ns, worse than before the stage (-0.366, -24.3). Why the routed
+nets read so much worse was not looked into; the trial is not landed.
+
+7 Open
 ======
 
-- Setup at the slow corner, -0.524 ns on 432 endpoints: the DMA port's
-  snoop state into its issue stage, the L1 data port's write registers and
-  the write-merge buffer; RTL work, with these report lines as reason.
-- The chains of rebuffer cells that the repairs put in.
+- Setup at the slow corner, -0.366 ns on 110 endpoints (top-17): the DMA
+  port's snoop state into the L1 data port's write registers; RTL work,
+  with these report lines as reason. The synthesis estimate made for the
+  write-merge buffer's change already put this path next (+0.17 to +0.25
+  ns there, without wires), through ``snoop_active`` and ``snoop_line``,
+  which cross the column.
 - Hold on the crossings into the partitions in flat timing (-0.024 ns),
   and the crossing registers' spread (I3).

@@ -18,8 +18,8 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing, before fill (run top-16, flow of commit
-c3aa98f): the four partitions with their pin edges facing the central column of the top's own logic,
+The second picture shows `issoire_l2c` after detailed routing and the routed ECO stage, before fill (run
+top-17): the four partitions with their pin edges facing the central column of the top's own logic,
 which the placer, timing driven since top-12, fills at a density of up to 0.63, with the top's pins
 spread along the column's north and south edges.
 
@@ -31,32 +31,37 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's partition (run top-16: RTL of commit c86e8d2, flow of commit
-c3aa98f from synthesis on, sign-off at commit faebeaa). top-16 takes six RTL changes whose reasons are
-lines of top-13's sign-off report (run record top-16): a skid register behind each L1 port's beat
-register and the buffer state to the crossbar from flops, a registered head and request register in the
-write-merge buffer and its own copy of the sweep's way state, the memory-side port's victim rows held in
-registers so that `mem_req_ready` steers only the request register, the DMA issue stage's registered
-answer of the write-merge buffer, and the asynchronous FIFO's registered free count. The pins are spread
-over the column's width. The hit latency stays at 16 core cycles and the workload's throughput at 2,571
-MB/s. `signoff run --record` on top-16 reads setup -0.524 ns at the slow corner on 432 endpoints
-(top-13: -1.138 ns on 2,121; TNS -96.2 ns against -589.6), the worst from the DMA port's snoop state
-into its issue stage through six chained rebuffer cells that the repair after the tree put in, and hold
--0.054 ns at the fast corner on one functional path (scan_in[0] into u_bank0's scan input); global
-routing left 4 overflows (top-13: 138) and the detailed router reached 0 markers in five passes (34
-minutes). The run ends **SIGNOFF FAIL issoire_l2c (not signed off)**: 24 checks pass, among them
-routing, DRC (density not checked), LVS, antenna, IR drop, power, equivalence, the RTL comparison,
-bench, gatesim, coverage and mutants; structure and crossings fail only on entries of the configuration
-that the new netlist no longer matches (the FIFOs' merged pointer names, and mem_req_addr[6:0], which
-are now flops that load themselves rather than constants), which commit c48955d removes, after which
-both checks pass on top-16 (a run of those two checks alone); size, slack, clocks and goals stay open
-under their rows in `signoff/pending`.
+The top is routed to GDS over route-07d's partition (run top-17: RTL of commit c86e8d2, flow of commit
+c3aa98f to the clock tree and of commit 0a38340 from the repair after it, sign-off at commit 7cdebbb).
+top-16 and top-17 take six RTL changes whose reasons are lines of top-13's sign-off report (run record
+top-16): a skid register behind each L1 port's beat register and the buffer state to the crossbar from
+flops, a registered head and request register in the write-merge buffer and its own copy of the sweep's
+way state, the memory-side port's victim rows held in registers so that `mem_req_ready` steers only the
+request register, the DMA issue stage's registered answer of the write-merge buffer, and the
+asynchronous FIFO's registered free count. The pins are spread over the column's width. The hit latency
+stays at 16 core cycles and the workload's throughput at 2,571 MB/s. top-17 takes top-16's database up to
+the clock roots, takes chained rebuffer cells out after the repair after the tree, and runs the routed
+ECO stage, which put in two hold cells. `signoff run --record` on top-17 reads setup -0.366 ns at the
+slow corner on 110 endpoints (top-16: -0.524 ns on 432; top-13: -1.138 ns on 2,121; TNS -24.3 ns),
+all from the DMA port's snoop state into the L1 data port's write registers, and meets hold at every
+corner, typical-corner setup, recovery, removal, the outputs, shift mode and the crossings' maximum
+delays; global routing left 4 overflows (top-13: 138) and the detailed router reached 0 markers in five
+passes. The run ends **SIGNOFF OPEN issoire_l2c (not signed off)**: 26 checks pass and none fails, among
+them routing, DRC (density not checked), LVS, antenna, IR drop (0.16%), power (352.5 mW), equivalence,
+the RTL comparison, structure, crossings, bench, gatesim, coverage and mutants; size (64,598 cells
+against 48,000), slack, clocks (the bank clock divider 1.52 ns before the scan_clk registers' mean in
+shift mode, early by the clock plan) and goals (2,571 MB/s against 5,600) stay open under their rows in
+`signoff/pending`.
+
+top-16 (the same RTL and placement without the chain removal and the routed ECO stage) was signed off
+at commit faebeaa: setup -0.524 ns on 432 endpoints and hold -0.054 ns on one path; it ended SIGNOFF
+FAIL only because two configuration entries no longer matched the new netlist, which commit c48955d
+removed (run record top-16).
 
 **Flow after top-16.** The repair after the tree now takes chained rebuffer cells out after its setup
 repair as well (commit faebeaa), and a routed ECO stage (`5_3_trim`, commit d90fa33, part of
-`make top-final`) takes them out on the detailed routes and repairs hold with the fast corner alone. On
-top-16's detailed route the ECO stage took out 103 chained cells and put in one hold cell, and the slow
-corner read -0.505 ns and TNS -27.1 ns; top-16's landed layout does not include it.
+`make top-final`) takes any left out on the detailed routes and repairs hold with the fast corner alone.
+top-17 ran both.
 
 **RTL freeze.** The RTL was frozen at commit ff552a1. Commits d3a7a95 to c86e8d2 changed it for the
 routed timing, each with the report lines that call for it in its commit message; any later RTL change
@@ -65,25 +70,26 @@ needs such a reason from a report, a review or a failing test.
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-16 is the RTL of commit c86e8d2 and the flow of commit c3aa98f from synthesis on, over
-the partition of route-07d (flow of 1cc1773) with its views written again at commit a0ce0f2, signed off
-with the configuration and testbench of commit faebeaa (run record top-16). Figures that rest on the
+produced it; top-17 is the RTL of commit c86e8d2 and the flow of commit c3aa98f from synthesis to the
+clock tree and of commit 0a38340 from the repair after it, over the partition of route-07d (flow of
+1cc1773) with its views written again at commit a0ce0f2, signed off at commit 7cdebbb (run record
+top-16). Figures that rest on the
 SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner for hold,
 with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL and on the netlists | all pass | bench 12 of 12, gatesim on the synthesized and final netlists pass | top-16 sign-off (commit faebeaa) | met |
+| Top bench, 12 runs on RTL and on the netlists | all pass | bench 12 of 12, gatesim on the synthesized and final netlists pass | top-17 sign-off | met |
 | Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-07d sign-off, 1cc1773 | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.4% | top-16 sign-off | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.4% | top-17 sign-off | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-16 sign-off, testbench of 055918d | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-17 sign-off, testbench of 055918d | met |
 | Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (one more control mutant equivalent) | route-07d sign-off, 1cc1773 | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-16 sign-off | met, no margin |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-17 sign-off | met, no margin |
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of c86e8d2 | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of c86e8d2 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-16 over route-07d | met |
-| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-16 sign-off | missed |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-17 over route-07d | met |
+| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-17 sign-off | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
@@ -91,16 +97,16 @@ with 5% OCV.
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
 | Top core_clk setup at placement | WNS within -0.29 ns | -1.443 ns after the repair of each group's worst path (TNS -450.5 ns, 1,354 endpoints), on wires scaled by 1.4, timing-driven placement | top-16 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -1.583 ns (slow corner alone, scaled wires; a chain of 22 rebuffer cells on the worst path), hold +0.100 ns (func) and +0.095 ns (shift) at the fast corner after 778 and 350 hold buffers | top-16, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -0.524 ns (432 of 28,563 endpoints, TNS -96.2 ns, all core_clk), hold -0.054 ns (func, fast, one path), recovery +0.790 ns, typical-corner setup +1.101 ns, shift mode, outputs and crossing maximum delays met | top-16 sign-off | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 5 passes (global route 4 overflows); routing, DRC (density not checked), LVS and antenna pass (248 nets before two rounds of repair on the detailed routes) | top-16 sign-off | met |
-| Top hold buffers | at most 10% of cell area | 1.07% (1,128 buffers) | top-16, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -0.523 ns (core_clk, 432 endpoints); hold -0.024 ns (func, fast, 13 crossings into partitions on bank_clk0, 2 and 3); cfg_clk, dma_clk, the crossings' maximum delays and shift mode met | top-16 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,607 reset endpoints: recovery +0.790 ns, removal +0.156 ns | top-16 over route-07d, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.28/0.28, cfg_clk 2.37/0.01, dma_clk 2.10/0.17, bank clocks 3.41 to 3.45/0.24 | top-16 over route-07d, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.21 to 1.26 ns | top-16 over route-07d, `make crossing-skew` | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -1.425 ns, TNS -307 ns (slow corner alone, scaled wires, 106 chained rebuffer cells taken out after the repair), hold +0.100 ns (func) and +0.095 ns (shift) at the fast corner after 778 and 350 hold buffers | top-17, placement parasitics | missed |
+| Top setup, recovery after routing | no negative slack | setup -0.366 ns (110 of 28,564 endpoints, TNS -24.3 ns, all core_clk), hold met at every corner, recovery +0.799 ns, typical-corner setup +1.103 ns, shift mode, outputs and crossing maximum delays met | top-17 sign-off | missed |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 5 passes (global route 4 overflows), 0 after the routed ECO stage; routing, DRC (density not checked), LVS and antenna pass (221 antenna nets before two rounds of repair on the detailed routes) | top-17 sign-off | met |
+| Top hold buffers | at most 10% of cell area | 1.08% (1,130 buffers) | top-17, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup -0.366 ns (core_clk, 110 endpoints); hold -0.017 ns (func, fast, 12 crossings into partitions on bank_clk0, 2 and 3); cfg_clk, dma_clk, the crossings' maximum delays and shift mode met | top-17 over route-07d, `make flat-timing` | missed |
+| Recovery and removal, flat | no negative slack | 26,607 reset endpoints: recovery +0.799 ns, removal +0.132 ns | top-17 over route-07d, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.26/0.27, cfg_clk 2.37/0.01, dma_clk 2.10/0.17, bank clocks 3.40 to 3.45/0.24 | top-17 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.21 to 1.27 ns | top-17 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,598 cells, buffers and ties aside; 13,627 flops | top-16 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,598 cells, buffers and ties aside; 13,627 flops | top-17 sign-off | missed |
 
 ## Known weaknesses
 
@@ -163,7 +169,8 @@ no run hides them.
   commit faebeaa, and the routed ECO stage (`5_3_trim`) takes out any left. The routed stage repairs
   hold only, with the fast corner alone; it does not repair setup. The setup ECO written earlier
   (`make top-eco`, not part of `top-final`) resized 729 cells on top-12 and did not route back within
-  the session (run record top-12, ECO trial).
+  the session (run record top-12, ECO trial); on top-17, with its passes capped at 300, it routed back
+  but read -0.743 ns after routing against -0.366 ns before it (run record top-16).
 - Hold cells of the top's hold stage stood on some failing setup paths: four cells in top-13 (two of
   each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
   (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
@@ -225,8 +232,9 @@ run` on that partition ended **SIGNOFF PASS l2c_bank** (29 checks, setup +0.026 
 record check passed against the figures recorded for route-07d), though its placement differs from
 route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-16 ran from synthesis to GDS in the
 working build in about 2 h 10 min on 8 threads beside other runs (detailed placement 60 minutes,
-detailed route 34), and its sign-off run (61 minutes at -j 8, DRC most of it) and the own checks were
-run one by one.
+detailed route 34), top-17 from the repair after the tree to GDS in about 80 minutes, and their
+sign-off runs (about an hour each at -j 8 to 10, DRC most of it) and the own checks were run one by
+one.
 
 ## Using the repository
 
