@@ -243,8 +243,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 7cdebbb, with an empty home folder and `JOBS=4`, passed all 8 steps (689 s in
-the steps); later commits change records and README text only. It runs, in order:
+on a clean clone of commit 87ea83e, with an empty home folder, passed all 8 steps (587 s in the steps);
+the commit after it changes README text only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
