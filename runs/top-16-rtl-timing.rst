@@ -76,7 +76,7 @@ cells against 64,410. The memory-side port no longer reads the partitions'
 wires (commit 45278cc), and the sign-off configuration lost two entries
 that the new netlist no longer matches (commit c48955d). The testbench
 gained checks that catch four of the six mutants that survived the draw
-(commit 055918d, written by an engineer who did not write the RTL).
+(commit 055918d, written from the specification apart from the RTL changes).
 
 The floorplan spreads the pins over the column's width (commit c3aa98f),
 as trial top-14 did.
