@@ -244,7 +244,7 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
 on a clean clone of commit 87ea83e, with an empty home folder, passed all 8 steps (587 s in the steps);
-the commit after it changes README text only. It runs, in order:
+the commits after it change README text and a run record only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
