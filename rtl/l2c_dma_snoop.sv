@@ -240,13 +240,42 @@ module l2c_dma_snoop
   // The write buffer holds writes to the line only once the answer turns out
   // dirty. Holding them from the request on could deadlock, because the L1
   // data cache finishes a write-back of the line before it answers.
-  assign snoop_busy    = (state_q == ST_RESPONSE) & (dirty_seen_q | (beat_valid_q & beat_dirty_q));
   assign snp_req_addr  = {burst_line_q, 7'd0};
   assign snp_req_inv   = burst_write_q;
 
   // Two dirty beats make one full row, which is written before the burst's
   // own access and kept even if the burst is dropped later.
-  assign dirty_valid   = (state_q == ST_RESPONSE) & beat_valid_q & beat_dirty_q & snoop_beat_q[0];
+  //
+  // snoop_busy and dirty_valid are flops. Each is loaded with its own
+  // expression of the registers above taken at their next values, so it
+  // equals that expression in every cycle:
+  //   snoop_busy  = (state_q == ST_RESPONSE) & (dirty_seen_q | (beat_valid_q & beat_dirty_q))
+  //   dirty_valid = (state_q == ST_RESPONSE) & beat_valid_q & beat_dirty_q & snoop_beat_q[0]
+  // Both go across the column, to the write-merge buffer's drain and to the
+  // issue stage's request register, and start there from a flop. pass, which
+  // clears dirty_seen_q and snoop_beat_q, happens only in ST_CHECK, from which
+  // the next state is never ST_RESPONSE, so the next values below leave it out.
+  logic response_next;
+  logic beat_valid_next;
+  logic beat_dirty_next;
+  logic dirty_seen_next;
+  logic beat_odd_next;
+
+  assign response_next   = ((state_q == ST_REQUEST) & snp_req_ready) | ((state_q == ST_RESPONSE) & ~snoop_end);
+  assign beat_valid_next = beat_free ? (spare_valid_q | rsp_take) : beat_valid_q;
+  assign beat_dirty_next = ~beat_free ? beat_dirty_q : spare_valid_q ? spare_dirty_q : snp_rsp_dirty;
+  assign dirty_seen_next = dirty_seen_q | (beat_take & beat_dirty_q);
+  assign beat_odd_next   = snoop_beat_q[0] ^ beat_take;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      snoop_busy  <= 1'b0;
+      dirty_valid <= 1'b0;
+    end else begin
+      snoop_busy  <= response_next & (dirty_seen_next | (beat_valid_next & beat_dirty_next));
+      dirty_valid <= response_next & beat_valid_next & beat_dirty_next & beat_odd_next;
+    end
+
   assign dirty_entry   = burst_entry_q;
   assign dirty_addr    = {burst_line_q, snoop_beat_q[3:1]};
   assign dirty_data    = {beat_data_q, snoop_half_q};

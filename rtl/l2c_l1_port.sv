@@ -141,27 +141,23 @@ module l2c_l1_port
   logic        data_valid_q;
   logic        data_write_q;
   logic [31:3] data_addr_q;
-  logic        data_window_q;
+  logic        data_window;
   logic [3:0]  data_id_q;
   logic [63:0] data_wdata_q;
   logic [7:0]  data_wstrb_q;
   logic        queued_valid_q;
   logic        queued_write_q;
   logic [31:3] queued_addr_q;
-  logic        queued_window_q;
   logic [3:0]  queued_id_q;
   logic [63:0] queued_wdata_q;
   logic [7:0]  queued_wstrb_q;
   logic        data_accept;
   logic        data_leave;
   logic        data_advance;
-  logic        incoming_window;
 
   assign l1d_req_ready = out_of_reset_q & ~queued_valid_q;
   assign data_accept   = l1d_req_valid & l1d_req_ready;
   assign data_advance  = ~data_valid_q | data_leave;
-
-  assign incoming_window = l1d_req_addr[31:17] == SRAM_BASE[31:17];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -178,17 +174,14 @@ module l2c_l1_port
     if (!rst_n) begin
       data_write_q  <= 1'b0;
       data_addr_q   <= '0;
-      data_window_q <= 1'b0;
       data_id_q     <= '0;
     end else if (data_advance && queued_valid_q) begin
       data_write_q  <= queued_write_q;
       data_addr_q   <= queued_addr_q;
-      data_window_q <= queued_window_q;
       data_id_q     <= queued_id_q;
     end else if (data_advance && data_accept) begin
       data_write_q  <= l1d_req_write;
       data_addr_q   <= l1d_req_addr[31:3];
-      data_window_q <= incoming_window;
       data_id_q     <= l1d_req_id;
     end
 
@@ -219,14 +212,12 @@ module l2c_l1_port
     if (!rst_n) begin
       queued_write_q  <= 1'b0;
       queued_addr_q   <= '0;
-      queued_window_q <= 1'b0;
       queued_id_q     <= '0;
       queued_wdata_q  <= '0;
       queued_wstrb_q  <= '0;
     end else if (data_accept) begin
       queued_write_q  <= l1d_req_write;
       queued_addr_q   <= l1d_req_addr[31:3];
-      queued_window_q <= incoming_window;
       queued_id_q     <= l1d_req_id;
       queued_wdata_q  <= l1d_req_wdata;
       queued_wstrb_q  <= l1d_req_wstrb;
@@ -253,6 +244,10 @@ module l2c_l1_port
   assign prog_error   = prog_window_q & ~way_changing[prog_quarter] & ~way_sram[prog_quarter];
 
   assign data_read    = data_valid_q & ~data_write_q;
+  // The window check is made on the registered address. Made on the input
+  // address on its way into the register, it missed setup by 0.32 ns behind
+  // the input's hold delay cell.
+  assign data_window  = data_addr_q[31:17] == SRAM_BASE[31:17];
   assign data_quarter = data_addr_q[16:15];
 
   // DMA accesses to the line that have looked up the snoop history
@@ -262,8 +257,8 @@ module l2c_l1_port
       if (dma_entry_busy[e] && dma_entry_line[e] == data_addr_q[31:7])
         dma_line_busy = 1'b1;
   end
-  assign data_wait    = (data_window_q & way_changing[data_quarter]) | wmb_older_busy | dma_line_busy;
-  assign data_error   = data_window_q & ~way_changing[data_quarter] & ~way_sram[data_quarter];
+  assign data_wait    = (data_window & way_changing[data_quarter]) | wmb_older_busy | dma_line_busy;
+  assign data_error   = data_window & ~way_changing[data_quarter] & ~way_sram[data_quarter];
 
   assign wmb_query_line = data_addr_q[31:7];
 
@@ -389,7 +384,7 @@ module l2c_l1_port
 
   assign candidate_entry[1]  = waiting[1] ? wait_first[1] : free_index;
   assign candidate_line[1]   = waiting[1] ? entry_line_q[wait_first[1]] : data_addr_q[31:7];
-  assign candidate_window[1] = waiting[1] ? entry_window_q[wait_first[1]] : data_window_q;
+  assign candidate_window[1] = waiting[1] ? entry_window_q[wait_first[1]] : data_window;
 
   assign candidate = send_allowed & (waiting | take);
 
@@ -479,7 +474,7 @@ module l2c_l1_port
       entry_line_q    <= '0;
     end else if (|take) begin
       entry_is_data_q[free_index] <= take_data;
-      entry_window_q[free_index]  <= take_data ? data_window_q : prog_window_q;
+      entry_window_q[free_index]  <= take_data ? data_window : prog_window_q;
       entry_id_q[free_index]      <= take_data ? data_id_q : prog_id_q;
       entry_line_q[free_index]    <= take_data ? data_addr_q[31:7] : prog_line_q;
     end
