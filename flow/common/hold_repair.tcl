@@ -35,6 +35,12 @@ report_tns -min -digits 3
 if {!$shift_pass} {
   unset_case_analysis [get_ports $scan_enable_port]
 }
+# A level may repair hold on crossings into its partitions against a larger
+# uncertainty (partition_hold_uncertainty in its settings), in the
+# functional pass, where the partitions' clocks exist
+if {!$shift_pass && [llength [info procs ::apply_partition_hold_uncertainty]]} {
+  apply_partition_hold_uncertainty
+}
 # Running out of the buffer allowance is reported, and the stage goes on
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 45 "hold repair stopped: $message"

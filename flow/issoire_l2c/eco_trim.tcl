@@ -93,6 +93,9 @@ foreach net $merged {
 
 # Sign-off of top-16 found one miss (scan_in[0] to u_bank0/scan_in[0],
 # -0.054 ns) behind a hold cell that the hold stage had put in at placement
+# Crossings into the partitions repair against the larger uncertainty of the
+# level's settings, as in the hold stage
+apply_partition_hold_uncertainty
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
 report_hold
 

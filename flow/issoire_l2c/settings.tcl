@@ -92,6 +92,24 @@ set hold_session       fast
 set hold_margin        0.10
 # and again with the scan shift constraints, in a second pass of that stage
 set hold_shift_sdc     flow/sdc/issoire_l2c_shift.sdc
+# Crossings into the partitions repair hold against a larger uncertainty:
+# launch clock, capture clocks and the uncertainty, in place of the
+# constraints' 0.05 ns. A partition's Liberty view holds its own clock tree
+# inside fixed hold constraints, which the top's 5% late derate does not
+# reach. Flat timing of top-17 derated that tree (0.77 ns behind the clock
+# pin at the fast corner, and the partition's hold cell early) and read hold
+# -0.017 ns on 12 crossings from the crossbar into the partitions, where
+# sign-off over the views read the top met (+0.027 ns). 0.07 ns is 5% of the
+# partition's slowest port-register clock path (1.45 ns, slow view).
+set partition_hold_uncertainty {core_clk {bank_clk0 bank_clk1 bank_clk2 bank_clk3} 0.12}
+proc apply_partition_hold_uncertainty {} {
+  if {![info exists ::partition_hold_uncertainty]} {
+    return
+  }
+  lassign $::partition_hold_uncertainty from to value
+  set_clock_uncertainty -hold $value -from [get_clocks $from] -to [get_clocks $to]
+  utl::report "hold uncertainty $value ns from $from to $to"
+}
 # and setup after the tree with the slow corner alone, as sign-off reads it
 set repair_corners     slow
 
