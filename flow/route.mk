@@ -75,8 +75,8 @@ bank-route-check: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-finish \
-        top-final
+.PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-setup \
+        top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -98,6 +98,7 @@ top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_2_detail_route.odb
 top-eco:          $(TOP)/5_3_eco.odb
 top-trim:         $(TOP)/5_3_trim.odb
+top-setup:        $(TOP)/5_4_setup.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -133,8 +134,14 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow-force
 $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trim.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/rebuffer_chains.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=fast)
 
+# Single-pin buffers on the failing paths out and setup repaired by sizing
+# on the routed wires, with the slow corner alone loaded, then an
+# incremental route of the changed nets
+$(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+
 # The partition's GDS is merged into the top's
-$(TOP)/6_final.odb: $(TOP)/5_3_trim.odb $(BANK)/final.gds flow-force
+$(TOP)/6_final.odb: $(TOP)/5_4_setup.odb $(BANK)/final.gds flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
 
 $(TOP)/final.odb: $(TOP)/6_final.odb
