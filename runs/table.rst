@@ -43,7 +43,14 @@ sign-off run of the slack check alone and its area was not measured; top-15 was 
 detailed placement, whose row gives the repair's end figures (run record top-13). The top-16 rows are read as top-13's,
 with the RTL of commit c86e8d2 from synthesis on; its detailed placement row gives the repair's end
 figures. top-17 takes top-16's database up to the clock roots and runs the flow of commit faebeaa from
-the repair after the tree, and of commit 0a38340 for its routed ECO stage (run record top-16). DRC is the detailed router's marker count
+the repair after the tree, and of commit 0a38340 for its routed ECO stage (run record top-16). route-08
+is a trial of the partition from route-07d's detailed placement with its input port registers on a
+branch of their own; its row gives the repair after the tree (setup at the slow corner, hold at the
+fast corner), and its global route stage stopped with GRT-0232 (run record bank-route-08). The top-18
+rows are read as top-16's, with the RTL of commit 4b11fbe and the flow of commit 2340c65; top-19 takes
+top-18's database to its routed ECO stage and runs the setup ECO stage of commit 7e3dc3d. clean-b and
+clean-t are the partition and the top that ``make signoff`` built on a clean clone of commit 2340c65,
+with their sign-off figures (run record top-18). DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -103,4 +110,11 @@ top-16      issoire_l2c  cc542730b1e4    global route         -1.195    -816.7  
 top-16      issoire_l2c  cc542730b1e4    GDS                  -0.524    -96.2      -0.054   4         0     1,712,050
 top-17      issoire_l2c  cc542730b1e4    global route         -1.067    -406.2     +0.095   4         n/a   n/a
 top-17      issoire_l2c  cc542730b1e4    GDS                  -0.366    -24.3      +0.027   4         0     1,711,025
+route-08    l2c_bank     1c80453c2c5b    global route fails   -0.010    -0.010     +0.038   n/a       n/a   n/a
+top-18      issoire_l2c  6a90721026fc    detailed placement   -0.452    -31.6      n/a      n/a       n/a   n/a
+top-18      issoire_l2c  6a90721026fc    global route         -0.606    -264.7     +0.101   0         n/a   n/a
+top-18      issoire_l2c  6a90721026fc    GDS                  -0.130    -1.45      +0.019   0         0     1,712,422
+top-19      issoire_l2c  6a90721026fc    GDS                  +0.065    0.0        +0.019   0         0     1,712,244
+clean-b     l2c_bank     1c80453c2c5b    GDS and views        +0.030    0.0        +0.054   0         0     427,670
+clean-t     issoire_l2c  6a90721026fc    GDS                  -0.090    -0.09      +0.010   0         0     1,712,768
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

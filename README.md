@@ -18,10 +18,10 @@ edge between 30 and 560 um, level with the band, and each port register sits nex
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after detailed routing and the routed ECO stage, before fill (run
-top-17): the four partitions with their pin edges facing the central column of the top's own logic,
-which the placer, timing driven since top-12, fills at a density of up to 0.63, with the top's pins
-spread along the column's north and south edges.
+The second picture shows `issoire_l2c` after detailed routing and the routed ECO stages, before fill
+(run top-19): the four partitions with their pin edges facing the central column of the top's own
+logic, which the placer, timing driven since top-12, fills at a density of up to 0.63, with the top's
+pins spread along the column's north and south edges.
 
 **Status: the partition is signed off; the top is not.** The partition is routed to GDS with its LEF,
 Liberty (slow, typical, fast), netlist and SPEF, and `signoff run --record` on the build of commit
@@ -31,82 +31,84 @@ bench and gatesim on the netlist, equivalence and mutants, and it has no pending
 (20 antenna nets, setup -0.013 ns, 11 capacitance and 2 slew limits) were closed by repair on calibrated
 wire loads and by antenna repair on the ECO stages' detailed routes (run record bank-route-07).
 
-The top is routed to GDS over route-07d's partition (run top-17: RTL of commit c86e8d2, flow of commit
-c3aa98f to the clock tree and of commit 0a38340 from the repair after it, sign-off at commit 7cdebbb).
-top-16 and top-17 take six RTL changes whose reasons are lines of top-13's sign-off report (run record
-top-16): a skid register behind each L1 port's beat register and the buffer state to the crossbar from
-flops, a registered head and request register in the write-merge buffer and its own copy of the sweep's
-way state, the memory-side port's victim rows held in registers so that `mem_req_ready` steers only the
-request register, the DMA issue stage's registered answer of the write-merge buffer, and the
-asynchronous FIFO's registered free count. The pins are spread over the column's width. The hit latency
-stays at 16 core cycles and the workload's throughput at 2,571 MB/s. top-17 takes top-16's database up to
-the clock roots, takes chained rebuffer cells out after the repair after the tree, and runs the routed
-ECO stage, which put in two hold cells. `signoff run --record` on top-17 reads setup -0.366 ns at the
-slow corner on 110 endpoints (top-16: -0.524 ns on 432; top-13: -1.138 ns on 2,121; TNS -24.3 ns),
-all from the DMA port's snoop state into the L1 data port's write registers, and meets hold at every
-corner, typical-corner setup, recovery, removal, the outputs, shift mode and the crossings' maximum
-delays; global routing left 4 overflows (top-13: 138) and the detailed router reached 0 markers in five
-passes. The run ends **SIGNOFF OPEN issoire_l2c (not signed off)**: 26 checks pass and none fails, among
-them routing, DRC (density not checked), LVS, antenna, IR drop (0.16%), power (352.5 mW), equivalence,
-the RTL comparison, structure, crossings, bench, gatesim, coverage and mutants; size (64,598 cells
-against 48,000), slack, clocks (the bank clock divider 1.52 ns before the scan_clk registers' mean in
-shift mode, early by the clock plan) and goals (2,571 MB/s against 5,600) stay open under their rows in
-`signoff/pending`.
+The top is routed to GDS over route-07d's partition and **meets timing at sign-off** (run top-19: RTL
+of commit 4b11fbe, flow of commit 2340c65 to the routed ECO stage `5_3_trim` and of commit 7e3dc3d
+from the setup ECO stage `5_4_setup`; run record top-18). `signoff run --record` on top-19 at commit
+7e3dc3d passes all 42 slack items: setup and hold in both modes at the slow, typical and fast corners,
+recovery, removal, the outputs and the crossings' maximum delays (setup +0.065 ns at the slow corner,
+hold +0.019 ns at the fast corner in shift mode, +0.034 ns in functional mode). It ends **SIGNOFF OPEN issoire_l2c
+(not signed off)**: 27 checks pass and none fails, among them slack, routing, DRC
+(density not checked), LVS, antenna, IR drop, power, equivalence, the RTL comparison, structure,
+crossings, bench, gatesim, coverage and mutants; size (64,569 cells against 48,000), clocks (the bank
+clock divider 1.52 ns before the scan_clk registers' mean in shift mode, early by the clock plan) and
+goals (2,571 MB/s against 5,600) stay open under their rows in `signoff/pending`.
 
-top-16 (the same RTL and placement without the chain removal and the routed ECO stage) was signed off
-at commit faebeaa: setup -0.524 ns on 432 endpoints and hold -0.054 ns on one path; it ended SIGNOFF
-FAIL only because two configuration entries no longer matched the new netlist, which commit c48955d
-removed (run record top-16).
+What took the top from top-17's -0.366 ns on 110 endpoints to met:
+- RTL (commit 4b11fbe, with the report lines in its message): the DMA port's `snoop_busy` and
+  `dirty_valid` are flops loaded with their own next values, and the L1 data port checks the SRAM
+  window on its registered address. A Yosys equivalence run proves each module equal to the one before.
+  Setup at detailed placement went from -1.443 to -0.452 ns, and after detailed routing from -0.369 to
+  -0.128 ns. Sign-off of top-18 (without the setup ECO stage) read -0.130 ns on 28 endpoints.
+- A routed setup ECO stage (`5_4_setup`, commit 7e3dc3d, part of `make top-final`): the buffers that
+  drive a single pin on the failing paths come out, cells are sized on the extracted wires with every
+  other cell locked, and only the changed nets are routed again (11 buffers out, 1 cell resized, 13
+  nets, 0 markers).
+- The hold repair takes 0.12 ns of uncertainty on the crossings into the partitions (commit 2340c65),
+  since the partitions' views hide the derate of their own clock trees from the top.
 
-**Flow after top-16.** The repair after the tree now takes chained rebuffer cells out after its setup
-repair as well (commit faebeaa), and a routed ECO stage (`5_3_trim`, commit d90fa33, part of
-`make top-final`) takes any left out on the detailed routes and repairs hold with the fast corner alone.
-top-17 ran both.
+The hit latency stays at 16 core cycles and the workload's throughput at 2,571 MB/s.
 
-**RTL freeze.** The RTL was frozen at commit ff552a1. Commits d3a7a95 to c86e8d2 changed it for the
-routed timing, each with the report lines that call for it in its commit message; any later RTL change
-needs such a reason from a report, a review or a failing test.
+**make signoff from a clean clone.** A clean clone of commit 2340c65 (the flow of top-18, before the
+setup ECO stage) ran `make -j2 signoff JOBS=6` beside the working runs: both levels to GDS in 1 h 57 min,
+both sign-offs and the own checks. The partition it rebuilt is not route-07d (results do not repeat to
+the bit) and ends **SIGNOFF FAIL l2c_bank** on one capacitance limit (wire6177/X, 318.9 fF against 300,
+slow corner), with setup +0.030 ns and hold +0.054 ns; the top over it read setup -0.090 ns on 2
+endpoints (run record top-18). The clean clone's results are listed; the figures above come from the
+working build.
+
+**RTL freeze.** The RTL was frozen at commit ff552a1. Commits d3a7a95 to c86e8d2, and 4b11fbe, changed
+it for the routed timing, each with the report lines that call for it in its commit message; any later
+RTL change needs such a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 The table gives each target against the latest measured figure, with the run and the commit that
-produced it; top-17 is the RTL of commit c86e8d2 and the flow of commit c3aa98f from synthesis to the
-clock tree and of commit 0a38340 from the repair after it, over the partition of route-07d (flow of
-1cc1773) with its views written again at commit a0ce0f2, signed off at commit 7cdebbb (run record
-top-16). Figures that rest on the
-SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner for hold,
-with 5% OCV.
+produced it; top-19 is the RTL of commit 4b11fbe and the flow of commit 2340c65 to the routed ECO stage
+`5_3_trim` and of commit 7e3dc3d from the setup ECO stage, over the partition of route-07d (flow of
+1cc1773) with its views written again at commit a0ce0f2, signed off at commit 7e3dc3d (run record
+top-18). Figures that rest on the SRAMs' Liberty models are estimates. Timing is at the slow corner for
+setup and the fast corner for hold, with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL and on the netlists | all pass | bench 12 of 12, gatesim on the synthesized and final netlists pass | top-17 sign-off | met |
+| Top bench, 12 runs on RTL and on the netlists | all pass | bench 12 of 12, gatesim on the synthesized and final netlists pass | top-19 sign-off | met |
 | Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 sign-off items pass | route-07d sign-off, 1cc1773 | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.4% | top-17 sign-off | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.4% | top-19 sign-off | met |
 | Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% | CI run of ff552a1 | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-17 sign-off, testbench of 055918d | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-19 sign-off, testbench of 055918d | met |
 | Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (one more control mutant equivalent) | route-07d sign-off, 1cc1773 | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-17 sign-off | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of c86e8d2 | met, no margin |
-| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of c86e8d2 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-17 over route-07d | met |
-| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-17 sign-off | missed |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-19 sign-off | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of 4b11fbe | met, no margin |
+| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 4b11fbe | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-19 over route-07d | met |
+| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-19 sign-off | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, no pending row | route-07d sign-off, 1cc1773 | met |
 | Partition utilization | 56% | 52.3% of the core less the macros and keep-outs (49.2% less the macros alone) | route-07d, `scripts/sta` utilization | met |
 | Partition hold buffers | at most 10% of cell area | 2.39% (633 buffers) | route-07d, `scripts/sta` hold-buffer-share | met |
-| Top core_clk setup at placement | WNS within -0.29 ns | -1.443 ns after the repair of each group's worst path (TNS -450.5 ns, 1,354 endpoints), on wires scaled by 1.4, timing-driven placement | top-16 | missed |
-| Top setup and hold after the clock tree | no negative slack | setup -1.425 ns, TNS -307 ns (slow corner alone, scaled wires, 106 chained rebuffer cells taken out after the repair), hold +0.100 ns (func) and +0.095 ns (shift) at the fast corner after 778 and 350 hold buffers | top-17, placement parasitics | missed |
-| Top setup, recovery after routing | no negative slack | setup -0.366 ns (110 of 28,564 endpoints, TNS -24.3 ns, all core_clk), hold met at every corner, recovery +0.799 ns, typical-corner setup +1.103 ns, shift mode, outputs and crossing maximum delays met | top-17 sign-off | missed |
-| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 5 passes (global route 4 overflows), 0 after the routed ECO stage; routing, DRC (density not checked), LVS and antenna pass (221 antenna nets before two rounds of repair on the detailed routes) | top-17 sign-off | met |
-| Top hold buffers | at most 10% of cell area | 1.08% (1,130 buffers) | top-17, `scripts/sta` hold-buffer-share | met |
-| Flat timing, both modes and corners | no negative slack | setup -0.366 ns (core_clk, 110 endpoints); hold -0.017 ns (func, fast, 12 crossings into partitions on bank_clk0, 2 and 3); cfg_clk, dma_clk, the crossings' maximum delays and shift mode met | top-17 over route-07d, `make flat-timing` | missed |
-| Recovery and removal, flat | no negative slack | 26,607 reset endpoints: recovery +0.799 ns, removal +0.132 ns | top-17 over route-07d, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.26/0.27, cfg_clk 2.37/0.01, dma_clk 2.10/0.17, bank clocks 3.40 to 3.45/0.24 | top-17 over route-07d, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.21 to 1.27 ns | top-17 over route-07d, `make crossing-skew` | missed |
+| Top core_clk setup at placement | WNS within -0.29 ns | -0.452 ns after the repair of each group's worst path (TNS -31.6 ns), on wires scaled by 1.4, timing-driven placement | top-18 | missed |
+| Top setup and hold after the clock tree | no negative slack | setup -0.554 ns, TNS -65.9 ns (slow corner alone, scaled wires, 54 chained rebuffer cells taken out after the repair), hold +0.101 ns (func and shift) at the fast corner after 1,432 and 188 hold buffers | top-18, placement parasitics | missed |
+| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +0.065 ns (slow), hold +0.019 ns (shift, fast) and +0.034 ns (func, fast), typical-corner setup +1.356 ns; top-18 without the setup ECO stage: -0.130 ns on 28 endpoints | top-19 sign-off | met |
+| Top routing, DRC, LVS, antennas | clean | 0 detailed-route markers after 5 passes (global route 0 overflows), 0 after each routed ECO stage; routing, DRC (density not checked), LVS and antenna pass | top-19 sign-off | met |
+| Top hold buffers | at most 10% of cell area | 1.55% (1,624 buffers) | top-19, `scripts/sta` hold-buffer-share | met |
+| Flat timing, both modes and corners | no negative slack | setup +0.029 ns (func, slow, bank_clk0), hold +0.034 ns (func, fast, cfg_clk); every group of both modes and corners met | top-19 over route-07d, `make flat-timing` | met |
+| Recovery and removal, flat | no negative slack | 26,607 reset endpoints: recovery +1.184 ns, removal +0.094 ns | top-19 over route-07d, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.36/0.37, cfg_clk 2.40/0.01, dma_clk 2.31/0.07, bank clocks 3.38 to 3.41/0.24 | top-19 over route-07d, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 1.20 to 1.25 ns | top-19 over route-07d, `make crossing-skew` | missed |
 | Partition size | planned 15,000 cells, at most 45,000 synthesized | 18,245 cells | route-07d sign-off | over plan by 22% |
-| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,598 cells, buffers and ties aside; 13,627 flops | top-17 sign-off | missed |
+| Top size | planned 16,000 cells, at most 48,000 synthesized | 64,569 cells, buffers and ties aside; 13,627 flops | top-19 sign-off | missed |
 
 ## Known weaknesses
 
@@ -120,7 +122,7 @@ no run hides them.
 - The throughput goal is missed by more than half. Banks are busy about half of the bank cycles; the
   L1 lines in flight per port, the DMA issue rate and refills (each a bank write and then a bank read
   for the requester) are the largest losses.
-- The top holds 13,329 flops after synthesis against a plan of 16,000 cells: the crossbar's response
+- The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
 - The write-merge buffer holds a snooped line only once the snoop's answer is dirty. The Murphi models
@@ -153,24 +155,33 @@ no run hides them.
   core clock multiplexer's output, sets the clock control cells down at the die centre, clocks the
   crossbar's registers into the partitions late (227 leaf branches with 231 cells), splits clock nets
   over a fanout of 8 and, since top-13, delays the cfg_clk and dma_clk trees to the core tree. The late
-  branches are capped by core_clk's insertion limit of 2.7 ns, while the bank clocks reach the
-  partitions' port registers at about 3.7 ns: on the routed wires of top-13 the partitions' port
-  registers lie 1.18 to 1.25 ns after the crossbar's, against 0.3 ns (design review I3), and flat
-  timing finds hold misses of up to 0.008 ns on 2 crossings into a partition at the fast corner
-  (top-12: 0.066 ns on 160). In shift mode the divider, clocked early by the plan, lies 1.44 ns before
-  the scan_clk port registers' mean, against 1.2 ns (top-12: 374 port registers over, the worst a
-  cfg_clk register at 1.50 ns).
+  branches are capped by core_clk's insertion limit of 2.7 ns, and on routed wires they land about 0.5
+  ns earlier than the placement estimate that sets them; the bank clocks reach the partitions' port
+  registers at about 3.4 ns: on the routed wires of top-19 the partitions' port registers lie 1.20 to
+  1.25 ns after the crossbar's, against 0.3 ns (design review I3). A trial that clocked the
+  partition's input port registers from a branch of their own (route-08) stopped at global route, and
+  sign-off's clock check keeps the port registers within 0.5 ns of the partition's mean arrival, so a
+  branch alone would not close the gap (run record bank-route-08). Flat timing met hold on every
+  crossing once the hold repair took 0.12 ns of uncertainty on them (top-19; top-17: -0.017 ns on
+  12). In shift mode the divider, clocked early by the plan, lies 1.52 ns before the scan_clk port
+  registers' mean, against 1.2 ns.
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
 - The repairs string chains of single-load rebuffer cells on setup paths: top-16's repair after the
   tree left 106 chained cells, 22 of them in a row (2.4 ns) in front of one register, and six on the
   worst routed path. The repair after the tree takes them out before and after its setup repair since
-  commit faebeaa, and the routed ECO stage (`5_3_trim`) takes out any left. The routed stage repairs
-  hold only, with the fast corner alone; it does not repair setup. The setup ECO written earlier
-  (`make top-eco`, not part of `top-final`) resized 729 cells on top-12 and did not route back within
-  the session (run record top-12, ECO trial); on top-17, with its passes capped at 300, it routed back
-  but read -0.743 ns after routing against -0.366 ns before it (run record top-16).
+  commit faebeaa, and the routed ECO stage (`5_3_trim`) takes out any left. Single-load buffers still
+  stood on top-18's worst routed path; the setup ECO stage (`5_4_setup`, commit 7e3dc3d) takes out
+  those on failing paths, and sizes cells, on the routed database. It was seen on one run only
+  (top-19); it adds no buffers, so a miss that needs one stays for the repairs before routing. The
+  older setup ECO (`make top-eco`, not part of `top-final`) read -0.743 ns after routing on top-17
+  against -0.366 ns before it (run record top-16).
+- The routed ECO scripts repeat each other: `eco_setup.tcl` shares its opening (corner, routing layers,
+  extraction) with `eco_trim.tcl`, its incremental route and antenna rounds with `eco.tcl`, and its guarded
+  `remove_buffers` with `rebuffer_chains.tcl` (the `duplicates` tool lists three pairs). Moving them into
+  shared procedures changes scripts that the partition's and the top's stages hash, so every routed stage
+  of both levels would run again; it is left for the next full run.
 - Hold cells of the top's hold stage stood on some failing setup paths: four cells in top-13 (two of
   each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
   (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
@@ -178,7 +189,7 @@ no run hides them.
   the shift pass's 906 cells had broken four dma_clk to core_clk maximum delays (-0.814 ns) and the
   dma_wready output (-0.733 ns); with the small trees delayed to the core tree the pass put in 323
   and those paths are met.
-- The top's detailed route runs up to eight passes: top-16 reached 0 markers at the fifth, with the
+- The top's detailed route runs up to eight passes: top-16 and top-18 reached 0 markers at the fifth, with the
   pins spread over the column (top-13, pins packed: 0 at the eighth, 48 left after the seventh; top-10
   left 10 markers after four). A route repair stage on the routed database
   (destroy the marked nets' wires, route them again) is not written.
@@ -224,17 +235,24 @@ scripts cover only what the command does not measure, and each has a bad case th
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
-flow's final databases instead). `make signoff` has not been run end to end from a clean checkout. A
+flow's final databases instead). A clean clone of commit 2340c65 ran `make -j2 signoff JOBS=6` end to
+end (both levels to GDS in 1 h 57 min, beside other runs): the partition it rebuilt ended **SIGNOFF
+FAIL l2c_bank** on one capacitance limit (wire6177/X, 318.9 fF against 300 at the slow corner) with
+every other check passed, and the top over it **SIGNOFF FAIL issoire_l2c** on the levels check (the
+partition's failure) and the record check (its figures against those recorded for top-17), with
+setup -0.090 ns on 2 endpoints (that commit has no setup ECO stage); scan shift, reset, restart
+latency, recovery and removal, clock insertion and skew, hold-buffer share and utilization passed,
+flat timing failed on that setup miss, and crossing skew failed as in the working build (run record
+top-18). Earlier, a
 clean clone of commit 5b82b60 ran it (`JOBS=6`, empty home folder) and stopped after 23 minutes in the
 partition's first ECO stage, where an antenna round met DRT-0352; commit 307d2d6 resolves that case
 (run record top-12). A clean clone of 307d2d6 then ran `make bank-final` in 33 minutes, and `signoff
 run` on that partition ended **SIGNOFF PASS l2c_bank** (29 checks, setup +0.026 ns, hold +0.030 ns; its
 record check passed against the figures recorded for route-07d), though its placement differs from
-route-07d's (see the known weaknesses). The top was not rebuilt from a clean clone: top-16 ran from synthesis to GDS in the
-working build in about 2 h 10 min on 8 threads beside other runs (detailed placement 60 minutes,
-detailed route 34), top-17 from the repair after the tree to GDS in about 80 minutes, and their
-sign-off runs (about an hour each at -j 8 to 10, DRC most of it) and the own checks were run one by
-one.
+route-07d's (see the known weaknesses). top-18 ran from synthesis to GDS in the working build in about
+2 h 10 min on 8 threads beside other runs (detailed placement 60 minutes), top-19 added the setup ECO
+stage (15 minutes), and their sign-off runs (about 50 minutes each at -j 8 to 10, DRC most of it) and
+the own checks were run one by one.
 
 ## Using the repository
 
@@ -243,8 +261,7 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 87ea83e, with an empty home folder, passed all 8 steps (587 s in the steps);
-the commits after it change README text and a run record only. It runs, in order:
+on a clean clone of commit 2340c65, with an empty home folder, passed all 8 steps (655 s in the steps). It runs, in order:
 
 | Step | What it checks |
 |---|---|
