@@ -261,7 +261,8 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 2340c65, with an empty home folder, passed all 8 steps (655 s in the steps). It runs, in order:
+on a clean clone of commit 248404d, with an empty home folder, passed all 8 steps (536 s in the steps);
+the commits after it change README text only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
