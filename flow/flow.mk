@@ -194,16 +194,24 @@ define check_floorplan
 endef
 
 # The bad case carries a mirrored tag macro, a cell in a keep-out, a pin on
-# the wrong edge, a supply pin on Metal5 and an unstitched chain. Each must
-# be reported, and the check must fail.
+# the wrong edge, a supply pin on Metal5, an unstitched chain and almost no
+# cells in its core. Each must be reported, and the check must fail. A copy
+# of it with a die taller than the outline allows must fail the outline.
+CHECK_FLOORPLAN_TALL = $(FLOW_BUILD)/check_floorplan_tall.def
+
 check-floorplan-test:
 	$(call check_floorplan,l2c_bank,tests/cases/check_floorplan_bad.def,tests/cases/check_floorplan_bad.sdc,$(FLOW_BUILD)/check_floorplan_bad.log)
 	@! grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan_bad.log
 	@for item in "macros: tag1 is R0, wanted MX" "keepout: flop1 within" "pins: req_valid on north" \
-	             "pins: supply pin VDD on Metal5" "chains: bank1: does not reach"; do \
+	             "pins: supply pin VDD on Metal5" "chains: bank1: does not reach" "FAIL utilization"; do \
 	  grep -q "$$item" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "missed: $$item"; exit 1; }; \
 	done
-	@echo "check-floorplan-test: the bad case fails as expected"
+	@sed 's/^DIEAREA ( 0 0 ) ( 1821600 793800 )/DIEAREA ( 0 0 ) ( 1821600 1100000 )/' \
+	  tests/cases/check_floorplan_bad.def > $(CHECK_FLOORPLAN_TALL)
+	@grep -q "^DIEAREA ( 0 0 ) ( 1821600 1100000 )" $(CHECK_FLOORPLAN_TALL) || { echo "tall case not made"; exit 1; }
+	$(call check_floorplan,l2c_bank,$(CHECK_FLOORPLAN_TALL),tests/cases/check_floorplan_bad.sdc,$(FLOW_BUILD)/check_floorplan_tall.log)
+	@grep -q "^FAIL outline" $(FLOW_BUILD)/check_floorplan_tall.log || { echo "missed: FAIL outline"; exit 1; }
+	@echo "check-floorplan-test: the bad cases fail as expected"
 
 check-floorplan: check-floorplan-test $(BANK_PLACED_ODB)
 	$(call check_floorplan,l2c_bank,$(BANK_PLACED_ODB),$(BANK_SDC),$(BANK)/check_floorplan.log)

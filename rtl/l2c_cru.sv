@@ -39,6 +39,7 @@ module l2c_cru
   localparam int unsigned IDLE_COUNT_BITS = $clog2(IDLE_STOP_CYCLES);
   localparam logic [IDLE_COUNT_BITS-1:0] IDLE_COUNT_LAST = IDLE_COUNT_BITS'(IDLE_STOP_CYCLES - 1);
 
+  logic                 divider_clk;
   logic                 bank_div_q;
   logic                 bank_clk_div;
   logic [NUM_BANKS-1:0] bank_clk_muxed;
@@ -115,7 +116,19 @@ module l2c_cru
   // --------------------------------------------------------------------------
   // Bank clock divider
   // --------------------------------------------------------------------------
-  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+  // The divider has a clock multiplexer of its own. In functional mode it
+  // takes core_clk ahead of the core tree, since it is the root of the bank
+  // trees. In test mode it takes core_clk_int, which then carries scan_clk,
+  // and the layout joins that input to a leaf of the core tree, so that in
+  // scan shift the divider is clocked with the other scan flops.
+  l2c_clock_mux u_divider_clk_mux (
+    .clk0    (core_clk),
+    .clk1    (core_clk_int),
+    .select  (test_mode),
+    .clk_out (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk or negedge core_rst_sync_n)
     if (!core_rst_sync_n)
       bank_div_q <= 1'b0;
     else

@@ -76,8 +76,17 @@ foreach inst $macros {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 lassign $utilization_window low high
-verdict utilization [expr {$utilization < $low || $utilization > $high}] \
-  "[format %.3f $utilization] of the core less the macros and their keep-outs, window $low to $high"
+# The placed cells grow by the tree, the repairs and the hold buffers until
+# routing, so the placed utilization is scaled by that growth before it is
+# held to the outline's window.
+set routed [expr {$utilization * $routing_growth}]
+verdict utilization [expr {$routed < $low || $routed > $high}] \
+  "[format %.3f $utilization] of the core less the macros and their keep-outs as placed,\
+   [format %.3f $routed] after routing at a growth of $routing_growth, window $low to $high"
+
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict outline [expr {$die_area > $die_area_max}] \
+  "[format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2 of die, at most $die_area_max"
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, fixed, inside the core, keep-out

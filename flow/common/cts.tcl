@@ -63,6 +63,114 @@ foreach pin [all_registers -clock_pins] {
 utl::report "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Port registers off the tree
+# ----------------------------------------------------------------------------
+# The clock latency budget puts the port registers on the tree's first
+# branch, and the far flops and the SRAM clock pins later. The tree builder
+# hangs every sink at its leaves: the partition's slow view of route-07d gave
+# its clock tree path as 1.22 to 1.45 ns, and flat timing of top-17 put the
+# partitions' port registers 1.21 to 1.27 ns after the crossbar's registers
+# that feed them, against 0.3 ns (design review I3). A level that asks for it
+# (port_register_branch in its settings) takes the registers whose D pin an
+# input port reaches, or whose Q reaches an output port, through buffers or
+# inverters off the clock net ahead of the tree, and clocks them from a
+# branch of their own on the net of the pin's root buffer once it is built.
+proc port_registers {block clock_ports} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}
+        || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              dict set found [$inst getName] $inst
+            }
+          } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+            set out [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm D] ne "NULL"} {
+        dict set found [$driver getName] $driver
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+# Groups items {name x y} in order of y, each group at most size items within
+# a box of diameter um, and returns the groups
+proc branch_groups {items size diameter dbu} {
+  set groups {}
+  set group {}
+  foreach item [lsort -integer -index 2 [lsort -integer -index 1 $items]] {
+    lassign $item - x y
+    if {[llength $group]} {
+      set xs [lmap i $group {lindex $i 1}]
+      set ys [lmap i $group {lindex $i 2}]
+      set width  [expr {max([tcl::mathfunc::max {*}$xs], $x) - min([tcl::mathfunc::min {*}$xs], $x)}]
+      set height [expr {max([tcl::mathfunc::max {*}$ys], $y) - min([tcl::mathfunc::min {*}$ys], $y)}]
+      if {[llength $group] >= $size || $width + $height > $diameter * $dbu} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+set branch_regs {}
+if {[info exists port_register_branch] && $port_register_branch} {
+  set branch_regs [port_registers $block $clock_ports]
+  foreach inst $branch_regs {
+    [$inst findITerm CLK] disconnect
+  }
+  utl::report "[llength $branch_regs] port registers taken off the tree"
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -150,6 +258,72 @@ foreach item $sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Port register branch
+# ----------------------------------------------------------------------------
+# Leaf buffers over at most 8 registers lying close together, and buffers
+# over at most 8 of those, until the root net keeps within the fanout limit
+if {[llength $branch_regs]} {
+  set clock_bterm [$block findBTerm [lindex $clock_ports 0]]
+  set root_buffer ""
+  foreach iterm [[$clock_bterm getNet] getITerms] {
+    if {[string match clkbuf_pin_* [[$iterm getInst] getName]]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  if {$root_buffer eq ""} {
+    utl::error FLW 46 "no root buffer at the pin [$clock_bterm getName]"
+  }
+  set root_net [[$root_buffer findITerm X] getNet]
+  set items {}
+  foreach inst $branch_regs {
+    set clk [$inst findITerm CLK]
+    $clk connect $root_net
+    lassign [$clk getAvgXY] - x y
+    lappend items [list [$inst getName]/CLK $x $y]
+  }
+  set level 0
+  set kept [expr {[llength [$root_net getITerms]] - 1 - [llength $items]}]
+  while {[llength $items] + $kept > $cluster_size} {
+    set cell     [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set diameter [expr {$level == 0 ? 200 : 500}]
+    set next {}
+    set index 0
+    foreach group [branch_groups $items $cluster_size $diameter $dbu] {
+      set xs [lmap i $group {lindex $i 1}]
+      set ys [lmap i $group {lindex $i 2}]
+      set x [expr {double([tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs])}]]) / $dbu}]
+      set y [expr {double([tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys])}]]) / $dbu}]
+      set pins [lmap i $group {get_pins [lindex $i 0]}]
+      if {[llength [concat {*}$pins]] != [llength $group]} {
+        utl::error FLW 47 "[llength [concat {*}$pins]] of [llength $group] pins found: [lmap i $group {lindex $i 0}]"
+      }
+      insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell $cell \
+        -location [list $x $y] -buffer_name portclk_${level}_$index -net_name portclk_${level}_$index
+      # The new buffer drives the group's first pin
+      lassign [split [lindex [lindex $group 0] 0] /] inst_name pin_name
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      $net setSigType CLOCK
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$net eq $root_net || $driver eq ""} {
+        utl::error FLW 48 "no branch buffer in front of [lindex [lindex $group 0] 0]"
+      }
+      lassign [[$driver findITerm A] getAvgXY] - bx by
+      lappend next [list [$driver getName]/A $bx $by]
+      incr index
+    }
+    utl::report "port register branch level $level: $index $cell buffers"
+    set items $next
+    incr level
+  }
+  set branch_top [lmap item $items {lindex $item 0}]
+}
+
+# ----------------------------------------------------------------------------
 # Legalization and constraints of the built tree
 # ----------------------------------------------------------------------------
 global_connect
@@ -160,6 +334,140 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay at the top of the port register branch
+# ----------------------------------------------------------------------------
+# Straight off the root buffer the branch clocked its registers 1.86 ns ahead
+# of the latest leaf at the slow corner on placement estimates (0.23 against
+# 2.08 ns, run route-08), against the partition's skew limit of 0.7 ns.
+# Buffers are put in one by one between the root net and the branch until
+# its earliest register lies within port_register_skew of the latest other
+# clock pin.
+proc latest_arrival {pins} {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest   [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+if {[llength $branch_regs]} {
+  set branch_names [dict create]
+  foreach inst $branch_regs {
+    dict set branch_names [$inst getName] 1
+  }
+  set branch_pins {}
+  set other_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $branch_names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend branch_pins $pin
+    } else {
+      lappend other_pins $pin
+    }
+  }
+  if {[llength $branch_pins] != [llength $branch_regs]} {
+    utl::error FLW 49 "[llength $branch_pins] of [llength $branch_regs] branch registers found"
+  }
+  # Each first-level group of the branch whose registers the branch reaches
+  # early gets delay cells in front of its buffer, so that the branch's own
+  # spread stays within branch_balance_step. Unbalanced, the branch spread
+  # its registers over 0.27 ns.
+  set balance_delays {
+    sg13g2_dlygate4sd1_1 0.30
+    sg13g2_buf_2         0.10
+  }
+  set group_nets {}
+  foreach net [$block getNets] {
+    if {[string match portclk_0_* [$net getName]]} {
+      lappend group_nets $net
+    }
+  }
+  set balanced 0
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [latest_arrival $branch_pins] branch_earliest branch_latest
+    set added 0
+    foreach net $group_nets {
+      set pins {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lassign [latest_arrival $pins] - group_latest
+      set deficit [expr {$branch_latest - $group_latest}]
+      if {$deficit < $branch_balance_step} {
+        continue
+      }
+      set cell ""
+      foreach {master delay} $balance_delays {
+        if {$deficit >= $delay} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} {
+        continue
+      }
+      set input [$driver findITerm A]
+      lassign [$input getAvgXY] - x y
+      insert_buffer -net [[$input getNet] getName] -load_pins [get_pins [$driver getName]/A] -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]] \
+        -buffer_name portclk_balance_${round}_[$driver getName] -net_name portclk_balance_${round}_[$driver getName]
+      [[$driver findITerm A] getNet] setSigType CLOCK
+      incr added
+    }
+    utl::report [format "port register branch balance round %d: registers at %.3f to %.3f ns, %d groups delayed" \
+      $round $branch_earliest $branch_latest $added]
+    incr balanced $added
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  set chain 0
+  lassign [$root_buffer getLocation] root_x root_y
+  while 1 {
+    lassign [latest_arrival $other_pins] - other_latest
+    lassign [latest_arrival $branch_pins] branch_earliest branch_latest
+    utl::report [format "port register branch: registers at %.3f to %.3f ns, other clock pins up to %.3f ns, %d delay buffers" \
+      $branch_earliest $branch_latest $other_latest $chain]
+    if {$branch_earliest >= $other_latest - $port_register_skew || $chain >= 16} {
+      break
+    }
+    set pins [lmap name $branch_top {get_pins $name}]
+    insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 8.0 * ($chain + 1)}]] \
+      -buffer_name portclk_delay_$chain -net_name portclk_delay_$chain
+    lassign [split [lindex $branch_top 0] /] inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set branch_top [list [[$iterm getInst] getName]/A]
+      }
+    }
+    incr chain
+    estimate_parasitics -placement
+  }
+
+  lassign [latest_arrival $other_pins] other_earliest other_latest
+  lassign [latest_arrival $branch_pins] branch_earliest branch_latest
+  utl::report [format "port register branch: registers at %.3f to %.3f ns, other clock pins at %.3f to %.3f ns" \
+    $branch_earliest $branch_latest $other_earliest $other_latest]
+  if {$chain > 0 || $balanced > 0} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+  }
+}
 
 report_clock_latency -digits 3
 report_clock_skew -digits 3

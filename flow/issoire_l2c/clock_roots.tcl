@@ -17,13 +17,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Divider clock pin on the trunk
+# Divider and its clock multiplexer
 # ----------------------------------------------------------------------------
 
-# The tree builder hung the divider on a leaf of core_clk, about 2 ns from the
-# port, so the bank clocks reached the partitions after 3.1 ns and every
-# crossing into them missed hold by up to 2.9 ns. The divider's clock pin is
-# the root of the bank trees and joins the trunk instead.
+# The divider's clock pin is the root of the bank trees. Its own clock
+# multiplexer takes core_clk from the pin's buffer in functional mode, so the
+# divider is clocked ahead of the core tree, and in test mode a leaf of the
+# core tree, which then carries scan_clk. Hung on the trunk in both modes,
+# the divider lay 1.52 ns before the scan_clk registers' mean in shift mode
+# (top-19 sign-off, against 1.2 ns).
 set divided [lindex [get_property [get_clocks bank_clk_div] sources] 0]
 set buffer  [[sta::sta_to_db_pin $divided] getInst]
 set divider ""
@@ -35,31 +37,12 @@ foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
 if {$divider eq "" || [$divider findITerm CLK] eq "NULL"} {
   utl::error FLW 70 "no divider register behind [get_full_name $divided]"
 }
-# The trunk is followed up from the divider's leaf through the tree's buffers
-# to the first net that a buffer does not drive: the output of the core clock
-# multiplexer, so that scan shift still clocks the divider from scan_clk.
-# Hung on the core_clk pin's own buffer ahead of that multiplexer, the divider
-# left scan chain 8 in shift mode (run top-07).
-set clock_pin [$divider findITerm CLK]
-set trunk [$clock_pin getNet]
-while {1} {
-  set driver ""
-  foreach iterm [$trunk getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-    break
-  }
-  set trunk [[$driver findITerm A] getNet]
+set divider_mux [$block findInst u_cru.u_divider_clk_mux.u_mux]
+if {$divider_mux eq "NULL" || [[$divider findITerm CLK] getNet] ne [[$divider_mux findITerm X] getNet]} {
+  utl::error FLW 71 "the divider [$divider getName] is not clocked by u_cru.u_divider_clk_mux.u_mux"
 }
-if {$driver eq "" || [$trunk getName] eq [[$clock_pin getNet] getName]} {
-  utl::error FLW 71 "no clock trunk above [$divider getName]"
-}
-utl::report "divider [$divider getName] from [[$clock_pin getNet] getName] to [$trunk getName], driven by [$driver getName]"
-$clock_pin disconnect
-$clock_pin connect $trunk
+utl::report "divider [$divider getName] behind [$divider_mux getName]: A0 on [[[$divider_mux findITerm A0] getNet] getName],\
+  A1 on [[[$divider_mux findITerm A1] getNet] getName]"
 
 # A buffer is taken out by joining its loads to its input net. remove_buffers
 # is not used: given names that get_cells does not match, it removed all
@@ -129,7 +112,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match u_cru.u_core_clk_mux.u_mux $name] || [string match u_cru.u_bank_div_buf.u_buf $name] \
         || [string match u_cru.u_bank*_clk_mux.u_mux $name] || [string match u_cru.u_bank*_gate.u_gate $name] \
-        || [string match clkbuf_*_u_cru.bank_clk_div* $name] || $name eq [$divider getName]} {
+        || [string match clkbuf_*_u_cru.bank_clk_div* $name] || $name eq [$divider getName] \
+        || $name eq [$divider_mux getName]} {
     lappend cluster $inst
   }
 }
@@ -146,6 +130,45 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 utl::report [format "%d clock control cells set down at the die centre (%.1f, %.1f um)" [llength $cluster] \
                [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+estimate_parasitics -placement
+
+# The multiplexer's test input joins the nearest leaf net of the core tree
+# that drives registers and still has room under the fanout limit of 8.
+set test_pin [$divider_mux findITerm A1]
+lassign [$divider_mux getLocation] mux_x mux_y
+set best ""
+set best_distance 1e12
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_core_clk_int [$net getName]] || $net eq [$test_pin getNet]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || $loads >= 8} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$distance < $best_distance} {
+    set best $net
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 78 "no leaf net of core_clk_int for [$divider_mux getName]/A1"
+}
+set old_net [$test_pin getNet]
+$test_pin disconnect
+$test_pin connect $best
+utl::report [format "%s/A1 from %s to %s, %.0f um from its driver" [$divider_mux getName] [$old_net getName] \
+               [$best getName] [expr {double($best_distance) / $dbu}]]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -7,14 +7,24 @@ set design             issoire_l2c
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set target_utilization 0.56
-set utilization_window {0.30 0.65}
-set placement_growth   1.15
+# The column is held at the density at which top-19 routed, 64%. The growth
+# is the routed cell area over the synthesized area with scan flops
+# (1,712,244 over 1,302,902 um2, top-19).
+set target_utilization 0.64
+set utilization_window {0.30 0.70}
+set placement_growth   1.314
 set column_min_width   380.0
 set channel_width      20.16
 set core_margin        {10.08 11.34}
 set macro_halo         2.0
 set pin_layers         {Metal2 Metal4}
+
+# The check of the placed top scales its cells by the growth from detailed
+# placement to routing (top-19: 1,498,338 um2 placed, 1,712,244 routed) and
+# holds the result to the window; the die stays within the specification's
+# outline.
+set routing_growth     1.143
+set die_area_max       10690000
 
 # Die edge of the signal pins, first matching pattern wins
 set pin_sides {

@@ -70,9 +70,11 @@ set data_width   [um [$data_master getWidth]]
 set data_height  [um [$data_master getHeight]]
 set tag_width    [um [$tag_master getWidth]]
 set tag_height   [um [$tag_master getHeight]]
-# Utilization counts the keep-out ring as taken, so the ring is part of each macro here
-set macro_area   [expr {2 * ($data_width + 2 * $macro_halo) * ($data_height + 2 * $macro_halo) \
-                      + 2 * ($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $macro_halo)}]
+# Utilization counts the keep-out ring inside the core as taken. Each pair of
+# macros sits flush with the west edge and with the north or south edge, so
+# its ring lies inside the core on the other two sides only.
+set macro_area   [expr {(2 * $data_width + 3 * $macro_halo) * ($data_height + $macro_halo) \
+                      + (2 * $tag_width + 3 * $macro_halo) * ($tag_height + $macro_halo)}]
 set macro_gap    [expr {2 * $macro_halo}]
 set site_width   0.48
 set row_height   3.78
@@ -84,7 +86,7 @@ set placed_area  [expr {($cell_area + $scan_extra) * $placement_growth}]
 set free_area    [expr {$placed_area / $target_utilization}]
 set fit_height   [expr {($free_area + $macro_area) / $core_width}]
 set min_height   [expr {$data_height + $tag_height + 2 * $macro_halo + $min_band}]
-set core_height  [snap [expr {max($fit_height, $min_height)}] $row_height]
+set core_height  [expr {floor(max($fit_height, $min_height) / $row_height + 1e-9) * $row_height}]
 
 utl::report "cells            [format %10.0f $cell_area] um2 synthesized"
 utl::report "scan             [format %10.0f $scan_extra] um2 for $flops flops"

@@ -7,18 +7,29 @@ set design             l2c_bank
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The growth is the placed cell area after the tree and repair over the
-# synthesized area with scan flops, measured on the partition
-set target_utilization 0.54
-set utilization_window {0.44 0.56}
-set placement_growth   1.25
-set column_width       240.0
+# The growth is the placed cell area after routing over the synthesized
+# area with scan flops: 427,514 over 334,806 um2 on route-07d. The core
+# height is rounded down to whole rows, so the partition lands at the target
+# or just above it.
+set target_utilization 0.56
+set utilization_window {0.50 0.60}
+set placement_growth   1.277
+# One site under 240 um: at 240 the die of 273 rows came to 1,942,003 um2,
+# 3 um2 over the specification's die-area goal of 1,942,000
+set column_width       239.5
 set core_margin        {7.68 7.56}
 set macro_halo         10.0
 set min_channel        40.0
 set min_band           60.0
 set pin_layers         {Metal3}
 set pin_region_top     560.0
+
+# The check of the placed partition scales its cells by the growth from
+# detailed placement to routing (route-07d: 0.452 placed, 0.523 routed) and
+# holds the result to the window; the die stays within the specification's
+# outline.
+set routing_growth     1.157
+set die_area_max       1942000
 
 # Die edge of the signal pins, first matching pattern wins
 set pin_sides {
@@ -56,6 +67,15 @@ set scan_band          40.0
 set port_register_margin 12.0
 set port_register_depth  150.0
 set port_register_gap    12.0
+# The port registers are clocked from a branch of their own off the pin's
+# root buffer, ahead of the tree's leaves (cts.tcl), and reach their
+# registers at most this much ahead of the latest other clock pin at the slow
+# corner on placement estimates. The estimates read the clock paths about
+# 1.3 times the extracted ones (route-07d: 1.22 to 1.45 ns in the slow view),
+# so 0.8 ns here stands for about 0.6 ns against the skew limit of 0.7 ns.
+set port_register_branch 1
+set port_register_skew   0.8
+set branch_balance_step  0.10
 set setup_repair       1
 
 
