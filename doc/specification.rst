@@ -405,11 +405,46 @@ level must also stay under the specification's 10% of that level's cell area.
 
 The self-checking testbench ``issoire_l2c_tb`` is written from this
 specification and the interface description by an engineer other than the RTL's
-author. Its sustained workload keeps all four banks busy and prints
-``FIGURE bank_mbyte_per_s``, and its hit run prints
-``FIGURE hit_latency_cycles`` at the worse bank phase. The restart latency is
-measured at the tag macros' enable and clock pins by the project's own
-script. The runs that cover each review case are named in the design review.
+author. Its hit run prints ``FIGURE hit_latency_cycles`` at the worse bank
+phase. The restart latency is measured at the tag macros' enable and clock pins
+by the project's own script. The runs that cover each review case are named in
+the design review.
+
+The sustained workload offers every port at once (L1P and L1D line reads, L1D
+line writes and read misses with dirty victims and their refills, DMA reads and
+writes of two SRAM ways), spread over the four banks in turn. It prints
+``FIGURE bank_mbyte_per_s``, the rate of the data macros' row accesses. A bank
+cycle counts one row access when ``A_MEN`` of the bank's data macros is high at
+the rising edge of ``A_CLK``, because the line buffer, the landing buffer and
+the queue hold rows on one side of the partition boundary for many cycles and
+an error row crosses it with no access. Probes bound into the macro model and
+into ``l2c_bank`` count these edges and the partition's request and response
+rows. They see the same names on the RTL and on the gate-level netlists, whose
+partitions keep their ports. The window is set as follows.
+
+====================  =========================================================
+Item                  Rule
+====================  =========================================================
+queue holds work      a request is held from the bank edge that takes it at the
+                      ``req_`` ports until the edge that takes its last
+                      ``RSP_DATA`` row at the ``rsp_`` ports
+start                 the first bank_clk_div rising edge at which every bank
+                      clock rises and every bank holds work
+length                4,096 bank cycles (8,192 core cycles), stopped bank
+                      cycles included
+load                  full load is offered until the window closes
+figure                1,400 x row accesses of the four banks / 4,096, in
+                      integer arithmetic
+====================  =========================================================
+
+One access in every bank cycle of every bank gives exactly 5,600 and a single
+missing access gives 5,599. The run also prints ``FIGURE port_mbyte_per_s``,
+each data byte at the block's ports that a bank read or wrote counted once,
+which has no goal. After the window the traffic of each bank is held back in
+turn until its clock stops and then resumed, and the DMA domain is stopped and
+reset in mid-burst. A scoreboard counts every L1P and L1D line read, L1D write,
+memory-side read and write and configuration access over the whole run, and
+fails when one is answered twice or not at all.
 
 8.2 Protocol models
 -------------------

@@ -290,6 +290,50 @@ module issoire_l2c_tb;
   longint count_by_source [7] = '{default: 0};
 
   // ==========================================================================
+  // Bank rate window
+  // ==========================================================================
+  localparam int WINDOW_BANK_CYCLES = 4096;
+  localparam int WINDOW_IDLE        = 0;
+  localparam int WINDOW_ARMED       = 1;
+  localparam int WINDOW_OPEN        = 2;
+  localparam int WINDOW_CLOSED      = 3;
+
+  int     window_state         = WINDOW_IDLE;
+  longint window_first_edge    = 0;
+  longint window_rows_start  [4];
+  longint window_rows_end    [4];
+  longint window_clocks_start[4];
+  longint window_clocks_end  [4];
+  longint window_halves_start[4][2];
+  longint window_halves      [4][2];
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+  bit     workload_on       = 1'b0;
+  bit     bank_paused [4]   = '{default: 1'b0};
+  int     workload_code     = 0;
+  int     workload_far      = 0;
+  int     workload_dma_line [4] = '{default: 0};
+
+  // ==========================================================================
+  // Core-side transaction scoreboard
+  // ==========================================================================
+  bit     scoreboard_on      = 1'b0;
+  bit     l1_asked [2][16]   = '{default: '{default: 1'b0}};
+  longint l1_requests [2]    = '{0, 0};
+  longint l1_answers  [2]    = '{0, 0};
+  longint l1d_posted         = 0;
+  longint mem_requests       = 0;
+  longint mem_refills        = 0;
+  longint mem_refill_beats   = 0;
+  longint mem_victims        = 0;
+  longint cfg_write_requests = 0;
+  longint cfg_write_answers  = 0;
+  longint cfg_read_requests  = 0;
+  longint cfg_read_answers   = 0;
+
+  // ==========================================================================
   // L1 read requests and responses (both L1 ports)
   // ==========================================================================
   typedef struct {
@@ -1978,7 +2022,6 @@ module issoire_l2c_tb;
       set_way_mode(4'b1100);
       fill_window_lines(2, 128, 16);
       fill_window_lines(2, 0, 16);
-      traffic_dma_quarter = 2;
       traffic_window_lines = 16;
       for (int round = 0; round < 2; round++) begin
         traffic_on = 1'b1;
@@ -2836,16 +2879,183 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Run workload, sustained full-row traffic on all four banks
     // ------------------------------------------------------------------------
-    static task automatic run_workload();
-      longint t_start;
-      longint t_end;
-      longint mbyte_per_s;
+    static function automatic int bank_of(logic [31:0] addr);
+      return int'(addr[8:7]);
+    endfunction
+
+    // Code line hits, one bank after the other
+    static task automatic workload_l1p();
+      while (workload_on) begin
+        if (l1p_queue.size() < 4) begin
+          logic [31:0] a;
+          a = code_line(workload_code);
+          workload_code = (workload_code + 1) % 64;
+          if (!bank_paused[bank_of(a)]) begin
+            l1p_queue.push_back(a);
+          end
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Far lines are written in even tag rounds and read in odd ones, so a read
+    // miss often finds the line written a round before as its dirty victim.
+    // Data line hits are read between them.
+    static task automatic workload_l1d();
+      bit hit_turn;
+      hit_turn = 1'b0;
+      while (workload_on) begin
+        if (l1d_queue.size() < 4) begin
+          logic [31:0] a;
+          int          slot;
+          int          round;
+          if (hit_turn) begin
+            a = data_line(workload_far % 64);
+          end else begin
+            slot  = workload_far % 256;
+            round = (workload_far / 256) % 8;
+            a = FAR_BASE + 32'(round * SET_STRIDE) + 32'(128 * slot);
+          end
+          if (!bank_paused[bank_of(a)]) begin
+            while (l1d_held.size() >= l1d_capacity) begin
+              l1d_evict(l1d_held[0]);
+            end
+            if (hit_turn || round % 2 == 1) begin
+              void'(l1d_read(a));
+            end else begin
+              l1d_write_line(a);
+            end
+          end
+          if (!hit_turn) begin
+            workload_far++;
+          end
+          hit_turn = !hit_turn;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Each SRAM line of the quarter is written and then read, one bank after
+    // the other
+    static task automatic workload_dma(int q);
+      while (workload_on) begin
+        if (dma_rst_n && !dma_master_reset && dma_ar_queue.size() + dma_aw_queue.size() < dma_queue_limit) begin
+          logic [31:0] a;
+          int          step;
+          step = workload_dma_line[q];
+          a = window_line(q, 128 + (step / 2) % 16);
+          if (!bank_paused[bank_of(a)]) begin
+            if (step % 2 == 0) begin
+              dma_write(a, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+            end else begin
+              dma_read(a, 16, 2'b01, 3'd3);
+            end
+          end
+          workload_dma_line[q] = step + 1;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic window_report();
+      longint total;
+      longint rows;
+      longint running;
+      longint figure;
+      longint port_figure;
+      longint period_ps;
+      total = 0;
+      $display("bank rate window: %0d bank cycles from core edge %0d", WINDOW_BANK_CYCLES, window_first_edge);
+      $display("  bank  rows  running  stopped  low half  high half");
+      for (int b = 0; b < 4; b++) begin
+        rows    = window_rows_end[b] - window_rows_start[b];
+        running = window_clocks_end[b] - window_clocks_start[b];
+        total  += rows;
+        $display("  %4d  %4d  %7d  %7d  %8d  %9d", b, rows, running, WINDOW_BANK_CYCLES - running,
+                 window_halves[b][0], window_halves[b][1]);
+        if (window_halves[b][0] != rows || window_halves[b][1] != rows) begin
+          fail($sformatf("bank %0d enabled its data macro halves %0d and %0d times for %0d rows", b,
+                         window_halves[b][0], window_halves[b][1], rows));
+        end
+      end
+
+      // 16 bytes a bank cycle at 87.5 MHz is 1,400 MB/s
+      figure = 1400 * total / WINDOW_BANK_CYCLES;
+      $display("  %0d row accesses in %0d bank cycles of 4 banks", total, WINDOW_BANK_CYCLES);
+      $display("FIGURE bank_mbyte_per_s %0d", figure);
+
+      period_ps   = longint'(core_period * 1000.0 + 0.5);
+      port_figure = count_bytes * 1_000_000 / (2 * WINDOW_BANK_CYCLES * period_ps);
+      $display("port bytes in the window: %0d (L1P %0d, L1D read %0d, L1D write %0d, DMA read %0d, DMA write %0d, refill %0d, victim %0d)",
+               count_bytes, count_by_source[0], count_by_source[1], count_by_source[2], count_by_source[3],
+               count_by_source[4], count_by_source[5], count_by_source[6]);
+      $display("FIGURE port_mbyte_per_s %0d", port_figure);
+    endtask
+
+    // Traffic for one bank is held back until its clock stops, then resumed
+    static task automatic pause_bank(int b);
       logic [31:0] status;
-      watchdog_ns = 900_000;
+      longint      last_edge;
+      int          n;
+      bank_paused[b] = 1'b1;
+      n = 0;
+      while (l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8 && n < 6000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 6000) begin
+        fail($sformatf("bank %0d clock still running %0d core cycles after its traffic was paused", b, n));
+      end
+      cfg_read(REG_STATUS, status, RESP_OKAY);
+      if (status[9 + b]) begin
+        fail($sformatf("bank %0d clock stopped at its pins but STATUS %h shows it running", b, status));
+      end
+      bank_paused[b] = 1'b0;
+      last_edge = l2c_bank_probe::clock_edge[b];
+      n = 0;
+      while (l2c_bank_probe::clock_edge[b] == last_edge && n < 2000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 2000) begin
+        fail($sformatf("bank %0d clock did not restart when its traffic resumed", b));
+      end
+      $display("bank %0d paused: clock stopped, restarted %0d core cycles after resuming", b, n);
+    endtask
+
+    static task automatic scoreboard_check();
+      $display("core-side transactions: L1P %0d asked, %0d answered; L1D reads %0d asked, %0d answered; L1D writes %0d",
+               l1_requests[L1P], l1_answers[L1P], l1_requests[L1D], l1_answers[L1D], l1d_posted);
+      $display("  memory reads %0d asked, %0d refills taken (%0d beats); memory writes %0d",
+               mem_requests, mem_refills, mem_refill_beats, mem_victims);
+      $display("  configuration writes %0d asked, %0d answered; reads %0d asked, %0d answered",
+               cfg_write_requests, cfg_write_answers, cfg_read_requests, cfg_read_answers);
+      for (int p = 0; p < 2; p++) begin
+        if (l1_requests[p] != l1_answers[p]) begin
+          fail($sformatf("L1%s: %0d line reads accepted, %0d answered", p == L1P ? "P" : "D", l1_requests[p],
+                         l1_answers[p]));
+        end
+      end
+      if (mem_requests != mem_refills || mem_refill_beats != 16 * mem_refills) begin
+        fail($sformatf("memory side: %0d reads sent, %0d refills taken in %0d beats", mem_requests, mem_refills,
+                       mem_refill_beats));
+      end
+      if (cfg_write_requests != cfg_write_answers || cfg_read_requests != cfg_read_answers) begin
+        fail($sformatf("configuration: %0d/%0d writes and %0d/%0d reads answered", cfg_write_answers,
+                       cfg_write_requests, cfg_read_answers, cfg_read_requests));
+      end
+    endtask
+
+    static task automatic run_workload();
+      int waited;
+      watchdog_ns   = 900_000;
+      scoreboard_on = 1'b1;
+      if (l2c_bank_probe::probes_seen != 4) begin
+        fail($sformatf("queue probes found in %0d banks, 4 expected", l2c_bank_probe::probes_seen));
+      end
       set_way_mode(4'b1100);
       fill_window_lines(2, 128, 16);
       fill_window_lines(3, 128, 16);
-      fill_window_lines(2, 0, 8);
       read_lines_l1p(CODE_BASE, 64);
       for (int i = 0; i < 64; i++) begin
         void'(l1d_read(data_line(i)));
@@ -2853,49 +3063,40 @@ module issoire_l2c_tb;
       end
       wait_idle("workload warm-up");
 
-      // Measurement window
-      traffic_on = 1'b1;
-      traffic_code_lines = 64;
-      traffic_data_lines = 160;
-      traffic_window_lines = 16;
-      traffic_dma_quarter = 2;
-      traffic_far_pct = 4;
-      dma_queue_limit = 8;
-      snoop_delay_max = 1;
+      // Full load until the window closes
+      dma_queue_limit     = 8;
+      snoop_delay_max     = 1;
+      workload_on         = 1'b1;
       fork
-        l1_traffic();
-        dma_traffic(2, 100000);
-        dma_traffic(3, 100000);
+        workload_l1p();
+        workload_l1d();
+        workload_dma(2);
+        workload_dma(3);
       join_none
-      cycles(200);
-      count_bytes = 0;
-      counting = 1'b1;
-      t_start = now_ps();
-      cycles(4000);
-      counting = 1'b0;
-      t_end = now_ps();
-      mbyte_per_s = count_bytes * 1000000 / (t_end - t_start);
-      $display("counted %0d bytes in %0d ns: L1P %0d, L1D read %0d, L1D write %0d, DMA read %0d, DMA write %0d, refill %0d, victim %0d",
-               count_bytes, (t_end - t_start) / 1000, count_by_source[0], count_by_source[1], count_by_source[2],
-               count_by_source[3], count_by_source[4], count_by_source[5], count_by_source[6]);
-      $display("FIGURE bank_mbyte_per_s %0d", mbyte_per_s);
-
-      // Banks stop when idle and restart under traffic
-      traffic_on = 1'b0;
-      wait_idle("workload window");
-      cycles(80);
-      cfg_read(REG_STATUS, status, RESP_OKAY);
-      if (status[12:9] != 4'b0000) begin
-        fail($sformatf("bank clocks %b still running after the traffic stopped", status[12:9]));
+      window_state = WINDOW_ARMED;
+      waited = 0;
+      while (window_state == WINDOW_ARMED && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
       end
-      traffic_on = 1'b1;
-      fork
-        l1_traffic();
-        dma_traffic(2, 100000);
-      join_none
-      cycles(800);
+      if (window_state == WINDOW_ARMED) begin
+        window_state = WINDOW_IDLE;
+        fail("no bank_clk_div edge in 8000 core cycles found work in every bank queue");
+      end else begin
+        $display("window opened %0d core cycles after full load started", waited);
+        while (window_state != WINDOW_CLOSED) begin
+          @(posedge core_clk);
+        end
+        window_report();
+      end
 
-      // DMA domain reset and stopped mid-burst while L1 traffic runs
+      // Each bank in turn stops and restarts under the others' load
+      for (int b = 0; b < 4; b++) begin
+        pause_bank(b);
+      end
+      cycles(200);
+
+      // DMA domain reset and stopped mid-burst while the core traffic runs
       while (dma_reads.size() == 0 || !dma_wvalid) begin
         @(posedge core_clk);
       end
@@ -2916,14 +3117,12 @@ module issoire_l2c_tb;
       #2;
       dma_rst_n = 1'b1;
       dma_master_reset = 1'b0;
-      fork
-        dma_traffic(3, 100000);
-      join_none
       cycles(1000);
-      traffic_on = 1'b0;
+      workload_on = 1'b0;
       wait_idle("workload end");
       final_flush_check("workload");
       check_err_log_clear();
+      scoreboard_check();
     endtask
 
   endclass
@@ -2963,6 +3162,142 @@ module issoire_l2c_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank rate window
+  // --------------------------------------------------------------------------
+  // The probes read the edge count when a bank clock rises, which is after the
+  // divider flop has moved on the same core edge, so they see this increment.
+  always @(posedge core_clk) begin : core_edge_count
+    l2c_bank_probe::core_edges++;
+  end
+
+  // Judged half a core cycle after each edge, once every probe has run. A core
+  // edge is a bank_clk_div rising edge when some bank clock rose at it. The
+  // first such edge with all four bank clocks rising and every queue holding
+  // work opens the window, whose own row accesses are then taken back out of
+  // the running counts.
+  always @(negedge core_clk) begin : bank_window
+    longint edge_now;
+    bit     every_bank;
+    edge_now = l2c_bank_probe::core_edges;
+    if (window_state == WINDOW_ARMED) begin
+      every_bank = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        every_bank &= l2c_bank_probe::clock_edge[b] == edge_now && l2c_bank_probe::holds_work[b];
+      end
+      if (every_bank) begin
+        window_first_edge = edge_now;
+        for (int b = 0; b < 4; b++) begin
+          window_rows_start[b]   = l2c_bank_probe::rows[b] - (l2c_bank_probe::row_edge[b] == edge_now ? 1 : 0);
+          window_clocks_start[b] = l2c_bank_probe::clock_edges[b] - 1;
+          for (int h = 0; h < 2; h++) begin
+            window_halves_start[b][h] = l2c_bank_probe::half_access[b][h] -
+                                        (l2c_bank_probe::half_edge[b][h] == edge_now ? 1 : 0);
+          end
+        end
+        count_bytes     = 0;
+        count_by_source = '{default: 0};
+        counting        = 1'b1;
+        window_state    = WINDOW_OPEN;
+      end
+    end else if (window_state == WINDOW_OPEN) begin
+      for (int b = 0; b < 4; b++) begin
+        if (l2c_bank_probe::clock_edge[b] == edge_now && (edge_now - window_first_edge) % 2 != 0) begin
+          bench::fail($sformatf("bank %0d clock rose on core edge %0d, off the bank_clk_div phase of edge %0d", b,
+                                edge_now, window_first_edge));
+        end
+      end
+      if (edge_now == window_first_edge + 2 * WINDOW_BANK_CYCLES - 1) begin
+        for (int b = 0; b < 4; b++) begin
+          window_rows_end[b]   = l2c_bank_probe::rows[b];
+          window_clocks_end[b] = l2c_bank_probe::clock_edges[b];
+          for (int h = 0; h < 2; h++) begin
+            window_halves[b][h] = l2c_bank_probe::half_access[b][h] - window_halves_start[b][h];
+          end
+        end
+        counting     = 1'b0;
+        window_state = WINDOW_CLOSED;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core-side transaction scoreboard
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : core_scoreboard
+    if (scoreboard_on && core_rst_n) begin
+      if (l1p_req_valid && l1p_req_ready) begin
+        if (l1_asked[L1P][l1p_req_id]) begin
+          bench::fail($sformatf("L1P id %0d asked again before its answer", l1p_req_id));
+        end
+        l1_asked[L1P][l1p_req_id] = 1'b1;
+        l1_requests[L1P]++;
+      end
+      if (l1p_rsp_valid && l1p_rsp_ready && l1p_rsp_last) begin
+        if (!l1_asked[L1P][l1p_rsp_id]) begin
+          bench::fail($sformatf("L1P id %0d answered with no request outstanding", l1p_rsp_id));
+        end
+        l1_asked[L1P][l1p_rsp_id] = 1'b0;
+        l1_answers[L1P]++;
+      end
+      if (l1d_req_valid && l1d_req_ready && l1d_req_write) begin
+        l1d_posted++;
+      end
+      if (l1d_req_valid && l1d_req_ready && !l1d_req_write) begin
+        if (l1_asked[L1D][l1d_req_id]) begin
+          bench::fail($sformatf("L1D id %0d asked again before its answer", l1d_req_id));
+        end
+        l1_asked[L1D][l1d_req_id] = 1'b1;
+        l1_requests[L1D]++;
+      end
+      if (l1d_rsp_valid && l1d_rsp_ready && l1d_rsp_last) begin
+        if (!l1_asked[L1D][l1d_rsp_id]) begin
+          bench::fail($sformatf("L1D id %0d answered with no request outstanding", l1d_rsp_id));
+        end
+        l1_asked[L1D][l1d_rsp_id] = 1'b0;
+        l1_answers[L1D]++;
+      end
+      if (mem_req_valid && mem_req_ready && !mem_req_write) begin
+        mem_requests++;
+      end
+      if (mem_req_valid && mem_req_ready && mem_req_write && mem_req_last) begin
+        mem_victims++;
+      end
+      if (mem_rsp_valid && mem_rsp_ready) begin
+        mem_refill_beats++;
+        if (mem_rsp_last) begin
+          mem_refills++;
+          if (mem_refills > mem_requests) begin
+            bench::fail($sformatf("refill %0d taken for %0d memory reads", mem_refills, mem_requests));
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin : cfg_scoreboard
+    if (scoreboard_on && core_rst_n && cfg_rst_n) begin
+      if (cfg_awvalid && cfg_awready) begin
+        cfg_write_requests++;
+      end
+      if (cfg_bvalid && cfg_bready) begin
+        cfg_write_answers++;
+        if (cfg_write_answers > cfg_write_requests) begin
+          bench::fail("configuration write answered twice");
+        end
+      end
+      if (cfg_arvalid && cfg_arready) begin
+        cfg_read_requests++;
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        cfg_read_answers++;
+        if (cfg_read_answers > cfg_read_requests) begin
+          bench::fail("configuration read answered twice");
+        end
+      end
+    end
   end
 
   initial begin : watchdog
