@@ -39,8 +39,12 @@ module l2c_bank
 );
 
   // Landing buffer and queue share one pool of slots, told apart only by
-  // the request credit count
-  localparam int unsigned SLOTS = BANK_QUEUE_DEPTH + REQ_CREDITS;
+  // the request credit count. A request keeps its slot until the D stage
+  // commits it, so one more slot covers the lookup in flight. Without it a
+  // credit waits one cycle too long and the bank takes five requests in six
+  // cycles.
+  localparam int unsigned LOOKUP_SLOTS = 1;
+  localparam int unsigned SLOTS        = BANK_QUEUE_DEPTH + REQ_CREDITS + LOOKUP_SLOTS;
 
   localparam int unsigned FETCH_BITS = (BANK_QUEUE_DEPTH > 4) ? 3 : ((BANK_QUEUE_DEPTH > 2) ? 2 : 1);
 
@@ -271,9 +275,10 @@ module l2c_bank
   assign park_count = count_ones(slot_park_q);
 
   // A credit goes back once the request leaves the landing buffer, that is
-  // once the slots still hold room for the queue and every credit out
+  // once the slots still hold room for the queue, the lookup in flight and
+  // every credit out
   assign owed        = 3'(held_q) + 3'(in_valid_q);
-  assign credit_give = ~init_busy & (owed != 3'd0) & (5'(occupancy) + 5'd1 <= 5'(BANK_QUEUE_DEPTH) + 5'(owed));
+  assign credit_give = ~init_busy & (owed != 3'd0) & (5'(occupancy) + 5'd1 <= 5'(BANK_QUEUE_DEPTH + LOOKUP_SLOTS) + 5'(owed));
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
