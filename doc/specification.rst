@@ -84,7 +84,9 @@ after the first synthesis, the setting nearest the planned 15,000 cells
 (18,249, 20,703 and 23,322 cells at depths 2, 4 and 6, in the run record
 bank-synth-depth). The depth sets how many misses can park, not the bank rate,
 because a fixed landing buffer of three entries covers the three-cycle request
-credit loop.
+credit loop. One more slot holds the request whose lookup is in flight, since
+a request leaves its slot only when the D stage commits it (run record
+rtl-01).
 
 2.4 DMA and coherence
 ---------------------
