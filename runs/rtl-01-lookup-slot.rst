@@ -113,12 +113,19 @@ cycles.
 levels with the change (bank: bench 15 of 15, coverage 3 of 3, mutants with
 the four survivors listed in the README; top: bench 12 of 12 on the
 testbench of commit 9e92943, coverage, mutants with its two survivors).
+With the testbench of commit 24f72e9 the top's bench (12 of 12) and coverage
+pass, and the mutant check stops on the testbench itself, whose queue probes
+find no ``l2c_bank`` in the flattened Yosys model.
 ``make reset-sim restart-latency`` passes (restart 3.0 bank cycles from the
 wake). The hit latency stays at 16 core cycles. Gate-level simulation,
 equivalence and the physical levels were not run.
 
-A directed test of the bubble is not yet in the bench. It must fill one bank's
-queue through the crossbar with at least 64 single-row requests to an SRAM way
-(reads, full-row writes, and the two alternating), offered back to back from
-one requester, and check that the data macros of that bank are enabled in
-every bank cycle from the first access to the last.
+A directed test of the bubble is not yet in a bench. In the partition's bench
+it must model the crossbar's credit timing (a returned credit is counted on
+the core edge at which the bank clock falls, and a request is sent only from a
+count that already held a credit at that edge), send 256 row reads, 256
+full-row writes and 256 of the two alternating to SRAM ways of one bank, and
+check that the data macros are enabled in every bank cycle from the first
+access to the last. In the top bench the L1 data port can drive the same
+stream as full-row writes to SRAM window lines of one bank, checked at the
+data macros' ``A_MEN`` pins.
