@@ -39,6 +39,15 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 # ----------------------------------------------------------------------------
+# Port registers clocked apart
+# ----------------------------------------------------------------------------
+# The registers behind the request, fill and control inputs, by name
+[[timing.offset]]
+name = ["in_valid_q*", "in_op_q*", "in_sram_q*", "in_id_q*", "in_addr_q*", "in_wstrb_q*", "in_wdata_q*",
+        "fill_valid_q*", "fill_data_q*", "credit_back_q*", "way_alloc_q*", "way_sram_q*"]
+reason = "port registers, clocked on a branch of their own next to the bank_clk pin ahead of the partition's other flops and SRAM clock pins, so that they meet the top's late crossing registers within 0.3 ns at the slow corner (clock latency budget of the specification)"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

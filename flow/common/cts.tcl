@@ -72,9 +72,13 @@ utl::report "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # partitions' port registers 1.21 to 1.27 ns after the crossbar's registers
 # that feed them, against 0.3 ns (design review I3). A level that asks for it
 # (port_register_branch in its settings) takes the registers whose D pin an
-# input port reaches, or whose Q reaches an output port, through buffers or
-# inverters off the clock net ahead of the tree, and clocks them from a
-# branch of their own on the net of the pin's root buffer once it is built.
+# input port reaches through buffers or inverters off the clock net ahead of
+# the tree, and clocks them from a branch of their own on the net of the
+# pin's root buffer once it is built. The output registers stay on the tree:
+# clocked early, they missed hold against the output budget, which counts
+# from the mean arrival with no negative minimum delay allowed (0.66 ns at
+# the fast corner in this stage's second trial), and the hold cells that
+# this took crowded the pin column until global routing overflowed.
 proc port_registers {block clock_ports} {
   set found [dict create]
   foreach bterm [$block getBTerms] {
@@ -105,32 +109,6 @@ proc port_registers {block clock_ports} {
         }
       }
       set nets $next
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$bterm getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm D] ne "NULL"} {
-        dict set found [$driver getName] $driver
-        break
-      }
-      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
     }
   }
   return [dict values $found]
@@ -281,11 +259,13 @@ if {[llength $branch_regs]} {
     lassign [$clk getAvgXY] - x y
     lappend items [list [$inst getName]/CLK $x $y]
   }
+  # The branch is built up to a single top buffer, so that the buffers
+  # ahead of it drive one load: with six first-level buffers on the root
+  # net, their arrivals after routing spread over 0.22 ns
   set level 0
-  set kept [expr {[llength [$root_net getITerms]] - 1 - [llength $items]}]
-  while {[llength $items] + $kept > $cluster_size} {
+  while {[llength $items] > 1} {
     set cell     [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-    set diameter [expr {$level == 0 ? 200 : 500}]
+    set diameter [expr {$level == 0 ? 200 : 700}]
     set next {}
     set index 0
     foreach group [branch_groups $items $cluster_size $diameter $dbu] {
@@ -438,11 +418,15 @@ if {[llength $branch_regs]} {
     lassign [latest_arrival $branch_pins] branch_earliest branch_latest
     utl::report [format "port register branch: registers at %.3f to %.3f ns, other clock pins up to %.3f ns, %d delay buffers" \
       $branch_earliest $branch_latest $other_latest $chain]
-    if {$branch_earliest >= $other_latest - $port_register_skew || $chain >= 16} {
+    if {($chain > 0 && $branch_earliest >= $other_latest - $port_register_skew) || $chain >= 16} {
       break
     }
+    # The first buffer parts the branch from the root net, whose load it had
+    # slowed the rest of the tree with (0.32 ns on estimates). It is strong,
+    # because a sg13g2_buf_4 here drove the branch's top wires in 0.49 ns
+    # after routing against 0.30 ns on estimates.
     set pins [lmap name $branch_top {get_pins $name}]
-    insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 \
+    insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell [expr {$chain == 0 ? "sg13g2_buf_16" : "sg13g2_buf_4"}] \
       -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 8.0 * ($chain + 1)}]] \
       -buffer_name portclk_delay_$chain -net_name portclk_delay_$chain
     lassign [split [lindex $branch_top 0] /] inst_name pin_name

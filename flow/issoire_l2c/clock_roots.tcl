@@ -301,19 +301,37 @@ report_checks -path_delay max -to [get_pins u_bank0/req_valid] -format full_cloc
 
 # The crossbar's registers that drive the partitions' inputs are clocked late,
 # towards the partitions' port registers: the bank clock pin's arrival plus
-# the partition's own clock tree path (max_clock_tree_path of its slow view),
-# capped by the core_clk insertion limit of the specification's latency
+# the partition's port register branch (min_clock_tree_path of its slow
+# view), capped by the core_clk limits of the specification's latency
 # budget. Each leaf net of the core_clk tree that clocks such registers gets
 # a chain on their branch: delay cells first, a buffer to drive them last.
-# The partition's slow view gives its clock tree path from bank_clk as 1.22
-# to 1.45 ns (min_clock_tree_path, max_clock_tree_path, route-07d; the views
-# before their wires were read back gave 0.73 to 0.84 ns); the
-# specification's latency budget caps core_clk registers at 2.7 ns, so the
-# cap sets the target. A leaf is delayed when its registers miss the target
-# by late_step or more, with the delay cells below, each taken when the
-# registers still miss by its rough delay at the slow corner.
-set partition_port_latency 1.34
-set crossing_latency_limit 2.65
+# The placement estimates read the top's clock paths about 1.18 times their
+# routed values (top-19: crossing registers aimed at 2.65 ns came out at
+# 2.12 to 2.36 ns in flat timing), so the port latency is scaled by that
+# ratio, and the cap of 2.9 ns stands for about 2.46 ns after routing: the
+# core_clk registers start at about 1.99 ns, and the skew limit is 0.5 ns.
+# A leaf is delayed when its registers miss the target by late_step or more,
+# with the delay cells below, each taken when the registers still miss by
+# its rough delay at the slow corner.
+set estimate_ratio         1.18
+set crossing_latency_limit 2.9
+set partition_port_latency ""
+foreach {corner lib} $::env(FLOW_EXTRA_LIBS) {
+  if {$corner ne "slow"} {
+    continue
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {[regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> path]} {
+    set partition_port_latency [expr {$path * $estimate_ratio}]
+    utl::report [format "partition port registers %.3f ns behind the clock pin in %s, %.3f ns on estimates" \
+                   $path [file tail $lib] $partition_port_latency]
+  }
+}
+if {$partition_port_latency eq ""} {
+  utl::error FLW 79 "no min_clock_tree_path in the partition's slow view"
+}
 set late_step              0.1
 set late_delays {
   sg13g2_dlygate4sd3_1 0.75

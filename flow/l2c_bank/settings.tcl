@@ -70,12 +70,16 @@ set port_register_gap    12.0
 # The port registers are clocked from a branch of their own off the pin's
 # root buffer, ahead of the tree's leaves (cts.tcl), and reach their
 # registers at most this much ahead of the latest other clock pin at the slow
-# corner on placement estimates. The estimates read the clock paths about
-# 1.3 times the extracted ones (route-07d: 1.22 to 1.45 ns in the slow view),
-# so 0.8 ns here stands for about 0.6 ns against the skew limit of 0.7 ns.
+# corner on placement estimates. After routing, the other clock pins came
+# out at 0.84 times their estimates (1.31 to 1.62 ns against 1.55 to 1.92 ns)
+# and the branch as estimated, so 0.85 ns here leaves the branch about
+# 0.55 ns ahead of the latest clock pin, inside the skew limit of 0.7 ns.
 set port_register_branch 1
-set port_register_skew   0.8
-set branch_balance_step  0.10
+set port_register_skew   0.85
+# Only a gross imbalance is corrected on estimates: a step of 0.1 ns took
+# the branch from 0.25 to 0.10 ns of spread on estimates, and it came out at
+# 0.22 ns after routing
+set branch_balance_step  0.15
 set setup_repair       1
 
 
