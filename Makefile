@@ -4,7 +4,9 @@
 
 BUILD   ?= build
 SIGNOFF ?= signoff
-JOBS    ?= 8
+
+# Sign-off's parallel checks, set here rather than taken from the environment
+JOBS    := 8
 
 .PHONY: all ci lock model sim-top sim-bank early signoff clean own-check-tests
 
@@ -88,9 +90,12 @@ ci:
 OWN_CHECKS = scan-shift reset-sim restart-latency flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 
-# Every level and check runs even when an earlier one fails, and the target
+# The build runs one stage at a time, whatever -j make was given, so that
+# each stage has its FLOW_THREADS to itself as in the working runs. Every
+# level and check then runs even when an earlier one fails, and the target
 # fails at the end if any did.
-signoff: bank-final top-final
+signoff:
+	$(MAKE) --no-print-directory -j 1 bank-final top-final
 	@failed=0; \
 	for level in l2c_bank issoire_l2c; do \
 	  echo "=== signoff run $$level"; \

@@ -7,6 +7,12 @@ OPENROAD ?= openroad
 YOSYS    ?= yosys
 RTL_DIR  ?= rtl
 
+# Every flow session runs on this many threads, and the count is hashed into
+# each stage, since placement and routing results change with it. It is set
+# here and not taken from the environment, so that a clean clone runs every
+# stage at the count of the working runs.
+FLOW_THREADS := 8
+
 FLOW_DIR    := flow
 FLOW_BUILD  := $(BUILD)/flow
 FLOW_COMMON := $(FLOW_DIR)/common
@@ -25,15 +31,15 @@ include $(FLOW_DIR)/issoire_l2c/sources.mk
 #   $(1) level  $(2) script  $(3) input  $(4) output  $(5) further inputs  $(6) environment
 define flow_stage
 	@mkdir -p $(dir $(4))
-	@sum=$$(cat $(3) $(2) $(FLOW_COMMON)/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(5) | sha256sum | cut -d' ' -f1); \
+	@sum=$$( (echo threads $(FLOW_THREADS); cat $(3) $(2) $(FLOW_COMMON)/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(5)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$(cat $(4).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(notdir $(4)): up to date"; \
 	else \
 	  echo "$(notdir $(4)): running $(notdir $(2))"; \
 	  rm -f $(4) $(4).sha256; \
 	  if env FLOW_COMMON_DIR=$(FLOW_COMMON) FLOW_LEVEL_DIR=$(FLOW_DIR)/$(1) \
-	       FLOW_IN=$(3) FLOW_OUT=$(4) $(6) \
-	       $(OPENROAD) -exit -no_init -threads 8 $(2) > $(basename $(4)).log 2>&1; then \
+	       FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_THREADS=$(FLOW_THREADS) $(6) \
+	       $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) > $(basename $(4)).log 2>&1; then \
 	    echo $$sum > $(4).sha256; \
 	  else \
 	    grep -E "ERROR|Error" $(basename $(4)).log | head -20; \
@@ -50,7 +56,7 @@ endef
 #   $(1) level  $(2) sources  $(3) SDC  $(4) output netlist  $(5) ORFS arguments  $(6) black boxes
 define flow_synth
 	@mkdir -p $(dir $(4))
-	@sum=$$(cat $(2) $(3) $(FLOW_DIR)/$(1)/config.mk | sha256sum | cut -d' ' -f1); \
+	@sum=$$( (echo threads $(FLOW_THREADS); cat $(2) $(3) $(FLOW_DIR)/$(1)/config.mk) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$(cat $(4).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(notdir $(4)): up to date"; \
 	else \
@@ -59,7 +65,7 @@ define flow_synth
 	  if env TMPDIR=/tmp $(MAKE) --no-print-directory -B -f $$FLOW_HOME/Makefile \
 	       DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) WORK_HOME=$(abspath $(dir $(4)))/orfs \
 	       VERILOG_FILES="$(abspath $(2))" SDC_FILE=$(abspath $(3)) \
-	       YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD)) $(5) \
+	       YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD)) FLOW_THREADS=$(FLOW_THREADS) $(5) \
 	       $(abspath $(dir $(4)))/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v > $(basename $(4)).log 2>&1; then \
 	    cp $(abspath $(dir $(4)))/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(4); \
 	    for box in $(6); do \
@@ -118,7 +124,7 @@ $(BANK)/3_2_stitch.odb: $(BANK)/3_1_global_place.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/scan_stitch.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/3_3_detail_place.odb: $(BANK)/3_2_stitch.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/detail_place.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/detail_place.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/mirror.tcl,$(BANK_ENV))
 
 $(BANK)/timing.rpt: $(BANK)/3_3_detail_place.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/timing.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_REPORT=$@)
@@ -171,7 +177,7 @@ $(TOP)/3_2_stitch.odb: $(TOP)/3_1_global_place.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/scan_stitch.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))
 
 $(TOP)/3_3_detail_place.odb: $(TOP)/3_2_stitch.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/detail_place.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/detail_place.tcl,$<,$@,$(TOP_SDC) $(FLOW_COMMON)/mirror.tcl,$(TOP_ENV))
 
 $(TOP)/timing.rpt: $(TOP)/3_3_detail_place.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/timing.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV) FLOW_REPORT=$@)
@@ -184,7 +190,7 @@ place: bank-place top-place
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-test check-floorplan-top place
 
-CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -threads 8 scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # $(1) level  $(2) database  $(3) constraints  $(4) log
 define check_floorplan

@@ -22,7 +22,7 @@ $(BANK)/4_1_cts.odb: $(BANK_PLACED_ODB) flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/cts.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/4_2_repair.odb: $(BANK)/4_1_cts.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/rebuffer_chains.tcl,$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/rebuffer_chains.tcl $(FLOW_COMMON)/mirror.tcl,$(BANK_ENV))
 
 $(BANK)/5_1_global_route.odb: $(BANK)/4_2_repair.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/route.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_ROUTE_STEP=global)
@@ -63,14 +63,14 @@ $(BANK)/l2c_bank_%.lib: $(BANK)/final.odb flow-force
 
 # Parasitics of the routed partition, nominal and for the slow and fast corners
 $(BANK)/l2c_bank.spef: $(BANK)/final.odb flow/common/extract.tcl
-	FLOW_IN=$< FLOW_SPEF=$@ $(OPENROAD) -exit -no_init -threads 8 flow/common/extract.tcl > $(BANK)/l2c_bank_spef.log 2>&1
+	FLOW_IN=$< FLOW_SPEF=$@ $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/extract.tcl > $(BANK)/l2c_bank_spef.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Layout and timing checks of the routed partition
 # ----------------------------------------------------------------------------
 bank-route-check: $(BANK)/final.odb
 	$(SIGNOFF) run signoff/l2c_bank.toml --only placement,macros,grid,routing,antenna,timing \
-	  --out $(BUILD)/signoff/route-l2c_bank -j 8
+	  --out $(BUILD)/signoff/route-l2c_bank -j $(JOBS)
 
 # ----------------------------------------------------------------------------
 # Top level, from the placed top and the routed partition's views
@@ -109,12 +109,12 @@ $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/clock_roots.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
 $(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/rebuffer_chains.tcl,$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/rebuffer_chains.tcl $(FLOW_COMMON)/mirror.tcl,$(TOP_ROUTE_ENV))
 
 # Hold is repaired with the fast corner alone loaded, in both modes (the
 # shift constraints are named in the level's settings)
 $(TOP)/4_3_hold.odb: $(TOP)/4_2_repair.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/hold_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(TOP_SHIFT_SDC),$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/hold_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_COMMON)/mirror.tcl,$(TOP_ROUTE_ENV))
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_3_hold.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/route.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV) FLOW_ROUTE_STEP=global)

@@ -34,11 +34,10 @@ if {$setup_repair == 1} {
   global_connect
   detailed_placement
 }
-optimize_mirroring
 check_placement -verbose
 
 check_macros
 check_supplies
 check_endpoints
 
-save_stage
+save_stage_mirrored

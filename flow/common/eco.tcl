@@ -44,7 +44,7 @@ proc report_slack {} {
 # corner, missed hold by 0.6 ns, so hold is repaired again here.
 set spef [file rootname $::env(FLOW_OUT)]_routed.spef
 exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
 foreach corner $::flow_corners {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
@@ -243,7 +243,7 @@ check_endpoints
 save_stage
 set final_spef [file rootname $::env(FLOW_OUT)]_final.spef
 exec env FLOW_IN=$::env(FLOW_OUT) FLOW_SPEF=$final_spef \
-  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
 foreach corner $::flow_corners {
   read_spef -corner $corner [file rootname $final_spef]_$corner.spef
 }

@@ -51,7 +51,6 @@ if {!$shift_pass} {
 
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -64,12 +63,12 @@ check_supplies
 check_endpoints
 
 if {$shift_pass || ![info exists hold_shift_sdc]} {
-  save_stage
+  save_stage_mirrored
 } else {
   set func_db [file rootname $::env(FLOW_OUT)]_func.odb
   write_db $func_db
   utl::report "shift pass with $hold_shift_sdc"
   exec env FLOW_IN=$func_db FLOW_SDC=$hold_shift_sdc FLOW_HOLD_PASS=shift \
-    openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/hold_repair.tcl >@ stdout 2>@ stderr
+    openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/hold_repair.tcl >@ stdout 2>@ stderr
   file delete $func_db
 }

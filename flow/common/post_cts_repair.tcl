@@ -78,7 +78,6 @@ if {![info exists hold_session] || $hold_session ne "fast"} {
 
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -98,4 +97,4 @@ report_design_area
 check_supplies
 check_endpoints
 
-save_stage
+save_stage_mirrored

@@ -2,7 +2,12 @@
 # setup.tcl : views, corners and checks shared by all stages
 # ============================================================================
 
-set_thread_count 8
+# The make rules set the thread count and hash it into each stage, because
+# placement and routing results change with it.
+if {![info exists ::env(FLOW_THREADS)]} {
+  utl::error FLW 93 "FLOW_THREADS is not set; the flow's make rules set it"
+}
+set_thread_count $::env(FLOW_THREADS)
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -232,6 +237,17 @@ proc open_stage {} {
 
 proc save_stage {} {
   write_db $::env(FLOW_OUT)
+}
+
+# optimize_mirroring gave another result on each run of one stage when it
+# followed repairs in the same session (11,061 to 11,063 cells mirrored in
+# the partition's detailed placement), and the same result on every run on
+# a database read afresh. A stage that mirrors therefore saves its database
+# and mirrors it in a session of its own.
+proc save_stage_mirrored {} {
+  save_stage
+  exec env FLOW_IN=$::env(FLOW_OUT) \
+    openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/mirror.tcl >@ stdout 2>@ stderr
 }
 
 # ----------------------------------------------------------------------------

@@ -73,7 +73,7 @@ read_sdc $view_sdc
 # them that sign-off of the top, reading the views, did not see.
 set spef [file rootname $::env(FLOW_OUT)]_extracted.spef
 exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
 set corner_suffix [dict get {slow _slow typ {} fast _fast} $view]
 read_spef [file rootname $spef]$corner_suffix.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $::env(FLOW_OUT)

@@ -31,4 +31,11 @@ export CORNERS                = slow fast
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
 export ABC_CLOCK_PERIOD_IN_PS = 5714
-export NUM_CORES              = 8
+
+# The thread count comes from the flow's make rule. Yosys sizes its thread
+# pool from the machine's cores unless YOSYS_MAX_THREADS is set.
+ifeq ($(strip $(FLOW_THREADS)),)
+  $(error FLOW_THREADS is not set; the flow's make rules set it)
+endif
+export NUM_CORES              = $(FLOW_THREADS)
+export YOSYS_MAX_THREADS      = $(FLOW_THREADS)

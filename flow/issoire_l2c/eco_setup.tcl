@@ -39,7 +39,7 @@ proc report_setup {} {
 # ----------------------------------------------------------------------------
 set spef [file rootname $::env(FLOW_OUT)]_routed.spef
 exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads 8 $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach corner $::flow_corners {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
