@@ -22,7 +22,7 @@ $(BANK)/4_1_cts.odb: $(BANK_PLACED_ODB) flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/cts.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/4_2_repair.odb: $(BANK)/4_1_cts.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/rebuffer_chains.tcl $(FLOW_COMMON)/mirror.tcl,$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/eco_procs.tcl $(FLOW_COMMON)/mirror.tcl,$(BANK_ENV))
 
 $(BANK)/5_1_global_route.odb: $(BANK)/4_2_repair.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/route.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV) FLOW_ROUTE_STEP=global)
@@ -32,11 +32,11 @@ $(BANK)/5_2_detail_route.odb: $(BANK)/5_1_global_route.odb flow-force
 
 # Hold is repaired again on the extracted wires of the routed partition
 $(BANK)/5_3_eco.odb: $(BANK)/5_2_detail_route.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(BANK_ENV))
 
 # A second pass repairs what the first pass's new buffers and routes left
 $(BANK)/5_4_eco.odb: $(BANK)/5_3_eco.odb flow-force
-	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl,$(BANK_ENV))
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(BANK_ENV))
 
 # The finish stage also writes final.def and final.gds beside its database.
 $(BANK)/6_final.odb: $(BANK)/5_4_eco.odb flow-force
@@ -109,7 +109,7 @@ $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/clock_roots.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
 
 $(TOP)/4_2_repair.odb: $(TOP)/4_1_roots.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/rebuffer_chains.tcl $(FLOW_COMMON)/mirror.tcl,$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/post_cts_repair.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/eco_procs.tcl $(FLOW_COMMON)/mirror.tcl,$(TOP_ROUTE_ENV))
 
 # Hold is repaired with the fast corner alone loaded, in both modes (the
 # shift constraints are named in the level's settings)
@@ -127,18 +127,18 @@ $(TOP)/5_2_detail_route.odb: $(TOP)/5_1_global_route.odb flow-force
 # latencies), then an incremental route and antenna rounds. A trial stage:
 # top-final does not take it yet (run record top-12, ECO trial)
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/eco.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/eco.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # Chained rebuffer cells out and hold cells in on the routed wires, with the
 # fast corner alone loaded, then an incremental route
 $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trim.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/rebuffer_chains.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=fast)
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trim.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=fast)
 
 # Single-pin buffers on the failing paths out and setup repaired by sizing
 # on the routed wires, with the slow corner alone loaded, then an
 # incremental route of the changed nets
 $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # The partition's GDS is merged into the top's
 $(TOP)/6_final.odb: $(TOP)/5_4_setup.odb $(BANK)/final.gds flow-force

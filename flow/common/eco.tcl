@@ -10,28 +10,8 @@ if {[info exists ::env(FLOW_CORNERS)]} {
   set ::flow_corners $::env(FLOW_CORNERS)
 }
 source $::env(FLOW_COMMON_DIR)/setup.tcl
-set ::clock_tree_built 1
-open_stage
-
-set block [ord::get_db_block]
-set report_dir [file dirname $::env(FLOW_OUT)]
-set stage      [file rootname [file tail $::env(FLOW_OUT)]]
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
-
-proc report_slack {} {
-  foreach corner $::flow_corners {
-    foreach side {max min} {
-      set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1]
-      utl::report [format "%-4s %-3s worst slack %7.3f ns" $corner $side [get_property [lindex $path 0] slack]]
-    }
-  }
-  report_tns -digits 3
-}
+source $::env(FLOW_COMMON_DIR)/eco_procs.tcl
+open_routed_stage
 
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
@@ -42,13 +22,8 @@ proc report_slack {} {
 # corners read the extraction with 12% more and less capacitance. With the shorter
 # data paths the SRAMs' data inputs, whose hold time is 1.0 ns at the slow
 # corner, missed hold by 0.6 ns, so hold is repaired again here.
-set spef [file rootname $::env(FLOW_OUT)]_routed.spef
-exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::flow_corners {
-  read_spef -corner $corner [file rootname $spef]_$corner.spef
-}
-report_slack
+read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef
+report_corner_slack {max min}
 
 # An instance name that ends in a bus index, such as the input diodes'
 # antenna_req_wdata[100], reads as a net in SPEF coupling entries, and the
@@ -59,10 +34,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set places [cell_places]
 
 # ----------------------------------------------------------------------------
 # Repair and incremental route
@@ -189,62 +161,24 @@ detailed_placement
 global_connect
 
 # Every net of a new or moved cell loses its wires and is routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [changed_cell_nets $places [dict create]]
+destroy_wires $touched
 utl::report "[dict size $touched] nets routed again"
+
 # The new routes may crowd the old ones where the cells moved, which the
-# detailed router resolves
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
-
-# No diode is added between this incremental route and the detailed route:
-# there they left the guides congested (DRT-0352). Diodes added and routed in
-# a later session left 320 port nets without connected parasitics.
-detailed_route \
-  -output_drc $report_dir/${stage}_drc.rpt \
-  -droute_end_iter 40 \
-  -verbose 1
-
-# Nets that the new routes leave over the antenna ratio get diodes on their
-# detailed routes, and the router then mends only the nets that changed, for
-# as many rounds as the level's settings give (antenna_eco_rounds; route-07
-# left 11 nets over the ratio without them, route-07b none after two).
-antenna_rounds [expr {[info exists antenna_eco_rounds] ? $antenna_eco_rounds : 0}] \
-  [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}] \
-  $report_dir/${stage}_drc.rpt 40
-
-check_antennas -report_file $report_dir/${stage}_antennas.rpt
-set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
-utl::report "$markers routing markers"
-if {$markers > 0} {
-  utl::warn FLW 44 "$markers routing markers remain, see ${stage}_drc.rpt"
-}
-check_supplies
-check_endpoints
+# detailed router resolves. No diode is added between this incremental route
+# and the detailed route: there they left the guides congested (DRT-0352).
+# Diodes added and routed in a later session left 320 port nets without
+# connected parasitics. Nets that the new routes leave over the antenna
+# ratio get diodes on their detailed routes, and the router then mends only
+# the nets that changed, for as many rounds as the level's settings give
+# (antenna_eco_rounds; route-07 left 11 nets over the ratio without them,
+# route-07b none after two).
+route_changed_nets 40 [expr {[info exists antenna_eco_rounds] ? $antenna_eco_rounds : 0}] \
+  [expr {[info exists antenna_ratio_margin] ? $antenna_ratio_margin : 10}]
 
 # The slack is read from an extraction in a session of its own (an
 # extraction in this session does not reach the report: see route.tcl).
 save_stage
-set final_spef [file rootname $::env(FLOW_OUT)]_final.spef
-exec env FLOW_IN=$::env(FLOW_OUT) FLOW_SPEF=$final_spef \
-  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::flow_corners {
-  read_spef -corner $corner [file rootname $final_spef]_$corner.spef
-}
-report_slack
+read_extracted_wires $::env(FLOW_OUT) [file rootname $::env(FLOW_OUT)]_final.spef
+report_corner_slack {max min}

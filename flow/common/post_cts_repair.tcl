@@ -40,7 +40,7 @@ estimate_parasitics -placement
 
 # Chained rebuffer cells are taken out before the repair and again after it,
 # where the level's settings ask for it
-source $::env(FLOW_COMMON_DIR)/rebuffer_chains.tcl
+source $::env(FLOW_COMMON_DIR)/eco_procs.tcl
 set remove_chains [expr {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains}]
 if {$remove_chains} {
   remove_chained_rebuffers

@@ -14,42 +14,16 @@
 # so only the changed cells and nets move.
 set ::flow_corners $::env(FLOW_CORNERS)
 source $::env(FLOW_COMMON_DIR)/setup.tcl
-set ::clock_tree_built 1
-open_stage
-
-set block [ord::get_db_block]
-set report_dir [file dirname $::env(FLOW_OUT)]
-set stage      [file rootname [file tail $::env(FLOW_OUT)]]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
-
-proc report_setup {} {
-  foreach corner $::flow_corners {
-    set path [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1]
-    utl::report [format "%-4s max worst slack %7.3f ns" $corner [get_property [lindex $path 0] slack]]
-  }
-  report_tns -digits 3
-}
+source $::env(FLOW_COMMON_DIR)/eco_procs.tcl
+open_routed_stage
 
 # ----------------------------------------------------------------------------
 # Routed wires
 # ----------------------------------------------------------------------------
-set spef [file rootname $::env(FLOW_OUT)]_routed.spef
-exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
-foreach corner $::flow_corners {
-  read_spef -corner $corner [file rootname $spef]_$corner.spef
-}
-report_setup
+read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef 1
+report_corner_slack max
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set places [cell_places]
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
@@ -101,14 +75,9 @@ foreach name $removed {
   }
 }
 utl::report "[llength $removed] single-pin buffers on failing paths: $removed"
-# remove_buffers with no argument strips every buffer, the tree's too
-set buffers_before [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
-if {[llength $removed] > 0} {
-  remove_buffers {*}$removed
-}
-set buffers_after [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
-if {$buffers_before - $buffers_after != [llength $removed]} {
-  utl::error FLW 52 "[expr {$buffers_before - $buffers_after}] buffers removed, [llength $removed] were meant"
+set count [remove_named_buffers $removed]
+if {$count != [llength $removed]} {
+  utl::error FLW 52 "$count buffers removed, [llength $removed] were meant"
 }
 foreach name [lsort -unique $merged] {
   set net [$block findNet $name]
@@ -116,22 +85,22 @@ foreach name [lsort -unique $merged] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-report_setup
+report_corner_slack max
 
 global_route -start_incremental
 if {[catch {repair_timing -setup -setup_margin $margin -sequence "sizeup,swap"} message]} {
   utl::warn FLW 50 "setup repair stopped: $message"
 }
-report_setup
+report_corner_slack max
 
 set resized {}
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $locations $name]} {
+  if {![dict exists $places $name]} {
     utl::error FLW 51 "the sizing repair added $name; this stage only resizes"
   }
-  if {[lindex [dict get $locations $name] 2] ne [[$inst getMaster] getName]} {
+  if {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} {
     lappend resized $inst
   } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
     dict set statuses $name [$inst getPlacementStatus]
@@ -160,46 +129,10 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [changed_cell_nets $places $touched]
+destroy_wires $touched
 utl::report "[dict size $touched] nets routed again"
-dict for {name net} $touched {
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set inst [[lindex $iterms 0] getInst]
-    $inst setLocation {*}[$inst getLocation]
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
+mark_for_routing [dict values $touched]
 
-detailed_route \
-  -output_drc $report_dir/${stage}_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-antenna_rounds 2 10 $report_dir/${stage}_drc.rpt 20
-
-check_antennas -report_file $report_dir/${stage}_antennas.rpt
-set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
-utl::report "$markers routing markers"
-if {$markers > 0} {
-  utl::warn FLW 44 "$markers routing markers remain, see ${stage}_drc.rpt"
-}
-check_supplies
-check_endpoints
+route_changed_nets 20 2 10
 save_stage

@@ -7,41 +7,16 @@
 # at the fast one too, and hold would be repaired where sign-off sees none.
 set ::flow_corners $::env(FLOW_CORNERS)
 source $::env(FLOW_COMMON_DIR)/setup.tcl
-source $::env(FLOW_COMMON_DIR)/rebuffer_chains.tcl
-set ::clock_tree_built 1
-open_stage
-
-set block [ord::get_db_block]
-set report_dir [file dirname $::env(FLOW_OUT)]
-set stage      [file rootname [file tail $::env(FLOW_OUT)]]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
-
-proc report_hold {} {
-  foreach corner $::flow_corners {
-    set path [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1]
-    utl::report [format "%-4s min worst slack %7.3f ns" $corner [get_property [lindex $path 0] slack]]
-  }
-}
+source $::env(FLOW_COMMON_DIR)/eco_procs.tcl
+open_routed_stage
 
 # ----------------------------------------------------------------------------
 # Routed wires
 # ----------------------------------------------------------------------------
-set spef [file rootname $::env(FLOW_OUT)]_routed.spef
-exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$spef \
-  openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(FLOW_COMMON_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::flow_corners {
-  read_spef -corner $corner [file rootname $spef]_$corner.spef
-}
-report_hold
+read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef
+report_corner_slack min
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set places [cell_places]
 
 # ----------------------------------------------------------------------------
 # Rebuffer chains
@@ -79,13 +54,7 @@ foreach name [lsort -unique $chain_nets] {
 }
 
 global_route -start_incremental
-foreach net $merged {
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set inst [[lindex $iterms 0] getInst]
-    $inst setLocation {*}[$inst getLocation]
-  }
-}
+mark_for_routing $merged
 
 # ----------------------------------------------------------------------------
 # Hold at the fast corner
@@ -97,7 +66,7 @@ foreach net $merged {
 # level's settings, as in the hold stage
 apply_partition_hold_uncertainty
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
-report_hold
+report_corner_slack min
 
 detailed_placement
 global_connect
@@ -109,39 +78,9 @@ set touched [dict create]
 foreach net $merged {
   dict set touched [$net getName] $net
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [changed_cell_nets $places $touched]
+destroy_wires $touched
 utl::report "[llength $removed] cells removed, [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
 
-detailed_route \
-  -output_drc $report_dir/${stage}_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-antenna_rounds 2 10 $report_dir/${stage}_drc.rpt 20
-
-check_antennas -report_file $report_dir/${stage}_antennas.rpt
-set markers [regexp -all -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]
-utl::report "$markers routing markers"
-if {$markers > 0} {
-  utl::warn FLW 44 "$markers routing markers remain, see ${stage}_drc.rpt"
-}
-check_supplies
-check_endpoints
+route_changed_nets 20 2 10
 save_stage
