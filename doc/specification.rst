@@ -397,6 +397,69 @@ area, so with ``A_top`` from synthesis at most ``0.05 x A_top / 16.33`` bits may
 be padded (about 980 bits if ``A_top`` is 320,000 um2). Hold buffers on any
 level must also stay under the specification's 10% of that level's cell area.
 
+7.4 Repair margins
+------------------
+
+Two builds of one level from the same inputs do not give the same layout, so
+the repairs on routed wires keep margins that cover the spread seen between
+builds as well as the difference between the flow's extraction and sign-off's.
+Each level has been built twice by one flow: the partition as the working run
+route-07d and as clean-b on a clean clone, and the top as top-18 and as
+clean-t over those partitions, both without the routed setup ECO stage. Their
+sign-off figures are given below, at the slow corner for slew, capacitance and
+setup and at the fast corner for hold.
+
+===================================  ===========  ==============  ==============  ==========
+Figure                               Limit        First build     Clean rebuild   Spread
+===================================  ===========  ==============  ==============  ==========
+partition capacitance, worst pin     300 fF       287.8 fF        318.9 fF        31.1 fF
+partition slew, worst pin            2.507 ns     2.240 ns        2.213 ns        0.027 ns
+partition setup                      0            +0.023 ns       +0.030 ns       0.007 ns
+partition hold                       0            +0.043 ns       +0.054 ns       0.011 ns
+top setup                            0            -0.130 ns       -0.090 ns       0.040 ns
+top hold, functional mode            0            +0.034 ns       +0.033 ns       0.001 ns
+top hold, shift mode                 0            +0.019 ns       +0.010 ns       0.009 ns
+===================================  ===========  ==============  ==============  ==========
+
+The partition's last repairs run in its routed ECO stages, on the flow's own
+extraction. They repaired capacitance to 270 fF (a margin of 10%), and the
+rebuild read 318.9 fF at sign-off, 1.181 times that. A margin of at least
+1 - 1/1.181, or 15.3%, would have held that pin under 300 fF, and 20% is
+used. Slew was repaired to 2.256 ns with the same 10%, and the worst build
+read 2.240 ns, so even with the spread added (2.267 ns, 90.4% of the limit) the
+slew margin can stay at 10%. Setup at sign-off fell up to 0.027 ns short of
+the stages' 0.05 ns target. With the spread of 0.007 ns the shortfall is
+0.034 ns, which leaves 0.016 ns of the 0.05 ns margin. Hold at sign-off stayed
+above the stages' 0.03 ns target on both builds, and the worse build less the
+spread is still +0.032 ns.
+
+The top's worst slew and capacitance at sign-off are below half their limits
+on both builds (top-19 and clean-t: 0.941 ns and 149.8 fF at most), so its
+repairs keep their settings for both. The hold stage repairs both modes on
+the placement's wires, and routing took up to 0.090 ns of its 0.10 ns margin
+in shift mode (+0.010 ns at sign-off of clean-t). With the spread of 0.009 ns
+that margin has 0.001 ns to spare. It is raised to 0.12 ns, which leaves the
+0.02 ns that the routed trim stage keeps in functional mode. The routed setup ECO
+stage reached +0.065 ns at sign-off on its 0.05 ns target (top-19), and its
+margin covers the 0.040 ns spread that the builds showed before it.
+
+The margins and the settings that hold them are given below.
+
+=========================================  ====================  ===========  ===========
+Repair                                     Setting               Before       Margin
+=========================================  ====================  ===========  ===========
+partition routed ECO stages, capacitance   ``eco_cap_margin``    10%          20%
+partition routed ECO stages, slew          ``eco_slew_margin``   10%          10%
+partition routed ECO stages, setup         ``eco_setup_margin``  0.05 ns      0.05 ns
+partition routed ECO stages, hold          ``eco_hold_margin``   0.03 ns      0.03 ns
+top hold stage, both modes                 ``hold_margin``       0.10 ns      0.12 ns
+top routed trim stage, hold                ``eco_hold_margin``   0.02 ns      0.02 ns
+top routed setup ECO stage, setup          ``eco_setup_margin``  0.05 ns      0.05 ns
+=========================================  ====================  ===========  ===========
+
+No build has yet been made with these margins, so the figures above are the
+grounds for them and not a result.
+
 8 Verification
 ==============
 

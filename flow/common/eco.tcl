@@ -42,11 +42,13 @@ set places [cell_places]
 # The scan enable is released for the electrical repair, as after the tree
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
-# A level may repair to a margin below the slew and capacitance limits
-# (eco_design_margin in its settings, in percent): route-07's ECO stage left
-# a 2.84 ns slew that sign-off's extraction read over the limit of 2.507
-set design_margin [expr {[info exists eco_design_margin] ? $eco_design_margin : 0}]
-repair_design -match_cell_footprint -slew_margin $design_margin -cap_margin $design_margin
+# A level may repair to margins below the slew and capacitance limits
+# (eco_slew_margin and eco_cap_margin in its settings, in percent): route-07's
+# ECO stage left a 2.84 ns slew that sign-off's extraction read over the limit
+# of 2.507
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+set cap_margin  [expr {[info exists eco_cap_margin] ? $eco_cap_margin : 0}]
+repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Nets that repair_design leaves over the fanout limit of 8, such as a tag
@@ -115,8 +117,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {"fast" in $::flow_corners} {
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+  set routed_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0.03}]
+  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 10
 }
 # A level may keep a setup margin here (eco_setup_margin in its settings):
 # sign-off's extraction read the partition's input ports 30 ps worse than

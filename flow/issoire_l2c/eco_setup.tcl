@@ -37,9 +37,7 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Setup by sizing
 # ----------------------------------------------------------------------------
-# The margin covers the change from the resized cells' old routes to their
-# new ones
-set margin 0.05
+set margin $eco_setup_margin
 # Single-pin buffers on the failing paths go before the incremental route
 # starts, since the router stops on the pins of a removed buffer (GRT-0703).
 # On top-18 a rebuffer cell with one load stood on the worst path, and

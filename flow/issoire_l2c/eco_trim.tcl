@@ -65,7 +65,7 @@ mark_for_routing $merged
 # Crossings into the partitions repair against the larger uncertainty of the
 # level's settings, as in the hold stage
 apply_partition_hold_uncertainty
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 report_corner_slack min
 
 detailed_placement

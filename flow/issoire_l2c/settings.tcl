@@ -88,8 +88,9 @@ set remove_rebuffer_chains 1
 set hold_session       fast
 # A margin of 0.05 ns left 7 scan inputs of the partitions 0.055 ns short in
 # functional mode at sign-off (top-11), after routing lengthened their
-# clocks' paths; 0.1 ns covers them
-set hold_margin        0.10
+# clocks' paths. At 0.10 ns, shift-mode hold came to +0.019 ns at sign-off
+# (top-18) and +0.010 ns on a clean rebuild, so the margin is 0.12 ns.
+set hold_margin        0.12
 # and again with the scan shift constraints, in a second pass of that stage
 set hold_shift_sdc     flow/sdc/issoire_l2c_shift.sdc
 # Crossings into the partitions repair hold against a larger uncertainty:
@@ -154,6 +155,11 @@ set route_antenna_rounds   2
 set eco_setup_tns       100
 set eco_setup_passes    2000
 set antenna_eco_rounds  2
+# The hold cells of the routed trim stage, and the setup margin of the
+# routed sizing stage, which covers the change from the resized cells' old
+# routes to their new ones (the trial stage above keeps it too)
+set eco_hold_margin     0.02
+set eco_setup_margin    0.05
 
 # ----------------------------------------------------------------------------
 # Constraints
