@@ -1,0 +1,147 @@
+.. ============================================================================
+.. flow-01-repeatable-stages.rst : stage repeats, thread count, ECO procedures
+.. ============================================================================
+
+==================================================================
+Run flow-01: repeatable stages and shared ECO procedures
+==================================================================
+
+1 Runs
+======
+
+Every run below was made outside make, with the stage's script and the
+environment that its make rule gives, on copies of the working build's
+partition databases (route-07d): the scan-stitched placement
+``3_2_stitch.odb`` and the detailed route ``5_2_detail_route.odb``. The
+working runs use 8 threads, and these used 1, 2 or 4 beside other runs.
+A database is compared by its SHA-256 and, for the placement runs, by a
+sorted list of every instance's master, location and orientation and every
+net's pins, written after each command of the stage.
+
+2 Detailed placement
+====================
+
+Two runs of the partition's detailed placement stage at once, at 2 threads,
+were identical after ``repair_design``, the tie repair, legalization,
+``repair_timing`` and the second legalization, and differed after
+``optimize_mirroring``:
+
+.. code-block:: text
+
+   run a:  [INFO DPL-0020] Mirrored 11062 instances
+           [INFO DPL-0022] HPWL after           1429671.6 u
+   run b:  [INFO DPL-0020] Mirrored 11062 instances
+           [INFO DPL-0022] HPWL after           1429662.6 u
+
+   < fill_data_q\[124\]$_DFF_PN0_ sg13g2_sdfrbpq_1 1760640 132300 R180
+   > fill_data_q\[124\]$_DFF_PN0_ sg13g2_sdfrbpq_1 1760640 132300 MX
+
+A third run at 4 threads mirrored 11,063 instances. The database before
+mirroring, written out and read in a new session, was mirrored the same way
+on every run: three at once at 1 thread and three in a row at 4 threads all
+mirrored 11,060 instances and gave one digest, also after a legalization in
+the same session. The result of ``optimize_mirroring`` therefore depends on
+the state that the repairs leave in the session, and not on the thread
+count. The stages that mirror (detailed placement, the repair after the
+tree and the hold stage) now save their database and mirror it in a session
+of its own (``save_stage_mirrored`` and ``flow/common/mirror.tcl``).
+
+The results after the change are given below.
+
+==========================================  =======  ==============================
+Run                                         Threads  Output database (SHA-256)
+==========================================  =======  ==============================
+detailed placement, first run               4        ``5c0cfb6e91378e0d...``
+detailed placement, second run              4        ``5c0cfb6e91378e0d...``
+detailed placement                          2        ``5c0cfb6e91378e0d...``
+clock tree on that output, first run        4        ``1450e808cbd0982a...``
+clock tree on that output, second run       4        ``1450e808cbd0982a...``
+==========================================  =======  ==============================
+
+Each run of the placement stage mirrored 11,060 instances and took about
+18 s.
+
+3 Thread count
+==============
+
+The table lists where a stage's thread count was set before this change and
+where it is set now. The detailed router, global router, placer and repairs
+of this OpenROAD take no thread option of their own and follow
+``set_thread_count``.
+
+=============================================  ============================  ============================
+Place                                          Before                        Now
+=============================================  ============================  ============================
+``openroad -threads`` of each stage            8 in ``flow/flow.mk``         ``FLOW_THREADS`` (8) in
+                                                                             ``flow/flow.mk``, hashed
+                                                                             into every stage
+``set_thread_count``                           8 in ``setup.tcl``            ``FLOW_THREADS``
+sub-sessions (extraction, shift hold pass)     8 in each script              ``FLOW_THREADS``
+ORFS ``NUM_CORES``                             8 in each ``config.mk``       ``FLOW_THREADS``
+Yosys thread pool                              the machine's cores           ``YOSYS_MAX_THREADS``, set to
+                                                                             ``FLOW_THREADS``
+``make -j`` of ``make signoff``                the caller's (2 on the        1 for the build
+                                               clean clone)
+``signoff run -j``                             8, or the environment's       8 (``JOBS`` in the Makefile)
+                                               ``JOBS`` (6 on the clean
+                                               clone)
+floorplan check, partition SPEF, route check   8                             ``FLOW_THREADS``, ``JOBS``
+=============================================  ============================  ============================
+
+A missing ``FLOW_THREADS`` stops a stage (FLW-0093) and synthesis. The own
+checks under ``scripts/`` keep their own counts, since they only read a
+layout.
+
+4 Shared ECO procedures
+=======================
+
+``eco.tcl``, ``eco_trim.tcl`` and ``eco_setup.tcl`` take their opening,
+extraction, slack reports, buffer removal, changed-net search and
+incremental route from ``flow/common/eco_procs.tcl``, which also holds the
+chained rebuffer removal of the repair after the tree. The partition's ECO
+stages were run at 2 threads from route-07d's detailed route with the
+scripts before and after the change, on the settings before the new repair
+margins.
+
+=====================================  ====================  ====================  ====================
+Figure                                 Scripts before        Scripts after         route-07d (8 threads)
+=====================================  ====================  ====================  ====================
+``5_3_eco``: hold cells shortened      4                     4                     n/a
+``5_3_eco``: nets routed again         508                   508                   508
+``5_3_eco``: markers                   0                     0                     0
+``5_3_eco`` database                   ``e4bf8d82c6e3de27``  ``e4bf8d82c6e3de27``  ``e4bf8d82c6e3de27``
+``5_4_eco``: nets routed again         11                    11                    11
+``5_4_eco``: markers                   0                     0                     0
+``5_4_eco`` database                   ``0744527bedb5c64f``  ``0744527bedb5c64f``  ``0744527bedb5c64f``
+=====================================  ====================  ====================  ====================
+
+Both stages wrote at 2 threads, with either set of scripts, the databases
+that route-07d's run wrote at 8 threads, so they repeat, detailed routing
+included, and do not depend on the thread count.
+
+The slack that a stage reports at its end is read in the session that made
+the edits, and it is not repeatable: on the same ``5_3_eco`` database it
+read -0.045 ns here and +0.012 ns in the working build's log of that stage,
+and a new session on that database (the start of ``5_4_eco``) read -0.045 ns
+in both. Each stage took about 15 and 7 minutes at 2 threads.
+
+The top's routed stages were opened on copies of the working build's
+``5_2_detail_route.odb`` and ``5_3_trim.odb`` (top-18) at 2 threads, with
+the first edit of each stage replaced by a report and a stop. Their figures
+up to that point are those of the working runs' logs, given below.
+
+==========================================  ==========================  ==========================
+Figure                                      Working run (top-18)        Shared procedures
+==========================================  ==========================  ==========================
+``5_3_trim``: fast hold after extraction    -0.064 ns                   -0.064 ns
+``5_4_setup``: slow setup after extraction  -0.130 ns, TNS -1.450 ns    -0.130 ns, TNS -1.450 ns
+``5_4_setup``: single-pin buffers found     11                          11 (the same cells)
+==========================================  ==========================  ==========================
+
+5 Not run
+=========
+
+- No stage was run at 8 threads after the change, and only the stages above
+  were repeated. A clean rebuild may still differ in a stage that was not.
+- No build has been made with the repair margins of the specification
+  (section 7.4).

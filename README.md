@@ -177,11 +177,11 @@ no run hides them.
   (top-19); it adds no buffers, so a miss that needs one stays for the repairs before routing. The
   older setup ECO (`make top-eco`, not part of `top-final`) read -0.743 ns after routing on top-17
   against -0.366 ns before it (run record top-16).
-- The routed ECO scripts repeat each other: `eco_setup.tcl` shares its opening (corner, routing layers,
-  extraction) with `eco_trim.tcl`, its incremental route and antenna rounds with `eco.tcl`, and its guarded
-  `remove_buffers` with `rebuffer_chains.tcl` (the `duplicates` tool lists three pairs). Moving them into
-  shared procedures changes scripts that the partition's and the top's stages hash, so every routed stage
-  of both levels would run again; it is left for the next full run.
+- The routed ECO stages take their opening, extraction, buffer removal and incremental route from
+  shared procedures (`flow/common/eco_procs.tcl`). The partition's two ECO stages wrote the same
+  databases with them as before them on route-07d's detailed route; the top's routed stages were only
+  opened on top-18's routed database, up to their first edit, and have not run to the end since (run
+  record flow-01).
 - Hold cells of the top's hold stage stood on some failing setup paths: four cells in top-13 (two of
   each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
   (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
@@ -199,10 +199,14 @@ no run hides them.
   resolved a clean rebuild of the partition (below) to 0 markers and 0 antenna nets. The partitions'
   abstracts carry no antenna values, so sign-off does not check the nets into them; diodes stand
   beside the partitions' 1,308 input pins and 580 output loads.
-- Results do not repeat to the bit. Three runs of the partition's detailed placement stage on the same
-  input, at 8 threads, mirrored 11,061, 11,062 and 11,063 instances (`optimize_mirroring`), and so
-  every later stage differs from route-07d's on a rebuild. The flow's stage hashes say when a stage
-  must run again; they do not make its result the same.
+- Results did not repeat to the bit: three runs of the partition's detailed placement stage on the
+  same input, at 8 threads, mirrored 11,061, 11,062 and 11,063 instances (`optimize_mirroring`), and
+  so every later stage differed from route-07d's on a rebuild. Mirroring now runs in a session of its
+  own on the saved database, and two runs of that stage (4 threads), one at 2 threads, and two runs of
+  the clock tree stage on its output each wrote identical databases (run record flow-01). No other
+  stage has been repeated, and none at 8 threads, so a clean rebuild may still differ. The repairs on
+  routed wires keep margins derived from the spread between the builds seen so far (specification,
+  section 7.4); no build has been made with them yet.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
   shorts lay there; top-08 and top-11 to top-13 routed clean; top-10's 10 markers lay at the column's
@@ -277,7 +281,10 @@ Other targets: `make bank-place` and `make top-place` (synthesis to detailed pla
 slow-corner timing report of each level), `make bank-final` (clock tree, repair, routing, ECO, fill, GDS
 and the views of the partition), `make top-final` (the top's clock tree, repair, routing, fill and GDS
 over the partition's views), `make model` (the Murphi protocol models, outside CI) and `make signoff`.
-Each flow stage is run again only when the content of its inputs changes.
+Each flow stage is run again only when the content of its inputs changes. Every flow session runs
+on 8 threads (`FLOW_THREADS` in `flow/flow.mk`, hashed into each stage and passed to synthesis), `make
+signoff` builds one stage at a time whatever `-j` it is given, and sign-off runs with `-j 8` (`JOBS`
+in the Makefile); none of them is taken from the environment.
 
 ## Documents
 
