@@ -21,6 +21,13 @@ net's pins, written after each command of the stage.
 2 Detailed placement
 ====================
 
+The partition that ``make signoff`` rebuilt on a clean clone of commit
+2340c65 (clean-b) has the same netlist and the same databases as the working
+build from synthesis through scan stitching (``3_2_stitch.odb``, SHA-256
+``0af09b4829204222...`` in both), and its detailed placement is the first
+database that differs (``84ff3ee60a8e3a41...`` against
+``7c1a569112b20158...``).
+
 Two runs of the partition's detailed placement stage at once, at 2 threads,
 were identical after ``repair_design``, the tie repair, legalization,
 ``repair_timing`` and the second legalization, and differed after
