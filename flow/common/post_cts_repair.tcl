@@ -40,7 +40,7 @@ estimate_parasitics -placement
 
 # Chained rebuffer cells are taken out before the repair and again after it,
 # where the level's settings ask for it
-source $::env(FLOW_COMMON_DIR)/rebuffer_chains.tcl
+source $::env(FLOW_COMMON_DIR)/eco_procs.tcl
 set remove_chains [expr {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains}]
 if {$remove_chains} {
   remove_chained_rebuffers
@@ -78,7 +78,6 @@ if {![info exists hold_session] || $hold_session ne "fast"} {
 
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -98,4 +97,4 @@ report_design_area
 check_supplies
 check_endpoints
 
-save_stage
+save_stage_mirrored
