@@ -30,6 +30,16 @@ model:
 	bash scripts/run_model.sh $(BUILD)/model
 
 # ----------------------------------------------------------------------------
+# Table of cells, flip-flops and area by unit, for the specification
+# ----------------------------------------------------------------------------
+.PHONY: unit-table
+
+UNIT_TABLE_JOBS ?= 2
+
+unit-table:
+	python3 scripts/unit_table.py --build $(BUILD)/unit_table --out doc/unit_table.rst --threads $(UNIT_TABLE_JOBS)
+
+# ----------------------------------------------------------------------------
 # Function checks of both levels (lock, design, bench, mutants)
 # ----------------------------------------------------------------------------
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
