@@ -28,6 +28,20 @@ UNIT_NAMES = {
     "u_cfg_port": "configuration port",
 }
 
+# Parts of a unit by module; a module not named here is shown by its name
+PART_NAMES = {
+    "l2c_l1_beats": "line buffers and beats",
+    "l2c_async_fifo": "asynchronous FIFO",
+    "l2c_dma_slave": "AXI4 slave, burst records",
+    "l2c_dma_snoop": "snoop control",
+    "l2c_dma_history": "snoop history",
+    "l2c_dma_issue": "row issue",
+    "l2c_dma_track": "burst tracker",
+    "l2c_cfg_slave": "AXI4-Lite slave",
+    "l2c_cfg_regs": "registers",
+    "l2c_cfg_sweep": "way changes, cache operations",
+}
+
 # Wrappers of single kit cells and synchronizers are counted in the unit
 # that holds them, not given rows of their own.
 WRAPPERS = ("l2c_bit_sync", "l2c_reset_sync", "l2c_clock_buf", "l2c_clock_gate",
@@ -195,14 +209,16 @@ def rows_of(counts, level):
                               f"the table's ({', '.join(UNIT_NAMES)})")
     for instance, name in UNIT_NAMES.items():
         unit = f"{level}.{instance}"
-        rows.append((name, instance, total_below(counts, unit)))
+        rows.append((instance, name, total_below(counts, unit)))
         inner = sorted(path for path in counts
                        if path.startswith(unit + ".") and counts[path]["module"] not in WRAPPERS)
         for path in inner:
-            rows.append(("", path.split(".", 1)[1], total_below(counts, path)))
+            module = counts[path]["module"]
+            rows.append((path.split(".", 1)[1], PART_NAMES.get(module, module),
+                         total_below(counts, path)))
     own = counts[level]
     if own["cells"] > 0:
-        rows.append(("top wiring", level, {key: own[key] for key in ("cells", "flops", "area")}))
+        rows.append((level, "top wiring", {key: own[key] for key in ("cells", "flops", "area")}))
     return rows
 
 
@@ -225,12 +241,12 @@ def figures(total):
 
 
 def write_table(out, top_rows, top_total, bank_total, states):
-    header = ("Unit", "Instance", "Cells", "Flip-flops", "Area (um2)")
-    rows = [(name, instance, *figures(total)) for name, instance, total in top_rows]
-    rows.append(("top, all units", TOP, *figures(top_total)))
-    rows.append(("bank partition, each", PARTITION, *figures(bank_total)))
+    header = ("Instance", "Unit", "Cells", "Flip-flops", "Area (um2)")
+    rows = [(instance, name, *figures(total)) for instance, name, total in top_rows]
+    rows.append((TOP, "top, every unit", *figures(top_total)))
+    rows.append((PARTITION, "bank partition, each copy", *figures(bank_total)))
     block = {key: top_total[key] + 4 * bank_total[key] for key in top_total}
-    rows.append(("block, four partitions", "", *figures(block)))
+    rows.append((TOP, "block, with four partitions", *figures(block)))
 
     lines = [
         ".. " + "=" * 76,

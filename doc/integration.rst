@@ -1,0 +1,476 @@
+.. ============================================================================
+.. integration.rst : clocks, resets, constraints and layout for chip assembly
+.. ============================================================================
+
+=============================
+Issoire-L2C integration notes
+=============================
+
+1 Block
+=======
+
+Issoire-L2C is delivered as the hardened top level ``issoire_l2c``, which the
+chip places as one macro. It contains four placed copies (``u_bank0`` to
+``u_bank3``) of the hardened bank partition ``l2c_bank``, whose views are
+delivered beside the top's, because flat timing and LVS of the top read them.
+The function, the port protocols and the registers are given in the
+specification and the interface description. These notes give what the chip
+must provide to the block and what it must respect around it.
+
+The partition is signed off (SIGNOFF PASS, run route-07d). The top meets
+timing at sign-off but is not signed off (SIGNOFF OPEN, run top-19), for the
+items listed in section 10.
+
+2 Clocks
+========
+
+2.1 Clock inputs
+----------------
+
+The block has four clock inputs. The chip must deliver them with the
+relations listed below.
+
+=========  =========  ======================================  ============================================
+Port       Frequency  Relation                                Provided by the chip
+=========  =========  ======================================  ============================================
+core_clk   175 MHz    main clock                              chip clock tree, into the north edge
+cfg_clk    87.5 MHz   core_clk divided by two, rising edges   divider of core_clk, with its edges at the
+                      on every other core_clk rising edge     cfg_clk pin aligned to those at core_clk
+dma_clk    100 MHz    asynchronous to every other clock       peripheral clock, which may stop at any time
+scan_clk   25 MHz     used in the shift mode only             tester clock, may be held at 0 otherwise
+=========  =========  ======================================  ============================================
+
+The constraints time cfg_clk against core_clk as if both rose together at
+their pins. A chip tree that delivers them with different latencies must add
+that difference as clock latency when it times the block, or match the two
+trees.
+
+The block was closed with a setup uncertainty of 3% of each period and a hold
+uncertainty of 50 ps. Jitter and skew between the chip's clock pins must fit
+within these margins, or the block must be timed again with larger ones.
+
+2.2 Clocks made inside the block
+--------------------------------
+
+The bank clocks are made inside the block and need nothing from the chip.
+``bank_clk_div`` is a divide-by-two register on core_clk, defined at the
+buffer after it (``u_cru/u_bank_div_buf/u_buf/X``). Each bank clock
+``bank_clk0`` to ``bank_clk3`` is defined at its scan multiplexer
+(``u_cru/u_bank<b>_clk_mux/u_mux/X``) and then passes the bank's stop gate. A
+bank clock stops after 16 idle bank cycles and restarts on demand, which is
+invisible at the ports apart from the latency of section 8. A chip that
+times the block flat must define these clocks as the block's functional
+constraints do. The block's Liberty view holds them inside.
+
+2.3 Clock insertion
+-------------------
+
+The insertion delay and skew of each clock, from its pin to the registers and
+macro pins, are listed below at the slow corner. They come from flat timing of
+top-19 over route-07d (``make clock-insertion-skew``).
+
+===============  ==================  =========  ================
+Clock            Insertion (ns)      Skew (ns)  Limit (ns)
+===============  ==================  =========  ================
+core_clk         2.36                0.37       2.7, skew 0.5
+cfg_clk          2.40                0.01       2.7, skew 0.5
+dma_clk          2.31                0.07       2.7, skew 0.5
+bank_clk0 to 3   3.38 to 3.41        0.24       5.1, skew 0.7
+===============  ==================  =========  ================
+
+3 Resets
+========
+
+3.1 Reset sequence
+------------------
+
+The three reset inputs are active low. Each is asserted asynchronously and
+released through a two-stage synchronizer in every domain it resets, so the
+logic behind it leaves reset two or three edges of its own clock after the
+input rises. All three must be asserted at power-on. They may be released in
+any order, and each domain releases only while its clock runs.
+
+The block leaves a core reset in the steps listed below, counted from the
+rising edge of ``core_rst_n``. Requests accepted before a bank is ready wait
+in the crossbar and are not lost.
+
+=====================================================  ==========================================
+Step                                                   Time after core_rst_n rises
+=====================================================  ==========================================
+core domain released                                   2 to 3 core cycles
+L1 program, L1 data and snoop ports accept             from the cycle after the core release
+bank clock divider starts, at a fixed phase            first core_clk edge after the core release
+each bank's own synchronizer released                  2 to 3 further bank cycles
+tag initialization, all 64 sets of both tag macros     64 bank cycles
+first request credit returned, first request taken     about 70 bank cycles (0.8 us) in all
+bank clocks may stop when idle                         from 16 bank cycles after the bank release
+DMA and configuration ports accept                     once both sides of each port are released
+=====================================================  ==========================================
+
+3.2 Each reset alone
+--------------------
+
+The effect of each reset asserted alone is given in the specification,
+section 5. The consequences for the chip are listed below.
+
+===========  ===========================================  ==============================================
+Reset        Seen at the ports                            Required of the chip
+===========  ===========================================  ==============================================
+core_rst_n   every ready output is 0 until its domain is  dirty lines are lost, so software must flush
+             released. DMA and configuration transfers    the L2 before a core reset if memory must stay
+             already accepted end with SLVERR             current. Every way returns to cache mode
+cfg_rst_n    only the AXI4-Lite slave is reset. A         reset the configuration master with it, or
+             transfer accepted but not answered is lost   assert it only when that master is idle
+dma_rst_n    DMA bursts not yet in a bank are dropped,    reset the DMA master with it, because dropped
+             and the responses of issued ones are         bursts are never answered. dma_clk may stop
+             dropped. No other port is affected           while dma_rst_n is low
+===========  ===========================================  ==============================================
+
+Recovery and removal are timed at every asynchronous reset endpoint in both
+modes. Flat timing of top-19 over route-07d (``make recovery-removal``) reads
+recovery +1.184 ns and removal +0.094 ns over 26,607 reset endpoints.
+
+4 Test mode and scan
+====================
+
+4.1 Modes
+---------
+
+The block has the two modes listed below, selected by two static pins.
+
+=====  =========  =======  ===============================================================
+Mode   test_mode  scan_en  Effect
+=====  =========  =======  ===============================================================
+func   0          0        every domain on its own clock, reset synchronizers in use
+shift  1          1        every domain and bank clock from scan_clk, stop gates open,
+                           every reset synchronizer passes its raw reset input
+=====  =========  =======  ===============================================================
+
+In the functional mode both pins must be held at 0, since the constraints
+take them as constants. Only these two modes are constrained and signed off.
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not timed by either set
+of constraints, so a chip that runs scan capture must add and time that mode.
+Scan flip-flops are ``sg13g2_sdfrbp`` and the clock gates have a test enable.
+
+4.2 Scan chains
+---------------
+
+The block has 12 chains, each in one clock domain, shifted in parallel. Chains
+0 to 7 run through the partitions, two in each, and 8 to 11 are the top's. The
+lengths below are those of the final netlists of top-19 over route-07d, all
+of which shift correctly (``make scan-shift``).
+
+=======  ==========================  ==========  ==========
+Chain    Instance                    Domain      Flip-flops
+=======  ==========================  ==========  ==========
+0, 1     u_bank0                     bank_clk0   1,761 each
+2, 3     u_bank1                     bank_clk1   1,761 each
+4, 5     u_bank2                     bank_clk2   1,761 each
+6, 7     u_bank3                     bank_clk3   1,761 each
+8        top                         core_clk    6,362
+9        top                         core_clk    6,363
+10       top                         cfg_clk     106
+11       top                         dma_clk     796
+=======  ==========================  ==========  ==========
+
+5 Constraints
+=============
+
+5.1 Constraint files
+--------------------
+
+Each level has one constraint file for each mode, listed below.
+
+================================  =====  ===================================  ======================
+File                              Mode   Clocks                               Case analysis
+================================  =====  ===================================  ======================
+flow/sdc/issoire_l2c_func.sdc     func   core_clk, bank_clk_div, bank_clk0    test_mode 0, scan_en 0
+                                         to bank_clk3, cfg_clk, dma_clk
+flow/sdc/issoire_l2c_shift.sdc    shift  scan_clk                             test_mode 1, scan_en 1
+flow/sdc/l2c_bank_func.sdc        func   bank_clk                             test_mode 0, scan_en 0
+flow/sdc/l2c_bank_shift.sdc       shift  scan_clk, on the bank_clk pin        test_mode 1, scan_en 1
+================================  =====  ===================================  ======================
+
+The committed files read the sign-off tool's SDC helper, whose
+``at_mean_arrival`` refers each port delay to the mean clock arrival at the
+block's port registers once the clock tree is built. The hand-off constraints
+(section 9) are the same files written back by OpenSTA on the final layout,
+so they need neither the helper nor the layout. Every file sets a derate of
+5% on cell and net delays, the driving cell ``sg13g2_buf_4`` on every input
+and a load of 15 fF on every output.
+
+5.2 Port budgets
+----------------
+
+Each budget below is the share of the clock period left to the chip, outside
+the block, on both inputs and outputs, with a minimum delay of 0. It is
+counted from the mean clock arrival at the block's port registers. The chip's
+interface timing must fit within it. With the hand-off Liberty views the chip
+sees the block's own delays directly.
+
+===============================  ==========================  ==========  =======================  =====
+Ports                            Interface                   Clock       Delay, func mode         Edge
+===============================  ==========================  ==========  =======================  =====
+l1p\_, l1d\_, snp\_              L1 program, data, snoop     core_clk    2.3 ns                   north
+mem\_                            memory side                 core_clk    2.6 ns                   south
+dma\_                            AXI4 slave                  dma_clk     5.5 ns                   south
+cfg\_                            AXI4-Lite slave             cfg_clk     5.7 ns                   south
+test_mode, scan_en               test pins                   core_clk    20% of the period        south
+scan_in[k], scan_out[k]          chain k                     its domain  20% of the period        south
+core_rst_n, cfg_rst_n,           resets                      none        at most 5.714 ns to      south
+dma_rst_n                                                                every synchronizer
+===============================  ==========================  ==========  =======================  =====
+
+In the shift mode every port except the clocks, the resets included, gets
+20% of the scan_clk period (8.0 ns), so recovery and removal are timed from
+the reset pins while the synchronizers are bypassed. The memory-side port
+drives ``mem_req_addr[6:0]`` from flops that always hold 0, because every
+request is line aligned.
+
+5.3 Timing exceptions
+---------------------
+
+The functional constraints of the top hold the exceptions below. The
+partition's hold only the two reset exceptions, on ``bank_rst_n``. Each is
+written with its reason in the file.
+
+====================================  ===========================================  ============================
+Exception                             Paths                                        Reason
+====================================  ===========================================  ============================
+set_max_delay 5.714 ns                from the three reset inputs                  reset reaches every
+                                                                                   synchronizer in one core
+                                                                                   period
+set_false_path -hold                  from the three reset inputs                  asynchronous assertion
+set_max_delay 5.714 ns, both ways     between dma_clk and core_clk                 Gray pointers and the words
+                                                                                   they guard settle within one
+                                                                                   cycle of either side
+set_false_path -hold, both ways       between dma_clk and core_clk                 resolved by synchronizers
+====================================  ===========================================  ============================
+
+5.4 What the chip must add
+--------------------------
+
+The chip's constraints must cover the items below, which the block's own
+files cannot know:
+
+* its clocks at the four clock pins, with their source latencies and the
+  alignment of cfg_clk to core_clk (section 2.1);
+* dma_clk as asynchronous to every chip clock other than the DMA master's;
+* the paths from its reset controller to the three reset pins, as
+  asynchronous resets;
+* ``test_mode`` and ``scan_en`` held at 0 in the functional mode, and the
+  shift mode on scan_clk;
+* a capture mode, if scan capture is used (section 4.1);
+* the chip side of each interface against the budgets of section 5.2.
+
+6 Outline and pins
+==================
+
+6.1 Outlines
+------------
+
+The outlines of both levels are listed below, as routed and as being laid out
+now. The new outlines replace the routed ones, and their areas are the
+sign-off goals on die area. Their derivation is given in the specification,
+section 6.2. Rows are 3.78 um high, and the core sits 7.68 um (east and west)
+and 7.56 um (north and south) inside the partition's die, and 10.08 um and
+11.34 um inside the top's.
+
+===========  ==========================================  ==============================================
+Level        As routed (run)                             Being laid out
+===========  ==========================================  ==============================================
+l2c_bank     1,854.72 x 1,077.30 um, 1,998,090 um2,      1,854.72 x 1,047.06 um, at most 1,942,000 um2,
+             core of 281 rows (route-07d)                core of 273 rows
+issoire_l2c  4,958.88 x 2,199.96 um, 10,909,338 um2,     about 4,995 x 2,139 um, at most 10,690,000 um2,
+             core of 576 rows (top-19)                   core of 560 rows, channels at most 30 um
+===========  ==========================================  ==============================================
+
+The pin positions of the top move with the width of its column, so the chip
+must take them from the hand-off LEF of the final run and not from these
+notes.
+
+6.2 Partitions in the top
+-------------------------
+
+The four partitions are placed as listed below, so that every partition's pin
+edge faces the central column of the top's own logic. The channel between the
+north and south partitions is 20.16 um wide in top-19.
+
+========  ==========  ===========
+Instance  Quadrant    Orientation
+========  ==========  ===========
+u_bank0   northwest   R0
+u_bank1   southwest   MX
+u_bank2   northeast   MY
+u_bank3   southeast   R180
+========  ==========  ===========
+
+6.3 Pins
+--------
+
+The signal pins of both levels are placed as listed below.
+
+===========  =========  =========================================  ==============  ==============================
+Level        Edge       Pins                                       Layers          Placement
+===========  =========  =========================================  ==============  ==============================
+issoire_l2c  north      l1p\_, l1d\_, snp\_ (397) and core_clk     Metal2, Metal4  over the column's width less
+                                                                                   10 um at each end, core_clk at
+                                                                                   the column's middle on Metal4
+issoire_l2c  south      every other signal pin (563)               Metal2, Metal4  as the north edge
+l2c_bank     east (R0)  bank_clk                                   Metal3          20.16 um from the south edge
+l2c_bank     east (R0)  every other signal pin (471), in groups    Metal3          between 30.16 and 560 um from
+                        from reset and test pins to rsp_data                       the south edge
+===========  =========  =========================================  ==============  ==============================
+
+6.4 Layers and keep-outs
+------------------------
+
+Both levels route signals on Metal2 to Metal5 and carry their grids on
+Metal1, Metal5 (partition only), TopMetal1 and TopMetal2 (top only). No chip
+signal route over the block has been checked, so chip signals must be routed
+around it. The keep-outs inside the block are listed below.
+
+===========  =================================================================  ========
+Level        Keep-out                                                           Size
+===========  =================================================================  ========
+l2c_bank     ring around each SRAM macro, rows cut                              10 um
+l2c_bank     soft blockage in the gap between the two data macros and           20 um
+             between the two tag macros
+l2c_bank     macro grid halo                                                    2 um
+issoire_l2c  ring around each partition, rows cut                               2 um
+===========  =================================================================  ========
+
+The project sets no keep-out outside the top's die, so the chip's own halo
+rule for macros applies.
+
+7 Power
+=======
+
+7.1 Supply pins and grid
+------------------------
+
+The block has one supply pair, VDD and VSS. The SRAM macros' array supply
+(``VDDARRAY!``) is joined to VDD inside the partition. The grid of each level
+is listed below.
+
+===========  =========  ==========  =====  ======  ==================================================
+Level        Layer      Direction   Width  Pitch   Use
+===========  =========  ==========  =====  ======  ==================================================
+l2c_bank     Metal1     horizontal  0.44   row     cell rails
+l2c_bank     Metal5     horizontal  2.0    30, 15  straps over the data and tag macros, on their
+                                                   Metal4 supply pins
+l2c_bank     TopMetal1  vertical    2.2    50.4    straps over the whole height, the supply pins
+issoire_l2c  Metal1     horizontal  0.44   row     cell rails of the column and channels
+issoire_l2c  TopMetal1  vertical    2.2    50.4    straps in the column and channels, supply pins
+issoire_l2c  TopMetal2  horizontal  4.0    50.4    straps over the whole width, joined to the
+                                                   partitions' TopMetal1 pins, supply pins
+===========  =========  ==========  =====  ======  ==================================================
+
+Widths and pitches are in um, and each pitch is that of one net. TopMetal2 is
+the kit's top layer, so the chip grid cannot reach the block from above. It
+must join the top's TopMetal2 straps where they end, at the east and west
+edges of the die.
+
+7.2 IR drop
+-----------
+
+The static IR drop of the two levels adds, so the specification's limit of 3%
+on each rail is shared as 1.5% in the top and 1.5% in each partition. The
+chip's own drop up to the block's supply pins is outside this share. The
+drops found by sign-off's static IR check are listed below.
+
+===========  =====  ===============  ===============  ==================
+Level        Limit  VDD              VSS              Run
+===========  =====  ===============  ===============  ==================
+issoire_l2c  1.5%   0.137%, 1.64 mV  0.145%, 1.74 mV  top-19 sign-off
+l2c_bank     1.5%   0.118%, 1.42 mV  0.076%, 0.91 mV  route-07d sign-off
+===========  =====  ===============  ===============  ==================
+
+7.3 Power
+---------
+
+Sign-off's power check of top-19 reads 352.1 mW for the block on the
+testbench's sustained workload at the typical corner, of which 165.0 mW is in
+the partitions' views and 89.0 mW in the top's clock network. These figures
+rest on the SRAMs' Liberty models and are estimates.
+
+8 Latency
+=========
+
+The latencies that the chip's cores see are listed below.
+
+=========================================  =======================  ==========================  ===================================
+Figure                                     Limit                    Measured                    Run
+=========================================  =======================  ==========================  ===================================
+stopped bank, first tag read after a       3 bank cycles            3.0 bank cycles from the    ``make restart-latency``, RTL of
+request                                                             wake, 1.5 from the request  4b11fbe (41 restarts, four banks,
+                                                                    register                    both phases)
+first beat of an L2 hit, running bank      16 core cycles           16                          bench hit_latency, top-19 sign-off
+first beat of an L2 hit, stopped bank      none                     16                          bench stopped_bank, top-19 sign-off
+interval between accepted misses, full     2 core cycles            2                           bench miss_storm, top-19 sign-off
+sustained bank throughput                  5,600 MB/s               2,571 MB/s                  bench workload, top-19 sign-off
+=========================================  =======================  ==========================  ===================================
+
+The restart latency is measured at the tag macros' enable and clock pins. The
+throughput misses its goal (section 10).
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views below for each level into
+``build/handoff/LEVEL/`` from the final databases, and none of them is
+committed. LEVEL is ``issoire_l2c`` or ``l2c_bank``.
+
+=========  =======================  =====================================
+View       Corners or modes         File
+=========  =======================  =====================================
+GDS                                 LEVEL.gds
+LEF                                 LEVEL.lef
+Liberty    slow, typical, fast      LEVEL_slow.lib, LEVEL_typ.lib,
+                                    LEVEL_fast.lib
+netlist                             LEVEL.v
+SPEF       slow, fast               LEVEL_slow.spef, LEVEL_fast.spef
+SDC        func, shift              LEVEL_func.sdc, LEVEL_shift.sdc
+=========  =======================  =====================================
+
+The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+Results of the flow do not repeat to the bit, so the views must come from the
+databases that were signed off (route-07d and top-19 today) and not from a
+rebuild.
+
+10 Open items
+=============
+
+The items below are open. The first six stand in the sign-off pending list
+or fail a goal, and the rest are known weaknesses of the design as built.
+
+====  ==================================================  ==============================================================
+Item  Open                                                Figure and run
+====  ==================================================  ==============================================================
+O1    partition die area over its goal                    1,998,090 um2 against 1,942,000 (route-07d). The new outline
+                                                          of 1,854.72 x 1,047.06 um is 1,942,003 um2, still 3 um2 over
+                                                          the goal, so it must lose one site of width (0.48 um)
+O2    top die area over its goal                          10,909,338 um2 against 10,690,000 (top-19)
+O3    sustained bank throughput below its goal            2,571 MB/s against 5,600 (top-19 sign-off). Banks are busy
+                                                          about half of the bank cycles
+O4    shift-mode clock of the bank clock divider early    1.52 ns before the mean of the 12,931 scan_clk port registers,
+                                                          against 1.2 ns (top-18 and top-19 sign-off)
+O5    crossing registers of the top and the partitions    1.20 to 1.25 ns apart against 0.3 ns (flat, top-19 over
+      far apart                                           route-07d). Timing is met, with hold repaired on the crossings
+O6    density rules of DRC                                not checked at either level
+O7    hit latency at its limit                            16 core cycles, no margin (top-19 sign-off)
+O8    restart latency at its limit                        3.0 bank cycles from the wake, which the crossbar raises as soon
+                                                          as a requester holds a request (design review I1)
+O9    antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
+                                                          carry no antenna values. Diodes stand beside the partitions'
+                                                          1,308 input pins and 580 output loads
+O10   scan capture not timed                              section 4.1
+O11   same-cycle L1D accept and DMA history lookup        checked only by the protocol models, never by the testbench
+O12   write-merge buffer hold of a snooped line           the models check a stronger rule than the RTL's, which is not
+                                                          modelled
+O13   surviving mutants                                   two control mutants of the top (top-19 sign-off) and four of
+                                                          the partition (route-07d sign-off), none with a better test yet
+O14   tag parity fault injection                          not covered (design review R12)
+O15   rebuild of the partition                            a clean clone of 2340c65 rebuilt it with one capacitance miss
+                                                          (318.9 fF against 300 fF), so results of a rebuild differ
+====  ==================================================  ==============================================================
