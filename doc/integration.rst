@@ -279,9 +279,9 @@ and 7.56 um (north and south) inside the partition's die, and 10.08 um and
 ===========  ==========================================  ==============================================
 Level        As routed (run)                             Being laid out
 ===========  ==========================================  ==============================================
-l2c_bank     1,854.72 x 1,077.30 um, 1,998,090 um2,      1,854.72 x 1,047.06 um, at most 1,942,000 um2,
+l2c_bank     1,854.72 x 1,077.30 um, 1,998,090 um2,      1,854.24 x 1,047.06 um, at most 1,942,000 um2,
              core of 281 rows (route-07d)                core of 273 rows
-issoire_l2c  4,958.88 x 2,199.96 um, 10,909,338 um2,     about 4,995 x 2,139 um, at most 10,690,000 um2,
+issoire_l2c  4,958.88 x 2,199.96 um, 10,909,338 um2,     about 4,993 x 2,139 um, at most 10,690,000 um2,
              core of 576 rows (top-19)                   core of 560 rows, channels at most 30 um
 ===========  ==========================================  ==============================================
 
@@ -448,8 +448,8 @@ or fail a goal, and the rest are known weaknesses of the design as built.
 Item  Open                                                Figure and run
 ====  ==================================================  ==============================================================
 O1    partition die area over its goal                    1,998,090 um2 against 1,942,000 (route-07d). The new outline
-                                                          of 1,854.72 x 1,047.06 um is 1,942,003 um2, still 3 um2 over
-                                                          the goal, so it must lose one site of width (0.48 um)
+                                                          is one site narrower than the routed die, because 1,854.72 x
+                                                          1,047.06 um is 1,942,003 um2, 3 um2 over the goal
 O2    top die area over its goal                          10,909,338 um2 against 10,690,000 (top-19)
 O3    sustained bank throughput below its goal            2,571 MB/s against 5,600 (top-19 sign-off). Banks are busy
                                                           about half of the bank cycles
