@@ -98,9 +98,9 @@ in the crossbar and are not lost.
 Step                                                   Time after core_rst_n rises
 =====================================================  ==========================================
 core domain released                                   2 to 3 core cycles
-L1 program, L1 data and snoop ports accept             from the cycle after the core release
+L1 program and L1 data ports accept requests           from the cycle after the core release
 bank clock divider starts, at a fixed phase            first core_clk edge after the core release
-each bank's own synchronizer released                  2 to 3 further bank cycles
+each bank's own synchronizer released                  2 to 3 bank cycles after the divider starts
 tag initialization, all 64 sets of both tag macros     64 bank cycles
 first request credit returned, first request taken     about 70 bank cycles (0.8 us) in all
 bank clocks may stop when idle                         from 16 bank cycles after the bank release
@@ -230,9 +230,10 @@ request is line aligned.
 5.3 Timing exceptions
 ---------------------
 
-The functional constraints of the top hold the exceptions below. The
-partition's hold only the two reset exceptions, on ``bank_rst_n``. Each is
-written with its reason in the file.
+The functional constraints of the top hold the exceptions below. Those of
+the partition hold only the two reset exceptions, on ``bank_rst_n``, and the
+shift-mode constraints hold none. Each exception is written with its reason in
+the file.
 
 ====================================  ===========================================  ============================
 Exception                             Paths                                        Reason
@@ -270,8 +271,8 @@ files cannot know:
 ------------
 
 The outlines of both levels are listed below, as routed and as being laid out
-now. The new outlines replace the routed ones, and their areas are the
-sign-off goals on die area. Their derivation is given in the specification,
+now. The new outlines replace the routed ones and lie within the sign-off
+goals on die area. Their derivation is given in the specification,
 section 6.2. Rows are 3.78 um high, and the core sits 7.68 um (east and west)
 and 7.56 um (north and south) inside the partition's die, and 10.08 um and
 11.34 um inside the top's.
@@ -441,36 +442,93 @@ rebuild.
 10 Open items
 =============
 
-The items below are open. The first six stand in the sign-off pending list
-or fail a goal, and the rest are known weaknesses of the design as built.
+10.1 Sign-off pending list
+--------------------------
+
+The items below stand in the sign-off pending list, each with its figure.
 
 ====  ==================================================  ==============================================================
 Item  Open                                                Figure and run
 ====  ==================================================  ==============================================================
-O1    partition die area over its goal                    1,998,090 um2 against 1,942,000 (route-07d). The new outline
-                                                          is one site narrower than the routed die, because 1,854.72 x
-                                                          1,047.06 um is 1,942,003 um2, 3 um2 over the goal
-O2    top die area over its goal                          10,909,338 um2 against 10,690,000 (top-19)
-O3    sustained bank throughput below its goal            2,571 MB/s against 5,600 (top-19 sign-off). Banks are busy
-                                                          about half of the bank cycles
+O1    partition die over its goal                         routed die of section 6.1 (route-07d). The outline being laid
+                                                          out meets the goal
+O2    top die over its goal                               routed die of section 6.1 (top-19). The outline being laid
+                                                          out meets the goal
+O3    sustained bank throughput below its goal            section 8. Banks are busy about half of the bank cycles, and
+                                                          the L1 lines in flight per port, the DMA issue rate and the
+                                                          refills (a bank write and then a bank read each) are the
+                                                          largest losses
 O4    shift-mode clock of the bank clock divider early    1.52 ns before the mean of the 12,931 scan_clk port registers,
-                                                          against 1.2 ns (top-18 and top-19 sign-off)
-O5    crossing registers of the top and the partitions    1.20 to 1.25 ns apart against 0.3 ns (flat, top-19 over
-      far apart                                           route-07d). Timing is met, with hold repaired on the crossings
-O6    density rules of DRC                                not checked at either level
-O7    hit latency at its limit                            16 core cycles, no margin (top-19 sign-off)
-O8    restart latency at its limit                        3.0 bank cycles from the wake, which the crossbar raises as soon
-                                                          as a requester holds a request (design review I1)
-O9    antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
+                                                          against 1.2 ns (top-18 and top-19 sign-off). The clock plan
+                                                          takes the divider's clock early from the core_clk trunk
+O5    crossing registers of the top and the partitions    1.20 to 1.25 ns apart against 0.3 ns at the slow corner (flat,
+      far apart                                           top-19 over route-07d). The partition's tree puts its port
+                                                          registers at its leaves, and core_clk's insertion limit caps
+                                                          the crossbar's registers. Timing is met, with hold repaired on
+                                                          the crossings against 0.12 ns of uncertainty
+====  ==================================================  ==============================================================
+
+10.2 Design and verification
+----------------------------
+
+The items below are known weaknesses of the design and its verification.
+
+====  ==================================================  ==============================================================
+Item  Open                                                Figure and run
+====  ==================================================  ==============================================================
+O6    hit latency at its limit                            section 8, none of the plan's one-cycle margin
+O7    restart latency at its limit                        section 8. The crossbar raises the wake as soon as a
+                                                          requester holds a request (design review I1)
+O8    scan capture not timed                              section 4.1
+O9    top larger than first planned                       64,569 cells, buffers and ties aside, and 13,627 flip-flops
+                                                          (top-19 sign-off) against a plan of 16,000 cells, within the
+                                                          limit of 130,000. Its buffers are flip-flops (specification,
+                                                          section 2.6)
+O10   same-cycle L1D accept and DMA history lookup        checked only by the protocol models, never by the testbench
+O11   write-merge buffer hold of a snooped line           the models check a stronger rule (hold from the snoop request
+                                                          on) than the RTL's (hold once the answer is dirty), which is
+                                                          not modelled. The pipeline model also predates the registered
+                                                          history lookup
+O12   surviving mutants                                   two control mutants of the top (top-19 sign-off) and four of
+                                                          the partition (route-07d sign-off), none with a better test
+                                                          yet
+O13   tag parity fault injection                          not covered (design review R12)
+O14   four-state reset simulation                         runs on the RTL as elaborated by Yosys, since Icarus cannot
+                                                          read three of the RTL files as written
+O15   simulator re-evaluation                             Verilator 5.046 missed a change of a design input made #1
+                                                          after a clock edge, so both testbenches change inputs only on
+                                                          clock edges
+O16   constant address bits                               ``mem_req_addr[6:0]`` is held in seven flops that only ever
+                                                          load 0
+====  ==================================================  ==============================================================
+
+10.3 Layout, flow and checks
+----------------------------
+
+The items below concern the layout, the flow and the checks.
+
+====  ==================================================  ==============================================================
+Item  Open                                                Figure and run
+====  ==================================================  ==============================================================
+O17   density rules of DRC                                not checked at either level
+O18   antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
                                                           carry no antenna values. Diodes stand beside the partitions'
                                                           1,308 input pins and 580 output loads
-O10   scan capture not timed                              section 4.1
-O11   same-cycle L1D accept and DMA history lookup        checked only by the protocol models, never by the testbench
-O12   write-merge buffer hold of a snooped line           the models check a stronger rule than the RTL's, which is not
-                                                          modelled
-O13   surviving mutants                                   two control mutants of the top (top-19 sign-off) and four of
-                                                          the partition (route-07d sign-off), none with a better test yet
-O14   tag parity fault injection                          not covered (design review R12)
-O15   rebuild of the partition                            a clean clone of 2340c65 rebuilt it with one capacitance miss
-                                                          (318.9 fF against 300 fF), so results of a rebuild differ
+O19   results of a rebuild differ                         a clean clone of 2340c65 rebuilt the partition with one
+                                                          capacitance miss (318.9 fF against 300 fF), and the top over
+                                                          it read setup -0.090 ns on 2 endpoints
+O20   corners in one timing session                       with both corners loaded, OpenSTA takes a divided clock's
+                                                          latency up to its divider from the other corner. The flow
+                                                          repairs each corner in a session of its own, and a chip that
+                                                          times the block flat in OpenSTA must do the same
+O21   repairs string single-load buffers                  up to 22 chained cells in a row on one top path (top-16). The
+                                                          flow takes them out after the repair and in the routed ECO
+                                                          stages, and the setup ECO stage ran on one run only (top-19)
+O22   hold cells on setup paths                           the hold stage sees the fast corner alone, and four of its
+                                                          cells stood on failing setup paths in top-13
+O23   detailed route                                      up to eight passes to 0 markers, and no route repair stage on
+                                                          the routed database
+O24   partition pins near the die's middle                all four partitions' pins lie within about 1 mm of the die's
+                                                          horizontal middle, where top-07's shorts lay
+O25   routed ECO scripts repeat each other                shared procedures would change every routed stage's hash
 ====  ==================================================  ==============================================================
