@@ -137,9 +137,9 @@ the depth of each follows from the function it serves.
   (``ROW_SLOTS``, 2,780 flip-flops in all). A bank spends one of its four
   response credits on each row, and a credit returned only when its row is
   forwarded reaches the bank five bank cycles after it was spent, so with
-  four rows the bank would wait one cycle in five. With a fifth row the crossbar
-  returns a credit as soon as the credits out and the rows it holds fit in
-  the buffer, and a bank streams one row every bank cycle.
+  four rows the bank would wait one cycle in five. With a fifth row the
+  crossbar returns a credit as soon as the credits out and the rows it holds
+  fit in the buffer, and a bank streams one row every bank cycle.
 * L1 line buffers, two of eight 128-bit rows in each L1 port (4,096
   flip-flops in all). A line takes 16 core cycles to leave a port while the
   rows of the next line arrive, so a port that streams one line after
@@ -150,16 +150,15 @@ the depth of each follows from the function it serves.
   their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
   back to its writer no sooner than five dma_clk cycles after it was filled,
   through a two-flop synchronizer in each direction and the registered free
-  count, so
-  four entries let a long write burst move at most four beats in five
-  dma_clk cycles. The command FIFO carries one command a burst and has the
-  same depth.
-* DMA read-beat FIFO, eight entries of 65 bits. Space for both beats of a row
-  is reserved before the row's read is sent, so the FIFO holds the four rows
-  that can be in flight. A slot is reused only after the bank read (about 12
-  core cycles) and the two crossings, which is longer than the 80 ns in which
-  the AXI read channel moves eight beats, so this FIFO, not the channel,
-  bounds the DMA read rate.
+  count, so four entries let a long write burst move at most four beats in
+  five dma_clk cycles. The command FIFO carries one command a burst and has
+  the same depth.
+* DMA read-beat FIFO, eight entries of 65 bits. Space for a row's beats is
+  reserved before the row's read is sent, so the FIFO holds the beats of
+  every row read in flight, four rows of two beats. A slot is reused only
+  after the bank read (about 12 core cycles) and the two crossings, which is
+  longer than the 80 ns in which the AXI read channel moves eight beats, so
+  this FIFO, not the channel, bounds the DMA read rate.
 * DMA write-response FIFO, four 1-bit entries, one for each write burst that
   the slave may hold open, so it is never full.
 * DMA burst records in the AXI4 slave, eight for reads and four for writes,
@@ -167,12 +166,10 @@ the depth of each follows from the function it serves.
   description. Each keeps the identifier, the length and the error flag
   until the burst is answered.
 * DMA burst tracker, four entries. An entry holds a burst from its history
-  lookup until its rows are complete in the bank, and the L1 data port waits
-  with a read of any line held there. Four entries cover a burst in its
+  lookup until its rows are complete in the bank, and the L1 data port holds
+  back a read of any line held there. Four entries cover a burst in its
   lookup and snoop, one sending its rows and earlier ones whose rows are
   still in their banks.
-* Memory-side read FIFO, eight bank numbers, one for each miss entry, since
-  only L1 misses fetch lines from memory.
 
 3 Performance
 =============
@@ -218,8 +215,8 @@ requester offers a request for the bank, up to three core cycles before its
 request register loads (design review I1). The tag read therefore starts
 less than two bank cycles after the request register loads, and counted from
 the earlier wake it meets the limit with no margin. The measured latency is
-given in the integration notes, section 8. A bank clock stops after 16 bank cycles
-in which the bank reports idle and nothing is pending for it.
+given in the integration notes, section 8. A bank clock stops after 16 bank
+cycles in which the bank reports idle and nothing is pending for it.
 
 4 Clocks and modes
 ==================
@@ -351,7 +348,8 @@ Item                                   Derivation                               
 =====================================  ==========================================  ==============
 core width                             two macros, 20 um gap, 10 um ring, pin      1,838.88 um
                                        column, in whole sites
-macros and their rings in the core     kit abstracts                               1,136,305 um2
+macros and their rings in the core     route-07d floorplan, rings cut at the core  1,136,305 um2
+                                       edge
 placed cells after routing             route-07d                                   427,514 um2
 room for the cells                     427,514 / 0.56                              763,418 um2
 core height                            (1,136,305 + 763,418) / 1,838.88, whole     273 rows,
@@ -367,8 +365,8 @@ exceeds the goal of 1,942,000 um2. The top's outline is derived below.
 =====================================  ==========================================  ==============
 Item                                   Derivation                                  Value
 =====================================  ==========================================  ==============
-core height                            2 x 1,047.06 + 20.16 um channel, in whole   560 rows,
-                                       rows                                        2,116.80 um
+core height                            2 x 1,047.06 + 20.16 um channel, rounded    560 rows,
+                                       up to whole rows                            2,116.80 um
 placed cells of the top                top-19                                      1,712,244 um2
 column density as routed               1,712,244 / (1,229.28 x 2,177.28), top-19   64%
 column width                           1,712,244 / (0.64 x 2,116.80), in whole     1,264.32 um
@@ -376,8 +374,8 @@ column width                           1,712,244 / (0.64 x 2,116.80), in whole  
 die                                    4,992.96 x 2,139.48 um                      10,682,338 um2
 =====================================  ==========================================  ==============
 
-The die areas are the sign-off goals (at most 1,942,000 um2 and 10,690,000
-um2). A later RTL change that moves the partition's placed cell area moves
+The sign-off goals hold the die areas to at most 1,942,000 um2 and
+10,690,000 um2, which both outlines meet. A later RTL change that moves the partition's placed cell area moves
 its outline with it at 56%, and the top's with its column at the same
 density.
 
@@ -454,7 +452,7 @@ As built, the partition's tree places its port registers at its leaves and
 core_clk's insertion limit caps how late the crossbar's registers can be
 clocked, so the two sides lie much further apart than 0.3 ns. Hold on the
 crossings is repaired at the top against a larger uncertainty instead, and
-setup and hold are met in flat timing. The measured insertion delays and the
+setup and hold are met in flat timing of top-19 over route-07d. The measured insertion delays and the
 spread of the crossing registers are given in the integration notes,
 sections 2.3 and 10.
 
@@ -483,9 +481,9 @@ area. The top's placed cell area is 1,712,244 um2 (top-19 sign-off), so its
 5% would pad 0.05 x 1,712,244 / 16.33 = 5,242 bits, and one delay cell on
 every crossing bit is 1.77% of the top. The limit therefore no longer bounds
 the crossings. Hold buffers on any level must also stay under the
-specification's 10% of that level's cell area. In top-19 every hold buffer of
-the top together takes 1.55% of its cell area (1,624 buffers,
-``make hold-buffer-share``).
+specification's 10% of that level's cell area. In top-19, with the larger
+offset of section 7.2, every hold buffer of the top together takes 1.55% of
+its cell area (1,624 buffers, ``make hold-buffer-share``).
 
 8 Verification
 ==============
