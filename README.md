@@ -281,7 +281,10 @@ Each flow stage is run again only when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: the block specification, with its floorplan, clocking and derived budgets.
+- `doc/specification.rst`: the block specification, with its floorplan, clocking and derived budgets,
+  and the table of cells, flip-flops and area by unit that `make unit-table` writes (`doc/unit_table.rst`).
+- `doc/integration.rst`: clocks, resets, scan, constraints, outline, pins, supply grid, latencies,
+  hand-off views and open items, as the chip sees them.
 - `doc/interface.rst`: ports, protocols, registers and the outcome of concurrent requests.
 - `doc/microarchitecture.rst`: units, wrappers and the signals between them.
 - `doc/design_review.rst`: the review findings, their fixes and the test or run that covers each.
