@@ -252,17 +252,17 @@ set_false_path -hold, both ways       between dma_clk and core_clk              
 --------------------------
 
 The chip's constraints must cover the items below, which the block's own
-files cannot know:
+files cannot know.
 
-* its clocks at the four clock pins, with their source latencies and the
-  alignment of cfg_clk to core_clk (section 2.1);
-* dma_clk as asynchronous to every chip clock other than the DMA master's;
-* the paths from its reset controller to the three reset pins, as
-  asynchronous resets;
+* The chip's clocks at the four clock pins, with their source latencies and
+  the alignment of cfg_clk to core_clk (section 2.1).
+* dma_clk as asynchronous to every chip clock other than the DMA master's.
+* The paths from the chip's reset controller to the three reset pins, as
+  asynchronous resets.
 * ``test_mode`` and ``scan_en`` held at 0 in the functional mode, and the
-  shift mode on scan_clk;
-* a capture mode, if scan capture is used (section 4.1);
-* the chip side of each interface against the budgets of section 5.2.
+  shift mode on scan_clk.
+* A capture mode, if scan capture is used (section 4.1).
+* The chip side of each interface, against the budgets of section 5.2.
 
 6 Outline and pins
 ==================

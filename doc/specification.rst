@@ -19,8 +19,9 @@ configuration port and the clock and reset unit. Each bank is the hardened
 partition ``l2c_bank``, placed four times as ``u_bank0`` to ``u_bank3``.
 
 The block holds 16 SRAM macros, four in each partition. It was planned at
-about 76,000 cells, with 15,000 in each partition and 16,000 in the top, but
-the top's buffers are flip-flops and it came out about four times as large.
+about 76,000 cells, with 15,000 in each partition and 16,000 in the top. The
+top came out about four times its planned size, because its buffers are
+flip-flops.
 Section 2.6 gives the cells, flip-flops and area of every unit as
 synthesized, and the depth of each buffer from the function it serves.
 
@@ -310,7 +311,7 @@ Inside ``l2c_bank`` the two data macros sit side by side along the north edge,
 R0, with their pins facing south. The two tag macros sit side by side along
 the south edge, MX, with their pins facing north. The datapath lies in the
 band between them, each 64-bit half under its own data macro, with the O-stage
-registers at the macro pins. A column 240 um wide along the east edge holds
+registers at the macro pins. A column about 240 um wide along the east edge holds
 the port registers, the request queue and the bank control. The partition pins
 lie on that edge between 30 and 560 um from the south edge, level with the
 datapath band, and each port register is placed next to its pin. Spread over
