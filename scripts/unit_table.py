@@ -62,16 +62,16 @@ def run(command, log):
         raise GeneratorFailed(f"{command[0]} failed, see {log}")
 
 
-def orfs_command(level, work, threads):
+def orfs_command(level, work, threads, hierarchical):
     config = os.path.join(ROOT, "flow", level, "config.mk")
     return ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-            f"DESIGN_CONFIG={config}", f"WORK_HOME={work}", "SYNTH_HIERARCHICAL=1",
+            f"DESIGN_CONFIG={config}", f"WORK_HOME={work}", f"SYNTH_HIERARCHICAL={int(hierarchical)}",
             f"NUM_CORES={threads}", f"YOSYS_EXE={shutil.which('yosys')}",
             f"OPENROAD_EXE={shutil.which('openroad')}"]
 
 
 def orfs_variables(level, work, names):
-    command = orfs_command(level, work, 1) + ["-s"] + [f"print-{name}" for name in names]
+    command = orfs_command(level, work, 1, True) + ["-s"] + [f"print-{name}" for name in names]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     values = {}
     for line in result.stdout.splitlines():
@@ -129,14 +129,16 @@ def read_liberty(paths):
 # ----------------------------------------------------------------------------
 # Synthesis with the unit hierarchy kept
 # ----------------------------------------------------------------------------
-def synthesize(level, build, threads):
-    work = os.path.join(build, level)
+def synthesize(level, build, threads, hierarchical):
+    kind = "hierarchical" if hierarchical else "flat"
+    work = os.path.join(build, level, kind)
     variables = orfs_variables(level, work, ["LIB_FILES", "VERILOG_FILES", "SDC_FILE"])
     netlist = os.path.join(work, "results", PLATFORM, level, "base", "1_2_yosys.v")
     os.makedirs(work, exist_ok=True)
     if os.path.exists(netlist):
         os.remove(netlist)
-    run(orfs_command(level, work, threads) + ["-B", netlist], os.path.join(build, f"{level}_synth.log"))
+    run(orfs_command(level, work, threads, hierarchical) + ["-B", netlist],
+        os.path.join(build, f"{level}_{kind}_synth.log"))
     if not os.path.exists(netlist):
         raise GeneratorFailed(f"synthesis of {level} wrote no netlist")
 
@@ -145,7 +147,7 @@ def synthesize(level, build, threads):
     script = "; ".join([f"read_liberty -lib {lib}" for lib in libs] +
                        [f"read_verilog {netlist}", f"hierarchy -top {level}",
                         f"tee -q -o {stat} stat -json"])
-    run(["yosys", "-q", "-p", script], os.path.join(build, f"{level}_stat.log"))
+    run(["yosys", "-q", "-p", script], os.path.join(build, f"{level}_{kind}_stat.log"))
     with open(stat) as handle:
         modules = json.load(handle)["modules"]
 
@@ -240,13 +242,15 @@ def figures(total):
     return (f"{total['cells']:,}", f"{total['flops']:,}", f"{round(total['area']):,}")
 
 
-def write_table(out, top_rows, top_total, bank_total, states):
+def write_table(out, top_rows, top_total, bank_total, flat, states):
     header = ("Instance", "Unit", "Cells", "Flip-flops", "Area (um2)")
     rows = [(instance, name, *figures(total)) for instance, name, total in top_rows]
     rows.append((TOP, "top, every unit", *figures(top_total)))
     rows.append((PARTITION, "bank partition, each copy", *figures(bank_total)))
     block = {key: top_total[key] + 4 * bank_total[key] for key in top_total}
     rows.append((TOP, "block, with four partitions", *figures(block)))
+    rows.append((TOP, "top, flat as in the flow", *figures(flat[TOP])))
+    rows.append((PARTITION, "partition, flat as in the flow", *figures(flat[PARTITION])))
 
     lines = [
         ".. " + "=" * 76,
@@ -277,17 +281,23 @@ def main():
 
     try:
         counts = {}
+        flat = {}
         states = {}
         for level in (TOP, PARTITION):
-            modules, libs, states[level] = synthesize(level, build, args.threads)
+            partitions = {PARTITION} if level == TOP else set()
+            modules, libs, states[level] = synthesize(level, build, args.threads, True)
             liberty = read_liberty(libs)
-            counts[level] = count_modules(modules, level, liberty, {PARTITION} if level == TOP else set())
+            counts[level] = count_modules(modules, level, liberty, partitions)
+
+            # The flow's own synthesis, for comparison
+            modules, libs, _ = synthesize(level, build, args.threads, False)
+            flat[level] = total_below(count_modules(modules, level, liberty, partitions), level)
         top_rows = rows_of(counts[TOP], TOP)
         top_total = total_below(counts[TOP], TOP)
         bank_total = total_below(counts[PARTITION], PARTITION)
         if top_total["cells"] == 0 or bank_total["cells"] == 0:
             raise GeneratorFailed("a level has no cells")
-        write_table(args.out, top_rows, top_total, bank_total, states)
+        write_table(args.out, top_rows, top_total, bank_total, flat, states)
     except GeneratorFailed as error:
         print(f"unit-table: FAIL {error}")
         return 1
