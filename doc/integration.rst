@@ -217,8 +217,8 @@ dma\_                            AXI4 slave                  dma_clk     5.5 ns 
 cfg\_                            AXI4-Lite slave             cfg_clk     5.7 ns                   south
 test_mode, scan_en               test pins                   core_clk    20% of the period        south
 scan_in[k], scan_out[k]          chain k                     its domain  20% of the period        south
-core_rst_n, cfg_rst_n,           resets                      none        at most 5.714 ns to      south
-dma_rst_n                                                                every synchronizer
+core_rst_n, cfg_rst_n,           resets                      none        maximum delay of         south
+dma_rst_n                                                                section 5.3
 ===============================  ==========================  ==========  =======================  =====
 
 In the shift mode every port except the clocks, the resets included, gets
