@@ -91,8 +91,9 @@ input rises. All three must be asserted at power-on. They may be released in
 any order, and each domain releases only while its clock runs.
 
 The block leaves a core reset in the steps listed below, counted from the
-rising edge of ``core_rst_n``. Requests accepted before a bank is ready wait
-in the crossbar and are not lost.
+rising edge of ``core_rst_n``. The steps are derived from the RTL of commit
+4b11fbe (top-19) and were not measured. Requests accepted before a bank is
+ready wait in the crossbar and are not lost.
 
 =====================================================  ==========================================
 Step                                                   Time after core_rst_n rises
@@ -309,7 +310,8 @@ u_bank3   southeast   R180
 6.3 Pins
 --------
 
-The signal pins of both levels are placed as listed below.
+The signal pins of both levels are placed as listed below, with the pin
+counts of top-19 and route-07d.
 
 ===========  =========  =========================================  ==============  ==============================
 Level        Edge       Pins                                       Layers          Placement
@@ -513,7 +515,7 @@ Item  Open                                                Figure and run
 O17   density rules of DRC                                not checked at either level
 O18   antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
                                                           carry no antenna values. Diodes stand beside the partitions'
-                                                          1,308 input pins and 580 output loads
+                                                          1,308 input pins and 580 output loads (top-10)
 O19   results of a rebuild differ                         a clean clone of 2340c65 rebuilt the partition with one
                                                           capacitance miss (318.9 fF against 300 fF), and the top over
                                                           it read setup -0.090 ns on 2 endpoints
