@@ -397,10 +397,10 @@ testbench's sustained workload at the typical corner, of which 165.0 mW is in
 the partitions' views and 89.0 mW in the top's clock network. These figures
 rest on the SRAMs' Liberty models and are estimates.
 
-8 Latency
-=========
+8 Latency and throughput
+========================
 
-The latencies that the chip's cores see are listed below.
+The latencies and rates that the chip's cores see are listed below.
 
 =========================================  =======================  ==========================  ===================================
 Figure                                     Limit                    Measured                    Run
@@ -410,7 +410,7 @@ request                                                             wake, 1.5 fr
                                                                     register                    both phases)
 first beat of an L2 hit, running bank      16 core cycles           16                          bench hit_latency, top-19 sign-off
 first beat of an L2 hit, stopped bank      none                     16                          bench stopped_bank, top-19 sign-off
-interval between accepted misses, full     2 core cycles            2                           bench miss_storm, top-19 sign-off
+interval between misses of a stream        2 core cycles            2                           bench miss_storm, top-19 sign-off
 sustained bank throughput                  5,600 MB/s               2,571 MB/s                  bench workload, top-19 sign-off
 =========================================  =======================  ==========================  ===================================
 
