@@ -192,11 +192,11 @@ flow/sdc/l2c_bank_func.sdc        func   bank_clk                             te
 flow/sdc/l2c_bank_shift.sdc       shift  scan_clk, on the bank_clk pin        test_mode 1, scan_en 1
 ================================  =====  ===================================  ======================
 
-The committed files read the sign-off tool's SDC helper, whose
+The committed files source the SDC procedures of the sign-off tool, whose
 ``at_mean_arrival`` refers each port delay to the mean clock arrival at the
 block's port registers once the clock tree is built. The hand-off constraints
 (section 9) are the same files written back by OpenSTA on the final layout,
-so they need neither the helper nor the layout. Every file sets a derate of
+so they need neither those procedures nor the layout. Every file sets a derate of
 5% on cell and net delays, the driving cell ``sg13g2_buf_4`` on every input
 and a load of 15 fF on every output.
 
@@ -457,7 +457,7 @@ O1    partition die over its goal                         routed die of section 
 O2    top die over its goal                               routed die of section 6.1 (top-19). The outline being laid
                                                           out meets the goal
 O3    sustained bank throughput below its goal            section 8. Banks are busy about half of the bank cycles, and
-                                                          the L1 lines in flight per port, the DMA issue rate and the
+                                                          the L1 lines in flight per port, the DMA request rate and the
                                                           refills (a bank write and then a bank read each) are the
                                                           largest losses
 O4    shift-mode clock of the bank clock divider early    1.52 ns before the mean of the 12,931 scan_clk port registers,

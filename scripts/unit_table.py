@@ -35,7 +35,7 @@ PART_NAMES = {
     "l2c_dma_slave": "AXI4 slave, burst records",
     "l2c_dma_snoop": "snoop control",
     "l2c_dma_history": "snoop history",
-    "l2c_dma_issue": "row issue",
+    "l2c_dma_issue": "row requests to the banks",
     "l2c_dma_track": "burst tracker",
     "l2c_cfg_slave": "AXI4-Lite slave",
     "l2c_cfg_regs": "registers",
