@@ -17,10 +17,12 @@ include flow/flow.mk
 include flow/route.mk
 
 # ----------------------------------------------------------------------------
-# Own checks beside sign-off: scan shift, reset, restart latency, flat timing,
-# recovery and removal, clock insertion and skew, hold buffers, utilization
+# Own checks beside sign-off: scan shift, reset, restart latency, workload
+# breakdown, flat timing, recovery and removal, clock insertion and skew, hold
+# buffers, utilization
 # ----------------------------------------------------------------------------
 include scripts/sim/checks.mk
+include scripts/sim/throughput.mk
 include scripts/sta/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -62,7 +64,8 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 # runs on the placed partition, which check-floorplan builds.
 own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
-	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test
+	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
+	  throughput-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:

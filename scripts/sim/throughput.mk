@@ -1,0 +1,26 @@
+# ============================================================================
+# throughput.mk : workload bank rate and breakdown on the RTL
+# ============================================================================
+
+BUILD           ?= build
+PYTHON          ?= python3
+THROUGHPUT_JOBS ?= 2
+
+.PHONY: throughput throughput-test
+
+throughput:
+	@$(PYTHON) scripts/sim/throughput.py --threads $(THROUGHPUT_JOBS) --out $(BUILD)/throughput
+
+# ----------------------------------------------------------------------------
+# Bad case: the data macros read in every idle bank cycle in a copy of the RTL
+# ----------------------------------------------------------------------------
+THROUGHPUT_TEST := $(BUILD)/throughput-test
+
+throughput-test:
+	@rm -rf $(THROUGHPUT_TEST) && mkdir -p $(THROUGHPUT_TEST)/rtl
+	@cp rtl/*.sv $(THROUGHPUT_TEST)/rtl/
+	@sed -i -f tests/cases/idle_read_enable.sed $(THROUGHPUT_TEST)/rtl/l2c_bank.sv
+	@! cmp -s rtl/l2c_bank.sv $(THROUGHPUT_TEST)/rtl/l2c_bank.sv || { echo "throughput-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/throughput.py --rtl $(THROUGHPUT_TEST)/rtl --threads $(THROUGHPUT_JOBS) \
+	  --out $(THROUGHPUT_TEST)/out > $(THROUGHPUT_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,throughput,$(THROUGHPUT_TEST)/check.log,run workload did not pass.*rows by data_enable, [0-9]+ at the macro pins)

@@ -1,0 +1,1 @@
+s/\.enable (data_enable),/.enable (data_enable | ~data_write),/
