@@ -92,7 +92,8 @@
       "+test=write_merge",
       "+test=miss_storm",
       "+test=races",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=bubbles"
     ]
   },
   "spec": "doc/interface.rst",

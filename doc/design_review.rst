@@ -30,9 +30,11 @@ R3    A DMA read snoops line X, an L1D read of X is      serious   No record is 
       accepted, L1D answers "not held" while its fill              line was accepted from the history lookup on,   races
       is on the way, and the history then hides a later            and L1D reads wait for a DMA access that has
       dirty line from a DMA read.                                  looked up the history.
-R4    With a queue depth of 2, a request credit comes    serious   A landing buffer of three entries is credited   workload (bank_mbyte_per_s); a
-      back after three bank cycles, so a bank takes two            apart from the queue.                           depth-2 build of it is not yet
-      rows in three cycles (3.7 GB/s).                                                                             covered
+R4    With a queue depth of 2, a request credit comes    serious   A landing buffer of three entries is credited   workload (bank_mbyte_per_s) and
+      back after three bank cycles, so a bank takes two            apart from the queue.                           bubbles, case request_credit, at
+      rows in three cycles (3.7 GB/s).                                                                             the depth of 2 that the RTL has;
+                                                                                                                   not met: five rows in six bank
+                                                                                                                   cycles
 R5    Eight back-to-back L1D misses take 8 x 16 core     serious   The miss pipeline accepts a miss every two      miss_storm (acceptance of a hit
       cycles on one 64-bit port, so a miss cost of two             core cycles once full, and each port returns a  stream)
       cycles cannot be seen at the port.                           line in 16 core cycles.

@@ -446,6 +446,37 @@ reset in mid-burst. A scoreboard counts every L1P and L1D line read, L1D write,
 memory-side read and write and configuration access over the whole run, and
 fails when one is answered twice or not at all.
 
+The run ``bubbles`` drives short streams that show whether a bank idles inside
+them, with the same probes. A bank cycle without a row between the first and
+the last row of a stream is a bubble. The cases and the bubbles each may have
+are listed below.
+
+=================  ==========================================================  =======
+Case               Stream                                                      Bubbles
+=================  ==========================================================  =======
+request_credit     full-row writes to bank 0 from L1D and DMA at once, more    0
+                   than one request a bank cycle, judged while both run
+response_credit    32 line hits of bank 0 to L1P, which is always ready        0
+two_ports          L1P line hits of bank 0 and L1D line hits of bank 1 at      0
+                   once
+refill             a read miss to an empty set: eight refill rows, then the    0, 1, 0
+                   requester's eight rows (inside the refill, between the
+                   two, inside the read)
+dma                16 line reads of an SRAM way at the full AXI rate           printed
+=================  ==========================================================  =======
+
+The one bank cycle allowed between a refill and its read is the refill's tag
+write, since the tag macro is single-port. The banks are faster than the DMA
+port, so the DMA case only prints its bubbles and the port's idle cycles, and
+fails when a row is read more than once. ``make throughput`` runs the workload
+on the RTL with probes of the bank's queue, miss engine and credits and of the
+crossbar, and prints the window's bank cycles of each bank by cause: a row,
+response credit, line buffer, refill or victim order, other order inside the
+bank (set order, tag and partial writes), request credit, crossbar, a request
+held at an L1 port, no work, and stopped. A bank that is empty is charged to
+the crossbar's state three bank cycles before, when a request would have had
+to leave it.
+
 8.2 Protocol models
 -------------------
 

@@ -334,6 +334,22 @@ module issoire_l2c_tb;
   longint cfg_read_answers   = 0;
 
   // ==========================================================================
+  // Directed bubble runs
+  // ==========================================================================
+  int     bubbles_case      = 0;
+  string  bubbles_label     = "";
+  int     bubbles_bank      = 0;
+  longint bubbles_first     = 0;
+  longint bubbles_last      = 0;
+  bit     dma_r_measure     = 1'b0;
+  longint dma_cycles        = 0;
+  longint dma_r_first       = -1;
+  longint dma_r_last        = 0;
+  int     dma_r_beats       = 0;
+  bit     l1d_write_watch   = 1'b0;
+  longint l1d_last_write    = 0;
+
+  // ==========================================================================
   // L1 read requests and responses (both L1 ports)
   // ==========================================================================
   typedef struct {
@@ -3125,6 +3141,257 @@ module issoire_l2c_tb;
       scoreboard_check();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Run bubbles, directed streams that show a bank bubble or its absence
+    // ------------------------------------------------------------------------
+    static function automatic void trace_start();
+      for (int b = 0; b < 4; b++) begin
+        l2c_bank_probe::trace_edge[b].delete();
+        l2c_bank_probe::trace_write[b].delete();
+      end
+      l2c_bank_probe::trace_on = 1'b1;
+    endfunction
+
+    // Bank cycles without a row between rows first and last of a bank's trace
+    static function automatic int trace_gaps(int b, int first, int last);
+      longint span;
+      if (first < 0 || last >= l2c_bank_probe::trace_edge[b].size() || last < first) begin
+        fail($sformatf("bank %0d trace holds %0d rows, rows %0d to %0d asked for", b,
+                       l2c_bank_probe::trace_edge[b].size(), first, last));
+        return -1;
+      end
+      span = (l2c_bank_probe::trace_edge[b][last] - l2c_bank_probe::trace_edge[b][first]) / 2 + 1;
+      return int'(span) - (last - first + 1);
+    endfunction
+
+    static function automatic int trace_writes(int b);
+      int n;
+      n = 0;
+      foreach (l2c_bank_probe::trace_write[b][i]) begin
+        n += l2c_bank_probe::trace_write[b][i];
+      end
+      return n;
+    endfunction
+
+    // Each judged stream is published, so that a cause report on the RTL can
+    // follow the same span
+    static function automatic void bubble_span(string name, int b, int first, int last);
+      bubbles_label = name;
+      bubbles_bank  = b;
+      bubbles_first = l2c_bank_probe::trace_edge[b][first];
+      bubbles_last  = l2c_bank_probe::trace_edge[b][last];
+      bubbles_case++;
+    endfunction
+
+    static function automatic void bubble_verdict(string name, int b, int want_rows, int allowed);
+      int rows;
+      int gaps;
+      rows = l2c_bank_probe::trace_edge[b].size();
+      if (rows == 0) begin
+        fail($sformatf("%s: bank %0d made no row access", name, b));
+        return;
+      end
+      gaps = trace_gaps(b, 0, rows - 1);
+      bubble_span(name, b, 0, rows - 1);
+      $display("BUBBLES %s: bank %0d, %0d rows (%0d expected), %0d bank cycles without a row between the first and the last",
+               name, b, rows, want_rows, gaps);
+      if (rows < want_rows) begin
+        fail($sformatf("%s: bank %0d made %0d row accesses, %0d expected", name, b, rows, want_rows));
+      end
+      if (gaps > allowed) begin
+        fail($sformatf("%s: bank %0d idled %0d bank cycles inside its stream, %0d allowed", name, b, gaps, allowed));
+      end
+    endfunction
+
+    // (a) Full-row writes to bank 0 from L1D and from DMA at once, which
+    // offer more than a request every bank cycle. The lines are written once
+    // before, so that the measured stream changes no tag, snoops nothing and
+    // allocates nothing. Rows are judged from the 16th, once both streams run,
+    // to the last L1D write that the port takes.
+    static task automatic bubbles_request_credit();
+      int rows;
+      int first;
+      int last;
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) begin
+          trace_start();
+          l1d_last_write = 0;
+          l1d_write_watch = 1'b1;
+        end
+        for (int burst = 0; burst < (pass == 0 ? 8 : 24); burst++) begin
+          dma_write(window_line(3, 128 + 4 * (burst % 8)), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        end
+        for (int i = 0; i < 16; i++) begin
+          l1d_write_line(DATA_BASE + 32'(512 * i));
+        end
+        wait_idle("request credit stream");
+      end
+      l2c_bank_probe::trace_on = 1'b0;
+      l1d_write_watch = 1'b0;
+      rows  = l2c_bank_probe::trace_edge[0].size();
+      first = 16;
+      last  = rows - 1;
+      while (last > first && l2c_bank_probe::trace_edge[0][last] > l1d_last_write) begin
+        last--;
+      end
+      bubble_span("request_credit", 0, first, last);
+      $display("BUBBLES request_credit: bank 0, %0d rows, %0d bank cycles without a row between rows %0d and %0d, while L1D and DMA both offer writes",
+               rows, trace_gaps(0, first, last), first, last);
+      if (rows < 128 + 192 || last - first < 100) begin
+        fail($sformatf("request_credit: %0d rows, %0d of them while both streams ran", rows, last - first + 1));
+      end
+      if (trace_gaps(0, first, last) > 0) begin
+        fail($sformatf("request_credit: bank 0 idled %0d bank cycles with writes offered in every one",
+                       trace_gaps(0, first, last)));
+      end
+      cycles(1);
+    endtask
+
+    // (b) Line hits of one bank streamed to L1P, which is always ready
+    static task automatic bubbles_response_credit();
+      read_lines_l1p(CODE_BASE, 64);
+      wait_idle("response credit warm-up");
+      trace_start();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 16; k++) begin
+          l1p_queue.push_back(code_line(4 * k));
+        end
+      end
+      wait_idle("response credit stream");
+      l2c_bank_probe::trace_on = 1'b0;
+      bubble_verdict("response_credit", 0, 256, 0);
+      cycles(1);
+    endtask
+
+    // (c) L1P reads lines of bank 0 while L1D reads lines of bank 1
+    static task automatic bubbles_two_ports();
+      int next;
+      l1d_capacity = 8;
+      for (int k = 0; k < 16; k++) begin
+        void'(l1d_read(data_line(1 + 4 * k)));
+        wait_queue_below(4);
+      end
+      wait_idle("two ports warm-up");
+      trace_start();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 16; k++) begin
+          l1p_queue.push_back(code_line(4 * k));
+        end
+      end
+      next = 0;
+      while (next < 32) begin
+        if (l1d_queue.size() < 2) begin
+          if (l1d_read(data_line(1 + 4 * (next % 16)))) begin
+            next++;
+          end else begin
+            l1d_evict(line_of(data_line(1 + 4 * (next % 16))));
+          end
+        end
+        @(posedge core_clk);
+      end
+      wait_idle("two ports stream");
+      l2c_bank_probe::trace_on = 1'b0;
+      bubble_verdict("two_ports L1P", 0, 256, 0);
+      cycles(1);
+      bubble_verdict("two_ports L1D", 1, 256, 0);
+      cycles(1);
+      l1d_capacity = 24;
+    endtask
+
+    // (d) Read misses to empty sets of bank 0, one at a time. The miss's own
+    // lookup may read the data macros once before the eight refill rows. The
+    // refill rows and the requester's eight rows may be parted by one bank
+    // cycle, in which the refill writes its tag on the single-port tag macro.
+    static task automatic bubbles_refill();
+      int worst_refill;
+      int worst_read;
+      int worst_between;
+      int first;
+      int gaps;
+      worst_refill  = 0;
+      worst_read    = 0;
+      worst_between = 0;
+      for (int s = 32; s < 40; s++) begin
+        trace_start();
+        void'(l1d_read(FAR_BASE + 32'(512 * s)));
+        wait_idle("refill and read");
+        l2c_bank_probe::trace_on = 1'b0;
+        first = l2c_bank_probe::trace_write[0].size() > 0 && !l2c_bank_probe::trace_write[0][0] ? 1 : 0;
+        if (l2c_bank_probe::trace_edge[0].size() != first + 16 || trace_writes(0) != 8 ||
+            !l2c_bank_probe::trace_write[0][first] || !l2c_bank_probe::trace_write[0][first + 7] ||
+            l2c_bank_probe::trace_write[0][first + 8]) begin
+          fail($sformatf("refill of set %0d: %0d rows, %0d of them writes, not 8 refill rows and 8 reads", s,
+                         l2c_bank_probe::trace_edge[0].size(), trace_writes(0)));
+          continue;
+        end
+        gaps = trace_gaps(0, first, first + 7);
+        worst_refill = gaps > worst_refill ? gaps : worst_refill;
+        gaps = trace_gaps(0, first + 8, first + 15);
+        worst_read = gaps > worst_read ? gaps : worst_read;
+        gaps = trace_gaps(0, first + 7, first + 8);
+        worst_between = gaps > worst_between ? gaps : worst_between;
+        l1d_evict(line_of(FAR_BASE + 32'(512 * s)));
+      end
+      $display("BUBBLES refill: bank 0, 8 misses, worst %0d bank cycles without a row inside the refill rows, %0d between the refill and the read, %0d inside the read",
+               worst_refill, worst_between, worst_read);
+      if (worst_refill > 0 || worst_read > 0 || worst_between > 1) begin
+        fail($sformatf("refill: %0d, %0d and %0d bank cycles without a row, at most 0, 1 and 0 allowed", worst_refill,
+                       worst_between, worst_read));
+      end
+    endtask
+
+    // (e) Line reads of an SRAM way at the full AXI rate, RREADY always high,
+    // after a first pass that leaves every line in the snoop history. The
+    // banks are faster than the port, so they idle between rows.
+    static task automatic bubbles_dma();
+      int rows;
+      int gaps;
+      int idle;
+      fill_window_lines(3, 128, 16);
+      for (int k = 0; k < 16; k++) begin
+        dma_read(window_line(3, 128 + k), 16, 2'b01, 3'd3);
+      end
+      wait_idle("DMA warm-up");
+      trace_start();
+      dma_r_first = -1;
+      dma_r_beats = 0;
+      dma_r_measure = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        dma_read(window_line(3, 128 + k), 16, 2'b01, 3'd3);
+      end
+      wait_idle("DMA stream");
+      dma_r_measure = 1'b0;
+      l2c_bank_probe::trace_on = 1'b0;
+      idle = 0;
+      for (int b = 0; b < 4; b++) begin
+        rows = l2c_bank_probe::trace_edge[b].size();
+        gaps = trace_gaps(b, 0, rows - 1);
+        idle += gaps;
+        bubble_span("dma", b, 0, rows - 1);
+        cycles(1);
+        if (rows != 32) begin
+          fail($sformatf("dma: bank %0d made %0d row accesses for 4 line reads", b, rows));
+        end
+      end
+      gaps = int'(dma_r_last - dma_r_first + 1) - dma_r_beats;
+      $display("BUBBLES dma: 4 banks, %0d bank cycles without a row inside their streams; %0d read beats in %0d dma_clk cycles, %0d without a beat",
+               idle, dma_r_beats, dma_r_last - dma_r_first + 1, gaps);
+      if (dma_r_beats != 256) begin
+        fail($sformatf("dma: %0d read beats for 16 bursts of 16", dma_r_beats));
+      end
+    endtask
+
+    static task automatic run_bubbles();
+      watchdog_ns = 400_000;
+      set_way_mode(4'b1000);
+      bubbles_request_credit();
+      bubbles_response_credit();
+      bubbles_two_ports();
+      bubbles_refill();
+      bubbles_dma();
+      check_err_log_clear();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3245,6 +3512,7 @@ module issoire_l2c_tb;
       if (l1d_req_valid && l1d_req_ready && l1d_req_write) begin
         l1d_posted++;
       end
+
       if (l1d_req_valid && l1d_req_ready && !l1d_req_write) begin
         if (l1_asked[L1D][l1d_req_id]) begin
           bench::fail($sformatf("L1D id %0d asked again before its answer", l1d_req_id));
@@ -3274,6 +3542,26 @@ module issoire_l2c_tb;
           end
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L1D write and DMA read beats of the directed runs
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : l1d_write_end
+    if (l1d_write_watch && l1d_req_valid && l1d_req_ready && l1d_req_write) begin
+      l1d_last_write = l2c_bank_probe::core_edges;
+    end
+  end
+
+  always @(posedge dma_clk) begin : dma_read_rate
+    dma_cycles++;
+    if (dma_r_measure && dma_rvalid && dma_rready) begin
+      if (dma_r_first < 0) begin
+        dma_r_first = dma_cycles;
+      end
+      dma_r_last = dma_cycles;
+      dma_r_beats++;
     end
   end
 
@@ -3956,6 +4244,7 @@ module issoire_l2c_tb;
       "miss_storm":   bench::run_miss_storm();
       "races":        bench::run_races();
       "stalls":       bench::run_stalls();
+      "bubbles":      bench::run_bubbles();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::finish_run();

@@ -19,6 +19,11 @@ package l2c_bank_probe;
   longint half_access [4][2] = '{default: '{default: 0}};
   longint half_edge   [4][2] = '{default: '{default: -1}};
 
+  // Row accesses of directed runs, in order
+  bit     trace_on    = 1'b0;
+  longint trace_edge  [4][$];
+  bit     trace_write [4][$];
+
   // --------------------------------------------------------------------------
   // Bank clock edges and queue contents
   // --------------------------------------------------------------------------
@@ -51,7 +56,8 @@ endpackage
 // a row share one count, so each bank edge counts once.
 module l2c_row_probe (
   input wire A_CLK,
-  input wire A_MEN
+  input wire A_MEN,
+  input wire A_WEN
 );
 
   int bank;
@@ -79,6 +85,10 @@ module l2c_row_probe (
       if (l2c_bank_probe::row_edge[bank] != l2c_bank_probe::core_edges) begin
         l2c_bank_probe::rows[bank]++;
         l2c_bank_probe::row_edge[bank] = l2c_bank_probe::core_edges;
+        if (l2c_bank_probe::trace_on) begin
+          l2c_bank_probe::trace_edge[bank].push_back(l2c_bank_probe::core_edges);
+          l2c_bank_probe::trace_write[bank].push_back(A_WEN === 1'b1);
+        end
       end
     end
   end
@@ -133,5 +143,5 @@ module l2c_queue_probe (
 
 endmodule
 
-bind RM_IHPSG13_1P_2048x64_c2_bm_bist l2c_row_probe row_probe (.A_CLK(A_CLK), .A_MEN(A_MEN));
+bind RM_IHPSG13_1P_2048x64_c2_bm_bist l2c_row_probe row_probe (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN));
 bind l2c_bank l2c_queue_probe queue_probe (.*);

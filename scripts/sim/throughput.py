@@ -55,17 +55,18 @@ def simulate(binary, test, out):
     with open(log) as handle:
         lines = [line.rstrip() for line in handle]
     printed = [line for line in lines if line and not line.startswith("- ")]
-    if code != 0 or not printed or printed[-1] != "BENCH PASS":
-        raise CheckFailed(f"run {test} did not pass, see {log}: "
-                          + next((line for line in printed if "ERROR" in line or "Error" in line), "no BENCH PASS"))
-    return lines
+    passed = code == 0 and bool(printed) and printed[-1] == "BENCH PASS"
+    problem = next((line for line in printed if "ERROR" in line or "Error" in line), "no BENCH PASS")
+    return lines, passed, f"run {test} did not pass, see {log}: {problem}"
 
 
 def check(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     binary = build(os.path.abspath(args.rtl), out, args.threads)
-    lines = simulate(binary, "workload", out)
+    lines, passed, problem = simulate(binary, "workload", out)
+    if not passed:
+        raise CheckFailed(problem)
 
     # ------------------------------------------------------------------------
     # Figures, window table and breakdown of the workload run
@@ -83,6 +84,16 @@ def check(args):
     causes = [line for line in lines if line.startswith("BREAKDOWN") and line.split()[-1].isdigit()]
     if len(causes) < 10:
         raise CheckFailed(f"the workload printed {len(causes)} breakdown rows, 10 expected")
+
+    # ------------------------------------------------------------------------
+    # Directed streams, with the cause of each bank cycle without a row. Their
+    # verdict belongs to the bench, so a failed case is shown and not judged.
+    # ------------------------------------------------------------------------
+    lines, passed, problem = simulate(binary, "bubbles", out)
+    for line in lines:
+        if line.startswith(("BUBBLES", "BREAKDOWN")):
+            print(line)
+    print("bubbles run: " + ("BENCH PASS" if passed else problem))
     return f"bank_mbyte_per_s {figures['bank_mbyte_per_s']}, port_mbyte_per_s {figures['port_mbyte_per_s']}"
 
 

@@ -35,6 +35,10 @@ package l2c_breakdown;
   int     last_cause [4]         = '{default: 0};
   longint last_edge  [4]         = '{default: -1};
 
+  // Causes of every bank edge while the directed runs trace rows
+  int     trace_cause      [4][$];
+  longint trace_cause_edge [4][$];
+
 endpackage
 
 // ============================================================================
@@ -107,12 +111,14 @@ module l2c_bank_cause (
   input wire [15:0] slot_park_q,
   input wire [15:0] slot_block_q,
   input wire [15:0] slot_hazard,
+  input wire [15:0] slot_flight,
+  input wire [15:0] slot_ready,
   input wire        look_valid_q,
-  input wire        decide_valid_q,
   input wire        line_active_q,
   input wire [2:0]  engine_state_q,
   input wire        merge_busy,
-  input wire        fill_valid_q
+  input wire        tag_commit_valid_q,
+  input wire        tag_fill_valid_q
 );
 
   // Miss engine states of l2c_bank
@@ -128,12 +134,17 @@ module l2c_bank_cause (
     bank = l2c_bank_probe::bank_of($sformatf("%m"));
   end
 
+  // A request that has had its row (a slot in the D stage, or later) is no
+  // longer waiting. One that has just reached the input register is still on
+  // its way from the crossbar.
   function automatic int cause_now();
-    bit in_bank;
-    bit parked_only;
-    in_bank = in_valid_q || slot_valid_q != 0 || look_valid_q || decide_valid_q || line_active_q ||
-              engine_state_q != ENGINE_IDLE || merge_busy || fill_valid_q;
-    parked_only = slot_valid_q != 0 && (slot_valid_q & ~slot_park_q) == 0 && !in_valid_q;
+    logic [15:0] waiting;
+    bit          replies;
+    bit          in_bank;
+    waiting = slot_valid_q & ~slot_flight & ~slot_park_q;
+    replies = engine_state_q inside {ENGINE_NOTICE, ENGINE_DRAIN, ENGINE_COMPLETE};
+    in_bank = waiting != 0 || look_valid_q || line_active_q || replies || merge_busy || tag_commit_valid_q ||
+              tag_fill_valid_q;
     if (data_enable) begin
       return l2c_breakdown::CAUSE_ROW;
     end
@@ -141,27 +152,46 @@ module l2c_bank_cause (
       return l2c_breakdown::CAUSE_RSP_CREDIT;
     end
     if (engine_state_q == ENGINE_DRAIN || (slot_valid_q & slot_block_q) != 0 ||
-        (engine_state_q != ENGINE_IDLE && (slot_valid_q & slot_hazard) != 0)) begin
+        (engine_state_q != ENGINE_IDLE && (waiting & slot_hazard) != 0)) begin
       return l2c_breakdown::CAUSE_LINE_BUF;
     end
-    if (parked_only || engine_state_q inside {ENGINE_READ, ENGINE_NOTICE, ENGINE_COMPLETE} ||
-        (engine_state_q != ENGINE_IDLE && !in_valid_q && (slot_valid_q & ~slot_park_q) == 0)) begin
+    if (replies || engine_state_q == ENGINE_READ ||
+        ((slot_valid_q & slot_park_q) != 0 && (slot_ready & ~slot_flight) == 0 && !look_valid_q)) begin
       return l2c_breakdown::CAUSE_REFILL;
     end
     if (in_bank) begin
       return l2c_breakdown::CAUSE_BANK_ORDER;
     end
-    if (l2c_breakdown::xbar_want[bank] && !l2c_breakdown::xbar_credit[bank]) begin
+    if (want_before[2] && !credit_before[2]) begin
       return l2c_breakdown::CAUSE_REQ_CREDIT;
     end
-    if (l2c_breakdown::xbar_want[bank] || l2c_breakdown::xbar_sent[bank]) begin
+    if (want_before[2] || l2c_breakdown::xbar_want[bank] || l2c_breakdown::xbar_sent[bank] || in_valid_q) begin
       return l2c_breakdown::CAUSE_CROSSBAR;
     end
-    if (l2c_breakdown::port_held[bank]) begin
+    if (port_before[2] || l2c_breakdown::port_held[bank]) begin
       return l2c_breakdown::CAUSE_L1_PORT;
     end
     return l2c_breakdown::CAUSE_NO_WORK;
   endfunction
+
+  // A request granted by the crossbar reaches the T stage three bank cycles
+  // later, so an empty bank is charged to the crossbar as it stood then
+  bit want_before   [3] = '{default: 1'b0};
+  bit credit_before [3] = '{default: 1'b0};
+  bit port_before   [3] = '{default: 1'b0};
+
+  always @(posedge bank_clk) begin
+    if (bank >= 0) begin
+      for (int i = 2; i > 0; i--) begin
+        want_before[i]   <= want_before[i - 1];
+        credit_before[i] <= credit_before[i - 1];
+        port_before[i]   <= port_before[i - 1];
+      end
+      want_before[0]   <= l2c_breakdown::xbar_want[bank];
+      credit_before[0] <= l2c_breakdown::xbar_credit[bank];
+      port_before[0]   <= l2c_breakdown::port_held[bank];
+    end
+  end
 
   always @(posedge bank_clk) begin
     int cause;
@@ -170,6 +200,10 @@ module l2c_bank_cause (
       l2c_breakdown::total[bank][cause]++;
       l2c_breakdown::last_cause[bank] = cause;
       l2c_breakdown::last_edge[bank]  = l2c_bank_probe::core_edges;
+      if (l2c_bank_probe::trace_on) begin
+        l2c_breakdown::trace_cause[bank].push_back(cause);
+        l2c_breakdown::trace_cause_edge[bank].push_back(l2c_bank_probe::core_edges);
+      end
     end
   end
 
@@ -183,7 +217,12 @@ module l2c_breakdown_report (
   input int     window_state,
   input longint window_first_edge,
   input longint window_rows_start [4],
-  input longint window_rows_end   [4]
+  input longint window_rows_end   [4],
+  input int     bubbles_case,
+  input string  bubbles_label,
+  input int     bubbles_bank,
+  input longint bubbles_first,
+  input longint bubbles_last
 );
 
   localparam int WINDOW_OPEN   = 2;
@@ -195,6 +234,7 @@ module l2c_breakdown_report (
                                             "no work"};
   longint start [4][l2c_breakdown::CAUSES];
   int     state_before = 0;
+  int     case_before  = 0;
 
   always @(negedge core_clk) begin
     if (window_state == WINDOW_OPEN && state_before != WINDOW_OPEN) begin
@@ -211,7 +251,31 @@ module l2c_breakdown_report (
       report();
     end
     state_before = window_state;
+    if (bubbles_case != case_before) begin
+      report_span();
+      case_before = bubbles_case;
+    end
   end
+
+  // Causes of the bank cycles of one directed stream, rows aside
+  task automatic report_span();
+    longint count [l2c_breakdown::CAUSES];
+    string  line;
+    count = '{default: 0};
+    foreach (l2c_breakdown::trace_cause_edge[bubbles_bank][i]) begin
+      if (l2c_breakdown::trace_cause_edge[bubbles_bank][i] >= bubbles_first &&
+          l2c_breakdown::trace_cause_edge[bubbles_bank][i] <= bubbles_last) begin
+        count[l2c_breakdown::trace_cause[bubbles_bank][i]]++;
+      end
+    end
+    line = $sformatf("BREAKDOWN %s, bank %0d:", bubbles_label, bubbles_bank);
+    for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
+      if (count[k] != 0) begin
+        line = {line, $sformatf(" %s %0d,", names[k], count[k])};
+      end
+    end
+    $display("%s", line.substr(0, line.len() - 2));
+  endtask
 
   task automatic report();
     longint count [4][l2c_breakdown::CAUSES];
