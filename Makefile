@@ -88,7 +88,7 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off of every level and the own checks, outside CI
 # ----------------------------------------------------------------------------
-OWN_CHECKS = scan-shift reset-sim restart-latency flat-timing recovery-removal \
+OWN_CHECKS = scan-shift reset-sim restart-latency throughput bubbles flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 
 # Every level and check runs even when an earlier one fails, and the target

@@ -92,8 +92,7 @@
       "+test=write_merge",
       "+test=miss_storm",
       "+test=races",
-      "+test=stalls +seed=2",
-      "+test=bubbles"
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,7 +31,7 @@ R3    A DMA read snoops line X, an L1D read of X is      serious   No record is 
       is on the way, and the history then hides a later            and L1D reads wait for a DMA access that has
       dirty line from a DMA read.                                  looked up the history.
 R4    With a queue depth of 2, a request credit comes    serious   A landing buffer of three entries is credited   workload (bank_mbyte_per_s) and
-      back after three bank cycles, so a bank takes two            apart from the queue.                           bubbles, case request_credit, at
+      back after three bank cycles, so a bank takes two            apart from the queue.                           make bubbles, case request_credit, at
       rows in three cycles (3.7 GB/s).                                                                             the depth of 2 that the RTL has;
                                                                                                                    not met: five rows in six bank
                                                                                                                    cycles

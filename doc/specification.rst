@@ -446,8 +446,10 @@ reset in mid-burst. A scoreboard counts every L1P and L1D line read, L1D write,
 memory-side read and write and configuration access over the whole run, and
 fails when one is answered twice or not at all.
 
-The run ``bubbles`` drives short streams that show whether a bank idles inside
-them, with the same probes. A bank cycle without a row between the first and
+The run ``bubbles`` of the testbench drives short streams that show whether a
+bank idles inside them, with the same probes. It is run by ``make bubbles``
+and not among the sign-off runs, which are limited to twelve and must all pass
+for the coverage and mutant checks. A bank cycle without a row between the first and
 the last row of a stream is a bubble. The cases and the bubbles each may have
 are listed below.
 

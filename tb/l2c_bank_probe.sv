@@ -32,7 +32,7 @@ package l2c_bank_probe;
   longint taken       [4] = '{default: 0};
   longint answered    [4] = '{default: 0};
   bit     holds_work  [4] = '{default: 1'b0};
-  int     probes_seen     = 0;
+  int     queue_probes    = 0;
 
   // Bank number from the instance path, which reads u_bank2 on RTL and
   // u_u_bank2 on the flattened netlists
@@ -53,7 +53,9 @@ endpackage
 // Data macro probe
 // ============================================================================
 // A row access is a bank clock edge at which A_MEN is high. The two halves of
-// a row share one count, so each bank edge counts once.
+// a row share one count, so each bank edge counts once. The macros are
+// clocked by the partition's bank_clk, so their A_CLK edges are also the
+// bank's clock edges.
 module l2c_row_probe (
   input wire A_CLK,
   input wire A_MEN,
@@ -79,6 +81,10 @@ module l2c_row_probe (
   end
 
   always @(posedge A_CLK) begin
+    if (bank >= 0 && l2c_bank_probe::clock_edge[bank] != l2c_bank_probe::core_edges) begin
+      l2c_bank_probe::clock_edges[bank]++;
+      l2c_bank_probe::clock_edge[bank] = l2c_bank_probe::core_edges;
+    end
     if (bank >= 0 && A_MEN === 1'b1) begin
       l2c_bank_probe::half_access[bank][half]++;
       l2c_bank_probe::half_edge[bank][half] = l2c_bank_probe::core_edges;
@@ -100,7 +106,8 @@ endmodule
 // ============================================================================
 // A request is held from the bank edge that takes it at the req_ ports to the
 // edge that takes its last RSP_DATA row from the rsp_ ports. Notice and victim
-// rows do not end a request, and an error row is its last RSP_DATA row.
+// rows do not end a request, and an error row is its last RSP_DATA row. The
+// mutant runs flatten the design, so this probe finds no l2c_bank there.
 module l2c_queue_probe (
   input wire       bank_clk,
   input wire       bank_rst_n,
@@ -117,7 +124,7 @@ module l2c_queue_probe (
     if (bank < 0) begin
       $error("queue probe at %m cannot tell its bank");
     end else begin
-      l2c_bank_probe::probes_seen++;
+      l2c_bank_probe::queue_probes++;
     end
   end
 
@@ -134,9 +141,7 @@ module l2c_queue_probe (
         if (rsp_valid === 1'b1 && rsp_kind === 2'd0 && rsp_last === 1'b1) begin
           l2c_bank_probe::answered[bank]++;
         end
-        l2c_bank_probe::holds_work[bank]  = l2c_bank_probe::taken[bank] > l2c_bank_probe::answered[bank];
-        l2c_bank_probe::clock_edges[bank]++;
-        l2c_bank_probe::clock_edge[bank]  = l2c_bank_probe::core_edges;
+        l2c_bank_probe::holds_work[bank] = l2c_bank_probe::taken[bank] > l2c_bank_probe::answered[bank];
       end
     end
   end

@@ -1,15 +1,20 @@
 # ============================================================================
-# throughput.mk : workload bank rate and breakdown on the RTL
+# throughput.mk : bank rate and bank bubbles by cause on the RTL
 # ============================================================================
 
 BUILD           ?= build
 PYTHON          ?= python3
 THROUGHPUT_JOBS ?= 2
 
-.PHONY: throughput throughput-test
+.PHONY: throughput throughput-test bubbles
 
 throughput:
-	@$(PYTHON) scripts/sim/throughput.py --threads $(THROUGHPUT_JOBS) --out $(BUILD)/throughput
+	@$(PYTHON) scripts/sim/throughput.py --run workload --threads $(THROUGHPUT_JOBS) --out $(BUILD)/throughput
+
+# Directed streams of the bench's run bubbles, each bank cycle without a row
+# with its cause
+bubbles:
+	@$(PYTHON) scripts/sim/throughput.py --run bubbles --threads $(THROUGHPUT_JOBS) --out $(BUILD)/bubbles
 
 # ----------------------------------------------------------------------------
 # Bad case: the data macros read in every idle bank cycle in a copy of the RTL
@@ -21,6 +26,6 @@ throughput-test:
 	@cp rtl/*.sv $(THROUGHPUT_TEST)/rtl/
 	@sed -i -f tests/cases/idle_read_enable.sed $(THROUGHPUT_TEST)/rtl/l2c_bank.sv
 	@! cmp -s rtl/l2c_bank.sv $(THROUGHPUT_TEST)/rtl/l2c_bank.sv || { echo "throughput-test: FAIL the recipe changed nothing"; exit 1; }
-	@$(PYTHON) scripts/sim/throughput.py --rtl $(THROUGHPUT_TEST)/rtl --threads $(THROUGHPUT_JOBS) \
+	@$(PYTHON) scripts/sim/throughput.py --run workload --rtl $(THROUGHPUT_TEST)/rtl --threads $(THROUGHPUT_JOBS) \
 	  --out $(THROUGHPUT_TEST)/out > $(THROUGHPUT_TEST)/check.log 2>&1 || true
 	$(call sim_expect_failure,throughput,$(THROUGHPUT_TEST)/check.log,run workload did not pass.*rows by data_enable, [0-9]+ at the macro pins)

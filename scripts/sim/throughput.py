@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# throughput.py : workload bank rate and its breakdown on the RTL
+# throughput.py : bank rate and bank bubbles by cause on the RTL
 # ============================================================================
 
 import argparse
@@ -14,6 +14,7 @@ KIT_CELLS = os.path.join(ROOT, "scripts", "sim", "kit_cells.v")
 BREAKDOWN = os.path.join(ROOT, "tests", "throughput", "l2c_bank_breakdown.sv")
 SRAMS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 PERIOD = "+period_ns=5.714"
+NAMES = {"workload": "throughput", "bubbles": "bubbles"}
 
 
 class CheckFailed(Exception):
@@ -60,17 +61,10 @@ def simulate(binary, test, out):
     return lines, passed, f"run {test} did not pass, see {log}: {problem}"
 
 
-def check(args):
-    out = os.path.abspath(args.out)
-    os.makedirs(out, exist_ok=True)
-    binary = build(os.path.abspath(args.rtl), out, args.threads)
+def workload(binary, out):
     lines, passed, problem = simulate(binary, "workload", out)
     if not passed:
         raise CheckFailed(problem)
-
-    # ------------------------------------------------------------------------
-    # Figures, window table and breakdown of the workload run
-    # ------------------------------------------------------------------------
     first = next((i for i, line in enumerate(lines) if line.startswith("bank rate window")), None)
     last = next((i for i, line in enumerate(lines) if line.startswith("FIGURE port_mbyte_per_s")), None)
     if first is None or last is None:
@@ -84,21 +78,32 @@ def check(args):
     causes = [line for line in lines if line.startswith("BREAKDOWN") and line.split()[-1].isdigit()]
     if len(causes) < 10:
         raise CheckFailed(f"the workload printed {len(causes)} breakdown rows, 10 expected")
-
-    # ------------------------------------------------------------------------
-    # Directed streams, with the cause of each bank cycle without a row. Their
-    # verdict belongs to the bench, so a failed case is shown and not judged.
-    # ------------------------------------------------------------------------
-    lines, passed, problem = simulate(binary, "bubbles", out)
-    for line in lines:
-        if line.startswith(("BUBBLES", "BREAKDOWN")):
-            print(line)
-    print("bubbles run: " + ("BENCH PASS" if passed else problem))
     return f"bank_mbyte_per_s {figures['bank_mbyte_per_s']}, port_mbyte_per_s {figures['port_mbyte_per_s']}"
 
 
+def bubbles(binary, out):
+    lines, passed, problem = simulate(binary, "bubbles", out)
+    shown = [line for line in lines if line.startswith(("BUBBLES", "BREAKDOWN"))]
+    for line in shown:
+        print(line)
+    if not passed:
+        raise CheckFailed(problem)
+    cases = [line for line in shown if line.startswith("BUBBLES")]
+    if len(cases) < 6:
+        raise CheckFailed(f"the run printed {len(cases)} cases, 6 expected")
+    return f"{len(cases)} streams, no bubble where none is allowed"
+
+
+def check(args):
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    binary = build(os.path.abspath(args.rtl), out, args.threads)
+    return workload(binary, out) if args.run == "workload" else bubbles(binary, out)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Workload bank rate and its breakdown on the RTL.")
+    parser = argparse.ArgumentParser(description="Bank rate and bank bubbles by cause on the RTL.")
+    parser.add_argument("--run", choices=["workload", "bubbles"], default="workload")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
@@ -106,12 +111,12 @@ def main():
     try:
         result = check(args)
     except CheckFailed as error:
-        print(f"throughput: FAIL {error}")
+        print(f"{NAMES[args.run]}: FAIL {error}")
         return 1
     except Exception as error:  # a crash is a failure, never a pass
-        print(f"throughput: FAIL {type(error).__name__}: {error}")
+        print(f"{NAMES[args.run]}: FAIL {type(error).__name__}: {error}")
         return 1
-    print(f"throughput: PASS {result}")
+    print(f"{NAMES[args.run]}: PASS {result}")
     return 0
 
 

@@ -230,6 +230,7 @@ scripts cover only what the command does not measure, and each has a bad case th
 | `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
 | `restart-latency` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins |
 | `throughput` | `scripts/sim/throughput.py` | the workload on the RTL with the bank rate and, for each bank, the window's bank cycles by cause of idling |
+| `bubbles` | `scripts/sim/throughput.py` | the bench's directed streams on the RTL: bank cycles without a row inside each stream, with their causes |
 | `flat-timing`, `recovery-removal`, `clock-insertion-skew`, `crossing-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock; spread of the clock arrivals of the top's registers into each partition and the partition's port registers that take them |
 | `hold-buffer-share`, `utilization` | `scripts/sta/layout_figures.tcl` | hold-buffer area per level against 10%; partition utilization against 56% |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition |
