@@ -474,8 +474,9 @@ fails when a row is read more than once. ``make throughput`` runs the workload
 on the RTL with probes of the bank's queue, miss engine and credits and of the
 crossbar, and prints the window's bank cycles of each bank by cause: a row,
 response credit, line buffer, refill or victim order, other order inside the
-bank (set order, tag and partial writes), request credit, crossbar, a request
-held at an L1 port, no work, and stopped. A bank that is empty is charged to
+bank (set order, tag and partial writes), request credit, crossbar (a request
+for the bank offered to it or held in the write-merge buffer, or on its way to
+the bank), a request held at an L1 port, no work, and stopped. A bank that is empty is charged to
 the crossbar's state three bank cycles before, when a request would have had
 to leave it.
 

@@ -3009,19 +3009,56 @@ module issoire_l2c_tb;
       $display("FIGURE port_mbyte_per_s %0d", port_figure);
     endtask
 
-    // Traffic for one bank is held back until its clock stops, then resumed
+    // Requests for a bank that the bench still holds or waits on
+    static function automatic int bank_traffic_left(int b);
+      int n;
+      n = 0;
+      foreach (l1p_queue[i]) begin
+        n += bank_of(l1p_queue[i]) == b;
+      end
+      foreach (l1d_queue[i]) begin
+        n += bank_of(l1d_queue[i].addr) == b;
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          n += l1_reads[p][i].valid && bank_of(l1_reads[p][i].addr) == b;
+        end
+      end
+      foreach (dma_ar_queue[i]) begin
+        n += bank_of(dma_ar_queue[i].addr) == b;
+      end
+      foreach (dma_aw_queue[i]) begin
+        n += bank_of(dma_aw_queue[i].addr) == b;
+      end
+      foreach (dma_reads[i]) begin
+        n += bank_of(dma_reads[i].addr) == b;
+      end
+      foreach (dma_writes[i]) begin
+        n += bank_of(dma_writes[i].addr) == b;
+      end
+      foreach (mem_reads[i]) begin
+        n += bank_of(mem_reads[i].addr) == b;
+      end
+      return n;
+    endfunction
+
+    // Traffic for one bank is held back until its clock stops, then resumed.
+    // A DMA burst queued before the pause may reach the bank long after, so
+    // the stop is judged only once the bench holds nothing more for the bank.
     static task automatic pause_bank(int b);
       logic [31:0] status;
       longint      last_edge;
       int          n;
       bank_paused[b] = 1'b1;
       n = 0;
-      while (l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8 && n < 6000) begin
+      while ((bank_traffic_left(b) > 0 || l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8) &&
+             n < 6000) begin
         @(posedge core_clk);
         n++;
       end
       if (n >= 6000) begin
-        fail($sformatf("bank %0d clock still running %0d core cycles after its traffic was paused", b, n));
+        fail($sformatf("bank %0d clock still running %0d core cycles after its traffic was paused (%0d requests left)",
+                       b, n, bank_traffic_left(b)));
       end
       cfg_read(REG_STATUS, status, RESP_OKAY);
       if (status[9 + b]) begin

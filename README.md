@@ -119,9 +119,13 @@ no run hides them.
   It found a DMA read-ordering fault (fixed in 0151e2e) and a snoop check stricter than the rules
   (fixed in ff552a1). The bench never puts an L1D accept in exactly the cycle of a DMA history lookup,
   so the same-cycle rule is checked only by the Murphi models.
-- The throughput goal is missed by more than half. Banks are busy about half of the bank cycles; the
-  L1 lines in flight per port, the DMA issue rate and refills (each a bank write and then a bank read
-  for the requester) are the largest losses.
+- The throughput goal is missed by more than half. In the workload's window of 4,096 bank cycles
+  (`make throughput`, RTL of 9e92943) each bank has a row in 41 to 42% of them, is stopped in 11 to
+  12% and has no work anywhere in the block in 17 to 19%. Work held at an L1 port (8 to 10%), on its
+  way through the crossbar (7 to 8%) and behind refills and victims (7 to 9%) make most of the rest.
+- Under a request in every bank cycle a bank takes five rows in six bank cycles (`make bubbles`, case
+  request_credit, RTL of 9e92943), so the landing buffer does not yet cover the request credit loop
+  at a queue depth of 2 (design review R4).
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
