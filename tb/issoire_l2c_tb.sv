@@ -2896,7 +2896,7 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Run workload, sustained full-row traffic on all four banks
     // ------------------------------------------------------------------------
-    static function automatic int bank_of(logic [31:0] addr);
+    static function automatic int bank_of_address(logic [31:0] addr);
       return int'(addr[8:7]);
     endfunction
 
@@ -2907,7 +2907,7 @@ module issoire_l2c_tb;
           logic [31:0] a;
           a = code_line(workload_code);
           workload_code = (workload_code + 1) % 64;
-          if (!bank_paused[bank_of(a)]) begin
+          if (!bank_paused[bank_of_address(a)]) begin
             l1p_queue.push_back(a);
           end
         end
@@ -2933,7 +2933,7 @@ module issoire_l2c_tb;
             round = (workload_far / 256) % 8;
             a = FAR_BASE + 32'(round * SET_STRIDE) + 32'(128 * slot);
           end
-          if (!bank_paused[bank_of(a)]) begin
+          if (!bank_paused[bank_of_address(a)]) begin
             while (l1d_held.size() >= l1d_capacity) begin
               l1d_evict(l1d_held[0]);
             end
@@ -2961,7 +2961,7 @@ module issoire_l2c_tb;
           int          step;
           step = workload_dma_line[q];
           a = window_line(q, 128 + (step / 2) % 16);
-          if (!bank_paused[bank_of(a)]) begin
+          if (!bank_paused[bank_of_address(a)]) begin
             if (step % 2 == 0) begin
               dma_write(a, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
             end else begin
@@ -3014,30 +3014,30 @@ module issoire_l2c_tb;
       int n;
       n = 0;
       foreach (l1p_queue[i]) begin
-        n += bank_of(l1p_queue[i]) == b;
+        n += bank_of_address(l1p_queue[i]) == b;
       end
       foreach (l1d_queue[i]) begin
-        n += bank_of(l1d_queue[i].addr) == b;
+        n += bank_of_address(l1d_queue[i].addr) == b;
       end
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < 16; i++) begin
-          n += l1_reads[p][i].valid && bank_of(l1_reads[p][i].addr) == b;
+          n += l1_reads[p][i].valid && bank_of_address(l1_reads[p][i].addr) == b;
         end
       end
       foreach (dma_ar_queue[i]) begin
-        n += bank_of(dma_ar_queue[i].addr) == b;
+        n += bank_of_address(dma_ar_queue[i].addr) == b;
       end
       foreach (dma_aw_queue[i]) begin
-        n += bank_of(dma_aw_queue[i].addr) == b;
+        n += bank_of_address(dma_aw_queue[i].addr) == b;
       end
       foreach (dma_reads[i]) begin
-        n += bank_of(dma_reads[i].addr) == b;
+        n += bank_of_address(dma_reads[i].addr) == b;
       end
       foreach (dma_writes[i]) begin
-        n += bank_of(dma_writes[i].addr) == b;
+        n += bank_of_address(dma_writes[i].addr) == b;
       end
       foreach (mem_reads[i]) begin
-        n += bank_of(mem_reads[i].addr) == b;
+        n += bank_of_address(mem_reads[i].addr) == b;
       end
       return n;
     endfunction
@@ -3410,12 +3410,13 @@ module issoire_l2c_tb;
       idle = 0;
       for (int b = 0; b < 4; b++) begin
         rows = l2c_bank_probe::trace_edge[b].size();
-        gaps = trace_gaps(b, 0, rows - 1);
-        idle += gaps;
-        bubble_span("dma", b, 0, rows - 1);
-        cycles(1);
         if (rows != 32) begin
           fail($sformatf("dma: bank %0d made %0d row accesses for 4 line reads", b, rows));
+        end
+        if (rows > 0) begin
+          idle += trace_gaps(b, 0, rows - 1);
+          bubble_span("dma", b, 0, rows - 1);
+          cycles(1);
         end
       end
       gaps = int'(dma_r_last - dma_r_first + 1) - dma_r_beats;
