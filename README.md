@@ -91,7 +91,7 @@ setup and the fast corner for hold, with 5% OCV.
 | Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of 4b11fbe | met, no margin |
 | No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 4b11fbe | met |
 | Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-19 over route-07d | met |
-| Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-19 sign-off | missed |
+| Sustained bank throughput | at least 5600 MB/s | 2326, row accesses at the data macros' pins in 4,096 bank cycles | bench workload, RTL of 9e92943 | missed |
 | Partition setup and hold after routing | no negative slack | setup +0.023 ns, hold +0.043 ns | route-07d sign-off, 1cc1773 | met |
 | Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-07d sign-off, 1cc1773 | met |
 | Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-07d sign-off, 1cc1773 | met |
@@ -119,9 +119,13 @@ no run hides them.
   It found a DMA read-ordering fault (fixed in 0151e2e) and a snoop check stricter than the rules
   (fixed in ff552a1). The bench never puts an L1D accept in exactly the cycle of a DMA history lookup,
   so the same-cycle rule is checked only by the Murphi models.
-- The throughput goal is missed by more than half. Banks are busy about half of the bank cycles; the
-  L1 lines in flight per port, the DMA issue rate and refills (each a bank write and then a bank read
-  for the requester) are the largest losses.
+- The throughput goal is missed by more than half. In the workload's window of 4,096 bank cycles
+  (`make throughput`, RTL of 9e92943) each bank has a row in 41 to 42% of them, is stopped in 11 to
+  12% and has no work anywhere in the block in 17 to 19%. Work held at an L1 port (8 to 10%), on its
+  way through the crossbar (7 to 8%) and behind refills and victims (7 to 9%) make most of the rest.
+- Under a request in every bank cycle a bank takes five rows in six bank cycles (`make bubbles`, case
+  request_credit, RTL of 9e92943), so the landing buffer does not yet cover the request credit loop
+  at a queue depth of 2 (design review R4).
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
@@ -233,6 +237,8 @@ scripts cover only what the command does not measure, and each has a bad case th
 | `scan-shift` | `scripts/sim/scan_shift.py` | shift through all 12 chains on the gate-level netlists (Verilator, cells from Liberty), lengths against the netlist |
 | `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
 | `restart-latency` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins |
+| `throughput` | `scripts/sim/throughput.py` | the workload on the RTL with the bank rate and, for each bank, the window's bank cycles by cause of idling |
+| `bubbles` | `scripts/sim/throughput.py` | the bench's directed streams on the RTL: bank cycles without a row inside each stream, with their causes |
 | `flat-timing`, `recovery-removal`, `clock-insertion-skew`, `crossing-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock; spread of the clock arrivals of the top's registers into each partition and the partition's port registers that take them |
 | `hold-buffer-share`, `utilization` | `scripts/sta/layout_figures.tcl` | hold-buffer area per level against 10%; partition utilization against 56% |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition |
