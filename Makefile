@@ -24,6 +24,11 @@ include scripts/sim/checks.mk
 include scripts/sta/checks.mk
 
 # ----------------------------------------------------------------------------
+# Views for chip integration, clock and reset tree reports
+# ----------------------------------------------------------------------------
+include scripts/handoff/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 model:
