@@ -67,7 +67,8 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 # runs on the placed partition, which check-floorplan builds.
 own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
-	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test
+	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
+	  clock-trees-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:
@@ -88,7 +89,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Full sign-off of every level and the own checks, outside CI
+# Full sign-off of every level, the own checks and the hand-off views,
+# outside CI
 # ----------------------------------------------------------------------------
 OWN_CHECKS = scan-shift reset-sim restart-latency flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
@@ -105,6 +107,8 @@ signoff: bank-final top-final
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
+	echo "=== make handoff"; \
+	$(MAKE) --no-print-directory handoff || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 

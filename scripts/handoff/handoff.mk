@@ -133,4 +133,59 @@ handoff-manifest: handoff-bank handoff-top
 	if [ $$count -ne 20 ]; then echo "handoff: FAIL $$count views, 20 expected"; exit 1; fi; \
 	echo "handoff: 20 views in $(HANDOFF), checksums in $(HANDOFF)/MANIFEST.sha256"
 
-handoff: handoff-manifest
+handoff: handoff-manifest clock-trees
+
+# ----------------------------------------------------------------------------
+# Clock and reset tree reports
+# ----------------------------------------------------------------------------
+
+# Both levels' hand-off netlists and parasitics are read flat in sta, one
+# session for each mode and corner.
+TREE_RUN    ?= top-19 over route-07d
+TREE_JOBS   ?= $(HANDOFF_THREADS)
+TREE_OUT    := $(HANDOFF)/trees
+TREE_CLOCKS ?= func:core_clk func:bank_clk_div func:bank_clk0 func:bank_clk1 func:bank_clk2 func:bank_clk3 \
+               func:cfg_clk func:dma_clk shift:scan_clk
+TREE_RESETS ?= core_rst_n cfg_rst_n dma_rst_n
+
+TREE_ENV = STA=$(STA) PYTHON=$(PYTHON) TREE_JOBS=$(TREE_JOBS) TREE_RUN="$(TREE_RUN)" \
+  TREE_TOP=issoire_l2c TREE_PARTITION=l2c_bank TREE_MODES="func shift" \
+  TREE_CLOCKS="$(TREE_CLOCKS)" TREE_RESETS="$(TREE_RESETS)" \
+  TREE_SDC_func=$(HANDOFF_SDC)/issoire_l2c_func.sdc TREE_SDC_shift=$(HANDOFF_SDC)/issoire_l2c_shift.sdc \
+  TREE_TOP_NETLIST=$(TOP_OUT)/issoire_l2c.v TREE_PARTITION_NETLIST=$(BANK_OUT)/l2c_bank.v \
+  TREE_TOP_SPEF_slow=$(TOP_OUT)/issoire_l2c_slow.spef TREE_TOP_SPEF_fast=$(TOP_OUT)/issoire_l2c_fast.spef \
+  TREE_PARTITION_SPEF_slow=$(BANK_OUT)/l2c_bank_slow.spef TREE_PARTITION_SPEF_fast=$(BANK_OUT)/l2c_bank_fast.spef
+
+.PHONY: clock-trees clock-trees-test
+
+clock-trees: clock-trees-test handoff-bank handoff-top
+	@$(TREE_ENV) bash scripts/handoff/run_trees.sh $(HANDOFF)/work/trees $(TREE_OUT)
+
+# ----------------------------------------------------------------------------
+# Bad case of the tree reports
+# ----------------------------------------------------------------------------
+
+# The flat timing bad case's small design, under constraints that define
+# core_clk and a dma_clk on a data input alone. The other clocks and the
+# three resets are missing, and dma_clk has no tree, so the reports must fail.
+TREE_BAD     := $(BUILD)/checks/clock-trees-test
+TREE_BAD_ENV  = STA=$(STA) PYTHON=$(PYTHON) TREE_JOBS=1 TREE_RUN="bad case" \
+  TREE_TOP=flat_bad_top TREE_PARTITION=flat_bad_bank TREE_MODES=func \
+  TREE_CLOCKS="$(TREE_CLOCKS)" TREE_RESETS="$(TREE_RESETS)" TREE_SDC_func=tests/cases/clock_trees_bad.sdc \
+  TREE_TOP_NETLIST=tests/sta/flat_bad_top.v TREE_PARTITION_NETLIST=tests/sta/flat_bad_partition.v \
+  TREE_TOP_SPEF_slow=tests/sta/flat_bad_top.spef TREE_TOP_SPEF_fast=tests/sta/flat_bad_top.spef \
+  TREE_PARTITION_SPEF_slow=tests/sta/flat_bad_partition.spef TREE_PARTITION_SPEF_fast=tests/sta/flat_bad_partition.spef
+
+clock-trees-test:
+	@mkdir -p $(TREE_BAD)
+	@$(TREE_BAD_ENV) bash scripts/handoff/run_trees.sh $(TREE_BAD)/sessions $(TREE_BAD) > $(TREE_BAD)/check.log 2>&1; \
+	status=$$?; \
+	grep -E "^(  |clock-trees: )" $(TREE_BAD)/check.log | sed 's/^ */  bad case: /'; \
+	if [ $$status -eq 0 ] || ! grep -q "^clock-trees: FAIL" $(TREE_BAD)/check.log; then \
+	  echo "clock-trees-test: FAIL the bad case was not failed"; exit 1; \
+	fi; \
+	for item in "clock bank_clk_div (func): not defined" "clock dma_clk (func): no buffers section" \
+	            "clock scan_clk (shift): no shift session" "reset core_rst_n: not found"; do \
+	  grep -qF "$$item" $(TREE_BAD)/check.log || { echo "clock-trees-test: FAIL the bad case failed without '$$item'"; exit 1; }; \
+	done; \
+	echo "clock-trees-test: PASS the bad case fails on its missing clocks, tree and resets"
