@@ -68,7 +68,7 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
 	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
-	  clock-trees-test
+	  clock-trees-test sdc-check-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:

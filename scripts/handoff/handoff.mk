@@ -133,7 +133,7 @@ handoff-manifest: handoff-bank handoff-top
 	if [ $$count -ne 20 ]; then echo "handoff: FAIL $$count views, 20 expected"; exit 1; fi; \
 	echo "handoff: 20 views in $(HANDOFF), checksums in $(HANDOFF)/MANIFEST.sha256"
 
-handoff: handoff-manifest clock-trees
+handoff: handoff-manifest clock-trees sdc-check
 
 # ----------------------------------------------------------------------------
 # Clock and reset tree reports
@@ -141,7 +141,7 @@ handoff: handoff-manifest clock-trees
 
 # Both levels' hand-off netlists and parasitics are read flat in sta, one
 # session for each mode and corner.
-TREE_RUN    ?= top-19 over route-07d
+TREE_RUN    ?= the final databases in $(HANDOFF_TOP) and $(HANDOFF_BANK)
 TREE_JOBS   ?= $(HANDOFF_THREADS)
 TREE_OUT    := $(HANDOFF)/trees
 TREE_CLOCKS ?= func:core_clk func:bank_clk_div func:bank_clk0 func:bank_clk1 func:bank_clk2 func:bank_clk3 \
@@ -189,3 +189,38 @@ clock-trees-test:
 	  grep -qF "$$item" $(TREE_BAD)/check.log || { echo "clock-trees-test: FAIL the bad case failed without '$$item'"; exit 1; }; \
 	done; \
 	echo "clock-trees-test: PASS the bad case fails on its missing clocks, tree and resets"
+
+# ----------------------------------------------------------------------------
+# Written constraints against the committed ones
+# ----------------------------------------------------------------------------
+
+# Each level and mode is timed at the slow corner twice, under the committed
+# file and under the one written for hand-off, and the worst setup and hold
+# slacks must agree.
+SDC_CHECK := $(BUILD)/checks/sdc-check
+
+.PHONY: sdc-check sdc-check-test
+
+sdc-check: sdc-check-test handoff-bank handoff-top
+	@for mode in func shift; do \
+	  STA=$(STA) CHECK_TOP=l2c_bank CHECK_NETLISTS=$(BANK_OUT)/l2c_bank.v CHECK_LIBS= \
+	    CHECK_SPEF=$(BANK_OUT)/l2c_bank_slow.spef bash scripts/handoff/run_sdc_check.sh "l2c_bank $$mode" \
+	    $(HANDOFF_SDC)/l2c_bank_$$mode.sdc $(BANK_OUT)/l2c_bank_$$mode.sdc $(SDC_CHECK)/l2c_bank_$$mode || exit 1; \
+	  STA=$(STA) CHECK_TOP=issoire_l2c CHECK_NETLISTS=$(TOP_OUT)/issoire_l2c.v CHECK_LIBS=$(BANK_OUT)/l2c_bank_slow.lib \
+	    CHECK_SPEF=$(TOP_OUT)/issoire_l2c_slow.spef bash scripts/handoff/run_sdc_check.sh "issoire_l2c $$mode" \
+	    $(HANDOFF_SDC)/issoire_l2c_$$mode.sdc $(TOP_OUT)/issoire_l2c_$$mode.sdc $(SDC_CHECK)/issoire_l2c_$$mode || exit 1; \
+	done
+
+# The flat timing bad case's design, against a written file whose setup
+# uncertainty differs from the committed one by 0.1 ns
+sdc-check-test:
+	@mkdir -p $(SDC_CHECK)-test
+	@STA=$(STA) CHECK_TOP=flat_bad_top CHECK_NETLISTS="tests/sta/flat_bad_partition.v tests/sta/flat_bad_top.v" \
+	  CHECK_LIBS= CHECK_SPEF=tests/sta/flat_bad_top.spef bash scripts/handoff/run_sdc_check.sh "bad case" \
+	  tests/sta/flat_bad.sdc tests/cases/sdc_check_bad.sdc $(SDC_CHECK)-test > $(SDC_CHECK)-test/check.log 2>&1; \
+	status=$$?; \
+	sed 's/^/  bad case: /' $(SDC_CHECK)-test/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^sdc-check: FAIL bad case: setup" $(SDC_CHECK)-test/check.log; then \
+	  echo "sdc-check-test: FAIL the bad case was not failed on its setup slack"; exit 1; \
+	fi; \
+	echo "sdc-check-test: PASS the bad case fails on its setup slack"

@@ -56,7 +56,7 @@ def span(record, what):
     """Early to late arrival; an early arrival of none has no hold relation."""
     late = f"{number(record, 'arrival_late', what):.3f}"
     if record.get("arrival_early") == "none":
-        return f"none to {late}"
+        return f"{late} (late only)"
     return f"{number(record, 'arrival_early', what):.3f} to {late}"
 
 
@@ -123,7 +123,7 @@ def clock_report(name, mode, sessions, run):
         raise Missing(f"{what}: no sinks section")
 
     lines = [f"Clock tree report: {name}", ""]
-    lines.append(f"Run {run}, mode {mode}. The flat netlists and parasitics of both levels' hand-off views")
+    lines.append(f"Run: {run}, mode {mode}. The flat netlists and parasitics of both levels' hand-off views")
     lines.append("were read in sta, one session for each corner. Times are in ns from the clock's edge at its")
     lines.append("source port, and a generated clock counts from its master's port.")
 
@@ -179,6 +179,7 @@ def clock_report(name, mode, sessions, run):
     lines.append("late arrival, and skew the spread of the late arrivals.")
     lines.append("")
     rows = []
+    sinks_named = []
     figures = {}
     for corner in CORNERS:
         record = one(by_corner[corner], "insertion", what, clock=name)
@@ -188,8 +189,11 @@ def clock_report(name, mode, sessions, run):
         maximum = number(record, "maximum", what)
         skew = number(record, "skew", what)
         figures[corner] = (minimum, maximum, skew)
-        rows.append([corner, record["sinks"], f"{minimum:.3f}", f"{maximum:.3f}", f"{skew:.3f}", record["latest"]])
-    lines += table(["corner", "sinks", "minimum", "maximum", "skew", "latest sink"], rows)
+        rows.append([corner, record["sinks"], f"{minimum:.3f}", f"{maximum:.3f}", f"{skew:.3f}"])
+        sinks_named.append([corner, record["earliest"], record["latest"]])
+    lines += table(["corner", "sinks", "minimum", "maximum", "skew"], rows)
+    lines.append("")
+    lines += table(["corner", "earliest sink", "latest sink"], sinks_named)
 
     # Sink groups per corner, for the clock gates and partitions
     lines.append("")
@@ -226,9 +230,10 @@ def reset_report(name, modes, sessions, run):
         raise Missing(f"{what}: no synchronizer section")
 
     lines = [f"Reset tree report: {name}", ""]
-    lines.append(f"Run {run}. The flat netlists and parasitics of both levels' hand-off views were read in sta,")
+    lines.append(f"Run: {run}. The flat netlists and parasitics of both levels' hand-off views were read in sta,")
     lines.append("one session for each mode and corner. Arrivals are of the release (the rising edge at the")
-    lines.append("flops' reset pins) in ns from the launching clock's edge.")
+    lines.append("flops' reset pins) in ns from the launching clock's edge. The raw input has no early arrival in")
+    lines.append("the functional mode, where its hold paths are false.")
 
     lines += heading(1, "Synchronizers")
     rows = []

@@ -392,8 +392,9 @@ foreach clock [all_clocks] {
 # The raw reset is followed through repeaters alone, whatever the mode
 # selects, so that both modes show the same structure. Its loads are the
 # synchronizers' flops and bypass multiplexers and the partition pins. A
-# synchronizer's output is also followed through AND and NAND gates, which join two
-# released resets (the DMA port's core side takes core_rst_n and dma_rst_n).
+# synchronizer's output is also followed through AND and NAND gates, which
+# join two released resets (the DMA port's core side takes core_rst_n and
+# dma_rst_n).
 proc walk_repeaters {start {joins 0}} {
   set cells [dict create]
   set loads {}
