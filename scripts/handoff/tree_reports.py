@@ -233,7 +233,8 @@ def reset_report(name, modes, sessions, run):
     lines.append(f"Run: {run}. The flat netlists and parasitics of both levels' hand-off views were read in sta,")
     lines.append("one session for each mode and corner. Arrivals are of the release (the rising edge at the")
     lines.append("flops' reset pins) in ns from the launching clock's edge. The raw input has no early arrival in")
-    lines.append("the functional mode, where its hold paths are false.")
+    lines.append("the functional mode, where its hold paths are false. Endpoints behind an AND or NAND gate that")
+    lines.append("joins two released resets count under both synchronizers.")
 
     lines += heading(1, "Synchronizers")
     rows = []
