@@ -11,13 +11,13 @@ HANDOFF_BANK    ?= $(BUILD)/flow/l2c_bank
 HANDOFF_TOP     ?= $(BUILD)/flow/issoire_l2c
 HANDOFF_SDC     ?= flow/sdc
 
-BANK_OUT := $(HANDOFF)/l2c_bank
-TOP_OUT  := $(HANDOFF)/issoire_l2c
-TOP_WORK := $(HANDOFF)/work/issoire_l2c
+BANK_OUT     := $(HANDOFF)/l2c_bank
+TOP_OUT      := $(HANDOFF)/issoire_l2c
+TOP_WORK     := $(HANDOFF)/work/issoire_l2c
 HANDOFF_LOGS := $(HANDOFF)/work/logs
 
-.PHONY: handoff handoff-bank handoff-top handoff-top-spef handoff-top-lef handoff-top-lib \
-        handoff-top-sdc handoff-manifest
+.PHONY: handoff handoff-bank handoff-top handoff-top-copies handoff-top-spef handoff-top-lef \
+        handoff-top-lib handoff-top-sdc handoff-manifest
 
 # ----------------------------------------------------------------------------
 # Runners
