@@ -28,6 +28,11 @@ include scripts/sim/throughput.mk
 include scripts/sta/checks.mk
 
 # ----------------------------------------------------------------------------
+# Views for chip integration, clock and reset tree reports
+# ----------------------------------------------------------------------------
+include scripts/handoff/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 model:
@@ -77,7 +82,7 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
 	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
-	  throughput-test
+	  throughput-test clock-trees-test sdc-check-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:
@@ -98,7 +103,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Full sign-off of every level and the own checks, outside CI
+# Full sign-off of every level, the own checks and the hand-off views,
+# outside CI
 # ----------------------------------------------------------------------------
 OWN_CHECKS = scan-shift reset-sim restart-latency throughput bubbles flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
@@ -118,6 +124,8 @@ signoff:
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
+	echo "=== make handoff"; \
+	$(MAKE) --no-print-directory handoff || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
