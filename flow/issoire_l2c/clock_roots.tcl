@@ -306,15 +306,16 @@ report_checks -path_delay max -to [get_pins u_bank0/req_valid] -format full_cloc
 # budget. Each leaf net of the core_clk tree that clocks such registers gets
 # a chain on their branch: delay cells first, a buffer to drive them last.
 # The placement estimates read the top's clock paths about 1.18 times their
-# routed values (top-19: crossing registers aimed at 2.65 ns came out at
-# 2.12 to 2.36 ns in flat timing), so the port latency is scaled by that
-# ratio, and the cap of 2.9 ns stands for about 2.46 ns after routing: the
-# core_clk registers start at about 1.99 ns, and the skew limit is 0.5 ns.
+# routed values, so the port latency is scaled by that ratio. In top-19 the
+# crossing registers, aimed at 2.65 ns, reached 2.55 to 2.71 ns on estimates
+# and 2.12 to 2.36 ns in flat timing, where the core_clk registers start at
+# 1.99 ns; the added delay cells time as estimated, so a cap of 2.8 ns puts
+# the crossing registers at about 2.45 ns, inside the 0.5 ns core_clk skew.
 # A leaf is delayed when its registers miss the target by late_step or more,
 # with the delay cells below, each taken when the registers still miss by
 # its rough delay at the slow corner.
 set estimate_ratio         1.18
-set crossing_latency_limit 2.9
+set crossing_latency_limit 2.8
 set partition_port_latency ""
 foreach {corner lib} $::env(FLOW_EXTRA_LIBS) {
   if {$corner ne "slow"} {
