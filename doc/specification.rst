@@ -422,10 +422,16 @@ top hold, shift mode                 0            +0.019 ns       +0.010 ns     
 ===================================  ===========  ==============  ==============  ==========
 
 The partition's last repairs run in its routed ECO stages, on the flow's own
-extraction. They repaired capacitance to 270 fF (a margin of 10%), and the
-rebuild read 318.9 fF at sign-off, 1.181 times that. A margin of at least
-1 - 1/1.181, or 15.3%, would have held that pin under 300 fF, and 20% is
-used. Slew was repaired to 2.256 ns with the same 10%, and the worst build
+extraction, which read route-07d's worst pin within 0.2 fF of sign-off. They
+repair capacitance to 270 fF (a margin of 10%), and the rebuild read 318.9 fF
+at sign-off, 1.181 times that. A margin of at least 1 - 1/1.181, or 15.3%,
+would hold that pin under 300 fF if the repair reached it. It does not: both
+worst pins (``wire6170/X`` and ``wire6177/X``) are ``sg13g2_buf_1`` cells that
+drive about 700 um of wire, and they stayed over the 10% target on both
+builds. A trial of 20% on route-07d's detailed route made the worst pin worse
+(327 fF against 288 fF after the first ECO stage, by the stage's own
+extraction), so the capacitance margin stays at 10% and a rebuild can still
+miss this limit. Slew was repaired to 2.256 ns with the same 10%, and the worst build
 read 2.240 ns, so even with the spread added (2.267 ns, 90.4% of the limit) the
 slew margin can stay at 10%. Setup at sign-off fell up to 0.027 ns short of
 the stages' 0.05 ns target. With the spread of 0.007 ns the shortfall is
@@ -448,7 +454,7 @@ The margins and the settings that hold them are given below.
 =========================================  ====================  ===========  ===========
 Repair                                     Setting               Before       Margin
 =========================================  ====================  ===========  ===========
-partition routed ECO stages, capacitance   ``eco_cap_margin``    10%          20%
+partition routed ECO stages, capacitance   ``eco_cap_margin``    10%          10%
 partition routed ECO stages, slew          ``eco_slew_margin``   10%          10%
 partition routed ECO stages, setup         ``eco_setup_margin``  0.05 ns      0.05 ns
 partition routed ECO stages, hold          ``eco_hold_margin``   0.03 ns      0.03 ns
@@ -457,8 +463,8 @@ top routed trim stage, hold                ``eco_hold_margin``   0.02 ns      0.
 top routed setup ECO stage, setup          ``eco_setup_margin``  0.05 ns      0.05 ns
 =========================================  ====================  ===========  ===========
 
-No build has yet been made with these margins, so the figures above are the
-grounds for them and not a result.
+No full build has yet been made with these margins, so the figures above are
+the grounds for them and not a result.
 
 8 Verification
 ==============
