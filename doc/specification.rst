@@ -427,11 +427,14 @@ repair capacitance to 270 fF (a margin of 10%), and the rebuild read 318.9 fF
 at sign-off, 1.181 times that. A margin of at least 1 - 1/1.181, or 15.3%,
 would hold that pin under 300 fF if the repair reached it. It does not: both
 worst pins (``wire6170/X`` and ``wire6177/X``) are ``sg13g2_buf_1`` cells that
-drive about 700 um of wire, and they stayed over the 10% target on both
-builds. A trial of 20% on route-07d's detailed route made the worst pin worse
-(327 fF against 288 fF after the first ECO stage, by the stage's own
-extraction), so the capacitance margin stays at 10% and a rebuild can still
-miss this limit. Slew was repaired to 2.256 ns with the same 10%, and the worst build
+the repair itself puts on about 700 um of wire, sized on estimated wires, and
+the routes that follow passed the 10% target on both builds. A trial of 20%
+on route-07d's detailed route made the worst pin worse (327 fF against 288 fF
+after the first ECO stage, by the stage's own extraction). The margin
+therefore stays at 10%, and the repair uses ``sg13g2_buf_2`` (600 fF) and up
+for the buffers it inserts. On route-07d's detailed route that left every
+pin with the 300 fF limit at 281 fF or less after the first ECO stage.
+Slew was repaired to 2.256 ns with the same 10%, and the worst build
 read 2.240 ns, so even with the spread added (2.267 ns, 90.4% of the limit) the
 slew margin can stay at 10%. Setup at sign-off fell up to 0.027 ns short of
 the stages' 0.05 ns target. With the spread of 0.007 ns the shortfall is
@@ -451,17 +454,18 @@ margin covers the 0.040 ns spread that the builds showed before it.
 
 The margins and the settings that hold them are given below.
 
-=========================================  ====================  ===========  ===========
-Repair                                     Setting               Before       Margin
-=========================================  ====================  ===========  ===========
-partition routed ECO stages, capacitance   ``eco_cap_margin``    10%          10%
-partition routed ECO stages, slew          ``eco_slew_margin``   10%          10%
-partition routed ECO stages, setup         ``eco_setup_margin``  0.05 ns      0.05 ns
-partition routed ECO stages, hold          ``eco_hold_margin``   0.03 ns      0.03 ns
-top hold stage, both modes                 ``hold_margin``       0.10 ns      0.12 ns
-top routed trim stage, hold                ``eco_hold_margin``   0.02 ns      0.02 ns
-top routed setup ECO stage, setup          ``eco_setup_margin``  0.05 ns      0.05 ns
-=========================================  ====================  ===========  ===========
+==========================================  =========================  =========  =====================
+Repair                                      Setting                    Before     Now
+==========================================  =========================  =========  =====================
+partition routed ECO stages, capacitance    ``eco_cap_margin``         10%        10%
+partition routed ECO stages, new buffers    ``eco_repair_dont_use``    any        no ``sg13g2_buf_1``
+partition routed ECO stages, slew           ``eco_slew_margin``        10%        10%
+partition routed ECO stages, setup          ``eco_setup_margin``       0.05 ns    0.05 ns
+partition routed ECO stages, hold           ``eco_hold_margin``        0.03 ns    0.03 ns
+top hold stage, both modes                  ``hold_margin``            0.10 ns    0.12 ns
+top routed trim stage, hold                 ``eco_hold_margin``        0.02 ns    0.02 ns
+top routed setup ECO stage, setup           ``eco_setup_margin``       0.05 ns    0.05 ns
+==========================================  =========================  =========  =====================
 
 No full build has yet been made with these margins, so the figures above are
 the grounds for them and not a result.

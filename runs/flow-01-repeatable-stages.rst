@@ -132,10 +132,12 @@ read -0.045 ns here and +0.012 ns in the working build's log of that stage,
 and a new session on that database (the start of ``5_4_eco``) read -0.045 ns
 in both. Each stage took about 15 and 7 minutes at 2 threads.
 
-The top's routed stages were opened on copies of the working build's
+The top's routed stages were first opened on copies of the working build's
 ``5_2_detail_route.odb`` and ``5_3_trim.odb`` (top-18) at 2 threads, with
-the first edit of each stage replaced by a report and a stop. Their figures
-up to that point are those of the working runs' logs, given below.
+the first edit of each stage replaced by a report and a stop, and then run
+to the end at 2 threads. Their figures are those of the working runs' logs
+(top-18 and top-19, at 8 threads), as given below, and each wrote the
+working run's database.
 
 ==========================================  ==========================  ==========================
 Figure                                      Working run (top-18)        Shared procedures
@@ -143,9 +145,47 @@ Figure                                      Working run (top-18)        Shared p
 ``5_3_trim``: fast hold after extraction    -0.064 ns                   -0.064 ns
 ``5_4_setup``: slow setup after extraction  -0.130 ns, TNS -1.450 ns    -0.130 ns, TNS -1.450 ns
 ``5_4_setup``: single-pin buffers found     11                          11 (the same cells)
+``5_3_trim``: cells out, nets routed again  4, 274, 0 markers           4, 274, 0 markers
+``5_3_trim`` database                       ``734cd40ebd7d3e25``        ``734cd40ebd7d3e25``
+``5_4_setup``: resized, nets routed again   1, 13, 0 markers            1, 13, 0 markers
+``5_4_setup``: setup after its route        +0.065 ns                   +0.065 ns
+``5_4_setup`` database                      ``b34075d497a30e0b``        ``b34075d497a30e0b``
 ==========================================  ==========================  ==========================
 
-5 Not run
+The two stages took 24 and 25 minutes at 2 threads beside other runs.
+
+5 Capacitance margin trials
+===========================
+
+The partition's first ECO stage was run from route-07d's detailed route at
+2 threads with other capacitance settings, and its output read with the
+slow corner of its own extraction. That extraction read route-07d's worst
+pin at 288 fF, where sign-off read 287.8 fF. The pin ``wire6170/X`` is not in
+the detailed route; it is a ``sg13g2_buf_1`` that the stage's
+``repair_design`` puts on a net of about 700 um, whose routed load then
+passes the 270 fF that the repair aimed at. The clean rebuild's
+``wire6177/X`` (318.9 fF at sign-off) is the same kind of cell on the same
+kind of net.
+
+=========================================  ======================  ===========================
+Setting                                    Worst capacitance pin   Capacitance violations
+                                                                   found by the repair
+=========================================  ======================  ===========================
+10% (route-07d)                            ``wire6170/X``, 288 fF  29, 38 buffers inserted
+20%                                        ``wire6170/X``, 327 fF  54, 61 buffers inserted
+10%, no ``sg13g2_buf_1`` in the repair     see below               29, 38 buffers inserted
+=========================================  ======================  ===========================
+
+With ``sg13g2_buf_1`` kept out of the repair (``eco_repair_dont_use``), the
+worst capacitance slack after the stage is 19 fF, on a tag macro's output
+(``u_tag1.u_macro/A_DOUT[11]``, 45 fF against 64), so every pin with the
+300 fF limit reads at most 281 fF. The stage routed 626 nets again (508
+before), ended with 0 markers after two antenna rounds, and its own report
+read setup +0.018 ns and hold +0.039 ns, with the worst slew 2.255 ns. The
+partition's settings take this form. It has not been through sign-off, and
+the second ECO stage was not run on it.
+
+6 Not run
 =========
 
 - No stage was run at 8 threads after the change, and only the stages above

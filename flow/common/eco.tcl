@@ -48,7 +48,17 @@ unset_case_analysis [get_ports $scan_enable_port]
 # of 2.507
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 set cap_margin  [expr {[info exists eco_cap_margin] ? $eco_cap_margin : 0}]
+
+# A level may keep weak buffers out of this repair (eco_repair_dont_use in
+# its settings). The repair sizes the buffers that it inserts on estimated
+# wires, and the routes that follow can be much longer.
+if {[info exists eco_repair_dont_use]} {
+  set_dont_use [get_lib_cells $eco_repair_dont_use]
+}
 repair_design -match_cell_footprint -slew_margin $slew_margin -cap_margin $cap_margin
+if {[info exists eco_repair_dont_use]} {
+  unset_dont_use [get_lib_cells $eco_repair_dont_use]
+}
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Nets that repair_design leaves over the fanout limit of 8, such as a tag

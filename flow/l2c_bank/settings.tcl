@@ -83,9 +83,13 @@ set antenna_eco_rounds     3
 # left a slew of 2.84 ns that their own extraction read under the limit.
 # Slew and capacitance margins are in percent. A capacitance margin of 20%
 # made the worst pin worse on route-07d's detailed route (327 fF against
-# 288 fF at 10%, by the stage's own extraction), so it stays at 10%.
+# 288 fF at 10%, by the stage's own extraction), so it stays at 10%. The
+# worst pin of route-07d and of its clean rebuild was an sg13g2_buf_1 that
+# this repair had put on about 700 um of wire (300 fF limit), so the repair
+# uses sg13g2_buf_2 (600 fF) and up.
 set eco_setup_margin       0.05
 set eco_hold_margin        0.03
 set eco_hold_keep          0.2
 set eco_slew_margin        10
 set eco_cap_margin         10
+set eco_repair_dont_use   {sg13g2_buf_1}

@@ -178,10 +178,10 @@ no run hides them.
   older setup ECO (`make top-eco`, not part of `top-final`) read -0.743 ns after routing on top-17
   against -0.366 ns before it (run record top-16).
 - The routed ECO stages take their opening, extraction, buffer removal and incremental route from
-  shared procedures (`flow/common/eco_procs.tcl`). The partition's two ECO stages wrote the same
-  databases with them as before them on route-07d's detailed route; the top's routed stages were only
-  opened on top-18's routed database, up to their first edit, and have not run to the end since (run
-  record flow-01).
+  shared procedures (`flow/common/eco_procs.tcl`). With them, the partition's two ECO stages (on
+  route-07d's detailed route) and the top's trim and setup ECO stages (on top-18's) each wrote the
+  working run's database, at 2 threads against 8 (run record flow-01). The top's ECO trial stage
+  (`make top-eco`) was not run.
 - Hold cells of the top's hold stage stood on some failing setup paths: four cells in top-13 (two of
   each pass), on the L1 ports' `l1p_rsp_ready` and `l1d_rsp_ready` inputs and on DMA port inputs
   (an `sg13g2_dlygate4sd3_1` of 0.81 ns at the slow corner on dma_awaddr[21]). The stage repairs hold
@@ -205,8 +205,10 @@ no run hides them.
   own on the saved database, and two runs of that stage (4 threads), one at 2 threads, and two runs of
   the clock tree stage on its output each wrote identical databases (run record flow-01). No other
   stage has been repeated, and none at 8 threads, so a clean rebuild may still differ. The repairs on
-  routed wires keep margins derived from the spread between the builds seen so far (specification,
-  section 7.4); no build has been made with them yet.
+  routed wires keep margins derived from the spread between the builds seen so far, and the
+  partition's routed repair no longer inserts `sg13g2_buf_1`, whose 300 fF limit the clean rebuild
+  missed on a net of about 700 um that the repair had buffered (specification, section 7.4). No full
+  build has been made with them yet.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
   route, but gathers all four partitions' pins within about 1 mm of the die's horizontal middle. top-07's
   shorts lay there; top-08 and top-11 to top-13 routed clean; top-10's 10 markers lay at the column's
