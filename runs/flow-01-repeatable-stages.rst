@@ -182,8 +182,23 @@ worst capacitance slack after the stage is 19 fF, on a tag macro's output
 300 fF limit reads at most 281 fF. The stage routed 626 nets again (508
 before), ended with 0 markers after two antenna rounds, and its own report
 read setup +0.018 ns and hold +0.039 ns, with the worst slew 2.255 ns. The
-partition's settings take this form. It has not been through sign-off, and
-the second ECO stage was not run on it.
+partition's settings take this form. Both ECO stages with it are compared
+below with route-07d's, each figure from the stage's own extraction at the
+slow corner for setup, slew and capacitance and at the fast corner for hold.
+
+=====================================  ====================  ===========================
+After ``5_4_eco``                      route-07d (10%)       10%, no ``sg13g2_buf_1``
+=====================================  ====================  ===========================
+nets routed again, first and second    508, 11               626, 37
+markers                                0                     0
+setup                                  +0.029 ns             +0.022 ns
+hold                                   +0.043 ns             +0.039 ns
+worst slew                             2.236 ns (1)          2.255 ns
+worst capacitance slack                12 fF (1)             19 fF, on a 64 fF macro pin
+=====================================  ====================  ===========================
+
+(1) After the first stage; sign-off of route-07d read 2.240 ns and 287.8 fF.
+The run has not been through the finish stage or sign-off.
 
 6 Not run
 =========
