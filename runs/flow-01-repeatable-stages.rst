@@ -51,7 +51,10 @@ the same session. The result of ``optimize_mirroring`` therefore depends on
 the state that the repairs leave in the session, and not on the thread
 count. The stages that mirror (detailed placement, the repair after the
 tree and the hold stage) now save their database and mirror it in a session
-of its own (``save_stage_mirrored`` and ``flow/common/mirror.tcl``).
+of its own (``save_stage_mirrored`` and ``flow/common/mirror.tcl``). The
+top's hold stage mirrors once, at the end of its shift pass, where it
+mirrored after each pass before. The reports that these stages write before
+saving are now taken before mirroring.
 
 The results after the change are given below.
 
