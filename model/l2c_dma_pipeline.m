@@ -6,6 +6,8 @@
 -- of that cycle, every query between units is combinational on the registers,
 -- and every register is written once at the end of the rule. Lines are in the
 -- SRAM window. A dirty snoop response takes two cycles and an L1D line one.
+-- The DMA port registers its history lookup, its query answers and the L1D
+-- accepts, as the RTL does, so a burst passes in the cycle after its lookup.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and contract rules
@@ -29,6 +31,7 @@ const
   L1D_READ_WAITS_FOR_DMA   : true;
   DMA_WAITS_FOR_WMB        : true;
   SEND_WAITS_FOR_WMB       : true;
+  DMA_RESET                : true;
 
 type
   Line     : 0..LINES-1;
@@ -47,16 +50,19 @@ type
     data  : Value;
   end;
 
+  -- posted: a store miss, ordered when it leaves the buffer for the bank
   WriteReg : record
-    valid : boolean;
-    line  : Line;
-    data  : Value;
+    valid  : boolean;
+    line   : Line;
+    data   : Value;
+    posted : boolean;
   end;
 
   WmbCount : 0..WMB_DEPTH;
   WmbEntry : record
-    line : Line;
-    data : Value;
+    line   : Line;
+    data   : Value;
+    posted : boolean;
   end;
 
   DmaCount : 0..DMA_DEPTH;
@@ -133,6 +139,15 @@ var
   bank_queue  : array [0..BANK_DEPTH-1] of BankReq;
   sram        : array [Line] of Value;
 
+  accept_valid   : boolean;
+  accept_line    : Line;
+  lookup_valid   : boolean;
+  lookup_clear   : boolean;
+  lookup_known   : boolean;
+  record_pending : boolean;
+  record_line    : Line;
+  issue_wait     : boolean;
+
 -- ----------------------------------------------------------------------------
 -- Queries
 -- ----------------------------------------------------------------------------
@@ -186,10 +201,10 @@ begin
   return wmb_holds(l) | (WRITE_REGISTER_IN_QUERY & wreg.valid & wreg.line = l);
 end;
 
+-- The buffer holds a line from a dirty snoop answer until its row is queued.
 function snoop_busy(l: Line): boolean;
 begin
-  return burst.valid & burst.burst.line = l
-       & (burst.stage = REQUEST | burst.stage = RESPONSE);
+  return burst.valid & burst.burst.line = l & burst.stage = RESPONSE & burst.dirty;
 end;
 
 function free_track(): 0..TRACK_DEPTH;
@@ -332,6 +347,14 @@ begin
   hist_next := 0;
   bank_count := 0;
   undefine bank_queue;
+  accept_valid := false;
+  undefine accept_line;
+  lookup_valid := false;
+  lookup_clear := false;
+  lookup_known := false;
+  record_pending := false;
+  undefine record_line;
+  issue_wait := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -351,7 +374,7 @@ rule "core cycle"
   & (l1d_op != 4 | (l1[l1d_line].state = L1_CLEAN
      | (l1[l1d_line].state = L1_DIRTY & !wreg.valid)))
   & (dma_op = 0 | (dma_count < DMA_DEPTH & !dma_reset))
-  & (!dma_reset | ((dma_count > 0 | burst.valid | hand.valid)
+  & (!dma_reset | (DMA_RESET & (dma_count > 0 | burst.valid | hand.valid)
                    & l1d_op = 0 & dma_op = 0 & !snoop_ready & !bank_go & !beat_go))
   & (l1d_line = 0 | l1d_op != 0)
   & (dma_line = 0 | dma_op != 0)
@@ -362,12 +385,18 @@ rule "core cycle"
 var accept_read   : boolean;
 var accept_write  : boolean;
 var accept_hit    : boolean;
+var direct        : boolean;
+var hand_load     : boolean;
+var record_now    : boolean;
+var drop_end      : boolean;
+var clear_next    : boolean;
+var known_next    : boolean;
+var wait_next     : boolean;
 var write_data    : Value;
 var pass          : boolean;
 var skip          : boolean;
 var snoop_taken   : boolean;
 var snoop_end     : boolean;
-var keep_record   : boolean;
 var dirty_row     : boolean;
 var hand_go       : boolean;
 var wmb_go        : boolean;
@@ -389,7 +418,7 @@ begin
   -- ------------------------------------------------------------------------
   accept_read  := (l1d_op = 1);
   accept_write := (l1d_op = 2 | l1d_op = 3) & l1[l1d_line].state = L1_INVALID;
-  accept_hit   := accept_read & burst.valid & l1d_line = burst.burst.line;
+  accept_hit   := accept_valid & burst.valid & accept_line = burst.burst.line;
 
   -- bank queue slots are shared in a fixed order: snoop rows, DMA, buffer, L1D
   room := BANK_DEPTH - bank_count;
@@ -398,8 +427,7 @@ begin
   end;
 
   snoop_end := burst.valid & burst.stage = RESPONSE
-             & (!burst.dirty | burst.beat = 1)
-             & (!burst.live | !hand.valid);
+             & (!burst.dirty | burst.beat = 1);
   dirty_row := snoop_end & burst.dirty;
   if dirty_row & room = 0 then
     snoop_end := false;
@@ -408,24 +436,39 @@ begin
   if dirty_row then
     room := room - 1;
   end;
-  keep_record := snoop_end & !burst.held & !burst.taint
-               & !(RECORD_SEES_ACCEPT & accept_hit);
+  -- The record is written one cycle after the snoop ends, and an accept seen
+  -- in either cycle cancels it.
+  record_now := record_pending & !(RECORD_SEES_ACCEPT & accept_valid & accept_line = record_line);
 
-  hand_go := hand.valid & room > 0
-           & !(SEND_WAITS_FOR_WMB & write_held(hand.burst.line));
+  -- the issue stage's check of the buffer and the L1 port is registered
+  hand_go := hand.valid & room > 0 & !(SEND_WAITS_FOR_WMB & issue_wait);
   if hand_go then
     room := room - 1;
   end;
 
   entry := free_track();
   pass := burst.valid & burst.stage = CHECK & burst.live & entry < TRACK_DEPTH
-        & !(DMA_WAITS_FOR_WMB & wmb_holds(burst.burst.line))
-        & !l1d_line_busy(burst.burst.line)
+        & lookup_valid & lookup_clear
         & !(LOOKUP_SEES_ACCEPT & accept_hit);
-  skip := pass & history_hit(burst.burst.line);
-  if skip & hand.valid then
-    pass := false;
-    skip := false;
+  skip := pass & lookup_known;
+  direct := skip & !hand.valid;
+  hand_load := burst.valid & burst.stage = HAND & burst.live & !hand.valid;
+  drop_end := burst.valid & burst.stage = HAND & !burst.live;
+
+  -- lookup and issue checks, registered at the end of the cycle
+  clear_next := false;
+  known_next := false;
+  if burst.valid then
+    clear_next := !(DMA_WAITS_FOR_WMB & wmb_holds(burst.burst.line))
+                 & !l1d_line_busy(burst.burst.line);
+    known_next := history_hit(burst.burst.line);
+  end;
+  if hand.valid then
+    wait_next := write_held(hand.burst.line);
+  elsif burst.valid then
+    wait_next := write_held(burst.burst.line);
+  else
+    wait_next := false;
   end;
 
   snoop_taken := burst.valid & burst.stage = REQUEST & snoop_ready;
@@ -513,6 +556,9 @@ begin
 
   if wmb_go then
     push_bank(FROM_WMB, true, wmb[0].line, wmb[0].data, 0, none);
+    if wmb[0].posted then
+      order_write(wmb[0].line, wmb[0].data);
+    end;
     for i := 0 to WMB_DEPTH-1 do
       if i + 1 < WMB_DEPTH then
         wmb[i] := wmb[i+1];
@@ -528,6 +574,7 @@ begin
       if i < wmb_count then
         if wmb[i].line = wreg.line then
           wmb[i].data := wreg.data;
+          wmb[i].posted := wmb[i].posted | wreg.posted;
           merged := true;
         end;
       end;
@@ -535,21 +582,17 @@ begin
     if !merged then
       wmb[wmb_count].line := wreg.line;
       wmb[wmb_count].data := wreg.data;
+      wmb[wmb_count].posted := wreg.posted;
       wmb_count := wmb_count + 1;
     end;
     wreg.valid := false;
     undefine wreg.line;
     undefine wreg.data;
+    undefine wreg.posted;
   end;
 
   if accept_read then
     miss[l1d_line].stage := MISS_WAIT;
-    for i := 0 to HISTORY-1 do
-      if history[i].valid & history[i].line = l1d_line then
-        history[i].valid := false;
-        undefine history[i].line;
-      end;
-    end;
   end;
 
   if l1d_op = 2 | l1d_op = 3 then
@@ -558,9 +601,11 @@ begin
       wreg.valid := true;
       wreg.line := l1d_line;
       wreg.data := write_data;
+      wreg.posted := true;
     else
       l1[l1d_line].data := write_data;
       l1[l1d_line].state := L1_DIRTY;
+      order_write(l1d_line, write_data);
     end;
   end;
 
@@ -569,6 +614,7 @@ begin
       wreg.valid := true;
       wreg.line := l1d_line;
       wreg.data := l1[l1d_line].data;
+      wreg.posted := false;
     end;
     l1[l1d_line].state := L1_INVALID;
     undefine l1[l1d_line].data;
@@ -594,16 +640,31 @@ begin
     push_bank(FROM_SNOOP, true, burst.burst.line, burst.data, burst.entry, none);
   end;
 
-  if keep_record then
-    if !history_hit(burst.burst.line) then
+  -- history: the registered accept removes a record, then a new one is kept
+  if accept_valid then
+    for i := 0 to HISTORY-1 do
+      if history[i].valid & history[i].line = accept_line then
+        history[i].valid := false;
+        undefine history[i].line;
+      end;
+    end;
+  end;
+  if record_now then
+    if !history_hit(record_line) then
       history[hist_next].valid := true;
-      history[hist_next].line := burst.burst.line;
+      history[hist_next].line := record_line;
       if hist_next = HISTORY-1 then
         hist_next := 0;
       else
         hist_next := hist_next + 1;
       end;
     end;
+  end;
+  record_pending := snoop_end & !burst.held & !burst.taint & !(RECORD_SEES_ACCEPT & accept_hit);
+  if record_pending then
+    record_line := burst.burst.line;
+  else
+    undefine record_line;
   end;
 
   if burst.valid & burst.stage = RESPONSE & !snoop_end then
@@ -643,30 +704,44 @@ begin
     track[entry].snooped := false;
     burst.entry := entry;
     burst.taint := false;
-    if skip then
+    if direct then
       hand.valid := true;
       hand.burst := burst.burst;
       hand.entry := entry;
+    elsif skip then
+      burst.stage := HAND;
     else
       burst.stage := REQUEST;
     end;
   end;
 
-  -- the burst register is freed by a skip or by the end of its snoop
-  if skip | snoop_end then
-    if snoop_end & burst.live then
-      hand.valid := true;
-      hand.burst := burst.burst;
-      hand.entry := burst.entry;
+  if snoop_end then
+    burst.stage := HAND;
+  end;
+
+  if hand_load then
+    hand.valid := true;
+    hand.burst := burst.burst;
+    hand.entry := burst.entry;
+  end;
+
+  if drop_end then
+    -- the dropped access leaves only its snoop rows behind
+    track[burst.entry].issued := true;
+    track[burst.entry].pending := track[burst.entry].pending - 1;
+    if track[burst.entry].pending = 0 | !BUSY_UNTIL_WRITE_BACK then
+      track_free(burst.entry);
     end;
-    if snoop_end & !burst.live then
-      -- the dropped access leaves only its snoop rows behind
-      track[burst.entry].issued := true;
-      track[burst.entry].pending := track[burst.entry].pending - 1;
-      if track[burst.entry].pending = 0 | !BUSY_UNTIL_WRITE_BACK then
-        track_free(burst.entry);
-      end;
-    end;
+  end;
+
+  -- lookup registers of the burst that stays in the check stage
+  lookup_valid := burst.valid & !direct & !hand_load & !drop_end & burst.stage = CHECK;
+  lookup_clear := lookup_valid & clear_next;
+  lookup_known := lookup_valid & known_next;
+  issue_wait := wait_next;
+
+  -- the burst register is freed by a direct hand-over or in its hand stage
+  if direct | hand_load | drop_end then
     undefine burst;
     burst.valid := false;
   end;
@@ -704,10 +779,11 @@ begin
     dma_count := dma_count + 1;
   end;
 
-  -- A store is ordered after every DMA access sent in its own cycle, because it
-  -- reaches the bank at least two cycles later and later accesses wait for it.
-  if l1d_op = 2 | l1d_op = 3 then
-    order_write(l1d_line, l1d_op - 2);
+  accept_valid := accept_read;
+  if accept_read then
+    accept_line := l1d_line;
+  else
+    undefine accept_line;
   end;
 
   if dma_reset then
@@ -717,6 +793,9 @@ begin
       if burst.stage = CHECK then
         undefine burst;
         burst.valid := false;
+        lookup_valid := false;
+        lookup_clear := false;
+        lookup_known := false;
       else
         burst.live := false;
       end;
