@@ -6,7 +6,7 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all ci lock model sim-top sim-bank early signoff clean own-check-tests
+.PHONY: all ci lock model model-bad sim-top sim-bank early signoff clean own-check-tests
 
 all: place
 
@@ -28,6 +28,10 @@ include scripts/sta/checks.mk
 # ----------------------------------------------------------------------------
 model:
 	bash scripts/run_model.sh $(BUILD)/model
+
+# Only the runs with one rule changed, each of which must fail
+model-bad:
+	bash scripts/run_model.sh $(BUILD)/model bad
 
 # ----------------------------------------------------------------------------
 # Function checks of both levels (lock, design, bench, mutants)

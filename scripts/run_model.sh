@@ -6,6 +6,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/model}
+# all, or bad for the runs with one rule changed, which must fail
+runs=${2:-all}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -24,10 +26,14 @@ passed=0
 failed=0
 
 # check NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is pass, or fail for a run with one contract rule cleared.
+# EXPECT is pass, or fail:TEXT for a run with one contract rule changed, which
+# must stop on an error whose report contains TEXT.
 check() {
   local name=$1 model=$2 expect=$3
   shift 3
+  if [ "$runs" = bad ] && [ "$expect" = pass ]; then
+    return
+  fi
   local dir=$out/$name
   mkdir -p "$dir"
   cp "$root/model/$model" "$dir/$name.m"
@@ -73,7 +79,8 @@ check() {
   elif [ "$expect" = pass ] && [ $status -eq 0 ] && grep -q 'No error found' "$dir/check.log"; then
     echo "PASS: $name: no error, $states states, ${took} s"
     passed=$((passed + 1))
-  elif [ "$expect" = fail ] && grep -q 'error(s) found' "$dir/check.log"; then
+  elif [ "${expect%%:*}" = fail ] && grep -q 'error(s) found' "$dir/check.log" \
+       && grep -qF "${expect#fail:}" "$dir/check.log"; then
     echo "PASS: $name: caught as expected ($found), ${took} s"
     passed=$((passed + 1))
   else
@@ -92,24 +99,46 @@ for rule in SNOOP_WAITS_FOR_L1D_READ L1D_READ_WAITS_FOR_DMA BUSY_FROM_HISTORY_LO
             BUSY_UNTIL_WRITE_BACK ACCEPT_CLEARS_RECORD NO_RECORD_AFTER_ACCEPT \
             WRITE_BACK_ON_ITS_OWN DMA_WAITS_FOR_WMB L1D_READ_WAITS_FOR_WMB \
             WMB_WAITS_FOR_SNOOP; do
-  check "message_without_${rule,,}" l2c_message.m fail "$rule=false"
+  check "message_without_${rule,,}" l2c_message.m fail: "$rule=false"
 done
-check message_without_hold_read_behind_victim l2c_message.m fail \
+check message_without_hold_read_behind_victim l2c_message.m fail: \
   HOLD_READ_BEHIND_VICTIM=false FIRST_LINE=1 LAST_LINE=1
 
 # ----------------------------------------------------------------------------
 # Pipeline model of the DMA snoop path
 # ----------------------------------------------------------------------------
-check pipeline l2c_dma_pipeline.m pass
+# With the DMA reset and two tracker entries the run takes past five minutes,
+# so it is split: the DMA reset is checked with one tracker entry.
+check pipeline       l2c_dma_pipeline.m pass DMA_RESET=false
+check pipeline_reset l2c_dma_pipeline.m pass TRACK_DEPTH=1
 
 # The snoop response has a fixed length here and its dirty row enters the
 # ordered bank queue in the cycle it ends, so BUSY_UNTIL_WRITE_BACK and
-# WMB_WAITS_FOR_SNOOP cannot fail in this model; the message model covers
-# them. The buffer check at lookup is covered by the one before sending.
+# WMB_WAITS_FOR_SNOOP cannot fail in this model; the message model and the
+# buffer model cover them. The buffer check at lookup is covered by the one
+# before sending.
 for rule in BUSY_FROM_LOOKUP LOOKUP_SEES_ACCEPT RECORD_SEES_ACCEPT TAINT_FROM_LOOKUP \
-            WRITE_REGISTER_IN_QUERY L1D_READ_WAITS_FOR_DMA SEND_WAITS_FOR_WMB; do
-  check "pipeline_without_${rule,,}" l2c_dma_pipeline.m fail "$rule=false"
+            L1D_READ_WAITS_FOR_DMA; do
+  check "pipeline_without_${rule,,}" l2c_dma_pipeline.m fail:invariant "$rule=false" TRACK_DEPTH=1
 done
+
+# The write-back that a snoop misses is overtaken only with a second access in
+# flight, so this run keeps two tracker entries.
+check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:invariant \
+  SEND_WAITS_FOR_WMB=false DMA_RESET=false
+
+# ----------------------------------------------------------------------------
+# Cycle model of the write-merge buffer's snoop hold
+# ----------------------------------------------------------------------------
+check wmb_snoop l2c_wmb_snoop.m pass
+
+for rule in SNOOP_HOLD HOLD_UNTIL_GRANT ANSWER_AT_FIRST_BEAT; do
+  check "wmb_snoop_without_${rule,,}" l2c_wmb_snoop.m fail:"bank holds the latest data" "$rule=false"
+done
+
+# The stronger rule deadlocks, because L1D finishes a write-back of the line
+# before it answers and the write-back is longer than the buffer.
+check wmb_snoop_hold_from_request l2c_wmb_snoop.m fail:liveness HOLD_FROM_REQUEST=true
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
