@@ -503,7 +503,7 @@ begin
     end;
   end;
 
-  -- every DMA read in flight may return any value the line held since
+  -- a DMA read in flight may return any value the line held since its accept
   if burst_valid & !burst.write then
     burst.allowed[latest[0]] := true;
   end;
