@@ -26,8 +26,8 @@ passed=0
 failed=0
 
 # check NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is pass, or fail:TEXT for a run with one contract rule changed, which
-# must stop on an error whose report contains TEXT.
+# EXPECT is pass, or fail:PATTERN for a run with one contract rule changed,
+# which must stop on an error whose report matches the extended PATTERN.
 check() {
   local name=$1 model=$2 expect=$3
   shift 3
@@ -72,6 +72,9 @@ check() {
   states=$(grep -Eo '^\s*[0-9]+ states' "$dir/check.log" | tail -1 | grep -Eo '[0-9]+')
   local found
   found=$(grep -A2 'error trace for the error' "$dir/check.log" | grep -v '^\s*$' | sed -n 2p | sed 's/^\s*//')
+  if [ -z "$found" ]; then
+    found=$(grep -Eo 'liveness property ".*" violated' "$dir/check.log" | head -1)
+  fi
 
   if [ $status -eq 124 ]; then
     echo "FAIL: $name: ran past 300 s"
@@ -80,8 +83,8 @@ check() {
     echo "PASS: $name: no error, $states states, ${took} s"
     passed=$((passed + 1))
   elif [ "${expect%%:*}" = fail ] && grep -q 'error(s) found' "$dir/check.log" \
-       && grep -qF "${expect#fail:}" "$dir/check.log"; then
-    echo "PASS: $name: caught as expected ($found), ${took} s"
+       && grep -qE "${expect#fail:}" "$dir/check.log"; then
+    echo "PASS: $name: caught as expected ($found), $states states, ${took} s"
     passed=$((passed + 1))
   else
     echo "FAIL: $name: expected $expect, exit $status ${found:+($found)}, see $dir/check.log"
@@ -124,7 +127,7 @@ done
 
 # The write-back that a snoop misses is overtaken only with a second access in
 # flight, so this run keeps two tracker entries.
-check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:invariant \
+check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:"invariant|stale data" \
   SEND_WAITS_FOR_WMB=false DMA_RESET=false
 
 # ----------------------------------------------------------------------------
