@@ -100,28 +100,36 @@ S6    The tag macros keep their contents through a       serious   Every reset i
 =========================
 
 The protocol models were run against the concurrency rules of the interface
-description. They found the faults in the table below, which changed that
-description.
+description, and the buffer model and the pipeline model again against the
+RTL's registered timing. They found the faults in the table below, which
+changed that description.
 
 ====  =================================================  ========  ==============================================  ====================================
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
 ====  =================================================  ========  ==============================================  ====================================
-M1    A DMA write skips its snoop on a history record,   serious   A DMA access counts as busy for L1D reads from  l2c_message.m, l2c_dma_pipeline.m;
-      and an L1D read accepted before the write is sent            its history lookup, snooped or not.             bench not yet covered
-      reaches the bank first and caches the old line.
-M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m, l2c_dma_pipeline.m;
-      reset drops the write, and the read reaches the              the snoop is written, also when the access is   bench not yet covered
+M1    A DMA write skips its snoop on a history record,   serious   A DMA access counts as busy for L1D reads from  l2c_message.m, l2c_dma_pipeline.m
+      and an L1D read accepted before the write is sent            its history lookup, snooped or not.             with the registered lookup
+      reaches the bank first and caches the old line.                                                              (pipeline_without_busy_from_lookup);
+                                                                                                                   bench not yet covered
+M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m; bench not yet covered
+      reset drops the write, and the read reaches the              the snoop is written, also when the access is
       bank ahead of the snoop's dirty data.                        dropped.
-M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_message.m and l2c_dma_pipeline.m
-      to the line again; the store leaves the write-               line once its snoop answer is dirty, until the  check the stronger rule (hold from the
-      merge buffer before the snoop's dirty data and is            last dirty row has gone to the crossbar. A      snoop request on); the RTL's rule is
-      overwritten by it.                                           hold from the snoop request on deadlocks when   not modelled; bench not yet covered
-                                                                   L1D must first finish a write-back of the
-                                                                   line that is longer than the buffer.
-M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m; bench not yet
-      a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    covered
-      the write-back leaves the buffer after the DMA               the buffer counts.
-      write and overwrites it.
+M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_wmb_snoop.m checks the RTL's
+      to the line again; the store leaves the write-               line once its snoop answer is dirty, until the  rule (wmb_snoop, and its runs
+      merge buffer before the snoop's dirty data and is            crossbar has taken the last dirty row. A hold   without the hold and without the
+      overwritten by it.                                           from the snoop request on deadlocks when L1D    hold up to the grant fail) and shows
+                                                                   must first finish a write-back of the line      the deadlock of a hold from the
+                                                                   that is longer than the buffer.                 request; l2c_message.m checks the
+                                                                                                                   stronger rule; bench not yet covered
+M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m with the
+      a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    registered check before sending
+      the write-back leaves the buffer after the DMA               the buffer counts.                              (pipeline_without_send_waits_for_wmb);
+      write and overwrites it.                                                                                     bench not yet covered
+M5    L1D takes a snoop request for a dirty line,        serious   L1D forms its answer and changes the line's     l2c_wmb_snoop.m
+      invalidates the line and accepts a store to it               state in the cycle its first answer beat is     (wmb_snoop_without_answer_at_first_beat);
+      before its first answer beat. The store misses,              accepted, so a store of the line is accepted    beat); bench not yet covered
+      passes the buffer before the hold starts, and the            in that cycle at the earliest (interface
+      dirty rows overwrite it.                                     description, section 2.4).
 ====  =================================================  ========  ==============================================  ====================================
 
 4 Implementation findings

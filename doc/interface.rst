@@ -155,6 +155,10 @@ A clean or absent line is answered with one beat, ``snp_rsp_dirty`` = 0 and
 is sampled on the last beat. At most one snoop is outstanding. A snoop of a
 line that the L1 data cache is writing back is answered only after the last
 beat of that write has been accepted.
+The L1 data cache forms its answer, and changes the line's state, in the cycle
+its first answer beat is accepted. A write of the line on the L1 data port is
+accepted in that cycle at the earliest, because the write-merge buffer starts
+to hold the line's writes one cycle after a dirty first beat.
 
 2.5 Memory-side port (core_clk)
 -------------------------------

@@ -416,10 +416,13 @@ script. The runs that cover each review case are named in the design review.
 
 The coherence between DMA, the snoop history and L1D misses, and the order of
 the write-merge buffer against L1D reads and DMA, were model-checked in Murphi
-(rumur) before their RTL was written. ``make model`` builds and runs both
-models. Each rule of the interface description, section 6, that a model uses
-is a constant in the model, and the run also clears each of them once and
-requires the model to fail, so every check is seen to fail on a bad input.
+(rumur) before their RTL was written. The pipeline model and the buffer model
+were brought to the RTL afterwards. ``make model`` builds and runs the three
+models, and ``make model-bad`` runs only the runs that must fail. Each rule of
+the interface description, section 6, that a model uses is a constant in the
+model, and the run changes each of them once and requires the model to stop on
+the error named in the run script, so every check is seen to fail on a bad
+input.
 
 The message model (``model/l2c_message.m``) has one L1D, one DMA engine, the
 snoop history, the write-merge buffer, a bank and the next memory level. Every
@@ -436,42 +439,81 @@ all requests can complete.
 
 The pipeline model (``model/l2c_dma_pipeline.m``) is cycle by cycle. One rule
 firing is one core cycle, with the inputs of that cycle as rule parameters. It
-holds the DMA port's burst register, its hand-over register and tracker, the
-history table, the L1 miss entries with their accept register, the write
-register and buffer of the write-merge buffer, and the bank queue. It has only
-the stalls and bypasses of the interface description, section 6, and the
-microarchitecture description, section 5. It checks the same properties with
-the timing of the queries: the history is read in the lookup cycle and written
-when the snoop response ends, and an L1D accept in either cycle must be seen.
+holds the DMA port's burst register with its check, request, response and
+hand-over stages, its hand-over register and tracker, the history table, the L1
+miss entries, the write register and buffer of the write-merge buffer, and the
+bank queue. It has only the stalls and bypasses of the interface description,
+section 6, and the microarchitecture description, section 5. The DMA port
+registers its query answers, its history lookup and the L1D accepts as the RTL
+does. A burst therefore passes in the cycle after its lookup, an accepted L1D
+read removes its record one cycle after the accept, and a record is written one
+cycle after the snoop response ends. The check of the write register and the
+buffer before a DMA access is sent is registered as well. The model checks the
+properties of the message model with this timing.
 
-The sizes and results of the runs with every rule in force are given below.
-Each finished with no error, on two threads.
+The buffer model (``model/l2c_wmb_snoop.m``) is cycle by cycle in the same way
+and holds the snoop hold rule as the RTL has it. It contains the L1 data port's
+two request registers, the write-merge buffer with its request register to the
+crossbar, the DMA port's snoop stage with its two answer beat registers, its
+hand-over register, its issue stage with the registered write checks and its
+request register, a crossbar that takes one request a cycle from either
+requester, and the bank. A buffer entry waits while ``snoop_active`` is 1,
+which is from the cycle after the first dirty answer beat is taken until the
+crossbar has taken the last dirty row, and a row in the buffer's request
+register waits on a registered copy of that check. L1D writes a dirty line back
+in four beats, so the write-back is longer than the port registers and the
+single buffer entry together. It checks that L1D holds only the latest data,
+that the bank holds it once nothing is in flight, that a DMA read returns a
+value the line held after the read was accepted, and that from every state all
+requests can complete.
 
-==============================  ======================================  ===========  ==========
-Run                             Size                                    States       Time
-==============================  ======================================  ===========  ==========
-message, SRAM line              one DMA access, queue of 2, buffer 1    1,844,376    39 to 44 s
-message, cacheable line         queue of 2, memory queue of 2           1,454        below 1 s
-pipeline                        one line, history 1, tracker 2,         771,542      168 to 205 s
-                                buffer 1, bank queue 2
-==============================  ======================================  ===========  ==========
+The runs with every rule in force are given below. Each finished with no
+error, on two threads, in one ``make model`` of the branch that brought the
+pipeline model to the registered lookup.
 
-Every run with one rule cleared failed within 10 s, except in the cases named
-below. In the pipeline model a snoop response has a fixed length, and its dirty
-row enters the ordered bank queue in the cycle the response ends. The pipeline
-model therefore cannot fail on the two rules that order that dirty data (the
-line stays busy until it is written, and the buffer holds a write to a line
-being snooped), and the message model checks them. The pipeline model also
+==================  ======================================  ===========  ==========
+Run                 Size                                    States       Time
+==================  ======================================  ===========  ==========
+message_sram        one DMA access, queue of 2, buffer 1    1,844,376    27 s
+message_cache       queue of 2, memory queue of 2           1,454        below 1 s
+pipeline            one line, history 1, tracker 2,         905,726      227 s
+                    buffer 1, bank queue 2, no DMA reset
+pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      35 s
+wmb_snoop           one line of 4 beats, buffer 1           371,754      215 s
+==================  ======================================  ===========  ==========
+
+The pipeline model with the DMA reset and two tracker entries ran past five
+minutes (1,851,884 states in 333 s, most of it in the liveness check), so
+``make model`` splits it into the two runs above. The case that the split
+leaves out is a DMA reset while one access waits at its lookup and another is
+in its bank.
+
+Every run with one rule changed failed, except in the cases named below. In the
+pipeline model a snoop response has a fixed length, and its dirty row enters the
+ordered bank queue in the cycle the response ends. The pipeline model therefore
+cannot fail on the two rules that order that dirty data (the line stays busy
+until it is written, and the buffer holds a write to a line being snooped), and
+the message model and the buffer model check them. The pipeline model also
 shows that the buffer check before sending is enough for data, with the check
-at the history lookup cleared.
+at the history lookup cleared. Neither cycle model can fail on the rule that a
+write accepted but not yet in the buffer counts. The pipeline model without it
+reached 1,069,248 states with no error, with two tracker entries and no DMA
+reset (268 s). These runs, which cannot fail, are not part of ``make model``. Both models follow one line, so a write waits in the L1 port for
+at most one cycle before the buffer takes it. The rule is needed when the
+buffer is full with writes of other lines, as in M4 of the design review, and
+the testbench must cover that case.
 
 The models leave out the L1 program port, whose reads meet no write, way mode
 changes and cache operations, tag parity errors, the clock stop, the credits
 at the partition boundary, and the core and configuration resets. The DMA
-reset is modelled. The bank is one queue of requests per line in the order the
-crossbar took them. More than one outstanding DMA access is left to the
-pipeline model, which has a single line, a two-cycle dirty snoop response
-instead of 16 beats and a one-cycle line return.
+reset is in the message and pipeline models. The bank is one queue of requests
+per line in the order the crossbar took them. More than one outstanding DMA
+access is left to the pipeline model, which has a single line, a two-cycle
+dirty snoop response instead of 16 beats and a one-cycle line return. The
+buffer model has one line, no L1D line reads and no snoop history, so every DMA
+access snoops and L1D holds the line only in the state it starts in. It takes
+one DMA burst at a time, of one row, and no DMA reset. Its data is followed in
+the first and the last beat of the line, one in each dirty row.
 
 8.3 Model findings
 ------------------
@@ -489,8 +531,39 @@ the interface description, section 6.
   until that data is written.
 * L1D answered a snoop with dirty data and then stored to the line again. The
   store left the write-merge buffer before the snoop's dirty data, which then
-  overwrote it. The buffer now sends no write to a line whose snoop is in
-  progress.
+  overwrote it. The buffer now sends no write to a line whose snoop answer is
+  dirty.
+
+The buffer model, run on the hold rule of the RTL, found one further fault
+(M5) and settled three questions about the rule.
+
+* The hold starts one cycle after the first dirty answer beat is taken. If L1D
+  takes its answer when it accepts the snoop request and sends the first beat
+  later, a store to the line accepted in between misses L1D, passes the buffer
+  before the hold starts and is overwritten by the dirty rows. The interface
+  description now requires L1D to change the line's state in the cycle its
+  first answer beat is taken.
+* A hold from the snoop request on deadlocks. L1D evicts the dirty line while
+  the request waits, its four write-back beats fill the port registers and the
+  buffer entry, and L1D answers only after its last write-back beat has been
+  accepted.
+* The hold must last until the crossbar has taken the last dirty row, not only
+  until that row is loaded into the DMA port's request register. Without
+  ``dirty_held`` a store's row is taken first and the last dirty row then
+  overwrites it.
+* The registered re-check of the row in the buffer's request register never
+  decides. The run without it reaches the same 371,754 states with no error,
+  because a burst passes its lookup only when the buffer holds no write of its
+  line, and a store newer than the answer reaches the buffer at least one cycle
+  after the hold has started. The re-check stays in the RTL, and no run counts
+  on it.
+
+The pipeline model with the registered lookup found no new fault. Each of the
+rules of the lookup (an accept in the lookup cycle holds the burst back, an
+accept from the lookup cycle on or in the cycle the response ends cancels the
+record, an access is busy for L1D reads from its lookup, and L1D reads wait
+for DMA accesses) fails when cleared, and so does the registered check of the
+buffer before a DMA access is sent.
 
 8.4 Decisions
 -------------
@@ -521,3 +594,14 @@ outcome open.
 * The L1 data cache does not post a write to a line whose read it has
   outstanding. Its own miss handling covers that case, so the models do not
   check it.
+* The L1 data cache changes the state of a snooped line in the cycle its first
+  answer beat is taken, so it posts no write of the line before that cycle.
+* The write-merge buffer holds a line from the first dirty answer beat, not
+  from the snoop request, because a hold from the request deadlocks with a
+  write-back of the line.
+* In the models a store that hits L1D is ordered where L1D takes it, and a
+  store that misses where it leaves the buffer for the bank. The registered
+  check before sending does not see a store accepted in the cycle before a DMA
+  write's row is loaded, so that DMA write can reach the bank first. The two
+  are concurrent and either order is correct, since every later L1D or DMA
+  access to the line waits for both.

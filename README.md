@@ -125,10 +125,11 @@ no run hides them.
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
-- The write-merge buffer holds a snooped line only once the snoop's answer is dirty. The Murphi models
-  check the stronger rule (hold from the snoop request on), which deadlocks with a write-back longer
-  than the buffer; the weaker rule is not modelled. The pipeline model also predates the registered
-  history lookup of the DMA port.
+- The Murphi models follow one line each. The buffer model checks the write-merge buffer's snoop hold
+  as the RTL has it, and the pipeline model the registered history lookup (`make model`, specification
+  section 8). Neither can fail on the rule that a write not yet in the buffer counts, which matters
+  only with the buffer full of other lines. The L1D answer timing that the hold relies on (interface
+  description, section 2.4) is not yet checked by the bench's L1D model.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
