@@ -124,10 +124,12 @@ M3    L1D answers a snoop with dirty data, then stores   serious   The write-mer
 M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m with the
       a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    registered check before sending
       the write-back leaves the buffer after the DMA               the buffer counts.                              (pipeline_without_send_waits_for_wmb);
-      write and overwrites it.                                                                                     bench not yet covered
+      write and overwrites it.                                                                                     the count of a write not yet in the
+                                                                                                                   buffer needs other lines and is not
+                                                                                                                   modelled; bench not yet covered
 M5    L1D takes a snoop request for a dirty line,        serious   L1D forms its answer and changes the line's     l2c_wmb_snoop.m
       invalidates the line and accepts a store to it               state in the cycle its first answer beat is     (wmb_snoop_without_answer_at_first_beat);
-      before its first answer beat. The store misses,              accepted, so a store of the line is accepted    beat); bench not yet covered
+      before its first answer beat. The store misses,              accepted, so a store of the line is accepted    bench not yet covered
       passes the buffer before the hold starts, and the            in that cycle at the earliest (interface
       dirty rows overwrite it.                                     description, section 2.4).
 ====  =================================================  ========  ==============================================  ====================================

@@ -498,10 +498,11 @@ shows that the buffer check before sending is enough for data, with the check
 at the history lookup cleared. Neither cycle model can fail on the rule that a
 write accepted but not yet in the buffer counts. The pipeline model without it
 reached 1,069,248 states with no error, with two tracker entries and no DMA
-reset (268 s). These runs, which cannot fail, are not part of ``make model``. Both models follow one line, so a write waits in the L1 port for
-at most one cycle before the buffer takes it. The rule is needed when the
+reset (268 s). Both models follow one line, so a write waits in the L1 port
+for at most one cycle before the buffer takes it. The rule is needed when the
 buffer is full with writes of other lines, as in M4 of the design review, and
-the testbench must cover that case.
+the testbench must cover that case. Runs that cannot fail are not part of
+``make model``.
 
 The models leave out the L1 program port, whose reads meet no write, way mode
 changes and cache operations, tag parity errors, the clock stop, the credits
@@ -543,20 +544,21 @@ The buffer model, run on the hold rule of the RTL, found one further fault
   before the hold starts and is overwritten by the dirty rows. The interface
   description now requires L1D to change the line's state in the cycle its
   first answer beat is taken.
-* A hold from the snoop request on deadlocks. L1D evicts the dirty line while
-  the request waits, its four write-back beats fill the port registers and the
-  buffer entry, and L1D answers only after its last write-back beat has been
-  accepted.
+* A hold from the snoop request on deadlocks. The run with that rule fails its
+  liveness check, for which rumur gives no trace. The case it cannot leave is
+  an eviction of the dirty line while the request waits. The four write-back
+  beats fill the port registers and the buffer entry, and L1D answers only
+  after its last write-back beat has been accepted.
 * The hold must last until the crossbar has taken the last dirty row, not only
   until that row is loaded into the DMA port's request register. Without
   ``dirty_held`` a store's row is taken first and the last dirty row then
   overwrites it.
 * The registered re-check of the row in the buffer's request register never
-  decides. The run without it reaches the same 371,754 states with no error,
-  because a burst passes its lookup only when the buffer holds no write of its
-  line, and a store newer than the answer reaches the buffer at least one cycle
-  after the hold has started. The re-check stays in the RTL, and no run counts
-  on it.
+  decides. A run without it, outside ``make model``, reaches the same 371,754
+  states with no error (233 s). A burst passes its lookup only when the buffer
+  holds no write of its line, and a store newer than the answer reaches the
+  buffer at least one cycle after the hold has started. The re-check stays in
+  the RTL, and no run counts on it.
 
 The pipeline model with the registered lookup found no new fault. Each of the
 rules of the lookup (an accept in the lookup cycle holds the burst back, an
