@@ -468,18 +468,18 @@ value the line held after the read was accepted, and that from every state all
 requests can complete.
 
 The runs with every rule in force are given below. Each finished with no
-error, on two threads, in one ``make model`` of the branch that brought the
-pipeline model to the registered lookup.
+error, on two threads, in the ``make model`` run that passed 26 of 26 runs on
+the branch that brought the pipeline model to the registered lookup.
 
 ==================  ======================================  ===========  ==========
 Run                 Size                                    States       Time
 ==================  ======================================  ===========  ==========
-message_sram        one DMA access, queue of 2, buffer 1    1,844,376    27 s
+message_sram        one DMA access, queue of 2, buffer 1    1,844,376    28 s
 message_cache       queue of 2, memory queue of 2           1,454        below 1 s
-pipeline            one line, history 1, tracker 2,         905,726      227 s
+pipeline            one line, history 1, tracker 2,         905,726      240 s
                     buffer 1, bank queue 2, no DMA reset
-pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      35 s
-wmb_snoop           one line of 4 beats, buffer 1           371,754      215 s
+pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      36 s
+wmb_snoop           one line of 4 beats, buffer 1           371,754      211 s
 ==================  ======================================  ===========  ==========
 
 The pipeline model with the DMA reset and two tracker entries ran past five

@@ -235,7 +235,7 @@ rule "core cycle"
   & (l1d_op != 1 | l1.state != L1_WRITE_BACK)
   & (l1d_op != 2 | l1.state = L1_CLEAN | l1.state = L1_DIRTY)
   & (!snoop_take | (burst_valid & state = REQUEST & answer.state = ANSWER_NONE
-                    & l1.state != L1_WRITE_BACK))
+                    & (ANSWER_AT_FIRST_BEAT | l1.state != L1_WRITE_BACK)))
   & (!beat_send | (answer.state != ANSWER_NONE & response_ready
                    & (answer.state = ANSWER_SENDING | l1.state != L1_WRITE_BACK)))
   & (dma_op = 0 | (!burst_valid & !hand_valid & !issue_busy & !request.valid))
