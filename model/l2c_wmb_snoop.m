@@ -16,7 +16,7 @@ const
   ROWS      : 2;
   WMB_DEPTH : 1;
 
-  -- The run script clears or sets each rule once and expects a failure.
+  -- The run script changes most rules once and expects a failure.
   SNOOP_HOLD          : true;
   HOLD_UNTIL_GRANT    : true;
   HOLD_FROM_REQUEST   : false;
@@ -165,9 +165,7 @@ end;
 -- first and the last beat, one in each dirty row, and stays 0 in the others.
 ruleset initial: L1State; first: Value; last: Value do
 startstate "reset"
-var dirty_start : boolean;
 begin
-  dirty_start := (initial = L1_DIRTY);
   for b: Beat do
     bank[b] := 0;
   end;
@@ -178,7 +176,7 @@ begin
   if initial = L1_CLEAN then
     l1.state := L1_CLEAN;
     l1.data := bank;
-  elsif dirty_start then
+  elsif initial = L1_DIRTY then
     l1.state := L1_DIRTY;
     l1.data := bank;
     l1.data[0] := first;
