@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 # Sign-off's parallel checks, set here rather than taken from the environment
 JOBS    := 8
 
-.PHONY: all ci lock model sim-top sim-bank early signoff clean own-check-tests
+.PHONY: all ci lock model model-bad sim-top sim-bank early signoff clean own-check-tests
 
 all: place
 
@@ -37,6 +37,10 @@ include scripts/handoff/handoff.mk
 # ----------------------------------------------------------------------------
 model:
 	bash scripts/run_model.sh $(BUILD)/model
+
+# Only the runs with one rule changed, each of which must fail
+model-bad:
+	bash scripts/run_model.sh $(BUILD)/model bad
 
 # ----------------------------------------------------------------------------
 # Table of cells, flip-flops and area by unit, for the specification
