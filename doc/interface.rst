@@ -298,6 +298,11 @@ for each row, at most one each bank cycle, and at the latest once it has
 forwarded the row. Refill rows need no credit: the bank writes each into
 the data macros in the bank cycle after it arrives, ahead of queued requests.
 
+The bank ignores ``req_valid`` and ``req_fill_valid`` while it is in reset,
+which lasts until its synchronizer releases on the second ``bank_clk`` edge
+after ``bank_rst_n`` rises. A request in the input register is work, so
+``ctl_idle`` is 0 from the edge after the request is captured.
+
 3.2 L2 miss and victim
 ----------------------
 
@@ -330,7 +335,12 @@ in ``rsp_data[5:0]``. A parity error row has ``rsp_data[8]`` clear.
 Requests to one set are served in the order the bank received them. Requests
 to different sets can pass a request that waits for its refill. A bank issues
 one macro access in every bank cycle while it holds work that can go, with no
-bubble between reads and writes. A write that makes a clean line dirty also
+bubble between reads and writes. A request with no older request of its own
+set in the bank is looked up in the bank cycle after its capture, unless a tag
+write or a read-modify-write holds the tag macros, so a hit
+then takes as many bank cycles to its first response row as on an idle bank,
+also while misses of other sets wait for their refills. Hits to one set that
+arrive in consecutive bank cycles are answered in consecutive bank cycles. A write that makes a clean line dirty also
 writes its tag macro, which is single-port, so it may delay the next lookup by
 one bank cycle.
 

@@ -70,3 +70,14 @@ scheme = "other"
 from = ["bank_rst_n"]
 modes = ["shift"]
 reason = "scan shift bypasses the reset synchronizer; the reset input is timed on scan_clk"
+
+# ----------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------------
+# The bench takes at most twelve runs, and designs/l2c_bank.json holds twelve,
+# so these run in a second build of the same bench. They count for coverage
+# and mutants, but not for the bench check or gatesim.
+[[extra_bench]]
+top = "l2c_bank_tb"
+files = ["tb/l2c_bank_tb.sv"]
+plusargs = ["+test=reset_noise", "+test=lookup_timing"]

@@ -164,6 +164,8 @@ module l2c_bank_tb;
   int           credit_gap_pct;
   logic [3:0]   way_sram_setting;
   logic [3:0]   way_alloc_setting;
+  bit           reset_noise;
+  longint       last_send_cycle;
 
   // stream measurement
   bit           measure_armed;
@@ -743,6 +745,11 @@ module l2c_bank_tb;
     if (initialized && pending_run > IDLE_LAG && ctl_idle !== 1'b0)
       fail($sformatf("ctl_idle with %0d requests, %0d response credits and %0d refills outstanding",
                      requests.num(), owed_credits, fill_queue.size()));
+
+    // A request in the input register is work, so ctl_idle falls on the
+    // edge after its capture
+    if (initialized && last_send_cycle > 0 && cycle == last_send_cycle + 2 && ctl_idle !== 1'b0)
+      fail("ctl_idle on the edge after a request was captured");
   endfunction
 
   // ==========================================================================
@@ -771,9 +778,15 @@ module l2c_bank_tb;
       req_wstrb = request.wstrb;
       request_credits--;
       requests_sent++;
+      last_send_cycle = cycle;
       requests[request.seq] = request;
       set_queue[request.set_index].push_back(request.seq);
     end
+
+    // The synchronizer holds the bank in reset for two edges after the pin
+    // rises, so a request offered in that time must be ignored as well
+    if (reset_noise && (!bank_rst_n || cycle - release_cycle <= 1))
+      req_valid = 1'b1;
 
     // refill rows, in notice order
     req_fill_valid = 1'b0;
@@ -1661,6 +1674,110 @@ module l2c_bank_tb;
   endtask
 
   // ==========================================================================
+  // Input register at reset and lookup timing
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Requests offered while the bank is in reset are ignored
+  // --------------------------------------------------------------------------
+  task automatic run_reset_noise();
+    int sent_before;
+    wait_ready();
+    populate(0, 2, 70, 1'b1);
+    drain();
+
+    // reset on the edge after a request was captured
+    for (int round = 0; round < 2; round++) begin
+      sent_before = requests_sent;
+      read_row(tag_of(70), 0, round);
+      while (requests_sent == sent_before)
+        @(negedge bank_clk);
+      reset_bank(2 + round);
+      wait_ready();
+      read_line(tag_of(71), 1);
+      drain();
+    end
+
+    // request valid held high through the reset and the synchronizer's two edges
+    for (int round = 0; round < 2; round++) begin
+      reset_noise = 1'b1;
+      reset_bank(3 + round);
+      wait_ready();
+      reset_noise = 1'b0;
+      read_line(tag_of(72), 0);
+      read_line(tag_of(72), 1);
+      drain();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A hit is looked up in the cycle after its capture
+  // --------------------------------------------------------------------------
+  // One hit row is sent alone and the bank cycles to its response row are
+  // returned
+  task automatic hit_latency(input logic [16:0] tag, input int set_index, input int row, output longint latency);
+    request_hold = 1'b1;
+    read_row(tag, set_index, row);
+    start_measure(1);
+    while (measure_armed)
+      @(posedge bank_clk);
+    latency = measure_first - last_send_cycle;
+  endtask
+
+  task automatic run_lookup_timing();
+    longint idle_latency;
+    longint latency;
+    int     seq;
+    int     parked;
+    wait_ready();
+    populate(8, 4, 80, 1'b0);
+    drain();
+
+    // idle bank
+    hit_latency(tag_of(80), 8, 3, idle_latency);
+    drain();
+    $display("hit row on an idle bank: %0d bank cycles from the request", idle_latency);
+
+    // hits to other sets behind one and two parked misses
+    fill_hold = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      push(OP_READ_LINE, 1'b0, cache_address(tag_of(90 + s), 20 + s, 0), random_row(), 16'h0, parked);
+      wait_parked(parked);
+      for (int k = 0; k < 4; k++) begin
+        hit_latency(tag_of(80 + k), 8 + k, k, latency);
+        $display("hit row behind %0d parked misses: %0d bank cycles", s + 1, latency);
+        if (latency != idle_latency)
+          fail($sformatf("a hit to set %0d behind %0d parked misses of other sets took %0d bank cycles, %0d on an idle bank",
+                         8 + k, s + 1, latency, idle_latency));
+      end
+    end
+    fill_hold = 1'b0;
+    drain();
+
+    // a stream of hits to one set keeps the macros busy in every cycle
+    for (int round = 0; round < 4; round++) begin
+      request_hold = 1'b1;
+      for (int i = 0; i < 16; i++)
+        read_row(tag_of(80 + (i + round) % 4), 9, i % 8);
+      start_measure(16);
+      drain();
+      measure("hit stream to one set", 16, 16);
+    end
+
+    // a hit to the set of a parked miss waits for it, from the oldest slot too
+    fill_hold = 1'b1;
+    push(OP_READ_LINE, 1'b0, cache_address(tag_of(95), 10, 0), random_row(), 16'h0, parked);
+    wait_parked(parked);
+    read_row(tag_of(81), 10, 2);
+    read_row(tag_of(82), 10, 5);
+    wait_cycles(40);
+    if (requests.num() != 3)
+      fail($sformatf("hits to the set of a parked miss were answered before it (%0d left)", requests.num()));
+    fill_hold = 1'b0;
+    drain();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1696,6 +1813,8 @@ module l2c_bank_tb;
     credit_gap_pct    = 0;
     way_sram_setting  = 4'b0000;
     way_alloc_setting = 4'b1111;
+    reset_noise       = 1'b0;
+    last_send_cycle   = 0;
     measure_rows      = 0;
     measure_target    = 0;
     measure_first     = 0;
@@ -1738,6 +1857,8 @@ module l2c_bank_tb;
       "credits": run_credits();
       "pair":    run_pair();
       "random":  run_random();
+      "reset_noise":   run_reset_noise();
+      "lookup_timing": run_lookup_timing();
       default:   fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(20);
