@@ -119,3 +119,15 @@ names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_
          "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
          "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
 reason = "every writable field lies in the low byte and a write acts only when wstrb[0] is set (register map of the interface specification)"
+
+# ----------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------------
+# The bench takes at most twelve runs, and designs/issoire_l2c.json holds
+# twelve, so the cases of the protocol models and the sweep of the history
+# lookup cycle run in a second build of the same bench. They count for
+# coverage and mutants, but not for the bench check or gatesim.
+[[extra_bench]]
+top = "issoire_l2c_tb"
+files = ["tb/l2c_ref_model.sv", "tb/issoire_l2c_tb.sv"]
+plusargs = ["+test=model_findings", "+test=lookup_cycle"]

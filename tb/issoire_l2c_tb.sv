@@ -485,6 +485,18 @@ module issoire_l2c_tb;
   // L1P keeps this bank busy with line hits
   int busy_bank = -1;
 
+  // The store of the store race is posted after this beat of the dirty answer
+  int store_race_beat = 0;
+
+  // An L1D read of this line expects an error response
+  int parity_line = -1;
+
+  // Tag upset requested of the fault injector, which flips one tag bit of
+  // this line's way and reports the way
+  int upset_line = -1;
+  bit upset_done = 1'b0;
+  int upset_way  = -1;
+
   // Control outputs of the core ports as the power-on reset leaves them
   logic [22:0] reset_controls;
   bit          reset_controls_seen = 1'b0;
@@ -618,7 +630,7 @@ module issoire_l2c_tb;
       l1_reads[port][id].cycle_accept = cycle;
       l1_reads[port][id].beats        = 0;
       l1_reads[port][id].refilled     = 1'b0;
-      l1_reads[port][id].outcome      = window_outcome(addr);
+      l1_reads[port][id].outcome      = line_of(addr) == parity_line ? 1 : window_outcome(addr);
     endfunction
 
     static function automatic bit l1_beat(int port, logic [3:0] id, logic [63:0] data, bit last, bit err);
@@ -656,7 +668,7 @@ module issoire_l2c_tb;
         return 1'b1;
       end
       if (k == 0 && l1_reads[port][id].outcome == 1) begin
-        fail($sformatf("%s read of %h in a cache-mode window quarter was served", name, l1_reads[port][id].addr));
+        fail($sformatf("%s read of %h was served where an error response was due", name, l1_reads[port][id].addr));
       end
       if (!read_ok(addr, data, l1_reads[port][id].t_accept, now_ps())) begin
         fail($sformatf("%s read of %h beat %0d started %0d ns: got %h, versions%s", name,
@@ -2926,6 +2938,347 @@ module issoire_l2c_tb;
       check_err_log_clear();
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Runs beyond the twelve of the sign-off bench
+    // ------------------------------------------------------------------------
+    // Core cycles from the handshake of the newest DMA burst on the DMA side,
+    // as seen on core_clk
+    static task automatic wait_burst_taken(int reads_before, int writes_before, output longint taken);
+      int waited;
+      waited = 0;
+      while (dma_reads.size() <= reads_before && dma_writes.size() <= writes_before && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail("a DMA burst was not taken in 4000 core cycles");
+      end
+      taken = cycle;
+    endtask
+
+    static task automatic dma_domain_reset(int low_cycles);
+      @(negedge dma_clk);
+      dma_clock_on = 1'b0;
+      #0.7;
+      dma_rst_n = 1'b0;
+      dma_master_reset = 1'b1;
+      dma_reset_master();
+      dma_arvalid = 1'b0;
+      dma_awvalid = 1'b0;
+      dma_wvalid  = 1'b0;
+      dma_rready  = 1'b0;
+      dma_bready  = 1'b0;
+      cycles(low_cycles);
+      dma_clock_on = 1'b1;
+      repeat (3) @(posedge dma_clk);
+      #2;
+      dma_rst_n = 1'b1;
+      dma_master_reset = 1'b0;
+    endtask
+
+    // L1D holds the line dirty in every beat
+    static task automatic l1d_dirty_line(logic [31:0] a);
+      void'(l1d_read(a));
+      wait_idle("L1D fill of a line to dirty");
+      for (int k = 0; k < 16; k++) begin
+        void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run model_findings, the cases M1 to M4 of the protocol models
+    // ------------------------------------------------------------------------
+    static task automatic run_model_findings();
+      int            x;
+      int            evictions;
+      int            snoops_before;
+      int            writes_before;
+      longint        taken;
+      logic [31:0]   a;
+      logic [1023:0] d;
+      watchdog_ns = 600_000;
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 0, 32);
+      read_lines_l1p(CODE_BASE, 32);
+      wait_idle("code lines for the busy banks");
+
+      // M1: a DMA write that skips its snoop on a history record is busy for
+      // L1D reads from its lookup on. Its write data is held back, so an L1D
+      // read accepted after the lookup cannot be answered until it is done.
+      for (int i = 0; i < 4; i++) begin
+        a = window_line(3, 16 + i);
+        x = line_of(a);
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("M1 history record");
+        snoops_before = snoop_count.exists(x) ? snoop_count[x] : 0;
+        d = random_line();
+        dma_w_hold = 1'b1;
+        writes_before = dma_writes.size();
+        dma_write(a, 16, 2'b01, 3'd3, d, full_strobes(16));
+        wait_burst_taken(dma_reads.size(), writes_before, taken);
+        cycles(60);
+        void'(l1d_read(a));
+        cycles(80);
+        if (snoop_count[x] != snoops_before) begin
+          fail($sformatf("M1: the DMA write of recorded line %h was snooped", a));
+        end
+        if (l1d_line_state(x) != ST_FILLING) begin
+          fail($sformatf("M1: L1D read of %h answered while a DMA write of the line waits for its data", a));
+        end
+        dma_w_hold = 1'b0;
+        wait_idle("M1 DMA write and L1D read");
+        if (l1d_line_state(x) != ST_CLEAN || l1d_data[x] != d) begin
+          fail($sformatf("M1: L1D read of %h, accepted after the DMA write's lookup, missed the write", a));
+        end
+        l1d_evict(x);
+      end
+
+      // M2: L1D gives a dirty line to the snoop of a DMA write and reads it
+      // again at once. A DMA reset then drops the write, whose data is still
+      // held back. The read must return the snooped data, and so must a DMA
+      // read afterwards.
+      for (int i = 0; i < 4; i++) begin
+        int b;
+        a = window_line(3, 20 + i);
+        x = line_of(a);
+        b = int'(a[8:7]);
+        l1d_dirty_line(a);
+        busy_bank = b;
+        fork
+          busy_bank_reads(b);
+        join_none
+        cycles(20);
+        race_line = x;
+        dma_w_hold = 1'b1;
+        dma_write(a + 32'(16 * i), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        while (race_line >= 0 || snoop_pending.size() > 0) begin
+          @(posedge core_clk);
+        end
+        while (l1d_line_state(x) == ST_QUEUED) begin
+          @(posedge core_clk);
+        end
+        dma_domain_reset(40);
+        dma_w_hold = 1'b0;
+        busy_bank = -1;
+        wait_idle("M2 read after the dropped write");
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("M2 DMA read back");
+        l1d_evict(x);
+      end
+
+      // M3: L1D stores to the line again after answering the snoop of a DMA
+      // write with dirty data, after the middle and after the last beat. The
+      // line's bank is filled with slow misses, so the dirty rows wait for it.
+      for (int i = 0; i < 2; i++) begin
+        int waited;
+        a = window_line(3, 24 + i);
+        x = line_of(a);
+        l1d_dirty_line(a);
+        store_race_beat = i == 0 ? 7 : 15;
+        store_race_line = x;
+        snoop_hold_last = 1'b1;
+        dma_write(a, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        waited = 0;
+        while (!snoop_last_waiting && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!snoop_last_waiting) begin
+          fail($sformatf("M3: no dirty snoop answer for the DMA write of %h", a));
+        end
+        mem_latency_min = 400;
+        for (int k = 0; k < 7; k++) begin
+          l1p_queue.push_back(set_line(FAR_BASE, int'(a[8:7]), 30 + k, 12 + i));
+        end
+        cycles(60);
+        snoop_hold_last = 1'b0;
+        wait_idle("M3 store race");
+        mem_latency_min = 8;
+        if (store_race_line >= 0) begin
+          fail($sformatf("M3: no store to %h after beat %0d of the snoop answer", a, store_race_beat));
+        end
+        store_race_line = -1;
+        dma_read(a, 16, 2'b01, 3'd3);
+        void'(l1d_read(a));
+        wait_idle("M3 read back");
+        l1d_evict(x);
+      end
+      store_race_beat = 0;
+
+      // M4: L1D starts to write a dirty line back around the arrival of the
+      // snoop of a DMA write, from before the burst is taken to after the
+      // snoop, and answers the snoop once the write-back is taken. The
+      // write-back must never land on top of the DMA write.
+      snoop_drain_writeback = 1'b1;
+      evictions = 0;
+      for (int i = 0; i < 16; i++) begin
+        a = window_line(3, 26 + i % 6);
+        x = line_of(a);
+        l1d_dirty_line(a);
+        writes_before = dma_writes.size();
+        dma_write(a + 32'(16 * (i % 7)), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        wait_burst_taken(dma_reads.size(), writes_before, taken);
+        cycles(i);
+
+        // Once the snoop is taken, L1D answers it instead
+        if (l1d_snoop_line != x && l1d_line_state(x) == ST_DIRTY) begin
+          l1d_evict(x);
+          evictions++;
+        end
+        wait_idle("M4 write-back around the snoop");
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("M4 DMA read back");
+      end
+      snoop_drain_writeback = 1'b0;
+      $display("M4: %0d of 16 write-backs started before the snoop was taken", evictions);
+      if (evictions == 0) begin
+        fail("M4: no write-back started before the snoop");
+      end
+      final_flush_check("model findings");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run lookup_cycle, an L1D read accepted on every cycle around the
+    // history lookup of a DMA read
+    // ------------------------------------------------------------------------
+    // Each round takes a line that neither L1D nor the history holds. The L1D
+    // read goes out a growing number of core cycles after the DMA read is
+    // taken. Wherever it lands, no record may hide the line from the next
+    // DMA read once L1D has dirtied it.
+    static task automatic run_lookup_cycle();
+      int          x;
+      int          offset [$];
+      int          lookup_min;
+      int          lookup_max;
+      int          same_cycle;
+      longint      taken;
+      logic [31:0] a;
+      watchdog_ns = 900_000;
+      set_way_mode(4'b1000);
+      fill_window_lines(3, 32, 24);
+      lookup_min = 1000;
+      lookup_max = -1;
+      same_cycle = 0;
+      for (int r = 0; r < 24; r++) begin
+        int snoops_before;
+        a = window_line(3, 32 + r);
+        x = line_of(a);
+        snoops_before = snoop_count.exists(x) ? snoop_count[x] : 0;
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_burst_taken(dma_reads.size(), dma_writes.size(), taken);
+        cycles(r);
+        void'(l1d_read(a));
+        wait_idle("L1D read around the history lookup");
+        if (snoop_count.exists(x) && snoop_count[x] > snoops_before) begin
+          int lookup;
+          lookup = int'(snoop_offer_cycle - 2 - taken);
+          if (l1d_accept_cycle[x] > snoop_offer_cycle) begin
+            lookup_min = lookup < lookup_min ? lookup : lookup_min;
+            lookup_max = lookup > lookup_max ? lookup : lookup_max;
+          end
+        end
+        offset.push_back(int'(l1d_accept_cycle[x] - taken));
+        if (l1d_line_state(x) != ST_CLEAN) begin
+          fail($sformatf("L1D does not hold %h after its read", a));
+          continue;
+        end
+        void'(l1d_local_write(a + 32'(8 * (r % 16)), {random32(), random32()}, 8'hff));
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("DMA read of a line that L1D dirtied");
+        l1d_evict(x);
+      end
+      foreach (offset[i]) begin
+        if (offset[i] >= lookup_min && offset[i] <= lookup_max) begin
+          same_cycle++;
+        end
+      end
+      offset.sort();
+      $display("L1D reads accepted %0d to %0d core cycles after the DMA read was taken", offset[0],
+               offset[offset.size() - 1]);
+      $display("history lookup %0d to %0d core cycles after the DMA read was taken, where the L1D read came later",
+               lookup_min, lookup_max);
+      $display("L1D reads accepted in a cycle of the history lookup: %0d", same_cycle);
+      if (lookup_max < 0 || same_cycle == 0 || offset[0] > lookup_min || offset[offset.size() - 1] < lookup_max) begin
+        fail("the L1D reads did not cover the cycles of the history lookup");
+      end
+      final_flush_check("lookup cycle");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run tag_parity, one tag bit of a dirty line flipped in its macro
+    // ------------------------------------------------------------------------
+    // Only tests/parity/tag_upset.sv flips the bit, so the sign-off bench,
+    // which has no injector, never runs this.
+    static task automatic run_tag_parity();
+      int          bank;
+      int          set;
+      int          x;
+      int          reads_before;
+      int          writes_before;
+      int          waited;
+      logic [31:0] a;
+      logic [31:0] log_value;
+      watchdog_ns = 300_000;
+      bank = 1;
+      set  = 13;
+
+      // Four dirty lines fill every way of the set
+      for (int t = 0; t < 4; t++) begin
+        l1d_write_line(set_line(FAR_BASE, bank, set, t));
+      end
+      wait_idle("dirty set");
+      cycles(200);
+      a = set_line(FAR_BASE, bank, set, 2);
+      x = line_of(a);
+
+      upset_line = x;
+      waited = 0;
+      while (!upset_done && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      upset_line = -1;
+      if (!upset_done) begin
+        fail("no tag bit was flipped: this run needs the injector of tests/parity/tag_upset.sv");
+        return;
+      end
+
+      // Error response, no refill, no write-back
+      reads_before  = mem_reads_total;
+      writes_before = mem_writes_total;
+      parity_line = x;
+      void'(l1d_read(a));
+      wait_idle("read of the upset line");
+      parity_line = -1;
+      if (l1_errors[L1D] != 1) begin
+        fail($sformatf("read of %h after a tag upset: %0d error responses, 1 expected", a, l1_errors[L1D]));
+      end
+      if (mem_reads_total != reads_before || mem_writes_total != writes_before) begin
+        fail($sformatf("read of %h after a tag upset made %0d memory reads and %0d writes", a,
+                       mem_reads_total - reads_before, mem_writes_total - writes_before));
+      end
+      log_value = {16'd1, 5'd0, 2'(upset_way), 6'(set), 2'(bank), 1'b1};
+      cfg_expect(REG_ERR_LOG, 32'hffff_07ff, log_value);
+
+      // The way was written invalid, so the next read refills into it without
+      // a write-back and meets no second error. The line's dirty data is lost.
+      forget(a, a + 127);
+      void'(l1d_read(a));
+      wait_idle("second read of the upset line");
+      if (mem_reads_total != reads_before + 1 || mem_writes_total != writes_before) begin
+        fail($sformatf("second read of %h made %0d memory reads and %0d writes, 1 and 0 expected", a,
+                       mem_reads_total - reads_before, mem_writes_total - writes_before));
+      end
+      cfg_expect(REG_ERR_LOG, 32'hffff_07ff, log_value);
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      l1d_evict(x);
+      final_flush_check("tag parity");
+      check_err_log_clear();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3225,7 +3578,7 @@ module issoire_l2c_tb;
           snp_rsp_valid = 1'b0;
 
           // A store to the line misses once the answer is under way, so it is posted
-          if (k == 0 && store_race_line == line && dirty && s.inv) begin
+          if (k == store_race_beat && store_race_line == line && dirty && s.inv) begin
             if (!l1d_pending_writes.exists(line)) begin
               l1d_pending_writes[line] = 0;
             end
@@ -3621,6 +3974,9 @@ module issoire_l2c_tb;
       "miss_storm":   bench::run_miss_storm();
       "races":        bench::run_races();
       "stalls":       bench::run_stalls();
+      "model_findings": bench::run_model_findings();
+      "lookup_cycle":   bench::run_lookup_cycle();
+      "tag_parity":     bench::run_tag_parity();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::finish_run();

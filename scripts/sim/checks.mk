@@ -9,11 +9,12 @@ CHECK_JOBS   ?= 4
 CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: sim-checks sim-checks-test scan-shift scan-shift-test scan-shift-bank scan-shift-bank-test \
-        scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test
+        scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test \
+        tag-parity tag-parity-test
 
-sim-checks: scan-shift reset-sim restart-latency
+sim-checks: scan-shift reset-sim restart-latency tag-parity
 
-sim-checks-test: scan-shift-test reset-sim-test restart-latency-test
+sim-checks-test: scan-shift-test reset-sim-test restart-latency-test tag-parity-test
 
 # A bad case must fail, and for the expected reason.
 #   $(1) check name  $(2) log  $(3) expected reason (extended regular expression)
@@ -135,3 +136,21 @@ restart-latency-test:
 	@$(PYTHON) scripts/sim/restart_latency.py --rtl $(RESTART_TEST)/rtl --threads $(CHECK_JOBS) \
 	  --out $(RESTART_TEST)/out > $(RESTART_TEST)/check.log 2>&1 || true
 	$(call sim_expect_failure,restart-latency,$(RESTART_TEST)/check.log,bank [0-3] (rise|fall) phase.*(no tag read within|first tag read after))
+
+# ----------------------------------------------------------------------------
+# Tag parity error by fault injection, RTL bench
+# ----------------------------------------------------------------------------
+tag-parity:
+	@$(PYTHON) scripts/sim/tag_parity.py --threads $(CHECK_JOBS) --out $(CHECKS_BUILD)/tag-parity
+
+# The bank never raises a parity error in a copy of the RTL
+PARITY_TEST := $(CHECKS_BUILD)/tag-parity-test
+
+tag-parity-test:
+	@rm -rf $(PARITY_TEST) && mkdir -p $(PARITY_TEST)/rtl
+	@cp rtl/*.sv $(PARITY_TEST)/rtl/
+	@sed -i -f tests/cases/parity_ignored.sed $(PARITY_TEST)/rtl/l2c_bank.sv
+	@! cmp -s rtl/l2c_bank.sv $(PARITY_TEST)/rtl/l2c_bank.sv || { echo "tag-parity-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/tag_parity.py --rtl $(PARITY_TEST)/rtl --threads $(CHECK_JOBS) \
+	  --out $(PARITY_TEST)/out > $(PARITY_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,tag-parity,$(PARITY_TEST)/check.log,seed [0-9]+: L1D read of [0-9a-f]+ was served where an error response was due)
