@@ -442,6 +442,9 @@ way change to cache                        every set of the way is invalidated, 
                                            offered for allocation
 access to a window quarter in cache mode   error response (L1: one beat with err, DMA: SLVERR),
                                            logged nowhere
+L1D write to a window quarter in cache    dropped as soon as it is the oldest entry in the
+mode behind a row that waits for its bank  write-merge buffer, without waiting for that row, so
+                                           it takes no room that a later write could use
 tag parity error                           the access gets an error response and is not
                                            refilled, the way is written invalid, ERR_LOG
                                            records bank, set and way

@@ -3279,6 +3279,67 @@ module issoire_l2c_tb;
       check_err_log_clear();
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Run write_drop, a write to a cache-mode quarter behind a waiting row
+    // ------------------------------------------------------------------------
+    // Slow misses and two writes take every request credit of bank 0, so the
+    // second write waits in the buffer's request register. A write to a
+    // quarter in cache mode behind it is dropped at once and takes no entry,
+    // so as many further writes are accepted as without it.
+    static task automatic run_write_drop();
+      int          accepted [2];
+      int          blocked;
+      int          writes_before;
+      logic [31:0] a;
+      watchdog_ns = 400_000;
+      set_way_mode(4'b1000);
+      blocked = 0;
+      for (int round = 0; round < 4; round++) begin
+        for (int with_drop = 0; with_drop < 2; with_drop++) begin
+          mem_latency_min = 600;
+          for (int k = 0; k < 2; k++) begin
+            l1p_queue.push_back(set_line(FAR_BASE, 0, 40 + 2 * round + with_drop, 24 + k));
+            void'(l1d_read(set_line(FAR_BASE, 0, 50 + 2 * round + with_drop, 24 + k)));
+          end
+          cycles(60);
+          for (int k = 0; k < 2; k++) begin
+            void'(l1d_miss_write(data_line(8 * k + 32 * with_drop) + 32'(16 * round), {random32(), random32()},
+                                 8'hff));
+          end
+          cycles(20);
+          if (with_drop == 1) begin
+            a = window_line(round % 3, 8 + round);
+            void'(l1d_miss_write(a + 32'(8 * round), {random32(), random32()}, 8'hff));
+            cycles(4);
+          end
+          writes_before = l1d_writes;
+          for (int k = 0; k < 8; k++) begin
+            void'(l1d_miss_write(data_line(4 * k + 64 * with_drop + 1) + 32'(16 * round), {random32(), random32()},
+                                 8'hff));
+          end
+          cycles(40);
+          accepted[with_drop] = l1d_writes - writes_before;
+          wait_idle("misses behind the slow next level", 4000);
+          mem_latency_min = 8;
+        end
+        $display("writes accepted behind a waiting row: %0d, and %0d behind a dropped write", accepted[0],
+                 accepted[1]);
+        if (accepted[0] < 8) begin
+          blocked++;
+        end
+        if (accepted[1] != accepted[0]) begin
+          fail($sformatf("a dropped write took buffer room: %0d writes accepted behind it, %0d without it",
+                         accepted[1], accepted[0]));
+        end
+      end
+      if (blocked == 0) begin
+        fail("no row waited for bank 0, so the buffer never filled");
+      end
+      final_flush_check("write drop");
+      check_err_log_clear();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3976,6 +4037,7 @@ module issoire_l2c_tb;
       "stalls":       bench::run_stalls();
       "model_findings": bench::run_model_findings();
       "lookup_cycle":   bench::run_lookup_cycle();
+      "write_drop":     bench::run_write_drop();
       "tag_parity":     bench::run_tag_parity();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase

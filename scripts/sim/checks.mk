@@ -10,7 +10,8 @@ CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: sim-checks sim-checks-test scan-shift scan-shift-test scan-shift-bank scan-shift-bank-test \
         scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test \
-        tag-parity tag-parity-test
+        tag-parity tag-parity-test final-netlists final-netlist-l2c_bank final-netlist-issoire_l2c \
+        restart-latency-netlist cfg-ack-proof cfg-ack-proof-test cfg-ack-proof-run
 
 sim-checks: scan-shift reset-sim restart-latency tag-parity
 
@@ -125,6 +126,33 @@ reset-sim-test:
 restart-latency:
 	@$(PYTHON) scripts/sim/restart_latency.py --threads $(CHECK_JOBS) --out $(CHECKS_BUILD)/restart-latency
 
+# The same runs on the final netlists, written from the final databases
+FINAL_NETLISTS := $(CHECKS_BUILD)/final-netlists
+
+#   $(1) level
+define write_final_netlist
+	@mkdir -p $(FINAL_NETLISTS)
+	@odb=$(BUILD)/flow/$(1)/final.odb; out=$(FINAL_NETLISTS)/$(1).v; \
+	if [ ! -f $$odb ]; then echo "final-netlists: FAIL no $$odb"; exit 1; fi; \
+	if [ ! -f $$out ] || [ $$odb -nt $$out ]; then \
+	  NETLIST_ODB=$$odb NETLIST_OUT=$$out $(OPENROAD) -exit -no_init -threads $(CHECK_JOBS) \
+	    scripts/sim/write_netlist.tcl > $(FINAL_NETLISTS)/$(1).log 2>&1 || { echo "final-netlists: FAIL netlist of $(1) not written"; rm -f $$out; exit 1; }; \
+	fi; \
+	echo "final-netlists: $$out from $$odb"
+endef
+
+final-netlist-l2c_bank:
+	$(call write_final_netlist,l2c_bank)
+
+final-netlist-issoire_l2c:
+	$(call write_final_netlist,issoire_l2c)
+
+final-netlists: final-netlist-l2c_bank final-netlist-issoire_l2c
+
+restart-latency-netlist: final-netlists
+	@$(PYTHON) scripts/sim/restart_latency.py --top-netlist $(FINAL_NETLISTS)/issoire_l2c.v \
+	  --bank-netlist $(FINAL_NETLISTS)/l2c_bank.v --threads $(CHECK_JOBS) --out $(CHECKS_BUILD)/restart-latency-netlist
+
 # The bank clock gate enables rise two bank cycles late in a copy of the RTL
 RESTART_TEST := $(CHECKS_BUILD)/restart-latency-test
 
@@ -154,3 +182,44 @@ tag-parity-test:
 	@$(PYTHON) scripts/sim/tag_parity.py --rtl $(PARITY_TEST)/rtl --threads $(CHECK_JOBS) \
 	  --out $(PARITY_TEST)/out > $(PARITY_TEST)/check.log 2>&1 || true
 	$(call sim_expect_failure,tag-parity,$(PARITY_TEST)/check.log,seed [0-9]+: L1D read of [0-9a-f]+ was served where an error response was due)
+
+# ----------------------------------------------------------------------------
+# Proof that the configuration slave never starts a transfer under ack
+# ----------------------------------------------------------------------------
+# The surviving mutant that drops ~ack from the slave's start term changes
+# nothing if ack is always low in the idle state with a transfer waiting,
+# which the proof shows for both clocks in their 2:1 relation.
+#   $(1) folder of the RTL  $(2) output folder
+define cfg_ack_proof
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp tests/proof/cfg_ack_harness.sv $(2)/
+	@sed 's#^\.\./\.\./rtl/#$(abspath $(1))/#' tests/proof/cfg_ack.sby > $(2)/cfg_ack.sby
+	@cd $(2) && sby -f cfg_ack.sby > sby.log 2>&1; \
+	prove=$$(grep -h 'DONE (' cfg_ack_prove/logfile.txt 2>/dev/null | tail -1); \
+	cover=$$(grep -h 'DONE (' cfg_ack_cover/logfile.txt 2>/dev/null | tail -1); \
+	if echo "$$prove" | grep -q 'DONE (PASS' && echo "$$cover" | grep -q 'DONE (PASS'; then \
+	  echo "cfg-ack-proof: PASS proved with abc pdr, an answered request covered, see $(2)"; \
+	elif echo "$$prove" | grep -q 'DONE (FAIL'; then \
+	  echo "cfg-ack-proof: FAIL counterexample: ack high in the idle state with a transfer waiting, see $(2)"; exit 1; \
+	else \
+	  echo "cfg-ack-proof: FAIL undecided (prove: $${prove:-no result}, cover: $${cover:-no result}), see $(2)"; exit 1; \
+	fi
+endef
+
+cfg-ack-proof:
+	$(call cfg_ack_proof,rtl,$(CHECKS_BUILD)/cfg-ack-proof)
+
+# ack never falls in a copy of the RTL
+CFG_ACK_TEST := $(CHECKS_BUILD)/cfg-ack-proof-test
+
+cfg-ack-proof-test:
+	@rm -rf $(CFG_ACK_TEST) && mkdir -p $(CFG_ACK_TEST)/rtl
+	@cp rtl/*.sv $(CFG_ACK_TEST)/rtl/
+	@sed -i -f tests/cases/cfg_ack_sticky.sed $(CFG_ACK_TEST)/rtl/l2c_cfg_regs.sv
+	@! cmp -s rtl/l2c_cfg_regs.sv $(CFG_ACK_TEST)/rtl/l2c_cfg_regs.sv || { echo "cfg-ack-proof-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(MAKE) --no-print-directory cfg-ack-proof-run CFG_ACK_RTL=$(CFG_ACK_TEST)/rtl CFG_ACK_OUT=$(CFG_ACK_TEST)/out \
+	  > $(CFG_ACK_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,cfg-ack-proof,$(CFG_ACK_TEST)/check.log,counterexample: ack high)
+
+cfg-ack-proof-run:
+	$(call cfg_ack_proof,$(CFG_ACK_RTL),$(CFG_ACK_OUT))
