@@ -61,7 +61,8 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 # The bad case of every own check, each of which must fail. The scan check's
 # runs on the placed partition, which check-floorplan builds.
 own-check-tests:
-	$(MAKE) --no-print-directory reset-sim-test restart-latency-test tag-parity-test flat-timing-test \
+	$(MAKE) --no-print-directory reset-sim-test restart-latency-test tag-parity-test tag-init-test \
+	  cfg-ack-proof-test flat-timing-test \
 	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
@@ -85,7 +86,7 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off of every level and the own checks, outside CI
 # ----------------------------------------------------------------------------
-OWN_CHECKS = scan-shift reset-sim restart-latency tag-parity flat-timing recovery-removal \
+OWN_CHECKS = scan-shift reset-sim restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 
 # Every level and check runs even when an earlier one fails, and the target

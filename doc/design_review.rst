@@ -13,6 +13,9 @@ The plan was reviewed against the requirements by engineers who had no part in
 it. Each fault below was shown with a concrete failing case. The fix is in the
 specification and the interface description. Bench runs are the ``+test=NAME``
 runs of ``issoire_l2c_tb``, and model checks are the runs of ``make model``.
+Runs marked (extra) belong to the second build of the bench that the sign-off
+configuration lists under ``[[extra_bench]]``, because the bench itself holds
+its limit of twelve runs. Targets of ``make`` are the project's own checks.
 
 The faults of the first review are listed in the table below.
 
@@ -57,8 +60,11 @@ R10   A core reset clears the core halves of the DMA     serious   The core rese
       pointers.                                                    accepted transfers end with SLVERR.
 R11   A DMA read of a line with a store in the write-    serious   A DMA access waits until that store and every   write_merge, races, l2c_message.m
       merge buffer returns the old data.                           older one have gone to the bank.
-R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      not yet covered (fault injection
-      and the line is refilled without a report.                   invalid and logged. Tag writes change only      outside the bench)
+R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
+      and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
+                                                                                                                   model, outside the sign-off bench);
+                                                                                                                   the rewrite of a neighbouring way
+                                                                                                                   is not covered
                                                                    their own way.
 N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
       core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)
@@ -84,16 +90,18 @@ S3    A bank reports idle with response credits still    serious   A bank report
       out, its clock stops, and a returned credit                  credits home.
       reaches a stopped bank.
 S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
-      into its own write, and a DMA reset between the              dirty data is written to the bank first and     write); the DMA reset variant is not
-      snoop and the write loses the bytes it does not              kept across a DMA reset.                        yet covered
+      into its own write, and a DMA reset between the              dirty data is written to the bank first and     write), model_findings (extra, M2:
+      snoop and the write loses the bytes it does not              kept across a DMA reset.                        a DMA reset drops a held partial
+                                                                                                                   write after a dirty snoop)
       cover.
 S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
       consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
       first way's field from an old read and loses its
       dirty bit.
 S6    The tag macros keep their contents through a       serious   Every reset is followed by tag initialization   races (tag state after reset),
-      reset, so stale tags hit and old dirty lines are             of all sets before the bank returns credits,    core_reset
-      written back.                                                and a core reset empties the cache.
+      reset, so stale tags hit and old dirty lines are             of all sets before the bank returns credits,    core_reset; make tag-init (final
+      written back.                                                and a core reset empties the cache.             netlists from random macro contents
+                                                                                                                   and from every tag valid and dirty)
 ====  =================================================  ========  ==============================================  ====================================
 
 3 Protocol model findings
@@ -107,20 +115,20 @@ description.
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
 ====  =================================================  ========  ==============================================  ====================================
 M1    A DMA write skips its snoop on a history record,   serious   A DMA access counts as busy for L1D reads from  l2c_message.m, l2c_dma_pipeline.m;
-      and an L1D read accepted before the write is sent            its history lookup, snooped or not.             bench not yet covered
+      and an L1D read accepted before the write is sent            its history lookup, snooped or not.             model_findings (extra)
       reaches the bank first and caches the old line.
 M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m, l2c_dma_pipeline.m;
-      reset drops the write, and the read reaches the              the snoop is written, also when the access is   bench not yet covered
+      reset drops the write, and the read reaches the              the snoop is written, also when the access is   model_findings (extra)
       bank ahead of the snoop's dirty data.                        dropped.
 M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_message.m and l2c_dma_pipeline.m
       to the line again; the store leaves the write-               line once its snoop answer is dirty, until the  check the stronger rule (hold from the
       merge buffer before the snoop's dirty data and is            last dirty row has gone to the crossbar. A      snoop request on); the RTL's rule is
-      overwritten by it.                                           hold from the snoop request on deadlocks when   not modelled; bench not yet covered
-                                                                   L1D must first finish a write-back of the
-                                                                   line that is longer than the buffer.
-M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m; bench not yet
-      a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    covered
-      the write-back leaves the buffer after the DMA               the buffer counts.
+      overwritten by it.                                           hold from the snoop request on deadlocks when   not modelled; races (store after beat
+                                                                   L1D must first finish a write-back of the       0 of the answer), model_findings
+                                                                   line that is longer than the buffer.            (extra, after beats 7 and 15)
+M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m, model_findings
+      a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    (extra, write-backs started 0 to 15
+      the write-back leaves the buffer after the DMA               the buffer counts.                              cycles after the burst is taken)
       write and overwrites it.
 ====  =================================================  ========  ==============================================  ====================================
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset and restart latency checks
+# checks.mk : simulation and proof checks beside sign-off
 # ============================================================================
 
 BUILD        ?= build
@@ -11,11 +11,11 @@ CHECKS_BUILD := $(BUILD)/checks
 .PHONY: sim-checks sim-checks-test scan-shift scan-shift-test scan-shift-bank scan-shift-bank-test \
         scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test \
         tag-parity tag-parity-test final-netlists final-netlist-l2c_bank final-netlist-issoire_l2c \
-        restart-latency-netlist cfg-ack-proof cfg-ack-proof-test cfg-ack-proof-run
+        restart-latency-netlist cfg-ack-proof cfg-ack-proof-test cfg-ack-proof-run tag-init tag-init-test
 
-sim-checks: scan-shift reset-sim restart-latency tag-parity
+sim-checks: scan-shift reset-sim restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof
 
-sim-checks-test: scan-shift-test reset-sim-test restart-latency-test tag-parity-test
+sim-checks-test: scan-shift-test reset-sim-test restart-latency-test tag-parity-test tag-init-test cfg-ack-proof-test
 
 # A bad case must fail, and for the expected reason.
 #   $(1) check name  $(2) log  $(3) expected reason (extended regular expression)
@@ -223,3 +223,22 @@ cfg-ack-proof-test:
 
 cfg-ack-proof-run:
 	$(call cfg_ack_proof,$(CFG_ACK_RTL),$(CFG_ACK_OUT))
+
+# ----------------------------------------------------------------------------
+# Tag initialization whatever the macros held, on the final netlists
+# ----------------------------------------------------------------------------
+tag-init: final-netlists
+	@$(PYTHON) scripts/sim/tag_init.py --top-netlist $(FINAL_NETLISTS)/issoire_l2c.v \
+	  --bank-netlist $(FINAL_NETLISTS)/l2c_bank.v --threads $(CHECK_JOBS) --out $(CHECKS_BUILD)/tag-init
+
+# The banks skip their tag initialization in a copy of the RTL
+TAG_INIT_TEST := $(CHECKS_BUILD)/tag-init-test
+
+tag-init-test:
+	@rm -rf $(TAG_INIT_TEST) && mkdir -p $(TAG_INIT_TEST)/rtl
+	@cp rtl/*.sv $(TAG_INIT_TEST)/rtl/
+	@sed -i -f tests/cases/tag_init_skipped.sed $(TAG_INIT_TEST)/rtl/l2c_bank.sv
+	@! cmp -s rtl/l2c_bank.sv $(TAG_INIT_TEST)/rtl/l2c_bank.sv || { echo "tag-init-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/tag_init.py --rtl $(TAG_INIT_TEST)/rtl --threads $(CHECK_JOBS) \
+	  --out $(TAG_INIT_TEST)/out > $(TAG_INIT_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,tag-init,$(TAG_INIT_TEST)/check.log,(hit_latency|core_reset)\.stale: )
