@@ -10,9 +10,14 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_shift  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT_CELLS = os.path.join(ROOT, "scripts", "sim", "kit_cells.v")
 MONITOR = os.path.join(ROOT, "tests", "restart", "restart_monitor.sv")
+BIND_RTL = os.path.join(ROOT, "tests", "restart", "restart_bind_rtl.sv")
+BIND_NETLIST = os.path.join(ROOT, "tests", "restart", "restart_bind_netlist.sv")
 OWN_BENCH = os.path.join(ROOT, "tests", "restart", "restart_tb.sv")
 SRAMS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 
@@ -31,7 +36,7 @@ def run(command, log, cwd=ROOT):
     return result.returncode
 
 
-def build(name, top, files, out, threads):
+def build(name, top, files, out, threads, defines=()):
     sram_dir = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     models = [os.path.join(sram_dir, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     models += [os.path.join(sram_dir, f"{sram}.v") for sram in SRAMS]
@@ -41,8 +46,8 @@ def build(name, top, files, out, threads):
     obj = os.path.join(out, f"obj_{name}")
     log = os.path.join(out, f"build_{name}.log")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", top,
-               "-Mdir", obj, KIT_CELLS, *models, *files, MONITOR]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", *defines, "--top-module", top,
+               "-Mdir", obj, KIT_CELLS, *models, *files]
     if run(command, log) != 0:
         raise CheckFailed(f"Verilator could not build {name}, see {log}")
     return os.path.join(obj, f"V{top}")
@@ -75,20 +80,50 @@ def events(name, lines):
     return found
 
 
+def design_sources(args, out):
+    """The RTL, or the final netlists with cell models from Liberty."""
+    if args.top_netlist:
+        pdk = os.environ.get("PDK_ROOT")
+        if not pdk:
+            raise CheckFailed("PDK_ROOT is not set")
+        liberty = os.path.join(pdk, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+        for path, what in ((liberty, "kit Liberty"), (args.top_netlist, "top netlist"),
+                           (args.bank_netlist, "partition netlist")):
+            if not path or not os.path.isfile(path):
+                raise CheckFailed(f"no {what} {path}")
+        cells, _ = scan_shift.cell_models(out, liberty)
+        print(f"final netlists {args.top_netlist} and {args.bank_netlist}")
+        return [cells, scan_shift.top_copy(args.top_netlist, out), args.bank_netlist], True
+    with open(os.path.join(ROOT, "designs", "issoire_l2c.json")) as handle:
+        design = json.load(handle)
+    print(f"RTL of {args.rtl}")
+    return [os.path.join(args.rtl, os.path.basename(path)) if path.startswith("rtl/") else os.path.join(ROOT, path)
+            for path in design["files"]], False
+
+
 def check(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(ROOT, "designs", "issoire_l2c.json")) as handle:
         design = json.load(handle)
-    rtl = [os.path.join(args.rtl, os.path.basename(path)) if path.startswith("rtl/") else os.path.join(ROOT, path)
-           for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+
+    # ------------------------------------------------------------------------
+    # Design: the RTL, or the final netlists
+    # ------------------------------------------------------------------------
+    # The netlists keep no wake net, so there the wake is the request at the
+    # partition pins, and both figures are taken from the request register.
+    design_files, netlist = design_sources(args, out)
+    binding = BIND_NETLIST if netlist else BIND_RTL
+    defines = ["-DRESTART_NETLIST"] if netlist else []
 
     # ------------------------------------------------------------------------
     # Runs: the own bench, then the top bench's stopped-bank run
     # ------------------------------------------------------------------------
-    own = build("restart_tb", "restart_tb", rtl + [OWN_BENCH], out, args.threads)
-    top = build("issoire_l2c_tb", "issoire_l2c_tb", rtl + bench, out, args.threads)
+    own = build("restart_tb", "restart_tb", design_files + [OWN_BENCH, MONITOR, binding], out, args.threads,
+                defines)
+    top = build("issoire_l2c_tb", "issoire_l2c_tb", design_files + bench + [MONITOR, binding], out, args.threads,
+                defines)
     runs = [("restart_tb", own, [], "RESTART TB PASS"),
             ("stopped_bank", top, ["+test=stopped_bank", "+period_ns=5.714"], "BENCH PASS")]
     found = []
@@ -102,10 +137,17 @@ def check(args):
     # ------------------------------------------------------------------------
     # Latency of every wake that was followed by a cacheable request
     # ------------------------------------------------------------------------
+    # Requests reach the partition pins only on falling edges of bank_clk_div,
+    # so in the netlists the requester's phase is not seen at the wake, and
+    # the restarts of each bank are taken together. The own bench issues its
+    # reads at both levels of the divider.
+    phases = ("any",) if netlist else PHASES
     problems = []
     worst = {}
     skipped = {"sram": 0, "no_request": 0}
     for event in found:
+        if netlist:
+            event["phase"] = "any"
         key = (event["bank"], event["phase"])
         where = f"bank {event['bank']} {event['phase']} phase, wake at {event['wake']:.3f} ns ({event['run']})"
         if "tag" not in event:
@@ -123,7 +165,7 @@ def check(args):
 
     print(f"{'bank':5s} {'phase':6s} {'wakes':>6s} {'from wake':>10s} {'from request':>13s}  (bank cycles)")
     for bank in range(4):
-        for phase in PHASES:
+        for phase in phases:
             if (bank, phase) in worst:
                 from_wake, from_request, count = worst[(bank, phase)]
                 print(f"{bank:<5d} {phase:6s} {count:6d} {from_wake:10.1f} {from_request:13.1f}")
@@ -141,13 +183,16 @@ def check(args):
     worst_wake = max(value[0] for value in worst.values())
     worst_request = max(value[1] for value in worst.values())
     count = sum(value[2] for value in worst.values())
+    basis = "4 banks, final netlists, wake taken at the request" if netlist else "4 banks, both phases, RTL"
     return (f"worst {worst_wake:.1f} bank cycles from the wake ({worst_request:.1f} from the request register), "
-            f"limit {LIMIT:g}, {count} restarts, 4 banks x 2 phases")
+            f"limit {LIMIT:g}, {count} restarts, {basis}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Restart latency of stopped banks.")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL")
+    parser.add_argument("--top-netlist", help="final netlist of the top, instead of the RTL")
+    parser.add_argument("--bank-netlist", help="final netlist of the partition, with --top-netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()

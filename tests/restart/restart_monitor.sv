@@ -4,10 +4,13 @@
 
 `timescale 1ns / 1ps
 
-module restart_monitor (
+module restart_monitor #(
+  parameter bit STOP_FROM_CLOCK = 1'b0
+) (
   input logic       core_clk,
   input logic       bank_clk_div,
   input logic [3:0] bank_running,
+  input logic [3:0] bank_clk,
   input logic [3:0] bank_wake,
   input logic [3:0] bank_req_valid,
   input logic [3:0] bank_req_sram,
@@ -28,10 +31,13 @@ module restart_monitor (
   bit      wake_rise [4];
   int      wake_core_cycle [4];
   int      core_cycle;
+  bit      stopped [4];
 
   initial begin
     for (int b = 0; b < 4; b++) begin
-      armed[b] = 1'b0;
+      armed[b]        = 1'b0;
+      stopped[b]      = 1'b0;
+      quiet_cycles[b] = 0;
     end
     core_cycle = 0;
     bank_period = 0;
@@ -42,6 +48,17 @@ module restart_monitor (
   // --------------------------------------------------------------------------
   // Sampled in the middle of the core cycle, once the registers loaded on the
   // core edge have settled. bank_clk_div high then means that edge raised it.
+  // The bank counts as stopped when its gate enable was low at the previous
+  // sample, because in a netlist the wake is taken from the request at the
+  // partition pins, which the same edge raises as the enable. A netlist keeps
+  // no enable net, so there a bank counts as stopped once its clock pin has
+  // not risen for three core cycles.
+  int quiet_cycles [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_clock
+    always @(posedge bank_clk[b])
+      quiet_cycles[b] = 0;
+  end
 
   always @(posedge core_clk) begin
     if (core_edge > 0) begin
@@ -53,7 +70,7 @@ module restart_monitor (
 
   always @(negedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (!armed[b] && bank_wake[b] && !bank_running[b]) begin
+      if (!armed[b] && bank_wake[b] && stopped[b]) begin
         armed[b]           = 1'b1;
         wake_time[b]       = core_edge;
         wake_rise[b]       = bank_clk_div;
@@ -76,6 +93,10 @@ module restart_monitor (
                  request_time[b] < 0 ? "no_request" : "no_tag_read");
         armed[b] = 1'b0;
       end
+      if (quiet_cycles[b] < 99) begin
+        quiet_cycles[b]++;
+      end
+      stopped[b] = STOP_FROM_CLOCK ? quiet_cycles[b] > 3 : !bank_running[b];
     end
   end
 
@@ -94,28 +115,3 @@ module restart_monitor (
   end
 
 endmodule
-
-bind issoire_l2c restart_monitor u_restart_monitor (
-  .core_clk       (core_clk_int),
-  .bank_clk_div   (u_cru.bank_clk_div),
-  .bank_running   (bank_running),
-  .bank_wake      (bank_wake),
-  .bank_req_valid (bank_req_valid),
-  .bank_req_sram  (bank_req_sram),
-  .tag_clk        ({u_bank3.u_tag1.u_macro.A_CLK, u_bank3.u_tag0.u_macro.A_CLK,
-                    u_bank2.u_tag1.u_macro.A_CLK, u_bank2.u_tag0.u_macro.A_CLK,
-                    u_bank1.u_tag1.u_macro.A_CLK, u_bank1.u_tag0.u_macro.A_CLK,
-                    u_bank0.u_tag1.u_macro.A_CLK, u_bank0.u_tag0.u_macro.A_CLK}),
-  .tag_men        ({u_bank3.u_tag1.u_macro.A_MEN, u_bank3.u_tag0.u_macro.A_MEN,
-                    u_bank2.u_tag1.u_macro.A_MEN, u_bank2.u_tag0.u_macro.A_MEN,
-                    u_bank1.u_tag1.u_macro.A_MEN, u_bank1.u_tag0.u_macro.A_MEN,
-                    u_bank0.u_tag1.u_macro.A_MEN, u_bank0.u_tag0.u_macro.A_MEN}),
-  .tag_ren        ({u_bank3.u_tag1.u_macro.A_REN, u_bank3.u_tag0.u_macro.A_REN,
-                    u_bank2.u_tag1.u_macro.A_REN, u_bank2.u_tag0.u_macro.A_REN,
-                    u_bank1.u_tag1.u_macro.A_REN, u_bank1.u_tag0.u_macro.A_REN,
-                    u_bank0.u_tag1.u_macro.A_REN, u_bank0.u_tag0.u_macro.A_REN}),
-  .tag_wen        ({u_bank3.u_tag1.u_macro.A_WEN, u_bank3.u_tag0.u_macro.A_WEN,
-                    u_bank2.u_tag1.u_macro.A_WEN, u_bank2.u_tag0.u_macro.A_WEN,
-                    u_bank1.u_tag1.u_macro.A_WEN, u_bank1.u_tag0.u_macro.A_WEN,
-                    u_bank0.u_tag1.u_macro.A_WEN, u_bank0.u_tag0.u_macro.A_WEN})
-);

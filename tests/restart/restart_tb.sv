@@ -4,6 +4,13 @@
 
 `timescale 1ns / 1ps
 
+// The divider, by its name in the RTL or the netlist
+`ifdef RESTART_NETLIST
+`define RESTART_DIVIDER dut.\u_cru.bank_clk_div
+`else
+`define RESTART_DIVIDER dut.u_cru.bank_clk_div
+`endif
+
 module restart_tb;
 
   localparam real CORE_HALF = 2.857;
@@ -193,6 +200,25 @@ module restart_tb;
   // --------------------------------------------------------------------------
   int failures = 0;
 
+  // A bank runs while its clock pin has risen within the last three core
+  // cycles, which reads the same on the RTL and on a netlist
+  int         quiet_cycles [4] = '{default: 0};
+  logic [3:0] running = 4'b1111;
+
+  always @(posedge dut.u_bank0.bank_clk) quiet_cycles[0] = 0;
+  always @(posedge dut.u_bank1.bank_clk) quiet_cycles[1] = 0;
+  always @(posedge dut.u_bank2.bank_clk) quiet_cycles[2] = 0;
+  always @(posedge dut.u_bank3.bank_clk) quiet_cycles[3] = 0;
+
+  always @(negedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (quiet_cycles[b] < 99) begin
+        quiet_cycles[b]++;
+      end
+      running[b] = quiet_cycles[b] <= 3;
+    end
+  end
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -202,11 +228,11 @@ module restart_tb;
   task automatic stopped_read(input int bank, input bit divider, input int line);
     int waited;
     waited = 0;
-    while (dut.bank_running != 4'b0000) begin
+    while (running != 4'b0000) begin
       core_cycles(1);
       waited++;
       if (waited > 2000) begin
-        $display("RESTART TB FAIL bank clocks %b still running", dut.bank_running);
+        $display("RESTART TB FAIL bank clocks %b still running", running);
         failures++;
         return;
       end
@@ -215,7 +241,7 @@ module restart_tb;
     do begin
       @(posedge core_clk);
       #(CORE_HALF / 2);
-    end while (dut.u_cru.bank_clk_div != divider);
+    end while (`RESTART_DIVIDER != divider);
     @(posedge core_clk);
     l1p_req_valid <= 1'b1;
     l1p_req_addr  <= 32'h0001_0000 + 32'(line * 512 + bank * 128);

@@ -88,7 +88,7 @@ setup and the fast corner for hold, with 5% OCV.
 | Mutants, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top-19 sign-off, testbench of 055918d | met |
 | Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (one more control mutant equivalent) | route-07d sign-off, 1cc1773 | met |
 | First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-19 sign-off | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | 3.0 bank cycles from the wake, 1.5 from the request register (41 restarts, 4 banks, both phases) | `make restart-latency`, RTL of 4b11fbe | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | RTL: 3.0 bank cycles from the wake, 1.5 from the request register (40 restarts, 4 banks, both phases); final netlists: 1.5 from the request register (39 restarts, 4 banks) | `make restart-latency` and `make restart-latency-netlist`, RTL of 4b11fbe, netlists of top-19 over route-07d | met, no margin from the wake |
 | No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 4b11fbe | met |
 | Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,761 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-19 over route-07d | met |
 | Sustained bank throughput | at least 5600 MB/s | 2571 | bench workload, top-19 sign-off | missed |
@@ -117,8 +117,8 @@ no run hides them.
 
 - A sweep of seeds 1 to 60 of the `dma`, `workload`, `stalls` and `races` runs passes (commit ff552a1).
   It found a DMA read-ordering fault (fixed in 0151e2e) and a snoop check stricter than the rules
-  (fixed in ff552a1). The bench never puts an L1D accept in exactly the cycle of a DMA history lookup,
-  so the same-cycle rule is checked only by the Murphi models.
+  (fixed in ff552a1). The run `lookup_cycle` puts an L1D read accept on every core cycle from 1 to 24
+  after a DMA read is taken, which spans the history lookup 4 to 5 cycles after it.
 - The throughput goal is missed by more than half. Banks are busy about half of the bank cycles; the
   L1 lines in flight per port, the DMA issue rate and refills (each a bank write and then a bank read
   for the requester) are the largest losses.
@@ -132,13 +132,18 @@ no run hides them.
 - Simulation: Verilator 5.046 did not re-evaluate a continuous net of the design after testbench class
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
-- Mutants that survive the top bench (top-16's sign-off draw, testbench of commit 055918d): the
-  write-merge buffer's head drop forced off, which only delays a dropped write by a cycle (the
-  specification sets no time for the drop), and the configuration slave's `~ack`, which no port
-  sequence can reach. The checks of commit 055918d catch the earlier survivors (`rsp_last` of an L1
-  port without reset, two bits of the snooped line, a slot error flag of the crossbar). The
-  partition's four survivors (route-07d sign-off) are `in_valid_q` without reset, two mutants in the
-  logic of `in_behind` and one in that of `quiet`; none has a better test yet.
+- The bench holds the twelve runs that sign-off allows, so the runs `model_findings` (M1 to M4 of the
+  design review), `lookup_cycle` and `write_drop` of the top, and `reset_noise` and `lookup_timing` of
+  the partition, stand in a second build of each bench under `[[extra_bench]]` in `signoff/`. They
+  count for coverage and mutants, but the bench check and gatesim do not run them, and at a release
+  only the first bench counts (alone it catches 27 of 30 of the partition's mutants and 18 of 20 of
+  the top's control mutants, both above the bars).
+- One mutant survives the top bench: the configuration slave's `~ack` in its start term. `make
+  cfg-ack-proof` proves that ack is low whenever the slave is idle with a transfer waiting, so the
+  mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
+  head-drop survivor is caught by `write_drop`, and the partition's four (`in_valid_q` without
+  reset, two in `in_behind`, one in `quiet`) by `reset_noise`, `lookup_timing` and the idle check
+  (branch verif15: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
 - The memory-side port holds `mem_req_addr[6:0]` in flops that only ever load 0, so they are no longer
   constant outputs to the structure check, and synthesis keeps seven flops for them.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
@@ -228,7 +233,10 @@ scripts cover only what the command does not measure, and each has a bad case th
 |---|---|---|
 | `scan-shift` | `scripts/sim/scan_shift.py` | shift through all 12 chains on the gate-level netlists (Verilator, cells from Liberty), lengths against the netlist |
 | `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
-| `restart-latency` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins |
+| `restart-latency`, `restart-latency-netlist` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins, on the RTL and on the final netlists (there from the request at the partition pins) |
+| `tag-parity` | `scripts/sim/tag_parity.py` | one tag bit of a dirty line flipped in the macro model: error response, no refill, the way written invalid, ERR_LOG |
+| `tag-init` | `scripts/sim/tag_init.py` | first accesses after reset on the final netlists, from random tag macro contents and from every tag valid, dirty and matching |
+| `cfg-ack-proof` | `tests/proof/cfg_ack.sby` | proof that the configuration slave never starts a transfer while ack is high |
 | `flat-timing`, `recovery-removal`, `clock-insertion-skew`, `crossing-skew` | `scripts/sta/flat_timing.tcl` | flat timing of both netlists with every partition copy's SPEF, both modes and corners; recovery and removal at every reset pin; insertion and skew per clock; spread of the clock arrivals of the top's registers into each partition and the partition's port registers that take them |
 | `hold-buffer-share`, `utilization` | `scripts/sta/layout_figures.tcl` | hold-buffer area per level against 10%; partition utilization against 56% |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed partition |
