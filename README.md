@@ -144,6 +144,11 @@ no run hides them.
   head-drop survivor is caught by `write_drop`, and the partition's four (`in_valid_q` without
   reset, two in `in_behind`, one in `quiet`) by `reset_noise`, `lookup_timing` and the idle check
   (branch verif15: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
+- `make tag-init` fills only the tag macros before reset and starts every register at zero. With every
+  register and memory randomized by Verilator (`+verilator+rand+reset+2`, or `+1` for all ones), the
+  own scripts' build of the RTL bench fails right after reset (a memory write 17 core cycles after the
+  release, or a warm-up that never ends), while sign-off's gatesim passes from such starts with its own
+  cell and memory models. The cause is not found.
 - The memory-side port holds `mem_req_addr[6:0]` in flops that only ever load 0, so they are no longer
   constant outputs to the structure check, and synthesis keeps seven flops for them.
 - The partition's tree is built by the stock tree builder, so its port registers are not on an early
