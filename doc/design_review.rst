@@ -62,9 +62,9 @@ R11   A DMA read of a line with a store in the write-    serious   A DMA access 
       merge buffer returns the old data.                           older one have gone to the bank.
 R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
       and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
-                                                                                                                   model, outside the sign-off bench);
-                                                                                                                   the rewrite of a neighbouring way
-                                                                                                                   is not covered
+                                                                                                                   model, outside the sign-off bench,
+                                                                                                                   also with a refill into the
+                                                                                                                   neighbouring way after the upset)
                                                                    their own way.
 N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
       core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)

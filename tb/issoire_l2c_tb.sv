@@ -488,8 +488,10 @@ module issoire_l2c_tb;
   // The store of the store race is posted after this beat of the dirty answer
   int store_race_beat = 0;
 
-  // An L1D read of this line expects an error response
+  // An L1D read of this line expects an error response, and one of the
+  // other line either an error or data
   int parity_line = -1;
+  int parity_either_line = -1;
 
   // Tag upset requested of the fault injector, which flips one tag bit of
   // this line's way and reports the way
@@ -630,7 +632,8 @@ module issoire_l2c_tb;
       l1_reads[port][id].cycle_accept = cycle;
       l1_reads[port][id].beats        = 0;
       l1_reads[port][id].refilled     = 1'b0;
-      l1_reads[port][id].outcome      = line_of(addr) == parity_line ? 1 : window_outcome(addr);
+      l1_reads[port][id].outcome      = line_of(addr) == parity_line ? 1 :
+                                        line_of(addr) == parity_either_line ? 2 : window_outcome(addr);
     endfunction
 
     static function automatic bit l1_beat(int port, logic [3:0] id, logic [63:0] data, bit last, bit err);
@@ -3213,6 +3216,7 @@ module issoire_l2c_tb;
     // Only tests/parity/tag_upset.sv flips the bit, so the sign-off bench,
     // which has no injector, never runs this.
     static task automatic run_tag_parity();
+      int          errors_before;
       int          bank;
       int          set;
       int          x;
@@ -3272,6 +3276,53 @@ module issoire_l2c_tb;
         fail($sformatf("second read of %h made %0d memory reads and %0d writes, 1 and 0 expected", a,
                        mem_reads_total - reads_before, mem_writes_total - writes_before));
       end
+      cfg_expect(REG_ERR_LOG, 32'hffff_07ff, log_value);
+      cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      l1d_evict(x);
+
+      // A refill into the neighbouring way of the same tag word lands after
+      // the upset. Its tag write must leave the upset field as it was, so the
+      // upset is still reported once, by whichever read meets it first.
+      bank = 2;
+      set  = 21;
+      a = set_line(FAR_BASE, bank, set, 0);
+      x = line_of(a);
+      l1d_write_line(a);
+      wait_idle("dirty line in an empty set");
+      cycles(200);
+      errors_before = l1_errors[L1D];
+      mem_latency_min = 400;
+      parity_either_line = line_of(set_line(FAR_BASE, bank, set, 1));
+      void'(l1d_read(set_line(FAR_BASE, bank, set, 1)));
+      cycles(80);
+      upset_done = 1'b0;
+      upset_line = x;
+      waited = 0;
+      while (!upset_done && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      upset_line = -1;
+      wait_idle("refill into the neighbouring way");
+      mem_latency_min = 8;
+      parity_either_line = -1;
+      if (l1_errors[L1D] == errors_before) begin
+        parity_line = x;
+      end else begin
+        parity_either_line = x;
+      end
+      $display("tag upset beside a refill: met first by the read of the %s line",
+               l1_errors[L1D] == errors_before ? "upset" : "refilled");
+      forget(a, a + 127);
+      void'(l1d_read(a));
+      wait_idle("read of the upset line after the neighbouring refill");
+      parity_line = -1;
+      parity_either_line = -1;
+      if (l1_errors[L1D] != errors_before + 1) begin
+        fail($sformatf("upset of %h with a refill beside it: %0d error responses, 1 expected", a,
+                       l1_errors[L1D] - errors_before));
+      end
+      log_value = {16'd1, 5'd0, 2'(upset_way), 6'(set), 2'(bank), 1'b1};
       cfg_expect(REG_ERR_LOG, 32'hffff_07ff, log_value);
       cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       l1d_evict(x);

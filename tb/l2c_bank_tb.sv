@@ -783,11 +783,6 @@ module l2c_bank_tb;
       set_queue[request.set_index].push_back(request.seq);
     end
 
-    // The synchronizer holds the bank in reset for two edges after the pin
-    // rises, so a request offered in that time must be ignored as well
-    if (reset_noise && (!bank_rst_n || cycle - release_cycle <= 1))
-      req_valid = 1'b1;
-
     // refill rows, in notice order
     req_fill_valid = 1'b0;
     req_fill_data  = random_row();
@@ -804,6 +799,13 @@ module l2c_bank_tb;
         fill_row = 0;
         total_fills++;
       end
+    end
+
+    // The synchronizer holds the bank in reset for two edges after the pin
+    // rises, so a request or refill offered in that time must be ignored too
+    if (reset_noise && (!bank_rst_n || cycle - release_cycle <= 1)) begin
+      req_valid      = 1'b1;
+      req_fill_valid = 1'b1;
     end
 
     // response credits

@@ -77,7 +77,7 @@ def check(args):
             print(f"problem: {problem}")
         raise CheckFailed(problems[0] + (f" (+{len(problems) - 1} more)" if len(problems) > 1 else ""))
     return (f"{len(SEEDS)} seeds: error response, no refill or write-back, way written invalid, "
-            f"ERR_LOG with bank, set and way ({upsets[0]})")
+            f"ERR_LOG with bank, set and way, also beside a refill of the neighbouring way ({upsets[0]})")
 
 
 def main():

@@ -143,7 +143,7 @@ no run hides them.
   mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
   head-drop survivor is caught by `write_drop`, and the partition's four (`in_valid_q` without
   reset, two in `in_behind`, one in `quiet`) by `reset_noise`, `lookup_timing` and the idle check
-  (branch verif15: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
+  (with the extra benches: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
 - `make tag-init` fills only the tag macros before reset and starts every register at zero. With every
   register and memory randomized by Verilator (`+verilator+rand+reset+2`, or `+1` for all ones), the
   own scripts' build of the RTL bench fails right after reset (a memory write 17 core cycles after the
