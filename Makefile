@@ -84,7 +84,8 @@ CI_STEPS = lock function-bank function-top bank-global-place early-bank early-to
 # The bad case of every own check, each of which must fail. The scan check's
 # runs on the placed partition, which check-floorplan builds.
 own-check-tests:
-	$(MAKE) --no-print-directory reset-sim-test restart-latency-test flat-timing-test \
+	$(MAKE) --no-print-directory reset-sim-test restart-latency-test tag-parity-test tag-init-test \
+	  cfg-ack-proof-test flat-timing-test \
 	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
 	  throughput-test clock-trees-test sdc-check-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
@@ -110,7 +111,8 @@ ci:
 # Full sign-off of every level, the own checks and the hand-off views,
 # outside CI
 # ----------------------------------------------------------------------------
-OWN_CHECKS = scan-shift reset-sim restart-latency throughput bubbles flat-timing recovery-removal \
+OWN_CHECKS = scan-shift reset-sim restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof \
+             throughput bubbles flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 
 # The build runs one stage at a time, whatever -j make was given, so that

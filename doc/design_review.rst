@@ -13,6 +13,9 @@ The plan was reviewed against the requirements by engineers who had no part in
 it. Each fault below was shown with a concrete failing case. The fix is in the
 specification and the interface description. Bench runs are the ``+test=NAME``
 runs of ``issoire_l2c_tb``, and model checks are the runs of ``make model``.
+Runs marked (extra) belong to the second build of the bench that the sign-off
+configuration lists under ``[[extra_bench]]``, because the bench itself holds
+its limit of twelve runs. Targets of ``make`` are the project's own checks.
 
 The faults of the first review are listed in the table below.
 
@@ -59,8 +62,11 @@ R10   A core reset clears the core halves of the DMA     serious   The core rese
       pointers.                                                    accepted transfers end with SLVERR.
 R11   A DMA read of a line with a store in the write-    serious   A DMA access waits until that store and every   write_merge, races, l2c_message.m
       merge buffer returns the old data.                           older one have gone to the bank.
-R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      not yet covered (fault injection
-      and the line is refilled without a report.                   invalid and logged. Tag writes change only      outside the bench)
+R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
+      and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
+                                                                                                                   model, outside the sign-off bench,
+                                                                                                                   also with a refill into the
+                                                                                                                   neighbouring way after the upset)
                                                                    their own way.
 N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
       core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)
@@ -86,16 +92,18 @@ S3    A bank reports idle with response credits still    serious   A bank report
       out, its clock stops, and a returned credit                  credits home.
       reaches a stopped bank.
 S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
-      into its own write, and a DMA reset between the              dirty data is written to the bank first and     write); the DMA reset variant is not
-      snoop and the write loses the bytes it does not              kept across a DMA reset.                        yet covered
+      into its own write, and a DMA reset between the              dirty data is written to the bank first and     write), model_findings (extra, M2:
+      snoop and the write loses the bytes it does not              kept across a DMA reset.                        a DMA reset drops a held partial
+                                                                                                                   write after a dirty snoop)
       cover.
 S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
       consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
       first way's field from an old read and loses its
       dirty bit.
 S6    The tag macros keep their contents through a       serious   Every reset is followed by tag initialization   races (tag state after reset),
-      reset, so stale tags hit and old dirty lines are             of all sets before the bank returns credits,    core_reset
-      written back.                                                and a core reset empties the cache.
+      reset, so stale tags hit and old dirty lines are             of all sets before the bank returns credits,    core_reset; make tag-init (final
+      written back.                                                and a core reset empties the cache.             netlists from random macro contents
+                                                                                                                   and from every tag valid and dirty)
 ====  =================================================  ========  ==============================================  ====================================
 
 3 Protocol model findings
@@ -112,23 +120,27 @@ Case  Failing case                                       Severity  Fix, or reaso
 M1    A DMA write skips its snoop on a history record,   serious   A DMA access counts as busy for L1D reads from  l2c_message.m, l2c_dma_pipeline.m
       and an L1D read accepted before the write is sent            its history lookup, snooped or not.             with the registered lookup
       reaches the bank first and caches the old line.                                                              (pipeline_without_busy_from_lookup);
-                                                                                                                   bench not yet covered
-M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m; bench not yet covered
+                                                                                                                   model_findings (extra)
+M2    An L1D read waits for a snooped DMA write, a DMA   serious   The line stays busy until the dirty data of     l2c_message.m, l2c_dma_pipeline.m;
       reset drops the write, and the read reaches the              the snoop is written, also when the access is
-      bank ahead of the snoop's dirty data.                        dropped.
+      bank ahead of the snoop's dirty data.                        dropped.                                        model_findings (extra)
 M3    L1D answers a snoop with dirty data, then stores   serious   The write-merge buffer sends no write to a      l2c_wmb_snoop.m checks the RTL's
       to the line again; the store leaves the write-               line once its snoop answer is dirty, until the  rule (wmb_snoop, and its runs
       merge buffer before the snoop's dirty data and is            crossbar has taken the last dirty row. A hold   without the hold and without the
       overwritten by it.                                           from the snoop request on deadlocks when L1D    hold up to the grant fail) and shows
                                                                    must first finish a write-back of the line      the deadlock of a hold from the
                                                                    that is longer than the buffer.                 request; l2c_message.m checks the
-                                                                                                                   stronger rule; bench not yet covered
+                                                                                                                   stronger rule; races (store after
+                                                                                                                   beat 0 of the answer), model_findings
+                                                                                                                   (extra, after beats 7 and 15)
 M4    L1D evicts a dirty line in the cycle the snoop of  serious   A DMA access checks the buffer again before it  l2c_dma_pipeline.m with the
       a DMA write arrives, the snoop finds it gone, and            is sent, and a write accepted but not yet in    registered check before sending
       the write-back leaves the buffer after the DMA               the buffer counts.                              (pipeline_without_send_waits_for_wmb);
       write and overwrites it.                                                                                     the count of a write not yet in the
                                                                                                                    buffer needs other lines and is not
-                                                                                                                   modelled; bench not yet covered
+                                                                                                                   modelled; model_findings (extra,
+                                                                                                                   write-backs started 0 to 15 cycles
+                                                                                                                   after the burst is taken)
 M5    L1D takes a snoop request for a dirty line,        serious   L1D forms its answer and changes the line's     l2c_wmb_snoop.m
       invalidates the line and accepts a store to it               state in the cycle its first answer beat is     (wmb_snoop_without_answer_at_first_beat);
       before its first answer beat. The store misses,              accepted, so a store of the line is accepted    bench not yet covered
