@@ -133,25 +133,35 @@ utl::report [format "%d clock control cells set down at the die centre (%.1f, %.
 estimate_parasitics -placement
 
 # The multiplexer's test input joins the nearest leaf net of the core tree
-# that drives registers and still has room under the fanout limit of 8.
+# that drives registers and still has room under the fanout limit of 8. A
+# leaf net is a tree net whose loads are all register clock pins: the tree
+# builder names its nets clknet_<level>_<index>_core_clk_int, so the name
+# alone does not tell a leaf from a net that drives further tree buffers.
 set test_pin [$divider_mux findITerm A1]
 lassign [$divider_mux getLocation] mux_x mux_y
 set best ""
 set best_distance 1e12
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_core_clk_int [$net getName]] || $net eq [$test_pin getNet]} {
+  if {![string match clknet_*core_clk_int [$net getName]] || $net eq [$test_pin getNet]} {
     continue
   }
   set loads 0
+  set leaf 1
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        set leaf 0
+      }
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
     } elseif {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || $loads >= 8} {
+  if {$driver eq "" || !$leaf || $loads >= 8} {
     continue
   }
   lassign [$driver getLocation] x y
