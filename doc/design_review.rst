@@ -186,3 +186,44 @@ I4    With both corners loaded, the flow's timing        major     Setup is repa
       padded the crossings into the partitions with up
       to seven delay cells a bit (top-07).
 ====  =================================================  ========  ==============================================  ====================================
+
+5 Closure review
+================
+
+The changes to the throughput figure, the outlines and the shift-mode clock
+that came with the closure of both levels were reviewed against the
+requirements. Each fault below was shown with a failing case; the right-hand
+column names the run or check that now covers it.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+C1    A throughput window that has a start and no        serious   The window is 4,096 bank cycles long. It opens  workload run (``make throughput``):
+      length passes a window of one bank cycle at                  at the first bank_clk_div rising edge at which  the window's start, its length and
+      5,600.28 MB/s with the banks busy half the time,             every bank's queue holds work, the load stays   the per-bank breakdown are printed
+      and a window left open to the end of the run                 full until it closes, and the bank stops and
+      takes in the bank stops and fails a correct                  the DMA reset mid-burst come after it.
+      design at 5,589.
+C2    Rows counted at the partition boundary differ      serious   Row accesses are counted at the data macros'    workload run, through the probes
+      from the macro accesses by up to eight rows a                enable and clock pins (A_MEN and A_CLK), where  bound into the macro model; the
+      bank in a window (line buffer, landing buffer,               an access happens, not where a request or a     same figure on the final netlists
+      queue), and an error response crosses the                    response crosses.                               (gatesim)
+      boundary with no access.
+C3    64 B in 11.428 ns reads 5,600.28 MB/s only         serious   The figure is 1,400 times the row accesses of   workload run: the figure is printed
+      because the period is 0.6 ps short of 87.5 MHz;              the four banks divided by the bank cycles of    beside the access and cycle counts
+      at 10 ps of time precision it reads 5,594, and               the window, in integers, so one access in       that form it
+      floating point can give 5,599.                               every bank cycle of every bank gives exactly
+                                                                   5,600.
+C4    A die-area ceiling of 1,950,000 um2 admitted a     serious   Both limits files carry a goal on the die       sign-off's goals item on both
+      partition at 55.6% utilization, and the top's                area, and the floorplan check holds the placed  levels; ``make check-floorplan``
+      first ceiling assumed its partition column at                partition to the outline's utilization after    and its bad cases (a tall outline
+      56% where it routes at 64%.                                  the routing growth, with a bad case that must   and an over-full core must fail)
+                                                                   fail.
+C5    In shift mode the bank clock divider lay 1.52  minor     The divider is clocked in shift mode through a  sign-off's clocks item in the
+      ns before the scan_clk registers' mean, against              clock multiplexer of its own from a leaf of     shift mode (top level)
+      a window of 1.2 ns. Listing it as a register                 the balanced core clock tree, so it lies with
+      clocked apart for pin timing would hide that; it             the scan_clk registers; it is not listed under
+      is not one, since in that mode every bank clock              the timing offsets.
+      comes from scan_clk through the multiplexers and
+      the divider drives nothing timed.
+====  =================================================  ========  ==============================================  ====================================

@@ -38,8 +38,13 @@ $(BANK)/5_3_eco.odb: $(BANK)/5_2_detail_route.odb flow-force
 $(BANK)/5_4_eco.odb: $(BANK)/5_3_eco.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/eco.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(BANK_ENV))
 
+# Slew and capacitance are judged on the extracted wires against tightened
+# limits, and the drivers of the pins over them are sized up or buffered
+$(BANK)/5_5_electrical.odb: $(BANK)/5_4_eco.odb flow-force
+	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/electrical.tcl,$<,$@,$(BANK_SDC) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(BANK_ENV))
+
 # The finish stage also writes final.def and final.gds beside its database.
-$(BANK)/6_final.odb: $(BANK)/5_4_eco.odb flow-force
+$(BANK)/6_final.odb: $(BANK)/5_5_electrical.odb flow-force
 	$(call flow_stage,l2c_bank,$(FLOW_COMMON)/finish.tcl,$<,$@,$(BANK_SDC),$(BANK_ENV))
 
 $(BANK)/final.odb: $(BANK)/6_final.odb
