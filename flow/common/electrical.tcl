@@ -20,8 +20,11 @@ open_routed_stage
 # Liberty's default limits of the cell library (ns, pF)
 set max_slew_limit 2.5074
 set max_cap_limit  0.3
-set slew_margin [expr {[info exists electrical_slew_margin] ? $electrical_slew_margin : 20}]
-set cap_margin  [expr {[info exists electrical_cap_margin] ? $electrical_cap_margin : 15}]
+# The margins (percent) cover the spread between this flow's extraction and
+# sign-off's seen on route-09f. A level may set its own (electrical_slew_margin
+# and electrical_cap_margin in its settings).
+set slew_margin [expr {[info exists electrical_slew_margin] ? $electrical_slew_margin : 25}]
+set cap_margin  [expr {[info exists electrical_cap_margin] ? $electrical_cap_margin : 20}]
 set slew_limit  [expr {$max_slew_limit * (1.0 - $slew_margin / 100.0)}]
 set cap_limit   [expr {$max_cap_limit * (1.0 - $cap_margin / 100.0)}]
 utl::report [format "limits for this repair: slew %.3f ns, capacitance %.1f fF" $slew_limit [expr {$cap_limit * 1000}]]

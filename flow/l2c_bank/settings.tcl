@@ -117,10 +117,3 @@ set eco_hold_keep          0.2
 set eco_slew_margin        10
 set eco_cap_margin         10
 set eco_repair_dont_use   {sg13g2_buf_1}
-# The electrical stage after the ECO stages judges every pin against limits
-# tightened by these margins (percent). Route-09f's ECO stages left a slew of
-# 2.85 ns and capacitances of 304.5 and 357.6 fF that sign-off's extraction
-# read and this flow's, with its 10% repair margins, did not: the margins
-# here cover that spread.
-set electrical_slew_margin 25
-set electrical_cap_margin  20
