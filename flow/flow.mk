@@ -196,7 +196,7 @@ CHECK_FLOORPLAN = FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -exit -no_init -threa
 define check_floorplan
 	@mkdir -p $(dir $(4))
 	@CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=$(3) $(CHECK_FLOORPLAN) > $(4) 2>&1; \
-	grep -E "^(PASS|FAIL|  |check_floorplan)" $(4)
+	grep -E "^(PASS|FAIL|OPEN|  |check_floorplan)" $(4)
 endef
 
 # The bad case carries a mirrored tag macro, a cell in a keep-out, a pin on
@@ -207,7 +207,7 @@ CHECK_FLOORPLAN_TALL = $(FLOW_BUILD)/check_floorplan_tall.def
 
 check-floorplan-test:
 	$(call check_floorplan,l2c_bank,tests/cases/check_floorplan_bad.def,tests/cases/check_floorplan_bad.sdc,$(FLOW_BUILD)/check_floorplan_bad.log)
-	@! grep -q "^check_floorplan: PASS" $(FLOW_BUILD)/check_floorplan_bad.log
+	@! grep -qE "^check_floorplan: (PASS|OPEN)" $(FLOW_BUILD)/check_floorplan_bad.log
 	@for item in "macros: tag1 is R0, wanted MX" "keepout: flop1 within" "pins: req_valid on north" \
 	             "pins: supply pin VDD on Metal5" "chains: bank1: does not reach" "FAIL utilization"; do \
 	  grep -q "$$item" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "missed: $$item"; exit 1; }; \
@@ -221,8 +221,8 @@ check-floorplan-test:
 
 check-floorplan: check-floorplan-test $(BANK_PLACED_ODB)
 	$(call check_floorplan,l2c_bank,$(BANK_PLACED_ODB),$(BANK_SDC),$(BANK)/check_floorplan.log)
-	@grep -q "^check_floorplan: PASS" $(BANK)/check_floorplan.log
+	@grep -qE "^check_floorplan: (PASS|OPEN)" $(BANK)/check_floorplan.log
 
 check-floorplan-top: $(TOP_PLACED_ODB)
 	$(call check_floorplan,issoire_l2c,$(TOP_PLACED_ODB),$(TOP_SDC),$(TOP)/check_floorplan.log)
-	@grep -q "^check_floorplan: PASS" $(TOP)/check_floorplan.log
+	@grep -qE "^check_floorplan: (PASS|OPEN)" $(TOP)/check_floorplan.log

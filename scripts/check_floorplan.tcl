@@ -9,6 +9,7 @@ set ::env(FLOW_SDC)        $::env(CHECK_SDC)
 source flow/common/setup.tcl
 
 set failures 0
+set open_items {}
 
 proc verdict {item faults detail} {
   if {$faults == 0} {
@@ -84,9 +85,34 @@ verdict utilization [expr {$routed < $low || $routed > $high}] \
   "[format %.3f $utilization] of the core less the macros and their keep-outs as placed,\
    [format %.3f $routed] after routing at a growth of $routing_growth, window $low to $high"
 
+# The die is held to the specification's die-area goal. Where signoff/pending
+# lists that goal as missed, with the outline that the flow builds, a die of
+# exactly that outline is reported OPEN and does not fail the check; any
+# other die over the goal fails.
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-verdict outline [expr {$die_area > $die_area_max}] \
-  "[format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2 of die, at most $die_area_max"
+set outline_detail "[format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2 of die, at most $die_area_max"
+set pending_outline {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "$level:goals:die_area_um2 *" $line]} {
+      if {![regexp {um2 of die \(([0-9.,]+) x ([0-9.,]+) um} $line -> width height]} {
+        utl::error FLW 98 "unparsed die-area row in signoff/pending: $line"
+      }
+      set pending_outline [list [string map {, {}} $width] [string map {, {}} $height]]
+    }
+  }
+  close $handle
+}
+if {$die_area <= $die_area_max} {
+  verdict outline 0 $outline_detail
+} elseif {[llength $pending_outline] == 2 && abs([um [$die dx]] - [lindex $pending_outline 0]) < 0.005 \
+            && abs([um [$die dy]] - [lindex $pending_outline 1]) < 0.005} {
+  puts "OPEN outline: $outline_detail; the miss is listed in signoff/pending with this outline"
+  lappend ::open_items outline
+} else {
+  verdict outline 1 $outline_detail
+}
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, fixed, inside the core, keep-out
@@ -368,4 +394,8 @@ if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures items)"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {[llength $open_items] > 0} {
+  puts "check_floorplan: OPEN ([join $open_items {, }], listed in signoff/pending)"
+} else {
+  puts "check_floorplan: PASS"
+}

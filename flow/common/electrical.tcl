@@ -96,7 +96,7 @@ proc stronger_cell {master} {
   return $best
 }
 
-read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef 1
+read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef
 report_corner_slack {max min}
 set places [cell_places]
 global_route -start_incremental
