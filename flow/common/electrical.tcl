@@ -96,6 +96,51 @@ proc stronger_cell {master} {
   return $best
 }
 
+# Distance from a driver to its farthest load (um), and the loads' centre
+proc net_reach {driver} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] - x0 y0
+  set reach 0
+  set xs {}
+  set ys {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {[llength $xs] == 0} {
+    return [list 0 $x0 $y0]
+  }
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  return [list [expr {double($reach) / $dbu}] $cx $cy]
+}
+
+# Repeaters every repeater_reach um on the straight way from the driver to
+# the loads' centre, the last one at that centre: each is inserted on the
+# driver's net, so it takes the net's loads and the driver then drives it.
+# A net shorter than that gets one buffer at the loads' centre. The number
+# of buffers is returned.
+set repeater_reach 450.0
+proc add_repeaters {driver reach cx cy} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] - x0 y0
+  set count [expr {max(1, int(ceil($reach / $::repeater_reach)) - 1)}]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set fraction [expr {double($k) / $count}]
+    set x [expr {($x0 + ($cx - $x0) * $fraction) / double($dbu)}]
+    set y [expr {($y0 + ($cy - $y0) * $fraction) / double($dbu)}]
+    insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name electrical_buffer -net_name electrical_net
+  }
+  utl::report [format "%s: %d repeaters over %.0f um" [[$driver getInst] getName] $count $reach]
+  return $count
+}
+
 read_extracted_wires $::env(FLOW_IN) [file rootname $::env(FLOW_OUT)]_routed.spef
 report_corner_slack {max min}
 set places [cell_places]
@@ -103,6 +148,7 @@ global_route -start_incremental
 
 set resized 0
 set buffered 0
+set buffered_drivers [dict create]
 set skipped {}
 for {set round 1} {$round <= 4} {incr round} {
   set pins [electrical_violators $slew_limit $cap_limit]
@@ -124,22 +170,28 @@ for {set round 1} {$round <= 4} {incr round} {
     dict set drivers [[$iterm getInst] getName] $iterm
   }
   dict for {name iterm} $drivers {
+    if {[dict exists $buffered_drivers $name]} {
+      continue
+    }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set stronger [stronger_cell $master]
-    if {$round < 4 && $stronger ne ""} {
+    lassign [net_reach $iterm] reach load_x load_y
+    if {$reach > $repeater_reach} {
+      # A long net gets repeaters on the way from its driver to its loads.
+      # The net keeps its extracted wire in this session, so its pins still
+      # read over the limit until the next extraction: each driver is
+      # buffered once (the stage's first run put four buffers in a row
+      # behind each such driver).
+      dict set buffered_drivers $name 1
+      incr buffered [add_repeaters $iterm $reach $load_x $load_y]
+    } elseif {$stronger ne ""} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
       utl::report "$name: $master to $stronger"
       incr resized
     } else {
-      # A driver with no stronger kind drives a strong buffer set next to it
-      lassign [$iterm getAvgXY] - x y
-      set dbu [$::block getDbUnitsPerMicron]
-      insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name electrical_buffer -net_name electrical_net
-      utl::report "$name: [[$iterm getNet] getName] behind sg13g2_buf_8"
-      incr buffered
+      dict set buffered_drivers $name 1
+      incr buffered [add_repeaters $iterm $reach $load_x $load_y]
     }
   }
 }
