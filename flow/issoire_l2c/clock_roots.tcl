@@ -135,14 +135,15 @@ estimate_parasitics -placement
 # The multiplexer's test input joins the nearest leaf net of the core tree
 # that drives registers and still has room under the fanout limit of 8. A
 # leaf net is a tree net whose loads are all register clock pins: the tree
-# builder names its nets clknet_<level>_<index>_core_clk_int, so the name
+# builder names its nets clknet_<level>_<index>_core_clk_int_regs and
+# clknet_leaf_<index>_core_clk_int_regs, so the name
 # alone does not tell a leaf from a net that drives further tree buffers.
 set test_pin [$divider_mux findITerm A1]
 lassign [$divider_mux getLocation] mux_x mux_y
 set best ""
 set best_distance 1e12
 foreach net [$block getNets] {
-  if {![string match clknet_*core_clk_int [$net getName]] || $net eq [$test_pin getNet]} {
+  if {![string match clknet_*core_clk_int* [$net getName]] || $net eq [$test_pin getNet]} {
     continue
   }
   set loads 0
