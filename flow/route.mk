@@ -107,8 +107,10 @@ top-setup:        $(TOP)/5_4_setup.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
+# The top's clock tree stage keeps the divider's clock multiplexer out of the
+# tree builder's way and then runs the common stage
 $(TOP)/4_1_cts.odb: $(TOP_PLACED_ODB) $(TOP_VIEWS) flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/cts.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/cts.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/cts.tcl,$(TOP_ROUTE_ENV))
 
 $(TOP)/4_1_roots.odb: $(TOP)/4_1_cts.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/clock_roots.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS),$(TOP_ROUTE_ENV))
