@@ -3846,59 +3846,91 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Run write_drop, a write to a cache-mode quarter behind a waiting row
     // ------------------------------------------------------------------------
-    // Slow misses and two writes take every request credit of bank 0, so the
-    // second write waits in the buffer's request register. A write to a
-    // quarter in cache mode behind it is dropped at once and takes no entry,
-    // so as many further writes are accepted as without it.
+    static task automatic wait_banks_stopped(string what);
+      bit running;
+      int n;
+      n = 0;
+      do begin
+        running = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          running |= l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8;
+        end
+        if (running) begin
+          @(posedge core_clk);
+          n++;
+        end
+      end while (running && n < 4000);
+      if (running) begin
+        fail($sformatf("%s: a bank clock still runs %0d core cycles after the traffic ended", what, n));
+      end
+    endtask
+
+    // Slow misses take the six request slots of bank 0: two line reads from
+    // each L1 port, which is all that their line buffers allow, and two
+    // writes. The next write to bank 0 then waits in the buffer's request
+    // register with no entry ahead of it. A write to a quarter in cache mode
+    // written next is the oldest entry and must leave at once, so as many
+    // further writes are accepted behind the waiting row as without it. Each
+    // variant starts with every bank clock stopped, because posted write
+    // misses of the previous one would otherwise still hold slots.
     static task automatic run_write_drop();
       int          accepted [2];
-      int          blocked;
+      int          first_set;
       int          writes_before;
       logic [31:0] a;
       watchdog_ns = 400_000;
       set_way_mode(4'b1000);
-      blocked = 0;
       for (int round = 0; round < 4; round++) begin
         for (int with_drop = 0; with_drop < 2; with_drop++) begin
-          mem_latency_min = 600;
+          first_set = 16 * round + 8 * with_drop;
+          wait_banks_stopped("write drop");
+          mem_latency_min = 400;
+
+          // Bank 0 full of misses
           for (int k = 0; k < 2; k++) begin
-            l1p_queue.push_back(set_line(FAR_BASE, 0, 40 + 2 * round + with_drop, 24 + k));
-            void'(l1d_read(set_line(FAR_BASE, 0, 50 + 2 * round + with_drop, 24 + k)));
+            l1p_queue.push_back(set_line(FAR_BASE, 0, first_set + k, 24));
+            void'(l1d_read(set_line(FAR_BASE, 0, first_set + 2 + k, 24)));
           end
           cycles(60);
           for (int k = 0; k < 2; k++) begin
-            void'(l1d_miss_write(data_line(8 * k + 32 * with_drop) + 32'(16 * round), {random32(), random32()},
-                                 8'hff));
+            void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + 4 + k, 0) + 32'(16 * round),
+                                 {random32(), random32()}, 8'hff));
           end
+          cycles(20);
+
+          // Waiting row, then the write to drop
+          void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + 6, 0) + 32'(16 * round),
+                               {random32(), random32()}, 8'hff));
           cycles(20);
           if (with_drop == 1) begin
             a = window_line(round % 3, 8 + round);
             void'(l1d_miss_write(a + 32'(8 * round), {random32(), random32()}, 8'hff));
-            cycles(4);
           end
+          cycles(4);
+
+          // Further writes, one line each in bank 1
           writes_before = l1d_writes;
           for (int k = 0; k < 8; k++) begin
-            void'(l1d_miss_write(data_line(4 * k + 64 * with_drop + 1) + 32'(16 * round), {random32(), random32()},
-                                 8'hff));
+            void'(l1d_miss_write(set_line(DATA_BASE, 1, first_set + k, 0) + 32'(16 * round),
+                                 {random32(), random32()}, 8'hff));
           end
           cycles(40);
           accepted[with_drop] = l1d_writes - writes_before;
-          wait_idle("misses behind the slow next level", 4000);
           mem_latency_min = 8;
+          wait_idle("misses behind the slow next level", 8000);
+          if (accepted[with_drop] >= 8) begin
+            fail($sformatf("all %0d writes were accepted %s, so no row waited for bank 0",
+                           accepted[with_drop], with_drop == 1 ? "behind a dropped write" : "without a dropped write"));
+          end
         end
         $display("writes accepted behind a waiting row: %0d, and %0d behind a dropped write", accepted[0],
                  accepted[1]);
-        if (accepted[0] < 8) begin
-          blocked++;
-        end
         if (accepted[1] != accepted[0]) begin
           fail($sformatf("a dropped write took buffer room: %0d writes accepted behind it, %0d without it",
                          accepted[1], accepted[0]));
         end
       end
-      if (blocked == 0) begin
-        fail("no row waited for bank 0, so the buffer never filled");
-      end
+      wait_banks_stopped("write drop");
       final_flush_check("write drop");
       check_err_log_clear();
     endtask
