@@ -16,16 +16,16 @@ issoire_l2c,setup_slack_ns,0.065129
 issoire_l2c,synth_cells,132167
 issoire_l2c,timed_endpoints,82953
 issoire_l2c,wire_length_um,6.57558e+06
-l2c_bank,cell_area_um2,427514
-l2c_bank,core_area_um2,1.95373e+06
-l2c_bank,die_area_um2,1.99809e+06
+l2c_bank,cell_area_um2,445147
+l2c_bank,core_area_um2,1.93932e+06
+l2c_bank,die_area_um2,1.98355e+06
 l2c_bank,excepted_endpoints,8
 l2c_bank,exceptions,6
-l2c_bank,hold_slack_ns,0.04285
+l2c_bank,hold_slack_ns,0.035842
 l2c_bank,max_delays_ns,5.714
 l2c_bank,period_ns,11.428
-l2c_bank,power_mw,41.2451
-l2c_bank,setup_slack_ns,0.023207
-l2c_bank,synth_cells,18245
-l2c_bank,timed_endpoints,22088
-l2c_bank,wire_length_um,1.85747e+06
+l2c_bank,power_mw,40.426
+l2c_bank,setup_slack_ns,0.098352
+l2c_bank,synth_cells,19318
+l2c_bank,timed_endpoints,23312
+l2c_bank,wire_length_um,1.9036e+06
