@@ -36,7 +36,7 @@ for file in "${inputs[@]}"; do
 done
 
 key=$( { for file in "${inputs[@]}"; do stat -c '%n %s %Y' "$file"; done
-         cat "$script_dir/trees.tcl"
+         cat "$script_dir/../sta/flat_session.tcl" "$script_dir/trees.tcl"
          echo "$TREE_TOP $TREE_PARTITION $TREE_MODES $TREE_RESETS"; } | sha256sum | cut -d' ' -f1)
 
 # ----------------------------------------------------------------------------

@@ -53,7 +53,7 @@ exec 9> "$session_dir/.lock"
 flock 9
 
 key=$( { for file in "${inputs[@]}"; do stat -c '%n %s %Y' "$file" 2>/dev/null || echo "$file"; done
-         cat "$script_dir/flat_timing.tcl" "${constraints[@]}"
+         cat "$script_dir/flat_session.tcl" "$script_dir/flat_timing.tcl" "${constraints[@]}"
          echo "$FLAT_TOP $FLAT_PARTITION $FLAT_MODES"; } | sha256sum | cut -d' ' -f1)
 
 results=()
