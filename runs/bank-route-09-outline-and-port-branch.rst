@@ -136,6 +136,17 @@ The pins region is the strip within 65 um of the pin edge, level with the
 band. It is the busiest part but has no overflow; the datapath band uses
 Metal2 and Metal3 at 84 to 90% and has room on Metal4 and Metal5.
 
+The picture in ``runs/img`` is of route-10's global route (same placement,
+the branch one buffer shorter; run record bank-route-10), made again when
+route-09f's build was gone. Its regions, drawn from the macro edges of that
+floorplan, read alike:
+
+::
+
+    band      10829 gcells  Metal2  89.3%  Metal3  84.3%  Metal4  32.0%  Metal5  44.7%  busiest gcell 100.0%
+    column     4964 gcells  Metal2  85.3%  Metal3  76.0%  Metal4  38.6%  Metal5  30.0%  busiest gcell 100.0%
+    pins        666 gcells  Metal2  94.0%  Metal3  93.2%  Metal4  64.4%  Metal5  47.9%  busiest gcell 100.0%
+
 5 Not done
 ==========
 
