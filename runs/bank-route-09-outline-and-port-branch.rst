@@ -136,7 +136,7 @@ The pins region is the strip within 65 um of the pin edge, level with the
 band. It is the busiest part but has no overflow; the datapath band uses
 Metal2 and Metal3 at 84 to 90% and has room on Metal4 and Metal5.
 
-The picture in ``runs/img`` is of route-10's global route (same placement,
+The picture in ``runs/img`` is of route-10's global route (same RTL and floorplan,
 the branch one buffer shorter; run record bank-route-10), made again when
 route-09f's build was gone. Its regions, drawn from the macro edges of that
 floorplan, read alike:
