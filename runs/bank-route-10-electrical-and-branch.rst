@@ -83,7 +83,18 @@ build without ``--record`` failed the record check only, on the figures
 that the lookup slot moved (19,318 cells against 18,245 recorded for
 route-07d, 445,150 um2 of cell area against 427,514).
 
-4 Not done
+4 Repeatability
+===============
+
+Three builds of the partition made on this machine from empty build folders,
+at 8 threads (route-09f's settings, route-10 and route-10b), wrote the same
+netlist and the same databases from synthesis to detailed placement (SHA-256
+``542408a648443418...`` for ``1_synth.v``, ``76111e45f535442d...`` for
+``3_3_detail_place.odb``). The first of them, with route-09f's settings, read
+the same slack after detailed routing as route-09f had on another machine
+(setup +0.073 ns, hold +0.026 ns).
+
+5 Not done
 ==========
 
 Route-10b's two capacitance misses (an electrical buffer and the bank_clk
