@@ -17,8 +17,9 @@ The function, the port protocols and the registers are given in the
 specification and the interface description. These notes give what the chip
 must provide to the block and what it must respect around it.
 
-The partition is signed off (SIGNOFF PASS, run route-07d). The top meets
-timing at sign-off but is not signed off (SIGNOFF OPEN, run top-19), for the
+Neither level is signed off. The partition (run route-10) passes every
+sign-off check but its die-area goal (SIGNOFF OPEN), and the top (run top-21
+over route-10) meets timing and passes every check but its goals, for the
 items listed in section 10.
 
 2 Clocks
@@ -271,20 +272,21 @@ files cannot know.
 6.1 Outlines
 ------------
 
-The outlines of both levels are listed below, as routed and as being laid out
-now. The new outlines replace the routed ones and lie within the sign-off
-goals on die area. Their derivation is given in the specification,
-section 6.2. Rows are 3.78 um high, and the core sits 7.68 um (east and west)
-and 7.56 um (north and south) inside the partition's die, and 10.08 um and
-11.34 um inside the top's.
+The outlines of both levels are listed below, as routed in the last runs and
+against the sign-off goals on die area. Both lie about 2% over their goals,
+which were derived before the request slot of run record rtl-01 made the
+partition's cells larger; the partition is laid out at 56% after routing.
+Their derivation is given in the specification, section 6.2. Rows are 3.78 um
+high, and the core sits 7.68 um (east and west) and 7.56 um (north and south)
+inside the partition's die, and 10.08 um and 11.34 um inside the top's.
 
 ===========  ==========================================  ==============================================
-Level        As routed (run)                             Being laid out
+Level        As routed (run)                             Goal
 ===========  ==========================================  ==============================================
-l2c_bank     1,854.72 x 1,077.30 um, 1,998,090 um2,      1,854.24 x 1,047.06 um, at most 1,942,000 um2,
-             core of 281 rows (route-07d)                core of 273 rows
-issoire_l2c  4,958.88 x 2,199.96 um, 10,909,338 um2,     about 4,993 x 2,139 um, at most 10,690,000 um2,
-             core of 576 rows (top-19)                   core of 560 rows, channels at most 30 um
+l2c_bank     1,854.24 x 1,069.74 um, 1,983,555 um2,      at most 1,942,000 um2
+             core of 279 rows (route-10)
+issoire_l2c  4,965.60 x 2,184.84 um, 10,849,040 um2,     at most 10,690,000 um2, channels at most 30 um
+             core of 572 rows (top-21)
 ===========  ==========================================  ==============================================
 
 The pin positions of the top move with the width of its column, so the chip
@@ -452,22 +454,24 @@ The items below stand in the sign-off pending list, each with its figure.
 ====  ==================================================  ==============================================================
 Item  Open                                                Figure and run
 ====  ==================================================  ==============================================================
-O1    partition die over its goal                         routed die of section 6.1 (route-07d). The outline being laid
-                                                          out meets the goal
-O2    top die over its goal                               routed die of section 6.1 (top-19). The outline being laid
-                                                          out meets the goal
+O1    partition die over its goal                         routed die of section 6.1: 1,983,555 um2 against 1,942,000
+                                                          (route-10). The goal was derived before the request slot of
+                                                          run record rtl-01
+O2    top die over its goal                               routed die of section 6.1: 10,849,040 um2 against
+                                                          10,690,000 (top-21), over the taller partition
 O3    sustained bank throughput below its goal            section 8. Banks are busy about half of the bank cycles, and
                                                           the L1 lines in flight per port, the DMA request rate and the
                                                           refills (a bank write and then a bank read each) are the
                                                           largest losses
-O4    shift-mode clock of the bank clock divider early    1.52 ns before the mean of the 12,931 scan_clk port registers,
-                                                          against 1.2 ns (top-18 and top-19 sign-off). The clock plan
-                                                          takes the divider's clock early from the core_clk trunk
-O5    crossing registers of the top and the partitions    1.20 to 1.25 ns apart against 0.3 ns at the slow corner (flat,
-      far apart                                           top-19 over route-07d). The partition's tree puts its port
-                                                          registers at its leaves, and core_clk's insertion limit caps
-                                                          the crossbar's registers. Timing is met, with hold repaired on
-                                                          the crossings against 0.12 ns of uncertainty
+O4    closed: shift-mode clock of the bank clock divider  the divider has a clock multiplexer of its own and hangs on a
+                                                          leaf of the scan clock tree in shift mode; the clocks check
+                                                          passes in both modes (top-21 sign-off)
+O5    crossing registers of the top and the partitions    0.72 to 0.75 ns apart against 0.3 ns at the slow corner (flat,
+      far apart                                           top-21 over route-10). The partition's port registers sit on
+                                                          a branch 1.097 ns behind its clock pin, but the pin is reached
+                                                          about 1.95 ns after core_clk, and core_clk's insertion limit
+                                                          caps the crossbar's registers. Timing is met, with hold
+                                                          repaired on the crossings against 0.12 ns of uncertainty
 ====  ==================================================  ==============================================================
 
 10.2 Design and verification
@@ -486,15 +490,18 @@ O9    top larger than first planned                       64,569 cells, buffers 
                                                           (top-19 sign-off) against a plan of 16,000 cells, within the
                                                           limit of 130,000. Its buffers are flip-flops (specification,
                                                           section 2.6)
-O10   same-cycle L1D accept and DMA history lookup        checked only by the protocol models, never by the testbench
-O11   write-merge buffer hold of a snooped line           the models check a stronger rule (hold from the snoop request
-                                                          on) than the RTL's (hold once the answer is dirty), which is
-                                                          not modelled. The pipeline model also predates the registered
-                                                          history lookup
-O12   surviving mutants                                   two control mutants of the top (top-19 sign-off) and four of
-                                                          the partition (route-07d sign-off), none with a better test
-                                                          yet
-O13   tag parity fault injection                          not covered (design review R12)
+O10   same-cycle L1D accept and DMA history lookup        the testbench run lookup_cycle puts an L1D read accept on
+                                                          every core cycle from 1 to 24 after a DMA read is taken
+                                                          (second bench build, counted for coverage and mutants only)
+O11   write-merge buffer hold of a snooped line           the buffer model checks the RTL's rule and the pipeline model
+                                                          the registered history lookup (make model). Neither can fail
+                                                          on a write not yet in the buffer, which needs other lines
+O12   surviving mutants                                   one control mutant of the top (the configuration slave's
+                                                          ~ack, top-21 sign-off), shown equivalent by make
+                                                          cfg-ack-proof; the partition's bench alone leaves three of 30
+                                                          (route-10 sign-off), which the second bench build catches
+O13   tag parity fault injection                          covered by the testbench run tag_parity (make tag-parity,
+                                                          three seeds)
 O14   four-state reset simulation                         runs on the RTL as elaborated by Yosys, since Icarus cannot
                                                           read three of the RTL files as written
 O15   simulator re-evaluation                             Verilator 5.046 missed a change of a design input made #1
@@ -516,9 +523,10 @@ O17   density rules of DRC                                not checked at either 
 O18   antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
                                                           carry no antenna values. Diodes stand beside the partitions'
                                                           1,308 input pins and 580 output loads (top-10)
-O19   results of a rebuild differ                         a clean clone of 2340c65 rebuilt the partition with one
-                                                          capacitance miss (318.9 fF against 300 fF), and the top over
-                                                          it read setup -0.090 ns on 2 endpoints
+O19   results of a rebuild differ                         no clean clone ran make signoff on the commit of top-21.
+                                                          Three partition builds from empty folders at 8 threads wrote
+                                                          identical databases from synthesis to detailed placement
+                                                          (run record bank-route-10)
 O20   corners in one timing session                       with both corners loaded, OpenSTA takes a divided clock's
                                                           latency up to its divider from the other corner. The flow
                                                           repairs each corner in a session of its own, and a chip that
@@ -532,5 +540,6 @@ O23   detailed route                                      up to eight passes to 
                                                           the routed database
 O24   partition pins near the die's middle                all four partitions' pins lie within about 1 mm of the die's
                                                           horizontal middle, where top-07's shorts lay
-O25   routed ECO scripts repeat each other                shared procedures would change every routed stage's hash
+O25   closed: routed ECO scripts repeat each other        the routed stages share their procedures
+                                                          (flow/common/eco_procs.tcl)
 ====  ==================================================  ==============================================================
