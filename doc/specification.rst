@@ -543,6 +543,17 @@ that margin has 0.001 ns to spare. It is raised to 0.12 ns, which leaves the
 stage reached +0.065 ns at sign-off on its 0.05 ns target (top-19), and its
 margin covers the 0.040 ns spread that the builds showed before it.
 
+The 10% margins of the routed ECO stages did not hold route-09f: its
+sign-off read a slew of 2.847 ns (1.136 times the limit) and 357.6 fF (1.192
+times) on pins that the stages' own extraction had read inside them, behind
+a ``sg13g2_nand2_1`` on 355 um of wire and an ``sg13g2_buf_1`` that an earlier
+repair had put on a long net. A stage of its own after the ECO stages
+(``5_5_electrical``) therefore judges every pin on the extracted wires against
+limits tightened by 1 - 1/1.136 and 1 - 1/1.192, rounded up to 25% for slew
+(1.881 ns) and 20% for capacitance (240 fF), and puts repeaters every 450 um
+on the nets that reach further. On route-10 it left no pin over the limits by
+its own extraction, and sign-off's electrical check passed.
+
 The margins and the settings that hold them are given below.
 
 ==========================================  =========================  =========  =====================
@@ -556,6 +567,8 @@ partition routed ECO stages, hold           ``eco_hold_margin``        0.03 ns  
 top hold stage, both modes                  ``hold_margin``            0.10 ns    0.12 ns
 top routed trim stage, hold                 ``eco_hold_margin``        0.02 ns    0.02 ns
 top routed setup ECO stage, setup           ``eco_setup_margin``       0.05 ns    0.05 ns
+partition electrical stage, slew            electrical_slew_margin     none       25%
+partition electrical stage, capacitance     electrical_cap_margin      none       20%
 ==========================================  =========================  =========  =====================
 
 No full build has yet been made with these margins, so the figures above are
