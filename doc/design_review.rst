@@ -176,10 +176,13 @@ I3    The crossing registers on the two sides of the     major     None yet. The
       stayed at 3.7 ns, and flat timing finds hold                 registers at its leaves, 1.22 to 1.45 ns        1.21 to 1.26 ns in top-16
       misses of up to 0.129 ns on 254 crossings at                 behind its clock pin (slow view), where the
       the fast corner.                                             plan leaves 1.0 ns.
-                                                                   A trial with the partition's input port         1.20 to 1.25 ns in top-19
-                                                                   registers on a branch of their own (route-08)
-                                                                   stopped at global route; sign-off keeps them
-                                                                   within 0.5 ns of the partition's mean clock.
+                                                                   A trial with the partition's input port         1.20 to 1.25 ns in top-19,
+                                                                   registers on a branch of their own (route-08)   0.72 to 0.75 ns in top-21
+                                                                   stopped at global route. Since route-09 the
+                                                                   input port registers hang on such a branch,
+                                                                   listed under the timing offsets, 1.097 ns
+                                                                   behind the pin in route-10; the partition pin
+                                                                   is reached about 1.95 ns after core_clk.
 I4    With both corners loaded, the flow's timing        major     Setup is repaired with the slow corner alone    hold repair stage (top-08: 335 hold
       reads a divided clock's latency up to its divider            and hold in a stage of its own with the fast    buffers against 6,938 in top-07)
       from the other corner, so a hold repair with both            corner alone.

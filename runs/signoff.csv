@@ -1,21 +1,22 @@
 name,figure,value
-issoire_l2c,bench_bank_mbyte_per_s,2571
+issoire_l2c,bench_bank_mbyte_per_s,2700
 issoire_l2c,bench_hit_latency_cycles,16
 issoire_l2c,bench_miss_accept_interval_cycles,2
+issoire_l2c,bench_port_mbyte_per_s,2336
 issoire_l2c,bench_stopped_hit_latency_cycles,16
-issoire_l2c,cell_area_um2,1.71224e+06
-issoire_l2c,core_area_um2,1.0753e+07
-issoire_l2c,die_area_um2,1.09093e+07
+issoire_l2c,cell_area_um2,1.72576e+06
+issoire_l2c,core_area_um2,1.06928e+07
+issoire_l2c,die_area_um2,1.0849e+07
 issoire_l2c,excepted_endpoints,890
 issoire_l2c,exceptions,10
-issoire_l2c,hold_slack_ns,0.019118
+issoire_l2c,hold_slack_ns,0.037901
 issoire_l2c,max_delays_ns,5.714
 issoire_l2c,period_ns,5.714
-issoire_l2c,power_mw,352.121
-issoire_l2c,setup_slack_ns,0.065129
-issoire_l2c,synth_cells,132167
+issoire_l2c,power_mw,350.141
+issoire_l2c,setup_slack_ns,0.080041
+issoire_l2c,synth_cells,132233
 issoire_l2c,timed_endpoints,82953
-issoire_l2c,wire_length_um,6.57558e+06
+issoire_l2c,wire_length_um,6.57146e+06
 l2c_bank,cell_area_um2,445147
 l2c_bank,core_area_um2,1.93932e+06
 l2c_bank,die_area_um2,1.98355e+06

@@ -50,7 +50,12 @@ fast corner), and its global route stage stopped with GRT-0232 (run record bank-
 rows are read as top-16's, with the RTL of commit 4b11fbe and the flow of commit 2340c65; top-19 takes
 top-18's database to its routed ECO stage and runs the setup ECO stage of commit 7e3dc3d. clean-b and
 clean-t are the partition and the top that ``make signoff`` built on a clean clone of commit 2340c65,
-with their sign-off figures (run record top-18). DRC is the detailed router's marker count
+with their sign-off figures (run record top-18). route-10 and route-10b are the partition with the
+request slot of commit 8003a45 and the electrical stage, their GDS rows the flow's own extraction
+after that stage (route-10 signed off at the same figures); top-21 is the top over route-10, its GDS
+row sign-off's figures, and top-22 a trial over route-10b whose GDS row is its setup ECO stage's own
+report (run records bank-route-10 and top-21). Route-09a to route-09f (run record bank-route-09)
+were built in a cache that was lost with its machine and have no rows. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group.
@@ -117,4 +122,11 @@ top-18      issoire_l2c  6a90721026fc    GDS                  -0.130    -1.45   
 top-19      issoire_l2c  6a90721026fc    GDS                  +0.065    0.0        +0.019   0         0     1,712,244
 clean-b     l2c_bank     1c80453c2c5b    GDS and views        +0.030    0.0        +0.054   0         0     427,670
 clean-t     issoire_l2c  6a90721026fc    GDS                  -0.090    -0.09      +0.010   0         0     1,712,768
+route-10    l2c_bank     b1846ff5887a    global route         +0.208    0.0        +0.062   0         n/a   n/a
+route-10    l2c_bank     b1846ff5887a    GDS and views        +0.098    0.0        +0.036   0         0     445,150
+route-10b   l2c_bank     b1846ff5887a    GDS and views        +0.132    0.0        +0.051   0         0     n/a
+top-21      issoire_l2c  714597649ef3    detailed placement   -0.998    -78.5      n/a      n/a       n/a   n/a
+top-21      issoire_l2c  714597649ef3    global route         -0.643    -183.8     +0.117   0         n/a   n/a
+top-21      issoire_l2c  714597649ef3    GDS                  +0.080    0.0        +0.038   0         0     1,725,800
+top-22      issoire_l2c  714597649ef3    GDS, not signed off  -2.450    -8.97      +0.032   0         0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -33,14 +33,20 @@ their rows in `signoff/pending`. Every own check passes except the crossing skew
   equivalence and mutants. The goals check stays open on the die area (1,983,555 um2 against
   1,942,000). `signoff run --release` ends **SIGNOFF FAIL l2c_bank** on that goal alone (29 passed).
 - `issoire_l2c`, run top-21 over route-10 (RTL of commit 49270c1 with 8003a45, top flow of commit
-  1998b63): `signoff run --record` passes all 42 slack items (setup +TOP_SETUP ns, hold +TOP_HOLD ns), size
-  (TOP_CELLS cells against 130,000), clocks in both modes, crossings, electrical, routing, DRC, LVS, IR drop,
-  power, equivalence, bench, gatesim, coverage and mutants, and ends **TOP_VERDICT**. TOP_OPEN_DETAIL
+  1998b63): `signoff run --record` passes all 42 slack items (setup +0.080 ns, hold +0.038 ns), size
+  (64,503 cells, buffers and ties aside, against the 130,000 planned), clocks in both modes, crossings, electrical, routing, DRC, LVS, IR drop,
+  power, equivalence, bench, gatesim, coverage and mutants, and ends **SIGNOFF FAIL issoire_l2c** with 26 checks passed. Its two failures
+  are of the run, not the design: the clocks check failed only because the pending row of the
+  shift-mode divider had nothing left to cover (the row is removed, and `--only clocks` then passed
+  16 of 16), and the levels check read the partition's `--release` report, whose release bars fail
+  its open goal (read again from the partition's own run, levels is OPEN). The goals check stays open
+  on the die area (10,849,040 um2 against 10,690,000) and the bank rate (2,700 MB/s against 5,600),
+  and the design check on the bench's probes (a `tool:` row). So the top stands at SIGNOFF OPEN.
 - Own checks on top-21 over route-10: scan shift through all 12 chains, the four-state reset
   simulation, restart latency on the RTL (3.0 bank cycles from the wake) and on the final netlists (1.5),
   tag parity, tag initialization from random macro contents, the configuration ack proof, flat timing
   in both modes and corners, recovery and removal, clock insertion and skew, hold-buffer share (2.06%
-  on both levels) and utilization (partition 55.5%) pass. The crossing skew fails (FLAT_CROSSING ns
+  on both levels) and utilization (partition 55.5%) pass. The crossing skew fails (0.72 to 0.75 ns
   against 0.3 ns).
 
 A clean clone's `make signoff` was not run on this commit: the two levels above were built by `make`
@@ -97,15 +103,15 @@ for hold, with 5% OCV.
 | Partition die area | at most 1,942,000 um2 | 1,983,555 um2 (279 rows) | route-10 sign-off | missed |
 | Partition utilization | 56% | 55.5% of the core less the macros and keep-outs (52.1% less the macros alone) | route-10, `make utilization` | met |
 | Partition hold buffers | at most 10% of cell area | 2.06% (561 buffers) | route-10, `make hold-buffer-share` | met |
-| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +TOP_SETUP ns, hold +TOP_HOLD ns | top-21 sign-off | met |
-| Top routing, DRC, LVS, antennas, electrical | clean | TOP_PHYS | top-21 sign-off | TOP_PHYS_STATE |
+| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +0.080 ns (slow), hold +0.038 ns (fast) | top-21 sign-off | met |
+| Top routing, DRC, LVS, antennas, electrical | clean | routing, DRC (density not checked), LVS, antenna and electrical pass; 0 detailed-route markers | top-21 sign-off | met |
 | Top die area | at most 10,690,000 um2 | 10,849,040 um2 (572 rows) | top-21 sign-off | missed |
 | Top hold buffers | at most 10% of cell area | 2.06% (2,176 buffers) | top-21, `make hold-buffer-share` | met |
-| Top size | at most 130,000 cells | TOP_CELLS cells | top-21 sign-off | met |
-| Flat timing, both modes and corners | no negative slack | FLAT_TIMING | top-21 over route-10, `make flat-timing` | FLAT_TIMING_STATE |
-| Recovery and removal, flat | no negative slack | FLAT_RECOVERY | top-21 over route-10, `make recovery-removal` | FLAT_RECOVERY_STATE |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | FLAT_CLOCKS | top-21 over route-10, `make clock-insertion-skew` | FLAT_CLOCKS_STATE |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | FLAT_CROSSING ns | top-21 over route-10, `make crossing-skew` | missed |
+| Top size | at most 130,000 cells | 64,503 cells, buffers and ties aside (132,230 synthesized), 13,627 flops | top-21 sign-off | met |
+| Flat timing, both modes and corners | no negative slack | setup +0.080 ns (func, slow, core_clk), hold +0.036 ns (func, fast, bank_clk0); every group of both modes and corners met | top-21 over route-10, `make flat-timing` | met |
+| Recovery and removal, flat | no negative slack | 27,423 reset endpoints: recovery +0.822 ns, removal +0.087 ns | top-21 over route-10, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.57/0.36, cfg_clk 2.42/0.02, dma_clk 2.15/0.18, bank clocks 3.52 to 3.57/0.51 | top-21 over route-10, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.72 to 0.75 ns (top-19: 1.20 to 1.25) | top-21 over route-10, `make crossing-skew` | missed |
 
 ## Known weaknesses
 
@@ -276,6 +282,61 @@ route-07d's (see the known weaknesses). top-18 ran from synthesis to GDS in the 
 stage (15 minutes), and their sign-off runs (about 50 minutes each at -j 8 to 10, DRC most of it) and
 the own checks were run one by one.
 
+## Hand-off views
+
+`make handoff` writes what chip integration receives into `build/handoff/`, for both levels, from the
+final databases as they stand (`build/flow/l2c_bank/final.odb` and `build/flow/issoire_l2c/final.odb`).
+It builds no database, so a missing one fails the target. `make signoff` runs `make handoff` at its end,
+after both levels are built. The partition's GDS, LEF, Liberty, netlist and SPEF are the views that its
+own flow stages write, copied. The top's are written by the commands in the table, each view in an
+openroad session of its own, so that no view sees another corner's delays. None of the views is
+committed. `build/handoff/MANIFEST.sha256` lists the 20 views with their checksums.
+
+| View | Partition (`l2c_bank`) | Top (`issoire_l2c`) | Made by |
+|---|---|---|---|
+| GDS | `l2c_bank/l2c_bank.gds` | `issoire_l2c/issoire_l2c.gds` (partitions merged in) | copies of `final.gds` from `finish.tcl` |
+| LEF | `l2c_bank/l2c_bank.lef` | `issoire_l2c/issoire_l2c.lef` | `flow/common/views.tcl` (`FLOW_VIEW=lef`) |
+| Liberty, slow, typical, fast | `l2c_bank/l2c_bank_{slow,typ,fast}.lib` | `issoire_l2c/issoire_l2c_{slow,typ,fast}.lib` | partition: `flow/common/views.tcl`; top: `scripts/handoff/liberty.tcl`, over the partition's view of the same corner |
+| Netlist | `l2c_bank/l2c_bank.v` | `issoire_l2c/issoire_l2c.v` | copies of `final.v` from `finish.tcl` (fill cells included) |
+| SPEF, slow and fast | `l2c_bank/l2c_bank_{slow,fast}.spef` | `issoire_l2c/issoire_l2c_{slow,fast}.spef` | `flow/common/extract.tcl` (the kit's rules, capacitance 12% higher and lower) |
+| SDC, func and shift | `l2c_bank/l2c_bank_{func,shift}.sdc` | `issoire_l2c/issoire_l2c_{func,shift}.sdc` | `scripts/handoff/sdc.tcl` |
+| Clock and reset tree reports | | `trees/clock-*.rpt`, `trees/reset-*.rpt` | `make clock-trees` (`scripts/handoff/trees.tcl`, `tree_reports.py`) |
+
+Paths are under `build/handoff/`. The SDC files are the committed constraints of `flow/sdc/` as OpenSTA
+reads them on the final layout at the slow corner and writes them back (`write_sdc`). Each port budget
+is then a plain `set_input_delay` or `set_output_delay` with the register clock pin nearest the mean clock
+arrival as `-reference_pin`, so the files need neither the sign-off helper that the committed constraints
+source nor a layout. The reasons for the exceptions stand as comments in the committed files only.
+
+`make sdc-check` times each level and mode at the slow corner twice, under the committed file and under
+the written one, and fails unless the worst setup and hold slacks agree within 1 ps. On top-21 over
+route-10 both levels and modes agreed (top, func: setup +0.0800 ns, hold +0.3532 ns).
+
+`make clock-trees` reads the hand-off netlists and SPEF of both levels flat in sta, one session for each
+mode and corner, and writes one report for each clock (core_clk, bank_clk_div, bank_clk0 to bank_clk3,
+cfg_clk and dma_clk in the functional mode, scan_clk in the shift mode) and for each reset (core_rst_n,
+cfg_rst_n, dma_rst_n). A clock, reset or report section that the sessions do not give fails the target,
+and `make clock-trees-test` shows that on a bad case (`tests/cases/clock_trees_bad.sdc`). Excerpts of the
+reports of run top-21 over route-10 stand in `runs/clock-trees-top-21.rst` (and of top-19 over
+route-07d in `runs/clock-trees-top-19.rst`). For top-21, `make -j3 handoff HANDOFF_THREADS=1` took
+9 min 46 s from an empty `build/handoff`, views, tree reports and `sdc-check` together, beside the
+top's sign-off run.
+
+The two checks join the own checks beside sign-off. Each has a bad case in `tests/cases/` that
+`make own-check-tests` runs and that must fail.
+
+| Target | Script | Checks |
+|---|---|---|
+| `clock-trees`, `clock-trees-test` | `scripts/handoff/trees.tcl`, `tree_reports.py` | every clock, reset and report section present in both modes and corners |
+| `sdc-check`, `sdc-check-test` | `scripts/handoff/sdc_check.tcl`, `run_sdc_check.sh` | the written SDC times as the committed one at the slow corner |
+
+## Release
+
+Release 1.0 is not declared. Its condition, a clean clone's `make signoff` with every level at SIGNOFF
+PASS or its open items listed, has not been run on this commit. `signoff run --release` was run on the
+partition of route-10 and ends **SIGNOFF FAIL l2c_bank**: 29 checks pass, and the release bars fail the
+die-area goal that the ordinary run holds open. It was not run on the top. No tag was made.
+
 ## Using the repository
 
 Tools needed: the `signoff` command, OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
@@ -283,8 +344,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit 248404d, with an empty home folder, passed all 8 steps (536 s in the steps);
-the commits after it change README text only. It runs, in order:
+on a clean clone of commit c63f9d0, with an empty home folder, passed all 8 steps in 9 min 51 s,
+package installation included, beside the flow runs; the commits after it change records, documents,
+`signoff/pending` and `runs/signoff.csv` only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
