@@ -25,7 +25,8 @@ their pin edges facing the central column of the top's own logic.
 **Status: not signed off.** Neither level ends SIGNOFF PASS. Both are routed to GDS from empty build
 folders with `make` on this commit's flow, and every check that the `signoff` command makes passes on
 both, apart from the die-area goals, the throughput goal and the bench's probes, which stand open under
-their rows in `signoff/pending`. Every own check passes except the crossing skew.
+their rows in `signoff/pending`, and two failures of the top's run that came from the run's
+surroundings (below). Every own check passes except the crossing skew.
 
 - `l2c_bank`, run route-10 (RTL of commit 8003a45, partition flow of commit a691339): `signoff run
   --record` ends **SIGNOFF OPEN l2c_bank** with 28 checks passed, among them DRC, LVS, IR drop,
@@ -34,14 +35,15 @@ their rows in `signoff/pending`. Every own check passes except the crossing skew
   1,942,000). `signoff run --release` ends **SIGNOFF FAIL l2c_bank** on that goal alone (29 passed).
 - `issoire_l2c`, run top-21 over route-10 (RTL of commit 49270c1 with 8003a45, top flow of commit
   1998b63): `signoff run --record` passes all 42 slack items (setup +0.080 ns, hold +0.038 ns), size
-  (64,503 cells, buffers and ties aside, against the 130,000 planned), clocks in both modes, crossings, electrical, routing, DRC, LVS, IR drop,
-  power, equivalence, bench, gatesim, coverage and mutants, and ends **SIGNOFF FAIL issoire_l2c** with 26 checks passed. Its two failures
-  are of the run, not the design: the clocks check failed only because the pending row of the
+  (64,503 cells, buffers and ties aside, against the 130,000 planned), crossings, electrical,
+  routing, DRC, LVS, IR drop, power, equivalence, bench, gatesim, coverage and mutants, and ends
+  **SIGNOFF FAIL issoire_l2c** with 26 checks passed. Its two failures come from the run's surroundings: the clocks check failed only because the pending row of the
   shift-mode divider had nothing left to cover (the row is removed, and `--only clocks` then passed
   16 of 16), and the levels check read the partition's `--release` report, whose release bars fail
   its open goal (read again from the partition's own run, levels is OPEN). The goals check stays open
   on the die area (10,849,040 um2 against 10,690,000) and the bank rate (2,700 MB/s against 5,600),
-  and the design check on the bench's probes (a `tool:` row). So the top stands at SIGNOFF OPEN.
+  and the design check on the bench's probes (a `tool:` row). A full sign-off run of the top after
+  those two changes was not made.
 - Own checks on top-21 over route-10: scan shift through all 12 chains, the four-state reset
   simulation, restart latency on the RTL (3.0 bank cycles from the wake) and on the final netlists (1.5),
   tag parity, tag initialization from random macro contents, the configuration ack proof, flat timing
