@@ -196,15 +196,20 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    return report("restart-latency", check, args, CheckFailed)
+
+
+def report(name, run, args, failure):
+    """Run a check and print its verdict line; the exit code follows it."""
     try:
-        figure = check(args)
-    except CheckFailed as error:
-        print(f"restart-latency: FAIL {error}")
+        figure = run(args)
+    except failure as error:
+        print(f"{name}: FAIL {error}")
         return 1
     except Exception as error:  # a crash is a failure, never a pass
-        print(f"restart-latency: FAIL {type(error).__name__}: {error}")
+        print(f"{name}: FAIL {type(error).__name__}: {error}")
         return 1
-    print(f"restart-latency: PASS {figure}")
+    print(f"{name}: PASS {figure}")
     return 0
 
 

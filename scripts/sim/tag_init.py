@@ -78,16 +78,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    try:
-        figure = check(args)
-    except CheckFailed as error:
-        print(f"tag-init: FAIL {error}")
-        return 1
-    except Exception as error:  # a crash is a failure, never a pass
-        print(f"tag-init: FAIL {type(error).__name__}: {error}")
-        return 1
-    print(f"tag-init: PASS {figure}")
-    return 0
+    return restart_latency.report("tag-init", check, args, CheckFailed)
 
 
 if __name__ == "__main__":

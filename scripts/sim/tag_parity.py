@@ -10,6 +10,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import restart_latency  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT_CELLS = os.path.join(ROOT, "scripts", "sim", "kit_cells.v")
 INJECTOR = os.path.join(ROOT, "tests", "parity", "tag_upset.sv")
@@ -86,16 +89,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    try:
-        figure = check(args)
-    except CheckFailed as error:
-        print(f"tag-parity: FAIL {error}")
-        return 1
-    except Exception as error:  # a crash is a failure, never a pass
-        print(f"tag-parity: FAIL {type(error).__name__}: {error}")
-        return 1
-    print(f"tag-parity: PASS {figure}")
-    return 0
+    return restart_latency.report("tag-parity", check, args, CheckFailed)
 
 
 if __name__ == "__main__":
