@@ -55,7 +55,7 @@ flat-inputs:
 	@for item in $(FLAT_TOP):$(FLAT_TOP_ODB) $(FLAT_PARTITION):$(FLAT_PARTITION_ODB); do \
 	  level=$${item%%:*}; database=$${item#*:}; out=$(FLAT_INPUTS)/$$level; \
 	  if [ ! -f $$database ]; then echo "flat-inputs: FAIL missing input $$database"; exit 1; fi; \
-	  if [ $$out/final.v -nt $$database ] && [ $$out/final.v -nt scripts/sta/write_netlist.tcl ] && \
+	  if [ $$out/final.v -nt $$database ] && [ $$out/final.v -nt scripts/sta/write_netlist.tcl ] && [ $$out/final.v -nt flow/common/extract.tcl ] && \
 	     grep -qxF "$$level from $$database" $$out/source.txt 2>/dev/null; then \
 	    echo "flat-inputs: $$level up to date"; continue; \
 	  fi; \

@@ -4,7 +4,6 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set rcx_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 set srams        {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set out_dir      $::env(STA_OUT)
 
@@ -37,15 +36,23 @@ foreach net [$block getNets] {
   }
 }
 
-# A routed database is extracted with the kit's maximum and minimum rules,
-# one for each corner. A placed one only gets the placement estimate, which
-# is the same for both corners.
+# A routed database is extracted by the flow's own extraction
+# (flow/common/extract.tcl: the kit's nominal rules, capacitance 12% higher
+# at the slow corner and 12% lower at the fast one, as sign-off takes them),
+# in a session of its own. Extracted here with the kit's magic rules files,
+# top-21 read 3,695 pF of net capacitance at the slow corner against
+# sign-off's 1,146 pF at a unit of 1.12 pF, and the crossbar's crossing
+# registers 3.7 to 4.2 ns after core_clk against 2.3 to 2.6 ns. A placed
+# database only gets the placement estimate, the same for both corners.
 if {$routed} {
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rules.magic.rules
-    write_spef $out_dir/$corner.spef
+  set spef $out_dir/extracted.spef
+  exec env FLOW_IN=$::env(STA_DB) FLOW_SPEF=$spef \
+    openroad -exit -no_init -threads 4 [file normalize [file join [file dirname [info script]] ../../flow/common/extract.tcl]] >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    file rename -force $out_dir/extracted_$corner.spef $out_dir/$corner.spef
   }
-  set source "extracted from routing, maximum rules at slow and minimum at fast"
+  file delete $spef
+  set source "extracted from routing by the flow's extraction, capacitance 1.12 times nominal at slow and 0.88 at fast"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement -spef_file $out_dir/slow.spef
