@@ -53,8 +53,9 @@ clean-t are the partition and the top that ``make signoff`` built on a clean clo
 with their sign-off figures (run record top-18). route-10 and route-10b are the partition with the
 request slot of commit 8003a45 and the electrical stage, their GDS rows the flow's own extraction
 after that stage (route-10 signed off at the same figures); top-21 is the top over route-10, its GDS
-row sign-off's figures, and top-22 a trial over route-10b whose GDS row is its setup ECO stage's own
-report (run records bank-route-10 and top-21). Route-09a to route-09f (run record bank-route-09)
+row sign-off's figures, and top-22 a trial over route-10b whose first GDS row is its setup ECO stage's own
+report and whose second is the own flat timing check on the flow's extraction, TNS not taken (run
+records bank-route-10 and top-21, its sections 4 and 6). Route-09a to route-09f (run record bank-route-09)
 were built in a cache that was lost with its machine and have no rows. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
@@ -129,4 +130,5 @@ top-21      issoire_l2c  714597649ef3    detailed placement   -0.998    -78.5   
 top-21      issoire_l2c  714597649ef3    global route         -0.643    -183.8     +0.117   0         n/a   n/a
 top-21      issoire_l2c  714597649ef3    GDS                  +0.080    0.0        +0.038   0         0     1,725,800
 top-22      issoire_l2c  714597649ef3    GDS, not signed off  -2.450    -8.97      +0.032   0         0     n/a
+top-22      issoire_l2c  714597649ef3    GDS, flat checks     -1.479    n/a        +0.051   0         0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

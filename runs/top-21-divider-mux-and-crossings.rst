@@ -111,13 +111,12 @@ limit of 2.7 ns leaves the crossbar's registers at least 0.35 ns ahead of
 them whatever the clock roots stage aims at.
 
 Trial top-22 aimed the crossing registers at 3.05 ns on estimates over
-route-10b, whose branch is 0.983 ns long (slow view). It does not settle the
-question: its routed setup ECO stage took the worst setup slack from -0.190
-to -2.450 ns (cause not found), and the flat checks on its flow databases
-(``FLAT_FROM=flow``, the flow's own extraction) read figures that do not fit
-the stages' reports (core_clk insertion 4.11 ns, setup -9.66 ns, the
-crossing registers 0.60 to 0.75 ns apart at 3.55 to 4.40 ns), so that path
-of the flat checks is itself in doubt. Neither was looked into further.
+route-10b, whose branch is 0.983 ns long (slow view). Its routed setup ECO
+stage took the worst setup slack from -0.190 to -2.450 ns, and the flat
+checks on its flow databases (``FLAT_FROM=flow``) first read figures that
+did not fit the stages' reports. Both causes were found afterwards
+(section 6): top-22 misses setup and the core_clk insertion limit, and its
+crossing registers lie 0.47 to 0.53 ns apart.
 
 5 Not done
 ==========
@@ -126,3 +125,63 @@ No clean clone ran ``make signoff`` on this commit. The bank clock's path
 from core_clk to the partition pins (the divider, the stop gates and about
 1,000 um of repeated route) was not shortened, which is what the crossing
 skew now needs.
+
+6 Trial top-22, measured again
+==============================
+
+The flat checks with ``FLAT_FROM=flow`` write the netlists and SPEF of the
+two final databases themselves (``scripts/sta/write_netlist.tcl``). They
+extracted with the kit's magic rules files, which on top-21 gave 3,695 pF
+of net capacitance at the slow corner against sign-off's 1,146 pF read at a
+unit of 1.12 pF, and put the crossbar's crossing registers 3.7 to 4.2 ns
+after core_clk. The script now runs the flow's own extraction
+(``flow/common/extract.tcl``, the kit's nominal rules scaled by 1.12 and
+0.88 as sign-off does). On top-21 over route-10 it then gives the same
+figures as the sign-off parasitics, to the last digit printed:
+crossing skew 0.719, 0.754, 0.753 and 0.730 ns, clock insertion and skew
+as in section 3, flat timing setup +0.080 ns and hold +0.036 ns.
+
+Read so, top-22 over route-10b gives:
+
+::
+
+    copy        launch   first    last  capture   first    last  spread  limit
+    u_bank0        321   2.533   2.675      322   2.964   3.021   0.489   0.30
+    u_bank1        321   2.516   2.640      322   2.924   2.981   0.465   0.30
+    u_bank2        321   2.451   2.687      322   2.920   2.977   0.525   0.30
+    u_bank3        321   2.496   2.706      322   2.921   2.978   0.481   0.30
+    clock-insertion-skew: FAIL insertion/skew ns: core_clk 2.71/0.55, bank_clk0 3.57/0.61,
+      bank_clk1 3.53/0.61, bank_clk2 3.53/0.61, bank_clk3 3.53/0.61, cfg_clk 2.42/0.01,
+      dma_clk 2.14/0.17; first fault: core_clk insertion 2.706 ns over 2.7 ns
+    flat-timing: FAIL setup WNS -1.479 ns (func/slow core_clk), hold WNS +0.051 ns
+      (func/fast bank_clk0); 3 endpoints
+
+The crossing registers come 0.2 to 0.25 ns closer than in top-21: the
+crossbar's registers are later (2.45 to 2.71 ns) and the partition's port
+registers earlier (2.92 to 3.02 ns). The crossbar's latest register
+already breaks core_clk's insertion limit of 2.7 ns and its skew limit of
+0.5 ns, so the clock roots stage cannot aim them later.
+
+The setup miss is the setup ECO stage's. It took out 19 buffers with one
+load on the failing paths, among them ``wire47748``, a buffer on a long
+route, after which its report read -2.448 ns against -0.190 before; its
+sizing then changed nothing. On the routed result the worst path runs from
+``u_dma_port.u_snoop.alloc_line[21]`` to ``alloc_line[12]``, and
+``_206836_`` (``sg13g2_nand3_1``) drives 251 fF alone, at a slew of
+3.38 ns and a delay of 2.58 ns. The stage keeps a removal whatever it does
+to the slack. In top-21 the same step took six buffers out and the slack
+from -0.001 to +0.080 ns. The stage is not changed in this round.
+
+What the crossing skew still needs, read from top-21's flat timing at
+the slow corner: the partition's clock pin is reached 1.84 ns after
+core_clk (divider multiplexer 0.62, divider clock to output and its buffer
+1.18, bank multiplexer 1.39, stop gate 1.63, repeater 1.80), the port
+registers 1.27 ns after the pin and the partition's latest clock pins
+1.72 ns after it. The bank clock's skew limit of 0.7 ns keeps the port
+registers at least 1.02 ns behind the pin, so they cannot lie earlier than
+about 2.86 ns. The crossbar's registers may lie no later than 2.7 ns. So
+all 643 registers of a copy would have to fit in 2.56 to 2.86 ns, each side
+within 0.1 to 0.15 ns, at the limit of both budgets. Closing the 0.3 ns
+needs a shorter partition tree, which allows an earlier branch, or a
+shorter path from core_clk to the partition pins.
+

@@ -180,9 +180,20 @@ no run hides them.
   the core tree. On the routed wires of top-21 the partitions' port registers lie 0.72 to 0.75 ns
   after the crossbar's registers, against 0.3 ns (design review I3): the partitions' clock pins are
   reached about 1.95 ns after core_clk, and core_clk's insertion limit of 2.7 ns caps the crossbar's
-  registers. Trial top-22 aims them later over a partition whose branch is one buffer shorter (run
-  record top-21). Flat timing meets hold on every crossing with the hold repair's 0.12 ns of
-  uncertainty on them.
+  registers. Trial top-22 aimed them later over a partition whose branch is one buffer shorter and
+  read 0.47 to 0.53 ns, but core_clk's insertion then went to 2.706 ns against 2.7 (run record top-21,
+  section 6). Its arithmetic: the partition's port registers lie about 1.27 ns after its clock pin and
+  the pin about 1.84 ns after core_clk (divider multiplexer, divider, bank multiplexer, gate,
+  repeater), so with the partition's skew of 0.7 ns the crossbar's registers need 2.56 to 2.86 ns
+  against core_clk's cap of 2.7 ns; closing the item needs a shorter path from core_clk to the
+  partition pins or a shorter partition tree. Flat timing meets hold on every crossing with the hold
+  repair's 0.12 ns of uncertainty on them.
+- The setup ECO stage (`5_4_setup`) keeps its removal of single-load buffers whatever slack follows.
+  On top-21 the removal raised the worst slack from -0.001 to +0.080 ns; on trial top-22 it took out
+  19 buffers, among them one that split a 251 fF load of a `nand3_1`, and the worst slack fell from
+  -0.190 to -2.448 ns (flat timing of the result: -1.479 ns on 3 endpoints of the DMA port's snoop
+  unit). The stage is unchanged, since the released flow is the one that built top-21; a removal
+  that worsens the worst slack should be undone (run record top-21, section 6).
 - With both corners loaded, OpenSTA takes a divided clock's latency up to its divider from the other
   corner. The top therefore repairs setup with the slow corner alone and hold in a stage of its own with
   the fast corner alone; the global route stage's repair and the flow's reports still load both.
@@ -262,7 +273,9 @@ scripts cover only what the command does not measure, and each has a bad case th
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then every script above. The
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
-flow's final databases instead). No clean clone has run it on the flow of route-10 and top-21; both
+flow's final databases instead, with the flow's own extraction since commit 755760e; before it, the
+kit's rules files read three times the capacitance and made the path useless, run record top-21,
+section 6). No clean clone has run it on the flow of route-10 and top-21; both
 were built by `make` from empty build folders in the working tree, in about 25 minutes for the partition
 and, for the top, about 50 minutes to detailed placement and 1 h 52 min from the clock tree to GDS, and their sign-off runs took about 10 and 50 minutes.
 A clean clone of commit 2340c65 ran `make -j2 signoff JOBS=6` end to
