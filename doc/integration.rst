@@ -17,10 +17,12 @@ The function, the port protocols and the registers are given in the
 specification and the interface description. These notes give what the chip
 must provide to the block and what it must respect around it.
 
-Neither level is signed off. The partition (run route-10) passes every
-sign-off check but its die-area goal (SIGNOFF OPEN), and the top (run top-21
-over route-10) meets timing and passes every check but its goals, for the
-items listed in section 10.
+These notes go with release 1.0, the ``make signoff`` run of a clean clone
+of commit 755760e (runs rel-b and rel-t), which repeats the working runs
+route-10 and top-21. Neither level is signed off. The partition passes every
+sign-off check but its die-area goal (SIGNOFF OPEN), and the top meets
+timing and passes every check but its goals, the bench's probes and the
+partition's level (SIGNOFF OPEN), for the items listed in section 10.
 
 2 Clocks
 ========
@@ -68,15 +70,15 @@ constraints do. The block's Liberty view holds them inside.
 
 The insertion delay and skew of each clock, from its pin to the registers and
 macro pins, are listed below at the slow corner. They come from flat timing of
-top-19 over route-07d (``make clock-insertion-skew``).
+release 1.0, rel-t over rel-b (``make clock-insertion-skew``).
 
 ===============  ==================  =========  ================
 Clock            Insertion (ns)      Skew (ns)  Limit (ns)
 ===============  ==================  =========  ================
-core_clk         2.36                0.37       2.7, skew 0.5
-cfg_clk          2.40                0.01       2.7, skew 0.5
-dma_clk          2.31                0.07       2.7, skew 0.5
-bank_clk0 to 3   3.38 to 3.41        0.24       5.1, skew 0.7
+core_clk         2.57                0.36       2.7, skew 0.5
+cfg_clk          2.42                0.02       2.7, skew 0.5
+dma_clk          2.15                0.18       2.7, skew 0.5
+bank_clk0 to 3   3.52 to 3.57        0.51       5.1, skew 0.7
 ===============  ==================  =========  ================
 
 3 Resets
@@ -129,8 +131,8 @@ dma_rst_n    DMA bursts not yet in a bank are dropped,    reset the DMA master w
 ===========  ===========================================  ==============================================
 
 Recovery and removal are timed at every asynchronous reset endpoint in both
-modes. Flat timing of top-19 over route-07d (``make recovery-removal``) reads
-recovery +1.184 ns and removal +0.094 ns over 26,607 reset endpoints.
+modes. Flat timing of release 1.0, rel-t over rel-b (``make recovery-removal``),
+reads recovery +0.822 ns and removal +0.087 ns over 27,423 reset endpoints.
 
 4 Test mode and scan
 ====================
@@ -159,16 +161,16 @@ Scan flip-flops are ``sg13g2_sdfrbp`` and the clock gates have a test enable.
 
 The block has 12 chains, each in one clock domain, shifted in parallel. Chains
 0 to 7 run through the partitions, two in each, and 8 to 11 are the top's. The
-lengths below are those of the final netlists of top-19 over route-07d, all
-of which shift correctly (``make scan-shift``).
+lengths below are those of the final netlists of release 1.0 (runs rel-t over
+rel-b), all of which shift correctly (``make scan-shift``).
 
 =======  ==========================  ==========  ==========
 Chain    Instance                    Domain      Flip-flops
 =======  ==========================  ==========  ==========
-0, 1     u_bank0                     bank_clk0   1,761 each
-2, 3     u_bank1                     bank_clk1   1,761 each
-4, 5     u_bank2                     bank_clk2   1,761 each
-6, 7     u_bank3                     bank_clk3   1,761 each
+0, 1     u_bank0                     bank_clk0   1,863 each
+2, 3     u_bank1                     bank_clk1   1,863 each
+4, 5     u_bank2                     bank_clk2   1,863 each
+6, 7     u_bank3                     bank_clk3   1,863 each
 8        top                         core_clk    6,362
 9        top                         core_clk    6,363
 10       top                         cfg_clk     106
@@ -387,16 +389,17 @@ drops found by sign-off's static IR check are listed below.
 ===========  =====  ===============  ===============  ==================
 Level        Limit  VDD              VSS              Run
 ===========  =====  ===============  ===============  ==================
-issoire_l2c  1.5%   0.137%, 1.64 mV  0.145%, 1.74 mV  top-19 sign-off
-l2c_bank     1.5%   0.118%, 1.42 mV  0.076%, 0.91 mV  route-07d sign-off
+issoire_l2c  1.5%   0.130%, 1.56 mV  0.188%, 2.25 mV  rel-t sign-off
+l2c_bank     1.5%   0.077%, 0.93 mV  0.068%, 0.82 mV  rel-b sign-off
 ===========  =====  ===============  ===============  ==================
 
 7.3 Power
 ---------
 
-Sign-off's power check of top-19 reads 352.1 mW for the block on the
-testbench's sustained workload at the typical corner, of which 165.0 mW is in
-the partitions' views and 89.0 mW in the top's clock network. These figures
+Sign-off's power check of rel-t (release 1.0) reads 350.1 mW for the block
+on the testbench's sustained workload at the typical corner, of which 88.9 mW
+is in the top's clock network; the share of the partitions' views was not
+read from this run (top-19 gave 165.0 mW of 352.1 mW). These figures
 rest on the SRAMs' Liberty models and are estimates.
 
 8 Latency and throughput
@@ -408,12 +411,14 @@ The latencies and rates that the chip's cores see are listed below.
 Figure                                     Limit                    Measured                    Run
 =========================================  =======================  ==========================  ===================================
 stopped bank, first tag read after a       3 bank cycles            3.0 bank cycles from the    ``make restart-latency``, RTL of
-request                                                             wake, 1.5 from the request  4b11fbe (41 restarts, four banks,
-                                                                    register                    both phases)
-first beat of an L2 hit, running bank      16 core cycles           16                          bench hit_latency, top-19 sign-off
-first beat of an L2 hit, stopped bank      none                     16                          bench stopped_bank, top-19 sign-off
-interval between misses of a stream        2 core cycles            2                           bench miss_storm, top-19 sign-off
-sustained bank throughput                  5,600 MB/s               2,571 MB/s                  bench workload, top-19 sign-off
+request                                                             wake, 1.5 from the request  755760e (40 restarts, four banks,
+                                                                    register; final netlists:   both phases); ``make
+                                                                    1.5 from the request        restart-latency-netlist``, rel-t
+                                                                                                over rel-b (39 restarts)
+first beat of an L2 hit, running bank      16 core cycles           16                          bench hit_latency, rel-t sign-off
+first beat of an L2 hit, stopped bank      none                     16                          bench stopped_bank, rel-t sign-off
+interval between misses of a stream        2 core cycles            2                           bench miss_storm, rel-t sign-off
+sustained bank throughput                  5,600 MB/s               2,700 MB/s                  bench workload, rel-t sign-off
 =========================================  =======================  ==========================  ===================================
 
 The restart latency is measured at the tag macros' enable and clock pins. The
@@ -439,9 +444,11 @@ SDC        func, shift              LEVEL_func.sdc, LEVEL_shift.sdc
 =========  =======================  =====================================
 
 The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
-Results of the flow do not repeat to the bit, so the views must come from the
-databases that were signed off (route-07d and top-19 today) and not from a
-rebuild.
+The views of release 1.0 are those that ``make signoff`` wrote on a clean
+clone of commit 755760e (runs rel-b and rel-t). That build gave every stage
+figure of the working runs route-10 and top-21 again at the committed 8
+threads, but later stages were not compared byte for byte, so views should
+come from the databases that were signed off and not from a rebuild.
 
 10 Open items
 =============
@@ -486,8 +493,8 @@ O6    hit latency at its limit                            section 8, none of the
 O7    restart latency at its limit                        section 8. The crossbar raises the wake as soon as a
                                                           requester holds a request (design review I1)
 O8    scan capture not timed                              section 4.1
-O9    top larger than first planned                       64,569 cells, buffers and ties aside, and 13,627 flip-flops
-                                                          (top-19 sign-off) against a plan of 16,000 cells, within the
+O9    top larger than first planned                       64,503 cells, buffers and ties aside, and 13,627 flip-flops
+                                                          (rel-t sign-off) against a plan of 16,000 cells, within the
                                                           limit of 130,000. Its buffers are flip-flops (specification,
                                                           section 2.6)
 O10   same-cycle L1D accept and DMA history lookup        the testbench run lookup_cycle puts an L1D read accept on
@@ -523,10 +530,11 @@ O17   density rules of DRC                                not checked at either 
 O18   antennas on the nets into the partitions            not checked by sign-off, because the partitions' abstracts
                                                           carry no antenna values. Diodes stand beside the partitions'
                                                           1,308 input pins and 580 output loads (top-10)
-O19   results of a rebuild differ                         no clean clone ran make signoff on the commit of top-21.
-                                                          Three partition builds from empty folders at 8 threads wrote
-                                                          identical databases from synthesis to detailed placement
-                                                          (run record bank-route-10)
+O19   results of a rebuild differ                         a clean clone's make signoff (release 1.0) gave the stage and
+                                                          sign-off figures of route-10 and top-21 again, and three
+                                                          partition builds wrote identical databases from synthesis
+                                                          to detailed placement (run record bank-route-10); the later
+                                                          stages were not compared byte for byte
 O20   corners in one timing session                       with both corners loaded, OpenSTA takes a divided clock's
                                                           latency up to its divider from the other corner. The flow
                                                           repairs each corner in a session of its own, and a chip that

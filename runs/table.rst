@@ -55,7 +55,9 @@ request slot of commit 8003a45 and the electrical stage, their GDS rows the flow
 after that stage (route-10 signed off at the same figures); top-21 is the top over route-10, its GDS
 row sign-off's figures, and top-22 a trial over route-10b whose first GDS row is its setup ECO stage's own
 report and whose second is the own flat timing check on the flow's extraction, TNS not taken (run
-records bank-route-10 and top-21, its sections 4 and 6). Route-09a to route-09f (run record bank-route-09)
+records bank-route-10 and top-21, its sections 4 and 6). rel-b and rel-t are the partition and the
+top that ``make signoff`` built on a clean clone of commit 755760e, release 1.0, with their sign-off
+figures; the global route rows are the flow's own reports (run record release-1.0-clean-run). Route-09a to route-09f (run record bank-route-09)
 were built in a cache that was lost with its machine and have no rows. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
@@ -131,4 +133,8 @@ top-21      issoire_l2c  714597649ef3    global route         -0.643    -183.8  
 top-21      issoire_l2c  714597649ef3    GDS                  +0.080    0.0        +0.038   0         0     1,725,800
 top-22      issoire_l2c  714597649ef3    GDS, not signed off  -2.450    -8.97      +0.032   0         0     n/a
 top-22      issoire_l2c  714597649ef3    GDS, flat checks     -1.479    n/a        +0.051   0         0     n/a
+rel-b       l2c_bank     b1846ff5887a    global route         +0.208    0.0        +0.062   0         n/a   n/a
+rel-b       l2c_bank     b1846ff5887a    GDS and views        +0.098    0.0        +0.036   0         0     445,150
+rel-t       issoire_l2c  714597649ef3    global route         -0.643    -183.8     +0.117   0         n/a   n/a
+rel-t       issoire_l2c  714597649ef3    GDS                  +0.080    0.0        +0.038   0         0     1,725,800
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -11,7 +11,8 @@ clock and reset unit.
 
 ![l2c_bank after routing](runs/img/l2c_bank_routed.png)
 
-The picture shows `l2c_bank` after routing and fill (run route-10, partition flow of commit a691339):
+The picture shows `l2c_bank` after routing and fill (run route-10, partition flow of commit a691339;
+rendered again from release 1.0's run rel-b, it is the same file byte for byte):
 the data macros along the north edge, the tag macros along the south edge, the datapath band between
 them, and the column of port registers, queue and control along the east edge. The partition pins lie
 on that edge between 30 and 560 um, level with the band. Its global-route congestion map stands in
@@ -19,42 +20,44 @@ on that edge between 30 and 560 um, level with the band. Its global-route conges
 
 ![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
 
-The second picture shows `issoire_l2c` after routing and fill (run top-21): the four partitions with
+The second picture shows `issoire_l2c` after routing and fill (run top-21, whose figures release 1.0's
+run rel-t repeats; it was not rendered again from rel-t): the four partitions with
 their pin edges facing the central column of the top's own logic.
 
-**Status: not signed off.** Neither level ends SIGNOFF PASS. Both are routed to GDS from empty build
-folders with `make` on this commit's flow, and every check that the `signoff` command makes passes on
-both, apart from the die-area goals, the throughput goal and the bench's probes, which stand open under
-their rows in `signoff/pending`, and two failures of the top's run that came from the run's
-surroundings (below). Every own check passes except the crossing skew.
+**Status: not signed off. Release 1.0 is declared with open items.** Neither level ends SIGNOFF
+PASS. Release 1.0 is the `make signoff` run of a clean clone of commit 755760e (runs rel-b and rel-t,
+run record release-1.0-clean-run), which built both levels from synthesis to GDS, signed off both and
+ran every own check and the hand-off views. Every check that the `signoff` command makes passes on
+both levels apart from the die-area goals, the bank-rate goal and the bench's probes, which stand open
+under their rows in `signoff/pending`, and the top's levels check, which follows the partition's open
+goal. Every own check passes except the crossing skew.
 
-- `l2c_bank`, run route-10 (RTL of commit 8003a45, partition flow of commit a691339): `signoff run
-  --record` ends **SIGNOFF OPEN l2c_bank** with 28 checks passed, among them DRC, LVS, IR drop,
-  antenna, the electrical limits, slack (setup +0.098 ns, hold +0.036 ns), bench, gatesim, coverage,
-  equivalence and mutants. The goals check stays open on the die area (1,983,555 um2 against
-  1,942,000). `signoff run --release` ends **SIGNOFF FAIL l2c_bank** on that goal alone (29 passed).
-- `issoire_l2c`, run top-21 over route-10 (RTL of commit 49270c1 with 8003a45, top flow of commit
-  1998b63): `signoff run --record` passes all 42 slack items (setup +0.080 ns, hold +0.038 ns), size
-  (64,503 cells, buffers and ties aside, against the 130,000 planned), crossings, electrical,
-  routing, DRC, LVS, IR drop, power, equivalence, bench, gatesim, coverage and mutants, and ends
-  **SIGNOFF FAIL issoire_l2c** with 26 checks passed. Its two failures come from the run's surroundings: the clocks check failed only because the pending row of the
-  shift-mode divider had nothing left to cover (the row is removed, and `--only clocks` then passed
-  16 of 16), and the levels check read the partition's `--release` report, whose release bars fail
-  its open goal (read again from the partition's own run, levels is OPEN). The goals check stays open
-  on the die area (10,849,040 um2 against 10,690,000) and the bank rate (2,700 MB/s against 5,600),
-  and the design check on the bench's probes (a `tool:` row). A full sign-off run of the top after
-  those two changes was not made.
-- Own checks on top-21 over route-10: scan shift through all 12 chains, the four-state reset
-  simulation, restart latency on the RTL (3.0 bank cycles from the wake) and on the final netlists (1.5),
-  tag parity, tag initialization from random macro contents, the configuration ack proof, flat timing
-  in both modes and corners, recovery and removal, clock insertion and skew, hold-buffer share (2.06%
-  on both levels) and utilization (partition 55.5%) pass. The crossing skew fails (0.72 to 0.75 ns
-  against 0.3 ns).
+- `l2c_bank`, run rel-b: `make signoff` ends **SIGNOFF OPEN l2c_bank** with 29 checks passed, among
+  them DRC, LVS, IR drop, antenna, the electrical limits, slack (setup +0.098 ns, hold +0.036 ns),
+  bench, gatesim, coverage, equivalence, mutants and the record check. The goals check stays open on
+  the die area (1,983,555 um2 against 1,942,000). `signoff run --release` ends **SIGNOFF FAIL
+  l2c_bank** on that goal alone (29 passed).
+- `issoire_l2c`, run rel-t over rel-b: `make signoff` ends **SIGNOFF OPEN issoire_l2c** with 28 checks passed. All 42 slack items pass
+  (setup +0.080 ns, hold +0.038 ns), and so do size (64,503 cells, buffers and ties aside, against
+  the 130,000 planned), clocks in both modes, crossings, electrical, routing, DRC, LVS, IR drop,
+  power, equivalence, bench, gatesim, coverage, mutants and the record check. The goals check stays
+  open on the die area (10,849,040 um2 against 10,690,000) and the bank rate (2,700 MB/s against
+  5,600), the design check on the bench's probes (a `tool:` row, tried again with signoff 1.6d and
+  failing the same way), and the levels check on the partition's open goal. `signoff run --release`
+  ends **SIGNOFF FAIL issoire_l2c** (28 passed; failed: design, levels, goals), since a release run
+  fails every item that the ordinary run holds open.
+- Own checks of the same run: scan shift through all 12 chains (1,863 flops in each
+  partition chain), the four-state reset simulation, restart latency on the RTL (3.0 bank cycles from
+  the wake) and on the final netlists (1.5), tag parity, tag initialization from random macro
+  contents, the configuration ack proof, the throughput and bubble runs, flat timing in both modes
+  and corners (setup +0.080 ns, hold +0.036 ns), recovery and removal, clock insertion and skew,
+  hold-buffer share (2.06% on both levels) and utilization (partition 55.5%) pass. The crossing skew
+  fails (0.72 to 0.75 ns against 0.3 ns). `make handoff` wrote the 20 views and the tree reports.
 
-A clean clone's `make signoff` was not run on this commit: the two levels above were built by `make`
-in the working tree, from empty build folders, at the committed thread count of 8, and three builds of
-the partition wrote identical databases from synthesis to detailed placement (run record
-bank-route-10).
+Both builds repeat the working runs route-10 and top-21: the stage reports read (global route, detailed
+route and every routed ECO stage of both levels, listed in the run record) gave the same slack
+figures, the record check passed on both levels against the figures recorded for route-10 and
+top-21, and the partition's picture rendered from the clean run is byte for byte route-10's.
 
 What this round changed:
 - RTL (commit 8003a45): one request slot more per bank for the lookup in flight, so that a request
@@ -78,42 +81,44 @@ RTL change needs such a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The table gives each target against the latest measured figure, with the run and the commit that
-produced it. route-10 is the RTL of commit 8003a45 and the partition flow of commit a691339; top-21 is
-the RTL of commits 8003a45 and 49270c1 and the top flow of commit 1998b63 over route-10, signed off
-with the configuration of commit 89d4415 (run records bank-route-10 and top-21). Figures that rest
+The table gives each target against the figure of release 1.0: runs rel-b (the partition) and rel-t
+(the top over it), which `make signoff` built, signed off and checked on a clean clone of commit
+755760e (run record release-1.0-clean-run). Their RTL, flow and sign-off configuration are those of
+the working runs route-10 and top-21 (run records bank-route-10 and top-21), whose figures they
+repeat. Figures that rest
 on the SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner
 for hold, with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL and on the netlists | all pass | bench 18 of 18 items, gatesim 24 of 24 on the synthesized and final netlists | top-21 sign-off | met |
-| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 items | route-10 sign-off | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.3% by the bench alone | top-21 sign-off | met |
-| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% by the bench alone | route-10 sign-off | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 100%, 90% by the bench alone; the survivor (`~ack`) is shown equivalent by `make cfg-ack-proof` | top-21 sign-off | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 90%, 100% by the bench alone | route-10 sign-off | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, top-21 sign-off | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | RTL: 3.0 bank cycles from the wake, 1.5 from the request register (40 restarts, 4 banks, both phases); final netlists: 1.5 from the request (39 restarts) | `make restart-latency` (RTL of 8003a45) and `make restart-latency-netlist` (top-21 over route-10) | met, no margin from the wake |
-| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 49270c1 | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,863 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, top-21 over route-10 | met |
-| Sustained bank throughput | at least 5600 MB/s | 2700, row accesses at the data macros' pins in 4,096 bank cycles | `make throughput` and top-21 sign-off, RTL of 8003a45 | missed |
-| Partition setup and hold after routing | no negative slack | setup +0.098 ns, hold +0.036 ns | route-10 sign-off | met |
-| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | route-10 sign-off | met |
-| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | route-10 sign-off | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, the die-area goal open | route-10 sign-off | open |
-| Partition die area | at most 1,942,000 um2 | 1,983,555 um2 (279 rows) | route-10 sign-off | missed |
-| Partition utilization | 56% | 55.5% of the core less the macros and keep-outs (52.1% less the macros alone) | route-10, `make utilization` | met |
-| Partition hold buffers | at most 10% of cell area | 2.06% (561 buffers) | route-10, `make hold-buffer-share` | met |
-| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +0.080 ns (slow), hold +0.038 ns (fast) | top-21 sign-off | met |
-| Top routing, DRC, LVS, antennas, electrical | clean | routing, DRC (density not checked), LVS, antenna and electrical pass; 0 detailed-route markers | top-21 sign-off | met |
-| Top die area | at most 10,690,000 um2 | 10,849,040 um2 (572 rows) | top-21 sign-off | missed |
-| Top hold buffers | at most 10% of cell area | 2.06% (2,176 buffers) | top-21, `make hold-buffer-share` | met |
-| Top size | at most 130,000 cells | 64,503 cells, buffers and ties aside (132,230 synthesized), 13,627 flops | top-21 sign-off | met |
-| Flat timing, both modes and corners | no negative slack | setup +0.080 ns (func, slow, core_clk), hold +0.036 ns (func, fast, bank_clk0); every group of both modes and corners met | top-21 over route-10, `make flat-timing` | met |
-| Recovery and removal, flat | no negative slack | 27,423 reset endpoints: recovery +0.822 ns, removal +0.087 ns | top-21 over route-10, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.57/0.36, cfg_clk 2.42/0.02, dma_clk 2.15/0.18, bank clocks 3.52 to 3.57/0.51 | top-21 over route-10, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.72 to 0.75 ns (top-19: 1.20 to 1.25) | top-21 over route-10, `make crossing-skew` | missed |
+| Top bench, 12 runs on RTL and on the netlists | all pass | bench 18 of 18 items, gatesim 24 of 24 on the synthesized and final netlists | rel-t sign-off | met |
+| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 items | rel-b sign-off | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.3% by the bench alone | rel-t sign-off | met |
+| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% by the bench alone | rel-b sign-off | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 100%, 90% by the bench alone; of the two control survivors, `~ack` is shown equivalent by `make cfg-ack-proof` and the write-merge buffer's head drop is caught by the run `write_drop` of the second bench build | rel-t sign-off | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 90%, 100% by the bench alone | rel-b sign-off | met |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, rel-t sign-off | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | RTL: 3.0 bank cycles from the wake, 1.5 from the request register (40 restarts, 4 banks, both phases); final netlists: 1.5 from the request (39 restarts) | `make restart-latency` (RTL of 755760e) and `make restart-latency-netlist` (rel-t over rel-b) | met, no margin from the wake |
+| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 755760e | met |
+| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,863 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, rel-t over rel-b | met |
+| Sustained bank throughput | at least 5600 MB/s | 2700, row accesses at the data macros' pins in 4,096 bank cycles | `make throughput` and rel-t sign-off, RTL of 755760e | missed |
+| Partition setup and hold after routing | no negative slack | setup +0.098 ns, hold +0.036 ns | rel-b sign-off | met |
+| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | rel-b sign-off | met |
+| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | rel-b sign-off | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, the die-area goal open; `--release`: SIGNOFF FAIL on that goal | rel-b sign-off | open |
+| Partition die area | at most 1,942,000 um2 | 1,983,555 um2 (279 rows) | rel-b sign-off | missed |
+| Partition utilization | 56% | 55.5% of the core less the macros and keep-outs (52.1% less the macros alone) | rel-b, `make utilization` | met |
+| Partition hold buffers | at most 10% of cell area | 2.06% (561 buffers) | rel-b, `make hold-buffer-share` | met |
+| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +0.080 ns (slow), hold +0.038 ns (fast) | rel-t sign-off | met |
+| Top routing, DRC, LVS, antennas, electrical | clean | routing, DRC (density not checked), LVS, antenna and electrical pass; 0 detailed-route markers | rel-t sign-off | met |
+| Top die area | at most 10,690,000 um2 | 10,849,040 um2 (572 rows) | rel-t sign-off | missed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; design (bench probes, a `tool:` row), levels and goals open; `--release`: SIGNOFF FAIL on those three | rel-t sign-off | open |
+| Top hold buffers | at most 10% of cell area | 2.06% (2,176 buffers) | rel-t, `make hold-buffer-share` | met |
+| Top size | at most 130,000 cells | 64,503 cells, buffers and ties aside (132,230 synthesized), 13,627 flops | rel-t sign-off | met |
+| Flat timing, both modes and corners | no negative slack | setup +0.080 ns (func, slow, core_clk), hold +0.036 ns (func, fast, bank_clk0); every group of both modes and corners met | rel-t over rel-b, `make flat-timing` | met |
+| Recovery and removal, flat | no negative slack | 27,423 reset endpoints: recovery +0.822 ns, removal +0.087 ns | rel-t over rel-b, `make recovery-removal` | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.57/0.36, cfg_clk 2.42/0.02, dma_clk 2.15/0.18, bank clocks 3.52 to 3.57/0.51 | rel-t over rel-b, `make clock-insertion-skew` | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.72 to 0.75 ns (top-19: 1.20 to 1.25; trial top-22: 0.47 to 0.53 with core_clk's insertion at 2.706 ns, over its limit) | rel-t over rel-b, `make crossing-skew` | missed |
 
 ## Known weaknesses
 
@@ -125,12 +130,12 @@ no run hides them.
   (fixed in ff552a1). The run `lookup_cycle` puts an L1D read accept on every core cycle from 1 to 24
   after a DMA read is taken, which spans the history lookup 4 to 5 cycles after it.
 - The throughput goal is missed by more than half. In the workload's window of 4,096 bank cycles
-  (`make throughput`, RTL of 9e92943) each bank has a row in 41 to 42% of them, is stopped in 11 to
-  12% and has no work anywhere in the block in 17 to 19%. Work held at an L1 port (8 to 10%), on its
-  way through the crossbar (7 to 8%) and behind refills and victims (7 to 9%) make most of the rest.
-- Under a request in every bank cycle a bank takes five rows in six bank cycles (`make bubbles`, case
-  request_credit, RTL of 9e92943), so the landing buffer does not yet cover the request credit loop
-  at a queue depth of 2 (design review R4).
+  (`make throughput` in release 1.0, RTL of 755760e) each bank has a row in 1,971 to 1,980 of them
+  (48%), has no work anywhere in the block in 678 to 744 (17 to 18%) and is stopped in 144 to 256.
+  Work on its way through the crossbar (372 to 435), behind refills and victims (272 to 369) and held
+  at an L1 port (238 to 283) makes most of the rest; the request credit costs none. Since commit
+  8003a45 a bank takes a row in every bank cycle of a stream of requests (`make bubbles`, case
+  request_credit; before it, five rows in six bank cycles, design review R4).
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
@@ -233,7 +238,9 @@ no run hides them.
   stage runs at the committed 8 threads, and three builds of the partition from empty folders wrote
   identical databases from synthesis to detailed placement (run record bank-route-10). The later
   stages were not compared byte for byte; a rebuild with route-09f's settings read the same slack
-  after detailed routing as route-09f. The routed repairs keep margins from the spread seen between
+  after detailed routing as route-09f, and release 1.0's clean clone gave the slack of every stage
+  report read and the sign-off figures of route-10 and top-21 again (run record
+  release-1.0-clean-run). The routed repairs keep margins from the spread seen between
   builds (specification, section 7.4), and the partition's electrical stage repairs to limits
   tightened by 25% and 20%.
 - The partition pins lie between 30 and 560 um of each partition's edge, which made the partition
@@ -275,10 +282,11 @@ scripts cover only what the command does not measure, and each has a bad case th
 flat checks read the netlists and SPEF that the two sign-off runs write (`FLAT_FROM=flow` extracts the
 flow's final databases instead, with the flow's own extraction since commit 755760e; before it, the
 kit's rules files read three times the capacitance and made the path useless, run record top-21,
-section 6). No clean clone has run it on the flow of route-10 and top-21; both
-were built by `make` from empty build folders in the working tree, in about 25 minutes for the partition
-and, for the top, about 50 minutes to detailed placement and 1 h 52 min from the clock tree to GDS, and their sign-off runs took about 10 and 50 minutes.
-A clean clone of commit 2340c65 ran `make -j2 signoff JOBS=6` end to
+section 6). A clean clone of commit 755760e ran `make signoff` end to end for release 1.0 (runs rel-b
+and rel-t, run record release-1.0-clean-run) in 5 h 2 min with nothing else but a CI run beside it: the
+partition to its views in 49 minutes, the top to GDS in 2 h 29 min, the two sign-off runs in about 15
+and 60 minutes (the top's DRC 3,399 s), then every own check and `make handoff`; it ended with one
+failure, the crossing skew. Before it, a clean clone of commit 2340c65 ran `make -j2 signoff JOBS=6` end to
 end (both levels to GDS in 1 h 57 min, beside other runs): the partition it rebuilt ended **SIGNOFF
 FAIL l2c_bank** on one capacitance limit (wire6177/X, 318.9 fF against 300 at the slow corner) with
 every other check passed, and the top over it **SIGNOFF FAIL issoire_l2c** on the levels check (the
@@ -324,8 +332,8 @@ arrival as `-reference_pin`, so the files need neither the sign-off helper that 
 source nor a layout. The reasons for the exceptions stand as comments in the committed files only.
 
 `make sdc-check` times each level and mode at the slow corner twice, under the committed file and under
-the written one, and fails unless the worst setup and hold slacks agree within 1 ps. On top-21 over
-route-10 both levels and modes agreed (top, func: setup +0.0800 ns, hold +0.3532 ns).
+the written one, and fails unless the worst setup and hold slacks agree within 1 ps. In release 1.0
+(rel-t over rel-b) both levels and modes agreed (top, func: setup +0.0800 ns, hold +0.3532 ns).
 
 `make clock-trees` reads the hand-off netlists and SPEF of both levels flat in sta, one session for each
 mode and corner, and writes one report for each clock (core_clk, bank_clk_div, bank_clk0 to bank_clk3,
@@ -347,10 +355,32 @@ The two checks join the own checks beside sign-off. Each has a bad case in `test
 
 ## Release
 
-Release 1.0 is not declared. Its condition, a clean clone's `make signoff` with every level at SIGNOFF
-PASS or its open items listed, has not been run on this commit. `signoff run --release` was run on the
-partition of route-10 and ends **SIGNOFF FAIL l2c_bank**: 29 checks pass, and the release bars fail the
-die-area goal that the ordinary run holds open. It was not run on the top. No tag was made.
+**Release 1.0** is commit 755760e, as a clean clone of it built, signed off and checked it with `make
+signoff` (runs rel-b and rel-t, run record release-1.0-clean-run). A git tag `v1.0` stands on that
+commit. The commits after it change records, documents and figures only, no input of `make signoff`.
+
+**The design is not signed off.** Neither level ends SIGNOFF PASS, and the release goes out with
+these items open, each standing in `signoff/pending` or among the own checks with its figure:
+
+| Item | Figure of release 1.0 | Limit |
+|---|---|---|
+| Partition die area (goals) | 1,983,555 um2, a core of 279 rows at 55.5% | at most 1,942,000 um2 |
+| Top die area (goals) | 10,849,040 um2, a core of 572 rows | at most 10,690,000 um2 |
+| Sustained bank rate (goals) | 2,700 MB/s, row accesses at the data macros' pins in 4,096 bank cycles | at least 5,600 MB/s |
+| Bench probes (design, bench/inside) | the workload's probes bound into the macro model and the partition; a `tool:` row, failing the same way on signoff 1.6d | no bench reaches inside the design |
+| Top's levels check | follows the partition's open die-area goal | every level at SIGNOFF PASS |
+| Crossing skew (own check) | 0.72 to 0.75 ns between the crossbar's registers and the partitions' port registers | 0.3 ns |
+
+`signoff run --release` on each level, into folders of their own, ends **SIGNOFF FAIL l2c_bank** (29
+passed; failed: goals) and **SIGNOFF FAIL issoire_l2c** (28 passed; failed: design, levels, goals).
+`make signoff` itself ends **SIGNOFF OPEN l2c_bank** (29 passed) and **SIGNOFF OPEN issoire_l2c** (28
+passed), and every own check passes but the crossing skew.
+
+What chip integration receives is `build/handoff/` as `make handoff` writes it from those final
+databases (section Hand-off views): for each of `l2c_bank` and `issoire_l2c` the GDS, LEF, Liberty at
+the slow, typical and fast corners, the netlist, SPEF at the slow and fast corners and the SDC of the
+func and shift modes, with `MANIFEST.sha256` over the 20 views, the clock and reset tree reports, and
+the integration notes (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -359,9 +389,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
-on a clean clone of commit c63f9d0, with an empty home folder, passed all 8 steps in 9 min 51 s,
-package installation included, beside the flow runs; the commits after it change records, documents,
-`signoff/pending` and `runs/signoff.csv` only. It runs, in order:
+on a clean clone of commit 755760e (release 1.0), with an empty home folder, passed all 8 steps in
+9 min 54 s, package installation included, beside the start of the release build; the commits after
+it change records and documents only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
