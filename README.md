@@ -390,8 +390,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
 on a clean clone of commit 755760e (release 1.0), with an empty home folder, passed all 8 steps in
-9 min 54 s, package installation included, beside the start of the release build; the commits after
-it change records and documents only. It runs, in order:
+9 min 54 s, package installation included, beside the start of the release build, and one on a clean
+clone of commit bf1e9bc (its records) passed all 8 in 8 min 21 s; the commits after 755760e change
+records and documents only. It runs, in order:
 
 | Step | What it checks |
 |---|---|
