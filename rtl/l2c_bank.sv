@@ -35,7 +35,8 @@ module l2c_bank
   input  logic [3:0]   ctl_way_alloc,
   input  logic         ctl_rsp_credit,
   output logic         ctl_req_credit,
-  output logic         ctl_idle
+  output logic         ctl_idle,
+  output logic         ctl_row_toggle
 );
 
   // Landing buffer and queue share one pool of slots, told apart only by
@@ -1309,6 +1310,34 @@ module l2c_bank
   end
 
   // --------------------------------------------------------------------------
+  // Row access event for the bank access counters
+  // --------------------------------------------------------------------------
+  // The port register inverts once for every bank cycle in which the data
+  // macros are enabled to move a row to or from a requester, a refill or a
+  // victim. The read of a read-modify-write moves no row and raises none,
+  // and neither does a T-stage read that the D stage does not commit (a miss,
+  // a stale lookup or a parity error). Whether a T-stage access moved a row
+  // is known one cycle later, in the D stage, so the other accesses are
+  // delayed by one cycle to meet it and every event reaches the port two bank
+  // edges after its access. A stopped clock adds nothing.
+  logic row_access;
+  logic row_access_q;
+  logic row_event;
+
+  assign row_access = fill_write | merge_write | line_issue | victim_issue;
+  assign row_event  = row_access_q | (commit_hit & ~decide_partial_q);
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_access_q   <= 1'b0;
+      ctl_row_toggle <= 1'b0;
+    end else begin
+      row_access_q   <= row_access;
+      ctl_row_toggle <= ctl_row_toggle ^ row_event;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Idle
   // --------------------------------------------------------------------------
   // Every row in flight holds a response credit, so full credits also mean
@@ -1317,7 +1346,7 @@ module l2c_bank
 
   assign quiet = ~init_busy & ~in_valid_q & ~(|slot_valid_q) & ~look_valid_q & ~decide_valid_q & ~line_active_q & ~merge_busy
                & engine_idle & (fetch_count_q == 3'd0) & ~fill_valid_q & ~tag_commit_valid_q & ~tag_fill_valid_q
-               & (rsp_credit_q == 3'(RSP_CREDITS)) & (held_q == 2'd0);
+               & (rsp_credit_q == 3'(RSP_CREDITS)) & (held_q == 2'd0) & ~row_access_q;
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
