@@ -267,6 +267,7 @@ ctl_way_alloc      in   4      ways that may be chosen as victims
 ctl_rsp_credit     in   1      one response credit returned this bank cycle
 ctl_req_credit     out  1      one request credit returned this bank cycle
 ctl_idle           out  1      bank idle with all response credits home
+ctl_row_toggle     out  1      inverts once for each bank cycle with a row access
 =================  ===  =====  ==================================================
 
 The operations are listed below. A set/way operation takes the set from
@@ -376,19 +377,26 @@ The registers lie in the configuration port's address space and live in the
 core domain. Unlisted addresses answer DECERR. Reads of write-only fields
 return zero, and writes to read-only registers are ignored with OKAY.
 
-=========  ==========  ====  =====================================================
-Offset     Name        Type  Fields
-=========  ==========  ====  =====================================================
-0x000      ID          RO    [31:0] 0x4C32_0100
-0x004      WAY_MODE    RW    [3:0] requested mode per way, 1 = SRAM; reset 0
-0x008      STATUS      RO    [3:0] way in SRAM mode; [7:4] way changing;
-                             [8] cache operation busy; [12:9] bank clock running
-0x00C      CACHE_OP    WO    [1:0] operation: 1 clean, 2 flush, 3 invalidate;
-                             [7:4] way mask
-0x010      ERR_LOG     RW1C  [0] valid; [2:1] bank; [8:3] set; [10:9] way;
-                             [31:16] errors counted, saturating; write 1 to [0]
-                             clears the register
-=========  ==========  ====  =====================================================
+=========  ===========  ====  =====================================================
+Offset     Name         Type  Fields
+=========  ===========  ====  =====================================================
+0x000      ID           RO    [31:0] 0x4C32_0100
+0x004      WAY_MODE     RW    [3:0] requested mode per way, 1 = SRAM; reset 0
+0x008      STATUS       RO    [3:0] way in SRAM mode; [7:4] way changing;
+                              [8] cache operation busy; [12:9] bank clock running
+0x00C      CACHE_OP     WO    [1:0] operation: 1 clean, 2 flush, 3 invalidate;
+                              [7:4] way mask
+0x010      ERR_LOG      RW1C  [0] valid; [2:1] bank; [8:3] set; [10:9] way;
+                              [31:16] errors counted, saturating; write 1 to [0]
+                              clears the register
+0x014      RATE_CTRL    RW    write [0] = 1: start a window; read [0] window
+                              open, [1] window closed with counts held
+0x018      RATE_WINDOW  RO    [12:0] bank cycles counted in the window
+0x020      RATE_ROWS0   RO    [12:0] row accesses of bank 0 in the window
+0x024      RATE_ROWS1   RO    [12:0] row accesses of bank 1 in the window
+0x028      RATE_ROWS2   RO    [12:0] row accesses of bank 2 in the window
+0x02C      RATE_ROWS3   RO    [12:0] row accesses of bank 3 in the window
+=========  ===========  ====  =====================================================
 
 A write to WAY_MODE or CACHE_OP while a way change or a cache operation is in
 progress answers SLVERR and has no effect. A write acts only when ``wstrb[0]``
@@ -396,6 +404,33 @@ is set. A cache operation acts on the masked ways that are in cache mode, and
 operation 0 does nothing. ERR_LOG keeps the first error until cleared and counts
 all. Registers are addressed by whole words, so an offset that is not a
 multiple of 4 answers DECERR.
+
+5.1 Bank access counters
+------------------------
+
+The bank access counters measure the bank rate. A row access is a bank cycle
+in which a bank's data macros are enabled to move a row to or from a
+requester, a refill or a victim. The read of a read-modify-write moves no row
+and is not counted, so a bank busy with partial writes counts half its cycles.
+Each partition reports its row accesses on ``ctl_row_toggle``, which inverts
+two bank edges after each one.
+
+A write to RATE_CTRL with ``wdata[0]`` = 1 clears the five counts and opens a
+window at the next rising edge of bank_clk_div. The window closes exactly
+4,096 bank_clk_div cycles later, on the same edge for all four banks, and
+RATE_WINDOW then reads 4,096. Each RATE_ROWSn counts the row accesses of its
+bank in the window, and a bank whose clock is stopped adds nothing. The counts
+are held until the next start. A start while a window is open answers SLVERR
+and has no effect, and a write with ``wdata[0]`` = 0 does nothing.
+
+The counters live in the core domain and are cleared by ``core_rst_n``, which
+also ends an open window with RATE_CTRL reading 0. ``cfg_rst_n`` alone leaves
+them and an open window running.
+
+The bank rate in MB/s is 1,400 times the sum of the four RATE_ROWSn counts
+divided by RATE_WINDOW, in integer arithmetic, since a row of 16 bytes in each
+87.5 MHz bank cycle is 1,400 MB/s. One access in every bank cycle of every
+bank gives exactly 5,600.
 
 6 Concurrent requests and their outcome
 =======================================
@@ -446,7 +481,7 @@ way change to cache                        every set of the way is invalidated, 
                                            offered for allocation
 access to a window quarter in cache mode   error response (L1: one beat with err, DMA: SLVERR),
                                            logged nowhere
-L1D write to a window quarter in cache    dropped as soon as it is the oldest entry in the
+L1D write to a window quarter in cache     dropped as soon as it is the oldest entry in the
 mode behind a row that waits for its bank  write-merge buffer, without waiting for that row, so
                                            it takes no room that a later write could use
 tag parity error                           the access gets an error response and is not
