@@ -153,11 +153,11 @@ if {[info exists port_register_branch] && $port_register_branch} {
 # ----------------------------------------------------------------------------
 
 # Liberty allows a fanout of 8 on every net, the clock included, so leaf
-# clusters hold 8 sinks at most. Buffers 250 um apart keep the tree at about
-# eight levels across the partition.
+# clusters hold 8 sinks at most. Buffers 250 um apart, unless a level sets
+# its own spacing, keep the tree at about eight levels across the partition.
 set cluster_size      8
 set cluster_diameter  60
-set buffer_distance   250
+set buffer_distance   [expr {[info exists tree_buffer_distance] ? $tree_buffer_distance : 250}]
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -314,6 +314,97 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+# The tree builder hangs some leaves 500 um from the branch that drives
+# them, and the SRAM clock pins join such a leaf when the ones near them
+# are full: the data and tag macros and the O-stage registers at their pins
+# came 0.3 ns after the other registers on estimates. Each leaf whose sinks
+# arrive after the tree's bulk is driven instead from the tree net with room
+# under the fanout limit that brings its sinks nearest the bulk's median.
+if {[info exists late_leaf_margin]} {
+  proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set leaf_arrivals [dict create]
+  set sink_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set arrival [pin_arrival $pin]
+    lappend sink_arrivals $arrival
+    if {[string match clknet_leaf_* [$net getName]]} {
+      dict lappend leaf_arrivals [$net getName] $arrival
+    }
+  }
+  set sink_arrivals [lsort -real $sink_arrivals]
+  set count [llength $sink_arrivals]
+  set median [lindex $sink_arrivals [expr {$count / 2}]]
+  set bulk   [lindex $sink_arrivals [expr {int($count * 0.98)}]]
+  utl::report [format "late leaves: sinks at median %.3f ns, 98%% by %.3f ns, latest %.3f ns" $median $bulk [lindex $sink_arrivals end]]
+  set moved 0
+  dict for {leaf arrivals} $leaf_arrivals {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest <= $bulk + $late_leaf_margin} {
+      continue
+    }
+    set leaf_net [$block findNet $leaf]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set leaf_input [$leaf_buffer findITerm A]
+    set old_net [$leaf_input getNet]
+    set input_arrival [pin_arrival [get_pins [$leaf_buffer getName]/A]]
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    set best ""
+    set best_error 1e9
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq $old_net || $net eq $leaf_net
+          || ![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]
+          || [llength [$net getITerms]] > $cluster_size} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      set driver_arrival [pin_arrival [get_pins [$driver getName]/X]]
+      # Wire and leaf delay as the old input showed them
+      set expected [expr {$latest - $input_arrival + $driver_arrival + $distance * $late_leaf_ns_per_um}]
+      set error [expr {abs($expected - $median)}]
+      if {$expected < $latest - 0.05 && $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    disconnect_pin [$old_net getName] [$leaf_buffer getName]/A
+    connect_pin [$best getName] [$leaf_buffer getName]/A
+    incr moved
+    utl::report [format "late leaf %s, sinks up to %.3f ns: driven from %s" $leaf $latest [$best getName]]
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+    set sink_arrivals [lsort -real [lmap pin [all_registers -clock_pins] {pin_arrival $pin}]]
+    utl::report [format "late leaves: %d moved, sinks now up to %.3f ns" $moved [lindex $sink_arrivals end]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Delay at the top of the port register branch

@@ -81,6 +81,14 @@ set port_register_skew   1.0
 # 0.22 ns after routing
 set branch_balance_step  0.15
 set setup_repair       1
+# Clock tree: repeaters 400 um apart took two levels off the tree's path (6
+# to 7 buffers down to 4 to 5) and 0.1 ns off its bulk on estimates. Leaves
+# later than the bulk's 98th percentile by more than the margin are driven
+# again from an earlier tree net (cts.tcl), which took the SRAM clock pins
+# and the O-stage registers from 2.08 to 1.77 ns on estimates.
+set tree_buffer_distance 400
+set late_leaf_margin     0.05
+set late_leaf_ns_per_um  0.0004
 
 
 # ----------------------------------------------------------------------------
