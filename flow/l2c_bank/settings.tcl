@@ -8,12 +8,12 @@ set design             l2c_bank
 # Floorplan
 # ----------------------------------------------------------------------------
 # The growth is the placed cell area after routing over the synthesized
-# area with scan flops: 427,514 over 334,806 um2 on route-07d. The core
-# height is rounded down to whole rows, so the partition lands at the target
-# or just above it.
+# area with scan flops: 445,150 over 354,834 um2 in release 1.0 (route-07d's
+# 1.277 left it at 55.5%). The core height is rounded down to whole rows, so
+# the partition lands at the target or just above it.
 set target_utilization 0.56
 set utilization_window {0.50 0.60}
-set placement_growth   1.277
+set placement_growth   1.254
 # One site under 240 um: at 240 the die of 273 rows came to 1,942,003 um2,
 # 3 um2 over the specification's die-area goal of 1,942,000
 set column_width       239.5
