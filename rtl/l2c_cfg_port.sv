@@ -36,7 +36,7 @@ module l2c_cfg_port
   input  logic                  cfg_rready,
 
   // --------------------------------------------------------------------------
-  // Way state, error log and clock state
+  // Way state, error log, clock state and row access events
   // --------------------------------------------------------------------------
   output logic [NUM_WAYS-1:0]   way_sram,
   output logic [NUM_WAYS-1:0]   way_alloc,
@@ -46,6 +46,7 @@ module l2c_cfg_port
   input  logic [5:0]            err_set,
   input  logic [1:0]            err_way,
   input  logic [NUM_BANKS-1:0]  bank_running,
+  input  logic [NUM_BANKS-1:0]  bank_row_toggle,
 
   // --------------------------------------------------------------------------
   // Crossbar
@@ -118,31 +119,32 @@ module l2c_cfg_port
   // core_clk side
   // --------------------------------------------------------------------------
   l2c_cfg_regs u_regs (
-    .clk          (core_clk_int),
-    .rst_n        (core_rst_sync_n),
-    .core_up      (core_up),
-    .req          (req),
-    .req_write    (req_write),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .req_wstrb    (req_wstrb),
-    .ack          (ack),
-    .ack_rdata    (ack_rdata),
-    .ack_resp     (ack_resp),
-    .change_start (change_start),
-    .change_mode  (change_mode),
-    .op_start     (op_start),
-    .op_code      (op_code),
-    .op_mask      (op_mask),
-    .change_busy  (change_busy),
-    .op_busy      (op_busy),
-    .way_sram     (way_sram),
-    .way_changing (way_changing),
-    .err_valid    (err_valid),
-    .err_bank     (err_bank),
-    .err_set      (err_set),
-    .err_way      (err_way),
-    .bank_running (bank_running)
+    .clk             (core_clk_int),
+    .rst_n           (core_rst_sync_n),
+    .core_up         (core_up),
+    .req             (req),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .req_wstrb       (req_wstrb),
+    .ack             (ack),
+    .ack_rdata       (ack_rdata),
+    .ack_resp        (ack_resp),
+    .change_start    (change_start),
+    .change_mode     (change_mode),
+    .op_start        (op_start),
+    .op_code         (op_code),
+    .op_mask         (op_mask),
+    .change_busy     (change_busy),
+    .op_busy         (op_busy),
+    .way_sram        (way_sram),
+    .way_changing    (way_changing),
+    .err_valid       (err_valid),
+    .err_bank        (err_bank),
+    .err_set         (err_set),
+    .err_way         (err_way),
+    .bank_running    (bank_running),
+    .bank_row_toggle (bank_row_toggle)
   );
 
   l2c_cfg_sweep u_sweep (

@@ -41,16 +41,31 @@ module l2c_cfg_regs
   input  logic [1:0]            err_bank,
   input  logic [5:0]            err_set,
   input  logic [1:0]            err_way,
-  input  logic [NUM_BANKS-1:0]  bank_running
+  input  logic [NUM_BANKS-1:0]  bank_running,
+
+  // --------------------------------------------------------------------------
+  // Row access events from the partitions
+  // --------------------------------------------------------------------------
+  input  logic [NUM_BANKS-1:0]  bank_row_toggle
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C32_0100;
 
-  localparam logic [11:0] ADDR_ID       = 12'h000;
-  localparam logic [11:0] ADDR_WAY_MODE = 12'h004;
-  localparam logic [11:0] ADDR_STATUS   = 12'h008;
-  localparam logic [11:0] ADDR_CACHE_OP = 12'h00C;
-  localparam logic [11:0] ADDR_ERR_LOG  = 12'h010;
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_WAY_MODE    = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_CACHE_OP    = 12'h00C;
+  localparam logic [11:0] ADDR_ERR_LOG     = 12'h010;
+  localparam logic [11:0] ADDR_RATE_CTRL   = 12'h014;
+  localparam logic [11:0] ADDR_RATE_WINDOW = 12'h018;
+  localparam logic [11:0] ADDR_RATE_ROWS0  = 12'h020;
+  localparam logic [11:0] ADDR_RATE_ROWS1  = 12'h024;
+  localparam logic [11:0] ADDR_RATE_ROWS2  = 12'h028;
+  localparam logic [11:0] ADDR_RATE_ROWS3  = 12'h02C;
+
+  localparam int unsigned          RATE_BITS     = 13;
+  localparam int unsigned          WINDOW_CYCLES = 4096;
+  localparam logic [RATE_BITS-1:0] WINDOW_LAST   = RATE_BITS'(WINDOW_CYCLES - 1);
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLV  = 2'b10;
@@ -129,6 +144,95 @@ module l2c_cfg_regs
     end
 
   // --------------------------------------------------------------------------
+  // Bank access counters
+  // --------------------------------------------------------------------------
+  // Twin of the bank clock divider, toggled from the same reset as the
+  // divider and its twins in the clock and reset unit, so it is 1 before each
+  // core edge where bank_clk_div falls. Keep stops synthesis from merging it.
+  (* keep *) logic fall_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      fall_q <= 1'b0;
+    else
+      fall_q <= ~fall_q;
+
+  // Toggles sampled where bank_clk_div falls, as every bank output is. A row
+  // access in bank cycle k inverts its toggle at bank edge k + 2, so it shows
+  // as a change between the samples taken in cycles k + 1 and k + 2.
+  logic [NUM_BANKS-1:0] toggle_q;
+  logic [NUM_BANKS-1:0] toggle_last_q;
+  logic [NUM_BANKS-1:0] row_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      toggle_q      <= '0;
+      toggle_last_q <= '0;
+    end else if (fall_q) begin
+      toggle_q      <= bank_row_toggle;
+      toggle_last_q <= toggle_q;
+    end
+
+  assign row_seen = toggle_q ^ toggle_last_q;
+
+  // Window state moves on the edges where bank_clk_div rises. The edge after
+  // a start opens the window, and window_open_q is 1 after every edge that
+  // starts one of its 4,096 bank cycles. The row of cycle k is counted on
+  // edge k + 3, where window_lag2_q shows whether cycle k was in the window,
+  // so the toggle's lag is taken alike at the opening and the closing edge.
+  // The counts are complete on the edge where window_lag2_q falls.
+  logic                                rise;
+  logic                                rate_start;
+  logic                                rate_busy;
+  logic                                start_pending_q;
+  logic                                window_open_q;
+  logic                                window_lag1_q;
+  logic                                window_lag2_q;
+  logic                                counts_held_q;
+  logic [RATE_BITS-1:0]                window_count_q;
+  logic [NUM_BANKS-1:0][RATE_BITS-1:0] row_count_q;
+
+  assign rise       = ~fall_q;
+  assign rate_busy  = start_pending_q | window_open_q | window_lag1_q | window_lag2_q;
+  assign rate_start = execute & req_write & (req_addr == ADDR_RATE_CTRL) & low_byte & req_wdata[0] & ~rate_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_pending_q <= 1'b0;
+      window_open_q   <= 1'b0;
+      window_lag1_q   <= 1'b0;
+      window_lag2_q   <= 1'b0;
+      counts_held_q   <= 1'b0;
+      window_count_q  <= '0;
+    end else if (rate_start) begin
+      start_pending_q <= 1'b1;
+      counts_held_q   <= 1'b0;
+      window_count_q  <= '0;
+    end else if (rise) begin
+      start_pending_q <= 1'b0;
+      window_lag1_q   <= window_open_q;
+      window_lag2_q   <= window_lag1_q;
+      if (start_pending_q)
+        window_open_q <= 1'b1;
+      else if (window_open_q && window_count_q == WINDOW_LAST)
+        window_open_q <= 1'b0;
+      if (window_open_q)
+        window_count_q <= window_count_q + 1'b1;
+      if (window_lag2_q && !window_lag1_q)
+        counts_held_q <= 1'b1;
+    end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_rows
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        row_count_q[b] <= '0;
+      else if (rate_start)
+        row_count_q[b] <= '0;
+      else if (rise && window_lag2_q && row_seen[b])
+        row_count_q[b] <= row_count_q[b] + 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Access decode
   // --------------------------------------------------------------------------
   logic [31:0] read_data;
@@ -152,6 +256,21 @@ module l2c_cfg_regs
           response = RESP_SLV;
       ADDR_ERR_LOG:
         read_data = err_log;
+      ADDR_RATE_CTRL: begin
+        read_data = {30'd0, counts_held_q, rate_busy};
+        if (req_write && low_byte && req_wdata[0] && rate_busy)
+          response = RESP_SLV;
+      end
+      ADDR_RATE_WINDOW:
+        read_data = 32'(window_count_q);
+      ADDR_RATE_ROWS0:
+        read_data = 32'(row_count_q[0]);
+      ADDR_RATE_ROWS1:
+        read_data = 32'(row_count_q[1]);
+      ADDR_RATE_ROWS2:
+        read_data = 32'(row_count_q[2]);
+      ADDR_RATE_ROWS3:
+        read_data = 32'(row_count_q[3]);
       default:
         response = RESP_DEC;
     endcase
