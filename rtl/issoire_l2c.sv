@@ -478,6 +478,8 @@ module issoire_l2c
   // --------------------------------------------------------------------------
   // Configuration port
   // --------------------------------------------------------------------------
+  logic [NUM_BANKS-1:0]          bank_row_toggle;
+
   l2c_cfg_port u_cfg_port (
     .cfg_clk_int         (cfg_clk_int),
     .cfg_rst_sync_n      (cfg_rst_sync_n),
@@ -518,7 +520,8 @@ module issoire_l2c
     .err_bank            (err_bank),
     .err_set             (err_set),
     .err_way             (err_way),
-    .bank_running        (bank_running)
+    .bank_running        (bank_running),
+    .bank_row_toggle     (bank_row_toggle)
   );
 
   // --------------------------------------------------------------------------
@@ -704,7 +707,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[0]),
     .ctl_req_credit (bank_req_credit[0]),
-    .ctl_idle       (bank_ctl_idle[0])
+    .ctl_idle       (bank_ctl_idle[0]),
+    .ctl_row_toggle (bank_row_toggle[0])
   );
 
   l2c_bank u_bank1 (
@@ -733,7 +737,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[1]),
     .ctl_req_credit (bank_req_credit[1]),
-    .ctl_idle       (bank_ctl_idle[1])
+    .ctl_idle       (bank_ctl_idle[1]),
+    .ctl_row_toggle (bank_row_toggle[1])
   );
 
   l2c_bank u_bank2 (
@@ -762,7 +767,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[2]),
     .ctl_req_credit (bank_req_credit[2]),
-    .ctl_idle       (bank_ctl_idle[2])
+    .ctl_idle       (bank_ctl_idle[2]),
+    .ctl_row_toggle (bank_row_toggle[2])
   );
 
   l2c_bank u_bank3 (
@@ -791,7 +797,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[3]),
     .ctl_req_credit (bank_req_credit[3]),
-    .ctl_idle       (bank_ctl_idle[3])
+    .ctl_idle       (bank_ctl_idle[3]),
+    .ctl_row_toggle (bank_row_toggle[3])
   );
 
 endmodule
