@@ -412,16 +412,33 @@ The bank access counters measure the bank rate. A row access is a bank cycle
 in which a bank's data macros are enabled to move a row to or from a
 requester, a refill or a victim. The read of a read-modify-write moves no row
 and is not counted, so a bank busy with partial writes counts half its cycles.
-Each partition reports its row accesses on ``ctl_row_toggle``, which inverts
-two bank edges after each one.
+Each partition reports its row accesses on ``ctl_row_toggle``.
 
-A write to RATE_CTRL with ``wdata[0]`` = 1 clears the five counts and opens a
-window at the next rising edge of bank_clk_div. The window closes exactly
-4,096 bank_clk_div cycles later, on the same edge for all four banks, and
-RATE_WINDOW then reads 4,096. Each RATE_ROWSn counts the row accesses of its
-bank in the window, and a bank whose clock is stopped adds nothing. The counts
-are held until the next start. A start while a window is open answers SLVERR
-and has no effect, and a write with ``wdata[0]`` = 0 does nothing.
+Bank cycle *k* runs from the *k*-th rising edge of bank_clk_div (bank edge
+*k*) to bank edge *k* + 1, on which the data macros act. For a row access in
+bank cycle *k*, ``ctl_row_toggle`` inverts on bank edge *k* + 2, and the top
+samples it on the core_clk edge where bank_clk_div next falls.
+
+A start is a write to RATE_CTRL with ``wstrb[0]`` set and ``wdata[0]`` = 1.
+The core side takes it on the core_clk edge one core cycle before the cfg_clk
+edge that raises ``cfg_bvalid``, and clears the five counts there. The window
+opens on the next rising edge of bank_clk_div, bank edge *s*. That is the edge
+that raises ``cfg_bvalid`` when bank_clk_div rises with cfg_clk, and the
+core_clk edge after it otherwise. The window closes on bank edge *s* + 4,096,
+on the same edges for all four banks whether their bank clocks run or not.
+RATE_WINDOW counts the bank edges after edge *s* and then reads 4,096.
+
+RATE_ROWSn counts the row accesses of bank *n* in bank cycles *s* to
+*s* + 4,095, which are those whose toggle inverts on bank edges *s* + 2 to
+*s* + 4,097, so the toggle's lag is taken alike at the opening and at the
+closing edge. A row access in cycle *s* - 1 or *s* + 4,096 is not counted. A
+bank whose clock is stopped adds nothing.
+
+RATE_CTRL[0] reads 1 from the core_clk edge that takes the start until the
+counts are complete, on bank edge *s* + 4,098. RATE_CTRL[1] reads 1 from that
+edge until the next start, and the counts are held until then. A start while
+RATE_CTRL[0] reads 1 answers SLVERR and has no effect. Any other write to
+RATE_CTRL answers OKAY and does nothing.
 
 The counters live in the core domain and are cleared by ``core_rst_n``, which
 also ends an open window with RATE_CTRL reading 0. ``cfg_rst_n`` alone leaves
