@@ -405,6 +405,15 @@ operation 0 does nothing. ERR_LOG keeps the first error until cleared and counts
 all. Registers are addressed by whole words, so an offset that is not a
 multiple of 4 answers DECERR.
 
+STATUS[9 + *n*] is the enable of bank *n*'s clock gate on the core_clk edge
+that takes the read, one core cycle before the cfg_clk edge that raises
+``cfg_rvalid``. It reads 1 exactly when bank *n*'s clock rises on the latest
+rising edge of bank_clk_div at or before that core_clk edge. Work for a
+stopped bank wakes it wherever the work was queued, including an L1 port, the
+write-merge buffer or the DMA port before the bank's traffic was paused. The
+bit then reads 1 from the bank's first restarted edge (section 4), so a bank
+that was seen stopped when the read was sent can read 1.
+
 5.1 Bank access counters
 ------------------------
 
