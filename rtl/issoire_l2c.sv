@@ -229,17 +229,15 @@ module issoire_l2c
   logic [ID_BITS-1:0]            l1p_row_id;
   logic                          l1p_row_err;
   logic [127:0]                  l1p_row_data;
-  logic [1:0]                    l1p_buffer_busy;
-  logic [1:0][2:0]               l1p_buffer_entry;
-  logic                          l1p_stream_slot;
+  logic                          l1p_stream_valid;
+  logic [2:0]                    l1p_stream_entry;
 
   logic                          l1d_row_valid;
   logic [ID_BITS-1:0]            l1d_row_id;
   logic                          l1d_row_err;
   logic [127:0]                  l1d_row_data;
-  logic [1:0]                    l1d_buffer_busy;
-  logic [1:0][2:0]               l1d_buffer_entry;
-  logic                          l1d_stream_slot;
+  logic                          l1d_stream_valid;
+  logic [2:0]                    l1d_stream_entry;
 
   logic                          dma_row_valid;
   logic                          dma_row_ready;
@@ -340,16 +338,14 @@ module issoire_l2c
     .l1p_row_id       (l1p_row_id),
     .l1p_row_err      (l1p_row_err),
     .l1p_row_data     (l1p_row_data),
-    .l1p_buffer_busy  (l1p_buffer_busy),
-    .l1p_buffer_entry (l1p_buffer_entry),
-    .l1p_stream_slot  (l1p_stream_slot),
+    .l1p_stream_valid (l1p_stream_valid),
+    .l1p_stream_entry (l1p_stream_entry),
     .l1d_row_valid    (l1d_row_valid),
     .l1d_row_id       (l1d_row_id),
     .l1d_row_err      (l1d_row_err),
     .l1d_row_data     (l1d_row_data),
-    .l1d_buffer_busy  (l1d_buffer_busy),
-    .l1d_buffer_entry (l1d_buffer_entry),
-    .l1d_stream_slot  (l1d_stream_slot),
+    .l1d_stream_valid (l1d_stream_valid),
+    .l1d_stream_entry (l1d_stream_entry),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -614,16 +610,14 @@ module issoire_l2c
     .l1p_rsp_id      (l1p_row_id),
     .l1p_rsp_err     (l1p_row_err),
     .l1p_rsp_data    (l1p_row_data),
-    .l1p_buffer_busy  (l1p_buffer_busy),
-    .l1p_buffer_entry (l1p_buffer_entry),
-    .l1p_stream_slot  (l1p_stream_slot),
+    .l1p_stream_valid (l1p_stream_valid),
+    .l1p_stream_entry (l1p_stream_entry),
     .l1d_rsp_valid   (l1d_row_valid),
     .l1d_rsp_id      (l1d_row_id),
     .l1d_rsp_err     (l1d_row_err),
     .l1d_rsp_data    (l1d_row_data),
-    .l1d_buffer_busy  (l1d_buffer_busy),
-    .l1d_buffer_entry (l1d_buffer_entry),
-    .l1d_stream_slot  (l1d_stream_slot),
+    .l1d_stream_valid (l1d_stream_valid),
+    .l1d_stream_entry (l1d_stream_entry),
     .dma_rsp_valid   (dma_row_valid),
     .dma_rsp_ready   (dma_row_ready),
     .dma_rsp_id      (dma_row_id),

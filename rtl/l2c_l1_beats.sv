@@ -4,14 +4,15 @@
 
 module l2c_l1_beats
   import l2c_pkg::*;
+#(
+  parameter int unsigned LINES = 3
+)
 (
   input  logic                clk,
   input  logic                rst_n,
 
-  output logic [1:0]          buffer_busy,
-  output logic [1:0][2:0]     buffer_entry,
-  output logic                stream_slot,
-  output logic                stream_second_half,
+  output logic                stream_valid,
+  output logic [2:0]          stream_entry,
   output logic                line_done,
 
   input  logic                row_in_valid,
@@ -34,13 +35,16 @@ module l2c_l1_beats
   output logic                rsp_err
 );
 
+  localparam int unsigned SLOT_BITS = (LINES > 2) ? 2 : 1;
+
+  typedef logic [SLOT_BITS-1:0] slot_t;
+
   // --------------------------------------------------------------------------
   // Row register
   // --------------------------------------------------------------------------
   // Rows from the crossbar are registered before they reach the buffers and
-  // the beat register, so the crossbar's selection, which depends on the
-  // buffer state, does not come back here in the same cycle. The buffer state
-  // given to the crossbar counts the registered row as already stored.
+  // the beat register. Every line in flight has a buffer of its own, so the
+  // crossbar hands over a row in every cycle it has one for this port.
   logic         row_valid;
   logic [2:0]   row_entry;
   logic         row_err;
@@ -62,31 +66,34 @@ module l2c_l1_beats
   // --------------------------------------------------------------------------
   // Line buffers, taken by the first row of a line
   // --------------------------------------------------------------------------
-  logic [1:0][7:0][127:0] line_q;
-  logic [1:0][3:0]        rows_q;
-  logic [1:0]             busy_q;
-  logic [1:0]             line_err_q;
-  logic [1:0][2:0]        line_entry_q;
+  logic [LINES-1:0][7:0][127:0] line_q;
+  logic [LINES-1:0][3:0]        rows_q;
+  logic [LINES-1:0]             busy_q;
+  logic [LINES-1:0]             line_err_q;
+  logic [LINES-1:0][2:0]        line_entry_q;
+
+  // Buffers in the order of their first rows, the streamed line at the head
+  logic [SLOT_BITS:0]           order_count_q;
+  slot_t [LINES-1:0]            order_slot_q;
 
   // Beat to load next into the port register
-  logic                   active_q;
-  logic                   slot_q;
-  logic [3:0]             beat_q;
+  logic                         active_q;
+  slot_t                        slot_q;
+  logic [3:0]                   beat_q;
 
-  logic                   current_slot;
-  logic [3:0]             current_beat;
-  logic [3:0]             wanted_row;
-  logic                   stored;
-  logic                   passing;
-  logic                   load;
-  logic [127:0]           beat_row;
-  logic                   beat_err;
-  logic [2:0]             beat_entry;
-  logic                   beat_final;
-  logic                   other_waiting;
-  logic [1:0]             row_match;
-  logic                   row_slot;
-  logic                   room;
+  slot_t                        current_slot;
+  logic [3:0]                   current_beat;
+  logic [3:0]                   wanted_row;
+  logic                         stored;
+  logic                         passing;
+  logic                         load;
+  logic [127:0]                 beat_row;
+  logic                         beat_err;
+  logic [2:0]                   beat_entry;
+  logic                         beat_final;
+  logic [LINES-1:0]             row_match;
+  slot_t                        row_slot;
+  logic                         room;
 
   assign current_slot = active_q ? slot_q : row_slot;
   assign current_beat = active_q ? beat_q : 4'd0;
@@ -102,42 +109,39 @@ module l2c_l1_beats
   assign load      = room & ~err_taken & (stored | passing);
 
   // The buffer row of the held beat is picked by a one-hot register rather
-  // than by slot_q and beat_q, which would each drive 1024 multiplexer inputs
-  // on the path to the beat register.
-  logic [1:0][7:0] row_select_q;
-  logic [127:0]    stored_row;
+  // than by slot_q and beat_q, which would each drive the multiplexer inputs
+  // of every buffer on the path to the beat register.
+  logic [LINES-1:0][7:0] row_select_q;
+  logic [127:0]          stored_row;
 
   always_comb begin
     stored_row = '0;
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < LINES; s++)
       for (int r = 0; r < 8; r++)
         if (row_select_q[s][r])
           stored_row = stored_row | line_q[s][r];
   end
 
-  assign beat_row      = stored ? stored_row : row_data;
-  assign beat_err      = stored ? line_err_q[slot_q] : row_err;
-  assign beat_entry    = stored ? line_entry_q[slot_q] : row_entry;
-  assign beat_final    = beat_err | (current_beat == 4'd15);
-  assign other_waiting = (rows_q[~current_slot] != 4'd0) | (row_valid & (row_slot != current_slot));
-
-  assign stream_slot        = slot_q;
-  assign stream_second_half = active_q & beat_q[3];
-  assign line_done          = load & beat_final;
+  assign beat_row   = stored ? stored_row : row_data;
+  assign beat_err   = stored ? line_err_q[slot_q] : row_err;
+  assign beat_entry = stored ? line_entry_q[slot_q] : row_entry;
+  assign beat_final = beat_err | (current_beat == 4'd15);
+  assign line_done  = load & beat_final;
 
   // --------------------------------------------------------------------------
   // Row capture
   // --------------------------------------------------------------------------
-  logic [1:0]      busy_next;
-  logic [1:0][2:0] line_entry_next;
+  logic [LINES-1:0]      busy_next;
+  logic [LINES-1:0][2:0] line_entry_next;
+  logic                  taking_any;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < LINES; s++) begin : g_slot
     logic arriving;
     logic leaving;
     logic taking;
 
-    assign arriving = row_valid & (row_slot == 1'(s));
-    assign leaving  = load & beat_final & (current_slot == 1'(s));
+    assign arriving = row_valid & (row_slot == slot_t'(s));
+    assign leaving  = line_done & (current_slot == slot_t'(s));
     assign taking   = arriving & ~row_match[s];
 
     // Leaving takes priority over arriving, because an error row is a whole
@@ -176,52 +180,82 @@ module l2c_l1_beats
         line_q[s][rows_q[s][2:0]] <= row_data;
   end
 
-  // --------------------------------------------------------------------------
-  // Buffer state given to the crossbar
-  // --------------------------------------------------------------------------
-  // The match and slot of the registered row, and the buffer state offered to
-  // the crossbar, are registered from the next buffer state and the row the
-  // crossbar hands over now. The crossbar's selection then starts from flops
-  // instead of from the match of the registered row.
-  logic [1:0] match_next;
-  logic       slot_next;
+  assign taking_any = row_valid & ~|row_match;
 
-  // The crossbar offers a row only if its line holds a buffer or one is free
-  for (genvar s = 0; s < 2; s++) begin : g_match
-    assign match_next[s] = busy_next[s] & (line_entry_next[s] == row_in_entry);
+  // --------------------------------------------------------------------------
+  // Buffer of the next row
+  // --------------------------------------------------------------------------
+  // The match and slot of the registered row are registered from the next
+  // buffer state and the row the crossbar hands over now. The port sends a
+  // line read only while it has fewer lines in flight than buffers, so a
+  // first row always finds a free one.
+  logic [LINES-1:0] match_next;
+  slot_t            slot_next;
+
+  always_comb begin
+    slot_next = '0;
+    for (int s = LINES - 1; s >= 0; s--)
+      if (!busy_next[s])
+        slot_next = slot_t'(s);
+    for (int s = 0; s < LINES; s++) begin
+      match_next[s] = busy_next[s] & (line_entry_next[s] == row_in_entry);
+      if (match_next[s])
+        slot_next = slot_t'(s);
+    end
   end
-
-  assign slot_next = match_next[1] | (~match_next[0] & busy_next[0]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      row_match    <= '0;
-      row_slot     <= 1'b0;
-      buffer_busy  <= '0;
-      buffer_entry <= '0;
+      row_match <= '0;
+      row_slot  <= '0;
     end else begin
       row_match <= match_next;
       row_slot  <= slot_next;
-      for (int s = 0; s < 2; s++) begin
-        buffer_busy[s]  <= busy_next[s] | (row_in_valid & (slot_next == 1'(s)));
-        buffer_entry[s] <= busy_next[s] ? line_entry_next[s] : row_in_entry;
-      end
     end
 
   // --------------------------------------------------------------------------
-  // Line order, oldest first
+  // Line order, oldest first row first
   // --------------------------------------------------------------------------
-  logic       next_active;
-  logic       next_slot;
-  logic [3:0] next_beat;
+  // order_slot_q lists the busy buffers by the arrival of their first rows.
+  // A line that ends leaves the head, and a new line joins at the tail.
+  logic                 next_active;
+  slot_t                next_slot;
+  logic [3:0]           next_beat;
+  logic                 order_pop;
+  logic                 order_push;
+  logic [SLOT_BITS:0]   kept;
+  slot_t [LINES-1:0]    order_next;
+
+  // An error row that goes straight through on an idle port never joins
+  assign order_pop  = line_done & active_q;
+  assign order_push = taking_any & ~(line_done & ~active_q);
+
+  always_comb begin
+    kept       = order_count_q - (SLOT_BITS + 1)'(order_pop);
+    order_next = order_slot_q;
+    if (order_pop)
+      for (int i = 0; i < LINES - 1; i++)
+        order_next[i] = order_slot_q[i + 1];
+    if (order_push)
+      order_next[kept[SLOT_BITS-1:0]] = row_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      order_slot_q  <= '0;
+      order_count_q <= '0;
+    end else begin
+      order_slot_q  <= order_next;
+      order_count_q <= kept + (SLOT_BITS + 1)'(order_push);
+    end
 
   always_comb begin
     next_active = active_q;
     next_slot   = slot_q;
     next_beat   = beat_q;
-    if (load && beat_final) begin
-      next_active = other_waiting;
-      next_slot   = ~current_slot;
+    if (line_done) begin
+      next_active = (kept != '0) | order_push;
+      next_slot   = order_next[0];
       next_beat   = '0;
     end else if (load) begin
       next_active = 1'b1;
@@ -237,14 +271,24 @@ module l2c_l1_beats
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active_q     <= 1'b0;
-      slot_q       <= 1'b0;
+      slot_q       <= '0;
       beat_q       <= '0;
-      row_select_q <= 16'd1;
+      row_select_q <= (LINES * 8)'(1);
     end else begin
       active_q     <= next_active;
       slot_q       <= next_slot;
       beat_q       <= next_beat;
-      row_select_q <= 16'd1 << {next_slot, next_beat[3:1]};
+      row_select_q <= (LINES * 8)'(1) << {next_slot, next_beat[3:1]};
+    end
+
+  // Line the port streams, for the crossbar's row order
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+      stream_entry <= '0;
+    end else begin
+      stream_valid <= next_active;
+      stream_entry <= line_entry_next[next_slot];
     end
 
   // --------------------------------------------------------------------------

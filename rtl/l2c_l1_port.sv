@@ -4,6 +4,9 @@
 
 module l2c_l1_port
   import l2c_pkg::*;
+#(
+  parameter int unsigned LINES_IN_FLIGHT = 3
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -65,17 +68,15 @@ module l2c_l1_port
   input  logic [ID_BITS-1:0]   l1p_row_id,
   input  logic                 l1p_row_err,
   input  logic [127:0]         l1p_row_data,
-  output logic [1:0]           l1p_buffer_busy,
-  output logic [1:0][2:0]      l1p_buffer_entry,
-  output logic                 l1p_stream_slot,
+  output logic                 l1p_stream_valid,
+  output logic [2:0]           l1p_stream_entry,
 
   input  logic                 l1d_row_valid,
   input  logic [ID_BITS-1:0]   l1d_row_id,
   input  logic                 l1d_row_err,
   input  logic [127:0]         l1d_row_data,
-  output logic [1:0]           l1d_buffer_busy,
-  output logic [1:0][2:0]      l1d_buffer_entry,
-  output logic                 l1d_stream_slot,
+  output logic                 l1d_stream_valid,
+  output logic [2:0]           l1d_stream_entry,
 
   // --------------------------------------------------------------------------
   // Way state and ordering queries
@@ -350,13 +351,14 @@ module l2c_l1_port
   // --------------------------------------------------------------------------
   // Line reads to the crossbar
   // --------------------------------------------------------------------------
-  // A port has two line buffers, so it sends two line reads freely and a
-  // third once the line it streams is in its second half. A read counts as
-  // sent once it is in the port's request register. The third then
-  // finds a free buffer when its rows arrive, unless the L1 cache stalls in
-  // between, and in that case only the third read's bank waits.
-  logic [1:0][1:0]   in_flight_q;
-  logic [1:0]        stream_second_half;
+  // A port holds one line buffer for every line read in flight, so it sends
+  // a read only while a buffer is left for it. A read counts as sent once it
+  // is in the port's request register and as done when its last beat leaves
+  // the buffers. Every row that reaches the port then has a buffer, and no
+  // bank holds rows for a port whose L1 cache stalls.
+  localparam int unsigned FLIGHT_BITS = $clog2(LINES_IN_FLIGHT + 1);
+
+  logic [1:0][FLIGHT_BITS-1:0] in_flight_q;
   logic [1:0]        line_done;
   logic [1:0]        send_allowed;
   logic [1:0]        candidate;
@@ -369,13 +371,13 @@ module l2c_l1_port
   logic [1:0]        issued_port;
 
   for (genvar p = 0; p < 2; p++) begin : g_flight
-    assign send_allowed[p] = ~in_flight_q[p][1] | (~in_flight_q[p][0] & stream_second_half[p]);
+    assign send_allowed[p] = in_flight_q[p] != FLIGHT_BITS'(LINES_IN_FLIGHT);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         in_flight_q[p] <= '0;
       else
-        in_flight_q[p] <= in_flight_q[p] + 2'(issued_port[p]) - 2'(line_done[p]);
+        in_flight_q[p] <= in_flight_q[p] + FLIGHT_BITS'(issued_port[p]) - FLIGHT_BITS'(line_done[p]);
   end
 
   assign candidate_entry[0]  = waiting[0] ? wait_first[0] : free_index;
@@ -487,14 +489,14 @@ module l2c_l1_port
   logic [ENTRIES-1:0] prog_done;
   logic [ENTRIES-1:0] data_done;
 
-  l2c_l1_beats u_prog_beats (
+  l2c_l1_beats #(
+    .LINES         (LINES_IN_FLIGHT)
+  ) u_prog_beats (
     .clk           (clk),
     .rst_n         (rst_n),
-    .buffer_busy        (l1p_buffer_busy),
-    .buffer_entry       (l1p_buffer_entry),
-    .stream_slot        (l1p_stream_slot),
-    .stream_second_half (stream_second_half[0]),
-    .line_done          (line_done[0]),
+    .stream_valid  (l1p_stream_valid),
+    .stream_entry  (l1p_stream_entry),
+    .line_done     (line_done[0]),
     .row_in_valid  (l1p_row_valid),
     .row_in_entry  (l1p_row_id[2:0]),
     .row_in_err    (l1p_row_err),
@@ -512,14 +514,14 @@ module l2c_l1_port
     .rsp_err       (l1p_rsp_err)
   );
 
-  l2c_l1_beats u_data_beats (
+  l2c_l1_beats #(
+    .LINES         (LINES_IN_FLIGHT)
+  ) u_data_beats (
     .clk           (clk),
     .rst_n         (rst_n),
-    .buffer_busy        (l1d_buffer_busy),
-    .buffer_entry       (l1d_buffer_entry),
-    .stream_slot        (l1d_stream_slot),
-    .stream_second_half (stream_second_half[1]),
-    .line_done          (line_done[1]),
+    .stream_valid  (l1d_stream_valid),
+    .stream_entry  (l1d_stream_entry),
+    .line_done     (line_done[1]),
     .row_in_valid  (l1d_row_valid),
     .row_in_entry  (l1d_row_id[2:0]),
     .row_in_err    (l1d_row_err),

@@ -56,17 +56,15 @@ module l2c_xbar
   output logic [ID_BITS-1:0]             l1p_rsp_id,
   output logic                           l1p_rsp_err,
   output logic [127:0]                   l1p_rsp_data,
-  input  logic [1:0]                     l1p_buffer_busy,
-  input  logic [1:0][2:0]                l1p_buffer_entry,
-  input  logic                           l1p_stream_slot,
+  input  logic                           l1p_stream_valid,
+  input  logic [2:0]                     l1p_stream_entry,
 
   output logic                           l1d_rsp_valid,
   output logic [ID_BITS-1:0]             l1d_rsp_id,
   output logic                           l1d_rsp_err,
   output logic [127:0]                   l1d_rsp_data,
-  input  logic [1:0]                     l1d_buffer_busy,
-  input  logic [1:0][2:0]                l1d_buffer_entry,
-  input  logic                           l1d_stream_slot,
+  input  logic                           l1d_stream_valid,
+  input  logic [2:0]                     l1d_stream_entry,
 
   output logic                           dma_rsp_valid,
   input  logic                           dma_rsp_ready,
@@ -412,36 +410,26 @@ module l2c_xbar
   // is not offered, because its head moves only now.
   assign offer_err_ok = ~(head_err & err_pending_q) & ~pop_q;
 
-  // An L1 port has two line buffers. A row is offered to it only when its
-  // line holds one of them or one is free, and such rows are taken at once,
-  // so lines may interleave here. Rows of the line the port streams go
-  // first, so that its beats never wait on another line.
-  logic [1:0][1:0]      buffer_busy;
-  logic [1:0][1:0][2:0] buffer_entry;
-  logic [1:0]           stream_slot;
+  // An L1 port holds a line buffer for every line read it has in flight,
+  // so it takes a row in every cycle and lines may interleave here. Rows of
+  // the line the port streams go first, so that its beats never wait on
+  // another line.
+  logic [1:0]           stream_valid;
+  logic [1:0][2:0]      stream_entry;
 
-  assign buffer_busy  = {l1d_buffer_busy, l1p_buffer_busy};
-  assign buffer_entry = {l1d_buffer_entry, l1p_buffer_entry};
-  assign stream_slot  = {l1d_stream_slot, l1p_stream_slot};
+  assign stream_valid = {l1d_stream_valid, l1p_stream_valid};
+  assign stream_entry = {l1d_stream_entry, l1p_stream_entry};
 
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_route
     logic [NUM_BANKS-1:0] offer;
     logic [1:0]           last_bank_q;
 
     if (d == DEST_L1P || d == DEST_L1D) begin : g_line_buffer
-      logic [NUM_BANKS-1:0][1:0] holds;
-      logic [NUM_BANKS-1:0]      streaming;
-      logic                      room;
-
-      assign room = ~&buffer_busy[d];
+      logic [NUM_BANKS-1:0] streaming;
 
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
-        for (genvar s = 0; s < 2; s++) begin : g_slot
-          assign holds[b][s] = buffer_busy[d][s] & (buffer_entry[d][s] == head_id[b][2:0]);
-        end
-
-        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b] & (room | (|holds[b]));
-        assign streaming[b] = offer[b] & holds[b][stream_slot[d]];
+        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
+        assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
       end
 
       assign select[d] = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
