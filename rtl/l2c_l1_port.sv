@@ -5,7 +5,7 @@
 module l2c_l1_port
   import l2c_pkg::*;
 #(
-  parameter int unsigned LINES_IN_FLIGHT = 3
+  parameter int unsigned LINES_IN_FLIGHT = 4
 )
 (
   input  logic                 clk,
@@ -293,15 +293,35 @@ module l2c_l1_port
   assign free_any = ~&entry_valid_q;
 
   // A read takes an entry as soon as its checks pass, so acceptance never
-  // waits for a line buffer. The two ports take entries in turn.
-  logic prog_ok;
-  logic data_ok;
-  logic take_prog;
-  logic take_data;
-  logic take_turn_q;
+  // waits for a line buffer. The two ports take entries in turn, and a port
+  // that holds half the entries takes no more while the other port has a
+  // read waiting with fewer, so one port's stream never starves the other.
+  localparam int unsigned SHARE = ENTRIES / 2;
 
-  assign prog_ok   = prog_valid_q & ~prog_wait & ~prog_error & free_any;
-  assign data_ok   = data_read & ~data_wait & ~data_error & free_any;
+  logic       prog_ok;
+  logic       data_ok;
+  logic       take_prog;
+  logic       take_data;
+  logic       take_turn_q;
+  logic [3:0] prog_held;
+  logic [3:0] data_held;
+  logic       prog_share;
+  logic       data_share;
+
+  always_comb begin
+    prog_held = '0;
+    data_held = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      prog_held = prog_held + 4'(entry_valid_q[e] & ~entry_is_data_q[e]);
+      data_held = data_held + 4'(entry_valid_q[e] & entry_is_data_q[e]);
+    end
+  end
+
+  assign prog_share = (prog_held < 4'(SHARE)) | ~data_read | (data_held >= 4'(SHARE));
+  assign data_share = (data_held < 4'(SHARE)) | ~prog_valid_q | (prog_held >= 4'(SHARE));
+
+  assign prog_ok   = prog_valid_q & ~prog_wait & ~prog_error & free_any & prog_share;
+  assign data_ok   = data_read & ~data_wait & ~data_error & free_any & data_share;
   assign take_data = data_ok & (~prog_ok | take_turn_q);
   assign take_prog = prog_ok & ~take_data;
 

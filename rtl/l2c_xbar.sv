@@ -190,8 +190,13 @@ module l2c_xbar
       assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
     end
 
-    // Loads only on edges where the bank clock falls, one request a bank cycle
-    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
+    // Loads only on edges where the bank clock falls, one request a bank cycle.
+    // A set operation of the configuration port goes first, because a way
+    // change holds every access to its quarter until its sweep ends.
+    logic [REQUESTERS-1:0] order;
+
+    assign order    = want[REQ_CFG] ? REQUESTERS'(1 << REQ_CFG) : round_robin(want, req_last_q[b]);
+    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? order : '0;
     assign winner   = encode4(grant[b]);
 
     always_ff @(posedge clk or negedge rst_n)
