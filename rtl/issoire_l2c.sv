@@ -225,17 +225,17 @@ module issoire_l2c
   logic [127:0]                  cfg_bank_wdata;
   logic [15:0]                   cfg_bank_wstrb;
 
-  logic                          l1p_row_valid;
-  logic [ID_BITS-1:0]            l1p_row_id;
-  logic                          l1p_row_err;
-  logic [127:0]                  l1p_row_data;
+  logic [1:0]                    l1p_row_valid;
+  logic [1:0][ID_BITS-1:0]       l1p_row_id;
+  logic [1:0]                    l1p_row_err;
+  logic [1:0][127:0]             l1p_row_data;
   logic                          l1p_stream_valid;
   logic [2:0]                    l1p_stream_entry;
 
-  logic                          l1d_row_valid;
-  logic [ID_BITS-1:0]            l1d_row_id;
-  logic                          l1d_row_err;
-  logic [127:0]                  l1d_row_data;
+  logic [1:0]                    l1d_row_valid;
+  logic [1:0][ID_BITS-1:0]       l1d_row_id;
+  logic [1:0]                    l1d_row_err;
+  logic [1:0][127:0]             l1d_row_data;
   logic                          l1d_stream_valid;
   logic [2:0]                    l1d_stream_entry;
 

@@ -52,17 +52,17 @@ module l2c_xbar
   // --------------------------------------------------------------------------
   // Destinations
   // --------------------------------------------------------------------------
-  output logic                           l1p_rsp_valid,
-  output logic [ID_BITS-1:0]             l1p_rsp_id,
-  output logic                           l1p_rsp_err,
-  output logic [127:0]                   l1p_rsp_data,
+  output logic [1:0]                     l1p_rsp_valid,
+  output logic [1:0][ID_BITS-1:0]        l1p_rsp_id,
+  output logic [1:0]                     l1p_rsp_err,
+  output logic [1:0][127:0]              l1p_rsp_data,
   input  logic                           l1p_stream_valid,
   input  logic [2:0]                     l1p_stream_entry,
 
-  output logic                           l1d_rsp_valid,
-  output logic [ID_BITS-1:0]             l1d_rsp_id,
-  output logic                           l1d_rsp_err,
-  output logic [127:0]                   l1d_rsp_data,
+  output logic [1:0]                     l1d_rsp_valid,
+  output logic [1:0][ID_BITS-1:0]        l1d_rsp_id,
+  output logic [1:0]                     l1d_rsp_err,
+  output logic [1:0][127:0]              l1d_rsp_data,
   input  logic                           l1d_stream_valid,
   input  logic [2:0]                     l1d_stream_entry,
 
@@ -408,6 +408,9 @@ module l2c_xbar
   logic [DESTINATIONS-1:0]                 dest_valid;
   logic [DESTINATIONS-1:0]                 dest_ready;
   logic [DESTINATIONS-1:0][1:0]            dest_bank;
+  logic [1:0][NUM_BANKS-1:0]               second_select;
+  logic [1:0]                              second_valid;
+  logic [1:0][1:0]                         second_bank;
   logic [NUM_BANKS-1:0]                    offer_err_ok;
 
   // An error row waits while its bank still has one to report, so every
@@ -416,9 +419,10 @@ module l2c_xbar
   assign offer_err_ok = ~(head_err & err_pending_q) & ~pop_q;
 
   // An L1 port holds a line buffer for every line read it has in flight,
-  // so it takes a row in every cycle and lines may interleave here. Rows of
-  // the line the port streams go first, so that its beats never wait on
-  // another line.
+  // so it takes a row on each of its two paths in every cycle and lines may
+  // interleave here. Two paths of one row a core cycle carry four banks at
+  // their rate. Rows of the line the port streams go first, so that its
+  // beats never wait on another line.
   logic [1:0]           stream_valid;
   logic [1:0][2:0]      stream_entry;
 
@@ -437,11 +441,16 @@ module l2c_xbar
         assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
       end
 
-      assign select[d] = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
+      assign select[d]        = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
+      assign second_select[d] = round_robin(offer & ~select[d], last_bank_q);
+      assign second_valid[d]  = |second_select[d];
+      assign second_bank[d]   = encode4(second_select[d]);
 
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
           last_bank_q <= '0;
+        else if (second_valid[d])
+          last_bank_q <= second_bank[d];
         else if (dest_valid[d])
           last_bank_q <= dest_bank[d];
     end else begin : g_whole_line
@@ -470,7 +479,7 @@ module l2c_xbar
   end
 
   always_comb begin
-    pop = '0;
+    pop = second_select[1'(DEST_L1P)] | second_select[1'(DEST_L1D)];
     for (int d = 0; d < DESTINATIONS; d++)
       if (dest_ready[d])
         pop = pop | select[d];
@@ -489,15 +498,15 @@ module l2c_xbar
   // and only their errors are kept. The L1 ports always have room.
   assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
 
-  assign l1p_rsp_valid = dest_valid[DEST_L1P];
-  assign l1p_rsp_id    = head_id[dest_bank[DEST_L1P]];
-  assign l1p_rsp_err   = head_err[dest_bank[DEST_L1P]];
-  assign l1p_rsp_data  = head_data[dest_bank[DEST_L1P]];
+  assign l1p_rsp_valid = {second_valid[1'(DEST_L1P)], dest_valid[DEST_L1P]};
+  assign l1p_rsp_id    = {head_id[second_bank[1'(DEST_L1P)]], head_id[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_err   = {head_err[second_bank[1'(DEST_L1P)]], head_err[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_data  = {head_data[second_bank[1'(DEST_L1P)]], head_data[dest_bank[DEST_L1P]]};
 
-  assign l1d_rsp_valid = dest_valid[DEST_L1D];
-  assign l1d_rsp_id    = head_id[dest_bank[DEST_L1D]];
-  assign l1d_rsp_err   = head_err[dest_bank[DEST_L1D]];
-  assign l1d_rsp_data  = head_data[dest_bank[DEST_L1D]];
+  assign l1d_rsp_valid = {second_valid[1'(DEST_L1D)], dest_valid[DEST_L1D]};
+  assign l1d_rsp_id    = {head_id[second_bank[1'(DEST_L1D)]], head_id[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_err   = {head_err[second_bank[1'(DEST_L1D)]], head_err[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_data  = {head_data[second_bank[1'(DEST_L1D)]], head_data[dest_bank[DEST_L1D]]};
 
   assign dma_rsp_valid = dest_valid[DEST_DMA];
   assign dma_rsp_id    = head_id[dest_bank[DEST_DMA]];
