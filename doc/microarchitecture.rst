@@ -83,7 +83,9 @@ Signal              Width  Description
 The prefixes are ``l1``, ``wmb``, ``dma`` and ``cfg``. A request taken by the
 crossbar is sent to its bank in the order taken, and requests of one requester
 to one bank keep their order. The crossbar arbitrates round robin between
-requesters for each bank. It loads a bank's request register in the cycle it
+requesters for each bank, except that a request of the configuration port goes
+first, because a way change holds every access to its window quarter until its
+sweep of set operations has ended. It loads a bank's request register in the cycle it
 takes a request for an idle bank. The bank's wake request is already 1 in that
 cycle, because it is raised by any requester register that offers a request
 for the bank.
@@ -104,18 +106,24 @@ Signal              Width  Description
 ==================  =====  ====================================================
 
 The destinations are ``l1p``, ``l1d``, ``wmb``, ``dma``, ``cfg`` and ``mem``.
-The ``l1p`` and ``l1d`` channels have no ready. Each L1 port instead gives the
-crossbar the state of its two line buffers (``<d>_buffer_busy[1:0]``,
-``<d>_buffer_entry[1:0][2:0]``) and the buffer it streams from
-(``<d>_stream_slot``). A row is offered to an L1 port only when its line holds
-a buffer or a buffer is free, and an offered row is always taken. Rows of the
-line being streamed go first, and rows of the other line fill the other core
-cycle of the bank cycle, so lines from two banks interleave on the channel and
-neither bank waits. The crossbar gives every other destination all rows of one
-response (up to its ``last``) from one bank before it serves another bank.
-Every requester issues a read only when it can take the whole response, so no
-destination blocks a bank indefinitely. The single exception is the third line
-read of an L1 port, described in section 7.1. Write completions for ``wmb``
+The ``l1p`` and ``l1d`` channels have no ready and two paths each, so their
+valid, identifier, error and data signals carry an index [1:0]. An L1 port
+holds a line buffer for every line read it has in flight (section 7.1), so it
+takes every row that reaches it, on either path. A bank sends at most one row
+a bank cycle, so two paths of one row a core cycle carry the rows of all four
+banks at once and no bank waits for an L1 port. Each port gives the crossbar
+the entry of the line it streams (``<d>_stream_valid``,
+``<d>_stream_entry[2:0]``). A row of that line goes first, on path 0, so that
+the port's beats never wait on another line, and path 1 takes the next bank in
+round-robin order among the others. Lines from different banks therefore
+interleave on the two paths.
+
+The crossbar gives every other destination all rows of one response (up to its
+``last``) from one bank before it serves another bank. Every requester issues a
+read only when it can take the whole response, so no destination blocks a bank
+indefinitely. A bank's notice and victim rows, and a DMA row while the DMA
+port's row register is full, still wait in that bank's response buffer while
+their destination takes rows of another bank. Write completions for ``wmb``
 carry nothing the buffer needs, so the crossbar takes them itself and only logs
 their errors.
 
@@ -283,16 +291,23 @@ A request carries its entry number in ``req_id[2:0]``, with ``req_id[3]`` 0 and
 the destination DEST_L1P or DEST_L1D. An entry is freed when the last beat of
 its response leaves the port.
 
-Each port has two line buffers of eight rows. A buffer is taken by the first
-row of a line and freed when the line's last beat is loaded into the beat
-register. A port sends a line read only while it has fewer than two lines in
-flight (sent and not fully loaded into the beat register), or fewer than three
-while the line it streams is past its eighth beat. The third read then finds a
-free buffer when its rows arrive, about 12 core cycles later. Only if the L1
-cache stalls in that window do its rows wait in their bank's response buffer,
-which then holds up that one bank until the port moves again. Reads that have
-an entry but may not be sent wait in order of acceptance, one queue for each
-port. Each port has a request register that drives the crossbar, and the first
+A port that holds four of the eight entries takes no more while the other port
+has a read waiting and holds fewer than four, so a stream on one port cannot
+starve the other. A port alone still takes all eight entries, and misses are
+still accepted at one every two core cycles.
+
+Each port has four line buffers of eight rows (``LINES_IN_FLIGHT``), one for
+every line read it may have in flight. A line read is in flight from the edge
+that loads it into the port's request register until its last beat is loaded
+into the beat register, and a port sends one only while it has fewer than four
+in flight. A buffer is taken by the first row of a line and freed with that
+line's last beat, so every row that reaches the port finds its buffer, and no
+bank holds rows for a port, also while the L1 cache stalls. Four lines let a
+port stream back to back while its next line waits in its bank behind a line of
+another source and the line after it fills. Lines are streamed in the order of
+their first rows, and each line's 16 beats leave without another line's beats
+between them. Reads that have an entry but may not be sent wait in order of
+acceptance, one queue for each port. Each port has a request register that drives the crossbar, and the first
 read of a port goes straight from its input register into it when that queue is
 empty, on the edge that takes its entry. A read granted on a ``bank_fall`` edge
 is replaced on the next edge, when no grant can occur, so the grant never
@@ -306,10 +321,11 @@ behind it. A read of a
 window quarter whose way is changing waits as well. A read of a quarter in
 cache mode is answered with one error beat, placed between two responses.
 
-Each port registers the rows it gets from the crossbar before they reach its
-buffers, and the buffer state it gives the crossbar counts a registered row as
-stored. That state is loaded into flops from the row that the crossbar hands
-over, so the crossbar's selection starts from registers. Each port has a beat
+Each port registers the rows of both paths before they reach its buffers. The
+buffer that each registered row goes to is loaded into flops from the rows that
+the crossbar hands over, and a first row on path 1 takes the second free buffer
+when path 0 also brings a first row. The stream entry given to the crossbar is a
+register as well, so the crossbar's selection starts from flops. Each port has a beat
 register with a skid register behind it. A beat is made whenever the skid
 register is empty, and it goes straight to the beat register when that frees
 in the same cycle, so ``l1p_rsp_ready`` and ``l1d_rsp_ready`` steer only the

@@ -35,7 +35,7 @@ module l2c_l1_beats
   output logic                rsp_err
 );
 
-  localparam int unsigned SLOT_BITS = (LINES > 2) ? 2 : 1;
+  localparam int unsigned SLOT_BITS = (LINES > 2) ? $clog2(LINES) : 1;
 
   typedef logic [SLOT_BITS-1:0] slot_t;
 
