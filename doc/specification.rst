@@ -143,12 +143,14 @@ the depth of each follows from the function it serves.
   four rows the bank would wait one cycle in five. With a fifth row the
   crossbar returns a credit as soon as the credits out and the rows it holds
   fit in the buffer, and a bank streams one row every bank cycle.
-* L1 line buffers, two of eight 128-bit rows in each L1 port (4,096
-  flip-flops in all). A line takes 16 core cycles to leave a port while the
-  rows of the next line arrive, so a port that streams one line after
-  another needs one buffer for the line it streams and one for the line that
-  fills. A third line read is sent only once the streamed line is past its
-  eighth beat, when its buffer frees before the new rows arrive.
+* L1 line buffers, four of eight 128-bit rows in each L1 port (8,192
+  flip-flops in all). A port sends a line read only with a buffer left for
+  it, so no bank holds rows for a port. A line takes 16 core cycles to leave
+  a port, so a port that streams back to back needs a buffer for the line it
+  streams, one for its next line while that waits in its bank behind a line
+  of another source, and one for the line that fills meanwhile. The fourth
+  buffer covers the deeper bank queues of the sustained workload, where it
+  raises the bank rate by about 4%.
 * DMA write-beat and command FIFOs, four entries each (72-bit beats with
   their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
   back to its writer no sooner than five dma_clk cycles after it was filled,
