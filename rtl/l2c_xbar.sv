@@ -155,6 +155,15 @@ module l2c_xbar
     return pool & ~(pool - 4'd1);
   endfunction
 
+  // Last wanting index in the same order, for the second L1 path
+  function automatic logic [3:0] round_robin_last(input logic [3:0] want, input logic [1:0] last);
+    logic [3:0] lower;
+    logic [3:0] pool;
+    lower = want & ~(4'b1110 << last);
+    pool  = (lower != 4'd0) ? lower : want;
+    return {pool[3], pool[2] & ~pool[3], pool[1] & ~|pool[3:2], pool[0] & ~|pool[3:1]};
+  endfunction
+
   function automatic logic [1:0] encode4(input logic [3:0] onehot);
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
@@ -441,16 +450,22 @@ module l2c_xbar
         assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
       end
 
+      logic several;
+
+      // Path 1 takes the last bank in round-robin order, which path 0 takes
+      // only when it is the one bank on offer, so both picks are made side by
+      // side and not one after the other.
+      assign several          = (offer & (offer - 4'd1)) != 4'd0;
       assign select[d]        = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
-      assign second_select[d] = round_robin(offer & ~select[d], last_bank_q);
+      assign second_select[d] = (streaming != '0) ? round_robin_last(offer & ~streaming, last_bank_q)
+                              : several           ? round_robin_last(offer, last_bank_q)
+                              : '0;
       assign second_valid[d]  = |second_select[d];
       assign second_bank[d]   = encode4(second_select[d]);
 
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
           last_bank_q <= '0;
-        else if (second_valid[d])
-          last_bank_q <= second_bank[d];
         else if (dest_valid[d])
           last_bank_q <= dest_bank[d];
     end else begin : g_whole_line
