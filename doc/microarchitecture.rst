@@ -114,7 +114,7 @@ a bank cycle, so two paths of one row a core cycle carry the rows of all four
 banks at once and no bank waits for an L1 port. Each port gives the crossbar
 the entry of the line it streams (``<d>_stream_valid``,
 ``<d>_stream_entry[2:0]``). A row of that line goes first, on path 0, so that
-the port's beats never wait on another line, and path 1 takes the next bank in
+the port's beats never wait on another line, and path 1 takes the last bank in
 round-robin order among the others. Lines from different banks therefore
 interleave on the two paths.
 
