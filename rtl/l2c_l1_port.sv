@@ -65,14 +65,14 @@ module l2c_l1_port
   output logic [15:0]          l1_bank_wstrb,
 
   input  logic [1:0]           l1p_row_valid,
-  input  logic [1:0][ID_BITS-1:0] l1p_row_id,
+  input  logic [1:0][6:0]      l1p_row_id,
   input  logic [1:0]           l1p_row_err,
   input  logic [1:0][127:0]    l1p_row_data,
   output logic                 l1p_stream_valid,
   output logic [2:0]           l1p_stream_entry,
 
   input  logic [1:0]           l1d_row_valid,
-  input  logic [1:0][ID_BITS-1:0] l1d_row_id,
+  input  logic [1:0][6:0]      l1d_row_id,
   input  logic [1:0]           l1d_row_err,
   input  logic [1:0][127:0]    l1d_row_data,
   output logic                 l1d_stream_valid,

@@ -444,13 +444,12 @@ module l2c_xbar
 
     if (d == DEST_L1P || d == DEST_L1D) begin : g_line_buffer
       logic [NUM_BANKS-1:0] streaming;
+      logic                 several;
 
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
         assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
         assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
       end
-
-      logic several;
 
       // Path 1 takes the last bank in round-robin order, which path 0 takes
       // only when it is the one bank on offer, so both picks are made side by
