@@ -17,7 +17,8 @@ module l2c_async_fifo #(
   input  logic                  rd_rst_n,
   output logic                  rd_valid,
   input  logic                  rd_ready,
-  output logic [WIDTH-1:0]      rd_data
+  output logic [WIDTH-1:0]      rd_data,
+  output logic [DEPTH_LOG2:0]   rd_count
 );
 
   localparam int unsigned DEPTH     = 1 << DEPTH_LOG2;
@@ -103,6 +104,29 @@ module l2c_async_fifo #(
 
   assign rd_valid = (rd_gray_q != wr_gray_at_rd);
   assign rd_data  = store_q[rd_bin_q[DEPTH_LOG2-1:0]];
+
+  // The count of entries on the read side is registered after this cycle's
+  // pop, against the write pointer of this cycle, so it never overstates
+  // what the reader may take.
+  logic [PTR_WIDTH-1:0] wr_bin_at_rd;
+  logic [PTR_WIDTH-1:0] rd_bin_after;
+  logic [PTR_WIDTH-1:0] rd_count_q;
+
+  always_comb begin
+    wr_bin_at_rd[PTR_WIDTH-1] = wr_gray_at_rd[PTR_WIDTH-1];
+    for (int i = PTR_WIDTH - 2; i >= 0; i--)
+      wr_bin_at_rd[i] = wr_bin_at_rd[i+1] ^ wr_gray_at_rd[i];
+  end
+
+  assign rd_bin_after = pop ? rd_bin_next : rd_bin_q;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n)
+      rd_count_q <= '0;
+    else
+      rd_count_q <= wr_bin_at_rd - rd_bin_after;
+
+  assign rd_count = rd_count_q;
 
   // --------------------------------------------------------------------------
   // Pointer synchronizers

@@ -31,6 +31,9 @@ module l2c_dma_issue
   input  logic [27:0]           dirty_addr,
   input  logic [127:0]          dirty_data,
   output logic                  dirty_held,
+  input  logic                  order_wait,
+  output logic                  issue_want,
+  input  logic                  issue_turn,
   output logic [24:0]           issue_line,
   input  logic                  wmb_issue_busy,
   input  logic [1:0]            l1d_write_held,
@@ -191,48 +194,46 @@ module l2c_dma_issue
   // the bank first. They come from a write-back that the L1 data cache
   // finished before it answered the snoop, so they are older than this access.
 
-  // The writes held in the L1 port are compared here and the result is
+  // The writes held in the L1 port and the write-merge buffer's answer are
   // registered, because they come from across the column. A write accepted
-  // before the access's history lookup is in the L1 port at least one cycle
-  // before the first row can be sent, and it stays there until the cycle in
-  // which the write-merge buffer takes it. The register is taken for both
-  // the current line and the next burst's, so the first row of a burst needs
-  // no extra cycle.
+  // before the access's history lookup is in the L1 port or in the buffer in
+  // every cycle until the crossbar takes it, so one clear answer for the line
+  // after the burst is taken shows that no older write is left. Later writes
+  // are concurrent with the access. The buffer answers one query a cycle,
+  // which the port gives to the read and the write stage in turn.
   logic [1:0] held_on_line;
-  logic [1:0] held_on_hand;
-  logic       line_held_q;
-  logic       hand_held_q;
-  logic       line_new_q;
-  logic       wmb_held_q;
+  logic       sample_q;
+  logic       held_q;
+  logic       checked_q;
+  logic       line_clear;
   logic       issue_line_busy;
 
-  // The write-merge buffer's answer is registered as well, so issue_line
-  // shows the line of the next cycle, which is the waiting burst's while the
-  // stage is idle. A burst taken over at the end of another was compared
-  // under the old line and waits one cycle. The buffer takes its writes only
-  // from the L1 port, so one of the two registers sees each of them in every
-  // cycle.
-  assign issue_line = busy_q ? line_q : hand_line;
+  assign issue_line = line_q;
+  assign issue_want = busy_q & ~checked_q;
 
   for (genvar w = 0; w < 2; w++) begin : g_held
     assign held_on_line[w] = l1d_write_held[w] & (l1d_write_line[w] == line_q);
-    assign held_on_hand[w] = l1d_write_held[w] & (l1d_write_line[w] == hand_line);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      line_held_q <= 1'b0;
-      hand_held_q <= 1'b0;
-      line_new_q  <= 1'b0;
-      wmb_held_q  <= 1'b0;
+      sample_q <= 1'b0;
+      held_q   <= 1'b1;
     end else begin
-      line_held_q <= |held_on_line;
-      hand_held_q <= |held_on_hand;
-      line_new_q  <= hand_valid & hand_ready;
-      wmb_held_q  <= wmb_issue_busy | (busy_q & hand_valid & hand_ready);
+      sample_q <= issue_want & issue_turn & ~(hand_valid & hand_ready);
+      held_q   <= wmb_issue_busy | (|held_on_line);
     end
 
-  assign issue_line_busy = wmb_held_q | (line_new_q ? hand_held_q : line_held_q);
+  assign line_clear      = sample_q & ~held_q;
+  assign issue_line_busy = ~checked_q & ~line_clear;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      checked_q <= 1'b0;
+    else if (hand_valid && hand_ready)
+      checked_q <= 1'b0;
+    else if (busy_q && line_clear)
+      checked_q <= 1'b1;
 
   // Set of the last read against the current line, kept as a flag
   logic set_same_q;
@@ -245,7 +246,9 @@ module l2c_dma_issue
     else if (read_go)
       set_same_q <= 1'b1;
 
-  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy
+  // A read also waits for the dirty snoop rows in the write stage's request
+  // register, which must reach their bank first.
+  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy & ~order_wait
                  & step_room
                  & (~rows_pending | set_same_q);
 

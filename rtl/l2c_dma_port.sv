@@ -93,6 +93,11 @@ module l2c_dma_port
   output logic [127:0]         dma_bank_wdata,
   output logic [15:0]          dma_bank_wstrb,
 
+  output logic                 dma_read_valid,
+  input  logic                 dma_read_ready,
+  output logic [27:0]          dma_read_addr,
+  output logic [ID_BITS-1:0]   dma_read_id,
+
   input  logic                 dma_rsp_valid,
   output logic                 dma_rsp_ready,
   input  logic [ID_BITS-1:0]   dma_rsp_id,
@@ -100,7 +105,10 @@ module l2c_dma_port
   input  logic [127:0]         dma_rsp_data
 );
 
-  localparam int unsigned RBEAT_LOG2 = 3;
+  localparam int unsigned RBEAT_LOG2 = 4;
+  // A write burst of 16 beats must fit whole on the core side, and a second
+  // one fills in behind it while the first waits for its snoop.
+  localparam int unsigned WBEAT_LOG2 = 5;
 
   // --------------------------------------------------------------------------
   // Reset groups
@@ -129,9 +137,12 @@ module l2c_dma_port
   // --------------------------------------------------------------------------
   // AXI4 slave
   // --------------------------------------------------------------------------
-  logic                  cmd_in_valid;
-  logic                  cmd_in_ready;
-  logic [34:0]           cmd_in_data;
+  logic                  read_cmd_in_valid;
+  logic                  read_cmd_in_ready;
+  logic [33:0]           read_cmd_in_data;
+  logic                  write_cmd_in_valid;
+  logic                  write_cmd_in_ready;
+  logic [33:0]           write_cmd_in_data;
   logic                  wbeat_in_valid;
   logic                  wbeat_in_ready;
   logic [71:0]           wbeat_in_data;
@@ -176,9 +187,12 @@ module l2c_dma_port
     .dma_rlast   (dma_rlast),
     .dma_rvalid  (dma_rvalid),
     .dma_rready  (dma_rready),
-    .cmd_valid   (cmd_in_valid),
-    .cmd_ready   (cmd_in_ready),
-    .cmd_data    (cmd_in_data),
+    .read_cmd_valid  (read_cmd_in_valid),
+    .read_cmd_ready  (read_cmd_in_ready),
+    .read_cmd_data   (read_cmd_in_data),
+    .write_cmd_valid (write_cmd_in_valid),
+    .write_cmd_ready (write_cmd_in_ready),
+    .write_cmd_data  (write_cmd_in_data),
     .wbeat_valid (wbeat_in_valid),
     .wbeat_ready (wbeat_in_ready),
     .wbeat_data  (wbeat_in_data),
@@ -193,12 +207,16 @@ module l2c_dma_port
   // --------------------------------------------------------------------------
   // Clock crossing FIFOs
   // --------------------------------------------------------------------------
-  logic                  cmd_valid;
-  logic                  cmd_ready;
-  logic [34:0]           cmd_data;
+  logic                  read_cmd_valid;
+  logic                  read_cmd_ready;
+  logic [33:0]           read_cmd_data;
+  logic                  write_cmd_valid;
+  logic                  write_cmd_ready;
+  logic [33:0]           write_cmd_data;
   logic                  wbeat_valid;
   logic                  wbeat_ready;
   logic [71:0]           wbeat_data;
+  logic [WBEAT_LOG2:0]   wbeat_count;
   logic                  rbeat_valid;
   logic                  rbeat_ready;
   logic [64:0]           rbeat_data;
@@ -207,25 +225,44 @@ module l2c_dma_port
   logic                  bdone_data;
 
   l2c_async_fifo #(
-    .WIDTH      (35),
+    .WIDTH      (34),
     .DEPTH_LOG2 (2)
-  ) u_cmd_fifo (
+  ) u_read_cmd_fifo (
     .wr_clk   (dma_clk_int),
     .wr_rst_n (dma_side_rst_n),
-    .wr_valid (cmd_in_valid),
-    .wr_ready (cmd_in_ready),
-    .wr_data  (cmd_in_data),
+    .wr_valid (read_cmd_in_valid),
+    .wr_ready (read_cmd_in_ready),
+    .wr_data  (read_cmd_in_data),
     .wr_free  (),
     .rd_clk   (core_clk_int),
     .rd_rst_n (core_side_rst_n),
-    .rd_valid (cmd_valid),
-    .rd_ready (cmd_ready),
-    .rd_data  (cmd_data)
+    .rd_valid (read_cmd_valid),
+    .rd_ready (read_cmd_ready),
+    .rd_data  (read_cmd_data),
+    .rd_count ()
+  );
+
+  l2c_async_fifo #(
+    .WIDTH      (34),
+    .DEPTH_LOG2 (2)
+  ) u_write_cmd_fifo (
+    .wr_clk   (dma_clk_int),
+    .wr_rst_n (dma_side_rst_n),
+    .wr_valid (write_cmd_in_valid),
+    .wr_ready (write_cmd_in_ready),
+    .wr_data  (write_cmd_in_data),
+    .wr_free  (),
+    .rd_clk   (core_clk_int),
+    .rd_rst_n (core_side_rst_n),
+    .rd_valid (write_cmd_valid),
+    .rd_ready (write_cmd_ready),
+    .rd_data  (write_cmd_data),
+    .rd_count ()
   );
 
   l2c_async_fifo #(
     .WIDTH      (72),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (WBEAT_LOG2)
   ) u_wbeat_fifo (
     .wr_clk   (dma_clk_int),
     .wr_rst_n (dma_side_rst_n),
@@ -237,7 +274,8 @@ module l2c_dma_port
     .rd_rst_n (core_side_rst_n),
     .rd_valid (wbeat_valid),
     .rd_ready (wbeat_ready),
-    .rd_data  (wbeat_data)
+    .rd_data  (wbeat_data),
+    .rd_count (wbeat_count)
   );
 
   l2c_async_fifo #(
@@ -254,7 +292,8 @@ module l2c_dma_port
     .rd_rst_n (dma_side_rst_n),
     .rd_valid (rbeat_out_valid),
     .rd_ready (rbeat_out_ready),
-    .rd_data  (rbeat_out_data)
+    .rd_data  (rbeat_out_data),
+    .rd_count ()
   );
 
   l2c_async_fifo #(
@@ -271,16 +310,18 @@ module l2c_dma_port
     .rd_rst_n (dma_side_rst_n),
     .rd_valid (bdone_out_valid),
     .rd_ready (bdone_out_ready),
-    .rd_data  (bdone_out_data)
+    .rd_data  (bdone_out_data),
+    .rd_count ()
   );
 
   // --------------------------------------------------------------------------
   // Core side
   // --------------------------------------------------------------------------
   logic         front_idle;
+  logic         read_idle;
+  logic         write_idle;
   logic         back_idle;
   logic         alloc_valid;
-  logic         alloc_write;
   logic         alloc_error;
   logic [24:0]  alloc_line;
   logic         alloc_ready;
@@ -292,15 +333,22 @@ module l2c_dma_port
   logic [127:0] dirty_data;
   logic         dirty_held;
   logic         snoop_busy;
-  logic         hand_valid;
-  logic         hand_ready;
-  logic [2:0]   hand_entry;
-  logic         hand_write;
-  logic         hand_error;
-  logic [24:0]  hand_line;
-  logic [3:0]   hand_beat;
-  logic [3:0]   hand_len;
-  logic         hand_wrap;
+  logic         read_hand_valid;
+  logic         read_hand_ready;
+  logic [2:0]   read_hand_entry;
+  logic         read_hand_error;
+  logic [24:0]  read_hand_line;
+  logic [3:0]   read_hand_beat;
+  logic [3:0]   read_hand_len;
+  logic         read_hand_wrap;
+  logic         write_hand_valid;
+  logic         write_hand_ready;
+  logic [2:0]   write_hand_entry;
+  logic         write_hand_error;
+  logic [24:0]  write_hand_line;
+  logic [3:0]   write_hand_beat;
+  logic [3:0]   write_hand_len;
+  logic         write_hand_wrap;
   logic         plan_valid;
   logic [3:0]   plan_data;
   logic         plan_room;
@@ -308,19 +356,36 @@ module l2c_dma_port
   logic [RBEAT_LOG2:0] rbeat_space;
   logic         error_beat_valid;
   logic         error_beat_ready;
-  logic         issue_valid;
-  logic [2:0]   issue_entry;
-  logic         done_valid;
-  logic [2:0]   done_entry;
+  logic         read_issue_valid;
+  logic [2:0]   read_issue_entry;
+  logic         read_done_valid;
+  logic [2:0]   read_done_entry;
+  logic         write_issue_valid;
+  logic [2:0]   write_issue_entry;
+  logic         write_done_valid;
+  logic [2:0]   write_done_entry;
+  logic         read_want;
+  logic         write_want;
+  logic [24:0]  read_issue_line;
+  logic [24:0]  write_issue_line;
+  logic         write_turn;
+  logic         order_wait;
 
-  l2c_dma_snoop u_snoop (
+  l2c_dma_snoop #(
+    .WBEAT_LOG2 (WBEAT_LOG2)
+  ) u_snoop (
     .clk              (core_clk_int),
     .rst_n            (core_rst_sync_n),
     .linked           (linked),
     .idle             (front_idle),
-    .cmd_valid        (cmd_valid),
-    .cmd_ready        (cmd_ready),
-    .cmd_data         (cmd_data),
+    .read_cmd_valid   (read_cmd_valid),
+    .read_cmd_ready   (read_cmd_ready),
+    .read_cmd_data    (read_cmd_data),
+    .write_cmd_valid  (write_cmd_valid),
+    .write_cmd_ready  (write_cmd_ready),
+    .write_cmd_data   (write_cmd_data),
+    .wbeat_count      (wbeat_count),
+    .wbeat_pop        (wbeat_valid & wbeat_ready),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -339,7 +404,6 @@ module l2c_dma_port
     .snp_rsp_data     (snp_rsp_data),
     .snp_rsp_last     (snp_rsp_last),
     .alloc_valid      (alloc_valid),
-    .alloc_write      (alloc_write),
     .alloc_error      (alloc_error),
     .alloc_line       (alloc_line),
     .alloc_ready      (alloc_ready),
@@ -351,46 +415,70 @@ module l2c_dma_port
     .dirty_data       (dirty_data),
     .dirty_held       (dirty_held),
     .snoop_busy       (snoop_busy),
-    .hand_valid       (hand_valid),
-    .hand_ready       (hand_ready),
-    .hand_entry       (hand_entry),
-    .hand_write       (hand_write),
-    .hand_error       (hand_error),
-    .hand_line        (hand_line),
-    .hand_beat        (hand_beat),
-    .hand_len         (hand_len),
-    .hand_wrap        (hand_wrap)
+    .read_hand_valid  (read_hand_valid),
+    .read_hand_ready  (read_hand_ready),
+    .write_hand_valid (write_hand_valid),
+    .write_hand_ready (write_hand_ready),
+    .read_hand_entry  (read_hand_entry),
+    .read_hand_error  (read_hand_error),
+    .read_hand_line   (read_hand_line),
+    .read_hand_beat   (read_hand_beat),
+    .read_hand_len    (read_hand_len),
+    .read_hand_wrap   (read_hand_wrap),
+    .write_hand_entry (write_hand_entry),
+    .write_hand_error (write_hand_error),
+    .write_hand_line  (write_hand_line),
+    .write_hand_beat  (write_hand_beat),
+    .write_hand_len   (write_hand_len),
+    .write_hand_wrap  (write_hand_wrap)
   );
+
+  // --------------------------------------------------------------------------
+  // Read and write issue
+  // --------------------------------------------------------------------------
+  // Reads and writes issue to the banks through request registers of their
+  // own. Dirty snoop rows take the write stage's register, and a read waits
+  // for them there, since its bank must see them first.
+  assign order_wait = dirty_valid | dirty_held;
+
+  // The write-merge buffer's issue query goes to the stage that waits for its
+  // first clear answer, the write stage first.
+  assign write_turn     = write_want;
+  assign dma_issue_line = write_turn ? write_issue_line : read_issue_line;
+  assign back_idle      = read_idle & write_idle;
 
   l2c_dma_issue #(
     .RBEAT_LOG2 (RBEAT_LOG2)
-  ) u_issue (
+  ) u_read_issue (
     .clk              (core_clk_int),
     .rst_n            (core_rst_sync_n),
     .linked           (linked),
-    .idle             (back_idle),
-    .hand_valid       (hand_valid),
-    .hand_ready       (hand_ready),
-    .hand_entry       (hand_entry),
-    .hand_write       (hand_write),
-    .hand_error       (hand_error),
-    .hand_line        (hand_line),
-    .hand_beat        (hand_beat),
-    .hand_len         (hand_len),
-    .hand_wrap        (hand_wrap),
-    .dirty_valid      (dirty_valid),
-    .dirty_ready      (dirty_ready),
-    .dirty_entry      (dirty_entry),
-    .dirty_addr       (dirty_addr),
-    .dirty_data       (dirty_data),
-    .dirty_held       (dirty_held),
-    .issue_line       (dma_issue_line),
+    .idle             (read_idle),
+    .hand_valid       (read_hand_valid),
+    .hand_ready       (read_hand_ready),
+    .hand_entry       (read_hand_entry),
+    .hand_write       (1'b0),
+    .hand_error       (read_hand_error),
+    .hand_line        (read_hand_line),
+    .hand_beat        (read_hand_beat),
+    .hand_len         (read_hand_len),
+    .hand_wrap        (read_hand_wrap),
+    .dirty_valid      (1'b0),
+    .dirty_ready      (),
+    .dirty_entry      (3'd0),
+    .dirty_addr       (28'd0),
+    .dirty_data       (128'd0),
+    .dirty_held       (),
+    .order_wait       (order_wait),
+    .issue_want       (read_want),
+    .issue_turn       (~write_turn),
+    .issue_line       (read_issue_line),
     .wmb_issue_busy   (wmb_issue_busy),
     .l1d_write_held   (l1d_write_held),
     .l1d_write_line   (l1d_write_line),
-    .wbeat_valid      (wbeat_valid),
-    .wbeat_ready      (wbeat_ready),
-    .wbeat_data       (wbeat_data),
+    .wbeat_valid      (1'b0),
+    .wbeat_ready      (),
+    .wbeat_data       (72'd0),
     .plan_valid       (plan_valid),
     .plan_data        (plan_data),
     .plan_room        (plan_room),
@@ -398,10 +486,63 @@ module l2c_dma_port
     .rbeat_space      (rbeat_space),
     .error_beat_valid (error_beat_valid),
     .error_beat_ready (error_beat_ready),
-    .issue_valid      (issue_valid),
-    .issue_entry      (issue_entry),
-    .done_valid       (done_valid),
-    .done_entry       (done_entry),
+    .issue_valid      (read_issue_valid),
+    .issue_entry      (read_issue_entry),
+    .done_valid       (read_done_valid),
+    .done_entry       (read_done_entry),
+    .dma_bank_valid   (dma_read_valid),
+    .dma_bank_ready   (dma_read_ready),
+    .dma_bank_op      (),
+    .dma_bank_sram    (),
+    .dma_bank_addr    (dma_read_addr),
+    .dma_bank_id      (dma_read_id),
+    .dma_bank_wdata   (),
+    .dma_bank_wstrb   ()
+  );
+
+  l2c_dma_issue #(
+    .RBEAT_LOG2 (RBEAT_LOG2)
+  ) u_write_issue (
+    .clk              (core_clk_int),
+    .rst_n            (core_rst_sync_n),
+    .linked           (linked),
+    .idle             (write_idle),
+    .hand_valid       (write_hand_valid),
+    .hand_ready       (write_hand_ready),
+    .hand_entry       (write_hand_entry),
+    .hand_write       (1'b1),
+    .hand_error       (write_hand_error),
+    .hand_line        (write_hand_line),
+    .hand_beat        (write_hand_beat),
+    .hand_len         (write_hand_len),
+    .hand_wrap        (write_hand_wrap),
+    .dirty_valid      (dirty_valid),
+    .dirty_ready      (dirty_ready),
+    .dirty_entry      (dirty_entry),
+    .dirty_addr       (dirty_addr),
+    .dirty_data       (dirty_data),
+    .dirty_held       (dirty_held),
+    .order_wait       (1'b0),
+    .issue_want       (write_want),
+    .issue_turn       (write_turn),
+    .issue_line       (write_issue_line),
+    .wmb_issue_busy   (wmb_issue_busy),
+    .l1d_write_held   (l1d_write_held),
+    .l1d_write_line   (l1d_write_line),
+    .wbeat_valid      (wbeat_valid),
+    .wbeat_ready      (wbeat_ready),
+    .wbeat_data       (wbeat_data),
+    .plan_valid       (),
+    .plan_data        (),
+    .plan_room        (1'b1),
+    .rows_pending     (1'b0),
+    .rbeat_space      ('0),
+    .error_beat_valid (),
+    .error_beat_ready (1'b0),
+    .issue_valid      (write_issue_valid),
+    .issue_entry      (write_issue_entry),
+    .done_valid       (write_done_valid),
+    .done_entry       (write_done_entry),
     .dma_bank_valid   (dma_bank_valid),
     .dma_bank_ready   (dma_bank_ready),
     .dma_bank_op      (dma_bank_op),
@@ -415,42 +556,45 @@ module l2c_dma_port
   l2c_dma_track #(
     .RBEAT_LOG2 (RBEAT_LOG2)
   ) u_track (
-    .clk              (core_clk_int),
-    .rst_n            (core_rst_sync_n),
-    .link_rst_n       (core_side_rst_n),
-    .linked           (linked),
-    .front_idle       (front_idle),
-    .back_idle        (back_idle),
-    .alloc_valid      (alloc_valid),
-    .alloc_write      (alloc_write),
-    .alloc_error      (alloc_error),
-    .alloc_line       (alloc_line),
-    .alloc_ready      (alloc_ready),
-    .alloc_entry      (alloc_entry),
-    .issue_valid      (issue_valid),
-    .issue_entry      (issue_entry),
-    .done_valid       (done_valid),
-    .done_entry       (done_entry),
-    .plan_valid       (plan_valid),
-    .plan_data        (plan_data),
-    .plan_room        (plan_room),
-    .rows_pending     (rows_pending),
-    .rbeat_space      (rbeat_space),
-    .error_beat_valid (error_beat_valid),
-    .error_beat_ready (error_beat_ready),
-    .rbeat_valid      (rbeat_valid),
-    .rbeat_ready      (rbeat_ready),
-    .rbeat_data       (rbeat_data),
-    .rbeat_free       (rbeat_free),
-    .bdone_valid      (bdone_valid),
-    .bdone_data       (bdone_data),
-    .dma_rsp_valid    (dma_rsp_valid),
-    .dma_rsp_ready    (dma_rsp_ready),
-    .dma_rsp_id       (dma_rsp_id),
-    .dma_rsp_err      (dma_rsp_err),
-    .dma_rsp_data     (dma_rsp_data),
-    .entry_busy       (dma_entry_busy),
-    .entry_line       (dma_entry_line)
+    .clk               (core_clk_int),
+    .rst_n             (core_rst_sync_n),
+    .link_rst_n        (core_side_rst_n),
+    .linked            (linked),
+    .front_idle        (front_idle),
+    .back_idle         (back_idle),
+    .alloc_valid       (alloc_valid),
+    .alloc_error       (alloc_error),
+    .alloc_line        (alloc_line),
+    .alloc_ready       (alloc_ready),
+    .alloc_entry       (alloc_entry),
+    .read_issue_valid  (read_issue_valid),
+    .read_issue_entry  (read_issue_entry),
+    .write_issue_valid (write_issue_valid),
+    .write_issue_entry (write_issue_entry),
+    .read_done_valid   (read_done_valid),
+    .read_done_entry   (read_done_entry),
+    .write_done_valid  (write_done_valid),
+    .write_done_entry  (write_done_entry),
+    .plan_valid        (plan_valid),
+    .plan_data         (plan_data),
+    .plan_room         (plan_room),
+    .rows_pending      (rows_pending),
+    .rbeat_space       (rbeat_space),
+    .error_beat_valid  (error_beat_valid),
+    .error_beat_ready  (error_beat_ready),
+    .rbeat_valid       (rbeat_valid),
+    .rbeat_ready       (rbeat_ready),
+    .rbeat_data        (rbeat_data),
+    .rbeat_free        (rbeat_free),
+    .bdone_valid       (bdone_valid),
+    .bdone_data        (bdone_data),
+    .dma_rsp_valid     (dma_rsp_valid),
+    .dma_rsp_ready     (dma_rsp_ready),
+    .dma_rsp_id        (dma_rsp_id),
+    .dma_rsp_err       (dma_rsp_err),
+    .dma_rsp_data      (dma_rsp_data),
+    .entry_busy        (dma_entry_busy),
+    .entry_line        (dma_entry_line)
   );
 
   // Snooped line for the write buffer: the snoop itself, then its last dirty

@@ -50,9 +50,13 @@ module l2c_dma_slave
   // --------------------------------------------------------------------------
   // FIFOs to and from the core domain
   // --------------------------------------------------------------------------
-  output logic         cmd_valid,
-  input  logic         cmd_ready,
-  output logic [34:0]  cmd_data,
+  output logic         read_cmd_valid,
+  input  logic         read_cmd_ready,
+  output logic [33:0]  read_cmd_data,
+
+  output logic         write_cmd_valid,
+  input  logic         write_cmd_ready,
+  output logic [33:0]  write_cmd_data,
 
   output logic         wbeat_valid,
   input  logic         wbeat_ready,
@@ -134,20 +138,21 @@ module l2c_dma_slave
   // --------------------------------------------------------------------------
   // Address hold registers and command push
   // --------------------------------------------------------------------------
+  // Reads and writes cross in FIFOs of their own, so that a write whose beats
+  // are still to come holds back no read.
   logic        ar_hold_q;
   logic [33:0] ar_cmd_q;
   logic        aw_hold_q;
   logic [33:0] aw_cmd_q;
-  logic        prefer_write_q;
-  logic        push_write;
   logic        ar_push;
   logic        aw_push;
 
-  assign push_write = aw_hold_q & (~ar_hold_q | prefer_write_q);
-  assign cmd_valid  = (ar_hold_q | aw_hold_q) & ~flush_q;
-  assign cmd_data   = push_write ? {1'b1, aw_cmd_q} : {1'b0, ar_cmd_q};
-  assign ar_push    = cmd_valid & cmd_ready & ~push_write;
-  assign aw_push    = cmd_valid & cmd_ready & push_write;
+  assign read_cmd_valid  = ar_hold_q & ~flush_q;
+  assign read_cmd_data   = ar_cmd_q;
+  assign write_cmd_valid = aw_hold_q & ~flush_q;
+  assign write_cmd_data  = aw_cmd_q;
+  assign ar_push         = read_cmd_valid & read_cmd_ready;
+  assign aw_push         = write_cmd_valid & write_cmd_ready;
 
   assign dma_arready = open & (reads_open_q != 4'(READS)) & (~ar_hold_q | ar_push);
   assign dma_awready = open & (writes_open_q != 3'(WRITES)) & (~aw_hold_q | aw_push);
@@ -156,11 +161,10 @@ module l2c_dma_slave
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      ar_hold_q      <= 1'b0;
-      ar_cmd_q       <= '0;
-      aw_hold_q      <= 1'b0;
-      aw_cmd_q       <= '0;
-      prefer_write_q <= 1'b0;
+      ar_hold_q <= 1'b0;
+      ar_cmd_q  <= '0;
+      aw_hold_q <= 1'b0;
+      aw_cmd_q  <= '0;
     end else begin
       if (flush_q)
         ar_hold_q <= 1'b0;
@@ -181,9 +185,6 @@ module l2c_dma_slave
 
       if (aw_take)
         aw_cmd_q <= {dma_awaddr[31:3], dma_awlen[3:0], dma_awburst == BURST_WRAP};
-
-      if (cmd_valid && cmd_ready)
-        prefer_write_q <= ~push_write;
     end
 
   // --------------------------------------------------------------------------

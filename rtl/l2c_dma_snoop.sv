@@ -5,7 +5,8 @@
 module l2c_dma_snoop
   import l2c_pkg::*;
 #(
-  parameter int unsigned HISTORY_LOG2 = 2
+  parameter int unsigned HISTORY_LOG2 = 2,
+  parameter int unsigned WBEAT_LOG2   = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,9 +16,15 @@ module l2c_dma_snoop
   // --------------------------------------------------------------------------
   // Bursts from the DMA domain
   // --------------------------------------------------------------------------
-  input  logic         cmd_valid,
-  output logic         cmd_ready,
-  input  logic [34:0]  cmd_data,
+  input  logic         read_cmd_valid,
+  output logic         read_cmd_ready,
+  input  logic [33:0]  read_cmd_data,
+  input  logic         write_cmd_valid,
+  output logic         write_cmd_ready,
+  input  logic [33:0]  write_cmd_data,
+
+  input  logic [WBEAT_LOG2:0] wbeat_count,
+  input  logic         wbeat_pop,
 
   input  logic [3:0]   way_sram,
   input  logic [3:0]   way_changing,
@@ -49,7 +56,6 @@ module l2c_dma_snoop
   // Burst records, dirty rows and hand-over
   // --------------------------------------------------------------------------
   output logic         alloc_valid,
-  output logic         alloc_write,
   output logic         alloc_error,
   output logic [24:0]  alloc_line,
   input  logic         alloc_ready,
@@ -63,15 +69,22 @@ module l2c_dma_snoop
   input  logic         dirty_held,
   output logic         snoop_busy,
 
-  output logic         hand_valid,
-  input  logic         hand_ready,
-  output logic [2:0]   hand_entry,
-  output logic         hand_write,
-  output logic         hand_error,
-  output logic [24:0]  hand_line,
-  output logic [3:0]   hand_beat,
-  output logic [3:0]   hand_len,
-  output logic         hand_wrap
+  output logic         read_hand_valid,
+  input  logic         read_hand_ready,
+  output logic         write_hand_valid,
+  input  logic         write_hand_ready,
+  output logic [2:0]   read_hand_entry,
+  output logic         read_hand_error,
+  output logic [24:0]  read_hand_line,
+  output logic [3:0]   read_hand_beat,
+  output logic [3:0]   read_hand_len,
+  output logic         read_hand_wrap,
+  output logic [2:0]   write_hand_entry,
+  output logic         write_hand_error,
+  output logic [24:0]  write_hand_line,
+  output logic [3:0]   write_hand_beat,
+  output logic [3:0]   write_hand_len,
+  output logic         write_hand_wrap
 );
 
   typedef enum logic [1:0] {
@@ -117,9 +130,9 @@ module l2c_dma_snoop
 
   assign quarter    = burst_line_q[9:8];
   assign accept_hit = accept_valid_q & (accept_line_q == burst_line_q);
-  // A burst is handed over only into an empty register, so that the issue
-  // stage's request checks do not reach the command FIFO.
-  assign hand_free  = ~hand_valid;
+  // A burst is handed over only into an empty register of its kind, so that
+  // the issue stages' request checks do not reach the command FIFOs.
+  assign hand_free  = burst_write_q ? ~write_hand_valid : ~read_hand_valid;
 
   assign dma_query_line = burst_line_q;
 
@@ -161,12 +174,46 @@ module l2c_dma_snoop
   assign leave       = direct | ((state_q == ST_HAND) & hand_free) | drop;
 
   assign alloc_valid = pass;
-  assign alloc_write = burst_write_q;
   assign alloc_error = quarter_bad;
   assign alloc_line  = burst_line_q;
 
-  assign cmd_ready = linked & (~burst_valid_q | leave);
-  assign idle      = ~burst_valid_q & ~hand_valid;
+  assign idle = ~burst_valid_q & ~read_hand_valid & ~write_hand_valid;
+
+  // --------------------------------------------------------------------------
+  // Next burst
+  // --------------------------------------------------------------------------
+  // A write is taken only once all of its beats are on the core side, so that
+  // no snoop hold or L1D read of its line waits on dma_clk. Beats are claimed
+  // in burst order, and a claim ends as the issue stage takes each beat.
+  logic [WBEAT_LOG2:0] claim_q;
+  logic [WBEAT_LOG2:0] write_beats;
+  logic                write_ready;
+  logic                burst_free;
+  logic                take_read;
+  logic                take_write;
+  logic                prefer_write_q;
+
+  assign write_beats = (WBEAT_LOG2+1)'(write_cmd_data[4:1]) + 1'b1;
+  assign write_ready = write_cmd_valid & ({1'b0, wbeat_count} >= {1'b0, claim_q} + {1'b0, write_beats});
+  assign burst_free  = linked & (~burst_valid_q | leave);
+  assign take_write  = burst_free & write_ready & (~read_cmd_valid | prefer_write_q);
+  assign take_read   = burst_free & read_cmd_valid & ~take_write;
+
+  assign read_cmd_ready  = take_read;
+  assign write_cmd_ready = take_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      claim_q        <= '0;
+      prefer_write_q <= 1'b0;
+    end else begin
+      if (!linked)
+        claim_q <= '0;
+      else
+        claim_q <= claim_q + (take_write ? write_beats : '0) - (WBEAT_LOG2+1)'(wbeat_pop);
+      if (take_read || take_write)
+        prefer_write_q <= take_read;
+    end
 
   // --------------------------------------------------------------------------
   // Snoop response registers
@@ -325,13 +372,20 @@ module l2c_dma_snoop
       snoop_half_q  <= '0;
       dirty_seen_q  <= 1'b0;
     end else begin
-      if (cmd_valid && cmd_ready) begin
+      if (take_write) begin
         burst_valid_q <= 1'b1;
-        burst_write_q <= cmd_data[34];
-        burst_line_q  <= cmd_data[33:9];
-        burst_beat_q  <= cmd_data[8:5];
-        burst_len_q   <= cmd_data[4:1];
-        burst_wrap_q  <= cmd_data[0];
+        burst_write_q <= 1'b1;
+        burst_line_q  <= write_cmd_data[33:9];
+        burst_beat_q  <= write_cmd_data[8:5];
+        burst_len_q   <= write_cmd_data[4:1];
+        burst_wrap_q  <= write_cmd_data[0];
+      end else if (take_read) begin
+        burst_valid_q <= 1'b1;
+        burst_write_q <= 1'b0;
+        burst_line_q  <= read_cmd_data[33:9];
+        burst_beat_q  <= read_cmd_data[8:5];
+        burst_len_q   <= read_cmd_data[4:1];
+        burst_wrap_q  <= read_cmd_data[0];
       end else if (leave) begin
         burst_valid_q <= 1'b0;
       end
@@ -370,33 +424,64 @@ module l2c_dma_snoop
     end
 
   // --------------------------------------------------------------------------
-  // Hand-over register
+  // Hand-over registers
   // --------------------------------------------------------------------------
   logic hand_load;
+  logic read_load;
+  logic write_load;
 
-  assign hand_load = direct | ((state_q == ST_HAND) & hand_free);
+  assign hand_load  = direct | ((state_q == ST_HAND) & hand_free);
+  assign read_load  = hand_load & ~burst_write_q;
+  assign write_load = hand_load & burst_write_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_hand_valid <= 1'b0;
+    else if (read_load)
+      read_hand_valid <= 1'b1;
+    else if (read_hand_ready)
+      read_hand_valid <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      write_hand_valid <= 1'b0;
+    else if (write_load)
+      write_hand_valid <= 1'b1;
+    else if (write_hand_ready)
+      write_hand_valid <= 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      hand_valid <= 1'b0;
-      hand_entry <= '0;
-      hand_write <= 1'b0;
-      hand_error <= 1'b0;
-      hand_line  <= '0;
-      hand_beat  <= '0;
-      hand_len   <= '0;
-      hand_wrap  <= 1'b0;
-    end else if (hand_load) begin
-      hand_valid <= 1'b1;
-      hand_entry <= direct ? alloc_entry : burst_entry_q;
-      hand_write <= burst_write_q;
-      hand_error <= direct ? quarter_bad : burst_error_q;
-      hand_line  <= burst_line_q;
-      hand_beat  <= burst_beat_q;
-      hand_len   <= burst_len_q;
-      hand_wrap  <= burst_wrap_q;
-    end else if (hand_ready) begin
-      hand_valid <= 1'b0;
+      read_hand_entry <= '0;
+      read_hand_error <= 1'b0;
+      read_hand_line  <= '0;
+      read_hand_beat  <= '0;
+      read_hand_len   <= '0;
+      read_hand_wrap  <= 1'b0;
+    end else if (read_load) begin
+      read_hand_entry <= direct ? alloc_entry : burst_entry_q;
+      read_hand_error <= direct ? quarter_bad : burst_error_q;
+      read_hand_line  <= burst_line_q;
+      read_hand_beat  <= burst_beat_q;
+      read_hand_len   <= burst_len_q;
+      read_hand_wrap  <= burst_wrap_q;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_hand_entry <= '0;
+      write_hand_error <= 1'b0;
+      write_hand_line  <= '0;
+      write_hand_beat  <= '0;
+      write_hand_len   <= '0;
+      write_hand_wrap  <= 1'b0;
+    end else if (write_load) begin
+      write_hand_entry <= direct ? alloc_entry : burst_entry_q;
+      write_hand_error <= direct ? quarter_bad : burst_error_q;
+      write_hand_line  <= burst_line_q;
+      write_hand_beat  <= burst_beat_q;
+      write_hand_len   <= burst_len_q;
+      write_hand_wrap  <= burst_wrap_q;
     end
 
 endmodule

@@ -23,17 +23,20 @@ module l2c_dma_track
   // Burst records
   // --------------------------------------------------------------------------
   input  logic                   alloc_valid,
-  input  logic                   alloc_write,
   input  logic                   alloc_error,
   input  logic [24:0]            alloc_line,
   output logic                   alloc_ready,
   output logic [2:0]             alloc_entry,
 
-  input  logic                   issue_valid,
-  input  logic [2:0]             issue_entry,
+  input  logic                   read_issue_valid,
+  input  logic [2:0]             read_issue_entry,
+  input  logic                   write_issue_valid,
+  input  logic [2:0]             write_issue_entry,
 
-  input  logic                   done_valid,
-  input  logic [2:0]             done_entry,
+  input  logic                   read_done_valid,
+  input  logic [2:0]             read_done_entry,
+  input  logic                   write_done_valid,
+  input  logic [2:0]             write_done_entry,
 
   // --------------------------------------------------------------------------
   // Read row plans and R beat space
@@ -78,7 +81,6 @@ module l2c_dma_track
   // Records
   // --------------------------------------------------------------------------
   logic                    entry_valid_q [ENTRIES];
-  logic                    entry_write_q [ENTRIES];
   logic                    entry_error_q [ENTRIES];
   logic                    entry_done_q  [ENTRIES];
   logic [4:0]              entry_count_q [ENTRIES];
@@ -107,8 +109,8 @@ module l2c_dma_track
   // ahead of any later access. The line stays busy until the rows complete.
   // The B FIFO holds as many entries as the slave allows open writes, so it
   // is never full here.
-  assign bdone_valid   = done_valid & entry_write_q[done_entry[ENTRIES_LOG2-1:0]] & linked;
-  assign bdone_data    = entry_error_q[done_entry[ENTRIES_LOG2-1:0]];
+  assign bdone_valid   = write_done_valid & linked;
+  assign bdone_data    = entry_error_q[write_done_entry[ENTRIES_LOG2-1:0]];
 
   // A row is counted one cycle after the crossbar hands it over, so that its
   // head selection does not reach the counts. The entry then stays busy one
@@ -128,7 +130,6 @@ module l2c_dma_track
       tail_q <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_valid_q[e] <= 1'b0;
-        entry_write_q[e] <= 1'b0;
         entry_error_q[e] <= 1'b0;
         entry_done_q[e]  <= 1'b0;
         entry_count_q[e] <= '0;
@@ -143,19 +144,20 @@ module l2c_dma_track
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_take && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
           entry_valid_q[e] <= 1'b1;
-          entry_write_q[e] <= alloc_write;
           entry_error_q[e] <= alloc_error;
           entry_done_q[e]  <= 1'b0;
           entry_line_q[e]  <= alloc_line;
         end else begin
           if (head_free && head == ENTRIES_LOG2'(e))
             entry_valid_q[e] <= 1'b0;
-          if (done_valid && done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+          if ((read_done_valid && read_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+              || (write_done_valid && write_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)))
             entry_done_q[e] <= 1'b1;
         end
 
         entry_count_q[e] <= entry_count_q[e]
-                          + 5'(issue_valid && issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+                          + 5'(read_issue_valid && read_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+                          + 5'(write_issue_valid && write_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
                           - 5'(rsp_take_q && rsp_entry_q == ENTRIES_LOG2'(e));
       end
     end
