@@ -215,6 +215,10 @@ module issoire_l2c
   logic [ID_BITS-1:0]            dma_bank_id;
   logic [127:0]                  dma_bank_wdata;
   logic [15:0]                   dma_bank_wstrb;
+  logic                          dma_read_valid;
+  logic                          dma_read_ready;
+  logic [27:0]                   dma_read_addr;
+  logic [ID_BITS-1:0]            dma_read_id;
 
   logic                          cfg_bank_valid;
   logic                          cfg_bank_ready;
@@ -453,6 +457,10 @@ module issoire_l2c
     .dma_bank_id         (dma_bank_id),
     .dma_bank_wdata      (dma_bank_wdata),
     .dma_bank_wstrb      (dma_bank_wstrb),
+    .dma_read_valid      (dma_read_valid),
+    .dma_read_ready      (dma_read_ready),
+    .dma_read_addr       (dma_read_addr),
+    .dma_read_id         (dma_read_id),
     .dma_rsp_valid       (dma_row_valid),
     .dma_rsp_ready       (dma_row_ready),
     .dma_rsp_id          (dma_row_id),
@@ -602,6 +610,10 @@ module issoire_l2c
     .dma_bank_id     (dma_bank_id),
     .dma_bank_wdata  (dma_bank_wdata),
     .dma_bank_wstrb  (dma_bank_wstrb),
+    .dma_read_valid  (dma_read_valid),
+    .dma_read_ready  (dma_read_ready),
+    .dma_read_addr   (dma_read_addr),
+    .dma_read_id     (dma_read_id),
     .cfg_bank_valid  (cfg_bank_valid),
     .cfg_bank_ready  (cfg_bank_ready),
     .cfg_bank_op     (cfg_bank_op),

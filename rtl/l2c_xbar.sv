@@ -40,6 +40,11 @@ module l2c_xbar
   input  logic [127:0]                   dma_bank_wdata,
   input  logic [15:0]                    dma_bank_wstrb,
 
+  input  logic                           dma_read_valid,
+  output logic                           dma_read_ready,
+  input  logic [27:0]                    dma_read_addr,
+  input  logic [ID_BITS-1:0]             dma_read_id,
+
   input  logic                           cfg_bank_valid,
   output logic                           cfg_bank_ready,
   input  logic [2:0]                     cfg_bank_op,
@@ -133,7 +138,7 @@ module l2c_xbar
   input  logic [NUM_BANKS-1:0]           bank_ctl_idle
 );
 
-  localparam int unsigned REQUESTERS   = 4;
+  localparam int unsigned REQUESTERS   = 5;
   localparam int unsigned DESTINATIONS = 6;
   localparam int unsigned ROW_SLOTS    = RSP_CREDITS + 1;
 
@@ -142,6 +147,7 @@ module l2c_xbar
   localparam int unsigned REQ_WMB = 1;
   localparam int unsigned REQ_DMA = 2;
   localparam int unsigned REQ_CFG = 3;
+  localparam int unsigned REQ_DMA_READ = 4;
 
   // Copies of bank_fall: request side of each bank, response side of each
   // bank, then refill handshake and way state
@@ -161,6 +167,19 @@ module l2c_xbar
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
+  // The same over the five requesters
+  function automatic logic [4:0] request_round_robin(input logic [4:0] want, input logic [2:0] last);
+    logic [4:0] upper;
+    logic [4:0] pool;
+    upper = want & (5'b11110 << last);
+    pool  = (upper != 5'd0) ? upper : want;
+    return pool & ~(pool - 5'd1);
+  endfunction
+
+  function automatic logic [2:0] encode5(input logic [4:0] onehot);
+    return {onehot[4], onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Request side
   // --------------------------------------------------------------------------
@@ -172,29 +191,30 @@ module l2c_xbar
   logic [REQUESTERS-1:0][127:0]            request_wdata;
   logic [REQUESTERS-1:0][15:0]             request_wstrb;
 
-  assign request_valid = {cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
-  assign request_op    = {cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
-  assign request_sram  = {cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
-  assign request_addr  = {cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
-  assign request_id    = {cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
-  assign request_wdata = {cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
-  assign request_wstrb = {cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
+  // DMA reads are single rows of the SRAM window and carry no data
+  assign request_valid = {dma_read_valid, cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
+  assign request_op    = {OP_READ_ROW,    cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
+  assign request_sram  = {1'b1,           cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
+  assign request_addr  = {dma_read_addr,  cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
+  assign request_id    = {dma_read_id,    cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
+  assign request_wdata = {128'd0,         cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
+  assign request_wstrb = {16'd0,          cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
 
   logic [NUM_BANKS-1:0][REQUESTERS-1:0]    grant;
   logic [NUM_BANKS-1:0][1:0]               req_credit_q;
-  logic [NUM_BANKS-1:0][1:0]               req_last_q;
+  logic [NUM_BANKS-1:0][2:0]               req_last_q;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
     logic [REQUESTERS-1:0] want;
-    logic [1:0]            winner;
+    logic [2:0]            winner;
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_want
       assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
     end
 
     // Loads only on edges where the bank clock falls, one request a bank cycle
-    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
-    assign winner   = encode4(grant[b]);
+    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? request_round_robin(want, req_last_q[b]) : '0;
+    assign winner   = encode5(grant[b]);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -236,6 +256,7 @@ module l2c_xbar
     assign wake_want[b] = (l1_bank_valid & (l1_bank_addr[4:3] == 2'(b)))
                         | wmb_bank_pending[b]
                         | (dma_bank_valid & (dma_bank_addr[4:3] == 2'(b)))
+                        | (dma_read_valid & (dma_read_addr[4:3] == 2'(b)))
                         | (cfg_bank_valid & (cfg_bank_addr[4:3] == 2'(b)));
   end
 
@@ -249,6 +270,7 @@ module l2c_xbar
   assign wmb_bank_ready = request_ready[REQ_WMB];
   assign dma_bank_ready = request_ready[REQ_DMA];
   assign cfg_bank_ready = request_ready[REQ_CFG];
+  assign dma_read_ready = request_ready[REQ_DMA_READ];
 
   // --------------------------------------------------------------------------
   // Refill registers and way state
