@@ -74,10 +74,11 @@
     "top": "issoire_l2c_tb",
     "files": [
       "tb/l2c_ref_model.sv",
-      "tb/l2c_bank_probe.sv",
       "tb/issoire_l2c_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

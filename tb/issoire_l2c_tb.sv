@@ -240,12 +240,15 @@ module issoire_l2c_tb;
   localparam logic [1:0]  RESP_SLVERR  = 2'b10;
   localparam logic [1:0]  RESP_DECERR  = 2'b11;
 
-  localparam logic [11:0] REG_ID       = 12'h000;
-  localparam logic [11:0] REG_WAY_MODE = 12'h004;
-  localparam logic [11:0] REG_STATUS   = 12'h008;
-  localparam logic [11:0] REG_CACHE_OP = 12'h00C;
-  localparam logic [11:0] REG_ERR_LOG  = 12'h010;
-  localparam logic [31:0] ID_VALUE     = 32'h4C32_0100;
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_WAY_MODE    = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_CACHE_OP    = 12'h00C;
+  localparam logic [11:0] REG_ERR_LOG     = 12'h010;
+  localparam logic [11:0] REG_RATE_CTRL   = 12'h014;
+  localparam logic [11:0] REG_RATE_WINDOW = 12'h018;
+  localparam logic [11:0] REG_RATE_ROWS   = 12'h020;
+  localparam logic [31:0] ID_VALUE        = 32'h4C32_0100;
 
   // Cacheable regions. Code lines are only read, by L1P, and data lines belong to L1D.
   localparam logic [31:0] CODE_BASE    = 32'h0001_0000;
@@ -290,22 +293,24 @@ module issoire_l2c_tb;
   longint count_by_source [7] = '{default: 0};
 
   // ==========================================================================
-  // Bank rate window
+  // Bank access counters
   // ==========================================================================
-  localparam int WINDOW_BANK_CYCLES = 4096;
-  localparam int WINDOW_IDLE        = 0;
-  localparam int WINDOW_ARMED       = 1;
-  localparam int WINDOW_OPEN        = 2;
-  localparam int WINDOW_CLOSED      = 3;
+  // The workload opens its window after a fixed time of full load, since the
+  // bench cannot see the bank queues. The slowest source to reach every bank
+  // is the DMA port: a write burst issues only once its 16 beats (16 dma_clk
+  // cycles, 28 core cycles) are on the core side, and four bursts, one a
+  // bank, take about 120 core cycles. A miss with a dirty victim holds its
+  // bank for the victim read (16 core cycles), the memory model's latency of
+  // 8 core cycles and 16 beats each of victim and refill, about 60 core cycles,
+  // and eight misses in flight about 480. The window opens after 2,048 core
+  // cycles of full load, four times the longer of the two.
+  localparam int WINDOW_BANK_CYCLES     = 4096;
+  localparam int WORKLOAD_SETTLE_CYCLES = 2048;
+  localparam int RATE_FIELD             = 32'h1fff;
 
-  int     window_state         = WINDOW_IDLE;
-  longint window_first_edge    = 0;
-  longint window_rows_start  [4];
-  longint window_rows_end    [4];
-  longint window_clocks_start[4];
-  longint window_clocks_end  [4];
-  longint window_halves_start[4][2];
-  longint window_halves      [4][2];
+  longint count_end_cycle = 0;
+  int     rate_rows [4]   = '{default: 0};
+  int     rate_window     = 0;
 
   // ==========================================================================
   // Sustained workload
@@ -336,18 +341,16 @@ module issoire_l2c_tb;
   // ==========================================================================
   // Directed bubble runs
   // ==========================================================================
-  int     bubbles_case      = 0;
-  string  bubbles_label     = "";
-  int     bubbles_bank      = 0;
-  longint bubbles_first     = 0;
-  longint bubbles_last      = 0;
+  // The run bubbles marks each stream that it drives, so that the project's
+  // own throughput script can judge the bank cycles inside it
+  string  stream_name       = "";
+  int     stream_serial     = 0;
+  bit     stream_open       = 1'b0;
   bit     dma_r_measure     = 1'b0;
   longint dma_cycles        = 0;
   longint dma_r_first       = -1;
   longint dma_r_last        = 0;
   int     dma_r_beats       = 0;
-  bit     l1d_write_watch   = 1'b0;
-  longint l1d_last_write    = 0;
 
   // ==========================================================================
   // L1 read requests and responses (both L1 ports)
@@ -1274,6 +1277,86 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Bank access counters
+    // ------------------------------------------------------------------------
+    // A start is answered before the window has surely opened, so the bench
+    // waits until RATE_CTRL shows it open before any traffic that it counts
+    static task automatic rate_start(string what, bit count_ports);
+      logic [31:0] data;
+      int          polls;
+      cfg_write(REG_RATE_CTRL, 32'h1, RESP_OKAY);
+      if (count_ports) begin
+        count_bytes     = 0;
+        count_by_source = '{default: 0};
+        count_end_cycle = cycle + 2 * WINDOW_BANK_CYCLES;
+        counting        = 1'b1;
+      end
+      polls = 0;
+      do begin
+        cfg_read(REG_RATE_CTRL, data, RESP_OKAY);
+        polls++;
+      end while (data[1:0] != 2'b01 && polls < 8);
+      if (data[1:0] != 2'b01) begin
+        fail($sformatf("%s: RATE_CTRL reads %h after a start, the window is not open", what, data));
+      end
+    endtask
+
+    static task automatic rate_wait_closed(string what);
+      logic [31:0] data;
+      int          waited;
+      waited = 0;
+      do begin
+        cycles(128);
+        waited += 128;
+        cfg_read(REG_RATE_CTRL, data, RESP_OKAY);
+      end while (data[1:0] != 2'b10 && waited < 4 * WINDOW_BANK_CYCLES);
+      if (data[1:0] != 2'b10) begin
+        fail($sformatf("%s: RATE_CTRL reads %h %0d core cycles after the start, not closed", what, data, waited));
+      end
+    endtask
+
+    static task automatic rate_read();
+      logic [31:0] data;
+      cfg_read(REG_RATE_WINDOW, data, RESP_OKAY);
+      rate_window = int'(data & RATE_FIELD);
+      for (int b = 0; b < 4; b++) begin
+        cfg_read(REG_RATE_ROWS + 12'(4 * b), data, RESP_OKAY);
+        rate_rows[b] = int'(data & RATE_FIELD);
+      end
+    endtask
+
+    // Waits for the window to close and checks its length and the counts
+    static task automatic rate_expect(string what, int want [4]);
+      rate_wait_closed(what);
+      rate_read();
+      $display("%s: bank access counters read %0d, %0d, %0d and %0d rows in %0d bank cycles", what, rate_rows[0],
+               rate_rows[1], rate_rows[2], rate_rows[3], rate_window);
+      if (rate_window != WINDOW_BANK_CYCLES) begin
+        fail($sformatf("%s: RATE_WINDOW reads %0d, %0d expected", what, rate_window, WINDOW_BANK_CYCLES));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (rate_rows[b] != want[b]) begin
+          fail($sformatf("%s: RATE_ROWS%0d reads %0d, %0d row accesses expected", what, b, rate_rows[b], want[b]));
+        end
+      end
+    endtask
+
+    // After a core reset every count reads zero and no window is open
+    static task automatic rate_expect_cleared(string what);
+      logic [31:0] data;
+      cfg_read(REG_RATE_CTRL, data, RESP_OKAY);
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: RATE_CTRL reads %h, 0 expected", what, data));
+      end
+      rate_read();
+      if (rate_window != 0 || rate_rows[0] != 0 || rate_rows[1] != 0 || rate_rows[2] != 0 || rate_rows[3] != 0) begin
+        fail($sformatf("%s: counters read %0d rows in %0d bank cycles (%0d, %0d, %0d, %0d), all zero expected", what,
+                       rate_rows[0] + rate_rows[1] + rate_rows[2] + rate_rows[3], rate_window, rate_rows[0],
+                       rate_rows[1], rate_rows[2], rate_rows[3]));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequencing helpers
     // ------------------------------------------------------------------------
     static task automatic cycles(int n);
@@ -1658,6 +1741,7 @@ module issoire_l2c_tb;
       for (int b = 0; b < 4; b++) begin
         l1d_evict(line_of(data_line(b)));
       end
+      rate_start("hit latency", 1'b0);
       worst    = 0;
       phases   = 2'b00;
       by_phase = '{0, 0};
@@ -1677,6 +1761,9 @@ module issoire_l2c_tb;
         end
       end
       wait_idle("hit latency");
+
+      // Each bank served 12 line hits, 8 rows each
+      rate_expect("hit latency", '{96, 96, 96, 96});
       if (phases != 2'b11) begin
         fail($sformatf("hits reached only bank phase set %b", phases));
       end
@@ -1703,8 +1790,18 @@ module issoire_l2c_tb;
       fill_window_lines(3, 128, 4);
       read_lines_l1p(CODE_BASE, 4);
       wait_idle("stopped bank warm-up");
+
+      // The window spans the hits below, and a bank adds nothing while its
+      // clock is stopped. A second start inside the window must change
+      // nothing.
+      rate_start("stopped bank", 1'b0);
       worst = 0;
       for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          cfg_write(REG_RATE_CTRL, 32'h1, RESP_SLVERR);
+          cfg_write(REG_RATE_CTRL, 32'h0, RESP_OKAY);
+          cfg_expect(REG_RATE_CTRL, 32'h3, 32'h1);
+        end
         for (int b = 0; b < 4; b++) begin
           cycles(80 + round);
           cfg_read(REG_STATUS, status, RESP_OKAY);
@@ -1721,6 +1818,7 @@ module issoire_l2c_tb;
         end
       end
       $display("FIGURE stopped_hit_latency_cycles %0d", worst);
+      rate_expect("stopped bank", '{16, 16, 16, 16});
 
       // Writes, DMA and a cache operation each wake the banks
       cycles(80);
@@ -1819,6 +1917,9 @@ module issoire_l2c_tb;
         fill_window_lines(3, 128, traffic_window_lines);
         fill_window_lines(3, 0, traffic_window_lines);
         traffic_dma_quarter = 3;
+        if (round == 0) begin
+          rate_start("core reset", 1'b0);
+        end
         traffic_on = 1'b1;
         fork
           l1_traffic();
@@ -1863,6 +1964,7 @@ module issoire_l2c_tb;
         if (status[8:0] != 0) begin
           fail($sformatf("STATUS %h after the core reset", status));
         end
+        rate_expect_cleared(round == 0 ? "core reset inside a window" : "core reset");
         check_err_log_clear();
       end
 
@@ -1898,16 +2000,43 @@ module issoire_l2c_tb;
       cfg_expect(REG_WAY_MODE, 32'hffff_ffff, 32'h0);
       cfg_expect(REG_CACHE_OP, 32'hffff_ffff, 32'h0);
       cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
-      cfg_read(12'h014, data, RESP_DECERR);
+      cfg_read(12'h01C, data, RESP_DECERR);
+      cfg_read(12'h030, data, RESP_DECERR);
       cfg_read(12'h7fc, data, RESP_DECERR);
-      cfg_write(12'h018, 32'hffff_ffff, RESP_DECERR);
+      cfg_write(12'h01C, 32'hffff_ffff, RESP_DECERR);
+      cfg_write(12'h030, 32'hffff_ffff, RESP_DECERR);
       cfg_write(REG_STATUS, 32'hffff_ffff, RESP_OKAY);
+      cfg_write(REG_RATE_WINDOW, 32'hffff_ffff, RESP_OKAY);
+      cfg_write(REG_RATE_ROWS, 32'hffff_ffff, RESP_OKAY);
+      cfg_write(REG_RATE_CTRL, 32'hffff_fffe, RESP_OKAY);
+      rate_expect_cleared("registers after power-on");
       cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
       cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
 
       // Back-to-back reads
       cfg_read_pair(REG_ID, ID_VALUE, REG_WAY_MODE, 32'h0);
       cfg_read_pair(REG_ERR_LOG, 32'h0, REG_ID, ID_VALUE);
+
+      // A window runs on through a configuration reset. Four cold line reads
+      // of bank 1 count 16 rows each (8 refill rows and 8 read), and the
+      // same four lines read again after the reset 8 each.
+      rate_start("configuration reset window", 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        l1p_queue.push_back(code_line(1 + 4 * k));
+      end
+      wait_idle("cold reads in the window");
+      @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      #1;
+      cfg_rst_n = 1'b1;
+      cfg_expect(REG_RATE_CTRL, 32'h3, 32'h1);
+      for (int k = 0; k < 4; k++) begin
+        l1p_queue.push_back(code_line(1 + 4 * k));
+      end
+      wait_idle("hits in the window");
+      rate_expect("configuration reset window", '{0, 96, 0, 0});
 
       // With every way in SRAM mode a cacheable write finds no way to allocate.
       // Its error completion is logged like a parity error, with way 0.
@@ -2485,6 +2614,22 @@ module issoire_l2c_tb;
       set_way_mode(4'b1000);
       fill_window_lines(3, 0, 8);
 
+      // Lone beats are partial rows, read-modify-writes whose reads the
+      // counters leave out, so 16 of them into bank 0 count 16 row accesses.
+      // Eight full rows into bank 1 count 8.
+      rate_start("write merge", 1'b0);
+      for (int line = 0; line < 8; line += 4) begin
+        for (int r = 0; r < 8; r++) begin
+          void'(l1d_miss_write(window_line(3, line) + 32'(16 * r), {random32(), random32()}, 8'hff));
+        end
+      end
+      for (int r = 0; r < 8; r++) begin
+        l1d_write_row(window_line(3, 1) + 32'(16 * r));
+      end
+      wait_idle("partial and full rows");
+      cycles(200);
+      rate_expect("write merge", '{16, 8, 0, 0});
+
       // Later bytes win on one beat, partial strobes merge, empty strobes do nothing
       for (int i = 0; i < 16; i++) begin
         a = data_line(i) + 32'(8 * random_below(16));
@@ -2909,10 +3054,16 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Run workload, sustained full-row traffic on all four banks
+    // Run workload, every port at its full rate on all four banks
     // ------------------------------------------------------------------------
     static function automatic int bank_of_address(logic [31:0] addr);
       return int'(addr[8:7]);
+    endfunction
+
+    // Far lines lie in sets 16 to 63, clear of the code and data lines, one
+    // line of each round in every far set of every bank
+    static function automatic logic [31:0] far_line(int round, int slot);
+      return FAR_BASE + 32'((round % 8) * SET_STRIDE) + 32'(128 * (64 + slot % 192));
     endfunction
 
     // Code line hits, one bank after the other
@@ -2930,38 +3081,32 @@ module issoire_l2c_tb;
       end
     endtask
 
-    // Far lines are written in even tag rounds and read in odd ones, so a read
-    // miss often finds the line written a round before as its dirty victim.
-    // Data line hits are read between them.
+    // One line read and 15 write beats in every 16 request cycles, the L1D
+    // port's full rate. The reads alternate between data line hits and misses
+    // of far lines in odd rounds, and the writes fill far lines of even
+    // rounds, so both kinds of miss find dirty lines to evict.
     static task automatic workload_l1d();
-      bit hit_turn;
-      hit_turn = 1'b0;
+      int turn;
+      int reads;
+      turn  = 0;
+      reads = 0;
       while (workload_on) begin
         if (l1d_queue.size() < 4) begin
           logic [31:0] a;
-          int          slot;
-          int          round;
-          if (hit_turn) begin
-            a = data_line(workload_far % 64);
-          end else begin
-            slot  = workload_far % 256;
-            round = (workload_far / 256) % 8;
-            a = FAR_BASE + 32'(round * SET_STRIDE) + 32'(128 * slot);
-          end
-          if (!bank_paused[bank_of_address(a)]) begin
-            while (l1d_held.size() >= l1d_capacity) begin
-              l1d_evict(l1d_held[0]);
-            end
-            if (hit_turn || round % 2 == 1) begin
+          if (turn == 0) begin
+            a = reads % 2 == 0 ? data_line((reads / 2) % 64) : far_line(2 * (reads / 384) + 1, reads / 2);
+            if (!bank_paused[bank_of_address(a)]) begin
               void'(l1d_read(a));
-            end else begin
-              l1d_write_line(a);
             end
-          end
-          if (!hit_turn) begin
+            reads++;
+          end else begin
+            a = far_line(2 * (workload_far / 3072), workload_far / 16) + 32'(8 * (workload_far % 16));
+            if (!bank_paused[bank_of_address(a)]) begin
+              void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+            end
             workload_far++;
           end
-          hit_turn = !hit_turn;
+          turn = (turn + 1) % 16;
         end
         @(posedge core_clk);
       end
@@ -2991,30 +3136,34 @@ module issoire_l2c_tb;
 
     static task automatic window_report();
       longint total;
-      longint rows;
-      longint running;
       longint figure;
       longint port_figure;
       longint period_ps;
+      rate_wait_closed("workload");
+      rate_read();
+      $display("bank access counters: %0d bank cycles in the window", rate_window);
+      $display("  bank  rows");
       total = 0;
-      $display("bank rate window: %0d bank cycles from core edge %0d", WINDOW_BANK_CYCLES, window_first_edge);
-      $display("  bank  rows  running  stopped  low half  high half");
       for (int b = 0; b < 4; b++) begin
-        rows    = window_rows_end[b] - window_rows_start[b];
-        running = window_clocks_end[b] - window_clocks_start[b];
-        total  += rows;
-        $display("  %4d  %4d  %7d  %7d  %8d  %9d", b, rows, running, WINDOW_BANK_CYCLES - running,
-                 window_halves[b][0], window_halves[b][1]);
-        if (window_halves[b][0] != rows || window_halves[b][1] != rows) begin
-          fail($sformatf("bank %0d enabled its data macro halves %0d and %0d times for %0d rows", b,
-                         window_halves[b][0], window_halves[b][1], rows));
+        total += rate_rows[b];
+        $display("  %4d  %4d", b, rate_rows[b]);
+        if (rate_rows[b] > rate_window) begin
+          fail($sformatf("bank %0d counted %0d row accesses in %0d bank cycles", b, rate_rows[b], rate_window));
         end
+      end
+      $display("RATE_ROWS %0d %0d %0d %0d RATE_WINDOW %0d", rate_rows[0], rate_rows[1], rate_rows[2], rate_rows[3],
+               rate_window);
+      if (rate_window != WINDOW_BANK_CYCLES) begin
+        fail($sformatf("RATE_WINDOW reads %0d after the workload's window, %0d expected", rate_window,
+                       WINDOW_BANK_CYCLES));
       end
 
       // 16 bytes a bank cycle at 87.5 MHz is 1,400 MB/s
-      figure = 1400 * total / WINDOW_BANK_CYCLES;
-      $display("  %0d row accesses in %0d bank cycles of 4 banks", total, WINDOW_BANK_CYCLES);
-      $display("FIGURE bank_mbyte_per_s %0d", figure);
+      if (rate_window > 0) begin
+        figure = 1400 * total / rate_window;
+        $display("  %0d row accesses in %0d bank cycles of 4 banks", total, rate_window);
+        $display("FIGURE bank_mbyte_per_s %0d", figure);
+      end
 
       period_ps   = longint'(core_period * 1000.0 + 0.5);
       port_figure = count_bytes * 1_000_000 / (2 * WINDOW_BANK_CYCLES * period_ps);
@@ -3057,39 +3206,48 @@ module issoire_l2c_tb;
       return n;
     endfunction
 
-    // Traffic for one bank is held back until its clock stops, then resumed.
-    // A DMA burst queued before the pause may reach the bank long after, so
-    // the stop is judged only once the bench holds nothing more for the bank.
-    static task automatic pause_bank(int b);
+    // Core cycles until STATUS shows the bank clock stopped (running 0) or
+    // running (running 1), or -1 after the limit
+    static task automatic wait_bank_status(int b, bit running, int limit, output int waited);
       logic [31:0] status;
-      longint      last_edge;
-      int          n;
+      longint      start;
+      start = cycle;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[9 + b] != running && cycle - start < limit);
+      waited = status[9 + b] == running ? int'(cycle - start) : -1;
+    endtask
+
+    // Traffic for one bank is held back until STATUS shows its clock stopped,
+    // then resumed until STATUS shows it running. Writes that the L1D port
+    // has taken and DMA bursts queued before the pause may reach the bank
+    // long after, so the stop is awaited only once the bench holds nothing
+    // more for the bank. The bank then stops after 16 idle bank cycles.
+    static task automatic pause_bank(int b);
+      int n;
+      int stopped;
+      int restarted;
       bank_paused[b] = 1'b1;
       n = 0;
-      while ((bank_traffic_left(b) > 0 || l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8) &&
-             n < 6000) begin
+      while (bank_traffic_left(b) > 0 && n < 6000) begin
         @(posedge core_clk);
         n++;
       end
       if (n >= 6000) begin
-        fail($sformatf("bank %0d clock still running %0d core cycles after its traffic was paused (%0d requests left)",
-                       b, n, bank_traffic_left(b)));
+        fail($sformatf("bank %0d still has %0d requests outstanding %0d core cycles after its traffic was paused",
+                       b, bank_traffic_left(b), n));
       end
-      cfg_read(REG_STATUS, status, RESP_OKAY);
-      if (status[9 + b]) begin
-        fail($sformatf("bank %0d clock stopped at its pins but STATUS %h shows it running", b, status));
+      wait_bank_status(b, 1'b0, 2000, stopped);
+      if (stopped < 0) begin
+        fail($sformatf("STATUS shows bank %0d running 2000 core cycles after its last request", b));
       end
       bank_paused[b] = 1'b0;
-      last_edge = l2c_bank_probe::clock_edge[b];
-      n = 0;
-      while (l2c_bank_probe::clock_edge[b] == last_edge && n < 2000) begin
-        @(posedge core_clk);
-        n++;
+      wait_bank_status(b, 1'b1, 2000, restarted);
+      if (restarted < 0) begin
+        fail($sformatf("STATUS shows bank %0d stopped 2000 core cycles after its traffic resumed", b));
       end
-      if (n >= 2000) begin
-        fail($sformatf("bank %0d clock did not restart when its traffic resumed", b));
-      end
-      $display("bank %0d paused: clock stopped, restarted %0d core cycles after resuming", b, n);
+      $display("bank %0d paused: stopped %0d core cycles after its last request, running %0d core cycles after resuming",
+               b, stopped, restarted);
     endtask
 
     static task automatic scoreboard_check();
@@ -3116,12 +3274,8 @@ module issoire_l2c_tb;
     endtask
 
     static task automatic run_workload();
-      int waited;
       watchdog_ns   = 900_000;
       scoreboard_on = 1'b1;
-      if (l2c_bank_probe::queue_probes != 0 && l2c_bank_probe::queue_probes != 4) begin
-        fail($sformatf("queue probes found in %0d banks, 4 expected", l2c_bank_probe::queue_probes));
-      end
       set_way_mode(4'b1100);
       fill_window_lines(2, 128, 16);
       fill_window_lines(3, 128, 16);
@@ -3130,7 +3284,16 @@ module issoire_l2c_tb;
         void'(l1d_read(data_line(i)));
         wait_queue_below(8);
       end
+
+      // Both cache ways of every far set dirty
+      for (int round = 0; round < 4; round += 2) begin
+        for (int slot = 0; slot < 192; slot++) begin
+          l1d_write_line(far_line(round, slot));
+          wait_queue_below(16);
+        end
+      end
       wait_idle("workload warm-up");
+      workload_far = 2 * 3072;
 
       // Full load until the window closes
       dma_queue_limit     = 8;
@@ -3142,29 +3305,9 @@ module issoire_l2c_tb;
         workload_dma(2);
         workload_dma(3);
       join_none
-      // A design without partitions, as the mutant runs flatten it, shows no
-      // queue, so the load runs for the window's length and no figure is given
-      if (l2c_bank_probe::queue_probes == 0) begin
-        $display("no l2c_bank to probe: the queues cannot be seen, so no window is measured and no figure printed");
-        cycles(2 * WINDOW_BANK_CYCLES + 200);
-      end else begin
-        window_state = WINDOW_ARMED;
-        waited = 0;
-        while (window_state == WINDOW_ARMED && waited < 8000) begin
-          @(posedge core_clk);
-          waited++;
-        end
-        if (window_state == WINDOW_ARMED) begin
-          window_state = WINDOW_IDLE;
-          fail("no bank_clk_div edge in 8000 core cycles found work in every bank queue");
-        end else begin
-          $display("window opened %0d core cycles after full load started", waited);
-          while (window_state != WINDOW_CLOSED) begin
-            @(posedge core_clk);
-          end
-          window_report();
-        end
-      end
+      cycles(WORKLOAD_SETTLE_CYCLES);
+      rate_start("workload", 1'b1);
+      window_report();
 
       // Each bank in turn stops and restarts under the others' load
       for (int b = 0; b < 4; b++) begin
@@ -3204,79 +3347,27 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Run bubbles, directed streams that show a bank bubble or its absence
     // ------------------------------------------------------------------------
-    static function automatic void trace_start();
-      for (int b = 0; b < 4; b++) begin
-        l2c_bank_probe::trace_edge[b].delete();
-        l2c_bank_probe::trace_write[b].delete();
-      end
-      l2c_bank_probe::trace_on = 1'b1;
+    // The bench sees no bank, so it only drives and marks the streams. The
+    // throughput script's probes judge the bank cycles inside each mark.
+    static function automatic void stream_begin(string name);
+      stream_name = name;
+      stream_serial++;
+      stream_open = 1'b1;
     endfunction
 
-    // Bank cycles without a row between rows first and last of a bank's trace
-    static function automatic int trace_gaps(int b, int first, int last);
-      longint span;
-      if (first < 0 || last >= l2c_bank_probe::trace_edge[b].size() || last < first) begin
-        fail($sformatf("bank %0d trace holds %0d rows, rows %0d to %0d asked for", b,
-                       l2c_bank_probe::trace_edge[b].size(), first, last));
-        return -1;
-      end
-      span = (l2c_bank_probe::trace_edge[b][last] - l2c_bank_probe::trace_edge[b][first]) / 2 + 1;
-      return int'(span) - (last - first + 1);
-    endfunction
-
-    static function automatic int trace_writes(int b);
-      int n;
-      n = 0;
-      foreach (l2c_bank_probe::trace_write[b][i]) begin
-        n += l2c_bank_probe::trace_write[b][i];
-      end
-      return n;
-    endfunction
-
-    // Each judged stream is published, so that a cause report on the RTL can
-    // follow the same span
-    static function automatic void bubble_span(string name, int b, int first, int last);
-      bubbles_label = name;
-      bubbles_bank  = b;
-      bubbles_first = l2c_bank_probe::trace_edge[b][first];
-      bubbles_last  = l2c_bank_probe::trace_edge[b][last];
-      bubbles_case++;
-    endfunction
-
-    static function automatic void bubble_verdict(string name, int b, int want_rows, int allowed);
-      int rows;
-      int gaps;
-      rows = l2c_bank_probe::trace_edge[b].size();
-      if (rows == 0) begin
-        fail($sformatf("%s: bank %0d made no row access", name, b));
-        return;
-      end
-      gaps = trace_gaps(b, 0, rows - 1);
-      bubble_span(name, b, 0, rows - 1);
-      $display("BUBBLES %s: bank %0d, %0d rows (%0d expected), %0d bank cycles without a row between the first and the last",
-               name, b, rows, want_rows, gaps);
-      if (rows < want_rows) begin
-        fail($sformatf("%s: bank %0d made %0d row accesses, %0d expected", name, b, rows, want_rows));
-      end
-      if (gaps > allowed) begin
-        fail($sformatf("%s: bank %0d idled %0d bank cycles inside its stream, %0d allowed", name, b, gaps, allowed));
-      end
-    endfunction
+    static task automatic stream_end();
+      stream_open = 1'b0;
+      cycles(2);
+    endtask
 
     // (a) Full-row writes to bank 0 from L1D and from DMA at once, which
     // offer more than a request every bank cycle. The lines are written once
     // before, so that the measured stream changes no tag, snoops nothing and
-    // allocates nothing. Rows are judged from the 16th, once both streams run,
-    // to the last L1D write that the port takes.
+    // allocates nothing.
     static task automatic bubbles_request_credit();
-      int rows;
-      int first;
-      int last;
       for (int pass = 0; pass < 2; pass++) begin
         if (pass == 1) begin
-          trace_start();
-          l1d_last_write = 0;
-          l1d_write_watch = 1'b1;
+          stream_begin("request_credit");
         end
         for (int burst = 0; burst < (pass == 0 ? 8 : 24); burst++) begin
           dma_write(window_line(3, 128 + 4 * (burst % 8)), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
@@ -3286,41 +3377,21 @@ module issoire_l2c_tb;
         end
         wait_idle("request credit stream");
       end
-      l2c_bank_probe::trace_on = 1'b0;
-      l1d_write_watch = 1'b0;
-      rows  = l2c_bank_probe::trace_edge[0].size();
-      first = 16;
-      last  = rows - 1;
-      while (last > first && l2c_bank_probe::trace_edge[0][last] > l1d_last_write) begin
-        last--;
-      end
-      bubble_span("request_credit", 0, first, last);
-      $display("BUBBLES request_credit: bank 0, %0d rows, %0d bank cycles without a row between rows %0d and %0d, while L1D and DMA both offer writes",
-               rows, trace_gaps(0, first, last), first, last);
-      if (rows < 128 + 192 || last - first < 100) begin
-        fail($sformatf("request_credit: %0d rows, %0d of them while both streams ran", rows, last - first + 1));
-      end
-      if (trace_gaps(0, first, last) > 0) begin
-        fail($sformatf("request_credit: bank 0 idled %0d bank cycles with writes offered in every one",
-                       trace_gaps(0, first, last)));
-      end
-      cycles(1);
+      stream_end();
     endtask
 
     // (b) Line hits of one bank streamed to L1P, which is always ready
     static task automatic bubbles_response_credit();
       read_lines_l1p(CODE_BASE, 64);
       wait_idle("response credit warm-up");
-      trace_start();
+      stream_begin("response_credit");
       for (int pass = 0; pass < 2; pass++) begin
         for (int k = 0; k < 16; k++) begin
           l1p_queue.push_back(code_line(4 * k));
         end
       end
       wait_idle("response credit stream");
-      l2c_bank_probe::trace_on = 1'b0;
-      bubble_verdict("response_credit", 0, 256, 0);
-      cycles(1);
+      stream_end();
     endtask
 
     // (c) L1P reads lines of bank 0 while L1D reads lines of bank 1
@@ -3332,7 +3403,7 @@ module issoire_l2c_tb;
         wait_queue_below(4);
       end
       wait_idle("two ports warm-up");
-      trace_start();
+      stream_begin("two_ports");
       for (int pass = 0; pass < 2; pass++) begin
         for (int k = 0; k < 16; k++) begin
           l1p_queue.push_back(code_line(4 * k));
@@ -3350,53 +3421,18 @@ module issoire_l2c_tb;
         @(posedge core_clk);
       end
       wait_idle("two ports stream");
-      l2c_bank_probe::trace_on = 1'b0;
-      bubble_verdict("two_ports L1P", 0, 256, 0);
-      cycles(1);
-      bubble_verdict("two_ports L1D", 1, 256, 0);
-      cycles(1);
+      stream_end();
       l1d_capacity = 24;
     endtask
 
-    // (d) Read misses to empty sets of bank 0, one at a time. The miss's own
-    // lookup may read the data macros once before the eight refill rows. The
-    // refill rows and the requester's eight rows may be parted by one bank
-    // cycle, in which the refill writes its tag on the single-port tag macro.
+    // (d) Read misses to empty sets of bank 0, one at a time
     static task automatic bubbles_refill();
-      int worst_refill;
-      int worst_read;
-      int worst_between;
-      int first;
-      int gaps;
-      worst_refill  = 0;
-      worst_read    = 0;
-      worst_between = 0;
       for (int s = 32; s < 40; s++) begin
-        trace_start();
+        stream_begin("refill");
         void'(l1d_read(FAR_BASE + 32'(512 * s)));
         wait_idle("refill and read");
-        l2c_bank_probe::trace_on = 1'b0;
-        first = l2c_bank_probe::trace_write[0].size() > 0 && !l2c_bank_probe::trace_write[0][0] ? 1 : 0;
-        if (l2c_bank_probe::trace_edge[0].size() != first + 16 || trace_writes(0) != 8 ||
-            !l2c_bank_probe::trace_write[0][first] || !l2c_bank_probe::trace_write[0][first + 7] ||
-            l2c_bank_probe::trace_write[0][first + 8]) begin
-          fail($sformatf("refill of set %0d: %0d rows, %0d of them writes, not 8 refill rows and 8 reads", s,
-                         l2c_bank_probe::trace_edge[0].size(), trace_writes(0)));
-          continue;
-        end
-        gaps = trace_gaps(0, first, first + 7);
-        worst_refill = gaps > worst_refill ? gaps : worst_refill;
-        gaps = trace_gaps(0, first + 8, first + 15);
-        worst_read = gaps > worst_read ? gaps : worst_read;
-        gaps = trace_gaps(0, first + 7, first + 8);
-        worst_between = gaps > worst_between ? gaps : worst_between;
+        stream_end();
         l1d_evict(line_of(FAR_BASE + 32'(512 * s)));
-      end
-      $display("BUBBLES refill: bank 0, 8 misses, worst %0d bank cycles without a row inside the refill rows, %0d between the refill and the read, %0d inside the read",
-               worst_refill, worst_between, worst_read);
-      if (worst_refill > 0 || worst_read > 0 || worst_between > 1) begin
-        fail($sformatf("refill: %0d, %0d and %0d bank cycles without a row, at most 0, 1 and 0 allowed", worst_refill,
-                       worst_between, worst_read));
       end
     endtask
 
@@ -3404,15 +3440,13 @@ module issoire_l2c_tb;
     // after a first pass that leaves every line in the snoop history. The
     // banks are faster than the port, so they idle between rows.
     static task automatic bubbles_dma();
-      int rows;
       int gaps;
-      int idle;
       fill_window_lines(3, 128, 16);
       for (int k = 0; k < 16; k++) begin
         dma_read(window_line(3, 128 + k), 16, 2'b01, 3'd3);
       end
       wait_idle("DMA warm-up");
-      trace_start();
+      stream_begin("dma");
       dma_r_first = -1;
       dma_r_beats = 0;
       dma_r_measure = 1'b1;
@@ -3421,22 +3455,10 @@ module issoire_l2c_tb;
       end
       wait_idle("DMA stream");
       dma_r_measure = 1'b0;
-      l2c_bank_probe::trace_on = 1'b0;
-      idle = 0;
-      for (int b = 0; b < 4; b++) begin
-        rows = l2c_bank_probe::trace_edge[b].size();
-        if (rows != 32) begin
-          fail($sformatf("dma: bank %0d made %0d row accesses for 4 line reads", b, rows));
-        end
-        if (rows > 0) begin
-          idle += trace_gaps(b, 0, rows - 1);
-          bubble_span("dma", b, 0, rows - 1);
-          cycles(1);
-        end
-      end
+      stream_end();
       gaps = int'(dma_r_last - dma_r_first + 1) - dma_r_beats;
-      $display("BUBBLES dma: 4 banks, %0d bank cycles without a row inside their streams; %0d read beats in %0d dma_clk cycles, %0d without a beat",
-               idle, dma_r_beats, dma_r_last - dma_r_first + 1, gaps);
+      $display("dma stream: %0d read beats in %0d dma_clk cycles, %0d without a beat", dma_r_beats,
+               dma_r_last - dma_r_first + 1, gaps);
       if (dma_r_beats != 256) begin
         fail($sformatf("dma: %0d read beats for 16 bursts of 16", dma_r_beats));
       end
@@ -3847,21 +3869,15 @@ module issoire_l2c_tb;
     // Run write_drop, a write to a cache-mode quarter behind a waiting row
     // ------------------------------------------------------------------------
     static task automatic wait_banks_stopped(string what);
-      bit running;
-      int n;
-      n = 0;
+      logic [31:0] status;
+      longint      start;
+      start = cycle;
       do begin
-        running = 1'b0;
-        for (int b = 0; b < 4; b++) begin
-          running |= l2c_bank_probe::core_edges - l2c_bank_probe::clock_edge[b] < 8;
-        end
-        if (running) begin
-          @(posedge core_clk);
-          n++;
-        end
-      end while (running && n < 4000);
-      if (running) begin
-        fail($sformatf("%s: a bank clock still runs %0d core cycles after the traffic ended", what, n));
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[12:9] != 4'b0000 && cycle - start < 4000);
+      if (status[12:9] != 4'b0000) begin
+        fail($sformatf("%s: STATUS shows bank clocks %b running %0d core cycles after the traffic ended", what,
+                       status[12:9], cycle - start));
       end
     endtask
 
@@ -3935,6 +3951,11 @@ module issoire_l2c_tb;
       check_err_log_clear();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Directed stream cases, called at the end of every run
+    // ------------------------------------------------------------------------
+    `include "issoire_l2c_streams.svh"
+
   endclass
 
   // ==========================================================================
@@ -3975,61 +3996,11 @@ module issoire_l2c_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Bank rate window
+  // Port bytes of the workload's window
   // --------------------------------------------------------------------------
-  // The probes read the edge count when a bank clock rises, which is after the
-  // divider flop has moved on the same core edge, so they see this increment.
-  always @(posedge core_clk) begin : core_edge_count
-    l2c_bank_probe::core_edges++;
-  end
-
-  // Judged half a core cycle after each edge, once every probe has run. A core
-  // edge is a bank_clk_div rising edge when some bank clock rose at it. The
-  // first such edge with all four bank clocks rising and every queue holding
-  // work opens the window, whose own row accesses are then taken back out of
-  // the running counts.
-  always @(negedge core_clk) begin : bank_window
-    longint edge_now;
-    bit     every_bank;
-    edge_now = l2c_bank_probe::core_edges;
-    if (window_state == WINDOW_ARMED) begin
-      every_bank = 1'b1;
-      for (int b = 0; b < 4; b++) begin
-        every_bank &= l2c_bank_probe::clock_edge[b] == edge_now && l2c_bank_probe::holds_work[b];
-      end
-      if (every_bank) begin
-        window_first_edge = edge_now;
-        for (int b = 0; b < 4; b++) begin
-          window_rows_start[b]   = l2c_bank_probe::rows[b] - (l2c_bank_probe::row_edge[b] == edge_now ? 1 : 0);
-          window_clocks_start[b] = l2c_bank_probe::clock_edges[b] - 1;
-          for (int h = 0; h < 2; h++) begin
-            window_halves_start[b][h] = l2c_bank_probe::half_access[b][h] -
-                                        (l2c_bank_probe::half_edge[b][h] == edge_now ? 1 : 0);
-          end
-        end
-        count_bytes     = 0;
-        count_by_source = '{default: 0};
-        counting        = 1'b1;
-        window_state    = WINDOW_OPEN;
-      end
-    end else if (window_state == WINDOW_OPEN) begin
-      for (int b = 0; b < 4; b++) begin
-        if (l2c_bank_probe::clock_edge[b] == edge_now && (edge_now - window_first_edge) % 2 != 0) begin
-          bench::fail($sformatf("bank %0d clock rose on core edge %0d, off the bank_clk_div phase of edge %0d", b,
-                                edge_now, window_first_edge));
-        end
-      end
-      if (edge_now == window_first_edge + 2 * WINDOW_BANK_CYCLES - 1) begin
-        for (int b = 0; b < 4; b++) begin
-          window_rows_end[b]   = l2c_bank_probe::rows[b];
-          window_clocks_end[b] = l2c_bank_probe::clock_edges[b];
-          for (int h = 0; h < 2; h++) begin
-            window_halves[b][h] = l2c_bank_probe::half_access[b][h] - window_halves_start[b][h];
-          end
-        end
-        counting     = 1'b0;
-        window_state = WINDOW_CLOSED;
-      end
+  always @(posedge core_clk) begin : port_count_end
+    if (counting && cycle >= count_end_cycle) begin
+      counting = 1'b0;
     end
   end
 
@@ -4089,14 +4060,8 @@ module issoire_l2c_tb;
   end
 
   // --------------------------------------------------------------------------
-  // L1D write and DMA read beats of the directed runs
+  // DMA read beats of the directed runs
   // --------------------------------------------------------------------------
-  always @(posedge core_clk) begin : l1d_write_end
-    if (l1d_write_watch && l1d_req_valid && l1d_req_ready && l1d_req_write) begin
-      l1d_last_write = l2c_bank_probe::core_edges;
-    end
-  end
-
   always @(posedge dma_clk) begin : dma_read_rate
     dma_cycles++;
     if (dma_r_measure && dma_rvalid && dma_rready) begin
@@ -4794,6 +4759,7 @@ module issoire_l2c_tb;
       "tag_parity":     bench::run_tag_parity();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
+    bench::streams_hook(test_name);
     bench::finish_run();
   end
 
