@@ -84,6 +84,7 @@ module l2c_bank_tb;
   logic         ctl_rsp_credit = 1'b0;
   logic         ctl_req_credit;
   logic         ctl_idle;
+  logic         ctl_row_toggle;
 
   l2c_bank dut (
     .bank_clk       (bank_clk),
@@ -111,7 +112,8 @@ module l2c_bank_tb;
     .ctl_way_alloc  (ctl_way_alloc),
     .ctl_rsp_credit (ctl_rsp_credit),
     .ctl_req_credit (ctl_req_credit),
-    .ctl_idle       (ctl_idle)
+    .ctl_idle       (ctl_idle),
+    .ctl_row_toggle (ctl_row_toggle)
   );
 
   // --------------------------------------------------------------------------
@@ -173,6 +175,12 @@ module l2c_bank_tb;
   int           measure_rows;
   longint       measure_first;
   longint       measure_last;
+
+  // row accesses since the last reset, as the traffic must cause them and
+  // as ctl_row_toggle shows them
+  int           row_accesses;
+  int           row_toggles;
+  logic         row_toggle_last = 1'b0;
 
   // totals
   int           total_requests;
@@ -503,6 +511,7 @@ module l2c_bank_tb;
     end
     request.rows_seen = k + 1;
     requests[seq] = request;
+    row_accesses++;
     if (request.rows_seen == request.row_count) begin
       current_seq = -1;
       finish(seq);
@@ -599,6 +608,7 @@ module l2c_bank_tb;
         return;
       end
       victim_index++;
+      row_accesses++;
       if (victim_index == 8) begin
         current_seq = -1;
         after_victims(seq);
@@ -792,6 +802,7 @@ module l2c_bank_tb;
       req_fill_valid = 1'b1;
       req_fill_data  = request.fill_rows[fill_row];
       fill_row++;
+      row_accesses++;
       if (fill_row == 8) begin
         request.fill_sent = 1'b1;
         requests[seq] = request;
@@ -827,6 +838,9 @@ module l2c_bank_tb;
   // that the reset has not cleared yet.
   always @(negedge bank_clk) begin
     cycle++;
+    if (bank_rst_n === 1'b1 && ctl_row_toggle !== row_toggle_last)
+      row_toggles++;
+    row_toggle_last = ctl_row_toggle;
     if (bank_rst_n_next && !bank_rst_n)
       bank_rst_n = 1'b1;
     if (checking && !failed)
@@ -877,6 +891,8 @@ module l2c_bank_tb;
     owed_credits     = 0;
     pending_run      = 0;
     init_credits     = 0;
+    row_accesses     = 0;
+    row_toggles      = 0;
     initialized      = 1'b0;
     in_reset         = 1'b1;
     measure_armed    = 1'b0;
@@ -941,6 +957,12 @@ module l2c_bank_tb;
       if (waited > 8)
         fail("ctl_idle did not return within 8 bank cycles of the last response");
     end
+
+    // ctl_row_toggle inverts two bank edges after each access
+    wait_cycles(3);
+    if (row_toggles != row_accesses)
+      fail($sformatf("ctl_row_toggle changed %0d times for %0d row accesses since the last reset", row_toggles,
+                     row_accesses));
   endtask
 
   function automatic bit free_id(input logic [2:0] op, input logic sram, output logic [6:0] id);
@@ -1866,6 +1888,10 @@ module l2c_bank_tb;
     wait_cycles(20);
     if (requests.num() != 0 || current_seq >= 0)
       fail("rows left over at the end of the run");
+    if (row_toggles != row_accesses)
+      fail($sformatf("ctl_row_toggle changed %0d times for %0d row accesses at the end of the run", row_toggles,
+                     row_accesses));
+    $display("%0d row accesses since the last reset, each seen on ctl_row_toggle", row_accesses);
 
     $display("%0d requests, %0d rows, %0d notices, %0d victims, %0d refills, %0d error rows, %0d bank cycles",
              total_requests, total_rows, total_notices, total_victims, total_fills, total_errors, cycle);
