@@ -1462,15 +1462,16 @@ module issoire_l2c_tb;
       end
     endtask
 
+    // A flush writes back at most one line in 16 core cycles, so 1,024
+    // dirty lines take over 16,000
     static task automatic cache_op(int op, logic [3:0] ways);
       logic [31:0] status;
-      int          polls;
+      longint      start;
       cfg_write(REG_CACHE_OP, {24'h0, ways, 2'b00, 2'(op)}, RESP_OKAY);
-      polls = 0;
+      start = cycle;
       do begin
         cfg_read(REG_STATUS, status, RESP_OKAY);
-        polls++;
-      end while (status[8] && polls < 400);
+      end while (status[8] && cycle - start < 40000);
       if (status[8]) begin
         fail("cache operation never finished");
       end
