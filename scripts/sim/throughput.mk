@@ -8,6 +8,8 @@ THROUGHPUT_JOBS ?= 2
 
 .PHONY: throughput throughput-test bubbles
 
+# The workload at seeds 1 to 4, its window's bank cycles by cause, and the
+# probe's row accesses against the design's counters
 throughput:
 	@$(PYTHON) scripts/sim/throughput.py --run workload --threads $(THROUGHPUT_JOBS) --out $(BUILD)/throughput
 
@@ -28,4 +30,4 @@ throughput-test:
 	@! cmp -s rtl/l2c_bank.sv $(THROUGHPUT_TEST)/rtl/l2c_bank.sv || { echo "throughput-test: FAIL the recipe changed nothing"; exit 1; }
 	@$(PYTHON) scripts/sim/throughput.py --run workload --rtl $(THROUGHPUT_TEST)/rtl --threads $(THROUGHPUT_JOBS) \
 	  --out $(THROUGHPUT_TEST)/out > $(THROUGHPUT_TEST)/check.log 2>&1 || true
-	$(call sim_expect_failure,throughput,$(THROUGHPUT_TEST)/check.log,run workload did not pass.*rows by data_enable, [0-9]+ at the macro pins)
+	$(call sim_expect_failure,throughput,$(THROUGHPUT_TEST)/check.log,seed [0-9]: bank [0-3]: the probe counted [0-9]+ row accesses in the window, the counters [0-9]+)

@@ -11,10 +11,16 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT_CELLS = os.path.join(ROOT, "scripts", "sim", "kit_cells.v")
-BREAKDOWN = os.path.join(ROOT, "tests", "throughput", "l2c_bank_breakdown.sv")
+PROBES = [os.path.join(ROOT, "tests", "throughput", name)
+          for name in ("l2c_bank_probe.sv", "l2c_bank_breakdown.sv", "l2c_bubbles.sv")]
 SRAMS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 PERIOD = "+period_ns=5.714"
+SEEDS = [1, 2, 3, 4]
 NAMES = {"workload": "throughput", "bubbles": "bubbles"}
+
+# Lines of the bubbles run: request_credit, response_credit, two ports, eight
+# refills and dma
+BUBBLE_CASES = 13
 
 
 class CheckFailed(Exception):
@@ -36,61 +42,102 @@ def build(rtl_dir, out, threads):
     rtl = [os.path.join(rtl_dir, os.path.basename(path)) if path.startswith("rtl/") else os.path.join(ROOT, path)
            for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
-    files = [KIT_CELLS, *models, *rtl, *bench, BREAKDOWN]
+    includes = [f"-I{os.path.join(ROOT, path)}" for path in design["bench"]["inc"]]
+    files = [KIT_CELLS, *models, *rtl, *bench, *PROBES]
     for path in files:
         if not os.path.isfile(path):
             raise CheckFailed(f"no file {path}")
     obj = os.path.join(out, "obj")
     log = os.path.join(out, "build.log")
+    # Verilator 5.046 drops a conditional copy of a local variable that is
+    # then given a new function result (x = f(); if (x > m) m = x; x = g();),
+    # so its assignment elimination is turned off for the probes
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", "issoire_l2c_tb",
-               "-Mdir", obj, *files]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-life", "-DFUNCTIONAL", *includes,
+               "--top-module", "issoire_l2c_tb", "-Mdir", obj, *files]
     if run(command, log) != 0:
         raise CheckFailed(f"Verilator could not build the bench, see {log}")
     return os.path.join(obj, "Vissoire_l2c_tb")
 
 
-def simulate(binary, test, out):
-    log = os.path.join(out, f"run_{test}.log")
-    code = run([binary, f"+test={test}", PERIOD], log)
+def simulate(binary, plusargs, name, out):
+    log = os.path.join(out, f"run_{name}.log")
+    code = run([binary, *plusargs, PERIOD], log)
     with open(log) as handle:
         lines = [line.rstrip() for line in handle]
     printed = [line for line in lines if line and not line.startswith("- ")]
     passed = code == 0 and bool(printed) and printed[-1] == "BENCH PASS"
     problem = next((line for line in printed if "ERROR" in line or "Error" in line), "no BENCH PASS")
-    return lines, passed, f"run {test} did not pass, see {log}: {problem}"
+    return lines, passed, f"run {name} did not pass, see {log}: {problem}"
+
+
+def numbers(line, count):
+    values = [int(word) for word in line.split() if word.isdigit()]
+    if len(values) != count:
+        raise CheckFailed(f"cannot read {count} numbers from: {line}")
+    return values
+
+
+# The bench's counters against the probe's own count of the same window
+def workload_seed(binary, seed, out):
+    name = f"workload_seed{seed}"
+    lines, passed, problem = simulate(binary, ["+test=workload", f"+seed={seed}"], name, out)
+    if not passed:
+        raise CheckFailed(problem)
+    first = next((i for i, line in enumerate(lines) if line.startswith("bank access counters:")), None)
+    last = next((i for i, line in enumerate(lines) if line.startswith("FIGURE port_mbyte_per_s")), None)
+    if first is None or last is None:
+        raise CheckFailed(f"seed {seed}: the workload printed no window table")
+    print(f"--- workload +seed={seed}")
+    for line in lines[first:last + 1]:
+        print(line)
+    for line in lines:
+        if line.startswith(("PROBE", "BREAKDOWN")):
+            print(line)
+    figures = {line.split()[1]: int(line.split()[2]) for line in lines if line.startswith("FIGURE")}
+    for figure in ("bank_mbyte_per_s", "port_mbyte_per_s"):
+        if figure not in figures:
+            raise CheckFailed(f"seed {seed}: the workload printed no FIGURE {figure}")
+    counters = [line for line in lines if line.startswith("RATE_ROWS")]
+    probes = [line for line in lines if line.startswith("PROBE_ROWS")]
+    if len(counters) != 1 or len(probes) != 1:
+        raise CheckFailed(f"seed {seed}: {len(counters)} counter and {len(probes)} probe windows, one of each expected")
+    counted = numbers(counters[0], 5)
+    probed = numbers(probes[0], 4)
+    for bank in range(4):
+        if counted[bank] != probed[bank]:
+            raise CheckFailed(f"seed {seed}: bank {bank}: the probe counted {probed[bank]} row accesses in the window, "
+                              f"the counters {counted[bank]}")
+    figure = 1400 * sum(probed) // counted[4] if counted[4] else -1
+    if figure != figures["bank_mbyte_per_s"]:
+        raise CheckFailed(f"seed {seed}: the probe's rows give {figure} MB/s, the bench printed "
+                          f"{figures['bank_mbyte_per_s']}")
+    causes = [line for line in lines if line.startswith("BREAKDOWN") and line.split()[-1].isdigit()]
+    if len(causes) < 15:
+        raise CheckFailed(f"seed {seed}: the workload printed {len(causes)} breakdown rows, 15 expected")
+    return figures["bank_mbyte_per_s"], figures["port_mbyte_per_s"]
 
 
 def workload(binary, out):
-    lines, passed, problem = simulate(binary, "workload", out)
-    if not passed:
-        raise CheckFailed(problem)
-    first = next((i for i, line in enumerate(lines) if line.startswith("bank rate window")), None)
-    last = next((i for i, line in enumerate(lines) if line.startswith("FIGURE port_mbyte_per_s")), None)
-    if first is None or last is None:
-        raise CheckFailed("the workload printed no window table")
-    for line in lines[first:last + 1] + [line for line in lines if line.startswith("BREAKDOWN")]:
-        print(line)
-    figures = {line.split()[1]: int(line.split()[2]) for line in lines if line.startswith("FIGURE")}
-    for name in ("bank_mbyte_per_s", "port_mbyte_per_s"):
-        if name not in figures:
-            raise CheckFailed(f"the workload printed no FIGURE {name}")
-    causes = [line for line in lines if line.startswith("BREAKDOWN") and line.split()[-1].isdigit()]
-    if len(causes) < 10:
-        raise CheckFailed(f"the workload printed {len(causes)} breakdown rows, 10 expected")
-    return f"bank_mbyte_per_s {figures['bank_mbyte_per_s']}, port_mbyte_per_s {figures['port_mbyte_per_s']}"
+    results = [workload_seed(binary, seed, out) for seed in SEEDS]
+    banks = ", ".join(str(bank) for bank, _ in results)
+    ports = ", ".join(str(port) for _, port in results)
+    return f"seeds 1 to 4, counters and probe agree; bank_mbyte_per_s {banks}; port_mbyte_per_s {ports}"
 
 
 def bubbles(binary, out):
-    lines, passed, problem = simulate(binary, "bubbles", out)
-    shown = [line for line in lines if line.startswith(("BUBBLES", "BREAKDOWN"))]
+    lines, passed, problem = simulate(binary, ["+test=bubbles"], "bubbles", out)
+    shown = [line for line in lines if line.startswith(("BUBBLES", "BREAKDOWN", "dma stream"))]
     for line in shown:
         print(line)
     if not passed:
         raise CheckFailed(problem)
-    cases = [line for line in shown if line.startswith("BUBBLES")]
-    if len(cases) < 6:
-        raise CheckFailed(f"the run printed {len(cases)} cases, 6 expected")
+    misses = [line for line in shown if line.startswith("BUBBLES MISS")]
+    cases = [line for line in shown if line.startswith("BUBBLES") and line not in misses]
+    if misses:
+        raise CheckFailed(f"{len(misses)} of the streams broke their rule, first: {misses[0][len('BUBBLES MISS '):]}")
+    if len(cases) != BUBBLE_CASES:
+        raise CheckFailed(f"the run printed {len(cases)} cases, {BUBBLE_CASES} expected")
     return f"{len(cases)} streams, no bubble where none is allowed"
 
 

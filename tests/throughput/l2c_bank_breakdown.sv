@@ -10,34 +10,45 @@ package l2c_breakdown;
   // Causes, in the order they are judged
   // --------------------------------------------------------------------------
   localparam int CAUSE_ROW        = 0;
-  localparam int CAUSE_RSP_CREDIT = 1;
-  localparam int CAUSE_LINE_BUF   = 2;
-  localparam int CAUSE_REFILL     = 3;
-  localparam int CAUSE_BANK_ORDER = 4;
-  localparam int CAUSE_REQ_CREDIT = 5;
-  localparam int CAUSE_CROSSBAR   = 6;
-  localparam int CAUSE_L1_PORT    = 7;
-  localparam int CAUSE_NO_WORK    = 8;
-  localparam int CAUSES           = 9;
+  localparam int CAUSE_LOOKUP     = 1;
+  localparam int CAUSE_RSP_CREDIT = 2;
+  localparam int CAUSE_LINE_BUF   = 3;
+  localparam int CAUSE_REFILL     = 4;
+  localparam int CAUSE_BANK_ORDER = 5;
+  localparam int CAUSE_REQ_CREDIT = 6;
+  localparam int CAUSE_CROSSBAR   = 7;
+  localparam int CAUSE_L1P        = 8;
+  localparam int CAUSE_L1D_READ   = 9;
+  localparam int CAUSE_L1D_WRITE  = 10;
+  localparam int CAUSE_DMA_READ   = 11;
+  localparam int CAUSE_DMA_WRITE  = 12;
+  localparam int CAUSE_NO_WORK    = 13;
+  localparam int CAUSES           = 14;
+
+  // Work offered at the block's ports and not taken, one bit a port
+  localparam int PORTS            = 5;
 
   // --------------------------------------------------------------------------
-  // Crossbar state of the cycle that ends at the current core edge
+  // Crossbar and port state of the cycle that ends at the current core edge
   // --------------------------------------------------------------------------
-  bit     xbar_want   [4] = '{default: 1'b0};
-  bit     xbar_credit [4] = '{default: 1'b0};
-  bit     xbar_sent   [4] = '{default: 1'b0};
-  bit     port_held   [4] = '{default: 1'b0};
+  bit     xbar_want   [4]        = '{default: 1'b0};
+  bit     xbar_credit [4]        = '{default: 1'b0};
+  bit     xbar_sent   [4]        = '{default: 1'b0};
+  bit     port_held   [4][PORTS] = '{default: '{default: 1'b0}};
 
   // --------------------------------------------------------------------------
-  // Bank cycles by cause since reset, and the cause of each bank's last edge
+  // Bank cycles by cause in the window of the bank access counters
   // --------------------------------------------------------------------------
-  longint total      [4][CAUSES] = '{default: '{default: 0}};
-  int     last_cause [4]         = '{default: 0};
-  longint last_edge  [4]         = '{default: -1};
+  longint window [4][CAUSES] = '{default: '{default: 0}};
 
-  // Causes of every bank edge while the directed runs trace rows
+  // Causes of every bank edge while the directed streams trace rows
   int     trace_cause      [4][$];
   longint trace_cause_edge [4][$];
+
+  string  names [CAUSES] = '{"row", "lookup without a row", "response credit", "line buffer",
+                             "refill or victim order", "bank order", "request credit", "crossbar arbitration",
+                             "L1P issue limit", "L1D read issue limit", "L1D write issue limit",
+                             "DMA read issue limit", "DMA write issue limit", "no work"};
 
 endpackage
 
@@ -72,25 +83,57 @@ module l2c_xbar_cause (
 endmodule
 
 // ============================================================================
-// L1 request ports
+// Block ports
 // ============================================================================
-// A line read offered at an L1 port and not yet taken is work for its bank
-// that waits in front of the miss pipeline.
+// A request for a bank offered at a port and not taken waits behind that
+// port's own issue limit. A DMA write beat belongs to the oldest write burst
+// whose beats are not all taken.
 module l2c_port_cause (
   input wire        core_clk,
+  input wire        dma_clk,
   input wire        l1p_req_valid,
   input wire        l1p_req_ready,
   input wire [31:0] l1p_req_addr,
   input wire        l1d_req_valid,
   input wire        l1d_req_ready,
   input wire        l1d_req_write,
-  input wire [31:0] l1d_req_addr
+  input wire [31:0] l1d_req_addr,
+  input wire        dma_arvalid,
+  input wire        dma_arready,
+  input wire [31:0] dma_araddr,
+  input wire        dma_awvalid,
+  input wire        dma_awready,
+  input wire [31:0] dma_awaddr,
+  input wire        dma_wvalid,
+  input wire        dma_wready,
+  input wire        dma_wlast,
+  input wire        dma_rst_n
 );
+
+  logic [31:0] write_bursts [$];
+
+  always @(posedge dma_clk or negedge dma_rst_n) begin
+    if (!dma_rst_n) begin
+      write_bursts.delete();
+    end else begin
+      if (dma_awvalid && dma_awready) begin
+        write_bursts.push_back(dma_awaddr);
+      end
+      if (dma_wvalid && dma_wready && dma_wlast && write_bursts.size() > 0) begin
+        void'(write_bursts.pop_front());
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
-      l2c_breakdown::port_held[b] = (l1p_req_valid && !l1p_req_ready && l1p_req_addr[8:7] == 2'(b)) ||
-                                    (l1d_req_valid && !l1d_req_ready && !l1d_req_write && l1d_req_addr[8:7] == 2'(b));
+      l2c_breakdown::port_held[b][0] = l1p_req_valid && !l1p_req_ready && l1p_req_addr[8:7] == 2'(b);
+      l2c_breakdown::port_held[b][1] = l1d_req_valid && !l1d_req_ready && !l1d_req_write && l1d_req_addr[8:7] == 2'(b);
+      l2c_breakdown::port_held[b][2] = l1d_req_valid && !l1d_req_ready && l1d_req_write && l1d_req_addr[8:7] == 2'(b);
+      l2c_breakdown::port_held[b][3] = dma_arvalid && !dma_arready && dma_araddr[8:7] == 2'(b);
+      l2c_breakdown::port_held[b][4] = (dma_awvalid && !dma_awready && dma_awaddr[8:7] == 2'(b)) ||
+                                       (dma_wvalid && !dma_wready && write_bursts.size() > 0 &&
+                                        write_bursts[0][8:7] == 2'(b));
     end
   end
 
@@ -101,10 +144,19 @@ endmodule
 // ============================================================================
 // Every bank edge is given one cause, judged on the values of the cycle that
 // the edge ends, the same cycle whose A_MEN the data macros take at the edge.
+// A lookup alone on the macros is judged one bank cycle later, once the bank
+// knows whether it moved a row.
 module l2c_bank_cause (
   input wire        bank_clk,
   input wire        bank_rst_n,
   input wire        data_enable,
+  input wire        look_go,
+  input wire        fill_write,
+  input wire        merge_write,
+  input wire        line_issue,
+  input wire        victim_issue,
+  input wire        commit_hit,
+  input wire        decide_partial_q,
   input wire        credit_ok,
   input wire        in_valid_q,
   input wire [15:0] slot_valid_q,
@@ -128,11 +180,23 @@ module l2c_bank_cause (
   localparam logic [2:0] ENGINE_DRAIN    = 3'd3;
   localparam logic [2:0] ENGINE_COMPLETE = 3'd4;
 
+  localparam int PORT_CAUSES [l2c_breakdown::PORTS] = '{l2c_breakdown::CAUSE_L1P, l2c_breakdown::CAUSE_L1D_READ,
+                                                         l2c_breakdown::CAUSE_L1D_WRITE,
+                                                         l2c_breakdown::CAUSE_DMA_READ,
+                                                         l2c_breakdown::CAUSE_DMA_WRITE};
+
   int bank;
 
   initial begin
     bank = l2c_bank_probe::bank_of($sformatf("%m"));
   end
+
+  // A request granted by the crossbar reaches the T stage three bank cycles
+  // later, so an empty bank is charged to the crossbar and the ports as they
+  // stood then
+  bit want_before   [3]                        = '{default: 1'b0};
+  bit credit_before [3]                        = '{default: 1'b0};
+  bit port_before   [3][l2c_breakdown::PORTS]  = '{default: '{default: 1'b0}};
 
   // A request that has had its row (a slot in the D stage, or later) is no
   // longer waiting. One that has just reached the input register is still on
@@ -168,17 +232,23 @@ module l2c_bank_cause (
     if (want_before[2] || l2c_breakdown::xbar_want[bank] || l2c_breakdown::xbar_sent[bank] || in_valid_q) begin
       return l2c_breakdown::CAUSE_CROSSBAR;
     end
-    if (port_before[2] || l2c_breakdown::port_held[bank]) begin
-      return l2c_breakdown::CAUSE_L1_PORT;
+    for (int p = 0; p < l2c_breakdown::PORTS; p++) begin
+      if (port_before[2][p] || l2c_breakdown::port_held[bank][p]) begin
+        return PORT_CAUSES[p];
+      end
     end
     return l2c_breakdown::CAUSE_NO_WORK;
   endfunction
 
-  // A request granted by the crossbar reaches the T stage three bank cycles
-  // later, so an empty bank is charged to the crossbar as it stood then
-  bit want_before   [3] = '{default: 1'b0};
-  bit credit_before [3] = '{default: 1'b0};
-  bit port_before   [3] = '{default: 1'b0};
+  function automatic void record(int cause, longint edge_number);
+    if (l2c_bank_probe::in_window(edge_number)) begin
+      l2c_breakdown::window[bank][cause]++;
+    end
+    if (l2c_bank_probe::trace_on) begin
+      l2c_breakdown::trace_cause[bank].push_back(cause);
+      l2c_breakdown::trace_cause_edge[bank].push_back(edge_number);
+    end
+  endfunction
 
   always @(posedge bank_clk) begin
     if (bank >= 0) begin
@@ -193,16 +263,25 @@ module l2c_bank_cause (
     end
   end
 
+  bit     looked      = 1'b0;
+  longint looked_edge = -1;
+
   always @(posedge bank_clk) begin
-    int cause;
+    int  cause;
+    bit  lookup_only;
+    if (bank >= 0 && looked) begin
+      record(commit_hit === 1'b1 && decide_partial_q === 1'b0 ? l2c_breakdown::CAUSE_ROW : l2c_breakdown::CAUSE_LOOKUP,
+             looked_edge);
+      looked = 1'b0;
+    end
     if (bank >= 0 && bank_rst_n) begin
-      cause = cause_now();
-      l2c_breakdown::total[bank][cause]++;
-      l2c_breakdown::last_cause[bank] = cause;
-      l2c_breakdown::last_edge[bank]  = l2c_bank_probe::core_edges;
-      if (l2c_bank_probe::trace_on) begin
-        l2c_breakdown::trace_cause[bank].push_back(cause);
-        l2c_breakdown::trace_cause_edge[bank].push_back(l2c_bank_probe::core_edges);
+      cause       = cause_now();
+      lookup_only = look_go && !(fill_write || merge_write || line_issue || victim_issue);
+      if (cause == l2c_breakdown::CAUSE_ROW && lookup_only) begin
+        looked      = 1'b1;
+        looked_edge = l2c_bank_probe::core_edges;
+      end else begin
+        record(cause, l2c_bank_probe::core_edges);
       end
     end
   end
@@ -213,94 +292,36 @@ endmodule
 // Window report
 // ============================================================================
 module l2c_breakdown_report (
-  input wire    core_clk,
-  input int     window_state,
-  input longint window_first_edge,
-  input longint window_rows_start [4],
-  input longint window_rows_end   [4],
-  input int     bubbles_case,
-  input string  bubbles_label,
-  input int     bubbles_bank,
-  input longint bubbles_first,
-  input longint bubbles_last
+  input wire core_clk
 );
 
-  localparam int WINDOW_OPEN   = 2;
-  localparam int WINDOW_CLOSED = 3;
-  localparam int BANK_CYCLES   = 4096;
-
-  string  names [l2c_breakdown::CAUSES] = '{"row", "response credit", "line buffer", "refill or victim order",
-                                            "bank order", "request credit", "crossbar", "held at an L1 port",
-                                            "no work"};
-  longint start [4][l2c_breakdown::CAUSES];
-  int     state_before = 0;
-  int     case_before  = 0;
+  longint reported = -1;
 
   always @(negedge core_clk) begin
-    if (window_state == WINDOW_OPEN && state_before != WINDOW_OPEN) begin
-      for (int b = 0; b < 4; b++) begin
-        for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
-          start[b][k] = l2c_breakdown::total[b][k];
-        end
-        if (l2c_breakdown::last_edge[b] == window_first_edge) begin
-          start[b][l2c_breakdown::last_cause[b]]--;
-        end
-      end
-    end
-    if (window_state == WINDOW_CLOSED && state_before == WINDOW_OPEN) begin
+    if (l2c_bank_probe::window_last >= 0 && l2c_bank_probe::core_edges == l2c_bank_probe::window_last + 4 &&
+        reported != l2c_bank_probe::window_last) begin
       report();
+      reported = l2c_bank_probe::window_last;
     end
-    state_before = window_state;
-    if (bubbles_case != case_before) begin
-      report_span();
-      case_before = bubbles_case;
+    if (l2c_bank_probe::core_edges == l2c_bank_probe::window_first - 1) begin
+      l2c_breakdown::window = '{default: '{default: 0}};
     end
   end
 
-  // Causes of the bank cycles of one directed stream, rows aside
-  task automatic report_span();
-    longint count [l2c_breakdown::CAUSES];
-    string  line;
-    count = '{default: 0};
-    foreach (l2c_breakdown::trace_cause_edge[bubbles_bank][i]) begin
-      if (l2c_breakdown::trace_cause_edge[bubbles_bank][i] >= bubbles_first &&
-          l2c_breakdown::trace_cause_edge[bubbles_bank][i] <= bubbles_last) begin
-        count[l2c_breakdown::trace_cause[bubbles_bank][i]]++;
-      end
-    end
-    line = $sformatf("BREAKDOWN %s, bank %0d:", bubbles_label, bubbles_bank);
-    for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
-      if (count[k] != 0) begin
-        line = {line, $sformatf(" %s %0d,", names[k], count[k])};
-      end
-    end
-    $display("%s", line.substr(0, line.len() - 2));
-  endtask
-
   task automatic report();
-    longint count [4][l2c_breakdown::CAUSES];
     longint running;
     string  line;
-    $display("BREAKDOWN bank cycles of the window by cause (%0d bank cycles a bank)", BANK_CYCLES);
+    $display("BREAKDOWN bank cycles of window %0d by cause (%0d bank cycles a bank)", l2c_bank_probe::windows,
+             l2c_bank_probe::WINDOW_BANK_CYCLES);
     line = $sformatf("BREAKDOWN %-24s", "cause");
     for (int b = 0; b < 4; b++) begin
       line = {line, $sformatf("  bank%0d", b)};
     end
     $display("%s", line);
-    // The report may run one core edge after the close, so a bank edge that
-    // follows the window is taken back out
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
-        count[b][k] = l2c_breakdown::total[b][k] - start[b][k];
-      end
-      if (l2c_breakdown::last_edge[b] >= window_first_edge + 2 * BANK_CYCLES) begin
-        count[b][l2c_breakdown::last_cause[b]]--;
-      end
-    end
     for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
-      line = $sformatf("BREAKDOWN %-24s", names[k]);
+      line = $sformatf("BREAKDOWN %-24s", l2c_breakdown::names[k]);
       for (int b = 0; b < 4; b++) begin
-        line = {line, $sformatf("  %5d", count[b][k])};
+        line = {line, $sformatf("  %5d", l2c_breakdown::window[b][k])};
       end
       $display("%s", line);
     end
@@ -308,15 +329,12 @@ module l2c_breakdown_report (
     for (int b = 0; b < 4; b++) begin
       running = 0;
       for (int k = 0; k < l2c_breakdown::CAUSES; k++) begin
-        running += count[b][k];
+        running += l2c_breakdown::window[b][k];
       end
-      line = {line, $sformatf("  %5d", BANK_CYCLES - running)};
-      if (running > BANK_CYCLES) begin
-        $error("bank %0d has %0d running cycles in a window of %0d", b, running, BANK_CYCLES);
-      end
-      if (count[b][l2c_breakdown::CAUSE_ROW] != window_rows_end[b] - window_rows_start[b]) begin
-        $error("bank %0d: %0d rows by data_enable, %0d at the macro pins", b, count[b][l2c_breakdown::CAUSE_ROW],
-               window_rows_end[b] - window_rows_start[b]);
+      line = {line, $sformatf("  %5d", l2c_bank_probe::WINDOW_BANK_CYCLES - running)};
+      if (running != l2c_bank_probe::window_clocks[b]) begin
+        $error("bank %0d: %0d bank cycles judged in a window with %0d bank edges", b, running,
+               l2c_bank_probe::window_clocks[b]);
       end
     end
     $display("%s", line);
@@ -327,4 +345,4 @@ endmodule
 bind issoire_l2c l2c_port_cause port_cause (.*);
 bind l2c_xbar l2c_xbar_cause xbar_cause (.*);
 bind l2c_bank l2c_bank_cause bank_cause (.*);
-bind issoire_l2c_tb l2c_breakdown_report breakdown_report (.*);
+bind issoire_l2c l2c_breakdown_report breakdown_report (.core_clk(core_clk));

@@ -1,41 +1,51 @@
 // ============================================================================
-// l2c_bank_probe.sv : bank row and queue probes for the testbench
+// l2c_bank_probe.sv : row accesses and windows probed inside the design
 // ============================================================================
 
 `timescale 1ns/1ps
 
 package l2c_bank_probe;
 
+  localparam int WINDOW_BANK_CYCLES = 4096;
+
   // --------------------------------------------------------------------------
-  // Set by the testbench
+  // Core edges and bank_clk_div
   // --------------------------------------------------------------------------
-  longint core_edges = 0;
+  longint core_edges    = 0;
+  longint divider_edge  = -1;
 
   // --------------------------------------------------------------------------
   // Data macro accesses
   // --------------------------------------------------------------------------
-  longint rows        [4] = '{default: 0};
-  longint row_edge    [4] = '{default: -1};
-  longint half_access [4][2] = '{default: '{default: 0}};
+  longint rows        [4]    = '{default: 0};
+  longint row_edge    [4]    = '{default: -1};
   longint half_edge   [4][2] = '{default: '{default: -1}};
+  longint clock_edges [4]    = '{default: 0};
+  longint clock_edge  [4]    = '{default: -1};
 
-  // Row accesses of directed runs, in order
+  // Row accesses of the directed streams, in order
   bit     trace_on    = 1'b0;
   longint trace_edge  [4][$];
   bit     trace_write [4][$];
 
   // --------------------------------------------------------------------------
-  // Bank clock edges and queue contents
+  // Window of the bank access counters, as the interface description sets it
   // --------------------------------------------------------------------------
-  longint clock_edges [4] = '{default: 0};
-  longint clock_edge  [4] = '{default: -1};
-  longint taken       [4] = '{default: 0};
-  longint answered    [4] = '{default: 0};
-  bit     holds_work  [4] = '{default: 1'b0};
-  int     queue_probes    = 0;
+  // Row accesses in bank cycles s to s + 4,095 act on the macros at bank
+  // edges s + 1 to s + 4,096, core edges first to last
+  longint window_first   = -1;
+  longint window_last    = -1;
+  int     windows        = 0;
+  longint window_pins    [4]    = '{default: 0};
+  longint window_halves  [4][2] = '{default: '{default: 0}};
+  longint window_lookups [4]    = '{default: 0};
+  longint window_clocks  [4]    = '{default: 0};
 
-  // Bank number from the instance path, which reads u_bank2 on RTL and
-  // u_u_bank2 on the flattened netlists
+  function automatic bit in_window(longint edge_number);
+    return window_first >= 0 && edge_number >= window_first && edge_number <= window_last;
+  endfunction
+
+  // Bank number from the instance path, which reads u_bank2 on RTL
   function automatic int bank_of(string path);
     int found;
     found = -1;
@@ -52,8 +62,8 @@ endpackage
 // ============================================================================
 // Data macro probe
 // ============================================================================
-// A row access is a bank clock edge at which A_MEN is high. The two halves of
-// a row share one count, so each bank edge counts once. The macros are
+// A macro access is a bank clock edge at which A_MEN is high. The two halves
+// of a row share one count, so each bank edge counts once. The macros are
 // clocked by the partition's bank_clk, so their A_CLK edges are also the
 // bank's clock edges.
 module l2c_row_probe (
@@ -81,18 +91,28 @@ module l2c_row_probe (
   end
 
   always @(posedge A_CLK) begin
-    if (bank >= 0 && l2c_bank_probe::clock_edge[bank] != l2c_bank_probe::core_edges) begin
+    longint now;
+    now = l2c_bank_probe::core_edges;
+    if (bank >= 0 && l2c_bank_probe::clock_edge[bank] != now) begin
       l2c_bank_probe::clock_edges[bank]++;
-      l2c_bank_probe::clock_edge[bank] = l2c_bank_probe::core_edges;
+      l2c_bank_probe::clock_edge[bank] = now;
+      if (l2c_bank_probe::in_window(now)) begin
+        l2c_bank_probe::window_clocks[bank]++;
+      end
     end
     if (bank >= 0 && A_MEN === 1'b1) begin
-      l2c_bank_probe::half_access[bank][half]++;
-      l2c_bank_probe::half_edge[bank][half] = l2c_bank_probe::core_edges;
-      if (l2c_bank_probe::row_edge[bank] != l2c_bank_probe::core_edges) begin
+      if (l2c_bank_probe::half_edge[bank][half] != now && l2c_bank_probe::in_window(now)) begin
+        l2c_bank_probe::window_halves[bank][half]++;
+      end
+      l2c_bank_probe::half_edge[bank][half] = now;
+      if (l2c_bank_probe::row_edge[bank] != now) begin
         l2c_bank_probe::rows[bank]++;
-        l2c_bank_probe::row_edge[bank] = l2c_bank_probe::core_edges;
+        l2c_bank_probe::row_edge[bank] = now;
+        if (l2c_bank_probe::in_window(now)) begin
+          l2c_bank_probe::window_pins[bank]++;
+        end
         if (l2c_bank_probe::trace_on) begin
-          l2c_bank_probe::trace_edge[bank].push_back(l2c_bank_probe::core_edges);
+          l2c_bank_probe::trace_edge[bank].push_back(now);
           l2c_bank_probe::trace_write[bank].push_back(A_WEN === 1'b1);
         end
       end
@@ -102,51 +122,159 @@ module l2c_row_probe (
 endmodule
 
 // ============================================================================
-// Partition port probe
+// Lookup probe
 // ============================================================================
-// A request is held from the bank edge that takes it at the req_ ports to the
-// edge that takes its last RSP_DATA row from the rsp_ ports. Notice and victim
-// rows do not end a request, and an error row is its last RSP_DATA row. The
-// mutant runs flatten the design, so this probe finds no l2c_bank there.
-module l2c_queue_probe (
-  input wire       bank_clk,
-  input wire       bank_rst_n,
-  input wire       req_valid,
-  input wire       rsp_valid,
-  input wire [1:0] rsp_kind,
-  input wire       rsp_last
+// A lookup reads or writes the data macros in the D stage before the bank
+// knows whether it hits. Only a full hit moves a row then: a miss, an error,
+// a set/way operation and the read of a partial write move none. The verdict
+// is known one bank cycle after the access, so a lookup that moved no row is
+// taken back out of the access's own edge.
+module l2c_lookup_probe (
+  input wire bank_clk,
+  input wire bank_rst_n,
+  input wire look_go,
+  input wire fill_write,
+  input wire merge_write,
+  input wire line_issue,
+  input wire victim_issue,
+  input wire commit_hit,
+  input wire decide_partial_q
 );
 
-  int bank;
+  int     bank;
+  bit     looked      = 1'b0;
+  longint looked_edge = -1;
 
   initial begin
     bank = l2c_bank_probe::bank_of($sformatf("%m"));
     if (bank < 0) begin
-      $error("queue probe at %m cannot tell its bank");
-    end else begin
-      l2c_bank_probe::queue_probes++;
+      $error("lookup probe at %m cannot tell its bank");
     end
   end
 
-  always @(posedge bank_clk or negedge bank_rst_n) begin
+  always @(posedge bank_clk) begin
     if (bank >= 0) begin
-      if (!bank_rst_n) begin
-        l2c_bank_probe::taken[bank]      = 0;
-        l2c_bank_probe::answered[bank]   = 0;
-        l2c_bank_probe::holds_work[bank] = 1'b0;
-      end else begin
-        if (req_valid === 1'b1) begin
-          l2c_bank_probe::taken[bank]++;
-        end
-        if (rsp_valid === 1'b1 && rsp_kind === 2'd0 && rsp_last === 1'b1) begin
-          l2c_bank_probe::answered[bank]++;
-        end
-        l2c_bank_probe::holds_work[bank] = l2c_bank_probe::taken[bank] > l2c_bank_probe::answered[bank];
+      if (looked && !(commit_hit === 1'b1 && decide_partial_q === 1'b0) && l2c_bank_probe::in_window(looked_edge)) begin
+        l2c_bank_probe::window_lookups[bank]++;
       end
+      looked      = look_go === 1'b1 && !(fill_write || merge_write || line_issue || victim_issue);
+      looked_edge = l2c_bank_probe::core_edges;
     end
   end
 
 endmodule
 
+// ============================================================================
+// Divider probe
+// ============================================================================
+module l2c_divider_probe (
+  input wire bank_clk_div
+);
+
+  always @(posedge bank_clk_div) begin
+    l2c_bank_probe::divider_edge = l2c_bank_probe::core_edges;
+  end
+
+endmodule
+
+// ============================================================================
+// Window probe
+// ============================================================================
+// A start is taken one core cycle before the cfg_clk edge that raises
+// cfg_bvalid, and the window opens on the next bank_clk_div rising edge. That
+// is the edge that raises cfg_bvalid or the core edge after it.
+module l2c_window_probe (
+  input wire        core_clk,
+  input wire        core_rst_n,
+  input wire [11:0] cfg_awaddr,
+  input wire        cfg_awvalid,
+  input wire        cfg_awready,
+  input wire [31:0] cfg_wdata,
+  input wire [3:0]  cfg_wstrb,
+  input wire        cfg_wvalid,
+  input wire        cfg_wready,
+  input wire        cfg_bvalid,
+  input wire [1:0]  cfg_bresp
+);
+
+  localparam logic [11:0] REG_RATE_CTRL = 12'h014;
+
+  bit     aw_start      = 1'b0;
+  bit     w_start       = 1'b0;
+  bit     bvalid_before = 1'b0;
+  longint answer_edge   = -1;
+  longint report_edge   = -1;
+
+  // The probes read the edge count when a clock rises on this edge, which is
+  // after the divider flop has moved, so they see this increment
+  always @(posedge core_clk) begin : core_edge_count
+    l2c_bank_probe::core_edges++;
+  end
+
+  always @(negedge core_clk) begin : window_open
+    longint now;
+    now = l2c_bank_probe::core_edges;
+    if (cfg_awvalid === 1'b1 && cfg_awready === 1'b1) begin
+      aw_start = cfg_awaddr == REG_RATE_CTRL;
+    end
+    if (cfg_wvalid === 1'b1 && cfg_wready === 1'b1) begin
+      w_start = cfg_wdata[0] === 1'b1 && cfg_wstrb[0] === 1'b1;
+    end
+    if (cfg_bvalid === 1'b1 && !bvalid_before) begin
+      if (aw_start && w_start && cfg_bresp == 2'b00) begin
+        answer_edge = now;
+      end
+      aw_start = 1'b0;
+      w_start  = 1'b0;
+    end
+    bvalid_before = cfg_bvalid === 1'b1;
+    if (answer_edge >= 0 && (l2c_bank_probe::divider_edge == answer_edge || now == answer_edge + 1)) begin
+      if (l2c_bank_probe::divider_edge != answer_edge && l2c_bank_probe::divider_edge != answer_edge + 1) begin
+        $error("bank_clk_div rose neither on the edge that answered the start (%0d) nor on the next", answer_edge);
+      end
+      l2c_bank_probe::window_first   = l2c_bank_probe::divider_edge + 2;
+      l2c_bank_probe::window_last    = l2c_bank_probe::divider_edge + 2 * l2c_bank_probe::WINDOW_BANK_CYCLES;
+      l2c_bank_probe::window_pins    = '{default: 0};
+      l2c_bank_probe::window_halves  = '{default: '{default: 0}};
+      l2c_bank_probe::window_lookups = '{default: 0};
+      l2c_bank_probe::window_clocks  = '{default: 0};
+      l2c_bank_probe::windows++;
+      report_edge = l2c_bank_probe::window_last + 4;
+      answer_edge = -1;
+    end
+    if (!core_rst_n) begin
+      report_edge = -1;
+      l2c_bank_probe::window_first = -1;
+    end
+    if (now == report_edge) begin
+      report();
+      report_edge = -1;
+    end
+  end
+
+  task automatic report();
+    longint rows [4];
+    for (int b = 0; b < 4; b++) begin
+      rows[b] = l2c_bank_probe::window_pins[b] - l2c_bank_probe::window_lookups[b];
+      if (l2c_bank_probe::window_halves[b][0] != l2c_bank_probe::window_pins[b] ||
+          l2c_bank_probe::window_halves[b][1] != l2c_bank_probe::window_pins[b]) begin
+        $error("bank %0d enabled its data macro halves %0d and %0d times in %0d bank edges", b,
+               l2c_bank_probe::window_halves[b][0], l2c_bank_probe::window_halves[b][1],
+               l2c_bank_probe::window_pins[b]);
+      end
+    end
+    $display("PROBE window %0d from core edge %0d: macro accesses %0d %0d %0d %0d, lookups that moved no row %0d %0d %0d %0d, bank edges %0d %0d %0d %0d",
+             l2c_bank_probe::windows, l2c_bank_probe::window_first - 2, l2c_bank_probe::window_pins[0],
+             l2c_bank_probe::window_pins[1], l2c_bank_probe::window_pins[2], l2c_bank_probe::window_pins[3],
+             l2c_bank_probe::window_lookups[0], l2c_bank_probe::window_lookups[1], l2c_bank_probe::window_lookups[2],
+             l2c_bank_probe::window_lookups[3], l2c_bank_probe::window_clocks[0], l2c_bank_probe::window_clocks[1],
+             l2c_bank_probe::window_clocks[2], l2c_bank_probe::window_clocks[3]);
+    $display("PROBE_ROWS %0d %0d %0d %0d", rows[0], rows[1], rows[2], rows[3]);
+  endtask
+
+endmodule
+
 bind RM_IHPSG13_1P_2048x64_c2_bm_bist l2c_row_probe row_probe (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN));
-bind l2c_bank l2c_queue_probe queue_probe (.*);
+bind l2c_bank l2c_lookup_probe lookup_probe (.*);
+bind l2c_cru l2c_divider_probe divider_probe (.bank_clk_div(bank_clk_div));
+bind issoire_l2c l2c_window_probe window_probe (.*);
