@@ -3296,10 +3296,12 @@ module issoire_l2c_tb;
       wait_idle("workload warm-up");
       workload_far = 2 * 3072;
 
-      // Full load until the window closes
-      dma_queue_limit     = 8;
-      snoop_delay_max     = 1;
-      workload_on         = 1'b1;
+      // Full load until the window closes. The second quarter's DMA stream
+      // starts two lines on, so the two streams are in different banks.
+      workload_dma_line[3] = 4;
+      dma_queue_limit      = 8;
+      snoop_delay_max      = 1;
+      workload_on          = 1'b1;
       fork
         workload_l1p();
         workload_l1d();
