@@ -3309,6 +3309,7 @@ module issoire_l2c_tb;
         workload_dma(3);
       join_none
       cycles(WORKLOAD_SETTLE_CYCLES);
+      $display("window started after %0d core cycles of full load", WORKLOAD_SETTLE_CYCLES);
       rate_start("workload", 1'b1);
       window_report();
 
