@@ -76,9 +76,7 @@
       "tb/l2c_ref_model.sv",
       "tb/issoire_l2c_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [

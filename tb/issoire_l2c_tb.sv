@@ -3958,7 +3958,7 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Directed stream cases, called at the end of every run
     // ------------------------------------------------------------------------
-    `include "issoire_l2c_streams.svh"
+    `include "tb/issoire_l2c_streams.svh"
 
   endclass
 
