@@ -129,5 +129,5 @@ reason = "every writable field lies in the low byte and a write acts only when w
 # coverage and mutants, but not for the bench check or gatesim.
 [[extra_bench]]
 top = "issoire_l2c_tb"
-files = ["tb/l2c_ref_model.sv", "tb/l2c_bank_probe.sv", "tb/issoire_l2c_tb.sv"]
+files = ["tb/l2c_ref_model.sv", "tb/issoire_l2c_tb.sv"]
 plusargs = ["+test=model_findings", "+test=lookup_cycle", "+test=write_drop"]
