@@ -65,7 +65,7 @@ def simulate(binary, plusargs, name, out):
     code = run([binary, *plusargs, PERIOD], log)
     with open(log) as handle:
         lines = [line.rstrip() for line in handle]
-    printed = [line for line in lines if line and not line.startswith("- ")]
+    printed = [line for line in lines if line and not line.startswith(("- ", "PROBE STATUS"))]
     passed = code == 0 and bool(printed) and printed[-1] == "BENCH PASS"
     problem = next((line for line in printed if "ERROR" in line or "Error" in line), "no BENCH PASS")
     return lines, passed, f"run {name} did not pass, see {log}: {problem}"
@@ -108,6 +108,9 @@ def workload_seed(binary, seed, out):
         if counted[bank] != probed[bank]:
             raise CheckFailed(f"seed {seed}: bank {bank}: the probe counted {probed[bank]} row accesses in the window, "
                               f"the counters {counted[bank]}")
+    checked = next((line for line in lines if line.startswith("PROBE STATUS")), None)
+    if checked is None or numbers(checked, 1)[0] == 0:
+        raise CheckFailed(f"seed {seed}: the probe checked no STATUS read")
     figure = 1400 * sum(probed) // counted[4] if counted[4] else -1
     if figure != figures["bank_mbyte_per_s"]:
         raise CheckFailed(f"seed {seed}: the probe's rows give {figure} MB/s, the bench printed "
@@ -115,14 +118,16 @@ def workload_seed(binary, seed, out):
     causes = [line for line in lines if line.startswith("BREAKDOWN") and line.split()[-1].isdigit()]
     if len(causes) < 15:
         raise CheckFailed(f"seed {seed}: the workload printed {len(causes)} breakdown rows, 15 expected")
-    return figures["bank_mbyte_per_s"], figures["port_mbyte_per_s"]
+    return figures["bank_mbyte_per_s"], figures["port_mbyte_per_s"], numbers(checked, 1)[0]
 
 
 def workload(binary, out):
     results = [workload_seed(binary, seed, out) for seed in SEEDS]
-    banks = ", ".join(str(bank) for bank, _ in results)
-    ports = ", ".join(str(port) for _, port in results)
-    return f"seeds 1 to 4, counters and probe agree; bank_mbyte_per_s {banks}; port_mbyte_per_s {ports}"
+    banks = ", ".join(str(bank) for bank, _, _ in results)
+    ports = ", ".join(str(port) for _, port, _ in results)
+    reads = sum(status for _, _, status in results)
+    return (f"seeds 1 to 4, counters and probe agree, STATUS[12:9] as the bank clocks in {reads} reads; "
+            f"bank_mbyte_per_s {banks}; port_mbyte_per_s {ports}")
 
 
 def bubbles(binary, out):

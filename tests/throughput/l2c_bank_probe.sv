@@ -11,8 +11,9 @@ package l2c_bank_probe;
   // --------------------------------------------------------------------------
   // Core edges and bank_clk_div
   // --------------------------------------------------------------------------
-  longint core_edges    = 0;
-  longint divider_edge  = -1;
+  longint core_edges     = 0;
+  longint divider_edge   = -1;
+  longint divider_before = -1;
 
   // --------------------------------------------------------------------------
   // Data macro accesses
@@ -22,6 +23,7 @@ package l2c_bank_probe;
   longint half_edge   [4][2] = '{default: '{default: -1}};
   longint clock_edges [4]    = '{default: 0};
   longint clock_edge  [4]    = '{default: -1};
+  longint clock_before [4]   = '{default: -1};
 
   // Row accesses of the directed streams, in order
   bit     trace_on    = 1'b0;
@@ -95,7 +97,8 @@ module l2c_row_probe (
     now = l2c_bank_probe::core_edges;
     if (bank >= 0 && l2c_bank_probe::clock_edge[bank] != now) begin
       l2c_bank_probe::clock_edges[bank]++;
-      l2c_bank_probe::clock_edge[bank] = now;
+      l2c_bank_probe::clock_before[bank] = l2c_bank_probe::clock_edge[bank];
+      l2c_bank_probe::clock_edge[bank]   = now;
       if (l2c_bank_probe::in_window(now)) begin
         l2c_bank_probe::window_clocks[bank]++;
       end
@@ -172,7 +175,8 @@ module l2c_divider_probe (
 );
 
   always @(posedge bank_clk_div) begin
-    l2c_bank_probe::divider_edge = l2c_bank_probe::core_edges;
+    l2c_bank_probe::divider_before = l2c_bank_probe::divider_edge;
+    l2c_bank_probe::divider_edge   = l2c_bank_probe::core_edges;
   end
 
 endmodule
@@ -194,10 +198,20 @@ module l2c_window_probe (
   input wire        cfg_wvalid,
   input wire        cfg_wready,
   input wire        cfg_bvalid,
-  input wire [1:0]  cfg_bresp
+  input wire [1:0]  cfg_bresp,
+  input wire [11:0] cfg_araddr,
+  input wire        cfg_arvalid,
+  input wire        cfg_arready,
+  input wire        cfg_rvalid,
+  input wire [31:0] cfg_rdata
 );
 
+  localparam logic [11:0] REG_STATUS    = 12'h008;
   localparam logic [11:0] REG_RATE_CTRL = 12'h014;
+
+  bit     status_read   = 1'b0;
+  bit     rvalid_before = 1'b0;
+  int     status_checks = 0;
 
   bit     aw_start      = 1'b0;
   bit     w_start       = 1'b0;
@@ -228,6 +242,16 @@ module l2c_window_probe (
       w_start  = 1'b0;
     end
     bvalid_before = cfg_bvalid === 1'b1;
+
+    // STATUS[12:9] against the bank clocks, for every STATUS read
+    if (cfg_arvalid === 1'b1 && cfg_arready === 1'b1) begin
+      status_read = cfg_araddr == REG_STATUS;
+    end
+    if (cfg_rvalid === 1'b1 && !rvalid_before && status_read) begin
+      check_status(now - 1);
+      status_read = 1'b0;
+    end
+    rvalid_before = cfg_rvalid === 1'b1;
     if (answer_edge >= 0 && (l2c_bank_probe::divider_edge == answer_edge || now == answer_edge + 1)) begin
       if (l2c_bank_probe::divider_edge != answer_edge && l2c_bank_probe::divider_edge != answer_edge + 1) begin
         $error("bank_clk_div rose neither on the edge that answered the start (%0d) nor on the next", answer_edge);
@@ -250,6 +274,31 @@ module l2c_window_probe (
       report();
       report_edge = -1;
     end
+  end
+
+  // The read is taken on core edge taken. The latest bank_clk_div rising edge
+  // at or before it is the divider's last edge or, when the divider rose
+  // after it, the one before.
+  function automatic void check_status(longint taken);
+    longint divider;
+    bit     rose;
+    divider = l2c_bank_probe::divider_edge <= taken ? l2c_bank_probe::divider_edge : l2c_bank_probe::divider_before;
+    if (divider > taken || divider < taken - 1) begin
+      $error("STATUS read on core edge %0d: no bank_clk_div rising edge on it or the edge before", taken);
+      return;
+    end
+    for (int b = 0; b < 4; b++) begin
+      rose = l2c_bank_probe::clock_edge[b] == divider || l2c_bank_probe::clock_before[b] == divider;
+      if (cfg_rdata[9 + b] !== rose) begin
+        $error("STATUS read on core edge %0d shows bank %0d clock %s, and the clock %s on the bank_clk_div edge %0d",
+               taken, b, cfg_rdata[9 + b] ? "running" : "stopped", rose ? "rose" : "did not rise", divider);
+      end
+    end
+    status_checks++;
+  endfunction
+
+  final begin
+    $display("PROBE STATUS: %0d reads of STATUS[12:9] matched the bank clocks", status_checks);
   end
 
   task automatic report();
