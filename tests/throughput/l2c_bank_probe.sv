@@ -101,6 +101,9 @@ module l2c_row_probe (
       l2c_bank_probe::clock_edge[bank]   = now;
       if (l2c_bank_probe::in_window(now)) begin
         l2c_bank_probe::window_clocks[bank]++;
+        if ((now - l2c_bank_probe::window_first) % 2 != 0) begin
+          $error("bank %0d clock rose on core edge %0d, off the bank_clk_div phase of the window", bank, now);
+        end
       end
     end
     if (bank >= 0 && A_MEN === 1'b1) begin
