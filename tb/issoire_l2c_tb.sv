@@ -3097,6 +3097,7 @@ module issoire_l2c_tb;
           if (turn == 0) begin
             a = reads % 2 == 0 ? data_line((reads / 2) % 64) : far_line(2 * (reads / 384) + 1, reads / 2);
             if (!bank_paused[bank_of_address(a)]) begin
+              l1d_evict(line_of(a));
               void'(l1d_read(a));
             end
             reads++;
