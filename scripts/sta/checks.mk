@@ -177,4 +177,4 @@ hold-buffer-share-test:
 
 utilization-test:
 	$(call sta_expect_failure,utilization,$(LAYOUT_ENV) bash scripts/sta/run_layout.sh utilization \
-	  $(STA_CHECKS)/utilization-test tests/sta/layout_bad/l2c_bank.def,l2c_bank 74.57% over 56%)
+	  $(STA_CHECKS)/utilization-test tests/sta/layout_bad/l2c_bank.def,67.61% with one row more)

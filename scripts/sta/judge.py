@@ -321,8 +321,14 @@ def utilization(paths, limits):
                 shown.append(f"{level} {ratio:.1f}% (information)")
                 continue
             shown.append(f"{level} {ratio:.1f}% ({plain:.1f}% of the core less macro footprints alone)")
-            if ratio > limit[0]:
-                faults.append(f"{level} {ratio:.2f}% over {limit[0]:g}%")
+            # At the target, not below, and as close as whole rows allow: one
+            # row more must take the partition under the target
+            row = number(record, "row_area", path)
+            taller = 100.0 * cells / (core - macros - halos + row)
+            if ratio < limit[0]:
+                faults.append(f"{level} {ratio:.2f}% under {limit[0]:g}%")
+            elif taller >= limit[0]:
+                faults.append(f"{level} {ratio:.2f}%, and {taller:.2f}% with one row more, at or over {limit[0]:g}%")
     if not any(limit_for(limits, "utilization", r["level"]) for p in paths for r in read_results(p)
                if r["kind"] == "utilization"):
         raise Unreadable("the partition was not measured")

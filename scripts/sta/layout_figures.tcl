@@ -127,8 +127,11 @@ foreach inst $macros {
 }
 set macro_area [union_area $footprints $core]
 set halo_area  [expr {[union_area $grown $core] - $macro_area}]
-puts $results [format "utilization level=%s cell_area=%.2f core_area=%.2f macro_area=%.2f halo_area=%.2f macros=%d halo_um=%s fill=%d unplaced=%d" \
-  $level $cell_area [area $core] $macro_area $halo_area [llength $macros] $macro_halo $fill_count $unplaced]
+# Area that one more row would add to the core
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_area   [expr {double([$core dx]) * $row_height / $dbu / $dbu}]
+puts $results [format "utilization level=%s cell_area=%.2f core_area=%.2f macro_area=%.2f halo_area=%.2f row_area=%.2f macros=%d halo_um=%s fill=%d unplaced=%d" \
+  $level $cell_area [area $core] $macro_area $halo_area $row_area [llength $macros] $macro_halo $fill_count $unplaced]
 
 puts $results "end status=complete"
 close $results
