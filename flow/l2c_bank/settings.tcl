@@ -75,7 +75,11 @@ set port_register_gap    12.0
 # and the branch as estimated, so 0.85 ns here leaves the branch about
 # 0.55 ns ahead of the latest clock pin, inside the skew limit of 0.7 ns.
 set port_register_branch 1
-set port_register_skew   1.0
+set port_register_skew   1.1
+# Route-11 (late leaves driven again): branch 1.081 to 1.166 ns on estimates
+# with three delay buffers came to 0.94 ns in the slow view and the latest
+# clock pin to 1.43 ns; one delay buffer less keeps the branch about 0.13 ns
+# earlier, further inside the 1.0 ns budget, with the skew near 0.6 ns.
 # Only a gross imbalance is corrected on estimates: a step of 0.1 ns took
 # the branch from 0.25 to 0.10 ns of spread on estimates, and it came out at
 # 0.22 ns after routing
