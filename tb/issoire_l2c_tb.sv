@@ -2940,8 +2940,10 @@ module issoire_l2c_tb;
       dma_read(window_line(3, 150), 16, 2'b01, 3'd3);
       wait_idle("history after an L1D read");
 
-      // L1D starts to write a dirty line back as the snoop of a DMA write
-      // arrives and answers once the write-back is taken. The DMA write waits
+      // L1D reads a line while the beats of a DMA write to it are held, and
+      // must get it with no snoop of the line. It then dirties the line, and
+      // once the beats are released starts to write it back as the snoop
+      // arrives, answering once the write-back is taken. The DMA write waits
       // for the write data of an earlier burst, so it is handed over late, and
       // must still reach the bank after every write-back row. L1P keeps the
       // line's bank busy, so the last write-back rows wait for the crossbar.
@@ -2950,22 +2952,57 @@ module issoire_l2c_tb;
       snoop_drain_writeback = 1'b1;
       for (int b = 0; b < 4; b++) begin
         int waited;
+        int writes_before;
+        int snoops_before;
+        int line_snoops;
         a = window_line(3, 16 + 5 * b);
         x = line_of(a);
-        void'(l1d_read(a));
-        wait_idle("L1D fill before the write-back race");
-        for (int k = 0; k < 16; k++) begin
-          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
-        end
         busy_bank = b;
         fork
           busy_bank_reads(b);
         join_none
         cycles(40);
-        dma_w_hold = 1'b1;
+
+        // Beats held, both bursts taken
+        snoops_before = snoops;
+        line_snoops   = snoop_count.exists(x) ? snoop_count[x] : 0;
+        dma_w_hold    = 1'b1;
+        writes_before = dma_writes.size();
         dma_write(window_line(3, 144 + (b + 1) % 4), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
-        evict_race_line = x;
         dma_write(a + 112, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+        waited = 0;
+        while (dma_writes.size() < writes_before + 2 && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 4000) begin
+          fail($sformatf("the DMA write bursts of %h were not taken with their beats held", a));
+        end
+        cycles(40);
+
+        // L1D read and stores while the beats are held
+        void'(l1d_read(a));
+        waited = 0;
+        while (l1d_line_state(x) != ST_CLEAN && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (l1d_line_state(x) != ST_CLEAN) begin
+          fail($sformatf("L1D read of %h waited on the held beats of a DMA write of the line", a));
+        end
+        for (int k = 0; k < 16; k++) begin
+          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
+        end
+        cycles(40);
+        if (snoop_count.exists(x) && snoop_count[x] != line_snoops) begin
+          fail($sformatf("line %h was snooped while the beats of its DMA write were held", a));
+        end else if (snoops != snoops_before) begin
+          fail($sformatf("%0d snoops while every beat of the DMA writes was held", snoops - snoops_before));
+        end
+
+        // Beats released, write-back across the snoop
+        evict_race_line = x;
+        dma_w_hold = 1'b0;
         waited = 0;
         while ((evict_race_line >= 0 || l1d_line_state(x) != ST_ABSENT || snoop_pending.size() > 0) &&
                waited < 4000) begin
@@ -2976,7 +3013,6 @@ module issoire_l2c_tb;
           fail($sformatf("line %h was not written back across the snoop of a DMA write", a));
         end
         evict_race_line = -1;
-        dma_w_hold = 1'b0;
         wait_dma_idle("DMA write across a write-back");
         busy_bank = -1;
         wait_idle("write-back race");
