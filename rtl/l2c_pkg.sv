@@ -45,6 +45,7 @@ package l2c_pkg;
   localparam logic [1:0] RSP_DATA   = 2'd0;
   localparam logic [1:0] RSP_NOTE   = 2'd1;
   localparam logic [1:0] RSP_VICTIM = 2'd2;
+  localparam logic [1:0] RSP_RETURN = 2'd3;
 
   // --------------------------------------------------------------------------
   // Credits at the partition boundary
