@@ -257,15 +257,18 @@ req_wstrb          in   16     row byte strobes
 req_fill_valid     in   1      refill row, one per bank cycle at most
 req_fill_data      in   128    refill data, rows 0 to 7 of the line in order
 rsp_valid          out  1      response row, one per bank cycle at most
-rsp_kind           out  2      RSP_DATA, RSP_NOTE or RSP_VICTIM
+rsp_kind           out  2      RSP_DATA, RSP_NOTE, RSP_VICTIM or RSP_RETURN
 rsp_id             out  7      identifier of the request
 rsp_last           out  1      last row of the response
 rsp_err            out  1      tag parity error; rsp_data[7:0] = {way, set}
 rsp_data           out  128
 ctl_way_sram       in   4      ways in SRAM mode: never looked up or allocated
 ctl_way_alloc      in   4      ways that may be chosen as victims
+ctl_line_return    in   1      1: a line read that finds the queue full may be
+                               returned (section 3.3)
 ctl_rsp_credit     in   1      one response credit returned this bank cycle
 ctl_req_credit     out  1      one request credit returned this bank cycle
+ctl_miss_room      out  1      the queue has room for another miss
 ctl_idle           out  1      bank idle with all response credits home
 ctl_row_toggle     out  1      inverts once for each bank cycle with a row access
 =================  ===  =====  ==================================================
@@ -338,7 +341,22 @@ in ``rsp_data[5:0]``. A parity error row has ``rsp_data[8]`` clear.
 -----------------------
 
 Requests to one set are served in the order the bank received them. Requests
-to different sets can pass a request that waits for its refill. A bank issues
+to different sets can pass a request that waits for its refill.
+
+The queue holds ``BANK_QUEUE_DEPTH`` misses, parked for their refills or
+waiting for the miss engine. When ``ctl_line_return`` is 1, a cacheable
+OP_READ_LINE that misses while the queue is full is returned instead of
+waiting: it gets one RSP_RETURN row with its identifier, ``rsp_last`` set and
+data zero, and leaves the bank, so it holds no slot and no request credit. Its
+source sends it again as a new request. A read is looked up only as the oldest
+request of its set in the bank, so every write that reached the bank before it
+is done when it is returned, and sent again it can only see newer data. The
+return therefore moves the read only behind later requests, which is free for
+a read. ``ctl_miss_room`` is 1 while the queue has room for another miss, and a
+source sends a returned read again only then. A read sent on it can still find
+the queue taken by another miss and be returned again. Writes, set/way
+operations, and every request while ``ctl_line_return`` is 0, wait in the bank
+for a parking slot. A bank issues
 one macro access in every bank cycle while it holds work that can go, with no
 bubble between reads and writes. A request with no older request of its own
 set in the bank is looked up in the bank cycle after its capture, unless a tag

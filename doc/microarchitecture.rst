@@ -395,3 +395,51 @@ Of the top's 12 scan chains, chains 0 to 7 run through the partitions, two each,
 ``scan_out[2b+1:2b]``. Chains 8 and 9 are the top's core_clk chains, chain 10
 its cfg_clk chain and chain 11 its dma_clk chain. The top's own chains are
 stitched at scan insertion, and their outputs are tied to 0 in the RTL.
+
+8 Bank queue and returned misses
+================================
+
+A request keeps its slot from its capture until the D stage commits it, so at
+one request a bank cycle it holds two slots, in the T and the D stage, beside
+the three slots that cover the request credits in flight. The pool therefore
+holds ``BANK_QUEUE_DEPTH`` + 3 + 2 slots. With one lookup slot, as in release
+1.0, a bank whose queue held two parked misses took four requests in five bank
+cycles, so the parked misses set the rate of a stream of row hits.
+
+A miss that finds the queue full cannot wait in a slot without taking a
+request credit from the requests behind it, and it cannot park, because the
+depth sets how many misses overlap (design review D2). The designs below were
+weighed for that case.
+
+=============================  ==============================================  ==========================
+Design                         Effect on misses beyond the queue               Cost
+=============================  ==============================================  ==========================
+waiting slots in the bank      two wait without a credit, a third takes one    two slots, the cells of a
+                                                                               queue of depth 4
+line reads returned (chosen)   every line read leaves the bank and is sent     no slot, two port bits,
+                               again once the queue has room                   crossbar and L1 port logic
+writes returned                every write leaves the bank                     rows kept after they are
+                                                                               sent, see below
+=============================  ==============================================  ==========================
+
+Waiting slots only move the limit. Every miss that the bank keeps needs a slot
+of 128 bits of write data, and any number of them can be exceeded, so they cost
+what a deeper queue costs and still let the depth set the rate. A returned line
+read needs nothing kept, because its miss entry in the L1 ports holds the line
+and the identifier until its last beat. Its order is free, as the interface
+description section 3.3 shows. The bank returns it with one RSP_RETURN row,
+the crossbar hands the row to its L1 port without a line buffer, and the port
+gives back the line buffer reserved for it and sends the read again, ahead of
+its waiting reads, once ``ctl_miss_room`` of its bank is 1. A read sent again
+at once, without that wait, was returned again every round trip and took a
+lookup and a response row each time.
+
+Writes from the write-merge buffer are not returned. The buffer lets a row go
+when the crossbar takes it, and a returned write would have to be kept until
+it is sent again: up to eight rows across the banks at the buffer's full rate,
+and an L1D read of the line, which the buffer's ordering query lets go once the
+row has left, would have to wait for it as well. A write that misses while the
+queue is full therefore waits in its slot and takes a request credit until a
+refill frees a parking slot. Such a write is the first row of a line that the
+L1 data cache writes without holding it, and the rows behind it of the same
+line wait for it in any case.

@@ -43,7 +43,7 @@ type
   Allowed    : array [Part] of array [Value] of boolean;
 
   L1State    : enum { L1_INVALID, L1_CLEAN, L1_DIRTY };
-  ReadStage  : enum { READ_NONE, READ_ACCEPTED, READ_SENT, READ_RETURNING };
+  ReadStage  : enum { READ_NONE, READ_ACCEPTED, READ_SENT, READ_RETURNED, READ_RETURNING };
 
   L1Line : record
     state : L1State;
@@ -512,6 +512,21 @@ ruleset l: FIRST_LINE..LAST_LINE do
     enqueue(l, FROM_L1D, false, m, d);
     l1_read[l].stage := READ_SENT;
   end;
+
+  -- The miss entry sends a returned read again without the ordering checks
+  -- made when the read was first sent
+  rule "L1D read sent again"
+    l1_read[l].stage = READ_RETURNED
+    & queue[l].count < QUEUE_DEPTH
+  ==>
+  var m: Mask;
+  var d: Data;
+  begin
+    undefine m;
+    undefine d;
+    enqueue(l, FROM_L1D, false, m, d);
+    l1_read[l].stage := READ_SENT;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -710,6 +725,20 @@ rule "cache line miss parked"
 begin
   parked := true;
   fetch_due := true;
+end;
+
+-- Every parking slot may be taken by misses of other sets, so an L1D read at
+-- the head of the line's queue that misses may go back to its source instead
+rule "cache line read returned"
+  queue[CACHE_LINE].count > 0 & !l2_valid & !parked
+  & queue[CACHE_LINE].entry[0].source = FROM_L1D
+==>
+begin
+  if l1_read[CACHE_LINE].stage != READ_SENT then
+    error "returned L1D read that was not sent";
+  end;
+  l1_read[CACHE_LINE].stage := READ_RETURNED;
+  dequeue(CACHE_LINE);
 end;
 
 rule "cache line evicted"

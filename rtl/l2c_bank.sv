@@ -33,18 +33,20 @@ module l2c_bank
 
   input  logic [3:0]   ctl_way_sram,
   input  logic [3:0]   ctl_way_alloc,
+  input  logic         ctl_line_return,
   input  logic         ctl_rsp_credit,
   output logic         ctl_req_credit,
+  output logic         ctl_miss_room,
   output logic         ctl_idle,
   output logic         ctl_row_toggle
 );
 
   // Landing buffer and queue share one pool of slots, told apart only by
   // the request credit count. A request keeps its slot until the D stage
-  // commits it, so one more slot covers the lookup in flight. Without it a
-  // credit waits one cycle too long and the bank takes five requests in six
-  // cycles.
-  localparam int unsigned LOOKUP_SLOTS = 1;
+  // commits it, so two more slots cover the lookups in the T and D stages.
+  // With one, the bank takes four requests in five cycles while the queue
+  // holds its parked misses (design review D2).
+  localparam int unsigned LOOKUP_SLOTS = 2;
   localparam int unsigned SLOTS        = BANK_QUEUE_DEPTH + REQ_CREDITS + LOOKUP_SLOTS;
 
   localparam int unsigned FETCH_BITS = (BANK_QUEUE_DEPTH > 4) ? 3 : ((BANK_QUEUE_DEPTH > 2) ? 2 : 1);
@@ -104,6 +106,7 @@ module l2c_bank
   logic [127:0] fill_data_q;
   logic [3:0]   way_sram_q;
   logic [3:0]   way_alloc_q;
+  logic         line_return_q;
   logic         credit_back_q;
 
   // Payloads load in every cycle, because a valid bit fanning out to 128
@@ -122,6 +125,7 @@ module l2c_bank
       fill_data_q   <= '0;
       way_sram_q    <= '0;
       way_alloc_q   <= '0;
+      line_return_q <= 1'b0;
       credit_back_q <= 1'b0;
     end else begin
       in_valid_q    <= req_valid;
@@ -135,6 +139,7 @@ module l2c_bank
       fill_data_q   <= req_fill_data;
       way_sram_q    <= ctl_way_sram;
       way_alloc_q   <= ctl_way_alloc;
+      line_return_q <= ctl_line_return;
       credit_back_q <= ctl_rsp_credit;
     end
   end
@@ -252,6 +257,7 @@ module l2c_bank
   logic             commit_parity;
   logic             commit_noway;
   logic             commit_miss;
+  logic             commit_return;
   logic             commit_evict;
   logic             commit_maint;
 
@@ -703,9 +709,12 @@ module l2c_bank
   );
 
   // Commit. A hit commits exactly when the T stage let its write through.
-  logic needs_engine;
-  logic maint_dirty;
-  logic decide_live;
+  logic       needs_engine;
+  logic       maint_dirty;
+  logic       decide_live;
+  logic [3:0] wait_count;
+  logic       queue_full;
+  logic       returnable;
 
   assign credit_ok   = (rsp_credit_q != 3'd0) | credit_back_q;
   assign maint_dirty = decide_clean & target_valid & target_dirty;
@@ -719,9 +728,18 @@ module l2c_bank
   assign commit_evict  = needs_engine & decide_maint & engine_idle;
   assign commit_maint  = decide_live & decide_claim_q & decide_maint & ~parity_error & ~maint_dirty;
 
-  assign decide_commit = commit_hit | commit_parity | commit_noway | commit_miss | commit_evict | commit_maint;
-  assign decide_block  = needs_engine & ~commit_miss & ~commit_evict;
-  assign decide_reply  = commit_hit | commit_parity | commit_noway | commit_maint;
+  // A line read that misses while the parked and waiting misses fill the
+  // queue goes back to its source, which sends it again, so that it holds no
+  // slot and no request credit (design review D2). Without a reply slot it is
+  // looked up again instead of waiting for the engine.
+  assign wait_count    = count_ones(slot_block_q & ~decide_slot_q);
+  assign queue_full    = park_count + wait_count >= 4'(BANK_QUEUE_DEPTH);
+  assign returnable    = needs_engine & decide_cached & decide_line & ~engine_open & queue_full & line_return_q;
+  assign commit_return = returnable & decide_claim_q;
+
+  assign decide_commit = commit_hit | commit_parity | commit_noway | commit_miss | commit_return | commit_evict | commit_maint;
+  assign decide_block  = needs_engine & ~commit_miss & ~commit_evict & ~returnable;
+  assign decide_reply  = commit_hit | commit_parity | commit_noway | commit_return | commit_maint;
 
   // A plain hit leaves its set as the next lookup found it
   assign decide_benign = commit_hit & ~decide_partial_q & ~tag_commit_load;
@@ -1249,7 +1267,7 @@ module l2c_bank
       end
       reply2_valid_q <= reply1_valid_q | decide_reply;
       if (decide_claim_q) begin
-        reply2_kind_q   <= RSP_DATA;
+        reply2_kind_q   <= commit_return ? RSP_RETURN : RSP_DATA;
         reply2_id_q     <= decide_id_q;
         reply2_last_q   <= ~line_start;
         reply2_err_q    <= commit_parity | commit_noway;
@@ -1334,6 +1352,17 @@ module l2c_bank
     end else begin
       row_access_q   <= row_access;
       ctl_row_toggle <= ctl_row_toggle ^ row_event;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue room for returned line reads
+  // --------------------------------------------------------------------------
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_miss_room <= 1'b0;
+    end else begin
+      ctl_miss_room <= ~init_busy & (park_count + count_ones(slot_block_q) < 4'(BANK_QUEUE_DEPTH));
     end
   end
 
