@@ -376,17 +376,26 @@ late, which the sweep's 16 settling cycles cover.
 7.3 Memory-side port
 --------------------
 
-The port takes one notice at a time. A notice with a victim sends the 16-beat
-write from the 8 victim rows first, and then the one-beat read if the fetch is
-wanted. The next notice is taken once every victim row of the last one is held
-in the port and its read is sent, which can be up to three beats before the
-write's last beat leaves. The victim rows wait in a row register and a spare
-half-row register, so that ``mem_req_ready`` steers only the request
-register's enable and the port's flags. Requests therefore
-leave in the order of each bank's notices, and a read never passes a victim
-write taken before it. The bank of each outstanding read is kept in a FIFO of
-eight, and no read is sent while it is full. Pairs of response beats form the
-refill rows, which go to the bank at the head of the FIFO.
+The port keeps two notices in hand, oldest first. The oldest sends the 16-beat
+write of its victim, if it has one, and then its one-beat read, if the fetch
+is wanted. Meanwhile the next notice is taken and its victim rows are
+collected, so the write and the read of one miss overlap those of the next,
+and the request channel carries a victim beat or a read in every core cycle
+while the banks supply the rows. Requests leave in the order of the notices,
+so a read never passes a victim write taken before it, and the refills of each
+bank return in the order of its notices.
+
+The victim rows wait in a buffer of four beats, two from each row, which takes
+a row whenever two beats are free. A bank sends at most one row a bank cycle,
+so a notice and its 8 victim rows reach the port in 17 core cycles when the
+next notice comes from another bank. That matches the 17 request beats of the
+miss (16 write beats and the read), so victims leave at 8 rows in 17 core
+cycles, 0.94 rows a bank cycle, when the dirty misses rotate over the banks. The ready to the crossbar, the notice entries and the beat slots
+load from registers, and ``mem_req_ready`` steers only the request register's
+enable and the port's pointers and flags. The bank of each outstanding read is
+kept in a FIFO of eight, and no read is sent while it is full. Pairs of
+response beats form the refill rows, which go to the bank at the head of the
+FIFO at one row a bank cycle.
 
 7.4 Scan ports
 --------------

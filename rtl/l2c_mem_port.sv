@@ -41,118 +41,109 @@ module l2c_mem_port
   output logic [127:0]   fill_data
 );
 
-  localparam int unsigned READS = 8;
+  localparam int unsigned READS   = 8;
+  localparam int unsigned NOTICES = 2;
+  localparam int unsigned BEATS   = 4;
 
   // --------------------------------------------------------------------------
-  // Notice in hand
+  // Notices in hand, oldest first
   // --------------------------------------------------------------------------
-  logic        fetch_pending_q;
-  logic        victim_pending_q;
-  logic [24:0] fetch_line_q;
-  logic [24:0] victim_line_q;
-  logic [1:0]  fetch_bank_q;
-  logic        beats_ready;
-  logic        row_room;
-  logic        notice_wait;
-  logic        notice_take;
-  logic        victim_take;
-  logic        read_send;
-
-  // A notice is taken only when every row of the last one is in hand and its
-  // read is sent, so every request leaves in bank response order. A read
-  // therefore never passes the write of a victim of the same line taken
-  // before it.
-  assign notice_wait = ~fetch_pending_q & ~victim_pending_q;
-  assign notice_take = row_valid & notice_wait;
-  assign victim_take = row_valid & victim_pending_q & row_room;
+  // The oldest notice sends its victim's 16 beats and then its read. The next
+  // notice and its victim rows are taken meanwhile, so the write and read of
+  // one miss overlap those of the next, and requests still leave in the order
+  // of the notices. A read therefore never passes a victim write taken before
+  // it.
+  logic [NOTICES-1:0]        notice_fetch_q;
+  logic [NOTICES-1:0]        notice_victim_q;
+  logic [NOTICES-1:0][24:0]  notice_fetch_line_q;
+  logic [NOTICES-1:0][24:0]  notice_victim_line_q;
+  logic [NOTICES-1:0][1:0]   notice_bank_q;
+  logic                      notice_head_q;
+  logic                      notice_tail_q;
+  logic [1:0]                notice_count_q;
+  logic                      collect_q;
+  logic                      notice_room;
+  logic                      beat_room;
+  logic                      notice_take;
+  logic                      victim_take;
+  logic                      notice_done;
 
   // The ready is built from registers only. Victim rows follow their notice
   // while the crossbar stays on that bank, so row_kind need not be decoded.
-  assign row_ready = notice_wait | (victim_pending_q & row_room);
+  assign notice_room = notice_count_q != 2'(NOTICES);
+  assign row_ready   = collect_q ? beat_room : notice_room;
+  assign notice_take = row_valid & ~collect_q & notice_room;
+  assign victim_take = row_valid & collect_q & beat_room;
 
   always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      collect_q <= 1'b0;
+    else if (notice_take)
+      collect_q <= row_data[65];
+    else if (victim_take && row_last)
+      collect_q <= 1'b0;
+
+  // The free tail entry loads in every cycle that waits for a notice, so that
+  // the crossbar's offer reaches no wide enable
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_pending_q  <= 1'b0;
-      victim_pending_q <= 1'b0;
-    end else if (notice_take) begin
-      fetch_pending_q  <= row_data[64];
-      victim_pending_q <= row_data[65];
-    end else begin
-      if (read_send)
-        fetch_pending_q <= 1'b0;
-      if (victim_take && row_last)
-        victim_pending_q <= 1'b0;
+      notice_fetch_q       <= '0;
+      notice_victim_q      <= '0;
+      notice_fetch_line_q  <= '0;
+      notice_victim_line_q <= '0;
+      notice_bank_q        <= '0;
+    end else if (!collect_q && notice_room) begin
+      notice_fetch_q[notice_tail_q]       <= row_data[64];
+      notice_victim_q[notice_tail_q]      <= row_data[65];
+      notice_fetch_line_q[notice_tail_q]  <= row_data[31:7];
+      notice_victim_line_q[notice_tail_q] <= row_data[63:39];
+      notice_bank_q[notice_tail_q]        <= row_bank;
     end
 
-  // Loaded in every cycle that waits for a notice, so that the crossbar's
-  // offer reaches no wide enable
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_line_q  <= '0;
-      victim_line_q <= '0;
-      fetch_bank_q  <= '0;
-    end else if (notice_wait) begin
-      fetch_line_q  <= row_data[31:7];
-      victim_line_q <= row_data[63:39];
-      fetch_bank_q  <= row_bank;
+      notice_head_q  <= 1'b0;
+      notice_tail_q  <= 1'b0;
+      notice_count_q <= '0;
+    end else begin
+      if (notice_take)
+        notice_tail_q <= ~notice_tail_q;
+      if (notice_done)
+        notice_head_q <= ~notice_head_q;
+      notice_count_q <= notice_count_q + 2'(notice_take) - 2'(notice_done);
     end
 
   // --------------------------------------------------------------------------
-  // Victim beats ahead of the request register
+  // Victim beats, two from each row
   // --------------------------------------------------------------------------
-  // A row is taken only where it overwrites no unsent beat whatever
-  // mem_req_ready does, so that input reaches only the request register's
-  // enable and the flags. Three halves keep one beat a cycle that way.
-  logic [127:0] row_q;
-  logic         row_last_q;
-  logic         low_pending_q;
-  logic         high_pending_q;
-  logic [63:0]  spare_data_q;
-  logic         spare_last_q;
-  logic         spare_pending_q;
-  logic         spare_load;
-  logic         beat_send;
+  logic [BEATS-1:0][63:0] beat_data_q;
+  logic [1:0]             beat_head_q;
+  logic [1:0]             beat_tail_q;
+  logic [2:0]             beat_count_q;
+  logic                   beat_send;
 
-  assign row_room    = ~low_pending_q & ~(high_pending_q & spare_pending_q);
-  assign spare_load  = ~spare_pending_q & ~low_pending_q & high_pending_q;
-  assign beats_ready = spare_pending_q | high_pending_q;
+  assign beat_room = beat_count_q <= 3'(BEATS - 2);
 
+  // The two free tail slots load in every cycle that waits for a victim row
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      row_q      <= '0;
-      row_last_q <= 1'b0;
-    end else if (victim_pending_q && row_room) begin
-      row_q      <= row_data;
-      row_last_q <= row_last;
+    if (!rst_n)
+      beat_data_q <= '0;
+    else if (collect_q && beat_room) begin
+      beat_data_q[beat_tail_q]        <= row_data[63:0];
+      beat_data_q[beat_tail_q + 2'd1] <= row_data[127:64];
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      spare_data_q <= '0;
-      spare_last_q <= 1'b0;
-    end else if (spare_load) begin
-      spare_data_q <= row_q[127:64];
-      spare_last_q <= row_last_q;
-    end
-
-  // Beats leave from the spare half first, then the row's low and high halves
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      spare_pending_q <= 1'b0;
-      low_pending_q   <= 1'b0;
-      high_pending_q  <= 1'b0;
+      beat_head_q  <= '0;
+      beat_tail_q  <= '0;
+      beat_count_q <= '0;
     end else begin
-      if (spare_load)
-        spare_pending_q <= ~beat_send;
-      else if (beat_send)
-        spare_pending_q <= 1'b0;
-
-      if (row_room) begin
-        low_pending_q  <= victim_take;
-        high_pending_q <= victim_take;
-      end else if (beat_send && !spare_pending_q) begin
-        low_pending_q <= 1'b0;
-      end
+      if (victim_take)
+        beat_tail_q <= beat_tail_q + 2'd2;
+      if (beat_send)
+        beat_head_q <= beat_head_q + 2'd1;
+      beat_count_q <= beat_count_q + (victim_take ? 3'd2 : 3'd0) - 3'(beat_send);
     end
 
   // --------------------------------------------------------------------------
@@ -163,6 +154,8 @@ module l2c_mem_port
   logic [3:0]            read_tail_q;
   logic                  reads_full;
   logic                  read_done;
+  logic                  read_ready;
+  logic                  read_send;
 
   // Pointers with a wrap bit, so that no count sits behind the late inputs
   assign reads_full = (read_tail_q[2:0] == read_head_q[2:0]) & (read_tail_q[3] != read_head_q[3]);
@@ -171,8 +164,8 @@ module l2c_mem_port
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       read_bank_q <= '0;
-    else if (fetch_pending_q && !reads_full)
-      read_bank_q[read_tail_q[2:0]] <= fetch_bank_q;
+    else if (read_ready)
+      read_bank_q[read_tail_q[2:0]] <= notice_bank_q[notice_head_q];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -188,53 +181,41 @@ module l2c_mem_port
   // --------------------------------------------------------------------------
   // Request beat register
   // --------------------------------------------------------------------------
-  logic        read_ready;
-  logic        out_free;
-  logic        line_open_q;
-  logic [31:0] victim_addr;
-  logic [31:0] next_addr;
-  logic [63:0] next_wdata;
-  logic        next_last;
+  logic       head_valid;
+  logic       head_victim;
+  logic       head_fetch;
+  logic [3:0] victim_beat_q;
+  logic       victim_sent_q;
+  logic       beat_ready;
+  logic       beat_last;
+  logic       out_free;
 
-  assign read_ready = fetch_pending_q & ~victim_pending_q & ~beats_ready & ~reads_full;
-  assign out_free   = ~mem_req_valid | mem_req_ready;
-  assign beat_send  = out_free & beats_ready;
-  assign read_send  = out_free & read_ready;
-
-  // The first beat of a write loads the victim's address and the others
-  // keep it, so the next notice may be taken while beats are still queued
-  assign victim_addr = line_open_q ? mem_req_addr : {victim_line_q, 7'd0};
+  assign head_valid  = notice_count_q != 2'd0;
+  assign head_victim = notice_victim_q[notice_head_q] & ~victim_sent_q;
+  assign head_fetch  = notice_fetch_q[notice_head_q];
+  assign beat_ready  = head_valid & head_victim & (beat_count_q != 3'd0);
+  assign beat_last   = victim_beat_q == 4'd15;
+  assign read_ready  = head_valid & ~head_victim & head_fetch & ~reads_full;
+  assign out_free    = ~mem_req_valid | mem_req_ready;
+  assign beat_send   = out_free & beat_ready;
+  assign read_send   = out_free & read_ready;
+  assign notice_done = read_send | (beat_send & beat_last & ~head_fetch);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      line_open_q <= 1'b0;
-    else if (beat_send)
-      line_open_q <= ~next_last;
-
-  // Next beat, from registers only. With nothing to send the address holds
-  // and the other fields take their read values, so that the register's
-  // enable is out_free alone.
-  always_comb begin
-    next_addr  = mem_req_addr;
-    next_wdata = '0;
-    next_last  = 1'b1;
-    if (spare_pending_q) begin
-      next_addr  = victim_addr;
-      next_wdata = spare_data_q;
-      next_last  = spare_last_q;
-    end else if (low_pending_q) begin
-      next_addr  = victim_addr;
-      next_wdata = row_q[63:0];
-      next_last  = 1'b0;
-    end else if (high_pending_q) begin
-      next_addr  = victim_addr;
-      next_wdata = row_q[127:64];
-      next_last  = row_last_q;
-    end else if (read_ready) begin
-      next_addr  = {fetch_line_q, 7'd0};
+    if (!rst_n) begin
+      victim_beat_q <= '0;
+      victim_sent_q <= 1'b0;
+    end else begin
+      if (beat_send)
+        victim_beat_q <= victim_beat_q + 4'd1;
+      if (notice_done)
+        victim_sent_q <= 1'b0;
+      else if (beat_send && beat_last)
+        victim_sent_q <= 1'b1;
     end
-  end
 
+  // With nothing to send the address holds and the other fields take their
+  // read values, so that the register's enable is out_free alone
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
@@ -243,11 +224,14 @@ module l2c_mem_port
       mem_req_wdata <= '0;
       mem_req_last  <= 1'b0;
     end else if (out_free) begin
-      mem_req_valid <= beats_ready | read_ready;
-      mem_req_write <= beats_ready;
-      mem_req_addr  <= next_addr;
-      mem_req_wdata <= next_wdata;
-      mem_req_last  <= next_last;
+      mem_req_valid <= beat_ready | read_ready;
+      mem_req_write <= beat_ready;
+      mem_req_wdata <= beat_ready ? beat_data_q[beat_head_q] : 64'd0;
+      mem_req_last  <= ~beat_ready | beat_last;
+      if (beat_ready)
+        mem_req_addr <= {notice_victim_line_q[notice_head_q], 7'd0};
+      else if (read_ready)
+        mem_req_addr <= {notice_fetch_line_q[notice_head_q], 7'd0};
     end
 
   // --------------------------------------------------------------------------
