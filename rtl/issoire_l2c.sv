@@ -579,6 +579,7 @@ module issoire_l2c
   logic [NUM_BANKS-1:0]          bank_rsp_credit;
   logic [NUM_BANKS-1:0]          bank_req_credit;
   logic [NUM_BANKS-1:0]          bank_ctl_idle;
+  logic [NUM_BANKS-1:0]          bank_ctl_miss_room;
 
   l2c_xbar u_xbar (
     .clk             (core_clk_int),
@@ -713,6 +714,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[0]),
     .ctl_req_credit (bank_req_credit[0]),
+    .ctl_line_return (1'b0),
+    .ctl_miss_room   (bank_ctl_miss_room[0]),
     .ctl_idle       (bank_ctl_idle[0]),
     .ctl_row_toggle (bank_row_toggle[0])
   );
@@ -743,6 +746,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[1]),
     .ctl_req_credit (bank_req_credit[1]),
+    .ctl_line_return (1'b0),
+    .ctl_miss_room   (bank_ctl_miss_room[1]),
     .ctl_idle       (bank_ctl_idle[1]),
     .ctl_row_toggle (bank_row_toggle[1])
   );
@@ -773,6 +778,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[2]),
     .ctl_req_credit (bank_req_credit[2]),
+    .ctl_line_return (1'b0),
+    .ctl_miss_room   (bank_ctl_miss_room[2]),
     .ctl_idle       (bank_ctl_idle[2]),
     .ctl_row_toggle (bank_row_toggle[2])
   );
@@ -803,6 +810,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[3]),
     .ctl_req_credit (bank_req_credit[3]),
+    .ctl_line_return (1'b0),
+    .ctl_miss_room   (bank_ctl_miss_room[3]),
     .ctl_idle       (bank_ctl_idle[3]),
     .ctl_row_toggle (bank_row_toggle[3])
   );
