@@ -230,6 +230,7 @@ module issoire_l2c
   logic [15:0]                   cfg_bank_wstrb;
 
   logic [1:0]                    l1p_row_valid;
+  logic [1:0]                    l1p_row_return;
   logic [1:0][ID_BITS-1:0]       l1p_row_id;
   logic [1:0]                    l1p_row_err;
   logic [1:0][127:0]             l1p_row_data;
@@ -237,11 +238,13 @@ module issoire_l2c
   logic [2:0]                    l1p_stream_entry;
 
   logic [1:0]                    l1d_row_valid;
+  logic [1:0]                    l1d_row_return;
   logic [1:0][ID_BITS-1:0]       l1d_row_id;
   logic [1:0]                    l1d_row_err;
   logic [1:0][127:0]             l1d_row_data;
   logic                          l1d_stream_valid;
   logic [2:0]                    l1d_stream_entry;
+  logic [NUM_BANKS-1:0]          bank_room;
 
   logic                          dma_row_valid;
   logic                          dma_row_ready;
@@ -339,17 +342,20 @@ module issoire_l2c
     .l1_bank_wdata    (l1_bank_wdata),
     .l1_bank_wstrb    (l1_bank_wstrb),
     .l1p_row_valid    (l1p_row_valid),
+    .l1p_row_return   (l1p_row_return),
     .l1p_row_id       (l1p_row_id),
     .l1p_row_err      (l1p_row_err),
     .l1p_row_data     (l1p_row_data),
     .l1p_stream_valid (l1p_stream_valid),
     .l1p_stream_entry (l1p_stream_entry),
     .l1d_row_valid    (l1d_row_valid),
+    .l1d_row_return   (l1d_row_return),
     .l1d_row_id       (l1d_row_id),
     .l1d_row_err      (l1d_row_err),
     .l1d_row_data     (l1d_row_data),
     .l1d_stream_valid (l1d_stream_valid),
     .l1d_stream_entry (l1d_stream_entry),
+    .bank_room        (bank_room),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -623,12 +629,14 @@ module issoire_l2c
     .cfg_bank_wdata  (cfg_bank_wdata),
     .cfg_bank_wstrb  (cfg_bank_wstrb),
     .l1p_rsp_valid   (l1p_row_valid),
+    .l1p_rsp_return  (l1p_row_return),
     .l1p_rsp_id      (l1p_row_id),
     .l1p_rsp_err     (l1p_row_err),
     .l1p_rsp_data    (l1p_row_data),
     .l1p_stream_valid (l1p_stream_valid),
     .l1p_stream_entry (l1p_stream_entry),
     .l1d_rsp_valid   (l1d_row_valid),
+    .l1d_rsp_return  (l1d_row_return),
     .l1d_rsp_id      (l1d_row_id),
     .l1d_rsp_err     (l1d_row_err),
     .l1d_rsp_data    (l1d_row_data),
@@ -659,6 +667,7 @@ module issoire_l2c
     .err_way         (err_way),
     .bank_wake       (bank_wake),
     .bank_idle       (bank_idle),
+    .bank_room       (bank_room),
     .bank_req_valid  (bank_req_valid),
     .bank_req_op     (bank_req_op),
     .bank_req_sram   (bank_req_sram),
@@ -678,6 +687,7 @@ module issoire_l2c
     .bank_way_alloc  (bank_way_alloc),
     .bank_rsp_credit (bank_rsp_credit),
     .bank_req_credit (bank_req_credit),
+    .bank_ctl_miss_room (bank_ctl_miss_room),
     .bank_ctl_idle   (bank_ctl_idle)
   );
 
@@ -714,7 +724,7 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[0]),
     .ctl_req_credit (bank_req_credit[0]),
-    .ctl_line_return (1'b0),
+    .ctl_line_return (1'b1),
     .ctl_miss_room   (bank_ctl_miss_room[0]),
     .ctl_idle       (bank_ctl_idle[0]),
     .ctl_row_toggle (bank_row_toggle[0])
@@ -746,7 +756,7 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[1]),
     .ctl_req_credit (bank_req_credit[1]),
-    .ctl_line_return (1'b0),
+    .ctl_line_return (1'b1),
     .ctl_miss_room   (bank_ctl_miss_room[1]),
     .ctl_idle       (bank_ctl_idle[1]),
     .ctl_row_toggle (bank_row_toggle[1])
@@ -778,7 +788,7 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[2]),
     .ctl_req_credit (bank_req_credit[2]),
-    .ctl_line_return (1'b0),
+    .ctl_line_return (1'b1),
     .ctl_miss_room   (bank_ctl_miss_room[2]),
     .ctl_idle       (bank_ctl_idle[2]),
     .ctl_row_toggle (bank_row_toggle[2])
@@ -810,7 +820,7 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[3]),
     .ctl_req_credit (bank_req_credit[3]),
-    .ctl_line_return (1'b0),
+    .ctl_line_return (1'b1),
     .ctl_miss_room   (bank_ctl_miss_room[3]),
     .ctl_idle       (bank_ctl_idle[3]),
     .ctl_row_toggle (bank_row_toggle[3])

@@ -65,6 +65,7 @@ module l2c_l1_port
   output logic [15:0]          l1_bank_wstrb,
 
   input  logic [1:0]           l1p_row_valid,
+  input  logic [1:0]           l1p_row_return,
   input  logic [1:0][6:0]      l1p_row_id,
   input  logic [1:0]           l1p_row_err,
   input  logic [1:0][127:0]    l1p_row_data,
@@ -72,11 +73,13 @@ module l2c_l1_port
   output logic [2:0]           l1p_stream_entry,
 
   input  logic [1:0]           l1d_row_valid,
+  input  logic [1:0]           l1d_row_return,
   input  logic [1:0][6:0]      l1d_row_id,
   input  logic [1:0]           l1d_row_err,
   input  logic [1:0][127:0]    l1d_row_data,
   output logic                 l1d_stream_valid,
   output logic [2:0]           l1d_stream_entry,
+  input  logic [NUM_BANKS-1:0] bank_room,
 
   // --------------------------------------------------------------------------
   // Way state and ordering queries
@@ -369,6 +372,40 @@ module l2c_l1_port
   end
 
   // --------------------------------------------------------------------------
+  // Line reads returned by a full bank queue
+  // --------------------------------------------------------------------------
+  // A returned read never took a line buffer, so it leaves the lines in
+  // flight at once. It is sent again ahead of the waiting reads once its
+  // bank's queue has room (design review D2).
+  logic [1:0][1:0]           returned;
+  logic [1:0][1:0][2:0]      returned_entry;
+  logic [ENTRIES-1:0]        entry_return_q;
+  logic [1:0][ENTRIES-1:0]   resend_ready;
+  logic [1:0]                resend;
+  logic [1:0][2:0]           resend_entry;
+
+  assign returned[0]       = l1p_row_valid & l1p_row_return;
+  assign returned[1]       = l1d_row_valid & l1d_row_return;
+  assign returned_entry[0] = {l1p_row_id[1][2:0], l1p_row_id[0][2:0]};
+  assign returned_entry[1] = {l1d_row_id[1][2:0], l1d_row_id[0][2:0]};
+
+  for (genvar p = 0; p < 2; p++) begin : g_resend
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign resend_ready[p][e] = entry_return_q[e] & (entry_is_data_q[e] == 1'(p)) & bank_room[entry_line_q[e][1:0]];
+    end
+
+    assign resend[p] = |resend_ready[p];
+
+    // Lowest ready entry
+    always_comb begin
+      resend_entry[p] = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--)
+        if (resend_ready[p][e])
+          resend_entry[p] = 3'(e);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Line reads to the crossbar
   // --------------------------------------------------------------------------
   // A port holds one line buffer for every line read in flight, so it sends
@@ -397,18 +434,21 @@ module l2c_l1_port
       if (!rst_n)
         in_flight_q[p] <= '0;
       else
-        in_flight_q[p] <= in_flight_q[p] + FLIGHT_BITS'(issued_port[p]) - FLIGHT_BITS'(line_done[p]);
+        in_flight_q[p] <= in_flight_q[p] + FLIGHT_BITS'(issued_port[p]) - FLIGHT_BITS'(line_done[p])
+                        - FLIGHT_BITS'(returned[p][0]) - FLIGHT_BITS'(returned[p][1]);
   end
 
-  assign candidate_entry[0]  = waiting[0] ? wait_first[0] : free_index;
-  assign candidate_line[0]   = waiting[0] ? entry_line_q[wait_first[0]] : prog_line_q;
-  assign candidate_window[0] = waiting[0] ? entry_window_q[wait_first[0]] : prog_window_q;
+  // Only cacheable reads are returned, so a read sent again is never in the
+  // SRAM window
+  assign candidate_entry[0]  = resend[0] ? resend_entry[0] : waiting[0] ? wait_first[0] : free_index;
+  assign candidate_line[0]   = resend[0] ? entry_line_q[resend_entry[0]] : waiting[0] ? entry_line_q[wait_first[0]] : prog_line_q;
+  assign candidate_window[0] = resend[0] ? 1'b0 : waiting[0] ? entry_window_q[wait_first[0]] : prog_window_q;
 
-  assign candidate_entry[1]  = waiting[1] ? wait_first[1] : free_index;
-  assign candidate_line[1]   = waiting[1] ? entry_line_q[wait_first[1]] : data_addr_q[31:7];
-  assign candidate_window[1] = waiting[1] ? entry_window_q[wait_first[1]] : data_window;
+  assign candidate_entry[1]  = resend[1] ? resend_entry[1] : waiting[1] ? wait_first[1] : free_index;
+  assign candidate_line[1]   = resend[1] ? entry_line_q[resend_entry[1]] : waiting[1] ? entry_line_q[wait_first[1]] : data_addr_q[31:7];
+  assign candidate_window[1] = resend[1] ? 1'b0 : waiting[1] ? entry_window_q[wait_first[1]] : data_window;
 
-  assign candidate = send_allowed & (waiting | take);
+  assign candidate = send_allowed & (resend | waiting | take);
 
   // Each port loads its next line read into its own request register, which
   // drives the crossbar. A read granted on a bank_fall edge is dropped or
@@ -471,8 +511,21 @@ module l2c_l1_port
     else if (bank_fall && offered[0] && offered[1])
       issue_turn_q <= ~pick_data;
 
-  assign pop  = issued_port & waiting;
-  assign push = take & ~(issued_port & ~waiting);
+  assign pop  = issued_port & ~resend & waiting;
+  assign push = take & ~(issued_port & ~resend & ~waiting);
+
+  // Returned entries
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      entry_return_q <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++)
+        if ((returned[0][0] && returned_entry[0][0] == 3'(e)) || (returned[0][1] && returned_entry[0][1] == 3'(e))
+         || (returned[1][0] && returned_entry[1][0] == 3'(e)) || (returned[1][1] && returned_entry[1][1] == 3'(e)))
+          entry_return_q[e] <= 1'b1;
+        else if ((issued_port[0] && resend[0] && resend_entry[0] == 3'(e)) || (issued_port[1] && resend[1] && resend_entry[1] == 3'(e)))
+          entry_return_q[e] <= 1'b0;
+    end
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -517,7 +570,7 @@ module l2c_l1_port
     .stream_valid  (l1p_stream_valid),
     .stream_entry  (l1p_stream_entry),
     .line_done     (line_done[0]),
-    .row_in_valid  (l1p_row_valid),
+    .row_in_valid  (l1p_row_valid & ~l1p_row_return),
     .row_in_entry  ({l1p_row_id[1][2:0], l1p_row_id[0][2:0]}),
     .row_in_err    (l1p_row_err),
     .row_in_data   (l1p_row_data),
@@ -542,7 +595,7 @@ module l2c_l1_port
     .stream_valid  (l1d_stream_valid),
     .stream_entry  (l1d_stream_entry),
     .line_done     (line_done[1]),
-    .row_in_valid  (l1d_row_valid),
+    .row_in_valid  (l1d_row_valid & ~l1d_row_return),
     .row_in_entry  ({l1d_row_id[1][2:0], l1d_row_id[0][2:0]}),
     .row_in_err    (l1d_row_err),
     .row_in_data   (l1d_row_data),

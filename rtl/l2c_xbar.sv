@@ -58,6 +58,7 @@ module l2c_xbar
   // Destinations
   // --------------------------------------------------------------------------
   output logic [1:0]                     l1p_rsp_valid,
+  output logic [1:0]                     l1p_rsp_return,
   output logic [1:0][ID_BITS-1:0]        l1p_rsp_id,
   output logic [1:0]                     l1p_rsp_err,
   output logic [1:0][127:0]              l1p_rsp_data,
@@ -65,6 +66,7 @@ module l2c_xbar
   input  logic [2:0]                     l1p_stream_entry,
 
   output logic [1:0]                     l1d_rsp_valid,
+  output logic [1:0]                     l1d_rsp_return,
   output logic [1:0][ID_BITS-1:0]        l1d_rsp_id,
   output logic [1:0]                     l1d_rsp_err,
   output logic [1:0][127:0]              l1d_rsp_data,
@@ -108,6 +110,7 @@ module l2c_xbar
 
   output logic [NUM_BANKS-1:0]           bank_wake,
   output logic [NUM_BANKS-1:0]           bank_idle,
+  output logic [NUM_BANKS-1:0]           bank_room,
 
   // --------------------------------------------------------------------------
   // Bank partitions
@@ -133,6 +136,7 @@ module l2c_xbar
   output logic [NUM_WAYS-1:0]            bank_way_alloc,
   output logic [NUM_BANKS-1:0]           bank_rsp_credit,
   input  logic [NUM_BANKS-1:0]           bank_req_credit,
+  input  logic [NUM_BANKS-1:0]           bank_ctl_miss_room,
   input  logic [NUM_BANKS-1:0]           bank_ctl_idle
 );
 
@@ -426,6 +430,13 @@ module l2c_xbar
       else if (bank_fall[FALL_RESPONSE + b])
         bank_idle[b] <= bank_ctl_idle[b];
 
+    // Queue room for line reads returned by the bank
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        bank_room[b] <= 1'b0;
+      else if (bank_fall[FALL_RESPONSE + b])
+        bank_room[b] <= bank_ctl_miss_room[b];
+
     // The wake is built from registers only. A request on offer for the bank
     // raises it before the edge that loads the request register, so the
     // first gated edge still captures the request.
@@ -453,7 +464,8 @@ module l2c_xbar
   // so it takes a row on each of its two paths in every cycle and lines may
   // interleave here. Two paths of one row a core cycle carry four banks at
   // their rate. Rows of the line the port streams go first, so that its
-  // beats never wait on another line.
+  // beats never wait on another line. An RSP_RETURN row takes no line
+  // buffer and is flagged to the port on its path.
   logic [1:0]           stream_valid;
   logic [1:0][2:0]      stream_entry;
 
@@ -534,15 +546,17 @@ module l2c_xbar
   // and only their errors are kept. The L1 ports always have room.
   assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
 
-  assign l1p_rsp_valid = {second_valid[1'(DEST_L1P)], dest_valid[DEST_L1P]};
-  assign l1p_rsp_id    = {head_id[second_bank[1'(DEST_L1P)]], head_id[dest_bank[DEST_L1P]]};
-  assign l1p_rsp_err   = {head_err[second_bank[1'(DEST_L1P)]], head_err[dest_bank[DEST_L1P]]};
-  assign l1p_rsp_data  = {head_data[second_bank[1'(DEST_L1P)]], head_data[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_valid  = {second_valid[1'(DEST_L1P)], dest_valid[DEST_L1P]};
+  assign l1p_rsp_return = {head_kind[second_bank[1'(DEST_L1P)]] == RSP_RETURN, head_kind[dest_bank[DEST_L1P]] == RSP_RETURN};
+  assign l1p_rsp_id     = {head_id[second_bank[1'(DEST_L1P)]], head_id[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_err    = {head_err[second_bank[1'(DEST_L1P)]], head_err[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_data   = {head_data[second_bank[1'(DEST_L1P)]], head_data[dest_bank[DEST_L1P]]};
 
-  assign l1d_rsp_valid = {second_valid[1'(DEST_L1D)], dest_valid[DEST_L1D]};
-  assign l1d_rsp_id    = {head_id[second_bank[1'(DEST_L1D)]], head_id[dest_bank[DEST_L1D]]};
-  assign l1d_rsp_err   = {head_err[second_bank[1'(DEST_L1D)]], head_err[dest_bank[DEST_L1D]]};
-  assign l1d_rsp_data  = {head_data[second_bank[1'(DEST_L1D)]], head_data[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_valid  = {second_valid[1'(DEST_L1D)], dest_valid[DEST_L1D]};
+  assign l1d_rsp_return = {head_kind[second_bank[1'(DEST_L1D)]] == RSP_RETURN, head_kind[dest_bank[DEST_L1D]] == RSP_RETURN};
+  assign l1d_rsp_id     = {head_id[second_bank[1'(DEST_L1D)]], head_id[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_err    = {head_err[second_bank[1'(DEST_L1D)]], head_err[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_data   = {head_data[second_bank[1'(DEST_L1D)]], head_data[dest_bank[DEST_L1D]]};
 
   assign dma_rsp_valid = dest_valid[DEST_DMA];
   assign dma_rsp_id    = head_id[dest_bank[DEST_DMA]];
