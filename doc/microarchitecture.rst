@@ -118,6 +118,14 @@ the port's beats never wait on another line, and path 1 takes the last bank in
 round-robin order among the others. Lines from different banks therefore
 interleave on the two paths.
 
+In place of the kind, each path of ``l1p`` and ``l1d`` carries
+``<d>_rsp_return``, which is 1 for an RSP_RETURN row, the one row of a line
+read that its bank returned (interface description, section 3.3). Such a row
+is routed like any other and takes no line buffer. The crossbar captures each
+bank's ``ctl_miss_room`` on the response side's ``bank_fall`` edge and gives
+it to the L1 ports as ``bank_room[3:0]``. Every partition has
+``ctl_line_return`` at 1.
+
 The crossbar gives every other destination all rows of one response (up to its
 ``last``) from one bank before it serves another bank. Every requester issues a
 read only when it can take the whole response, so no destination blocks a bank
@@ -299,12 +307,13 @@ still accepted at one every two core cycles.
 Each port has four line buffers of eight rows (``LINES_IN_FLIGHT``), one for
 every line read it may have in flight. A line read is in flight from the edge
 that loads it into the port's request register until its last beat is loaded
-into the beat register, and a port sends one only while it has fewer than four
-in flight. A buffer is taken by the first row of a line and freed with that
-line's last beat, so every row that reaches the port finds its buffer, and no
-bank holds rows for a port, also while the L1 cache stalls. Four lines let a
-port stream back to back while its next line waits in its bank behind a line of
-another source and the line after it fills. Lines are streamed in the order of
+into the beat register, or until its RSP_RETURN row reaches the port, and a
+port sends one only while it has fewer than four in flight. A buffer is taken
+by the first row of a line and freed with that line's last beat, so every row
+that reaches the port finds its buffer, and no bank holds rows for a port,
+also while the L1 cache stalls. Four lines let a port stream back to back
+while its next line waits in its bank behind a line of another source and the
+line after it fills. Lines are streamed in the order of
 their first rows, and each line's 16 beats leave without another line's beats
 between them. Reads that have an entry but may not be sent wait in order of
 acceptance, one queue for each port. Each port has a request register that drives the crossbar, and the first
@@ -314,6 +323,17 @@ is replaced on the next edge, when no grant can occur, so the grant never
 reaches the register enables. The two ports take the crossbar request channel
 in turn at every ``bank_fall`` edge, so a port whose bank has no request credit
 does not hold up the other.
+
+A returned read keeps its miss entry, which is marked until the read is sent
+again, and it leaves the lines in flight when its RSP_RETURN row arrives, since
+it never took a line buffer. A port sends its marked reads again, lowest entry
+first and ahead of its waiting reads and new misses, once ``bank_room`` of
+their bank is 1 (design review D2). Misses are still accepted at one every two
+core cycles meanwhile, because a new miss takes its entry and waits in its
+port's queue. The read is sent again without the ordering
+checks below, which it passed before it took its entry. Its entry counts for
+``l1d_line_busy`` until its last beat, so a DMA history lookup of the line
+waits for a returned read as for any other accepted one.
 
 An L1D read waits at the head of its queue while ``wmb_older_busy`` or
 a tracker entry of the DMA port holds its line, and later L1D requests wait
