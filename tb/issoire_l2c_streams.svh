@@ -1,0 +1,855 @@
+// ============================================================================
+// issoire_l2c_streams.svh : directed port rate and ordering cases
+// ============================================================================
+
+    // ------------------------------------------------------------------------
+    // Verdicts
+    // ------------------------------------------------------------------------
+    // A case whose rate the RTL misses fails the run only while this is set.
+    // With it clear, every case still prints its STREAMS line and verdict.
+    localparam bit STREAMS_ENFORCE = 1'b1;
+
+    static int streams_passed = 0;
+    static int streams_missed = 0;
+
+    static function automatic void streams_verdict(string name, bit good, string text);
+      if (good) begin
+        streams_passed++;
+        $display("STREAMS %s: %s: pass", name, text);
+        return;
+      end
+      streams_missed++;
+      $display("STREAMS %s: %s: MISS", name, text);
+      if (STREAMS_ENFORCE) begin
+        fail($sformatf("stream case %s missed: %s", name, text));
+      end
+    endfunction
+
+    // Rate of a stream in rows a bank cycle, from its span in cycles of its
+    // port's clock (a beat is half a row). The limit allows the span the
+    // given start and end latency beyond the expected rate, for the beats
+    // that the stream offers, all of which must move.
+    static function automatic void streams_rate(string name, string what, longint beats, longint offered,
+                                                longint span, bit dma_clock, real expected, longint allowance,
+                                                string basis);
+      real   bank_cycles;
+      real   measured;
+      real   limit;
+      real   ideal;
+      string clock;
+      bank_cycles = dma_clock ? dma_period / (2.0 * core_period) : 0.5;
+      clock       = dma_clock ? "dma_clk" : "core";
+      if (beats == 0 || span <= 0) begin
+        streams_verdict(name, 1'b0, $sformatf("%s: none of %0d beats moved", what, offered));
+        return;
+      end
+      measured = 0.5 * real'(beats) / (real'(span) * bank_cycles);
+      ideal    = 0.5 * real'(offered) / (expected * bank_cycles);
+      limit    = 0.5 * real'(offered) / ((ideal + real'(allowance)) * bank_cycles);
+      streams_verdict(name, beats == offered && measured >= limit - 1.0e-9,
+                      $sformatf("%s, %0d of %0d beats in %0d %s cycles, %0.3f rows a bank cycle; expected %0.3f, at least %0.3f allowing %0d %s cycles of %s",
+                                what, beats, offered, span, clock, measured, expected, limit, allowance, clock, basis));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Port monitors
+    // ------------------------------------------------------------------------
+    localparam int STREAMS_L1P_BEAT   = 0;
+    localparam int STREAMS_L1D_BEAT   = 1;
+    localparam int STREAMS_L1P_READ   = 2;
+    localparam int STREAMS_L1D_READ   = 3;
+    localparam int STREAMS_L1D_WRITE  = 4;
+    localparam int STREAMS_MEM_REFILL = 5;
+    localparam int STREAMS_MEM_VICTIM = 6;
+    localparam int STREAMS_MEM_READ   = 7;
+    localparam int STREAMS_SNOOP      = 8;
+    localparam int STREAMS_DMA_R      = 9;
+    localparam int STREAMS_DMA_W      = 10;
+    localparam int STREAMS_DMA_AR     = 11;
+    localparam int STREAMS_DMA_AW     = 12;
+    localparam int STREAMS_CHANNELS   = 13;
+
+    static bit     streams_watching = 1'b0;
+    static bit     streams_started  = 1'b0;
+    static longint streams_dma_cycle = 0;
+    static longint streams_count [STREAMS_CHANNELS];
+    static longint streams_first [STREAMS_CHANNELS];
+    static longint streams_last  [STREAMS_CHANNELS];
+    static int     streams_w_hold_after = -1;
+    static int     streams_next_hit  = 0;
+    static int     streams_next_miss = 0;
+    static int     streams_next_write = 0;
+    static int     streams_follower = -1;
+    static int     streams_next_follow = 0;
+    static logic [31:0] streams_snoop_line = '0;
+    static int     streams_snoop_invalidates = 0;
+
+    static function automatic void streams_clear();
+      for (int c = 0; c < STREAMS_CHANNELS; c++) begin
+        streams_count[c] = 0;
+        streams_first[c] = -1;
+        streams_last[c]  = -1;
+      end
+    endfunction
+
+    static function automatic void streams_note(int channel, longint now);
+      if (streams_first[channel] < 0) begin
+        streams_first[channel] = now;
+      end
+      streams_last[channel] = now;
+      streams_count[channel]++;
+    endfunction
+
+    static function automatic longint streams_span(int from, int to);
+      if (streams_first[from] < 0 || streams_last[to] < 0) begin
+        return 0;
+      end
+      return streams_last[to] - streams_first[from] + 1;
+    endfunction
+
+    static task automatic streams_watch_core();
+      forever begin
+        @(posedge core_clk);
+        if (streams_watching && core_rst_n) begin
+          if (l1p_rsp_valid && l1p_rsp_ready) begin
+            streams_note(STREAMS_L1P_BEAT, cycle);
+          end
+          if (l1d_rsp_valid && l1d_rsp_ready) begin
+            streams_note(STREAMS_L1D_BEAT, cycle);
+          end
+          if (l1p_req_valid && l1p_req_ready) begin
+            streams_note(STREAMS_L1P_READ, cycle);
+            if (streams_follower == L1D) begin
+              streams_read(L1D, streams_hit_line(L1D, streams_next_follow++));
+            end
+          end
+          if (l1d_req_valid && l1d_req_ready) begin
+            streams_note(l1d_req_write ? STREAMS_L1D_WRITE : STREAMS_L1D_READ, cycle);
+            if (streams_follower == L1P && !l1d_req_write) begin
+              streams_read(L1P, streams_hit_line(L1P, streams_next_follow++));
+            end
+          end
+          if (mem_rsp_valid && mem_rsp_ready) begin
+            streams_note(STREAMS_MEM_REFILL, cycle);
+          end
+          if (mem_req_valid && mem_req_ready) begin
+            streams_note(mem_req_write ? STREAMS_MEM_VICTIM : STREAMS_MEM_READ, cycle);
+          end
+          if (snp_req_valid && snp_req_ready) begin
+            streams_note(STREAMS_SNOOP, cycle);
+            if (snp_req_inv && snp_req_addr[31:7] == streams_snoop_line[31:7]) begin
+              streams_snoop_invalidates++;
+            end
+          end
+        end
+      end
+    endtask
+
+    // The master holds back the rest of a write burst once this many of its
+    // beats have been taken
+    static task automatic streams_watch_dma();
+      forever begin
+        @(posedge dma_clk);
+        streams_dma_cycle++;
+        if (streams_watching && dma_rst_n) begin
+          if (dma_rvalid && dma_rready) begin
+            streams_note(STREAMS_DMA_R, streams_dma_cycle);
+          end
+          if (dma_wvalid && dma_wready) begin
+            streams_note(STREAMS_DMA_W, streams_dma_cycle);
+            if (streams_w_hold_after > 0 && streams_count[STREAMS_DMA_W] == streams_w_hold_after) begin
+              dma_w_hold = 1'b1;
+            end
+          end
+          if (dma_arvalid && dma_arready) begin
+            streams_note(STREAMS_DMA_AR, streams_dma_cycle);
+          end
+          if (dma_awvalid && dma_awready) begin
+            streams_note(STREAMS_DMA_AW, streams_dma_cycle);
+          end
+        end
+      end
+    endtask
+
+    static task automatic streams_watch(bit on);
+      if (on) begin
+        streams_clear();
+      end
+      streams_watching = on;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Common steps
+    // ------------------------------------------------------------------------
+    // Every port of the bench at its full rate, way 3 in SRAM mode for DMA
+    static task automatic streams_setup(string name);
+      wait_idle({name, " start"});
+      l1_rsp_ready_pct      = '{100, 100};
+      l1_hold_ready         = '{0, 0};
+      l1p_gap_pct           = 0;
+      l1d_gap_pct           = 0;
+      l1d_capacity          = 8;
+      mem_ready_pct         = 100;
+      mem_latency_min       = 8;
+      mem_latency_spread    = 0;
+      mem_gap_pct           = 0;
+      dma_rready_pct        = 100;
+      dma_rready_hold       = 0;
+      dma_bready_hold       = 0;
+      dma_w_hold            = 1'b0;
+      snoop_delay_max       = 0;
+      snoop_hold_last       = 1'b0;
+      snoop_drain_writeback = 1'b0;
+      race_line             = -1;
+      evict_race_line       = -1;
+      store_race_line       = -1;
+      busy_bank             = -1;
+      streams_w_hold_after  = -1;
+      if (way_sram != 4'b1000) begin
+        set_way_mode(4'b1000);
+      end
+      streams_l1d_empty();
+    endtask
+
+    // L1D gives up every line it holds, writing back the dirty ones. The
+    // design may still hold posted writes and their refills after the bench
+    // is idle, so a stream starts some cycles later.
+    static task automatic streams_l1d_empty();
+      int held [$];
+      held = l1d_held;
+      foreach (held[i]) begin
+        l1d_evict(held[i]);
+      end
+      wait_idle("L1D emptied");
+      cycles(64);
+    endtask
+
+    static function automatic void streams_read(int port, logic [31:0] addr);
+      if (port == L1P) begin
+        l1p_queue.push_back(addr);
+      end else begin
+        void'(l1d_read(addr));
+      end
+    endfunction
+
+    // L1P reads code lines and L1D data lines of other sets, so both stay in
+    // the cache ways together. Line k lies in bank k mod 4.
+    static function automatic logic [31:0] streams_hit_line(int port, int k);
+      return port == L1P ? code_line(k % 64) : data_line(64 + k % 64);
+    endfunction
+
+    static task automatic streams_warm(int port);
+      for (int k = 0; k < 64; k++) begin
+        streams_read(port, streams_hit_line(port, k));
+        wait_queue_below(4);
+      end
+      wait_idle("stream warm-up");
+      streams_l1d_empty();
+    endtask
+
+    static function automatic string streams_port_name(int port);
+      return port == L1P ? "L1P" : "L1D";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Bank access counters
+    // ------------------------------------------------------------------------
+    localparam logic [11:0] STREAMS_RATE_CTRL   = 12'h014;
+    localparam logic [11:0] STREAMS_RATE_WINDOW = 12'h018;
+    localparam logic [11:0] STREAMS_RATE_ROWS   = 12'h020;
+
+    static longint streams_window_open  = 0;
+    static longint streams_window_close = 0;
+
+    // One window of 4,096 bank cycles under the load that the caller keeps
+    // running. Returns 0 when the counters cannot be read.
+    static task automatic streams_counters(output bit good, output int window, output int rows [4]);
+      logic [31:0] data;
+      logic [1:0]  resp;
+      int          polls;
+      good   = 1'b0;
+      window = 0;
+      rows   = '{default: 0};
+      cfg_access(1'b1, STREAMS_RATE_CTRL, 32'h1, data, resp);
+      if (resp !== RESP_OKAY) begin
+        $display("  RATE_CTRL start answered %0d", resp);
+        return;
+      end
+      streams_window_open = cycle;
+      cycles(2 * WINDOW_BANK_CYCLES);
+      polls = 0;
+      do begin
+        cfg_access(1'b0, STREAMS_RATE_CTRL, '0, data, resp);
+        polls++;
+      end while (resp === RESP_OKAY && data[1:0] != 2'b10 && polls < 64);
+      streams_window_close = cycle;
+      if (resp !== RESP_OKAY || data[1:0] != 2'b10) begin
+        $display("  RATE_CTRL reads %h (response %0d) %0d polls after the window's length", data, resp, polls);
+        return;
+      end
+      cfg_access(1'b0, STREAMS_RATE_WINDOW, '0, data, resp);
+      if (resp !== RESP_OKAY) begin
+        return;
+      end
+      window = int'(data[12:0]);
+      for (int b = 0; b < 4; b++) begin
+        cfg_access(1'b0, STREAMS_RATE_ROWS + 12'(4 * b), '0, data, resp);
+        if (resp !== RESP_OKAY) begin
+          return;
+        end
+        rows[b] = int'(data[12:0]);
+      end
+      good = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // L1 line reads
+    // ------------------------------------------------------------------------
+    // 64 line hits rotating over the banks, the port always ready
+    static task automatic streams_l1_alone(int port);
+      string name;
+      name = port == L1P ? "l1p_alone" : "l1d_alone";
+      streams_setup(name);
+      streams_warm(port);
+      streams_watch(1'b1);
+      for (int k = 0; k < 64; k++) begin
+        streams_read(port, streams_hit_line(port, k));
+      end
+      wait_idle(name);
+      streams_watch(1'b0);
+      streams_rate(name, {streams_port_name(port), " line reads"},
+                   streams_count[port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT], 64 * 16,
+                   streams_span(port == L1P ? STREAMS_L1P_READ : STREAMS_L1D_READ,
+                                port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT),
+                   1'b0, 1.0, 16, "hit latency from the first request");
+      if (streams_count[STREAMS_MEM_READ] != 0) begin
+        streams_verdict(name, 1'b0, $sformatf("%0d of the line hits missed", streams_count[STREAMS_MEM_READ]));
+      end
+    endtask
+
+    // Both ports stream line hits at once. L1D reads the bank of L1P's next
+    // line (lead 1) or of L1P's line before (lead 3), starting some core
+    // cycles later, so the next lines of the two ports meet in their banks
+    // at every phase of the two streams.
+    static task automatic streams_l1_pair(int lead, int delay);
+      string name;
+      name = $sformatf("l1_pair_lead%0d_delay%0d", lead, delay);
+      streams_setup(name);
+      streams_warm(L1P);
+      streams_warm(L1D);
+      streams_watch(1'b1);
+      for (int k = 0; k < 64; k++) begin
+        streams_read(L1P, streams_hit_line(L1P, k));
+      end
+      cycles(delay);
+      for (int k = 0; k < 64; k++) begin
+        streams_read(L1D, streams_hit_line(L1D, k + lead));
+      end
+      wait_idle(name);
+      streams_watch(1'b0);
+      streams_rate(name, "L1P line reads", streams_count[STREAMS_L1P_BEAT], 64 * 16,
+                   streams_span(STREAMS_L1P_READ, STREAMS_L1P_BEAT), 1'b0, 1.0, 32,
+                   "hit latency and one line of the other port from the first request");
+      streams_rate(name, "L1D line reads", streams_count[STREAMS_L1D_BEAT], 64 * 16,
+                   streams_span(STREAMS_L1D_READ, STREAMS_L1D_BEAT), 1'b0, 1.0, 32,
+                   "hit latency and one line of the other port from the first request");
+    endtask
+
+    // Each line read that the leading port sends is followed at once by a
+    // line read of the other port to the same bank, so the follower's line
+    // waits behind the leader's in every bank while the leader streams the
+    // line before it.
+    static task automatic streams_l1_follow(int leader);
+      string name;
+      int    follower;
+      follower = leader == L1P ? L1D : L1P;
+      name = {"l1_follow_", leader == L1P ? "l1p" : "l1d"};
+      streams_setup(name);
+      streams_warm(L1P);
+      streams_warm(L1D);
+      streams_watch(1'b1);
+      streams_next_follow = 0;
+      streams_follower    = follower;
+      for (int k = 0; k < 64; k++) begin
+        streams_read(leader, streams_hit_line(leader, k));
+      end
+      while (streams_next_follow < 64) begin
+        @(posedge core_clk);
+      end
+      streams_follower = -1;
+      wait_idle(name);
+      streams_watch(1'b0);
+      for (int port = 0; port < 2; port++) begin
+        streams_rate(name, {streams_port_name(port), port == leader ? " line reads, leading" : " line reads, following"},
+                     streams_count[port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT], 64 * 16,
+                     streams_span(port == L1P ? STREAMS_L1P_READ : STREAMS_L1D_READ,
+                                  port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT),
+                     1'b0, 1.0, 32, "hit latency and one line of the other port from the first request");
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // L1D writes through the write-merge buffer
+    // ------------------------------------------------------------------------
+    // Lines of the write streams, hits in the L2 that L1D does not hold
+    static function automatic logic [31:0] streams_write_line(int k);
+      return data_line(128 + k % 64);
+    endfunction
+
+    static task automatic streams_warm_writes();
+      for (int k = 0; k < 64; k++) begin
+        void'(l1d_read(streams_write_line(k)));
+        wait_queue_below(4);
+      end
+      wait_idle("write lines warm-up");
+      streams_l1d_empty();
+    endtask
+
+    // 32 lines of full-row writes rotating over the banks
+    static task automatic streams_wmb_alone();
+      streams_setup("wmb_alone");
+      streams_warm_writes();
+      streams_watch(1'b1);
+      for (int k = 0; k < 32; k++) begin
+        l1d_write_line(streams_write_line(k));
+      end
+      wait_idle("wmb_alone");
+      streams_watch(1'b0);
+      streams_rate("wmb_alone", "L1D beat writes", streams_count[STREAMS_L1D_WRITE], 32 * 16,
+                   streams_span(STREAMS_L1D_WRITE, STREAMS_L1D_WRITE), 1'b0, 15.0 / 16.0, 16,
+                   "start-up, one line time");
+    endtask
+
+    // The L1D request channel at its full rate: one line read and fifteen
+    // beat writes in every sixteen request cycles
+    static task automatic streams_l1d_mixed();
+      int beat;
+      streams_setup("l1d_mixed");
+      streams_warm(L1D);
+      streams_warm_writes();
+      streams_watch(1'b1);
+      beat = 0;
+      for (int k = 0; k < 32; k++) begin
+        void'(l1d_read(streams_hit_line(L1D, k)));
+        for (int i = 0; i < 15; i++) begin
+          logic [31:0] a;
+          a = streams_write_line(beat / 16) + 32'(8 * (beat % 16));
+          void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+          beat++;
+        end
+      end
+      wait_idle("l1d_mixed");
+      streams_watch(1'b0);
+      streams_rate("l1d_mixed", "L1D line reads", streams_count[STREAMS_L1D_BEAT], 32 * 16,
+                   streams_span(STREAMS_L1D_READ, STREAMS_L1D_BEAT), 1'b0, 1.0, 32,
+                   "hit latency and one group of writes from the first request");
+      streams_rate("l1d_mixed", "L1D beat writes", streams_count[STREAMS_L1D_WRITE], 32 * 15,
+                   streams_span(STREAMS_L1D_WRITE, STREAMS_L1D_WRITE), 1'b0, 15.0 / 16.0, 16,
+                   "start-up, one line time");
+    endtask
+
+    // A store to a line in bank 0 waits in the buffer while L1D holds back the
+    // last beat of its dirty snoop answer. Full-row writes to banks 1 to 3
+    // must drain past it at the buffer's rate.
+    static task automatic streams_wmb_independent();
+      logic [31:0] held_line;
+      int          waited;
+      int          beats;
+      longint      end_cycle;
+      bit          all_taken;
+      streams_setup("wmb_independent");
+      streams_warm_writes();
+      held_line = window_line(3, 40);
+      void'(l1d_read(held_line));
+      wait_idle("wmb_independent line fill");
+      for (int k = 0; k < 16; k++) begin
+        void'(l1d_local_write(held_line + 32'(8 * k), {random32(), random32()}, 8'hff));
+      end
+      store_race_line = line_of(held_line);
+      store_race_beat = 0;
+      snoop_hold_last = 1'b1;
+      dma_write(held_line, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
+      waited = 0;
+      while (!(snoop_last_waiting && store_race_line < 0 && l1d_queue.size() == 0 && !l1d_req_valid) &&
+             waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        snoop_hold_last = 1'b0;
+        streams_verdict("wmb_independent", 1'b0, "no store waited behind a dirty snoop answer");
+        wait_idle("wmb_independent");
+        return;
+      end
+      streams_watch(1'b1);
+      beats = 0;
+      for (int k = 0; k < 48 && beats < 384; k++) begin
+        if (bank_of_address(streams_write_line(k)) != 0) begin
+          l1d_write_line(streams_write_line(k));
+          beats += 16;
+        end
+      end
+      waited = 0;
+      while ((l1d_queue.size() > 0 || l1d_req_valid) && waited < 2 * beats) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      all_taken = l1d_queue.size() == 0 && !l1d_req_valid;
+      end_cycle = all_taken ? streams_last[STREAMS_L1D_WRITE] : cycle;
+      streams_watch(1'b0);
+      snoop_hold_last = 1'b0;
+      wait_idle("wmb_independent");
+      streams_rate("wmb_independent", $sformatf("L1D beat writes to banks 1 to 3 past a held store to bank 0, %0d of %0d taken while it was held",
+                                                streams_count[STREAMS_L1D_WRITE], beats),
+                   streams_count[STREAMS_L1D_WRITE], beats,
+                   streams_first[STREAMS_L1D_WRITE] < 0 ? 0 : end_cycle - streams_first[STREAMS_L1D_WRITE] + 1,
+                   1'b0, 15.0 / 16.0, 16, "start-up, one line time");
+    endtask
+
+    // Unpaired 64-bit writes into bank 2, each a read-modify-write, over a
+    // counter window. The lines are made dirty before, so no tag changes.
+    static task automatic streams_partial_writes();
+      bit good;
+      int window;
+      int rows [4];
+      streams_setup("partial_writes");
+      for (int k = 0; k < 16; k++) begin
+        l1d_write_line(data_line(2 + 4 * k));
+        wait_queue_below(16);
+      end
+      wait_idle("partial_writes line fill");
+      cycles(64);
+      streams_watch(1'b1);
+      workload_on = 1'b1;
+      streams_next_write = 0;
+      fork
+        while (workload_on) begin
+          if (l1d_queue.size() < 8) begin
+            logic [31:0] a;
+            a = data_line(2 + 4 * (streams_next_write % 16)) + 32'(16 * ((streams_next_write / 16) % 8));
+            void'(l1d_miss_write(a, {random32(), random32()}, 8'hff));
+            streams_next_write++;
+          end
+          @(posedge core_clk);
+        end
+      join_none
+      cycles(200);
+      streams_counters(good, window, rows);
+      workload_on = 1'b0;
+      wait_idle("partial_writes");
+      streams_watch(1'b0);
+      if (!good) begin
+        streams_verdict("partial_writes", 1'b0, "the bank access counters could not be read");
+        return;
+      end
+      streams_verdict("partial_writes", window == WINDOW_BANK_CYCLES && rows[2] >= WINDOW_BANK_CYCLES / 2 - 2 &&
+                      rows[2] <= WINDOW_BANK_CYCLES / 2 + 2,
+                      $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles (banks 0, 1, 3: %0d %0d %0d) for %0d partial writes; expected %0d, within 2 for a read-modify-write cut by each end of the window",
+                                rows[2], window, rows[0], rows[1], rows[3], streams_count[STREAMS_L1D_WRITE],
+                                WINDOW_BANK_CYCLES / 2));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // DMA reads and writes
+    // ------------------------------------------------------------------------
+    // Lines 128 to 159 of the SRAM quarter, line k in bank k mod 4
+    static function automatic logic [31:0] streams_dma_line(int k);
+      return window_line(3, 128 + k % 32);
+    endfunction
+
+    // One beat a dma_clk cycle is 64 bits at 100 MHz, 0.57 rows a bank cycle
+    static function automatic real streams_dma_rate();
+      return core_period / dma_period;
+    endfunction
+
+    static task automatic streams_dma_writes_alone();
+      streams_setup("dma_writes_alone");
+      streams_watch(1'b1);
+      for (int k = 0; k < 32; k++) begin
+        dma_write(streams_dma_line(k), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      end
+      wait_idle("dma_writes_alone");
+      streams_watch(1'b0);
+      streams_rate("dma_writes_alone", "DMA write beats", streams_count[STREAMS_DMA_W], 32 * 16,
+                   streams_span(STREAMS_DMA_W, STREAMS_DMA_W), 1'b1, streams_dma_rate(), 16,
+                   "start-up, one burst time");
+    endtask
+
+    static task automatic streams_dma_reads_alone();
+      streams_setup("dma_reads_alone");
+      streams_watch(1'b1);
+      for (int k = 0; k < 32; k++) begin
+        dma_read(streams_dma_line(k), 16, 2'b01, 3'd3);
+      end
+      wait_idle("dma_reads_alone");
+      streams_watch(1'b0);
+      streams_rate("dma_reads_alone", "DMA read beats", streams_count[STREAMS_DMA_R], 32 * 16,
+                   streams_span(STREAMS_DMA_R, STREAMS_DMA_R), 1'b1, streams_dma_rate(), 16,
+                   "start-up, one burst time");
+    endtask
+
+    // Reads of banks 0 and 2 and writes of banks 1 and 3 at once
+    static task automatic streams_dma_both();
+      streams_setup("dma_both");
+      streams_watch(1'b1);
+      for (int k = 0; k < 32; k++) begin
+        dma_read(streams_dma_line(2 * k), 16, 2'b01, 3'd3);
+        dma_write(streams_dma_line(2 * k + 1), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      end
+      wait_idle("dma_both");
+      streams_watch(1'b0);
+      streams_rate("dma_both", "DMA read beats beside writes", streams_count[STREAMS_DMA_R], 32 * 16,
+                   streams_span(STREAMS_DMA_R, STREAMS_DMA_R), 1'b1, streams_dma_rate(), 16,
+                   "start-up, one burst time");
+      streams_rate("dma_both", "DMA write beats beside reads", streams_count[STREAMS_DMA_W], 32 * 16,
+                   streams_span(STREAMS_DMA_W, STREAMS_DMA_W), 1'b1, streams_dma_rate(), 16,
+                   "start-up, one burst time");
+    endtask
+
+    // A write burst whose master holds back its beats after the first row.
+    // An L1D read of its line and a DMA read of another line must complete
+    // while the beats are held.
+    static task automatic streams_dma_write_held();
+      logic [31:0] held_line;
+      logic [31:0] other_line;
+      int          l1d_before;
+      int          dma_before;
+      int          waited;
+      bit          l1d_done;
+      bit          dma_done;
+      streams_setup("dma_write_held");
+      for (int b = 0; b < 4; b++) begin
+        held_line  = streams_dma_line(4 + b);
+        other_line = streams_dma_line(9 + b);
+        streams_watch(1'b1);
+        streams_w_hold_after = 2;
+        dma_write(held_line, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        waited = 0;
+        while (!dma_w_hold && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        streams_w_hold_after = -1;
+        cycles(40);
+        l1d_before = l1_done[L1D];
+        dma_before = dma_bursts;
+        void'(l1d_read(held_line));
+        dma_read(other_line, 16, 2'b01, 3'd3);
+        waited = 0;
+        while ((l1_done[L1D] == l1d_before || dma_bursts == dma_before) && waited < 600) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        l1d_done = l1_done[L1D] != l1d_before;
+        dma_done = dma_bursts != dma_before;
+        dma_w_hold = 1'b0;
+        wait_idle("dma_write_held");
+        streams_watch(1'b0);
+        l1d_evict(line_of(held_line));
+        streams_verdict("dma_write_held", l1d_done && dma_done,
+                        $sformatf("bank %0d: write burst held after %0d beats for %0d core cycles; L1D read of its line %s, DMA read of another line %s while held",
+                                  b, 2, waited + 40, l1d_done ? "completed" : "not completed",
+                                  dma_done ? "completed" : "not completed"));
+      end
+    endtask
+
+    // An L1D read of an SRAM line waits behind three L1P lines in its bank
+    // when a DMA read of the line arrives. A DMA write to the line then
+    // must still snoop L1D, which holds the line.
+    static task automatic streams_dma_read_behind_l1d();
+      logic [31:0] line;
+      int          waited;
+      int          invalidates;
+      streams_setup("dma_read_behind_l1d");
+      streams_warm(L1P);
+      for (int b = 0; b < 4; b++) begin
+        line = streams_dma_line(16 + b);
+        for (int i = 0; i < 3; i++) begin
+          l1p_queue.push_back(streams_hit_line(L1P, b + 4 * i));
+        end
+        cycles(3);
+        void'(l1d_read(line));
+        waited = 0;
+        while (l1d_line_state(line_of(line)) != ST_FILLING && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        dma_read(line, 16, 2'b01, 3'd3);
+        wait_idle("dma_read_behind_l1d");
+        streams_snoop_line        = line;
+        streams_snoop_invalidates = 0;
+        streams_watch(1'b1);
+        dma_write(line, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        wait_idle("dma_read_behind_l1d write");
+        streams_watch(1'b0);
+        invalidates = streams_snoop_invalidates;
+        streams_verdict("dma_read_behind_l1d", invalidates == 1,
+                        $sformatf("bank %0d: DMA write after a DMA read that met an L1D read of the line snooped it %0d times with invalidate, expected 1",
+                                  b, invalidates));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Memory side
+    // ------------------------------------------------------------------------
+    // Line of set 40 + s of bank b with tag round t
+    static function automatic logic [31:0] streams_far_line(int k, int t);
+      return set_line(FAR_BASE, k % 4, 40 + (k / 4) % 8, t);
+    endfunction
+
+    // Read misses of 32 lines on L1P and 32 more on L1D, rotating over banks
+    static task automatic streams_misses(int t_l1p, int t_l1d);
+      for (int k = 0; k < 32; k++) begin
+        l1p_queue.push_back(streams_far_line(k, t_l1p));
+        void'(l1d_read(streams_far_line(k, t_l1d)));
+      end
+    endtask
+
+    // Clean victims: refills at one row a bank cycle
+    static task automatic streams_refills();
+      streams_setup("refills");
+      for (int t = 0; t < 4; t += 2) begin
+        streams_misses(t, t + 1);
+        wait_idle("refills warm-up");
+        streams_l1d_empty();
+      end
+      streams_watch(1'b1);
+      streams_misses(4, 5);
+      wait_idle("refills");
+      streams_watch(1'b0);
+      streams_l1d_empty();
+      streams_rate("refills", "refill beats", streams_count[STREAMS_MEM_REFILL], 64 * 16,
+                   streams_span(STREAMS_MEM_REFILL, STREAMS_MEM_REFILL), 1'b0, 1.0, 16, "start-up, one line time");
+      if (streams_count[STREAMS_MEM_VICTIM] != 0) begin
+        streams_verdict("refills", 1'b0, $sformatf("%0d victim beats where every victim was clean",
+                                                   streams_count[STREAMS_MEM_VICTIM]));
+      end
+    endtask
+
+    // Dirty victims: the request channel carries 16 victim beats and one read
+    // for each miss, 0.94 rows a bank cycle each way
+    static task automatic streams_victims();
+      streams_setup("victims");
+      for (int t = 6; t < 9; t++) begin
+        for (int k = 0; k < 32; k++) begin
+          l1d_write_line(streams_far_line(k, t));
+          wait_queue_below(32);
+        end
+      end
+      wait_idle("victims line fill");
+      cycles(64);
+      streams_watch(1'b1);
+      streams_misses(9, 10);
+      wait_idle("victims");
+      streams_watch(1'b0);
+      streams_l1d_empty();
+      streams_rate("victims", "victim beats", streams_count[STREAMS_MEM_VICTIM], 64 * 16,
+                   streams_span(STREAMS_MEM_VICTIM, STREAMS_MEM_VICTIM), 1'b0, 16.0 / 17.0, 17,
+                   "start-up, one miss's request cycles");
+      streams_rate("victims", "refill beats behind dirty victims", streams_count[STREAMS_MEM_REFILL], 64 * 16,
+                   streams_span(STREAMS_MEM_REFILL, STREAMS_MEM_REFILL), 1'b0, 16.0 / 17.0, 17,
+                   "start-up, one miss's request cycles");
+      if (streams_count[STREAMS_MEM_VICTIM] != 64 * 16) begin
+        streams_verdict("victims", 1'b0, $sformatf("%0d victim beats for 64 misses with dirty victims",
+                                                   streams_count[STREAMS_MEM_VICTIM]));
+      end
+    endtask
+
+    // L1P streams line hits of bank 1 while L1D keeps four read misses to
+    // bank 1 outstanding, more than its parking slots, with a slow next level.
+    // Every bank cycle has a row to move.
+    static task automatic streams_parked_misses();
+      bit     good;
+      int     window;
+      int     rows [4];
+      int     misses;
+      longint reads_before;
+      streams_setup("parked_misses");
+      streams_warm(L1P);
+      mem_latency_min = 300;
+      streams_watch(1'b1);
+      workload_on = 1'b1;
+      streams_next_hit  = 0;
+      streams_next_miss = 0;
+      fork
+        while (workload_on) begin
+          if (l1p_queue.size() < 4) begin
+            l1p_queue.push_back(streams_hit_line(L1P, 1 + 4 * (streams_next_hit % 16)));
+            streams_next_hit++;
+          end
+          if (l1d_queue.size() == 0 && l1_outstanding(L1D) < 4) begin
+            void'(l1d_read(set_line(FAR_BASE, 1, 48 + streams_next_miss % 16, 16 + streams_next_miss / 16)));
+            streams_next_miss++;
+          end
+          @(posedge core_clk);
+        end
+      join_none
+      cycles(1000);
+      reads_before = streams_count[STREAMS_MEM_READ];
+      streams_counters(good, window, rows);
+      misses = int'(streams_count[STREAMS_MEM_READ] - reads_before);
+      workload_on = 1'b0;
+      wait_idle("parked_misses");
+      streams_watch(1'b0);
+      mem_latency_min = 8;
+      streams_l1d_empty();
+      if (!good) begin
+        streams_verdict("parked_misses", 1'b0, "the bank access counters could not be read");
+        return;
+      end
+      streams_verdict("parked_misses", window == WINDOW_BANK_CYCLES && rows[1] >= window - 3 * misses - 2,
+                      $sformatf("bank 1 counted %0d row accesses in a window of %0d bank cycles with %0d misses sent to memory; expected %0d, at least %0d with 3 bank cycles a miss (its lookup, one return and the refill's tag write) and 2 at the window's ends",
+                                rows[1], window, misses, WINDOW_BANK_CYCLES, WINDOW_BANK_CYCLES - 3 * misses - 2));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Dispatch by run
+    // ------------------------------------------------------------------------
+    static task automatic streams_hook(string run_name);
+      int passed;
+      int missed;
+      if (!streams_started) begin
+        streams_started = 1'b1;
+        fork
+          streams_watch_core();
+          streams_watch_dma();
+        join_none
+      end
+      passed = streams_passed;
+      missed = streams_missed;
+      case (run_name)
+        "hit_latency": begin
+          streams_l1_alone(L1P);
+          streams_l1_alone(L1D);
+          for (int delay = 0; delay < 16; delay += 8) begin
+            streams_l1_pair(1, delay);
+            streams_l1_pair(3, delay);
+          end
+          streams_l1_follow(L1P);
+          streams_l1_follow(L1D);
+        end
+        "write_merge": begin
+          streams_wmb_alone();
+          streams_l1d_mixed();
+          streams_wmb_independent();
+          streams_partial_writes();
+        end
+        "dma": begin
+          streams_dma_writes_alone();
+          streams_dma_reads_alone();
+          streams_dma_both();
+          streams_dma_write_held();
+          streams_dma_read_behind_l1d();
+        end
+        "miss_storm": begin
+          streams_refills();
+          streams_victims();
+          streams_parked_misses();
+        end
+        default: begin
+          return;
+        end
+      endcase
+      $display("STREAMS %s: %0d cases pass, %0d miss%s", run_name, streams_passed - passed, streams_missed - missed,
+               STREAMS_ENFORCE ? "" : " (not enforced)");
+    endtask
