@@ -251,6 +251,30 @@
       return port == L1P ? "L1P" : "L1D";
     endfunction
 
+    // L1P line hits rotating over the banks, beside another port's stream
+    static bit streams_beside_on    = 1'b0;
+    static int streams_beside_lines = 0;
+
+    static task automatic streams_beside_start();
+      streams_beside_on    = 1'b1;
+      streams_beside_lines = 0;
+      fork
+        while (streams_beside_on) begin
+          if (l1p_queue.size() < 4) begin
+            l1p_queue.push_back(streams_hit_line(L1P, streams_beside_lines));
+            streams_beside_lines++;
+          end
+          @(posedge core_clk);
+        end
+      join_none
+    endtask
+
+    static task automatic streams_beside_check(string name);
+      streams_rate(name, "L1P line reads beside it", streams_count[STREAMS_L1P_BEAT], 16 * streams_beside_lines,
+                   streams_span(STREAMS_L1P_READ, STREAMS_L1P_BEAT), 1'b0, 1.0, 32,
+                   "hit latency and one line of the other source from the first request");
+    endtask
+
     // ------------------------------------------------------------------------
     // Bank access counters
     // ------------------------------------------------------------------------
@@ -405,19 +429,44 @@
       streams_l1d_empty();
     endtask
 
-    // 32 lines of full-row writes rotating over the banks
-    static task automatic streams_wmb_alone();
-      streams_setup("wmb_alone");
-      streams_warm_writes();
+    // Full-row writes of lines 32 to 63 one after the other, rotating over
+    // the banks, alone or beside L1P line hits. The first pass makes each
+    // clean line dirty, whose tag write may delay the bank's next lookup by
+    // one bank cycle, once a line.
+    static task automatic streams_wmb_stream(bit beside, bit clean);
+      string name;
+      int    allowance;
+      string basis;
+      name = beside ? "wmb_beside_l1p" : clean ? "wmb_clean_lines" : "wmb_dirty_lines";
+      streams_setup(name);
+      if (clean) begin
+        streams_warm_writes();
+      end
+      if (beside) begin
+        streams_warm(L1P);
+      end
       streams_watch(1'b1);
-      for (int k = 0; k < 32; k++) begin
+      if (beside) begin
+        streams_beside_start();
+        cycles(16);
+      end
+      for (int k = 32; k < 64; k++) begin
         l1d_write_line(streams_write_line(k));
       end
-      wait_idle("wmb_alone");
+      while (l1d_queue.size() > 0 || l1d_req_valid) begin
+        @(posedge core_clk);
+      end
+      streams_beside_on = 1'b0;
+      wait_idle(name);
       streams_watch(1'b0);
-      streams_rate("wmb_alone", "L1D beat writes", streams_count[STREAMS_L1D_WRITE], 32 * 16,
-                   streams_span(STREAMS_L1D_WRITE, STREAMS_L1D_WRITE), 1'b0, 15.0 / 16.0, 16,
-                   "start-up, one line time");
+      allowance = beside ? 32 : clean ? 16 + 32 * 2 : 16;
+      basis     = beside ? "start-up and one line of the other source" :
+                  clean ? "start-up and one tag write a line" : "start-up, one line time";
+      streams_rate(name, "L1D beat writes", streams_count[STREAMS_L1D_WRITE], 32 * 16,
+                   streams_span(STREAMS_L1D_WRITE, STREAMS_L1D_WRITE), 1'b0, 15.0 / 16.0, allowance, basis);
+      if (beside) begin
+        streams_beside_check(name);
+      end
     endtask
 
     // The L1D request channel at its full rate: one line read and fifteen
@@ -426,9 +475,8 @@
       int beat;
       streams_setup("l1d_mixed");
       streams_warm(L1D);
-      streams_warm_writes();
       streams_watch(1'b1);
-      beat = 0;
+      beat = 32 * 16;
       for (int k = 0; k < 32; k++) begin
         void'(l1d_read(streams_hit_line(L1D, k)));
         for (int i = 0; i < 15; i++) begin
@@ -458,7 +506,6 @@
       longint      end_cycle;
       bit          all_taken;
       streams_setup("wmb_independent");
-      streams_warm_writes();
       held_line = window_line(3, 40);
       void'(l1d_read(held_line));
       wait_idle("wmb_independent line fill");
@@ -483,7 +530,7 @@
       end
       streams_watch(1'b1);
       beats = 0;
-      for (int k = 0; k < 48 && beats < 384; k++) begin
+      for (int k = 32; k < 64; k++) begin
         if (bank_of_address(streams_write_line(k)) != 0) begin
           l1d_write_line(streams_write_line(k));
           beats += 16;
@@ -562,48 +609,49 @@
       return core_period / dma_period;
     endfunction
 
-    static task automatic streams_dma_writes_alone();
-      streams_setup("dma_writes_alone");
-      streams_watch(1'b1);
-      for (int k = 0; k < 32; k++) begin
-        dma_write(streams_dma_line(k), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+    // 32 bursts of 16 beats rotating over the banks: reads, writes, or both
+    // with reads of banks 0 and 2 and writes of banks 1 and 3, alone or
+    // beside L1P line hits. One L1P line is 16 core cycles, about 10 dma_clk
+    // cycles, of the other source in a bank.
+    static task automatic streams_dma_stream(string name, bit reads, bit writes, bit beside);
+      int    allowance;
+      string basis;
+      streams_setup(name);
+      if (beside) begin
+        streams_warm(L1P);
       end
-      wait_idle("dma_writes_alone");
-      streams_watch(1'b0);
-      streams_rate("dma_writes_alone", "DMA write beats", streams_count[STREAMS_DMA_W], 32 * 16,
-                   streams_span(STREAMS_DMA_W, STREAMS_DMA_W), 1'b1, streams_dma_rate(), 16,
-                   "start-up, one burst time");
-    endtask
-
-    static task automatic streams_dma_reads_alone();
-      streams_setup("dma_reads_alone");
       streams_watch(1'b1);
-      for (int k = 0; k < 32; k++) begin
-        dma_read(streams_dma_line(k), 16, 2'b01, 3'd3);
+      if (beside) begin
+        streams_beside_start();
+        cycles(16);
       end
-      wait_idle("dma_reads_alone");
-      streams_watch(1'b0);
-      streams_rate("dma_reads_alone", "DMA read beats", streams_count[STREAMS_DMA_R], 32 * 16,
-                   streams_span(STREAMS_DMA_R, STREAMS_DMA_R), 1'b1, streams_dma_rate(), 16,
-                   "start-up, one burst time");
-    endtask
-
-    // Reads of banks 0 and 2 and writes of banks 1 and 3 at once
-    static task automatic streams_dma_both();
-      streams_setup("dma_both");
-      streams_watch(1'b1);
       for (int k = 0; k < 32; k++) begin
-        dma_read(streams_dma_line(2 * k), 16, 2'b01, 3'd3);
-        dma_write(streams_dma_line(2 * k + 1), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        if (reads) begin
+          dma_read(streams_dma_line(writes ? 2 * k : k), 16, 2'b01, 3'd3);
+        end
+        if (writes) begin
+          dma_write(streams_dma_line(reads ? 2 * k + 1 : k), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        end
       end
-      wait_idle("dma_both");
+      while (!dma_idle()) begin
+        @(posedge core_clk);
+      end
+      streams_beside_on = 1'b0;
+      wait_idle(name);
       streams_watch(1'b0);
-      streams_rate("dma_both", "DMA read beats beside writes", streams_count[STREAMS_DMA_R], 32 * 16,
-                   streams_span(STREAMS_DMA_R, STREAMS_DMA_R), 1'b1, streams_dma_rate(), 16,
-                   "start-up, one burst time");
-      streams_rate("dma_both", "DMA write beats beside reads", streams_count[STREAMS_DMA_W], 32 * 16,
-                   streams_span(STREAMS_DMA_W, STREAMS_DMA_W), 1'b1, streams_dma_rate(), 16,
-                   "start-up, one burst time");
+      allowance = beside ? 26 : 16;
+      basis     = beside ? "start-up, one burst time, and one line of the other source" : "start-up, one burst time";
+      if (reads) begin
+        streams_rate(name, writes ? "DMA read beats beside writes" : "DMA read beats", streams_count[STREAMS_DMA_R],
+                     32 * 16, streams_span(STREAMS_DMA_R, STREAMS_DMA_R), 1'b1, streams_dma_rate(), allowance, basis);
+      end
+      if (writes) begin
+        streams_rate(name, reads ? "DMA write beats beside reads" : "DMA write beats", streams_count[STREAMS_DMA_W],
+                     32 * 16, streams_span(STREAMS_DMA_W, STREAMS_DMA_W), 1'b1, streams_dma_rate(), allowance, basis);
+      end
+      if (beside) begin
+        streams_beside_check(name);
+      end
     endtask
 
     // A write burst whose master holds back its beats after the first row.
@@ -697,61 +745,66 @@
       return set_line(FAR_BASE, k % 4, 40 + (k / 4) % 8, t);
     endfunction
 
-    // Read misses of 32 lines on L1P and 32 more on L1D, rotating over banks
-    static task automatic streams_misses(int t_l1p, int t_l1d);
-      for (int k = 0; k < 32; k++) begin
-        l1p_queue.push_back(streams_far_line(k, t_l1p));
-        void'(l1d_read(streams_far_line(k, t_l1d)));
-      end
-    endtask
-
-    // Clean victims: refills at one row a bank cycle
-    static task automatic streams_refills();
-      streams_setup("refills");
-      for (int t = 0; t < 4; t += 2) begin
-        streams_misses(t, t + 1);
-        wait_idle("refills warm-up");
-        streams_l1d_empty();
-      end
-      streams_watch(1'b1);
-      streams_misses(4, 5);
-      wait_idle("refills");
-      streams_watch(1'b0);
-      streams_l1d_empty();
-      streams_rate("refills", "refill beats", streams_count[STREAMS_MEM_REFILL], 64 * 16,
-                   streams_span(STREAMS_MEM_REFILL, STREAMS_MEM_REFILL), 1'b0, 1.0, 16, "start-up, one line time");
-      if (streams_count[STREAMS_MEM_VICTIM] != 0) begin
-        streams_verdict("refills", 1'b0, $sformatf("%0d victim beats where every victim was clean",
-                                                   streams_count[STREAMS_MEM_VICTIM]));
-      end
-    endtask
-
-    // Dirty victims: the request channel carries 16 victim beats and one read
-    // for each miss, 0.94 rows a bank cycle each way
-    static task automatic streams_victims();
-      streams_setup("victims");
-      for (int t = 6; t < 9; t++) begin
+    // 64 read misses rotating over the banks, 32 on each L1 port, or all on
+    // L1D beside L1P line hits. Clean victims give refills at one row a bank
+    // cycle. With dirty victims the request channel carries 16 victim beats
+    // and one read for each miss, 0.94 rows a bank cycle each way. Tag
+    // rounds first to first + 3 are filled before, dirty or clean, and the
+    // misses take rounds first + 4 and first + 5.
+    static task automatic streams_memory(string name, bit dirty, bit beside, int first);
+      real expected;
+      streams_setup(name);
+      for (int t = first; t < first + 4; t++) begin
         for (int k = 0; k < 32; k++) begin
-          l1d_write_line(streams_far_line(k, t));
+          if (dirty) begin
+            l1d_write_line(streams_far_line(k, t));
+          end else begin
+            void'(l1d_read(streams_far_line(k, t)));
+          end
           wait_queue_below(32);
         end
+        wait_idle({name, " line fill"});
+        streams_l1d_empty();
       end
-      wait_idle("victims line fill");
-      cycles(64);
+      if (beside) begin
+        streams_warm(L1P);
+      end
       streams_watch(1'b1);
-      streams_misses(9, 10);
-      wait_idle("victims");
+      if (beside) begin
+        streams_beside_start();
+        cycles(16);
+      end
+      for (int k = 0; k < 32; k++) begin
+        if (beside) begin
+          void'(l1d_read(streams_far_line(k, first + 4)));
+        end else begin
+          l1p_queue.push_back(streams_far_line(k, first + 4));
+        end
+        void'(l1d_read(streams_far_line(k, first + 5)));
+      end
+      while (l1d_queue.size() > 0 || l1d_req_valid || l1_outstanding(L1D) > 0) begin
+        @(posedge core_clk);
+      end
+      streams_beside_on = 1'b0;
+      wait_idle(name);
       streams_watch(1'b0);
       streams_l1d_empty();
-      streams_rate("victims", "victim beats", streams_count[STREAMS_MEM_VICTIM], 64 * 16,
-                   streams_span(STREAMS_MEM_VICTIM, STREAMS_MEM_VICTIM), 1'b0, 16.0 / 17.0, 17,
-                   "start-up, one miss's request cycles");
-      streams_rate("victims", "refill beats behind dirty victims", streams_count[STREAMS_MEM_REFILL], 64 * 16,
-                   streams_span(STREAMS_MEM_REFILL, STREAMS_MEM_REFILL), 1'b0, 16.0 / 17.0, 17,
-                   "start-up, one miss's request cycles");
-      if (streams_count[STREAMS_MEM_VICTIM] != 64 * 16) begin
-        streams_verdict("victims", 1'b0, $sformatf("%0d victim beats for 64 misses with dirty victims",
-                                                   streams_count[STREAMS_MEM_VICTIM]));
+      expected = dirty ? 16.0 / 17.0 : 1.0;
+      if (dirty) begin
+        streams_rate(name, "victim beats", streams_count[STREAMS_MEM_VICTIM], 64 * 16,
+                     streams_span(STREAMS_MEM_VICTIM, STREAMS_MEM_VICTIM), 1'b0, expected, beside ? 33 : 17,
+                     beside ? "start-up, one miss's request cycles, and one line of the other source" :
+                              "start-up, one miss's request cycles");
+      end else if (streams_count[STREAMS_MEM_VICTIM] != 0) begin
+        streams_verdict(name, 1'b0, $sformatf("%0d victim beats where every victim was clean",
+                                              streams_count[STREAMS_MEM_VICTIM]));
+      end
+      streams_rate(name, dirty ? "refill beats behind dirty victims" : "refill beats", streams_count[STREAMS_MEM_REFILL],
+                   64 * 16, streams_span(STREAMS_MEM_REFILL, STREAMS_MEM_REFILL), 1'b0, expected,
+                   beside ? 32 : 16, beside ? "start-up, one line time, and one line of the other source" :
+                                              "start-up, one line time");
+      if (beside) begin
+        streams_beside_check(name);
       end
     endtask
 
@@ -829,21 +882,27 @@
           streams_l1_follow(L1D);
         end
         "write_merge": begin
-          streams_wmb_alone();
+          streams_wmb_stream(1'b0, 1'b1);
+          streams_wmb_stream(1'b0, 1'b0);
+          streams_wmb_stream(1'b1, 1'b0);
           streams_l1d_mixed();
           streams_wmb_independent();
           streams_partial_writes();
         end
         "dma": begin
-          streams_dma_writes_alone();
-          streams_dma_reads_alone();
-          streams_dma_both();
+          streams_dma_stream("dma_writes_alone", 1'b0, 1'b1, 1'b0);
+          streams_dma_stream("dma_reads_alone", 1'b1, 1'b0, 1'b0);
+          streams_dma_stream("dma_both", 1'b1, 1'b1, 1'b0);
+          streams_dma_stream("dma_writes_beside_l1p", 1'b0, 1'b1, 1'b1);
+          streams_dma_stream("dma_reads_beside_l1p", 1'b1, 1'b0, 1'b1);
           streams_dma_write_held();
           streams_dma_read_behind_l1d();
         end
         "miss_storm": begin
-          streams_refills();
-          streams_victims();
+          streams_memory("refills", 1'b0, 1'b0, 0);
+          streams_memory("refills_beside_l1p", 1'b0, 1'b1, 8);
+          streams_memory("victims", 1'b1, 1'b0, 16);
+          streams_memory("victims_beside_l1p", 1'b1, 1'b1, 24);
           streams_parked_misses();
         end
         default: begin
