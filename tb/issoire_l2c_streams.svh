@@ -80,6 +80,10 @@
     static int     streams_next_miss = 0;
     static int     streams_next_write = 0;
     static int     streams_follower = -1;
+    static bit     streams_in_window = 1'b0;
+    static longint streams_window_writes = 0;
+    static int     streams_most_misses = 0;
+    static int     streams_most_fetches = 0;
     static int     streams_next_follow = 0;
     static logic [31:0] streams_snoop_line = '0;
     static int     streams_snoop_invalidates = 0;
@@ -123,8 +127,17 @@
               streams_read(L1D, streams_hit_line(L1D, streams_next_follow++));
             end
           end
+          if (streams_in_window) begin
+            if (l1_outstanding(L1D) > streams_most_misses) begin
+              streams_most_misses = l1_outstanding(L1D);
+            end
+            if (mem_reads.size() > streams_most_fetches) begin
+              streams_most_fetches = mem_reads.size();
+            end
+          end
           if (l1d_req_valid && l1d_req_ready) begin
             streams_note(l1d_req_write ? STREAMS_L1D_WRITE : STREAMS_L1D_READ, cycle);
+            streams_window_writes += streams_in_window && l1d_req_write;
             if (streams_follower == L1P && !l1d_req_write) begin
               streams_read(L1P, streams_hit_line(L1P, streams_next_follow++));
             end
@@ -299,8 +312,13 @@
         $display("  RATE_CTRL start answered %0d", resp);
         return;
       end
-      streams_window_open = cycle;
+      streams_window_open   = cycle;
+      streams_in_window     = 1'b1;
+      streams_window_writes = 0;
+      streams_most_misses   = 0;
+      streams_most_fetches  = 0;
       cycles(2 * WINDOW_BANK_CYCLES);
+      streams_in_window = 1'b0;
       polls = 0;
       do begin
         cfg_access(1'b0, STREAMS_RATE_CTRL, '0, data, resp);
@@ -589,11 +607,14 @@
         streams_verdict("partial_writes", 1'b0, "the bank access counters could not be read");
         return;
       end
+      streams_verdict("partial_writes", window == WINDOW_BANK_CYCLES && rows[2] >= streams_window_writes - 8 &&
+                      rows[2] <= streams_window_writes + 8,
+                      $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles for %0d partial writes taken by the L1D port in it; expected one a write, within 8 for the write-merge buffer's four entries and the writes on their way to the bank",
+                                rows[2], window, streams_window_writes));
       streams_verdict("partial_writes", window == WINDOW_BANK_CYCLES && rows[2] >= WINDOW_BANK_CYCLES / 2 - 2 &&
                       rows[2] <= WINDOW_BANK_CYCLES / 2 + 2,
-                      $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles (banks 0, 1, 3: %0d %0d %0d) for %0d partial writes; expected %0d, within 2 for a read-modify-write cut by each end of the window",
-                                rows[2], window, rows[0], rows[1], rows[3], streams_count[STREAMS_L1D_WRITE],
-                                WINDOW_BANK_CYCLES / 2));
+                      $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles (banks 0, 1, 3: %0d %0d %0d); expected %0d, half the bank's rate, within 2 for a read-modify-write cut by each end of the window",
+                                rows[2], window, rows[0], rows[1], rows[3], WINDOW_BANK_CYCLES / 2));
     endtask
 
     // ------------------------------------------------------------------------
@@ -850,6 +871,9 @@
         streams_verdict("parked_misses", 1'b0, "the bank access counters could not be read");
         return;
       end
+      streams_verdict("parked_misses", streams_most_misses > 2,
+                      $sformatf("up to %0d L1D misses to bank 1 outstanding at once and %0d memory reads waiting, more than the 2 parking slots expected",
+                                streams_most_misses, streams_most_fetches));
       streams_verdict("parked_misses", window == WINDOW_BANK_CYCLES && rows[1] >= window - 3 * misses - 2,
                       $sformatf("bank 1 counted %0d row accesses in a window of %0d bank cycles with %0d misses sent to memory; expected %0d, at least %0d with 3 bank cycles a miss (its lookup, one return and the refill's tag write) and 2 at the window's ends",
                                 rows[1], window, misses, WINDOW_BANK_CYCLES, WINDOW_BANK_CYCLES - 3 * misses - 2));
