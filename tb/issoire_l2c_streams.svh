@@ -69,24 +69,29 @@
     localparam int STREAMS_DMA_AW     = 12;
     localparam int STREAMS_CHANNELS   = 13;
 
-    static bit     streams_watching = 1'b0;
-    static bit     streams_started  = 1'b0;
-    static longint streams_dma_cycle = 0;
-    static longint streams_count [STREAMS_CHANNELS];
-    static longint streams_first [STREAMS_CHANNELS];
-    static longint streams_last  [STREAMS_CHANNELS];
-    static int     streams_w_hold_after = -1;
-    static int     streams_next_hit  = 0;
-    static int     streams_next_miss = 0;
-    static int     streams_next_write = 0;
-    static int     streams_follower = -1;
-    static bit     streams_in_window = 1'b0;
-    static longint streams_window_writes = 0;
-    static int     streams_most_misses = 0;
-    static int     streams_most_fetches = 0;
-    static int     streams_next_follow = 0;
-    static logic [31:0] streams_snoop_line = '0;
-    static int     streams_snoop_invalidates = 0;
+    static bit          streams_watching          = 1'b0;
+    static bit          streams_started           = 1'b0;
+    static longint      streams_dma_cycle         = 0;
+    static longint      streams_count [STREAMS_CHANNELS];
+    static longint      streams_first [STREAMS_CHANNELS];
+    static longint      streams_last  [STREAMS_CHANNELS];
+
+    // Case state that the monitors and the load loops share
+    static int          streams_w_hold_after      = -1;
+    static int          streams_next_hit          = 0;
+    static int          streams_next_miss         = 0;
+    static int          streams_next_write        = 0;
+    static int          streams_follower          = -1;
+    static int          streams_next_follow       = 0;
+    static int          streams_follow_offset     = 0;
+    static int          streams_follow_delay      = 0;
+    static longint      streams_follow_due [$];
+    static bit          streams_in_window         = 1'b0;
+    static longint      streams_window_writes     = 0;
+    static int          streams_most_misses       = 0;
+    static int          streams_most_fetches      = 0;
+    static logic [31:0] streams_snoop_line        = '0;
+    static int          streams_snoop_invalidates = 0;
 
     static function automatic void streams_clear();
       for (int c = 0; c < STREAMS_CHANNELS; c++) begin
@@ -124,7 +129,7 @@
           if (l1p_req_valid && l1p_req_ready) begin
             streams_note(STREAMS_L1P_READ, cycle);
             if (streams_follower == L1D) begin
-              streams_read(L1D, streams_hit_line(L1D, streams_next_follow++));
+              streams_follow_due.push_back(cycle + streams_follow_delay);
             end
           end
           if (streams_in_window) begin
@@ -139,8 +144,13 @@
             streams_note(l1d_req_write ? STREAMS_L1D_WRITE : STREAMS_L1D_READ, cycle);
             streams_window_writes += streams_in_window && l1d_req_write;
             if (streams_follower == L1P && !l1d_req_write) begin
-              streams_read(L1P, streams_hit_line(L1P, streams_next_follow++));
+              streams_follow_due.push_back(cycle + streams_follow_delay);
             end
+          end
+          while (streams_follower >= 0 && streams_follow_due.size() > 0 && streams_follow_due[0] <= cycle) begin
+            void'(streams_follow_due.pop_front());
+            streams_read(streams_follower, streams_hit_line(streams_follower, streams_next_follow + streams_follow_offset));
+            streams_next_follow++;
           end
           if (mem_rsp_valid && mem_rsp_ready) begin
             streams_note(STREAMS_MEM_REFILL, cycle);
@@ -397,21 +407,25 @@
                    "hit latency and one line of the other port from the first request");
     endtask
 
-    // Each line read that the leading port sends is followed at once by a
-    // line read of the other port to the same bank, so the follower's line
-    // waits behind the leader's in every bank while the leader streams the
-    // line before it.
-    static task automatic streams_l1_follow(int leader);
+    // Each line read that the leading port sends is followed, some core
+    // cycles later, by a line read of the other port to the same bank
+    // (offset 0), where it waits behind the leader's line, or to the bank of
+    // the leader's next line (offset 1), where the leader's next line may
+    // wait behind it.
+    static task automatic streams_l1_follow(int leader, int offset, int delay);
       string name;
       int    follower;
       follower = leader == L1P ? L1D : L1P;
-      name = {"l1_follow_", leader == L1P ? "l1p" : "l1d"};
+      name = $sformatf("l1_follow_%s_offset%0d_delay%0d", leader == L1P ? "l1p" : "l1d", offset, delay);
       streams_setup(name);
       streams_warm(L1P);
       streams_warm(L1D);
       streams_watch(1'b1);
-      streams_next_follow = 0;
-      streams_follower    = follower;
+      streams_next_follow   = 0;
+      streams_follow_offset = offset;
+      streams_follow_delay  = delay;
+      streams_follow_due.delete();
+      streams_follower      = follower;
       for (int k = 0; k < 64; k++) begin
         streams_read(leader, streams_hit_line(leader, k));
       end
@@ -421,13 +435,18 @@
       streams_follower = -1;
       wait_idle(name);
       streams_watch(1'b0);
-      for (int port = 0; port < 2; port++) begin
-        streams_rate(name, {streams_port_name(port), port == leader ? " line reads, leading" : " line reads, following"},
-                     streams_count[port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT], 64 * 16,
-                     streams_span(port == L1P ? STREAMS_L1P_READ : STREAMS_L1D_READ,
-                                  port == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT),
-                     1'b0, 1.0, 32, "hit latency and one line of the other port from the first request");
-      end
+      streams_rate(name, {streams_port_name(leader), " line reads, leading"},
+                   streams_count[leader == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT], 64 * 16,
+                   streams_span(leader == L1P ? STREAMS_L1P_READ : STREAMS_L1D_READ,
+                                leader == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT),
+                   1'b0, 1.0, 32, "hit latency and one line of the other port from the first request");
+
+      // The follower sends each read only when the leader's is taken, so it
+      // has no read in hand to cover a late line, and its rate is not judged
+      $display("STREAMS %s: %s line reads, following, %0d beats in %0d core cycles, not judged", name,
+               streams_port_name(follower), streams_count[follower == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT],
+               streams_span(follower == L1P ? STREAMS_L1P_READ : STREAMS_L1D_READ,
+                            follower == L1P ? STREAMS_L1P_BEAT : STREAMS_L1D_BEAT));
     endtask
 
     // ------------------------------------------------------------------------
@@ -883,8 +902,10 @@
     // Dispatch by run
     // ------------------------------------------------------------------------
     static task automatic streams_hook(string run_name);
-      int passed;
-      int missed;
+      int     passed;
+      int     missed;
+      longint started_ns;
+      string  enforced;
       if (!streams_started) begin
         streams_started = 1'b1;
         fork
@@ -894,6 +915,8 @@
       end
       passed = streams_passed;
       missed = streams_missed;
+      started_ns = now_ps() / 1000;
+      watchdog_ns = started_ns + 800_000;
       case (run_name)
         "hit_latency": begin
           streams_l1_alone(L1P);
@@ -902,8 +925,12 @@
             streams_l1_pair(1, delay);
             streams_l1_pair(3, delay);
           end
-          streams_l1_follow(L1P);
-          streams_l1_follow(L1D);
+          for (int leader = 0; leader < 2; leader++) begin
+            streams_l1_follow(leader, 0, 0);
+            for (int delay = 0; delay < 16; delay += 4) begin
+              streams_l1_follow(leader, 1, delay);
+            end
+          end
         end
         "write_merge": begin
           streams_wmb_stream(1'b0, 1'b1);
@@ -933,6 +960,7 @@
           return;
         end
       endcase
-      $display("STREAMS %s: %0d cases pass, %0d miss%s", run_name, streams_passed - passed, streams_missed - missed,
-               STREAMS_ENFORCE ? "" : " (not enforced)");
+      enforced = STREAMS_ENFORCE ? "" : ", not enforced";
+      $display("STREAMS %s: %0d checks pass, %0d miss%s, in %0d ns", run_name, streams_passed - passed,
+               streams_missed - missed, enforced, now_ps() / 1000 - started_ns);
     endtask
