@@ -90,6 +90,7 @@
     static longint      streams_window_writes     = 0;
     static int          streams_most_misses       = 0;
     static int          streams_most_fetches      = 0;
+    static longint      streams_ar_cycle          = -1;
     static logic [31:0] streams_snoop_line        = '0;
     static int          streams_snoop_invalidates = 0;
 
@@ -186,6 +187,7 @@
           end
           if (dma_arvalid && dma_arready) begin
             streams_note(STREAMS_DMA_AR, streams_dma_cycle);
+            streams_ar_cycle = cycle;
           end
           if (dma_awvalid && dma_awready) begin
             streams_note(STREAMS_DMA_AW, streams_dma_cycle);
@@ -197,6 +199,7 @@
     static task automatic streams_watch(bit on);
       if (on) begin
         streams_clear();
+        streams_ar_cycle = -1;
       end
       streams_watching = on;
     endtask
@@ -583,6 +586,8 @@
       streams_watch(1'b0);
       snoop_hold_last = 1'b0;
       wait_idle("wmb_independent");
+      dma_read(held_line, 16, 2'b01, 3'd3);
+      wait_idle("wmb_independent read back");
       streams_rate("wmb_independent", $sformatf("L1D beat writes to banks 1 to 3 past a held store to bank 0, %0d of %0d taken while it was held",
                                                 streams_count[STREAMS_L1D_WRITE], beats),
                    streams_count[STREAMS_L1D_WRITE], beats,
@@ -747,11 +752,13 @@
     static task automatic streams_dma_read_behind_l1d();
       logic [31:0] line;
       int          waited;
-      int          invalidates;
+      longint      dma_taken;
+      longint      l1d_first;
       streams_setup("dma_read_behind_l1d");
       streams_warm(L1P);
       for (int b = 0; b < 4; b++) begin
         line = streams_dma_line(16 + b);
+        streams_watch(1'b1);
         for (int i = 0; i < 3; i++) begin
           l1p_queue.push_back(streams_hit_line(L1P, b + 4 * i));
         end
@@ -764,16 +771,19 @@
         end
         dma_read(line, 16, 2'b01, 3'd3);
         wait_idle("dma_read_behind_l1d");
+        dma_taken = streams_ar_cycle;
+        l1d_first = streams_first[STREAMS_L1D_BEAT];
         streams_snoop_line        = line;
         streams_snoop_invalidates = 0;
-        streams_watch(1'b1);
         dma_write(line, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
         wait_idle("dma_read_behind_l1d write");
         streams_watch(1'b0);
-        invalidates = streams_snoop_invalidates;
-        streams_verdict("dma_read_behind_l1d", invalidates == 1,
-                        $sformatf("bank %0d: DMA write after a DMA read that met an L1D read of the line snooped it %0d times with invalidate, expected 1",
-                                  b, invalidates));
+        streams_verdict("dma_read_behind_l1d", dma_taken >= 0 && dma_taken < l1d_first,
+                        $sformatf("bank %0d: DMA read taken in core cycle %0d, the L1D read of its line behind three L1P lines returned its first beat in cycle %0d, %0d cycles after its request; expected the DMA read first",
+                                  b, dma_taken, l1d_first, last_latency[L1D]));
+        streams_verdict("dma_read_behind_l1d", streams_snoop_invalidates == 1,
+                        $sformatf("bank %0d: the DMA write that followed snooped the line %0d times with invalidate, expected 1, since L1D holds it",
+                                  b, streams_snoop_invalidates));
       end
     endtask
 
