@@ -8,12 +8,12 @@ set design             l2c_bank
 # Floorplan
 # ----------------------------------------------------------------------------
 # The growth is the placed cell area after routing over the synthesized
-# area with scan flops: 427,514 over 334,806 um2 on route-07d. The core
-# height is rounded down to whole rows, so the partition lands at the target
-# or just above it.
+# area with scan flops: 445,150 over 354,834 um2 in release 1.0 (route-07d's
+# 1.277 left it at 55.5%). The core height is rounded down to whole rows, so
+# the partition lands at the target or just above it.
 set target_utilization 0.56
 set utilization_window {0.50 0.60}
-set placement_growth   1.277
+set placement_growth   1.254
 # One site under 240 um: at 240 the die of 273 rows came to 1,942,003 um2,
 # 3 um2 over the specification's die-area goal of 1,942,000
 set column_width       239.5
@@ -81,6 +81,14 @@ set port_register_skew   1.0
 # 0.22 ns after routing
 set branch_balance_step  0.15
 set setup_repair       1
+# Clock tree: repeaters 400 um apart took two levels off the tree's path (6
+# to 7 buffers down to 4 to 5) and 0.1 ns off its bulk on estimates. Leaves
+# later than the bulk's 98th percentile by more than the margin are driven
+# again from an earlier tree net (cts.tcl), which took the SRAM clock pins
+# and the O-stage registers from 2.08 to 1.77 ns on estimates.
+set tree_buffer_distance 400
+set late_leaf_margin     0.05
+set late_leaf_ns_per_um  0.0004
 
 
 # ----------------------------------------------------------------------------
