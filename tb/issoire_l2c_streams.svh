@@ -77,9 +77,12 @@
     static longint      streams_last  [STREAMS_CHANNELS];
 
     // Case state that the monitors and the load loops share
+    static bit          streams_load_on           = 1'b0;
     static int          streams_w_hold_after      = -1;
     static int          streams_next_hit          = 0;
     static int          streams_next_miss         = 0;
+    static int          streams_next_l1d_hit      = 0;
+    static int          streams_miss_lines [$];
     static int          streams_next_write        = 0;
     static int          streams_follower          = -1;
     static int          streams_next_follow       = 0;
@@ -134,8 +137,8 @@
             end
           end
           if (streams_in_window) begin
-            if (l1_outstanding(L1D) > streams_most_misses) begin
-              streams_most_misses = l1_outstanding(L1D);
+            if (streams_miss_lines.size() > streams_most_misses) begin
+              streams_most_misses = streams_miss_lines.size();
             end
             if (mem_reads.size() > streams_most_fetches) begin
               streams_most_fetches = mem_reads.size();
@@ -609,10 +612,10 @@
       wait_idle("partial_writes line fill");
       cycles(64);
       streams_watch(1'b1);
-      workload_on = 1'b1;
+      streams_load_on = 1'b1;
       streams_next_write = 0;
       fork
-        while (workload_on) begin
+        while (streams_load_on) begin
           if (l1d_queue.size() < 8) begin
             logic [31:0] a;
             a = data_line(2 + 4 * (streams_next_write % 16)) + 32'(16 * ((streams_next_write / 16) % 8));
@@ -624,7 +627,7 @@
       join_none
       cycles(200);
       streams_counters(good, window, rows);
-      workload_on = 1'b0;
+      streams_load_on = 1'b0;
       wait_idle("partial_writes");
       streams_watch(1'b0);
       if (!good) begin
@@ -859,30 +862,57 @@
     endtask
 
     // L1P streams line hits of bank 1 while L1D keeps four read misses to
-    // bank 1 outstanding, more than its parking slots, with a slow next level.
-    // Every bank cycle has a row to move.
-    static task automatic streams_parked_misses();
+    // bank 1 outstanding, more than its parking slots, with a slow next level,
+    // and with L1D line hits of bank 1 behind them or without. Every bank
+    // cycle has a row to move.
+    static function automatic int streams_misses_out();
+      int kept [$];
+      foreach (streams_miss_lines[i]) begin
+        if (l1d_line_state(streams_miss_lines[i]) inside {ST_QUEUED, ST_FILLING}) begin
+          kept.push_back(streams_miss_lines[i]);
+        end
+      end
+      streams_miss_lines = kept;
+      return kept.size();
+    endfunction
+
+    static task automatic streams_parked_misses(bit l1d_hits);
       bit     good;
       int     window;
       int     rows [4];
       int     misses;
       longint reads_before;
-      streams_setup("parked_misses");
+      string  name;
+      name = l1d_hits ? "parked_misses_l1d_hits" : "parked_misses";
+      streams_setup(name);
       streams_warm(L1P);
+      if (l1d_hits) begin
+        streams_warm(L1D);
+      end
       mem_latency_min = 300;
       streams_watch(1'b1);
-      workload_on = 1'b1;
-      streams_next_hit  = 0;
-      streams_next_miss = 0;
+      streams_load_on      = 1'b1;
+      streams_next_hit     = 0;
+      streams_next_l1d_hit = 0;
+
+      // Tag rounds go on from case to case, so that every read misses
+      streams_miss_lines.delete();
       fork
-        while (workload_on) begin
+        while (streams_load_on) begin
           if (l1p_queue.size() < 4) begin
             l1p_queue.push_back(streams_hit_line(L1P, 1 + 4 * (streams_next_hit % 16)));
             streams_next_hit++;
           end
-          if (l1d_queue.size() == 0 && l1_outstanding(L1D) < 4) begin
-            void'(l1d_read(set_line(FAR_BASE, 1, 48 + streams_next_miss % 16, 16 + streams_next_miss / 16)));
+          if (l1d_queue.size() == 0 && streams_misses_out() < 4) begin
+            logic [31:0] a;
+            a = set_line(FAR_BASE, 1, 48 + streams_next_miss % 16, 16 + streams_next_miss / 16);
+            if (l1d_read(a)) begin
+              streams_miss_lines.push_back(line_of(a));
+            end
             streams_next_miss++;
+          end else if (l1d_hits && l1d_queue.size() == 0 && l1_outstanding(L1D) < 8) begin
+            void'(l1d_read(streams_hit_line(L1D, 1 + 4 * (streams_next_l1d_hit % 16))));
+            streams_next_l1d_hit++;
           end
           @(posedge core_clk);
         end
@@ -891,19 +921,19 @@
       reads_before = streams_count[STREAMS_MEM_READ];
       streams_counters(good, window, rows);
       misses = int'(streams_count[STREAMS_MEM_READ] - reads_before);
-      workload_on = 1'b0;
-      wait_idle("parked_misses");
+      streams_load_on = 1'b0;
+      wait_idle(name);
       streams_watch(1'b0);
       mem_latency_min = 8;
       streams_l1d_empty();
       if (!good) begin
-        streams_verdict("parked_misses", 1'b0, "the bank access counters could not be read");
+        streams_verdict(name, 1'b0, "the bank access counters could not be read");
         return;
       end
-      streams_verdict("parked_misses", streams_most_misses > 2,
-                      $sformatf("up to %0d L1D misses to bank 1 outstanding at once and %0d memory reads waiting, more than the 2 parking slots expected",
+      streams_verdict(name, streams_most_misses > 2,
+                      $sformatf("up to %0d L1D read misses to bank 1 outstanding at once and %0d memory reads waiting; more misses than the 2 parking slots expected",
                                 streams_most_misses, streams_most_fetches));
-      streams_verdict("parked_misses", window == WINDOW_BANK_CYCLES && rows[1] >= window - 3 * misses - 2,
+      streams_verdict(name, window == WINDOW_BANK_CYCLES && rows[1] >= window - 3 * misses - 2,
                       $sformatf("bank 1 counted %0d row accesses in a window of %0d bank cycles with %0d misses sent to memory; expected %0d, at least %0d with 3 bank cycles a miss (its lookup, one return and the refill's tag write) and 2 at the window's ends",
                                 rows[1], window, misses, WINDOW_BANK_CYCLES, WINDOW_BANK_CYCLES - 3 * misses - 2));
     endtask
@@ -964,7 +994,8 @@
           streams_memory("refills_beside_l1p", 1'b0, 1'b1, 8);
           streams_memory("victims", 1'b1, 1'b0, 16);
           streams_memory("victims_beside_l1p", 1'b1, 1'b1, 24);
-          streams_parked_misses();
+          streams_parked_misses(1'b0);
+          streams_parked_misses(1'b1);
         end
         default: begin
           return;
