@@ -62,12 +62,10 @@
     localparam int STREAMS_MEM_REFILL = 5;
     localparam int STREAMS_MEM_VICTIM = 6;
     localparam int STREAMS_MEM_READ   = 7;
-    localparam int STREAMS_SNOOP      = 8;
-    localparam int STREAMS_DMA_R      = 9;
-    localparam int STREAMS_DMA_W      = 10;
-    localparam int STREAMS_DMA_AR     = 11;
-    localparam int STREAMS_DMA_AW     = 12;
-    localparam int STREAMS_CHANNELS   = 13;
+    localparam int STREAMS_DMA_R      = 8;
+    localparam int STREAMS_DMA_W      = 9;
+    localparam int STREAMS_DMA_AR     = 10;
+    localparam int STREAMS_CHANNELS   = 11;
 
     static bit          streams_watching          = 1'b0;
     static bit          streams_started           = 1'b0;
@@ -78,6 +76,8 @@
 
     // Case state that the monitors and the load loops share
     static bit          streams_load_on           = 1'b0;
+    static bit          streams_beside_on         = 1'b0;
+    static int          streams_beside_lines      = 0;
     static int          streams_w_hold_after      = -1;
     static int          streams_next_hit          = 0;
     static int          streams_next_miss         = 0;
@@ -162,11 +162,8 @@
           if (mem_req_valid && mem_req_ready) begin
             streams_note(mem_req_write ? STREAMS_MEM_VICTIM : STREAMS_MEM_READ, cycle);
           end
-          if (snp_req_valid && snp_req_ready) begin
-            streams_note(STREAMS_SNOOP, cycle);
-            if (snp_req_inv && snp_req_addr[31:7] == streams_snoop_line[31:7]) begin
-              streams_snoop_invalidates++;
-            end
+          if (snp_req_valid && snp_req_ready && snp_req_inv && snp_req_addr[31:7] == streams_snoop_line[31:7]) begin
+            streams_snoop_invalidates++;
           end
         end
       end
@@ -191,9 +188,6 @@
           if (dma_arvalid && dma_arready) begin
             streams_note(STREAMS_DMA_AR, streams_dma_cycle);
             streams_ar_cycle = cycle;
-          end
-          if (dma_awvalid && dma_awready) begin
-            streams_note(STREAMS_DMA_AW, streams_dma_cycle);
           end
         end
       end
@@ -281,9 +275,6 @@
     endfunction
 
     // L1P line hits rotating over the banks, beside another port's stream
-    static bit streams_beside_on    = 1'b0;
-    static int streams_beside_lines = 0;
-
     static task automatic streams_beside_start();
       streams_beside_on    = 1'b1;
       streams_beside_lines = 0;
@@ -307,57 +298,23 @@
     // ------------------------------------------------------------------------
     // Bank access counters
     // ------------------------------------------------------------------------
-    localparam logic [11:0] STREAMS_RATE_CTRL   = 12'h014;
-    localparam logic [11:0] STREAMS_RATE_WINDOW = 12'h018;
-    localparam logic [11:0] STREAMS_RATE_ROWS   = 12'h020;
-
-    static longint streams_window_open  = 0;
-    static longint streams_window_close = 0;
-
     // One window of 4,096 bank cycles under the load that the caller keeps
-    // running. Returns 0 when the counters cannot be read.
-    static task automatic streams_counters(output bit good, output int window, output int rows [4]);
-      logic [31:0] data;
-      logic [1:0]  resp;
-      int          polls;
-      good   = 1'b0;
-      window = 0;
-      rows   = '{default: 0};
-      cfg_access(1'b1, STREAMS_RATE_CTRL, 32'h1, data, resp);
-      if (resp !== RESP_OKAY) begin
-        $display("  RATE_CTRL start answered %0d", resp);
-        return;
-      end
-      streams_window_open   = cycle;
+    // running, with the port counts of the window taken from the cycle in
+    // which RATE_CTRL first reads open, a few core cycles after it opened
+    static task automatic streams_counters(string name);
+      rate_start(name, 1'b0);
       streams_in_window     = 1'b1;
       streams_window_writes = 0;
       streams_most_misses   = 0;
       streams_most_fetches  = 0;
-      cycles(2 * WINDOW_BANK_CYCLES);
-      streams_in_window = 1'b0;
-      polls = 0;
-      do begin
-        cfg_access(1'b0, STREAMS_RATE_CTRL, '0, data, resp);
-        polls++;
-      end while (resp === RESP_OKAY && data[1:0] != 2'b10 && polls < 64);
-      streams_window_close = cycle;
-      if (resp !== RESP_OKAY || data[1:0] != 2'b10) begin
-        $display("  RATE_CTRL reads %h (response %0d) %0d polls after the window's length", data, resp, polls);
-        return;
-      end
-      cfg_access(1'b0, STREAMS_RATE_WINDOW, '0, data, resp);
-      if (resp !== RESP_OKAY) begin
-        return;
-      end
-      window = int'(data[12:0]);
-      for (int b = 0; b < 4; b++) begin
-        cfg_access(1'b0, STREAMS_RATE_ROWS + 12'(4 * b), '0, data, resp);
-        if (resp !== RESP_OKAY) begin
-          return;
+      fork
+        begin
+          cycles(2 * WINDOW_BANK_CYCLES);
+          streams_in_window = 1'b0;
         end
-        rows[b] = int'(data[12:0]);
-      end
-      good = 1'b1;
+      join_none
+      rate_wait_closed(name);
+      rate_read();
     endtask
 
     // ------------------------------------------------------------------------
@@ -601,9 +558,6 @@
     // Unpaired 64-bit writes into bank 2, each a read-modify-write, over a
     // counter window. The lines are made dirty before, so no tag changes.
     static task automatic streams_partial_writes();
-      bit good;
-      int window;
-      int rows [4];
       streams_setup("partial_writes");
       for (int k = 0; k < 16; k++) begin
         l1d_write_line(data_line(2 + 4 * k));
@@ -626,22 +580,18 @@
         end
       join_none
       cycles(200);
-      streams_counters(good, window, rows);
+      streams_counters("partial_writes");
       streams_load_on = 1'b0;
       wait_idle("partial_writes");
       streams_watch(1'b0);
-      if (!good) begin
-        streams_verdict("partial_writes", 1'b0, "the bank access counters could not be read");
-        return;
-      end
-      streams_verdict("partial_writes", window == WINDOW_BANK_CYCLES && rows[2] >= streams_window_writes - 8 &&
-                      rows[2] <= streams_window_writes + 8,
+      streams_verdict("partial_writes", rate_window == WINDOW_BANK_CYCLES && rate_rows[2] >= streams_window_writes - 8 &&
+                      rate_rows[2] <= streams_window_writes + 8,
                       $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles for %0d partial writes taken by the L1D port in it; expected one a write, within 8 for the write-merge buffer's four entries and the writes on their way to the bank",
-                                rows[2], window, streams_window_writes));
-      streams_verdict("partial_writes", window == WINDOW_BANK_CYCLES && rows[2] >= WINDOW_BANK_CYCLES / 2 - 2 &&
-                      rows[2] <= WINDOW_BANK_CYCLES / 2 + 2,
+                                rate_rows[2], rate_window, streams_window_writes));
+      streams_verdict("partial_writes", rate_window == WINDOW_BANK_CYCLES && rate_rows[2] >= WINDOW_BANK_CYCLES / 2 - 2 &&
+                      rate_rows[2] <= WINDOW_BANK_CYCLES / 2 + 2,
                       $sformatf("bank 2 counted %0d row accesses in a window of %0d bank cycles (banks 0, 1, 3: %0d %0d %0d); expected %0d, half the bank's rate, within 2 for a read-modify-write cut by each end of the window",
-                                rows[2], window, rows[0], rows[1], rows[3], WINDOW_BANK_CYCLES / 2));
+                                rate_rows[2], rate_window, rate_rows[0], rate_rows[1], rate_rows[3], WINDOW_BANK_CYCLES / 2));
     endtask
 
     // ------------------------------------------------------------------------
@@ -877,9 +827,6 @@
     endfunction
 
     static task automatic streams_parked_misses(bit l1d_hits);
-      bit     good;
-      int     window;
-      int     rows [4];
       int     misses;
       longint reads_before;
       string  name;
@@ -919,23 +866,19 @@
       join_none
       cycles(1000);
       reads_before = streams_count[STREAMS_MEM_READ];
-      streams_counters(good, window, rows);
+      streams_counters(name);
       misses = int'(streams_count[STREAMS_MEM_READ] - reads_before);
       streams_load_on = 1'b0;
       wait_idle(name);
       streams_watch(1'b0);
       mem_latency_min = 8;
       streams_l1d_empty();
-      if (!good) begin
-        streams_verdict(name, 1'b0, "the bank access counters could not be read");
-        return;
-      end
       streams_verdict(name, streams_most_misses > 2,
                       $sformatf("up to %0d L1D read misses to bank 1 outstanding at once and %0d memory reads waiting; more misses than the 2 parking slots expected",
                                 streams_most_misses, streams_most_fetches));
-      streams_verdict(name, window == WINDOW_BANK_CYCLES && rows[1] >= window - 3 * misses - 2,
+      streams_verdict(name, rate_window == WINDOW_BANK_CYCLES && rate_rows[1] >= WINDOW_BANK_CYCLES - 3 * misses - 2,
                       $sformatf("bank 1 counted %0d row accesses in a window of %0d bank cycles with %0d misses sent to memory; expected %0d, at least %0d with 3 bank cycles a miss (its lookup, one return and the refill's tag write) and 2 at the window's ends",
-                                rows[1], window, misses, WINDOW_BANK_CYCLES, WINDOW_BANK_CYCLES - 3 * misses - 2));
+                                rate_rows[1], rate_window, misses, WINDOW_BANK_CYCLES, WINDOW_BANK_CYCLES - 3 * misses - 2));
     endtask
 
     // ------------------------------------------------------------------------
