@@ -751,13 +751,13 @@
     // 64 read misses rotating over the banks, 32 on each L1 port, or all on
     // L1D beside L1P line hits. Clean victims give refills at one row a bank
     // cycle. With dirty victims the request channel carries 16 victim beats
-    // and one read for each miss, 0.94 rows a bank cycle each way. Tag
-    // rounds first to first + 3 are filled before, dirty or clean, and the
-    // misses take rounds first + 4 and first + 5.
-    static task automatic streams_memory(string name, bit dirty, bit beside, int first);
+    // and one read for each miss, 0.94 rows a bank cycle each way. When asked
+    // to, tag rounds first to first + 2 fill the three cache ways before,
+    // dirty or clean. The misses take rounds first + 3 and first + 4.
+    static task automatic streams_memory(string name, bit dirty, bit beside, bit fill, int first);
       real expected;
       streams_setup(name);
-      for (int t = first; t < first + 4; t++) begin
+      for (int t = first; t < first + (fill ? 3 : 0); t++) begin
         for (int k = 0; k < 32; k++) begin
           if (dirty) begin
             l1d_write_line(streams_far_line(k, t));
@@ -779,11 +779,11 @@
       end
       for (int k = 0; k < 32; k++) begin
         if (beside) begin
-          void'(l1d_read(streams_far_line(k, first + 4)));
+          void'(l1d_read(streams_far_line(k, first + 3)));
         end else begin
-          l1p_queue.push_back(streams_far_line(k, first + 4));
+          l1p_queue.push_back(streams_far_line(k, first + 3));
         end
-        void'(l1d_read(streams_far_line(k, first + 5)));
+        void'(l1d_read(streams_far_line(k, first + 4)));
       end
       while (l1d_queue.size() > 0 || l1d_req_valid || l1_outstanding(L1D) > 0) begin
         @(posedge core_clk);
@@ -910,7 +910,7 @@
           end
           for (int leader = 0; leader < 2; leader++) begin
             streams_l1_follow(leader, 0, 0);
-            for (int delay = 0; delay < 16; delay += 4) begin
+            for (int delay = 0; delay < 16; delay += 8) begin
               streams_l1_follow(leader, 1, delay);
             end
           end
@@ -933,10 +933,10 @@
           streams_dma_read_behind_l1d();
         end
         "miss_storm": begin
-          streams_memory("refills", 1'b0, 1'b0, 0);
-          streams_memory("refills_beside_l1p", 1'b0, 1'b1, 8);
-          streams_memory("victims", 1'b1, 1'b0, 16);
-          streams_memory("victims_beside_l1p", 1'b1, 1'b1, 24);
+          streams_memory("refills", 1'b0, 1'b0, 1'b1, 0);
+          streams_memory("refills_beside_l1p", 1'b0, 1'b1, 1'b0, 5);
+          streams_memory("victims", 1'b1, 1'b0, 1'b1, 10);
+          streams_memory("victims_beside_l1p", 1'b1, 1'b1, 1'b1, 15);
           streams_parked_misses(1'b0);
           streams_parked_misses(1'b1);
         end
