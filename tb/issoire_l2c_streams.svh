@@ -652,6 +652,10 @@
       end
     endtask
 
+    static function automatic string streams_done_text(bit done);
+      return done ? "completed" : "not completed";
+    endfunction
+
     // A write burst whose master holds back its beats after the first row.
     // An L1D read of its line and a DMA read of another line must complete
     // while the beats are held.
@@ -694,8 +698,7 @@
         l1d_evict(line_of(held_line));
         streams_verdict("dma_write_held", l1d_done && dma_done,
                         $sformatf("bank %0d: write burst held after %0d beats for %0d core cycles; L1D read of its line %s, DMA read of another line %s while held",
-                                  b, 2, waited + 40, l1d_done ? "completed" : "not completed",
-                                  dma_done ? "completed" : "not completed"));
+                                  b, 2, waited + 40, streams_done_text(l1d_done), streams_done_text(dma_done)));
       end
     endtask
 
