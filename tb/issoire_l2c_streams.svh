@@ -658,7 +658,7 @@
 
     // A write burst whose master holds back its beats after the first row.
     // An L1D read of its line and a DMA read of another line must complete
-    // while the beats are held.
+    // while the beats are held, and the L1D read also while dma_clk stops.
     static task automatic streams_dma_write_held();
       logic [31:0] held_line;
       logic [31:0] other_line;
@@ -667,10 +667,12 @@
       int          waited;
       bit          l1d_done;
       bit          dma_done;
+      bit          stopped;
       streams_setup("dma_write_held");
-      for (int b = 0; b < 4; b++) begin
-        held_line  = streams_dma_line(4 + b);
-        other_line = streams_dma_line(9 + b);
+      for (int k = 0; k < 8; k++) begin
+        stopped    = k >= 4;
+        held_line  = streams_dma_line(4 + k);
+        other_line = streams_dma_line(13 + k);
         streams_watch(1'b1);
         streams_w_hold_after = 2;
         dma_write(held_line, 16, 2'b01, 3'd3, random_line(), full_strobes(16));
@@ -681,24 +683,37 @@
         end
         streams_w_hold_after = -1;
         cycles(40);
+        if (stopped) begin
+          @(negedge dma_clk);
+          dma_clock_on = 1'b0;
+        end
         l1d_before = l1_done[L1D];
         dma_before = dma_bursts;
         void'(l1d_read(held_line));
-        dma_read(other_line, 16, 2'b01, 3'd3);
+        if (!stopped) begin
+          dma_read(other_line, 16, 2'b01, 3'd3);
+        end
         waited = 0;
-        while ((l1_done[L1D] == l1d_before || dma_bursts == dma_before) && waited < 600) begin
+        while ((l1_done[L1D] == l1d_before || (!stopped && dma_bursts == dma_before)) && waited < 600) begin
           @(posedge core_clk);
           waited++;
         end
         l1d_done = l1_done[L1D] != l1d_before;
         dma_done = dma_bursts != dma_before;
-        dma_w_hold = 1'b0;
+        dma_clock_on = 1'b1;
+        dma_w_hold   = 1'b0;
         wait_idle("dma_write_held");
         streams_watch(1'b0);
         l1d_evict(line_of(held_line));
-        streams_verdict("dma_write_held", l1d_done && dma_done,
-                        $sformatf("bank %0d: write burst held after %0d beats for %0d core cycles; L1D read of its line %s, DMA read of another line %s while held",
-                                  b, 2, waited + 40, streams_done_text(l1d_done), streams_done_text(dma_done)));
+        if (stopped) begin
+          streams_verdict("dma_write_held", l1d_done,
+                          $sformatf("bank %0d: write burst held after 2 beats and dma_clk stopped for %0d core cycles; L1D read of its line %s while stopped",
+                                    k % 4, waited, streams_done_text(l1d_done)));
+        end else begin
+          streams_verdict("dma_write_held", l1d_done && dma_done,
+                          $sformatf("bank %0d: write burst held after 2 beats for %0d core cycles; L1D read of its line %s, DMA read of another line %s while held",
+                                    k % 4, waited + 40, streams_done_text(l1d_done), streams_done_text(dma_done)));
+        end
       end
     endtask
 
