@@ -498,36 +498,48 @@
 
     // A store to a line in bank 0 waits in the buffer while L1D holds back the
     // last beat of its dirty snoop answer. Full-row writes to banks 1 to 3
-    // must drain past it at the buffer's rate.
+    // must drain past it at the buffer's rate, in the three entries that the
+    // store leaves.
     static task automatic streams_wmb_independent();
       logic [31:0] held_line;
+      int          line;
       int          waited;
       int          beats;
-      longint      end_cycle;
+      longint      span;
       bit          all_taken;
       streams_setup("wmb_independent");
       held_line = window_line(3, 40);
+      line      = line_of(held_line);
       void'(l1d_read(held_line));
       wait_idle("wmb_independent line fill");
       for (int k = 0; k < 16; k++) begin
         void'(l1d_local_write(held_line + 32'(8 * k), {random32(), random32()}, 8'hff));
       end
-      store_race_line = line_of(held_line);
-      store_race_beat = 0;
       snoop_hold_last = 1'b1;
       dma_write(held_line, 2, 2'b01, 3'd3, random_line(), full_strobes(2));
       waited = 0;
-      while (!(snoop_last_waiting && store_race_line < 0 && l1d_queue.size() == 0 && !l1d_req_valid) &&
-             waited < 4000) begin
+      while (!snoop_last_waiting && waited < 4000) begin
         @(posedge core_clk);
         waited++;
       end
-      if (waited >= 4000) begin
+      if (!snoop_last_waiting) begin
         snoop_hold_last = 1'b0;
-        streams_verdict("wmb_independent", 1'b0, "no store waited behind a dirty snoop answer");
+        streams_verdict("wmb_independent", 1'b0, "no dirty snoop answer for the DMA write");
         wait_idle("wmb_independent");
         return;
       end
+
+      // The store misses L1D once the answer is under way, so it is posted
+      if (!l1d_pending_writes.exists(line)) begin
+        l1d_pending_writes[line] = 0;
+      end
+      l1d_pending_writes[line]++;
+      l1d_push(1'b1, held_line + 32'd120, {random32(), random32()}, 8'hff);
+      while (l1d_queue.size() > 0 || l1d_req_valid) begin
+        @(posedge core_clk);
+      end
+      cycles(8);
+
       streams_watch(1'b1);
       beats = 0;
       for (int k = 32; k < 64; k++) begin
@@ -542,17 +554,16 @@
         waited++;
       end
       all_taken = l1d_queue.size() == 0 && !l1d_req_valid;
-      end_cycle = all_taken ? streams_last[STREAMS_L1D_WRITE] : cycle;
+      span      = streams_first[STREAMS_L1D_WRITE] < 0 ? 0 :
+                  all_taken ? streams_span(STREAMS_L1D_WRITE, STREAMS_L1D_WRITE) :
+                              cycle - streams_first[STREAMS_L1D_WRITE] + 1;
       streams_watch(1'b0);
       snoop_hold_last = 1'b0;
       wait_idle("wmb_independent");
       dma_read(held_line, 16, 2'b01, 3'd3);
       wait_idle("wmb_independent read back");
-      streams_rate("wmb_independent", $sformatf("L1D beat writes to banks 1 to 3 past a held store to bank 0, %0d of %0d taken while it was held",
-                                                streams_count[STREAMS_L1D_WRITE], beats),
-                   streams_count[STREAMS_L1D_WRITE], beats,
-                   streams_first[STREAMS_L1D_WRITE] < 0 ? 0 : end_cycle - streams_first[STREAMS_L1D_WRITE] + 1,
-                   1'b0, 15.0 / 16.0, 16, "start-up, one line time");
+      streams_rate("wmb_independent", "L1D beat writes to banks 1 to 3 while a store to bank 0 waits behind a dirty snoop answer",
+                   streams_count[STREAMS_L1D_WRITE], beats, span, 1'b0, 15.0 / 16.0, 16, "start-up, one line time");
     endtask
 
     // Unpaired 64-bit writes into bank 2, each a read-modify-write, over a
