@@ -3097,6 +3097,7 @@ module issoire_l2c_tb;
           if (turn == 0) begin
             a = reads % 2 == 0 ? data_line((reads / 2) % 64) : far_line(2 * (reads / 384) + 1, reads / 2);
             if (!bank_paused[bank_of_address(a)]) begin
+              l1d_evict(line_of(a));
               void'(l1d_read(a));
             end
             reads++;
@@ -3296,10 +3297,12 @@ module issoire_l2c_tb;
       wait_idle("workload warm-up");
       workload_far = 2 * 3072;
 
-      // Full load until the window closes
-      dma_queue_limit     = 8;
-      snoop_delay_max     = 1;
-      workload_on         = 1'b1;
+      // Full load until the window closes. The second quarter's DMA stream
+      // starts two lines on, so the two streams are in different banks.
+      workload_dma_line[3] = 4;
+      dma_queue_limit      = 8;
+      snoop_delay_max      = 1;
+      workload_on          = 1'b1;
       fork
         workload_l1p();
         workload_l1d();
@@ -3307,6 +3310,7 @@ module issoire_l2c_tb;
         workload_dma(3);
       join_none
       cycles(WORKLOAD_SETTLE_CYCLES);
+      $display("window started after %0d core cycles of full load", WORKLOAD_SETTLE_CYCLES);
       rate_start("workload", 1'b1);
       window_report();
 
@@ -3955,7 +3959,7 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     // Directed stream cases, called at the end of every run
     // ------------------------------------------------------------------------
-    `include "issoire_l2c_streams.svh"
+    `include "tb/issoire_l2c_streams.svh"
 
   endclass
 
