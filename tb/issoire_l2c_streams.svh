@@ -620,8 +620,8 @@
 
     // 32 bursts of 16 beats rotating over the banks: reads, writes, or both
     // with reads of banks 0 and 2 and writes of banks 1 and 3, alone or
-    // beside L1P line hits. One L1P line is 16 core cycles, about 10 dma_clk
-    // cycles, of the other source in a bank.
+    // beside L1P line hits. An L1P line ahead in a bank takes 16 core cycles,
+    // about 10 dma_clk cycles.
     static task automatic streams_dma_stream(string name, bit reads, bit writes, bit beside);
       int    allowance;
       string basis;
@@ -772,7 +772,8 @@
     // ------------------------------------------------------------------------
     // Memory side
     // ------------------------------------------------------------------------
-    // Line of set 40 + s of bank b with tag round t
+    // Line k of the miss streams, in bank k mod 4 and set 40 + (k / 4) mod 8,
+    // with tag round t
     static function automatic logic [31:0] streams_far_line(int k, int t);
       return set_line(FAR_BASE, k % 4, 40 + (k / 4) % 8, t);
     endfunction
