@@ -3555,6 +3555,31 @@ module issoire_l2c_tb;
       dma_master_reset = 1'b0;
     endtask
 
+    // L1D read of a line, served or given up after 4000 core cycles
+    static task automatic wait_line_filled(int line, output bit filled);
+      int waited;
+      waited = 0;
+      while (l1d_line_state(line) inside {ST_QUEUED, ST_FILLING} && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      filled = l1d_line_state(line) == ST_CLEAN;
+    endtask
+
+    // Line against the newest image of every known byte
+    static function automatic bit line_as_in_l2(logic [31:0] a, logic [1023:0] d);
+      for (int k = 0; k < 16; k++) begin
+        version_t v;
+        v = latest(a + 32'(8 * k));
+        for (int b = 0; b < 8; b++) begin
+          if (v.known[b] && v.data[8*b +: 8] !== d[64*k + 8*b +: 8]) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // L1D holds the line dirty in every beat
     static task automatic l1d_dirty_line(logic [31:0] a);
       void'(l1d_read(a));
@@ -3571,7 +3596,13 @@ module issoire_l2c_tb;
       int            x;
       int            evictions;
       int            snoops_before;
+      int            line_snoops;
       int            writes_before;
+      int            waited;
+      int            ahead;
+      int            behind;
+      int            dropped;
+      bit            filled;
       longint        taken;
       logic [31:0]   a;
       logic [1023:0] d;
@@ -3582,14 +3613,20 @@ module issoire_l2c_tb;
       wait_idle("code lines for the busy banks");
 
       // M1: a DMA write that skips its snoop on a history record is busy for
-      // L1D reads from its lookup on. Its write data is held back, so an L1D
-      // read accepted after the lookup cannot be answered until it is done.
+      // L1D reads from its lookup on. The lookup waits for all of the write's
+      // beats, so while they are held an L1D read of the line is served from
+      // L2 with no snoop and takes the record away. Once the beats arrive the
+      // write snoops the line, and an L1D read behind the snoop must wait for
+      // the write.
       for (int i = 0; i < 4; i++) begin
         a = window_line(3, 16 + i);
         x = line_of(a);
         dma_read(a, 16, 2'b01, 3'd3);
         wait_idle("M1 history record");
-        snoops_before = snoop_count.exists(x) ? snoop_count[x] : 0;
+
+        // Beats held, L1D read served from L2
+        snoops_before = snoops;
+        line_snoops   = snoop_count.exists(x) ? snoop_count[x] : 0;
         d = random_line();
         dma_w_hold = 1'b1;
         writes_before = dma_writes.size();
@@ -3597,14 +3634,31 @@ module issoire_l2c_tb;
         wait_burst_taken(dma_reads.size(), writes_before, taken);
         cycles(60);
         void'(l1d_read(a));
-        cycles(80);
-        if (snoop_count[x] != snoops_before) begin
-          fail($sformatf("M1: the DMA write of recorded line %h was snooped", a));
+        wait_line_filled(x, filled);
+        if (!filled) begin
+          fail($sformatf("M1: L1D read of %h waited on the held beats of a DMA write of the line", a));
+        end else if (!line_as_in_l2(a, l1d_data[x])) begin
+          fail($sformatf("M1: L1D read of %h with the beats of a DMA write held did not get the line as L2 holds it", a));
         end
-        if (l1d_line_state(x) != ST_FILLING) begin
-          fail($sformatf("M1: L1D read of %h answered while a DMA write of the line waits for its data", a));
+        cycles(40);
+        if (snoop_count.exists(x) && snoop_count[x] != line_snoops) begin
+          fail($sformatf("M1: line %h was snooped while the beats of its DMA write were held", a));
+        end else if (snoops != snoops_before) begin
+          fail($sformatf("M1: %0d snoops while every beat of the DMA write of %h was held", snoops - snoops_before, a));
         end
+
+        // Beats released, L1D read right behind the snoop
+        race_line  = x;
         dma_w_hold = 1'b0;
+        waited = 0;
+        while ((race_line >= 0 || snoop_pending.size() > 0) && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (race_line >= 0) begin
+          fail($sformatf("M1: no snoop of %h once the beats of its DMA write were released", a));
+        end
+        race_line = -1;
         wait_idle("M1 DMA write and L1D read");
         if (l1d_line_state(x) != ST_CLEAN || l1d_data[x] != d) begin
           fail($sformatf("M1: L1D read of %h, accepted after the DMA write's lookup, missed the write", a));
@@ -3612,38 +3666,128 @@ module issoire_l2c_tb;
         l1d_evict(x);
       end
 
+      // M1 with the record still in force at the lookup. The L1D read goes
+      // out a growing number of core cycles after the write's last beat is
+      // taken. Ahead of the lookup it takes the record away and the write
+      // snoops the line; from the lookup on it must wait for the write.
+      ahead  = 0;
+      behind = 0;
+      for (int r = 0; r < 24; r++) begin
+        longint done;
+        a = window_line(3, 16 + r % 4);
+        x = line_of(a);
+        dma_read(a, 16, 2'b01, 3'd3);
+        wait_idle("M1 history record ahead of the lookup race");
+        line_snoops   = snoop_count.exists(x) ? snoop_count[x] : 0;
+        d = random_line();
+        writes_before = dma_writes.size();
+        dma_write(a, 16, 2'b01, 3'd3, d, full_strobes(16));
+        wait_burst_taken(dma_reads.size(), writes_before, taken);
+        waited = 0;
+        while (dma_w_queue.size() > 0 && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        cycles(r);
+        void'(l1d_read(a));
+        done   = -1;
+        waited = 0;
+        while (!(l1_idle() && dma_idle() && snoop_pending.size() == 0) && waited < 4000) begin
+          if (done < 0 && dma_writes.size() <= writes_before) begin
+            done = cycle;
+          end
+          @(posedge core_clk);
+          waited++;
+        end
+        wait_idle("M1 L1D read around the lookup of a recorded DMA write");
+        if (l1d_line_state(x) == ST_CLEAN && l1d_data[x] != d) begin
+          fail($sformatf("M1: L1D read of %h, accepted %0d core cycles after the last beat of a DMA write of the recorded line, missed the write",
+                         a, r));
+        end
+        if (snoop_count.exists(x) && snoop_count[x] != line_snoops) begin
+          ahead++;
+        end else if (done < 0 || l1d_accept_cycle[x] < done) begin
+          behind++;
+        end
+        l1d_evict(x);
+      end
+      $display("M1: of 24 L1D reads around the lookup of a recorded DMA write, %0d took the record first, %0d waited for the write",
+               ahead, behind);
+      if (ahead == 0 || behind == 0) begin
+        fail("M1: the L1D reads did not land on both sides of the history lookup");
+      end
+
       // M2: L1D gives a dirty line to the snoop of a DMA write and reads it
-      // again at once. A DMA reset then drops the write, whose data is still
-      // held back. The read must return the snooped data, and so must a DMA
-      // read afterwards.
+      // again at once, and a DMA reset then drops the write. The read must
+      // return the snooped data, and so must a DMA read afterwards. While the
+      // write's beats are held the line is not snooped, and L1D reads it from
+      // L2 and dirties it. The line's bank is kept busy, so the write still
+      // waits for its bank when the reset comes.
+      dropped = 0;
       for (int i = 0; i < 4; i++) begin
         int b;
         a = window_line(3, 20 + i);
         x = line_of(a);
         b = int'(a[8:7]);
-        l1d_dirty_line(a);
         busy_bank = b;
         fork
           busy_bank_reads(b);
         join_none
         cycles(20);
-        race_line = x;
-        dma_w_hold = 1'b1;
+
+        // Beats held, L1D read served from L2, then stores
+        snoops_before = snoops;
+        line_snoops   = snoop_count.exists(x) ? snoop_count[x] : 0;
+        dma_w_hold    = 1'b1;
+        writes_before = dma_writes.size();
         dma_write(a + 32'(16 * i), 2, 2'b01, 3'd3, random_line(), full_strobes(2));
-        while (race_line >= 0 || snoop_pending.size() > 0) begin
-          @(posedge core_clk);
+        wait_burst_taken(dma_reads.size(), writes_before, taken);
+        cycles(40);
+        void'(l1d_read(a));
+        wait_line_filled(x, filled);
+        if (!filled) begin
+          fail($sformatf("M2: L1D read of %h waited on the held beats of a DMA write of the line", a));
+        end else if (!line_as_in_l2(a, l1d_data[x])) begin
+          fail($sformatf("M2: L1D read of %h with the beats of a DMA write held did not get the line as L2 holds it", a));
         end
-        while (l1d_line_state(x) == ST_QUEUED) begin
+        for (int k = 0; k < 16; k++) begin
+          void'(l1d_local_write(a + 32'(8 * k), {random32(), random32()}, 8'hff));
+        end
+        cycles(40);
+        if (snoop_count.exists(x) && snoop_count[x] != line_snoops) begin
+          fail($sformatf("M2: line %h was snooped while the beats of its DMA write were held", a));
+        end else if (snoops != snoops_before) begin
+          fail($sformatf("M2: %0d snoops while every beat of the DMA write of %h was held", snoops - snoops_before, a));
+        end
+
+        // Beats released, dirty snoop, read again, reset
+        race_line  = x;
+        dma_w_hold = 1'b0;
+        waited = 0;
+        while ((race_line >= 0 || snoop_pending.size() > 0) && waited < 4000) begin
           @(posedge core_clk);
+          waited++;
+        end
+        if (race_line >= 0) begin
+          fail($sformatf("M2: no snoop of %h once the beats of its DMA write were released", a));
+        end
+        race_line = -1;
+        waited = 0;
+        while (l1d_line_state(x) == ST_QUEUED && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (dma_writes.size() > writes_before) begin
+          dropped++;
         end
         dma_domain_reset(40);
-        dma_w_hold = 1'b0;
         busy_bank = -1;
         wait_idle("M2 read after the dropped write");
         dma_read(a, 16, 2'b01, 3'd3);
         wait_idle("M2 DMA read back");
         l1d_evict(x);
       end
+      $display("M2: %0d of 4 DMA writes still unanswered at the reset after their snoop", dropped);
 
       // M3: L1D stores to the line again after answering the snoop of a DMA
       // write with dirty data, after the middle and after the last beat. The
