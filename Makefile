@@ -87,7 +87,7 @@ own-check-tests:
 	$(MAKE) --no-print-directory reset-sim-test restart-latency-test tag-parity-test tag-init-test \
 	  cfg-ack-proof-test flat-timing-test \
 	  recovery-removal-test clock-insertion-skew-test crossing-skew-test hold-buffer-share-test utilization-test \
-	  throughput-test clock-trees-test sdc-check-test
+	  throughput-test streams-test clock-trees-test sdc-check-test
 	$(MAKE) --no-print-directory scan-shift-bank-test SCAN_STAGE=placed
 
 lock:
@@ -112,7 +112,7 @@ ci:
 # outside CI
 # ----------------------------------------------------------------------------
 OWN_CHECKS = scan-shift reset-sim restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof \
-             throughput bubbles flat-timing recovery-removal \
+             throughput bubbles streams flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 
 # The build runs one stage at a time, whatever -j make was given, so that

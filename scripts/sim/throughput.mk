@@ -6,7 +6,7 @@ BUILD           ?= build
 PYTHON          ?= python3
 THROUGHPUT_JOBS ?= 2
 
-.PHONY: throughput throughput-test bubbles
+.PHONY: throughput throughput-test bubbles streams streams-test
 
 # The workload at seeds 1 to 4, its window's bank cycles by cause, and the
 # probe's row accesses against the design's counters
@@ -17,6 +17,22 @@ throughput:
 # with its cause
 bubbles:
 	@$(PYTHON) scripts/sim/throughput.py --run bubbles --threads $(THROUGHPUT_JOBS) --out $(BUILD)/bubbles
+
+# Directed stream cases of the bench with their rates enforced
+streams:
+	@$(PYTHON) scripts/sim/throughput.py --run streams --threads $(THROUGHPUT_JOBS) --out $(BUILD)/streams
+
+# Bad case: L1 ports with one line in flight, whose line streams must miss
+STREAMS_TEST := $(BUILD)/streams-test
+
+streams-test:
+	@rm -rf $(STREAMS_TEST) && mkdir -p $(STREAMS_TEST)/rtl
+	@cp rtl/*.sv $(STREAMS_TEST)/rtl/
+	@sed -i 's/parameter int unsigned LINES_IN_FLIGHT = 4/parameter int unsigned LINES_IN_FLIGHT = 1/' $(STREAMS_TEST)/rtl/l2c_l1_port.sv
+	@! cmp -s rtl/l2c_l1_port.sv $(STREAMS_TEST)/rtl/l2c_l1_port.sv || { echo "streams-test: FAIL the recipe changed nothing"; exit 1; }
+	@$(PYTHON) scripts/sim/throughput.py --run streams --rtl $(STREAMS_TEST)/rtl --threads $(THROUGHPUT_JOBS) \
+	  --out $(STREAMS_TEST)/out > $(STREAMS_TEST)/check.log 2>&1 || true
+	$(call sim_expect_failure,streams,$(STREAMS_TEST)/check.log,[0-9]+ of [0-9]+ stream checks miss.* first: l1p_alone)
 
 # ----------------------------------------------------------------------------
 # Bad case: the data macros read in every idle bank cycle in a copy of the RTL

@@ -16,7 +16,7 @@ PROBES = [os.path.join(ROOT, "tests", "throughput", name)
 SRAMS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 PERIOD = "+period_ns=5.714"
 SEEDS = [1, 2, 3, 4]
-NAMES = {"workload": "throughput", "bubbles": "bubbles"}
+NAMES = {"workload": "throughput", "bubbles": "bubbles", "streams": "streams"}
 
 # Lines of the bubbles run: request_credit, response_credit, two ports, eight
 # refills and dma
@@ -146,16 +146,44 @@ def bubbles(binary, out):
     return f"{len(cases)} streams, no bubble where none is allowed"
 
 
+# The directed stream cases with their rates enforced, in the runs that hold
+# them; the sign-off runs print the same verdicts without failing on a rate
+STREAM_RUNS = ["hit_latency", "write_merge", "dma", "miss_storm"]
+
+
+def streams(binary, out):
+    misses = []
+    checks = 0
+    for name in STREAM_RUNS:
+        lines, passed, problem = simulate(binary, [f"+test={name}", "+streams_enforce"], f"streams_{name}", out)
+        verdicts = [line for line in lines if line.startswith("STREAMS") and line.endswith((": pass", ": MISS"))]
+        summary = [line for line in lines if line.startswith(f"STREAMS {name}:") and "checks pass" in line]
+        for line in verdicts:
+            print(line)
+        if len(summary) != 1 or "not enforced" in summary[0]:
+            raise CheckFailed(f"run {name} printed no enforced stream summary")
+        checks += len(verdicts)
+        misses += [line for line in verdicts if line.endswith(": MISS")]
+        if not passed and not misses:
+            raise CheckFailed(problem)
+    if checks == 0:
+        raise CheckFailed("no stream case printed a verdict")
+    if misses:
+        raise CheckFailed(f"{len(misses)} of {checks} stream checks miss, first: {misses[0][len('STREAMS '):]}")
+    return f"{checks} stream checks at their rates"
+
+
 def check(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     binary = build(os.path.abspath(args.rtl), out, args.threads)
-    return workload(binary, out) if args.run == "workload" else bubbles(binary, out)
+    runs = {"workload": workload, "bubbles": bubbles, "streams": streams}
+    return runs[args.run](binary, out)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Bank rate and bank bubbles by cause on the RTL.")
-    parser.add_argument("--run", choices=["workload", "bubbles"], default="workload")
+    parser.add_argument("--run", choices=["workload", "bubbles", "streams"], default="workload")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
