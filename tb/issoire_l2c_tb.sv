@@ -4066,18 +4066,26 @@ module issoire_l2c_tb;
       end
     endtask
 
-    // Slow misses take the six request slots of bank 0: two line reads from
-    // each L1 port, which is all that their line buffers allow, and two
-    // writes. The next write to bank 0 then waits in the buffer's request
-    // register with no entry ahead of it. A write to a quarter in cache mode
-    // written next is the oldest entry and must leave at once, so as many
-    // further writes are accepted behind the waiting row as without it. Each
-    // variant starts with every bank clock stopped, because posted write
-    // misses of the previous one would otherwise still hold slots.
+    // Seven write misses to new lines of bank 0 under a slow next level take
+    // its whole slot pool: two park in the queue and five wait in their slots
+    // for a parking slot, so bank 0 returns no request credit. The eighth
+    // write to bank 0 is then the row in the buffer's request register,
+    // waiting for its bank with no entry behind it. A write to a cache-mode
+    // quarter of bank 0 written next is the oldest entry and must leave at
+    // once, so as many further writes to bank 0 are accepted behind the
+    // waiting row as without it. Every write here goes to bank 0, so the
+    // further writes wait behind that row also in a buffer that drains each
+    // bank on its own. Each variant starts with every bank clock stopped,
+    // because posted write misses of the previous one would otherwise still
+    // hold slots.
     static task automatic run_write_drop();
+      // Slots of a depth-2 bank (microarchitecture section 8), buffer entries and L1D queue
+      int          bank_slots  = 2 + 3 + 2;
+      int          buffer_room = 4 + 2;
       int          accepted [2];
       int          first_set;
       int          writes_before;
+      string       variant;
       logic [31:0] a;
       watchdog_ns = 400_000;
       set_way_mode(4'b1000);
@@ -4087,41 +4095,41 @@ module issoire_l2c_tb;
           wait_banks_stopped("write drop");
           mem_latency_min = 400;
 
-          // Bank 0 full of misses
-          for (int k = 0; k < 2; k++) begin
-            l1p_queue.push_back(set_line(FAR_BASE, 0, first_set + k, 24));
-            void'(l1d_read(set_line(FAR_BASE, 0, first_set + 2 + k, 24)));
-          end
-          cycles(60);
-          for (int k = 0; k < 2; k++) begin
-            void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + 4 + k, 0) + 32'(16 * round),
+          // Slot pool of bank 0 full of misses
+          for (int k = 0; k < bank_slots; k++) begin
+            void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + k, 0) + 32'(16 * round),
                                  {random32(), random32()}, 8'hff));
+            cycles(4);
           end
-          cycles(20);
+          cycles(40);
 
           // Waiting row, then the write to drop
-          void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + 6, 0) + 32'(16 * round),
+          void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + bank_slots, 0) + 32'(16 * round),
                                {random32(), random32()}, 8'hff));
           cycles(20);
           if (with_drop == 1) begin
-            a = window_line(round % 3, 8 + round);
+            a = window_line(round % 3, 8 + 4 * round);
             void'(l1d_miss_write(a + 32'(8 * round), {random32(), random32()}, 8'hff));
           end
-          cycles(4);
+          cycles(8);
 
-          // Further writes, one line each in bank 1
+          // Further writes, one new line each in bank 0
           writes_before = l1d_writes;
           for (int k = 0; k < 8; k++) begin
-            void'(l1d_miss_write(set_line(DATA_BASE, 1, first_set + k, 0) + 32'(16 * round),
+            void'(l1d_miss_write(set_line(DATA_BASE, 0, first_set + k, 1) + 32'(16 * round),
                                  {random32(), random32()}, 8'hff));
           end
           cycles(40);
           accepted[with_drop] = l1d_writes - writes_before;
           mem_latency_min = 8;
           wait_idle("misses behind the slow next level", 8000);
-          if (accepted[with_drop] >= 8) begin
-            fail($sformatf("all %0d writes were accepted %s, so no row waited for bank 0",
-                           accepted[with_drop], with_drop == 1 ? "behind a dropped write" : "without a dropped write"));
+          variant = "without a dropped write";
+          if (with_drop == 1) begin
+            variant = "behind a dropped write";
+          end
+          if (accepted[with_drop] > buffer_room) begin
+            fail($sformatf("%0d writes were accepted %s, more than the %0d that fit behind a row waiting for bank 0",
+                           accepted[with_drop], variant, buffer_room));
           end
         end
         $display("writes accepted behind a waiting row: %0d, and %0d behind a dropped write", accepted[0],
