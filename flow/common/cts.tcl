@@ -168,6 +168,22 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# The builder's own fanout report missed level buffers with 16 loads
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $cluster_size} {
+    utl::error FLW 50 "clock net [$net getName] drives $loads loads, more than the fanout limit of $cluster_size"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Root buffer at each clock pin
 # ----------------------------------------------------------------------------

@@ -75,22 +75,24 @@ set port_register_gap    12.0
 # and the branch as estimated, so 0.85 ns here leaves the branch about
 # 0.55 ns ahead of the latest clock pin, inside the skew limit of 0.7 ns.
 set port_register_branch 1
-set port_register_skew   1.1
-# Route-11 (late leaves driven again): branch 1.081 to 1.166 ns on estimates
-# with three delay buffers came to 0.94 ns in the slow view and the latest
-# clock pin to 1.43 ns; one delay buffer less keeps the branch about 0.13 ns
-# earlier, further inside the 1.0 ns budget, with the skew near 0.6 ns.
+set port_register_skew   1.0
+# Route-12: branch 0.957 to 1.026 ns on estimates came to 0.84 ns in the
+# slow view and the latest clock pin 2.007 ns to 1.47 ns, inside the budget
+# of 1.0 and 1.6 ns behind the clock pin and the skew of 0.7 ns.
 # Only a gross imbalance is corrected on estimates: a step of 0.1 ns took
 # the branch from 0.25 to 0.10 ns of spread on estimates, and it came out at
 # 0.22 ns after routing
 set branch_balance_step  0.15
 set setup_repair       1
-# Clock tree: repeaters 400 um apart took two levels off the tree's path (6
-# to 7 buffers down to 4 to 5) and 0.1 ns off its bulk on estimates. Leaves
+# Clock tree: repeaters 330 um apart took a level off the tree's path (6 to
+# 7 buffers down to 5 to 6) and 0.1 ns off its bulk on estimates. At 400 um
+# the builder left the eight level-3 buffers of route-12 driving 16 loads
+# each, against the fanout limit of 8, which sign-off's electrical check
+# failed; cts.tcl now stops on such a net. Leaves
 # later than the bulk's 98th percentile by more than the margin are driven
 # again from an earlier tree net (cts.tcl), which took the SRAM clock pins
 # and the O-stage registers from 2.08 to 1.77 ns on estimates.
-set tree_buffer_distance 400
+set tree_buffer_distance 330
 set late_leaf_margin     0.05
 set late_leaf_ns_per_um  0.0004
 
