@@ -197,14 +197,14 @@ module issoire_l2c
   logic [127:0]                  l1_bank_wdata;
   logic [15:0]                   l1_bank_wstrb;
 
-  logic                          wmb_bank_valid;
-  logic                          wmb_bank_ready;
+  logic [NUM_BANKS-1:0]          wmb_bank_valid;
+  logic [NUM_BANKS-1:0]          wmb_bank_ready;
   logic [2:0]                    wmb_bank_op;
-  logic                          wmb_bank_sram;
-  logic [27:0]                   wmb_bank_addr;
+  logic [NUM_BANKS-1:0]          wmb_bank_sram;
+  logic [NUM_BANKS-1:0][27:0]    wmb_bank_addr;
   logic [ID_BITS-1:0]            wmb_bank_id;
-  logic [127:0]                  wmb_bank_wdata;
-  logic [15:0]                   wmb_bank_wstrb;
+  logic [NUM_BANKS-1:0][127:0]   wmb_bank_wdata;
+  logic [NUM_BANKS-1:0][15:0]    wmb_bank_wstrb;
   logic [NUM_BANKS-1:0]          wmb_bank_pending;
 
   logic                          dma_bank_valid;

@@ -21,14 +21,14 @@ module l2c_xbar
   input  logic [127:0]                   l1_bank_wdata,
   input  logic [15:0]                    l1_bank_wstrb,
 
-  input  logic                           wmb_bank_valid,
-  output logic                           wmb_bank_ready,
+  input  logic [NUM_BANKS-1:0]           wmb_bank_valid,
+  output logic [NUM_BANKS-1:0]           wmb_bank_ready,
   input  logic [2:0]                     wmb_bank_op,
-  input  logic                           wmb_bank_sram,
-  input  logic [27:0]                    wmb_bank_addr,
+  input  logic [NUM_BANKS-1:0]           wmb_bank_sram,
+  input  logic [NUM_BANKS-1:0][27:0]     wmb_bank_addr,
   input  logic [ID_BITS-1:0]             wmb_bank_id,
-  input  logic [127:0]                   wmb_bank_wdata,
-  input  logic [15:0]                    wmb_bank_wstrb,
+  input  logic [NUM_BANKS-1:0][127:0]    wmb_bank_wdata,
+  input  logic [NUM_BANKS-1:0][15:0]     wmb_bank_wstrb,
   input  logic [NUM_BANKS-1:0]           wmb_bank_pending,
 
   input  logic                           dma_bank_valid,
@@ -164,29 +164,31 @@ module l2c_xbar
   // --------------------------------------------------------------------------
   // Request side
   // --------------------------------------------------------------------------
-  logic [REQUESTERS-1:0]                   request_valid;
   logic [REQUESTERS-1:0][2:0]              request_op;
-  logic [REQUESTERS-1:0]                   request_sram;
-  logic [REQUESTERS-1:0][27:0]             request_addr;
   logic [REQUESTERS-1:0][ID_BITS-1:0]      request_id;
-  logic [REQUESTERS-1:0][127:0]            request_wdata;
-  logic [REQUESTERS-1:0][15:0]             request_wstrb;
 
-  assign request_valid = {cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
   assign request_op    = {cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
-  assign request_sram  = {cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
-  assign request_addr  = {cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
   assign request_id    = {cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
-  assign request_wdata = {cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
-  assign request_wstrb = {cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
 
   logic [NUM_BANKS-1:0][REQUESTERS-1:0]    grant;
   logic [NUM_BANKS-1:0][1:0]               req_credit_q;
   logic [NUM_BANKS-1:0][1:0]               req_last_q;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
-    logic [REQUESTERS-1:0] want;
-    logic [1:0]            winner;
+    logic [REQUESTERS-1:0]               request_valid;
+    logic [REQUESTERS-1:0]               request_sram;
+    logic [REQUESTERS-1:0][27:0]         request_addr;
+    logic [REQUESTERS-1:0][127:0]        request_wdata;
+    logic [REQUESTERS-1:0][15:0]         request_wstrb;
+    logic [REQUESTERS-1:0]               want;
+    logic [1:0]                          winner;
+
+    // The write-merge buffer has a request register for each bank
+    assign request_valid = {cfg_bank_valid, dma_bank_valid, wmb_bank_valid[b], l1_bank_valid};
+    assign request_sram  = {cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram[b],  l1_bank_sram};
+    assign request_addr  = {cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr[b],  l1_bank_addr};
+    assign request_wdata = {cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata[b], l1_bank_wdata};
+    assign request_wstrb = {cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb[b], l1_bank_wstrb};
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_want
       assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
@@ -245,8 +247,11 @@ module l2c_xbar
     assign request_ready[r] = grant[0][r] | grant[1][r] | grant[2][r] | grant[3][r];
   end
 
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_wmb_ready
+    assign wmb_bank_ready[b] = grant[b][REQ_WMB];
+  end
+
   assign l1_bank_ready  = request_ready[REQ_L1];
-  assign wmb_bank_ready = request_ready[REQ_WMB];
   assign dma_bank_ready = request_ready[REQ_DMA];
   assign cfg_bank_ready = request_ready[REQ_CFG];
 
