@@ -131,17 +131,34 @@ check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:"invariant|sta
   SEND_WAITS_FOR_WMB=false DMA_RESET=false
 
 # ----------------------------------------------------------------------------
-# Cycle model of the write-merge buffer's snoop hold
+# Cycle model of the write-merge buffer's bank drain and snoop hold
 # ----------------------------------------------------------------------------
-check wmb_snoop l2c_wmb_snoop.m pass
+# One line and one entry for the snoop hold with the completion check, as the
+# rule was first checked.
+one_line="SECOND_LINE=false WMB_DEPTH=1"
+check wmb_snoop l2c_wmb_snoop.m pass $one_line
 
 for rule in SNOOP_HOLD HOLD_UNTIL_GRANT ANSWER_AT_FIRST_BEAT; do
-  check "wmb_snoop_without_${rule,,}" l2c_wmb_snoop.m fail:"bank holds the latest data" "$rule=false"
+  check "wmb_snoop_without_${rule,,}" l2c_wmb_snoop.m fail:"bank holds the latest data" "$rule=false" $one_line
 done
 
 # The stronger rule deadlocks, because L1D finishes a write-back of the line
 # before it answers and the write-back is longer than the buffer.
-check wmb_snoop_hold_from_request l2c_wmb_snoop.m fail:liveness HOLD_FROM_REQUEST=true
+check wmb_snoop_hold_from_request l2c_wmb_snoop.m fail:liveness HOLD_FROM_REQUEST=true $one_line
+
+check wmb_snoop_without_dma_waits_for_wmb l2c_wmb_snoop.m fail:"stale data" DMA_WAITS_FOR_WMB=false $one_line
+
+# Two lines in two banks and two entries, without the completion check. The
+# L1D read run has no DMA, and the snoop run has no L1D read and no DMA read.
+banks_read="DMA_ACCESS=false SRAM_LINE_DATA=false COMPLETION=false"
+banks_snoop="BEATS=2 ROWS=1 OTHER_READS=false DMA_READS=false SRAM_LINE_DATA=false COMPLETION=false"
+check wmb_banks_read  l2c_wmb_snoop.m pass $banks_read
+check wmb_banks_snoop l2c_wmb_snoop.m pass $banks_snoop
+
+check wmb_banks_without_bank_order l2c_wmb_snoop.m fail:"older row of its bank" BANK_ORDER=false $banks_read
+check wmb_banks_without_l1d_read_waits_for_wmb l2c_wmb_snoop.m fail:"L1D holds the latest data" \
+  L1D_READ_WAITS_FOR_WMB=false $banks_read
+check wmb_banks_without_snoop_hold l2c_wmb_snoop.m fail:"bank holds the latest data" SNOOP_HOLD=false $banks_snoop
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
