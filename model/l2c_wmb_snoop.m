@@ -20,11 +20,15 @@ const
   ROWS      : 2;
   WMB_DEPTH : 2;
 
-  -- Parts of the model, so that each run stays within five minutes.
+  -- Parts of the model, so that each run stays within five minutes. Without
+  -- the second line, L1D_OPS is 2 and BANK1_GRANTS 0, which leaves out the
+  -- rule parameters that only the second line uses.
   -- OTHER_READS false also leaves one value for the second line's stores.
   -- SRAM_LINE_DATA false starts L1D with the SRAM line invalid, or dirty with
   -- 1 in both followed beats, and lets L1D and DMA write it with 0 alone.
   SECOND_LINE    : true;
+  L1D_OPS        : 5;
+  BANK1_GRANTS   : 2;
   OTHER_READS    : true;
   DMA_ACCESS     : true;
   DMA_READS      : true;
@@ -339,8 +343,8 @@ end;
 -- dma_op: 0 none, 1 read, 2 write of 0, 3 write of 1
 -- grant0: bank 0 takes 0 nothing, 1 the buffer's row, 2 the DMA port's row
 -- grant1: bank 1 takes 0 nothing, 1 the buffer's row, 2 the L1D line read
-ruleset l1d_op: 0..5; b: Beat; v: Value; snoop_take: boolean; beat_send: boolean;
-        dma_op: 0..3; grant0: 0..2; grant1: 0..2 do
+ruleset l1d_op: 0..L1D_OPS; b: Beat; v: Value; snoop_take: boolean; beat_send: boolean;
+        dma_op: 0..3; grant0: 0..2; grant1: 0..BANK1_GRANTS do
 rule "core cycle"
   ((l1d_op = 1 & (b = 0 | b = BEATS-1)) | (l1d_op = 3 & b = 0) | (b = 0 & v = 0))
   & (SECOND_LINE | (l1d_op <= 2 & grant1 = 0))

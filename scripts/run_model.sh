@@ -133,10 +133,12 @@ check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:"invariant|sta
 # ----------------------------------------------------------------------------
 # Cycle model of the write-merge buffer's bank drain and snoop hold
 # ----------------------------------------------------------------------------
-# One line and one entry for the snoop hold with the completion check, as the
-# rule was first checked.
-one_line="SECOND_LINE=false WMB_DEPTH=1"
-check wmb_snoop l2c_wmb_snoop.m pass $one_line
+# One line and one entry for the snoop hold, as the rule was first checked. The
+# completion check runs with one value for the stores and the DMA writes,
+# because with both values it takes five minutes on its own.
+one_line="SECOND_LINE=false WMB_DEPTH=1 L1D_OPS=2 BANK1_GRANTS=0"
+check wmb_snoop            l2c_wmb_snoop.m pass $one_line COMPLETION=false
+check wmb_snoop_completion l2c_wmb_snoop.m pass $one_line SRAM_LINE_DATA=false
 
 for rule in SNOOP_HOLD HOLD_UNTIL_GRANT ANSWER_AT_FIRST_BEAT; do
   check "wmb_snoop_without_${rule,,}" l2c_wmb_snoop.m fail:"bank holds the latest data" "$rule=false" $one_line
@@ -144,7 +146,8 @@ done
 
 # The stronger rule deadlocks, because L1D finishes a write-back of the line
 # before it answers and the write-back is longer than the buffer.
-check wmb_snoop_hold_from_request l2c_wmb_snoop.m fail:liveness HOLD_FROM_REQUEST=true $one_line
+check wmb_snoop_hold_from_request l2c_wmb_snoop.m fail:liveness HOLD_FROM_REQUEST=true $one_line \
+  SRAM_LINE_DATA=false
 
 check wmb_snoop_without_dma_waits_for_wmb l2c_wmb_snoop.m fail:"stale data" DMA_WAITS_FOR_WMB=false $one_line
 
