@@ -327,8 +327,18 @@ does not hold up the other.
 A returned read keeps its miss entry, which is marked until the read is sent
 again, and it leaves the lines in flight when its RSP_RETURN row arrives, since
 it never took a line buffer. A port sends its marked reads again, lowest entry
-first and ahead of its waiting reads and new misses, once ``bank_room`` of
-their bank is 1 (design review D2). Misses are still accepted at one every two
+first and ahead of its waiting reads and new misses, once ``bank_room`` and
+``bank_credit`` of their bank are 1 (design review D2).
+
+A read in a port's request register that finds its bank without request
+credit at two ``bank_fall`` edges is withdrawn on the next edge, when no grant
+can occur. It is marked and sent again as a returned read, and it leaves the
+lines in flight at once. The port's reads to other banks then pass it while
+write misses hold that bank's queue, which in the workload held the L1P
+stream for a whole refill at each of about 70 write misses in the window. A
+read whose port has a marked read for the same bank waits until that read is
+sent again, so one port's reads of one set keep their order. ``bank_credit``
+is 1 while the crossbar holds a request credit of the bank. Misses are still accepted at one every two
 core cycles meanwhile, because a new miss takes its entry and waits in its
 port's queue. The read is sent again without the ordering
 checks below, which it passed before it took its entry. Its entry counts for

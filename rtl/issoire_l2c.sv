@@ -245,6 +245,7 @@ module issoire_l2c
   logic                          l1d_stream_valid;
   logic [2:0]                    l1d_stream_entry;
   logic [NUM_BANKS-1:0]          bank_room;
+  logic [NUM_BANKS-1:0]          bank_credit;
 
   logic                          dma_row_valid;
   logic                          dma_row_ready;
@@ -356,6 +357,7 @@ module issoire_l2c
     .l1d_stream_valid (l1d_stream_valid),
     .l1d_stream_entry (l1d_stream_entry),
     .bank_room        (bank_room),
+    .bank_credit      (bank_credit),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -668,6 +670,7 @@ module issoire_l2c
     .bank_wake       (bank_wake),
     .bank_idle       (bank_idle),
     .bank_room       (bank_room),
+    .bank_credit     (bank_credit),
     .bank_req_valid  (bank_req_valid),
     .bank_req_op     (bank_req_op),
     .bank_req_sram   (bank_req_sram),

@@ -80,6 +80,7 @@ module l2c_l1_port
   output logic                 l1d_stream_valid,
   output logic [2:0]           l1d_stream_entry,
   input  logic [NUM_BANKS-1:0] bank_room,
+  input  logic [NUM_BANKS-1:0] bank_credit,
 
   // --------------------------------------------------------------------------
   // Way state and ordering queries
@@ -376,7 +377,12 @@ module l2c_l1_port
   // --------------------------------------------------------------------------
   // A returned read never took a line buffer, so it leaves the lines in
   // flight at once. It is sent again ahead of the waiting reads once its
-  // bank's queue has room (design review D2).
+  // bank's queue has room and request credit (design review D2). A read that
+  // finds no request credit for its bank at two bank edges is withdrawn from
+  // the request register the same way, so that the port's reads to other
+  // banks pass it while that bank's queue is held by misses.
+  logic [1:0]                withdraw;
+  logic [1:0]                withdraw_q;
   logic [1:0][1:0]           returned;
   logic [1:0][1:0][2:0]      returned_entry;
   logic [ENTRIES-1:0]        entry_return_q;
@@ -391,7 +397,8 @@ module l2c_l1_port
 
   for (genvar p = 0; p < 2; p++) begin : g_resend
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign resend_ready[p][e] = entry_return_q[e] & (entry_is_data_q[e] == 1'(p)) & bank_room[entry_line_q[e][1:0]];
+      assign resend_ready[p][e] = entry_return_q[e] & (entry_is_data_q[e] == 1'(p)) & bank_room[entry_line_q[e][1:0]]
+                                & bank_credit[entry_line_q[e][1:0]];
     end
 
     assign resend[p] = |resend_ready[p];
@@ -435,7 +442,7 @@ module l2c_l1_port
         in_flight_q[p] <= '0;
       else
         in_flight_q[p] <= in_flight_q[p] + FLIGHT_BITS'(issued_port[p]) - FLIGHT_BITS'(line_done[p])
-                        - FLIGHT_BITS'(returned[p][0]) - FLIGHT_BITS'(returned[p][1]);
+                        - FLIGHT_BITS'(returned[p][0]) - FLIGHT_BITS'(returned[p][1]) - FLIGHT_BITS'(withdraw_q[p]);
   end
 
   // Only cacheable reads are returned, so a read sent again is never in the
@@ -448,7 +455,23 @@ module l2c_l1_port
   assign candidate_line[1]   = resend[1] ? entry_line_q[resend_entry[1]] : waiting[1] ? entry_line_q[wait_first[1]] : data_addr_q[31:7];
   assign candidate_window[1] = resend[1] ? 1'b0 : waiting[1] ? entry_window_q[wait_first[1]] : data_window;
 
-  assign candidate = send_allowed & (resend | waiting | take);
+  // A read waits while an older read of its port to the same bank is to be
+  // sent again, so that one port's reads of one set keep their order
+  logic [1:0][NUM_BANKS-1:0] return_bank;
+  logic [1:0]                behind_return;
+
+  always_comb begin
+    return_bank = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entry_return_q[e])
+        return_bank[entry_is_data_q[e]][entry_line_q[e][1:0]] = 1'b1;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_behind
+    assign behind_return[p] = ~resend[p] & return_bank[p][candidate_line[p][1:0]];
+  end
+
+  assign candidate = send_allowed & (resend | waiting | take) & ~behind_return;
 
   // Each port loads its next line read into its own request register, which
   // drives the crossbar. A read granted on a bank_fall edge is dropped or
@@ -462,8 +485,8 @@ module l2c_l1_port
   logic [1:0]        out_free;
   logic [1:0]        offered;
 
-  assign out_free = ~out_valid_q | out_taken_q;
-  assign offered  = out_valid_q & ~out_taken_q;
+  assign out_free = ~out_valid_q | out_taken_q | withdraw_q;
+  assign offered  = out_valid_q & ~out_taken_q & ~withdraw_q;
 
   for (genvar p = 0; p < 2; p++) begin : g_out
     assign issued_port[p] = out_free[p] & candidate[p];
@@ -494,6 +517,31 @@ module l2c_l1_port
 
   assign pick_data = offered[1] & (~offered[0] | issue_turn_q);
 
+  // Bank edges at which the read in a request register found its bank
+  // without request credit
+  logic [1:0] starved;
+  logic [1:0] starved_once_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_starve
+    assign starved[p]  = bank_fall & offered[p] & (pick_data == 1'(p)) & ~bank_credit[out_line_q[p][1:0]] & ~out_window_q[p];
+    assign withdraw[p] = starved[p] & starved_once_q[p];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        starved_once_q[p] <= 1'b0;
+      else if (issued_port[p])
+        starved_once_q[p] <= 1'b0;
+      else if (starved[p])
+        starved_once_q[p] <= 1'b1;
+
+    // Taken in the cycle after the bank edge, when no grant can happen
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        withdraw_q[p] <= 1'b0;
+      else
+        withdraw_q[p] <= withdraw[p];
+  end
+
   assign l1_bank_valid = |offered;
   assign l1_bank_op    = OP_READ_LINE;
   assign l1_bank_sram  = out_window_q[pick_data];
@@ -521,7 +569,8 @@ module l2c_l1_port
     end else begin
       for (int e = 0; e < ENTRIES; e++)
         if ((returned[0][0] && returned_entry[0][0] == 3'(e)) || (returned[0][1] && returned_entry[0][1] == 3'(e))
-         || (returned[1][0] && returned_entry[1][0] == 3'(e)) || (returned[1][1] && returned_entry[1][1] == 3'(e)))
+         || (returned[1][0] && returned_entry[1][0] == 3'(e)) || (returned[1][1] && returned_entry[1][1] == 3'(e))
+         || (withdraw_q[0] && out_entry_q[0] == 3'(e)) || (withdraw_q[1] && out_entry_q[1] == 3'(e)))
           entry_return_q[e] <= 1'b1;
         else if ((issued_port[0] && resend[0] && resend_entry[0] == 3'(e)) || (issued_port[1] && resend[1] && resend_entry[1] == 3'(e)))
           entry_return_q[e] <= 1'b0;

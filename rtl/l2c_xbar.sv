@@ -111,6 +111,7 @@ module l2c_xbar
   output logic [NUM_BANKS-1:0]           bank_wake,
   output logic [NUM_BANKS-1:0]           bank_idle,
   output logic [NUM_BANKS-1:0]           bank_room,
+  output logic [NUM_BANKS-1:0]           bank_credit,
 
   // --------------------------------------------------------------------------
   // Bank partitions
@@ -263,6 +264,8 @@ module l2c_xbar
         req_credit_q[b] <= 2'd0;
       else if (bank_fall[b])
         req_credit_q[b] <= req_credit_q[b] + 2'(bank_req_credit[b]) - 2'(|grant[b]);
+
+    assign bank_credit[b] = req_credit_q[b] != 2'd0;
   end
 
   // Requests on offer, from the requesters' registers
