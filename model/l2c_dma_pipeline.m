@@ -9,19 +9,42 @@
 -- The DMA port registers its history lookup, its query answers and the L1D
 -- accepts, as the RTL does, so a burst passes in the cycle after its lookup.
 
+-- DMA reads and writes wait in command queues of their own and share the
+-- snoop stage, which takes a write only once its beat is on the core side.
+-- The snoop stage takes a write first where the RTL alternates, because the
+-- inputs can hold either command back. Each kind then has one issue register,
+-- which stands for the RTL's hand-over register and issue stage together.
+-- With two tracker entries the RTL cannot fill both of them either.
+
+-- L1D keeps up to L1D_LINES line reads in flight. Reads of lines that no DMA
+-- access touches are only counted, since they act on the followed line only
+-- through the line buffers that they hold.
+
 -- ----------------------------------------------------------------------------
 -- Sizes and contract rules
 -- ----------------------------------------------------------------------------
 const
   LINES          : 1;
+  L1D_LINES      : 4;
   HISTORY        : 1;
   WMB_DEPTH      : 1;
   DMA_DEPTH      : 1;
   TRACK_DEPTH    : 2;
   BANK_DEPTH     : 2;
 
+  -- Inputs of each run. L1D_OPS 2 gives line reads and evictions only, 4 adds
+  -- reads of other lines, 5 adds stores. DMA_OPS 1 gives DMA reads only.
+  -- BEAT_STALL 0 brings a write's beat with its command, SNOOP_STALL 0 takes
+  -- every snoop request at once, and DMA_RESET 1 adds the DMA reset.
+  L1D_OPS        : 5;
+  DMA_OPS        : 2;
+  BEAT_STALL     : 1;
+  SNOOP_STALL    : 1;
+  DMA_RESET      : 1;
+
   -- The run script clears most rules once and expects the model to fail.
   BUSY_FROM_LOOKUP         : true;
+  BUSY_UNTIL_LAST_BEAT     : true;
   LOOKUP_SEES_ACCEPT       : true;
   RECORD_SEES_ACCEPT       : true;
   TAINT_FROM_LOOKUP        : true;
@@ -31,12 +54,13 @@ const
   L1D_READ_WAITS_FOR_DMA   : true;
   DMA_WAITS_FOR_WMB        : true;
   SEND_WAITS_FOR_WMB       : true;
-  DMA_RESET                : true;
+  WRITE_WAITS_FOR_BEATS    : true;
 
 type
   Line     : 0..LINES-1;
   Value    : 0..1;
   ValueSet : array [Value] of boolean;
+  Others   : 0..L1D_LINES;
 
   L1State  : enum { L1_INVALID, L1_CLEAN, L1_DIRTY };
   L1Line : record
@@ -44,13 +68,15 @@ type
     data  : Value;
   end;
 
+  -- return: rows are out of the bank, the last beat is not yet delivered
   MissStage : enum { MISS_NONE, MISS_WAIT, MISS_SENT, MISS_RETURN };
   Miss : record
     stage : MissStage;
     data  : Value;
   end;
 
-  -- posted: a store miss, ordered when it leaves the buffer for the bank
+  -- posted: a store miss, ordered when it leaves the buffer for the bank;
+  -- data: the dirty line of an eviction
   WriteReg : record
     valid  : boolean;
     line   : Line;
@@ -65,11 +91,12 @@ type
     posted : boolean;
   end;
 
+  -- beat: the write's beat is on the core side
   DmaCount : 0..DMA_DEPTH;
   DmaBurst : record
     write   : boolean;
     line    : Line;
-    data    : Value;
+    beat    : boolean;
     allowed : ValueSet;
   end;
 
@@ -87,10 +114,13 @@ type
     data    : Value;
   end;
 
-  HandReg : record
-    valid : boolean;
-    burst : DmaBurst;
-    entry : 0..TRACK_DEPTH-1;
+  -- answer: the registered buffer answer of the last cycle was clear
+  IssueReg : record
+    valid   : boolean;
+    burst   : DmaBurst;
+    entry   : 0..TRACK_DEPTH-1;
+    checked : boolean;
+    answer  : boolean;
   end;
 
   TrackEntry : record
@@ -122,22 +152,27 @@ type
 -- Registers
 -- ----------------------------------------------------------------------------
 var
-  latest      : array [Line] of Value;
-  l1          : array [Line] of L1Line;
-  miss        : array [Line] of Miss;
-  wreg        : WriteReg;
-  wmb_count   : WmbCount;
-  wmb         : array [0..WMB_DEPTH-1] of WmbEntry;
-  dma_count   : DmaCount;
-  dma_queue   : array [0..DMA_DEPTH-1] of DmaBurst;
-  burst       : BurstReg;
-  hand        : HandReg;
-  track       : array [0..TRACK_DEPTH-1] of TrackEntry;
-  history     : array [0..HISTORY-1] of HistEntry;
-  hist_next   : 0..HISTORY-1;
-  bank_count  : BankCount;
-  bank_queue  : array [0..BANK_DEPTH-1] of BankReq;
-  sram        : array [Line] of Value;
+  latest       : array [Line] of Value;
+  l1           : array [Line] of L1Line;
+  miss         : array [Line] of Miss;
+  others       : Others;
+  wreg         : WriteReg;
+  wmb_count    : WmbCount;
+  wmb          : array [0..WMB_DEPTH-1] of WmbEntry;
+  read_count   : DmaCount;
+  read_queue   : array [0..DMA_DEPTH-1] of DmaBurst;
+  write_count  : DmaCount;
+  write_queue  : array [0..DMA_DEPTH-1] of DmaBurst;
+  burst        : BurstReg;
+  read_issue   : IssueReg;
+  write_issue  : IssueReg;
+  track        : array [0..TRACK_DEPTH-1] of TrackEntry;
+  history      : array [0..HISTORY-1] of HistEntry;
+  hist_next    : 0..HISTORY-1;
+  bank_count   : BankCount;
+  bank_queue   : array [0..BANK_DEPTH-1] of BankReq;
+  sram         : array [Line] of Value;
+  linked       : boolean;
 
   accept_valid   : boolean;
   accept_line    : Line;
@@ -146,7 +181,6 @@ var
   lookup_known   : boolean;
   record_pending : boolean;
   record_line    : Line;
-  issue_wait     : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Queries
@@ -185,9 +219,12 @@ begin
   return false;
 end;
 
+-- A read counts until its last beat is delivered, not only until its rows
+-- leave the bank.
 function l1d_line_busy(l: Line): boolean;
 begin
-  if miss[l].stage != MISS_NONE then
+  if miss[l].stage = MISS_WAIT | miss[l].stage = MISS_SENT
+     | (BUSY_UNTIL_LAST_BEAT & miss[l].stage = MISS_RETURN) then
     return true;
   end;
   if WRITE_REGISTER_IN_QUERY & wreg.valid & wreg.line = l then
@@ -207,6 +244,54 @@ begin
   return burst.valid & burst.burst.line = l & burst.stage = RESPONSE & burst.dirty;
 end;
 
+-- A write that holds its line for L1D reads while its beat is still on the
+-- DMA side makes those reads wait on dma_clk.
+function beat_owed(l: Line): boolean;
+begin
+  if write_issue.valid then
+    if write_issue.burst.line = l & !write_issue.burst.beat then
+      return true;
+    end;
+  end;
+  if burst.valid then
+    if burst.live & burst.stage != CHECK & burst.burst.write
+       & burst.burst.line = l & !burst.burst.beat then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function beat_missing(): boolean;
+begin
+  if write_issue.valid then
+    if !write_issue.burst.beat then
+      return true;
+    end;
+  end;
+  if burst.valid then
+    if burst.live & burst.burst.write & !burst.burst.beat then
+      return true;
+    end;
+  end;
+  if write_count > 0 then
+    return !write_queue[0].beat;
+  end;
+  return false;
+end;
+
+function in_flight(): 0..L1D_LINES+LINES;
+var count: 0..L1D_LINES+LINES;
+begin
+  count := others;
+  for l: Line do
+    if miss[l].stage = MISS_SENT | miss[l].stage = MISS_RETURN then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function free_track(): 0..TRACK_DEPTH;
 begin
   for e := 0 to TRACK_DEPTH-1 do
@@ -217,6 +302,16 @@ begin
   return TRACK_DEPTH;
 end;
 
+function dma_idle(): boolean;
+begin
+  for e := 0 to TRACK_DEPTH-1 do
+    if track[e].valid then
+      return false;
+    end;
+  end;
+  return !burst.valid & !read_issue.valid & !write_issue.valid;
+end;
+
 function quiet(): boolean;
 begin
   for l: Line do
@@ -224,13 +319,8 @@ begin
       return false;
     end;
   end;
-  for e := 0 to TRACK_DEPTH-1 do
-    if track[e].valid then
-      return false;
-    end;
-  end;
-  return !wreg.valid & wmb_count = 0 & dma_count = 0 & !burst.valid & !hand.valid
-       & bank_count = 0;
+  return others = 0 & dma_idle() & linked & !wreg.valid & wmb_count = 0
+       & read_count = 0 & write_count = 0 & bank_count = 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -240,9 +330,9 @@ procedure order_write(l: Line; v: Value);
 begin
   latest[l] := v;
   for i := 0 to DMA_DEPTH-1 do
-    if i < dma_count then
-      if !dma_queue[i].write & dma_queue[i].line = l then
-        dma_queue[i].allowed[v] := true;
+    if i < read_count then
+      if read_queue[i].line = l then
+        read_queue[i].allowed[v] := true;
       end;
     end;
   end;
@@ -251,9 +341,9 @@ begin
       burst.burst.allowed[v] := true;
     end;
   end;
-  if hand.valid then
-    if !hand.burst.write & hand.burst.line = l then
-      hand.burst.allowed[v] := true;
+  if read_issue.valid then
+    if read_issue.burst.line = l then
+      read_issue.burst.allowed[v] := true;
     end;
   end;
   for i := 0 to BANK_DEPTH-1 do
@@ -312,6 +402,37 @@ begin
   end;
 end;
 
+-- An access not yet issued to its bank is dropped, and its entry stays busy
+-- for the dirty rows of its snoop.
+procedure drop_access(e: 0..TRACK_DEPTH-1);
+begin
+  track[e].issued := true;
+  track[e].pending := track[e].pending - 1;
+  if track[e].pending = 0 | !BUSY_UNTIL_WRITE_BACK then
+    track_free(e);
+  end;
+end;
+
+procedure issue_load(var stage: IssueReg; b: DmaBurst; e: 0..TRACK_DEPTH-1);
+begin
+  stage.valid := true;
+  stage.burst := b;
+  stage.entry := e;
+  stage.checked := false;
+  stage.answer := false;
+  if b.write then
+    undefine stage.burst.allowed;
+  else
+    undefine stage.burst.beat;
+  end;
+end;
+
+procedure issue_clear(var stage: IssueReg);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
@@ -325,17 +446,21 @@ begin
     miss[l].stage := MISS_NONE;
     undefine miss[l].data;
   end;
+  others := 0;
   wreg.valid := false;
   undefine wreg.line;
   undefine wreg.data;
+  undefine wreg.posted;
   wmb_count := 0;
   undefine wmb;
-  dma_count := 0;
-  undefine dma_queue;
+  read_count := 0;
+  undefine read_queue;
+  write_count := 0;
+  undefine write_queue;
   undefine burst;
   burst.valid := false;
-  undefine hand;
-  hand.valid := false;
+  issue_clear(read_issue);
+  issue_clear(write_issue);
   for e := 0 to TRACK_DEPTH-1 do
     undefine track[e];
     track[e].valid := false;
@@ -347,6 +472,11 @@ begin
   hist_next := 0;
   bank_count := 0;
   undefine bank_queue;
+  undefine sram;
+  for l: Line do
+    sram[l] := 0;
+  end;
+  linked := true;
   accept_valid := false;
   undefine accept_line;
   lookup_valid := false;
@@ -354,33 +484,43 @@ begin
   lookup_known := false;
   record_pending := false;
   undefine record_line;
-  issue_wait := false;
 end;
 
 -- ----------------------------------------------------------------------------
 -- One core cycle
 -- ----------------------------------------------------------------------------
--- l1d_op: 0 none, 1 line read, 2 write of 0, 3 write of 1, 4 eviction
--- dma_op: 0 none, 1 read, 2 write of 0, 3 write of 1 (out of the DMA FIFO)
+-- l1d_op: 0 none, 1 line read, 2 eviction, 3 read of another line,
+--         4 last beat of another line, 5 store
+-- dma_op: 0 none, 1 read, 2 write (out of the DMA FIFOs)
+-- Every write stores the other value than the line's latest one, chosen when
+-- the write is ordered, so that no write can be lost unseen.
+-- beat_go: the oldest write beat still on the DMA side crosses
+-- deliver: 0 none, or 1 + the line whose read delivers its last beat
 -- A cycle with the DMA reset asserted has no other input, and a cycle without
 -- it can take any input: this halves the rules and keeps every reset window.
-ruleset l1d_op: 0..4; l1d_line: Line; dma_op: 0..3; dma_line: Line;
-        snoop_ready: boolean; bank_go: boolean; beat_go: boolean; dma_reset: boolean do
+ruleset l1d_op: 0..L1D_OPS; l1d_line: Line; dma_op: 0..DMA_OPS; dma_line: Line;
+        beat_go: 0..BEAT_STALL; snoop_ready: 0..SNOOP_STALL; bank_go: boolean;
+        deliver: 0..LINES; dma_reset: 0..DMA_RESET do
 rule "core cycle"
   -- a well-behaved L1D issues a port request only for a line it can use
   (l1d_op != 1 | (l1[l1d_line].state = L1_INVALID & miss[l1d_line].stage = MISS_NONE))
-  & (l1d_op < 2 | l1d_op > 3 | l1[l1d_line].state != L1_INVALID
-     | (miss[l1d_line].stage = MISS_NONE & !wreg.valid))
-  & (l1d_op != 4 | (l1[l1d_line].state = L1_CLEAN
+  & (l1d_op != 2 | (l1[l1d_line].state = L1_CLEAN
      | (l1[l1d_line].state = L1_DIRTY & !wreg.valid)))
-  & (dma_op = 0 | (dma_count < DMA_DEPTH & !dma_reset))
-  & (!dma_reset | (DMA_RESET & (dma_count > 0 | burst.valid | hand.valid)
-                   & l1d_op = 0 & dma_op = 0 & !snoop_ready & !bank_go & !beat_go))
-  & (l1d_line = 0 | l1d_op != 0)
+  & (l1d_op != 3 | in_flight() < L1D_LINES)
+  & (l1d_op != 4 | others > 0)
+  & (l1d_op != 5 | l1[l1d_line].state != L1_INVALID
+     | (miss[l1d_line].stage = MISS_NONE & !wreg.valid))
+  & (l1d_line = 0 | l1d_op = 1 | l1d_op = 2 | l1d_op = 5)
+  & (dma_op = 0 | (linked & dma_reset = 0))
+  & (dma_op != 1 | read_count < DMA_DEPTH)
+  & (dma_op != 2 | write_count < DMA_DEPTH)
   & (dma_line = 0 | dma_op != 0)
-  & (!snoop_ready | (burst.valid & burst.stage = REQUEST))
+  & (beat_go = 0 | (dma_reset = 0 & beat_missing()))
+  & (dma_reset = 0 | (linked & !dma_idle() & l1d_op = 0 & snoop_ready = 0
+                      & !bank_go & deliver = 0))
+  & (snoop_ready = 0 | (burst.valid & burst.stage = REQUEST))
   & (!bank_go | bank_count > 0)
-  & (!beat_go | exists l: Line do miss[l].stage = MISS_RETURN end)
+  & (deliver = 0 | miss[deliver-1].stage = MISS_RETURN)
 ==>
 var accept_read   : boolean;
 var accept_write  : boolean;
@@ -391,17 +531,25 @@ var record_now    : boolean;
 var drop_end      : boolean;
 var clear_next    : boolean;
 var known_next    : boolean;
-var wait_next     : boolean;
 var write_data    : Value;
 var pass          : boolean;
 var skip          : boolean;
 var snoop_taken   : boolean;
 var snoop_end     : boolean;
 var dirty_row     : boolean;
-var hand_go       : boolean;
+var read_go       : boolean;
+var write_go      : boolean;
+var write_turn    : boolean;
+var read_answer   : boolean;
+var write_answer  : boolean;
+var read_ready    : boolean;
+var write_ready   : boolean;
+var stage_free    : boolean;
+var relink        : boolean;
 var wmb_go        : boolean;
 var wreg_go       : boolean;
 var send          : array [Line] of boolean;
+var flight        : 0..L1D_LINES+LINES;
 var head          : BankReq;
 var entry         : 0..TRACK_DEPTH;
 var merged        : boolean;
@@ -417,12 +565,19 @@ begin
   -- Combinational decisions on the registers of this cycle
   -- ------------------------------------------------------------------------
   accept_read  := (l1d_op = 1);
-  accept_write := (l1d_op = 2 | l1d_op = 3) & l1[l1d_line].state = L1_INVALID;
+  accept_write := (l1d_op = 5) & l1[l1d_line].state = L1_INVALID;
   accept_hit   := accept_valid & burst.valid & accept_line = burst.burst.line;
+  relink       := !linked & dma_idle();
 
-  -- bank queue slots are shared in a fixed order: snoop rows, DMA, buffer, L1D
+  -- a write enters the snoop stage only once its beat is on the core side,
+  -- and the snoop stage takes a write first
+  read_ready  := linked & read_count > 0;
+  write_ready := linked & write_count > 0 & (write_queue[0].beat | !WRITE_WAITS_FOR_BEATS);
+
+  -- bank queue slots are shared in a fixed order: snoop rows, DMA writes,
+  -- DMA reads, buffer, L1D
   room := BANK_DEPTH - bank_count;
-  if bank_go & bank_count > 0 then
+  if bank_go then
     room := room + 1;
   end;
 
@@ -440,22 +595,59 @@ begin
   -- in either cycle cancels it.
   record_now := record_pending & !(RECORD_SEES_ACCEPT & accept_valid & accept_line = record_line);
 
-  -- the issue stage's check of the buffer and the L1 port is registered
-  hand_go := hand.valid & room > 0 & !(SEND_WAITS_FOR_WMB & issue_wait);
-  if hand_go then
+  -- Each issue register needs one clear registered answer of the buffer for
+  -- its line before its row. A DMA reset drops what has not been sent.
+  write_go := false;
+  if write_issue.valid then
+    write_go := linked & write_issue.burst.beat & room > 0
+              & (write_issue.checked | write_issue.answer | !SEND_WAITS_FOR_WMB);
+  end;
+  if write_go then
+    room := room - 1;
+  end;
+  read_go := false;
+  if read_issue.valid then
+    read_go := linked & room > 0
+             & (read_issue.checked | read_issue.answer | !SEND_WAITS_FOR_WMB);
+  end;
+  if read_go then
     room := room - 1;
   end;
 
+  -- the buffer answers one query a cycle, the write register's first
+  write_turn := false;
+  if write_issue.valid then
+    write_turn := !write_issue.checked;
+  end;
+  write_answer := false;
+  read_answer  := false;
+  if write_turn then
+    write_answer := !write_held(write_issue.burst.line);
+  elsif read_issue.valid then
+    if !read_issue.checked then
+      read_answer := !write_held(read_issue.burst.line);
+    end;
+  end;
+
+  stage_free := false;
+  if burst.valid then
+    if burst.burst.write then
+      stage_free := !write_issue.valid | write_go;
+    else
+      stage_free := !read_issue.valid | read_go;
+    end;
+  end;
+
   entry := free_track();
-  pass := burst.valid & burst.stage = CHECK & burst.live & entry < TRACK_DEPTH
+  pass := burst.valid & burst.stage = CHECK & burst.live & linked & entry < TRACK_DEPTH
         & lookup_valid & lookup_clear
         & !(LOOKUP_SEES_ACCEPT & accept_hit);
   skip := pass & lookup_known;
-  direct := skip & !hand.valid;
-  hand_load := burst.valid & burst.stage = HAND & burst.live & !hand.valid;
+  direct := skip & stage_free;
+  hand_load := burst.valid & burst.stage = HAND & burst.live & stage_free;
   drop_end := burst.valid & burst.stage = HAND & !burst.live;
 
-  -- lookup and issue checks, registered at the end of the cycle
+  -- lookup, registered at the end of the cycle
   clear_next := false;
   known_next := false;
   if burst.valid then
@@ -463,15 +655,8 @@ begin
                  & !l1d_line_busy(burst.burst.line);
     known_next := history_hit(burst.burst.line);
   end;
-  if hand.valid then
-    wait_next := write_held(hand.burst.line);
-  elsif burst.valid then
-    wait_next := write_held(burst.burst.line);
-  else
-    wait_next := false;
-  end;
 
-  snoop_taken := burst.valid & burst.stage = REQUEST & snoop_ready;
+  snoop_taken := burst.valid & burst.stage = REQUEST & (snoop_ready = 1 | SNOOP_STALL = 0);
 
   -- an accept after the lookup (fixed rule) or after the snoop (as first written)
   taint_set := accept_hit & burst.valid
@@ -483,12 +668,15 @@ begin
     room := room - 1;
   end;
 
+  -- a line read is sent only while the port has a line buffer left for it
+  flight := in_flight();
   for l: Line do
-    send[l] := miss[l].stage = MISS_WAIT & room > 0
-             & !wmb_holds(l)
+    send[l] := miss[l].stage = MISS_WAIT & room > 0 & flight < L1D_LINES
+             & !wmb_holds(l) & !(wreg.valid & wreg.line = l)
              & !(L1D_READ_WAITS_FOR_DMA & dma_line_busy(l));
     if send[l] then
       room := room - 1;
+      flight := flight + 1;
     end;
   end;
 
@@ -497,7 +685,7 @@ begin
   -- ------------------------------------------------------------------------
   -- Bank: the head request is done
   -- ------------------------------------------------------------------------
-  if bank_go & bank_count > 0 then
+  if bank_go then
     head := bank_queue[0];
     for i := 0 to BANK_DEPTH-1 do
       if i + 1 < BANK_DEPTH then
@@ -535,16 +723,15 @@ begin
   -- ------------------------------------------------------------------------
   -- L1D: line beats, port requests, hits, evictions
   -- ------------------------------------------------------------------------
-  for l: Line do
-    if beat_go & miss[l].stage = MISS_RETURN then
-      if l1[l].state != L1_INVALID then
-        error "line delivered to a valid L1D line";
-      end;
-      l1[l].state := L1_CLEAN;
-      l1[l].data := miss[l].data;
-      miss[l].stage := MISS_NONE;
-      undefine miss[l].data;
+  -- the port delivers one line at a time
+  if deliver > 0 then
+    if l1[deliver-1].state != L1_INVALID then
+      error "line delivered to a valid L1D line";
     end;
+    l1[deliver-1].state := L1_CLEAN;
+    l1[deliver-1].data := miss[deliver-1].data;
+    miss[deliver-1].stage := MISS_NONE;
+    undefine miss[deliver-1].data;
   end;
 
   for l: Line do
@@ -555,10 +742,13 @@ begin
   end;
 
   if wmb_go then
-    push_bank(FROM_WMB, true, wmb[0].line, wmb[0].data, 0, none);
     if wmb[0].posted then
-      order_write(wmb[0].line, wmb[0].data);
+      write_data := 1 - latest[wmb[0].line];
+      order_write(wmb[0].line, write_data);
+    else
+      write_data := wmb[0].data;
     end;
+    push_bank(FROM_WMB, true, wmb[0].line, write_data, 0, none);
     for i := 0 to WMB_DEPTH-1 do
       if i + 1 < WMB_DEPTH then
         wmb[i] := wmb[i+1];
@@ -573,16 +763,22 @@ begin
     for i := 0 to WMB_DEPTH-1 do
       if i < wmb_count then
         if wmb[i].line = wreg.line then
-          wmb[i].data := wreg.data;
           wmb[i].posted := wmb[i].posted | wreg.posted;
+          if wmb[i].posted then
+            undefine wmb[i].data;
+          else
+            wmb[i].data := wreg.data;
+          end;
           merged := true;
         end;
       end;
     end;
     if !merged then
       wmb[wmb_count].line := wreg.line;
-      wmb[wmb_count].data := wreg.data;
       wmb[wmb_count].posted := wreg.posted;
+      if !wreg.posted then
+        wmb[wmb_count].data := wreg.data;
+      end;
       wmb_count := wmb_count + 1;
     end;
     wreg.valid := false;
@@ -595,21 +791,28 @@ begin
     miss[l1d_line].stage := MISS_WAIT;
   end;
 
-  if l1d_op = 2 | l1d_op = 3 then
-    write_data := l1d_op - 2;
+  -- reads of other lines are sent at once and only hold a line buffer
+  if l1d_op = 3 then
+    others := others + 1;
+  end;
+  if l1d_op = 4 then
+    others := others - 1;
+  end;
+
+  if l1d_op = 5 then
     if accept_write then
       wreg.valid := true;
       wreg.line := l1d_line;
-      wreg.data := write_data;
       wreg.posted := true;
     else
+      write_data := 1 - latest[l1d_line];
       l1[l1d_line].data := write_data;
       l1[l1d_line].state := L1_DIRTY;
       order_write(l1d_line, write_data);
     end;
   end;
 
-  if l1d_op = 4 then
+  if l1d_op = 2 then
     if l1[l1d_line].state = L1_DIRTY then
       wreg.valid := true;
       wreg.line := l1d_line;
@@ -621,19 +824,26 @@ begin
   end;
 
   -- ------------------------------------------------------------------------
-  -- DMA port: hand-over, snoop, lookup
+  -- DMA port: issue, snoop, lookup
   -- ------------------------------------------------------------------------
-  if hand_go then
-    if hand.burst.write then
-      push_bank(FROM_DMA, true, hand.burst.line, hand.burst.data, hand.entry, hand.burst.allowed);
-      order_write(hand.burst.line, hand.burst.data);
-    else
-      push_bank(FROM_DMA, false, hand.burst.line, 0, hand.entry, hand.burst.allowed);
-    end;
-    track[hand.entry].issued := true;
-    hand.valid := false;
-    undefine hand.burst;
-    undefine hand.entry;
+  if write_go then
+    write_data := 1 - latest[write_issue.burst.line];
+    push_bank(FROM_DMA, true, write_issue.burst.line, write_data, write_issue.entry, none);
+    order_write(write_issue.burst.line, write_data);
+    track[write_issue.entry].issued := true;
+    issue_clear(write_issue);
+  elsif write_issue.valid then
+    write_issue.checked := write_issue.checked | write_issue.answer;
+    write_issue.answer := write_answer & !write_issue.checked;
+  end;
+
+  if read_go then
+    push_bank(FROM_DMA, false, read_issue.burst.line, 0, read_issue.entry, read_issue.burst.allowed);
+    track[read_issue.entry].issued := true;
+    issue_clear(read_issue);
+  elsif read_issue.valid then
+    read_issue.checked := read_issue.checked | read_issue.answer;
+    read_issue.answer := read_answer & !read_issue.checked;
   end;
 
   if dirty_row then
@@ -704,13 +914,9 @@ begin
     track[entry].snooped := false;
     burst.entry := entry;
     burst.taint := false;
-    if direct then
-      hand.valid := true;
-      hand.burst := burst.burst;
-      hand.entry := entry;
-    elsif skip then
+    if skip & !direct then
       burst.stage := HAND;
-    else
+    elsif !skip then
       burst.stage := REQUEST;
     end;
   end;
@@ -719,26 +925,22 @@ begin
     burst.stage := HAND;
   end;
 
-  if hand_load then
-    hand.valid := true;
-    hand.burst := burst.burst;
-    hand.entry := burst.entry;
+  if direct | hand_load then
+    if burst.burst.write then
+      issue_load(write_issue, burst.burst, burst.entry);
+    else
+      issue_load(read_issue, burst.burst, burst.entry);
+    end;
   end;
 
   if drop_end then
-    -- the dropped access leaves only its snoop rows behind
-    track[burst.entry].issued := true;
-    track[burst.entry].pending := track[burst.entry].pending - 1;
-    if track[burst.entry].pending = 0 | !BUSY_UNTIL_WRITE_BACK then
-      track_free(burst.entry);
-    end;
+    drop_access(burst.entry);
   end;
 
   -- lookup registers of the burst that stays in the check stage
   lookup_valid := burst.valid & !direct & !hand_load & !drop_end & burst.stage = CHECK;
   lookup_clear := lookup_valid & clear_next;
   lookup_known := lookup_valid & known_next;
-  issue_wait := wait_next;
 
   -- the burst register is freed by a direct hand-over or in its hand stage
   if direct | hand_load | drop_end then
@@ -747,36 +949,63 @@ begin
   end;
 
   -- ------------------------------------------------------------------------
-  -- DMA FIFO to the burst register, and the DMA reset
+  -- Write beat crossing
   -- ------------------------------------------------------------------------
-  if !burst.valid & dma_count > 0 then
-    burst.valid := true;
-    burst.stage := CHECK;
-    burst.burst := dma_queue[0];
-    burst.live := true;
-    burst.taint := false;
-    for i := 0 to DMA_DEPTH-1 do
-      if i + 1 < DMA_DEPTH then
-        dma_queue[i] := dma_queue[i+1];
-      end;
+  if beat_go = 1 then
+    if write_issue.valid & !write_issue.burst.beat then
+      write_issue.burst.beat := true;
+    elsif burst.valid & burst.live & burst.burst.write & !burst.burst.beat then
+      burst.burst.beat := true;
+    else
+      write_queue[0].beat := true;
     end;
-    undefine dma_queue[DMA_DEPTH-1];
-    dma_count := dma_count - 1;
   end;
 
-  if dma_op != 0 then
-    dma_queue[dma_count].write := (dma_op >= 2);
-    dma_queue[dma_count].line := dma_line;
-    if dma_op >= 2 then
-      dma_queue[dma_count].data := dma_op - 2;
-      undefine dma_queue[dma_count].allowed;
-    else
-      undefine dma_queue[dma_count].data;
-      for v: Value do
-        dma_queue[dma_count].allowed[v] := (v = latest[dma_line]);
+  -- ------------------------------------------------------------------------
+  -- DMA FIFOs to the burst register, and the DMA reset
+  -- ------------------------------------------------------------------------
+  if !burst.valid & (read_ready | write_ready) then
+    burst.valid := true;
+    burst.stage := CHECK;
+    burst.live := true;
+    burst.taint := false;
+    if write_ready then
+      burst.burst := write_queue[0];
+      for i := 0 to DMA_DEPTH-1 do
+        if i + 1 < DMA_DEPTH then
+          write_queue[i] := write_queue[i+1];
+        end;
       end;
+      undefine write_queue[DMA_DEPTH-1];
+      write_count := write_count - 1;
+    else
+      burst.burst := read_queue[0];
+      for i := 0 to DMA_DEPTH-1 do
+        if i + 1 < DMA_DEPTH then
+          read_queue[i] := read_queue[i+1];
+        end;
+      end;
+      undefine read_queue[DMA_DEPTH-1];
+      read_count := read_count - 1;
     end;
-    dma_count := dma_count + 1;
+  end;
+
+  if dma_op = 1 then
+    read_queue[read_count].write := false;
+    read_queue[read_count].line := dma_line;
+    undefine read_queue[read_count].beat;
+    for v: Value do
+      read_queue[read_count].allowed[v] := (v = latest[dma_line]);
+    end;
+    read_count := read_count + 1;
+  end;
+
+  if dma_op = 2 then
+    write_queue[write_count].write := true;
+    write_queue[write_count].line := dma_line;
+    write_queue[write_count].beat := (BEAT_STALL = 0);
+    undefine write_queue[write_count].allowed;
+    write_count := write_count + 1;
   end;
 
   accept_valid := accept_read;
@@ -786,9 +1015,16 @@ begin
     undefine accept_line;
   end;
 
-  if dma_reset then
-    dma_count := 0;
-    undefine dma_queue;
+  if relink then
+    linked := true;
+  end;
+
+  if dma_reset = 1 then
+    linked := false;
+    read_count := 0;
+    undefine read_queue;
+    write_count := 0;
+    undefine write_queue;
     if burst.valid then
       if burst.stage = CHECK then
         undefine burst;
@@ -800,15 +1036,13 @@ begin
         burst.live := false;
       end;
     end;
-    if hand.valid then
-      -- an access not yet issued to its bank is dropped
-      track[hand.entry].issued := true;
-      track[hand.entry].pending := track[hand.entry].pending - 1;
-      if track[hand.entry].pending = 0 | !BUSY_UNTIL_WRITE_BACK then
-        track_free(hand.entry);
-      end;
-      undefine hand;
-      hand.valid := false;
+    if read_issue.valid then
+      drop_access(read_issue.entry);
+      issue_clear(read_issue);
+    end;
+    if write_issue.valid then
+      drop_access(write_issue.entry);
+      issue_clear(write_issue);
     end;
     for i := 0 to BANK_DEPTH-1 do
       if i < bank_count then
@@ -832,6 +1066,11 @@ invariant "L1D holds the latest data"
 invariant "history record only for a line L1D does not hold"
   forall i: 0..HISTORY-1 do
     !history[i].valid | l1[history[i].line].state = L1_INVALID
+  end;
+
+invariant "no L1D read waits for a DMA write beat"
+  forall l: Line do
+    !(miss[l].stage = MISS_WAIT & dma_line_busy(l) & beat_owed(l))
   end;
 
 liveness "every request completes"

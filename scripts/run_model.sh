@@ -110,25 +110,41 @@ check message_without_hold_read_behind_victim l2c_message.m fail: \
 # ----------------------------------------------------------------------------
 # Pipeline model of the DMA snoop path
 # ----------------------------------------------------------------------------
-# With the DMA reset and two tracker entries the run takes past five minutes,
-# so it is split: the DMA reset is checked with one tracker entry.
-check pipeline       l2c_dma_pipeline.m pass DMA_RESET=false
-check pipeline_reset l2c_dma_pipeline.m pass TRACK_DEPTH=1
+# All inputs at once run past five minutes, so each run takes the inputs that
+# its rules need: L1D reads of other lines for the lines in flight, write beats
+# that cross late for the snoop stage's wait, L1D stores for the buffer checks
+# and dirty snoop data, and the DMA reset. Write beats that cross late with
+# the DMA reset are checked with one tracker entry.
+lines="L1D_OPS=4 BEAT_STALL=0 SNOOP_STALL=1 DMA_RESET=0"
+beats="L1D_LINES=3 L1D_OPS=4 BEAT_STALL=1 SNOOP_STALL=1 DMA_RESET=0"
+stores="L1D_LINES=1 L1D_OPS=5 BEAT_STALL=0 SNOOP_STALL=0 DMA_RESET=1"
+reset="L1D_LINES=1 L1D_OPS=5 BEAT_STALL=1 SNOOP_STALL=0 DMA_RESET=1 TRACK_DEPTH=1"
+
+check pipeline_lines3 l2c_dma_pipeline.m pass $lines L1D_LINES=3
+check pipeline_lines4 l2c_dma_pipeline.m pass $lines L1D_LINES=4
+check pipeline_beats  l2c_dma_pipeline.m pass $beats
+check pipeline_stores l2c_dma_pipeline.m pass $stores
+check pipeline_reset  l2c_dma_pipeline.m pass $reset
 
 # The snoop response has a fixed length here and its dirty row enters the
 # ordered bank queue in the cycle it ends, so BUSY_UNTIL_WRITE_BACK and
 # WMB_WAITS_FOR_SNOOP cannot fail in this model; the message model and the
 # buffer model cover them. The buffer check at lookup is covered by the one
 # before sending.
-for rule in BUSY_FROM_LOOKUP LOOKUP_SEES_ACCEPT RECORD_SEES_ACCEPT TAINT_FROM_LOOKUP \
-            L1D_READ_WAITS_FOR_DMA; do
-  check "pipeline_without_${rule,,}" l2c_dma_pipeline.m fail:invariant "$rule=false" TRACK_DEPTH=1
+for rule in BUSY_FROM_LOOKUP RECORD_SEES_ACCEPT TAINT_FROM_LOOKUP L1D_READ_WAITS_FOR_DMA; do
+  check "pipeline_without_${rule,,}" l2c_dma_pipeline.m fail:invariant "$rule=false" $lines L1D_LINES=3
 done
-
-# The write-back that a snoop misses is overtaken only with a second access in
-# flight, so this run keeps two tracker entries.
+check pipeline_without_busy_until_last_beat l2c_dma_pipeline.m \
+  fail:"history record only for a line L1D does not hold" \
+  BUSY_UNTIL_LAST_BEAT=false $lines L1D_LINES=3
+check pipeline_without_lookup_sees_accept l2c_dma_pipeline.m \
+  fail:"history record only for a line L1D does not hold" \
+  LOOKUP_SEES_ACCEPT=false $lines L1D_LINES=3
+check pipeline_without_write_waits_for_beats l2c_dma_pipeline.m \
+  fail:"no L1D read waits for a DMA write beat" \
+  WRITE_WAITS_FOR_BEATS=false $beats
 check pipeline_without_send_waits_for_wmb l2c_dma_pipeline.m fail:"invariant|stale data" \
-  SEND_WAITS_FOR_WMB=false DMA_RESET=false
+  SEND_WAITS_FOR_WMB=false $stores
 
 # ----------------------------------------------------------------------------
 # Cycle model of the write-merge buffer's snoop hold
