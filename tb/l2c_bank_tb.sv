@@ -19,6 +19,13 @@ module l2c_bank_tb;
   localparam int         DRAIN_LIMIT    = 20000;
   localparam int         WATCHDOG_LIMIT = 300000;
 
+  // Queue of the partition (BANK_QUEUE_DEPTH), and the bank cycles after
+  // the last event on its pins from which ctl_miss_room must show it
+  localparam int         QUEUE_DEPTH    = 2;
+  localparam int         ROOM_SETTLE    = 16;
+  localparam int         RETURN_LAG     = 16;
+  localparam int         RETURN_LIMIT   = 64;
+
   localparam int         PHASE_QUEUED   = 0;
   localparam int         PHASE_VICTIM   = 1;
   localparam int         PHASE_FILL     = 2;
@@ -53,6 +60,8 @@ module l2c_bank_tb;
     int                rows_seen;
     logic [7:0][127:0] expected_rows;
     logic [7:0]        expected_known;
+    longint            fill_done;
+    longint            sent_cycle;
   } request_t;
 
   // --------------------------------------------------------------------------
@@ -81,8 +90,10 @@ module l2c_bank_tb;
   logic [127:0] rsp_data;
   logic [3:0]   ctl_way_sram   = 4'b0000;
   logic [3:0]   ctl_way_alloc  = 4'b1111;
+  logic         ctl_line_return = 1'b0;
   logic         ctl_rsp_credit = 1'b0;
   logic         ctl_req_credit;
+  logic         ctl_miss_room;
   logic         ctl_idle;
   logic         ctl_row_toggle;
 
@@ -110,10 +121,10 @@ module l2c_bank_tb;
     .rsp_data        (rsp_data),
     .ctl_way_sram    (ctl_way_sram),
     .ctl_way_alloc   (ctl_way_alloc),
-    .ctl_line_return (1'b0),
+    .ctl_line_return (ctl_line_return),
     .ctl_rsp_credit  (ctl_rsp_credit),
     .ctl_req_credit  (ctl_req_credit),
-    .ctl_miss_room   (),
+    .ctl_miss_room   (ctl_miss_room),
     .ctl_idle        (ctl_idle),
     .ctl_row_toggle  (ctl_row_toggle)
   );
@@ -154,6 +165,8 @@ module l2c_bank_tb;
   int           fill_queue [$];
   int           fill_row;
   int           id_owner [128];
+  request_t     returned_queue [$];
+  int           return_count [int];
   int           next_seq;
   int           current_seq;
   int           victim_index;
@@ -169,7 +182,10 @@ module l2c_bank_tb;
   logic [3:0]   way_sram_setting;
   logic [3:0]   way_alloc_setting;
   bit           reset_noise;
+  bit           line_return_setting;
+  longint       line_return_last;
   longint       last_send_cycle;
+  longint       last_activity;
 
   // stream measurement
   bit           measure_armed;
@@ -191,6 +207,9 @@ module l2c_bank_tb;
   int           total_victims;
   int           total_fills;
   int           total_errors;
+  int           total_returns;
+  int           total_resends;
+  int           room_checks;
 
   // --------------------------------------------------------------------------
   // Reference model of the bank and its memory
@@ -468,6 +487,83 @@ module l2c_bank_tb;
   endfunction
 
   // ==========================================================================
+  // Bank queue
+  // ==========================================================================
+  // Misses the queue must hold by the traffic so far: parked for a refill
+  // whose last row is not sent, or was sent within the given bank cycles, and
+  // oldest requests of their set that miss, which are looked up by now and
+  // wait. The count is marked unclear in two cases. A set/way write-back that
+  // waits for the miss engine is no miss, and the interface description does
+  // not say whether it takes room. With every response credit out, a request
+  // that waits for one is looked up again in every bank cycle, so a younger
+  // miss may not have been looked up at all.
+  function automatic int queued_misses(input int skip_seq, input int recent, output bit unclear);
+    request_t request;
+    int       count;
+    int       s;
+    int       w;
+    bit       miss;
+    longint   first_stuck;
+    longint   last_miss;
+    count = 0;
+    unclear = 1'b0;
+    first_stuck = -1;
+    last_miss = -1;
+    foreach (requests[seq]) begin
+      request = requests[seq];
+      s = request.set_index;
+      if (seq == skip_seq)
+        continue;
+      if (request.looked_up) begin
+        if (request.outcome == OUTCOME_NOTE && request.fetch
+            && (request.phase == PHASE_VICTIM
+                || (request.phase == PHASE_FILL && (!request.fill_sent || cycle - request.fill_done <= recent))))
+          count++;
+      end else if (set_queue[s].size() > 0 && set_queue[s][0] == seq) begin
+        miss = 1'b0;
+        if (request.sram) begin
+          miss = 1'b0;
+        end else if (request.op == OP_CLEAN || request.op == OP_FLUSH || request.op == OP_INVAL) begin
+          w = int'(request.addr[12:11]);
+          if (request.op != OP_INVAL && model_valid[w][s] && model_dirty[w][s])
+            unclear = 1'b1;
+        end else begin
+          miss = hit_way(request.addr[27:11], s) < 0 && victim_way(s) >= 0;
+        end
+        if (miss) begin
+          count++;
+          if (request.sent_cycle > last_miss)
+            last_miss = request.sent_cycle;
+        end else if (first_stuck < 0 || request.sent_cycle < first_stuck) begin
+          first_stuck = request.sent_cycle;
+        end
+      end
+    end
+    if (rows_received - credits_returned >= int'(RSP_CREDITS) && first_stuck >= 0 && last_miss > first_stuck)
+      unclear = 1'b1;
+    return count;
+  endfunction
+
+  // ctl_miss_room once nothing has moved on the pins for a while
+  function automatic void check_room();
+    int count;
+    bit unclear;
+    if (ctl_miss_room !== 1'b0 && ctl_miss_room !== 1'b1) begin
+      fail("ctl_miss_room unknown after reset");
+      return;
+    end
+    if (!initialized || cycle - last_activity <= ROOM_SETTLE)
+      return;
+    count = queued_misses(-1, 0, unclear);
+    if (unclear)
+      return;
+    room_checks++;
+    if (ctl_miss_room !== (count < QUEUE_DEPTH))
+      fail($sformatf("ctl_miss_room %0b with %0d misses in a queue of %0d (%0d outstanding, %0d returned reads waiting)",
+                     ctl_miss_room, count, QUEUE_DEPTH, requests.num(), returned_queue.size()));
+  endfunction
+
+  // ==========================================================================
   // Response rows
   // ==========================================================================
   function automatic void check_single_row(int seq, bit error_row);
@@ -667,6 +763,67 @@ module l2c_bank_tb;
     endcase
   endfunction
 
+  // A line read that misses while the queue is full leaves the bank with one
+  // row, and its source keeps it to send again
+  function automatic void start_return();
+    int          seq;
+    int          s;
+    int          count;
+    bit          unclear;
+    request_t    request;
+    total_returns++;
+    if (id_owner[rsp_id] < 0 || !requests.exists(id_owner[rsp_id])) begin
+      fail($sformatf("RSP_RETURN row for identifier 0x%02h, which has no request", rsp_id));
+      return;
+    end
+    seq = id_owner[rsp_id];
+    request = requests[seq];
+    s = request.set_index;
+    if (!line_return_setting && cycle - line_return_last > RETURN_LAG) begin
+      fail($sformatf("%s returned while ctl_line_return is 0", describe(seq)));
+      return;
+    end
+    if (request.op != OP_READ_LINE || request.sram) begin
+      fail($sformatf("%s returned, which is no cacheable line read", describe(seq)));
+      return;
+    end
+    if (set_queue[s][0] != seq) begin
+      fail($sformatf("%s returned before %s of the same set", describe(seq), describe(set_queue[s][0])));
+      return;
+    end
+    if (request.looked_up) begin
+      fail($sformatf("%s returned after its notice", describe(seq)));
+      return;
+    end
+    if (rsp_last !== 1'b1 || rsp_err !== 1'b0 || rsp_data !== '0) begin
+      fail($sformatf("RSP_RETURN row with rsp_last %0b rsp_err %0b data 0x%032h for %s", rsp_last, rsp_err,
+                     rsp_data, describe(seq)));
+      return;
+    end
+    if (hit_way(request.addr[27:11], s) >= 0 || victim_way(s) < 0) begin
+      fail($sformatf("%s returned, which does not miss with a way to allocate", describe(seq)));
+      return;
+    end
+    count = queued_misses(seq, RETURN_LAG, unclear);
+    if (!unclear && count < QUEUE_DEPTH) begin
+      fail($sformatf("%s returned while the queue held %0d misses of %0d", describe(seq), count, QUEUE_DEPTH));
+      return;
+    end
+    if (!return_count.exists(seq))
+      return_count[seq] = 0;
+    return_count[seq]++;
+    if (return_count[seq] > RETURN_LIMIT) begin
+      fail($sformatf("%s returned %0d times", describe(seq), return_count[seq]));
+      return;
+    end
+
+    // The identifier stays with the read until it completes, so any further
+    // row for it fails
+    void'(set_queue[s].pop_front());
+    requests.delete(seq);
+    returned_queue.push_back(request);
+  endfunction
+
   function automatic void take_row();
     rows_received++;
     total_rows++;
@@ -692,7 +849,7 @@ module l2c_bank_tb;
       RSP_NOTE:   start_notice();
       RSP_DATA:   start_data();
       RSP_VICTIM: fail("victim row with no notice before it");
-      default:    fail("response kind 3");
+      default:    start_return();
     endcase
   endfunction
 
@@ -744,10 +901,14 @@ module l2c_bank_tb;
     end
 
     // response rows
-    if (rsp_valid === 1'b1)
+    if (rsp_valid === 1'b1) begin
+      last_activity = cycle;
       take_row();
-    else if (rsp_valid !== 1'b0)
+    end else if (rsp_valid !== 1'b0) begin
       fail("rsp_valid unknown after reset");
+    end
+    if (!failed)
+      check_room();
 
     // idle only with nothing outstanding
     if (requests.num() > 0 || owed_credits > 0 || fill_queue.size() > 0)
@@ -770,6 +931,7 @@ module l2c_bank_tb;
   function automatic void drive_inputs();
     request_t request;
     int       seq;
+    bit       resend;
 
     // request channel, with noise on the payload while idle
     req_valid = 1'b0;
@@ -779,8 +941,25 @@ module l2c_bank_tb;
     req_id    = 7'($urandom);
     req_wdata = random_row();
     req_wstrb = 16'($urandom);
-    if (bank_rst_n && send_queue.size() > 0 && request_credits > 0 && !request_hold && !chance(request_gap_pct)) begin
-      request = send_queue.pop_front();
+    resend = returned_queue.size() > 0 && ctl_miss_room === 1'b1;
+    if (bank_rst_n && (send_queue.size() > 0 || resend) && request_credits > 0 && !request_hold
+        && !chance(request_gap_pct)) begin
+      // a returned read goes again first, and only on ctl_miss_room
+      if (resend) begin
+        request = returned_queue.pop_front();
+        request.phase = PHASE_QUEUED;
+        request.outcome = OUTCOME_DATA;
+        request.looked_up = 1'b0;
+        request.way = -1;
+        request.fetch = 1'b0;
+        request.victim_follows = 1'b0;
+        request.fill_sent = 1'b0;
+        request.rows_seen = 0;
+        total_resends++;
+      end else begin
+        request = send_queue.pop_front();
+      end
+      request.sent_cycle = cycle;
       req_valid = 1'b1;
       req_op    = request.op;
       req_sram  = request.sram;
@@ -807,6 +986,7 @@ module l2c_bank_tb;
       row_accesses++;
       if (fill_row == 8) begin
         request.fill_sent = 1'b1;
+        request.fill_done = cycle;
         requests[seq] = request;
         void'(fill_queue.pop_front());
         fill_row = 0;
@@ -829,8 +1009,14 @@ module l2c_bank_tb;
       credits_returned++;
     end
 
-    ctl_way_sram  = way_sram_setting;
-    ctl_way_alloc = way_alloc_setting;
+    if (req_valid || req_fill_valid || ctl_rsp_credit || ctl_way_sram !== way_sram_setting
+        || ctl_way_alloc !== way_alloc_setting || ctl_line_return !== line_return_setting)
+      last_activity = cycle;
+    ctl_way_sram    = way_sram_setting;
+    ctl_way_alloc   = way_alloc_setting;
+    ctl_line_return = line_return_setting;
+    if (line_return_setting)
+      line_return_last = cycle;
   endfunction
 
   // Outputs are sampled and inputs driven on the falling edge, so that neither
@@ -880,6 +1066,8 @@ module l2c_bank_tb;
     for (int s = 0; s < 64; s++)
       set_queue[s].delete();
     fill_queue.delete();
+    returned_queue.delete();
+    return_count.delete();
     for (int i = 0; i < 128; i++)
       id_owner[i] = -1;
     fill_row         = 0;
@@ -937,14 +1125,17 @@ module l2c_bank_tb;
         $display("  outstanding %s", describe(seq));
       shown++;
     end
-    $display("  %0d outstanding, %0d queued, %0d refills, %0d credits owed, %0d request credits held",
-             requests.num(), send_queue.size(), fill_queue.size(), owed_credits, request_credits);
+    $display("  %0d outstanding, %0d queued, %0d returned, %0d refills, %0d credits owed, %0d request credits held",
+             requests.num(), send_queue.size(), returned_queue.size(), fill_queue.size(), owed_credits,
+             request_credits);
+    $display("  ctl_miss_room %0b", ctl_miss_room);
   endfunction
 
   task automatic drain();
     int waited;
     waited = 0;
-    while (send_queue.size() > 0 || requests.num() > 0 || fill_queue.size() > 0 || owed_credits > 0) begin
+    while (send_queue.size() > 0 || requests.num() > 0 || returned_queue.size() > 0 || fill_queue.size() > 0
+           || owed_credits > 0) begin
       @(posedge bank_clk);
       waited++;
       if (waited > DRAIN_LIMIT) begin
@@ -1325,9 +1516,16 @@ module l2c_bank_tb;
   // Order within a set, miss storms and passing a parked miss
   // --------------------------------------------------------------------------
   task automatic run_order();
-    int seq;
-    int passed_before;
-    int parked;
+    int     seq;
+    int     passed_before;
+    int     parked;
+    int     misses [6];
+    int     burst;
+    int     sent_before;
+    int     done_before;
+    int     returns_before;
+    int     fills_before;
+    longint start;
     wait_ready();
 
     // one set, everything back to back
@@ -1392,6 +1590,69 @@ module l2c_bank_tb;
       fail($sformatf("only %0d misses overlap while their refills are held", parked));
     fill_hold = 1'b0;
     drain();
+
+    // Line reads that miss beyond the queue are returned while the refills
+    // are held, and the hits behind them go on at one request a bank cycle
+    line_return_setting = 1'b1;
+    for (int s = 0; s < 8; s++)
+      read_line(tag_of(63), s);
+    drain();
+    for (int round = 0; round < 3; round++) begin
+      fill_hold = 1'b1;
+      request_hold = 1'b1;
+      done_before = total_requests;
+      returns_before = total_returns;
+      for (int i = 0; i < 6; i++) begin
+        push(OP_READ_LINE, 1'b0, cache_address(tag_of(64 + round), 8 + i, i), random_row(), 16'h0, misses[i]);
+        for (int k = 0; k <= round; k++)
+          read_row(tag_of(63), (i + k) % 8, $urandom_range(7));
+      end
+      burst = send_queue.size();
+      sent_before = requests_sent;
+      start = cycle;
+      request_hold = 1'b0;
+      while (send_queue.size() > 0 && cycle - start <= 4 * burst)
+        @(posedge bank_clk);
+      $display("%0d line read misses and %0d hits sent in %0d bank cycles, refills held", 6, burst - 6,
+               last_send_cycle - start);
+      if (send_queue.size() > 0)
+        fail($sformatf("the bank took %0d of %0d requests in %0d bank cycles behind %0d parked misses",
+                       requests_sent - sent_before, burst, 4 * burst, QUEUE_DEPTH));
+      if (last_send_cycle - start > 2 * burst)
+        fail($sformatf("%0d requests behind parked misses took %0d bank cycles to send", burst,
+                       last_send_cycle - start));
+      wait_cycles(40);
+
+      // the first two misses park, the rest come back in order
+      if (total_returns - returns_before != 6 - QUEUE_DEPTH)
+        fail($sformatf("%0d of 6 line read misses returned with the refills held", total_returns - returns_before));
+      for (int i = 0; i < 6; i++)
+        if ((i < QUEUE_DEPTH) != requests.exists(misses[i]))
+          fail($sformatf("line read miss %0d of 6 %s", i + 1, i < QUEUE_DEPTH ? "not parked" : "not returned"));
+      if (requests.num() != QUEUE_DEPTH)
+        fail($sformatf("%0d requests outstanding behind %0d parked misses", requests.num(), QUEUE_DEPTH));
+      if (ctl_miss_room !== 1'b0)
+        fail("ctl_miss_room with the queue full of parked misses");
+
+      // one refill makes room, and the first returned read sent on it parks
+      fill_hold = 1'b0;
+      fills_before = total_fills;
+      while (total_fills == fills_before)
+        @(posedge bank_clk);
+      fill_hold = 1'b1;
+      wait_cycles(40);
+      if (!requests.exists(misses[2]) || returned_queue.size() != 6 - QUEUE_DEPTH - 1)
+        fail($sformatf("after one refill %0d returned reads wait, %0d expected, and the first %s",
+                       returned_queue.size(), 6 - QUEUE_DEPTH - 1,
+                       requests.exists(misses[2]) ? "is parked" : "is not parked"));
+      if (ctl_miss_room !== 1'b0)
+        fail("ctl_miss_room with the queue full again after one refill");
+      fill_hold = 1'b0;
+      drain();
+      if (total_requests - done_before != burst)
+        fail($sformatf("%0d of %0d requests completed", total_requests - done_before, burst));
+    end
+    line_return_setting = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1571,6 +1832,38 @@ module l2c_bank_tb;
       drain();
     end
 
+    // A miss that waits for the miss engine, held on a notice for want of a
+    // response credit, takes room in the queue. Reads of the parked miss's
+    // line wait behind it in the slots ahead of the second miss, one more
+    // each round. Hits that wait for credits would not do: the oldest is
+    // looked up again in every bank cycle, and the miss behind it not at all.
+    line_return_setting = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      credit_hold = 1'b1;
+      rows_before = rows_received;
+      for (int s = 0; s < int'(RSP_CREDITS); s++)
+        read_row(tag_of(5), s, round);
+      wait_cycles(30);
+      if (rows_received - rows_before != int'(RSP_CREDITS))
+        fail("bench: the hits did not take every response credit");
+      read_line(tag_of(40 + round), 24 + 3 * round);
+      wait_cycles(30);
+      if (ctl_miss_room !== 1'b1)
+        fail("no ctl_miss_room with one parked miss");
+      for (int k = 0; k < round; k++)
+        read_row(tag_of(40 + round), 24 + 3 * round, k);
+      read_line(tag_of(40 + round), 25 + 3 * round);
+      wait_cycles(30);
+      if (ctl_miss_room !== 1'b0)
+        fail($sformatf("ctl_miss_room with a parked miss and one waiting for the miss engine behind %0d reads", round));
+      read_line(tag_of(40 + round), 26 + 3 * round);
+      wait_cycles(30);
+      if (ctl_miss_room !== 1'b0)
+        fail("ctl_miss_room with a full queue and a line read that waits for a credit to be returned");
+      credit_hold = 1'b0;
+      drain();
+    end
+
     // credits trickle back late and at random
     credit_gap_pct = 80;
     for (int i = 0; i < 150; i++) begin
@@ -1588,6 +1881,7 @@ module l2c_bank_tb;
     end
     drain();
     credit_gap_pct = 0;
+    line_return_setting = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1653,6 +1947,7 @@ module l2c_bank_tb;
       way_alloc_setting = 4'b0111;
     end
     cache_ways = (seed % 2 == 0) ? 3 : 4;
+    line_return_setting = (seed % 2 == 0);
     for (int phase = 0; phase < 8; phase++) begin
       // six sets, then two, then one, for ever more collisions within a set
       foreach (sets[i])
@@ -1839,8 +2134,11 @@ module l2c_bank_tb;
     credit_gap_pct    = 0;
     way_sram_setting  = 4'b0000;
     way_alloc_setting = 4'b1111;
-    reset_noise       = 1'b0;
-    last_send_cycle   = 0;
+    reset_noise         = 1'b0;
+    line_return_setting = 1'b0;
+    line_return_last    = 0;
+    last_send_cycle     = 0;
+    last_activity       = 0;
     measure_rows      = 0;
     measure_target    = 0;
     measure_first     = 0;
@@ -1852,6 +2150,9 @@ module l2c_bank_tb;
     total_victims     = 0;
     total_fills       = 0;
     total_errors      = 0;
+    total_returns     = 0;
+    total_resends     = 0;
+    room_checks       = 0;
     for (int w = 0; w < 4; w++)
       for (int s = 0; s < 64; s++) begin
         model_tag[w][s] = '0;
@@ -1888,7 +2189,7 @@ module l2c_bank_tb;
       default:   fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(20);
-    if (requests.num() != 0 || current_seq >= 0)
+    if (requests.num() != 0 || returned_queue.size() != 0 || current_seq >= 0)
       fail("rows left over at the end of the run");
     if (row_toggles != row_accesses)
       fail($sformatf("ctl_row_toggle changed %0d times for %0d row accesses at the end of the run", row_toggles,
@@ -1897,6 +2198,8 @@ module l2c_bank_tb;
 
     $display("%0d requests, %0d rows, %0d notices, %0d victims, %0d refills, %0d error rows, %0d bank cycles",
              total_requests, total_rows, total_notices, total_victims, total_fills, total_errors, cycle);
+    $display("%0d line reads returned and %0d sent again, ctl_miss_room checked in %0d settled bank cycles",
+             total_returns, total_resends, room_checks);
     if (!failed)
       $display("BENCH PASS");
     $finish;
