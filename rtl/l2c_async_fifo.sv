@@ -4,21 +4,29 @@
 
 module l2c_async_fifo #(
   parameter int unsigned WIDTH      = 64,
-  parameter int unsigned DEPTH_LOG2 = 2
+  parameter int unsigned DEPTH_LOG2 = 2,
+  parameter bit          SLOTS      = 1'b0
 ) (
-  input  logic                  wr_clk,
-  input  logic                  wr_rst_n,
-  input  logic                  wr_valid,
-  output logic                  wr_ready,
-  input  logic [WIDTH-1:0]      wr_data,
-  output logic [DEPTH_LOG2:0]   wr_free,
+  input  logic                            wr_clk,
+  input  logic                            wr_rst_n,
+  input  logic                            wr_valid,
+  output logic                            wr_ready,
+  input  logic [WIDTH-1:0]                wr_data,
+  output logic [DEPTH_LOG2:0]             wr_free,
 
-  input  logic                  rd_clk,
-  input  logic                  rd_rst_n,
-  output logic                  rd_valid,
-  input  logic                  rd_ready,
-  output logic [WIDTH-1:0]      rd_data,
-  output logic [DEPTH_LOG2:0]   rd_count
+  // Reserved slots, used only with SLOTS set
+  input  logic [DEPTH_LOG2:0]             wr_reserve,
+  output logic [DEPTH_LOG2-1:0]           wr_reserve_base,
+  input  logic [1:0]                      wr_slot_valid,
+  input  logic [1:0][DEPTH_LOG2-1:0]      wr_slot_index,
+  input  logic [1:0][WIDTH-1:0]           wr_slot_data,
+
+  input  logic                            rd_clk,
+  input  logic                            rd_rst_n,
+  output logic                            rd_valid,
+  input  logic                            rd_ready,
+  output logic [WIDTH-1:0]                rd_data,
+  output logic [DEPTH_LOG2:0]             rd_count
 );
 
   localparam int unsigned DEPTH     = 1 << DEPTH_LOG2;
@@ -43,7 +51,9 @@ module l2c_async_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  assign push        = wr_valid & wr_ready;
+  logic [PTR_WIDTH-1:0] wr_bin_after;
+  logic [PTR_WIDTH-1:0] wr_free_q;
+
   assign wr_bin_next = wr_bin_q + 1'b1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
@@ -55,28 +65,17 @@ module l2c_async_fifo #(
       wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
     end
 
-  // The free slot at the write pointer loads in every cycle with room, so
-  // that wr_valid stays off the store enables. The reader never sees the
-  // slot before the pointer passes it.
-  always_ff @(posedge wr_clk)
-    if (wr_ready)
-      store_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
-
   always_comb begin
     rd_bin_at_wr[PTR_WIDTH-1] = rd_gray_at_wr[PTR_WIDTH-1];
     for (int i = PTR_WIDTH - 2; i >= 0; i--)
       rd_bin_at_wr[i] = rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
   end
 
-  // The free count is registered after this cycle's push, against the read
-  // pointer of this cycle, so it lags the reader by one cycle and never
-  // overstates the room. Its users then start from a flop rather than from
-  // the Gray decode and two subtractions.
-  logic [PTR_WIDTH-1:0] wr_bin_after;
-  logic [PTR_WIDTH-1:0] wr_free_q;
-
-  assign wr_bin_after = push ? wr_bin_next : wr_bin_q;
-  assign wr_used      = wr_bin_after - rd_bin_at_wr;
+  // The free count is registered after this cycle's push or reservation,
+  // against the read pointer of this cycle, so it lags the reader by one
+  // cycle and never overstates the room. Its users then start from a flop
+  // rather than from the Gray decode and two subtractions.
+  assign wr_used = wr_bin_after - rd_bin_at_wr;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n)
@@ -86,6 +85,51 @@ module l2c_async_fifo #(
 
   assign wr_free  = wr_free_q;
   assign wr_ready = (wr_free_q != '0);
+
+  if (SLOTS) begin : g_slots
+    // Slots are reserved in order and written in any order, and the write
+    // pointer passes each slot once it holds its data, one slot a cycle. The
+    // reader never sees a slot before the pointer passes it.
+    logic [PTR_WIDTH-1:0] reserve_q;
+    logic [DEPTH-1:0]     filled_q;
+    logic [DEPTH-1:0]     filled_set;
+
+    assign push            = filled_q[wr_bin_q[DEPTH_LOG2-1:0]];
+    assign wr_bin_after    = reserve_q + wr_reserve;
+    assign wr_reserve_base = reserve_q[DEPTH_LOG2-1:0];
+
+    always_comb begin
+      filled_set = '0;
+      for (int p = 0; p < 2; p++)
+        if (wr_slot_valid[p])
+          filled_set[wr_slot_index[p]] = 1'b1;
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n)
+      if (!wr_rst_n) begin
+        reserve_q <= '0;
+        filled_q  <= '0;
+      end else begin
+        reserve_q <= wr_bin_after;
+        filled_q  <= (filled_q & ~(DEPTH'(push) << wr_bin_q[DEPTH_LOG2-1:0])) | filled_set;
+      end
+
+    always_ff @(posedge wr_clk)
+      for (int p = 0; p < 2; p++)
+        if (wr_slot_valid[p])
+          store_q[wr_slot_index[p]] <= wr_slot_data[p];
+  end else begin : g_queue
+    assign push            = wr_valid & wr_ready;
+    assign wr_bin_after    = push ? wr_bin_next : wr_bin_q;
+    assign wr_reserve_base = '0;
+
+    // The free slot at the write pointer loads in every cycle with room, so
+    // that wr_valid stays off the store enables. The reader never sees the
+    // slot before the pointer passes it.
+    always_ff @(posedge wr_clk)
+      if (wr_ready)
+        store_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+  end
 
   // --------------------------------------------------------------------------
   // Read side

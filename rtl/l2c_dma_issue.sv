@@ -49,10 +49,12 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // Tracker
   // --------------------------------------------------------------------------
-  output logic                  plan_valid,
-  output logic [3:0]            plan_data,
-  input  logic                  plan_room,
-  input  logic                  rows_pending,
+  output logic                  start_valid,
+  output logic [2:0]            start_entry,
+  output logic [3:0]            start_beat,
+  output logic [3:0]            start_len,
+  output logic                  start_wrap,
+  output logic [RBEAT_LOG2:0]   rbeat_reserve,
   input  logic [RBEAT_LOG2:0]   rbeat_space,
 
   output logic                  error_beat_valid,
@@ -90,7 +92,6 @@ module l2c_dma_issue
   logic [4:0]  left_q;
   logic        first_q;
   logic        wrap_odd_q;
-  logic [7:0]  read_set_q;
 
   // --------------------------------------------------------------------------
   // Row step
@@ -132,25 +133,36 @@ module l2c_dma_issue
   end
 
   // Checks for each step size, selected once the step is known
-  logic       step_room;
   logic       step_last;
   logic [4:0] step_left;
 
   always_comb begin
     if (step_tail) begin
-      step_room = rbeat_space >= (RBEAT_LOG2+1)'(3);
       step_last = left_q == 5'd3;
       step_left = left_q - 5'd3;
     end else if (step_two) begin
-      step_room = rbeat_space >= (RBEAT_LOG2+1)'(2);
       step_last = left_q == 5'd2;
       step_left = left_q - 5'd2;
     end else begin
-      step_room = rbeat_space != '0;
       step_last = left_q == 5'd1;
       step_left = left_q - 5'd1;
     end
   end
+
+  // R FIFO slots that a read row reserves. The first row of a wrap burst
+  // that starts on a high beat also holds the burst's last beat, so it
+  // reserves the whole burst and the later rows none.
+  logic [4:0] step_slots;
+  logic       step_room;
+
+  always_comb begin
+    if (wrap_odd_q)
+      step_slots = first_q ? left_q : 5'd0;
+    else
+      step_slots = step_two ? 5'd2 : 5'd1;
+  end
+
+  assign step_room = (RBEAT_LOG2+2)'(rbeat_space) >= (RBEAT_LOG2+2)'(step_slots);
 
   // --------------------------------------------------------------------------
   // Request register
@@ -186,10 +198,8 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
-  // Reads go to one set of one bank at a time so that their rows return in
-  // order, because a bank lets other sets pass a set that waits for a partial
-  // write or a refill. Each read is issued only with room for all of its
-  // beats in the R FIFO.
+  // Each read row is issued only once its beats have slots in the R FIFO,
+  // so rows of several lines may be in flight and return in any order.
   // Writes of the line still in the L1 port or the write-merge buffer go to
   // the bank first. They come from a write-back that the L1 data cache
   // finished before it answered the snoop, so they are older than this access.
@@ -235,25 +245,15 @@ module l2c_dma_issue
     else if (busy_q && line_clear)
       checked_q <= 1'b1;
 
-  // Set of the last read against the current line, kept as a flag
-  logic set_same_q;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      set_same_q <= 1'b1;
-    else if (hand_valid && hand_ready)
-      set_same_q <= read_go ? (hand_line[7:0] == line_q[7:0]) : (hand_line[7:0] == read_set_q);
-    else if (read_go)
-      set_same_q <= 1'b1;
-
   // A read also waits for the dirty snoop rows in the write stage's request
   // register, which must reach their bank first.
-  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & plan_room & ~issue_line_busy & ~order_wait
-                 & step_room
-                 & (~rows_pending | set_same_q);
+  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & ~issue_line_busy & ~order_wait & step_room;
 
-  assign plan_valid = read_go;
-  assign plan_data  = {step_high_first, step_two, step_capture, step_tail};
+  assign start_valid = read_go & first_q;
+  assign start_entry = entry_q;
+  assign start_beat  = beat_q;
+  assign start_len   = 4'(left_q - 5'd1);
+  assign start_wrap  = wrap_q;
 
   // --------------------------------------------------------------------------
   // Writes
@@ -290,13 +290,15 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // Bursts in error
   // --------------------------------------------------------------------------
-  // A read waits until earlier rows have returned, then sends SLVERR beats.
-  // A write takes and drops its beats.
-  assign error_beat_valid = busy_q & linked & error_q & ~write_q & ~rows_pending;
+  // A read sends SLVERR beats into slots of its own. A write takes and drops
+  // its beats.
+  assign error_beat_valid = busy_q & linked & error_q & ~write_q;
   assign error_go         = error_beat_valid & error_beat_ready;
   assign error_pop        = busy_q & linked & error_q & write_q & wbeat_valid;
 
   assign wbeat_ready = write_pop | error_pop;
+
+  assign rbeat_reserve = read_go ? (RBEAT_LOG2+1)'(step_slots) : (RBEAT_LOG2+1)'(error_go);
 
   // --------------------------------------------------------------------------
   // Burst end and hand-over
@@ -327,7 +329,6 @@ module l2c_dma_issue
       left_q         <= '0;
       first_q        <= 1'b0;
       wrap_odd_q     <= 1'b0;
-      read_set_q     <= '0;
       gathered_q     <= 1'b0;
       tail_pending_q <= 1'b0;
       half_q         <= '0;
@@ -377,9 +378,6 @@ module l2c_dma_issue
           first_q    <= 1'b0;
         end
       end
-
-      if (read_go)
-        read_set_q <= line_q[7:0];
     end
 
   // --------------------------------------------------------------------------

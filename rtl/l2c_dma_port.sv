@@ -105,7 +105,9 @@ module l2c_dma_port
   input  logic [127:0]         dma_rsp_data
 );
 
-  localparam int unsigned RBEAT_LOG2 = 4;
+  // Read rows of two lines may be on their way while a third line's beats
+  // leave, so that the R channel runs at its rate across the bank latency.
+  localparam int unsigned RBEAT_LOG2 = 5;
   // A write burst of 16 beats must fit whole on the core side, and a second
   // one fills in behind it while the first waits for its snoop.
   localparam int unsigned WBEAT_LOG2 = 5;
@@ -217,10 +219,14 @@ module l2c_dma_port
   logic                  wbeat_ready;
   logic [71:0]           wbeat_data;
   logic [WBEAT_LOG2:0]   wbeat_count;
-  logic                  rbeat_valid;
-  logic                  rbeat_ready;
-  logic [64:0]           rbeat_data;
-  logic [RBEAT_LOG2:0]   rbeat_free;
+
+  logic [1:0]                  rbeat_valid;
+  logic [1:0][RBEAT_LOG2-1:0]  rbeat_slot;
+  logic [1:0][64:0]            rbeat_data;
+  logic [RBEAT_LOG2:0]         rbeat_free;
+  logic [RBEAT_LOG2-1:0]       rbeat_base;
+  logic [RBEAT_LOG2:0]         rbeat_reserve;
+
   logic                  bdone_valid;
   logic                  bdone_data;
 
@@ -234,6 +240,11 @@ module l2c_dma_port
     .wr_ready (read_cmd_in_ready),
     .wr_data  (read_cmd_in_data),
     .wr_free  (),
+    .wr_reserve      ('0),
+    .wr_reserve_base (),
+    .wr_slot_valid   ('0),
+    .wr_slot_index   ('0),
+    .wr_slot_data    ('0),
     .rd_clk   (core_clk_int),
     .rd_rst_n (core_side_rst_n),
     .rd_valid (read_cmd_valid),
@@ -252,6 +263,11 @@ module l2c_dma_port
     .wr_ready (write_cmd_in_ready),
     .wr_data  (write_cmd_in_data),
     .wr_free  (),
+    .wr_reserve      ('0),
+    .wr_reserve_base (),
+    .wr_slot_valid   ('0),
+    .wr_slot_index   ('0),
+    .wr_slot_data    ('0),
     .rd_clk   (core_clk_int),
     .rd_rst_n (core_side_rst_n),
     .rd_valid (write_cmd_valid),
@@ -270,6 +286,11 @@ module l2c_dma_port
     .wr_ready (wbeat_in_ready),
     .wr_data  (wbeat_in_data),
     .wr_free  (),
+    .wr_reserve      ('0),
+    .wr_reserve_base (),
+    .wr_slot_valid   ('0),
+    .wr_slot_index   ('0),
+    .wr_slot_data    ('0),
     .rd_clk   (core_clk_int),
     .rd_rst_n (core_side_rst_n),
     .rd_valid (wbeat_valid),
@@ -280,14 +301,20 @@ module l2c_dma_port
 
   l2c_async_fifo #(
     .WIDTH      (65),
-    .DEPTH_LOG2 (RBEAT_LOG2)
+    .DEPTH_LOG2 (RBEAT_LOG2),
+    .SLOTS      (1'b1)
   ) u_rbeat_fifo (
     .wr_clk   (core_clk_int),
     .wr_rst_n (core_side_rst_n),
-    .wr_valid (rbeat_valid),
-    .wr_ready (rbeat_ready),
-    .wr_data  (rbeat_data),
+    .wr_valid (1'b0),
+    .wr_ready (),
+    .wr_data  ('0),
     .wr_free  (rbeat_free),
+    .wr_reserve      (rbeat_reserve),
+    .wr_reserve_base (rbeat_base),
+    .wr_slot_valid   (rbeat_valid),
+    .wr_slot_index   (rbeat_slot),
+    .wr_slot_data    (rbeat_data),
     .rd_clk   (dma_clk_int),
     .rd_rst_n (dma_side_rst_n),
     .rd_valid (rbeat_out_valid),
@@ -306,6 +333,11 @@ module l2c_dma_port
     .wr_ready (),
     .wr_data  (bdone_data),
     .wr_free  (),
+    .wr_reserve      ('0),
+    .wr_reserve_base (),
+    .wr_slot_valid   ('0),
+    .wr_slot_index   ('0),
+    .wr_slot_data    ('0),
     .rd_clk   (dma_clk_int),
     .rd_rst_n (dma_side_rst_n),
     .rd_valid (bdone_out_valid),
@@ -349,11 +381,11 @@ module l2c_dma_port
   logic [3:0]   write_hand_beat;
   logic [3:0]   write_hand_len;
   logic         write_hand_wrap;
-  logic         plan_valid;
-  logic [3:0]   plan_data;
-  logic         plan_room;
-  logic         rows_pending;
-  logic [RBEAT_LOG2:0] rbeat_space;
+  logic         start_valid;
+  logic [2:0]   start_entry;
+  logic [3:0]   start_beat;
+  logic [3:0]   start_len;
+  logic         start_wrap;
   logic         error_beat_valid;
   logic         error_beat_ready;
   logic         read_issue_valid;
@@ -479,11 +511,13 @@ module l2c_dma_port
     .wbeat_valid      (1'b0),
     .wbeat_ready      (),
     .wbeat_data       (72'd0),
-    .plan_valid       (plan_valid),
-    .plan_data        (plan_data),
-    .plan_room        (plan_room),
-    .rows_pending     (rows_pending),
-    .rbeat_space      (rbeat_space),
+    .start_valid      (start_valid),
+    .start_entry      (start_entry),
+    .start_beat       (start_beat),
+    .start_len        (start_len),
+    .start_wrap       (start_wrap),
+    .rbeat_reserve    (rbeat_reserve),
+    .rbeat_space      (rbeat_free),
     .error_beat_valid (error_beat_valid),
     .error_beat_ready (error_beat_ready),
     .issue_valid      (read_issue_valid),
@@ -532,10 +566,12 @@ module l2c_dma_port
     .wbeat_valid      (wbeat_valid),
     .wbeat_ready      (wbeat_ready),
     .wbeat_data       (wbeat_data),
-    .plan_valid       (),
-    .plan_data        (),
-    .plan_room        (1'b1),
-    .rows_pending     (1'b0),
+    .start_valid      (),
+    .start_entry      (),
+    .start_beat       (),
+    .start_len        (),
+    .start_wrap       (),
+    .rbeat_reserve    (),
     .rbeat_space      ('0),
     .error_beat_valid (),
     .error_beat_ready (1'b0),
@@ -575,17 +611,18 @@ module l2c_dma_port
     .read_done_entry   (read_done_entry),
     .write_done_valid  (write_done_valid),
     .write_done_entry  (write_done_entry),
-    .plan_valid        (plan_valid),
-    .plan_data         (plan_data),
-    .plan_room         (plan_room),
-    .rows_pending      (rows_pending),
-    .rbeat_space       (rbeat_space),
+    .start_valid       (start_valid),
+    .start_entry       (start_entry),
+    .start_beat        (start_beat),
+    .start_len         (start_len),
+    .start_wrap        (start_wrap),
     .error_beat_valid  (error_beat_valid),
     .error_beat_ready  (error_beat_ready),
-    .rbeat_valid       (rbeat_valid),
-    .rbeat_ready       (rbeat_ready),
-    .rbeat_data        (rbeat_data),
     .rbeat_free        (rbeat_free),
+    .rbeat_base        (rbeat_base),
+    .rbeat_valid       (rbeat_valid),
+    .rbeat_slot        (rbeat_slot),
+    .rbeat_data        (rbeat_data),
     .bdone_valid       (bdone_valid),
     .bdone_data        (bdone_data),
     .dma_rsp_valid     (dma_rsp_valid),

@@ -8,74 +8,74 @@ module l2c_dma_track
   parameter int unsigned ENTRIES_LOG2 = 2,
   parameter int unsigned RBEAT_LOG2   = 3
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   link_rst_n,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       link_rst_n,
 
   // --------------------------------------------------------------------------
   // Link state
   // --------------------------------------------------------------------------
-  output logic                   linked,
-  input  logic                   front_idle,
-  input  logic                   back_idle,
+  output logic                       linked,
+  input  logic                       front_idle,
+  input  logic                       back_idle,
 
   // --------------------------------------------------------------------------
   // Burst records
   // --------------------------------------------------------------------------
-  input  logic                   alloc_valid,
-  input  logic                   alloc_error,
-  input  logic [24:0]            alloc_line,
-  output logic                   alloc_ready,
-  output logic [2:0]             alloc_entry,
+  input  logic                       alloc_valid,
+  input  logic                       alloc_error,
+  input  logic [24:0]                alloc_line,
+  output logic                       alloc_ready,
+  output logic [2:0]                 alloc_entry,
 
-  input  logic                   read_issue_valid,
-  input  logic [2:0]             read_issue_entry,
-  input  logic                   write_issue_valid,
-  input  logic [2:0]             write_issue_entry,
+  input  logic                       read_issue_valid,
+  input  logic [2:0]                 read_issue_entry,
+  input  logic                       write_issue_valid,
+  input  logic [2:0]                 write_issue_entry,
 
-  input  logic                   read_done_valid,
-  input  logic [2:0]             read_done_entry,
-  input  logic                   write_done_valid,
-  input  logic [2:0]             write_done_entry,
+  input  logic                       read_done_valid,
+  input  logic [2:0]                 read_done_entry,
+  input  logic                       write_done_valid,
+  input  logic [2:0]                 write_done_entry,
 
   // --------------------------------------------------------------------------
-  // Read row plans and R beat space
+  // Read bursts and R beat slots
   // --------------------------------------------------------------------------
-  input  logic                   plan_valid,
-  input  logic [3:0]             plan_data,
-  output logic                   plan_room,
-  output logic                   rows_pending,
-  output logic [RBEAT_LOG2:0]    rbeat_space,
+  input  logic                       start_valid,
+  input  logic [2:0]                 start_entry,
+  input  logic [3:0]                 start_beat,
+  input  logic [3:0]                 start_len,
+  input  logic                       start_wrap,
 
-  input  logic                   error_beat_valid,
-  output logic                   error_beat_ready,
+  input  logic                       error_beat_valid,
+  output logic                       error_beat_ready,
 
   // --------------------------------------------------------------------------
   // FIFOs to the DMA domain
   // --------------------------------------------------------------------------
-  output logic                   rbeat_valid,
-  input  logic                   rbeat_ready,
-  output logic [64:0]            rbeat_data,
-  input  logic [RBEAT_LOG2:0]    rbeat_free,
+  input  logic [RBEAT_LOG2:0]        rbeat_free,
+  input  logic [RBEAT_LOG2-1:0]      rbeat_base,
+  output logic [1:0]                 rbeat_valid,
+  output logic [1:0][RBEAT_LOG2-1:0] rbeat_slot,
+  output logic [1:0][64:0]           rbeat_data,
 
-  output logic                   bdone_valid,
-  output logic                   bdone_data,
+  output logic                       bdone_valid,
+  output logic                       bdone_data,
 
   // --------------------------------------------------------------------------
   // Crossbar responses and ordering
   // --------------------------------------------------------------------------
-  input  logic                   dma_rsp_valid,
-  output logic                   dma_rsp_ready,
-  input  logic [ID_BITS-1:0]     dma_rsp_id,
-  input  logic                   dma_rsp_err,
-  input  logic [127:0]           dma_rsp_data,
+  input  logic                       dma_rsp_valid,
+  output logic                       dma_rsp_ready,
+  input  logic [ID_BITS-1:0]         dma_rsp_id,
+  input  logic                       dma_rsp_err,
+  input  logic [127:0]               dma_rsp_data,
 
   output logic [(1<<ENTRIES_LOG2)-1:0]       entry_busy,
   output logic [(1<<ENTRIES_LOG2)-1:0][24:0] entry_line
 );
 
   localparam int unsigned ENTRIES = 1 << ENTRIES_LOG2;
-  localparam int unsigned PLANS   = 8;
 
   // --------------------------------------------------------------------------
   // Records
@@ -173,45 +173,17 @@ module l2c_dma_track
   end
 
   // --------------------------------------------------------------------------
-  // Read row plans
+  // Read bursts
   // --------------------------------------------------------------------------
-  // Each read row carries its plan in issue order: {high half first, two
-  // halves, keep low half as tail, tail beat after}. Reads to one set of one
-  // bank at a time return in this order.
-  logic [3:0]           plan_q [PLANS];
-  logic [3:0]           plan_wr_q;
-  logic [3:0]           plan_rd_q;
-  logic [3:0]           plan;
-  logic                 plan_pop;
-  logic [1:0]           plan_beats;
-  logic [1:0]           new_plan_beats;
-  logic [RBEAT_LOG2:0]  reserved_q;
-
-  assign plan           = plan_q[plan_rd_q[2:0]];
-  assign plan_room      = (plan_wr_q - plan_rd_q) != 4'(PLANS);
-  assign rows_pending   = (plan_wr_q != plan_rd_q);
-  assign plan_beats     = 2'(plan[2]) + 2'd1 + 2'(plan[0]);
-  assign new_plan_beats = 2'(plan_data[2]) + 2'd1 + 2'(plan_data[0]);
-  assign rbeat_space    = (rbeat_free > reserved_q) ? rbeat_free - reserved_q : '0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      plan_wr_q  <= '0;
-      plan_rd_q  <= '0;
-      reserved_q <= '0;
-    end else begin
-      if (plan_valid)
-        plan_wr_q <= plan_wr_q + 1'b1;
-      if (plan_pop)
-        plan_rd_q <= plan_rd_q + 1'b1;
-      reserved_q <= reserved_q
-                  + (plan_valid ? (RBEAT_LOG2+1)'(new_plan_beats) : '0)
-                  - (plan_pop ? (RBEAT_LOG2+1)'(plan_beats) : '0);
-    end
-
-  always_ff @(posedge clk)
-    if (plan_valid)
-      plan_q[plan_wr_q[2:0]] <= plan_data;
+  // Each read burst's beats have slots of their own in the R FIFO, reserved
+  // in burst order from its first row on, so rows of different bursts may
+  // return in any order. Rows of one burst go to one set of one bank and
+  // return in issue order, so the next row of each burst is kept here.
+  logic [RBEAT_LOG2-1:0]   read_base_q [ENTRIES];
+  logic [3:0]              read_beat_q [ENTRIES];
+  logic [3:0]              read_len_q  [ENTRIES];
+  logic                    read_wrap_q [ENTRIES];
+  logic [2:0]              read_row_q  [ENTRIES];
 
   // --------------------------------------------------------------------------
   // Response row register
@@ -219,82 +191,99 @@ module l2c_dma_track
   // Rows are registered as they arrive, so that neither the crossbar's head
   // selection nor its ready reaches the R FIFO in one cycle. A row is counted
   // complete for its entry when the crossbar hands it over. The row fields
-  // load whenever the register is free, to keep the crossbar's valid off
-  // their enables.
-  logic         row_valid_q;
-  logic         row_write_q;
-  logic         row_error_q;
-  logic [127:0] row_data_q;
-  logic         row_leave;
+  // load in every cycle, to keep the crossbar's valid off their enables.
+  // Every row leaves in the next cycle, since its slots are reserved.
+  logic                    row_valid_q;
+  logic                    row_write_q;
+  logic                    row_error_q;
+  logic [ENTRIES_LOG2-1:0] row_entry_q;
+  logic [127:0]            row_data_q;
 
-  assign dma_rsp_ready = ~row_valid_q | row_leave;
-  assign rsp_take      = dma_rsp_valid & dma_rsp_ready;
+  assign dma_rsp_ready = 1'b1;
+  assign rsp_take      = dma_rsp_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       row_valid_q <= 1'b0;
       row_write_q <= 1'b0;
       row_error_q <= 1'b0;
+      row_entry_q <= '0;
       row_data_q  <= '0;
-    end else if (dma_rsp_ready) begin
+    end else begin
       row_valid_q <= dma_rsp_valid;
       row_write_q <= dma_rsp_id[3];
       row_error_q <= dma_rsp_err;
+      row_entry_q <= dma_rsp_id[ENTRIES_LOG2-1:0];
       row_data_q  <= dma_rsp_data;
     end
 
   // --------------------------------------------------------------------------
-  // Response rows to R beats
+  // Response rows to R beat slots
   // --------------------------------------------------------------------------
-  logic [1:0]  phase_q;
-  logic        read_row;
-  logic        last_phase;
-  logic [63:0] tail_data_q;
-  logic        tail_error_q;
-  logic [63:0] first_half;
-  logic [63:0] other_half;
-  logic [63:0] beat_data;
-  logic        beat_error;
+  // Beat 2r of a burst is the low half of row r. A WRAP burst covers whole
+  // rows of its window, an INCR burst the beats from its start to its end.
+  logic                    read_row;
+  logic [2:0]              row_index;
+  logic [3:0]              row_start;
+  logic [3:0]              row_len;
+  logic                    row_wrap;
+  logic [2:0]              row_mask;
+  logic [2:0]              row_next;
+  logic [1:0]              half_in;
+  logic [1:0][RBEAT_LOG2-1:0] half_slot;
 
-  assign read_row   = row_valid_q & ~row_write_q & linked;
-  assign last_phase = (phase_q == plan_beats - 2'd1);
-  assign first_half = plan[3] ? row_data_q[127:64] : row_data_q[63:0];
-  assign other_half = plan[3] ? row_data_q[63:0] : row_data_q[127:64];
+  assign read_row  = row_valid_q & ~row_write_q & linked;
+  assign row_index = read_row_q[row_entry_q];
+  assign row_start = read_beat_q[row_entry_q];
+  assign row_len   = read_len_q[row_entry_q];
+  assign row_wrap  = read_wrap_q[row_entry_q];
+  assign row_mask  = row_wrap ? row_len[3:1] : 3'b111;
+  assign row_next  = (row_index & ~row_mask) | ((row_index + 3'd1) & row_mask);
 
-  always_comb begin
-    beat_data  = first_half;
-    beat_error = row_error_q;
-    if (phase_q == 2'd2 || (phase_q == 2'd1 && !plan[2])) begin
-      beat_data  = tail_data_q;
-      beat_error = tail_error_q;
-    end else if (phase_q == 2'd1) begin
-      beat_data = other_half;
-    end
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [3:0] beat;
+    logic [3:0] offset;
+    logic [3:0] position;
+
+    assign beat       = {row_index, 1'(h)};
+    assign offset     = beat - row_start;
+    assign position   = row_wrap ? (offset & row_len) : offset;
+    assign half_in[h] = row_wrap | ((beat >= row_start) & (offset <= row_len));
+
+    assign half_slot[h] = read_base_q[row_entry_q] + RBEAT_LOG2'(position);
   end
 
-  assign rbeat_valid      = read_row | error_beat_valid;
-  assign rbeat_data       = read_row ? {beat_error, beat_data} : {1'b1, 64'd0};
-  assign error_beat_ready = ~read_row & rbeat_ready;
+  // An error burst's SLVERR beats take one slot each as they are reserved,
+  // in a cycle without a read row, through the first write port.
+  assign error_beat_ready = ~read_row & (rbeat_free != '0);
 
-  // Write completions leave at once. Read rows are dropped at once while the
-  // DMA side is in reset, so the crossbar is never held.
-  assign row_leave = row_valid_q & (row_write_q | ~linked | (rbeat_ready & last_phase));
-  assign plan_pop  = row_leave & ~row_write_q;
+  assign rbeat_valid[0] = (read_row & half_in[0]) | (error_beat_valid & error_beat_ready);
+  assign rbeat_valid[1] = read_row & half_in[1];
+  assign rbeat_slot[0]  = read_row ? half_slot[0] : rbeat_base;
+  assign rbeat_slot[1]  = half_slot[1];
+  assign rbeat_data[0]  = read_row ? {row_error_q, row_data_q[63:0]} : {1'b1, 64'd0};
+  assign rbeat_data[1]  = {row_error_q, row_data_q[127:64]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      phase_q      <= '0;
-      tail_data_q  <= '0;
-      tail_error_q <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_base_q[e] <= '0;
+        read_beat_q[e] <= '0;
+        read_len_q[e]  <= '0;
+        read_wrap_q[e] <= 1'b0;
+        read_row_q[e]  <= '0;
+      end
     end else begin
-      if (plan_pop)
-        phase_q <= '0;
-      else if (read_row && rbeat_ready)
-        phase_q <= phase_q + 1'b1;
-
-      if (plan_pop && plan[1]) begin
-        tail_data_q  <= row_data_q[63:0];
-        tail_error_q <= row_error_q;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (start_valid && start_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
+          read_base_q[e] <= rbeat_base;
+          read_beat_q[e] <= start_beat;
+          read_len_q[e]  <= start_len;
+          read_wrap_q[e] <= start_wrap;
+          read_row_q[e]  <= start_beat[3:1];
+        end else if (row_valid_q && !row_write_q && row_entry_q == ENTRIES_LOG2'(e)) begin
+          read_row_q[e] <= row_next;
+        end
       end
     end
 
@@ -306,7 +295,7 @@ module l2c_dma_track
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n)
       linked <= 1'b0;
-    else if (front_idle && back_idle && head_q == tail_q && !rows_pending)
+    else if (front_idle && back_idle && head_q == tail_q)
       linked <= 1'b1;
 
 endmodule
