@@ -32,6 +32,8 @@ module l2c_dma_issue
   input  logic [127:0]          dirty_data,
   output logic                  dirty_held,
   input  logic                  order_wait,
+  output logic                  started,
+  output logic                  starting,
   output logic                  issue_want,
   input  logic                  issue_turn,
   output logic [24:0]           issue_line,
@@ -261,7 +263,8 @@ module l2c_dma_issue
   // Two beats of a row are merged into one row write. Beats not written keep
   // their strobes low, and the bank merges partial rows itself.
   assign write_request = tail_pending_q | (step_two & gathered_q) | (~step_two & ~step_capture);
-  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid & (~write_request | (back_free & ~issue_line_busy));
+  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid
+                       & (~write_request | (back_free & ~issue_line_busy & ~order_wait));
   assign write_go      = write_pop & write_request;
 
   always_comb begin
@@ -312,6 +315,8 @@ module l2c_dma_issue
                    | abort;
 
   assign hand_ready  = ~busy_q | burst_end;
+  assign started     = busy_q & ~first_q;
+  assign starting    = first_q & (read_go | write_pop);
   assign done_valid  = burst_end;
   assign done_entry  = entry_q;
   assign idle        = ~busy_q;

@@ -473,6 +473,32 @@ module l2c_dma_port
   // for them there, since its bank must see them first.
   assign order_wait = dirty_valid | dirty_held;
 
+  // A burst does not start in a bank while the other stage sends a burst
+  // there, and of two bursts that would start in one bank the stage that did
+  // not start last goes first. Read and write rows of one bank together take
+  // its request slots in turn and wait on each other's sets there, which cut
+  // the workload's bank rate and both DMA rates.
+  logic read_started;
+  logic read_starting;
+  logic write_started;
+  logic write_starting;
+  logic same_bank;
+  logic read_bank_wait;
+  logic write_bank_wait;
+  logic write_last_q;
+
+  assign same_bank       = ~read_idle & ~write_idle & (read_issue_line[1:0] == write_issue_line[1:0]);
+  assign read_bank_wait  = same_bank & ~read_started & (write_started | ~write_last_q);
+  assign write_bank_wait = same_bank & ~write_started & (read_started | write_last_q);
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      write_last_q <= 1'b0;
+    else if (write_starting)
+      write_last_q <= 1'b1;
+    else if (read_starting)
+      write_last_q <= 1'b0;
+
   // The write-merge buffer's issue query goes to the stage that waits for its
   // first clear answer, the write stage first.
   assign write_turn     = write_want;
@@ -501,7 +527,9 @@ module l2c_dma_port
     .dirty_addr       (28'd0),
     .dirty_data       (128'd0),
     .dirty_held       (),
-    .order_wait       (order_wait),
+    .order_wait       (order_wait | read_bank_wait),
+    .started          (read_started),
+    .starting         (read_starting),
     .issue_want       (read_want),
     .issue_turn       (~write_turn),
     .issue_line       (read_issue_line),
@@ -556,7 +584,9 @@ module l2c_dma_port
     .dirty_addr       (dirty_addr),
     .dirty_data       (dirty_data),
     .dirty_held       (dirty_held),
-    .order_wait       (1'b0),
+    .order_wait       (write_bank_wait),
+    .started          (write_started),
+    .starting         (write_starting),
     .issue_want       (write_want),
     .issue_turn       (write_turn),
     .issue_line       (write_issue_line),
