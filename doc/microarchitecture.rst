@@ -425,6 +425,29 @@ Of the top's 12 scan chains, chains 0 to 7 run through the partitions, two each,
 its cfg_clk chain and chain 11 its dma_clk chain. The top's own chains are
 stitched at scan insertion, and their outputs are tied to 0 in the RTL.
 
+7.5 DMA port read and write issue
+---------------------------------
+
+Read and write bursts issue to the banks through request registers of their
+own, one row at a time. Each read row reserves slots in the R FIFO for its
+beats when it is issued, in burst order, so rows of several read lines are in
+flight at once and may return in any order. A row returns to the slots given
+by its burst's start beat, length and burst type, which the tracker keeps for
+each entry, since the rows of one burst go to one set of one bank and return
+in the order they were sent. The R FIFO's storage is on core_clk and its write
+pointer passes a slot only once it holds its beat, one slot a core cycle, so
+the DMA side sees the beats in burst order. The first row of a WRAP burst that
+starts on a high beat also holds the burst's last beat and reserves the whole
+burst. SLVERR beats of a read in error take their slots as they are reserved.
+The FIFO holds 32 beats, so that rows of two lines are on their way while a
+third line's beats leave (bank-rate goal).
+
+A read or write burst does not start in a bank while the other stage sends a
+burst there. Of two bursts that would start in one bank, the stage that did
+not start a burst last goes first. Every DMA row takes one of its bank's
+request credits, so read and write rows of one bank would otherwise take those
+credits in turn and hold each other back (bank-rate goal).
+
 8 Bank queue and returned misses
 ================================
 
