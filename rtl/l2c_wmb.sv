@@ -107,6 +107,7 @@ module l2c_wmb
   logic [ENTRIES-1:0]              hold;
   logic [ENTRIES-1:0]              drop;
   logic [ENTRIES-1:0][ENTRIES-1:0] row_of;
+  logic [ENTRIES-1:0]              partner_offered;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_first
     localparam logic [ENTRIES-1:0] SELF = 1 << e;
@@ -116,11 +117,17 @@ module l2c_wmb
     assign first[e] = valid_q[e] & ~|(valid_q & same_bank[e] & earlier[e]);
     assign lone[e]  = ~|(valid_q & same_bank[e] & ~SELF);
 
+    assign partner_offered[e] = write_valid & (|write_strb) & (addr_q[e][31:4] == write_addr[31:4]) & (addr_q[e][3] != write_addr[3]);
+
     // A lone entry written last cycle waits one cycle for the other half of
     // its row, because dirty lines arrive as beat pairs on consecutive cycles.
+    // It also waits while the other half is offered, because a full buffer
+    // may refuse that beat for several cycles while other banks drain, and
+    // the row would leave as two partial writes. The offered beat needs only
+    // an entry freed by another bank, so the wait ends.
     // A write to a line under snoop waits until the snoop's dirty data has gone
     // to the bank, so that the older data never lands on top of it.
-    assign hold[e] = changing[e] | (fresh_q[e] & lone[e]) | snooped[e];
+    assign hold[e] = changing[e] | ((fresh_q[e] | partner_offered[e]) & lone[e]) | snooped[e];
     assign drop[e] = first[e] & cache_quarter[e];
 
     assign candidate = valid_q & pair_q[e];
