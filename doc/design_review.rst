@@ -64,10 +64,9 @@ R11   A DMA read of a line with a store in the write-    serious   A DMA access 
       merge buffer returns the old data.                           older one have gone to the bank.
 R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
       and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
-                                                                                                                   model, outside the sign-off bench,
+                                                                   their own way.                                  model, outside the sign-off bench,
                                                                                                                    also with a refill into the
                                                                                                                    neighbouring way after the upset)
-                                                                   their own way.
 N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
       core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)
       not yet released.                                            returns credits only after its own reset.
@@ -94,8 +93,7 @@ S3    A bank reports idle with response credits still    serious   A bank report
 S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
       into its own write, and a DMA reset between the              dirty data is written to the bank first and     write), model_findings (extra, M2:
       snoop and the write loses the bytes it does not              kept across a DMA reset.                        a DMA reset drops a held partial
-                                                                                                                   write after a dirty snoop)
-      cover.
+      cover.                                                                                                       write after a dirty snoop)
 S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
       consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
       first way's field from an old read and loses its
@@ -222,9 +220,9 @@ C4    A die-area ceiling of 1,950,000 um2 admitted a     serious   Both limits f
       first ceiling assumed its partition column at                partition to the outline's utilization after    and its bad cases (a tall outline
       56% where it routes at 64%.                                  the routing growth, with a bad case that must   and an over-full core must fail)
                                                                    fail.
-C5    In shift mode the bank clock divider lay 1.52  minor     The divider is clocked in shift mode through a  sign-off's clocks item in the
-      ns before the scan_clk registers' mean, against              clock multiplexer of its own from a leaf of     shift mode (top level)
-      a window of 1.2 ns. Listing it as a register                 the balanced core clock tree, so it lies with
+C5    In shift mode the bank clock divider lay 1.52 ns   minor     The divider is clocked in shift mode through a  sign-off's clocks item in the
+      before the scan_clk registers' mean, against a               clock multiplexer of its own from a leaf of     shift mode (top level)
+      window of 1.2 ns. Listing it as a register                   the balanced core clock tree, so it lies with
       clocked apart for pin timing would hide that; it             the scan_clk registers; it is not listed under
       is not one, since in that mode every bank clock              the timing offsets.
       comes from scan_clk through the multiplexers and
