@@ -159,7 +159,7 @@ Case  Finding                                            Severity  Fix, or reaso
 I1    The crossbar raises a stopped bank's wake as soon  minor     None yet. The specification's 3 bank cycles     restart latency script: 3.0 bank
       as any requester holds a request for it, up to               are met from the earlier wake with no margin,   cycles at worst from the wake, 1.5
       three core cycles before its request register                and the specification's derivation of 2 bank    from the request register
-      loads, where section 3 of the specification                  cycles from the register load reads 1.5 in
+      loads, where section 3.5 of the specification                cycles from the register load reads 1.5 in
       places the wake.                                             the RTL.
 I2    The gate enable of a stopped bank has no timing    minor     None. A wake one bank cycle late loses the      restart latency script, bad case
       margin: the crossbar holds a request for one bank            request instead of delaying it, so the enable
@@ -227,4 +227,54 @@ C5    In shift mode the bank clock divider lay 1.52 ns   minor     The divider i
       is not one, since in that mode every bank clock              the timing offsets.
       comes from scan_clk through the multiplexers and
       the divider drives nothing timed.
+====  =================================================  ========  ==============================================  ====================================
+
+6 Bank-rate review
+==================
+
+Release 1.0 reached 2,700 of the 5,600 MB/s bank rate, because its ports could
+not keep four banks supplied at once. The change after it lets every port run
+at its full rate while the others do, and counts the bank rate in the design,
+since the testbench may not reach inside it. The changed plan was reviewed
+against the requirements in one round, and its cases are listed in the table
+below.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      open: directed runs of each port at
+      line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  its full rate with a second source
+      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      in its bank
+      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each
+      so bank 1 runs out of credits and idles with C. A            row as it arrives.
+      victim behind another bank's victim, or a DMA
+      line at 0.57 rows a bank cycle, stops a bank the
+      same way.
+D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   open: a directed run with more
+      within one memory latency take both parking                  of its bank is taken holds up no request        misses to one bank than it has
+      slots. A third miss to bank 1 then holds the                 behind it.                                      parking slots and hits behind them
+      requests behind it, and the data macros idle
+      until a refill frees a slot, so the depth sets
+      the bank rate.
+D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  open: a run that stalls the beats of
+      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     a DMA write burst with an L1D read
+      its master holds back the other beats, or before             its beats for that line are on the core side.   of its line waiting, and the
+      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the  workload's DMA clock stop and reset
+      read of X then waits on the DMA master.                      bank writes already issued and the snoop's      in mid-burst
+                                                                   dirty data are done.
+D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    open: l2c_dma_pipeline.m with the
+      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         new number of lines in flight, and a
+      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    bench case of a DMA read of a line
+      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       whose L1D read waits in its bank
+      invalidate.                                                  These rules stay with more lines in flight.
+D5    L1D writes share the L1D request channel with      minor     The full rates are stated with the shared       specification, sections 3.2 and 3.3
+      line reads, and victims share the memory-side                channels split.
+      request channel with read requests, so each of
+      the two gives 0.94 rows a bank cycle and the
+      ports together about 6.0.
+D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             open: a directed run of partial
+      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         writes into one bank, which must
+      writes that keep every bank busy would count                 read-modify-write.                              read half of that bank's rate
+      5,600 MB/s while each bank completes one partial
+      write every two bank cycles.
 ====  =================================================  ========  ==============================================  ====================================

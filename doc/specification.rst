@@ -177,6 +177,9 @@ the depth of each follows from the function it serves.
 3 Performance
 =============
 
+3.1 Bank and port widths
+------------------------
+
 The main rates follow from the bank and port widths, as listed below.
 
 ========================  ========================================  ==========
@@ -188,9 +191,129 @@ one L1 port               8 bytes x 175 MHz                         1.4 GB/s
 one line to an L1 port    128 bytes / 8 bytes a cycle               16 cycles
 ========================  ========================================  ==========
 
-L1 and DMA traffic alone cannot fill four banks. The sustained workload of the
-testbench therefore adds refills and dirty victims on the memory-side port, and
-counts each byte that a bank reads or writes once.
+3.2 Full port rates
+-------------------
+
+Every port must be able to run at its full rate while every other port does,
+as long as their lines lie in different banks. The full rate of each port is
+listed below in rows of 128 bits a bank cycle (87.5 MHz), so that a 64-bit beat
+in every core cycle is one row. Where two streams share one channel, the
+channel is split between them.
+
+========================  ======================================================  ==========
+Port                      Channel and derivation                                  Rows
+========================  ======================================================  ==========
+L1P line reads            L1P response, 64 bits x 175 MHz                         1
+L1D line reads            L1D response, 64 bits x 175 MHz                         1
+L1D writes                L1D request, 64 bits x 175 MHz, less one cycle in 16    0.94
+                          for the request of a line read
+DMA reads                 AXI4 R, 64 bits x 100 MHz                               0.57
+DMA writes                AXI4 W, 64 bits x 100 MHz                               0.57
+refills                   memory-side response, 64 bits x 175 MHz                 1
+victims                   memory-side request, 64 bits x 175 MHz, less one read   0.94
+                          request for every 16 victim beats
+all ports                 sum                                                     6.02
+each bank                 sum over four banks, lines spread evenly                1.51
+========================  ======================================================  ==========
+
+The ports together offer 6.02 rows a bank cycle, or 1.51 for each bank when
+their lines are spread evenly over the banks, against the one row that a bank
+takes. L1 and DMA traffic alone offer 4.08, which leaves no margin for a source
+that pauses, so the sustained workload of the testbench also drives refills and
+dirty victims on the memory-side port.
+
+3.3 Rates of the units on each path
+-----------------------------------
+
+A bank idles whenever its next work waits anywhere on its path. Each unit must
+therefore pass the full rate of every port whose path it lies on while the
+other ports run, and no unit may hold work for one bank behind work for
+another. The rate that each unit must pass and the rate that it passes as built
+are listed below, in rows a bank cycle unless a row states otherwise. The basis
+column gives the RTL that a row describes, where 1.0 is the RTL of release 1.0.
+D1 to D3 are the cases of the design review, section 6.
+
+======================  ====================  ==============================================  ==============================  ======
+Unit                    Must pass             Passes as built                                 Verdict                         Basis
+======================  ====================  ==============================================  ==============================  ======
+L1 request registers    L1P and L1D reads,    a miss entry every two core cycles, the ports   met                             1.0
+                        one line in 16 core   in turn, eight entries shared
+                        cycles each
+L1 lines in flight      L1P and L1D reads, 1  two lines in flight and a third once the        not met, about 0.8. The L1P     1.0
+                        each, behind one      streamed line is past its eighth beat, which    port sent no beat in 27% of
+                        line of another       rides over about 8 core cycles of waiting,      the workload window (run
+                        source in the bank    where a line of another source ahead in the     record rtl-02)
+                                              bank takes 16
+L1 line buffers         L1P and L1D reads, 1  two lines of eight rows a port, one streamed    met uncontended (run bubbles,   1.0
+                        each                  while the next fills                            case two_ports)
+L1D request queue       L1D reads and         two registers, one request a core cycle. A      met                             1.0
+                        writes, one request   read that waits for an older write of its line
+                        a core cycle          or for a DMA access holds the requests behind
+                                              it
+write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met                             1.0
+                                              the cycle it arrives, so 1
+write-merge drain       L1D writes, 0.94, in  one request register, loaded from the oldest    not met. The L1D port waited    1.0
+                        order for each bank   entry, so 1 while the oldest row's bank takes   for the buffer in 4,115 of
+                        and independent       it and 0 while it waits                         8,192 core cycles of the
+                        across banks                                                          workload (run record rtl-02)
+crossbar requests       each bank 1, each     each bank one request a bank cycle, round       met for the banks (run          1.0
+                        requester its own     robin over the L1 ports, the write-merge        bubbles, case request_credit)
+                        rate                  buffer, the DMA port and the configuration      and for every requester but
+                                              port, three request credits, and each           the DMA port, which needs 1.14
+                                              requester one request a bank cycle
+crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met, D1: a bank starts a    1.0
+                        destination that has  bank cycle. Lines for an L1 port interleave,    line, DMA or victim read with
+                        room                  and the DMA port and the memory-side port take  a credit and not with room at
+                                              every row of one response before another        its destination
+                                              bank's
+bank queue              each bank 1 request   three landing slots, one lookup slot and a      not met, D2: parked misses and  1.0
+                        a bank cycle          queue of two, so 1 while no miss is parked      the requests of their sets
+                                              (run record rtl-01)                             keep their slots and stop the
+                                                                                              credits (run record rtl-03)
+bank data macros        each bank 1           one row access a bank cycle, refills first. A   met (run bubbles, cases         1.0
+                                              partial write takes two accesses for one row,   response_credit and two_ports)
+                                              and a refill's tag write takes one T-stage
+                                              cycle
+bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim is read      met while the memory-side port  1.0
+                                              into the line buffer, announced and drained in  takes the rows
+                                              about 17 bank cycles, so about 0.47
+DMA slave               DMA reads and         eight read and four write bursts open, one R    met                             1.0
+                        writes, 0.57 each     and one W beat a dma_clk cycle
+DMA command FIFO        one burst in 16       four commands, reads and writes in one order    met                             1.0
+                        beats each way
+DMA write-beat FIFO     DMA writes, 0.57      four beats, each slot back to the writer five   not met                         1.0
+                                              dma_clk cycles after it was filled, so 0.46
+DMA read-beat FIFO      DMA reads, 0.57       eight beats, each slot reserved from the row's  not met                         1.0
+                                              read until the beat has crossed and its slot
+                                              has come back. 256 beats in 444 dma_clk
+                                              cycles, 0.33 (run bubbles, case dma)
+DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  met as a rate, not met for D3   1.0
+                        beats each way, and   a history hit. A write snoops and holds L1D
+                        no L1D read waits on  reads of its line before its beats have
+                        dma_clk               crossed
+DMA issue stage         DMA reads and         one burst at a time, and one request register   not met. A write burst that     1.0
+                        writes, 0.57 each,    for read rows, write rows and dirty snoop       waits for its beats holds the
+                        issued independently  rows, so at most 1 in all. 720 read and 719     reads behind it
+                                              write rows in 4,096 bank cycles of the
+                                              workload, 0.18 each (run record rtl-02)
+DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
+                                              and two completing in their banks
+memory request side     victims, 0.94, and    one notice at a time, with 16 write beats and   not met. The victim write and   1.0
+                        one read a miss       the read, then about 3 core cycles to take the  fetch of one miss do not
+                                              next notice and its first row, so about 0.8     overlap those of the next
+memory response side    refills, 1            one beat a core cycle into refill rows, eight   met (run bubbles, case refill)  1.0
+                                              reads outstanding, one refill row a bank cycle
+                                              into the crossbar and the bank
+configuration port      no rows, and its      cache operations at one set operation a bank    open: no bank access counters   1.0
+                        counters 1 a bank     cycle. Each partition gives ctl_row_toggle,
+                                              but the top holds no counters
+======================  ====================  ==============================================  ==============================  ======
+
+With these limits the sustained workload of release 1.0 reached 2,700 of the
+5,600 MB/s (run record rtl-01).
+
+3.4 Hit latency
+---------------
 
 The first beat of an uncontended L2 hit to a running bank must return within 16
 core cycles. The plan's budget below left at least one cycle of margin. The
@@ -209,6 +332,9 @@ bank stages Q to P, 4 bank cycles                                8
 response capture, beat split and L1 response register            3
 total                                                            14 to 15
 ===============================================================  ===========
+
+3.5 Restart latency
+-------------------
 
 A stopped bank must start its first tag read within 3 bank cycles of a
 request. The gate enable is timed from core_clk to bank_clk_div in one core
