@@ -143,12 +143,13 @@ the depth of each follows from the function it serves.
   four rows the bank would wait one cycle in five. With a fifth row the
   crossbar returns a credit as soon as the credits out and the rows it holds
   fit in the buffer, and a bank streams one row every bank cycle.
-* L1 line buffers, two of eight 128-bit rows in each L1 port (4,096
-  flip-flops in all). A line takes 16 core cycles to leave a port while the
-  rows of the next line arrive, so a port that streams one line after
-  another needs one buffer for the line it streams and one for the line that
-  fills. A third line read is sent only once the streamed line is past its
-  eighth beat, when its buffer frees before the new rows arrive.
+* L1 line buffers, four of eight 128-bit rows in each L1 port (8,192
+  flip-flops in all), one for every line read that the port may have in
+  flight. A port sends a line read only while a buffer is left for it, so
+  every row that reaches the port has a place and no bank holds rows for a
+  port whose L1 cache stalls. Four lines in flight let a port stream lines
+  back to back while its next line waits behind a line of another source in
+  its bank (section 3.3).
 * DMA write-beat and command FIFOs, four entries each (72-bit beats with
   their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
   back to its writer no sooner than five dma_clk cycles after it was filled,
@@ -230,50 +231,58 @@ therefore pass the full rate of every port whose path it lies on while the
 other ports run, and no unit may hold work for one bank behind work for
 another. The rate that each unit must pass and the rate that it passes as built
 are listed below, in rows a bank cycle unless a row states otherwise. The basis
-column gives the RTL that a row describes, where 1.0 is the RTL of release 1.0.
-D1 to D3 are the cases of the design review, section 6.
+column gives the RTL that a row describes, either release 1.0 or the commit of
+the change that the row describes on top of it. D1 to D3 are the cases of the
+design review, section 6. The measured figures come from the directed cases of
+the testbench (section 8.1), run on the RTL of release 1.0 with the bank access
+counters, and with the changes of the L1 ports and the crossbar in the rows
+based on them.
 
-======================  ====================  ==============================================  ==============================  ======
+======================  ====================  ==============================================  ==============================  =======
 Unit                    Must pass             Passes as built                                 Verdict                         Basis
-======================  ====================  ==============================================  ==============================  ======
-L1 request registers    L1P and L1D reads,    a miss entry every two core cycles, the ports   met                             1.0
-                        one line in 16 core   in turn, eight entries shared
-                        cycles each
-L1 lines in flight      L1P and L1D reads, 1  two lines in flight and a third once the        not met, about 0.8. The L1P     1.0
-                        each, behind one      streamed line is past its eighth beat, which    port sent no beat in 27% of
-                        line of another       rides over about 8 core cycles of waiting,      the workload window (run
-                        source in the bank    where a line of another source ahead in the     record rtl-02)
-                                              bank takes 16
-L1 line buffers         L1P and L1D reads, 1  two lines of eight rows a port, one streamed    met uncontended (run bubbles,   1.0
-                        each                  while the next fills                            case two_ports)
-L1D request queue       L1D reads and         two registers, one request a core cycle. A      met                             1.0
-                        writes, one request   read that waits for an older write of its line
-                        a core cycle          or for a DMA access holds the requests behind
+======================  ====================  ==============================================  ==============================  =======
+L1 request registers    L1P and L1D reads,    a miss entry every two core cycles, the ports   met                             f7ffcb9
+                        one line in 16 core   in turn, eight entries shared, and a port that
+                        cycles each           holds four takes no more while the other waits
+                                              with fewer
+L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met, 0.972 for the following    f7ffcb9
+                        each, behind one      buffer, sent while a buffer is left             port (run hit_latency, cases
+                        line of another                                                       l1_follow_l1p and
+                        source in the bank                                                    l1_follow_l1d)
+L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
+                        each                  flight, so every row that reaches the port has  cases l1p_alone and l1d_alone)
+                                              a place
+L1D request queue       L1D reads 1 and       two registers, one request a core cycle. A      not met, 0.872 for the reads    1.0
+                        writes 0.94, one      read that waits for an older write of its line  and 0.841 for the writes (run
+                        request a core cycle  or for a DMA access holds the requests behind   write_merge, case l1d_mixed)
                                               it
-write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met                             1.0
-                                              the cycle it arrives, so 1
-write-merge drain       L1D writes, 0.94, in  one request register, loaded from the oldest    not met. The L1D port waited    1.0
-                        order for each bank   entry, so 1 while the oldest row's bank takes   for the buffer in 4,115 of
-                        and independent       it and 0 while it waits                         8,192 core cycles of the
-                        across banks                                                          workload (run record rtl-02)
-crossbar requests       each bank 1, each     each bank one request a bank cycle, round       met for the banks (run          1.0
-                        requester its own     robin over the L1 ports, the write-merge        bubbles, case request_credit)
-                        rate                  buffer, the DMA port and the configuration      and for every requester but
-                                              port, three request credits, and each           the DMA port, which needs 1.14
-                                              requester one request a bank cycle
-crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met, D1: a bank starts a    1.0
-                        destination that has  bank cycle. Lines for an L1 port interleave,    line, DMA or victim read with
-                        room                  and the DMA port and the memory-side port take  a credit and not with room at
-                                              every row of one response before another        its destination
-                                              bank's
-bank queue              each bank 1 request   three landing slots, one lookup slot and a      not met, D2: parked misses and  1.0
-                        a bank cycle          queue of two, so 1 while no miss is parked      the requests of their sets
-                                              (run record rtl-01)                             keep their slots and stop the
-                                                                                              credits (run record rtl-03)
-bank data macros        each bank 1           one row access a bank cycle, refills first. A   met (run bubbles, cases         1.0
-                                              partial write takes two accesses for one row,   response_credit and two_ports)
-                                              and a refill's tag write takes one T-stage
-                                              cycle
+write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met, 1.000 (run write_merge,    1.0
+                                              the cycle it arrives, so 1                      case wmb_dirty_lines)
+write-merge drain       L1D writes, 0.94, in  one request register, loaded from the oldest    not met, 0.005 past a store     1.0
+                        order for each bank   entry, so 1 while the oldest row's bank takes   held for a snoop (run
+                        and independent       it and 0 while it waits                         write_merge, case
+                        across banks                                                          wmb_independent)
+crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met for the banks (run          f7ffcb9
+                        requester its own     request credits, set operations first and       bubbles, case request_credit)
+                        rate                  round robin over the others. Each requester     and for every requester but
+                                              one request a bank cycle                        the DMA port, which needs 1.14
+L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
+                        any bank              cycle each, every L1 row forwarded as it
+                                              arrives and the streamed line's rows first
+crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met for victims, D1: a      1.0
+                        destination that has  bank cycle. The DMA port and the memory-side    bank starts a victim read with
+                        room                  port take every row of one response before      a credit and not with room at
+                                              another bank's                                  the memory-side port
+bank queue              each bank 1 request   three landing slots, one lookup slot and a      met, 4,058 row accesses in      1.0
+                        a bank cycle          queue of two. A miss that finds both parking    4,096 bank cycles with 38
+                                              slots taken is passed over in its slot          misses (run miss_storm, case
+                                                                                              parked_misses)
+bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
+                                              partial write takes two accesses for one row,   writes reach 0.25, not 0.5
+                                              and a refill's tag write takes one T-stage      (run write_merge, case
+                                              cycle                                           partial_writes), and writes to
+                                                                                              clean lines 0.735 (case
+                                                                                              wmb_clean_lines)
 bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim is read      met while the memory-side port  1.0
                                               into the line buffer, announced and drained in  takes the rows
                                               about 17 bank cycles, so about 0.47
@@ -281,36 +290,37 @@ DMA slave               DMA reads and         eight read and four write bursts o
                         writes, 0.57 each     and one W beat a dma_clk cycle
 DMA command FIFO        one burst in 16       four commands, reads and writes in one order    met                             1.0
                         beats each way
-DMA write-beat FIFO     DMA writes, 0.57      four beats, each slot back to the writer five   not met                         1.0
-                                              dma_clk cycles after it was filled, so 0.46
-DMA read-beat FIFO      DMA reads, 0.57       eight beats, each slot reserved from the row's  not met                         1.0
-                                              read until the beat has crossed and its slot
-                                              has come back. 256 beats in 444 dma_clk
-                                              cycles, 0.33 (run bubbles, case dma)
-DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  met as a rate, not met for D3   1.0
-                        beats each way, and   a history hit. A write snoops and holds L1D
+DMA write-beat FIFO     DMA writes, 0.57      four beats, each slot back to the writer five   not met, 0.454 (run dma, case   1.0
+                                              dma_clk cycles after it was filled, so 0.46     dma_writes_alone)
+DMA read-beat FIFO      DMA reads, 0.57       eight beats, each slot reserved from the row's  not met, 0.328 (run dma, case   1.0
+                                              read until the beat has crossed and its slot    dma_reads_alone)
+                                              has come back, which bounds the read path
+DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  not met, D3 (run dma, case      1.0
+                        beats each way, and   a history hit. A write snoops and holds L1D     dma_write_held)
                         no L1D read waits on  reads of its line before its beats have
                         dma_clk               crossed
-DMA issue stage         DMA reads and         one burst at a time, and one request register   not met. A write burst that     1.0
-                        writes, 0.57 each,    for read rows, write rows and dirty snoop       waits for its beats holds the
-                        issued independently  rows, so at most 1 in all. 720 read and 719     reads behind it
-                                              write rows in 4,096 bank cycles of the
-                                              workload, 0.18 each (run record rtl-02)
+DMA issue stage         DMA reads and         one burst at a time, and one request register   not met, 0.239 and 0.238        1.0
+                        writes, 0.57 each,    for read rows, write rows and dirty snoop       together (run dma, case
+                        issued independently  rows, so at most 1 in all                       dma_both)
 DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
                                               and two completing in their banks
-memory request side     victims, 0.94, and    one notice at a time, with 16 write beats and   not met. The victim write and   1.0
-                        one read a miss       the read, then about 3 core cycles to take the  fetch of one miss do not
-                                              next notice and its first row, so about 0.8     overlap those of the next
-memory response side    refills, 1            one beat a core cycle into refill rows, eight   met (run bubbles, case refill)  1.0
-                                              reads outstanding, one refill row a bank cycle
-                                              into the crossbar and the bank
-configuration port      no rows, and its      cache operations at one set operation a bank    open: no bank access counters   1.0
-                        counters 1 a bank     cycle. Each partition gives ctl_row_toggle,
-                                              but the top holds no counters
-======================  ====================  ==============================================  ==============================  ======
+memory request side     victims, 0.94, and    one notice at a time, with 16 write beats and   not met, 0.700 with the L1      1.0
+                        one read a miss       the read, then about 3 core cycles to take the  changes above and 0.486
+                                              next notice and its first row, so about 0.8     without (run miss_storm, case
+                                                                                              victims)
+memory response side    refills, 1            one beat a core cycle into refill rows, eight   met, 0.990 with the L1 changes  1.0
+                                              reads outstanding, one refill row a bank cycle  above and 0.824 without (run
+                                              into the crossbar and the bank                  miss_storm, case refills)
+configuration port      no rows, and its      cache operations at one set operation a bank    met, one count for each         cc916be
+                        counters 1 a bank     cycle. The bank access counters take            partial write (run
+                                              ctl_row_toggle of every partition in every      write_merge, case
+                                              bank cycle                                      partial_writes)
+======================  ====================  ==============================================  ==============================  =======
 
 With these limits the sustained workload of release 1.0 reached 2,700 of the
-5,600 MB/s (run record rtl-01).
+5,600 MB/s (run record rtl-01). The workload of the present testbench, counted
+by the bank access counters, reads 2,444 MB/s on the RTL of release 1.0 with
+the counters and 2,498 MB/s with the L1 port and crossbar changes as well.
 
 3.4 Hit latency
 ---------------
