@@ -237,44 +237,49 @@ not keep four banks supplied at once. The change after it lets every port run
 at its full rate while the others do, and counts the bank rate in the design,
 since the testbench may not reach inside it. The changed plan was reviewed
 against the requirements in one round, and its cases are listed in the table
-below.
+below. The stream cases are those of the testbench's directed runs
+(specification, section 8.1). A case passes or misses on the RTL of release
+1.0 with the bank access counters and the L1 port and crossbar changes named
+under D1.
 
 ====  =================================================  ========  ==============================================  ====================================
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
 ====  =================================================  ========  ==============================================  ====================================
-D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      open: directed runs of each port at
-      line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  its full rate with a second source
-      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      in its bank
-      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each
-      so bank 1 runs out of credits and idles with C. A            row as it arrives.
-      victim behind another bank's victim, or a DMA
-      line at 0.57 rows a bank cycle, stops a bank the
-      same way.
-D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   open: a directed run with more
-      within one memory latency take both parking                  of its bank is taken holds up no request        misses to one bank than it has
-      slots. A third miss to bank 1 then holds the                 behind it.                                      parking slots and hits behind them
-      requests behind it, and the data macros idle
-      until a refill frees a slot, so the depth sets
+D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      run hit_latency, cases
+      line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  l1_pair_lead1_delay0 to
+      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      l1_pair_lead3_delay8, l1_follow_l1p
+      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each     and l1_follow_l1d, which pass; run
+      so bank 1 runs out of credits and idles with C. A            row as it arrives. Done for the L1 ports, with  miss_storm, cases victims and
+      victim behind another bank's victim, or a DMA                a line buffer for every line in flight and two  victims_beside_l1p, and run dma,
+      line at 0.57 rows a bank cycle, stops a bank the             row paths a port (commits dac8253 and           case dma_reads_beside_l1p, which
+      same way.                                                    db12529), and open for the DMA port and the     miss
+                                                                   memory-side port.
+D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, case parked_misses,
+      within one memory latency take both parking                  of its bank is taken holds up no request        which passes
+      slots. A third miss to bank 1 then holds the                 behind it. The RTL of release 1.0 already
+      requests behind it, and the data macros idle                 passes such a miss over in its slot, so
+      until a refill frees a slot, so the depth sets               requests of other sets go ahead.
       the bank rate.
-D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  open: a run that stalls the beats of
-      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     a DMA write burst with an L1D read
-      its master holds back the other beats, or before             its beats for that line are on the core side.   of its line waiting, and the
-      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the  workload's DMA clock stop and reset
-      read of X then waits on the DMA master.                      bank writes already issued and the snoop's      in mid-burst
-                                                                   dirty data are done.
-D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    open: l2c_dma_pipeline.m with the
-      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         new number of lines in flight, and a
-      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    bench case of a DMA read of a line
-      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       whose L1D read waits in its bank
+D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
+      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     misses; run workload, the DMA clock
+      its master holds back the other beats, or before             its beats for that line are on the core side.   stop and reset in mid-burst
+      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the
+      read of X then waits on the DMA master.                      bank writes already issued and the snoop's
+                                                                   dirty data are done. Not yet in the RTL.
+D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    run dma, case dma_read_behind_l1d,
+      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         which passes; open:
+      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    l2c_dma_pipeline.m is not yet run
+      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       with four lines in flight a port
       invalidate.                                                  These rules stay with more lines in flight.
 D5    L1D writes share the L1D request channel with      minor     The full rates are stated with the shared       specification, sections 3.2 and 3.3
       line reads, and victims share the memory-side                channels split.
       request channel with read requests, so each of
       the two gives 0.94 rows a bank cycle and the
       ports together about 6.0.
-D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             open: a directed run of partial
-      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         writes into one bank, which must
-      writes that keep every bank busy would count                 read-modify-write.                              read half of that bank's rate
-      5,600 MB/s while each bank completes one partial
-      write every two bank cycles.
+D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             l2c_bank_tb, run partial
+      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         (ctl_row_toggle against the
+      writes that keep every bank busy would count                 read-modify-write.                              accesses); run write_merge, case
+      5,600 MB/s while each bank completes one partial                                                             partial_writes, whose count passes
+      write every two bank cycles.                                                                                 and whose rate misses at 0.25 of the
+                                                                                                                   bank rate
 ====  =================================================  ========  ==============================================  ====================================
