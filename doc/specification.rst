@@ -262,7 +262,7 @@ write-merge drain       L1D writes, 0.94, in  one request register, loaded from 
                         order for each bank   entry, so 1 while the oldest row's bank takes   held for a snoop (run
                         and independent       it and 0 while it waits                         write_merge, case
                         across banks                                                          wmb_independent)
-crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met for the banks (run          f7ffcb9
+crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met for the banks (make         f7ffcb9
                         requester its own     request credits, set operations first and       bubbles, case request_credit)
                         rate                  round robin over the others. Each requester     and for every requester but
                                               one request a bank cycle                        the DMA port, which needs 1.14
@@ -726,28 +726,26 @@ the design review.
 The sustained workload offers every port at once (L1P and L1D line reads, L1D
 line writes and read misses with dirty victims and their refills, DMA reads and
 writes of two SRAM ways), spread over the four banks in turn. It prints
-``FIGURE bank_mbyte_per_s``, the rate of the data macros' row accesses. A bank
-cycle counts one row access when ``A_MEN`` of the bank's data macros is high at
-the rising edge of ``A_CLK``, because the line buffer, the landing buffer and
-the queue hold rows on one side of the partition boundary for many cycles and
-an error row crosses it with no access. Probes bound into the macro model and
-into ``l2c_bank`` count these edges and the partition's request and response
-rows. They see the same names on the RTL and on the gate-level netlists, whose
-partitions keep their ports. The window is set as follows.
+``FIGURE bank_mbyte_per_s``, the rate of the data macros' row accesses as the
+bank access counters of the interface description, section 5.1, count them.
+The testbench reaches nothing inside the design, so it cannot see when every
+bank queue holds work. It opens the window after a fixed time of full load,
+four times the longer of the DMA port's time to reach every bank (four write
+bursts of 16 beats, about 120 core cycles) and that of eight dirty misses in
+flight (about 480 core cycles). The window is set as follows.
 
 ====================  =========================================================
 Item                  Rule
 ====================  =========================================================
-queue holds work      a request is held from the bank edge that takes it at the
-                      ``req_`` ports until the edge that takes its last
-                      ``RSP_DATA`` row at the ``rsp_`` ports
-start                 the first bank_clk_div rising edge at which every bank
-                      clock rises and every bank holds work
+start                 a write of 1 to RATE_CTRL after 2,048 core cycles of full
+                      load, and the window opens at the next bank_clk_div
+                      rising edge
 length                4,096 bank cycles (8,192 core cycles), stopped bank
-                      cycles included
-load                  full load is offered until the window closes
-figure                1,400 x row accesses of the four banks / 4,096, in
-                      integer arithmetic
+                      cycles included, read back from RATE_WINDOW
+load                  full load is offered until RATE_CTRL shows the window
+                      closed
+figure                1,400 x the sum of RATE_ROWS0 to RATE_ROWS3 /
+                      RATE_WINDOW, in integer arithmetic
 ====================  =========================================================
 
 One access in every bank cycle of every bank gives exactly 5,600 and a single
@@ -759,12 +757,21 @@ reset in mid-burst. A scoreboard counts every L1P and L1D line read, L1D write,
 memory-side read and write and configuration access over the whole run, and
 fails when one is answered twice or not at all.
 
+The directed runs ``hit_latency``, ``write_merge``, ``dma`` and
+``miss_storm`` also drive each port at its full rate, with lines rotating over
+the banks, alone, beside L1P line hits and against a second source in the same
+bank. Each case prints its measured rate in rows a bank cycle against the full
+rate of section 3.2, less an allowance for its start, and the run fails when a
+case misses. Section 3.3 gives the figures, and the design review names the
+cases that cover its bank-rate cases.
+
 The run ``bubbles`` of the testbench drives short streams that show whether a
-bank idles inside them, with the same probes. It is run by ``make bubbles``
-and not among the sign-off runs, which are limited to twelve and must all pass
-for the coverage and mutant checks. A bank cycle without a row between the first and
-the last row of a stream is a bubble. The cases and the bubbles each may have
-are listed below.
+bank idles inside them. The testbench only marks each stream, and
+``make bubbles`` judges the bank cycles inside each mark with probes of the
+project's own throughput script. The run is not among the sign-off runs, which
+are limited to twelve and must all pass for the coverage and mutant checks. A
+bank cycle without a row between the first and the last row of a stream is a
+bubble. The cases and the bubbles each may have are listed below.
 
 =================  ==========================================================  =======
 Case               Stream                                                      Bubbles
