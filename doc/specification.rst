@@ -144,12 +144,13 @@ the depth of each follows from the function it serves.
   crossbar returns a credit as soon as the credits out and the rows it holds
   fit in the buffer, and a bank streams one row every bank cycle.
 * L1 line buffers, four of eight 128-bit rows in each L1 port (8,192
-  flip-flops in all), one for every line read that the port may have in
-  flight. A port sends a line read only while a buffer is left for it, so
-  every row that reaches the port has a place and no bank holds rows for a
-  port whose L1 cache stalls. Four lines in flight let a port stream lines
-  back to back while its next line waits behind a line of another source in
-  its bank (section 3.3).
+  flip-flops in all). A port sends a line read only with a buffer left for
+  it, so no bank holds rows for a port. A line takes 16 core cycles to leave
+  a port, so a port that streams back to back needs a buffer for the line it
+  streams, one for its next line while that waits in its bank behind a line
+  of another source, and one for the line that fills meanwhile. The fourth
+  buffer covers the deeper bank queues of the sustained workload, where it
+  raises the bank rate by about 4%.
 * DMA write-beat and command FIFOs, four entries each (72-bit beats with
   their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
   back to its writer no sooner than five dma_clk cycles after it was filled,
