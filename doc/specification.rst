@@ -97,12 +97,16 @@ rtl-01).
 
 The DMA port is an AXI4 slave on its own clock, with asynchronous FIFOs to the
 core domain. It accepts up to eight read and four write bursts, each within one
-line, and serves only the ways in SRAM mode. Before an access to a line it
-looks up the snoop history. On a miss in the history the L1 data cache is
-snooped, with a write back before a DMA read and a write back and invalidate
-before a DMA write. Dirty data from the snoop is written to the bank before the
-DMA access. The history records lines that L1D is known not to hold, and an
-accepted L1D read of a line removes its record.
+line, and serves only the ways in SRAM mode. Reads and writes cross to the core
+domain and issue to the banks independently, so a write burst that waits for
+its beats holds back no read. Before an access to a line it looks up the snoop
+history. A write burst does so only once all its beats are on the core side, so
+that an L1D read that waits for it never waits on the DMA master or on dma_clk.
+On a miss in the history the L1 data cache is snooped, with a write back before
+a DMA read and a write back and invalidate before a DMA write. Dirty data from
+the snoop is written to the bank before the DMA access. The history records
+lines that L1D is known not to hold, and an accepted L1D read of a line removes
+its record.
 
 The rules that keep L1D, the history and the bank coherent are listed with the
 other concurrency outcomes in the interface description, section 6. They were
@@ -151,19 +155,19 @@ the depth of each follows from the function it serves.
   of another source, and one for the line that fills meanwhile. The fourth
   buffer covers the deeper bank queues of the sustained workload, where it
   raises the bank rate by about 4%.
-* DMA write-beat and command FIFOs, four entries each (72-bit beats with
-  their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
-  back to its writer no sooner than five dma_clk cycles after it was filled,
-  through a two-flop synchronizer in each direction and the registered free
-  count, so four entries let a long write burst move at most four beats in
-  five dma_clk cycles. The command FIFO carries one command a burst and has
-  the same depth.
-* DMA read-beat FIFO, eight entries of 65 bits. Space for a row's beats is
-  reserved before the row's read is sent, so the FIFO holds the beats of
-  every row read in flight, four rows of two beats. A slot is reused only
-  after the bank read (about 12 core cycles) and the two crossings, which is
-  longer than the 80 ns in which the AXI read channel moves eight beats, so
-  this FIFO, not the channel, bounds the DMA read rate.
+* DMA write-beat FIFO, 32 entries of 72 bits (beats with their strobes). A
+  write burst enters the snoop stage only once all its beats are on the core
+  side, so that no L1D read waits on dma_clk (design review D3). A burst of 16
+  beats must therefore fit whole, and a second one fills in behind it while
+  the first waits for its snoop.
+* DMA command FIFOs, one for reads and one for writes, four entries of 34
+  bits each. Each carries one command a burst, so a write that waits for its
+  beats holds back no read.
+* DMA read-beat FIFO, 16 entries of 65 bits. Space for a row's beats is
+  reserved before the row's read is sent, and a slot comes back to the core
+  side about 14 dma_clk cycles later, after the bank read and the two
+  crossings. Eight entries held release 1.0 to 0.33 rows a bank cycle, and
+  16 pass the AXI read channel's 0.57 (section 3.3).
 * DMA write-response FIFO, four 1-bit entries, one for each write burst that
   the slave may hold open, so it is never full.
 * DMA burst records in the AXI4 slave, eight for reads and four for writes,
@@ -235,9 +239,10 @@ are listed below, in rows a bank cycle unless a row states otherwise. The basis
 column gives the RTL that a row describes, either release 1.0 or the commit of
 the change that the row describes on top of it. D1 to D3 are the cases of the
 design review, section 6. The measured figures come from the directed cases of
-the testbench (section 8.1), run on the RTL of release 1.0 with the bank access
-counters, and with the changes of the L1 ports and the crossbar in the rows
-based on them.
+the testbench (section 8.1). A row based on release 1.0 was measured on that
+RTL with the bank access counters, and a row based on a later commit with the
+changes of the L1 ports, the crossbar and the DMA port named in the column
+together.
 
 ======================  ====================  ==============================================  ==============================  =======
 Unit                    Must pass             Passes as built                                 Verdict                         Basis
@@ -263,10 +268,11 @@ write-merge drain       L1D writes, 0.94, in  one request register, loaded from 
                         order for each bank   entry, so 1 while the oldest row's bank takes   held for a snoop (run
                         and independent       it and 0 while it waits                         write_merge, case
                         across banks                                                          wmb_independent)
-crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met for the banks (make         f7ffcb9
-                        requester its own     request credits, set operations first and       bubbles, case request_credit)
-                        rate                  round robin over the others. Each requester     and for every requester but
-                                              one request a bank cycle                        the DMA port, which needs 1.14
+crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         64cf7de
+                        requester its own     request credits, set operations first and       request_credit, and the rows
+                        rate                  round robin over the others. Each requester     below)
+                                              one request a bank cycle, and the DMA port has
+                                              one requester for reads and one for writes
 L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
                         any bank              cycle each, every L1 row forwarded as it
                                               arrives and the streamed line's rows first
@@ -289,20 +295,25 @@ bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim
                                               about 17 bank cycles, so about 0.47
 DMA slave               DMA reads and         eight read and four write bursts open, one R    met                             1.0
                         writes, 0.57 each     and one W beat a dma_clk cycle
-DMA command FIFO        one burst in 16       four commands, reads and writes in one order    met                             1.0
-                        beats each way
-DMA write-beat FIFO     DMA writes, 0.57      four beats, each slot back to the writer five   not met, 0.454 (run dma, case   1.0
-                                              dma_clk cycles after it was filled, so 0.46     dma_writes_alone)
-DMA read-beat FIFO      DMA reads, 0.57       eight beats, each slot reserved from the row's  not met, 0.328 (run dma, case   1.0
-                                              read until the beat has crossed and its slot    dma_reads_alone)
-                                              has come back, which bounds the read path
-DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  not met, D3 (run dma, case      1.0
-                        beats each way, and   a history hit. A write snoops and holds L1D     dma_write_held)
-                        no L1D read waits on  reads of its line before its beats have
-                        dma_clk               crossed
-DMA issue stage         DMA reads and         one burst at a time, and one request register   not met, 0.239 and 0.238        1.0
-                        writes, 0.57 each,    for read rows, write rows and dirty snoop       together (run dma, case
-                        issued independently  rows, so at most 1 in all                       dma_both)
+DMA command FIFOs       one burst in 16       four read and four write commands, each kind    met                             5eb1246
+                        beats each way        in its own FIFO
+DMA write-beat FIFO     DMA writes, 0.57      32 beats, so two bursts of 16 fit whole on the  met, 0.571 (run dma, case       5eb1246
+                                              core side                                       dma_writes_alone)
+DMA read-beat FIFO      DMA reads, 0.57       16 beats, each slot reserved from the row's     met                             5eb1246
+                                              read until the beat has crossed and its slot
+                                              has come back, which took about 14 dma_clk
+                                              cycles in release 1.0 (256 beats through eight
+                                              slots in 444 dma_clk cycles, make bubbles,
+                                              case dma), so about 0.65
+DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  met, D3 (run dma, case          5eb1246
+                        beats each way, and   a history hit. A write enters only once all     dma_write_held)
+                        no L1D read waits on  its beats are on the core side
+                        dma_clk
+DMA issue stages        DMA reads and         a read stage and a write stage with request     met for writes. Not met for     5eb1246
+                        writes, 0.57 each,    registers of their own. Reads go to one set of  reads, 0.492 alone (run dma,
+                        issued independently  one bank at a time, so a burst to a new line    case dma_reads_alone), and
+                                              waits until the rows of the last have returned  0.492 and 0.480 together (case
+                                                                                              dma_both)
 DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
                                               and two completing in their banks
 memory request side     victims, 0.94, and    one notice at a time, with 16 write beats and   not met, 0.700 with the L1      1.0
@@ -320,8 +331,9 @@ configuration port      no rows, and its      cache operations at one set operat
 
 With these limits the sustained workload of release 1.0 reached 2,700 of the
 5,600 MB/s (run record rtl-01). The workload of the present testbench, counted
-by the bank access counters, reads 2,444 MB/s on the RTL of release 1.0 with
-the counters and 2,498 MB/s with the L1 port and crossbar changes as well.
+by the bank access counters, reads 2,432 MB/s on the RTL of release 1.0 with
+the counters, 2,551 MB/s with the L1 port and crossbar changes of the table,
+and 2,340 MB/s with the DMA port changes as well.
 
 3.4 Hit latency
 ---------------
