@@ -238,34 +238,35 @@ at its full rate while the others do, and counts the bank rate in the design,
 since the testbench may not reach inside it. The changed plan was reviewed
 against the requirements in one round, and its cases are listed in the table
 below. The stream cases are those of the testbench's directed runs
-(specification, section 8.1). A case passes or misses on the RTL of release
-1.0 with the bank access counters and the L1 port and crossbar changes named
-under D1.
+(specification, section 8.1). A case passes or misses on the RTL of release 1.0
+with the bank access counters and the L1 port, crossbar and DMA port changes
+named under D1 and D3, unless the row says otherwise.
 
 ====  =================================================  ========  ==============================================  ====================================
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
 ====  =================================================  ========  ==============================================  ====================================
 D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      run hit_latency, cases
       line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  l1_pair_lead1_delay0 to
-      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      l1_pair_lead3_delay8, l1_follow_l1p
-      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each     and l1_follow_l1d, which pass; run
-      so bank 1 runs out of credits and idles with C. A            row as it arrives. Done for the L1 ports, with  miss_storm, cases victims and
-      victim behind another bank's victim, or a DMA                a line buffer for every line in flight and two  victims_beside_l1p, and run dma,
-      line at 0.57 rows a bank cycle, stops a bank the             row paths a port (commits dac8253 and           case dma_reads_beside_l1p, which
-      same way.                                                    db12529), and open for the DMA port and the     miss
-                                                                   memory-side port.
-D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, case parked_misses,
-      within one memory latency take both parking                  of its bank is taken holds up no request        which passes
-      slots. A third miss to bank 1 then holds the                 behind it. The RTL of release 1.0 already
+      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      l1_pair_lead3_delay8 and
+      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each     l1_follow_l1p_offset0_delay0 to
+      so bank 1 runs out of credits and idles with C. A            row as it arrives. Done for the L1 ports, with  l1_follow_l1d_offset1_delay8, which
+      victim behind another bank's victim, or a DMA                a line buffer for every line in flight and two  pass; run miss_storm, cases victims
+      line at 0.57 rows a bank cycle, stops a bank the             row paths a port (commits dac8253 and           and victims_beside_l1p, and run dma,
+      same way.                                                    db12529), and for DMA reads, which reserve      case dma_reads_beside_l1p, which
+                                                                   room in a read-beat FIFO of 16 (commit          miss
+                                                                   5eb1246). Open for the memory-side port.
+D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, cases parked_misses
+      within one memory latency take both parking                  of its bank is taken holds up no request        and parked_misses_l1d_hits, which
+      slots. A third miss to bank 1 then holds the                 behind it. The RTL of release 1.0 already       pass
       requests behind it, and the data macros idle                 passes such a miss over in its slot, so
       until a refill frees a slot, so the depth sets               requests of other sets go ahead.
       the bank rate.
 D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
-      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     misses; run workload, the DMA clock
-      its master holds back the other beats, or before             its beats for that line are on the core side.   stop and reset in mid-burst
-      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the
+      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     passes with the change and misses on
+      its master holds back the other beats, or before             its beats for that line are on the core side.   release 1.0; run workload, the DMA
+      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the  clock stop and reset in mid-burst
       read of X then waits on the DMA master.                      bank writes already issued and the snoop's
-                                                                   dirty data are done. Not yet in the RTL.
+                                                                   dirty data are done (commit 5eb1246).
 D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    run dma, case dma_read_behind_l1d,
       line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         which passes; open:
       L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    l2c_dma_pipeline.m is not yet run

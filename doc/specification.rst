@@ -251,10 +251,12 @@ L1 request registers    L1P and L1D reads,    a miss entry every two core cycles
                         one line in 16 core   in turn, eight entries shared, and a port that
                         cycles each           holds four takes no more while the other waits
                                               with fewer
-L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met, 0.972 for the following    f7ffcb9
-                        each, behind one      buffer, sent while a buffer is left             port (run hit_latency, cases
-                        line of another                                                       l1_follow_l1p and
-                        source in the bank                                                    l1_follow_l1d)
+L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met, 0.96 to 0.98 for the port  f7ffcb9
+                        each, behind one      buffer, sent while a buffer is left             whose lines wait (run
+                        line of another                                                       hit_latency, cases
+                        source in the bank                                                    l1_follow_l1p_offset0_delay0
+                                                                                              to
+                                                                                              l1_follow_l1d_offset1_delay8)
 L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
                         each                  flight, so every row that reaches the port has  cases l1p_alone and l1d_alone)
                                               a place
