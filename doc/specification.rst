@@ -624,13 +624,13 @@ the partition interface below.
 Direction                                        Bits
 ===============================================  ==========
 top to bank (``req_``, ``ctl_`` inputs)          322
-bank to top (``rsp_``, ``ctl_`` outputs)         142
-per bank                                         464
-four banks                                       1,856
+bank to top (``rsp_``, ``ctl_`` outputs)         143
+per bank                                         465
+four banks                                       1,860
 ===============================================  ==========
 
-One ``sg13g2_dlygate4sd3_1`` on every crossing bit would take 1,856 x 16.33 um2,
-about 30,300 um2. The plan limits crossing padding to 5% of the top's cell
+One ``sg13g2_dlygate4sd3_1`` on every crossing bit would take 1,860 x 16.33 um2,
+about 30,400 um2. The plan limits crossing padding to 5% of the top's cell
 area. The top's placed cell area is 1,712,244 um2 (top-19 sign-off), so its
 5% would pad 0.05 x 1,712,244 / 16.33 = 5,242 bits, and one delay cell on
 every crossing bit is 1.77% of the top. The limit therefore no longer bounds
