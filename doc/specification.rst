@@ -60,9 +60,11 @@ victim. The line buffer then drains the victim to the memory-side port.
 L1D write misses are posted into the write-merge buffer, which holds four
 64-bit entries with byte strobes. A write to a beat already held is merged in
 the same cycle, and two entries that complete one row go to the bank as one
-full-row write. The buffer drains oldest first. An L1D read of a line held in
-the buffer, or a DMA access to it, waits until that entry and every older one
-have drained.
+full-row write. Each bank has a request register of its own, loaded from the
+oldest row of that bank, so the rows of one bank leave in order and the rows of
+different banks leave independently. An L1D read of a line held in the buffer,
+or a DMA access to it, waits until that entry and every older one have
+drained.
 
 2.3 Banks
 ---------
@@ -241,8 +243,7 @@ the change that the row describes on top of it. D1 to D3 are the cases of the
 design review, section 6. The measured figures come from the directed cases of
 the testbench (section 8.1). A row based on release 1.0 was measured on that
 RTL with the bank access counters, and a row based on a later commit with the
-changes of the L1 ports, the crossbar and the DMA port named in the column
-together.
+change of that unit added, where the L1 port and crossbar changes count as one.
 
 ======================  ====================  ==============================================  ==============================  =======
 Unit                    Must pass             Passes as built                                 Verdict                         Basis
@@ -262,19 +263,25 @@ L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every
                                               a place
 L1D request queue       L1D reads 1 and       two registers, one request a core cycle. A      not met, 0.872 for the reads    1.0
                         writes 0.94, one      read that waits for an older write of its line  and 0.841 for the writes (run
-                        request a core cycle  or for a DMA access holds the requests behind   write_merge, case l1d_mixed)
-                                              it
+                        request a core cycle  or for a DMA access holds the requests behind   write_merge, case l1d_mixed),
+                                              it                                              and 0.900 and 0.866 with the
+                                                                                              write-merge change
 write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met, 1.000 (run write_merge,    1.0
                                               the cycle it arrives, so 1                      case wmb_dirty_lines)
-write-merge drain       L1D writes, 0.94, in  one request register, loaded from the oldest    not met, 0.005 past a store     1.0
-                        order for each bank   entry, so 1 while the oldest row's bank takes   held for a snoop (run
-                        and independent       it and 0 while it waits                         write_merge, case
-                        across banks                                                          wmb_independent)
-crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         64cf7de
-                        requester its own     request credits, set operations first and       request_credit, and the rows
-                        rate                  round robin over the others. Each requester     below)
-                                              one request a bank cycle, and the DMA port has
-                                              one requester for reads and one for writes
+write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met alone, 1.000 (run           de23072
+                        order for each bank   the oldest row of that bank, so up to 1 for     write_merge, cases
+                        and independent       each bank                                       wmb_dirty_lines and
+                        across banks                                                          wmb_clean_lines). Not met past
+                                                                                              a store held for a snoop,
+                                                                                              0.669 (case wmb_independent),
+                                                                                              where release 1.0 reached
+                                                                                              0.005
+crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         f7ffcb9
+                        requester its own     request credits, set operations first and       request_credit, and the rows    ec3bfba
+                        rate                  round robin over the others. Each requester     below)                          64cf7de
+                                              one request a bank cycle, the write-merge
+                                              buffer one for each bank and the DMA port one
+                                              each for reads and writes
 L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
                         any bank              cycle each, every L1 row forwarded as it
                                               arrives and the streamed line's rows first
@@ -287,11 +294,10 @@ bank queue              each bank 1 request   three landing slots, one lookup sl
                                               slots taken is passed over in its slot          misses (run miss_storm, case
                                                                                               parked_misses)
 bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
-                                              partial write takes two accesses for one row,   writes reach 0.25, not 0.5
-                                              and a refill's tag write takes one T-stage      (run write_merge, case
-                                              cycle                                           partial_writes), and writes to
-                                                                                              clean lines 0.735 (case
-                                                                                              wmb_clean_lines)
+                                              partial write takes two accesses for one row,   writes into one bank reach
+                                              and a refill's tag write takes one T-stage      0.25, not 0.5 (run
+                                              cycle                                           write_merge, case
+                                                                                              partial_writes)
 bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim is read      met while the memory-side port  1.0
                                               into the line buffer, announced and drained in  takes the rows
                                               about 17 bank cycles, so about 0.47
@@ -334,8 +340,9 @@ configuration port      no rows, and its      cache operations at one set operat
 With these limits the sustained workload of release 1.0 reached 2,700 of the
 5,600 MB/s (run record rtl-01). The workload of the present testbench, counted
 by the bank access counters, reads 2,432 MB/s on the RTL of release 1.0 with
-the counters, 2,551 MB/s with the L1 port and crossbar changes of the table,
-and 2,340 MB/s with the DMA port changes as well.
+the counters. With one change added it reads 2,551 MB/s for the L1 port and
+crossbar change, 2,603 MB/s for the write-merge buffer and 2,148 MB/s for the
+DMA port.
 
 3.4 Hit latency
 ---------------
