@@ -257,9 +257,9 @@ D1    L1P streams line A from bank 0 while its next      serious   A bank starts
                                                                    5eb1246). Open for the memory-side port.
 D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, cases parked_misses
       within one memory latency take both parking                  of its bank is taken holds up no request        and parked_misses_l1d_hits, which
-      slots. A third miss to bank 1 then holds the                 behind it. The RTL of release 1.0 already       pass
-      requests behind it, and the data macros idle                 passes such a miss over in its slot, so
-      until a refill frees a slot, so the depth sets               requests of other sets go ahead.
+      slots. A third miss to bank 1 then holds the                 behind it. The RTL of release 1.0 already       pass. On release 1.0 without the L1
+      requests behind it, and the data macros idle                 passes such a miss over in its slot, so         port change the second misses, with
+      until a refill frees a slot, so the depth sets               requests of other sets go ahead.                1,584 row accesses of 4,096
       the bank rate.
 D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
       the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     passes with the change and misses on

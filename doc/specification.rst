@@ -252,10 +252,11 @@ L1 request registers    L1P and L1D reads,    a miss entry every two core cycles
                         one line in 16 core   in turn, eight entries shared, and a port that
                         cycles each           holds four takes no more while the other waits
                                               with fewer
-L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met, 0.96 to 0.98 for the port  f7ffcb9
-                        each, behind one      buffer, sent while a buffer is left             whose lines wait (run
-                        line of another                                                       hit_latency, cases
-                        source in the bank                                                    l1_follow_l1p_offset0_delay0
+L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met. The port whose lines wait  f7ffcb9
+                        each, behind one      buffer, sent while a buffer is left             moves 0.96 to 0.98, printed
+                        line of another                                                       and not judged (run
+                        source in the bank                                                    hit_latency, cases
+                                                                                              l1_follow_l1p_offset0_delay0
                                                                                               to
                                                                                               l1_follow_l1d_offset1_delay8)
 L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
@@ -290,9 +291,12 @@ crossbar responses      each bank 1 to any    five rows and four credits a bank,
                         room                  port take every row of one response before      a credit and not with room at
                                               another bank's                                  the memory-side port
 bank queue              each bank 1 request   three landing slots, one lookup slot and a      met, 4,058 row accesses in      1.0
-                        a bank cycle          queue of two. A miss that finds both parking    4,096 bank cycles with 38
+                        a bank cycle          queue of two. A miss that finds both parking    4,096 bank cycles with 40
                                               slots taken is passed over in its slot          misses (run miss_storm, case
-                                                                                              parked_misses)
+                                                                                              parked_misses). With L1D hits
+                                                                                              behind the misses, 1,584, and
+                                                                                              4,054 with the L1 port change
+                                                                                              (case parked_misses_l1d_hits)
 bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
                                               partial write takes two accesses for one row,   writes into one bank reach
                                               and a refill's tag write takes one T-stage      0.25, not 0.5 (run
