@@ -255,10 +255,8 @@ L1 request registers    L1P and L1D reads,    a miss entry every two core cycles
 L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met. The port whose lines wait  f7ffcb9
                         each, behind one      buffer, sent while a buffer is left             moves 0.96 to 0.98, printed
                         line of another                                                       and not judged (run
-                        source in the bank                                                    hit_latency, cases
-                                                                                              l1_follow_l1p_offset0_delay0
-                                                                                              to
-                                                                                              l1_follow_l1d_offset1_delay8)
+                        source in the bank                                                    hit_latency, the six l1_follow
+                                                                                              cases)
 L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
                         each                  flight, so every row that reaches the port has  cases l1p_alone and l1d_alone)
                                               a place
@@ -286,10 +284,11 @@ crossbar requests       each bank 1, each     each bank one request a bank cycle
 L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
                         any bank              cycle each, every L1 row forwarded as it
                                               arrives and the streamed line's rows first
-crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met for victims, D1: a      1.0
-                        destination that has  bank cycle. The DMA port and the memory-side    bank starts a victim read with
-                        room                  port take every row of one response before      a credit and not with room at
-                                              another bank's                                  the memory-side port
+crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met for victims, D1: a      db12529
+                        destination that has  bank cycle. The L1 ports take every row as it   bank starts a victim read with  5eb1246
+                        room                  arrives, and DMA reads reserve room for their   a credit and not with room at
+                                              rows. The memory-side port takes every row of   the memory-side port
+                                              one response before another bank's
 bank queue              each bank 1 request   three landing slots, one lookup slot and a      met, 4,058 row accesses in      1.0
                         a bank cycle          queue of two. A miss that finds both parking    4,096 bank cycles with 40
                                               slots taken is passed over in its slot          misses (run miss_storm, case
