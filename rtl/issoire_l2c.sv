@@ -215,6 +215,10 @@ module issoire_l2c
   logic [ID_BITS-1:0]            dma_bank_id;
   logic [127:0]                  dma_bank_wdata;
   logic [15:0]                   dma_bank_wstrb;
+  logic                          dma_read_valid;
+  logic                          dma_read_ready;
+  logic [27:0]                   dma_read_addr;
+  logic [ID_BITS-1:0]            dma_read_id;
 
   logic                          cfg_bank_valid;
   logic                          cfg_bank_ready;
@@ -225,21 +229,19 @@ module issoire_l2c
   logic [127:0]                  cfg_bank_wdata;
   logic [15:0]                   cfg_bank_wstrb;
 
-  logic                          l1p_row_valid;
-  logic [ID_BITS-1:0]            l1p_row_id;
-  logic                          l1p_row_err;
-  logic [127:0]                  l1p_row_data;
-  logic [1:0]                    l1p_buffer_busy;
-  logic [1:0][2:0]               l1p_buffer_entry;
-  logic                          l1p_stream_slot;
+  logic [1:0]                    l1p_row_valid;
+  logic [1:0][ID_BITS-1:0]       l1p_row_id;
+  logic [1:0]                    l1p_row_err;
+  logic [1:0][127:0]             l1p_row_data;
+  logic                          l1p_stream_valid;
+  logic [2:0]                    l1p_stream_entry;
 
-  logic                          l1d_row_valid;
-  logic [ID_BITS-1:0]            l1d_row_id;
-  logic                          l1d_row_err;
-  logic [127:0]                  l1d_row_data;
-  logic [1:0]                    l1d_buffer_busy;
-  logic [1:0][2:0]               l1d_buffer_entry;
-  logic                          l1d_stream_slot;
+  logic [1:0]                    l1d_row_valid;
+  logic [1:0][ID_BITS-1:0]       l1d_row_id;
+  logic [1:0]                    l1d_row_err;
+  logic [1:0][127:0]             l1d_row_data;
+  logic                          l1d_stream_valid;
+  logic [2:0]                    l1d_stream_entry;
 
   logic                          dma_row_valid;
   logic                          dma_row_ready;
@@ -340,16 +342,14 @@ module issoire_l2c
     .l1p_row_id       (l1p_row_id),
     .l1p_row_err      (l1p_row_err),
     .l1p_row_data     (l1p_row_data),
-    .l1p_buffer_busy  (l1p_buffer_busy),
-    .l1p_buffer_entry (l1p_buffer_entry),
-    .l1p_stream_slot  (l1p_stream_slot),
+    .l1p_stream_valid (l1p_stream_valid),
+    .l1p_stream_entry (l1p_stream_entry),
     .l1d_row_valid    (l1d_row_valid),
     .l1d_row_id       (l1d_row_id),
     .l1d_row_err      (l1d_row_err),
     .l1d_row_data     (l1d_row_data),
-    .l1d_buffer_busy  (l1d_buffer_busy),
-    .l1d_buffer_entry (l1d_buffer_entry),
-    .l1d_stream_slot  (l1d_stream_slot),
+    .l1d_stream_valid (l1d_stream_valid),
+    .l1d_stream_entry (l1d_stream_entry),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
     .l1d_accept_valid (l1d_accept_valid),
@@ -453,6 +453,10 @@ module issoire_l2c
     .dma_bank_id         (dma_bank_id),
     .dma_bank_wdata      (dma_bank_wdata),
     .dma_bank_wstrb      (dma_bank_wstrb),
+    .dma_read_valid      (dma_read_valid),
+    .dma_read_ready      (dma_read_ready),
+    .dma_read_addr       (dma_read_addr),
+    .dma_read_id         (dma_read_id),
     .dma_rsp_valid       (dma_row_valid),
     .dma_rsp_ready       (dma_row_ready),
     .dma_rsp_id          (dma_row_id),
@@ -478,6 +482,8 @@ module issoire_l2c
   // --------------------------------------------------------------------------
   // Configuration port
   // --------------------------------------------------------------------------
+  logic [NUM_BANKS-1:0]          bank_row_toggle;
+
   l2c_cfg_port u_cfg_port (
     .cfg_clk_int         (cfg_clk_int),
     .cfg_rst_sync_n      (cfg_rst_sync_n),
@@ -518,7 +524,8 @@ module issoire_l2c
     .err_bank            (err_bank),
     .err_set             (err_set),
     .err_way             (err_way),
-    .bank_running        (bank_running)
+    .bank_running        (bank_running),
+    .bank_row_toggle     (bank_row_toggle)
   );
 
   // --------------------------------------------------------------------------
@@ -602,6 +609,10 @@ module issoire_l2c
     .dma_bank_id     (dma_bank_id),
     .dma_bank_wdata  (dma_bank_wdata),
     .dma_bank_wstrb  (dma_bank_wstrb),
+    .dma_read_valid  (dma_read_valid),
+    .dma_read_ready  (dma_read_ready),
+    .dma_read_addr   (dma_read_addr),
+    .dma_read_id     (dma_read_id),
     .cfg_bank_valid  (cfg_bank_valid),
     .cfg_bank_ready  (cfg_bank_ready),
     .cfg_bank_op     (cfg_bank_op),
@@ -614,16 +625,14 @@ module issoire_l2c
     .l1p_rsp_id      (l1p_row_id),
     .l1p_rsp_err     (l1p_row_err),
     .l1p_rsp_data    (l1p_row_data),
-    .l1p_buffer_busy  (l1p_buffer_busy),
-    .l1p_buffer_entry (l1p_buffer_entry),
-    .l1p_stream_slot  (l1p_stream_slot),
+    .l1p_stream_valid (l1p_stream_valid),
+    .l1p_stream_entry (l1p_stream_entry),
     .l1d_rsp_valid   (l1d_row_valid),
     .l1d_rsp_id      (l1d_row_id),
     .l1d_rsp_err     (l1d_row_err),
     .l1d_rsp_data    (l1d_row_data),
-    .l1d_buffer_busy  (l1d_buffer_busy),
-    .l1d_buffer_entry (l1d_buffer_entry),
-    .l1d_stream_slot  (l1d_stream_slot),
+    .l1d_stream_valid (l1d_stream_valid),
+    .l1d_stream_entry (l1d_stream_entry),
     .dma_rsp_valid   (dma_row_valid),
     .dma_rsp_ready   (dma_row_ready),
     .dma_rsp_id      (dma_row_id),
@@ -704,7 +713,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[0]),
     .ctl_req_credit (bank_req_credit[0]),
-    .ctl_idle       (bank_ctl_idle[0])
+    .ctl_idle       (bank_ctl_idle[0]),
+    .ctl_row_toggle (bank_row_toggle[0])
   );
 
   l2c_bank u_bank1 (
@@ -733,7 +743,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[1]),
     .ctl_req_credit (bank_req_credit[1]),
-    .ctl_idle       (bank_ctl_idle[1])
+    .ctl_idle       (bank_ctl_idle[1]),
+    .ctl_row_toggle (bank_row_toggle[1])
   );
 
   l2c_bank u_bank2 (
@@ -762,7 +773,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[2]),
     .ctl_req_credit (bank_req_credit[2]),
-    .ctl_idle       (bank_ctl_idle[2])
+    .ctl_idle       (bank_ctl_idle[2]),
+    .ctl_row_toggle (bank_row_toggle[2])
   );
 
   l2c_bank u_bank3 (
@@ -791,7 +803,8 @@ module issoire_l2c
     .ctl_way_alloc  (bank_way_alloc),
     .ctl_rsp_credit (bank_rsp_credit[3]),
     .ctl_req_credit (bank_req_credit[3]),
-    .ctl_idle       (bank_ctl_idle[3])
+    .ctl_idle       (bank_ctl_idle[3]),
+    .ctl_row_toggle (bank_row_toggle[3])
   );
 
 endmodule

@@ -40,6 +40,11 @@ module l2c_xbar
   input  logic [127:0]                   dma_bank_wdata,
   input  logic [15:0]                    dma_bank_wstrb,
 
+  input  logic                           dma_read_valid,
+  output logic                           dma_read_ready,
+  input  logic [27:0]                    dma_read_addr,
+  input  logic [ID_BITS-1:0]             dma_read_id,
+
   input  logic                           cfg_bank_valid,
   output logic                           cfg_bank_ready,
   input  logic [2:0]                     cfg_bank_op,
@@ -52,21 +57,19 @@ module l2c_xbar
   // --------------------------------------------------------------------------
   // Destinations
   // --------------------------------------------------------------------------
-  output logic                           l1p_rsp_valid,
-  output logic [ID_BITS-1:0]             l1p_rsp_id,
-  output logic                           l1p_rsp_err,
-  output logic [127:0]                   l1p_rsp_data,
-  input  logic [1:0]                     l1p_buffer_busy,
-  input  logic [1:0][2:0]                l1p_buffer_entry,
-  input  logic                           l1p_stream_slot,
+  output logic [1:0]                     l1p_rsp_valid,
+  output logic [1:0][ID_BITS-1:0]        l1p_rsp_id,
+  output logic [1:0]                     l1p_rsp_err,
+  output logic [1:0][127:0]              l1p_rsp_data,
+  input  logic                           l1p_stream_valid,
+  input  logic [2:0]                     l1p_stream_entry,
 
-  output logic                           l1d_rsp_valid,
-  output logic [ID_BITS-1:0]             l1d_rsp_id,
-  output logic                           l1d_rsp_err,
-  output logic [127:0]                   l1d_rsp_data,
-  input  logic [1:0]                     l1d_buffer_busy,
-  input  logic [1:0][2:0]                l1d_buffer_entry,
-  input  logic                           l1d_stream_slot,
+  output logic [1:0]                     l1d_rsp_valid,
+  output logic [1:0][ID_BITS-1:0]        l1d_rsp_id,
+  output logic [1:0]                     l1d_rsp_err,
+  output logic [1:0][127:0]              l1d_rsp_data,
+  input  logic                           l1d_stream_valid,
+  input  logic [2:0]                     l1d_stream_entry,
 
   output logic                           dma_rsp_valid,
   input  logic                           dma_rsp_ready,
@@ -133,7 +136,7 @@ module l2c_xbar
   input  logic [NUM_BANKS-1:0]           bank_ctl_idle
 );
 
-  localparam int unsigned REQUESTERS   = 4;
+  localparam int unsigned REQUESTERS   = 5;
   localparam int unsigned DESTINATIONS = 6;
   localparam int unsigned ROW_SLOTS    = RSP_CREDITS + 1;
 
@@ -142,6 +145,7 @@ module l2c_xbar
   localparam int unsigned REQ_WMB = 1;
   localparam int unsigned REQ_DMA = 2;
   localparam int unsigned REQ_CFG = 3;
+  localparam int unsigned REQ_DMA_READ = 4;
 
   // Copies of bank_fall: request side of each bank, response side of each
   // bank, then refill handshake and way state
@@ -157,8 +161,30 @@ module l2c_xbar
     return pool & ~(pool - 4'd1);
   endfunction
 
+  // Last wanting index in the same order, for the second L1 path
+  function automatic logic [3:0] round_robin_last(input logic [3:0] want, input logic [1:0] last);
+    logic [3:0] lower;
+    logic [3:0] pool;
+    lower = want & ~(4'b1110 << last);
+    pool  = (lower != 4'd0) ? lower : want;
+    return {pool[3], pool[2] & ~pool[3], pool[1] & ~|pool[3:2], pool[0] & ~|pool[3:1]};
+  endfunction
+
   function automatic logic [1:0] encode4(input logic [3:0] onehot);
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
+  // The same over the five requesters
+  function automatic logic [4:0] request_round_robin(input logic [4:0] want, input logic [2:0] last);
+    logic [4:0] upper;
+    logic [4:0] pool;
+    upper = want & (5'b11110 << last);
+    pool  = (upper != 5'd0) ? upper : want;
+    return pool & ~(pool - 5'd1);
+  endfunction
+
+  function automatic logic [2:0] encode5(input logic [4:0] onehot);
+    return {onehot[4], onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -172,29 +198,35 @@ module l2c_xbar
   logic [REQUESTERS-1:0][127:0]            request_wdata;
   logic [REQUESTERS-1:0][15:0]             request_wstrb;
 
-  assign request_valid = {cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
-  assign request_op    = {cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
-  assign request_sram  = {cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
-  assign request_addr  = {cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
-  assign request_id    = {cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
-  assign request_wdata = {cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
-  assign request_wstrb = {cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
+  // DMA reads are single rows of the SRAM window and carry no data
+  assign request_valid = {dma_read_valid, cfg_bank_valid, dma_bank_valid, wmb_bank_valid, l1_bank_valid};
+  assign request_op    = {OP_READ_ROW,    cfg_bank_op,    dma_bank_op,    wmb_bank_op,    l1_bank_op};
+  assign request_sram  = {1'b1,           cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram,  l1_bank_sram};
+  assign request_addr  = {dma_read_addr,  cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr,  l1_bank_addr};
+  assign request_id    = {dma_read_id,    cfg_bank_id,    dma_bank_id,    wmb_bank_id,    l1_bank_id};
+  assign request_wdata = {128'd0,         cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata, l1_bank_wdata};
+  assign request_wstrb = {16'd0,          cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb, l1_bank_wstrb};
 
   logic [NUM_BANKS-1:0][REQUESTERS-1:0]    grant;
   logic [NUM_BANKS-1:0][1:0]               req_credit_q;
-  logic [NUM_BANKS-1:0][1:0]               req_last_q;
+  logic [NUM_BANKS-1:0][2:0]               req_last_q;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
     logic [REQUESTERS-1:0] want;
-    logic [1:0]            winner;
+    logic [2:0]            winner;
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_want
       assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
     end
 
-    // Loads only on edges where the bank clock falls, one request a bank cycle
-    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? round_robin(want, req_last_q[b]) : '0;
-    assign winner   = encode4(grant[b]);
+    // Loads only on edges where the bank clock falls, one request a bank cycle.
+    // A set operation of the configuration port goes first, because a way
+    // change holds every access to its quarter until its sweep ends.
+    logic [REQUESTERS-1:0] order;
+
+    assign order    = want[REQ_CFG] ? REQUESTERS'(1 << REQ_CFG) : request_round_robin(want, req_last_q[b]);
+    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? order : '0;
+    assign winner   = encode5(grant[b]);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -236,6 +268,7 @@ module l2c_xbar
     assign wake_want[b] = (l1_bank_valid & (l1_bank_addr[4:3] == 2'(b)))
                         | wmb_bank_pending[b]
                         | (dma_bank_valid & (dma_bank_addr[4:3] == 2'(b)))
+                        | (dma_read_valid & (dma_read_addr[4:3] == 2'(b)))
                         | (cfg_bank_valid & (cfg_bank_addr[4:3] == 2'(b)));
   end
 
@@ -249,6 +282,7 @@ module l2c_xbar
   assign wmb_bank_ready = request_ready[REQ_WMB];
   assign dma_bank_ready = request_ready[REQ_DMA];
   assign cfg_bank_ready = request_ready[REQ_CFG];
+  assign dma_read_ready = request_ready[REQ_DMA_READ];
 
   // --------------------------------------------------------------------------
   // Refill registers and way state
@@ -405,6 +439,9 @@ module l2c_xbar
   logic [DESTINATIONS-1:0]                 dest_valid;
   logic [DESTINATIONS-1:0]                 dest_ready;
   logic [DESTINATIONS-1:0][1:0]            dest_bank;
+  logic [1:0][NUM_BANKS-1:0]               second_select;
+  logic [1:0]                              second_valid;
+  logic [1:0][1:0]                         second_bank;
   logic [NUM_BANKS-1:0]                    offer_err_ok;
 
   // An error row waits while its bank still has one to report, so every
@@ -412,39 +449,40 @@ module l2c_xbar
   // is not offered, because its head moves only now.
   assign offer_err_ok = ~(head_err & err_pending_q) & ~pop_q;
 
-  // An L1 port has two line buffers. A row is offered to it only when its
-  // line holds one of them or one is free, and such rows are taken at once,
-  // so lines may interleave here. Rows of the line the port streams go
-  // first, so that its beats never wait on another line.
-  logic [1:0][1:0]      buffer_busy;
-  logic [1:0][1:0][2:0] buffer_entry;
-  logic [1:0]           stream_slot;
+  // An L1 port holds a line buffer for every line read it has in flight,
+  // so it takes a row on each of its two paths in every cycle and lines may
+  // interleave here. Two paths of one row a core cycle carry four banks at
+  // their rate. Rows of the line the port streams go first, so that its
+  // beats never wait on another line.
+  logic [1:0]           stream_valid;
+  logic [1:0][2:0]      stream_entry;
 
-  assign buffer_busy  = {l1d_buffer_busy, l1p_buffer_busy};
-  assign buffer_entry = {l1d_buffer_entry, l1p_buffer_entry};
-  assign stream_slot  = {l1d_stream_slot, l1p_stream_slot};
+  assign stream_valid = {l1d_stream_valid, l1p_stream_valid};
+  assign stream_entry = {l1d_stream_entry, l1p_stream_entry};
 
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_route
     logic [NUM_BANKS-1:0] offer;
     logic [1:0]           last_bank_q;
 
     if (d == DEST_L1P || d == DEST_L1D) begin : g_line_buffer
-      logic [NUM_BANKS-1:0][1:0] holds;
-      logic [NUM_BANKS-1:0]      streaming;
-      logic                      room;
-
-      assign room = ~&buffer_busy[d];
+      logic [NUM_BANKS-1:0] streaming;
+      logic                 several;
 
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
-        for (genvar s = 0; s < 2; s++) begin : g_slot
-          assign holds[b][s] = buffer_busy[d][s] & (buffer_entry[d][s] == head_id[b][2:0]);
-        end
-
-        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b] & (room | (|holds[b]));
-        assign streaming[b] = offer[b] & holds[b][stream_slot[d]];
+        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
+        assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
       end
 
-      assign select[d] = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
+      // Path 1 takes the last bank in round-robin order, which path 0 takes
+      // only when it is the one bank on offer, so both picks are made side by
+      // side and not one after the other.
+      assign several          = (offer & (offer - 4'd1)) != 4'd0;
+      assign select[d]        = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
+      assign second_select[d] = (streaming != '0) ? round_robin_last(offer & ~streaming, last_bank_q)
+                              : several           ? round_robin_last(offer, last_bank_q)
+                              : '0;
+      assign second_valid[d]  = |second_select[d];
+      assign second_bank[d]   = encode4(second_select[d]);
 
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -477,7 +515,7 @@ module l2c_xbar
   end
 
   always_comb begin
-    pop = '0;
+    pop = second_select[1'(DEST_L1P)] | second_select[1'(DEST_L1D)];
     for (int d = 0; d < DESTINATIONS; d++)
       if (dest_ready[d])
         pop = pop | select[d];
@@ -496,15 +534,15 @@ module l2c_xbar
   // and only their errors are kept. The L1 ports always have room.
   assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
 
-  assign l1p_rsp_valid = dest_valid[DEST_L1P];
-  assign l1p_rsp_id    = head_id[dest_bank[DEST_L1P]];
-  assign l1p_rsp_err   = head_err[dest_bank[DEST_L1P]];
-  assign l1p_rsp_data  = head_data[dest_bank[DEST_L1P]];
+  assign l1p_rsp_valid = {second_valid[1'(DEST_L1P)], dest_valid[DEST_L1P]};
+  assign l1p_rsp_id    = {head_id[second_bank[1'(DEST_L1P)]], head_id[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_err   = {head_err[second_bank[1'(DEST_L1P)]], head_err[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_data  = {head_data[second_bank[1'(DEST_L1P)]], head_data[dest_bank[DEST_L1P]]};
 
-  assign l1d_rsp_valid = dest_valid[DEST_L1D];
-  assign l1d_rsp_id    = head_id[dest_bank[DEST_L1D]];
-  assign l1d_rsp_err   = head_err[dest_bank[DEST_L1D]];
-  assign l1d_rsp_data  = head_data[dest_bank[DEST_L1D]];
+  assign l1d_rsp_valid = {second_valid[1'(DEST_L1D)], dest_valid[DEST_L1D]};
+  assign l1d_rsp_id    = {head_id[second_bank[1'(DEST_L1D)]], head_id[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_err   = {head_err[second_bank[1'(DEST_L1D)]], head_err[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_data  = {head_data[second_bank[1'(DEST_L1D)]], head_data[dest_bank[DEST_L1D]]};
 
   assign dma_rsp_valid = dest_valid[DEST_DMA];
   assign dma_rsp_id    = head_id[dest_bank[DEST_DMA]];
