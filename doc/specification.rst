@@ -48,11 +48,17 @@ cost of two cycles given by the reference thesis abstract on the DSP L2 cache
 controller. One port cannot return more than one line in 16 core cycles, so a
 stream of misses on one port costs 16 cycles a line.
 
-An L2 miss parks in its bank's queue. If its victim is dirty, the bank reads
-the victim into its line buffer before the memory read is sent. Refill rows
-reach the bank on a channel of their own and take the data macros in the bank
-cycle they arrive, so a refill never waits for a queue credit or for its
-victim. The line buffer then drains the victim to the memory-side port.
+An L2 miss parks in its bank's queue. A line read that misses while every
+parking slot of its bank is taken is returned to its L1 port instead, and the
+port sends it again once the bank reports room, so that it holds up no request
+behind it (design review D2). If its victim is dirty, the bank reads the victim
+into its line buffer before the memory read is sent. Refill rows reach the bank
+on a channel of their own and take the data macros in the bank cycle they
+arrive, so a refill never waits for a queue credit or for its victim. The line
+buffer then drains the victim to the memory-side port. The port holds two
+notices, so the victim write and the fetch of one miss overlap those of the
+next, and its requests leave in notice order, so a read never passes a victim
+write of its line.
 
 2.2 Write merging
 -----------------
@@ -90,9 +96,10 @@ after the first synthesis, the setting nearest the planned 15,000 cells
 (18,249, 20,703 and 23,322 cells at depths 2, 4 and 6, in the run record
 bank-synth-depth). The depth sets how many misses can park, not the bank rate,
 because a fixed landing buffer of three entries covers the three-cycle request
-credit loop. One more slot holds the request whose lookup is in flight, since
-a request leaves its slot only when the D stage commits it (run record
-rtl-01).
+credit loop. Two more slots hold the requests in the T and D stages, since a
+request leaves its slot only when the D stage commits it (run record rtl-01 for
+the first, design review D2 for the second, which keeps one request a bank
+cycle with two misses parked).
 
 2.4 DMA and coherence
 ---------------------
@@ -289,12 +296,12 @@ crossbar responses      each bank 1 to any    five rows and four credits a bank,
                         room                  arrives, and DMA reads reserve room for their   a credit and not with room at
                                               rows. The memory-side port takes every row of   the memory-side port
                                               one response before another bank's
-bank queue              each bank 1 request   three landing slots, one lookup slot and a      met, 4,058 row accesses in      1.0
-                        a bank cycle          queue of two. A miss that finds both parking    4,096 bank cycles with 40
-                                              slots taken is passed over in its slot          misses (run miss_storm, case
-                                                                                              parked_misses). With L1D hits
-                                                                                              behind the misses, 1,584, and
-                                                                                              4,054 with the L1 port change
+bank queue              each bank 1 request   three landing slots, two lookup slots and a     met, 4,058 row accesses in      3ebec26
+                        a bank cycle          queue of two. A line read that misses while     4,096 bank cycles with 40       1362488
+                                              both parking slots are taken is returned to     misses (run miss_storm, case
+                                              its L1 port, which sends it again once the      parked_misses). With L1D hits
+                                              bank reports room. A write that misses then     behind the misses, 1,584, and
+                                              still waits in its slot                         4,054 with the L1 port change
                                                                                               (case parked_misses_l1d_hits)
 bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
                                               partial write takes two accesses for one row,   writes into one bank reach
@@ -327,10 +334,13 @@ DMA issue stages        DMA reads and         a read stage and a write stage wit
                                                                                               dma_both)
 DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
                                               and two completing in their banks
-memory request side     victims, 0.94, and    one notice at a time, with 16 write beats and   not met, 0.700 with the L1      1.0
-                        one read a miss       the read, then about 3 core cycles to take the  changes above and 0.486
-                                              next notice and its first row, so about 0.8     without (run miss_storm, case
-                                                                                              victims)
+memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      met by this count. Measured     bd61a91
+                        one read a miss       four beats, so the next miss's notice and rows  0.700 on release 1.0 with the
+                                              are taken while the last one's write and read   L1 changes above and 0.486
+                                              leave, 16 victim beats and one read in 17       without (run miss_storm, case
+                                              cycles, so 0.94                                 victims), not yet with this
+                                                                                              change and the L1 changes
+                                                                                              together
 memory response side    refills, 1            one beat a core cycle into refill rows, eight   met, 0.990 with the L1 changes  1.0
                                               reads outstanding, one refill row a bank cycle  above and 0.824 without (run
                                               into the crossbar and the bank                  miss_storm, case refills)
@@ -895,6 +905,11 @@ pipeline            one line, history 1, tracker 2,         905,726      240 s
 pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      36 s
 wmb_snoop           one line of 4 beats, buffer 1           371,754      211 s
 ==================  ======================================  ===========  ==========
+
+The message model also returns an L1D line read that misses at the head of its
+line's queue to its source, which sends it again without the ordering checks
+of its first send (design review D2). With that rule message_cache reaches
+1,464 states and message_sram 1,844,376 states, both with no error.
 
 The pipeline model with the DMA reset and two tracker entries ran past five
 minutes (1,851,884 states in 333 s, most of it in the liveness check), so
