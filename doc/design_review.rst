@@ -257,13 +257,13 @@ D1    L1P streams line A from bank 0 while its next      serious   A bank starts
                                                                    5eb1246). Open for the memory-side port.
 D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, cases parked_misses
       within one memory latency take both parking                  of its bank is taken holds up no request        and parked_misses_l1d_hits, which
-      slots. A third miss to bank 1 then holds the                 behind it. A line read is returned to its L1    pass with the L1 port change. On
-      requests behind it, and the data macros idle                 port with one RSP_RETURN row and sent again     release 1.0 without it the second
-      until a refill frees a slot, so the depth sets               once the bank reports room on ctl_miss_room,    misses, with 1,584 row accesses of
-      the bank rate.                                               and a second lookup slot keeps one request a    4,096. make model, run
-                                                                   bank cycle with two misses parked (commits      message_cache, with the return and
-                                                                   3ebec26 and 1362488). A write that misses then  resend of an L1D read (1,464 states,
-                                                                   still waits in its slot, passed over by         no error)
+      slots. A third miss to bank 1 then holds the                 behind it. A line read is returned to its L1    pass with the L1 port change.
+      requests behind it, and the data macros idle                 port with one RSP_RETURN row and sent again     Without it the second misses with
+      until a refill frees a slot, so the depth sets               once the bank reports room on ctl_miss_room,    1,584 row accesses of 4,096, on
+      the bank rate.                                               and a second lookup slot keeps one request a    release 1.0 and with this fix alike.
+                                                                   bank cycle with two misses parked (commits      make model, run message_cache, with
+                                                                   3ebec26 and 1362488). A write that misses then  the return and resend of an L1D read
+                                                                   still waits in its slot, passed over by         (1,464 states, no error)
                                                                    requests of other sets.
 D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
       the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     passes with the change and misses on
