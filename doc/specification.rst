@@ -274,14 +274,15 @@ L1D request queue       L1D reads 1 and       two registers, one request a core 
                                                                                               write-merge change
 write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met, 1.000 (run write_merge,    1.0
                                               the cycle it arrives, so 1                      case wmb_dirty_lines)
-write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met alone, 1.000 (run           de23072
-                        order for each bank   the oldest row of that bank, so up to 1 for     write_merge, cases
-                        and independent       each bank                                       wmb_dirty_lines and
-                        across banks                                                          wmb_clean_lines). Not met past
-                                                                                              a store held for a snoop,
-                                                                                              0.669 (case wmb_independent),
-                                                                                              where release 1.0 reached
-                                                                                              0.005
+write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met, 1.000 alone and past a     ec3bfba
+                        order for each bank   the oldest row of that bank, so up to 1 for     store held behind a dirty       de23072
+                        and independent       each bank                                       snoop answer (run write_merge,
+                        across banks                                                          cases wmb_dirty_lines,
+                                                                                              wmb_clean_lines and
+                                                                                              wmb_independent), where
+                                                                                              release 1.0 reached 0.735 on
+                                                                                              clean lines and 0.007 past the
+                                                                                              held store
 crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         f7ffcb9
                         requester its own     request credits, set operations first and       request_credit, and the rows    ec3bfba
                         rate                  round robin over the others. Each requester     below)                          64cf7de
