@@ -335,13 +335,12 @@ DMA issue stages        DMA reads and         a read stage and a write stage wit
                                                                                               dma_both)
 DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
                                               and two completing in their banks
-memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      met by this count. Measured     bd61a91
-                        one read a miss       four beats, so the next miss's notice and rows  0.700 on release 1.0 with the
-                                              are taken while the last one's write and read   L1 changes above and 0.486
-                                              leave, 16 victim beats and one read in 17       without (run miss_storm, case
-                                              cycles, so 0.94                                 victims), not yet with this
-                                                                                              change and the L1 changes
-                                                                                              together
+memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      met by this count, but the      bd61a91
+                        one read a miss       four beats, so the next miss's notice and rows  path reads 0.768 with the L1
+                                              are taken while the last one's write and read   and DMA changes, 0.700 there
+                                              leave, 16 victim beats and one read in 17       without this change and 0.486
+                                              cycles, so 0.94                                 on release 1.0 (run
+                                                                                              miss_storm, case victims)
 memory response side    refills, 1            one beat a core cycle into refill rows, eight   met, 0.990 with the L1 changes  1.0
                                               reads outstanding, one refill row a bank cycle  above and 0.824 without (run
                                               into the crossbar and the bank                  miss_storm, case refills)
