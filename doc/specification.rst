@@ -355,7 +355,8 @@ With these limits the sustained workload of release 1.0 reached 2,700 of the
 by the bank access counters, reads 2,432 MB/s on the RTL of release 1.0 with
 the counters. With one change added it reads 2,551 MB/s for the L1 port and
 crossbar change, 2,603 MB/s for the write-merge buffer and 2,148 MB/s for the
-DMA port.
+DMA port, and with the L1 port, crossbar and DMA port changes together 2,340
+MB/s.
 
 3.4 Hit latency
 ---------------
