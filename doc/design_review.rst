@@ -64,10 +64,9 @@ R11   A DMA read of a line with a store in the write-    serious   A DMA access 
       merge buffer returns the old data.                           older one have gone to the bank.
 R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
       and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
-                                                                                                                   model, outside the sign-off bench,
+                                                                   their own way.                                  model, outside the sign-off bench,
                                                                                                                    also with a refill into the
                                                                                                                    neighbouring way after the upset)
-                                                                   their own way.
 N1    A request accepted in the first cycle after a      serious   The divider leaves reset at a fixed phase, the  core_reset (access in the first
       core reset reaches a bank whose synchronizer has             crossbar starts with no credits, and each bank  cycle, both phases)
       not yet released.                                            returns credits only after its own reset.
@@ -94,8 +93,7 @@ S3    A bank reports idle with response credits still    serious   A bank report
 S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
       into its own write, and a DMA reset between the              dirty data is written to the bank first and     write), model_findings (extra, M2:
       snoop and the write loses the bytes it does not              kept across a DMA reset.                        a DMA reset drops a held partial
-                                                                                                                   write after a dirty snoop)
-      cover.
+      cover.                                                                                                       write after a dirty snoop)
 S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
       consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
       first way's field from an old read and loses its
@@ -161,7 +159,7 @@ Case  Finding                                            Severity  Fix, or reaso
 I1    The crossbar raises a stopped bank's wake as soon  minor     None yet. The specification's 3 bank cycles     restart latency script: 3.0 bank
       as any requester holds a request for it, up to               are met from the earlier wake with no margin,   cycles at worst from the wake, 1.5
       three core cycles before its request register                and the specification's derivation of 2 bank    from the request register
-      loads, where section 3 of the specification                  cycles from the register load reads 1.5 in
+      loads, where section 3.5 of the specification                cycles from the register load reads 1.5 in
       places the wake.                                             the RTL.
 I2    The gate enable of a stopped bank has no timing    minor     None. A wake one bank cycle late loses the      restart latency script, bad case
       margin: the crossbar holds a request for one bank            request instead of delaying it, so the enable
@@ -222,11 +220,71 @@ C4    A die-area ceiling of 1,950,000 um2 admitted a     serious   Both limits f
       first ceiling assumed its partition column at                partition to the outline's utilization after    and its bad cases (a tall outline
       56% where it routes at 64%.                                  the routing growth, with a bad case that must   and an over-full core must fail)
                                                                    fail.
-C5    In shift mode the bank clock divider lay 1.52  minor     The divider is clocked in shift mode through a  sign-off's clocks item in the
-      ns before the scan_clk registers' mean, against              clock multiplexer of its own from a leaf of     shift mode (top level)
-      a window of 1.2 ns. Listing it as a register                 the balanced core clock tree, so it lies with
+C5    In shift mode the bank clock divider lay 1.52 ns   minor     The divider is clocked in shift mode through a  sign-off's clocks item in the
+      before the scan_clk registers' mean, against a               clock multiplexer of its own from a leaf of     shift mode (top level)
+      window of 1.2 ns. Listing it as a register                   the balanced core clock tree, so it lies with
       clocked apart for pin timing would hide that; it             the scan_clk registers; it is not listed under
       is not one, since in that mode every bank clock              the timing offsets.
       comes from scan_clk through the multiplexers and
       the divider drives nothing timed.
+====  =================================================  ========  ==============================================  ====================================
+
+6 Bank-rate review
+==================
+
+Release 1.0 reached 2,700 of the 5,600 MB/s bank rate, because its ports could
+not keep four banks supplied at once. The change after it lets every port run
+at its full rate while the others do, and counts the bank rate in the design,
+since the testbench may not reach inside it. The changed plan was reviewed
+against the requirements in one round, and its cases are listed in the table
+below. The stream cases are those of the testbench's directed runs
+(specification, section 8.1). A case passes or misses on the RTL of release 1.0
+with the bank access counters and the L1 port, crossbar and DMA port changes
+named under D1 and D3, unless the row says otherwise.
+
+====  =================================================  ========  ==============================================  ====================================
+Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ====================================
+D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      run hit_latency, cases
+      line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  l1_pair_lead1_delay0 to
+      it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      l1_pair_lead3_delay8 and
+      buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each     l1_follow_l1p_offset0_delay0 to
+      so bank 1 runs out of credits and idles with C. A            row as it arrives. Done for the L1 ports, with  l1_follow_l1d_offset1_delay8, which
+      victim behind another bank's victim, or a DMA                a line buffer for every line in flight and two  pass; run miss_storm, cases victims
+      line at 0.57 rows a bank cycle, stops a bank the             row paths a port (commits dac8253 and           and victims_beside_l1p, and run dma,
+      same way.                                                    db12529), and for DMA reads, which reserve      case dma_reads_beside_l1p, which
+                                                                   room in a read-beat FIFO of 16 (commit          miss
+                                                                   5eb1246). Open for the memory-side port.
+D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, cases parked_misses
+      within one memory latency take both parking                  of its bank is taken holds up no request        and parked_misses_l1d_hits, which
+      slots. A third miss to bank 1 then holds the                 behind it. A line read is returned to its L1    pass with the L1 port change.
+      requests behind it, and the data macros idle                 port with one RSP_RETURN row and sent again     Without it the second misses with
+      until a refill frees a slot, so the depth sets               once the bank reports room on ctl_miss_room,    1,584 row accesses of 4,096, on
+      the bank rate.                                               and a second lookup slot keeps one request a    release 1.0 and with this fix alike.
+                                                                   bank cycle with two misses parked (commits      make model, run message_cache, with
+                                                                   3ebec26 and 1362488). A write that misses then  the return and resend of an L1D read
+                                                                   still waits in its slot, passed over by         (1,464 states, no error)
+                                                                   requests of other sets.
+D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
+      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     passes with the change and misses on
+      its master holds back the other beats, or before             its beats for that line are on the core side.   release 1.0; run workload, the DMA
+      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the  clock stop and reset in mid-burst
+      read of X then waits on the DMA master.                      bank writes already issued and the snoop's
+                                                                   dirty data are done (commit 5eb1246).
+D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    run dma, case dma_read_behind_l1d,
+      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         which passes; open:
+      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    l2c_dma_pipeline.m is not yet run
+      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       with four lines in flight a port
+      invalidate.                                                  These rules stay with more lines in flight.
+D5    L1D writes share the L1D request channel with      minor     The full rates are stated with the shared       specification, sections 3.2 and 3.3
+      line reads, and victims share the memory-side                channels split.
+      request channel with read requests, so each of
+      the two gives 0.94 rows a bank cycle and the
+      ports together about 6.0.
+D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             l2c_bank_tb, run partial
+      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         (ctl_row_toggle against the
+      writes that keep every bank busy would count                 read-modify-write.                              accesses); run write_merge, case
+      5,600 MB/s while each bank completes one partial                                                             partial_writes, whose count passes
+      write every two bank cycles.                                                                                 and whose rate misses at 0.25 of the
+                                                                                                                   bank rate
 ====  =================================================  ========  ==============================================  ====================================

@@ -48,11 +48,17 @@ cost of two cycles given by the reference thesis abstract on the DSP L2 cache
 controller. One port cannot return more than one line in 16 core cycles, so a
 stream of misses on one port costs 16 cycles a line.
 
-An L2 miss parks in its bank's queue. If its victim is dirty, the bank reads
-the victim into its line buffer before the memory read is sent. Refill rows
-reach the bank on a channel of their own and take the data macros in the bank
-cycle they arrive, so a refill never waits for a queue credit or for its
-victim. The line buffer then drains the victim to the memory-side port.
+An L2 miss parks in its bank's queue. A line read that misses while every
+parking slot of its bank is taken is returned to its L1 port instead, and the
+port sends it again once the bank reports room, so that it holds up no request
+behind it (design review D2). If its victim is dirty, the bank reads the victim
+into its line buffer before the memory read is sent. Refill rows reach the bank
+on a channel of their own and take the data macros in the bank cycle they
+arrive, so a refill never waits for a queue credit or for its victim. The line
+buffer then drains the victim to the memory-side port. The port holds two
+notices, so the victim write and the fetch of one miss overlap those of the
+next, and its requests leave in notice order, so a read never passes a victim
+write of its line.
 
 2.2 Write merging
 -----------------
@@ -60,9 +66,11 @@ victim. The line buffer then drains the victim to the memory-side port.
 L1D write misses are posted into the write-merge buffer, which holds four
 64-bit entries with byte strobes. A write to a beat already held is merged in
 the same cycle, and two entries that complete one row go to the bank as one
-full-row write. The buffer drains oldest first. An L1D read of a line held in
-the buffer, or a DMA access to it, waits until that entry and every older one
-have drained.
+full-row write. Each bank has a request register of its own, loaded from the
+oldest row of that bank, so the rows of one bank leave in order and the rows of
+different banks leave independently. An L1D read of a line held in the buffer,
+or a DMA access to it, waits until that entry and every older one have
+drained.
 
 2.3 Banks
 ---------
@@ -88,21 +96,26 @@ after the first synthesis, the setting nearest the planned 15,000 cells
 (18,249, 20,703 and 23,322 cells at depths 2, 4 and 6, in the run record
 bank-synth-depth). The depth sets how many misses can park, not the bank rate,
 because a fixed landing buffer of three entries covers the three-cycle request
-credit loop. One more slot holds the request whose lookup is in flight, since
-a request leaves its slot only when the D stage commits it (run record
-rtl-01).
+credit loop. Two more slots hold the requests in the T and D stages, since a
+request leaves its slot only when the D stage commits it (run record rtl-01 for
+the first, design review D2 for the second, which keeps one request a bank
+cycle with two misses parked).
 
 2.4 DMA and coherence
 ---------------------
 
 The DMA port is an AXI4 slave on its own clock, with asynchronous FIFOs to the
 core domain. It accepts up to eight read and four write bursts, each within one
-line, and serves only the ways in SRAM mode. Before an access to a line it
-looks up the snoop history. On a miss in the history the L1 data cache is
-snooped, with a write back before a DMA read and a write back and invalidate
-before a DMA write. Dirty data from the snoop is written to the bank before the
-DMA access. The history records lines that L1D is known not to hold, and an
-accepted L1D read of a line removes its record.
+line, and serves only the ways in SRAM mode. Reads and writes cross to the core
+domain and issue to the banks independently, so a write burst that waits for
+its beats holds back no read. Before an access to a line it looks up the snoop
+history. A write burst does so only once all its beats are on the core side, so
+that an L1D read that waits for it never waits on the DMA master or on dma_clk.
+On a miss in the history the L1 data cache is snooped, with a write back before
+a DMA read and a write back and invalidate before a DMA write. Dirty data from
+the snoop is written to the bank before the DMA access. The history records
+lines that L1D is known not to hold, and an accepted L1D read of a line removes
+its record.
 
 The rules that keep L1D, the history and the bank coherent are listed with the
 other concurrency outcomes in the interface description, section 6. They were
@@ -151,19 +164,19 @@ the depth of each follows from the function it serves.
   of another source, and one for the line that fills meanwhile. The fourth
   buffer covers the deeper bank queues of the sustained workload, where it
   raises the bank rate by about 4%.
-* DMA write-beat and command FIFOs, four entries each (72-bit beats with
-  their strobes, 35-bit burst commands). A slot of an asynchronous FIFO comes
-  back to its writer no sooner than five dma_clk cycles after it was filled,
-  through a two-flop synchronizer in each direction and the registered free
-  count, so four entries let a long write burst move at most four beats in
-  five dma_clk cycles. The command FIFO carries one command a burst and has
-  the same depth.
-* DMA read-beat FIFO, eight entries of 65 bits. Space for a row's beats is
-  reserved before the row's read is sent, so the FIFO holds the beats of
-  every row read in flight, four rows of two beats. A slot is reused only
-  after the bank read (about 12 core cycles) and the two crossings, which is
-  longer than the 80 ns in which the AXI read channel moves eight beats, so
-  this FIFO, not the channel, bounds the DMA read rate.
+* DMA write-beat FIFO, 32 entries of 72 bits (beats with their strobes). A
+  write burst enters the snoop stage only once all its beats are on the core
+  side, so that no L1D read waits on dma_clk (design review D3). A burst of 16
+  beats must therefore fit whole, and a second one fills in behind it while
+  the first waits for its snoop.
+* DMA command FIFOs, one for reads and one for writes, four entries of 34
+  bits each. Each carries one command a burst, so a write that waits for its
+  beats holds back no read.
+* DMA read-beat FIFO, 16 entries of 65 bits. Space for a row's beats is
+  reserved before the row's read is sent, and a slot comes back to the core
+  side about 14 dma_clk cycles later, after the bank read and the two
+  crossings. Eight entries held release 1.0 to 0.33 rows a bank cycle, and
+  16 pass the AXI read channel's 0.57 (section 3.3).
 * DMA write-response FIFO, four 1-bit entries, one for each write burst that
   the slave may hold open, so it is never full.
 * DMA burst records in the AXI4 slave, eight for reads and four for writes,
@@ -179,6 +192,9 @@ the depth of each follows from the function it serves.
 3 Performance
 =============
 
+3.1 Bank and port widths
+------------------------
+
 The main rates follow from the bank and port widths, as listed below.
 
 ========================  ========================================  ==========
@@ -190,9 +206,160 @@ one L1 port               8 bytes x 175 MHz                         1.4 GB/s
 one line to an L1 port    128 bytes / 8 bytes a cycle               16 cycles
 ========================  ========================================  ==========
 
-L1 and DMA traffic alone cannot fill four banks. The sustained workload of the
-testbench therefore adds refills and dirty victims on the memory-side port, and
-counts each byte that a bank reads or writes once.
+3.2 Full port rates
+-------------------
+
+Every port must be able to run at its full rate while every other port does,
+as long as their lines lie in different banks. The full rate of each port is
+listed below in rows of 128 bits a bank cycle (87.5 MHz), so that a 64-bit beat
+in every core cycle is one row. Where two streams share one channel, the
+channel is split between them.
+
+========================  ======================================================  ==========
+Port                      Channel and derivation                                  Rows
+========================  ======================================================  ==========
+L1P line reads            L1P response, 64 bits x 175 MHz                         1
+L1D line reads            L1D response, 64 bits x 175 MHz                         1
+L1D writes                L1D request, 64 bits x 175 MHz, less one cycle in 16    0.94
+                          for the request of a line read
+DMA reads                 AXI4 R, 64 bits x 100 MHz                               0.57
+DMA writes                AXI4 W, 64 bits x 100 MHz                               0.57
+refills                   memory-side response, 64 bits x 175 MHz                 1
+victims                   memory-side request, 64 bits x 175 MHz, less one read   0.94
+                          request for every 16 victim beats
+all ports                 sum                                                     6.02
+each bank                 sum over four banks, lines spread evenly                1.51
+========================  ======================================================  ==========
+
+The ports together offer 6.02 rows a bank cycle, or 1.51 for each bank when
+their lines are spread evenly over the banks, against the one row that a bank
+takes. L1 and DMA traffic alone offer 4.08, which leaves no margin for a source
+that pauses, so the sustained workload of the testbench also drives refills and
+dirty victims on the memory-side port.
+
+3.3 Rates of the units on each path
+-----------------------------------
+
+A bank idles whenever its next work waits anywhere on its path. Each unit must
+therefore pass the full rate of every port whose path it lies on while the
+other ports run, and no unit may hold work for one bank behind work for
+another. The rate that each unit must pass and the rate that it passes as built
+are listed below, in rows a bank cycle unless a row states otherwise. The basis
+column gives the RTL that a row describes, either release 1.0 or the commit of
+the change that the row describes on top of it. D1 to D3 are the cases of the
+design review, section 6. The measured figures come from the directed cases of
+the testbench (section 8.1). A row based on release 1.0 was measured on that
+RTL with the bank access counters, and a row based on a later commit with the
+change of that unit added, where the L1 port and crossbar changes count as one.
+
+======================  ====================  ==============================================  ==============================  =======
+Unit                    Must pass             Passes as built                                 Verdict                         Basis
+======================  ====================  ==============================================  ==============================  =======
+L1 request registers    L1P and L1D reads,    a miss entry every two core cycles, the ports   met                             f7ffcb9
+                        one line in 16 core   in turn, eight entries shared, and a port that
+                        cycles each           holds four takes no more while the other waits
+                                              with fewer
+L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met. The port whose lines wait  f7ffcb9
+                        each, behind one      buffer, sent while a buffer is left             moves 0.96 to 0.98, printed
+                        line of another                                                       and not judged (run
+                        source in the bank                                                    hit_latency, the six l1_follow
+                                                                                              cases)
+L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
+                        each                  flight, so every row that reaches the port has  cases l1p_alone and l1d_alone)
+                                              a place
+L1D request queue       L1D reads 1 and       two registers, one request a core cycle. A      not met, 0.872 for the reads    1.0
+                        writes 0.94, one      read that waits for an older write of its line  and 0.841 for the writes (run
+                        request a core cycle  or for a DMA access holds the requests behind   write_merge, case l1d_mixed),
+                                              it                                              and 0.900 and 0.866 with the
+                                                                                              write-merge change
+write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met, 1.000 (run write_merge,    1.0
+                                              the cycle it arrives, so 1                      case wmb_dirty_lines)
+write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met, 1.000 alone and past a     ec3bfba
+                        order for each bank   the oldest row of that bank, so up to 1 for     store held behind a dirty       de23072
+                        and independent       each bank                                       snoop answer (run write_merge,
+                        across banks                                                          cases wmb_dirty_lines,
+                                                                                              wmb_clean_lines and
+                                                                                              wmb_independent), where
+                                                                                              release 1.0 reached 0.735 on
+                                                                                              clean lines and 0.007 past the
+                                                                                              held store
+crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         f7ffcb9
+                        requester its own     request credits, set operations first and       request_credit, and the rows    ec3bfba
+                        rate                  round robin over the others. Each requester     below)                          64cf7de
+                                              one request a bank cycle, the write-merge
+                                              buffer one for each bank and the DMA port one
+                                              each for reads and writes
+L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
+                        any bank              cycle each, every L1 row forwarded as it
+                                              arrives and the streamed line's rows first
+crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met for victims, D1: a      db12529
+                        destination that has  bank cycle. The L1 ports take every row as it   bank starts a victim read with  5eb1246
+                        room                  arrives, and DMA reads reserve room for their   a credit and not with room at
+                                              rows. The memory-side port takes every row of   the memory-side port
+                                              one response before another bank's
+bank queue              each bank 1 request   three landing slots, two lookup slots and a     met, 4,058 row accesses in      3ebec26
+                        a bank cycle          queue of two. A line read that misses while     4,096 bank cycles with 40       1362488
+                                              both parking slots are taken is returned to     misses (run miss_storm, case
+                                              its L1 port, which sends it again once the      parked_misses). With L1D hits
+                                              bank reports room. A write that misses then     behind the misses, 1,584, and
+                                              still waits in its slot                         4,054 with the L1 port change
+                                                                                              (case parked_misses_l1d_hits)
+bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
+                                              partial write takes two accesses for one row,   writes into one bank reach
+                                              and a refill's tag write takes one T-stage      0.25, not 0.5 (run
+                                              cycle                                           write_merge, case
+                                                                                              partial_writes)
+bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim is read      met while the memory-side port  1.0
+                                              into the line buffer, announced and drained in  takes the rows
+                                              about 17 bank cycles, so about 0.47
+DMA slave               DMA reads and         eight read and four write bursts open, one R    met                             1.0
+                        writes, 0.57 each     and one W beat a dma_clk cycle
+DMA command FIFOs       one burst in 16       four read and four write commands, each kind    met                             5eb1246
+                        beats each way        in its own FIFO
+DMA write-beat FIFO     DMA writes, 0.57      32 beats, so two bursts of 16 fit whole on the  met, 0.571 (run dma, case       5eb1246
+                                              core side                                       dma_writes_alone)
+DMA read-beat FIFO      DMA reads, 0.57       16 beats, each slot reserved from the row's     met                             5eb1246
+                                              read until the beat has crossed and its slot
+                                              has come back, which took about 14 dma_clk
+                                              cycles in release 1.0 (256 beats through eight
+                                              slots in 444 dma_clk cycles, make bubbles,
+                                              case dma), so about 0.65
+DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  met, D3 (run dma, case          5eb1246
+                        beats each way, and   a history hit. A write enters only once all     dma_write_held)
+                        no L1D read waits on  its beats are on the core side
+                        dma_clk
+DMA issue stages        DMA reads and         a read stage and a write stage with request     met for writes. Not met for     5eb1246
+                        writes, 0.57 each,    registers of their own. Reads go to one set of  reads, 0.492 alone (run dma,
+                        issued independently  one bank at a time, so a burst to a new line    case dma_reads_alone), and
+                                              waits until the rows of the last have returned  0.492 and 0.480 together (case
+                                                                                              dma_both)
+DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
+                                              and two completing in their banks
+memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      met by this count, but the      bd61a91
+                        one read a miss       four beats, so the next miss's notice and rows  path reads 0.768 with the L1
+                                              are taken while the last one's write and read   and DMA changes, 0.700 there
+                                              leave, 16 victim beats and one read in 17       without this change and 0.486
+                                              cycles, so 0.94                                 on release 1.0 (run
+                                                                                              miss_storm, case victims)
+memory response side    refills, 1            one beat a core cycle into refill rows, eight   met, 0.990 with the L1 changes  1.0
+                                              reads outstanding, one refill row a bank cycle  above and 0.824 without (run
+                                              into the crossbar and the bank                  miss_storm, case refills)
+configuration port      no rows, and its      cache operations at one set operation a bank    met, one count for each         cc916be
+                        counters 1 a bank     cycle. The bank access counters take            partial write (run
+                                              ctl_row_toggle of every partition in every      write_merge, case
+                                              bank cycle                                      partial_writes)
+======================  ====================  ==============================================  ==============================  =======
+
+With these limits the sustained workload of release 1.0 reached 2,700 of the
+5,600 MB/s (run record rtl-01). The workload of the present testbench, counted
+by the bank access counters, reads 2,432 MB/s on the RTL of release 1.0 with
+the counters. With one change added it reads 2,551 MB/s for the L1 port and
+crossbar change, 2,603 MB/s for the write-merge buffer and 2,148 MB/s for the
+DMA port, and with the L1 port, crossbar and DMA port changes together 2,340
+MB/s.
+
+3.4 Hit latency
+---------------
 
 The first beat of an uncontended L2 hit to a running bank must return within 16
 core cycles. The plan's budget below left at least one cycle of margin. The
@@ -211,6 +378,9 @@ bank stages Q to P, 4 bank cycles                                8
 response capture, beat split and L1 response register            3
 total                                                            14 to 15
 ===============================================================  ===========
+
+3.5 Restart latency
+-------------------
 
 A stopped bank must start its first tag read within 3 bank cycles of a
 request. The gate enable is timed from core_clk to bank_clk_div in one core
@@ -475,13 +645,13 @@ the partition interface below.
 Direction                                        Bits
 ===============================================  ==========
 top to bank (``req_``, ``ctl_`` inputs)          322
-bank to top (``rsp_``, ``ctl_`` outputs)         142
-per bank                                         464
-four banks                                       1,856
+bank to top (``rsp_``, ``ctl_`` outputs)         143
+per bank                                         465
+four banks                                       1,860
 ===============================================  ==========
 
-One ``sg13g2_dlygate4sd3_1`` on every crossing bit would take 1,856 x 16.33 um2,
-about 30,300 um2. The plan limits crossing padding to 5% of the top's cell
+One ``sg13g2_dlygate4sd3_1`` on every crossing bit would take 1,860 x 16.33 um2,
+about 30,400 um2. The plan limits crossing padding to 5% of the top's cell
 area. The top's placed cell area is 1,712,244 um2 (top-19 sign-off), so its
 5% would pad 0.05 x 1,712,244 / 16.33 = 5,242 bits, and one delay cell on
 every crossing bit is 1.77% of the top. The limit therefore no longer bounds
@@ -592,28 +762,26 @@ the design review.
 The sustained workload offers every port at once (L1P and L1D line reads, L1D
 line writes and read misses with dirty victims and their refills, DMA reads and
 writes of two SRAM ways), spread over the four banks in turn. It prints
-``FIGURE bank_mbyte_per_s``, the rate of the data macros' row accesses. A bank
-cycle counts one row access when ``A_MEN`` of the bank's data macros is high at
-the rising edge of ``A_CLK``, because the line buffer, the landing buffer and
-the queue hold rows on one side of the partition boundary for many cycles and
-an error row crosses it with no access. Probes bound into the macro model and
-into ``l2c_bank`` count these edges and the partition's request and response
-rows. They see the same names on the RTL and on the gate-level netlists, whose
-partitions keep their ports. The window is set as follows.
+``FIGURE bank_mbyte_per_s``, the rate of the data macros' row accesses as the
+bank access counters of the interface description, section 5.1, count them.
+The testbench reaches nothing inside the design, so it cannot see when every
+bank queue holds work. It opens the window after a fixed time of full load,
+four times the longer of the DMA port's time to reach every bank (four write
+bursts of 16 beats, about 120 core cycles) and that of eight dirty misses in
+flight (about 480 core cycles). The window is set as follows.
 
 ====================  =========================================================
 Item                  Rule
 ====================  =========================================================
-queue holds work      a request is held from the bank edge that takes it at the
-                      ``req_`` ports until the edge that takes its last
-                      ``RSP_DATA`` row at the ``rsp_`` ports
-start                 the first bank_clk_div rising edge at which every bank
-                      clock rises and every bank holds work
+start                 a write of 1 to RATE_CTRL after 2,048 core cycles of full
+                      load, and the window opens at the next bank_clk_div
+                      rising edge
 length                4,096 bank cycles (8,192 core cycles), stopped bank
-                      cycles included
-load                  full load is offered until the window closes
-figure                1,400 x row accesses of the four banks / 4,096, in
-                      integer arithmetic
+                      cycles included, read back from RATE_WINDOW
+load                  full load is offered until RATE_CTRL shows the window
+                      closed
+figure                1,400 x the sum of RATE_ROWS0 to RATE_ROWS3 /
+                      RATE_WINDOW, in integer arithmetic
 ====================  =========================================================
 
 One access in every bank cycle of every bank gives exactly 5,600 and a single
@@ -625,12 +793,21 @@ reset in mid-burst. A scoreboard counts every L1P and L1D line read, L1D write,
 memory-side read and write and configuration access over the whole run, and
 fails when one is answered twice or not at all.
 
+The directed runs ``hit_latency``, ``write_merge``, ``dma`` and
+``miss_storm`` also drive each port at its full rate, with lines rotating over
+the banks, alone, beside L1P line hits and against a second source in the same
+bank. Each case prints its measured rate in rows a bank cycle against the full
+rate of section 3.2, less an allowance for its start, and the run fails when a
+case misses. Section 3.3 gives the figures, and the design review names the
+cases that cover its bank-rate cases.
+
 The run ``bubbles`` of the testbench drives short streams that show whether a
-bank idles inside them, with the same probes. It is run by ``make bubbles``
-and not among the sign-off runs, which are limited to twelve and must all pass
-for the coverage and mutant checks. A bank cycle without a row between the first and
-the last row of a stream is a bubble. The cases and the bubbles each may have
-are listed below.
+bank idles inside them. The testbench only marks each stream, and
+``make bubbles`` judges the bank cycles inside each mark with probes of the
+project's own throughput script. The run is not among the sign-off runs, which
+are limited to twelve and must all pass for the coverage and mutant checks. A
+bank cycle without a row between the first and the last row of a stream is a
+bubble. The cases and the bubbles each may have are listed below.
 
 =================  ==========================================================  =======
 Case               Stream                                                      Bubbles
@@ -729,6 +906,11 @@ pipeline            one line, history 1, tracker 2,         905,726      240 s
 pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      36 s
 wmb_snoop           one line of 4 beats, buffer 1           371,754      211 s
 ==================  ======================================  ===========  ==========
+
+The message model also returns an L1D line read that misses at the head of its
+line's queue to its source, which sends it again without the ordering checks
+of its first send (design review D2). With that rule message_cache reaches
+1,464 states and message_sram 1,844,376 states, both with no error.
 
 The pipeline model with the DMA reset and two tracker entries ran past five
 minutes (1,851,884 states in 333 s, most of it in the liveness check), so
