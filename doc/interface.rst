@@ -486,15 +486,22 @@ resource, with the outcome or the statement that the order is free.
 Case                                       Outcome
 =========================================  ====================================================
 L1P and L1D reads of one line              order free; both get the line as in L2
-L1D read after L1D write to its line       the read waits until that write and every older
-                                           write in the buffer have been sent to the bank, so
-                                           it returns the written data
+L1D read after L1D write to its line       the read waits until every write to its line in
+                                           the write-merge buffer has been taken by the
+                                           crossbar; rows of one bank leave in the order
+                                           written, so every older write of the line's bank
+                                           has been taken before them, and writes of other
+                                           banks are not waited for; the read returns the
+                                           written data
 two L1D writes to one beat                 the later write's bytes win
 L1D writes that complete a row             merged and sent as one full-row write
-DMA access after an L1D write to its line  waits until that write and every older one have
-                                           been sent to the bank, at its history lookup and
-                                           again before it is sent; a write accepted but not
-                                           yet in the buffer counts
+DMA access after an L1D write to its line  waits until every write to its line in the
+                                           write-merge buffer has been taken by the crossbar,
+                                           and with them every older write of the line's
+                                           bank, at its history lookup and again before its
+                                           first row is sent; a write accepted but not yet in
+                                           the buffer counts; writes of other banks are not
+                                           waited for
 L1D read of a line with a DMA access that  the read is sent to its bank only once the DMA
 has looked up the snoop history            access and the dirty data of its snoop are done in
                                            the bank, also when a DMA reset drops the access
@@ -525,9 +532,12 @@ way change to cache                        every set of the way is invalidated, 
                                            offered for allocation
 access to a window quarter in cache mode   error response (L1: one beat with err, DMA: SLVERR),
                                            logged nowhere
-L1D write to a window quarter in cache     dropped as soon as it is the oldest entry in the
-mode behind a row that waits for its bank  write-merge buffer, without waiting for that row, so
-                                           it takes no room that a later write could use
+L1D write to a window quarter in cache     dropped as soon as it is the oldest entry of its
+mode behind a row that waits for its bank  bank in the write-merge buffer, without waiting for
+                                           the row in that bank's request register, so it
+                                           takes no room that a later write could use; a row
+                                           of such a quarter in a request register is dropped
+                                           there
 tag parity error                           the access gets an error response and is not
                                            refilled, the way is written invalid, ERR_LOG
                                            records bank, set and way
