@@ -63,9 +63,10 @@ is timed in one core period with no exception.
 3 Requester ports of the crossbar
 =================================
 
-The crossbar has one requester port for each of the L1 ports unit (line reads
-of both L1 ports), the write-merge buffer, the DMA port and the configuration
-port. Each is a valid/ready channel in the core domain:
+The crossbar has five requester ports: the L1 ports unit (line reads of both
+L1 ports), the write-merge buffer, the DMA port's write stage, the DMA port's
+read stage and the configuration port. Each is a valid/ready channel in the
+core domain:
 
 ==================  =====  ====================================================
 Signal              Width  Description
@@ -80,15 +81,22 @@ Signal              Width  Description
 <r>_bank_wstrb      16
 ==================  =====  ====================================================
 
-The prefixes are ``l1``, ``wmb``, ``dma`` and ``cfg``. A request taken by the
-crossbar is sent to its bank in the order taken, and requests of one requester
-to one bank keep their order. The crossbar arbitrates round robin between
+The prefixes are ``l1``, ``wmb``, ``dma``, ``dma_read`` and ``cfg``. The
+write-merge buffer has a request register for each bank, so its valid, ready,
+SRAM flag, address, data and strobes carry an index [3:0], one line for each
+bank, and its operation and identifier are shared. It also gives
+``wmb_bank_pending[3:0]``, 1 while an entry or the request register holds a row
+of the bank, for the bank clock wake. The DMA port's read stage sends only
+OP_READ_ROW of the SRAM window, so ``dma_read`` carries the valid, ready,
+address and identifier alone. A request taken by the crossbar is sent to its
+bank in the order taken, and requests of one requester to one bank keep their
+order. The crossbar arbitrates round robin between
 requesters for each bank, except that a request of the configuration port goes
 first, because a way change holds every access to its window quarter until its
 sweep of set operations has ended. It loads a bank's request register in the cycle it
 takes a request for an idle bank. The bank's wake request is already 1 in that
 cycle, because it is raised by any requester register that offers a request
-for the bank.
+for the bank and by any row of the bank that the write-merge buffer holds.
 
 Each destination gets rows on a response channel:
 
@@ -129,9 +137,10 @@ it to the L1 ports as ``bank_room[3:0]``. Every partition has
 The crossbar gives every other destination all rows of one response (up to its
 ``last``) from one bank before it serves another bank. Every requester issues a
 read only when it can take the whole response, so no destination blocks a bank
-indefinitely. A bank's notice and victim rows, and a DMA row while the DMA
-port's row register is full, still wait in that bank's response buffer while
-their destination takes rows of another bank. Write completions for ``wmb``
+indefinitely. The DMA port takes every row as it arrives, because each read
+row reserved its slots in the R FIFO before it was sent (section 7.5). A
+bank's notice and victim rows still wait in that bank's response buffer while
+the memory-side port takes rows of another bank (design review D1). Write completions for ``wmb``
 carry nothing the buffer needs, so the crossbar takes them itself and only logs
 their errors.
 
@@ -175,17 +184,20 @@ the read at the head of its queue itself. The comparison starts from registers
 at both ends, so it crosses the column once and its answer is exact in the
 cycle the read is sent.
 
-The DMA port compares ``l1d_write_line`` with its issue line and registers the
-result. A write accepted up to the history lookup of an access is held in the
-L1 port at least one cycle before the access can send its first row, and it
-stays there until ``wmb_issue_busy`` sees it in the buffer, so the registered
-answer misses none of them. The comparison is also made with the line of the
-next burst, so a burst starts without an extra cycle. The answer of
-``wmb_issue_busy`` is registered in the DMA port as well, and
-``dma_issue_line`` gives the line of the next cycle. A burst that follows
-another without an idle cycle therefore waits one cycle. A write queued behind an
-L1D read that waits for a DMA access is not reported, to avoid a deadlock with
-that access. Such a write was accepted after the access's history lookup, and
+The DMA port's read and write stages each hold the line of their burst, and
+the buffer answers one issue query a cycle. ``dma_issue_line`` carries the
+write stage's line while its burst waits for a clear answer, and otherwise the
+read stage's. The stage that has the query compares ``l1d_write_line`` with
+its line and registers the result together with the answer of
+``wmb_issue_busy``, both taken in the same cycle. A write accepted up to the
+history lookup of an access is in the L1 port until the buffer takes it and
+in the buffer until the crossbar takes it, so the registered answer misses
+none of them. A burst sends its first row only after one clear answer for its
+line taken after the burst entered its stage, so its first row leaves one
+cycle after it enters at the earliest, and a read burst waits while a write
+burst holds the query. Later writes are concurrent with the access. A write
+queued behind an L1D read that waits for a DMA access is not reported, to
+avoid a deadlock with that access. Such a write was accepted after the access's history lookup, and
 any other access to its line is still held at its lookup by ``l1d_line_busy``.
 
 The DMA tracker counts a response row one cycle after the crossbar hands it
@@ -201,14 +213,20 @@ dma_query_line[24:0]       dma_port    line of the DMA access that wants to snoo
 l1d_line_busy              l1_port     an accepted L1D read of dma_query_line has not
                                        delivered its last beat, or an accepted L1D
                                        write to it has not yet entered the buffer
-wmb_line_busy              wmb         the buffer holds a write to dma_query_line
+wmb_line_busy              wmb         the buffer holds a write to dma_query_line in
+                                       an entry or in a request register not yet
+                                       taken by the crossbar
 snoop_active               dma_port    the answer to a snoop has turned out dirty and
                                        its last dirty row has not yet been taken by
                                        the crossbar
 snoop_line[24:0]           dma_port    its line; the buffer sends no write to this line
                                        while snoop_active is 1
-dma_issue_line[24:0]       dma_port    line of the burst whose rows are being sent
-wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line
+dma_issue_line[24:0]       dma_port    line of the write stage's burst while it waits
+                                       for a clear answer, otherwise of the read
+                                       stage's burst
+wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line in
+                                       an entry or in a request register not yet
+                                       taken by the crossbar
 l1d_write_held[1:0]        l1_port     an accepted L1D write has not yet entered the
                                        buffer, one bit for each request register
 l1d_write_line[1:0][24:0]  l1_port     its line; the DMA port sends no row of
@@ -221,7 +239,9 @@ dma_entry_busy[3:0]        dma_port    the tracker entry holds a DMA access that
                                        of its line is not sent
 dma_entry_line[3:0][24:0]  dma_port    line of each tracker entry
 wmb_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
-wmb_older_busy             wmb         the buffer holds a write to wmb_query_line
+wmb_older_busy             wmb         the buffer holds a write to wmb_query_line in
+                                       an entry or in a request register not yet
+                                       taken by the crossbar
 =========================  ==========  ===============================================
 
 The configuration port gives the way state to the others: ``way_sram[3:0]``
@@ -386,22 +406,39 @@ The worse bank phase gives 16 core cycles, which is the specification's limit.
 
 The buffer holds four beats with their byte strobes. A write to a beat that an
 entry holds is merged into the youngest such entry in the same cycle, and the
-later bytes win. A write with no strobe set is accepted and dropped. The row
-to be sent next leaves the entries for a request register that drives the
-crossbar, so it is closed to merging and a later write to it takes a new entry.
-A row granted on a ``bank_fall`` edge is replaced on the next edge. The row in
-the register still counts for the ordering queries until it is granted, and it
-waits, or is dropped, under the same rules as an entry.
+later bytes win. A write with no strobe set is accepted and dropped.
 
-The oldest entry is drained first. If another entry holds the other beat of its
-row, both leave as one row write, which is a full-row write when both carry
-every strobe. A lone entry written in the previous cycle waits one cycle for its
-partner, because a dirty line arrives as pairs of beats on consecutive cycles.
+Each bank has a request register that drives the crossbar. The oldest entry
+of each bank leaves for its bank's register, so rows of one bank leave in the
+order they were written and rows of different banks leave independently. A
+row that has left the entries is closed to merging, and a later write to it
+takes a new entry. A row granted on a ``bank_fall`` edge is replaced on the
+next edge, when no grant can occur. The row in a request register still counts
+for the ordering queries until the crossbar has taken it, so a line that no
+entry and no register holds has no older write of its bank left in the buffer
+either. The queries do not look at rows of other banks.
+
+If another entry holds the other beat of the oldest entry's row, both leave as
+one row write, which is a full-row write when both carry every strobe. A lone
+entry, with no other entry of its bank, waits while it was written in the
+previous cycle, because a dirty line arrives as pairs of beats on consecutive
+cycles. It also waits while the other beat of its row is offered at the write
+port: a full buffer may refuse that beat for several cycles while other banks
+drain, and the row would then leave as two partial writes, each a
+read-modify-write in the bank. The offered beat needs only an entry freed by
+another bank, so the wait ends.
+
 An entry waits while its line is ``snoop_line`` and ``snoop_active`` is 1. An
-entry in the SRAM window waits while its quarter is changing, and is dropped
-unsent when its quarter is in cache mode. The buffer samples ``way_changing``
-and ``way_sram`` into flops of its own, so it follows a way change one cycle
-late, which the sweep's 16 settling cycles cover.
+entry in the SRAM window waits while its quarter is changing. The oldest entry
+of a bank is dropped unsent when its quarter is in cache mode, without waiting
+for the row in that bank's request register, so it takes no room that a later
+write could use. A row in a request register is checked again against the way
+state and the snoop, since either may change while it waits for its bank, and
+it waits or is dropped there under the same rules. The snoop check of the
+request register is registered, because ``snoop_line`` comes from across the
+column. The buffer samples ``way_changing`` and ``way_sram`` into flops of its
+own, so it follows a way change one cycle late, which the sweep's 16 settling
+cycles cover.
 
 7.3 Memory-side port
 --------------------
