@@ -67,7 +67,7 @@ def orfs_command(level, work, threads, hierarchical):
     config = os.path.join(ROOT, "flow", level, "config.mk")
     return ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
             f"DESIGN_CONFIG={config}", f"WORK_HOME={work}", f"SYNTH_HIERARCHICAL={int(hierarchical)}",
-            f"NUM_CORES={threads}", f"YOSYS_EXE={shutil.which('yosys')}",
+            f"NUM_CORES={threads}", f"FLOW_THREADS={threads}", f"YOSYS_EXE={shutil.which('yosys')}",
             f"OPENROAD_EXE={shutil.which('openroad')}"]
 
 
