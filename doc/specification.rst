@@ -20,8 +20,12 @@ partition ``l2c_bank``, placed four times as ``u_bank0`` to ``u_bank3``.
 
 The block holds 16 SRAM macros, four in each partition. It was planned at
 about 76,000 cells, with 15,000 in each partition and 16,000 in the top. The
-top came out about four times its planned size, because its buffers are
-flip-flops. Section 2.6 gives the cells, flip-flops and area of every unit as
+top came out about seven times its planned size, because its buffers are
+flip-flops: the flow's flat synthesis of the RTL of commit 3e50d65 gives
+109,493 cells and 1,932,703 um2 for the top and 18,716 cells for each
+partition, against 64,569 cells and 1,104,943 um2 for the top in the same
+count before the bank-rate redesign. The outlines of section 6 were derived
+from layouts made before it. Section 2.6 gives the cells, flip-flops and area of every unit as
 synthesized, and the depth of each buffer from the function it serves.
 
 The ports, protocols, registers and the outcome of every collision of requests
@@ -51,7 +55,10 @@ stream of misses on one port costs 16 cycles a line.
 An L2 miss parks in its bank's queue. A line read that misses while every
 parking slot of its bank is taken is returned to its L1 port instead, and the
 port sends it again once the bank reports room, so that it holds up no request
-behind it (design review D2). If its victim is dirty, the bank reads the victim
+behind it (design review D2). A line read that finds its bank without request
+credit for two bank cycles is withdrawn from its port's request register and
+sent again in the same way, so the port's reads to other banks pass it while
+that bank is busy. If its victim is dirty, the bank reads the victim
 into its line buffer before the memory read is sent. Refill rows reach the bank
 on a channel of their own and take the data macros in the bank cycle they
 arrive, so a refill never waits for a queue credit or for its victim. The line
@@ -68,9 +75,11 @@ L1D write misses are posted into the write-merge buffer, which holds four
 the same cycle, and two entries that complete one row go to the bank as one
 full-row write. Each bank has a request register of its own, loaded from the
 oldest row of that bank, so the rows of one bank leave in order and the rows of
-different banks leave independently. An L1D read of a line held in the buffer,
-or a DMA access to it, waits until that entry and every older one have
-drained.
+different banks leave independently. A lone beat waits while the other beat
+of its row is offered, so that a row does not leave as two partial writes. An
+L1D read of a line held in the buffer, or a DMA access to it, waits until the
+writes of its line have been taken by the crossbar, and with them every older
+write of its bank. Writes of other banks are not waited for.
 
 2.3 Banks
 ---------
@@ -108,7 +117,8 @@ The DMA port is an AXI4 slave on its own clock, with asynchronous FIFOs to the
 core domain. It accepts up to eight read and four write bursts, each within one
 line, and serves only the ways in SRAM mode. Reads and writes cross to the core
 domain and issue to the banks independently, so a write burst that waits for
-its beats holds back no read. Before an access to a line it looks up the snoop
+its beats holds back no read. The rows of several read lines are in flight at
+once, and a read and a write burst take a bank in turn. Before an access to a line it looks up the snoop
 history. A write burst does so only once all its beats are on the core side, so
 that an L1D read that waits for it never waits on the DMA master or on dma_clk.
 On a miss in the history the L1 data cache is snooped, with a write back before
@@ -172,11 +182,36 @@ the depth of each follows from the function it serves.
 * DMA command FIFOs, one for reads and one for writes, four entries of 34
   bits each. Each carries one command a burst, so a write that waits for its
   beats holds back no read.
-* DMA read-beat FIFO, 16 entries of 65 bits. Space for a row's beats is
-  reserved before the row's read is sent, and a slot comes back to the core
-  side about 14 dma_clk cycles later, after the bank read and the two
-  crossings. Eight entries held release 1.0 to 0.33 rows a bank cycle, and
-  16 pass the AXI read channel's 0.57 (section 3.3).
+* DMA read-beat FIFO, 32 entries of 65 bits. Each read row reserves slots for
+  its beats in burst order when it is issued, so the rows of several lines may
+  be in flight and return in any order while the beats leave in burst order.
+  A line's 16 beats take 16 dma_clk cycles to leave, and 32 slots keep the
+  rows of two more lines on their way meanwhile (commit e6ef4a3). With 16
+  slots and the reads of one line at a time, reads reached 0.492 rows a bank
+  cycle against the AXI read channel's 0.57, and with 32 they reach 0.571
+  (section 3.3).
+* Write-merge buffer, four entries of 64 bits with byte strobes, and a request
+  register of one row for each bank. L1D writes arrive at one beat a core
+  cycle, and a row of two beats leaves for its bank's request register once
+  its second beat is in, at most one a bank cycle for each bank. Two entries
+  hold the row that fills and two the row before it while it waits for its
+  register, so a dirty line streams at one beat a core cycle (1.000 rows a
+  bank cycle, section 3.3). A row that waits for its bank waits in that bank's
+  register, so it holds back no row of another bank.
+* Memory-side port, two notices and a victim buffer of four beats. A dirty miss
+  takes 17 request beats, its 16 victim beats and its read. The next miss's
+  notice is taken while the last one's write and read leave, so two notices
+  are in hand. The victim buffer takes a row whenever two of its beats are
+  free, and a bank sends at most one row a bank cycle, so a notice and its 8
+  victim rows reach the port in 17 core cycles when the next notice comes from
+  another bank, which matches the miss's 17 request beats, 0.94 rows a bank
+  cycle (commit ae26483).
+* Partition request slots, ``BANK_QUEUE_DEPTH`` + 3 + 2, so 7 at the depth of
+  2. Three landing slots cover the three-cycle request credit loop, and two
+  lookup slots hold the requests in the T and D stages, since a request leaves
+  its slot only when the D stage commits it. With one lookup slot a bank with
+  two misses parked took four requests in five bank cycles (commit 6f0665b).
+  The queue of ``BANK_QUEUE_DEPTH`` holds the parked misses (section 2.3).
 * DMA write-response FIFO, four 1-bit entries, one for each write burst that
   the slave may hold open, so it is never full.
 * DMA burst records in the AXI4 slave, eight for reads and four for writes,
@@ -244,71 +279,87 @@ A bank idles whenever its next work waits anywhere on its path. Each unit must
 therefore pass the full rate of every port whose path it lies on while the
 other ports run, and no unit may hold work for one bank behind work for
 another. The rate that each unit must pass and the rate that it passes as built
-are listed below, in rows a bank cycle unless a row states otherwise. The basis
-column gives the RTL that a row describes, either release 1.0 or the commit of
-the change that the row describes on top of it. D1 to D3 are the cases of the
-design review, section 6. The measured figures come from the directed cases of
-the testbench (section 8.1). A row based on release 1.0 was measured on that
-RTL with the bank access counters, and a row based on a later commit with the
-change of that unit added, where the L1 port and crossbar changes count as one.
+are listed below, in rows a bank cycle unless a row states otherwise, for the
+RTL of commit 3e50d65, which holds every change of the bank-rate redesign. The
+basis column gives the commits that made the unit as it is, or 1.0 for a unit
+unchanged since release 1.0. D1 to D6 are the cases of the design review,
+section 6. The measured figures are those of the directed cases of the
+testbench (section 8.1) as ``make streams`` prints them on that RTL, where 6 of
+its 61 checks miss, and of ``make bubbles``. A figure given for release 1.0 or
+without a change was measured on that RTL with the bank access counters.
 
 ======================  ====================  ==============================================  ==============================  =======
 Unit                    Must pass             Passes as built                                 Verdict                         Basis
 ======================  ====================  ==============================================  ==============================  =======
 L1 request registers    L1P and L1D reads,    a miss entry every two core cycles, the ports   met                             f7ffcb9
-                        one line in 16 core   in turn, eight entries shared, and a port that
+                        one line in 16 core   in turn, eight entries shared, and a port that                                  34115ae
                         cycles each           holds four takes no more while the other waits
-                                              with fewer
-L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met. The port whose lines wait  f7ffcb9
-                        each, behind one      buffer, sent while a buffer is left             moves 0.96 to 0.98, printed
-                        line of another                                                       and not judged (run
-                        source in the bank                                                    hit_latency, the six l1_follow
-                                                                                              cases)
+                                              with fewer. A read whose bank has no request
+                                              credit at two bank edges is withdrawn and sent
+                                              again as a returned read, so the port's reads
+                                              to other banks pass it
+L1 lines in flight      L1P and L1D reads, 1  four lines a port, each with its own line       met, 0.984 to 0.986 for the     f7ffcb9
+                        each, behind one      buffer, sent while a buffer is left             port whose next line waits
+                        line of another                                                       (run hit_latency, the six
+                        source in the bank                                                    l1_follow cases). The other
+                                                                                              port's rate is printed and not
+                                                                                              judged
 L1 line buffers         L1P and L1D reads, 1  one buffer of eight rows for every line in      met, 0.986 (run hit_latency,    dac8253
                         each                  flight, so every row that reaches the port has  cases l1p_alone and l1d_alone)
                                               a place
-L1D request queue       L1D reads 1 and       two registers, one request a core cycle. A      not met, 0.872 for the reads    1.0
-                        writes 0.94, one      read that waits for an older write of its line  and 0.841 for the writes (run
-                        request a core cycle  or for a DMA access holds the requests behind   write_merge, case l1d_mixed),
-                                              it                                              and 0.900 and 0.866 with the
-                                                                                              write-merge change
+L1D request queue       L1D reads 1 and       two registers, one request a core cycle. A      met, 0.972 for the reads and    1.0
+                        writes 0.94, one      read that waits for a write of its line or for  0.939 for the writes (run
+                        request a core cycle  a DMA access holds the requests behind it       write_merge, case l1d_mixed)
+                                                                                              with the write-merge drain
+                                                                                              below, where release 1.0
+                                                                                              reached 0.872 and 0.841
 write merging           L1D writes, 0.94      one beat a core cycle, merged or allocated in   met, 1.000 (run write_merge,    1.0
                                               the cycle it arrives, so 1                      case wmb_dirty_lines)
-write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met, 1.000 alone and past a     ec3bfba
-                        order for each bank   the oldest row of that bank, so up to 1 for     store held behind a dirty       de23072
-                        and independent       each bank                                       snoop answer (run write_merge,
-                        across banks                                                          cases wmb_dirty_lines,
-                                                                                              wmb_clean_lines and
-                                                                                              wmb_independent), where
-                                                                                              release 1.0 reached 0.735 on
-                                                                                              clean lines and 0.007 past the
-                                                                                              held store
+write-merge drain       L1D writes, 0.94, in  a request register for each bank, loaded from   met, 1.000 on dirty and on      ec3bfba
+                        order for each bank   the oldest row of that bank, so up to 1 for     clean lines, 0.997 past a       de23072
+                        and independent       each bank. A lone entry also waits while the    store held behind a dirty       39f33fa
+                        across banks          other beat of its row is offered, so that a     snoop answer and 0.975 beside
+                                              full buffer does not send the row as two        L1P line hits (run
+                                              partial writes                                  write_merge, cases
+                                                                                              wmb_dirty_lines,
+                                                                                              wmb_clean_lines,
+                                                                                              wmb_independent and
+                                                                                              wmb_beside_l1p), where release
+                                                                                              1.0 reached 0.735 on clean
+                                                                                              lines and 0.007 past the held
+                                                                                              store
 crossbar requests       each bank 1, each     each bank one request a bank cycle with three   met (make bubbles, case         f7ffcb9
-                        requester its own     request credits, set operations first and       request_credit, and the rows    ec3bfba
-                        rate                  round robin over the others. Each requester     below)                          64cf7de
-                                              one request a bank cycle, the write-merge
-                                              buffer one for each bank and the DMA port one
-                                              each for reads and writes
-L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met                             db12529
-                        any bank              cycle each, every L1 row forwarded as it
-                                              arrives and the streamed line's rows first
+                        requester its own     request credits, set operations first and       request_credit, no bank cycle   ec3bfba
+                        rate                  round robin over the other four requesters.     without a row while L1D and     64cf7de
+                                              Each requester one request a bank cycle, the    DMA both offer writes to bank
+                                              write-merge buffer one for each bank and the    0), and the rows below
+                                              DMA port one each for reads and writes
+L1 row paths            each L1 port 1, from  two row paths into each port, one row a core    met (make bubbles, case         db12529
+                        any bank              cycle each, every L1 row forwarded as it        two_ports, no bank cycle        31781ed
+                                              arrives and the streamed line's rows first      without a row)
 crossbar responses      each bank 1 to any    five rows and four credits a bank, one row a    not met for victims, D1: a      db12529
-                        destination that has  bank cycle. The L1 ports take every row as it   bank starts a victim read with  5eb1246
-                        room                  arrives, and DMA reads reserve room for their   a credit and not with room at
-                                              rows. The memory-side port takes every row of   the memory-side port
-                                              one response before another bank's
-bank queue              each bank 1 request   three landing slots, two lookup slots and a     met, 4,058 row accesses in      3ebec26
-                        a bank cycle          queue of two. A line read that misses while     4,096 bank cycles with 40       1362488
+                        destination that has  bank cycle. The L1 ports take every row as it   bank starts a victim read with  e6ef4a3
+                        room                  arrives, and so does the DMA port, since each   a credit and not with room at
+                                              read row reserves its R FIFO slots before it    the memory-side port, so its
+                                              is sent. The memory-side port takes every row   notice and victim rows wait in
+                                              of one response before another bank's           its response buffer while the
+                                                                                              port takes another bank's rows
+                                                                                              (memory request side below)
+bank queue              each bank 1 request   three landing slots, two lookup slots and a     met, 3,982 row accesses in      6f0665b
+                        a bank cycle          queue of two. A line read that misses while     4,096 bank cycles with 38       057e5f0
                                               both parking slots are taken is returned to     misses (run miss_storm, case
-                                              its L1 port, which sends it again once the      parked_misses). With L1D hits
-                                              bank reports room. A write that misses then     behind the misses, 1,584, and
-                                              still waits in its slot                         4,054 with the L1 port change
-                                                                                              (case parked_misses_l1d_hits)
+                                              its L1 port, which sends it again once the      parked_misses), and 4,022 with
+                                              bank reports room. A write that misses then     L1D hits behind the misses
+                                              still waits in its slot                         (case parked_misses_l1d_hits),
+                                                                                              which read 1,584 on release
+                                                                                              1.0
 bank data macros        each bank 1           one row access a bank cycle, refills first. A   met for full rows. Partial      1.0
                                               partial write takes two accesses for one row,   writes into one bank reach
-                                              and a refill's tag write takes one T-stage      0.25, not 0.5 (run
-                                              cycle                                           write_merge, case
-                                                                                              partial_writes)
+                                              and a refill's tag write takes one T-stage      0.25, not 0.5: 1,024 row
+                                              cycle                                           accesses in 4,096 bank cycles
+                                                                                              against 2,048 (run
+                                                                                              write_merge, case
+                                                                                              partial_writes, D6)
 bank miss engine        victims, 0.24 a bank  one miss at a time. A dirty victim is read      met while the memory-side port  1.0
                                               into the line buffer, announced and drained in  takes the rows
                                               about 17 bank cycles, so about 0.47
@@ -318,45 +369,54 @@ DMA command FIFOs       one burst in 16       four read and four write commands,
                         beats each way        in its own FIFO
 DMA write-beat FIFO     DMA writes, 0.57      32 beats, so two bursts of 16 fit whole on the  met, 0.571 (run dma, case       5eb1246
                                               core side                                       dma_writes_alone)
-DMA read-beat FIFO      DMA reads, 0.57       16 beats, each slot reserved from the row's     met                             5eb1246
-                                              read until the beat has crossed and its slot
-                                              has come back, which took about 14 dma_clk
-                                              cycles in release 1.0 (256 beats through eight
-                                              slots in 444 dma_clk cycles, make bubbles,
-                                              case dma), so about 0.65
+DMA read-beat FIFO      DMA reads, 0.57       32 beats, each slot reserved in burst order by  met, 0.571 alone and beside     e6ef4a3
+                                              the row that fills it when the row is issued,   writes, 0.563 beside L1P line
+                                              so the rows of two lines are on their way       hits (run dma, cases
+                                              while a third line's beats leave                dma_reads_alone, dma_both and
+                                                                                              dma_reads_beside_l1p)
 DMA snoop stage         one burst in 16       one burst at a time, passed in the cycle after  met, D3 (run dma, case          5eb1246
-                        beats each way, and   a history hit. A write enters only once all     dma_write_held)
-                        no L1D read waits on  its beats are on the core side
-                        dma_clk
-DMA issue stages        DMA reads and         a read stage and a write stage with request     met for writes. Not met for     5eb1246
-                        writes, 0.57 each,    registers of their own. Reads go to one set of  reads, 0.492 alone (run dma,
-                        issued independently  one bank at a time, so a burst to a new line    case dma_reads_alone), and
-                                              waits until the rows of the last have returned  0.492 and 0.480 together (case
-                                                                                              dma_both)
+                        beats each way, and   a history hit. A write enters only once all     dma_write_held: an L1D read of
+                        no L1D read waits on  its beats are on the core side                  a held write's line completes
+                        dma_clk                                                               in each bank, also with
+                                                                                              dma_clk stopped)
+DMA issue stages        DMA reads and         a read stage and a write stage with request     met, 0.571 for reads and 0.563  5eb1246
+                        writes, 0.57 each,    registers of their own, read rows of several    for writes together (run dma,   e6ef4a3
+                        issued independently  lines in flight. A burst does not start in a    case dma_both), 0.571 for       fd1c69a
+                                              bank while the other stage sends a burst        writes and 0.563 for reads
+                                              there, and of two that would start in one bank  beside L1P line hits (cases
+                                              the stage that did not start last goes first    dma_writes_beside_l1p and
+                                                                                              dma_reads_beside_l1p)
 DMA tracker             DMA reads and writes  four bursts, one in its lookup, one sending     met                             1.0
                                               and two completing in their banks
-memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      met by this count, but the      bd61a91
-                        one read a miss       four beats, so the next miss's notice and rows  path reads 0.768 with the L1
-                                              are taken while the last one's write and read   and DMA changes, 0.700 there
-                                              leave, 16 victim beats and one read in 17       without this change and 0.486
-                                              cycles, so 0.94                                 on release 1.0 (run
-                                                                                              miss_storm, case victims)
-memory response side    refills, 1            one beat a core cycle into refill rows, eight   met, 0.990 with the L1 changes  1.0
-                                              reads outstanding, one refill row a bank cycle  above and 0.824 without (run
-                                              into the crossbar and the bank                  miss_storm, case refills)
+memory request side     victims, 0.94, and    two notices in hand and a victim buffer of      not met on the path: 0.768      ae26483
+                        one read a miss       four beats, so the next miss's notice and rows  (run miss_storm, case victims)
+                                              are taken while the last one's write and read   and 0.451 beside L1P line hits
+                                              leave, 16 victim beats and one read in 17       (case victims_beside_l1p),
+                                              cycles, so 0.94                                 held at the crossbar responses
+                                                                                              above (D1). The path read
+                                                                                              0.700 without this change and
+                                                                                              0.486 on release 1.0
+memory response side    refills, 1            one beat a core cycle into refill rows, eight   met alone, 0.990 (run           1.0
+                                              reads outstanding, one refill row a bank cycle  miss_storm, case refills). Not
+                                              into the crossbar and the bank                  met beside L1P line hits,
+                                                                                              0.653 (case
+                                                                                              refills_beside_l1p), with its
+                                                                                              cause not yet traced
 configuration port      no rows, and its      cache operations at one set operation a bank    met, one count for each         cc916be
-                        counters 1 a bank     cycle. The bank access counters take            partial write (run
-                                              ctl_row_toggle of every partition in every      write_merge, case
+                        counters 1 a bank     cycle. The bank access counters take            partial write, 1,024 for 1,024
+                        cycle                 ctl_row_toggle of every partition in every      (run write_merge, case
                                               bank cycle                                      partial_writes)
 ======================  ====================  ==============================================  ==============================  =======
 
 With these limits the sustained workload of release 1.0 reached 2,700 of the
 5,600 MB/s (run record rtl-01). The workload of the present testbench, counted
-by the bank access counters, reads 2,432 MB/s on the RTL of release 1.0 with
-the counters. With one change added it reads 2,551 MB/s for the L1 port and
-crossbar change, 2,603 MB/s for the write-merge buffer and 2,148 MB/s for the
-DMA port, and with the L1 port, crossbar and DMA port changes together 2,340
-MB/s.
+by the bank access counters, read 2,432 MB/s on the RTL of release 1.0 with
+the counters. On the RTL of commit 3e50d65, ``make throughput`` reads 3,392,
+3,384, 3,295 and 3,415 MB/s at seeds 1 to 4. At seed 1 each bank moves a row
+in 2,461 to 2,494 of the window's 4,096 bank cycles. The largest causes of the
+other cycles are a line buffer (358 to 387 bank cycles a bank), no work (160
+to 218), refill or victim order (149 to 227), crossbar arbitration (159 to 172)
+and lookups that moved no row (126 to 150), and request credit costs none.
 
 3.4 Hit latency
 ---------------
@@ -824,7 +884,10 @@ dma                16 line reads of an SRAM way at the full AXI rate           p
 =================  ==========================================================  =======
 
 The one bank cycle allowed between a refill and its read is the refill's tag
-write, since the tag macro is single-port. The banks are faster than the DMA
+write, since the tag macro is single-port. On the RTL of commit 3e50d65 each
+of the eight refill streams has 2 bank cycles between the refill and its read,
+charged to refill or victim order and to bank order, so the refill case
+misses. The other cases meet their limits. The banks are faster than the DMA
 port, so the DMA case only prints its bubbles and the port's idle cycles, and
 fails when a row is read more than once. ``make throughput`` runs the workload
 on the RTL with probes of the bank's queue, miss engine and credits and of the
@@ -864,87 +927,123 @@ all requests can complete.
 
 The pipeline model (``model/l2c_dma_pipeline.m``) is cycle by cycle. One rule
 firing is one core cycle, with the inputs of that cycle as rule parameters. It
-holds the DMA port's burst register with its check, request, response and
-hand-over stages, its hand-over register and tracker, the history table, the L1
-miss entries, the write register and buffer of the write-merge buffer, and the
-bank queue. It has only the stalls and bypasses of the interface description,
-section 6, and the microarchitecture description, section 5. The DMA port
-registers its query answers, its history lookup and the L1D accepts as the RTL
-does. A burst therefore passes in the cycle after its lookup, an accepted L1D
-read removes its record one cycle after the accept, and a record is written one
-cycle after the snoop response ends. The check of the write register and the
-buffer before a DMA access is sent is registered as well. The model checks the
-properties of the message model with this timing.
+follows one line of the SRAM window and holds the DMA port's command queues
+for reads and writes, its snoop stage with its check, request, response and
+hand-over steps, one issue register for reads and one for writes, its tracker,
+the history table, the L1 miss entries, the write register and buffer of the
+write-merge buffer, and the bank queue. It has only the stalls and bypasses of
+the interface description, section 6, and the microarchitecture description,
+section 5. The DMA port registers its query answers, its history lookup and
+the L1D accepts as the RTL does. A burst therefore passes in the cycle after
+its lookup, an accepted L1D read removes its record one cycle after the
+accept, and a record is written one cycle after the snoop response ends. The
+snoop stage takes a write only once its beat is on the core side, each issue
+register sends its first row only after one clear registered answer of the
+write-merge buffer, the buffer answers one query a cycle with the write
+register first, and a DMA reset unlinks the port until the accesses already
+issued and their snoops are done. L1D keeps up to ``L1D_LINES`` line reads in
+flight, and a history lookup waits until a read of its line has delivered its
+last beat. The model checks the properties of the message model with this
+timing, and that no L1D read waits for a DMA write beat.
 
 The buffer model (``model/l2c_wmb_snoop.m``) is cycle by cycle in the same way
-and holds the snoop hold rule as the RTL has it. It contains the L1 data port's
-two request registers, the write-merge buffer with its request register to the
-crossbar, the DMA port's snoop stage with its two answer beat registers, its
-hand-over register, its issue stage with the registered write checks and its
-request register, a crossbar that takes one request a cycle from either
-requester, and the bank. A buffer entry waits while ``snoop_active`` is 1,
-which is from the cycle after the first dirty answer beat is taken until the
-crossbar has taken the last dirty row, and a row in the buffer's request
-register waits on a registered copy of that check. L1D writes a dirty line back
-in four beats, so the write-back is longer than the port registers and the
-single buffer entry together. It checks that L1D holds only the latest data,
-that the bank holds it once nothing is in flight, that a DMA read returns a
-value the line held after the read was accepted, and that from every state all
+and holds the snoop hold rule and the per-bank drain as the RTL has them. It
+follows two lines in two banks. The SRAM line in bank 0 is written by L1D and
+reached by DMA, and the second line in bank 1 is written and read by L1D
+alone, so the buffer holds rows of both banks at once. It contains the L1
+data port's two request registers, the write-merge buffer with a request
+register for each bank, rows of each bank leaving in order, the DMA port's
+snoop stage with its two answer beat registers, its hand-over register, its
+issue stage with the registered write checks and its request register, the
+L1D line reads of the second line with their ordering query, and the banks. A
+buffer entry waits while ``snoop_active`` is 1, which is from the cycle after
+the first dirty answer beat is taken until the crossbar has taken the last
+dirty row, and a row in a request register waits on a registered copy of that
+check. L1D writes a dirty line back in four beats, so the write-back is longer
+than the port registers and a single buffer entry together. It checks that
+L1D holds only the latest data, that the bank holds it once nothing is in
+flight, that a DMA read returns a value no older than that of every store
+miss accepted before it, that no row leaves the buffer ahead of an older row
+of its bank, and, in the runs that include it, that from every state all
 requests can complete.
 
 The runs with every rule in force are given below. Each finished with no
-error, on two threads, in the ``make model`` run that passed 26 of 26 runs on
-the branch that brought the pipeline model to the registered lookup.
+error, on two threads, in a ``make model`` run of the models of commit
+3e50d65 that passed 38 of 38 runs.
 
-==================  ======================================  ===========  ==========
-Run                 Size                                    States       Time
-==================  ======================================  ===========  ==========
-message_sram        one DMA access, queue of 2, buffer 1    1,844,376    28 s
-message_cache       queue of 2, memory queue of 2           1,454        below 1 s
-pipeline            one line, history 1, tracker 2,         905,726      240 s
-                    buffer 1, bank queue 2, no DMA reset
-pipeline_reset      as pipeline, tracker 1, DMA reset       212,584      36 s
-wmb_snoop           one line of 4 beats, buffer 1           371,754      211 s
-==================  ======================================  ===========  ==========
+=====================  ================================================  ===========  ==========
+Run                    Size                                              States       Time
+=====================  ================================================  ===========  ==========
+message_sram           SRAM line, one DMA access, queue of 2, buffer 1   1,844,376    28 s
+message_cache          cacheable line, queue of 2, memory queue of 2     1,464        below 1 s
+pipeline_lines3        history 1, tracker 2, buffer 1, bank queue 2,     71,544       15 s
+                       three L1D lines in flight with reads of other
+                       lines, write beats with their command, no
+                       stores, no DMA reset
+pipeline_lines4        as pipeline_lines3, four L1D lines in flight      89,430       20 s
+pipeline_beats         as pipeline_lines3, write beats that cross late   105,536      31 s
+pipeline_stores        one L1D line in flight, stores, write beats with  678,524      123 s
+                       their command, snoop requests taken at once,
+                       DMA reset
+pipeline_reset         as pipeline_stores, write beats that cross late,  156,464      35 s
+                       tracker 1
+wmb_snoop              SRAM line alone, 4 beats in 2 rows, buffer 1, no  352,018      46 s
+                       completion check
+wmb_snoop_completion   as wmb_snoop, one value for stores and DMA        48,675       32 s
+                       writes, with the completion check
+wmb_banks_read         two lines in two banks, buffer 2, L1D reads of    173,478      67 s
+                       the second line, no DMA, no completion check
+wmb_banks_snoop        two lines in two banks, 2 beats in 1 row,         403,560      106 s
+                       buffer 2, no L1D and no DMA reads, no
+                       completion check
+=====================  ================================================  ===========  ==========
 
 The message model also returns an L1D line read that misses at the head of its
 line's queue to its source, which sends it again without the ordering checks
-of its first send (design review D2). With that rule message_cache reaches
-1,464 states and message_sram 1,844,376 states, both with no error.
+of its first send (design review D2). Both message runs above include that
+rule.
 
-The pipeline model with the DMA reset and two tracker entries ran past five
-minutes (1,851,884 states in 333 s, most of it in the liveness check), so
-``make model`` splits it into the two runs above. The case that the split
-leaves out is a DMA reset while one access waits at its lookup and another is
-in its bank.
+The other 27 runs of ``make model`` each change one rule and must stop on the
+error named in the run script: 11 of the message model, 8 of the pipeline
+model and 8 of the buffer model. Every rule of the message model fails when
+cleared. In the pipeline model a snoop response has a fixed length, and its
+dirty row enters the ordered bank queue in the cycle the response ends. The
+pipeline model therefore cannot fail on the two rules that order that dirty
+data (the line stays busy until it is written, and the buffer holds a write to
+a line being snooped), and the message model and the buffer model check them.
+The pipeline model also covers the buffer check at the history lookup with the
+check before sending, which fails when cleared. The rule that a write accepted
+but not yet in the buffer counts has no run in ``make model``. The pipeline
+model follows one line, so a write waits in the L1 port for at most one cycle
+before the buffer takes it, and on that model before the DMA port's
+independent issue a run without the rule reached 1,069,248 states with no
+error (268 s). The rule is needed when the buffer is full with
+writes of other lines, as in M4 of the design review, and the testbench must
+cover that case. Runs that cannot fail are not part of ``make model``.
 
-Every run with one rule changed failed, except in the cases named below. In the
-pipeline model a snoop response has a fixed length, and its dirty row enters the
-ordered bank queue in the cycle the response ends. The pipeline model therefore
-cannot fail on the two rules that order that dirty data (the line stays busy
-until it is written, and the buffer holds a write to a line being snooped), and
-the message model and the buffer model check them. The pipeline model also
-shows that the buffer check before sending is enough for data, with the check
-at the history lookup cleared. Neither cycle model can fail on the rule that a
-write accepted but not yet in the buffer counts. The pipeline model without it
-reached 1,069,248 states with no error, with two tracker entries and no DMA
-reset (268 s). Both models follow one line, so a write waits in the L1 port
-for at most one cycle before the buffer takes it. The rule is needed when the
-buffer is full with writes of other lines, as in M4 of the design review, and
-the testbench must cover that case. Runs that cannot fail are not part of
-``make model``.
+Each run stays within five minutes, so each takes only the inputs its rules
+need, and the cases that the split leaves out are not checked together: lines
+in flight with stores and with the DMA reset, write beats that cross late with
+two tracker entries and the DMA reset, and in the buffer model DMA reads with
+two lines, L1D reads of the second line together with a snoop, and the
+completion check with two lines.
 
 The models leave out the L1 program port, whose reads meet no write, way mode
 changes and cache operations, tag parity errors, the clock stop, the credits
 at the partition boundary, and the core and configuration resets. The DMA
-reset is in the message and pipeline models. The bank is one queue of requests
-per line in the order the crossbar took them. More than one outstanding DMA
-access is left to the pipeline model, which has a single line, a two-cycle
-dirty snoop response instead of 16 beats and a one-cycle line return. The
-buffer model has one line, no L1D line reads and no snoop history, so every DMA
-access snoops and L1D holds the line only in the state it starts in. It takes
-one DMA burst at a time, of one row, and no DMA reset. Its data is followed in
-the first and the last beat of the line, one in each dirty row.
+reset is in the message and pipeline models. The message model's bank is one
+queue of requests per line in the order the crossbar took them. The pipeline
+model follows a single line, with a two-cycle dirty snoop response instead of
+16 beats and a one-cycle line return. L1D reads of lines that no DMA access
+touches are only counted there, since they act on the followed line only
+through the line buffers they hold, and its one issue register of each kind
+stands for the RTL's hand-over register and issue stage together. Its snoop
+stage takes a write first where the RTL alternates. The buffer model has no
+snoop history, so every DMA access snoops, and L1D holds the SRAM line only in
+the state it starts in and writes the second line only while it does not hold
+it. It takes one DMA access at a time and no DMA reset. Its data is followed
+in the first and the last beat of the SRAM line, one in each dirty row, and in
+the first beat of the second line.
 
 8.3 Model findings
 ------------------
@@ -984,8 +1083,9 @@ The buffer model, run on the hold rule of the RTL, found one further fault
   ``dirty_held`` a store's row is taken first and the last dirty row then
   overwrites it.
 * The registered re-check of the row in the buffer's request register never
-  decides. A run without it, outside ``make model``, reaches the same 371,754
-  states with no error (233 s). A burst passes its lookup only when the buffer
+  decides. On the buffer model of one request register, a run without it,
+  outside ``make model``, reached the same 371,754 states as the run with it,
+  with no error (233 s). A burst passes its lookup only when the buffer
   holds no write of its line, and a store newer than the answer reaches the
   buffer at least one cycle after the hold has started. The re-check stays in
   the RTL, and no run counts on it.
@@ -996,6 +1096,16 @@ accept from the lookup cycle on or in the cycle the response ends cancels the
 record, an access is busy for L1D reads from its lookup, and L1D reads wait
 for DMA accesses) fails when cleared, and so does the registered check of the
 buffer before a DMA access is sent.
+
+The pipeline model with the DMA port's independent read and write issue and
+up to four L1D lines in flight, and the buffer model with a request register
+for each of two banks, found no new fault. In the pipeline model a DMA write
+taken into the snoop stage before its beat is on the core side fails the check
+that no L1D read waits for a DMA write beat, and a lookup that does not wait
+for the last beat of an L1D read of its line lets a record be written for a
+line that L1D holds. In the buffer model a row that leaves ahead of an older
+row of its bank fails, and so do an L1D read and a DMA read that do not wait
+for the buffer.
 
 8.4 Decisions
 -------------
