@@ -60,8 +60,9 @@ R9    A write miss is allocated into an already swept    serious   The way leave
 R10   A core reset clears the core halves of the DMA     serious   The core reset reaches the cfg_clk and dma_clk  core_reset
       FIFOs while the dma_clk halves keep their                    domains through their own synchronizers, and
       pointers.                                                    accepted transfers end with SLVERR.
-R11   A DMA read of a line with a store in the write-    serious   A DMA access waits until that store and every   write_merge, races, l2c_message.m
-      merge buffer returns the old data.                           older one have gone to the bank.
+R11   A DMA read of a line with a store in the write-    serious   A DMA access waits until every store of its     write_merge, races, l2c_message.m,
+      merge buffer returns the old data.                           line, and every older store of that bank, has   l2c_wmb_snoop.m
+                                                                   gone to the bank.
 R12   An upset tag field of a dirty line looks invalid,  serious   Error response, no refill, the way written      make tag-parity (one tag bit of a
       and the line is refilled without a report.                   invalid and logged. Tag writes change only      dirty line flipped in the macro
                                                                    their own way.                                  model, outside the sign-off bench,
@@ -92,8 +93,12 @@ S3    A bank reports idle with response credits still    serious   A bank report
       reaches a stopped bank.
 S4    A partial DMA write merges the dirty L1D line      serious   The snoop writes back and invalidates. Its      l2c_message.m, races (partial
       into its own write, and a DMA reset between the              dirty data is written to the bank first and     write), model_findings (extra, M2:
-      snoop and the write loses the bytes it does not              kept across a DMA reset.                        a DMA reset drops a held partial
-      cover.                                                                                                       write after a dirty snoop)
+      snoop and the write loses the bytes it does not              kept across a DMA reset.                        a partial DMA write's beats are held
+      cover.                                                                                                       with no snoop while L1D dirties the
+                                                                                                                   line, which D3 allows, then released
+                                                                                                                   for the dirty snoop, and a DMA reset
+                                                                                                                   drops the write while it waits for
+                                                                                                                   its busy bank)
 S5    Tag writes to ways 0 and 1 of one set in           serious   Tag writes use the macros' bit masks, so only   miss_storm (two ways of one set stay
       consecutive bank cycles: the second rewrites the             the written way changes.                        dirty)
       first way's field from an old read and loses its
@@ -237,54 +242,78 @@ not keep four banks supplied at once. The change after it lets every port run
 at its full rate while the others do, and counts the bank rate in the design,
 since the testbench may not reach inside it. The changed plan was reviewed
 against the requirements in one round, and its cases are listed in the table
-below. The stream cases are those of the testbench's directed runs
-(specification, section 8.1). A case passes or misses on the RTL of release 1.0
-with the bank access counters and the L1 port, crossbar and DMA port changes
-named under D1 and D3, unless the row says otherwise.
+below with their fixes as committed. The stream cases are those of the
+testbench's directed runs (specification, section 8.1). A case passes or
+misses on the RTL of commit 3e50d65, which holds every change of the
+redesign, as ``make streams`` runs it, unless the row says otherwise. There 6
+of its 61 checks miss: the victim cases of D1 (four checks), the rate of the
+partial-write case of D6, and the refills beside L1P line hits, at 0.653
+against 1.000, which no case of this review explains yet.
 
-====  =================================================  ========  ==============================================  ====================================
+====  =================================================  ========  ==============================================  ========================================
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by
-====  =================================================  ========  ==============================================  ====================================
+====  =================================================  ========  ==============================================  ========================================
 D1    L1P streams line A from bank 0 while its next      serious   A bank starts a line read, a DMA read or a      run hit_latency, cases
       line B waits in bank 1 with an L1D line C behind             victim read only when its destination has room  l1_pair_lead1_delay0 to
       it. Bank 1 reads four rows of B into its response            for the whole response and takes it at the      l1_pair_lead3_delay8 and
       buffer, which cannot forward them before A ends,             bank's rate, and the crossbar forwards each     l1_follow_l1p_offset0_delay0 to
       so bank 1 runs out of credits and idles with C. A            row as it arrives. Done for the L1 ports, with  l1_follow_l1d_offset1_delay8, which
-      victim behind another bank's victim, or a DMA                a line buffer for every line in flight and two  pass; run miss_storm, cases victims
-      line at 0.57 rows a bank cycle, stops a bank the             row paths a port (commits dac8253 and           and victims_beside_l1p, and run dma,
-      same way.                                                    db12529), and for DMA reads, which reserve      case dma_reads_beside_l1p, which
-                                                                   room in a read-beat FIFO of 16 (commit          miss
-                                                                   5eb1246). Open for the memory-side port.
+      victim behind another bank's victim, or a DMA                four lines in flight, a line buffer for every   pass; run dma, case
+      line at 0.57 rows a bank cycle, stops a bank the             line in flight and two row paths a port         dma_reads_beside_l1p, which passes at
+      same way.                                                    (commits f7ffcb9, dac8253, db12529 and          0.563; run miss_storm, cases victims
+                                                                   31781ed), and for DMA reads, each row of which  (0.768) and victims_beside_l1p (0.451),
+                                                                   reserves its slots in an R FIFO of 32 beats     which miss
+                                                                   before it is sent, so the DMA port takes every
+                                                                   row (commits 5eb1246 and e6ef4a3). Open for
+                                                                   the memory-side port: a bank starts a victim
+                                                                   read with a credit, and its rows wait in its
+                                                                   response buffer while the port takes another
+                                                                   bank's rows.
 D2    At a queue depth of 2, two misses to bank 1        serious   A request that misses when every parking slot   run miss_storm, cases parked_misses
-      within one memory latency take both parking                  of its bank is taken holds up no request        and parked_misses_l1d_hits, which
-      slots. A third miss to bank 1 then holds the                 behind it. A line read is returned to its L1    pass with the L1 port change.
-      requests behind it, and the data macros idle                 port with one RSP_RETURN row and sent again     Without it the second misses with
-      until a refill frees a slot, so the depth sets               once the bank reports room on ctl_miss_room,    1,584 row accesses of 4,096, on
-      the bank rate.                                               and a second lookup slot keeps one request a    release 1.0 and with this fix alike.
-                                                                   bank cycle with two misses parked (commits      make model, run message_cache, with
-                                                                   3ebec26 and 1362488). A write that misses then  the return and resend of an L1D read
-                                                                   still waits in its slot, passed over by         (1,464 states, no error)
-                                                                   requests of other sets.
-D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held, which
-      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     passes with the change and misses on
-      its master holds back the other beats, or before             its beats for that line are on the core side.   release 1.0; run workload, the DMA
-      dma_clk stops and the DMA domain is reset. An L1D            A DMA reset still releases every hold once the  clock stop and reset in mid-burst
-      read of X then waits on the DMA master.                      bank writes already issued and the snoop's
-                                                                   dirty data are done (commit 5eb1246).
-D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    run dma, case dma_read_behind_l1d,
-      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         which passes; open:
-      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    l2c_dma_pipeline.m is not yet run
-      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       with four lines in flight a port
-      invalidate.                                                  These rules stay with more lines in flight.
+      within one memory latency take both parking                  of its bank is taken holds up no request        (3,982 row accesses of 4,096 with 38
+      slots. A third miss to bank 1 then holds the                 behind it. A line read is returned to its L1    misses) and parked_misses_l1d_hits
+      requests behind it, and the data macros idle                 port with one RSP_RETURN row and sent again     (4,022), which pass; the second read
+      until a refill frees a slot, so the depth sets               once the bank reports room on ctl_miss_room,    1,584 on release 1.0. l2c_bank_tb, runs
+      the bank rate.                                               and a second lookup slot keeps one request a    order and credits (returned reads and
+                                                                   bank cycle with two misses parked (commits      ctl_miss_room) and random at seed 2 with
+                                                                   6f0665b and 057e5f0). A write that misses then  returns; make model, runs message_cache
+                                                                   still waits in its slot, passed over by         (1,464 states) and message_sram with the
+                                                                   requests of other sets. A line read that finds  return and resend of an L1D read, no
+                                                                   its bank without request credit at two bank     error
+                                                                   edges, as while such writes hold the bank, is
+                                                                   withdrawn from its port and sent again the
+                                                                   same way, so the port's reads to other banks
+                                                                   pass it (commit 34115ae).
+D3    A DMA write burst to line X, issued apart from     serious   A DMA write looks up the snoop history, snoops  run dma, case dma_write_held (a held
+      the reads, snoops X and writes two rows before               and holds L1D reads of a line only once all     write's line read by L1D in each bank,
+      its master holds back the other beats, or before             its beats for that line are on the core side,   also with dma_clk stopped), which
+      dma_clk stops and the DMA domain is reset. An L1D            in a write-beat FIFO of 32 beats. A DMA reset   passes; races (its write-back case with
+      read of X then waits on the DMA master.                      still releases every hold once the bank writes  a DMA write's beats held);
+                                                                   already issued and the snoop's dirty data are   model_findings (extra, M1 and M2 with
+                                                                   done (commit 5eb1246).                          held beats); make model, run
+                                                                                                                   pipeline_beats, and
+                                                                                                                   pipeline_without_write_waits_for_beats,
+                                                                                                                   which fails as it must; run workload,
+                                                                                                                   the DMA clock stop and reset in
+                                                                                                                   mid-burst
+D4    An L1D read of X waits 16 core cycles behind a     serious   None needed. A snoop already waits for every    run dma, case dma_read_behind_l1d (the
+      line of another source. A DMA read of X snoops               L1D read of its line accepted up to its         DMA read taken first and the later DMA
+      L1D, which does not hold X yet, and a history                lookup, and no record is written when such a    write's invalidate in each bank), which
+      record for X would let a later DMA write skip its            read was accepted in or after the lookup.       passes; make model, runs pipeline_lines3
+      invalidate.                                                  These rules stay with more lines in flight.     and pipeline_lines4 with three and four
+                                                                                                                   L1D lines in flight, no error, and
+                                                                                                                   pipeline_without_busy_until_last_beat,
+                                                                                                                   which fails as it must
 D5    L1D writes share the L1D request channel with      minor     The full rates are stated with the shared       specification, sections 3.2 and 3.3
       line reads, and victims share the memory-side                channels split.
       request channel with read requests, so each of
       the two gives 0.94 rows a bank cycle and the
       ports together about 6.0.
-D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             l2c_bank_tb, run partial
-      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         (ctl_row_toggle against the
-      writes that keep every bank busy would count                 read-modify-write.                              accesses); run write_merge, case
-      5,600 MB/s while each bank completes one partial                                                             partial_writes, whose count passes
-      write every two bank cycles.                                                                                 and whose rate misses at 0.25 of the
-                                                                                                                   bank rate
-====  =================================================  ========  ==============================================  ====================================
+D6    The read and the write of a read-modify-write      minor     The partition's row-access event on             l2c_bank_tb, run partial (ctl_row_toggle
+      both enable the data macros, so unpaired 64-bit              ctl_row_toggle leaves out the read of a         against the accesses); run write_merge,
+      writes that keep every bank busy would count                 read-modify-write.                              case partial_writes, whose count passes
+      5,600 MB/s while each bank completes one partial                                                             (1,024 for 1,024 partial writes) and
+      write every two bank cycles.                                                                                 whose rate misses at 0.25 of the bank
+                                                                                                                   rate against 0.5 (1,024 row accesses of
+                                                                                                                   2,048)
+====  =================================================  ========  ==============================================  ========================================
