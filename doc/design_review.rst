@@ -248,7 +248,11 @@ misses on the RTL of commit 3e50d65, which holds every change of the
 redesign, as ``make streams`` runs it, unless the row says otherwise. There 6
 of its 61 checks miss: the victim cases of D1 (four checks), the rate of the
 partial-write case of D6, and the refills beside L1P line hits, at 0.653
-against 1.000, which no case of this review explains yet.
+against 1.000, which no case of this review explains yet. The write-merge
+buffer's drain for each bank, which no case names, is covered by run
+write_merge, case wmb_independent, and by the make model runs wmb_banks_read
+and wmb_banks_snoop, beside wmb_banks_without_bank_order and
+wmb_banks_without_l1d_read_waits_for_wmb, which fail as they must.
 
 ====  =================================================  ========  ==============================================  ========================================
 Case  Failing case                                       Severity  Fix, or reason for none                         Covered by

@@ -974,24 +974,24 @@ error, on two threads, in a ``make model`` run of the models of commit
 =====================  ================================================  ===========  ==========
 Run                    Size                                              States       Time
 =====================  ================================================  ===========  ==========
-message_sram           SRAM line, one DMA access, queue of 2, buffer 1   1,844,376    28 s
-message_cache          cacheable line, queue of 2, memory queue of 2     1,464        below 1 s
+message_sram           SRAM line, one DMA access, queue of 2, buffer 1   1,844,376    27 s
+message_cache          cacheable line, queue of 2, memory queue of 2     1,464        1 s
 pipeline_lines3        history 1, tracker 2, buffer 1, bank queue 2,     71,544       15 s
                        three L1D lines in flight with reads of other
                        lines, write beats with their command, no
                        stores, no DMA reset
-pipeline_lines4        as pipeline_lines3, four L1D lines in flight      89,430       20 s
-pipeline_beats         as pipeline_lines3, write beats that cross late   105,536      31 s
-pipeline_stores        one L1D line in flight, stores, write beats with  678,524      123 s
+pipeline_lines4        as pipeline_lines3, four L1D lines in flight      89,430       19 s
+pipeline_beats         as pipeline_lines3, write beats that cross late   105,536      32 s
+pipeline_stores        one L1D line in flight, stores, write beats with  678,524      124 s
                        their command, snoop requests taken at once,
                        DMA reset
 pipeline_reset         as pipeline_stores, write beats that cross late,  156,464      35 s
                        tracker 1
-wmb_snoop              SRAM line alone, 4 beats in 2 rows, buffer 1, no  352,018      46 s
+wmb_snoop              SRAM line alone, 4 beats in 2 rows, buffer 1, no  352,018      45 s
                        completion check
-wmb_snoop_completion   as wmb_snoop, one value for stores and DMA        48,675       32 s
+wmb_snoop_completion   as wmb_snoop, one value for stores and DMA        48,675       33 s
                        writes, with the completion check
-wmb_banks_read         two lines in two banks, buffer 2, L1D reads of    173,478      67 s
+wmb_banks_read         two lines in two banks, buffer 2, L1D reads of    173,478      69 s
                        the second line, no DMA, no completion check
 wmb_banks_snoop        two lines in two banks, 2 beats in 1 row,         403,560      106 s
                        buffer 2, no L1D and no DMA reads, no
