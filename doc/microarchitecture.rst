@@ -90,13 +90,13 @@ of the bank, for the bank clock wake. The DMA port's read stage sends only
 OP_READ_ROW of the SRAM window, so ``dma_read`` carries the valid, ready,
 address and identifier alone. A request taken by the crossbar is sent to its
 bank in the order taken, and requests of one requester to one bank keep their
-order. The crossbar arbitrates round robin between
-requesters for each bank, except that a request of the configuration port goes
-first, because a way change holds every access to its window quarter until its
-sweep of set operations has ended. It loads a bank's request register in the cycle it
-takes a request for an idle bank. The bank's wake request is already 1 in that
-cycle, because it is raised by any requester register that offers a request
-for the bank and by any row of the bank that the write-merge buffer holds.
+order. The crossbar arbitrates round robin between requesters for each bank,
+except that a request of the configuration port goes first, because a way
+change holds every access to its window quarter until its sweep of set
+operations has ended. It loads a bank's request register in the cycle it takes
+a request for an idle bank. The bank's wake request is already 1 in that cycle,
+because it is raised by any requester register that offers a request for the
+bank and by any row of the bank that the write-merge buffer holds.
 
 Each destination gets rows on a response channel:
 
@@ -137,12 +137,12 @@ it to the L1 ports as ``bank_room[3:0]``. Every partition has
 The crossbar gives every other destination all rows of one response (up to its
 ``last``) from one bank before it serves another bank. Every requester issues a
 read only when it can take the whole response, so no destination blocks a bank
-indefinitely. The DMA port takes every row as it arrives, because each read
-row reserved its slots in the R FIFO before it was sent (section 7.5). A
-bank's notice and victim rows still wait in that bank's response buffer while
-the memory-side port takes rows of another bank (design review D1). Write completions for ``wmb``
-carry nothing the buffer needs, so the crossbar takes them itself and only logs
-their errors.
+indefinitely. The DMA port takes every row as it arrives, because each read row
+reserved its slots in the R FIFO before it was sent (section 7.5). A bank's
+notice and victim rows still wait in that bank's response buffer while the
+memory-side port takes rows of another bank (design review D1). Write
+completions for ``wmb`` carry nothing the buffer needs, so the crossbar takes
+them itself and only logs their errors.
 
 The routing decision depends on the heads of every bank, so it ends in a
 register, and a buffer moves its head in the cycle after a row is taken. A bank
@@ -184,21 +184,21 @@ the read at the head of its queue itself. The comparison starts from registers
 at both ends, so it crosses the column once and its answer is exact in the
 cycle the read is sent.
 
-The DMA port's read and write stages each hold the line of their burst, and
-the buffer answers one issue query a cycle. ``dma_issue_line`` carries the
-write stage's line while its burst waits for a clear answer, and otherwise the
-read stage's. The stage that has the query compares ``l1d_write_line`` with
-its line and registers the result together with the answer of
-``wmb_issue_busy``, both taken in the same cycle. A write accepted up to the
-history lookup of an access is in the L1 port until the buffer takes it and
-in the buffer until the crossbar takes it, so the registered answer misses
-none of them. A burst sends its first row only after one clear answer for its
-line taken after the burst entered its stage, so its first row leaves one
-cycle after it enters at the earliest, and a read burst waits while a write
-burst holds the query. Later writes are concurrent with the access. A write
-queued behind an L1D read that waits for a DMA access is not reported, to
-avoid a deadlock with that access. Such a write was accepted after the access's history lookup, and
-any other access to its line is still held at its lookup by ``l1d_line_busy``.
+The DMA port's read and write stages each hold the line of their burst, and the
+buffer answers one issue query a cycle. ``dma_issue_line`` carries the write
+stage's line while its burst waits for a clear answer, and otherwise the read
+stage's. The stage that has the query compares ``l1d_write_line`` with its line
+and registers the result together with the answer of ``wmb_issue_busy``, both
+taken in the same cycle. A write accepted up to the history lookup of an access
+is in the L1 port until the buffer takes it and in the buffer until the
+crossbar takes it, so the registered answer misses none of them. A burst sends
+its first row only after one clear answer for its line taken after the burst
+entered its stage, so its first row leaves one cycle after it enters at the
+earliest, and a read burst waits while a write burst holds the query. Later
+writes are concurrent with the access. A write queued behind an L1D read that
+waits for a DMA access is not reported, to avoid a deadlock with that access.
+Such a write was accepted after the access's history lookup, and any other
+access to its line is still held at its lookup by ``l1d_line_busy``.
 
 The DMA tracker counts a response row one cycle after the crossbar hands it
 over, so an entry stays busy one cycle longer than its last row.
