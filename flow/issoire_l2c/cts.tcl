@@ -49,5 +49,37 @@ proc ::clock_tree_synthesis {args} {
     $iterm connect $net
     utl::report "[$mux getName]/[[$iterm getMTerm] getName] joined to [$net getName] after the tree"
   }
+
+  # The builder's cfg_clk root drove 16 loads against the fanout limit of
+  # 8 (top-23). Such a net's loads are split in order of x into groups of at
+  # most 8, each behind a buffer of its own at the group's centre.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] - x y
+        lappend loads [list [[$load getInst] getName]/[[$load getMTerm] getName] $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0; set index 0} {$first < [llength $loads]} {incr first $size; incr index} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -net [$net getName] -load_pins [lmap item $group {get_pins [lindex $item 0]}] \
+        -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name clkbuf_split_${index}_[$net getName] -net_name clksplit_${index}_[$net getName]
+    }
+    utl::report "[$net getName]: [llength $loads] loads split over $groups buffers"
+  }
 }
 source $::env(FLOW_COMMON_DIR)/cts.tcl
