@@ -17,16 +17,16 @@ issoire_l2c,setup_slack_ns,0.080041
 issoire_l2c,synth_cells,132233
 issoire_l2c,timed_endpoints,82953
 issoire_l2c,wire_length_um,6.57146e+06
-l2c_bank,cell_area_um2,445147
-l2c_bank,core_area_um2,1.93932e+06
-l2c_bank,die_area_um2,1.98355e+06
+l2c_bank,cell_area_um2,469777
+l2c_bank,core_area_um2,1.97407e+06
+l2c_bank,die_area_um2,2.0186e+06
 l2c_bank,excepted_endpoints,8
 l2c_bank,exceptions,6
-l2c_bank,hold_slack_ns,0.035842
+l2c_bank,hold_slack_ns,0.031644
 l2c_bank,max_delays_ns,5.714
 l2c_bank,period_ns,11.428
-l2c_bank,power_mw,40.426
-l2c_bank,setup_slack_ns,0.098352
-l2c_bank,synth_cells,19318
-l2c_bank,timed_endpoints,23312
-l2c_bank,wire_length_um,1.9036e+06
+l2c_bank,power_mw,43.0856
+l2c_bank,setup_slack_ns,0.080196
+l2c_bank,synth_cells,20531
+l2c_bank,timed_endpoints,24576
+l2c_bank,wire_length_um,2.00572e+06
