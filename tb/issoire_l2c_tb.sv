@@ -259,6 +259,9 @@ module issoire_l2c_tb;
   localparam int          L1P          = 0;
   localparam int          L1D          = 1;
 
+  // Four L1P misses at one every two core cycles, with margin
+  localparam int          SHARE_BOUND  = 24;
+
   // ==========================================================================
   // Run control and reporting
   // ==========================================================================
@@ -2835,8 +2838,111 @@ module issoire_l2c_tb;
       end
       dma_rready_hold = 0;
       wait_idle("DMA stall");
+
+      // Shared miss entries, each port first
+      share_case(L1D);
+      share_case(L1P);
       final_flush_check("miss storm");
       check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Miss entries shared by the L1 ports
+    // ------------------------------------------------------------------------
+    static function automatic logic [31:0] share_line(int i);
+      return set_line(FAR_BASE, i % 4, 40 + i, 1);
+    endfunction
+
+    static function automatic void share_push(int port, int first, int n);
+      for (int i = first; i < first + n; i++) begin
+        if (port == L1P) begin
+          l1p_queue.push_back(share_line(i));
+        end else begin
+          void'(l1d_read(share_line(i)));
+        end
+      end
+    endfunction
+
+    static task automatic share_count(ref int taken [2]);
+      @(posedge core_clk);
+      if (l1p_req_valid && l1p_req_ready) taken[L1P]++;
+      if (l1d_req_valid && l1d_req_ready && !l1d_req_write) taken[L1D]++;
+    endtask
+
+    // A port holding four entries takes no more while the other port waits
+    // with fewer. Misses take 400 cycles, so no entry frees within the bound.
+    static task automatic share_case(int full);
+      int    other;
+      int    first;
+      int    taken [2];
+      int    done_before [2];
+      int    n;
+      bit    good;
+      string name [2] = '{"L1P", "L1D"};
+      other = 1 - full;
+      first = full == L1D ? 0 : 12;
+      mem_latency_min = 400;
+      done_before = l1_done;
+
+      // Four misses on one port
+      share_push(full, first, 4);
+      taken = '{0, 0};
+      n = 0;
+      while (taken[full] < 4 && n < 100) begin
+        share_count(taken);
+        n++;
+      end
+      if (taken[full] < 4) begin
+        fail($sformatf("%s share: %0d of 4 reads accepted in 100 cycles", name[full], taken[full]));
+      end
+      cycles(16);
+
+      // Four on the other port, four more on the first
+      share_push(other, first + 8, 4);
+      share_push(full, first + 4, 4);
+      taken = '{0, 0};
+      for (int c = 0; c < SHARE_BOUND; c++) begin
+        share_count(taken);
+      end
+      if (l1_done != done_before) begin
+        fail($sformatf("%s share: a miss completed within %0d cycles", name[full], SHARE_BOUND));
+      end
+
+      // The other port owns the four free entries. L1P refills its input
+      // register one cycle after each read leaves it, and an L1D read in
+      // that cycle takes an entry, so for L1P this is a listed miss.
+      good = taken[other] == 4 && (other == L1D || l1p_req_ready) && taken[full] <= (full == L1P ? 1 : 2);
+      if (other == L1D) begin
+        if (!good) begin
+          fail($sformatf("L1P share: L1D had %0d of 4 reads accepted and L1P %0d more in %0d cycles while L1P held four entries",
+                         taken[L1D], taken[L1P], SHARE_BOUND));
+        end
+      end else begin
+        streams_verdict("l1d_share", good,
+                        $sformatf("L1P reads accepted %0d of 4, the last %s, L1D reads accepted %0d of at most 2 in %0d cycles while L1D held four entries",
+                                  taken[L1P], l1p_req_ready ? "with an entry" : "without an entry", taken[L1D], SHARE_BOUND));
+
+        // Entries freed by the first two L1D lines go to L1P
+        n = 0;
+        while (l1_done[L1D] < done_before[L1D] + 2 && n < 2000) begin
+          share_count(taken);
+          n++;
+        end
+        repeat (4) share_count(taken);
+        if (l1_done[L1D] != done_before[L1D] + 2 || l1_done[L1P] != done_before[L1P] ||
+            taken[L1P] != 4 || !l1p_req_ready) begin
+          fail($sformatf("L1D share: after %0d L1D and %0d L1P lines, L1P had %0d of 4 reads accepted, the last %s",
+                         l1_done[L1D] - done_before[L1D], l1_done[L1P] - done_before[L1P], taken[L1P],
+                         l1p_req_ready ? "with an entry" : "without an entry"));
+        end
+      end
+      wait_idle("shared miss entries");
+      mem_latency_min = 8;
+      for (int i = first; i < first + 12; i++) begin
+        if (l1d_line_state(line_of(share_line(i))) != ST_ABSENT) begin
+          l1d_evict(line_of(share_line(i)));
+        end
+      end
     endtask
 
     // ------------------------------------------------------------------------
