@@ -24,7 +24,33 @@ The second picture shows `issoire_l2c` after routing and fill (run top-21, whose
 run rel-t repeats; it was not rendered again from rel-t): the four partitions with
 their pin edges facing the central column of the top's own logic.
 
-**Status: not signed off. Release 1.0 is declared with open items.** Neither level ends SIGNOFF
+## Bank-rate redesign after release 1.0 (main, work in progress)
+
+Main now holds the first attempt of a redesign of the top's sources of bank work, so that every port
+can run at its full rate while the others do, and the design counts its own bank rate (run record
+rtl-04). **Neither level is signed off, and main is not a release.** The figures below come from
+the commits and runs named in each row.
+
+| Item | Figure | Run, commit | State |
+|---|---|---|---|
+| Bank rate, workload (counted by the design's bank access counters) | 3,392 MB/s at seed 1 (3,384, 3,295, 3,415 at seeds 2 to 4) against 5,600; 2,432 under the same workload before the redesign | `make throughput`, RTL of 3e50d65 | missed |
+| Port rates in the window, rows a bank cycle | L1P 0.921, L1D reads 0.121, L1D writes 0.231, DMA reads 0.163, DMA writes 0.152, refills 0.352, victims 0.352 | `make throughput` seed 1, 3e50d65 | information |
+| Top design check (no bind into the design) | design 14 of 14, bench 18 of 18, hit latency 16 core cycles | `signoff run --only design,bench`, 3e50d65 | met |
+| Top function checks | lock, design, bench, coverage and mutants pass; two control survivors (`~ack` of the configuration slave, shown equivalent by `make cfg-ack-proof`, and `data_held < SHARE` of the L1 ports' entry share, caught since commit c43edca by run miss_storm) | CI step function-top on a clean clone of b7f8d50 (RTL of 3e50d65); mutants again after c43edca | met |
+| Directed stream cases | 55 of 61 pass on 3e50d65; misses: partial writes at 0.25 of a bank's rate (D6), victims 0.768 and 0.451 beside L1P (D1), refills beside L1P 0.653; the case l1d_share added later (commit c43edca) misses too, since L1D can hold six of the eight miss entries while L1P waits | `make streams`, 3e50d65 | 7 listed misses |
+| `make bubbles` | fails on each of its eight refill streams (2 bank cycles between refill and read, 1 allowed) | 3e50d65 | listed miss |
+| Protocol models | 38 of 38 runs pass, the bad ones each caught | `make model`, 3e50d65 | met |
+| Partition route-13 | 284 rows, die 1,854.24 x 1,088.64 um (2,018,616 um2), 469,777 um2 of placed cells after routing, 56.12%; setup +0.080 ns, hold +0.032 ns | `signoff run`, partition of b711d90's RTL, flow of 795c124 | see sign-off below |
+| Partition sign-off | 28 checks pass (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open; the record check failed until the figures were recorded again | route-13 sign-off | open |
+| Partition clock tree (slow view, behind the bank_clk pin) | port-register branch 0.858 ns (budget 1.0), latest flops and macro pins 1.384 ns (budget 1.6), 0.53 ns apart (skew 0.7) | route-13 views | met in the partition's view; flat figure needs the top routed |
+| Top over route-13 | floorplan 5,841.12 x 2,222.64 um (12,982,707 um2), column 2,112.48 um at 64%, 582 rows; after the tree and its repair setup -2.627 ns (TNS -7,619 ns), hold -1.500 ns at the slow corner before the hold stage; global route was running when these records were written | run top-23, RTL of 3e50d65, flow of the commits after it | setup far outside 5% of the period, open |
+
+![l2c_bank of route-13](runs/img/l2c_bank_route13.png)
+
+The picture shows route-13's partition after routing and fill (rendered from its final DEF with
+`scripts/layout_png.py`).
+
+**Status of release 1.0: not signed off. Release 1.0 is declared with open items.** Neither level ends SIGNOFF
 PASS. Release 1.0 is the `make signoff` run of a clean clone of commit 755760e (runs rel-b and rel-t,
 run record release-1.0-clean-run), which built both levels from synthesis to GDS, signed off both and
 ran every own check and the hand-off views. Every check that the `signoff` command makes passes on
@@ -389,6 +415,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
+on a clean clone of commit b7f8d50 (the bank-rate redesign's RTL, records and pending rows), with an
+empty home folder, passed all 8 steps in 804 s of steps (about 14 minutes in all); the commits after it
+change the top's tree stage, which CI does not run, and records. A run of `.ci/run`
 on a clean clone of commit 755760e (release 1.0), with an empty home folder, passed all 8 steps in
 9 min 54 s, package installation included, beside the start of the release build, and one on a clean
 clone of commit bf1e9bc (its records) passed all 8 in 8 min 21 s; the commits after 755760e change
@@ -406,7 +435,9 @@ records and documents only. It runs, in order:
 Other targets: `make bank-place` and `make top-place` (synthesis to detailed placement and the
 slow-corner timing report of each level), `make bank-final` (clock tree, repair, routing, ECO, fill, GDS
 and the views of the partition), `make top-final` (the top's clock tree, repair, routing, fill and GDS
-over the partition's views), `make model` (the Murphi protocol models, outside CI) and `make signoff`.
+over the partition's views), `make model` (the Murphi protocol models, outside CI), `make throughput`
+(the workload at four seeds with the per-bank causes, checked against the design's counters), `make
+streams` (the bench's directed stream cases with their rates enforced) and `make signoff`.
 Each flow stage is run again only when the content of its inputs changes. Every flow session runs
 on 8 threads (`FLOW_THREADS` in `flow/flow.mk`, hashed into each stage and passed to synthesis), `make
 signoff` builds one stage at a time whatever `-j` it is given, and sign-off runs with `-j 8` (`JOBS`
