@@ -137,4 +137,8 @@ rel-b       l2c_bank     b1846ff5887a    global route         +0.208    0.0     
 rel-b       l2c_bank     b1846ff5887a    GDS and views        +0.098    0.0        +0.036   0         0     445,150
 rel-t       issoire_l2c  714597649ef3    global route         -0.643    -183.8     +0.117   0         n/a   n/a
 rel-t       issoire_l2c  714597649ef3    GDS                  +0.080    0.0        +0.038   0         0     1,725,800
+route-11    l2c_bank     scratch         GDS and views        -0.026    -0.03      +0.034   0         0     444,290
+route-12    l2c_bank     b067a6b847e7    GDS and views        +0.132    0.0        +0.039   0         0     470,770
+route-13    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,777
+top-23      issoire_l2c  8f694f546561    clock tree repair    -2.627    -7619.5    n/a      n/a       n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
