@@ -68,17 +68,15 @@ set port_register_margin 12.0
 set port_register_depth  150.0
 set port_register_gap    12.0
 # The port registers are clocked from a branch of their own off the pin's
-# root buffer, ahead of the tree's leaves (cts.tcl), and reach their
-# registers at most this much ahead of the latest other clock pin at the slow
-# corner on placement estimates. After routing, the other clock pins came
-# out at 0.84 times their estimates (1.31 to 1.62 ns against 1.55 to 1.92 ns)
-# and the branch as estimated, so 0.85 ns here leaves the branch about
-# 0.55 ns ahead of the latest clock pin, inside the skew limit of 0.7 ns.
+# root buffer, ahead of the tree's leaves (cts.tcl). The branch stops growing
+# once its earliest register lies within this much of the latest other clock
+# pin at the slow corner on placement estimates. Routing shortens the other
+# pins more than the branch (route-12: branch 0.96 to 1.03 ns on estimates
+# and 0.84 ns in the slow view, latest clock pin 2.01 and 1.47 ns), so 1.0 ns
+# here left the branch 0.63 ns (route-12) and 0.53 ns (route-13) ahead of the
+# latest clock pin after routing, inside the skew limit of 0.7 ns.
 set port_register_branch 1
 set port_register_skew   1.0
-# Route-12: branch 0.957 to 1.026 ns on estimates came to 0.84 ns in the
-# slow view and the latest clock pin 2.007 ns to 1.47 ns, inside the budget
-# of 1.0 and 1.6 ns behind the clock pin and the skew of 0.7 ns.
 # Only a gross imbalance is corrected on estimates: a step of 0.1 ns took
 # the branch from 0.25 to 0.10 ns of spread on estimates, and it came out at
 # 0.22 ns after routing
