@@ -60,7 +60,8 @@ cfg_clk          in   1      configuration clock, core_clk / 2, rising edges on
                              every other core_clk rising edge
 dma_clk          in   1      DMA clock, 100 MHz, asynchronous, may stop
 scan_clk         in   1      scan shift clock, 25 MHz
-core_rst_n       in   1      core reset, resets every domain
+core_rst_n       in   1      core reset, resets every domain but the burst
+                             records of the AXI4 and AXI4-Lite slaves
 cfg_rst_n        in   1      configuration port reset
 dma_rst_n        in   1      DMA port reset
 test_mode        in   1      1: every clock from scan_clk, reset synchronizers
@@ -219,7 +220,8 @@ Before a DMA read of a line, the L1 data cache is snooped with
 ``snp_req_inv`` = 0, and before a DMA write with ``snp_req_inv`` = 1. Dirty data
 returned by the snoop is written to the bank before the DMA access. A snoop is
 skipped when the snoop history records that the L1 data cache does not hold the
-line.
+line. A snoop answered with ``snp_rsp_held`` = 0 records its line, and the
+history keeps its four latest records.
 
 2.7 Configuration port (cfg_clk)
 --------------------------------
@@ -251,13 +253,15 @@ req_valid          in   1      request, one per bank cycle at most
 req_op             in   3      operation (table below)
 req_sram           in   1      1: SRAM window access, way in req_addr[12:11]
 req_addr           in   28     byte address bits [31:4]
-req_id             in   7      destination in [6:4], requester index in [3:0]
+req_id             in   7      destination in [6:4] (DEST_L1P 0, DEST_L1D 1,
+                               DEST_WMB 2, DEST_DMA 3, DEST_CFG 4, DEST_MEM 5),
+                               requester index in [3:0]
 req_wdata          in   128    row write data
 req_wstrb          in   16     row byte strobes
 req_fill_valid     in   1      refill row, one per bank cycle at most
 req_fill_data      in   128    refill data, rows 0 to 7 of the line in order
 rsp_valid          out  1      response row, one per bank cycle at most
-rsp_kind           out  2      RSP_DATA, RSP_NOTE, RSP_VICTIM or RSP_RETURN
+rsp_kind           out  2      RSP_DATA 0, RSP_NOTE 1, RSP_VICTIM 2, RSP_RETURN 3
 rsp_id             out  7      identifier of the request
 rsp_last           out  1      last row of the response
 rsp_err            out  1      tag parity error; rsp_data[7:0] = {way, set}
@@ -322,7 +326,8 @@ DEST_MEM: ``rsp_data[31:0]`` the line to fetch, ``rsp_data[63:32]`` the victim's
 line, ``rsp_data[64]`` fetch wanted, ``rsp_data[65]`` victim follows. When the
 victim follows, 8 RSP_VICTIM rows follow the notice without a gap in the
 bank's response order, the last with ``rsp_last``. A notice without a victim
-has ``rsp_last``. OP_CLEAN and OP_FLUSH of a dirty line send a notice with
+has ``rsp_last``. A notice and its victim rows carry DEST_MEM and the
+requester index of the request that caused them in ``rsp_id``. OP_CLEAN and OP_FLUSH of a dirty line send a notice with
 fetch 0 and victim 1, then the victim rows, then their completion. The refill
 rows for the bank's fetches arrive in the order of its notices. When the 8th
 row is written, the tag is written valid and clean, and the parked request is
@@ -400,7 +405,8 @@ Offset     Name         Type  Fields
 =========  ===========  ====  =====================================================
 0x000      ID           RO    [31:0] 0x4C32_0100
 0x004      WAY_MODE     RW    [3:0] requested mode per way, 1 = SRAM; reset 0
-0x008      STATUS       RO    [3:0] way in SRAM mode; [7:4] way changing;
+0x008      STATUS       RO    [3:0] way in SRAM mode, the old mode while the
+                              way changes; [7:4] way changing;
                               [8] cache operation busy; [12:9] bank clock running
 0x00C      CACHE_OP     WO    [1:0] operation: 1 clean, 2 flush, 3 invalidate;
                               [7:4] way mask
@@ -416,9 +422,10 @@ Offset     Name         Type  Fields
 0x02C      RATE_ROWS3   RO    [12:0] row accesses of bank 3 in the window
 =========  ===========  ====  =====================================================
 
-A write to WAY_MODE or CACHE_OP while a way change or a cache operation is in
-progress answers SLVERR and has no effect. A write acts only when ``wstrb[0]``
-is set. A cache operation acts on the masked ways that are in cache mode, and
+A read returns every register as it stood before the core_clk edge that takes
+the read. A write acts only when ``wstrb[0]`` is set. A write to WAY_MODE or
+CACHE_OP while a way change or a cache operation is in progress answers SLVERR,
+whatever its strobes, and has no effect. A cache operation acts on the masked ways that are in cache mode, and
 operation 0 does nothing. ERR_LOG keeps the first error until cleared and counts
 all. Registers are addressed by whole words, so an offset that is not a
 multiple of 4 answers DECERR.
@@ -518,6 +525,11 @@ L1D write to a line being snooped          the write leaves the buffer only afte
 DMA write and dirty L1D data               the snoop writes back and invalidates; the dirty
                                            line is written to the bank before the DMA write,
                                            and is kept even if a DMA reset drops the write
+DMA write, then a DMA read or an L1P read  the read returns the written data
+of its line issued after the write
+response
+DMA read and DMA write of one line, both   order free
+open
 L2 miss whose victim is dirty              victim write to memory is sent before the read of
                                            the miss; a later read of the victim's line is
                                            sent after the victim's last beat
@@ -542,11 +554,13 @@ tag parity error                           the access gets an error response and
                                            refilled, the way is written invalid, ERR_LOG
                                            records bank, set and way
 bank clock stop with a request arriving    the request is captured by the first gated edge
-core_rst_n alone                           every domain is reset; the cache is emptied (tags
-                                           invalid, dirty data lost), ways return to cache
-                                           mode; DMA and configuration transfers already
-                                           accepted complete with SLVERR before new ones are
-                                           accepted
+core_rst_n alone                           every domain but the burst records of the AXI4 and
+                                           AXI4-Lite slaves is reset; the cache is emptied
+                                           (tags invalid, dirty data lost), ways return to
+                                           cache mode; the slaves answer every beat of an
+                                           accepted read burst with SLVERR and data zero, and
+                                           every accepted write with SLVERR once its W beats
+                                           are taken, before they accept again
 cfg_rst_n alone                            only the AXI4-Lite slave is reset; register state
                                            and operations in progress are kept; a transfer
                                            accepted but not answered is lost

@@ -498,14 +498,17 @@ effect of each reset input asserted alone is given below.
 ===========  =====================================================================
 Reset        Effect
 ===========  =====================================================================
-core_rst_n   Every domain is reset. The bank clock divider restarts at a fixed
+core_rst_n   Every domain but the burst records of the AXI4 and AXI4-Lite slaves
+             is reset. The bank clock divider restarts at a fixed
              phase. Each bank writes all 64 sets of both tag macros invalid with
              good parity, and only then returns its request credits, so a
              request accepted in the first cycle after reset waits for its bank.
              The cache is empty afterwards, dirty data is lost and every way is
-             in cache mode. The DMA and configuration ports stop accepting, reset
-             both halves of their asynchronous FIFOs, and answer every transfer
-             they had accepted with SLVERR before they accept again.
+             in cache mode. The DMA and configuration ports stop accepting and
+             reset both halves of their asynchronous FIFOs. Before they accept
+             again, they answer every beat of an accepted read burst with SLVERR
+             and data zero, and every accepted write with SLVERR once its W beats
+             are taken.
 cfg_rst_n    Only the AXI4-Lite slave is reset. The way configuration, the cache
              operations in progress and the error log live in the core domain and
              are kept. A transfer accepted but not yet answered is lost.
