@@ -93,23 +93,43 @@ logic behind it leaves reset two or three edges of its own clock after the
 input rises. All three must be asserted at power-on. They may be released in
 any order, and each domain releases only while its clock runs.
 
-The block leaves a core reset in the steps listed below, counted from the
-rising edge of ``core_rst_n``. The steps are derived from the RTL of commit
-4b11fbe (top-19) and were not measured. Requests accepted before a bank is
-ready wait in the crossbar and are not lost.
+The block leaves a core reset in the steps listed below. Each is given as
+the latest edge at which it happens, counted on the clock named from the
+rising edge of ``core_rst_n``, so that edge 1 is the first edge after that
+rise. Core edge n comes at most n core periods (5.714 ns) after the rise, and
+bank edge m is core edge 2m + 2 in the latest case. A port accepts at the
+edge that completes its first handshake. The steps assume that ``cfg_rst_n``
+and ``dma_rst_n`` rise no later than ``core_rst_n``. Requests accepted before
+a bank is ready wait in their ports and are not lost.
 
-=====================================================  ==========================================
-Step                                                   Time after core_rst_n rises
-=====================================================  ==========================================
-core domain released                                   2 to 3 core cycles
-L1 program and L1 data ports accept requests           from the cycle after the core release
-bank clock divider starts, at a fixed phase            first core_clk edge after the core release
-each bank's own synchronizer released                  2 to 3 bank cycles after the divider starts
-tag initialization, all 64 sets of both tag macros     64 bank cycles
-first request credit returned, first request taken     about 70 bank cycles (0.8 us) in all
-bank clocks may stop when idle                         from 16 bank cycles after the bank release
-DMA and configuration ports accept                     once both sides of each port are released
-=====================================================  ==========================================
+=====================================================  ================================================
+Step                                                   Latest edge after core_rst_n rises
+=====================================================  ================================================
+core domain released                                   core edge 3 (17.1 ns)
+L1 program and L1 data ports accept requests           core edge 5 (28.6 ns)
+bank clock divider starts, at a fixed phase            core edge 4 (22.9 ns), which is bank edge 1
+each bank's own synchronizer released                  bank edge 2 (core edge 6, 34.3 ns)
+tag initialization, all 64 sets of both tag macros     bank edges 3 to 66 (core edge 134, 766 ns)
+first request credit returned, first request taken     bank edge 67, bank edge 69 (core edge 140, 800 ns)
+bank clocks may stop when idle                         after bank edge 86 (core edge 174, 994 ns)
+DMA and configuration ports accept                     dma_clk edge 6 (60 ns), cfg_clk edge 6 (68.6 ns)
+=====================================================  ================================================
+
+The steps are derived from the RTL of commit dbc8da1. Each figure holds the
+one edge that a synchronizer adds when its first stage resolves late. For the
+core and bank steps this is the core domain's synchronizer, for the
+configuration port the cfg_clk synchronizer of ``core_rst_n``, and for the DMA
+port either the dma_clk synchronizer of ``core_rst_n`` or the link
+synchronizer, which cannot both add an edge. A bank's own synchronizer adds
+none, because the bank clock starts more than two core periods after
+``core_rst_n`` has risen. The stop gates pass every bank edge during tag
+initialization. A bank that receives no request first reports idle at bank
+edge 70, and its gate withholds the edges after the 16th idle bank cycle.
+
+An RTL simulation of the top, which models no late resolution, gave the bank
+edges as listed and every other figure one edge earlier. It was run four
+times, releasing ``core_rst_n`` between clock edges at different phases of
+cfg_clk and dma_clk, with an L1 program request held valid from reset.
 
 3.2 Each reset alone
 --------------------
