@@ -4255,6 +4255,11 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     `include "tb/issoire_l2c_streams.svh"
 
+    // ------------------------------------------------------------------------
+    // Directed write completion cases
+    // ------------------------------------------------------------------------
+    `include "tb/issoire_l2c_completion.svh"
+
   endclass
 
   // ==========================================================================
@@ -5056,6 +5061,8 @@ module issoire_l2c_tb;
       "lookup_cycle":   bench::run_lookup_cycle();
       "write_drop":     bench::run_write_drop();
       "tag_parity":     bench::run_tag_parity();
+      "dma_bresp_order":   bench::run_dma_bresp_order();
+      "way_change_writes": bench::run_way_change_writes();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);

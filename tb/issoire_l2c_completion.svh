@@ -1,0 +1,397 @@
+// ============================================================================
+// issoire_l2c_completion.svh : directed cases of write completion
+// ============================================================================
+
+    // ------------------------------------------------------------------------
+    // Case verdicts
+    // ------------------------------------------------------------------------
+    // Each case prints its failures in verdict lines of its own, because the
+    // bench shows only its first 20 errors
+    static string       completion_case   = "";
+    static string       completion_notes [$];
+    static int          completion_cases  = 0;
+    static int          completion_failed = 0;
+    static logic [63:0] completion_rdata [16];
+    static int          completion_rbeats = 0;
+
+    static function automatic void completion_begin(string name);
+      completion_case = name;
+      completion_notes.delete();
+    endfunction
+
+    static function automatic void completion_note(string text);
+      fail($sformatf("%s: %s", completion_case, text));
+      completion_notes.push_back(text);
+    endfunction
+
+    static function automatic void completion_verdict();
+      completion_cases++;
+      if (completion_notes.size() == 0) begin
+        $display("%s: pass", completion_case);
+        return;
+      end
+      completion_failed++;
+      foreach (completion_notes[i]) begin
+        $display("%s: FAIL %s", completion_case, completion_notes[i]);
+      end
+    endfunction
+
+    static function automatic void completion_summary(string run_name);
+      $display("%s: %0d of %0d cases failed", run_name, completion_failed, completion_cases);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Byte checks against the image
+    // ------------------------------------------------------------------------
+    // Known bytes of beats against their newest versions, with the first
+    // wrong byte and the count of wrong bytes in one note
+    static int    completion_wrong = 0;
+    static string completion_byte  = "";
+
+    static function automatic void completion_beat(logic [31:0] a, logic [63:0] got);
+      version_t v;
+      v = latest(a);
+      for (int b = 0; b < 8; b++) begin
+        if (v.known[b] && v.data[8*b +: 8] !== got[8*b +: 8]) begin
+          if (completion_wrong == 0) begin
+            completion_byte = $sformatf("byte %h expected %h, got %h", {a[31:3], 3'(b)}, v.data[8*b +: 8],
+                                        got[8*b +: 8]);
+          end
+          completion_wrong++;
+        end
+      end
+    endfunction
+
+    static function automatic void completion_bytes(string what);
+      if (completion_wrong > 0) begin
+        completion_note($sformatf("%s: %s (%0d bytes differ from the written data)", what, completion_byte,
+                                  completion_wrong));
+      end
+      completion_wrong = 0;
+    endfunction
+
+    static function automatic void completion_line(string what, logic [31:0] line, logic [1023:0] got);
+      for (int k = 0; k < 16; k++) begin
+        completion_beat(line + 32'(8 * k), got[64*k +: 64]);
+      end
+      completion_bytes($sformatf("%s of line %h", what, line));
+    endfunction
+
+    // R beats of the one DMA read in flight
+    static task automatic completion_collect(int beats);
+      int waited;
+      completion_rbeats = 0;
+      waited = 0;
+      while (completion_rbeats < beats && waited < 20000) begin
+        @(posedge dma_clk);
+        waited++;
+        if (dma_rvalid && dma_rready) begin
+          completion_rdata[completion_rbeats] = dma_rdata;
+          completion_rbeats++;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run dma_bresp_order, reads sent on the response of a DMA write
+    // ------------------------------------------------------------------------
+    // On the B handshake of the only write in flight, L1P reads the line
+    // within two core cycles and the DMA master reads it two dma_clk cycles
+    // later, from the line's start or from the write's last row. Both must
+    // return the written bytes.
+    static task automatic completion_bresp(logic [31:0] a, int beats, int l1p_delay, int read_kind);
+      logic [31:0] line;
+      logic [31:0] last_row;
+      logic [31:0] read_addr;
+      logic [1:0]  read_burst;
+      int          read_beats;
+      int          done_before;
+      int          waited;
+      longint      b_ps;
+      longint      accept_ps;
+      real         after;
+      burst_t      probe;
+      line     = {a[31:7], 7'b0};
+      last_row = a + 32'(8 * (beats - 1));
+      last_row = {last_row[31:4], 4'b0};
+      case (read_kind)
+        0: begin
+          read_addr  = line;
+          read_beats = 16;
+          read_burst = 2'b01;
+        end
+        1: begin
+          read_addr  = last_row;
+          read_beats = 16;
+          read_burst = 2'b10;
+        end
+        default: begin
+          read_addr  = last_row;
+          read_beats = int'((line + 32'd128 - last_row) / 8);
+          read_burst = 2'b01;
+        end
+      endcase
+      done_before = l1_done[L1P];
+      dma_write(a, beats, 2'b01, 3'd3, random_line(), full_strobes(beats));
+
+      // B handshake
+      waited = 0;
+      do begin
+        @(posedge dma_clk);
+        waited++;
+      end while (!(dma_bvalid && dma_bready) && waited < 20000);
+      if (waited >= 20000) begin
+        completion_note($sformatf("DMA write of %h never answered", a));
+        return;
+      end
+      b_ps = now_ps();
+
+      // Both reads
+      fork
+        begin
+          @(posedge dma_clk);
+          dma_read(read_addr, read_beats, read_burst, 3'd3);
+        end
+        completion_collect(read_beats);
+      join_none
+      repeat (l1p_delay) @(posedge core_clk);
+      l1p_queue.push_back(line);
+      wait_idle({completion_case, ": reads after the write response"});
+      wait fork;
+
+      // L1P acceptance, from the read's own record
+      accept_ps = -1;
+      for (int i = 0; i < 16; i++) begin
+        if (l1_reads[L1P][i].addr == line && l1_reads[L1P][i].t_accept > b_ps) begin
+          accept_ps = l1_reads[L1P][i].t_accept;
+        end
+      end
+      after = real'(accept_ps - b_ps) / (core_period * 1000.0);
+      $display("%s: %0d-beat write at %h, L1P read accepted %0.1f core cycles after the B handshake, DMA read of %0d beats at %h",
+               completion_case, beats, a, after, read_beats, read_addr);
+      if (accept_ps < 0 || after > 3.0) begin
+        completion_note($sformatf("the L1P read of %h was not accepted within two core cycles of the B handshake",
+                                  line));
+      end
+
+      // Written bytes on both reads
+      if (l1_done[L1P] != done_before + 1) begin
+        completion_note($sformatf("the L1P read of %h did not complete", line));
+      end else begin
+        completion_line("L1P read", line, l1_line_data[L1P]);
+      end
+      if (completion_rbeats != read_beats) begin
+        completion_note($sformatf("the DMA read of %h returned %0d of %0d beats", read_addr, completion_rbeats,
+                                  read_beats));
+      end else begin
+        probe.addr  = read_addr;
+        probe.len   = 8'(read_beats - 1);
+        probe.burst = read_burst;
+        for (int k = 0; k < read_beats; k++) begin
+          completion_beat(burst_beat_addr(probe, k), completion_rdata[k]);
+        end
+        completion_bytes($sformatf("DMA read of %0d beats at %h", read_beats, read_addr));
+      end
+    endtask
+
+    // Write that ends in the row after its first: two beats from a high beat,
+    // or three from either beat of a row
+    static function automatic logic [31:0] completion_start(logic [31:0] line, int beats);
+      int row;
+      row = random_below(7);
+      if (beats == 2) begin
+        return line + 32'(16 * row + 8);
+      end
+      return line + 32'(16 * row + 8 * random_below(2));
+    endfunction
+
+    static task automatic run_dma_bresp_order();
+      int          rounds     = 8;
+      int          stall_sets = 2 + 3 + 2;
+      int          bank;
+      int          stall_gap;
+      int          beats;
+      int          density;
+      int unsigned case_seed;
+      logic [31:0] line;
+      logic [31:0] a;
+      watchdog_ns = 1_500_000;
+      set_way_mode(4'b0110);
+      fill_window_lines(1, 0, 32);
+      fill_window_lines(2, 0, 32);
+
+      // No cache operation. Write misses to new lines of the bank under a slow
+      // next level take its whole slot pool, with the first two refills
+      // stall_gap core cycles apart, so the bank returns one request credit
+      // at each refill.
+      for (int round = 0; round < rounds; round++) begin
+        case_seed = seed * 100 + round;
+        reseed(case_seed);
+        bank      = 1 + random_below(3);
+        line      = window_line(1 + random_below(2), bank + 4 * random_below(8));
+        beats     = 2 + random_below(2);
+        a         = completion_start(line, beats);
+        stall_gap = 40 + random_below(80);
+        completion_begin($sformatf("dma_bresp_order seed %0d, no cache operation", case_seed));
+        mem_latency_min = 300;
+        for (int k = 0; k < stall_sets; k++) begin
+          void'(l1d_miss_write(set_line(FAR_BASE, bank, 8 + 7 * round + k, 0) + 32'(8 * k),
+                               {random32(), random32()}, 8'hff));
+          cycles(k == 0 ? stall_gap : 4);
+        end
+        cycles(20);
+        completion_bresp(a, beats, random_below(2), random_below(3));
+        mem_latency_min = 8;
+        wait_idle({completion_case, ": misses behind the slow next level"});
+        completion_verdict();
+      end
+
+      // Flush of both cache ways over lines of every bank, a quarter to three
+      // quarters of them dirty. The sweep's set operations then take most
+      // grants of the written bank, and the others go to the DMA read first.
+      for (int round = 0; round < rounds; round++) begin
+        logic [31:0] status;
+        longint      start;
+        case_seed = seed * 100 + rounds + round;
+        reseed(case_seed);
+        bank    = random_below(4);
+        line    = window_line(1 + random_below(2), bank + 4 * random_below(8));
+        beats   = 2 + random_below(2);
+        a       = completion_start(line, beats);
+        density = 25 * (1 + round % 3);
+        completion_begin($sformatf("dma_bresp_order seed %0d, CACHE_OP %h running over %0d%% dirty lines",
+                                   case_seed, {~way_sram, 4'h2}, density));
+        for (int s = 0; s < 64; s++) begin
+          for (int b = 0; b < 4; b++) begin
+            for (int t = 0; t < 2; t++) begin
+              if (chance(density)) begin
+                l1d_write_line(set_line(DATA_BASE, b, s, t));
+              end
+            end
+          end
+        end
+        wait_idle({completion_case, ": dirty lines"}, 40000);
+        cfg_write(REG_CACHE_OP, {24'h0, ~way_sram, 4'h2}, RESP_OKAY);
+        cycles(300 + random_below(2000));
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        if (!status[8]) begin
+          completion_note("the flush ended before the DMA write");
+        end
+        completion_bresp(a, beats, random_below(2), random_below(3));
+        start = cycle;
+        do begin
+          cfg_read(REG_STATUS, status, RESP_OKAY);
+        end while (status[8] && cycle - start < 40000);
+        if (status[8]) begin
+          completion_note("the flush never finished");
+        end
+        completion_verdict();
+      end
+      completion_summary("dma_bresp_order");
+      check_err_log_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run way_change_writes, L1D write-backs just ahead of a change to all SRAM
+    // ------------------------------------------------------------------------
+    // Three lines of one bank that L2 does not hold are written back, and
+    // delay core cycles after the last write beat is taken WAY_MODE is
+    // written to 0xF, then back. With with_reads an L1P and an L1D line read
+    // of new lines of the bank are accepted just before that write starts.
+    // L1D then reads the written lines again from the next level.
+    static task automatic completion_change(logic [3:0] mode, int bank, int delay, int tag, bit with_reads);
+      logic [31:0] lines [3];
+      logic [31:0] code;
+      logic [31:0] data;
+      logic [31:0] log_value;
+      int          errors_before;
+      int          waited;
+      longint      last_write;
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      for (int i = 0; i < 3; i++) begin
+        lines[i] = set_line(FAR_BASE, bank, random_below(4), 3 * tag + i);
+        l1d_write_line(lines[i]);
+      end
+      code = set_line(FAR_BASE + 32'h0400_0000, bank, random_below(4), tag);
+      data = set_line(FAR_BASE + 32'h0800_0000, bank, random_below(4), tag);
+
+      // Write-backs taken, then the reads just ahead of the WAY_MODE write
+      waited = 0;
+      while ((l1d_queue.size() > 0 || l1d_req_valid) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      last_write = cycle;
+      cycles(delay);
+      if (with_reads) begin
+        l1p_queue.push_back(code);
+        void'(l1d_read(data));
+      end
+      waited = 0;
+      while ((l1p_queue.size() > 0 || l1p_req_valid || l1d_queue.size() > 0 || l1d_req_valid) && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      $display("%s: lines %h %h %h, WAY_MODE %h to f written %0d core cycles after the last write beat",
+               completion_case, lines[0], lines[1], lines[2], mode, cycle - last_write);
+      way_mode_write(4'hf);
+      way_mode_wait(4'hf);
+      wait_idle({completion_case, ": reads across the change to all SRAM"});
+      way_mode_write(mode);
+      way_mode_wait(mode);
+      l1d_evict(line_of(data));
+
+      // The written lines back from the next level
+      for (int i = 0; i < 3; i++) begin
+        void'(l1d_read(lines[i]));
+      end
+      wait_idle({completion_case, ": reads of the written lines"});
+      for (int i = 0; i < 3; i++) begin
+        int x;
+        x = line_of(lines[i]);
+        if (l1d_line_state(x) != ST_CLEAN) begin
+          completion_note($sformatf("L1D read of %h did not fill the line", lines[i]));
+        end else begin
+          completion_line("L1D read", lines[i], l1d_data[x]);
+        end
+        l1d_evict(x);
+      end
+      if (l1_errors[L1P] + l1_errors[L1D] != errors_before) begin
+        completion_note($sformatf("%0d error responses to the L1P read of %h and the L1D read of %h, none expected",
+                                  l1_errors[L1P] + l1_errors[L1D] - errors_before, code, data));
+      end
+      cfg_read(REG_ERR_LOG, log_value, RESP_OKAY);
+      if (log_value !== 32'h0) begin
+        completion_note($sformatf("ERR_LOG reads %h (%0d errors, first in bank %0d set %0d way %0d), 0 expected",
+                                  log_value, log_value[31:16], log_value[2:1], log_value[8:3], log_value[10:9]));
+        cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      end
+    endtask
+
+    static task automatic run_way_change_writes();
+      logic [3:0]  modes [4] = '{4'b0110, 4'b1110, 4'b0110, 4'b0000};
+      int          passes = 2;
+      int          round;
+      int unsigned case_seed;
+      logic [3:0]  mode;
+      watchdog_ns = 4_000_000;
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int delay = 0; delay <= 24; delay++) begin
+          round     = 25 * pass + delay;
+          case_seed = seed * 100 + round;
+          reseed(case_seed);
+          mode = modes[round % 4];
+          if (way_sram != mode) begin
+            set_way_mode(mode);
+          end
+          completion_begin($sformatf("way_change_writes seed %0d, delay %0d, WAY_MODE %h%s", case_seed, delay, mode,
+                                     pass == 1 ? ", L1 reads ahead" : ""));
+          completion_change(mode, random_below(4), delay, round, pass == 1);
+          completion_verdict();
+        end
+      end
+      completion_summary("way_change_writes");
+      set_way_mode(4'b0000);
+      final_flush_check("way change writes");
+      check_err_log_clear();
+    endtask

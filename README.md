@@ -174,11 +174,16 @@ no run hides them.
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
 - The bench holds the twelve runs that sign-off allows, so the runs `model_findings` (M1 to M4 of the
-  design review), `lookup_cycle` and `write_drop` of the top, and `reset_noise` and `lookup_timing` of
-  the partition, stand in a second build of each bench under `[[extra_bench]]` in `signoff/`. They
-  count for coverage and mutants, but the bench check and gatesim do not run them, and at a release
-  only the first bench counts (alone it catches 27 of 30 of the partition's mutants and 18 of 20 of
-  the top's control mutants, both above the bars).
+  design review), `lookup_cycle`, `write_drop`, `dma_bresp_order` and `way_change_writes` of the top,
+  and `reset_noise` and `lookup_timing` of the partition, stand in a second build of each bench under
+  `[[extra_bench]]` in `signoff/`. They count for coverage and mutants, but the bench check and gatesim
+  do not run them, and at a release only the first bench counts (alone it catches 27 of 30 of the
+  partition's mutants and 18 of 20 of the top's control mutants, both above the bars). On the RTL of
+  commit cfb4818 `dma_bresp_order` fails, because a DMA write is answered while its last row still
+  waits for the crossbar, so an L1P or DMA read sent on the response returns old bytes.
+  `way_change_writes` fails too, because L1D writes and L1 line reads accepted just before WAY_MODE
+  turns the last cache ways to SRAM find no way to allocate. The mutants check, which needs every run
+  to pass without a mutant, cannot pass on that RTL either.
 - One mutant survives the top bench: the configuration slave's `~ack` in its start term. `make
   cfg-ack-proof` proves that ack is low whenever the slave is idle with a transfer waiting, so the
   mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
