@@ -182,8 +182,9 @@ no run hides them.
   commit cfb4818 `dma_bresp_order` fails, because a DMA write is answered while its last row still
   waits for the crossbar, so an L1P or DMA read sent on the response returns old bytes.
   `way_change_writes` fails too, because L1D writes and L1 line reads accepted just before WAY_MODE
-  turns the last cache ways to SRAM find no way to allocate. The mutants check, which needs every run
-  to pass without a mutant, cannot pass on that RTL either.
+  turns the last cache ways to SRAM find no way to allocate. The coverage check, which runs them, fails
+  on that RTL with the error item that dma_bresp_order does not pass, and the mutants check, which needs
+  every run to pass without a mutant, cannot pass there either.
 - One mutant survives the top bench: the configuration slave's `~ack` in its start term. `make
   cfg-ack-proof` proves that ack is low whenever the slave is idle with a transfer waiting, so the
   mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
