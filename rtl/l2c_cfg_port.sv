@@ -13,6 +13,7 @@ module l2c_cfg_port
   input  logic                  cfg_core_rst_sync_n,
   input  logic                  core_clk_int,
   input  logic                  core_rst_sync_n,
+  input  logic                  core_rst_edge_n,
 
   // --------------------------------------------------------------------------
   // AXI4-Lite slave
@@ -121,6 +122,7 @@ module l2c_cfg_port
   l2c_cfg_regs u_regs (
     .clk             (core_clk_int),
     .rst_n           (core_rst_sync_n),
+    .edge_rst_n      (core_rst_edge_n),
     .core_up         (core_up),
     .req             (req),
     .req_write       (req_write),

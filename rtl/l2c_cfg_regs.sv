@@ -7,6 +7,7 @@ module l2c_cfg_regs
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  edge_rst_n,
 
   // --------------------------------------------------------------------------
   // Request and acknowledge levels from the cfg domain
@@ -74,16 +75,22 @@ module l2c_cfg_regs
   // --------------------------------------------------------------------------
   // Handshake
   // --------------------------------------------------------------------------
-  logic execute;
-  logic busy;
-  logic low_byte;
+  // The cfg_clk side reads core_up and the answer flops, so they take the
+  // core reset on a core edge (edge_rst_n) rather than at once. The answer
+  // rises two cycles after the request executes. A request that executes
+  // while the core registers are clearing is thus wiped by edge_rst_n before
+  // the cfg_clk side can see its answer.
+  logic       execute;
+  logic       busy;
+  logic       low_byte;
+  logic [1:0] answer_q;
 
-  assign execute  = req & ~ack;
+  assign execute  = req & ~ack & (answer_q == 2'b00);
   assign busy     = change_busy | op_busy;
   assign low_byte = req_wstrb;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge edge_rst_n)
+    if (!edge_rst_n)
       core_up <= 1'b0;
     else
       core_up <= 1'b1;
@@ -278,17 +285,23 @@ module l2c_cfg_regs
       read_data = '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge edge_rst_n)
+    if (!edge_rst_n) begin
+      answer_q  <= 2'b00;
       ack       <= 1'b0;
       ack_rdata <= '0;
       ack_resp  <= RESP_OKAY;
-    end else if (execute) begin
-      ack       <= 1'b1;
-      ack_rdata <= read_data;
-      ack_resp  <= response;
     end else if (!req) begin
-      ack <= 1'b0;
+      answer_q <= 2'b00;
+      ack      <= 1'b0;
+    end else begin
+      answer_q <= {answer_q[0], execute};
+      if (execute) begin
+        ack_rdata <= read_data;
+        ack_resp  <= response;
+      end
+      if (answer_q[1])
+        ack <= 1'b1;
     end
 
 endmodule

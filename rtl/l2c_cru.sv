@@ -26,11 +26,14 @@ module l2c_cru
   output logic [NUM_BANKS-1:0] bank_clk,
 
   output logic                 core_rst_sync_n,
+  output logic                 core_rst_edge_n,
   output logic                 cfg_rst_sync_n,
   output logic                 cfg_core_rst_sync_n,
   output logic                 dma_rst_sync_n,
   output logic                 dma_core_rst_sync_n,
   output logic                 dma_rst_core_sync_n,
+  output logic                 core_link_rst_sync_n,
+  output logic                 dma_link_rst_sync_n,
 
   output logic [FALL_COPIES-1:0] bank_fall,
   output logic [NUM_BANKS-1:0]   bank_running
@@ -71,6 +74,11 @@ module l2c_cru
   // --------------------------------------------------------------------------
   // Reset synchronizers
   // --------------------------------------------------------------------------
+  // Each domain's own reset asserts at once and releases on its clock. A
+  // reset that clears flops read by logic that it leaves running asserts on
+  // the reader's clock instead, so that those flops change only between the
+  // reader's edges. cfg_clk rises with core_clk, so an edge of either is an
+  // edge of the configuration handshake.
   l2c_reset_sync u_core_rst_sync (
     .clk       (core_clk_int),
     .rst_in_n  (core_rst_n),
@@ -78,20 +86,29 @@ module l2c_cru
     .rst_out_n (core_rst_sync_n)
   );
 
-  l2c_reset_sync u_cfg_rst_sync (
+  l2c_reset_sync_clocked u_core_edge_rst_sync (
+    .clk       (core_clk_int),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_edge_n)
+  );
+
+  l2c_reset_sync_clocked u_cfg_rst_sync (
     .clk       (cfg_clk_int),
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  l2c_reset_sync u_cfg_core_rst_sync (
+  l2c_reset_sync_clocked u_cfg_core_rst_sync (
     .clk       (cfg_clk_int),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_core_rst_sync_n)
   );
 
+  // dma_clk may stop while dma_rst_n is low, so the DMA domain's own reset
+  // must assert without it
   l2c_reset_sync u_dma_rst_sync (
     .clk       (dma_clk_int),
     .rst_in_n  (dma_rst_n),
@@ -99,18 +116,42 @@ module l2c_cru
     .rst_out_n (dma_rst_sync_n)
   );
 
-  l2c_reset_sync u_dma_core_rst_sync (
+  l2c_reset_sync_clocked u_dma_core_rst_sync (
     .clk       (dma_clk_int),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (dma_core_rst_sync_n)
   );
 
-  l2c_reset_sync u_dma_rst_core_sync (
+  l2c_reset_sync_clocked u_dma_rst_core_sync (
     .clk       (core_clk_int),
     .rst_in_n  (dma_rst_n),
     .test_mode (test_mode),
     .rst_out_n (dma_rst_core_sync_n)
+  );
+
+  // DMA link reset
+  // Both halves of the DMA FIFOs reset together once either side's copy has
+  // asserted on its edge: on a core_clk edge for dma_rst_n, on a dma_clk edge
+  // for core_rst_n. A Gray pointer thus never jumps to zero while the other
+  // half's synchronizer can still take it in, and each half releases on its
+  // own clock.
+  logic link_rst_n;
+
+  assign link_rst_n = dma_rst_core_sync_n & dma_core_rst_sync_n;
+
+  l2c_reset_sync u_core_link_rst_sync (
+    .clk       (core_clk_int),
+    .rst_in_n  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_link_rst_sync_n)
+  );
+
+  l2c_reset_sync u_dma_link_rst_sync (
+    .clk       (dma_clk_int),
+    .rst_in_n  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (dma_link_rst_sync_n)
   );
 
   // --------------------------------------------------------------------------

@@ -13,7 +13,8 @@ module l2c_dma_port
   input  logic                 dma_core_rst_sync_n,
   input  logic                 core_clk_int,
   input  logic                 core_rst_sync_n,
-  input  logic                 dma_rst_core_sync_n,
+  input  logic                 core_link_rst_sync_n,
+  input  logic                 dma_link_rst_sync_n,
 
   // --------------------------------------------------------------------------
   // AXI4 slave
@@ -115,13 +116,16 @@ module l2c_dma_port
   // --------------------------------------------------------------------------
   // Reset groups
   // --------------------------------------------------------------------------
-  // The FIFO halves and the link follow both resets on their side. The AXI
-  // records and the core-side tracker each keep to their own reset.
+  // The FIFO halves and the link take the link reset of their side, which
+  // follows both reset inputs. The AXI records and the core-side tracker each
+  // keep to their own reset.
   logic dma_side_rst_n;
   logic core_side_rst_n;
+  logic link_flag_rst_n;
 
-  assign dma_side_rst_n  = dma_rst_sync_n & dma_core_rst_sync_n;
-  assign core_side_rst_n = core_rst_sync_n & dma_rst_core_sync_n;
+  assign dma_side_rst_n  = dma_link_rst_sync_n;
+  assign core_side_rst_n = core_link_rst_sync_n;
+  assign link_flag_rst_n = core_rst_sync_n & core_link_rst_sync_n;
 
   // --------------------------------------------------------------------------
   // Link state into the DMA domain
@@ -624,7 +628,7 @@ module l2c_dma_port
   ) u_track (
     .clk               (core_clk_int),
     .rst_n             (core_rst_sync_n),
-    .link_rst_n        (core_side_rst_n),
+    .link_rst_n        (link_flag_rst_n),
     .linked            (linked),
     .front_idle        (front_idle),
     .back_idle         (back_idle),

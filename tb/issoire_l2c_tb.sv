@@ -509,6 +509,9 @@ module issoire_l2c_tb;
   int core_release_age = 99;
   int cfg_release_age = 99;
   int dma_release_age = 99;
+  int cfg_reset_edges = 0;
+  int cfg_core_reset_edges = 0;
+  int dma_core_reset_edges = 0;
 
   // ==========================================================================
   // Valid and payload of every output channel hold until the transfer
@@ -4959,32 +4962,41 @@ module issoire_l2c_tb;
     bench::hold_check(7, "cfg_b", live, cfg_bvalid, cfg_bready, {142'h0, cfg_bresp});
   end
 
+  // cfg_rst_n and the core reset reach the configuration port on its own
+  // edges, so its outputs fall after the second cfg_clk edge of the reset.
+  // A simulation has no metastable first stage, so the later case of the
+  // interface description does not occur here.
   always @(posedge cfg_clk) begin : reset_check_cfg
     if (!cfg_rst_n || !core_rst_n) begin
       cfg_release_age = 0;
     end else if (cfg_release_age < 99) begin
       cfg_release_age++;
     end
-    if (monitors_on && core_reset_age >= 2 && (cfg_awready || cfg_wready || cfg_arready)) begin
+    cfg_reset_edges      = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    cfg_core_reset_edges = core_rst_n ? 0 : cfg_core_reset_edges + 1;
+    if (monitors_on && cfg_core_reset_edges >= 3 && (cfg_awready || cfg_wready || cfg_arready)) begin
       bench::fail($sformatf("configuration port ready during core reset (aw %0d w %0d ar %0d)", cfg_awready,
                             cfg_wready, cfg_arready));
     end
-    if (monitors_on && cfg_release_age <= 2 && cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready)) begin
+    if (monitors_on && cfg_release_age <= 2 && cfg_rst_n && core_rst_n && (cfg_awready || cfg_wready || cfg_arready)) begin
       bench::fail("configuration port ready less than two cfg_clk edges after its reset");
     end
-    if (monitors_on && !cfg_rst_n && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
+    if (monitors_on && cfg_reset_edges >= 3 && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
       bench::fail($sformatf("configuration port ready or valid during cfg_rst_n (aw %0d w %0d ar %0d b %0d r %0d)",
                             cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
     end
   end
 
+  // dma_rst_n clears the DMA port at once, the core reset on the port's
+  // second dma_clk edge
   always @(posedge dma_clk) begin : reset_check_dma
     if (!dma_rst_n || !core_rst_n) begin
       dma_release_age = 0;
     end else if (dma_release_age < 99) begin
       dma_release_age++;
     end
-    if (monitors_on && (!dma_rst_n || core_reset_age >= 2) && (dma_awready || dma_wready || dma_arready)) begin
+    dma_core_reset_edges = core_rst_n ? 0 : dma_core_reset_edges + 1;
+    if (monitors_on && (!dma_rst_n || dma_core_reset_edges >= 3) && (dma_awready || dma_wready || dma_arready)) begin
       bench::fail($sformatf("DMA port ready during %s reset (aw %0d w %0d ar %0d)", dma_rst_n ? "core" : "DMA",
                             dma_awready, dma_wready, dma_arready));
     end

@@ -2,4 +2,4 @@
 # cfg_ack_sticky.sed : the core side never lowers ack once it has answered
 # ============================================================================
 
-s/^      ack <= 1'b0;$/      ack <= ack;/
+s/^      ack      <= 1'b0;$/      ack      <= ack;/

@@ -27,11 +27,14 @@ module l2c_cru_tb;
   logic       dma_clk_int;
   logic [3:0] bank_clk;
   logic       core_rst_sync_n;
+  logic       core_rst_edge_n;
   logic       cfg_rst_sync_n;
   logic       cfg_core_rst_sync_n;
   logic       dma_rst_sync_n;
   logic       dma_core_rst_sync_n;
   logic       dma_rst_core_sync_n;
+  logic       core_link_rst_sync_n;
+  logic       dma_link_rst_sync_n;
   logic       bank_fall;
   logic [3:0] bank_running;
 
@@ -152,10 +155,17 @@ module l2c_cru_tb;
   task automatic test_power_on();
     int edges;
 
-    core_cycles(3);
+    // The copies that assert on a clock need two of its edges
+    core_cycles(6);
     expect_bit(core_rst_sync_n, 1'b0, "core_rst_sync_n in reset");
+    expect_bit(core_rst_edge_n, 1'b0, "core_rst_edge_n in reset");
     expect_bit(cfg_rst_sync_n, 1'b0, "cfg_rst_sync_n in reset");
+    expect_bit(cfg_core_rst_sync_n, 1'b0, "cfg_core_rst_sync_n in reset");
     expect_bit(dma_rst_sync_n, 1'b0, "dma_rst_sync_n in reset");
+    expect_bit(dma_core_rst_sync_n, 1'b0, "dma_core_rst_sync_n in reset");
+    expect_bit(dma_rst_core_sync_n, 1'b0, "dma_rst_core_sync_n in reset");
+    expect_bit(core_link_rst_sync_n, 1'b0, "core_link_rst_sync_n in reset");
+    expect_bit(dma_link_rst_sync_n, 1'b0, "dma_link_rst_sync_n in reset");
     expect_bit(bank_fall, 1'b0, "bank_fall in reset");
     if (bank_clk !== 4'b0000)
       fail($sformatf("bank clocks %b in reset", bank_clk));
@@ -185,11 +195,15 @@ module l2c_cru_tb;
       fail($sformatf("bank_running %b out of reset", bank_running));
 
     core_cycles(4);
+    expect_bit(core_rst_edge_n, 1'b1, "core_rst_edge_n after release");
     expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n after release");
     expect_bit(cfg_core_rst_sync_n, 1'b1, "cfg_core_rst_sync_n after release");
     expect_bit(dma_rst_sync_n, 1'b1, "dma_rst_sync_n after release");
     expect_bit(dma_core_rst_sync_n, 1'b1, "dma_core_rst_sync_n after release");
     expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n after release");
+    core_cycles(6);
+    expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n after release");
+    expect_bit(dma_link_rst_sync_n, 1'b1, "dma_link_rst_sync_n after release");
   endtask
 
   // Counts the bank cycles until the gate enable falls, from a fall edge
@@ -279,16 +293,25 @@ module l2c_cru_tb;
     expect_stop(bank, "after a busy report");
   endtask
 
-  // Each reset alone reaches only its own outputs, asserts at once and
-  // releases after two edges of the receiving clock
+  // Each reset alone reaches only its own outputs. A domain's own copy
+  // asserts at once, a copy that clears flops read on another running clock
+  // asserts after two edges of its clock, and every copy releases after two
+  // edges of its clock.
   task automatic test_cfg_reset();
     @(negedge core_clk);
     cfg_rst_n = 1'b0;
     #0.1;
-    expect_bit(cfg_rst_sync_n, 1'b0, "cfg_rst_sync_n on cfg_rst_n");
+    expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n on cfg_rst_n");
     expect_bit(cfg_core_rst_sync_n, 1'b1, "cfg_core_rst_sync_n on cfg_rst_n");
     expect_bit(core_rst_sync_n, 1'b1, "core_rst_sync_n on cfg_rst_n");
     expect_bit(dma_rst_sync_n, 1'b1, "dma_rst_sync_n on cfg_rst_n");
+    @(posedge cfg_clk);
+    #0.1;
+    expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n one cfg edge after cfg_rst_n");
+    @(posedge cfg_clk);
+    #0.1;
+    expect_bit(cfg_rst_sync_n, 1'b0, "cfg_rst_sync_n two cfg edges after cfg_rst_n");
+    expect_bit(cfg_core_rst_sync_n, 1'b1, "cfg_core_rst_sync_n two cfg edges after cfg_rst_n");
     core_cycles(4);
     #0.1;
     cfg_rst_n = 1'b1;
@@ -324,28 +347,45 @@ module l2c_cru_tb;
     repeat (3) @(posedge dma_clk);
   endtask
 
-  // dma_clk is stopped during the DMA reset, which must still assert
+  // dma_clk is stopped during the DMA reset, which must still assert. Its
+  // core copy and with it both link resets assert on the second core edge.
   task automatic test_dma_reset();
     @(negedge dma_clk);
     dma_clk_on = 1'b0;
     #1.0;
+    @(negedge core_clk);
     dma_rst_n = 1'b0;
     #0.1;
     expect_bit(dma_rst_sync_n, 1'b0, "dma_rst_sync_n on dma_rst_n");
-    expect_bit(dma_rst_core_sync_n, 1'b0, "dma_rst_core_sync_n on dma_rst_n");
+    expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n on dma_rst_n");
+    expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n on dma_rst_n");
     expect_bit(dma_core_rst_sync_n, 1'b1, "dma_core_rst_sync_n on dma_rst_n");
     expect_bit(core_rst_sync_n, 1'b1, "core_rst_sync_n on dma_rst_n");
+    expect_bit(core_rst_edge_n, 1'b1, "core_rst_edge_n on dma_rst_n");
     expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n on dma_rst_n");
+    @(posedge core_clk);
+    #0.1;
+    expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n one core edge after dma_rst_n");
+    expect_bit(dma_link_rst_sync_n, 1'b1, "dma_link_rst_sync_n one core edge after dma_rst_n");
+    @(posedge core_clk);
+    #0.1;
+    expect_bit(dma_rst_core_sync_n, 1'b0, "dma_rst_core_sync_n two core edges after dma_rst_n");
+    expect_bit(core_link_rst_sync_n, 1'b0, "core_link_rst_sync_n two core edges after dma_rst_n");
+    expect_bit(dma_link_rst_sync_n, 1'b0, "dma_link_rst_sync_n with dma_clk stopped");
     core_cycles(6);
     #0.1;
     dma_rst_n = 1'b1;
     core_cycles(3);
     expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n after release");
+    core_cycles(3);
+    expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n after release");
     expect_bit(dma_rst_sync_n, 1'b0, "dma_rst_sync_n with dma_clk stopped");
+    expect_bit(dma_link_rst_sync_n, 1'b0, "dma_link_rst_sync_n released with dma_clk stopped");
     dma_clk_on = 1'b1;
     repeat (2) @(posedge dma_clk);
     #0.1;
     expect_bit(dma_rst_sync_n, 1'b1, "dma_rst_sync_n two dma edges after release");
+    expect_bit(dma_link_rst_sync_n, 1'b1, "dma_link_rst_sync_n two dma edges after release");
   endtask
 
   task automatic test_core_reset();
@@ -354,15 +394,24 @@ module l2c_cru_tb;
     bank_idle  = 4'b0000;
     #0.1;
     expect_bit(core_rst_sync_n, 1'b0, "core_rst_sync_n on core_rst_n");
+    expect_bit(core_rst_edge_n, 1'b1, "core_rst_edge_n on core_rst_n");
     expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n on core_rst_n");
-    expect_bit(cfg_core_rst_sync_n, 1'b0, "cfg_core_rst_sync_n on core_rst_n");
+    expect_bit(cfg_core_rst_sync_n, 1'b1, "cfg_core_rst_sync_n on core_rst_n");
     expect_bit(dma_rst_sync_n, 1'b1, "dma_rst_sync_n on core_rst_n");
-    expect_bit(dma_core_rst_sync_n, 1'b0, "dma_core_rst_sync_n on core_rst_n");
+    expect_bit(dma_core_rst_sync_n, 1'b1, "dma_core_rst_sync_n on core_rst_n");
     expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n on core_rst_n");
     expect_bit(bank_fall, 1'b0, "bank_fall on core_rst_n");
     if (bank_running !== 4'b1111)
       fail($sformatf("bank_running %b in core reset", bank_running));
-    core_cycles(4);
+    repeat (2) @(posedge core_clk);
+    #0.1;
+    expect_bit(core_rst_edge_n, 1'b0, "core_rst_edge_n two core edges after core_rst_n");
+    repeat (2) @(posedge cfg_clk);
+    #0.1;
+    expect_bit(cfg_core_rst_sync_n, 1'b0, "cfg_core_rst_sync_n two cfg edges after core_rst_n");
+    expect_bit(dma_core_rst_sync_n, 1'b0, "dma_core_rst_sync_n after core_rst_n");
+    expect_bit(core_link_rst_sync_n, 1'b0, "core_link_rst_sync_n after core_rst_n");
+    expect_bit(dma_link_rst_sync_n, 1'b0, "dma_link_rst_sync_n after core_rst_n");
     if (bank_clk !== 4'b0000)
       fail($sformatf("bank clocks %b in core reset", bank_clk));
     #0.1;
@@ -398,6 +447,7 @@ module l2c_cru_tb;
     core_rst_n = 1'b0;
     #0.1;
     expect_bit(core_rst_sync_n, 1'b0, "bypassed core_rst_sync_n");
+    expect_bit(core_rst_edge_n, 1'b0, "bypassed core_rst_edge_n");
     expect_bit(cfg_core_rst_sync_n, 1'b0, "bypassed cfg_core_rst_sync_n");
     expect_bit(dma_core_rst_sync_n, 1'b0, "bypassed dma_core_rst_sync_n");
     core_rst_n = 1'b1;

@@ -91,6 +91,7 @@ module cfg_ack_harness (
   l2c_cfg_regs u_regs (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .edge_rst_n   (core_rst_n),
     .core_up      (core_up),
     .req          (req),
     .req_write    (req_write),
