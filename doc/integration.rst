@@ -90,8 +90,13 @@ bank_clk0 to 3   3.52 to 3.57        0.51       5.1, skew 0.7
 The three reset inputs are active low. Each is asserted asynchronously and
 released through a two-stage synchronizer in every domain it resets, so the
 logic behind it leaves reset two or three edges of its own clock after the
-input rises. All three must be asserted at power-on. They may be released in
-any order, and each domain releases only while its clock runs.
+input rises. The copies that reach a running domain's readers assert on the
+reader's clock (specification, section 5), so a pulse must span two rising
+edges of every running clock that the input resets, which is 22.9 ns of
+cfg_clk for ``core_rst_n`` and ``cfg_rst_n`` and 11.4 ns of core_clk for
+``dma_rst_n``. All three must be asserted at power-on with the clocks running.
+They may be released in any order, and each domain releases only while its
+clock runs.
 
 The block leaves a core reset in the steps listed below, counted from the
 rising edge of ``core_rst_n``. The steps are derived from the RTL of commit

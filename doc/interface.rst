@@ -16,11 +16,13 @@ on valid. All addresses are byte addresses. A line is 128 bytes, a row is 16
 bytes (128 bits) and a beat is 8 bytes (64 bits). A line has 8 rows and 16
 beats, numbered from its lowest address.
 
-Every reset input is active low and asynchronous. Each clock domain releases
-its reset through its own two-stage synchronizer, so the logic behind a reset
-input leaves reset two or three of its own clock edges after the input rises.
-No channel accepts a transfer (its ready output is 0) while the logic behind it
-is in reset.
+Every reset input is active low and asynchronous, and must stay low over at
+least two rising edges of every running clock that it resets. Each clock
+domain releases its reset through its own two-stage synchronizer, so the logic
+behind a reset input leaves reset two or three of its own clock edges after the
+input rises. No channel accepts a transfer (its ready output is 0) while the
+logic behind it is in reset. The core ports stop at once, and the DMA and
+configuration ports as sections 2.6 and 2.7 give.
 
 1.1 Address map
 ---------------
@@ -221,6 +223,12 @@ returned by the snoop is written to the bank before the DMA access. A snoop is
 skipped when the snoop history records that the L1 data cache does not hold the
 line.
 
+When ``dma_rst_n`` falls, every ready and valid output of the port falls at
+once, since dma_clk may be stopped. When ``core_rst_n`` falls, the ready
+outputs fall just after the second rising edge of dma_clk that follows (the
+third when the synchronizer's first stage resolves late). A burst taken on
+those edges counts as accepted before the reset and is answered with SLVERR.
+
 2.7 Configuration port (cfg_clk)
 --------------------------------
 
@@ -229,6 +237,12 @@ address: ``cfg_awaddr[11:0] cfg_awvalid cfg_awready cfg_wdata[31:0]
 cfg_wstrb[3:0] cfg_wvalid cfg_wready cfg_bresp[1:0] cfg_bvalid cfg_bready
 cfg_araddr[11:0] cfg_arvalid cfg_arready cfg_rdata[31:0] cfg_rresp[1:0]
 cfg_rvalid cfg_rready``. The registers are listed in section 5.
+
+When ``cfg_rst_n`` or ``core_rst_n`` falls, the ready outputs fall just after
+the second rising edge of cfg_clk that follows (the third when the
+synchronizer's first stage resolves late). For ``cfg_rst_n`` the valid outputs
+fall on the same edge, and a transfer taken before it is done whole or lost.
+For ``core_rst_n`` a transfer taken before it is answered with SLVERR.
 
 3 Partition interface (l2c_bank)
 ================================

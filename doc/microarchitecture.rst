@@ -37,6 +37,9 @@ l2c_clock_mux       clk0, clk1, select, clk_out (select 1: clk1)      sg13g2_mux
 l2c_clock_buf       clk_in, clk_out                                   sg13g2_buf_8
 l2c_reset_sync      clk, rst_in_n, test_mode, rst_out_n               two flops; test_mode
                                                                       passes rst_in_n
+l2c_reset_sync      clk, rst_in_n, test_mode, rst_out_n               two flops sampling
+_clocked                                                              rst_in_n; test_mode
+                                                                      passes rst_in_n
 l2c_bit_sync        clk, rst_n, d, q                                  two flops
 l2c_data_sram       clk, enable, write, addr[10:0], wdata[63:0],      RM_IHPSG13_1P_2048x64
                     rdata[63:0]                                       _c2_bm_bist
@@ -254,22 +257,53 @@ it forwards. The clock and reset unit gives ``bank_running[3:0]`` for STATUS.
 6 Clock and reset unit
 ======================
 
+The reset outputs are listed below. An output that asserts at once follows
+its input within the reset tree's delay. One that asserts on its clock falls
+just after the second edge of that clock after its input falls (the third
+when the first stage resolves late). Every output releases on the second or
+third edge of its clock after its input rises.
+
+=====================  ======================  ===========  ====================================================
+Output                 Input                   Asserts      Resets
+=====================  ======================  ===========  ====================================================
+core_rst_sync_n        core_rst_n              at once      the core domain
+core_rst_edge_n        core_rst_n              on core_clk  ``core_up``, ``ack``, ``ack_rdata``, ``ack_resp``
+                                                            and ``answer_q`` of the configuration registers
+cfg_rst_sync_n         cfg_rst_n               on cfg_clk   the AXI4-Lite slave
+cfg_core_rst_sync_n    core_rst_n              on cfg_clk   ``lost_q``, ``live_q``, ``open_q`` and the request
+                                                            flops ``req`` to ``req_wstrb`` of the slave
+dma_rst_sync_n         dma_rst_n               at once      the AXI4 slave
+dma_core_rst_sync_n    core_rst_n              on dma_clk   ``flush_q`` and ``core_live_q`` of the AXI4 slave
+dma_rst_core_sync_n    dma_rst_n               on core_clk  the link resets only
+core_link_rst_sync_n   both copies above       at once      the core halves of the DMA FIFOs and ``linked``
+dma_link_rst_sync_n    both copies above       at once      the DMA halves of the DMA FIFOs and the link
+                                                            synchronizer
+=====================  ======================  ===========  ====================================================
+
+The clock outputs are listed below.
+
 ==========================  ====================================================
 Output                      Meaning
 ==========================  ====================================================
 core_clk_int                core_clk, or scan_clk in test mode
 cfg_clk_int, dma_clk_int    alike
 bank_clk[3:0]               gated divided clock, or scan_clk in test mode
-core_rst_sync_n             core_rst_n synchronized to core_clk_int
-cfg_rst_sync_n              cfg_rst_n alone, synchronized to cfg_clk_int
-cfg_core_rst_sync_n         core_rst_n alone, synchronized to cfg_clk_int
-dma_rst_sync_n              dma_rst_n alone, synchronized to dma_clk_int
-dma_core_rst_sync_n         core_rst_n alone, synchronized to dma_clk_int
-dma_rst_core_sync_n         dma_rst_n synchronized to core_clk_int
 bank_fall[9:0]              see section 2; bits 0 to 8 to the crossbar,
                             bit 9 to the L1 ports
 bank_running[3:0]           gate enable of each bank
 ==========================  ====================================================
+
+A copy that asserts on its clock resets flops that logic on another running
+clock reads, so those flops change only between that reader's edges. The
+reader of the configuration request flops is core_clk, whose edges include
+every cfg_clk edge. The answer flops of the configuration registers rise two
+core cycles after the request executes, so that an answer taken from
+registers that a core reset is clearing is wiped by ``core_rst_edge_n`` before
+the slave can see it. The two link resets start from the AND of
+``dma_rst_core_sync_n`` and ``dma_core_rst_sync_n``, so both halves of every
+DMA FIFO clear together after one side's copy has asserted on its edge, and a
+Gray pointer never jumps to zero while the other half's synchronizer can take
+it in. ``dma_rst_sync_n`` asserts at once because dma_clk may be stopped.
 
 The AXI4 and AXI4-Lite slaves are reset by ``dma_rst_sync_n`` and
 ``cfg_rst_sync_n`` alone, so that they keep their record of accepted transfers

@@ -488,9 +488,22 @@ in the same cycles (``bank_fall``). No exception is needed on these paths.
 5 Resets
 ========
 
-Each domain asserts reset asynchronously and releases it through its own
-two-stage synchronizer. A bank's reset input is the raw ``core_rst_n``,
-synchronized inside the partition on its own clock. The clock and reset unit
+Every reset input is asserted asynchronously. Each domain clears its own
+logic at once and releases it through its own two-stage synchronizer. Where
+a reset clears flops that logic on a clock it leaves running reads, its copy
+for those flops samples the input on the reader's clock, so the flops clear
+just after an edge of that clock, two edges after the input falls (three when
+the first stage resolves late). These copies reset the configuration slave
+(``cfg_rst_n`` and ``core_rst_n`` on cfg_clk), the core flops that answer it
+(``core_rst_n`` on core_clk), the DMA slave's core-reset logic (``core_rst_n``
+on dma_clk) and the core side of the DMA link (``dma_rst_n`` on core_clk).
+Both halves of the DMA FIFOs and the link flag reset together once either
+copy has asserted, and each half releases on its own clock. ``dma_rst_n``
+clears the DMA slave at once, because dma_clk may be stopped. A reset input
+must stay low over at least two rising edges of every running clock that it
+resets. A bank's reset input is the raw ``core_rst_n``, synchronized inside
+the partition on its own clock, and every reader of a bank output is in the
+same reset. The clock and reset unit
 keeps every bank clock running until 16 bank cycles after the bank's
 synchronizer has released, so a stopped clock never holds a bank in reset. The
 effect of each reset input asserted alone is given below.

@@ -58,7 +58,13 @@ reason = "each partition releases the reset through its own two-stage synchroniz
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "dma_rst_n"]
 modes = ["func"]
-reason = "reset inputs, asserted asynchronously and released through a synchronizer in each domain"
+reason = "reset inputs, asserted asynchronously. Release: every domain releases through a two-stage synchronizer on its own clock. Assertion: a domain's own logic clears at once (core domain, AXI4 slave on dma_rst_n, since dma_clk may stop), and every copy that clears flops read on a clock that the reset leaves running samples the input through two flops on the reader's clock (l2c_reset_sync_clocked: cfg_rst_n and core_rst_n on cfg_clk, core_rst_n on core_clk for the configuration answer, core_rst_n on dma_clk, dma_rst_n on core_clk), so those flops clear just after a reader's edge and never between its edges; both halves of the DMA FIFOs clear together from the AND of the DMA and core copies, so no Gray pointer jumps while the other half's synchronizer samples it (specification, section 5)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cru.u_dma_rst_core_sync.u_stage2", "u_cru.u_dma_core_rst_sync.u_stage2"]
+to = ["u_cru.u_core_link_rst_sync.u_stage*", "u_cru.u_dma_link_rst_sync.u_stage*"]
+reason = "the DMA link reset: the AND of the core_clk and dma_clk copies, each already asserted on its own clock's edge, asserts both link synchronizers at once and is released by each of them on its own clock"
 
 [[crossing]]
 scheme = "other"
