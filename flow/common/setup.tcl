@@ -277,6 +277,29 @@ proc sync_first_stage {inst owner} {
   if {$d eq "NULL" || [llength [$d getBTerms]] > 0} {
     return 1
   }
+
+  # A reset synchronizer that asserts on its clock takes the reset port
+  # into D, through the buffers that the flow put on the port
+  while {1} {
+    set buffer ""
+    foreach iterm [$d getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      break
+    }
+    set d [[$buffer findITerm A] getNet]
+    if {$d eq "NULL"} {
+      break
+    }
+    if {[llength [$d getBTerms]] > 0} {
+      return 1
+    }
+  }
+  set d [[$inst findITerm D] getNet]
+
   foreach iterm [$d getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
