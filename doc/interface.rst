@@ -207,13 +207,16 @@ rid[3:0] rdata[63:0] rresp[1:0] rlast rvalid rready         read data
 INCR and WRAP bursts of 1 to 16 beats with ``awsize``/``arsize`` = 3 are
 served. The port accepts up to eight read bursts and four write bursts that
 have not completed. Read data and write responses return in the order the
-bursts were accepted, whatever their identifiers. A burst gets SLVERR on every
-beat (read data zero, writes dropped) when any of these holds: its size is not
-3, its burst type is FIXED or reserved, it is a WRAP burst whose length is not
-2, 4, 8 or 16 or whose address is not aligned to 8 bytes, it leaves its
-128-byte line, or it touches an address outside the SRAM window or a quarter in
-cache mode. A burst to a quarter whose way is changing mode waits until the
-change has finished. A DMA access never reaches a cache way.
+bursts were accepted, whatever their identifiers. A write response is given
+only once the bank has written every row of the burst, so a read of its bytes
+that any port accepts after the B handshake returns the written data. A burst
+gets SLVERR on every beat (read data zero, writes dropped) when any of these
+holds: its size is not 3, its burst type is FIXED or reserved, it is a WRAP
+burst whose length is not 2, 4, 8 or 16 or whose address is not aligned to 8
+bytes, it leaves its 128-byte line, or it touches an address outside the SRAM
+window or a quarter in cache mode. A burst to a quarter whose way is changing
+mode waits until the change has finished. A DMA access never reaches a cache
+way.
 
 Before a DMA read of a line, the L1 data cache is snooped with
 ``snp_req_inv`` = 0, and before a DMA write with ``snp_req_inv`` = 1. Dirty data

@@ -489,6 +489,15 @@ burst. SLVERR beats of a read in error take their slots as they are reserved.
 The FIFO holds 32 beats, so that rows of two lines are on their way while a
 third line's beats leave (bank-rate goal).
 
+A write row that has left the write stage's request register is not yet in
+its bank. It waits at the crossbar, which grants the read stage, the L1 ports
+and the other requesters in turn, so a later read of its line can reach the
+bank first. The tracker therefore answers a write only once the write's entry
+is complete, when the bank has answered every row of the burst and of its
+snoop's dirty data. The entries of write bursts wait for their answers in a
+queue of four, so writes are answered in burst order and the read bursts in
+the tracker do not hold them back.
+
 A read or write burst does not start in a bank while the other stage sends a
 burst there. Of two bursts that would start in one bank, the stage that did
 not start a burst last goes first. Every DMA row takes one of its bank's

@@ -89,7 +89,7 @@ module l2c_dma_track
   logic [ENTRIES_LOG2:0]   head_q;
   logic [ENTRIES_LOG2:0]   tail_q;
   logic [ENTRIES_LOG2-1:0] head;
-  logic                    head_complete;
+  logic [ENTRIES-1:0]      entry_complete;
   logic                    head_free;
   logic                    alloc_take;
 
@@ -101,16 +101,11 @@ module l2c_dma_track
   assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
   assign alloc_entry   = 3'(tail_q[ENTRIES_LOG2-1:0]);
   assign alloc_take    = alloc_valid & alloc_ready;
-  assign head_complete = entry_valid_q[head] & entry_done_q[head] & (entry_count_q[head] == 5'd0);
-  assign head_free     = head_complete;
+  assign head_free     = entry_complete[head];
 
-  // A write is answered once its last row is issued. Row writes of the SRAM
-  // window cannot fail in the bank, and issued rows are already ordered
-  // ahead of any later access. The line stays busy until the rows complete.
-  // The B FIFO holds as many entries as the slave allows open writes, so it
-  // is never full here.
-  assign bdone_valid   = write_done_valid & linked;
-  assign bdone_data    = entry_error_q[write_done_entry[ENTRIES_LOG2-1:0]];
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_complete
+    assign entry_complete[e] = entry_valid_q[e] & entry_done_q[e] & (entry_count_q[e] == 5'd0);
+  end
 
   // A row is counted one cycle after the crossbar hands it over, so that its
   // head selection does not reach the counts. The entry then stays busy one
@@ -160,6 +155,42 @@ module l2c_dma_track
                           + 5'(write_issue_valid && write_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
                           - 5'(rsp_take_q && rsp_entry_q == ENTRIES_LOG2'(e));
       end
+    end
+
+  // --------------------------------------------------------------------------
+  // Write responses
+  // --------------------------------------------------------------------------
+  // A write is answered once its entry is complete, so that the bank has
+  // written every row of the burst and of its snoop's dirty data. A row that
+  // has left the write stage can still wait at the crossbar while a later
+  // read of its line from another requester is granted. Writes are answered
+  // in burst order, apart from the reads. An entry is freed only after its
+  // write is answered, so this queue never overflows, and the B FIFO holds
+  // as many entries as the slave allows open writes, so it is never full.
+  logic [ENTRIES_LOG2-1:0] answer_entry_q [ENTRIES];
+  logic [ENTRIES_LOG2:0]   answer_head_q;
+  logic [ENTRIES_LOG2:0]   answer_tail_q;
+  logic [ENTRIES_LOG2-1:0] answer_entry;
+  logic                    answer_take;
+
+  assign answer_entry = answer_entry_q[answer_head_q[ENTRIES_LOG2-1:0]];
+  assign answer_take  = (answer_head_q != answer_tail_q) & entry_complete[answer_entry];
+  assign bdone_valid  = answer_take & linked;
+  assign bdone_data   = entry_error_q[answer_entry];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      answer_head_q <= '0;
+      answer_tail_q <= '0;
+      for (int e = 0; e < ENTRIES; e++)
+        answer_entry_q[e] <= '0;
+    end else begin
+      if (write_done_valid) begin
+        answer_entry_q[answer_tail_q[ENTRIES_LOG2-1:0]] <= write_done_entry[ENTRIES_LOG2-1:0];
+        answer_tail_q <= answer_tail_q + 1'b1;
+      end
+      if (answer_take)
+        answer_head_q <= answer_head_q + 1'b1;
     end
 
   // --------------------------------------------------------------------------
