@@ -525,6 +525,19 @@ two misses to one set in a bank            served one after the other, in arriva
 requests to one bank from several ports    order free between ports; one port's requests to one
                                            set keep their order
 responses of several banks to one port     one line at a time; order free
+L1 access accepted before a WAY_MODE       completes as without the change; both L1 request
+write that changes a way                   channels refuse requests (l1p_req_ready and
+                                           l1d_req_ready 0) from the core_clk edge that
+                                           raises the write's cfg_bvalid, and requests
+                                           accepted up to that edge are the earlier ones;
+                                           the change waits until every earlier L1 read has
+                                           delivered its last beat and every earlier L1D
+                                           write is done in its bank, and only then do its
+                                           ways leave victim choice and its window quarters
+                                           hold L1 accesses; the ready outputs return to 1
+                                           on the next core_clk edge; DMA accesses and
+                                           STATUS see the change from the core_clk edge
+                                           before the one that raises cfg_bvalid
 way change to SRAM under traffic           the way leaves victim choice in every bank, refills
                                            already bound for it finish, then every set is
                                            flushed; window accesses to the quarter wait

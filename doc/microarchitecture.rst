@@ -244,12 +244,27 @@ wmb_older_busy             wmb         the buffer holds a write to wmb_query_lin
                                        taken by the crossbar
 =========================  ==========  ===============================================
 
-The configuration port gives the way state to the others: ``way_sram[3:0]``
-(way in SRAM mode), ``way_alloc[3:0]`` (way may be allocated) and
-``way_changing[3:0]`` (accesses to that window quarter wait). The crossbar gives
-the configuration port the error log: ``err_valid``, ``err_bank[1:0]``,
-``err_set[5:0]``, ``err_way[1:0]``, from each RSP_DATA row with ``rsp_err`` that
-it forwards. The clock and reset unit gives ``bank_running[3:0]`` for STATUS.
+The configuration port gives the way state to the others: ``way_sram[3:0]`` (way
+in SRAM mode), ``way_alloc[3:0]`` (way may be allocated), ``way_changing[3:0]``
+(DMA accesses to that window quarter wait, and STATUS) and
+``l1_way_changing[3:0]`` (L1 accesses to that window quarter wait, for the L1
+ports and the write-merge buffer).
+
+A way change first raises ``l1_hold``, which the L1 port registers to hold both
+request readies at 0. The sweep then waits for ``l1_idle`` from the L1 port (no
+request in its input registers and no miss entry in use) and ``wmb_idle`` from
+the crossbar (no row in the write-merge buffer and no row write of it taken and
+not yet answered). Both are flops, and the sweep registers them once more and
+reads them from the fourth core edge after the one that takes the write, so the
+last access accepted before the readies fall is seen. An access leaves each unit
+on the edge that puts it into the next, so it shows in one of them in every
+cycle. Only then does the sweep take the leaving ways out of ``way_alloc``,
+raise ``l1_way_changing`` and drop ``l1_hold``.
+
+The crossbar gives the configuration port the error log: ``err_valid``,
+``err_bank[1:0]``, ``err_set[5:0]``, ``err_way[1:0]``, from each RSP_DATA row
+with ``rsp_err`` that it forwards. The clock and reset unit gives
+``bank_running[3:0]`` for STATUS.
 
 6 Clock and reset unit
 ======================
@@ -311,7 +326,8 @@ captures the request.
 
 The L1 program port holds one request in its input register. The L1 data port
 has a queue of two, so that beat writes can be accepted in every cycle. Both
-ports refuse requests until the cycle after the core reset has been released. A
+ports refuse requests until the cycle after the core reset has been released,
+and while ``l1_hold`` holds them for a way change (section 5). A
 line read leaves its input register as soon as it takes a miss entry, and the
 two ports take entries in turn, so misses are accepted at one every two core
 cycles while entries are free. The eight miss entries are shared by both ports.
@@ -436,9 +452,9 @@ write could use. A row in a request register is checked again against the way
 state and the snoop, since either may change while it waits for its bank, and
 it waits or is dropped there under the same rules. The snoop check of the
 request register is registered, because ``snoop_line`` comes from across the
-column. The buffer samples ``way_changing`` and ``way_sram`` into flops of its
-own, so it follows a way change one cycle late, which the sweep's 16 settling
-cycles cover.
+column. The buffer samples ``l1_way_changing`` and ``way_sram`` into flops of
+its own, so it follows a way change one cycle late, which the sweep's 16
+settling cycles cover.
 
 7.3 Memory-side port
 --------------------

@@ -134,12 +134,14 @@ checked in the protocol models of section 8.2 before the RTL was written.
 2.5 Way modes and cache operations
 ----------------------------------
 
-A way changing from cache to SRAM first leaves victim choice in all four
-banks. The refills already bound for it finish, and then every set of the way
-is written back and invalidated. A way changing back to cache is invalidated
-before it is offered for allocation. Accesses to the affected quarter of the
-SRAM window wait until the change ends. The configuration port also runs clean,
-flush and invalidate over a mask of ways.
+A way change acts only once the L1 accesses accepted before it have completed
+under the old way state (interface description, section 6). A way changing from
+cache to SRAM then leaves victim choice in all four banks. The refills already
+bound for it finish, and then every set of the way is written back and
+invalidated. A way changing back to cache is invalidated before it is offered
+for allocation. Accesses to the affected quarter of the SRAM window wait until
+the change ends. The configuration port also runs clean, flush and invalidate
+over a mask of ways.
 
 2.6 Units and storage
 ---------------------

@@ -277,6 +277,10 @@ module issoire_l2c
   logic [NUM_WAYS-1:0]           way_sram;
   logic [NUM_WAYS-1:0]           way_alloc;
   logic [NUM_WAYS-1:0]           way_changing;
+  logic                          l1_hold;
+  logic [NUM_WAYS-1:0]           l1_way_changing;
+  logic                          l1_idle;
+  logic                          wmb_idle;
 
   logic                          l1d_accept_valid;
   logic [24:0]                   l1d_accept_line;
@@ -359,7 +363,9 @@ module issoire_l2c
     .bank_room        (bank_room),
     .bank_credit      (bank_credit),
     .way_sram         (way_sram),
-    .way_changing     (way_changing),
+    .way_changing     (l1_way_changing),
+    .l1_hold          (l1_hold),
+    .l1_idle          (l1_idle),
     .l1d_accept_valid (l1d_accept_valid),
     .l1d_accept_line  (l1d_accept_line),
     .dma_query_line   (dma_query_line),
@@ -393,7 +399,7 @@ module issoire_l2c
     .wmb_bank_wstrb (wmb_bank_wstrb),
     .wmb_bank_pending (wmb_bank_pending),
     .way_sram       (way_sram),
-    .way_changing   (way_changing),
+    .way_changing   (l1_way_changing),
     .wmb_query_line (wmb_query_line),
     .wmb_older_busy (wmb_older_busy),
     .dma_query_line (dma_query_line),
@@ -528,6 +534,10 @@ module issoire_l2c
     .way_sram            (way_sram),
     .way_alloc           (way_alloc),
     .way_changing        (way_changing),
+    .l1_hold             (l1_hold),
+    .l1_way_changing     (l1_way_changing),
+    .l1_idle             (l1_idle),
+    .wmb_idle            (wmb_idle),
     .err_valid           (err_valid),
     .err_bank            (err_bank),
     .err_set             (err_set),
@@ -667,6 +677,7 @@ module issoire_l2c
     .err_bank        (err_bank),
     .err_set         (err_set),
     .err_way         (err_way),
+    .wmb_idle        (wmb_idle),
     .bank_wake       (bank_wake),
     .bank_idle       (bank_idle),
     .bank_room       (bank_room),

@@ -21,6 +21,14 @@ module l2c_cfg_sweep
   output logic [NUM_WAYS-1:0]   way_changing,
 
   // --------------------------------------------------------------------------
+  // L1 side of a way change
+  // --------------------------------------------------------------------------
+  output logic                  l1_hold,
+  output logic [NUM_WAYS-1:0]   l1_way_changing,
+  input  logic                  l1_idle,
+  input  logic                  wmb_idle,
+
+  // --------------------------------------------------------------------------
   // Crossbar
   // --------------------------------------------------------------------------
   output logic                  cfg_bank_valid,
@@ -36,15 +44,25 @@ module l2c_cfg_sweep
   output logic                  cfg_rsp_ready
 );
 
-  // A way leaving the cache is first taken out of way_alloc. The sweep
+  // A way change first holds both L1 request channels and waits until every
+  // L1 access accepted before the hold is done (reads delivered, writes
+  // answered by their banks), because an earlier write still in the
+  // write-merge buffer or in a bank queue would otherwise be looked up under
+  // the new way state. The L1 port takes l1_hold through a register of its
+  // own, and l1_idle, wmb_idle and quiet_q add one register each, so quiet_q
+  // is first read this many cycles after the start.
+  localparam int unsigned QUIESCE_CYCLES = 4;
+
+  // A way leaving the cache is then taken out of way_alloc. The sweep
   // starts only after this many core cycles, so that every bank has
   // registered the new way_alloc before its first set operation arrives.
   // Misses that chose the way earlier are ahead of that operation in their
   // set's order and finish their refill first.
   localparam int unsigned SETTLE_CYCLES = 16;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ST_IDLE,
+    ST_QUIESCE,
     ST_SETTLE,
     ST_SWEEP,
     ST_DRAIN
@@ -62,6 +80,7 @@ module l2c_cfg_sweep
   logic [NUM_WAYS-1:0] to_sram;
   logic [NUM_WAYS-1:0] to_cache;
   logic [NUM_WAYS-1:0] op_ways;
+  logic                quiet_q;
   logic                request_free;
   logic                request_load;
   logic                response_take;
@@ -121,6 +140,15 @@ module l2c_cfg_sweep
       outstanding_q <= outstanding_q + 9'(request_load) - 9'(response_take);
 
   // --------------------------------------------------------------------------
+  // L1 side quiet
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      quiet_q <= 1'b0;
+    else
+      quiet_q <= l1_idle & wmb_idle;
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   // index_q is not cleared at a start. Every way's sweep ends by wrapping it
@@ -128,33 +156,45 @@ module l2c_cfg_sweep
   // state register.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state_q      <= ST_IDLE;
-      to_sram_q    <= '0;
-      pending_q    <= '0;
-      cache_op_q   <= OP_CLEAN;
-      settle_q     <= '0;
-      index_q      <= '0;
-      change_busy  <= 1'b0;
-      op_busy      <= 1'b0;
-      way_sram     <= '0;
-      way_alloc    <= '1;
-      way_changing <= '0;
+      state_q         <= ST_IDLE;
+      to_sram_q       <= '0;
+      pending_q       <= '0;
+      cache_op_q      <= OP_CLEAN;
+      settle_q        <= '0;
+      index_q         <= '0;
+      change_busy     <= 1'b0;
+      op_busy         <= 1'b0;
+      way_sram        <= '0;
+      way_alloc       <= '1;
+      way_changing    <= '0;
+      l1_hold         <= 1'b0;
+      l1_way_changing <= '0;
     end else begin
       case (state_q)
         ST_IDLE:
           if (change_start && (to_sram | to_cache) != '0) begin
-            state_q      <= ST_SETTLE;
+            state_q      <= ST_QUIESCE;
             to_sram_q    <= to_sram;
             pending_q    <= to_sram | to_cache;
             way_changing <= to_sram | to_cache;
-            way_alloc    <= way_alloc & ~to_sram;
+            l1_hold      <= 1'b1;
             change_busy  <= 1'b1;
-            settle_q     <= 5'(SETTLE_CYCLES - 1);
+            settle_q     <= 5'(QUIESCE_CYCLES - 1);
           end else if (op_start && op_code != 2'd0 && op_ways != '0) begin
             state_q    <= ST_SWEEP;
             pending_q  <= op_ways;
             op_busy    <= 1'b1;
             cache_op_q <= (op_code == 2'd1) ? OP_CLEAN : (op_code == 2'd2) ? OP_FLUSH : OP_INVAL;
+          end
+        ST_QUIESCE:
+          if (settle_q != 5'd0) begin
+            settle_q <= settle_q - 5'd1;
+          end else if (quiet_q) begin
+            state_q         <= ST_SETTLE;
+            way_alloc       <= way_alloc & ~to_sram_q;
+            l1_way_changing <= pending_q;
+            l1_hold         <= 1'b0;
+            settle_q        <= 5'(SETTLE_CYCLES - 1);
           end
         ST_SETTLE: begin
           settle_q <= settle_q - 5'd1;
@@ -171,7 +211,8 @@ module l2c_cfg_sweep
           if (outstanding_q == 9'd0) begin
             pending_q <= pending_q & ~way_bit;
             if (change_busy) begin
-              way_changing <= way_changing & ~way_bit;
+              way_changing    <= way_changing & ~way_bit;
+              l1_way_changing <= l1_way_changing & ~way_bit;
               if ((to_sram_q & way_bit) != '0) begin
                 way_sram <= way_sram | way_bit;
               end else begin

@@ -87,6 +87,8 @@ module l2c_l1_port
   // --------------------------------------------------------------------------
   input  logic [NUM_WAYS-1:0]  way_sram,
   input  logic [NUM_WAYS-1:0]  way_changing,
+  input  logic                 l1_hold,
+  output logic                 l1_idle,
 
   output logic                 l1d_accept_valid,
   output logic [24:0]          l1d_accept_line,
@@ -106,20 +108,25 @@ module l2c_l1_port
   // Program request register
   // --------------------------------------------------------------------------
   logic        out_of_reset_q;
+  logic        hold_q;
   logic        prog_valid_q;
   logic [24:0] prog_line_q;
   logic        prog_window_q;
   logic [3:0]  prog_id_q;
   logic        prog_leave;
 
-  // Both ports refuse requests while the unit is in reset
+  // Both ports refuse requests while the unit is in reset, and while a way
+  // change waits for the accesses accepted before it
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       out_of_reset_q <= 1'b0;
-    else
+      hold_q         <= 1'b0;
+    end else begin
       out_of_reset_q <= 1'b1;
+      hold_q         <= l1_hold;
+    end
 
-  assign l1p_req_ready = out_of_reset_q & ~prog_valid_q;
+  assign l1p_req_ready = out_of_reset_q & ~hold_q & ~prog_valid_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -160,7 +167,7 @@ module l2c_l1_port
   logic        data_leave;
   logic        data_advance;
 
-  assign l1d_req_ready = out_of_reset_q & ~queued_valid_q;
+  assign l1d_req_ready = out_of_reset_q & ~hold_q & ~queued_valid_q;
   assign data_accept   = l1d_req_valid & l1d_req_ready;
   assign data_advance  = ~data_valid_q | data_leave;
 
@@ -664,6 +671,18 @@ module l2c_l1_port
   assign entry_done = prog_done | data_done;
   assign prog_leave = take_prog | prog_err_taken;
   assign data_leave = take_data | data_err_taken | (write_valid & write_ready);
+
+  // --------------------------------------------------------------------------
+  // No request held and no line read in flight
+  // --------------------------------------------------------------------------
+  // A write leaves the data stage on the edge that puts it into the
+  // write-merge buffer, and a read on the edge that gives it an entry, so the
+  // way change sees each access in one unit or the next without a gap.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      l1_idle <= 1'b0;
+    else
+      l1_idle <= ~prog_valid_q & ~data_valid_q & ~queued_valid_q & ~|entry_valid_q;
 
   // --------------------------------------------------------------------------
   // Lines of L1D requests accepted and not yet done

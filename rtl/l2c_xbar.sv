@@ -108,6 +108,7 @@ module l2c_xbar
   output logic [5:0]                     err_set,
   output logic [1:0]                     err_way,
 
+  output logic                           wmb_idle,
   output logic [NUM_BANKS-1:0]           bank_wake,
   output logic [NUM_BANKS-1:0]           bank_idle,
   output logic [NUM_BANKS-1:0]           bank_room,
@@ -578,6 +579,35 @@ module l2c_xbar
   assign mem_rsp_last  = head_last[dest_bank[DEST_MEM]];
   assign mem_rsp_data  = head_data[dest_bank[DEST_MEM]];
   assign mem_rsp_bank  = dest_bank[DEST_MEM];
+
+  // --------------------------------------------------------------------------
+  // Writes of the write-merge buffer not yet answered
+  // --------------------------------------------------------------------------
+  // Every row write taken from the buffer gets exactly one completion or
+  // error row. Eight bits hold far more writes than the bank queues and
+  // response buffers can keep at once.
+  logic [7:0] wmb_open_q;
+  logic [2:0] wmb_taken;
+
+  always_comb begin
+    wmb_taken = '0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      wmb_taken = wmb_taken + 3'(grant[b][REQ_WMB]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      wmb_open_q <= '0;
+    else
+      wmb_open_q <= wmb_open_q + 8'(wmb_taken) - 8'(dest_valid[DEST_WMB]);
+
+  // A row is still pending in the buffer on the edge where it is taken, so
+  // the write is counted in one of the two terms without a gap
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      wmb_idle <= 1'b0;
+    else
+      wmb_idle <= (wmb_bank_pending == '0) & (wmb_open_q == 8'd0);
 
   // --------------------------------------------------------------------------
   // Error log, one report a cycle
