@@ -585,14 +585,26 @@ module l2c_xbar
   // --------------------------------------------------------------------------
   // Every row write taken from the buffer gets exactly one completion or
   // error row. Eight bits hold far more writes than the bank queues and
-  // response buffers can keep at once.
-  logic [7:0] wmb_open_q;
-  logic [2:0] wmb_taken;
+  // response buffers can keep at once. The grants are registered first, to
+  // keep the count off the arbitration path, and a taken row still shows as
+  // pending in the buffer until the edge after its grant, so every write is
+  // seen in one of the two terms in every cycle.
+  logic [NUM_BANKS-1:0] wmb_taken_q;
+  logic [7:0]           wmb_open_q;
+  logic [2:0]           wmb_taken;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_wmb_taken
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        wmb_taken_q[b] <= 1'b0;
+      else
+        wmb_taken_q[b] <= grant[b][REQ_WMB];
+  end
 
   always_comb begin
     wmb_taken = '0;
     for (int b = 0; b < NUM_BANKS; b++)
-      wmb_taken = wmb_taken + 3'(grant[b][REQ_WMB]);
+      wmb_taken = wmb_taken + 3'(wmb_taken_q[b]);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -601,8 +613,6 @@ module l2c_xbar
     else
       wmb_open_q <= wmb_open_q + 8'(wmb_taken) - 8'(dest_valid[DEST_WMB]);
 
-  // A row is still pending in the buffer on the edge where it is taken, so
-  // the write is counted in one of the two terms without a gap
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       wmb_idle <= 1'b0;
