@@ -567,6 +567,16 @@ write that changes a way                   channels refuse requests (l1p_req_rea
                                            on the next core_clk edge; DMA accesses and
                                            STATUS see the change from the core_clk edge
                                            before the one that raises cfg_bvalid
+DMA burst to a window quarter whose way    completes as without the change; a DMA burst to a
+changes, accepted before the WAY_MODE      changing quarter passes its history lookup only
+write                                      after the change ends, and bursts that passed it up
+                                           to the edge on which DMA accesses see the change
+                                           are the earlier ones; the change waits until every
+                                           row of every earlier burst to a changing quarter has
+                                           been answered by its bank, and only then do its ways
+                                           leave victim choice and its set operations start;
+                                           bursts to other quarters are not held and not
+                                           waited for
 way change to SRAM under traffic           the way leaves victim choice in every bank, refills
                                            already bound for it finish, then every set is
                                            flushed; window accesses to the quarter wait

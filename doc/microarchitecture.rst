@@ -255,14 +255,18 @@ ports and the write-merge buffer).
 
 A way change first raises ``l1_hold``, which the L1 port registers to hold both
 request readies at 0. The sweep then waits for ``l1_idle`` from the L1 port (no
-request in its input registers and no miss entry in use) and ``wmb_idle`` from
-the crossbar (no row in the write-merge buffer and no row write of it taken and
-not yet answered). Both are flops, and the sweep registers them once more and
-reads them from the fourth core edge after the one that takes the write, so the
-last access accepted before the readies fall is seen. An access leaves each unit
-on the edge that puts it into the next, so it shows in one of them in every
-cycle. Only then does the sweep take the leaving ways out of ``way_alloc``,
-raise ``l1_way_changing`` and drop ``l1_hold``.
+request in its input registers and no miss entry in use), ``wmb_idle`` from the
+crossbar (no row in the write-merge buffer and no row write of it taken and not
+yet answered) and ``dma_change_idle`` from the DMA tracker (no entry without
+error whose quarter is in ``way_changing`` still waits for a row answer or for
+its last row to be issued). The DMA snoop stage passes no burst to a changing
+quarter, so only bursts that passed before ``way_changing`` rose can hold
+``dma_change_idle`` low, and the wait ends. All three are flops, and the sweep
+registers them once more and reads them from the fourth core edge after the one
+that takes the write, so the last access accepted before the readies fall is
+seen. An access leaves each unit on the edge that puts it into the next, so it
+shows in one of them in every cycle. Only then does the sweep take the leaving
+ways out of ``way_alloc``, raise ``l1_way_changing`` and drop ``l1_hold``.
 
 The crossbar gives the configuration port the error log: ``err_valid``,
 ``err_bank[1:0]``, ``err_set[5:0]``, ``err_way[1:0]``, from each RSP_DATA row

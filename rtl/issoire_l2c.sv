@@ -286,6 +286,7 @@ module issoire_l2c
   logic [NUM_WAYS-1:0]           l1_way_changing;
   logic                          l1_idle;
   logic                          wmb_idle;
+  logic                          dma_change_idle;
 
   logic                          l1d_accept_valid;
   logic [24:0]                   l1d_accept_line;
@@ -484,6 +485,7 @@ module issoire_l2c
     .dma_rsp_data         (dma_row_data),
     .way_sram             (way_sram),
     .way_changing         (way_changing),
+    .dma_change_idle      (dma_change_idle),
     .l1d_accept_valid     (l1d_accept_valid),
     .l1d_accept_line      (l1d_accept_line),
     .dma_query_line       (dma_query_line),
@@ -545,6 +547,7 @@ module issoire_l2c
     .l1_way_changing     (l1_way_changing),
     .l1_idle             (l1_idle),
     .wmb_idle            (wmb_idle),
+    .dma_change_idle     (dma_change_idle),
     .err_valid           (err_valid),
     .err_bank            (err_bank),
     .err_set             (err_set),

@@ -27,6 +27,7 @@ module l2c_cfg_sweep
   output logic [NUM_WAYS-1:0]   l1_way_changing,
   input  logic                  l1_idle,
   input  logic                  wmb_idle,
+  input  logic                  dma_change_idle,
 
   // --------------------------------------------------------------------------
   // Crossbar
@@ -48,9 +49,12 @@ module l2c_cfg_sweep
   // L1 access accepted before the hold is done (reads delivered, writes
   // answered by their banks), because an earlier write still in the
   // write-merge buffer or in a bank queue would otherwise be looked up under
-  // the new way state. The L1 port takes l1_hold through a register of its
-  // own, and l1_idle, wmb_idle and quiet_q add one register each, so quiet_q
-  // is first read this many cycles after the start.
+  // the new way state. It also waits until every DMA burst admitted to a
+  // changing quarter before way_changing rose has had its last row answered,
+  // since its rows can still wait behind the set operations at the crossbar.
+  // The L1 port takes l1_hold through a register of its own, and l1_idle,
+  // wmb_idle and quiet_q add one register each, so quiet_q is first read this
+  // many cycles after the start.
   localparam int unsigned QUIESCE_CYCLES = 4;
 
   // A way leaving the cache is then taken out of way_alloc. The sweep
@@ -140,13 +144,13 @@ module l2c_cfg_sweep
       outstanding_q <= outstanding_q + 9'(request_load) - 9'(response_take);
 
   // --------------------------------------------------------------------------
-  // L1 side quiet
+  // Earlier accesses done
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       quiet_q <= 1'b0;
     else
-      quiet_q <= l1_idle & wmb_idle;
+      quiet_q <= l1_idle & wmb_idle & dma_change_idle;
 
   // --------------------------------------------------------------------------
   // Sequence

@@ -81,6 +81,7 @@ module l2c_dma_port
   output logic [24:0]          snoop_line,
   input  logic [NUM_WAYS-1:0]  way_sram,
   input  logic [NUM_WAYS-1:0]  way_changing,
+  output logic                 dma_change_idle,
 
   // --------------------------------------------------------------------------
   // Crossbar
@@ -665,7 +666,9 @@ module l2c_dma_port
     .dma_rsp_err       (dma_rsp_err),
     .dma_rsp_data      (dma_rsp_data),
     .entry_busy        (dma_entry_busy),
-    .entry_line        (dma_entry_line)
+    .entry_line        (dma_entry_line),
+    .way_changing      (way_changing),
+    .change_idle       (dma_change_idle)
   );
 
   // Snooped line for the write buffer: the snoop itself, then its last dirty

@@ -72,7 +72,13 @@ module l2c_dma_track
   input  logic [127:0]               dma_rsp_data,
 
   output logic [(1<<ENTRIES_LOG2)-1:0]       entry_busy,
-  output logic [(1<<ENTRIES_LOG2)-1:0][24:0] entry_line
+  output logic [(1<<ENTRIES_LOG2)-1:0][24:0] entry_line,
+
+  // --------------------------------------------------------------------------
+  // Way change
+  // --------------------------------------------------------------------------
+  input  logic [NUM_WAYS-1:0]                way_changing,
+  output logic                               change_idle
 );
 
   localparam int unsigned ENTRIES = 1 << ENTRIES_LOG2;
@@ -202,6 +208,26 @@ module l2c_dma_track
     assign entry_busy[e] = entry_valid_q[e] & ~entry_error_q[e];
     assign entry_line[e] = entry_line_q[e];
   end
+
+  // --------------------------------------------------------------------------
+  // No access open to a changing quarter
+  // --------------------------------------------------------------------------
+  // The snoop stage admits no burst to a changing quarter, so only entries
+  // admitted before the change are seen here and the way change can wait for
+  // them. An entry counts until its last row is answered, not until it is
+  // freed, so that an older entry of another quarter does not hold the change.
+  logic [ENTRIES-1:0] changing_open;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_changing
+    assign changing_open[e] = entry_valid_q[e] & ~entry_error_q[e] & ~entry_complete[e]
+                            & way_changing[entry_line_q[e][9:8]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      change_idle <= 1'b0;
+    else
+      change_idle <= ~|changing_open;
 
   // --------------------------------------------------------------------------
   // Read bursts
