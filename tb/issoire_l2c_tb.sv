@@ -969,7 +969,7 @@ module issoire_l2c_tb;
       b.data  = '0;
       b.strb  = '0;
       b.beats = 0;
-      b.t_core_reset = -1;
+      b.t_core_reset = core_rst_n ? -1 : now_ps();
       dma_ar_queue.push_back(b);
     endfunction
 
@@ -986,7 +986,7 @@ module issoire_l2c_tb;
       b.data  = data;
       b.strb  = strb;
       b.beats = 0;
-      b.t_core_reset = -1;
+      b.t_core_reset = core_rst_n ? -1 : now_ps();
       dma_aw_queue.push_back(b);
     endfunction
 
@@ -4971,14 +4971,33 @@ module issoire_l2c_tb;
   // edges, so its outputs fall after the second cfg_clk edge of the reset.
   // A simulation has no metastable first stage, so the later case of the
   // interface description does not occur here.
+  // The edges are counted from the reset pins, which move on the falling edge
+  // of core_clk after the bench's reset. A pin that falls at the time of a
+  // clock edge is counted from the next edge, since the first synchronizer
+  // stage may take the old level there, and the fall may be recorded before
+  // or after the edge's monitor runs.
+  realtime core_reset_fall = 0.0;
+  realtime core_reset_rise = 0.0;
+  realtime cfg_reset_fall  = 0.0;
+  realtime cfg_reset_rise  = 0.0;
+
+  always @(negedge core_rst_n_pin) core_reset_fall = $realtime;
+  always @(posedge core_rst_n_pin) core_reset_rise = $realtime;
+  always @(negedge cfg_rst_n_pin)  cfg_reset_fall  = $realtime;
+  always @(posedge cfg_rst_n_pin)  cfg_reset_rise  = $realtime;
+
+  function automatic bit fell_before_edge(realtime fall, realtime rise);
+    return fall >= rise && $realtime > fall;
+  endfunction
+
   always @(posedge cfg_clk) begin : reset_check_cfg
     if (!cfg_rst_n || !core_rst_n) begin
       cfg_release_age = 0;
     end else if (cfg_release_age < 99) begin
       cfg_release_age++;
     end
-    cfg_reset_edges      = cfg_rst_n ? 0 : cfg_reset_edges + 1;
-    cfg_core_reset_edges = core_rst_n ? 0 : cfg_core_reset_edges + 1;
+    cfg_reset_edges      = cfg_rst_n_pin ? 0 : cfg_reset_edges + fell_before_edge(cfg_reset_fall, cfg_reset_rise);
+    cfg_core_reset_edges = core_rst_n_pin ? 0 : cfg_core_reset_edges + fell_before_edge(core_reset_fall, core_reset_rise);
     if (monitors_on && cfg_core_reset_edges >= 3 && (cfg_awready || cfg_wready || cfg_arready)) begin
       bench::fail($sformatf("configuration port ready during core reset (aw %0d w %0d ar %0d)", cfg_awready,
                             cfg_wready, cfg_arready));
@@ -5000,7 +5019,7 @@ module issoire_l2c_tb;
     end else if (dma_release_age < 99) begin
       dma_release_age++;
     end
-    dma_core_reset_edges = core_rst_n ? 0 : dma_core_reset_edges + 1;
+    dma_core_reset_edges = core_rst_n_pin ? 0 : dma_core_reset_edges + fell_before_edge(core_reset_fall, core_reset_rise);
     if (monitors_on && (!dma_rst_n || dma_core_reset_edges >= 3) && (dma_awready || dma_wready || dma_arready)) begin
       bench::fail($sformatf("DMA port ready during %s reset (aw %0d w %0d ar %0d)", dma_rst_n ? "core" : "DMA",
                             dma_awready, dma_wready, dma_arready));
