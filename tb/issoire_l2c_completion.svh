@@ -395,3 +395,318 @@
       final_flush_check("way change writes");
       check_err_log_clear();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run way_change_dma, DMA bursts admitted just ahead of a way change
+    // ------------------------------------------------------------------------
+    // Way q is in SRAM mode. Three DMA reads and then a DMA write of its
+    // quarter are taken on AXI, and delay core cycles after the write's last
+    // beat WAY_MODE turns way q to cache mode, alone or with every other way
+    // to SRAM. L1P misses under a slow next level keep the crossbar busy
+    // across the WAY_MODE write. With hold set, the DMA master holds rready, so
+    // the third read waits for R FIFO room, and L1D holds the write's snoop
+    // answer. Both holds last until the change has ended (or change_limit core
+    // cycles) and L1D has allocated lines in the sets of both bursts. Those
+    // lines must then read as the next level or L1D wrote them, and the reads
+    // of the quarter as written before the change.
+    localparam int CHANGE_LIMIT = 6000;
+
+    static logic [63:0] change_rdata [48];
+    static logic [1:0]  change_rresp [48];
+    static int          change_rbeats = 0;
+    static logic [1:0]  change_bresp  = 2'b00;
+    static bit          change_bseen  = 1'b0;
+
+    // R beats of the reads and the B response of the write
+    static task automatic change_collect(int beats);
+      int waited;
+      change_rbeats = 0;
+      change_bseen  = 1'b0;
+      waited = 0;
+      while ((change_rbeats < beats || !change_bseen) && waited < 60000) begin
+        @(posedge dma_clk);
+        waited++;
+        if (dma_rvalid && dma_rready && change_rbeats < beats) begin
+          change_rdata[change_rbeats] = dma_rdata;
+          change_rresp[change_rbeats] = dma_rresp;
+          change_rbeats++;
+        end
+        if (dma_bvalid && dma_bready) begin
+          change_bresp = dma_bresp;
+          change_bseen = 1'b1;
+        end
+      end
+    endtask
+
+    // Core cycles of the write's snoop request and of cfg_bvalid of the
+    // WAY_MODE write
+    static longint change_snoop_cycle  = -1;
+    static longint change_bvalid_cycle = -1;
+    static bit     change_armed        = 1'b0;
+
+    static task automatic change_watch(logic [31:0] line);
+      int waited;
+      change_snoop_cycle  = -1;
+      change_bvalid_cycle = -1;
+      waited = 0;
+      while ((change_snoop_cycle < 0 || change_bvalid_cycle < 0) && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+        if (snp_req_valid && snp_req_ready && snp_req_addr[31:7] == line[31:7] && change_snoop_cycle < 0) begin
+          change_snoop_cycle = cycle;
+        end
+        if (change_armed && cfg_bvalid && change_bvalid_cycle < 0) begin
+          change_bvalid_cycle = cycle;
+        end
+      end
+    endtask
+
+    static task automatic completion_dma_change(int q, logic [3:0] new_mode, int delay, int tag, bit hold);
+      logic [31:0]   reads [3];
+      logic [31:0]   target;
+      logic [31:0]   lines [$];
+      logic [1023:0] expected [3];
+      logic [1023:0] written;
+      logic [31:0]   status;
+      logic [31:0]   log_value;
+      logic [31:0]   line;
+      int            pick;
+      int            errors_before;
+      logic [3:0]    old_mode;
+      int            waited;
+      int            dma_bytes;
+      bit            strict;
+      bit            finished;
+      longint        start;
+      longint        taken;
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      old_mode      = way_sram;
+
+      // Quarter contents, and the write's line out of the snoop history
+      pick     = random_below(32);
+      reads[0] = window_line(q, 128 + 4 * pick);
+      reads[1] = window_line(q, 128 + 4 * pick + 1);
+      reads[2] = window_line(q, 128 + 4 * ((pick + 7) % 32) + 2);
+      target   = window_line(q, 128 + 4 * ((pick + 13) % 32) + 3);
+      written  = random_line();
+      for (int k = 0; k < 3; k++) begin
+        dma_write(reads[k], 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      end
+      wait_dma_idle({completion_case, ": quarter fill"});
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 16; j++) begin
+          version_t v;
+          v = latest(reads[k] + 32'(8 * j));
+          expected[k][64*j +: 64] = v.data;
+        end
+      end
+      void'(l1d_read(target));
+      wait_idle({completion_case, ": L1D read of the write's line"});
+      l1d_evict(line_of(target));
+
+      // Reads of the quarter, then misses behind a slow next level
+      dma_rready_hold = hold;
+      fork
+        change_collect(48);
+      join_none
+      for (int k = 0; k < 3; k++) begin
+        dma_read(reads[k], 16, 2'b01, 3'd3);
+      end
+      cycles(120);
+      mem_latency_min = 200;
+      for (int k = 0; k < 6; k++) begin
+        l1p_queue.push_back(set_line(FAR_BASE + 32'h0e00_0000, random_below(4), random_below(64), 8 * tag + k));
+      end
+      cycles(4);
+
+      // Write taken on AXI, then WAY_MODE
+      snoop_hold   = hold;
+      change_armed = 1'b0;
+      fork
+        change_watch(target);
+      join_none
+      dma_write(target, 16, 2'b01, 3'd3, written, full_strobes(16));
+      waited = 0;
+      while ((dma_aw_queue.size() > 0 || dma_w_queue.size() > 0) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      taken = cycle;
+      cycles(delay);
+      foreach (dma_writes[i]) begin
+        if (dma_writes[i].addr == target) begin
+          dma_writes[i].either = 1'b1;
+        end
+      end
+      change_armed = 1'b1;
+      way_mode_write(new_mode);
+
+      // A write whose snoop was sent before the edge on which DMA accesses see
+      // the change passed its mode check earlier, so only OKAY is due.
+      // Otherwise the port may see the quarter changing first and answer
+      // SLVERR.
+      waited = 0;
+      while (change_bvalid_cycle < 0 && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      strict = change_snoop_cycle >= 0 && change_snoop_cycle + 1 < change_bvalid_cycle;
+      $display("%s: reads %h %h %h, write %h, WAY_MODE %h to %h written %0d core cycles after the last W beat, snoop sent %0d core cycles before cfg_bvalid",
+               completion_case, reads[0], reads[1], reads[2], target, old_mode, new_mode, delay,
+               change_snoop_cycle < 0 ? -1 : change_bvalid_cycle - change_snoop_cycle);
+      mem_latency_min = 8;
+
+      // Change over, or the holds are what it waits for
+      start = cycle;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[7:4] != 4'b0000 && cycle - start < CHANGE_LIMIT);
+      finished = status[7:4] == 4'b0000;
+      if (!finished) begin
+        snoop_hold      = 1'b0;
+        dma_rready_hold = 0;
+        way_mode_wait(new_mode);
+      end
+
+      // Lines allocated in the sets of the write and the third read
+      foreach (reads[k]) begin
+        if (k == 2) begin
+          for (int t = 0; t < 4; t++) begin
+            lines.push_back(set_line(FAR_BASE + 32'h0c00_0000, int'(reads[k][8:7]), int'(reads[k][14:9]), 8 * tag + t));
+          end
+        end
+      end
+      for (int t = 0; t < 4; t++) begin
+        lines.push_back(set_line(FAR_BASE + 32'h0c00_0000, int'(target[8:7]), int'(target[14:9]), 8 * tag + 4 + t));
+      end
+      foreach (lines[i]) begin
+        if (i % 4 == 0) begin
+          l1d_write_line(lines[i]);
+        end else begin
+          void'(l1d_read(lines[i]));
+        end
+      end
+      waited = 0;
+      while (!l1_idle() && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      foreach (lines[i]) begin
+        l1d_evict(line_of(lines[i]));
+      end
+      snoop_hold      = 1'b0;
+      dma_rready_hold = 0;
+      wait_idle({completion_case, ": bursts and allocations across the change"});
+      wait fork;
+
+      // Cacheable lines from L2 or the next level, newest first, so that
+      // no read evicts a line allocated across the change before it is read
+      for (int i = lines.size() - 1; i >= 0; i--) begin
+        void'(l1d_read(lines[i]));
+      end
+      wait_idle({completion_case, ": reads of the allocated lines"});
+      foreach (lines[i]) begin
+        int x;
+        x = line_of(lines[i]);
+        if (l1d_line_state(x) != ST_CLEAN) begin
+          completion_note($sformatf("L1D read of %h did not fill the line", lines[i]));
+          continue;
+        end
+        dma_bytes = 0;
+        for (int j = 0; j < 16; j++) begin
+          dma_bytes += (l1d_data[x][64*j +: 64] === written[64*j +: 64]) ? 8 : 0;
+        end
+        if (dma_bytes > 0) begin
+          completion_note($sformatf("L1D read of %h returns %0d bytes of the DMA write to %h", lines[i], dma_bytes,
+                                    target));
+        end
+        completion_line("L1D read", lines[i], l1d_data[x]);
+        l1d_evict(x);
+      end
+
+      // Reads of the quarter as written before the change
+      if (change_rbeats != 48) begin
+        completion_note($sformatf("the DMA reads returned %0d of 48 beats", change_rbeats));
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          int wrong;
+          int slverr;
+          wrong  = 0;
+          slverr = 0;
+          for (int j = 0; j < 16; j++) begin
+            if (change_rresp[16 * k + j] != RESP_OKAY) begin
+              slverr++;
+            end else if (change_rdata[16 * k + j] !== expected[k][64*j +: 64]) begin
+              wrong++;
+            end
+          end
+          if (slverr > 0) begin
+            completion_note($sformatf("DMA read of %h, accepted before the WAY_MODE write, got %0d error beats",
+                                      reads[k], slverr));
+          end
+          if (wrong > 0) begin
+            completion_note($sformatf("DMA read of %h returns %0d beats that differ from the quarter's data", reads[k],
+                                      wrong));
+          end
+        end
+      end
+
+      // Write response
+      if (!change_bseen) begin
+        completion_note($sformatf("DMA write of %h never answered", target));
+      end else if (change_bresp != RESP_OKAY && !(change_bresp == RESP_SLVERR && !strict)) begin
+        completion_note($sformatf("DMA write of %h answered %0d, OKAY due", target, change_bresp));
+      end
+      if (hold) begin
+        $display("%s: DMA write answered %0d, change %0s", completion_case, change_bresp,
+                 finished ? "over before the holds ended" : "waited for the holds");
+      end else begin
+        $display("%s: DMA write answered %0d", completion_case, change_bresp);
+      end
+
+      if (l1_errors[L1P] + l1_errors[L1D] != errors_before) begin
+        completion_note($sformatf("%0d L1 error responses, none expected", l1_errors[L1P] + l1_errors[L1D] - errors_before));
+      end
+      cfg_read(REG_ERR_LOG, log_value, RESP_OKAY);
+      if (log_value !== 32'h0) begin
+        completion_note($sformatf("ERR_LOG reads %h (%0d errors, first in bank %0d set %0d way %0d), 0 expected",
+                                  log_value, log_value[31:16], log_value[2:1], log_value[8:3], log_value[10:9]));
+        cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      end
+    endtask
+
+    static task automatic run_way_change_dma();
+      int          passes = 2;
+      int          round;
+      int          q;
+      int unsigned case_seed;
+      logic [3:0]  old_mode;
+      logic [3:0]  new_mode;
+      watchdog_ns = 8_000_000;
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int delay = 0; delay <= 24; delay++) begin
+          round     = 25 * pass + delay;
+          case_seed = seed * 100 + round;
+          reseed(case_seed);
+          q      = random_below(4);
+          old_mode = 4'(1 << q);
+          new_mode = round % 2 == 0 ? ~old_mode : 4'b0000;
+          if (way_sram != old_mode) begin
+            set_way_mode(old_mode);
+          end
+          if (pass == 1) begin
+            completion_begin($sformatf("way_change_dma seed %0d, delay %0d, WAY_MODE %h to %h, rready and snoop answer held",
+                                       case_seed, delay, old_mode, new_mode));
+          end else begin
+            completion_begin($sformatf("way_change_dma seed %0d, delay %0d, WAY_MODE %h to %h", case_seed, delay,
+                                       old_mode, new_mode));
+          end
+          completion_dma_change(q, new_mode, delay, round, pass == 1);
+          completion_verdict();
+        end
+      end
+      completion_summary("way_change_dma");
+      set_way_mode(4'b0000);
+      final_flush_check("way change DMA");
+      check_err_log_clear();
+    endtask

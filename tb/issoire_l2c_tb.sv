@@ -551,6 +551,9 @@ module issoire_l2c_tb;
   bit snoop_hold_last = 1'b0;
   bit snoop_last_waiting = 1'b0;
 
+  // L1D answers no snoop while this is set
+  bit snoop_hold = 1'b0;
+
   // L1P keeps this bank busy with line hits
   int busy_bank = -1;
 
@@ -4619,6 +4622,10 @@ module issoire_l2c_tb;
           @(posedge core_clk);
           #1;
         end
+        while (snoop_hold && core_rst_n) begin
+          @(posedge core_clk);
+          #1;
+        end
 
         // A line on its way out is answered from the write-back data. The write
         // already presented must be taken first, and the rest are withdrawn,
@@ -5075,6 +5082,7 @@ module issoire_l2c_tb;
       "tag_parity":     bench::run_tag_parity();
       "dma_bresp_order":   bench::run_dma_bresp_order();
       "way_change_writes": bench::run_way_change_writes();
+      "way_change_dma":    bench::run_way_change_dma();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);
