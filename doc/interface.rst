@@ -98,6 +98,9 @@ An error response is a single beat with ``l1p_rsp_err`` and ``l1p_rsp_last``
 set. Responses can return in any order, but the beats of one response are never
 interleaved with those of another response on the same port. The L1 program
 cache must not reuse an identifier while a request with it is outstanding.
+A cacheable read that reaches its bank while no way can be allocated (every
+way in SRAM mode or changing mode) gets an error response, and ``ERR_LOG``
+counts it with way 0.
 
 2.3 L1 data port (core_clk)
 ---------------------------
@@ -128,8 +131,10 @@ Reads follow the rules of the L1 program port. A write is posted: it gets no
 response and enters the write-merge buffer when accepted. A write with no
 strobe set is accepted and has no effect. The L1 data cache writes a dirty
 line back as 16 beat writes with every strobe set. A write that meets a tag
-parity error is dropped and logged in ``ERR_LOG``. A write to an SRAM window
-quarter in cache mode is dropped and logged nowhere, as for reads (section 6).
+parity error is dropped and logged in ``ERR_LOG``. A cacheable write that
+reaches its bank while no way can be allocated is dropped, and ``ERR_LOG``
+counts it with way 0. A write to an SRAM window quarter in cache mode is
+dropped and logged nowhere, as for reads (section 6).
 
 2.4 L1 snoop port (core_clk)
 ----------------------------
@@ -442,9 +447,10 @@ Offset     Name         Type  Fields
 A read returns every register as it stood before the core_clk edge that takes
 the read. A write acts only when ``wstrb[0]`` is set. A write to WAY_MODE or
 CACHE_OP while a way change or a cache operation is in progress answers SLVERR,
-whatever its strobes, and has no effect. A cache operation acts on the masked ways that are in cache mode, and
-operation 0 does nothing. ERR_LOG keeps the first error until cleared and counts
-all. Registers are addressed by whole words, so an offset that is not a
+whatever its strobes, and has no effect. A cache operation acts on the masked
+ways that are in cache mode, and operation 0 does nothing. ERR_LOG keeps the
+first error until cleared and counts all: tag parity errors, and cacheable L1
+accesses that found no way to allocate, which it records with way 0. Registers are addressed by whole words, so an offset that is not a
 multiple of 4 answers DECERR.
 
 STATUS[9 + *n*] is the enable of bank *n*'s clock gate on the core_clk edge
@@ -590,6 +596,9 @@ mode behind a row that waits for its bank  bank in the write-merge buffer, witho
                                            takes no room that a later write could use; a row
                                            of such a quarter in a request register is dropped
                                            there
+cacheable L1 access while no way can be     a read gets an error response (one beat with err), a
+allocated (every way in SRAM mode or       write is dropped; ERR_LOG records bank, set and
+changing mode)                             way 0
 tag parity error                           the access gets an error response and is not
                                            refilled, the way is written invalid, ERR_LOG
                                            records bank, set and way
