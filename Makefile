@@ -111,7 +111,7 @@ ci:
 # Full sign-off of every level, the own checks and the hand-off views,
 # outside CI
 # ----------------------------------------------------------------------------
-OWN_CHECKS = scan-shift reset-sim restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof \
+OWN_CHECKS = scan-shift reset-sim reset-crossings restart-latency restart-latency-netlist tag-parity tag-init cfg-ack-proof \
              throughput bubbles streams flat-timing recovery-removal \
              clock-insertion-skew crossing-skew hold-buffer-share utilization
 

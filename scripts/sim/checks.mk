@@ -9,7 +9,7 @@ CHECK_JOBS   ?= 4
 CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: sim-checks sim-checks-test scan-shift scan-shift-test scan-shift-bank scan-shift-bank-test \
-        scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test restart-latency restart-latency-test \
+        scan-netlists scan-netlist-l2c_bank scan-netlist-issoire_l2c reset-sim reset-sim-test reset-crossings restart-latency restart-latency-test \
         tag-parity tag-parity-test final-netlists final-netlist-l2c_bank final-netlist-issoire_l2c \
         restart-latency-netlist cfg-ack-proof cfg-ack-proof-test cfg-ack-proof-run tag-init tag-init-test
 
@@ -119,6 +119,14 @@ reset-sim-test:
 	@! cmp -s rtl/l2c_mem_port.sv $(RESET_TEST)/rtl/l2c_mem_port.sv || { echo "reset-sim-test: FAIL the recipe changed nothing"; exit 1; }
 	@$(PYTHON) scripts/sim/reset_sim.py --rtl $(RESET_TEST)/rtl --out $(RESET_TEST)/out > $(RESET_TEST)/check.log 2>&1 || true
 	$(call sim_expect_failure,reset-sim,$(RESET_TEST)/check.log,all: control output unknown after release at cycle [0-9]+:.* mem_req_valid)
+
+# ----------------------------------------------------------------------------
+# Reset assertions against running readers, kit-flop netlist of the top
+# ----------------------------------------------------------------------------
+RESET_CROSSINGS_JOBS ?= 2
+
+reset-crossings:
+	@$(PYTHON) scripts/sim/reset_crossings.py --threads $(RESET_CROSSINGS_JOBS) --out $(CHECKS_BUILD)/reset-crossings
 
 # ----------------------------------------------------------------------------
 # Restart latency of a stopped bank at the tag macro pins
