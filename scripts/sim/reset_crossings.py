@@ -253,7 +253,8 @@ def check(args):
         try:
             return case, run(command, log, timeout=CASE_TIMEOUT_S), None
         except CheckFailed as error:
-            return case, [], str(error)
+            with open(log) as handle:
+                return case, [line.rstrip() for line in handle], str(error)
 
     cases = args.cases.split(",")
     unknown = [case for case in cases if case not in CASES]
@@ -273,17 +274,20 @@ def check(args):
         lines, error = results[case]
         if error:
             problems.append(f"case {case}: {error}")
-            continue
         done = [line for line in lines if line.startswith(f"CROSSING DONE case={case} ")]
         faults = [line for line in lines if line.startswith(f"CROSSING FAULT case={case} ")]
         setup = [line for line in lines if line.startswith("CROSSING SETUP")]
         for line in setup[:1]:
             print(line[len("CROSSING "):])
         if not done:
-            problems.append(f"case {case}: the bench did not finish, see {out}/case_{case}.log")
+            for line in faults:
+                print("  " + line[len("CROSSING FAULT "):])
+            problems += [line[len("CROSSING FAULT "):] for line in faults[:1]]
+            if not error:
+                problems.append(f"case {case}: the bench did not finish, see {out}/case_{case}.log")
             continue
         fields = dict(re.findall(r"(\w+)=(\S+)", done[-1]))
-        print(f"case {case} ({CASES.get(case, '?')}): {fields.get('trials', '?')} trials, {len(faults)} faults")
+        print(f"case {case} ({CASES.get(case, '?')}): {fields.get('trials', '?')} trials run, {len(faults)} faults")
         for line in faults:
             print("  " + line[len("CROSSING FAULT "):])
         if faults:

@@ -30,9 +30,11 @@ module reset_crossings_tb;
   // --------------------------------------------------------------------------
   // Each flop of the netlist draws its reset pin delay from 0 to
   // clear_window, and its capture delay from 0 to capture_window, whenever
-  // spread_seed changes. The clear window is 44% of a core period.
+  // spread_seed changes. The clear window is 44% of a core period, and the
+  // capture window stands for the spread of path delay and setup time
+  // between the flops that take one signal.
   real         clear_window   = 2.5;
-  real         capture_window = 0.4;
+  real         capture_window = 1.0;
   int unsigned spread_seed    = 0;
 
   // --------------------------------------------------------------------------
@@ -177,9 +179,11 @@ module reset_crossings_tb;
   task automatic fault(input string what);
     faults++;
     trial_faults++;
-    if (trial_faults <= 3)
+    if (trial_faults <= 3) begin
       $display("CROSSING FAULT case=%s trial=%0d reset=%.3fns seed=0x%08h %s",
                test_case, trial, reset_time, spread_seed, what);
+      $fflush();
+    end
   endtask
 
   function automatic int unsigned mix(input int unsigned value);
@@ -372,10 +376,10 @@ module reset_crossings_tb;
   endtask
 
   // Waits until no way change and no cache operation is in progress
-  task automatic wait_idle(output bit good);
+  task automatic wait_idle(input bit report, output bit good);
     logic [31:0] status;
     good = 1'b0;
-    for (int poll = 0; poll < 400; poll++) begin
+    for (int poll = 0; poll < 60; poll++) begin
       read_register(ADDR_STATUS, "STATUS", status, good);
       if (!good)
         return;
@@ -384,14 +388,15 @@ module reset_crossings_tb;
       good = 1'b0;
       core_cycles(40);
     end
-    fault("way change or cache operation still busy after 400 polls");
+    if (report)
+      fault("way change or cache operation still busy after 60 polls");
   endtask
 
   task automatic set_way_mode(input logic [3:0] mode, output bit good);
     logic [1:0]  resp;
     logic [31:0] value;
     bit          answered;
-    wait_idle(good);
+    wait_idle(1'b1, good);
     if (!good)
       return;
     cfg_write(ADDR_WAY_MODE, {28'd0, mode}, resp, answered);
@@ -400,7 +405,7 @@ module reset_crossings_tb;
       good = 1'b0;
       return;
     end
-    wait_idle(good);
+    wait_idle(1'b1, good);
     if (!good)
       return;
     read_register(ADDR_WAY_MODE, "WAY_MODE", value, good);
@@ -760,9 +765,14 @@ module reset_crossings_tb;
     cfg_rst_n = 1'b1;
     repeat (6) @(posedge cfg_clk);
 
-    wait_idle(good);
-    if (!good)
+    wait_idle(1'b0, good);
+    if (!good) begin
+      read_register(ADDR_WAY_MODE, "WAY_MODE", value, good);
+      read_register(ADDR_STATUS, "STATUS", status, good);
+      fault($sformatf("%s write 0x%02h cut by the reset %.3f ns after its handshake: still busy %.0f ns later, WAY_MODE reads 0x%02h, STATUS 0x%03h (WAY_MODE was 0x%02h)",
+                      name, data[7:0], reset_time - taken, $realtime - reset_time, value[7:0], status[11:0], CASE_A_MODE));
       return;
+    end
     read_register(ADDR_WAY_MODE, "WAY_MODE", value, good);
     if (!good)
       return;
@@ -771,7 +781,7 @@ module reset_crossings_tb;
       return;
     if (value != {28'd0, CASE_A_MODE})
       fault($sformatf("%s write 0x%02h cut by the reset %.3f ns after its handshake: WAY_MODE reads 0x%02h, %s 0x%02h",
-                      name, data, reset_time - taken, value,
+                      name, data[7:0], reset_time - taken, value[7:0],
                       addr == ADDR_WAY_MODE ? "neither the old nor the written" : "a write executed at another address, WAY_MODE was",
                       CASE_A_MODE));
     if (status[3:0] != value[3:0])
@@ -1003,9 +1013,12 @@ module reset_crossings_tb;
   // --------------------------------------------------------------------------
   initial begin
     bit good;
+    int window_ps;
     if (!$value$plusargs("case=%s", test_case)) test_case = "a";
     if (!$value$plusargs("trials=%d", trials)) trials = 0;
     if (!$value$plusargs("seed=%d", base_seed)) base_seed = 1;
+    if ($value$plusargs("clear_ps=%d", window_ps)) clear_window = window_ps / 1000.0;
+    if ($value$plusargs("capture_ps=%d", window_ps)) capture_window = window_ps / 1000.0;
     $display("CROSSING SETUP clear window %.2f ns, capture window %.2f ns, core period %.3f ns, dma period %.1f ns",
              clear_window, capture_window, 2.0 * CORE_HALF, 2.0 * DMA_HALF);
 
@@ -1025,7 +1038,9 @@ module reset_crossings_tb;
       end
     end
 
-    for (trial = 0; trial < trials; trial++) begin
+    // A trial with a fault ends the case, since the design may be left in
+    // a state that only a full reset clears
+    for (trial = 0; trial < trials && faults == 0; trial++) begin
       trial_faults = 0;
       unknown_seen = 1'b0;
       reset_time = 0.0;
@@ -1037,10 +1052,11 @@ module reset_crossings_tb;
         case_b(trial);
       else
         case_c(trial);
-      $display("CROSSING TRIAL case=%s trial=%0d reset=%.3fns seed=0x%08h faults=%0d",
-               test_case, trial, reset_time, spread_seed, trial_faults);
+      $display("CROSSING TRIAL case=%s trial=%0d reset=%.3fns seed=0x%08h faults=%0d end=%.3fns",
+               test_case, trial, reset_time, spread_seed, trial_faults, $realtime);
+      $fflush();
     end
-    $display("CROSSING DONE case=%s trials=%0d faults=%0d", test_case, trials, faults);
+    $display("CROSSING DONE case=%s trials=%0d faults=%0d", test_case, trial, faults);
     $finish;
   end
 

@@ -294,7 +294,7 @@ scripts cover only what the command does not measure, and each has a bad case th
 |---|---|---|
 | `scan-shift` | `scripts/sim/scan_shift.py` | shift through all 12 chains on the gate-level netlists (Verilator, cells from Liberty), lengths against the netlist |
 | `reset-sim` | `scripts/sim/reset_sim.py` | four-state Icarus simulation: no control output unknown after any reset |
-| `reset-crossings` | `scripts/sim/reset_crossings.py` | four-state Icarus simulation of the top with one kit flop per register bit, each flop's reset pin and D pin delayed on its own (0 to 2.5 ns and 0 to 0.4 ns, drawn per trial), resets asserted off the clock edge: `cfg_rst_n` in a register write (partial write or wrong register), `core_rst_n` under held DMA and configuration valids (a handshake seen on one side only, an unanswered transfer, a port left shut), `dma_rst_n` in mid-burst (a row with another burst's data or strobes), and any unknown control output |
+| `reset-crossings` | `scripts/sim/reset_crossings.py` | four-state Icarus simulation of the top with one kit flop per register bit, each flop's reset pin and D pin delayed on its own (0 to 2.5 ns and 0 to 1.0 ns, drawn per trial), resets asserted off the clock edge: `cfg_rst_n` in a register write (partial write or wrong register), `core_rst_n` under held DMA and configuration valids (a handshake seen on one side only, an unanswered transfer, a port left shut), `dma_rst_n` in mid-burst (a row with another burst's data or strobes), and any unknown control output |
 | `restart-latency`, `restart-latency-netlist` | `scripts/sim/restart_latency.py` | bank cycles from a stopped bank's wake to its first tag read, at the tag macros' pins, on the RTL and on the final netlists (there from the request at the partition pins) |
 | `throughput` | `scripts/sim/throughput.py` | the workload on the RTL with the bank rate and, for each bank, the window's bank cycles by cause of idling |
 | `bubbles` | `scripts/sim/throughput.py` | the bench's directed streams on the RTL: bank cycles without a row inside each stream, with their causes |
