@@ -90,13 +90,15 @@ bank_clk0 to 3   3.52 to 3.57        0.51       5.1, skew 0.7
 The three reset inputs are active low. Each is asserted asynchronously and
 released through a two-stage synchronizer in every domain it resets, so the
 logic behind it leaves reset two or three edges of its own clock after the
-input rises. The copies that reach a running domain's readers assert on the
-reader's clock (specification, section 5), so a pulse must span two rising
-edges of every running clock that the input resets, which is 22.9 ns of
-cfg_clk for ``core_rst_n`` and ``cfg_rst_n`` and 11.4 ns of core_clk for
-``dma_rst_n``. All three must be asserted at power-on with the clocks running.
-They may be released in any order, and each domain releases only while its
-clock runs.
+input rises. The copies that reach a running domain's readers sample the
+input on the reader's clock (specification, section 5). A pulse must therefore
+last at least two periods of every clock that samples it, so that one edge
+always samples it cleanly. This is 22.9 ns for ``core_rst_n`` (sampled on
+core_clk, cfg_clk and dma_clk) and for ``cfg_rst_n`` (cfg_clk), and 11.4 ns
+for ``dma_rst_n`` (core_clk). The DMA domain's own reset asserts at once, so
+``dma_rst_n`` needs no dma_clk edge. All three must be asserted at power-on
+with the clocks running. They may be released in any order, and each domain
+releases only while its clock runs.
 
 The block leaves a core reset in the steps listed below. Each is given as
 the latest edge at which it happens, counted on the clock named from the
@@ -117,24 +119,30 @@ each bank's own synchronizer released                  bank edge 2 (core edge 6,
 tag initialization, all 64 sets of both tag macros     bank edges 3 to 66 (core edge 134, 766 ns)
 first request credit returned, first request taken     bank edge 67, bank edge 69 (core edge 140, 800 ns)
 bank clocks may stop when idle                         after bank edge 86 (core edge 174, 994 ns)
-DMA and configuration ports accept                     dma_clk edge 6 (60 ns), cfg_clk edge 6 (68.6 ns)
+DMA and configuration ports accept                     dma_clk edge 8 (80 ns), cfg_clk edge 6 (68.6 ns)
 =====================================================  ================================================
 
-The steps are derived from the RTL of commit dbc8da1. Each figure holds the
+The steps are derived from the RTL of commit ee00c0e. Each figure holds the
 one edge that a synchronizer adds when its first stage resolves late. For the
 core and bank steps this is the core domain's synchronizer, for the
-configuration port the cfg_clk synchronizer of ``core_rst_n``, and for the DMA
-port either the dma_clk synchronizer of ``core_rst_n`` or the link
-synchronizer, which cannot both add an edge. A bank's own synchronizer adds
-none, because the bank clock starts more than two core periods after
+configuration port the cfg_clk copy of ``core_rst_n``, and for the DMA port
+either the dma_clk copy of ``core_rst_n`` or the link synchronizer, which
+cannot both add an edge. The DMA port opens once ``linked`` has passed the
+link synchronizer. The DMA link reset holds that synchronizer until dma_clk
+edge 4, two edges after the dma_clk copy of ``core_rst_n`` releases, because
+it is released through a synchronizer of its own. A bank's own synchronizer
+adds none, because the bank clock starts more than two core periods after
 ``core_rst_n`` has risen. The stop gates pass every bank edge during tag
 initialization. A bank that receives no request first reports idle at bank
 edge 70, and its gate withholds the edges after the 16th idle bank cycle.
 
 An RTL simulation of the top, which models no late resolution, gave the bank
-edges as listed and every other figure one edge earlier. It was run four
+edges as listed and every other figure one edge earlier. It was run five
 times, releasing ``core_rst_n`` between clock edges at different phases of
-cfg_clk and dma_clk, with an L1 program request held valid from reset.
+cfg_clk and dma_clk, with an L1 program request, a configuration read and a
+DMA read held valid from reset. In one run ``cfg_rst_n`` and ``dma_rst_n``
+rose 200 ns earlier, and in another the DMA link reset was released by the
+core_clk copy of ``dma_rst_n``.
 
 3.2 Each reset alone
 --------------------
