@@ -16,8 +16,10 @@ on valid. All addresses are byte addresses. A line is 128 bytes, a row is 16
 bytes (128 bits) and a beat is 8 bytes (64 bits). A line has 8 rows and 16
 beats, numbered from its lowest address.
 
-Every reset input is active low and asynchronous, and must stay low over at
-least two rising edges of every running clock that it resets. Each clock
+Every reset input is active low and asynchronous, and must stay low for at
+least two periods of every clock that samples it (core_clk, cfg_clk and
+dma_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``, core_clk for
+``dma_rst_n``). Each clock
 domain releases its reset through its own two-stage synchronizer, so the logic
 behind a reset input leaves reset two or three of its own clock edges after the
 input rises. No channel accepts a transfer (its ready output is 0) while the

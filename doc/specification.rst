@@ -503,8 +503,8 @@ on dma_clk) and the core side of the DMA link (``dma_rst_n`` on core_clk).
 Both halves of the DMA FIFOs and the link flag reset together once either
 copy has asserted, and each half releases on its own clock. ``dma_rst_n``
 clears the DMA slave at once, because dma_clk may be stopped. A reset input
-must stay low over at least two rising edges of every running clock that it
-resets. A bank's reset input is the raw ``core_rst_n``, synchronized inside
+must stay low for at least two periods of every clock on which one of these
+copies samples it. A bank's reset input is the raw ``core_rst_n``, synchronized inside
 the partition on its own clock, and every reader of a bank output is in the
 same reset. The clock and reset unit
 keeps every bank clock running until 16 bank cycles after the bank's
