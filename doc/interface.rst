@@ -452,12 +452,15 @@ CACHE_OP while a way change or a cache operation is in progress answers SLVERR,
 whatever its strobes, and has no effect. A cache operation acts on the masked
 ways that are in cache mode, and operation 0 does nothing. ERR_LOG keeps the
 first error until cleared and counts all: tag parity errors, and cacheable L1
-accesses that found no way to allocate, which it records with way 0. Registers are addressed by whole words, so an offset that is not a
-multiple of 4 answers DECERR.
+accesses that found no way to allocate, which it records with way 0.
+Registers are addressed by whole words, so an offset that is not a multiple of
+4 answers DECERR.
 
+The core side takes a read or a write on the core_clk edge after the cfg_clk
+edge that passes it over, and the cfg_clk edge that raises ``cfg_rvalid`` or
+``cfg_bvalid`` comes three core cycles after the edge that takes it.
 STATUS[9 + *n*] is the enable of bank *n*'s clock gate on the core_clk edge
-that takes the read, one core cycle before the cfg_clk edge that raises
-``cfg_rvalid``. It reads 1 exactly when bank *n*'s clock rises on the latest
+that takes the read. It reads 1 exactly when bank *n*'s clock rises on the latest
 rising edge of bank_clk_div at or before that core_clk edge. Work for a
 stopped bank wakes it wherever the work was queued, including an L1 port, the
 write-merge buffer or the DMA port before the bank's traffic was paused. The
@@ -479,11 +482,11 @@ bank cycle *k*, ``ctl_row_toggle`` inverts on bank edge *k* + 2, and the top
 samples it on the core_clk edge where bank_clk_div next falls.
 
 A start is a write to RATE_CTRL with ``wstrb[0]`` set and ``wdata[0]`` = 1.
-The core side takes it on the core_clk edge one core cycle before the cfg_clk
-edge that raises ``cfg_bvalid``, and clears the five counts there. The window
-opens on the next rising edge of bank_clk_div, bank edge *s*. That is the edge
-that raises ``cfg_bvalid`` when bank_clk_div rises with cfg_clk, and the
-core_clk edge after it otherwise. The window closes on bank edge *s* + 4,096,
+The core side takes it on the core_clk edge three core cycles before the
+cfg_clk edge that raises ``cfg_bvalid``, and clears the five counts there. The
+window opens on the next rising edge of bank_clk_div, bank edge *s*. That is
+two core cycles before the edge that raises ``cfg_bvalid`` when bank_clk_div
+rises with cfg_clk, and one core cycle before it otherwise. The window closes on bank edge *s* + 4,096,
 on the same edges for all four banks whether their bank clocks run or not.
 RATE_WINDOW counts the bank edges after edge *s* and then reads 4,096.
 
@@ -564,9 +567,10 @@ requests to one bank from several ports    order free between ports; one port's 
 responses of several banks to one port     one line at a time; order free
 L1 access accepted before a WAY_MODE       completes as without the change; both L1 request
 write that changes a way                   channels refuse requests (l1p_req_ready and
-                                           l1d_req_ready 0) from the core_clk edge that
-                                           raises the write's cfg_bvalid, and requests
-                                           accepted up to that edge are the earlier ones;
+                                           l1d_req_ready 0) from the core_clk edge two core
+                                           cycles before the one that raises the write's
+                                           cfg_bvalid, and requests accepted up to that
+                                           edge are the earlier ones;
                                            the change waits until every earlier L1 read has
                                            delivered its last beat and every earlier L1D
                                            write is done in its bank, and only then do its
@@ -574,7 +578,8 @@ write that changes a way                   channels refuse requests (l1p_req_rea
                                            hold L1 accesses; the ready outputs return to 1
                                            on the next core_clk edge; DMA accesses and
                                            STATUS see the change from the core_clk edge
-                                           before the one that raises cfg_bvalid
+                                           that takes the write, three core cycles before
+                                           the one that raises cfg_bvalid
 DMA burst to a window quarter whose way    completes as without the change; a DMA burst to a
 changes, accepted before the WAY_MODE      changing quarter passes its history lookup only
 write                                      after the change ends, and bursts that passed it up

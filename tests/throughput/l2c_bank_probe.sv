@@ -15,6 +15,10 @@ package l2c_bank_probe;
   longint divider_edge   = -1;
   longint divider_before = -1;
 
+  // Latest rising edges, newest first, for reads taken a few edges back
+  localparam int RISES_KEPT = 4;
+  longint divider_rises [$];
+
   // --------------------------------------------------------------------------
   // Data macro accesses
   // --------------------------------------------------------------------------
@@ -24,6 +28,7 @@ package l2c_bank_probe;
   longint clock_edges [4]    = '{default: 0};
   longint clock_edge  [4]    = '{default: -1};
   longint clock_before [4]   = '{default: -1};
+  longint clock_rises  [4][$];
 
   // Row accesses of the directed streams, in order
   bit     trace_on    = 1'b0;
@@ -99,6 +104,10 @@ module l2c_row_probe (
       l2c_bank_probe::clock_edges[bank]++;
       l2c_bank_probe::clock_before[bank] = l2c_bank_probe::clock_edge[bank];
       l2c_bank_probe::clock_edge[bank]   = now;
+      l2c_bank_probe::clock_rises[bank].push_front(now);
+      if (l2c_bank_probe::clock_rises[bank].size() > l2c_bank_probe::RISES_KEPT) begin
+        void'(l2c_bank_probe::clock_rises[bank].pop_back());
+      end
       if (l2c_bank_probe::in_window(now)) begin
         l2c_bank_probe::window_clocks[bank]++;
         if ((now - l2c_bank_probe::window_first) % 2 != 0) begin
@@ -180,6 +189,10 @@ module l2c_divider_probe (
   always @(posedge bank_clk_div) begin
     l2c_bank_probe::divider_before = l2c_bank_probe::divider_edge;
     l2c_bank_probe::divider_edge   = l2c_bank_probe::core_edges;
+    l2c_bank_probe::divider_rises.push_front(l2c_bank_probe::core_edges);
+    if (l2c_bank_probe::divider_rises.size() > l2c_bank_probe::RISES_KEPT) begin
+      void'(l2c_bank_probe::divider_rises.pop_back());
+    end
   end
 
 endmodule
@@ -187,9 +200,9 @@ endmodule
 // ============================================================================
 // Window probe
 // ============================================================================
-// A start is taken one core cycle before the cfg_clk edge that raises
+// A start is taken three core cycles before the cfg_clk edge that raises
 // cfg_bvalid, and the window opens on the next bank_clk_div rising edge. That
-// is the edge that raises cfg_bvalid or the core edge after it.
+// is two core edges or one before the edge that raises cfg_bvalid.
 module l2c_window_probe (
   input wire        core_clk,
   input wire        core_rst_n,
@@ -251,16 +264,20 @@ module l2c_window_probe (
       status_read = cfg_araddr == REG_STATUS;
     end
     if (cfg_rvalid === 1'b1 && !rvalid_before && status_read) begin
-      check_status(now - 1);
+      check_status(now - 3);
       status_read = 1'b0;
     end
     rvalid_before = cfg_rvalid === 1'b1;
-    if (answer_edge >= 0 && (l2c_bank_probe::divider_edge == answer_edge || now == answer_edge + 1)) begin
-      if (l2c_bank_probe::divider_edge != answer_edge && l2c_bank_probe::divider_edge != answer_edge + 1) begin
-        $error("bank_clk_div rose neither on the edge that answered the start (%0d) nor on the next", answer_edge);
+    if (answer_edge >= 0) begin
+      longint opening;
+      opening = l2c_bank_probe::divider_edge <= answer_edge - 1 ? l2c_bank_probe::divider_edge
+                                                                : l2c_bank_probe::divider_before;
+      if (opening != answer_edge - 2 && opening != answer_edge - 1) begin
+        $error("bank_clk_div rose neither two edges nor one edge before the edge that answered the start (%0d)",
+               answer_edge);
       end
-      l2c_bank_probe::window_first   = l2c_bank_probe::divider_edge + 2;
-      l2c_bank_probe::window_last    = l2c_bank_probe::divider_edge + 2 * l2c_bank_probe::WINDOW_BANK_CYCLES;
+      l2c_bank_probe::window_first   = opening + 2;
+      l2c_bank_probe::window_last    = opening + 2 * l2c_bank_probe::WINDOW_BANK_CYCLES;
       l2c_bank_probe::window_pins    = '{default: 0};
       l2c_bank_probe::window_halves  = '{default: '{default: 0}};
       l2c_bank_probe::window_lookups = '{default: 0};
@@ -279,19 +296,26 @@ module l2c_window_probe (
     end
   end
 
-  // The read is taken on core edge taken. The latest bank_clk_div rising edge
-  // at or before it is the divider's last edge or, when the divider rose
-  // after it, the one before.
+  // The read is taken on core edge taken, and is checked against the latest
+  // kept bank_clk_div rising edge at or before it
   function automatic void check_status(longint taken);
     longint divider;
     bit     rose;
-    divider = l2c_bank_probe::divider_edge <= taken ? l2c_bank_probe::divider_edge : l2c_bank_probe::divider_before;
-    if (divider > taken || divider < taken - 1) begin
+    divider = -1;
+    foreach (l2c_bank_probe::divider_rises[k]) begin
+      if (divider < 0 && l2c_bank_probe::divider_rises[k] <= taken) begin
+        divider = l2c_bank_probe::divider_rises[k];
+      end
+    end
+    if (divider < 0 || divider < taken - 1) begin
       $error("STATUS read on core edge %0d: no bank_clk_div rising edge on it or the edge before", taken);
       return;
     end
     for (int b = 0; b < 4; b++) begin
-      rose = l2c_bank_probe::clock_edge[b] == divider || l2c_bank_probe::clock_before[b] == divider;
+      rose = 1'b0;
+      foreach (l2c_bank_probe::clock_rises[b][k]) begin
+        rose |= l2c_bank_probe::clock_rises[b][k] == divider;
+      end
       if (cfg_rdata[9 + b] !== rose) begin
         $error("STATUS read on core edge %0d shows bank %0d clock %s, and the clock %s on the bank_clk_div edge %0d",
                taken, b, cfg_rdata[9 + b] ? "running" : "stopped", rose ? "rose" : "did not rise", divider);
