@@ -41,6 +41,44 @@ package l2c_breakdown;
   // --------------------------------------------------------------------------
   longint window [4][CAUSES] = '{default: '{default: 0}};
 
+  // Bank edges of the latest core edges by cause. A window can be set after
+  // its first edge, so its counts are cleared when it is set and these edges
+  // counted again.
+  localparam int EDGES_KEPT = 4;
+
+  typedef struct {
+    int     bank;
+    int     cause;
+    longint edge_number;
+  } judged_t;
+
+  judged_t recent [$];
+  int      window_seen = 0;
+
+  function automatic void follow_window();
+    if (window_seen == l2c_bank_probe::windows) begin
+      return;
+    end
+    window_seen = l2c_bank_probe::windows;
+    window      = '{default: '{default: 0}};
+    foreach (recent[i]) begin
+      if (l2c_bank_probe::in_window(recent[i].edge_number)) begin
+        window[recent[i].bank][recent[i].cause]++;
+      end
+    end
+  endfunction
+
+  function automatic void judge(int bank, int cause, longint edge_number);
+    follow_window();
+    if (l2c_bank_probe::in_window(edge_number)) begin
+      window[bank][cause]++;
+    end
+    recent.push_back('{bank: bank, cause: cause, edge_number: edge_number});
+    while (recent.size() > 0 && recent[0].edge_number < l2c_bank_probe::core_edges - EDGES_KEPT) begin
+      void'(recent.pop_front());
+    end
+  endfunction
+
   // Causes of every bank edge while the directed streams trace rows
   int     trace_cause      [4][$];
   longint trace_cause_edge [4][$];
@@ -241,9 +279,7 @@ module l2c_bank_cause (
   endfunction
 
   function automatic void record(int cause, longint edge_number);
-    if (l2c_bank_probe::in_window(edge_number)) begin
-      l2c_breakdown::window[bank][cause]++;
-    end
+    l2c_breakdown::judge(bank, cause, edge_number);
     if (l2c_bank_probe::trace_on) begin
       l2c_breakdown::trace_cause[bank].push_back(cause);
       l2c_breakdown::trace_cause_edge[bank].push_back(edge_number);
@@ -300,11 +336,9 @@ module l2c_breakdown_report (
   always @(negedge core_clk) begin
     if (l2c_bank_probe::window_last >= 0 && l2c_bank_probe::core_edges == l2c_bank_probe::window_last + 4 &&
         reported != l2c_bank_probe::window_last) begin
+      l2c_breakdown::follow_window();
       report();
       reported = l2c_bank_probe::window_last;
-    end
-    if (l2c_bank_probe::core_edges == l2c_bank_probe::window_first - 1) begin
-      l2c_breakdown::window = '{default: '{default: 0}};
     end
   end
 

@@ -52,6 +52,73 @@ package l2c_bank_probe;
     return window_first >= 0 && edge_number >= window_first && edge_number <= window_last;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Events of the latest core edges
+  // --------------------------------------------------------------------------
+  // The window is known only on the edge that raises cfg_bvalid, which can be
+  // its first edge, so each event is kept a few core edges and counted again
+  // when a window is set.
+  localparam int EVENT_ROW        = 0;
+  localparam int EVENT_HALF_LOW   = 1;
+  localparam int EVENT_HALF_HIGH  = 2;
+  localparam int EVENT_LOOKUP     = 3;
+  localparam int EVENT_CLOCK      = 4;
+  localparam int EDGES_KEPT       = 4;
+
+  typedef struct {
+    int     bank;
+    int     kind;
+    longint edge_number;
+  } event_t;
+
+  event_t recent [$];
+
+  function automatic void tally(event_t happened);
+    int b;
+    b = happened.bank;
+    if (!in_window(happened.edge_number)) begin
+      return;
+    end
+    case (happened.kind)
+      EVENT_ROW:       window_pins[b]++;
+      EVENT_HALF_LOW:  window_halves[b][0]++;
+      EVENT_HALF_HIGH: window_halves[b][1]++;
+      EVENT_LOOKUP:    window_lookups[b]++;
+      EVENT_CLOCK: begin
+        window_clocks[b]++;
+        if ((happened.edge_number - window_first) % 2 != 0) begin
+          $error("bank %0d clock rose on core edge %0d, off the bank_clk_div phase of the window", b,
+                 happened.edge_number);
+        end
+      end
+      default: $error("unknown probe event %0d", happened.kind);
+    endcase
+  endfunction
+
+  function automatic void note(int bank, int kind, longint edge_number);
+    event_t happened;
+    happened = '{bank: bank, kind: kind, edge_number: edge_number};
+    tally(happened);
+    recent.push_back(happened);
+    while (recent.size() > 0 && recent[0].edge_number < core_edges - EDGES_KEPT) begin
+      void'(recent.pop_front());
+    end
+  endfunction
+
+  // Set on the edge that raises cfg_bvalid, after the probes of that edge
+  function automatic void open_window(longint first, longint last);
+    window_first   = first;
+    window_last    = last;
+    window_pins    = '{default: 0};
+    window_halves  = '{default: '{default: 0}};
+    window_lookups = '{default: 0};
+    window_clocks  = '{default: 0};
+    windows++;
+    foreach (recent[i]) begin
+      tally(recent[i]);
+    end
+  endfunction
+
   // Bank number from the instance path, which reads u_bank2 on RTL
   function automatic int bank_of(string path);
     int found;
@@ -108,24 +175,17 @@ module l2c_row_probe (
       if (l2c_bank_probe::clock_rises[bank].size() > l2c_bank_probe::RISES_KEPT) begin
         void'(l2c_bank_probe::clock_rises[bank].pop_back());
       end
-      if (l2c_bank_probe::in_window(now)) begin
-        l2c_bank_probe::window_clocks[bank]++;
-        if ((now - l2c_bank_probe::window_first) % 2 != 0) begin
-          $error("bank %0d clock rose on core edge %0d, off the bank_clk_div phase of the window", bank, now);
-        end
-      end
+      l2c_bank_probe::note(bank, l2c_bank_probe::EVENT_CLOCK, now);
     end
     if (bank >= 0 && A_MEN === 1'b1) begin
-      if (l2c_bank_probe::half_edge[bank][half] != now && l2c_bank_probe::in_window(now)) begin
-        l2c_bank_probe::window_halves[bank][half]++;
+      if (l2c_bank_probe::half_edge[bank][half] != now) begin
+        l2c_bank_probe::note(bank, half ? l2c_bank_probe::EVENT_HALF_HIGH : l2c_bank_probe::EVENT_HALF_LOW, now);
       end
       l2c_bank_probe::half_edge[bank][half] = now;
       if (l2c_bank_probe::row_edge[bank] != now) begin
         l2c_bank_probe::rows[bank]++;
         l2c_bank_probe::row_edge[bank] = now;
-        if (l2c_bank_probe::in_window(now)) begin
-          l2c_bank_probe::window_pins[bank]++;
-        end
+        l2c_bank_probe::note(bank, l2c_bank_probe::EVENT_ROW, now);
         if (l2c_bank_probe::trace_on) begin
           l2c_bank_probe::trace_edge[bank].push_back(now);
           l2c_bank_probe::trace_write[bank].push_back(A_WEN === 1'b1);
@@ -169,8 +229,8 @@ module l2c_lookup_probe (
 
   always @(posedge bank_clk) begin
     if (bank >= 0) begin
-      if (looked && !(commit_hit === 1'b1 && decide_partial_q === 1'b0) && l2c_bank_probe::in_window(looked_edge)) begin
-        l2c_bank_probe::window_lookups[bank]++;
+      if (looked && !(commit_hit === 1'b1 && decide_partial_q === 1'b0)) begin
+        l2c_bank_probe::note(bank, l2c_bank_probe::EVENT_LOOKUP, looked_edge);
       end
       looked      = look_go === 1'b1 && !(fill_write || merge_write || line_issue || victim_issue);
       looked_edge = l2c_bank_probe::core_edges;
@@ -202,7 +262,8 @@ endmodule
 // ============================================================================
 // A start is taken three core cycles before the cfg_clk edge that raises
 // cfg_bvalid, and the window opens on the next bank_clk_div rising edge. That
-// is two core edges or one before the edge that raises cfg_bvalid.
+// is two core edges or one before the edge that raises cfg_bvalid, so the
+// window's first macro edge is that edge or the next one.
 module l2c_window_probe (
   input wire        core_clk,
   input wire        core_rst_n,
@@ -276,13 +337,7 @@ module l2c_window_probe (
         $error("bank_clk_div rose neither two edges nor one edge before the edge that answered the start (%0d)",
                answer_edge);
       end
-      l2c_bank_probe::window_first   = opening + 2;
-      l2c_bank_probe::window_last    = opening + 2 * l2c_bank_probe::WINDOW_BANK_CYCLES;
-      l2c_bank_probe::window_pins    = '{default: 0};
-      l2c_bank_probe::window_halves  = '{default: '{default: 0}};
-      l2c_bank_probe::window_lookups = '{default: 0};
-      l2c_bank_probe::window_clocks  = '{default: 0};
-      l2c_bank_probe::windows++;
+      l2c_bank_probe::open_window(opening + 2, opening + 2 * l2c_bank_probe::WINDOW_BANK_CYCLES);
       report_edge = l2c_bank_probe::window_last + 4;
       answer_edge = -1;
     end
