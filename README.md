@@ -24,6 +24,35 @@ The second picture shows `issoire_l2c` after routing and fill (run top-21, whose
 run rel-t repeats; it was not rendered again from rel-t): the four partitions with
 their pin edges facing the central column of the top's own logic.
 
+## Completion, way-change and reset repairs (main, work in progress)
+
+Main mends three faults of the RTL of commit 9520c55, each with a run of the own testbench that fails
+before the mend and passes after it (run record rtl-05): a DMA write was answered before its last row
+was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted before it, and reset
+assertions reached flops that a running domain reads. Both levels were laid out again from the RTL of
+commit 4a25996 (flow and RTL unchanged up to this commit) as runs route-14 and top-24. **Neither level
+is signed off, and main is not a release.**
+
+| Item | Figure | Run, commit | State |
+|---|---|---|---|
+| DMA write response (fault 1) | `dma_bresp_order`: 12 of 16 cases fail on cfb4818, all pass after the mend | top bench, extra build | met |
+| Way change with earlier accesses (fault 2) | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e; both pass after the mends | top bench, extra build | met |
+| Reset assertion against running readers (fault 3) | `make reset-crossings`: cases a, b and c each show their fault on cfb4818; on the mended RTL 64, 12 and 16 trials show none | four-state Icarus run, 6 minutes | met |
+| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 100%, control 95%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `make function-top`, RTL of 4a25996 | met |
+| Bank rate, workload | 3,369 MB/s at seed 1 (3,476, 3,313, 3,371 at seeds 2 to 4) against 5,600; probe and counters agree exactly | `make throughput`, 41eb629 | missed |
+| Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 | information |
+| Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 | listed misses |
+| Configuration answer | three core cycles after the edge that takes the transfer (was one), so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
+| Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
+| Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
+| Top top-24 | floorplan, grid and global placement done; the detailed placement stage (electrical repair) was still running when this row was written, and no later stage has a figure | top-24, RTL and flow of 4a25996 | open |
+
+The bench runs of faults 1 and 2 stand in the second bench build (`[[extra_bench]]`), so coverage and
+mutants run them and the bench check does not. `make reset-crossings` gives each flop its own reset
+and capture delay and finds each fault only in some trials (a in trial 15 of 64, b in 2 of 12, c in
+10 of 16 on cfb4818), so its pass is moderate evidence; it runs outside CI. A reset pulse must now span
+two periods of every clock that samples the input (integration notes, section 3.1).
+
 ## Bank-rate redesign after release 1.0 (main, work in progress)
 
 Main now holds the first attempt of a redesign of the top's sources of bank work, so that every port
@@ -174,17 +203,13 @@ no run hides them.
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
 - The bench holds the twelve runs that sign-off allows, so the runs `model_findings` (M1 to M4 of the
-  design review), `lookup_cycle`, `write_drop`, `dma_bresp_order` and `way_change_writes` of the top,
-  and `reset_noise` and `lookup_timing` of the partition, stand in a second build of each bench under
-  `[[extra_bench]]` in `signoff/`. They count for coverage and mutants, but the bench check and gatesim
-  do not run them, and at a release only the first bench counts (alone it catches 27 of 30 of the
-  partition's mutants and 18 of 20 of the top's control mutants, both above the bars). On the RTL of
-  commit cfb4818 `dma_bresp_order` fails, because a DMA write is answered while its last row still
-  waits for the crossbar, so an L1P or DMA read sent on the response returns old bytes.
-  `way_change_writes` fails too, because L1D writes and L1 line reads accepted just before WAY_MODE
-  turns the last cache ways to SRAM find no way to allocate. The coverage check, which runs them, fails
-  on that RTL with the error item that dma_bresp_order does not pass, and the mutants check, which needs
-  every run to pass without a mutant, cannot pass there either.
+  design review), `lookup_cycle`, `write_drop`, `dma_bresp_order`, `way_change_writes` and
+  `way_change_dma` of the top, and `reset_noise` and `lookup_timing` of the partition, stand in a
+  second build of each bench under `[[extra_bench]]` in `signoff/`. They count for coverage and
+  mutants, but the bench check and gatesim do not run them, and at a release only the first bench
+  counts (alone it catches 27 of 30 of the partition's mutants and 18 of 20 of the top's control
+  mutants, both above the bars). `dma_bresp_order` and `way_change_writes` fail on the RTL of commit
+  cfb4818 and `way_change_dma` on that of 1f7788e, before the mends of run record rtl-05.
 - One mutant survives the top bench: the configuration slave's `~ack` in its start term. `make
   cfg-ack-proof` proves that ack is low whenever the slave is idle with a transfer waiting, so the
   mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
