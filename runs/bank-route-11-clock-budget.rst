@@ -91,6 +91,7 @@ run.
 
 The budget is met in the partition's own slow view. Its figures in flat
 timing at the top (where top-21 read 1.27 and 1.72 ns) need the top routed,
-which this work item does not reach (run record top-23). Route-13's
+which this work item does not reach (run record top-24, which gives top-23's
+figures). Route-13's
 electrical repair did not run; its result rests on sign-off's electrical
 check.

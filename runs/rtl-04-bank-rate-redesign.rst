@@ -152,4 +152,5 @@ Verilator dropped the update of its maximum.
 A write that misses while its bank's queue is full is not returned (D2
 holds for line reads only). The second and third attempts that the work item
 allows were not made. No RTL change of this run was timed apart from the
-layout runs of run records bank-route-11 and top-23.
+layout runs of run records bank-route-11 and top-24 (which gives top-23's
+figures).

@@ -61,7 +61,10 @@ figures; the global route rows are the flow's own reports (run record release-1.
 were built in a cache that was lost with its machine and have no rows. DRC is the detailed router's marker count
 where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
-worst path of each group.
+worst path of each group. route-14 is a rebuild of the partition with the RTL
+and flow of commit 4a25996, with its sign-off figures; the top-24 rows give the
+end of the detailed placement stage's repair and the report of the clock roots
+step, whose hold is the worst over both corners loaded (run record top-24).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -141,4 +144,7 @@ route-11    l2c_bank     scratch         GDS and views        -0.026    -0.03   
 route-12    l2c_bank     b067a6b847e7    GDS and views        +0.132    0.0        +0.039   0         0     470,770
 route-13    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,777
 top-23      issoire_l2c  8f694f546561    clock tree repair    -2.627    -7619.5    n/a      n/a       n/a   n/a
+route-14    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,780
+top-24      issoire_l2c  5269a8b9fdad    detailed placement   -2.993    -6694.6    n/a      n/a       n/a   n/a
+top-24      issoire_l2c  5269a8b9fdad    clock roots          -3.245    n/a        -1.941   n/a       n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

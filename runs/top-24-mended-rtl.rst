@@ -1,0 +1,119 @@
+.. ============================================================================
+.. top-24-mended-rtl.rst : both levels laid out again from the mended RTL
+.. ============================================================================
+
+==============================================================
+Runs route-14 and top-24: layout of the mended RTL
+==============================================================
+
+1 Purpose
+=========
+
+The completion, way-change and reset mends of run record rtl-05 change the
+top's RTL and leave the partition's as it was. Both levels were built again
+from synthesis with the RTL and flow of commit 4a25996, in a build folder of
+their own, with ``make -j2 bank-final top-final``. The partition stages had
+to run again because its settings file changed (a comment on
+port_register_skew), and the top's because its RTL changed.
+
+Run top-23 of the previous work item (RTL of commit 3e50d65) had reached the
+repair after the clock tree with setup -2.627 ns (TNS -7,619 ns) and hold
+-1.500 ns at the slow corner before the hold stage, and was stopped in global
+routing when that work item ended. Its detailed placement stage had taken
+about 85 minutes.
+
+2 Partition route-14
+====================
+
+Route-14 repeats route-13 to the figure: sign-off reads the same slack, cell
+area and wire length, and ``signoff run --record`` left runs/signoff.csv
+unchanged.
+
+==================================  ===========================
+Figure                              route-14 (as route-13)
+==================================  ===========================
+rows, die                           284, 2,018,616 um2
+placed cells after routing          469,780 um2
+setup (slow), hold (fast)           +0.080 ns, +0.032 ns
+wire length                         2,005,700 um
+sign-off                            OPEN, 28 passed, goals open
+==================================  ===========================
+
+The whole partition flow took 33 minutes, of which 9 in detailed routing.
+Sign-off took 18 minutes at ``-j 6``.
+
+3 Top top-24
+============
+
+The top's stages up to global placement took 27 minutes. The detailed
+placement stage then spent 2 hours 8 minutes in ``repair_design`` before its
+legalization, against about 85 minutes in top-23. The repair itself was
+small:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 2656 slew violations.
+    [INFO RSZ-0035] Found 47 fanout violations.
+    [INFO RSZ-0039] Resized 1915 instances.
+    [INFO RSZ-0038] Inserted 2141 buffers in 2537 nets.
+    [INFO RSZ-0094] Found 6857 endpoints with setup violations.
+
+Trials on top-23's placement, each a session of its own with
+``repair_design -verbose`` at four threads, showed where the time goes. The
+first 118,000 drivers in the repair's order took about four minutes, and the
+repair then stopped at the same driver in every trial, whatever else was
+changed. Stack samples show the delay calculator reducing a very large RC
+tree to its pi-Elmore model again and again. The trials are listed below.
+
+=========================================================  ==================================
+Change before repair_design                                Driver at which it stalled
+=========================================================  ==================================
+none                                                       118,000
+scan_en (22,772 loads) set dont_touch                      118,000 reached in 4 minutes; the
+                                                           trial was stopped there
+scan_en and the 4,798-load tie net split into trees of 8    123,000 (its count of drivers)
+  by location, the trees dont_touch or not
+case analysis on scan_en and test_mode removed             118,000
+``-max_wire_length`` 100,000 um                            118,000
+partitions' 584 output nets dont_touch                     118,000
+clock trees built first                                    118,000
+tie cells spread first (repair_tie_fanout)                 118,000
+=========================================================  ==================================
+
+The trees' 5,850 buffers moved the stall by as many drivers, while tie cells
+and clock buffers did not move it, so in the repair's order the stalled
+driver comes after buffers one to four levels from a port and before the
+lowest levels: a port, a flop output or a gate close to one. Its net was not
+identified. The cause is
+open, and the repair after the clock tree, which runs ``repair_design`` again,
+is expected to take as long.
+
+4 Placement and clock tree
+==========================
+
+After its repair, the detailed placement stage read setup -2.993 ns at the
+slow corner (TNS -6,695 ns on 6,760 endpoints, placement parasitics). The
+repair fixed only the worst path of each group, as the level's settings ask.
+The worst core_clk path runs from the crossbar's request credit register
+(``u_xbar.req_credit_q[6]``) through 45 cells into the L1 port's wait queue
+(``u_l1_port.wait_count_q[7]``), 8.17 ns in all, and the twelve worst
+core_clk endpoints all lie in that queue (``wait_count_q``, ``wait_entry_q``).
+This is the logic that sends returned line reads again (run record rtl-04),
+and it is not changed by the mends. The worst crossing path, from the DMA
+write command FIFO's storage into the snoop stage's claim register, missed
+its 5.714 ns maximum delay by 1.067 ns.
+
+The clock tree stage built 3,287 clock buffers (core_clk_int 19,719 sinks,
+dma_clk_int 2,983, cfg_clk_int 106), 11 to 12 buffers deep, and read setup
+-3.245 ns and hold -1.941 ns after its clock roots step. The picture shows the
+database after that step (``runs/img/issoire_l2c_top24_cts.png``), the four
+partitions' abstracts beside the central column of the top's own cells.
+
+5 Not reached
+=============
+
+The repair after the clock tree was running when these records were written
+and is expected to spend as long in ``repair_design`` as the placement stage.
+Hold repair, routing, the routed ECO stages, the views and the top's sign-off
+were not reached, so none of the top's sign-off figures is from the mended
+RTL.
