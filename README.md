@@ -29,9 +29,10 @@ their pin edges facing the central column of the top's own logic.
 Main mends three faults of the RTL of commit 9520c55, each with a run of the own testbench that fails
 before the mend and passes after it (run record rtl-05): a DMA write was answered before its last row
 was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted before it, and reset
-assertions reached flops that a running domain reads. Both levels were laid out again from the RTL of
-commit 4a25996 (flow and RTL unchanged up to this commit) as runs route-14 and top-24. **Neither level
-is signed off, and main is not a release.**
+assertions reached flops that a running domain reads. Both levels were built again from the RTL and
+flow of commit 4a25996, which later commits leave unchanged: the partition (route-14) to GDS and
+sign-off, the top (top-24) as far as its clock tree. **Neither level is signed off, and main is not a
+release.**
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
