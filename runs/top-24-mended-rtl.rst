@@ -84,9 +84,10 @@ The trees' 5,850 buffers moved the stall by as many drivers, while tie cells
 and clock buffers did not move it, so in the repair's order the stalled
 driver comes after buffers one to four levels from a port and before the
 lowest levels: a port, a flop output or a gate close to one. Its net was not
-identified. The cause is
-open, and the repair after the clock tree, which runs ``repair_design`` again,
-is expected to take as long.
+identified, and the cause is open. The repair after the clock tree, which runs
+``repair_design`` again with scan_en and test_mode released from their case
+analysis, took eight minutes over it (4,385 buffers in 392 nets, most of them
+on scan_en).
 
 4 Placement and clock tree
 ==========================
@@ -112,8 +113,8 @@ partitions' abstracts beside the central column of the top's own cells.
 5 Not reached
 =============
 
-The repair after the clock tree was running when these records were written
-and is expected to spend as long in ``repair_design`` as the placement stage.
-Hold repair, routing, the routed ECO stages, the views and the top's sign-off
+The repair after the clock tree started its setup repair at -3.577 ns on
+8,096 endpoints and was still running when these records were written. Hold
+repair, routing, the routed ECO stages, the views and the top's sign-off
 were not reached, so none of the top's sign-off figures is from the mended
 RTL.

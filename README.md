@@ -46,7 +46,7 @@ release.**
 | Configuration answer | three core cycles after the edge that takes the transfer (was one), so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
 | Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
-| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; the repair after the tree was running when this row was written, and routing and sign-off were not reached | top-24, RTL and flow of 4a25996 (run record top-24) | open |
+| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; the repair after the tree started its setup repair at -3.577 ns on 8,096 endpoints and was running when this row was written; routing and sign-off were not reached | top-24, RTL and flow of 4a25996 (run record top-24) | open |
 
 ![issoire_l2c of top-24 after the clock tree](runs/img/issoire_l2c_top24_cts.png)
 
@@ -57,8 +57,8 @@ cells.
 The top's detailed placement stage spent 2 hours 8 minutes in `repair_design` (top-23: about 85
 minutes). Trials on top-23's placement stopped at the same driver of the repair's order whatever was
 changed (scan_en split or left out, case analysis removed, wire length limit lifted, the clock tree
-built first); the cause is open (run record top-24), and with it the top cannot be laid out and signed
-off within one working session.
+built first). The repair after the clock tree, which runs `repair_design` with scan_en and test_mode
+released, took eight minutes over it. The cause is open (run record top-24).
 
 The bench runs of faults 1 and 2 stand in the second bench build (`[[extra_bench]]`), so coverage and
 mutants run them and the bench check does not. `make reset-crossings` gives each flop its own reset
