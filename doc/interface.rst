@@ -486,9 +486,10 @@ The core side takes it on the core_clk edge three core cycles before the
 cfg_clk edge that raises ``cfg_bvalid``, and clears the five counts there. The
 window opens on the next rising edge of bank_clk_div, bank edge *s*. That is
 two core cycles before the edge that raises ``cfg_bvalid`` when bank_clk_div
-rises with cfg_clk, and one core cycle before it otherwise. The window closes on bank edge *s* + 4,096,
-on the same edges for all four banks whether their bank clocks run or not.
-RATE_WINDOW counts the bank edges after edge *s* and then reads 4,096.
+rises with cfg_clk, and one core cycle before it otherwise. The window closes
+on bank edge *s* + 4,096, on the same edges for all four banks whether their
+bank clocks run or not. RATE_WINDOW counts the bank edges after edge *s* and
+then reads 4,096.
 
 RATE_ROWSn counts the row accesses of bank *n* in bank cycles *s* to
 *s* + 4,095, which are those whose toggle inverts on bank edges *s* + 2 to
