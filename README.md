@@ -55,9 +55,8 @@ The picture shows top-24 after its clock tree (rendered from the clock roots ste
 cells.
 
 The top's detailed placement stage spent 2 hours 8 minutes in `repair_design` (top-23: about 85
-minutes). Trials on top-23's placement stopped at the same driver of the repair's order whatever was
-changed (scan_en split or left out, case analysis removed, wire length limit lifted, the clock tree
-built first). The repair after the clock tree, which runs `repair_design` with scan_en and test_mode
+minutes). Trials on top-23's placement stalled at the same driver of the repair's order with scan_en
+split into trees, case analysis removed, the wire length limit lifted or the clock tree built first. The repair after the clock tree, which runs `repair_design` with scan_en and test_mode
 released, took eight minutes over it. The cause is open (run record top-24).
 
 The bench runs of faults 1 and 2 stand in the second bench build (`[[extra_bench]]`), so coverage and
