@@ -63,8 +63,9 @@ where it ran. Area is the placed standard-cell area. The WNS of a top run is
 core_clk's; top-01 to top-03 ran without setup repair and top-04 repaired the
 worst path of each group. route-14 is a rebuild of the partition with the RTL
 and flow of commit 4a25996, with its sign-off figures; the top-24 rows give the
-end of the detailed placement stage's repair and the report of the clock roots
-step, whose hold is the worst over both corners loaded (run record top-24).
+end of the detailed placement stage's repair, the report of the clock roots
+step, whose hold is the worst over both corners loaded, and the repair after
+the tree with the hold of the hold stage (run record top-24).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -147,4 +148,5 @@ top-23      issoire_l2c  8f694f546561    clock tree repair    -2.627    -7619.5 
 route-14    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,780
 top-24      issoire_l2c  5269a8b9fdad    detailed placement   -2.993    -6694.6    n/a      n/a       n/a   n/a
 top-24      issoire_l2c  5269a8b9fdad    clock roots          -3.245    n/a        -1.941   n/a       n/a   n/a
+top-24      issoire_l2c  5269a8b9fdad    clock tree repair    -3.361    -7224.9    +0.088   n/a       n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -110,11 +110,14 @@ dma_clk_int 2,983, cfg_clk_int 106), 11 to 12 buffers deep, and read setup
 database after that step (``runs/img/issoire_l2c_top24_cts.png``), the four
 partitions' abstracts beside the central column of the top's own cells.
 
-5 Not reached
-=============
+5 Repair, hold and what was not reached
+=======================================
 
-The repair after the clock tree started its setup repair at -3.577 ns on
-8,096 endpoints and was still running when these records were written. Hold
-repair, routing, the routed ECO stages, the views and the top's sign-off
-were not reached, so none of the top's sign-off figures is from the mended
-RTL.
+The repair after the clock tree took setup from -3.577 ns on 8,096 endpoints
+to -3.098 ns on 8,058, and read -3.361 ns (TNS -7,225 ns) and hold -1.927 ns
+at the slow corner at its end. The hold stage, with the fast corner alone
+loaded, inserted 2,529 hold buffers in the functional mode (worst hold +0.088
+ns) and 1,311 in the shift mode (+0.119 ns). Global routing was running when
+these records were written. Detailed routing, the routed ECO stages, the views
+and the top's sign-off were not reached, so none of the top's sign-off figures
+is from the mended RTL.
