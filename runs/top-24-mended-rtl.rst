@@ -117,7 +117,10 @@ The repair after the clock tree took setup from -3.577 ns on 8,096 endpoints
 to -3.098 ns on 8,058, and read -3.361 ns (TNS -7,225 ns) and hold -1.927 ns
 at the slow corner at its end. The hold stage, with the fast corner alone
 loaded, inserted 2,529 hold buffers in the functional mode (worst hold +0.088
-ns) and 1,311 in the shift mode (+0.119 ns). Global routing was running when
+ns) and 1,311 in the shift mode (+0.119 ns). The global router's first pass
+left 94 overflows after its ten extra rounds (Metal3 21, Metal4 23, Metal5 50,
+Metal2 none) at 42% of the routing resource, and the setup repair on its wires
+started at -7.460 ns on 9,240 endpoints. The stage was still running when
 these records were written. Detailed routing, the routed ECO stages, the views
 and the top's sign-off were not reached, so none of the top's sign-off figures
 is from the mended RTL.
