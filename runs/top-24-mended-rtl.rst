@@ -120,7 +120,10 @@ loaded, inserted 2,529 hold buffers in the functional mode (worst hold +0.088
 ns) and 1,311 in the shift mode (+0.119 ns). The global router's first pass
 left 94 overflows after its ten extra rounds (Metal3 21, Metal4 23, Metal5 50,
 Metal2 none) at 42% of the routing resource, and the setup repair on its wires
-started at -7.460 ns on 9,240 endpoints. The stage was still running when
-these records were written. Detailed routing, the routed ECO stages, the views
-and the top's sign-off were not reached, so none of the top's sign-off figures
-is from the mended RTL.
+started at -7.460 ns on 9,240 endpoints. At its end, in 18 minutes, the stage
+read setup -3.492 ns (TNS -10,312 ns) and hold +0.054 ns at the slow corner,
+and hold -0.858 ns at the fast corner with both corners loaded, which the
+hold stage, with the fast corner alone, had left at +0.088 ns; that
+difference was not traced. Detailed routing was running when these records
+were written. The routed ECO stages, the views and the top's sign-off were not
+reached, so none of the top's sign-off figures is from the mended RTL.
