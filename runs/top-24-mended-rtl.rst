@@ -122,8 +122,9 @@ left 94 overflows after its ten extra rounds (Metal3 21, Metal4 23, Metal5 50,
 Metal2 none) at 42% of the routing resource. The congestion map
 (``runs/img/issoire_l2c_top24_congestion.png``, rendered with
 ``scripts/congestion``) puts them at the west mouth of the channel between the
-two eastern partitions, where the central column meets it; the column's own
-core reads up to about three quarters of its tracks. The setup repair on its wires
+two eastern partitions, where the central column meets it (purple, over
+capacity). The column's centre reads 80 to 95% of its gcells' capacity
+(orange) and the rest mostly 60 to 80% (yellow). The setup repair on its wires
 started at -7.460 ns on 9,240 endpoints. At its end, in 18 minutes, the stage
 read setup -3.492 ns (TNS -10,312 ns) and hold +0.054 ns at the slow corner,
 and hold -0.858 ns at the fast corner with both corners loaded, which the
