@@ -65,8 +65,8 @@ worst path of each group. route-14 is a rebuild of the partition with the RTL
 and flow of commit 4a25996, with its sign-off figures; the top-24 rows give the
 end of the detailed placement stage's repair, the report of the clock roots
 step, whose hold is the worst over both corners loaded, and the repair after
-the tree with the hold of the hold stage, and global route with its own
-report (run record top-24).
+the tree with the hold of the hold stage, and global and detailed route with
+their own reports, the latter on its extraction (run record top-24).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -151,4 +151,5 @@ top-24      issoire_l2c  5269a8b9fdad    detailed placement   -2.993    -6694.6 
 top-24      issoire_l2c  5269a8b9fdad    clock roots          -3.245    n/a        -1.941   n/a       n/a   n/a
 top-24      issoire_l2c  5269a8b9fdad    clock tree repair    -3.361    -7224.9    +0.088   n/a       n/a   n/a
 top-24      issoire_l2c  5269a8b9fdad    global route         -3.492    -10311.8   -0.858   94        n/a   n/a
+top-24      issoire_l2c  5269a8b9fdad    detailed route       -2.718    -4513.2    -0.857   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

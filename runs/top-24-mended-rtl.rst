@@ -110,8 +110,8 @@ dma_clk_int 2,983, cfg_clk_int 106), 11 to 12 buffers deep, and read setup
 database after that step (``runs/img/issoire_l2c_top24_cts.png``), the four
 partitions' abstracts beside the central column of the top's own cells.
 
-5 Repair, hold and what was not reached
-=======================================
+5 Repair, hold, routing and what was not reached
+================================================
 
 The repair after the clock tree took setup from -3.577 ns on 8,096 endpoints
 to -3.098 ns on 8,058, and read -3.361 ns (TNS -7,225 ns) and hold -1.927 ns
@@ -129,6 +129,16 @@ started at -7.460 ns on 9,240 endpoints. At its end, in 18 minutes, the stage
 read setup -3.492 ns (TNS -10,312 ns) and hold +0.054 ns at the slow corner,
 and hold -0.858 ns at the fast corner with both corners loaded, which the
 hold stage, with the fast corner alone, had left at +0.088 ns; that
-difference was not traced. Detailed routing was running when these records
-were written. The routed ECO stages, the views and the top's sign-off were not
-reached, so none of the top's sign-off figures is from the mended RTL.
+difference was not traced.
+
+Detailed routing took its markers from 52,593 after the first pass to none
+after the seventh. The two antenna rounds that follow each ran the router
+again (5,987 and 131 markers, both to none) and left one net over the antenna
+ratio by the flow's own check. On the stage's extraction, read in a session of
+its own with both corners loaded, setup was -2.718 ns (TNS -4,513 ns) at the
+slow corner, and hold -0.221 ns at the slow corner and -0.857 ns at the fast
+corner. The stage ended 4 hours 25 minutes after synthesis. The hold trim
+stage, which repairs hold with the fast corner alone loaded, was running when
+these records were written. The setup ECO stage, the GDS, the views and the
+top's sign-off were not reached, so none of the top's sign-off figures is from
+the mended RTL.
