@@ -137,7 +137,7 @@ again (5,987 and 131 markers, both to none) and left one net over the antenna
 ratio by the flow's own check. On the stage's extraction, read in a session of
 its own with both corners loaded, setup was -2.718 ns (TNS -4,513 ns) at the
 slow corner, and hold -0.221 ns at the slow corner and -0.857 ns at the fast
-corner. The stage ended 4 hours 25 minutes after synthesis. The hold trim
+corner. The stage ended 4 hours 39 minutes after the floorplan stage began. The hold trim
 stage, which repairs hold with the fast corner alone loaded, was running when
 these records were written. The setup ECO stage, the GDS, the views and the
 top's sign-off were not reached, so none of the top's sign-off figures is from
