@@ -138,7 +138,10 @@ ratio by the flow's own check. On the stage's extraction, read in a session of
 its own with both corners loaded, setup was -2.718 ns (TNS -4,513 ns) at the
 slow corner, and hold -0.221 ns at the slow corner and -0.857 ns at the fast
 corner. The stage ended 4 hours 39 minutes after the floorplan stage began. The hold trim
-stage, which repairs hold with the fast corner alone loaded, was running when
-these records were written. The setup ECO stage, the GDS, the views and the
-top's sign-off were not reached, so none of the top's sign-off figures is from
-the mended RTL.
+stage, which loads the fast corner alone, read hold -0.116 ns on the routed
+wires, not -0.857 ns, so most of the detailed route stage's hold miss came
+from the two corners loaded together. It inserted 50 hold buffers (+0.020 ns)
+and routed 917 nets again, to no markers after five passes, and was finishing
+when these records were written. The setup ECO stage, the GDS, the views and
+the top's sign-off were not reached, so none of the top's sign-off figures is
+from the mended RTL.

@@ -46,7 +46,7 @@ release.**
 | Configuration answer | three core cycles after the edge that takes the transfer (was one), so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
 | Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
-| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; the hold trim stage was running when this row was written, and the setup ECO, GDS and sign-off were not reached | top-24, RTL and flow of 4a25996 (run record top-24) | open |
+| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; hold trim with the fast corner alone: -0.116 ns on the routed wires, +0.020 ns after 50 hold buffers, 917 nets routed again to no markers; the setup ECO, GDS and sign-off were not reached | top-24, RTL and flow of 4a25996 (run record top-24) | open |
 
 ![issoire_l2c of top-24 after the clock tree](runs/img/issoire_l2c_top24_cts.png)
 
