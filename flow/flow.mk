@@ -177,7 +177,7 @@ $(TOP)/3_2_stitch.odb: $(TOP)/3_1_global_place.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/scan_stitch.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))
 
 $(TOP)/3_3_detail_place.odb: $(TOP)/3_2_stitch.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/detail_place.tcl,$<,$@,$(TOP_SDC) $(FLOW_COMMON)/mirror.tcl,$(TOP_ENV))
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/detail_place.tcl,$<,$@,$(TOP_SDC) $(FLOW_COMMON)/detail_place.tcl $(FLOW_COMMON)/mirror.tcl,$(TOP_ENV))
 
 $(TOP)/timing.rpt: $(TOP)/3_3_detail_place.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/timing.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV) FLOW_REPORT=$@)
