@@ -54,10 +54,14 @@ The picture shows top-24 after its clock tree (rendered from the clock roots ste
 `scripts/layout_png.py`): the four partitions' abstracts beside the central column of the top's own
 cells.
 
-The top's detailed placement stage spent 2 hours 8 minutes in `repair_design` (top-23: about 85
-minutes). Trials on top-23's placement stalled at the same driver of the repair's order with scan_en
-split into trees, case analysis removed, the wire length limit lifted or the clock tree built first. The repair after the clock tree, which runs `repair_design` with scan_en and test_mode
-released, took eight minutes over it. The cause is open (run record top-24).
+The top's detailed placement stage spent 2 hours 8 minutes in `repair_design` on top-24 (top-23: about 85
+minutes). After each flop that it resized, the repair estimated the wires of scan_en again (22,813
+loads, about 5.5 s) and timed the unbuffered core_clk_int net again with every register behind it
+(about 2 s), although it repairs neither net at that stage. The top's detailed placement now takes the
+registers' clock pins and the scan enable's loads off their nets for that repair and joins them again
+after it (`flow/issoire_l2c/detail_place.tcl`). On top-24's stitched placement the repair then took
+under a minute, and the stage gave the same repair, setup slack and placement as in top-24, in 15
+minutes at four threads. The top has not been built again with it.
 
 The bench runs of faults 1 and 2 stand in the second bench build (`[[extra_bench]]`), so coverage and
 mutants run them and the bench check does not. `make reset-crossings` gives each flop its own reset
