@@ -261,7 +261,7 @@ dma_rst_n                                                                section
 In the shift mode every port except the clocks, the resets included, gets
 20% of the scan_clk period (8.0 ns), so recovery and removal are timed from
 the reset pins while the synchronizers are bypassed. The memory-side port
-drives ``mem_req_addr[6:0]`` from flops that always hold 0, because every
+drives ``mem_req_addr[6:0]`` at a constant 0 from tie cells, because every
 request is line aligned.
 
 5.3 Timing exceptions
@@ -547,8 +547,6 @@ O14   four-state reset simulation                         runs on the RTL as ela
 O15   simulator re-evaluation                             Verilator 5.046 missed a change of a design input made #1
                                                           after a clock edge, so both testbenches change inputs only on
                                                           clock edges
-O16   constant address bits                               ``mem_req_addr[6:0]`` is held in seven flops that only ever
-                                                          load 0
 ====  ==================================================  ==============================================================
 
 10.3 Layout, flow and checks

@@ -79,6 +79,12 @@ reason = "the DMA port's asynchronous FIFOs pass their Gray-coded pointers throu
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_dma_port.u_bdone_fifo.rd_bin_q[2]", "u_dma_port.u_read_cmd_fifo.rd_bin_q[2]", "u_dma_port.u_write_cmd_fifo.rd_bin_q[2]",
+        "u_dma_port.u_rbeat_fifo.rd_bin_q[5]", "u_dma_port.u_rbeat_fifo.wr_bin_q[5]"]
+reason = "top bits of Gray-coded FIFO pointers: a Gray pointer's top bit equals its binary count's, so synthesis keeps one flop for both, and the bit passes through the pointer's two-stage synchronizer like the others"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_dma_port.u_track.linked"]
 reason = "level flag of the DMA tracker, passed to dma_clk through a two-stage synchronizer"
 
@@ -95,6 +101,12 @@ what = "constant_output"
 names = ["snp_req_addr[0]", "snp_req_addr[1]", "snp_req_addr[2]", "snp_req_addr[3]",
          "snp_req_addr[4]", "snp_req_addr[5]", "snp_req_addr[6]"]
 reason = "line addresses of 128-byte lines: the interface specification gives bits [6:0] as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]",
+         "mem_req_addr[4]", "mem_req_addr[5]", "mem_req_addr[6]"]
+reason = "every memory-side request is line aligned: the interface specification gives bits [6:0] as zero on every beat"
 
 [[allow]]
 what = "constant_output"

@@ -237,8 +237,9 @@ no run hides them.
   own scripts' build of the RTL bench fails right after reset (a memory write 17 core cycles after the
   release, or a warm-up that never ends), while sign-off's gatesim passes from such starts with its own
   cell and memory models. The cause is not found.
-- The memory-side port holds `mem_req_addr[6:0]` in flops that only ever load 0, so they are no longer
-  constant outputs to the structure check, and synthesis keeps seven flops for them.
+- Synthesis of the top's present RTL ties `mem_req_addr[6:0]` to 0, where top-21's kept seven flops
+  that only ever load 0. Top-24's sign-off failed its structure check on these seven constant outputs,
+  which are now listed under `[[allow]]` with the line-aligned address as their reason.
 - The partition's input port registers hang on a branch of their own off the clock pin, 1.097 ns
   behind it in the slow view (route-10), and its other flops and macros on the stock tree, up to 1.58
   ns. The branch is aimed on placement estimates, and nothing corrects it on the routed wires. The
