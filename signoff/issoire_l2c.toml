@@ -143,11 +143,11 @@ reason = "every writable field lies in the low byte and a write acts only when w
 # ----------------------------------------------------------------------------
 # The bench takes at most twelve runs, and designs/issoire_l2c.json holds
 # twelve, so the cases of the protocol models, the sweep of the history
-# lookup cycle, the dropped write and the write completion cases run in a
-# second build of the same bench. They count for coverage and mutants, but not
-# for the bench check or gatesim.
+# lookup cycle, the dropped write, the write completion cases and the reset
+# pins in test mode run in a second build of the same bench. They count for
+# coverage and mutants, but not for the bench check or gatesim.
 [[extra_bench]]
 top = "issoire_l2c_tb"
 files = ["tb/l2c_ref_model.sv", "tb/issoire_l2c_tb.sv"]
 plusargs = ["+test=model_findings", "+test=lookup_cycle", "+test=write_drop", "+test=dma_bresp_order",
-            "+test=way_change_writes", "+test=way_change_dma"]
+            "+test=way_change_writes", "+test=way_change_dma", "+test=test_mode_resets"]

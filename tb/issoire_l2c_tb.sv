@@ -268,6 +268,8 @@ module issoire_l2c_tb;
   string       test_name       = "workload";
   real         core_period     = 5.714;
   real         dma_period      = 10.0;
+  real         scan_period     = 40.0;
+  bit          scan_clock_on   = 1'b0;
   int unsigned seed            = 1;
   longint      watchdog_ns     = 2_000_000;
   bit          dma_clock_on    = 1'b1;
@@ -4257,6 +4259,163 @@ module issoire_l2c_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run test_mode_resets, reset pins in test mode with scan_en at 0
+    // ------------------------------------------------------------------------
+    // Every domain runs on scan_clk and every reset synchronizer passes its
+    // pin, so a port opens the functional number of edges less the two of
+    // each synchronizer on its path, and closes as soon as its pin falls.
+    // Edges are counted on scan_clk from the move of the pin.
+    static task automatic scan_edge();
+      @(posedge scan_clk);
+      #1;
+    endtask
+
+    static task automatic scan_pin(string pin, bit level);
+      @(negedge scan_clk);
+      #1;
+      case (pin)
+        "core_rst_n": core_rst_n = level;
+        "cfg_rst_n":  cfg_rst_n  = level;
+        default:      dma_rst_n  = level;
+      endcase
+      case (pin)
+        "core_rst_n": wait (core_rst_n_pin == level);
+        "cfg_rst_n":  wait (cfg_rst_n_pin == level);
+        default:      wait (dma_rst_n_pin == level);
+      endcase
+      #1;
+    endtask
+
+    static function automatic bit port_ready(string port, bit every);
+      case (port)
+        "L1":    return every ? l1p_req_ready && l1d_req_ready : l1p_req_ready || l1d_req_ready;
+        "cfg":   return every ? cfg_arready && cfg_awready && cfg_wready : cfg_arready || cfg_awready || cfg_wready;
+        default: return every ? dma_arready && dma_awready : dma_arready || dma_awready || dma_wready;
+      endcase
+    endfunction
+
+    static function automatic void scan_expect(string what, string port, bit ready);
+      if (ready && !port_ready(port, 1'b1)) begin
+        fail($sformatf("test mode, %s: %s port not ready", what, port));
+      end
+      if (!ready && port_ready(port, 1'b0)) begin
+        fail($sformatf("test mode, %s: %s port ready", what, port));
+      end
+    endfunction
+
+    // Opening edge of each port: 0 stays refused, 1 is already open
+    static task automatic scan_release(string pin, int l1_edge, int cfg_edge, int dma_edge);
+      string what;
+      scan_pin(pin, 1'b1);
+      for (int n = 1; n <= 5; n++) begin
+        scan_edge();
+        what = $sformatf("edge %0d after %s rose", n, pin);
+        scan_expect(what, "L1", l1_edge != 0 && n >= l1_edge);
+        scan_expect(what, "cfg", cfg_edge != 0 && n >= cfg_edge);
+        scan_expect(what, "DMA", dma_edge != 0 && n >= dma_edge);
+      end
+    endtask
+
+    // Refused ports close at once, with no edge, and stay closed while the pin is low
+    static task automatic scan_assert(string pin, bit l1_refused, bit cfg_refused, bit dma_refused);
+      string what;
+      scan_pin(pin, 1'b0);
+      for (int n = 0; n <= 4; n++) begin
+        what = n == 0 ? $sformatf("%s fell", pin) : $sformatf("edge %0d after %s fell", n, pin);
+        scan_expect(what, "L1", !l1_refused);
+        scan_expect(what, "cfg", !cfg_refused);
+        scan_expect(what, "DMA", !dma_refused);
+        if (pin == "dma_rst_n" && (dma_rvalid || dma_bvalid)) begin
+          fail($sformatf("test mode, %s: DMA port valid (r %0d b %0d)", what, dma_rvalid, dma_bvalid));
+        end
+        if (pin == "cfg_rst_n" && (cfg_rvalid || cfg_bvalid)) begin
+          fail($sformatf("test mode, %s: configuration port valid (r %0d b %0d)", what, cfg_rvalid, cfg_bvalid));
+        end
+        if (pin == "core_rst_n" && (l1p_rsp_valid || l1d_rsp_valid || snp_req_valid || mem_req_valid)) begin
+          fail($sformatf("test mode, %s: core port valid", what));
+        end
+        scan_edge();
+      end
+    endtask
+
+    static task automatic scan_answer(string port);
+      int n;
+      n = 0;
+      while (!(port == "cfg" ? cfg_rvalid : dma_rvalid) && n < 16) begin
+        scan_edge();
+        n++;
+      end
+      if (!(port == "cfg" ? cfg_rvalid : dma_rvalid)) begin
+        fail($sformatf("test mode: no %s read answer within 16 edges", port));
+      end
+    endtask
+
+    static task automatic run_test_mode_resets();
+      watchdog_ns = 20_000;
+
+      // The bench's reset monitors count edges of the functional clocks
+      monitors_on = 1'b0;
+
+      // Enter test mode with every reset asserted
+      core_rst_n = 1'b0;
+      cfg_rst_n  = 1'b0;
+      dma_rst_n  = 1'b0;
+      cycles(4);
+      @(negedge core_clk);
+      test_mode     = 1'b1;
+      scan_en       = 1'b0;
+      scan_clock_on = 1'b1;
+      for (int n = 1; n <= 4; n++) begin
+        scan_edge();
+        scan_expect("every reset held", "L1", 1'b0);
+        scan_expect("every reset held", "cfg", 1'b0);
+        scan_expect("every reset held", "DMA", 1'b0);
+      end
+
+      // Release one pin at a time
+      scan_release("core_rst_n", 1, 0, 0);
+      scan_release("cfg_rst_n", 1, 2, 0);
+      scan_release("dma_rst_n", 1, 1, 3);
+
+      // dma_rst_n over a read answer held by rready
+      dma_rready_hold = 1;
+      @(negedge scan_clk);
+      #1;
+      dma_arid    = 4'd5;
+      dma_araddr  = 32'h0000_0000;
+      dma_arlen   = 8'd0;
+      dma_arsize  = 3'd3;
+      dma_arburst = 2'b01;
+      dma_arvalid = 1'b1;
+      @(negedge scan_clk);
+      #1;
+      dma_arvalid = 1'b0;
+      scan_answer("DMA");
+      scan_assert("dma_rst_n", 1'b0, 1'b0, 1'b1);
+      scan_release("dma_rst_n", 1, 1, 3);
+      dma_rready_hold = 0;
+
+      // cfg_rst_n over a read answer held by rready
+      @(negedge scan_clk);
+      #1;
+      cfg_araddr  = REG_ID;
+      cfg_arvalid = 1'b1;
+      cfg_rready  = 1'b0;
+      @(negedge scan_clk);
+      #1;
+      cfg_arvalid = 1'b0;
+      scan_answer("cfg");
+      scan_assert("cfg_rst_n", 1'b0, 1'b1, 1'b0);
+      scan_release("cfg_rst_n", 1, 2, 1);
+
+      // core_rst_n closes every port
+      scan_assert("core_rst_n", 1'b1, 1'b1, 1'b1);
+      scan_release("core_rst_n", 1, 2, 3);
+
+      scan_clock_on = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Directed stream cases, called at the end of every run
     // ------------------------------------------------------------------------
     `include "tb/issoire_l2c_streams.svh"
@@ -4298,6 +4457,13 @@ module issoire_l2c_tb;
       end else begin
         dma_clk = 1'b0;
       end
+    end
+  end
+
+  initial begin : scan_clock
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = scan_clock_on & ~scan_clk;
     end
   end
 
@@ -5102,6 +5268,7 @@ module issoire_l2c_tb;
       "dma_bresp_order":   bench::run_dma_bresp_order();
       "way_change_writes": bench::run_way_change_writes();
       "way_change_dma":    bench::run_way_change_dma();
+      "test_mode_resets":  bench::run_test_mode_resets();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);
