@@ -219,8 +219,8 @@ no run hides them.
   code changed an input `#1` after a clock edge. Both benches therefore change every design input only
   on a clock edge.
 - The bench holds the twelve runs that sign-off allows, so the runs `model_findings` (M1 to M4 of the
-  design review), `lookup_cycle`, `write_drop`, `dma_bresp_order`, `way_change_writes` and
-  `way_change_dma` of the top, and `reset_noise` and `lookup_timing` of the partition, stand in a
+  design review), `lookup_cycle`, `write_drop`, `dma_bresp_order`, `way_change_writes`,
+  `way_change_dma` and `test_mode_resets` of the top, and `reset_noise` and `lookup_timing` of the partition, stand in a
   second build of each bench under `[[extra_bench]]` in `signoff/`. They count for coverage and
   mutants, but the bench check and gatesim do not run them, and at a release only the first bench
   counts (alone it catches 27 of 30 of the partition's mutants and 18 of 20 of the top's control
@@ -232,6 +232,16 @@ no run hides them.
   head-drop survivor is caught by `write_drop`, and the partition's four (`in_valid_q` without
   reset, two in `in_behind`, one in `quiet`) by `reset_noise`, `lookup_timing` and the idle check
   (with the extra benches: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
+- The documents describe test mode with `scan_en` at 0 only by its clocks and the reset bypass
+  (integration notes, section 4.1), so the run `test_mode_resets` judges only the L1, DMA and
+  configuration ports' readies and held read answers against the reset pins. In scratch copies of the
+  RTL it fails with the bypass input (A1) tied to 0 or 1 in each of the nine synchronizers of the
+  clock and reset unit, except `u_core_edge_rst_sync` tied to 1. That copy clears only `core_up` and
+  the configuration answer flops, which the next scan_clk edge sets or clears again, and the
+  configuration slave ignores them while its own copy of `core_rst_n` holds it. The four partitions'
+  bypasses are not seen. In test mode a bank runs on every scan_clk edge, while the top's crossing
+  registers load on every other one, so no bank traffic is defined there, and STATUS[12:9] is given
+  as 1 whenever the bank clock rises, which it always does in test mode.
 - `make tag-init` fills only the tag macros before reset and starts every register at zero. With every
   register and memory randomized by Verilator (`+verilator+rand+reset+2`, or `+1` for all ones), the
   own scripts' build of the RTL bench fails right after reset (a memory write 17 core cycles after the
