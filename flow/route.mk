@@ -104,7 +104,6 @@ top-detail-route: $(TOP)/5_2_detail_route.odb
 top-eco:          $(TOP)/5_3_eco.odb
 top-trim:         $(TOP)/5_3_trim.odb
 top-setup:        $(TOP)/5_4_setup.odb
-top-electrical:   $(TOP)/5_5_electrical.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -148,14 +147,8 @@ $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
 $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
-# Slew and capacitance on the extracted wires, as in the partition's
-# electrical stage: the setup ECO's buffer removal can leave a long net on a
-# small driver
-$(TOP)/5_5_electrical.odb: $(TOP)/5_4_setup.odb flow-force
-	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/electrical.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV))
-
 # The partition's GDS is merged into the top's
-$(TOP)/6_final.odb: $(TOP)/5_5_electrical.odb $(BANK)/final.gds flow-force
+$(TOP)/6_final.odb: $(TOP)/5_4_setup.odb $(BANK)/final.gds flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
 
 $(TOP)/final.odb: $(TOP)/6_final.odb
