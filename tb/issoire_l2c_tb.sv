@@ -4303,16 +4303,27 @@ module issoire_l2c_tb;
       end
     endfunction
 
-    // Opening edge of each port: 0 stays refused, 1 is already open
+    // Opening edge of each port: 0 stays refused, 1 is already open. A port
+    // may open one edge early: the domains take scan_clk through separate
+    // clock multiplexers, and without cell delays (sign-off's mutant runs)
+    // the edge that a synchronizer samples on is decided by event order.
+    static function automatic void scan_opening(string what, string port, int edge_open, int n);
+      if (edge_open != 0 && n >= edge_open) begin
+        scan_expect(what, port, 1'b1);
+      end else if (edge_open == 0 || n < edge_open - 1) begin
+        scan_expect(what, port, 1'b0);
+      end
+    endfunction
+
     static task automatic scan_release(string pin, int l1_edge, int cfg_edge, int dma_edge);
       string what;
       scan_pin(pin, 1'b1);
       for (int n = 1; n <= 5; n++) begin
         scan_edge();
         what = $sformatf("edge %0d after %s rose", n, pin);
-        scan_expect(what, "L1", l1_edge != 0 && n >= l1_edge);
-        scan_expect(what, "cfg", cfg_edge != 0 && n >= cfg_edge);
-        scan_expect(what, "DMA", dma_edge != 0 && n >= dma_edge);
+        scan_opening(what, "L1", l1_edge, n);
+        scan_opening(what, "cfg", cfg_edge, n);
+        scan_opening(what, "DMA", dma_edge, n);
       end
     endtask
 
