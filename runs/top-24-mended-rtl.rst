@@ -83,11 +83,27 @@ tie cells spread first (repair_tie_fanout)                 118,000
 The trees' 5,850 buffers moved the stall by as many drivers, while tie cells
 and clock buffers did not move it, so in the repair's order the stalled
 driver comes after buffers one to four levels from a port and before the
-lowest levels: a port, a flop output or a gate close to one. Its net was not
-identified, and the cause is open. The repair after the clock tree, which runs
-``repair_design`` again with scan_en and test_mode released from their case
-analysis, took eight minutes over it (4,385 buffers in 392 nets, most of them
-on scan_en).
+lowest levels: a port, a flop output or a gate close to one. The repair after
+the clock tree, which runs ``repair_design`` again with scan_en and test_mode
+released from their case analysis, took eight minutes over it (4,385 buffers
+in 392 nets, most of them on scan_en).
+
+The cause was found later on top-24's stitched placement, with gdb
+breakpoints timing each wire estimate and delay update (commit 6ae6b1c). The
+repair never stalled at one driver. The flops come last in its order, from
+about driver 118,000, and after each flop that it resized the repair estimated
+the wires of scan_en again (22,813 loads, 5.3 to 6.3 s) and recomputed the
+delays of the unbuffered core_clk_int net (19,721 clock pins) and of every
+register behind it (2.0 to 3.2 s). About 860 resized flops at 8.7 s each make
+the two hours. The trials above each took away only one of the two costs. The
+top's detailed placement stage now takes the registers' clock pins and the
+scan enable's loads off their nets for that repair and joins them again
+after it (``flow/issoire_l2c/detail_place.tcl``). On top-24's stitched
+placement, at four threads, the repair then took under a minute and the stage
+15 minutes, with the same repair counts, setup slack (-2.993 ns, TNS -6,694.6
+ns) and placement: every instance's master, location and orientation and
+every net's pin set matched top-24's saved database. The whole flow has not
+been run with it.
 
 4 Placement and clock tree
 ==========================
@@ -141,7 +157,75 @@ corner. The stage ended 4 hours 39 minutes after the floorplan stage began. The 
 stage, which loads the fast corner alone, read hold -0.116 ns on the routed
 wires, not -0.857 ns, so most of the detailed route stage's hold miss came
 from the two corners loaded together. It inserted 50 hold buffers (+0.020 ns)
-and routed 917 nets again, to no markers after five passes, and was finishing
-when these records were written. The setup ECO stage, the GDS, the views and
-the top's sign-off were not reached, so none of the top's sign-off figures is
-from the mended RTL.
+and routed 917 nets again, to no markers after five passes. The session that
+ran these stages ended during the trim stage, which the next session ran
+again from the same detailed route (34 minutes, the same figures).
+
+6 Setup ECO, finish and the first sign-off (top-24a)
+====================================================
+
+The setup ECO stage (``5_4_setup``, slow corner alone) read -2.866 ns (TNS
+-4,509 ns) on the trim stage's extraction. It took 186 single-pin buffers off
+the failing paths (103 placement repeaters, 41 rebuffer cells, 28 hold
+buffers, 12 wire repeaters, 2 port buffers), which took the worst slack to
+-4.102 ns, and its sizing (1,105 cells up, 197 pin swaps) brought it back to
+-3.196 ns (TNS -4,053 ns). 1,601 nets were routed again to no markers after
+one antenna round. The finish stage placed 205,545 fillers and wrote the GDS.
+Own checks on that database: hold buffers 2.00% of the top's cell area (3,769
+buffers), utilization 64.4% (``make hold-buffer-share utilization``).
+
+``signoff run --record`` on it was killed by the kernel's memory limit (the
+signoff process at 14.9 GB, beside two flow stages of about 11 GB and a DRC
+deck of 8 GB) after 21 of its checks had reported:
+
+==============  ======================================================================
+Check           top-24a
+==============  ======================================================================
+pass            lock, design (14), bench (18), size, antenna, placement, equiv,
+                coverage (lines 99.7%, branches 98.8%), grid, gatesim (24),
+                parasitics, mutants (all 96.7%, control 95.0%), macros, corners,
+                power
+structure       FAIL: mem_req_addr[6:0] are tie cells, not listed as constant outputs
+crossings       FAIL: five top bits of Gray pointers, which synthesis merged into the
+                binary counts' flops, not listed
+electrical      FAIL: slew on 3 nets at every corner, worst 4.045 ns (antenna_pin_996/A)
+slack           FAIL: setup -2.900 ns (5,948 of 46,928 endpoints, 3,865 ns in all),
+                dma_arready output -0.932 ns, shift-mode hold -0.441 ns (slow), -0.348
+                ns (typical), -0.292 ns (fast, 68 endpoints)
+not reported    drc, lvs, routing, ir, clocks, levels, goals, record and the rest
+==============  ======================================================================
+
+The DRC deck that was running went on alone and reported no errors for its
+rule set (``extra0``, 87 minutes). The structure and crossings items were
+mended by entries in the top's sign-off configuration (commit edfdab6). The
+28 hold buffers that the setup ECO took out fed ``u_dma_port.u_snoop``'s
+``alloc_line`` registers and their neighbours (read on the trim stage's
+database), which are the shift-mode hold misses, so the stage now keeps hold
+buffers (commit 05f8512). Its slow-corner, functional-mode session cannot
+judge them. A new mutant survived in the all set, the bypass input of
+``u_cru.u_dma_core_rst_sync``, since no bench run set ``test_mode``. The
+second bench build now holds ``test_mode_resets`` (commits f7ab5ae, ef2a61c).
+
+7 Electrical stage trial (top-24b)
+==================================
+
+The partition's electrical stage was tried on the top after the setup ECO
+with hold buffers kept (commit 37df7b6). It found 402 pins over the tightened
+limits (1.881 ns, 240 fF), sized 2 drivers up and put 531 repeaters on 363
+nets. 896 nets were routed again to no markers. On its own extraction it then
+read 256 pins over the tightened limits and 90 over the Liberty limits, and
+TNS went from -3,918 to -4,374 ns. On 195 of the 363 nets the stage puts one
+repeater at the loads' centre, so the driver still drives the whole wire to
+it. The stage's spacing was set for the partition's shorter nets, and the top
+goes from the setup ECO to the finish stage again.
+
+8 Final database (top-24c)
+==========================
+
+Top-24c is top-24's detailed route and hold trim with the setup ECO of commit
+05f8512 and the finish stage. The ECO read -2.866 ns, took 158 single-pin
+buffers out (-4.102 ns), sized 1,109 cells up and swapped pins on 201
+(-3.196 ns, TNS -4,057 ns), and routed 1,605 nets again to no markers. The
+finish stage placed 205,542 fillers. The picture
+(``runs/img/issoire_l2c_top24_routed.png``, rendered from its final DEF) shows
+the four partitions beside the filled column.

@@ -234,11 +234,14 @@ no run hides them.
   (with the extra benches: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
 - The documents describe test mode with `scan_en` at 0 only by its clocks and the reset bypass
   (integration notes, section 4.1), so the run `test_mode_resets` judges only the L1, DMA and
-  configuration ports' readies and held read answers against the reset pins. In scratch copies of the
-  RTL it fails with the bypass input (A1) tied to 0 or 1 in each of the nine synchronizers of the
-  clock and reset unit, except `u_core_edge_rst_sync` tied to 1. That copy clears only `core_up` and
-  the configuration answer flops, which the next scan_clk edge sets or clears again, and the
-  configuration slave ignores them while its own copy of `core_rst_n` holds it. The four partitions'
+  configuration ports' readies and held read answers against the reset pins. A port may open one
+  scan_clk edge early, because without cell delays the domains' clock multiplexers race (the run failed
+  in sign-off's mutant check until commit ef2a61c). In scratch copies of the RTL it fails with the
+  bypass input (A1) tied to 0 or 1 in each of the nine synchronizers of the clock and reset unit,
+  except `u_core_edge_rst_sync` and `u_core_link_rst_sync` tied to 1. The first clears only `core_up`
+  and the configuration answer flops, which the next scan_clk edge sets or clears again, and the
+  configuration slave ignores them while its own copy of `core_rst_n` holds it. The second only
+  moves the DMA port's opening by one edge, which the run allows. The four partitions'
   bypasses are not seen. In test mode a bank runs on every scan_clk edge, while the top's crossing
   registers load on every other one, so no bank traffic is defined there, and STATUS[12:9] is given
   as 1 whenever the bank clock rises, which it always does in test mode.
