@@ -200,9 +200,9 @@ rule set (``extra0``, 87 minutes). The structure and crossings items were
 mended by entries in the top's sign-off configuration (commit edfdab6). The
 28 hold buffers that the setup ECO took out fed ``u_dma_port.u_snoop``'s
 ``alloc_line`` registers and their neighbours (read on the trim stage's
-database), which are the shift-mode hold misses, so the stage now keeps hold
-buffers (commit 05f8512). Its slow-corner, functional-mode session cannot
-judge them. A new mutant survived in the all set, the bypass input of
+database), where the shift-mode hold misses lie, so the stage now keeps hold
+buffers (commit 05f8512), which its slow-corner, functional-mode session
+cannot judge. Top-24c shows that this was not the main cause of the misses. A new mutant survived in the all set, the bypass input of
 ``u_cru.u_dma_core_rst_sync``, since no bench run set ``test_mode``. The
 second bench build now holds ``test_mode_resets`` (commits f7ab5ae, ef2a61c).
 
@@ -229,3 +229,37 @@ buffers out (-4.102 ns), sized 1,109 cells up and swapped pins on 201
 finish stage placed 205,542 fillers. The picture
 (``runs/img/issoire_l2c_top24_routed.png``, rendered from its final DEF) shows
 the four partitions beside the filled column.
+
+9 What limits the top's setup
+=============================
+
+The detailed route stage's extraction (slow corner alone, functional mode)
+was read again in a session of its own and every failing endpoint listed
+with its worst path's start. The misses are spread over the top's own units
+rather than one path. The table gives the largest groups by start and end
+unit, with the number of endpoints, the worst slack and the sum of their
+slack.
+
+==================================================  =========  ==========  ===========
+Start unit to end unit                              Endpoints  Worst (ns)  Sum (ns)
+==================================================  =========  ==========  ===========
+DMA tracker to DMA read-beat FIFO storage               2,100      -1.412     -1,377.2
+crossbar response heads to L1D beat buffers               276      -2.014       -365.3
+crossbar response heads to L1P beat buffers               277      -1.965       -341.4
+DMA write-beat FIFO to DMA write issue stage              409      -1.937       -318.2
+DMA snoop stage within itself                             191      -2.067       -203.0
+L1D request register to miss entries                      200      -1.027       -164.5
+write-merge buffer rows to its bank write data            448      -1.609       -138.9
+crossbar response heads to memory-side beat data          256      -1.242       -135.4
+crossbar request credit to the L1 wait queue              48      -2.710       -117.9
+==================================================  =========  ==========  ===========
+
+The worst path (8.17 ns at placement, 7.58 ns of data on the routed wires)
+runs from the crossbar's request credit through the returned-read logic of
+run record rtl-04 (``resend_ready``, ``resend``, the candidate line and
+``behind_return``) into the wait queue's push and pop, about 40 cells with
+13 repeaters on long wires. The groups into FIFO storage and beat buffers are
+write enables decoded from a pointer or a response head and spread over
+hundreds of flops. None of them is within reach of sizing or buffering:
+each needs its logic cut by a register, which is RTL work outside the
+mends of this record, and the top's layout was not changed for it.

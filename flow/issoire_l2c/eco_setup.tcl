@@ -42,9 +42,9 @@ set margin $eco_setup_margin
 # starts, since the router stops on the pins of a removed buffer (GRT-0703).
 # On top-18 a rebuffer cell with one load stood on the worst path, and
 # another in the chain of fanout buffers of the L1 port's 72 write-data
-# enables. Hold buffers stay: this stage sees neither the fast corner nor the
-# shift mode, and on top-24 the removal of 28 of them left 68 shift-mode
-# hold misses in the DMA port at sign-off.
+# enables. Hold buffers stay, since this stage sees neither the fast corner
+# nor the shift mode (on top-24 it took out 28, in front of DMA snoop
+# registers that missed shift-mode hold at sign-off).
 set series [dict create]
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
                 -group_path_count 200 -endpoint_path_count 1] {

@@ -29,10 +29,13 @@ their pin edges facing the central column of the top's own logic.
 Main mends three faults of the RTL of commit 9520c55, each with a run of the own testbench that fails
 before the mend and passes after it (run record rtl-05): a DMA write was answered before its last row
 was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted before it, and reset
-assertions reached flops that a running domain reads. Both levels were built again from the RTL and
-flow of commit 4a25996, which later commits leave unchanged: the partition (route-14) to GDS and
-sign-off, the top (top-24) through detailed routing. **Neither level is signed off, and main is not a
-release.**
+assertions reached flops that a running domain reads. Both levels were built again from the RTL of
+commit 4a25996, which later commits leave unchanged, to GDS and sign-off: the partition as route-14
+(flow of 4a25996) and the top as top-24c (flow of 4a25996 up to the hold trim, then the setup ECO
+stage of commit 05f8512 and the finish stage). Main's top flow differs from top-24c's in the detailed
+placement wrapper of commit 6ae6b1c, shown on top-24's own placement to give the same database, and a
+comment of the setup ECO stage. **Neither level is signed off, and main is not a release.** The top
+misses setup by 2.9 ns, which needs RTL work outside these mends (run record top-24, section 9).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -46,7 +49,15 @@ release.**
 | Configuration answer | three core cycles after the edge that takes the transfer (was one), so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
 | Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
-| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; hold trim with the fast corner alone: -0.116 ns on the routed wires, +0.020 ns after 50 hold buffers, 917 nets routed again to no markers; the setup ECO, GDS and sign-off were not reached | top-24, RTL and flow of 4a25996 (run record top-24) | open |
+| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; hold trim with the fast corner alone: -0.116 ns on the routed wires, +0.020 ns after 50 hold buffers, 917 nets routed again to no markers; setup ECO (hold buffers kept): 158 single-pin buffers out, 1,109 cells sized up, -3.196 ns (TNS -4,057 ns), 1,605 nets routed again to no markers; GDS written | top-24c (run record top-24, sections 3 to 8) | open |
+| Top sign-off, top-24c | `signoff run --record`: 17 checks passed (lock, design, bench, size, antenna, placement, structure, grid, equiv, crossings, coverage, parasitics, corners, macros among them) before the kernel stopped three DRC decks at 17 to 43 GB each and the run ended without a verdict; failed: slack (setup -2.918 ns on 6,010 of 46,928 endpoints, TNS -3,918 ns; output dma_arready -0.932 ns; shift-mode hold -0.383 ns slow, -0.340 ns typical, -0.291 ns fast on 38 to 64 endpoints of the DMA snoop stage) and electrical (slew on 5 pins, worst 4.045 ns against 2.507 on an antenna diode beside a partition pin); the other checks were run again apart from DRC: the other checks were run again apart from DRC (`signoff run --only`, 14 checks): gatesim (24 runs), mutants (96.7% of all, 95.0% of control), rtl, routing, power (320 mW), ir, sdc, constrained and exceptions passed; clocks failed (slew 167 ps against 150 on two clock pins of `u_xbar.bank_fill_data[351]` at the typical corner, in both modes; shift-mode port skew 1.315 ns against 1.2 on 355 of 20,450 port registers, the DMA port's registers reaching scan_clk at 1.742 ns against a mean of 3.057 at the slow corner); lvs (10 of 11 items) and levels stopped because that run's folder held no sign-off run of the partition (route-14's own run ended OPEN on its die-area goal alone); goals were not measured in a partial run | top-24c over route-14 | failed |
+| DRC of the top | not run to its end on top-24c (memory, see above); on top-24a, an earlier GDS of the same routes, the largest deck (``extra0``) reported no errors in 87 minutes and the other decks were stopped with its sign-off run | top-24a | not signed off |
+| Top own checks, top-24c | hold buffers 2.01% of cell area (3,797 buffers), utilization 64.5% (information); scan shift, flat timing, skew and the other layout checks were not run on it | `make hold-buffer-share utilization` | partly run |
+
+![issoire_l2c of top-24c after routing and fill](runs/img/issoire_l2c_top24_routed.png)
+
+The picture shows top-24c after routing and fill (rendered from its final DEF with
+`scripts/layout_png.py`): the four partitions beside the filled central column.
 
 ![issoire_l2c of top-24 after the clock tree](runs/img/issoire_l2c_top24_cts.png)
 
