@@ -81,7 +81,7 @@ bank-route-check: $(BANK)/final.odb
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
 .PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-setup \
-        top-finish top-final
+        top-channel top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -104,6 +104,7 @@ top-detail-route: $(TOP)/5_2_detail_route.odb
 top-eco:          $(TOP)/5_3_eco.odb
 top-trim:         $(TOP)/5_3_trim.odb
 top-setup:        $(TOP)/5_4_setup.odb
+top-channel:      $(TOP)/5_5_channel.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -147,8 +148,14 @@ $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
 $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
+# Cells out of the channels between partitions, the DMA tree's scan-clock
+# delay and buffers for weak drivers on the routed wires, with the slow
+# corner alone loaded, then an incremental route of the changed nets
+$(TOP)/5_5_channel.odb: $(TOP)/5_4_setup.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_channel.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+
 # The partition's GDS is merged into the top's
-$(TOP)/6_final.odb: $(TOP)/5_4_setup.odb $(BANK)/final.gds flow-force
+$(TOP)/6_final.odb: $(TOP)/5_5_channel.odb $(BANK)/final.gds flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
 
 $(TOP)/final.odb: $(TOP)/6_final.odb

@@ -263,3 +263,52 @@ write enables decoded from a pointer or a response head and spread over
 hundreds of flops. None of them is within reach of sizing or buffering:
 each needs its logic cut by a register, which is RTL work outside the
 mends of this record, and the top's layout was not changed for it.
+
+10 Channel ECO (top-24d)
+========================
+
+Top-24c's sign-off left three kinds of miss that its layout, not its RTL,
+caused. The paths and wires behind them were read on its sign-off
+extraction:
+
+- The rows of the two channels between the partitions (22.68 um high,
+  between partitions that block every routing layer) held 173 of the top's
+  cells: gates and registers of the crossbar's fill data, and clock leaf
+  buffers, up to 600 um in from the column. Two of their nets ran along the
+  die's east edge to partition pins about 120 um from their drivers (4.7
+  kOhm and 845 fF on ``net102184``), which gave the slew of 4.045 ns at
+  ``antenna_pin_996/A``; the clock pin of ``u_xbar.bank_fill_data[351]``,
+  800 um into a channel, gave the clock slew of 167 ps.
+- In the shift mode scan_clk reached the DMA tree through its clock
+  multiplexer 1.3 ns before the core tree at the slow corner (a DMA write
+  command FIFO store at 1.756 ns against 3.435 ns at the snoop register that
+  it feeds), which gave the port-skew miss and the shift-mode hold misses
+  into ``u_dma_port.u_snoop``.
+- One net, ``l1d_row_data[166]``, was driven by an ``sg13g2_o21ai_1``
+  through 700 um of wire (3.578 ns).
+
+A timer session on top-24c's sign-off extraction with the shift constraints
+tried delay cells on the multiplexer's scan input: three
+``sg13g2_dlygate4sd3_1`` turned the misses round onto the core tree's paths
+into the DMA registers (-0.146 ns slow, -0.112 ns fast, 60 and 105
+endpoints); two left none (worst hold +0.193 ns slow, +0.107 typical, +0.054
+fast).
+
+The new stage ``5_5_channel`` (slow corner alone) puts a placement blockage
+over each channel, moves the cells there to the column's edge, puts the two
+delay cells on the DMA multiplexer's scan input, buffers each net whose
+slew is over 1.5 ns on the extracted wires and that the move does not route
+again, legalizes the changed cells alone and routes their nets again. On
+top-24c's setup ECO database it moved 179 cells (the 173 whose origin lay in a
+channel and 6 that overlapped one), buffered 3 nets
+(``l1d_row_data[166]``, ``l1d_row_data[226]``, ``_173108_``) and routed 257
+nets again, to no markers after four passes and one antenna round (2 nets).
+On its own extraction the worst setup slack stayed at -2.918 ns (TNS from
+-3,918.1 to -3,912.8 ns) and no pin was over 1.5 ns of slew. Two earlier
+runs of the stage were not kept. The first read the flow's slew limit of
+0.75 ns (370 pins) and buffered nets again behind its own new buffers; it
+was stopped. The second crashed at the end of the incremental route (a
+segmentation fault in the global router) after it had made the blockages
+after the incremental route's start and estimated every wire again after
+the legalization. The stage now chooses its nets before it adds a buffer,
+over a floor of 1.5 ns, and does neither of the other two.
