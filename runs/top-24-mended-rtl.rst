@@ -312,3 +312,21 @@ segmentation fault in the global router) after it had made the blockages
 after the incremental route's start and estimated every wire again after
 the legalization. The stage now chooses its nets before it adds a buffer,
 over a floor of 1.5 ns, and does neither of the other two.
+
+11 Slow-corner hold stage (top-24d)
+===================================
+
+Sign-off of the channel ECO's database (all checks but DRC, section 12)
+passed electrical, clocks and the shift mode's hold at every corner, and
+found one new hold miss: ``u_xbar.bank_fill_data[351]``, set down by the
+channel ECO beside ``u_bank2``'s pins, to ``u_bank2/req_fill_data[95]``,
+-0.058 ns at the slow corner and -0.008 ns at the typical one, none at the
+fast one. The partition's slow view puts its port registers' clock deepest,
+and the hold trim loads the fast corner alone. The new stage
+``5_6_hold_slow`` repairs hold with the slow corner alone on the extracted
+wires, with the partitions' hold uncertainty on their crossings as in the
+hold stage. On the channel ECO's database it read -0.058 ns, added 11 hold
+cells (+0.024 ns), left setup at -2.918 ns and routed 22 nets again to no
+markers. Top-24d's final database comes from this stage and the finish
+stage.
+
