@@ -2,6 +2,7 @@
 # layout_png.py : render a placed or routed DEF to a PNG
 # ============================================================================
 # klayout -zz -r scripts/layout_png.py -rd def=X.def -rd lefs="a.lef b.lef" -rd out=X.png -rd width=900
+#   optional: -rd box="x0 y0 x1 y1" (um) renders that window alone
 
 import pya
 
@@ -32,6 +33,15 @@ view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
 
-box = top.dbbox()
+window = globals().get("box", "")
+if window:
+    box = pya.DBox(*(float(v) for v in window.split()))
+else:
+    box = top.dbbox()
 height_px = max(100, int(width_px * box.height() / box.width()))
-view.save_image(out, width_px, height_px)
+if window:
+    # The window is given to the writer: in batch mode the view has no
+    # size of its own for zoom_box to act on
+    view.save_image_with_options(out, width_px, height_px, 0, 0, 0, box, False)
+else:
+    view.save_image(out, width_px, height_px)
