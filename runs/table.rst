@@ -66,7 +66,13 @@ and flow of commit 4a25996, with its sign-off figures; the top-24 rows give the
 end of the detailed placement stage's repair, the report of the clock roots
 step, whose hold is the worst over both corners loaded, and the repair after
 the tree with the hold of the hold stage, and global and detailed route with
-their own reports, the latter on its extraction (run record top-24).
+their own reports, the latter on its extraction (run record top-24). The top-24c rows
+give the setup ECO stage's own report and sign-off's figures on its GDS, with the functional
+mode's hold at the fast corner; top-24d is top-24c's setup ECO database taken through the
+channel ECO stage, whose row is the stage's own report on its extraction, and its GDS row
+sign-off's figures; top-24e is top-24d's channel ECO database taken through the slow-corner hold
+stage, whose row is that stage's own report, and its GDS row sign-off's (run record top-24,
+sections 8 and 10 to 12).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -152,4 +158,10 @@ top-24      issoire_l2c  5269a8b9fdad    clock roots          -3.245    n/a     
 top-24      issoire_l2c  5269a8b9fdad    clock tree repair    -3.361    -7224.9    +0.088   n/a       n/a   n/a
 top-24      issoire_l2c  5269a8b9fdad    global route         -3.492    -10311.8   -0.858   94        n/a   n/a
 top-24      issoire_l2c  5269a8b9fdad    detailed route       -2.718    -4513.2    -0.857   n/a       0     n/a
+top-24c     issoire_l2c  5269a8b9fdad    setup ECO            -3.196    -4057.0    n/a      n/a       0     n/a
+top-24c     issoire_l2c  5269a8b9fdad    GDS                  -2.918    -3918.1    +0.052   n/a       0     n/a
+top-24d     issoire_l2c  5269a8b9fdad    channel ECO          -2.918    -3912.8    n/a      n/a       0     n/a
+top-24d     issoire_l2c  5269a8b9fdad    GDS                  -2.918    -3914      +0.027   n/a       0     n/a
+top-24e     issoire_l2c  5269a8b9fdad    slow-corner hold     -2.918    -3912.8    n/a      n/a       0     n/a
+top-24e     issoire_l2c  5269a8b9fdad    GDS                  -2.918    -3914      +0.052   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

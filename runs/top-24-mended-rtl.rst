@@ -313,11 +313,11 @@ after the incremental route's start and estimated every wire again after
 the legalization. The stage now chooses its nets before it adds a buffer,
 over a floor of 1.5 ns, and does neither of the other two.
 
-11 Slow-corner hold stage (top-24d)
+11 Slow-corner hold stage (top-24e)
 ===================================
 
-Sign-off of the channel ECO's database (all checks but DRC, section 12)
-passed electrical, clocks and the shift mode's hold at every corner, and
+Sign-off of top-24d, the channel ECO's database after the finish stage (all
+checks but DRC, section 12), passed electrical, clocks and the shift mode's hold at every corner, and
 found one new hold miss: ``u_xbar.bank_fill_data[351]``, set down by the
 channel ECO beside ``u_bank2``'s pins, to ``u_bank2/req_fill_data[95]``,
 -0.058 ns at the slow corner and -0.008 ns at the typical one, none at the
@@ -327,6 +327,47 @@ and the hold trim loads the fast corner alone. The new stage
 wires, with the partitions' hold uncertainty on their crossings as in the
 hold stage. On the channel ECO's database it read -0.058 ns, added 11 hold
 cells (+0.024 ns), left setup at -2.918 ns and routed 22 nets again to no
-markers. Top-24d's final database comes from this stage and the finish
-stage.
+markers. Top-24e is top-24d's channel ECO database taken through this
+stage and the finish stage.
+
+12 Sign-off of top-24d and top-24e
+==================================
+
+Each database was signed off with ``signoff run --only`` of every check but
+DRC (4 jobs, about 48 minutes each), with the partition's own run of
+route-14 in the run's folder, so that lvs and levels read it. DRC ran on
+top-24e's GDS alone afterwards (section 13).
+
+==============  ============================================  ============================================
+Check           top-24d                                       top-24e
+==============  ============================================  ============================================
+passed          26: lock, design, bench, size, structure,     26, the same
+                placement, equiv, crossings, coverage
+                (99.7%, 98.8%), antenna, grid, macros,
+                parasitics, electrical (19 of 19), corners,
+                power (492.8 mW), lvs, exceptions,
+                constrained, clocks (16 of 16), sdc, ir,
+                gatesim (24), mutants (96.7%, 95.0%),
+                routing, rtl
+slack           FAIL: setup -2.918 ns (6,013 of 46,928        FAIL: setup -2.918 ns (6,013 endpoints,
+                endpoints, TNS -3,914 ns); functional hold    TNS -3,914 ns); hold met in both modes at
+                -0.058 ns slow, -0.008 ns typical on one      every corner (worst +0.052 ns)
+                crossing into ``u_bank2``; shift-mode hold
+                met at every corner
+levels, goals   OPEN: the partition's run is OPEN; bank rate  OPEN, the same
+                and die area (pending rows)
+drc             not run                                       section 13
+==============  ============================================  ============================================
+
+Against top-24c, electrical (5 pins), clocks (clock slew and shift-mode port
+skew) and the shift mode's hold (38 to 64 endpoints) now pass, and the
+output ``dma_arready`` no longer misses on its own item. The own checks on
+top-24e: scan shift passes through all 12 chains; hold buffers are 2.01% of
+the cell area (3,808); recovery and removal pass on flat timing. Flat timing
+fails on setup (core_clk -2.918 ns, dma_clk -0.894 ns on 31 endpoints,
+maximum-delay bounds -1.243 ns on 142) and on one hold path that sign-off
+passes through the partition's view (``u_xbar.bank_req_op[2]`` to
+``u_bank0/in_id_q[6]``, -0.014 ns at the slow corner); clock insertion
+fails on core_clk (3.438 ns against 2.7), and crossing skew on every
+partition (1.03 to 1.34 ns against 0.3).
 

@@ -31,11 +31,12 @@ before the mend and passes after it (run record rtl-05): a DMA write was answere
 was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted before it, and reset
 assertions reached flops that a running domain reads. Both levels were built again from the RTL of
 commit 4a25996, which later commits leave unchanged, to GDS and sign-off: the partition as route-14
-(flow of 4a25996) and the top as top-24c (flow of 4a25996 up to the hold trim, then the setup ECO
-stage of commit 05f8512 and the finish stage). Main's top flow differs from top-24c's in the detailed
-placement wrapper of commit 6ae6b1c, shown on top-24's own placement to give the same database, and a
-comment of the setup ECO stage. **Neither level is signed off, and main is not a release.** The top
-misses setup by 2.9 ns, which needs RTL work outside these mends (run record top-24, section 9).
+(flow of 4a25996) and the top as top-24e (flow of 4a25996 up to the hold trim, then the setup ECO
+stage of commit 05f8512, the channel ECO stage of commit f72fb88, the slow-corner hold stage of
+commit 04429f5 and the finish stage). Main's top flow differs from top-24e's in the detailed
+placement wrapper of commit 6ae6b1c, shown on top-24's own placement to give the same database, and a comment of the setup ECO stage, so `make` on a clean
+build runs the whole top flow again. **Neither level is signed off, and main is not a release.** The
+top misses setup by 2.9 ns, which needs RTL work outside these mends (run record top-24, section 9).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -50,14 +51,26 @@ misses setup by 2.9 ns, which needs RTL work outside these mends (run record top
 | Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
 | Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
 | Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; hold trim with the fast corner alone: -0.116 ns on the routed wires, +0.020 ns after 50 hold buffers, 917 nets routed again to no markers; setup ECO (hold buffers kept): 158 single-pin buffers out, 1,109 cells sized up, -3.196 ns (TNS -4,057 ns), 1,605 nets routed again to no markers; GDS written | top-24c (run record top-24, sections 3 to 8) | open |
-| Top sign-off, top-24c | `signoff run --record`: 17 checks passed (lock, design, bench, size, antenna, placement, structure, grid, equiv, crossings, coverage, parasitics, corners, macros among them) before the kernel stopped three DRC decks at 17 to 43 GB each and the run ended without a verdict; failed: slack (setup -2.918 ns on 6,010 of 46,928 endpoints, TNS -3,918 ns; output dma_arready -0.932 ns; shift-mode hold -0.383 ns slow, -0.340 ns typical, -0.291 ns fast on 38 to 64 endpoints of the DMA snoop stage) and electrical (slew on 5 pins, worst 4.045 ns against 2.507 on an antenna diode beside a partition pin); the other checks were run again apart from DRC: the other checks were run again apart from DRC (`signoff run --only`, 14 checks): gatesim (24 runs), mutants (96.7% of all, 95.0% of control), rtl, routing, power (320 mW), ir, sdc, constrained and exceptions passed; clocks failed (slew 167 ps against 150 on two clock pins of `u_xbar.bank_fill_data[351]` at the typical corner, in both modes; shift-mode port skew 1.315 ns against 1.2 on 355 of 20,450 port registers, the DMA port's registers reaching scan_clk at 1.742 ns against a mean of 3.057 at the slow corner); lvs (10 of 11 items) and levels stopped because that run's folder held no sign-off run of the partition (route-14's own run ended OPEN on its die-area goal alone); goals were not measured in a partial run | top-24c over route-14 | failed |
-| DRC of the top | not run to its end on top-24c (memory, see above); on top-24a, an earlier GDS of the same routes, the largest deck (``extra0``) reported no errors in 87 minutes and the other decks were stopped with its sign-off run | top-24a | not signed off |
-| Top own checks, top-24c | hold buffers 2.01% of cell area (3,797 buffers), utilization 64.5% (information); scan shift, flat timing, skew and the other layout checks were not run on it | `make hold-buffer-share utilization` | partly run |
+| Top sign-off, top-24c | `signoff run --record`: 17 checks passed (lock, design, bench, size, antenna, placement, structure, grid, equiv, crossings, coverage, parasitics, corners, macros among them) before the kernel stopped three DRC decks at 17 to 43 GB each and the run ended without a verdict; failed: slack (setup -2.918 ns on 6,010 of 46,928 endpoints, TNS -3,918 ns; output dma_arready -0.932 ns; shift-mode hold -0.383 ns slow, -0.340 ns typical, -0.291 ns fast on 38 to 64 endpoints of the DMA snoop stage) and electrical (slew on 5 pins, worst 4.045 ns against 2.507 on an antenna diode beside a partition pin); the other checks were run again apart from DRC (`signoff run --only`, 14 checks): gatesim (24 runs), mutants (96.7% of all, 95.0% of control), rtl, routing, power (320 mW, the partitions left out, since that run's folder held no run of theirs), ir, sdc, constrained and exceptions passed; clocks failed (slew 167 ps against 150 on two clock pins of `u_xbar.bank_fill_data[351]` at the typical corner, in both modes; shift-mode port skew 1.315 ns against 1.2 on 355 of 20,450 port registers, the DMA port's registers reaching scan_clk at 1.742 ns against a mean of 3.057 at the slow corner); lvs (10 of 11 items) and levels stopped because that run's folder held no sign-off run of the partition (route-14's own run ended OPEN on its die-area goal alone); goals were not measured in a partial run | top-24c over route-14 | failed |
+| Top channel ECO, top-24d | 179 cells out of the channels between partitions under placement blockages, two `sg13g2_dlygate4sd3_1` on the DMA clock multiplexer's scan input, 3 nets buffered for slew, 257 nets routed again to no markers; setup -2.918 ns (TNS -3,913 ns) and no pin over 1.5 ns of slew on its own extraction; shift-mode hold on that extraction +0.262 ns slow, +0.074 ns fast (a timer session of the shift constraints) | top-24d, stage `5_5_channel` of f72fb88 (run record top-24, section 10) | see below |
+| Top sign-off, top-24d | `signoff run --only` of every check but DRC: 26 passed, electrical (19 of 19), clocks (16 of 16, slew and port skew met), lvs, routing, antenna, grid, ir, power (493 mW, each partition at its own run's 43.09 mW), equiv, gatesim (24), mutants (all 96.7%, control 95.0%) and coverage among them; failed: slack, on setup (-2.918 ns, 6,013 of 46,928 endpoints, TNS -3,914 ns) and on one new hold miss of the functional mode (-0.058 ns slow, -0.008 ns typical, into `u_bank2/req_fill_data[95]`); the shift mode's hold met at every corner; open: levels (the partition's own run is OPEN) and goals (bank rate and die area, pending) | top-24d over route-14 | failed |
+| Top slow-corner hold stage, top-24e | top-24d's channel ECO database with the stage `5_6_hold_slow`: -0.058 ns to +0.024 ns at the slow corner on its own extraction with 11 hold cells, setup unchanged at -2.918 ns, 22 nets routed again to no markers | top-24e, stage of 04429f5 (run record top-24, section 11) | see below |
+| Top sign-off, top-24e | `signoff run --only` of every check but DRC: 26 passed, the same as top-24d's; slack fails on setup alone (-2.918 ns, 6,013 of 46,928 endpoints, TNS -3,914 ns), hold is met in both modes at every corner (worst +0.052 ns); open: levels and goals as for top-24d; the verdict line reads SIGNOFF FAIL | top-24e over route-14 | failed |
+| DRC of the top | `signoff run --only drc -j 1` on top-24e's GDS, alone on the machine; not finished when this table was written, so no result is given here; top-24c's decks were stopped by the kernel's memory limit beside other runs, and on top-24a the largest deck (`extra0`) reported no errors in 87 minutes | top-24e | not run to its end |
+| Top own checks, top-24e | scan shift through all 12 chains (lengths 1,968 x 8, 9,860 x 2, 106, 2,983) passes; hold buffers 2.01% of cell area (3,808 buffers); utilization 64.5% (information); flat timing fails on setup (core_clk -2.918 ns on 6,020 endpoints, dma_clk -0.894 ns on 31, maximum-delay bounds -1.243 ns on 142) and on one hold path into a partition that sign-off, through the partition's view, passes (`u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns at the slow corner); recovery and removal pass (+0.367 and +0.222 ns); clock insertion fails on core_clk (3.438 ns against 2.7; every skew within its limit); crossing skew fails (1.03 to 1.34 ns against 0.3, a pending row) | `make scan-shift hold-buffer-share utilization` and `make flat-timing recovery-removal clock-insertion-skew crossing-skew` on sign-off's extraction | failed |
 
 ![issoire_l2c of top-24c after routing and fill](runs/img/issoire_l2c_top24_routed.png)
 
 The picture shows top-24c after routing and fill (rendered from its final DEF with
 `scripts/layout_png.py`): the four partitions beside the filled central column.
+
+![East channel of top-24c](runs/img/issoire_l2c_top24c_channel.png)
+![East channel of top-24d](runs/img/issoire_l2c_top24d_channel.png)
+
+The two pictures show the channel between the east partitions, from the column's edge (3,800 to
+4,700 um across, 1,040 to 1,180 um up), in top-24c and in top-24d (each rendered from its final DEF
+with `scripts/layout_png.py` and a window): the cells in the channel's rows in the first are gone in
+the second.
 
 ![issoire_l2c of top-24 after the clock tree](runs/img/issoire_l2c_top24_cts.png)
 
@@ -218,6 +231,17 @@ no run hides them.
   at an L1 port (238 to 283) makes most of the rest; the request credit costs none. Since commit
   8003a45 a bank takes a row in every bank cycle of a stream of requests (`make bubbles`, case
   request_credit; before it, five rows in six bank cycles, design review R4).
+- The top's floorplan leaves the rows of the two channels between partitions open to the placer. Only
+  the routed channel ECO stage (`5_5_channel`) blocks them and moves the cells out (179 on top-24d,
+  run record top-24, section 10), so a full run places cells there again, and their nets can leave a
+  channel only at its mouth until the floorplan blocks the channels itself.
+- The DMA tree's shift-mode delay is a fixed pair of `sg13g2_dlygate4sd3_1` on its clock
+  multiplexer's scan input, chosen by a timer trial on top-24c (shift-mode hold +0.054 ns at the fast
+  corner in that trial); the clock tree stage does not balance the DMA tree against the core tree in
+  the shift mode, so a new tree needs the count measured again.
+- Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
+  views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
+  against +0.094 ns through the partition's slow view. The hold stages repair against the views.
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
