@@ -7,6 +7,7 @@
     "rtl/l2c_clock_mux.sv",
     "rtl/l2c_reset_sync.sv",
     "rtl/l2c_reset_sync_clocked.sv",
+    "rtl/l2c_reset_catch.sv",
     "rtl/l2c_bit_sync.sv",
     "rtl/l2c_data_sram.sv",
     "rtl/l2c_tag_sram.sv",

@@ -94,7 +94,7 @@ input rises. The copies that reach a running domain's readers sample the
 input on the reader's clock (specification, section 5). A pulse must therefore
 last at least two periods of every clock that samples it, so that one edge
 always samples it cleanly. This is 22.9 ns for ``core_rst_n`` (sampled on
-core_clk, cfg_clk and dma_clk) and for ``cfg_rst_n`` (cfg_clk), and 11.4 ns
+core_clk and cfg_clk) and for ``cfg_rst_n`` (cfg_clk), and 11.4 ns
 for ``dma_rst_n`` (core_clk). The DMA domain's own reset asserts at once, so
 ``dma_rst_n`` needs no dma_clk edge. All three must be asserted at power-on
 with the clocks running. They may be released in any order, and each domain
@@ -119,18 +119,21 @@ each bank's own synchronizer released                  bank edge 2 (core edge 6,
 tag initialization, all 64 sets of both tag macros     bank edges 3 to 66 (core edge 134, 766 ns)
 first request credit returned, first request taken     bank edge 67, bank edge 69 (core edge 140, 800 ns)
 bank clocks may stop when idle                         after bank edge 86 (core edge 174, 994 ns)
-DMA and configuration ports accept                     dma_clk edge 8 (80 ns), cfg_clk edge 6 (68.6 ns)
+DMA and configuration ports accept                     dma_clk edge 17 (170 ns), cfg_clk edge 6 (68.6 ns)
 =====================================================  ================================================
 
-The steps are derived from the RTL of commit ee00c0e. Each figure holds the
-one edge that a synchronizer adds when its first stage resolves late. For the
-core and bank steps this is the core domain's synchronizer, for the
-configuration port the cfg_clk copy of ``core_rst_n``, and for the DMA port
-either the dma_clk copy of ``core_rst_n`` or the link synchronizer, which
-cannot both add an edge. The DMA port opens once ``linked`` has passed the
-link synchronizer. The DMA link reset holds that synchronizer until dma_clk
-edge 4, two edges after the dma_clk copy of ``core_rst_n`` releases, because
-it is released through a synchronizer of its own. A bank's own synchronizer
+The steps are derived from the RTL of commit ee00c0e, and the DMA port's
+from the RTL that adds the handshake of the dma_clk copy of ``core_rst_n``
+(specification, section 5). Each figure holds the one edge that a
+synchronizer adds when its first stage resolves late. For the core and bank
+steps this is the core domain's synchronizer and for the configuration port
+the cfg_clk copy of ``core_rst_n``. The DMA port opens once ``linked`` has
+passed the link synchronizer. The dma_clk copy of ``core_rst_n`` is released
+five dma_clk edges after the core domain has seen it low, which it does on
+the first core edge after its own release. The DMA link reset then holds the
+link synchronizer for two more edges, and the core side links once its half
+of the link reset has released. An RTL simulation gave dma_clk edge 12, and
+the figure adds one edge for each of the five synchronizers on the way. A bank's own synchronizer
 adds none, because the bank clock starts more than two core periods after
 ``core_rst_n`` has risen. The stop gates pass every bank edge during tag
 initialization. A bank that receives no request first reports idle at bank
@@ -155,7 +158,10 @@ Reset        Seen at the ports                            Required of the chip
 ===========  ===========================================  ==============================================
 core_rst_n   every ready output is 0 until its domain is  dirty lines are lost, so software must flush
              released. DMA and configuration transfers    the L2 before a core reset if memory must stay
-             already accepted end with SLVERR             current. Every way returns to cache mode
+             already accepted end with SLVERR, apart      current. Every way returns to cache mode
+             from answers raised on the first edges
+             after the fall (interface description,
+             sections 2.6 and 2.7)
 cfg_rst_n    only the AXI4-Lite slave is reset. A         reset the configuration master with it, or
              transfer accepted but not answered is lost   assert it only when that master is idle
 dma_rst_n    DMA bursts not yet in a bank are dropped,    reset the DMA master with it, because dropped

@@ -17,9 +17,8 @@ bytes (128 bits) and a beat is 8 bytes (64 bits). A line has 8 rows and 16
 beats, numbered from its lowest address.
 
 Every reset input is active low and asynchronous, and must stay low for at
-least two periods of every clock that samples it (core_clk, cfg_clk and
-dma_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``, core_clk for
-``dma_rst_n``). Each clock
+least two periods of every clock that samples it (core_clk and cfg_clk for
+``core_rst_n``, core_clk for ``dma_rst_n``). Each clock
 domain releases its reset through its own two-stage synchronizer, so the logic
 behind a reset input leaves reset two or three of its own clock edges after the
 input rises. No channel accepts a transfer (its ready output is 0) while the
@@ -238,8 +237,12 @@ history keeps its four latest records.
 When ``dma_rst_n`` falls, every ready and valid output of the port falls at
 once, since dma_clk may be stopped. When ``core_rst_n`` falls, the ready
 outputs fall just after the second rising edge of dma_clk that follows (the
-third when the synchronizer's first stage resolves late). A burst taken on
-those edges counts as accepted before the reset and is answered with SLVERR.
+third when the synchronizer's first stage resolves late), also when dma_clk
+stops before the fall and starts again after the rise. A burst taken on those
+edges counts as accepted before the reset and is answered with SLVERR. Read
+beats and write responses raised on the first two rising edges of dma_clk
+after ``core_rst_n`` falls (three when the first stage resolves late) carry
+the bank's answer.
 
 2.7 Configuration port (cfg_clk)
 --------------------------------
@@ -250,11 +253,13 @@ cfg_wstrb[3:0] cfg_wvalid cfg_wready cfg_bresp[1:0] cfg_bvalid cfg_bready
 cfg_araddr[11:0] cfg_arvalid cfg_arready cfg_rdata[31:0] cfg_rresp[1:0]
 cfg_rvalid cfg_rready``. The registers are listed in section 5.
 
-When ``cfg_rst_n`` or ``core_rst_n`` falls, the ready outputs fall just after
-the second rising edge of cfg_clk that follows (the third when the
-synchronizer's first stage resolves late). For ``cfg_rst_n`` the valid outputs
-fall on the same edge, and a transfer taken before it is done whole or lost.
-For ``core_rst_n`` a transfer taken before it is answered with SLVERR.
+When ``cfg_rst_n`` falls, every ready and valid output falls at once, and a
+transfer taken before it is done whole or lost. When ``core_rst_n`` falls, the
+ready outputs fall just after the second rising edge of cfg_clk that follows
+(the third when the synchronizer's first stage resolves late), and a transfer
+taken before it is answered with SLVERR. An answer raised on the first rising
+edge of cfg_clk after ``core_rst_n`` falls (the second when the first stage
+resolves late) is the core's own.
 
 3 Partition interface (l2c_bank)
 ================================

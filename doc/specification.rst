@@ -500,11 +500,16 @@ the first stage resolves late). These copies reset the configuration slave
 (``cfg_rst_n`` and ``core_rst_n`` on cfg_clk), the core flops that answer it
 (``core_rst_n`` on core_clk), the DMA slave's core-reset logic (``core_rst_n``
 on dma_clk) and the core side of the DMA link (``dma_rst_n`` on core_clk).
-Both halves of the DMA FIFOs and the link flag reset together once either
-copy has asserted, and each half releases on its own clock. ``dma_rst_n``
-clears the DMA slave at once, because dma_clk may be stopped. A reset input
-must stay low for at least two periods of every clock on which one of these
-copies samples it. A bank's reset input is the raw ``core_rst_n``, synchronized inside
+The dma_clk copy of ``core_rst_n`` starts from a flop that the input clears
+at once, so a pulse that comes and goes while dma_clk is stopped reaches the
+DMA slave on the first edges once dma_clk runs again. That copy is released
+only after the core domain has seen it low, and the core side of the DMA
+link does not link again before. Both halves of the DMA FIFOs and the link
+flag reset together once either copy has asserted, and each half releases on
+its own clock. ``dma_rst_n`` clears the DMA slave and its link flag at once,
+because dma_clk may be stopped, and ``cfg_rst_n`` drops the configuration
+slave's ready and valid outputs at once. A reset input must stay low for at
+least two periods of every clock on which one of these copies samples it. A bank's reset input is the raw ``core_rst_n``, synchronized inside
 the partition on its own clock, and every reader of a bank output is in the
 same reset. The clock and reset unit
 keeps every bank clock running until 16 bank cycles after the bank's
@@ -521,10 +526,14 @@ core_rst_n   Every domain but the burst records of the AXI4 and AXI4-Lite slaves
              request accepted in the first cycle after reset waits for its bank.
              The cache is empty afterwards, dirty data is lost and every way is
              in cache mode. The DMA and configuration ports stop accepting and
-             reset both halves of their asynchronous FIFOs. Before they accept
-             again, they answer every beat of an accepted read burst with SLVERR
-             and data zero, and every accepted write with SLVERR once its W beats
-             are taken.
+             reset both halves of their asynchronous FIFOs. Read beats and write
+             responses raised on the first two dma_clk edges after the fall
+             (three when the first stage resolves late), and a configuration
+             answer raised on the first cfg_clk edge (the second when it resolves
+             late), carry the bank's or the core's own answer. After these
+             edges, and before the ports accept again, they answer every beat
+             of an accepted read burst with SLVERR and data zero, and every
+             accepted write with SLVERR once its W beats are taken.
 cfg_rst_n    Only the AXI4-Lite slave is reset. The way configuration, the cache
              operations in progress and the error log live in the core domain and
              are kept. A transfer accepted but not yet answered is lost.

@@ -144,9 +144,11 @@ module issoire_l2c
   logic                          core_rst_sync_n;
   logic                          core_rst_edge_n;
   logic                          cfg_rst_sync_n;
+  logic                          cfg_port_rst_n;
   logic                          cfg_core_rst_sync_n;
   logic                          dma_rst_sync_n;
   logic                          dma_core_rst_sync_n;
+  logic                          dma_core_rst_seen;
   logic                          core_link_rst_sync_n;
   logic                          dma_link_rst_sync_n;
   // bank_fall copies: crossbar (request and response side of each bank,
@@ -180,9 +182,11 @@ module issoire_l2c
     .core_rst_sync_n      (core_rst_sync_n),
     .core_rst_edge_n      (core_rst_edge_n),
     .cfg_rst_sync_n       (cfg_rst_sync_n),
+    .cfg_port_rst_n       (cfg_port_rst_n),
     .cfg_core_rst_sync_n  (cfg_core_rst_sync_n),
     .dma_rst_sync_n       (dma_rst_sync_n),
     .dma_core_rst_sync_n  (dma_core_rst_sync_n),
+    .dma_core_rst_seen    (dma_core_rst_seen),
     .dma_rst_core_sync_n  (),
     .core_link_rst_sync_n (core_link_rst_sync_n),
     .dma_link_rst_sync_n  (dma_link_rst_sync_n),
@@ -423,6 +427,7 @@ module issoire_l2c
     .dma_clk_int          (dma_clk_int),
     .dma_rst_sync_n       (dma_rst_sync_n),
     .dma_core_rst_sync_n  (dma_core_rst_sync_n),
+    .dma_core_rst_seen    (dma_core_rst_seen),
     .core_clk_int         (core_clk_int),
     .core_rst_sync_n      (core_rst_sync_n),
     .core_link_rst_sync_n (core_link_rst_sync_n),
@@ -509,6 +514,7 @@ module issoire_l2c
   l2c_cfg_port u_cfg_port (
     .cfg_clk_int         (cfg_clk_int),
     .cfg_rst_sync_n      (cfg_rst_sync_n),
+    .cfg_port_rst_n      (cfg_port_rst_n),
     .cfg_core_rst_sync_n (cfg_core_rst_sync_n),
     .core_clk_int        (core_clk_int),
     .core_rst_sync_n     (core_rst_sync_n),

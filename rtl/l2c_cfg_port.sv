@@ -10,6 +10,7 @@ module l2c_cfg_port
   // --------------------------------------------------------------------------
   input  logic                  cfg_clk_int,
   input  logic                  cfg_rst_sync_n,
+  input  logic                  cfg_port_rst_n,
   input  logic                  cfg_core_rst_sync_n,
   input  logic                  core_clk_int,
   input  logic                  core_rst_sync_n,
@@ -92,6 +93,7 @@ module l2c_cfg_port
   l2c_cfg_slave u_slave (
     .clk         (cfg_clk_int),
     .rst_n       (cfg_rst_sync_n),
+    .port_rst_n  (cfg_port_rst_n),
     .core_rst_n  (cfg_core_rst_sync_n),
     .cfg_awaddr  (cfg_awaddr),
     .cfg_awvalid (cfg_awvalid),

@@ -5,6 +5,7 @@
 module l2c_cfg_slave (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         core_rst_n,
 
   // --------------------------------------------------------------------------
@@ -99,9 +100,16 @@ module l2c_cfg_slave (
 
   // A write with one half taken before a core reset takes its other half
   // once the core side is out of reset, and is then answered with SLVERR.
-  assign cfg_arready = open_q & ~ar_full_q;
-  assign cfg_awready = (open_q | (live_q & w_full_q)) & ~aw_full_q;
-  assign cfg_wready  = (open_q | (live_q & aw_full_q)) & ~w_full_q;
+  // The port reset drops every ready and valid at once, while the rest of
+  // the slave clears on the edges of rst_n.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign cfg_arready = port_rst_n & open_q & ~ar_full_q;
+  assign cfg_awready = port_rst_n & (open_q | (live_q & w_full_q)) & ~aw_full_q;
+  assign cfg_wready  = port_rst_n & (open_q | (live_q & aw_full_q)) & ~w_full_q;
+  assign cfg_bvalid  = port_rst_n & bvalid_q;
+  assign cfg_rvalid  = port_rst_n & rvalid_q;
 
   assign read_ready  = ar_full_q;
   assign write_ready = aw_full_q & w_full_q;
@@ -132,9 +140,9 @@ module l2c_cfg_slave (
       w_strb_q        <= 1'b0;
       write_turn_q    <= 1'b0;
       pending_write_q <= 1'b0;
-      cfg_bvalid      <= 1'b0;
+      bvalid_q        <= 1'b0;
       cfg_bresp       <= '0;
-      cfg_rvalid      <= 1'b0;
+      rvalid_q        <= 1'b0;
       cfg_rresp       <= '0;
       cfg_rdata       <= '0;
     end else begin
@@ -160,10 +168,10 @@ module l2c_cfg_slave (
           if (lost_q && start) begin
             state_q <= ST_RESPONSE;
             if (start_write) begin
-              cfg_bvalid <= 1'b1;
+              bvalid_q   <= 1'b1;
               cfg_bresp  <= RESP_SLV;
             end else begin
-              cfg_rvalid <= 1'b1;
+              rvalid_q   <= 1'b1;
               cfg_rresp  <= RESP_SLV;
               cfg_rdata  <= '0;
             end
@@ -174,26 +182,26 @@ module l2c_cfg_slave (
           if (lost_q || ack) begin
             state_q <= ST_RESPONSE;
             if (pending_write_q) begin
-              cfg_bvalid <= 1'b1;
+              bvalid_q   <= 1'b1;
               cfg_bresp  <= lost_q ? RESP_SLV : ack_resp;
             end else begin
-              cfg_rvalid <= 1'b1;
+              rvalid_q   <= 1'b1;
               cfg_rresp  <= lost_q ? RESP_SLV : ack_resp;
               cfg_rdata  <= lost_q ? 32'd0 : ack_rdata;
             end
           end
         default:
-          if (cfg_bvalid && cfg_bready) begin
+          if (port_rst_n && bvalid_q && cfg_bready) begin
             state_q      <= ST_IDLE;
             aw_full_q    <= 1'b0;
             w_full_q     <= 1'b0;
             write_turn_q <= 1'b0;
-            cfg_bvalid   <= 1'b0;
-          end else if (cfg_rvalid && cfg_rready) begin
+            bvalid_q     <= 1'b0;
+          end else if (port_rst_n && rvalid_q && cfg_rready) begin
             state_q      <= ST_IDLE;
             ar_full_q    <= 1'b0;
             write_turn_q <= 1'b1;
-            cfg_rvalid   <= 1'b0;
+            rvalid_q     <= 1'b0;
           end
       endcase
     end

@@ -28,9 +28,11 @@ module l2c_cru
   output logic                 core_rst_sync_n,
   output logic                 core_rst_edge_n,
   output logic                 cfg_rst_sync_n,
+  output logic                 cfg_port_rst_n,
   output logic                 cfg_core_rst_sync_n,
   output logic                 dma_rst_sync_n,
   output logic                 dma_core_rst_sync_n,
+  output logic                 dma_core_rst_seen,
   output logic                 dma_rst_core_sync_n,
   output logic                 core_link_rst_sync_n,
   output logic                 dma_link_rst_sync_n,
@@ -100,6 +102,15 @@ module l2c_cru
     .rst_out_n (cfg_rst_sync_n)
   );
 
+  // The AXI4-Lite outputs fall at once on cfg_rst_n, since no reader of
+  // theirs inside the design runs on another clock
+  l2c_reset_sync u_cfg_port_rst_sync (
+    .clk       (cfg_clk_int),
+    .rst_in_n  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_port_rst_n)
+  );
+
   l2c_reset_sync_clocked u_cfg_core_rst_sync (
     .clk       (cfg_clk_int),
     .rst_in_n  (core_rst_n),
@@ -116,12 +127,36 @@ module l2c_cru
     .rst_out_n (dma_rst_sync_n)
   );
 
-  l2c_reset_sync_clocked u_dma_core_rst_sync (
+  // dma_clk may also stop while core_rst_n pulses. The DMA domain's copy
+  // then falls on the first edges once dma_clk runs again, and stays low
+  // until the core domain has seen it, so that the core side of the port
+  // links again only after the link reset that this copy gives.
+  logic dma_core_rst_at_core;
+  logic dma_core_rst_seen_q;
+
+  l2c_reset_catch u_dma_core_rst_sync (
     .clk       (dma_clk_int),
     .rst_in_n  (core_rst_n),
+    .seen      (dma_core_rst_seen_q),
     .test_mode (test_mode),
     .rst_out_n (dma_core_rst_sync_n)
   );
+
+  l2c_bit_sync u_dma_core_rst_at_core (
+    .clk   (core_clk_int),
+    .rst_n (1'b1),
+    .d     (dma_core_rst_sync_n),
+    .q     (dma_core_rst_at_core)
+  );
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      dma_core_rst_seen_q <= 1'b0;
+    else if (!dma_core_rst_at_core)
+      dma_core_rst_seen_q <= 1'b1;
+
+  // In test mode the copy follows the pin through its bypass
+  assign dma_core_rst_seen = dma_core_rst_seen_q | test_mode;
 
   l2c_reset_sync_clocked u_dma_rst_core_sync (
     .clk       (core_clk_int),

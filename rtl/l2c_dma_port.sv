@@ -11,6 +11,7 @@ module l2c_dma_port
   input  logic                 dma_clk_int,
   input  logic                 dma_rst_sync_n,
   input  logic                 dma_core_rst_sync_n,
+  input  logic                 dma_core_rst_seen,
   input  logic                 core_clk_int,
   input  logic                 core_rst_sync_n,
   input  logic                 core_link_rst_sync_n,
@@ -134,9 +135,15 @@ module l2c_dma_port
   logic linked;
   logic linked_at_dma;
 
+  // The DMA domain's own reset clears the link flag at once, so that no
+  // ready rises in the two core edges that its link reset takes
+  logic link_sync_rst_n;
+
+  assign link_sync_rst_n = dma_side_rst_n & dma_rst_sync_n;
+
   l2c_bit_sync u_link_sync (
     .clk   (dma_clk_int),
-    .rst_n (dma_side_rst_n),
+    .rst_n (link_sync_rst_n),
     .d     (linked),
     .q     (linked_at_dma)
   );
@@ -630,6 +637,7 @@ module l2c_dma_port
     .clk               (core_clk_int),
     .rst_n             (core_rst_sync_n),
     .link_rst_n        (link_flag_rst_n),
+    .link_allowed      (dma_core_rst_seen),
     .linked            (linked),
     .front_idle        (front_idle),
     .back_idle         (back_idle),

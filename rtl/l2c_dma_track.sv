@@ -11,6 +11,7 @@ module l2c_dma_track
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       link_rst_n,
+  input  logic                       link_allowed,
 
   // --------------------------------------------------------------------------
   // Link state
@@ -348,11 +349,14 @@ module l2c_dma_track
   // Link state
   // --------------------------------------------------------------------------
   // The DMA side accepts bursts only while linked. After a DMA or core reset
-  // the link returns once every issued access and snoop has completed.
+  // the link returns once every issued access and snoop has completed. After
+  // a core reset it also waits until the DMA domain has taken that reset,
+  // whose link reset clears the FIFOs' core halves, because with dma_clk
+  // stopped those still hold the commands and beats of the lost bursts.
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n)
       linked <= 1'b0;
-    else if (front_idle && back_idle && head_q == tail_q)
+    else if (front_idle && back_idle && head_q == tail_q && link_allowed)
       linked <= 1'b1;
 
 endmodule

@@ -44,7 +44,7 @@ PART_NAMES = {
 
 # Wrappers of single kit cells and synchronizers are counted in the unit
 # that holds them, not given rows of their own.
-WRAPPERS = ("l2c_bit_sync", "l2c_reset_sync", "l2c_reset_sync_clocked", "l2c_clock_buf", "l2c_clock_gate",
+WRAPPERS = ("l2c_bit_sync", "l2c_reset_sync", "l2c_reset_sync_clocked", "l2c_reset_catch", "l2c_clock_buf", "l2c_clock_gate",
             "l2c_clock_mux", "l2c_data_sram", "l2c_tag_sram")
 
 # The floorplan stage removes the synthesis buffers, and sign-off counts

@@ -58,7 +58,7 @@ reason = "each partition releases the reset through its own two-stage synchroniz
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "dma_rst_n"]
 modes = ["func"]
-reason = "reset inputs, asserted asynchronously. Release: every domain releases through a two-stage synchronizer on its own clock. Assertion: a domain's own logic clears at once (core domain, AXI4 slave on dma_rst_n, since dma_clk may stop), and every copy that clears flops read on a clock that the reset leaves running samples the input through two flops on the reader's clock (l2c_reset_sync_clocked: cfg_rst_n and core_rst_n on cfg_clk, core_rst_n on core_clk for the configuration answer, core_rst_n on dma_clk, dma_rst_n on core_clk), so those flops clear just after a reader's edge and never between its edges; both halves of the DMA FIFOs clear together from the AND of the DMA and core copies, so no Gray pointer jumps while the other half's synchronizer samples it (specification, section 5)"
+reason = "reset inputs, asserted asynchronously. Release: every domain releases through a two-stage synchronizer on its own clock. Assertion: a domain's own logic clears at once (core domain, AXI4 slave and its link flag on dma_rst_n, since dma_clk may stop, and the AXI4-Lite slave's ready and valid outputs on cfg_rst_n), and every copy that clears flops read on a clock that the reset leaves running samples the input through two flops on the reader's clock (l2c_reset_sync_clocked: cfg_rst_n and core_rst_n on cfg_clk, core_rst_n on core_clk for the configuration answer, dma_rst_n on core_clk), so those flops clear just after a reader's edge and never between its edges; the DMA domain's copy of core_rst_n (l2c_reset_catch) clears a catch flop at once, which two flops on dma_clk pass out, and sets it again only once the core domain has seen the copy low, so a pulse while dma_clk is stopped still reaches the DMA domain on its first edges; both halves of the DMA FIFOs clear together from the AND of the DMA and core copies, so no Gray pointer jumps while the other half's synchronizer samples it (specification, section 5)"
 
 [[crossing]]
 scheme = "other"
@@ -87,6 +87,11 @@ reason = "top bits of Gray-coded FIFO pointers: a Gray pointer's top bit equals 
 scheme = "synchroniser"
 from = ["u_dma_port.u_track.linked"]
 reason = "level flag of the DMA tracker, passed to dma_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cru.dma_core_rst_seen_q", "u_cru.u_dma_core_rst_sync.u_stage2"]
+reason = "handshake of the DMA domain's copy of core_rst_n: the core domain's flag that it has seen the copy low passes to dma_clk, and the copy to core_clk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -29,9 +29,11 @@ module l2c_cru_tb;
   logic       core_rst_sync_n;
   logic       core_rst_edge_n;
   logic       cfg_rst_sync_n;
+  logic       cfg_port_rst_n;
   logic       cfg_core_rst_sync_n;
   logic       dma_rst_sync_n;
   logic       dma_core_rst_sync_n;
+  logic       dma_core_rst_seen;
   logic       dma_rst_core_sync_n;
   logic       core_link_rst_sync_n;
   logic       dma_link_rst_sync_n;
@@ -199,11 +201,42 @@ module l2c_cru_tb;
     expect_bit(cfg_rst_sync_n, 1'b1, "cfg_rst_sync_n after release");
     expect_bit(cfg_core_rst_sync_n, 1'b1, "cfg_core_rst_sync_n after release");
     expect_bit(dma_rst_sync_n, 1'b1, "dma_rst_sync_n after release");
-    expect_bit(dma_core_rst_sync_n, 1'b1, "dma_core_rst_sync_n after release");
     expect_bit(dma_rst_core_sync_n, 1'b1, "dma_rst_core_sync_n after release");
+    expect_dma_core_release("after power-on");
     core_cycles(6);
     expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n after release");
     expect_bit(dma_link_rst_sync_n, 1'b1, "dma_link_rst_sync_n after release");
+  endtask
+
+  // The DMA copy of core_rst_n is released once the core domain has seen it
+  // low: two dma edges to take the core's answer, one to set the catch flop
+  // and two to pass it out.
+  int seen_edges = 0;
+
+  always @(posedge dma_clk) begin
+    if (dma_core_rst_seen !== 1'b1 || test_mode)
+      seen_edges <= 0;
+    else
+      seen_edges <= seen_edges + 1;
+  end
+
+  always @(posedge dma_core_rst_sync_n) begin
+    if (!test_mode && seen_edges != 5)
+      fail($sformatf("dma_core_rst_sync_n released %0d dma edges after the core domain saw it, expected 5",
+                     seen_edges));
+  end
+
+  task automatic expect_dma_core_release(input string what);
+    int edges;
+
+    edges = 0;
+    while (dma_core_rst_sync_n !== 1'b1 && edges < 40) begin
+      @(posedge dma_clk);
+      #0.1;
+      edges++;
+    end
+    if (dma_core_rst_sync_n !== 1'b1)
+      fail($sformatf("dma_core_rst_sync_n not released %s", what));
   endtask
 
   // Counts the bank cycles until the gate enable falls, from a fall edge
@@ -418,6 +451,44 @@ module l2c_cru_tb;
     core_rst_n = 1'b1;
     core_cycles(4);
     expect_bit(core_rst_sync_n, 1'b1, "core_rst_sync_n after release");
+    expect_dma_core_release("after core_rst_n");
+  endtask
+
+  // A core reset pulse while dma_clk is stopped reaches the DMA copy on the
+  // first edges after dma_clk starts again, and the core domain does not
+  // see the copy low before that.
+  task automatic test_core_reset_dma_stopped();
+    int edges;
+
+    core_cycles(8);
+    @(negedge dma_clk);
+    dma_clk_on = 1'b0;
+    #1.0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_cycles(20);
+    expect_bit(core_rst_sync_n, 1'b1, "core_rst_sync_n after a pulse with dma_clk stopped");
+    expect_bit(dma_core_rst_sync_n, 1'b1, "dma_core_rst_sync_n with dma_clk stopped");
+    expect_bit(dma_core_rst_seen, 1'b0, "dma_core_rst_seen before dma_clk starts again");
+    expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n with dma_clk stopped");
+    dma_clk_on = 1'b1;
+    edges = 0;
+    while (dma_core_rst_sync_n !== 1'b0 && edges < 6) begin
+      @(posedge dma_clk);
+      #0.1;
+      edges++;
+    end
+    if (edges != 2)
+      fail($sformatf("dma_core_rst_sync_n fell %0d dma edges after dma_clk started, expected 2", edges));
+    expect_bit(core_link_rst_sync_n, 1'b0, "core_link_rst_sync_n once the DMA copy falls");
+    expect_bit(dma_link_rst_sync_n, 1'b0, "dma_link_rst_sync_n once the DMA copy falls");
+    expect_dma_core_release("after a pulse with dma_clk stopped");
+    core_cycles(8);
+    expect_bit(core_link_rst_sync_n, 1'b1, "core_link_rst_sync_n after the DMA copy's release");
+    expect_bit(dma_link_rst_sync_n, 1'b1, "dma_link_rst_sync_n after the DMA copy's release");
   endtask
 
   // In test mode every clock is scan_clk and every reset passes straight
@@ -481,6 +552,7 @@ module l2c_cru_tb;
     test_cfg_reset();
     test_dma_reset();
     test_core_reset();
+    test_core_reset_dma_stopped();
 
     // Stopped banks must still receive scan_clk
     test_stop(0);

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 out=build/cru/tb
 mkdir -p $out
 rtl="rtl/l2c_pkg.sv rtl/l2c_clock_gate.sv rtl/l2c_clock_mux.sv rtl/l2c_clock_buf.sv
-     rtl/l2c_bit_sync.sv rtl/l2c_reset_sync.sv rtl/l2c_reset_sync_clocked.sv rtl/l2c_cru.sv"
+     rtl/l2c_bit_sync.sv rtl/l2c_reset_sync.sv rtl/l2c_reset_sync_clocked.sv rtl/l2c_reset_catch.sv rtl/l2c_cru.sv"
 bench="scripts/sim/kit_cells.v tests/cru/l2c_cru_tb.sv"
 
 # ----------------------------------------------------------------------------
