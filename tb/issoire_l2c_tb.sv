@@ -1030,6 +1030,7 @@ module issoire_l2c_tb;
       b = dma_reads[0];
       k = b.beats;
       a = burst_beat_addr(b, k);
+      watch_answer(b.tag, dma_rresp, k, k == int'(b.len));
       if (dma_rid != b.id) begin
         fail($sformatf("DMA read of %h: rid %0d, expected %0d", b.addr, dma_rid, b.id));
       end
@@ -1072,6 +1073,7 @@ module issoire_l2c_tb;
       end
       b = dma_writes.pop_front();
       dma_bursts++;
+      watch_answer(b.tag, dma_bresp, 0, 1'b1);
       if (dma_bid != b.id) begin
         fail($sformatf("DMA write of %h: bid %0d, expected %0d", b.addr, dma_bid, b.id));
       end
@@ -4436,6 +4438,11 @@ module issoire_l2c_tb;
     // ------------------------------------------------------------------------
     `include "tb/issoire_l2c_completion.svh"
 
+    // ------------------------------------------------------------------------
+    // Port outputs and answers across resets between clock edges
+    // ------------------------------------------------------------------------
+    `include "tb/issoire_l2c_resets.svh"
+
   endclass
 
   // ==========================================================================
@@ -5280,6 +5287,7 @@ module issoire_l2c_tb;
       "way_change_writes": bench::run_way_change_writes();
       "way_change_dma":    bench::run_way_change_dma();
       "test_mode_resets":  bench::run_test_mode_resets();
+      "dma_clk_stop_core_reset": bench::run_dma_clk_stop_core_reset();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);

@@ -1,0 +1,217 @@
+// ============================================================================
+// issoire_l2c_resets.svh : port outputs and answers across resets
+// ============================================================================
+
+    // ------------------------------------------------------------------------
+    // Answers of watched DMA bursts
+    // ------------------------------------------------------------------------
+    typedef struct {
+      bit          write;
+      logic [31:0] addr;
+      bit          slverr_due;
+      int          okay;
+      int          slverr;
+      bit          done;
+    } watched_t;
+
+    static watched_t watched [int];
+
+    static function automatic void watch_burst(int tag, bit write, logic [31:0] addr, bit slverr_due);
+      watched_t w;
+      w.write      = write;
+      w.addr       = addr;
+      w.slverr_due = slverr_due;
+      w.okay       = 0;
+      w.slverr     = 0;
+      w.done       = 1'b0;
+      watched[tag] = w;
+    endfunction
+
+    static function automatic string burst_name(watched_t w);
+      if (w.write) begin
+        return $sformatf("DMA write burst of %h", w.addr);
+      end
+      return $sformatf("DMA read burst of %h", w.addr);
+    endfunction
+
+    static function automatic string resp_name(logic [1:0] resp);
+      case (resp)
+        RESP_OKAY:   return "OKAY";
+        RESP_SLVERR: return "SLVERR";
+        RESP_DECERR: return "DECERR";
+        default:     return "EXOKAY";
+      endcase
+    endfunction
+
+    // Called by the DMA master for every R beat and B response
+    static function automatic void watch_answer(int tag, logic [1:0] resp, int beat, bit done);
+      string what;
+      if (!watched.exists(tag)) begin
+        return;
+      end
+      what = $sformatf("read beat %0d", beat);
+      if (watched[tag].write) begin
+        what = "its write response";
+      end
+      if (resp == RESP_OKAY) begin
+        watched[tag].okay++;
+      end else if (resp == RESP_SLVERR) begin
+        watched[tag].slverr++;
+      end
+      if (watched[tag].slverr_due && resp != RESP_SLVERR) begin
+        fail($sformatf("%s open at the core reset answered %s on %s; every burst accepted before a core reset is answered with SLVERR (specification, section 5)",
+                       burst_name(watched[tag]), resp_name(resp), what));
+      end
+      if (!watched[tag].slverr_due && resp != RESP_OKAY) begin
+        fail($sformatf("%s, offered after the reset had ended, answered %s on %s; the port serves new bursts again once it has left reset",
+                       burst_name(watched[tag]), resp_name(resp), what));
+      end
+      watched[tag].done = done;
+    endfunction
+
+    static function automatic int watched_open();
+      int n;
+      n = 0;
+      foreach (watched[tag]) begin
+        n += !watched[tag].done;
+      end
+      return n;
+    endfunction
+
+    // Waits for every watched burst. A burst that is never answered leaves
+    // the master's model of the port's order behind, so the DMA domain is
+    // then reset to clear the port, or the run ends.
+    static task automatic watch_wait(string what, int bound, bit recover);
+      int n;
+      n = 0;
+      while (watched_open() > 0 && n < bound) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (watched_open() == 0) begin
+        return;
+      end
+      foreach (watched[tag]) begin
+        string rule;
+        rule = "the port serves new bursts again once it has left reset";
+        if (watched[tag].slverr_due) begin
+          rule = "every burst accepted before a core reset is answered with SLVERR (specification, section 5)";
+        end
+        if (!watched[tag].done) begin
+          fail($sformatf("%s: %s not answered within %0d core cycles (%0d OKAY and %0d SLVERR beats so far); %s",
+                         what, burst_name(watched[tag]), bound, watched[tag].okay, watched[tag].slverr, rule));
+        end
+      end
+      if (!recover) begin
+        finish_run();
+      end
+      $display("%s: the DMA domain is reset to clear the port", what);
+      watched.delete();
+      dma_w_hold = 1'b0;
+      dma_domain_reset(20);
+    endtask
+
+    // A fresh line of quarter q is written and read back with OKAY
+    static task automatic dma_serve_check(int q, int line, string what);
+      watched.delete();
+      dma_write(window_line(q, line), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+      watch_burst(dma_tag_next - 1, 1'b1, window_line(q, line), 1'b0);
+      watch_wait({what, ", write of a new burst"}, 20000, 1'b0);
+      dma_read(window_line(q, line), 16, 2'b01, 3'd3);
+      watch_burst(dma_tag_next - 1, 1'b0, window_line(q, line), 1'b0);
+      watch_wait({what, ", read back of that write"}, 20000, 1'b0);
+      watched.delete();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run dma_clk_stop_core_reset, core reset while dma_clk is stopped mid-burst
+    // ------------------------------------------------------------------------
+    // Rounds: write beats flowing, every write beat held back, and the last
+    // write's beats held back partway. The clock stops only when no R beat or
+    // B response waits on the master's ready, because such an answer must hold
+    // its payload and could not turn into SLVERR.
+    static task automatic run_dma_clk_stop_core_reset();
+      watchdog_ns = 600_000;
+      for (int round = 0; round < 3; round++) begin
+        int errors_before;
+        int reads_open;
+        int writes_open;
+        int n;
+        errors_before = errors;
+        set_way_mode(4'b0011);
+        fill_window_lines(1, 0, 8);
+
+        // Reads and writes accepted by the port
+        dma_w_hold = round == 1;
+        for (int i = 0; i < 4; i++) begin
+          dma_read(window_line(1, random_below(8)), 16, 2'b01, 3'd3);
+        end
+        for (int i = 0; i < 3; i++) begin
+          dma_write(window_line(0, i + 3 * round), 16, 2'b01, 3'd3, random_line(), full_strobes(16));
+        end
+        n = 0;
+        while ((dma_ar_queue.size() > 0 || dma_aw_queue.size() > 0) && n < 4000) begin
+          @(posedge core_clk);
+          n++;
+        end
+        if (n >= 4000) begin
+          fail("dma_clk_stop_core_reset: the port did not accept the bursts before the core reset");
+        end
+        if (round == 2) begin
+          int held_after;
+          held_after = 2 + random_below(12);
+          while (dma_w_queue.size() > 1 || (dma_w_queue.size() == 1 && dma_w_beat < held_after)) begin
+            @(posedge dma_clk);
+          end
+          dma_w_hold = 1'b1;
+        end
+        repeat (random_below(12)) @(posedge dma_clk);
+
+        // dma_clk stops
+        @(negedge dma_clk);
+        while (hold_pending[4] || hold_pending[5]) begin
+          @(negedge dma_clk);
+        end
+        dma_clock_on = 1'b0;
+        watched.delete();
+        foreach (dma_reads[i]) begin
+          watch_burst(dma_reads[i].tag, 1'b0, dma_reads[i].addr, 1'b1);
+        end
+        foreach (dma_writes[i]) begin
+          watch_burst(dma_writes[i].tag, 1'b1, dma_writes[i].addr, 1'b1);
+        end
+        reads_open  = dma_reads.size();
+        writes_open = dma_writes.size();
+        if (reads_open + writes_open == 0) begin
+          fail($sformatf("dma_clk_stop_core_reset round %0d: no burst was open when dma_clk stopped", round));
+        end
+        cycles(3);
+
+        // core_rst_n low for 20 core cycles (114 ns) while dma_clk is stopped
+        @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        wait (core_rst_n_pin == 1'b0);
+        dma_core_reset_mark();
+        cfg_core_reset_ps = now_ps();
+        repeat (20) @(posedge core_clk);
+        core_reset_model();
+        #1;
+        core_rst_n = 1'b1;
+
+        // dma_clk starts again within 5 ns of the rise
+        wait (core_rst_n_pin == 1'b1);
+        dma_clock_on = 1'b1;
+        dma_w_hold   = 1'b0;
+        watch_wait($sformatf("dma_clk_stop_core_reset round %0d, %0d reads and %0d writes open at the core reset",
+                             round, reads_open, writes_open), 20000, 1'b1);
+
+        // The port serves again once the ways are back in SRAM mode
+        set_way_mode(4'b0011);
+        dma_serve_check(0, 32 + round, $sformatf("dma_clk_stop_core_reset round %0d, after the core reset", round));
+        wait_idle("DMA bursts after the core reset");
+        $display("dma_clk_stop_core_reset round %0d: %0d reads and %0d writes open at the core reset: %s", round,
+                 reads_open, writes_open, errors == errors_before ? "pass" : "FAIL");
+      end
+      check_err_log_clear();
+    endtask
