@@ -215,3 +215,89 @@
       end
       check_err_log_clear();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run dma_reset_readies, dma_rst_n between dma_clk edges under traffic
+    // ------------------------------------------------------------------------
+    static task automatic dma_reset_check(string when);
+      if (dma_awready || dma_wready || dma_arready || dma_rvalid || dma_bvalid) begin
+        fail($sformatf("%s: awready %0d wready %0d arready %0d rvalid %0d bvalid %0d; every ready and valid output of the DMA port falls at once when dma_rst_n falls (interface description, section 2.6)",
+                       when, dma_awready, dma_wready, dma_arready, dma_rvalid, dma_bvalid));
+      end
+    endtask
+
+    // The pin falls at a core_clk falling edge chosen in one of four windows
+    // of the dma_clk period, clear of both dma_clk edges. The bench's own
+    // dma_rst_n moves just before, so that no dma_clk edge lies between the
+    // two and the bench's reset monitors judge the same edges as the pin.
+    static task automatic run_dma_reset_readies();
+      int window_low  [4] = '{1000, 3000, 5300, 7000};
+      int window_high [4] = '{3000, 4700, 7000, 9000};
+      watchdog_ns = 400_000;
+      set_way_mode(4'b1100);
+      fill_window_lines(2, 128, 16);
+      fill_window_lines(2, 0, 16);
+      traffic_window_lines = 16;
+      dma_rready_pct = 60;
+      for (int round = 0; round < 8; round++) begin
+        int     errors_before;
+        int     edges_low;
+        longint edge_ps;
+        longint offset_ps;
+        longint half_ps;
+        errors_before = errors;
+        half_ps = longint'(core_period * 500.0);
+
+        // Reads and writes in flight
+        traffic_on = 1'b1;
+        fork
+          dma_traffic(2, 1000);
+        join_none
+        cycles(200 + random_below(300));
+        while (dma_reads.size() == 0 || dma_writes.size() == 0) begin
+          @(posedge core_clk);
+        end
+
+        // Falling edge of core_clk inside this round's window
+        @(posedge dma_clk);
+        edge_ps = now_ps();
+        do begin
+          @(posedge core_clk);
+          offset_ps = (now_ps() + half_ps - edge_ps) % longint'(dma_period * 1000.0);
+        end while (offset_ps < window_low[round % 4] || offset_ps >= window_high[round % 4]);
+        #(core_period / 2.0 - 0.3);
+        traffic_on       = 1'b0;
+        dma_rst_n        = 1'b0;
+        dma_master_reset = 1'b1;
+        dma_reset_master();
+        dma_arvalid = 1'b0;
+        dma_awvalid = 1'b0;
+        dma_wvalid  = 1'b0;
+        dma_rready  = 1'b0;
+        dma_bready  = 1'b0;
+        wait (dma_rst_n_pin == 1'b0);
+        #0.1;
+        dma_reset_check($sformatf("just after dma_rst_n fell, %0d ps after a dma_clk edge", offset_ps));
+
+        // Every dma_clk edge while the pin is low
+        edges_low = 4 + random_below(4);
+        for (int n = 1; n <= edges_low; n++) begin
+          @(posedge dma_clk);
+          dma_reset_check($sformatf("dma_clk edge %0d after dma_rst_n fell %0d ps after an edge", n, offset_ps));
+        end
+
+        // Release, then a new burst
+        @(posedge core_clk);
+        #1;
+        dma_rst_n = 1'b1;
+        wait (dma_rst_n_pin == 1'b1);
+        repeat (3) @(posedge dma_clk);
+        dma_master_reset = 1'b0;
+        dma_serve_check(2, 64 + round, $sformatf("dma_reset_readies round %0d, after the DMA reset", round));
+        $display("dma_reset_readies round %0d: dma_rst_n fell %0d ps after a dma_clk edge, low for %0d edges: %s",
+                 round, offset_ps, edges_low, errors == errors_before ? "pass" : "FAIL");
+      end
+      dma_rready_pct = 100;
+      wait_idle("DMA reset rounds");
+      check_err_log_clear();
+    endtask

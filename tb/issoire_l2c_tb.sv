@@ -5288,6 +5288,7 @@ module issoire_l2c_tb;
       "way_change_dma":    bench::run_way_change_dma();
       "test_mode_resets":  bench::run_test_mode_resets();
       "dma_clk_stop_core_reset": bench::run_dma_clk_stop_core_reset();
+      "dma_reset_readies":       bench::run_dma_reset_readies();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);
