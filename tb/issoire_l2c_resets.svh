@@ -301,3 +301,130 @@
       wait_idle("DMA reset rounds");
       check_err_log_clear();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run cfg_reset_answers, cfg_rst_n between cfg_clk edges over a transfer
+    // ------------------------------------------------------------------------
+    static task automatic cfg_reset_check(string when);
+      if (cfg_awready || cfg_wready || cfg_arready || cfg_rvalid || cfg_bvalid) begin
+        fail($sformatf("%s: awready %0d wready %0d arready %0d rvalid %0d bvalid %0d; no channel accepts while the slave is in reset (interface description, section 1), and RVALID and BVALID are low during reset (AXI4, section A3.1.2)",
+                       when, cfg_awready, cfg_wready, cfg_arready, cfg_rvalid, cfg_bvalid));
+      end
+    endtask
+
+    // Waits for the edge that completes the transfer's address and data
+    static task automatic cfg_wait_taken(bit write, output bit taken);
+      bit aw_done;
+      bit w_done;
+      bit ar_done;
+      aw_done = !write;
+      w_done  = !write;
+      ar_done = write;
+      for (int n = 0; n < 200; n++) begin
+        @(posedge cfg_clk);
+        aw_done |= cfg_awvalid && cfg_awready;
+        w_done  |= cfg_wvalid && cfg_wready;
+        ar_done |= cfg_arvalid && cfg_arready;
+        if (aw_done && w_done && ar_done) begin
+          taken = 1'b1;
+          return;
+        end
+      end
+      taken = 1'b0;
+    endtask
+
+    static task automatic cfg_way_change_done(string what);
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        polls++;
+      end while ((status[7:4] != 0 || status[8]) && polls < 400);
+      if (status[7:4] != 0 || status[8]) begin
+        fail($sformatf("%s: the way change has not ended (STATUS %h)", what, status));
+      end
+    endtask
+
+    static task automatic run_cfg_reset_answers();
+      logic [11:0] read_regs [4] = '{REG_ID, REG_WAY_MODE, REG_STATUS, REG_ERR_LOG};
+      watchdog_ns = 400_000;
+      for (int trial = 0; trial < 16; trial++) begin
+        bit          write;
+        bit          late;
+        bit          taken;
+        int          delay;
+        int          errors_before;
+        logic [3:0]  mode_old;
+        logic [3:0]  mode_new;
+        logic [11:0] addr;
+        logic [31:0] data;
+        logic [31:0] status;
+        string       what;
+        errors_before = errors;
+        write    = trial % 2 == 0;
+        late     = (trial / 2) % 2 == 1;
+        delay    = random_below(6);
+        mode_old = way_sram;
+        mode_new = write ? mode_old ^ 4'(1 + random_below(15)) : mode_old;
+        addr     = write ? REG_WAY_MODE : read_regs[random_below(4)];
+        what     = write ? $sformatf("write of %b to WAY_MODE over %b", mode_new, mode_old)
+                         : $sformatf("read of %h", addr);
+        what     = $sformatf("cfg_reset_answers trial %0d, %s, cfg_rst_n falling %0d cfg_clk edges after it was taken",
+                             trial, what, delay);
+        if (late) begin
+          what = {what, ", late in the cfg_clk period"};
+        end
+
+        // The master holds its ready low, or raises it now and then
+        cfg_ready_pct = chance(50) ? 0 : 30;
+        fork
+          begin
+            logic [31:0] rdata;
+            logic [1:0]  resp;
+            cfg_access(write, addr, {28'h0, mode_new}, rdata, resp);
+          end
+        join_none
+        cfg_wait_taken(write, taken);
+        if (!taken) begin
+          fail($sformatf("%s: the slave did not take the transfer", what));
+        end
+        repeat (delay) @(posedge cfg_clk);
+
+        // The pin falls at a core_clk falling edge, a quarter of the cfg_clk
+        // period after a cfg_clk rising edge or before the next one
+        if (late) begin
+          @(negedge cfg_clk);
+        end else begin
+          @(posedge cfg_clk);
+        end
+        #1;
+        cfg_rst_n = 1'b0;
+        for (int n = 1; n <= 4; n++) begin
+          @(posedge cfg_clk);
+          cfg_reset_check($sformatf("%s: cfg_clk edge %0d after cfg_rst_n fell", what, n));
+        end
+        #1;
+        cfg_rst_n = 1'b1;
+        while (cfg_busy) begin
+          @(posedge cfg_clk);
+        end
+        cfg_ready_pct = 70;
+
+        // Registers keep their state, a write is done whole or not at all
+        cfg_expect(REG_ID, 32'hffff_ffff, ID_VALUE);
+        cfg_read(REG_WAY_MODE, data, RESP_OKAY);
+        if (data[31:4] != 0 || (data[3:0] != mode_old && data[3:0] != mode_new)) begin
+          fail($sformatf("%s: WAY_MODE reads %h, %b or %b expected; the way configuration is kept over cfg_rst_n and a transfer taken before it is done whole or lost (specification, section 5, interface description, section 2.7)",
+                         what, data, mode_old, mode_new));
+        end
+        cfg_way_change_done(what);
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+        if (status[3:0] != data[3:0]) begin
+          fail($sformatf("%s: STATUS %h after the way change, WAY_MODE %h", what, status, data));
+        end
+        cfg_expect(REG_ERR_LOG, 32'hffff_ffff, 32'h0);
+        way_sram = data[3:0];
+        $display("%s: %s", what, errors == errors_before ? "pass" : "FAIL");
+      end
+    endtask

@@ -501,6 +501,7 @@ module issoire_l2c_tb;
   // Configuration master (AXI4-Lite, cfg_clk)
   // ==========================================================================
   bit     cfg_busy = 1'b0;
+  int     cfg_ready_pct = 70;
   bit     cfg_lost = 1'b0;
   longint cfg_core_reset_ps = -1;
 
@@ -1197,8 +1198,8 @@ module issoire_l2c_tb;
         if (accepted) begin
           cfg_arvalid = 1'b0;
         end
-        cfg_bready = write && accepted && chance(70);
-        cfg_rready = !write && accepted && chance(70);
+        cfg_bready = write && accepted && chance(cfg_ready_pct);
+        cfg_rready = !write && accepted && chance(cfg_ready_pct);
       end
       #1;
       cfg_awvalid = 1'b0;
@@ -5289,6 +5290,7 @@ module issoire_l2c_tb;
       "test_mode_resets":  bench::run_test_mode_resets();
       "dma_clk_stop_core_reset": bench::run_dma_clk_stop_core_reset();
       "dma_reset_readies":       bench::run_dma_reset_readies();
+      "cfg_reset_answers":       bench::run_cfg_reset_answers();
       default:        bench::fail($sformatf("unknown run %s", test_name));
     endcase
     bench::streams_hook(test_name);
