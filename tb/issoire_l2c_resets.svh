@@ -8,23 +8,25 @@
     typedef struct {
       bit          write;
       logic [31:0] addr;
-      bit          slverr_due;
+      bit          reset_open;
       int          okay;
       int          slverr;
+      int          before_flush;
       bit          done;
     } watched_t;
 
     static watched_t watched [int];
 
-    static function automatic void watch_burst(int tag, bit write, logic [31:0] addr, bit slverr_due);
+    static function automatic void watch_burst(int tag, bit write, logic [31:0] addr, bit reset_open);
       watched_t w;
-      w.write      = write;
-      w.addr       = addr;
-      w.slverr_due = slverr_due;
-      w.okay       = 0;
-      w.slverr     = 0;
-      w.done       = 1'b0;
-      watched[tag] = w;
+      w.write        = write;
+      w.addr         = addr;
+      w.reset_open   = reset_open;
+      w.okay         = 0;
+      w.slverr       = 0;
+      w.before_flush = 0;
+      w.done         = 1'b0;
+      watched[tag]   = w;
     endfunction
 
     static function automatic string burst_name(watched_t w);
@@ -43,8 +45,10 @@
       endcase
     endfunction
 
-    // Called by the DMA master for every R beat and B response
-    static function automatic void watch_answer(int tag, logic [1:0] resp, int beat, bit done);
+    // Called by the DMA master for every R beat and B response. A burst open
+    // at the core reset may get the bank's answer on a beat raised before the
+    // third dma_clk edge after the fall, which the master's own checks judge.
+    static function automatic void watch_answer(int tag, logic [1:0] resp, int beat, bit done, bit cut, raise_t raise);
       string what;
       if (!watched.exists(tag)) begin
         return;
@@ -58,11 +62,14 @@
       end else if (resp == RESP_SLVERR) begin
         watched[tag].slverr++;
       end
-      if (watched[tag].slverr_due && resp != RESP_SLVERR) begin
-        fail($sformatf("%s open at the core reset answered %s on %s; every burst accepted before a core reset is answered with SLVERR (specification, section 5)",
-                       burst_name(watched[tag]), resp_name(resp), what));
+      if (watched[tag].reset_open && !cut) begin
+        watched[tag].before_flush++;
       end
-      if (!watched[tag].slverr_due && resp != RESP_OKAY) begin
+      if (watched[tag].reset_open && cut && resp != RESP_SLVERR) begin
+        fail($sformatf("%s open at the core reset answered %s on %s, %s; from the third dma_clk edge after core_rst_n falls, every burst accepted before the reset is answered with SLVERR (specification, section 5)",
+                       burst_name(watched[tag]), resp_name(resp), what, raise_name(raise)));
+      end
+      if (!watched[tag].reset_open && resp != RESP_OKAY) begin
         fail($sformatf("%s, offered after the reset had ended, answered %s on %s; the port serves new bursts again once it has left reset",
                        burst_name(watched[tag]), resp_name(resp), what));
       end
@@ -94,8 +101,8 @@
       foreach (watched[tag]) begin
         string rule;
         rule = "the port serves new bursts again once it has left reset";
-        if (watched[tag].slverr_due) begin
-          rule = "every burst accepted before a core reset is answered with SLVERR (specification, section 5)";
+        if (watched[tag].reset_open) begin
+          rule = "every burst accepted before a core reset is answered in full (specification, section 5)";
         end
         if (!watched[tag].done) begin
           fail($sformatf("%s: %s not answered within %0d core cycles (%0d OKAY and %0d SLVERR beats so far); %s",
@@ -136,6 +143,7 @@
         int errors_before;
         int reads_open;
         int writes_open;
+        int before_flush;
         int n;
         errors_before = errors;
         set_way_mode(4'b0011);
@@ -192,7 +200,6 @@
         #1;
         core_rst_n = 1'b0;
         wait (core_rst_n_pin == 1'b0);
-        dma_core_reset_mark();
         cfg_core_reset_ps = now_ps();
         repeat (20) @(posedge core_clk);
         core_reset_model();
@@ -205,13 +212,17 @@
         dma_w_hold   = 1'b0;
         watch_wait($sformatf("dma_clk_stop_core_reset round %0d, %0d reads and %0d writes open at the core reset",
                              round, reads_open, writes_open), 20000, 1'b1);
+        before_flush = 0;
+        foreach (watched[tag]) begin
+          before_flush += watched[tag].before_flush;
+        end
 
         // The port serves again once the ways are back in SRAM mode
         set_way_mode(4'b0011);
         dma_serve_check(0, 32 + round, $sformatf("dma_clk_stop_core_reset round %0d, after the core reset", round));
         wait_idle("DMA bursts after the core reset");
-        $display("dma_clk_stop_core_reset round %0d: %0d reads and %0d writes open at the core reset: %s", round,
-                 reads_open, writes_open, errors == errors_before ? "pass" : "FAIL");
+        $display("dma_clk_stop_core_reset round %0d: %0d reads and %0d writes open at the core reset, %0d answers raised before the flush: %s",
+                 round, reads_open, writes_open, before_flush, errors == errors_before ? "pass" : "FAIL");
       end
       check_err_log_clear();
     endtask

@@ -475,7 +475,7 @@ module issoire_l2c_tb;
     bit            expect_err;
     bit            either;
     longint        t_accept;
-    longint        t_core_reset;
+    int            epoch;
     int            beats;
   } burst_t;
 
@@ -515,6 +515,30 @@ module issoire_l2c_tb;
   int cfg_reset_edges = 0;
   int cfg_core_reset_edges = 0;
   int dma_core_reset_edges = 0;
+
+  // ==========================================================================
+  // Core reset epochs of dma_clk edges
+  // ==========================================================================
+  // An edge's epoch counts the core resets whose third dma_clk edge lies at
+  // or before it. A burst takes the epoch of the edge that accepted it, and
+  // an R beat or B response that of the edge that raised it.
+  int      core_reset_falls     = 0;
+  realtime core_reset_fall_time = 0.0;
+  realtime dma_edge_time        = -1.0;
+  realtime dma_edge_before      = -1.0;
+  int      dma_falls_counted    = 0;
+  int      dma_fall_edges       = 99;
+  bit      dma_fall_tied        = 1'b0;
+  int      dma_epoch            = 0;
+
+  typedef struct {
+    int epoch;
+    int edge_number;
+    bit tied;
+  } raise_t;
+
+  raise_t dma_r_raise = '{0, 99, 1'b0};
+  raise_t dma_b_raise = '{0, 99, 1'b0};
 
   // ==========================================================================
   // Valid and payload of every output channel hold until the transfer
@@ -975,7 +999,7 @@ module issoire_l2c_tb;
       b.data  = '0;
       b.strb  = '0;
       b.beats = 0;
-      b.t_core_reset = core_rst_n ? -1 : now_ps();
+      b.epoch = 0;
       dma_ar_queue.push_back(b);
     endfunction
 
@@ -992,7 +1016,7 @@ module issoire_l2c_tb;
       b.data  = data;
       b.strb  = strb;
       b.beats = 0;
-      b.t_core_reset = core_rst_n ? -1 : now_ps();
+      b.epoch = 0;
       dma_aw_queue.push_back(b);
     endfunction
 
@@ -1013,16 +1037,57 @@ module issoire_l2c_tb;
       dma_w_beat = 0;
     endfunction
 
-    // A response that leaves after the core reset has reached the DMA side must be
-    // SLVERR. The reset takes up to three dma_clk edges to get there.
-    static function automatic bit cut_by_core_reset(burst_t b);
-      return b.t_core_reset >= 0 && now_ps() > b.t_core_reset + longint'(4.0 * dma_period * 1000.0);
+    // Epoch of the present dma_clk edge, called only on its rising edge. A
+    // fall of core_rst_n_pin at the time of an edge counts from the next
+    // edge, and the beat raised on the second edge after it may then be the
+    // flush's SLVERR as well, since the first synchronizer stage may take
+    // either level at that edge.
+    static function automatic int dma_edge_epoch();
+      if ($realtime != dma_edge_time) begin
+        dma_edge_before = dma_edge_time;
+        dma_edge_time   = $realtime;
+        if (core_reset_falls != dma_falls_counted && core_reset_fall_time < $realtime) begin
+          dma_falls_counted = core_reset_falls;
+          dma_fall_edges    = 1;
+          dma_fall_tied     = core_reset_fall_time == dma_edge_before;
+        end else if (dma_fall_edges < 99) begin
+          dma_fall_edges++;
+        end
+        dma_epoch = dma_falls_counted - int'(dma_fall_edges < 3);
+      end
+      return dma_epoch;
+    endfunction
+
+    static function automatic raise_t dma_edge_raise();
+      raise_t r;
+      r.epoch       = dma_edge_epoch();
+      r.edge_number = dma_fall_edges;
+      r.tied        = dma_fall_tied && dma_fall_edges == 2;
+      return r;
+    endfunction
+
+    // A beat raised in a later epoch than its burst's acceptance comes after
+    // the flush of a core reset
+    static function automatic bit cut_by_core_reset(burst_t b, raise_t r);
+      return r.epoch > b.epoch;
+    endfunction
+
+    static function automatic bit flush_may_answer(burst_t b, raise_t r);
+      return r.epoch == b.epoch && r.tied;
+    endfunction
+
+    static function automatic string raise_name(raise_t r);
+      if (r.edge_number >= 99) begin
+        return "raised 99 or more dma_clk edges after core_rst_n last fell";
+      end
+      return $sformatf("raised on dma_clk edge %0d after core_rst_n fell", r.edge_number);
     endfunction
 
     static function automatic void dma_r_beat();
       burst_t      b;
       logic [31:0] a;
       int          k;
+      bit          cut;
       bit          err_wanted;
       if (dma_reads.size() == 0) begin
         fail("DMA read data with no read burst outstanding");
@@ -1031,22 +1096,23 @@ module issoire_l2c_tb;
       b = dma_reads[0];
       k = b.beats;
       a = burst_beat_addr(b, k);
-      watch_answer(b.tag, dma_rresp, k, k == int'(b.len));
+      cut = cut_by_core_reset(b, dma_r_raise);
+      watch_answer(b.tag, dma_rresp, k, k == int'(b.len), cut, dma_r_raise);
       if (dma_rid != b.id) begin
         fail($sformatf("DMA read of %h: rid %0d, expected %0d", b.addr, dma_rid, b.id));
       end
-      err_wanted = b.expect_err || cut_by_core_reset(b);
+      err_wanted = b.expect_err || cut;
       if (dma_rresp == RESP_SLVERR) begin
         dma_slverr++;
-        if (!err_wanted && !b.either && b.t_core_reset < 0) begin
-          fail($sformatf("DMA read of %h beat %0d: unexpected SLVERR", b.addr, k));
+        if (!err_wanted && !b.either && !flush_may_answer(b, dma_r_raise)) begin
+          fail($sformatf("DMA read of %h beat %0d: unexpected SLVERR, %s", b.addr, k, raise_name(dma_r_raise)));
         end
         if (dma_rdata !== 64'h0) begin
           fail($sformatf("DMA read of %h beat %0d: SLVERR with data %h", b.addr, k, dma_rdata));
         end
       end else if (dma_rresp == RESP_OKAY) begin
         if (err_wanted) begin
-          fail($sformatf("DMA read of %h beat %0d: OKAY where SLVERR is due", b.addr, k));
+          fail($sformatf("DMA read of %h beat %0d: OKAY where SLVERR is due, %s", b.addr, k, raise_name(dma_r_raise)));
         end else if (!read_ok(a, dma_rdata, b.t_accept, now_ps())) begin
           fail($sformatf("DMA read of %h beat %0d (%h) started %0d ns: got %h, versions%s", b.addr, k, a,
                          b.t_accept / 1000, dma_rdata, history(a)));
@@ -1067,6 +1133,7 @@ module issoire_l2c_tb;
 
     static function automatic void dma_b_response();
       burst_t b;
+      bit     cut;
       bit     err_wanted;
       if (dma_writes.size() == 0) begin
         fail("DMA write response with no write burst outstanding");
@@ -1074,19 +1141,20 @@ module issoire_l2c_tb;
       end
       b = dma_writes.pop_front();
       dma_bursts++;
-      watch_answer(b.tag, dma_bresp, 0, 1'b1);
+      cut = cut_by_core_reset(b, dma_b_raise);
+      watch_answer(b.tag, dma_bresp, 0, 1'b1, cut, dma_b_raise);
       if (dma_bid != b.id) begin
         fail($sformatf("DMA write of %h: bid %0d, expected %0d", b.addr, dma_bid, b.id));
       end
-      err_wanted = b.expect_err || cut_by_core_reset(b);
+      err_wanted = b.expect_err || cut;
       if (dma_bresp == RESP_SLVERR) begin
         dma_slverr++;
-        if (!err_wanted && !b.either && b.t_core_reset < 0) begin
-          fail($sformatf("DMA write of %h: unexpected SLVERR", b.addr));
+        if (!err_wanted && !b.either && !flush_may_answer(b, dma_b_raise)) begin
+          fail($sformatf("DMA write of %h: unexpected SLVERR, %s", b.addr, raise_name(dma_b_raise)));
         end
       end else if (dma_bresp == RESP_OKAY) begin
         if (err_wanted) begin
-          fail($sformatf("DMA write of %h: OKAY where SLVERR is due", b.addr));
+          fail($sformatf("DMA write of %h: OKAY where SLVERR is due, %s", b.addr, raise_name(dma_b_raise)));
         end
         for (int k = 0; k <= int'(b.len); k++) begin
           logic [31:0] a;
@@ -1535,9 +1603,8 @@ module issoire_l2c_tb;
       #1;
       core_rst_n = 1'b0;
 
-      // Marks carry the time at which the pin falls
+      // The mark carries the time at which the pin falls
       @(negedge core_clk);
-      dma_core_reset_mark();
       cfg_core_reset_ps = now_ps();
       repeat (low_cycles) @(posedge core_clk);
       if (odd) begin
@@ -1547,21 +1614,6 @@ module issoire_l2c_tb;
       #0.5;
       core_rst_n = 1'b1;
     endtask
-
-    static function automatic void dma_core_reset_mark();
-      foreach (dma_reads[i]) begin
-        dma_reads[i].t_core_reset = now_ps();
-      end
-      foreach (dma_writes[i]) begin
-        dma_writes[i].t_core_reset = now_ps();
-      end
-      foreach (dma_ar_queue[i]) begin
-        dma_ar_queue[i].t_core_reset = now_ps();
-      end
-      foreach (dma_aw_queue[i]) begin
-        dma_aw_queue[i].t_core_reset = now_ps();
-      end
-    endfunction
 
     // The L1 caches and the next level's queue go down with the core reset
     static function automatic void core_reset_model();
@@ -5009,6 +5061,7 @@ module issoire_l2c_tb;
         b = dma_ar_queue.pop_front();
         bench::burst_outcome(b);
         b.t_accept = bench::now_ps();
+        b.epoch    = bench::dma_edge_epoch();
         dma_reads.push_back(b);
         dma_arvalid <= 1'b0;
       end
@@ -5017,6 +5070,7 @@ module issoire_l2c_tb;
         b = dma_aw_queue.pop_front();
         bench::burst_outcome(b);
         b.t_accept = bench::now_ps();
+        b.epoch    = bench::dma_edge_epoch();
         dma_writes.push_back(b);
         dma_w_queue.push_back(b);
         dma_awvalid <= 1'b0;
@@ -5178,6 +5232,11 @@ module issoire_l2c_tb;
   always @(negedge cfg_rst_n_pin)  cfg_reset_fall  = $realtime;
   always @(posedge cfg_rst_n_pin)  cfg_reset_rise  = $realtime;
 
+  always @(negedge core_rst_n_pin) begin : core_reset_count
+    core_reset_falls++;
+    core_reset_fall_time = $realtime;
+  end
+
   function automatic bit fell_before_edge(realtime fall, realtime rise);
     return fall >= rise && $realtime > fall;
   endfunction
@@ -5222,6 +5281,25 @@ module issoire_l2c_tb;
     if (monitors_on && dma_release_age <= 2 && dma_rst_n && core_rst_n &&
         (dma_awready || dma_wready || dma_arready)) begin
       bench::fail("DMA port ready less than two dma_clk edges after its reset");
+    end
+  end
+
+  // A beat is raised on an edge that finds the channel free, and its epoch
+  // is taken after the edge, so that the master's handshake on the next edge
+  // reads it whichever block runs first there.
+  always @(posedge dma_clk) begin : dma_answer_raise
+    raise_t edge_raise;
+    bit     r_free;
+    bit     b_free;
+    edge_raise = bench::dma_edge_raise();
+    r_free     = !dma_rvalid || dma_rready_pin;
+    b_free     = !dma_bvalid || dma_bready_pin;
+    #0.1;
+    if (dma_rvalid && r_free) begin
+      dma_r_raise = edge_raise;
+    end
+    if (dma_bvalid && b_free) begin
+      dma_b_raise = edge_raise;
     end
   end
 
