@@ -371,3 +371,12 @@ passes through the partition's view (``u_xbar.bank_req_op[2]`` to
 fails on core_clk (3.438 ns against 2.7), and crossing skew on every
 partition (1.03 to 1.34 ns against 0.3).
 
+
+13 DRC of top-24e
+=================
+
+``signoff run --only drc -j 1`` was started on top-24e's GDS with nothing
+else running. Its largest deck ran single-threaded for more than 1 hour 40
+minutes without an end, and the machine was then replaced, which stopped the
+run. No DRC result exists for top-24e, and its build folder is gone. The
+layout of the next reset mends (run record top-25) replaces top-24.
