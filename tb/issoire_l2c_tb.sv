@@ -125,6 +125,7 @@ module issoire_l2c_tb;
   // edges. Verilator 5.046 does not re-evaluate design logic after a write
   // that resumes from a delay, so a flop could otherwise take a stale input.
   logic         core_rst_n_pin         = 1'b0;
+  logic         test_mode_pin          = 1'b0;
   logic         l1p_req_valid_pin      = 1'b0;
   logic [31:0]  l1p_req_addr_pin       = '0;
   logic [3:0]   l1p_req_id_pin         = '0;
@@ -181,6 +182,7 @@ module issoire_l2c_tb;
   issoire_l2c dut (
     .*,
     .core_rst_n    (core_rst_n_pin),
+    .test_mode     (test_mode_pin),
     .l1p_req_valid (l1p_req_valid_pin),
     .l1p_req_addr  (l1p_req_addr_pin),
     .l1p_req_id    (l1p_req_id_pin),
@@ -4658,6 +4660,7 @@ module issoire_l2c_tb;
   // every falling edge of cfg_clk coincides with a rising edge of core_clk.
   always @(negedge core_clk) begin : core_pins
     core_rst_n_pin    = core_rst_n;
+    test_mode_pin     = test_mode;
     l1p_req_valid_pin = l1p_req_valid;
     l1p_req_addr_pin  = l1p_req_addr;
     l1p_req_id_pin    = l1p_req_id;
