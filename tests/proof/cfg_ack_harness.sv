@@ -4,6 +4,7 @@
 
 module cfg_ack_harness (
   input logic         cfg_rst_n,
+  input logic         cfg_port_rst_n,
   input logic         cfg_core_rst_n,
   input logic         core_rst_n,
   input logic [11:0]  cfg_awaddr,
@@ -55,6 +56,7 @@ module cfg_ack_harness (
   l2c_cfg_slave u_slave (
     .clk         (cfg_clk),
     .rst_n       (cfg_rst_n),
+    .port_rst_n  (cfg_port_rst_n),
     .core_rst_n  (cfg_core_rst_n),
     .cfg_awaddr  (cfg_awaddr),
     .cfg_awvalid (cfg_awvalid),
