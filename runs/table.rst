@@ -72,7 +72,9 @@ mode's hold at the fast corner; top-24d is top-24c's setup ECO database taken th
 channel ECO stage, whose row is the stage's own report on its extraction, and its GDS row
 sign-off's figures; top-24e is top-24d's channel ECO database taken through the slow-corner hold
 stage, whose row is that stage's own report, and its GDS row sign-off's (run record top-24,
-sections 8 and 10 to 12).
+sections 8 and 10 to 12). route-15 and top-25 are both levels built from a clean build folder with
+the RTL of commit 1669479; their rows give the same figures as route-14's and top-24's (run record
+top-25).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -164,4 +166,10 @@ top-24d     issoire_l2c  5269a8b9fdad    channel ECO          -2.918    -3912.8 
 top-24d     issoire_l2c  5269a8b9fdad    GDS                  -2.918    -3914      +0.027   n/a       0     n/a
 top-24e     issoire_l2c  5269a8b9fdad    slow-corner hold     -2.918    -3912.8    n/a      n/a       0     n/a
 top-24e     issoire_l2c  5269a8b9fdad    GDS                  -2.918    -3914      +0.052   n/a       0     n/a
+route-15    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,777
+top-25      issoire_l2c  ea70d7e376c7    detailed placement   -2.473    -5718.4    n/a      n/a       n/a   n/a
+top-25      issoire_l2c  ea70d7e376c7    clock roots          -3.110    n/a        -1.542   n/a       n/a   n/a
+top-25      issoire_l2c  ea70d7e376c7    clock tree repair    -2.602    -6718.8    +0.109   n/a       n/a   n/a
+top-25      issoire_l2c  ea70d7e376c7    global route         -2.714    -8610.8    -0.576   0         n/a   n/a
+top-25      issoire_l2c  ea70d7e376c7    detailed route       -2.070    -2759.3    -0.693   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

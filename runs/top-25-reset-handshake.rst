@@ -1,0 +1,78 @@
+.. ============================================================================
+.. top-25-reset-handshake.rst : both levels laid out from the mended RTL
+.. ============================================================================
+
+==============================================================
+Runs route-15 and top-25: layout of the reset handshake RTL
+==============================================================
+
+1 Purpose
+=========
+
+The mends of run record rtl-06 change the top's RTL and leave the
+partition's as it was. The build folder of top-24 was lost with its machine,
+so both levels were built again from a clean build folder with the RTL of
+commit 1669479 and the flow of main: ``make -j1 bank-final``, then ``make
+-j1 top-final``, eight threads a stage. This is the first whole top run
+with the detailed placement wrapper of commit 6ae6b1c.
+
+2 Partition route-15
+====================
+
+Route-15 repeats route-14 to the figure. The whole partition flow, views
+included, took about 25 minutes, and ``signoff run`` at ``-j 6`` 19
+minutes.
+
+==================================  ===========================
+Figure                              route-15 (as route-14)
+==================================  ===========================
+rows, die                           284, 2,018,600 um2
+placed cells after routing          469,777 um2
+setup (slow), hold (fast)           +0.080 ns, +0.032 ns
+wire length                         2,005,717 um
+power                               43.09 mW
+sign-off                            OPEN, 29 passed, die-area goal
+==================================  ===========================
+
+3 Top top-25 up to global route
+===============================
+
+The stages up to global placement took 11 minutes and the detailed
+placement stage 13, against 2 hours 8 minutes of ``repair_design`` in
+top-24. The table compares the two runs at each stage (slow corner, setup
+with the stage's own parasitics).
+
+==========================  ======================  ======================
+Stage                       top-24 (4a25996)        top-25 (1669479)
+==========================  ======================  ======================
+detailed placement repair   -2.993 ns, 6,760 ends   -2.473 ns, 6,753 ends
+clock roots                 -3.245 ns               -3.110 ns
+repair after the tree       -3.361 ns, TNS -7,225   -2.602 ns, TNS -6,719
+hold buffers, func / shift  2,529 / 1,311           3,885 / 515
+hold after the stage        +0.088 / +0.119 ns      +0.109 / +0.120 ns
+global route overflow       94 (Metal3 to Metal5)   0
+global route setup          -3.492 ns, TNS -10,312  -2.714 ns, TNS -8,611
+==========================  ======================  ======================
+
+The worst core_clk endpoints after the repairs lie in the L1 port's write
+data and strobe registers (``u_l1_port.write_data``), the logic of run
+record rtl-04, which the mends do not change. The global router's usage was
+71% on Metal2, 65% on Metal3, 38% on Metal4 and 27% on Metal5, with no
+overflow after its first pass. The fast corner's hold read -0.576 ns at the
+end of the global route stage, with both corners loaded, which the hold
+stage, with the fast corner alone, had left at +0.109 ns (run record top-24,
+section 5, saw the same).
+
+4 Detailed route
+================
+
+Detailed routing took its markers from 57,376 after the first pass to none
+after the fifth. The two antenna rounds that follow ran the router again
+(373 and 10 nets, both to no markers) and left one net over the antenna
+ratio by the flow's own check, as in top-24. On the stage's extraction,
+read with both corners loaded, setup was -2.070 ns (TNS -2,759 ns) at the
+slow corner, and hold +0.036 ns at the slow corner and -0.693 ns at the fast
+corner (the mixed-corner reading that the hold trim stage, with the fast
+corner alone, replaces). The stage ended at 00:46, 3 hours 4 minutes after
+the floorplan stage began (top-24: 4 hours 39 minutes, of which 2 hours 8
+minutes in the detailed placement repair).

@@ -26,38 +26,35 @@ their pin edges facing the central column of the top's own logic.
 
 ## Completion, way-change and reset repairs (main, work in progress)
 
-Main mends three faults of the RTL of commit 9520c55, each with a run of the own testbench that fails
-before the mend and passes after it (run record rtl-05): a DMA write was answered before its last row
-was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted before it, and reset
-assertions reached flops that a running domain reads. Both levels were built again from the RTL of
-commit 4a25996, which later commits leave unchanged, to GDS and sign-off: the partition as route-14
-(flow of 4a25996) and the top as top-24e (flow of 4a25996 up to the hold trim, then the setup ECO
-stage of commit 05f8512, the channel ECO stage of commit f72fb88, the slow-corner hold stage of
-commit 04429f5 and the finish stage). Main's top flow differs from top-24e's in the detailed
-placement wrapper of commit 6ae6b1c, shown on top-24's own placement to give the same database, and a comment of the setup ECO stage, so `make` on a clean
-build runs the whole top flow again. **Neither level is signed off, and main is not a release.** The
-top misses setup by 2.9 ns, which needs RTL work outside these mends (run record top-24, section 9).
+Main mends three faults of the RTL of commit 9520c55 (run record rtl-05): a DMA write was answered
+before its last row was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted
+before it, and reset assertions reached flops that a running domain reads. It also mends three faults
+that the reset mend left (run record rtl-06): a core reset pulse while dma_clk was stopped never
+reached the DMA side, the DMA readies stayed 1 on the first dma_clk edge after `dma_rst_n` fell, and
+the configuration slave raised answers and kept its readies for two cfg_clk edges after `cfg_rst_n`
+fell. Each mend has a run of the own testbench that fails before it and passes after it. Both levels
+were built again from the RTL of commit 1669479, which later commits leave unchanged, with the flow
+of main: the partition as route-15 and the top as top-25 (run record top-25). **Neither level is
+signed off, and main is not a release.** The top misses setup by about 2 ns on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24, section 9).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
-| DMA write response (fault 1) | `dma_bresp_order`: 12 of 16 cases fail on cfb4818, all pass after the mend | top bench, extra build | met |
-| Way change with earlier accesses (fault 2) | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e; both pass after the mends | top bench, extra build | met |
-| Reset assertion against running readers (fault 3) | `make reset-crossings`: cases a, b and c each show their fault on cfb4818; on the mended RTL 64, 12 and 16 trials show none | four-state Icarus run, 6 minutes | met |
-| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 100%, control 95%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `make function-top`, RTL of 4a25996 | met |
-| Bank rate, workload | 3,369 MB/s at seed 1 (3,476, 3,313, 3,371 at seeds 2 to 4) against 5,600; probe and counters agree exactly | `make throughput`, 41eb629 | missed |
-| Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 | information |
-| Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 | listed misses |
-| Configuration answer | three core cycles after the edge that takes the transfer (was one), so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
-| Partition route-14 (clean rebuild) | repeats route-13: 284 rows, 2,018,616 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns | `signoff run --record` in a checkout of ff48d0f over route-14 | see below |
-| Partition sign-off | SIGNOFF OPEN, 28 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open | route-14 | open |
-| Top top-24 | detailed placement: setup -2.993 ns (TNS -6,695 ns, 6,760 endpoints) after a repair of the worst path of each group; the worst core_clk path runs 8.17 ns from the crossbar's request credit register into the L1 port's wait queue for returned line reads; clock tree: 3,287 buffers, setup -3.245 ns, hold -1.941 ns; after the repair that follows the tree setup -3.361 ns (TNS -7,225 ns); hold stage: 2,529 hold buffers in the functional mode (+0.088 ns) and 1,311 in the shift mode (+0.119 ns); global route: 94 overflows (none on Metal2), setup -3.492 ns (TNS -10,312 ns), hold -0.858 ns at the fast corner with both corners loaded (not traced); detailed route: no markers after seven passes and two antenna rounds, one net over the antenna ratio by the flow's check, setup -2.718 ns (TNS -4,513 ns) and hold -0.857 ns at the fast corner on its extraction; hold trim with the fast corner alone: -0.116 ns on the routed wires, +0.020 ns after 50 hold buffers, 917 nets routed again to no markers; setup ECO (hold buffers kept): 158 single-pin buffers out, 1,109 cells sized up, -3.196 ns (TNS -4,057 ns), 1,605 nets routed again to no markers; GDS written | top-24c (run record top-24, sections 3 to 8) | open |
-| Top sign-off, top-24c | `signoff run --record`: 17 checks passed (lock, design, bench, size, antenna, placement, structure, grid, equiv, crossings, coverage, parasitics, corners, macros among them) before the kernel stopped three DRC decks at 17 to 43 GB each and the run ended without a verdict; failed: slack (setup -2.918 ns on 6,010 of 46,928 endpoints, TNS -3,918 ns; output dma_arready -0.932 ns; shift-mode hold -0.383 ns slow, -0.340 ns typical, -0.291 ns fast on 38 to 64 endpoints of the DMA snoop stage) and electrical (slew on 5 pins, worst 4.045 ns against 2.507 on an antenna diode beside a partition pin); the other checks were run again apart from DRC (`signoff run --only`, 14 checks): gatesim (24 runs), mutants (96.7% of all, 95.0% of control), rtl, routing, power (320 mW, the partitions left out, since that run's folder held no run of theirs), ir, sdc, constrained and exceptions passed; clocks failed (slew 167 ps against 150 on two clock pins of `u_xbar.bank_fill_data[351]` at the typical corner, in both modes; shift-mode port skew 1.315 ns against 1.2 on 355 of 20,450 port registers, the DMA port's registers reaching scan_clk at 1.742 ns against a mean of 3.057 at the slow corner); lvs (10 of 11 items) and levels stopped because that run's folder held no sign-off run of the partition (route-14's own run ended OPEN on its die-area goal alone); goals were not measured in a partial run | top-24c over route-14 | failed |
-| Top channel ECO, top-24d | 179 cells out of the channels between partitions under placement blockages, two `sg13g2_dlygate4sd3_1` on the DMA clock multiplexer's scan input, 3 nets buffered for slew, 257 nets routed again to no markers; setup -2.918 ns (TNS -3,913 ns) and no pin over 1.5 ns of slew on its own extraction; shift-mode hold on that extraction +0.262 ns slow, +0.074 ns fast (a timer session of the shift constraints) | top-24d, stage `5_5_channel` of f72fb88 (run record top-24, section 10) | see below |
-| Top sign-off, top-24d | `signoff run --only` of every check but DRC: 26 passed, electrical (19 of 19), clocks (16 of 16, slew and port skew met), lvs, routing, antenna, grid, ir, power (493 mW, each partition at its own run's 43.09 mW), equiv, gatesim (24), mutants (all 96.7%, control 95.0%) and coverage among them; failed: slack, on setup (-2.918 ns, 6,013 of 46,928 endpoints, TNS -3,914 ns) and on one new hold miss of the functional mode (-0.058 ns slow, -0.008 ns typical, into `u_bank2/req_fill_data[95]`); the shift mode's hold met at every corner; open: levels (the partition's own run is OPEN) and goals (bank rate and die area, pending) | top-24d over route-14 | failed |
-| Top slow-corner hold stage, top-24e | top-24d's channel ECO database with the stage `5_6_hold_slow`: -0.058 ns to +0.024 ns at the slow corner on its own extraction with 11 hold cells, setup unchanged at -2.918 ns, 22 nets routed again to no markers | top-24e, stage of 04429f5 (run record top-24, section 11) | see below |
-| Top sign-off, top-24e | `signoff run --only` of every check but DRC: 26 passed, the same as top-24d's; slack fails on setup alone (-2.918 ns, 6,013 of 46,928 endpoints, TNS -3,914 ns), hold is met in both modes at every corner (worst +0.052 ns); open: levels and goals as for top-24d; the verdict line reads SIGNOFF FAIL | top-24e over route-14 | failed |
-| DRC of the top | `signoff run --only drc -j 1` on top-24e's GDS, alone on the machine; not finished when this table was written, so no result is given here; top-24c's decks were stopped by the kernel's memory limit beside other runs, and on top-24a the largest deck (`extra0`) reported no errors in 87 minutes | top-24e | not run to its end |
-| Top own checks, top-24e | scan shift through all 12 chains (lengths 1,968 x 8, 9,860 x 2, 106, 2,983) passes; hold buffers 2.01% of cell area (3,808 buffers); utilization 64.5% (information); flat timing fails on setup (core_clk -2.918 ns on 6,020 endpoints, dma_clk -0.894 ns on 31, maximum-delay bounds -1.243 ns on 142) and on one hold path into a partition that sign-off, through the partition's view, passes (`u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns at the slow corner); recovery and removal pass (+0.367 and +0.222 ns); clock insertion fails on core_clk (3.438 ns against 2.7; every skew within its limit); crossing skew fails (1.03 to 1.34 ns against 0.3, a pending row) | `make scan-shift hold-buffer-share utilization` and `make flat-timing recovery-removal clock-insertion-skew crossing-skew` on sign-off's extraction | failed |
+| DMA write response (rtl-05, fault 1) | `dma_bresp_order`: 12 of 16 cases fail on cfb4818, all pass after the mend | top bench, extra build | met |
+| Way change with earlier accesses (rtl-05, fault 2) | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e; both pass after the mends | top bench, extra build | met |
+| Reset assertion against running readers (rtl-05, fault 3) | `make reset-crossings`: cases a, b and c each show their fault on cfb4818; on the RTL of 1669479 64, 12 and 16 trials show none | four-state Icarus run, 6 minutes | met |
+| Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
+| DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
+| AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
+| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 95.0%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `signoff run --only lock,design,bench,coverage,mutants`, aed05e0 | met |
+| Bank rate, workload | 3,369 MB/s at seed 1 against 5,600, unchanged by the mends of rtl-06 (3,476, 3,313, 3,371 at seeds 2 to 4 on 41eb629); probe and counters agree exactly | bench figure on 1669479; `make throughput`, 41eb629 | missed |
+| Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
+| Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 (not run again) | listed misses |
+| Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
+| DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation (was 7), 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
+| Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
+| Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
+| Top top-25, to detailed route | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route | top-25, flow of main (run record top-25) | open |
+| Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
 
 ![issoire_l2c of top-24c after routing and fill](runs/img/issoire_l2c_top24_routed.png)
 
@@ -78,20 +75,18 @@ The picture shows top-24 after its clock tree (rendered from the clock roots ste
 `scripts/layout_png.py`): the four partitions' abstracts beside the central column of the top's own
 cells.
 
-The top's detailed placement stage spent 2 hours 8 minutes in `repair_design` on top-24 (top-23: about 85
-minutes). After each flop that it resized, the repair estimated the wires of scan_en again (22,813
-loads, about 5.5 s) and timed the unbuffered core_clk_int net again with every register behind it
-(about 2 s), although it repairs neither net at that stage. The top's detailed placement now takes the
-registers' clock pins and the scan enable's loads off their nets for that repair and joins them again
-after it (`flow/issoire_l2c/detail_place.tcl`). On top-24's stitched placement the repair then took
-under a minute, and the stage gave the same repair, setup slack and placement as in top-24, in 15
-minutes at four threads. The top has not been built again with it.
+The top's detailed placement stage takes the registers' clock pins and the scan enable's loads off
+their nets for its `repair_design` and joins them again after it (`flow/issoire_l2c/detail_place.tcl`),
+since after each resized flop the repair estimated the wires of scan_en again and timed the unbuffered
+core_clk_int net again (2 hours 8 minutes in top-24). In top-25, the first whole run with it, the stage
+took 13 minutes.
 
-The bench runs of faults 1 and 2 stand in the second bench build (`[[extra_bench]]`), so coverage and
+The bench runs of the faults stand in the second bench build (`[[extra_bench]]`), so coverage and
 mutants run them and the bench check does not. `make reset-crossings` gives each flop its own reset
-and capture delay and finds each fault only in some trials (a in trial 15 of 64, b in 2 of 12, c in
-10 of 16 on cfb4818), so its pass is moderate evidence; it runs outside CI. A reset pulse must now span
-two periods of every clock that samples the input (integration notes, section 3.1).
+and capture delay and finds each fault of run record rtl-05 only in some trials (a in trial 15 of 64,
+b in 2 of 12, c in 10 of 16 on cfb4818), so its pass is moderate evidence; it runs outside CI and has
+no case with dma_clk stopped. A reset pulse must span two periods of every clock that samples the
+input (integration notes, section 3.1); dma_clk no longer samples `core_rst_n`.
 
 ## Bank-rate redesign after release 1.0 (main, work in progress)
 
