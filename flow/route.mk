@@ -145,14 +145,16 @@ $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
 
 # Single-pin buffers on the failing paths out and setup repaired by sizing
 # on the routed wires, with the slow corner alone loaded, then an
-# incremental route of the changed nets
+# incremental route of the changed nets. A trial stage: top-final does not
+# take it, since on top-24 and top-25 it left setup worse than it found it
+# (run record top-25, section 5)
 $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # Cells out of the channels between partitions, the DMA tree's scan-clock
 # delay and buffers for weak drivers on the routed wires, with the slow
 # corner alone loaded, then an incremental route of the changed nets
-$(TOP)/5_5_channel.odb: $(TOP)/5_4_setup.odb flow-force
+$(TOP)/5_5_channel.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_channel.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # Hold cells in at the slow corner alone on the routed wires, then an

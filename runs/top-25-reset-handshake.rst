@@ -76,3 +76,34 @@ corner (the mixed-corner reading that the hold trim stage, with the fast
 corner alone, replaces). The stage ended at 00:46, 3 hours 4 minutes after
 the floorplan stage began (top-24: 4 hours 39 minutes, of which 2 hours 8
 minutes in the detailed placement repair).
+
+5 Hold trim and the setup ECO taken out
+=======================================
+
+The hold trim stage, with the fast corner alone, read hold -0.026 ns on the
+routed wires, inserted 2 hold buffers (+0.030 ns), took 6 chained rebuffer
+cells out and routed 496 nets again to no markers, with one antenna diode
+added.
+
+The setup ECO stage (``5_4_setup``, slow corner alone) read -2.052 ns (TNS
+-2,722 ns) on the trim stage's extraction. Taking 125 single-pin buffers off
+the failing paths took the worst slack to -3.896 ns, and its sizing (1,121
+cells up, 168 pin swaps) brought it back only to -2.919 ns (TNS -3,435 ns)
+before its incremental route:
+
+.. code-block:: text
+
+    slow max worst slack  -2.052 ns
+    [INFO RSZ-0026] Removed 125 buffers.
+    slow max worst slack  -3.896 ns
+    [INFO RSZ-0051] Resized 1121 instances: 1121 up, 0 up match, 0 down, 0 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    slow max worst slack  -2.919 ns
+    tns max -3434.613
+
+On top-24 the same stage had also ended worse than it began (-2.866 ns to
+-3.196 ns, sign-off -2.918 ns). The buffers it removes are the repeaters and
+rebuffer cells that earlier repairs put on long wires, and sizing the drivers
+cannot make up their loss. The stage was stopped during its route, and
+``top-final`` now takes the channel ECO stage straight from the trim stage;
+``make top-setup`` still builds the setup ECO as a trial stage.
