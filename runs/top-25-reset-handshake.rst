@@ -107,3 +107,16 @@ rebuffer cells that earlier repairs put on long wires, and sizing the drivers
 cannot make up their loss. The stage was stopped during its route, and
 ``top-final`` now takes the channel ECO stage straight from the trim stage;
 ``make top-setup`` still builds the setup ECO as a trial stage.
+
+6 Channel ECO, slow-corner hold and finish
+==========================================
+
+The channel ECO stage, on the trim stage's database, read -2.052 ns (TNS
+-2,722 ns) and six pins over 1.5 ns of slew on the routed wires (two hold
+cells' outputs, two antenna diodes, two partition inputs). It moved 146
+cells out of the two channels between partitions (179 in top-24d), put the
+DMA tree's two delay cells on its scan input and buffered two nets for slew.
+It routed 212 nets again to no markers, and one antenna round (9 nets) again
+to none, and read -2.054 ns (TNS -2,727 ns) with no pin over 1.5 ns after
+it. The slow-corner hold stage found no hold miss (+0.036 ns) and changed
+nothing. The finish stage placed the fillers and wrote the GDS.

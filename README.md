@@ -53,8 +53,14 @@ signed off, and main is not a release.** The top misses setup by about 2 ns on t
 | DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation (was 7), 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
 | Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
-| Top top-25, to detailed route | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route | top-25, flow of main (run record top-25) | open |
+| Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
 | Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
+
+![issoire_l2c of top-25 after routing and fill](runs/img/issoire_l2c_top25_routed.png)
+
+The picture shows top-25 after routing and fill (rendered from its final DEF with
+`scripts/layout_png.py`, the partitions by their outlines): the four partitions beside the filled
+central column.
 
 ![issoire_l2c of top-24c after routing and fill](runs/img/issoire_l2c_top24_routed.png)
 
