@@ -173,4 +173,5 @@ top-25      issoire_l2c  ea70d7e376c7    clock tree repair    -2.602    -6718.8 
 top-25      issoire_l2c  ea70d7e376c7    global route         -2.714    -8610.8    -0.576   0         n/a   n/a
 top-25      issoire_l2c  ea70d7e376c7    detailed route       -2.070    -2759.3    -0.693   n/a       0     n/a
 top-25      issoire_l2c  ea70d7e376c7    channel ECO          -2.054    -2726.5    +0.036   n/a       0     n/a
+top-25      issoire_l2c  ea70d7e376c7    GDS                  -2.054    -2726      -0.222   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

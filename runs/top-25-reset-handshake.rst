@@ -120,3 +120,49 @@ It routed 212 nets again to no markers, and one antenna round (9 nets) again
 to none, and read -2.054 ns (TNS -2,727 ns) with no pin over 1.5 ns after
 it. The slow-corner hold stage found no hold miss (+0.036 ns) and changed
 nothing. The finish stage placed the fillers and wrote the GDS.
+
+7 Sign-off of top-25
+====================
+
+``signoff run --only`` of every check but DRC ran on top-25's GDS over
+route-15's run, at ``-j 8``; DRC was left out for time (on top-24 its
+largest deck ran for over 100 minutes alone). The table gives the result
+against top-24e.
+
+==============  ============================================  ============================================
+Check           top-24e                                       top-25
+==============  ============================================  ============================================
+slack, setup    -2.918 ns, 6,013 endpoints, TNS -3,914 ns     -2.054 ns, 6,675 of 46,944 endpoints, TNS
+                                                              -2,726 ns (``u_dma_port.u_snoop.snoop_busy``
+                                                              to ``u_l1_port.write_data[56]``)
+output setup    met                                           ``snp_req_addr[25]`` -0.327 ns, 3 endpoints
+shift hold      met at every corner                           -0.437 ns slow, -0.286 ns typical, -0.222 ns
+                                                              fast, 47 to 95 endpoints, from the DMA
+                                                              FIFOs' Gray pointers into their core-side
+                                                              synchronizers
+passed          electrical, clocks, crossings, power,         lock, design, bench, size, placement,
+                gatesim, mutants and the rest (26)            antenna, structure, crossings (11 of 11),
+                                                              equiv, coverage, grid, mutants, macros,
+                                                              parasitics, electrical (19 of 19), corners,
+                                                              power, gatesim (24), rtl, exceptions,
+                                                              clocks, constrained, sdc, lvs, routing, ir
+                                                              (26); levels and goals open as before
+drc             not finished                                  not run
+==============  ============================================  ============================================
+
+The shift-mode hold miss is the one that top-24c had on the DMA snoop stage
+(run record top-24, section 10). The channel ECO stage puts a fixed pair of
+delay cells on the DMA clock multiplexer's scan input, which top-24d's tree
+needed, and top-25's tree differs, so the pair no longer covers the DMA
+tree's shift-mode lead over the core tree (README, known weaknesses). The
+output miss lies on the snoop request address, and the setup miss on the
+L1 port's write data, the logic of run record rtl-04.
+
+Own checks on top-25's database: scan shift passes through all 12 chains
+(lengths 1,968 x 8, 9,861, 9,862, 108, 2,986); hold buffers are 2.33% of the
+top's cell area (4,399) and 1.71% of the partition's; utilization 64.9%
+(information). Flat timing, recovery and removal, clock insertion and skew
+and crossing skew, which read sign-off's extraction, were not run on top-25.
+
+The verdict line reads SIGNOFF FAIL issoire_l2c (26 passed; failed: slack;
+open: levels, goals; not run: drc, record).

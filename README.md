@@ -35,7 +35,7 @@ the configuration slave raised answers and kept its readies for two cfg_clk edge
 fell. Each mend has a run of the own testbench that fails before it and passes after it. Both levels
 were built again from the RTL of commit 1669479, which later commits leave unchanged, with the flow
 of main: the partition as route-15 and the top as top-25 (run record top-25). **Neither level is
-signed off, and main is not a release.** The top misses setup by about 2 ns on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24, section 9).
+signed off, and main is not a release.** The top misses setup by 2.05 ns on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24, section 9).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -54,6 +54,9 @@ signed off, and main is not a release.** The top misses setup by about 2 ns on t
 | Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
 | Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
+| Top sign-off, top-25 | `signoff run --only` of every check but DRC: 26 passed (lock, design, bench, size, placement, antenna, structure, crossings 11 of 11, equiv, coverage, grid, mutants, macros, parasitics, electrical 19 of 19, corners, power, gatesim 24, rtl, exceptions, clocks, constrained, sdc, lvs, routing, ir); failed: slack, on setup (-2.054 ns, 6,675 of 46,944 endpoints, TNS -2,726 ns, into the L1 port's write data), output setup (`snp_req_addr[25]` -0.327 ns) and shift-mode hold (-0.437 ns slow, -0.222 ns fast, 47 to 95 endpoints from the DMA FIFOs' Gray pointers into their core-side synchronizers: the channel ECO's fixed pair of delay cells on the DMA clock multiplexer's scan input, sized for top-24d's tree, does not fit top-25's); open: levels and goals; the verdict line reads SIGNOFF FAIL | top-25 over route-15 (run record top-25, section 7) | failed |
+| DRC of the top | not run on top-25, for time | top-25 | not run |
+| Top own checks, top-25 | scan shift through all 12 chains passes; hold buffers 2.33% of cell area (4,399); utilization 64.9% (information); flat timing, recovery and removal, clock insertion and skew, and crossing skew not run on top-25 | `make scan-shift hold-buffer-share utilization` | partly run |
 | Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
 
 ![issoire_l2c of top-25 after routing and fill](runs/img/issoire_l2c_top25_routed.png)
@@ -239,7 +242,8 @@ no run hides them.
 - The DMA tree's shift-mode delay is a fixed pair of `sg13g2_dlygate4sd3_1` on its clock
   multiplexer's scan input, chosen by a timer trial on top-24c (shift-mode hold +0.054 ns at the fast
   corner in that trial); the clock tree stage does not balance the DMA tree against the core tree in
-  the shift mode, so a new tree needs the count measured again.
+  the shift mode, so a new tree needs the count measured again. On top-25 the pair was too short:
+  sign-off's shift-mode hold misses by up to 0.437 ns on 47 to 95 endpoints of the DMA port.
 - Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
   views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
   against +0.094 ns through the partition's slow view. The hold stages repair against the views.
