@@ -151,8 +151,8 @@ $(TOP)/5_3_trim.odb: $(TOP)/5_2_detail_route.odb flow-force
 $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_setup.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
-# Cells out of the channels between partitions, the DMA tree's scan-clock
-# delay and buffers for weak drivers on the routed wires, with the slow
+# Cells out of the channels between partitions, own branches for output
+# ports at the end of buffer chains and buffers for weak drivers on the routed wires, with the slow
 # corner alone loaded, then an incremental route of the changed nets
 $(TOP)/5_5_channel.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_channel.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_channel.tcl : routed top, cells out of the channels between
-# partitions, scan-clock delay of the DMA tree, and weak drivers buffered
+# partitions, own branches for late output ports, and weak drivers buffered
 # ============================================================================
 
 # The stage loads the slow corner alone (FLOW_CORNERS from its make rule)
@@ -16,13 +16,12 @@
 #    2.5 at sign-off), and a register's clock pin, 800 um in, had 167 ps of
 #    slew against 150. The cells move to the column's edge, and a placement
 #    blockage over each channel keeps them and later cells out.
-# 2. In the shift mode the DMA tree, behind its clock multiplexer, reached
-#    scan_clk 1.3 ns before the core tree (top-24c sign-off at the slow
-#    corner: DMA port registers at 1.742 ns against a mean of 3.057 over the
-#    port registers, 1.2 allowed), and the DMA FIFOs' stores missed hold
-#    into the core clock's snoop stage by up to 0.383 ns. Delay cells on the
-#    multiplexer's scan input move that tree alone, in the shift mode alone:
-#    in the functional mode the multiplexer passes dma_clk.
+# 2. An output port whose path misses its budget at the end of a chain of
+#    placement buffers gets a branch of its own: its output buffer moves
+#    onto the chain's first buffer, through repeaters. On top-25,
+#    snp_req_addr[25] hung six buffers down such a chain, which grew weaker
+#    from sg13g2_buf_16 to sg13g2_buf_1 on its way 1,500 um up the column,
+#    and missed its budget by 0.327 ns at sign-off (slow corner).
 # 3. A net whose slew breaks the limit on the extracted wires, and that the
 #    channel move does not route again, gets a buffer beside its driver.
 set ::flow_corners $::env(FLOW_CORNERS)
@@ -69,6 +68,16 @@ proc slew_violators {file floor} {
 set slew_floor 1.5
 set slow_pins [slew_violators $report_dir/${stage}_slew_before.rpt $slew_floor]
 utl::report "[llength $slow_pins] pins over $slew_floor ns of slew on the routed wires: [join $slow_pins { }]"
+
+# Output ports under the margin on the routed wires. They are chosen here,
+# since once cells move the timer cannot be asked until they are legal again.
+set output_margin 0.1
+set late_outputs {}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $output_margin -sort_by_slack] {
+  lappend late_outputs [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+utl::report "[expr {[llength $late_outputs] / 2}] output ports under $output_margin ns of setup slack: [join $late_outputs { }]"
 
 # ----------------------------------------------------------------------------
 # 1. Channels between partitions
@@ -151,23 +160,86 @@ foreach channel $channels {
 utl::report "[llength $moved] cells moved out of the channels"
 
 # ----------------------------------------------------------------------------
-# 2. Scan-clock delay of the DMA tree
+# 2. Output ports at the end of buffer chains
 # ----------------------------------------------------------------------------
-# Two sg13g2_dlygate4sd3_1 move the DMA tree by 1.16 ns at the slow corner
-# and 0.49 ns at the fast one (a trial of the timer on top-24c's sign-off
-# extraction: three cells turned the misses round, onto the core tree's
-# paths into the DMA registers, -0.146 ns slow and -0.112 fast).
-set dma_mux [$block findInst u_cru.u_dma_clk_mux.u_mux]
-if {$dma_mux eq "NULL"} {
-  utl::error FLW 93 "u_cru.u_dma_clk_mux.u_mux not found"
+# The DMA clock multiplexer's scan input has no delay cells. The stage of
+# top-24d to top-25 put two sg13g2_dlygate4sd3_1 there, which top-24c's tree
+# needed; top-25's tree, built and hold-repaired with them absent, missed
+# shift-mode hold with them by 0.437 ns, and a trial of the timer on
+# top-25's sign-off extraction with both made sg13g2_buf_1 found no
+# shift-mode hold slack under 0.078 ns at any corner (run record top-26).
+
+# The buffers from a net's driver back to the first cell that is not a
+# single-input buffer, nearest the load first
+proc buffer_chain {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
 }
-lassign [$dma_mux getLocation] mux_x mux_y
-set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
-foreach index {0 1} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_cru.u_dma_clk_mux.u_mux/A1] \
-    -location $location -buffer_name scan_dly_dma_clk_$index -net_name scan_dly_dma_clk_net_$index
+set output_spacing 600.0
+set branched {}
+foreach {port slack} $late_outputs {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    utl::warn FLW 96 "$port has no output buffer; left as it is"
+    continue
+  }
+  set load [$buffer findITerm A]
+  set chain [buffer_chain [$load getNet]]
+  if {[llength $chain] < 2} {
+    utl::warn FLW 97 [format "%s, slack %.3f ns behind %d buffers, left as it is" $port $slack [llength $chain]]
+    continue
+  }
+  set head [lindex $chain end]
+  set head_net [[$head findITerm X] getNet]
+  lassign [$head getLocation] x0 y0
+  lassign [$buffer getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set repeaters [expr {int($length / $output_spacing)}]
+  # The repeaters go in on the output buffer's own net, nearest the buffer
+  # first, and the farthest one's input then moves onto the chain's first
+  # buffer. Moved first, the output buffer's input left the timer's wires
+  # of both nets inconsistent (EST-0104 at the next insert_buffer).
+  set next "[$buffer getName]/A"
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set f [expr {double($index) / ($repeaters + 1)}]
+    set location [list [expr {($x0 + $f * ($x1 - $x0)) / $dbu}] [expr {($y0 + $f * ($y1 - $y0)) / $dbu}]]
+    set name out_rep_[llength $branched]_$index
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $next] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the name given
+    set next "[get_full_name [lindex [get_cells ${name}*] 0]]/A"
+  }
+  set far [$block findITerm $next]
+  $far disconnect
+  $far connect $head_net
+  utl::report [format "%s, slack %.3f ns behind %d buffers: its buffer %s now hangs on %s (%s) through %d repeaters over %.0f um" \
+    $port $slack [llength $chain] [$buffer getName] [$head getName] [$head_net getName] $repeaters $length]
+  lappend branched $port
 }
-utl::report "scan input of u_cru.u_dma_clk_mux.u_mux on [[[$dma_mux findITerm A1] getNet] getName]"
+utl::report "[llength $branched] output ports branched"
 
 # ----------------------------------------------------------------------------
 # 3. Weak drivers
@@ -258,6 +330,12 @@ foreach channel $channels {
 # Changed nets are estimated from their pins, the others keep their
 # extracted wires
 report_corner_slack max
+proc report_branched {ports} {
+  if {[llength $ports] > 0} {
+    report_checks -path_delay max -to [get_ports $ports] -endpoint_path_count 1 -group_path_count [llength $ports] -format end
+  }
+}
+report_branched $branched
 
 # ----------------------------------------------------------------------------
 # Incremental route
@@ -283,5 +361,6 @@ save_stage
 # ----------------------------------------------------------------------------
 read_extracted_wires $::env(FLOW_OUT) [file rootname $::env(FLOW_OUT)]_rerouted.spef
 report_corner_slack max
+report_branched $branched
 set left [slew_violators $report_dir/${stage}_slew_after.rpt $slew_floor]
 utl::report "[llength $left] pins over $slew_floor ns of slew after the stage: [join $left { }]"
