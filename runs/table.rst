@@ -74,7 +74,10 @@ sign-off's figures; top-24e is top-24d's channel ECO database taken through the 
 stage, whose row is that stage's own report, and its GDS row sign-off's (run record top-24,
 sections 8 and 10 to 12). route-15 and top-25 are both levels built from a clean build folder with
 the RTL of commit 1669479; their rows give the same figures as route-14's and top-24's (run record
-top-25).
+top-25). top-26 is top-25's hold trim database taken again through the channel ECO stage of commit
+9c3e30d, without the DMA tree's scan delay and with branches for late outputs; its channel ECO row is
+the stage's own report with the slow-corner hold stage's hold, and its GDS row sign-off's figures
+(run record top-26).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -174,4 +177,6 @@ top-25      issoire_l2c  ea70d7e376c7    global route         -2.714    -8610.8 
 top-25      issoire_l2c  ea70d7e376c7    detailed route       -2.070    -2759.3    -0.693   n/a       0     n/a
 top-25      issoire_l2c  ea70d7e376c7    channel ECO          -2.054    -2726.5    +0.036   n/a       0     n/a
 top-25      issoire_l2c  ea70d7e376c7    GDS                  -2.054    -2726      -0.222   n/a       0     n/a
+top-26      issoire_l2c  ea70d7e376c7    channel ECO          -2.054    -2741.1    +0.028   n/a       0     n/a
+top-26      issoire_l2c  ea70d7e376c7    GDS                  -2.054    -2742      +0.040   n/a       0     3,071,278
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -34,8 +34,13 @@ reached the DMA side, the DMA readies stayed 1 on the first dma_clk edge after `
 the configuration slave raised answers and kept its readies for two cfg_clk edges after `cfg_rst_n`
 fell. Each mend has a run of the own testbench that fails before it and passes after it. Both levels
 were built again from the RTL of commit 1669479, which later commits leave unchanged, with the flow
-of main: the partition as route-15 and the top as top-25 (run record top-25). **Neither level is
-signed off, and main is not a release.** The top misses setup by 2.05 ns on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24, section 9).
+of main: the partition as route-15 and the top as top-25 (run record top-25). Top-26 is top-25 taken
+again from its hold trim stage through the channel ECO stage of commit 9c3e30d, which no longer
+delays the DMA tree in the shift mode and gives late output ports a branch of their own (run record
+top-26). **Neither level is signed off, and main is not a release.** The top misses setup by 2.05 ns
+on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24,
+section 9); under the same failing item, DMA AW inputs miss by 0.72 ns and the DMA write command
+FIFO's crossing into the snoop stage by 0.41 ns, both through hold cells (run record top-26, section 5).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -54,14 +59,16 @@ signed off, and main is not a release.** The top misses setup by 2.05 ns on the 
 | Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
 | Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
-| Top sign-off, top-25 | `signoff run --only` of every check but DRC: 26 passed (lock, design, bench, size, placement, antenna, structure, crossings 11 of 11, equiv, coverage, grid, mutants, macros, parasitics, electrical 19 of 19, corners, power, gatesim 24, rtl, exceptions, clocks, constrained, sdc, lvs, routing, ir); failed: slack, on setup (-2.054 ns, 6,675 of 46,944 endpoints, TNS -2,726 ns, into the L1 port's write data), output setup (`snp_req_addr[25]` -0.327 ns) and shift-mode hold (-0.437 ns slow, -0.222 ns fast, 47 to 95 endpoints from the DMA FIFOs' Gray pointers into their core-side synchronizers: the channel ECO's fixed pair of delay cells on the DMA clock multiplexer's scan input, sized for top-24d's tree, does not fit top-25's); open: levels and goals; the verdict line reads SIGNOFF FAIL | top-25 over route-15 (run record top-25, section 7) | failed |
-| DRC of the top | not run on top-25, for time | top-25 | not run |
-| Top own checks, top-25 | scan shift through all 12 chains passes; hold buffers 2.33% of cell area (4,399); utilization 64.9% (information); flat timing, recovery and removal, clock insertion and skew, and crossing skew not run on top-25 | `make scan-shift hold-buffer-share utilization` | partly run |
+| Top top-26, to GDS | top-25's hold trim database through the channel ECO stage of 9c3e30d: 146 cells out of the channels, no delay cells on the DMA clock multiplexer's scan input, `snp_req_addr[25]`, `[14]` and `[23]` (-0.385 to -0.170 ns on the stage's extraction) each on a branch of three `sg13g2_buf_8` repeaters from its chain's first buffer, 2 nets buffered for slew, 224 nets routed again to no markers; -2.054 ns (TNS -2,741 ns), the three outputs +1.49 to +1.53 ns; slow-corner hold stage found no miss (+0.028 ns); GDS written at 04:45 | top-26, 9c3e30d (run record top-26, section 4) | open |
+| Top sign-off, top-26 | `signoff run --only` of every check but DRC and the record check: 26 passed (lock, design, bench, size, antenna, placement, structure, coverage 99.7% lines and 98.9% branches, equiv, crossings 11 of 11, grid, mutants, macros, parasitics, electrical 19 of 19, corners, power, gatesim, rtl, exceptions, clocks, constrained, sdc, lvs, ir, routing); failed: slack, on setup alone (-2.054 ns, 6,706 of 46,944 endpoints, TNS -2,742 ns; core_clk into the L1 port's write data, dma_clk -0.718 ns from the AW inputs and the DMA-to-core max-delay group -0.414 ns, both through hold cells); output setup met (+0.309 ns), hold met in both modes (shift +0.040 ns fast, func +0.077 ns fast); open: levels and goals; the verdict line reads SIGNOFF FAIL | top-26 over route-15 (run record top-26, section 5) | failed |
+| DRC of the top | top-26: running when these records were written | top-26 | not run |
+| Top own checks, top-26 | scan shift through all 12 chains passes; hold buffers 2.33% (4,399); utilization 64.9% (information); recovery and removal pass (+0.486 / +0.240 ns); clock insertion and skew pass (core_clk 2.477 / 0.278 ns, dma_clk 2.004 / 0.280, bank clocks up to 4.63 / 0.54); crossing skew fails (1.66 to 1.84 ns against 0.3, pending list); flat timing fails on the setup misses that sign-off reads and on shift-mode hold of 147 output ports (-0.099 ns fast), against a mean scan_clk arrival that, flat, counts the partitions' registers | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-26's sign-off (run record top-26, section 7) | partly failed |
+| Top top-25 (superseded by top-26) | sign-off apart from DRC: 26 passed; slack failed on setup (-2.054 ns), output setup (`snp_req_addr[25]` -0.327 ns) and shift-mode hold (-0.437 ns slow, -0.222 ns fast, 47 to 95 endpoints, from the channel ECO's fixed pair of delay cells on the DMA clock multiplexer's scan input) | top-25 over route-15 (run record top-25, section 7) | superseded |
 | Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
 
-![issoire_l2c of top-25 after routing and fill](runs/img/issoire_l2c_top25_routed.png)
+![issoire_l2c of top-26 after routing and fill](runs/img/issoire_l2c_top26_routed.png)
 
-The picture shows top-25 after routing and fill (rendered from its final DEF with
+The picture shows top-26 after routing and fill (rendered from its final DEF with
 `scripts/layout_png.py`, the partitions by their outlines): the four partitions beside the filled
 central column.
 
@@ -239,14 +246,25 @@ no run hides them.
   the routed channel ECO stage (`5_5_channel`) blocks them and moves the cells out (179 on top-24d,
   run record top-24, section 10), so a full run places cells there again, and their nets can leave a
   channel only at its mouth until the floorplan blocks the channels itself.
-- The DMA tree's shift-mode delay is a fixed pair of `sg13g2_dlygate4sd3_1` on its clock
-  multiplexer's scan input, chosen by a timer trial on top-24c (shift-mode hold +0.054 ns at the fast
-  corner in that trial); the clock tree stage does not balance the DMA tree against the core tree in
-  the shift mode, so a new tree needs the count measured again. On top-25 the pair was too short:
-  sign-off's shift-mode hold misses by up to 0.437 ns on 47 to 95 endpoints of the DMA port.
+- The DMA tree's shift-mode balance against the core tree rests on the tree stage and the hold
+  stage, which build and repair it in the shift mode; no routed stage moves it since top-26. From
+  top-24d to top-25 the channel ECO stage put a fixed pair of `sg13g2_dlygate4sd3_1` on the DMA clock
+  multiplexer's scan input, chosen by a timer trial on top-24c; on top-25's tree the pair made the
+  DMA tree a nanosecond late, and sign-off's shift-mode hold missed by up to 0.437 ns on 47 to 95
+  endpoints (run record top-26, section 2). That stage runs at commit 152446d.
 - Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
   views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
   against +0.094 ns through the partition's slow view. The hold stages repair against the views.
+- Flat timing of top-26 finds shift-mode hold misses of up to 0.099 ns at the fast corner on 147
+  output ports (DMA, L1D response, memory-side request and one scan output) that sign-off reads at
+  +0.160 ns or better: the port budgets are taken against the mean scan_clk arrival at the registers,
+  which, flat, counts the partitions' own registers about 1.3 ns behind scan_clk (run record top-26,
+  section 7). The same run's flat timing notes 1,862 of the top's drivers without parasitics, which
+  were not looked into.
+- The hold stage puts delay cells on input and crossing paths that setup needs at the slow corner:
+  four `sg13g2_dlygate4sd3_1` (3.0 ns) on `dma_awlen[3]` to `u_dma_port.u_slave.aw_hold_q` and two
+  (1.3 ns) on the DMA write command FIFO's path into the snoop stage, which miss setup by 0.718 and
+  0.414 ns on top-25 and top-26 (run record top-26, section 5). No stage trades them yet.
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
