@@ -172,9 +172,29 @@ slow-corner report, read on top-25 and top-26 alike, also holds:
   (``u_dma_port.u_write_cmd_fifo.store_q``) to the snoop stage's
   ``alloc_line`` and burst registers, through two such hold cells (1.3 ns).
 
-Both are hold repair on paths that setup needs at the other corner; a hold
-cell of less delay, or one moved off the shared part of the path, would
-serve. No stage of top-26 changes them.
+Listed from top-26's sign-off extraction, the failing paths of the two
+groups pass 23 hold cells, all ``sg13g2_dlygate4sd3_1`` (``hold100654`` to
+``hold100675`` and ``hold100703`` on the DMA inputs, ``hold103147`` to
+``hold103300`` into the snoop stage); two endpoints of the max-delay group,
+``alloc_line[10]`` (-0.141 ns) and ``alloc_line[5]`` (-0.121 ns), pass none.
+``scripts/sta/hold_cell_trial.tcl`` made each of the 23 an
+``sg13g2_buf_1`` alone on the same extraction and read the hold of the
+paths through it:
+
+==========  =======================  ========================
+Mode        typical corner           fast corner
+==========  =======================  ========================
+func        +0.744 ns with the cell  +0.450 ns with the cell
+            (least), +0.450 ns       (least), +0.247 ns
+            without                  without
+shift       +0.482 / +0.199 ns       +0.279 / +0.084 ns
+==========  =======================  ========================
+
+Each cell alone can go at both corners in both modes; cells in series on
+one path cannot all go, since each takes about 0.2 ns of the margin, and the
+slow corner's hold was not read. A trade of these cells has to be judged
+jointly, and it leaves the two endpoints without hold cells to the RTL or to
+placement. No stage of top-26 changes them.
 
 6 DRC of top-26
 ===============
