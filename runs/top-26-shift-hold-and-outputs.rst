@@ -199,7 +199,15 @@ placement. No stage of top-26 changes them.
 6 DRC of top-26
 ===============
 
-(running)
+``signoff run --only drc -j 1`` started at 06:22 on top-26's GDS, alone
+apart from the timer trials, the own checks and one CI run. It wrote the
+checked GDS and spent until at least 09:03 in its first deck, the kit's
+maximal deck (``sg13g2_maximal.drc``), on one thread and up to 18 GB; the
+deck of wells and the tiled main deck were still to come. The run had not
+ended when these records were written, and it dies with the session. There
+is no DRC result for top-26; its detailed route and ECO routes ended with
+no router markers. A later run needs the decks on several threads, or more
+than four hours alone.
 
 7 Own checks of top-26
 ======================

@@ -61,7 +61,7 @@ FIFO's crossing into the snoop stage by 0.41 ns, both through hold cells (run re
 | Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
 | Top top-26, to GDS | top-25's hold trim database through the channel ECO stage of 9c3e30d: 146 cells out of the channels, no delay cells on the DMA clock multiplexer's scan input, `snp_req_addr[25]`, `[14]` and `[23]` (-0.385 to -0.170 ns on the stage's extraction) each on a branch of three `sg13g2_buf_8` repeaters from its chain's first buffer, 2 nets buffered for slew, 224 nets routed again to no markers; -2.054 ns (TNS -2,741 ns), the three outputs +1.49 to +1.53 ns; slow-corner hold stage found no miss (+0.028 ns); GDS written at 04:45 | top-26, 9c3e30d (run record top-26, section 4) | open |
 | Top sign-off, top-26 | `signoff run --only` of every check but DRC and the record check: 26 passed (lock, design, bench, size, antenna, placement, structure, coverage 99.7% lines and 98.9% branches, equiv, crossings 11 of 11, grid, mutants, macros, parasitics, electrical 19 of 19, corners, power, gatesim, rtl, exceptions, clocks, constrained, sdc, lvs, ir, routing); failed: slack, on setup alone (-2.054 ns, 6,706 of 46,944 endpoints, TNS -2,742 ns; core_clk into the L1 port's write data, dma_clk -0.718 ns from the AW inputs and the DMA-to-core max-delay group -0.414 ns, both through hold cells); output setup met (+0.309 ns), hold met in both modes (shift +0.040 ns fast, func +0.077 ns fast); open: levels and goals; the verdict line reads SIGNOFF FAIL | top-26 over route-15 (run record top-26, section 5) | failed |
-| DRC of the top | top-26: running when these records were written | top-26 | not run |
+| DRC of the top | not finished on top-26: `signoff run --only drc -j 1`, started at 06:22 with nothing else heavy running, was still in its first deck (the kit's maximal deck, one thread, 18 GB) after 2 h 25 min when these records were written; the run dies with the session. On top-24e the same deck ran over 1 h 40 min without an end. No DRC result exists for top-25 or top-26 | top-26 | not run |
 | Top own checks, top-26 | scan shift through all 12 chains passes; hold buffers 2.33% (4,399); utilization 64.9% (information); recovery and removal pass (+0.486 / +0.240 ns); clock insertion and skew pass (core_clk 2.477 / 0.278 ns, dma_clk 2.004 / 0.280, bank clocks up to 4.63 / 0.54); crossing skew fails (1.66 to 1.84 ns against 0.3, pending list); flat timing fails on the setup misses that sign-off reads and on shift-mode hold of 147 output ports (-0.099 ns fast), against a mean scan_clk arrival that, flat, counts the partitions' registers | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-26's sign-off (run record top-26, section 7) | partly failed |
 | Top top-25 (superseded by top-26) | sign-off apart from DRC: 26 passed; slack failed on setup (-2.054 ns), output setup (`snp_req_addr[25]` -0.327 ns) and shift-mode hold (-0.437 ns slow, -0.222 ns fast, 47 to 95 endpoints, from the channel ECO's fixed pair of delay cells on the DMA clock multiplexer's scan input) | top-25 over route-15 (run record top-25, section 7) | superseded |
 | Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
