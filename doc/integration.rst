@@ -123,9 +123,8 @@ DMA and configuration ports accept                     dma_clk edge 17 (170 ns),
 =====================================================  ================================================
 
 The steps are derived from the RTL of commit ee00c0e, and the DMA port's
-from the RTL that adds the handshake of the dma_clk copy of ``core_rst_n``
-(specification, section 5). Each figure holds the one edge that a
-synchronizer adds when its first stage resolves late. For the core and bank
+from the RTL of commit 1669479 (specification, section 5). Each figure holds
+the one edge that a synchronizer adds when its first stage resolves late. For the core and bank
 steps this is the core domain's synchronizer and for the configuration port
 the cfg_clk copy of ``core_rst_n``. The DMA port opens once ``linked`` has
 passed the link synchronizer. The dma_clk copy of ``core_rst_n`` is released

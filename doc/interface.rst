@@ -18,8 +18,8 @@ beats, numbered from its lowest address.
 
 Every reset input is active low and asynchronous, and must stay low for at
 least two periods of every clock that samples it (core_clk and cfg_clk for
-``core_rst_n``, core_clk for ``dma_rst_n``). Each clock
-domain releases its reset through its own two-stage synchronizer, so the logic
+``core_rst_n``, cfg_clk for ``cfg_rst_n``, core_clk for ``dma_rst_n``). Each
+clock domain releases its reset through its own two-stage synchronizer, so the logic
 behind a reset input leaves reset two or three of its own clock edges after the
 input rises. No channel accepts a transfer (its ready output is 0) while the
 logic behind it is in reset. The core ports stop at once, and the DMA and

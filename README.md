@@ -55,7 +55,7 @@ FIFO's crossing into the snoop stage by 0.41 ns, both through hold cells (run re
 | Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
 | Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 (not run again) | listed misses |
 | Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
-| DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation (was 7), 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
+| DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation, 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
 | Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
 | Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
