@@ -209,9 +209,11 @@ if {[llength $data_loads] > 0} {
 # 1,071 um from the core_clk pin's buffer to the multiplexer at the centre,
 # two of them took the divider's clock pin from 0.67 to 0.88 ns at the slow
 # corner (this stage's second trial), so that route keeps its pin buffer
-# alone; each stop gate gets one buffer beside it (two, 300 um apart, gave
-# 0.83 ns from gate to pin).
-set repeater_distance 800.0
+# alone, and each stop gate's route of 1,060 to 1,100 um gets one
+# sg13g2_buf_16 beside the gate: in top-26's sign-off extraction such a
+# buffer drove the last 1,050 um of the route to the partition pin in
+# 0.26 ns at a slew of 0.23 ns (slow corner).
+set repeater_distance 1200.0
 proc add_repeaters {driver_iterm prefix first} {
   set net [$driver_iterm getNet]
   set sinks {}
@@ -223,20 +225,52 @@ proc add_repeaters {driver_iterm prefix first} {
   if {[llength $sinks] != 1} {
     utl::error FLW 72 "[[$driver_iterm getInst] getName] drives [llength $sinks] pins, one was expected"
   }
+  set sink [lindex $sinks 0]
   lassign [$driver_iterm getAvgXY] - x0 y0
-  lassign [[lindex $sinks 0] getAvgXY] - x1 y1
+  lassign [$sink getAvgXY] - x1 y1
   set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
   set count [expr {max(1, int(ceil($length / $::repeater_distance)))}]
-  # Inserted from the sink back to the driver, so each new buffer drives the
-  # last; with first set, the first buffer stands beside the driver
+  # insert_buffer -net keeps the net's name on the sink side: the driver gets
+  # the new net and the new buffer drives the old one. Each buffer put on the
+  # sink's net therefore stands after all that came before it, so they are
+  # put in from the driver towards the sink. With first set, the first buffer
+  # stands beside the driver.
   set added 0
-  for {set i [expr {$count - 1 + $first}]} {$i >= 1} {incr i -1} {
+  for {set i $first} {$i <= $count - 1 + $first} {incr i} {
     set fraction [expr {double($i - $first) / $count}]
     set x [expr {($x0 + $fraction * ($x1 - $x0)) / $::dbu}]
     set y [expr {($y0 + $fraction * ($y1 - $y0)) / $::dbu}]
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+    insert_buffer -net [[$sink getNet] getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
       -buffer_name ${prefix}_$i -net_name ${prefix}_net_$i
     incr added
+  }
+  # The chain from the driver to the sink must move away from the driver at
+  # each buffer; a buffer that sends the route back (top-26: the gate drove
+  # 510 um out to the middle buffer, which drove back to the buffer beside
+  # the gate) fails the stage
+  set iterm $driver_iterm
+  set previous -1.0
+  for {set step 0} {$step <= $added} {incr step} {
+    set next ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        set next $other
+      }
+    }
+    lassign [$next getAvgXY] - x y
+    set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $::dbu}]
+    if {$distance < $previous} {
+      utl::error FLW 85 [format "%s: %s stands %.0f um from the driver, nearer than the %.0f um of the buffer ahead of it" \
+                           [[$driver_iterm getInst] getName] [[$next getInst] getName] $distance $previous]
+    }
+    set previous $distance
+    if {$next eq $sink} {
+      break
+    }
+    set iterm [[$next getInst] findITerm X]
+  }
+  if {$next ne $sink} {
+    utl::error FLW 86 "[[$driver_iterm getInst] getName]: the chain of $added repeaters does not end at [[$sink getInst] getName]"
   }
   utl::report [format "%s: %.0f um to its sink, %d repeaters" [[$driver_iterm getInst] getName] $length $added]
   return $added
@@ -263,8 +297,8 @@ estimate_parasitics -placement
 # The tree builder leaves a net with one sink unbuffered, so each stop gate
 # (sg13g2_slgcp_1) drove its route to a partition's clock pin alone: 1.02 ns
 # at a slew of 1.42 ns, and a wire buffer put in by the electrical repair
-# added 0.5 ns (run top-07). A strong buffer now sits beside each gate and
-# further ones along the route, at most repeater_distance apart.
+# added 0.5 ns (run top-07). A strong buffer now sits beside each gate, and
+# further ones along a route longer than repeater_distance.
 set repeaters 0
 foreach gate [$block getInsts] {
   if {![string match u_cru.u_bank*_gate.u_gate [$gate getName]]} {
@@ -320,13 +354,17 @@ report_checks -path_delay max -to [get_pins u_bank0/req_valid] -format full_cloc
 # routed values, so the port latency is scaled by that ratio. In top-19 the
 # crossing registers, aimed at 2.65 ns, reached 2.55 to 2.71 ns on estimates
 # and 2.12 to 2.36 ns in flat timing, where the core_clk registers start at
-# 1.99 ns; the added delay cells time as estimated, so a cap of 2.8 ns puts
-# the crossing registers at about 2.45 ns, inside the 0.5 ns core_clk skew.
+# 1.99 ns. In top-26 the cap of 2.8 ns gave 2.72 to 2.86 ns on estimates and
+# 2.32 to 2.48 ns in flat timing, about 1.16 times less, with the earliest
+# core_clk register at 2.20 ns. The specification's budget puts the
+# crossing registers at the late end of 2.2 to 2.6 ns, so the cap is 2.95 ns,
+# about 2.6 ns in flat timing: 0.1 ns inside the core_clk insertion limit of
+# 2.7 ns and 0.1 ns inside its skew limit of 0.5 ns.
 # A leaf is delayed when its registers miss the target by late_step or more,
 # with the delay cells below, each taken when the registers still miss by
 # its rough delay at the slow corner.
 set estimate_ratio         1.18
-set crossing_latency_limit 2.8
+set crossing_latency_limit 2.95
 set partition_port_latency ""
 foreach {corner lib} $::env(FLOW_EXTRA_LIBS) {
   if {$corner ne "slow"} {
