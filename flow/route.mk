@@ -81,7 +81,7 @@ bank-route-check: $(BANK)/final.odb
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
 .PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-setup \
-        top-channel top-hold-slow top-finish top-final
+        top-channel top-hold-slow top-trade top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -106,6 +106,7 @@ top-trim:         $(TOP)/5_3_trim.odb
 top-setup:        $(TOP)/5_4_setup.odb
 top-channel:      $(TOP)/5_5_channel.odb
 top-hold-slow:    $(TOP)/5_6_hold_slow.odb
+top-trade:        $(TOP)/5_7_trade.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -162,8 +163,15 @@ $(TOP)/5_5_channel.odb: $(TOP)/5_3_trim.odb flow-force
 $(TOP)/5_6_hold_slow.odb: $(TOP)/5_5_channel.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_hold_slow.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
+# Hold cells on paths that miss setup made plain buffers where hold allows
+# it in each corner and mode, with the slow corner alone loaded here and one
+# session for each corner and mode, then an incremental route of the changed
+# nets
+$(TOP)/5_7_trade.odb: $(TOP)/5_6_hold_slow.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trade.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_DIR)/issoire_l2c/trade_check.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+
 # The partition's GDS is merged into the top's
-$(TOP)/6_final.odb: $(TOP)/5_6_hold_slow.odb $(BANK)/final.gds flow-force
+$(TOP)/6_final.odb: $(TOP)/5_7_trade.odb $(BANK)/final.gds flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/finish.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(BANK)/final.gds,$(TOP_ROUTE_ENV) FLOW_EXTRA_GDS=$(BANK)/final.gds)
 
 $(TOP)/final.odb: $(TOP)/6_final.odb
