@@ -199,15 +199,20 @@ placement. No stage of top-26 changes them.
 6 DRC of top-26
 ===============
 
-``signoff run --only drc -j 1`` started at 06:22 on top-26's GDS, alone
-apart from the timer trials, the own checks and one CI run. It wrote the
-checked GDS and spent until at least 09:03 in its first deck, the kit's
-maximal deck (``sg13g2_maximal.drc``), on one thread and up to 18 GB; the
-deck of wells and the tiled main deck were still to come. The run had not
-ended when these records were written, and it dies with the session. There
-is no DRC result for top-26; its detailed route and ECO routes ended with
-no router markers. A later run needs the decks on several threads, or more
-than four hours alone.
+``signoff run --only drc -j 1`` started at 06:22 on top-26's GDS spent
+until at least 09:03 in its first deck, the kit's maximal deck
+(``sg13g2_maximal.drc``), on one thread and up to 18 GB, and died with the
+session.
+
+In the next session, top-26's final database and GDS were copied aside
+before top-27 replaced them, and ``signoff run --only drc -j 4`` ran on the
+copies through a copy of the top's configuration that names them (in the
+build folder, not committed), from 09:46 to 11:50 beside top-27's flow and
+the hold cell trade trial. It passed, 3 of 3 items, in 7,398 s: the GDS held
+to the database in about 14 minutes, then the maximal deck in six parts
+(27 to 46 minutes each, one of 103 minutes), the wells deck (19 minutes) and
+the main deck's front and back ends (16 and 17 minutes), four at a time. Its notes: the partition is a black box there, passed in route-15's
+sign-off, and density was not checked.
 
 7 Own checks of top-26
 ======================
