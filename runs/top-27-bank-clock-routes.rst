@@ -1,0 +1,181 @@
+.. ============================================================================
+.. top-27-bank-clock-routes.rst : the top again from its clock roots stage,
+.. with the stop gates' repeaters in order and the hold cell trade stage
+.. ============================================================================
+
+================================================================
+Run top-27: bank clock routes in order, and hold cells traded
+================================================================
+
+1 Purpose
+=========
+
+The project's own check ``make crossing-skew`` read 1.66 to 1.84 ns on
+top-26 at the slow corner between the crossbar's registers that drive each
+partition and the partition's port registers that take them, against the
+plan's 0.3 ns and against 0.72 to 0.75 ns on top-21 (release 1.0's
+figure). Sign-off of top-26 also missed setup on the DMA AW inputs
+(dma_clk, -0.718 ns) and on the DMA write command FIFO's crossing into the
+snoop stage (maximum-delay group, -0.414 ns), through hold cells (run record
+top-26, section 5).
+
+The build folder of top-26 was lost with its machine, so both levels were
+built again from a clean build folder with the RTL of commit 1669479 and
+the flow of commit 9f0373b: ``make bank-final`` (run route-16), then
+``make top-final`` (run top-27), eight threads a stage. Up to detailed
+placement the top's flow is top-25's; from the clock roots stage on it
+carries commits 9019afd (clock roots) and 4e4ec52 (hold cell trade stage).
+
+2 Where the bank clocks lost their time
+=======================================
+
+A timer session on top-26's sign-off extraction (slow corner, functional
+mode; ``report_checks -format full_clock_expanded`` to ``u_bank0/req_valid``)
+gives the bank clock path from the core_clk port to ``u_bank0``'s clock pin:
+
+==========================================  ========  ==========
+Stage                                       Delay     Arrival
+==========================================  ========  ==========
+core_clk port and pin buffer                0.162     0.162
+route to the centre, divider multiplexer    0.365     0.527
+divider clock to output                     0.378     0.906
+divider buffer, bank clock multiplexer      0.356     1.263
+stop gate (``sg13g2_slgcp_1``)              0.802     2.065
+first repeater (``_2``), wire               0.408     2.474
+second repeater (``_1``), wire              0.295     2.769
+==========================================  ========  ==========
+
+The stop gate drove 0.167 pF at a slew of 1.05 ns. In top-26's database the
+gates stand at the die centre (x = 2,901 to 2,949 um), each gate's repeater
+``_1`` beside it, and repeater ``_2`` halfway to the partition pin
+(x = 2,387 to 2,399 um for the western partitions, 3,454 to 3,472 um for the
+eastern): the gate drove its net 510 to 560 um out to ``_2``, ``_2`` drove
+back to ``_1`` beside the gate, and ``_1`` drove the whole route of 1,050 to
+1,100 um to the pin. The clock roots stage's repeater procedure put its
+buffers in from the sink back to the driver, on the belief that each new
+buffer drives the last; ``insert_buffer -net`` keeps the net's name on the
+sink's side, so each buffer put on that net came to stand after the one
+before it, and the order was reversed. Gate to pin took 1.51 ns against
+the specification's budget (section 7.2) of 1.7 ns from the core_clk port
+to the partition pin in all.
+
+The partition's own branch to its port registers is not the cause: flat,
+the port registers lie 1.32 to 1.39 ns behind the pin, the partition view's
+``max_clock_tree_path`` (1.378 ns); its ``min_clock_tree_path`` (0.858 ns),
+which the clock roots stage and the run records took for the port branch,
+belongs to other registers of the partition.
+
+3 Clock roots stage (commit 9019afd)
+====================================
+
+- The repeaters are put in from the driver towards the sink, and a walk of
+  each chain fails the stage (FLW 85) when a buffer stands nearer the driver
+  than the one ahead of it. A copy of the stage with the old order and a
+  spacing of 800 um, on top-25's tree database, stopped there::
+
+      [ERROR FLW-0085] u_cru.u_bank0_gate.u_gate: clkrep_u_cru.u_bank0_gate.u_gate_193642
+      stands 13 um from the driver, nearer than the 528 um of the buffer ahead of it
+
+  and a copy with the new order at 800 um passed it with two repeaters on
+  each route.
+- The spacing is 1,200 um, so each route of 1,059 to 1,103 um gets one
+  ``sg13g2_buf_16`` beside its gate; in top-26 such a buffer drove the last
+  1,050 um in 0.26 ns.
+- The crossing registers' cap on estimates rises from 2.8 to 2.95 ns, about
+  2.6 ns flat, the late end of the specification's 2.2 to 2.6 ns for core_clk
+  registers.
+
+On estimates, the stage's log:
+
+=====================================  ======================  ======================
+Figure                                 top-25/26               top-27
+=====================================  ======================  ======================
+repeaters a gate                       2                       1
+bank clock pins, worst rising arrival  3.371 to 3.430 ns       2.376 to 2.415 ns
+crossing registers aimed at            2.800 ns                2.950 ns
+leaf branches delayed                  1 (1 cell)              273 (277 cells)
+crossing registers reached             2.715 to 2.862 ns       2.853 to 2.977 ns
+core_clk registers' mean               2.775 ns                2.785 ns
+=====================================  ======================  ======================
+
+4 Hold cell trade stage (commit 4e4ec52)
+========================================
+
+The hold stages load one corner at a time, so none sees what a delay cell
+costs setup at the slow corner. The new routed stage ``5_7_trade`` lists
+every hold cell whose output lies on a path with less than 0.05 ns of setup
+slack at the slow corner, worst first. One session for each corner (slow,
+fast) and mode (func, shift) makes each an ``sg13g2_buf_1`` in turn, with
+those before it already changed, and keeps it only while its output's
+minimum slack stays at 0.05 ns or more; the cells that all four sessions
+keep are changed in place and their nets routed again.
+
+Trial on top-26's slow-corner hold database (four threads, 10:24 to 10:58):
+141 candidates, all kept by the four sessions, the least hold through a
+changed cell 0.084 ns (fast, shift; 0.102 ns fast, func; 0.447 and 0.469 ns
+slow), 282 nets routed again to no markers and no antenna violation. On the
+stage's own extraction of the result, slow corner, functional mode:
+
+=======================  ================================  ================================
+Group                    top-26 sign-off                   trial on top-26
+=======================  ================================  ================================
+core_clk                 -2.054 ns                         -2.05 ns
+dma_clk                  -0.718 ns                         +0.13 ns
+maximum delay            -0.414 ns                         -0.15 ns (``alloc_line[10]``),
+                                                           -0.13 ns (``alloc_line[5]``)
+=======================  ================================  ================================
+
+The two endpoints left in the maximum-delay group pass no hold cell: the
+path to ``alloc_line[10]`` ends in three ``sg13g2_buf_2`` wire buffers and
+an ``sg13g2_buf_8`` (0.85 ns) on its way to the register. A first version of
+the sessions read the slack through each cell with ``find_timing_paths
+-through``, which searches the design again for each call; none had finished
+its first cell after 25 minutes, and the sessions were stopped.
+
+5 Partition route-16 and the top's stages
+=========================================
+
+Route-16 repeats route-15 to the figure: the partition's ``signoff run``
+(``-j 6``, 14:00 to 14:22) ended SIGNOFF OPEN with 29 checks passed and the
+die-area goal open, and its record check passed 15 of 15 items against the
+recorded figures (cell area 469,780 um2, wire 2,005,700 um, setup +0.080
+ns, hold +0.032 ns, 43.09 mW).
+
+The top's stages up to detailed placement ran from 13:55 to 14:20. Each
+later stage read as follows (slow corner for setup, each stage's own
+parasitics), against top-25, whose tree had the old repeater order:
+
+==========================  ======================  ======================
+Stage                       top-25                  top-27
+==========================  ======================  ======================
+clock roots                 -3.110 ns               -3.110 ns
+repair after the tree       -2.602 ns, TNS -6,719   -2.616 ns, TNS -5,623
+hold buffers, func / shift  3,885 / 515             1,761 / 486
+hold after the stage        +0.109 / +0.120 ns      +0.109 / +0.120 ns
+global route overflow       0                       0
+global route setup          -2.714 ns, TNS -8,611   -2.683 ns, TNS -7,577
+detailed route setup        -2.070 ns, TNS -2,759   -2.069 ns, TNS -2,010
+==========================  ======================  ======================
+
+With the bank clock pins about a nanosecond earlier, the hold stage needed
+fewer than half the functional-mode hold buffers of top-25. The global
+router's usage was 71% on Metal2, 65% on Metal3, 37% on Metal4 and 26% on
+Metal5 with no overflow. Detailed routing went from 53,078 markers after
+its first pass to none after its seventh, and its two antenna rounds (352
+and 6 nets) to none again; the stage ended at 17:38, 3 hours 43 minutes
+after the floorplan stage began. The stage's own timing report skipped the
+pins of antenna diodes in reading its parasitics back (1,955 warnings, each
+on an ``antenna_*`` name); no timed pin was skipped.
+
+The routed stages:
+
+- Hold trim (fast corner alone): -0.009 ns on the routed wires; 8 chained
+  rebuffer cells out and 1 hold buffer in (+0.064 ns); 568 nets routed
+  again to no markers (17:38 to 18:00).
+- Channel ECO: -2.095 ns (TNS -2,012 ns) on the trim stage's extraction;
+  106 cells out of the two channels (146 in top-26); ``snp_req_addr[25]``
+  and ``[14]`` (-0.241 and -0.233 ns) each on a branch of three repeaters
+  over 2,026 and 1,889 um, read +1.54 and +1.59 ns after it; no net
+  buffered for slew; 167 nets routed again to no markers, one antenna round
+  (2 nets) to none; -2.096 ns (TNS -2,025 ns) and no pin over 1.5 ns of
+  slew on its own extraction (18:00 to 18:45).
