@@ -77,7 +77,11 @@ the RTL of commit 1669479; their rows give the same figures as route-14's and to
 top-25). top-26 is top-25's hold trim database taken again through the channel ECO stage of commit
 9c3e30d, without the DMA tree's scan delay and with branches for late outputs; its channel ECO row is
 the stage's own report with the slow-corner hold stage's hold, and its GDS row sign-off's figures
-(run record top-26).
+(run record top-26). route-16 and top-27 are both levels built again from a clean build folder with the
+flow of commit 9f0373b, whose clock roots stage puts the stop gates' repeaters in order and whose
+stage ``5_7_trade`` trades hold cells for buffers; their clock roots row gives the stage's hold before
+repair, the trade row the stage's own report, and the GDS row sign-off's figures, with DRC not run
+(run record top-27).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -179,4 +183,11 @@ top-25      issoire_l2c  ea70d7e376c7    channel ECO          -2.054    -2726.5 
 top-25      issoire_l2c  ea70d7e376c7    GDS                  -2.054    -2726      -0.222   n/a       0     n/a
 top-26      issoire_l2c  ea70d7e376c7    channel ECO          -2.054    -2741.1    +0.028   n/a       0     n/a
 top-26      issoire_l2c  ea70d7e376c7    GDS                  -2.054    -2742      +0.040   n/a       0     3,071,278
+route-16    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,780
+top-27      issoire_l2c  ea70d7e376c7    clock roots          -3.110    n/a        -1.174   n/a       n/a   n/a
+top-27      issoire_l2c  ea70d7e376c7    clock tree repair    -2.616    -5623.4    +0.109   n/a       n/a   n/a
+top-27      issoire_l2c  ea70d7e376c7    global route         -2.683    -7576.8    -0.701   0         n/a   n/a
+top-27      issoire_l2c  ea70d7e376c7    detailed route       -2.069    -2009.8    -0.645   n/a       0     n/a
+top-27      issoire_l2c  ea70d7e376c7    hold cell trade      -2.096    -1976.0    n/a      n/a       0     n/a
+top-27      issoire_l2c  ea70d7e376c7    GDS                  -2.096    -1976      +0.034   n/a       n/a   3,039,300
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

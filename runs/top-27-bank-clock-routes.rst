@@ -179,3 +179,102 @@ The routed stages:
   buffered for slew; 167 nets routed again to no markers, one antenna round
   (2 nets) to none; -2.096 ns (TNS -2,025 ns) and no pin over 1.5 ns of
   slew on its own extraction (18:00 to 18:45).
+- Slow-corner hold stage: no hold miss (+0.276 ns); nothing changed.
+- Hold cell trade: 136 candidates under 0.05 ns of setup slack, each kept
+  by all four sessions; the least hold through a changed cell 0.056 ns
+  (fast corner, shift mode), 0.097 ns (fast, func), 0.488 and 0.405 ns
+  (slow, func and shift); 272 nets routed again to no markers; -2.096 ns
+  with TNS from -2,025 to -1,976 ns on its own extraction (19:00 to
+  19:24). The finish stage wrote the GDS at 19:27.
+
+6 Sign-off of top-27
+====================
+
+Two ``signoff run --only`` runs over route-16's files. The function checks
+ran while the top was being laid out (``--only
+lock,design,bench,coverage,mutants -j 6 --out build/signoff/top27-function``,
+commit 9f0373b): lock 2 of 2, design 14 of 14, bench 18 of 18, coverage
+(lines 99.7%, branches 98.8% by the bench alone) and mutants (all 96.7%,
+control 95.0%, the survivor ``~ack``) pass. The layout checks ran on
+top-27's GDS at ``-j 14`` from 19:27 (every check but the function checks,
+DRC and the record check):
+
+==============  ============================================  ============================================
+Check           top-26                                        top-27
+==============  ============================================  ============================================
+slack, setup    -2.054 ns, 6,706 of 46,944 endpoints, TNS     -2.096 ns, 4,740 of 46,944 endpoints, TNS
+                -2,742 ns                                     -1,976 ns (``u_wmb.addr_q[5]`` to
+                                                              ``u_l1_port.write_addr[16]``)
+dma_clk         -0.718 ns (AW inputs, four delay cells)       +0.040 ns
+maximum delay   -0.414 ns                                     -0.114 ns, 4 endpoints (``alloc_line[5]``,
+                                                              ``claim_q[5]``, ``claim_q[4]``,
+                                                              ``alloc_line[6]``)
+hold            met (+0.040 ns)                               met (+0.034 ns)
+other checks    26 passed                                     21 passed in the layout run, 5 in the
+                                                              function run
+DRC             passed (3 of 3 items, 7,398 s at ``-j 4``)    not run
+goals           open (die area)                               failed: die area as listed, and the two
+                                                              bench items for want of the bench figures
+                                                              in the layout run
+==============  ============================================  ============================================
+
+The layout run took 36 minutes (19:27 to 20:03) and ended SIGNOFF FAIL:
+21 passed; failed slack and goals; open levels, on the partition's open
+goal. Its figures: 3,039,300 um2 of cells, 11,938,000 um of wire,
+496.34 mW, die 13,004,000 um2. The goals check failed two items because
+the bench figures (3,369 MB/s, hit latency 16 cycles) were measured in the
+function run and not in this one; a single run of all checks measures
+both. DRC was not run on top-27: its GDS came at 19:27, six hours into the
+session, and the DRC of top-26 took 2 hours 3 minutes.
+
+The four maximum-delay endpoints are the DMA write command FIFO's path
+into the snoop stage; the path passes no hold cell, so the trade stage
+did not touch it, and it ends in wire buffers on its way across the
+column. The core_clk misses are the logic of run record rtl-04.
+
+7 Own checks on top-27
+======================
+
+On top-27's sign-off files and route-16's, after the layout run:
+
+================================  ==========================================  ==============================
+Check                             top-27                                      top-26
+================================  ==========================================  ==============================
+``make crossing-skew``            FAIL: 0.547, 0.558, 0.554, 0.602 ns         1.66 to 1.84 ns
+                                  (crossbar's registers 2.42 to 2.65 ns,
+                                  port registers 2.95 to 3.04 ns)
+``make clock-insertion-skew``     PASS: core_clk 2.65 / 0.43 ns, cfg_clk      PASS: core_clk 2.477 / 0.278,
+                                  2.39 / 0.06, dma_clk 1.99 / 0.27, bank      bank clocks up to 4.63 / 0.54
+                                  clocks 3.49 to 3.51 / 0.54
+``make recovery-removal``         PASS: 33,765 endpoints, +0.656 / +0.181 ns  PASS: +0.486 / +0.240 ns
+``make flat-timing``              FAIL: setup -2.096 ns (core_clk, func,      FAIL: setup, and shift-mode
+                                  slow, 4,740 endpoints) and -0.114 ns        hold -0.099 ns on 147
+                                  (maximum-delay group, 4 endpoints); hold    output ports
+                                  +0.032 ns (func, fast, bank_clk0)
+``make scan-shift``               PASS: 12 chains (1,968 flops in each        PASS
+                                  partition chain, 9,861, 9,862, 108 and
+                                  2,986 in the top's)
+``make hold-buffer-share``        PASS: top 1.16% (2,246), partition 1.71%    PASS: top 2.33% (4,399)
+                                  (493)
+``make utilization``              PASS: partition 56.1%; top 64.3%            top 64.9%
+                                  (information)
+================================  ==========================================  ==============================
+
+The crossing skew is within the 0.72 to 0.75 ns of
+top-21 and over the plan's 0.3 ns, so it stays in the pending list with
+top-27's figures. core_clk's flat insertion of 2.65 ns leaves 0.05 ns
+below its limit of 2.7 ns, so the crossbar's registers cannot be clocked
+much later; the bank clock paths and the partition's branch to its port
+registers bound what is left (README, known weaknesses).
+
+Flat timing noted 1,861 drivers without parasitics in each of its four
+sessions (top-26: 1,862, read in the README's known weaknesses); top-27's
+list was not read.
+
+8 Open
+======
+
+- Setup: core_clk -2.096 ns on the logic of run record rtl-04, which needs
+  RTL work; the maximum-delay group -0.114 ns on four endpoints.
+- DRC of top-27 not run.
+- The crossing skew, 0.547 to 0.602 ns against 0.3 ns (pending list).

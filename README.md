@@ -33,14 +33,16 @@ that the reset mend left (run record rtl-06): a core reset pulse while dma_clk w
 reached the DMA side, the DMA readies stayed 1 on the first dma_clk edge after `dma_rst_n` fell, and
 the configuration slave raised answers and kept its readies for two cfg_clk edges after `cfg_rst_n`
 fell. Each mend has a run of the own testbench that fails before it and passes after it. Both levels
-were built again from the RTL of commit 1669479, which later commits leave unchanged, with the flow
-of main: the partition as route-15 and the top as top-25 (run record top-25). Top-26 is top-25 taken
-again from its hold trim stage through the channel ECO stage of commit 9c3e30d, which no longer
-delays the DMA tree in the shift mode and gives late output ports a branch of their own (run record
-top-26). **Neither level is signed off, and main is not a release.** The top misses setup by 2.05 ns
-on the logic of run record rtl-04, which needs RTL work outside these mends (run record top-24,
-section 9); under the same failing item, DMA AW inputs miss by 0.72 ns and the DMA write command
-FIFO's crossing into the snoop stage by 0.41 ns, both through hold cells (run record top-26, section 5).
+were built again from an empty build folder with the RTL of commit 1669479, which later commits leave
+unchanged, and the flow of commit 9f0373b: the partition as route-16, which repeats route-15's
+sign-off figures, and the top as top-27 (run record top-27). In top-27 the clock roots stage puts the
+stop gates' repeaters in order from gate to partition pin, which brings the bank clock pins about a
+nanosecond earlier, and the routed stage `5_7_trade` makes hold cells on setup-critical paths plain
+buffers where every corner's hold allows it. **Neither level is signed off, and main is not a
+release.** The top misses setup by 2.096 ns on the logic of run record rtl-04, which
+needs RTL work outside these mends (run record top-24, section 9), and under the same failing item the
+DMA write command FIFO's crossing into the snoop stage misses by 0.114 ns on 4 endpoints, through wire buffers
+and no hold cell (run record top-27, section 6). DRC was not run on top-27.
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -50,32 +52,28 @@ FIFO's crossing into the snoop stage by 0.41 ns, both through hold cells (run re
 | Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
 | DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
 | AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 95.0%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `signoff run --only lock,design,bench,coverage,mutants`, aed05e0 | met |
+| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 95.0%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `signoff run --only lock,design,bench,coverage,mutants`, 9f0373b (run record top-27, section 6) | met |
 | Bank rate, workload | 3,369 MB/s at seed 1 against 5,600, unchanged by the mends of rtl-06 (3,476, 3,313, 3,371 at seeds 2 to 4 on 41eb629); probe and counters agree exactly | bench figure on 1669479; `make throughput`, 41eb629 | missed |
 | Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
 | Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 (not run again) | listed misses |
 | Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation, 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
-| Partition route-15 (clean rebuild) | repeats route-14 to the figure: 284 rows, 2,018,600 um2, placed cells 469,777 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,717 um | `make bank-final`, 1669479 | see below |
-| Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record among them); the die-area goal open | `signoff run`, route-15 | open |
-| Top top-25, to GDS | detailed placement repair -2.473 ns (13 minutes, the wrapper of commit 6ae6b1c); clock tree repair -2.602 ns (TNS -6,719 ns); hold stage 3,885 hold buffers in the functional mode (+0.109 ns) and 515 in the shift mode (+0.120 ns); global route no overflow, -2.714 ns (TNS -8,611 ns); detailed route no markers after five passes and two antenna rounds, one net over the flow's antenna ratio, -2.070 ns (TNS -2,759 ns) on its extraction; 3 h 4 min from floorplan to the end of detailed route; hold trim 2 hold buffers (+0.030 ns); the setup ECO stage read -2.052 ns and ended at -2.919 ns, so it was stopped and taken out of `top-final` (commit 33ecbad, its script kept as the trial target `top-setup`); channel ECO 146 cells out of the channels, 2 nets buffered for slew, -2.054 ns (TNS -2,727 ns), no pin over 1.5 ns of slew; slow-corner hold stage found no miss (+0.036 ns); GDS written at 02:32 | top-25, flow of main (run record top-25) | open |
-| Top top-26, to GDS | top-25's hold trim database through the channel ECO stage of 9c3e30d: 146 cells out of the channels, no delay cells on the DMA clock multiplexer's scan input, `snp_req_addr[25]`, `[14]` and `[23]` (-0.385 to -0.170 ns on the stage's extraction) each on a branch of three `sg13g2_buf_8` repeaters from its chain's first buffer, 2 nets buffered for slew, 224 nets routed again to no markers; -2.054 ns (TNS -2,741 ns), the three outputs +1.49 to +1.53 ns; slow-corner hold stage found no miss (+0.028 ns); GDS written at 04:45 | top-26, 9c3e30d (run record top-26, section 4) | open |
-| Top sign-off, top-26 | `signoff run --only` of every check but DRC and the record check: 26 passed (lock, design, bench, size, antenna, placement, structure, coverage 99.7% lines and 98.9% branches, equiv, crossings 11 of 11, grid, mutants, macros, parasitics, electrical 19 of 19, corners, power, gatesim, rtl, exceptions, clocks, constrained, sdc, lvs, ir, routing); failed: slack, on setup alone (-2.054 ns, 6,706 of 46,944 endpoints, TNS -2,742 ns; core_clk into the L1 port's write data, dma_clk -0.718 ns from the AW inputs and the DMA-to-core max-delay group -0.414 ns, both through hold cells); output setup met (+0.309 ns), hold met in both modes (shift +0.040 ns fast, func +0.077 ns fast); open: levels and goals; the verdict line reads SIGNOFF FAIL | top-26 over route-15 (run record top-26, section 5) | failed |
-| DRC of the top | not finished on top-26: `signoff run --only drc -j 1`, started at 06:22 with nothing else heavy running, was still in its first deck (the kit's maximal deck, one thread, 18 GB) after 2 h 25 min when these records were written; the run dies with the session. On top-24e the same deck ran over 1 h 40 min without an end. No DRC result exists for top-25 or top-26 | top-26 | not run |
-| Top own checks, top-26 | scan shift through all 12 chains passes; hold buffers 2.33% (4,399); utilization 64.9% (information); recovery and removal pass (+0.486 / +0.240 ns); clock insertion and skew pass (core_clk 2.477 / 0.278 ns, dma_clk 2.004 / 0.280, bank clocks up to 4.63 / 0.54); crossing skew fails (1.66 to 1.84 ns against 0.3, pending list); flat timing fails on the setup misses that sign-off reads and on shift-mode hold of 147 output ports (-0.099 ns fast), against a mean scan_clk arrival that, flat, counts the partitions' registers | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-26's sign-off (run record top-26, section 7) | partly failed |
-| Top top-25 (superseded by top-26) | sign-off apart from DRC: 26 passed; slack failed on setup (-2.054 ns), output setup (`snp_req_addr[25]` -0.327 ns) and shift-mode hold (-0.437 ns slow, -0.222 ns fast, 47 to 95 endpoints, from the channel ECO's fixed pair of delay cells on the DMA clock multiplexer's scan input) | top-25 over route-15 (run record top-25, section 7) | superseded |
-| Top top-24 (RTL of 4a25996, superseded) | GDS with the setup ECO, channel ECO and slow-corner hold stages (top-24e); sign-off apart from DRC: 26 passed, slack failed on setup alone (-2.918 ns, TNS -3,914 ns), hold met; DRC of its GDS did not end before the machine was replaced | run record top-24 | superseded |
+| Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um | `make bank-final`, 9f0373b | see below |
+| Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record 15 of 15 among them); the die-area goal open | `signoff run`, route-16 | open |
+| Top top-27, to GDS | floorplan to detailed placement as top-25; clock roots with one `sg13g2_buf_16` beside each stop gate, bank clock pins 2.376 to 2.415 ns on estimates (3.371 to 3.430 in top-25); repair after the tree -2.616 ns (TNS -5,623 ns); hold stage 1,761 hold buffers in the functional mode (3,885 in top-25) and 486 in the shift mode; global route no overflow, -2.683 ns; detailed route no markers after seven passes and two antenna rounds, -2.069 ns (TNS -2,010 ns); hold trim 1 hold buffer (+0.064 ns); channel ECO 106 cells out of the channels, two late outputs branched, -2.096 ns; slow-corner hold stage found no miss; hold cell trade stage 136 hold cells made `sg13g2_buf_1` (least hold left 0.056 ns, fast corner, shift mode), TNS -2,025 to -1,976 ns; GDS written at 19:27 | top-27, 9f0373b (run record top-27, section 5) | open |
+| Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL | top-27 over route-16 (run record top-27, section 6) | failed |
+| DRC of the top | top-26's GDS passed (3 of 3 items, 7,398 s at `-j 4`; density not checked, the partition a black box, passed in its own run). Not run on top-27: its GDS was written at 19:27 and the run takes about two hours, more than the session had left | `signoff run --only drc`, top-26 (run record top-26, section 6) | not run on top-27 |
+| Top own checks, top-27 | scan shift through all 12 chains passes; hold buffers 1.16% (2,246); utilization 64.3% (information); recovery and removal pass (+0.656 / +0.181 ns); clock insertion and skew pass (core_clk 2.65 / 0.43 ns, cfg_clk 2.39 / 0.06, dma_clk 1.99 / 0.27, bank clocks 3.49 to 3.51 / 0.54); crossing skew fails at 0.547 to 0.602 ns against 0.3 (top-26: 1.66 to 1.84; release 1.0: 0.72 to 0.75; pending list); flat timing fails on the setup misses that sign-off reads (core_clk -2.096 ns, maximum-delay group -0.114 ns) and meets hold in both modes and corners (+0.032 ns) | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-27's sign-off (run record top-27, section 7) | partly failed |
+| Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
 
-![issoire_l2c of top-26 after routing and fill](runs/img/issoire_l2c_top26_routed.png)
+![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
 
-The picture shows top-26 after routing and fill (rendered from its final DEF with
+The picture shows top-27 after routing and fill (rendered from its final DEF with
 `scripts/layout_png.py`, the partitions by their outlines): the four partitions beside the filled
 central column.
 
-![issoire_l2c of top-24c after routing and fill](runs/img/issoire_l2c_top24_routed.png)
-
-The picture shows top-24c after routing and fill (rendered from its final DEF with
-`scripts/layout_png.py`): the four partitions beside the filled central column.
+The picture of top-24c after routing and fill, which run record top-24 shows, stands in
+`runs/img/issoire_l2c_top24_routed.png`.
 
 ![East channel of top-24c](runs/img/issoire_l2c_top24c_channel.png)
 ![East channel of top-24d](runs/img/issoire_l2c_top24d_channel.png)
@@ -255,16 +253,20 @@ no run hides them.
 - Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
   views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
   against +0.094 ns through the partition's slow view. The hold stages repair against the views.
-- Flat timing of top-26 finds shift-mode hold misses of up to 0.099 ns at the fast corner on 147
-  output ports (DMA, L1D response, memory-side request and one scan output) that sign-off reads at
-  +0.160 ns or better: the port budgets are taken against the mean scan_clk arrival at the registers,
-  which, flat, counts the partitions' own registers about 1.3 ns behind scan_clk (run record top-26,
-  section 7). The same run's flat timing notes 1,862 of the top's drivers without parasitics, which
-  were not looked into.
-- The hold stage puts delay cells on input and crossing paths that setup needs at the slow corner:
-  four `sg13g2_dlygate4sd3_1` (3.0 ns) on `dma_awlen[3]` to `u_dma_port.u_slave.aw_hold_q` and two
-  (1.3 ns) on the DMA write command FIFO's path into the snoop stage, which miss setup by 0.718 and
-  0.414 ns on top-25 and top-26 (run record top-26, section 5). No stage trades them yet.
+- Flat timing notes 1,861 of the top's drivers without parasitics in each session of top-27. On
+  top-26's list (1,862) they were 1,630 clock-load cells whose outputs are unconnected, 192 unused
+  read-data bits of the tag macros, 37 unused input ports (`cfg_wdata[31:8]`, `cfg_wstrb` and low bits
+  of `l1p_req_addr` and `l1d_req_addr`) and 3 buffers that the channel ECO's output branches left
+  driving nothing (`place84096`, `place84185` and `wire93702`); top-27's list was not read. Flat
+  timing of top-26 also missed shift-mode hold by up to 0.099 ns on 147 output ports, whose budgets
+  are taken against the mean scan_clk arrival; top-27 meets flat hold in both modes (+0.032 ns).
+- The hold stages load one corner at a time and cannot see what a delay cell costs setup at the slow
+  corner. The routed stage `5_7_trade` makes each hold cell whose output lies on a path under 0.05 ns
+  of setup slack an `sg13g2_buf_1` where each corner and mode keeps 0.05 ns of hold through it: in
+  top-27, 136 of 136 candidates, the least hold left 0.056 ns (fast corner, shift mode). It reads
+  each cell's output pin once, with the cells before it already changed, and not again after the
+  later ones; sign-off's hold check judges the result. It trades no other
+  cell: wire buffers on a path that misses setup stay.
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
@@ -327,17 +329,15 @@ no run hides them.
   the clock control cells down at the die centre, joins the multiplexer's test input to a leaf of the
   core tree (678 um from the multiplexer in top-21), clocks the crossbar's registers into the
   partitions late, splits clock nets over a fanout of 8 and delays the cfg_clk and dma_clk trees to
-  the core tree. On the routed wires of top-21 the partitions' port registers lie 0.72 to 0.75 ns
-  after the crossbar's registers, against 0.3 ns (design review I3): the partitions' clock pins are
-  reached about 1.95 ns after core_clk, and core_clk's insertion limit of 2.7 ns caps the crossbar's
-  registers. Trial top-22 aimed them later over a partition whose branch is one buffer shorter and
-  read 0.47 to 0.53 ns, but core_clk's insertion then went to 2.706 ns against 2.7 (run record top-21,
-  section 6). Its arithmetic: the partition's port registers lie about 1.27 ns after its clock pin and
-  the pin about 1.84 ns after core_clk (divider multiplexer, divider, bank multiplexer, gate,
-  repeater), so with the partition's skew of 0.7 ns the crossbar's registers need 2.56 to 2.86 ns
-  against core_clk's cap of 2.7 ns; closing the item needs a shorter path from core_clk to the
-  partition pins or a shorter partition tree. Flat timing meets hold on every crossing with the hold
-  repair's 0.12 ns of uncertainty on them.
+  the core tree. On the routed wires of top-27 the crossbar's registers into the partitions reach
+  their clock 2.42 to 2.65 ns after core_clk and the partitions' port registers 2.95 to 3.04 ns
+  after it, 0.547 to 0.602 ns apart against 0.3 ns (design review I3; top-21: 0.72 to 0.75 ns), and
+  core_clk's insertion limit of 2.7 ns (flat 2.65 ns) caps the crossbar's registers. Closing the item
+  needs a shorter path from core_clk to the partition pins (divider multiplexer, divider, bank
+  multiplexer, stop gate, repeater) or a shorter partition branch to the port registers (about 1.3 ns
+  behind the pin at the slow corner). Trial top-22 aimed the crossbar's registers later and read
+  0.47 to 0.53 ns with core_clk's insertion at 2.706 ns (run record top-21, section 6). Flat timing
+  meets hold on every crossing with the hold repair's 0.12 ns of uncertainty on them.
 - The setup ECO stage (`5_4_setup`) keeps its removal of single-load buffers whatever slack follows.
   On top-21 the removal raised the worst slack from -0.001 to +0.080 ns; on trial top-22 it took out
   19 buffers, among them one that split a 251 fF load of a `nand3_1`, and the worst slack fell from
