@@ -212,7 +212,8 @@ maximum delay   -0.414 ns                                     -0.114 ns, 4 endpo
 hold            met (+0.040 ns)                               met (+0.034 ns)
 other checks    26 passed                                     21 passed in the layout run, 5 in the
                                                               function run
-DRC             passed (3 of 3 items, 7,398 s at ``-j 4``)    not run
+DRC             passed (3 of 3 items, 7,398 s at ``-j 4``)    passed (3 of 3 items, 6,635 s at ``-j 4``,
+                                                              section 9)
 goals           open (die area)                               failed: die area as listed, and the two
                                                               bench items for want of the bench figures
                                                               in the layout run
@@ -224,8 +225,9 @@ goal. Its figures: 3,039,300 um2 of cells, 11,938,000 um of wire,
 496.34 mW, die 13,004,000 um2. The goals check failed two items because
 the bench figures (3,369 MB/s, hit latency 16 cycles) were measured in the
 function run and not in this one; a single run of all checks measures
-both. DRC was not run on top-27: its GDS came at 19:27, six hours into the
-session, and the DRC of top-26 took 2 hours 3 minutes.
+both. DRC was not run in that session: top-27's GDS came at 19:27, six
+hours into it, and the DRC of top-26 took 2 hours 3 minutes. It ran in the
+next session (section 9).
 
 The four maximum-delay endpoints are the DMA write command FIFO's path
 into the snoop stage; the path passes no hold cell, so the trade stage
@@ -276,5 +278,25 @@ list was not read.
 
 - Setup: core_clk -2.096 ns on the logic of run record rtl-04, which needs
   RTL work; the maximum-delay group -0.114 ns on four endpoints.
-- DRC of top-27 not run.
 - The crossing skew, 0.547 to 0.602 ns against 0.3 ns (pending list).
+
+9 DRC of top-27
+===============
+
+In the next session top-27's final database, GDS and synthesized netlist
+were copied aside, and ``signoff run --only drc -j 4 --out
+build/signoff/top27-drc`` ran on the copies through a copy of the top's
+configuration that names them (in the build folder, not committed), from
+20:33 to 22:24. It passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6635 s
+           note: black boxes, not checked inside: l2c_bank (passed in
+           build/signoff/l2c_bank/report.json)
+           note: density was not checked
+
+Its items: no shape of the database missing from the GDS, no cell that
+differs between the GDS and the database, and 862 KLayout rules run with no
+marker. The partition is a black box there, passed in route-16's
+sign-off, and density was not checked.

@@ -42,7 +42,7 @@ buffers where every corner's hold allows it. **Neither level is signed off, and 
 release.** The top misses setup by 2.096 ns on the logic of run record rtl-04, which
 needs RTL work outside these mends (run record top-24, section 9), and under the same failing item the
 DMA write command FIFO's crossing into the snoop stage misses by 0.114 ns on 4 endpoints, through wire buffers
-and no hold cell (run record top-27, section 6). DRC was not run on top-27.
+and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run record top-27, section 9).
 
 | Item | Figure | Run, commit | State |
 |---|---|---|---|
@@ -61,7 +61,7 @@ and no hold cell (run record top-27, section 6). DRC was not run on top-27.
 | Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um | `make bank-final`, 9f0373b | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record 15 of 15 among them); the die-area goal open | `signoff run`, route-16 | open |
 | Top top-27, to GDS | floorplan to detailed placement as top-25; clock roots with one `sg13g2_buf_16` beside each stop gate, bank clock pins 2.376 to 2.415 ns on estimates (3.371 to 3.430 in top-25); repair after the tree -2.616 ns (TNS -5,623 ns); hold stage 1,761 hold buffers in the functional mode (3,885 in top-25) and 486 in the shift mode; global route no overflow, -2.683 ns; detailed route no markers after seven passes and two antenna rounds, -2.069 ns (TNS -2,010 ns); hold trim 1 hold buffer (+0.064 ns); channel ECO 106 cells out of the channels, two late outputs branched, -2.096 ns; slow-corner hold stage found no miss; hold cell trade stage 136 hold cells made `sg13g2_buf_1` (least hold left 0.056 ns, fast corner, shift mode), TNS -2,025 to -1,976 ns; GDS written at 19:27 | top-27, 9f0373b (run record top-27, section 5) | open |
-| Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL | top-27 over route-16 (run record top-27, section 6) | failed |
+| Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL; DRC, run on its own afterwards, passed 3 of 3 items (6,635 s at `-j 4`) | top-27 over route-16 (run record top-27, sections 6 and 9) | failed |
 | DRC of the top | top-26's GDS passed (3 of 3 items, 7,398 s at `-j 4`; density not checked, the partition a black box, passed in its own run). Not run on top-27: its GDS was written at 19:27 and the run takes about two hours, more than the session had left | `signoff run --only drc`, top-26 (run record top-26, section 6) | not run on top-27 |
 | Top own checks, top-27 | scan shift through all 12 chains passes; hold buffers 1.16% (2,246); utilization 64.3% (information); recovery and removal pass (+0.656 / +0.181 ns); clock insertion and skew pass (core_clk 2.65 / 0.43 ns, cfg_clk 2.39 / 0.06, dma_clk 1.99 / 0.27, bank clocks 3.49 to 3.51 / 0.54); crossing skew fails at 0.547 to 0.602 ns against 0.3 (top-26: 1.66 to 1.84; release 1.0: 0.72 to 0.75; pending list); flat timing fails on the setup misses that sign-off reads (core_clk -2.096 ns, maximum-delay group -0.114 ns) and meets hold in both modes and corners (+0.032 ns) | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-27's sign-off (run record top-27, section 7) | partly failed |
 | Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
