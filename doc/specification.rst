@@ -73,7 +73,8 @@ write of its line.
 L1D write misses are posted into the write-merge buffer, which holds four
 64-bit entries with byte strobes. A write to a beat already held is merged in
 the same cycle, and two entries that complete one row go to the bank as one
-full-row write. Each bank has a request register of its own, loaded from the
+full-row write. A full buffer refuses every write, also one that would merge,
+until an entry has left. Each bank has a request register of its own, loaded from the
 oldest row of that bank, so the rows of one bank leave in order and the rows of
 different banks leave independently. A lone beat waits while the other beat
 of its row is offered, so that a row does not leave as two partial writes. An

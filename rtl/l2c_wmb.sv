@@ -305,9 +305,15 @@ module l2c_wmb
     end
   end
 
+  // A full buffer refuses every write, also one that would merge, so that
+  // write_ready and the data stage behind it wait on registers alone. The
+  // refused write needs only an entry to leave, and no hold waits for the L1
+  // port: a lone entry waits for its row partner only while that beat could
+  // take an entry of its own, so another bank frees one, and the way change
+  // and snoop holds end without L1 traffic.
   assign free_any = ~&valid_q;
   assign no_bytes = write_strb == 8'd0;
-  assign offered  = write_valid & ~no_bytes;
+  assign offered  = write_valid & ~no_bytes & free_any;
 
   // Entries loaded into a request register this cycle take no merge. Each
   // entry's row membership is ready early and its bank's out_load, which
@@ -339,7 +345,7 @@ module l2c_wmb
   assign loading     = row_member & bank_load;
   assign merge       = youngest & ~loading;
   assign allocate    = (offered && !(|merge)) ? free_entry : '0;
-  assign write_ready = no_bytes | free_any | (|merge);
+  assign write_ready = no_bytes | free_any;
   assign written     = allocate | (offered ? merge : '0);
 
   // The wide entry registers are written without waiting for out_load. The
@@ -396,16 +402,19 @@ module l2c_wmb
           data_q[e][8*i+:8] <= write_data[8*i+:8];
     end
 
-    // A new entry is younger than every entry held
+    // A free entry is kept younger than every entry held and paired with
+    // the entries that hold the other beat of the offered row. Both are right
+    // on the edge that allocates it, without waiting for the merge decision,
+    // and count only while valid_q is set.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         older_q[e] <= '0;
       end else begin
         for (int k = 0; k < ENTRIES; k++)
-          if (allocate[e])
+          if (!valid_q[e])
             older_q[e][k] <= 1'b0;
-          else if (allocate[k])
-            older_q[e][k] <= valid_q[e];
+          else if (!valid_q[k])
+            older_q[e][k] <= 1'b1;
       end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -413,9 +422,9 @@ module l2c_wmb
         pair_q[e] <= '0;
       end else begin
         for (int k = 0; k < ENTRIES; k++)
-          if (allocate[e])
+          if (!valid_q[e])
             pair_q[e][k] <= other_beat[k];
-          else if (allocate[k])
+          else if (!valid_q[k])
             pair_q[e][k] <= other_beat[e];
       end
   end
