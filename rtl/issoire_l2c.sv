@@ -298,8 +298,10 @@ module issoire_l2c
   logic                          l1d_line_busy;
   logic [3:0]                    dma_entry_busy;
   logic [3:0][24:0]              dma_entry_line;
-  logic [24:0]                   wmb_query_line;
-  logic                          wmb_older_busy;
+  logic [3:0]                    wmb_entry_valid;
+  logic [3:0][24:0]              wmb_entry_line;
+  logic [NUM_BANKS-1:0]          wmb_row_pending;
+  logic [NUM_BANKS-1:0][22:0]    wmb_row_line;
   logic                          wmb_line_busy;
   logic                          snoop_active;
   logic [24:0]                   snoop_line;
@@ -384,8 +386,10 @@ module issoire_l2c
     .l1d_write_line   (l1d_write_line),
     .dma_entry_busy   (dma_entry_busy),
     .dma_entry_line   (dma_entry_line),
-    .wmb_query_line   (wmb_query_line),
-    .wmb_older_busy   (wmb_older_busy)
+    .wmb_entry_valid  (wmb_entry_valid),
+    .wmb_entry_line   (wmb_entry_line),
+    .wmb_row_pending  (wmb_row_pending),
+    .wmb_row_line     (wmb_row_line)
   );
 
   // --------------------------------------------------------------------------
@@ -410,8 +414,10 @@ module issoire_l2c
     .wmb_bank_pending (wmb_bank_pending),
     .way_sram       (way_sram),
     .way_changing   (l1_way_changing),
-    .wmb_query_line (wmb_query_line),
-    .wmb_older_busy (wmb_older_busy),
+    .wmb_entry_valid (wmb_entry_valid),
+    .wmb_entry_line  (wmb_entry_line),
+    .wmb_row_pending (wmb_row_pending),
+    .wmb_row_line    (wmb_row_line),
     .dma_query_line (dma_query_line),
     .wmb_line_busy  (wmb_line_busy),
     .dma_issue_line (dma_issue_line),

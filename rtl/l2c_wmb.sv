@@ -27,8 +27,10 @@ module l2c_wmb
   input  logic [NUM_WAYS-1:0]               way_sram,
   input  logic [NUM_WAYS-1:0]               way_changing,
 
-  input  logic [24:0]                       wmb_query_line,
-  output logic                              wmb_older_busy,
+  output logic [3:0]                        wmb_entry_valid,
+  output logic [3:0][24:0]                  wmb_entry_line,
+  output logic [NUM_BANKS-1:0]              wmb_row_pending,
+  output logic [NUM_BANKS-1:0][22:0]        wmb_row_line,
   input  logic [24:0]                       dma_query_line,
   output logic                              wmb_line_busy,
   input  logic [24:0]                       dma_issue_line,
@@ -292,9 +294,10 @@ module l2c_wmb
     assign other_beat[e] = valid_q[e] & (addr_q[e][31:4] == write_addr[31:4]) & (addr_q[e][3] != write_addr[3]);
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_youngest
-    assign youngest[e] = match[e] & ~|(match & older_q[e]);
-  end
+  // At most one entry holds a beat, because a write to a beat whose entry
+  // leaves in the same cycle takes a new entry only as that one leaves. The
+  // match is then the merge target without an age check.
+  assign youngest = match;
 
   // Lowest free entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_free
@@ -434,28 +437,28 @@ module l2c_wmb
   // --------------------------------------------------------------------------
   // Rows of one bank leave in order, so a line that no entry or request
   // register holds has no older write of its bank left behind it either.
-  logic [ENTRIES-1:0]   query_hit;
+  // The L1 port compares its own reads against the lines held here.
   logic [ENTRIES-1:0]   dma_hit;
   logic [ENTRIES-1:0]   issue_hit;
-  logic [NUM_BANKS-1:0] out_query_hit;
   logic [NUM_BANKS-1:0] out_dma_hit;
   logic [NUM_BANKS-1:0] out_issue_hit;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_query
-    assign query_hit[e] = valid_q[e] & (addr_q[e][31:7] == wmb_query_line);
-    assign dma_hit[e]   = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
-    assign issue_hit[e] = valid_q[e] & (addr_q[e][31:7] == dma_issue_line);
+    assign dma_hit[e]        = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
+    assign issue_hit[e]      = valid_q[e] & (addr_q[e][31:7] == dma_issue_line);
+    assign wmb_entry_line[e] = addr_q[e][31:7];
   end
 
   // A row in a request register counts until the crossbar has taken it
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_out_query
-    assign out_query_hit[b] = out_pending[b] & (out_addr_q[b][31:9] == wmb_query_line[24:2]) & (wmb_query_line[1:0] == 2'(b));
     assign out_dma_hit[b]   = out_pending[b] & (out_addr_q[b][31:9] == dma_query_line[24:2]) & (dma_query_line[1:0] == 2'(b));
     assign out_issue_hit[b] = out_pending[b] & (out_addr_q[b][31:9] == dma_issue_line[24:2]) & (dma_issue_line[1:0] == 2'(b));
+    assign wmb_row_line[b]  = out_addr_q[b][31:9];
   end
 
-  assign wmb_older_busy = (|query_hit) | (|out_query_hit);
-  assign wmb_line_busy  = (|dma_hit) | (|out_dma_hit);
-  assign wmb_issue_busy = (|issue_hit) | (|out_issue_hit);
+  assign wmb_entry_valid = valid_q;
+  assign wmb_row_pending = out_pending;
+  assign wmb_line_busy   = (|dma_hit) | (|out_dma_hit);
+  assign wmb_issue_busy  = (|issue_hit) | (|out_issue_hit);
 
 endmodule
