@@ -27,8 +27,10 @@ module l2c_wmb
   input  logic [NUM_WAYS-1:0]               way_sram,
   input  logic [NUM_WAYS-1:0]               way_changing,
 
-  input  logic [24:0]                       wmb_query_line,
-  output logic                              wmb_older_busy,
+  output logic [3:0]                        wmb_entry_valid,
+  output logic [3:0][24:0]                  wmb_entry_line,
+  output logic [NUM_BANKS-1:0]              wmb_row_pending,
+  output logic [NUM_BANKS-1:0][22:0]        wmb_row_line,
   input  logic [24:0]                       dma_query_line,
   output logic                              wmb_line_busy,
   input  logic [24:0]                       dma_issue_line,
@@ -292,9 +294,10 @@ module l2c_wmb
     assign other_beat[e] = valid_q[e] & (addr_q[e][31:4] == write_addr[31:4]) & (addr_q[e][3] != write_addr[3]);
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_youngest
-    assign youngest[e] = match[e] & ~|(match & older_q[e]);
-  end
+  // At most one entry holds a beat, because a write to a beat whose entry
+  // leaves in the same cycle takes a new entry only as that one leaves. The
+  // match is then the merge target without an age check.
+  assign youngest = match;
 
   // Lowest free entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_free
@@ -305,9 +308,15 @@ module l2c_wmb
     end
   end
 
+  // A full buffer refuses every write, also one that would merge, so that
+  // write_ready and the data stage behind it wait on registers alone. The
+  // refused write needs only an entry to leave, and no hold waits for the L1
+  // port: a lone entry waits for its row partner only while that beat could
+  // take an entry of its own, so another bank frees one, and the way change
+  // and snoop holds end without L1 traffic.
   assign free_any = ~&valid_q;
   assign no_bytes = write_strb == 8'd0;
-  assign offered  = write_valid & ~no_bytes;
+  assign offered  = write_valid & ~no_bytes & free_any;
 
   // Entries loaded into a request register this cycle take no merge. Each
   // entry's row membership is ready early and its bank's out_load, which
@@ -339,7 +348,7 @@ module l2c_wmb
   assign loading     = row_member & bank_load;
   assign merge       = youngest & ~loading;
   assign allocate    = (offered && !(|merge)) ? free_entry : '0;
-  assign write_ready = no_bytes | free_any | (|merge);
+  assign write_ready = no_bytes | free_any;
   assign written     = allocate | (offered ? merge : '0);
 
   // The wide entry registers are written without waiting for out_load. The
@@ -396,16 +405,19 @@ module l2c_wmb
           data_q[e][8*i+:8] <= write_data[8*i+:8];
     end
 
-    // A new entry is younger than every entry held
+    // A free entry is kept younger than every entry held and paired with
+    // the entries that hold the other beat of the offered row. Both are right
+    // on the edge that allocates it, without waiting for the merge decision,
+    // and count only while valid_q is set.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         older_q[e] <= '0;
       end else begin
         for (int k = 0; k < ENTRIES; k++)
-          if (allocate[e])
+          if (!valid_q[e])
             older_q[e][k] <= 1'b0;
-          else if (allocate[k])
-            older_q[e][k] <= valid_q[e];
+          else if (!valid_q[k])
+            older_q[e][k] <= 1'b1;
       end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -413,9 +425,9 @@ module l2c_wmb
         pair_q[e] <= '0;
       end else begin
         for (int k = 0; k < ENTRIES; k++)
-          if (allocate[e])
+          if (!valid_q[e])
             pair_q[e][k] <= other_beat[k];
-          else if (allocate[k])
+          else if (!valid_q[k])
             pair_q[e][k] <= other_beat[e];
       end
   end
@@ -425,28 +437,28 @@ module l2c_wmb
   // --------------------------------------------------------------------------
   // Rows of one bank leave in order, so a line that no entry or request
   // register holds has no older write of its bank left behind it either.
-  logic [ENTRIES-1:0]   query_hit;
+  // The L1 port compares its own reads against the lines held here.
   logic [ENTRIES-1:0]   dma_hit;
   logic [ENTRIES-1:0]   issue_hit;
-  logic [NUM_BANKS-1:0] out_query_hit;
   logic [NUM_BANKS-1:0] out_dma_hit;
   logic [NUM_BANKS-1:0] out_issue_hit;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_query
-    assign query_hit[e] = valid_q[e] & (addr_q[e][31:7] == wmb_query_line);
-    assign dma_hit[e]   = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
-    assign issue_hit[e] = valid_q[e] & (addr_q[e][31:7] == dma_issue_line);
+    assign dma_hit[e]        = valid_q[e] & (addr_q[e][31:7] == dma_query_line);
+    assign issue_hit[e]      = valid_q[e] & (addr_q[e][31:7] == dma_issue_line);
+    assign wmb_entry_line[e] = addr_q[e][31:7];
   end
 
   // A row in a request register counts until the crossbar has taken it
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_out_query
-    assign out_query_hit[b] = out_pending[b] & (out_addr_q[b][31:9] == wmb_query_line[24:2]) & (wmb_query_line[1:0] == 2'(b));
     assign out_dma_hit[b]   = out_pending[b] & (out_addr_q[b][31:9] == dma_query_line[24:2]) & (dma_query_line[1:0] == 2'(b));
     assign out_issue_hit[b] = out_pending[b] & (out_addr_q[b][31:9] == dma_issue_line[24:2]) & (dma_issue_line[1:0] == 2'(b));
+    assign wmb_row_line[b]  = out_addr_q[b][31:9];
   end
 
-  assign wmb_older_busy = (|query_hit) | (|out_query_hit);
-  assign wmb_line_busy  = (|dma_hit) | (|out_dma_hit);
-  assign wmb_issue_busy = (|issue_hit) | (|out_issue_hit);
+  assign wmb_entry_valid = valid_q;
+  assign wmb_row_pending = out_pending;
+  assign wmb_line_busy   = (|dma_hit) | (|out_dma_hit);
+  assign wmb_issue_busy  = (|issue_hit) | (|out_issue_hit);
 
 endmodule
