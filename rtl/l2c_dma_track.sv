@@ -250,7 +250,7 @@ module l2c_dma_track
   // selection nor its ready reaches the R FIFO in one cycle. A row is counted
   // complete for its entry when the crossbar hands it over. The row fields
   // load in every cycle, to keep the crossbar's valid off their enables.
-  // Every row leaves in the next cycle, since its slots are reserved.
+  // Every row moves on in the next cycle, since its slots are reserved.
   logic                    row_valid_q;
   logic                    row_write_q;
   logic                    row_error_q;
@@ -280,47 +280,72 @@ module l2c_dma_track
   // --------------------------------------------------------------------------
   // Beat 2r of a burst is the low half of row r. A WRAP burst covers whole
   // rows of its window, an INCR burst the beats from its start to its end.
-  logic                    read_row;
-  logic [2:0]              row_index;
-  logic [3:0]              row_start;
-  logic [3:0]              row_len;
-  logic                    row_wrap;
-  logic [2:0]              row_mask;
-  logic [2:0]              row_next;
-  logic [1:0]              half_in;
-  logic [1:0][RBEAT_LOG2-1:0] half_slot;
+  // The slots are formed for the next row of every entry, and the row's
+  // entry only selects among them.
+  logic                                read_row;
+  logic [ENTRIES-1:0][2:0]             row_next;
+  logic [ENTRIES-1:0][1:0]             entry_half_in;
+  logic [ENTRIES-1:0][1:0][RBEAT_LOG2-1:0] entry_half_slot;
+  logic [1:0]                          half_in;
+  logic [1:0][RBEAT_LOG2-1:0]          half_slot;
 
-  assign read_row  = row_valid_q & ~row_write_q & linked;
-  assign row_index = read_row_q[row_entry_q];
-  assign row_start = read_beat_q[row_entry_q];
-  assign row_len   = read_len_q[row_entry_q];
-  assign row_wrap  = read_wrap_q[row_entry_q];
-  assign row_mask  = row_wrap ? row_len[3:1] : 3'b111;
-  assign row_next  = (row_index & ~row_mask) | ((row_index + 3'd1) & row_mask);
+  assign read_row = row_valid_q & ~row_write_q & linked;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [3:0] beat;
-    logic [3:0] offset;
-    logic [3:0] position;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_row
+    logic [2:0] mask;
 
-    assign beat       = {row_index, 1'(h)};
-    assign offset     = beat - row_start;
-    assign position   = row_wrap ? (offset & row_len) : offset;
-    assign half_in[h] = row_wrap | ((beat >= row_start) & (offset <= row_len));
+    assign mask        = read_wrap_q[e] ? read_len_q[e][3:1] : 3'b111;
+    assign row_next[e] = (read_row_q[e] & ~mask) | ((read_row_q[e] + 3'd1) & mask);
 
-    assign half_slot[h] = read_base_q[row_entry_q] + RBEAT_LOG2'(position);
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [3:0] beat;
+      logic [3:0] offset;
+      logic [3:0] position;
+
+      assign beat                  = {read_row_q[e], 1'(h)};
+      assign offset                = beat - read_beat_q[e];
+      assign position              = read_wrap_q[e] ? (offset & read_len_q[e]) : offset;
+      assign entry_half_in[e][h]   = read_wrap_q[e] | ((beat >= read_beat_q[e]) & (offset <= read_len_q[e]));
+      assign entry_half_slot[e][h] = read_base_q[e] + RBEAT_LOG2'(position);
+    end
   end
+
+  assign half_in   = entry_half_in[row_entry_q];
+  assign half_slot = entry_half_slot[row_entry_q];
 
   // An error burst's SLVERR beats take one slot each as they are reserved,
   // in a cycle without a read row, through the first write port.
   assign error_beat_ready = ~read_row & (rbeat_free != '0);
 
-  assign rbeat_valid[0] = (read_row & half_in[0]) | (error_beat_valid & error_beat_ready);
-  assign rbeat_valid[1] = read_row & half_in[1];
-  assign rbeat_slot[0]  = read_row ? half_slot[0] : rbeat_base;
-  assign rbeat_slot[1]  = half_slot[1];
-  assign rbeat_data[0]  = read_row ? {row_error_q, row_data_q[63:0]} : {1'b1, 64'd0};
-  assign rbeat_data[1]  = {row_error_q, row_data_q[127:64]};
+  // --------------------------------------------------------------------------
+  // Beat write register
+  // --------------------------------------------------------------------------
+  // The slots and beats are registered before they are written, so that the
+  // slot arithmetic and the decode onto the R FIFO's storage take a cycle
+  // each. A beat is written one cycle after its slot is reserved at the
+  // earliest, and its slot stays reserved until then, so nothing else can
+  // take it. The writes stop at once when the link drops.
+  logic [1:0]                  beat_valid_q;
+  logic [1:0][RBEAT_LOG2-1:0]  beat_slot_q;
+  logic [1:0][64:0]            beat_data_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_valid_q <= '0;
+      beat_slot_q  <= '0;
+      beat_data_q  <= '0;
+    end else begin
+      beat_valid_q[0] <= (read_row & half_in[0]) | (error_beat_valid & error_beat_ready);
+      beat_valid_q[1] <= read_row & half_in[1];
+      beat_slot_q[0]  <= read_row ? half_slot[0] : rbeat_base;
+      beat_slot_q[1]  <= half_slot[1];
+      beat_data_q[0]  <= read_row ? {row_error_q, row_data_q[63:0]} : {1'b1, 64'd0};
+      beat_data_q[1]  <= {row_error_q, row_data_q[127:64]};
+    end
+
+  assign rbeat_valid = beat_valid_q & {2{linked}};
+  assign rbeat_slot  = beat_slot_q;
+  assign rbeat_data  = beat_data_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -340,7 +365,7 @@ module l2c_dma_track
           read_wrap_q[e] <= start_wrap;
           read_row_q[e]  <= start_beat[3:1];
         end else if (row_valid_q && !row_write_q && row_entry_q == ENTRIES_LOG2'(e)) begin
-          read_row_q[e] <= row_next;
+          read_row_q[e] <= row_next[e];
         end
       end
     end
