@@ -26,7 +26,8 @@ module l2c_async_fifo #(
   output logic                            rd_valid,
   input  logic                            rd_ready,
   output logic [WIDTH-1:0]                rd_data,
-  output logic [DEPTH_LOG2:0]             rd_count
+  output logic [DEPTH_LOG2:0]             rd_count,
+  output logic                            rd_arrived
 );
 
   localparam int unsigned DEPTH     = 1 << DEPTH_LOG2;
@@ -65,11 +66,10 @@ module l2c_async_fifo #(
       wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
     end
 
-  always_comb begin
-    rd_bin_at_wr[PTR_WIDTH-1] = rd_gray_at_wr[PTR_WIDTH-1];
-    for (int i = PTR_WIDTH - 2; i >= 0; i--)
-      rd_bin_at_wr[i] = rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
-  end
+  // Each binary bit is the XOR of the Gray bits above it, formed as a tree
+  always_comb
+    for (int i = 0; i < PTR_WIDTH; i++)
+      rd_bin_at_wr[i] = ^(rd_gray_at_wr >> i);
 
   // The free count is registered after this cycle's push or reservation,
   // against the read pointer of this cycle, so it lags the reader by one
@@ -149,28 +149,30 @@ module l2c_async_fifo #(
   assign rd_valid = (rd_gray_q != wr_gray_at_rd);
   assign rd_data  = store_q[rd_bin_q[DEPTH_LOG2-1:0]];
 
-  // The count of entries on the read side is registered after this cycle's
-  // pop, against the write pointer of this cycle, so it never overstates
-  // what the reader may take.
+  // The count of entries on the read side, before this cycle's pop, taken
+  // against the write pointer of the cycle before, so that it starts from
+  // flops and the pop stays off it. rd_arrived shows that the write pointer
+  // has moved since, by one entry at least, so the two together never
+  // overstate what the reader may take.
   logic [PTR_WIDTH-1:0] wr_bin_at_rd;
-  logic [PTR_WIDTH-1:0] rd_bin_after;
-  logic [PTR_WIDTH-1:0] rd_count_q;
+  logic [PTR_WIDTH-1:0] wr_bin_seen_q;
+  logic [PTR_WIDTH-1:0] wr_gray_seen_q;
 
-  always_comb begin
-    wr_bin_at_rd[PTR_WIDTH-1] = wr_gray_at_rd[PTR_WIDTH-1];
-    for (int i = PTR_WIDTH - 2; i >= 0; i--)
-      wr_bin_at_rd[i] = wr_bin_at_rd[i+1] ^ wr_gray_at_rd[i];
-  end
-
-  assign rd_bin_after = pop ? rd_bin_next : rd_bin_q;
+  always_comb
+    for (int i = 0; i < PTR_WIDTH; i++)
+      wr_bin_at_rd[i] = ^(wr_gray_at_rd >> i);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
-    if (!rd_rst_n)
-      rd_count_q <= '0;
-    else
-      rd_count_q <= wr_bin_at_rd - rd_bin_after;
+    if (!rd_rst_n) begin
+      wr_bin_seen_q  <= '0;
+      wr_gray_seen_q <= '0;
+    end else begin
+      wr_bin_seen_q  <= wr_bin_at_rd;
+      wr_gray_seen_q <= wr_gray_at_rd;
+    end
 
-  assign rd_count = rd_count_q;
+  assign rd_count   = wr_bin_seen_q - rd_bin_q;
+  assign rd_arrived = (wr_gray_at_rd != wr_gray_seen_q);
 
   // --------------------------------------------------------------------------
   // Pointer synchronizers

@@ -22,6 +22,7 @@ module l2c_dma_history #(
 
   logic                    valid_q [ENTRIES];
   logic [24:0]             line_q  [ENTRIES];
+  logic [ENTRIES-1:0]      match_q;
   logic [ENTRIES_LOG2-1:0] victim_q;
   logic                    known;
 
@@ -31,10 +32,21 @@ module l2c_dma_history #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (valid_q[e] && line_q[e] == lookup_line)
         lookup_hit = 1'b1;
-      if (valid_q[e] && line_q[e] == record_line)
+      if (valid_q[e] && match_q[e])
         known = 1'b1;
     end
   end
+
+  // The record's line is compared with the entries one cycle ahead, so that
+  // the record enables start from flops. A record must therefore present its
+  // line in the cycle before record_valid, and no record may be written in
+  // that cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      match_q <= '0;
+    else
+      for (int e = 0; e < ENTRIES; e++)
+        match_q[e] <= line_q[e] == record_line;
 
   // Records replace entries in turn. An L1D read of a line removes its record
   // in the cycle the read is accepted.
@@ -50,12 +62,13 @@ module l2c_dma_history #(
         victim_q <= victim_q + 1'b1;
 
       for (int e = 0; e < ENTRIES; e++) begin
-        if (remove_valid && valid_q[e] && line_q[e] == remove_line) begin
+        if (remove_valid && valid_q[e] && line_q[e] == remove_line)
           valid_q[e] <= 1'b0;
-        end else if (record_valid && !known && victim_q == ENTRIES_LOG2'(e)) begin
+        else if (record_valid && !known && victim_q == ENTRIES_LOG2'(e))
           valid_q[e] <= 1'b1;
-          line_q[e]  <= record_line;
-        end
+
+        if (record_valid && !known && victim_q == ENTRIES_LOG2'(e))
+          line_q[e] <= record_line;
       end
     end
 

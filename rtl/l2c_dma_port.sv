@@ -231,6 +231,7 @@ module l2c_dma_port
   logic                  wbeat_ready;
   logic [71:0]           wbeat_data;
   logic [WBEAT_LOG2:0]   wbeat_count;
+  logic                  wbeat_arrived;
 
   logic [1:0]                  rbeat_valid;
   logic [1:0][RBEAT_LOG2-1:0]  rbeat_slot;
@@ -257,12 +258,13 @@ module l2c_dma_port
     .wr_slot_valid   ('0),
     .wr_slot_index   ('0),
     .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (read_cmd_valid),
-    .rd_ready (read_cmd_ready),
-    .rd_data  (read_cmd_data),
-    .rd_count ()
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (read_cmd_valid),
+    .rd_ready   (read_cmd_ready),
+    .rd_data    (read_cmd_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
@@ -280,12 +282,13 @@ module l2c_dma_port
     .wr_slot_valid   ('0),
     .wr_slot_index   ('0),
     .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (write_cmd_valid),
-    .rd_ready (write_cmd_ready),
-    .rd_data  (write_cmd_data),
-    .rd_count ()
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (write_cmd_valid),
+    .rd_ready   (write_cmd_ready),
+    .rd_data    (write_cmd_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
@@ -303,12 +306,13 @@ module l2c_dma_port
     .wr_slot_valid   ('0),
     .wr_slot_index   ('0),
     .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (wbeat_valid),
-    .rd_ready (wbeat_ready),
-    .rd_data  (wbeat_data),
-    .rd_count (wbeat_count)
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (wbeat_valid),
+    .rd_ready   (wbeat_ready),
+    .rd_data    (wbeat_data),
+    .rd_count   (wbeat_count),
+    .rd_arrived (wbeat_arrived)
   );
 
   l2c_async_fifo #(
@@ -327,12 +331,13 @@ module l2c_dma_port
     .wr_slot_valid   (rbeat_valid),
     .wr_slot_index   (rbeat_slot),
     .wr_slot_data    (rbeat_data),
-    .rd_clk   (dma_clk_int),
-    .rd_rst_n (dma_side_rst_n),
-    .rd_valid (rbeat_out_valid),
-    .rd_ready (rbeat_out_ready),
-    .rd_data  (rbeat_out_data),
-    .rd_count ()
+    .rd_clk     (dma_clk_int),
+    .rd_rst_n   (dma_side_rst_n),
+    .rd_valid   (rbeat_out_valid),
+    .rd_ready   (rbeat_out_ready),
+    .rd_data    (rbeat_out_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
@@ -350,12 +355,13 @@ module l2c_dma_port
     .wr_slot_valid   ('0),
     .wr_slot_index   ('0),
     .wr_slot_data    ('0),
-    .rd_clk   (dma_clk_int),
-    .rd_rst_n (dma_side_rst_n),
-    .rd_valid (bdone_out_valid),
-    .rd_ready (bdone_out_ready),
-    .rd_data  (bdone_out_data),
-    .rd_count ()
+    .rd_clk     (dma_clk_int),
+    .rd_rst_n   (dma_side_rst_n),
+    .rd_valid   (bdone_out_valid),
+    .rd_ready   (bdone_out_ready),
+    .rd_data    (bdone_out_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   // --------------------------------------------------------------------------
@@ -429,6 +435,7 @@ module l2c_dma_port
     .write_cmd_ready  (write_cmd_ready),
     .write_cmd_data   (write_cmd_data),
     .wbeat_count      (wbeat_count),
+    .wbeat_arrived    (wbeat_arrived),
     .wbeat_pop        (wbeat_valid & wbeat_ready),
     .way_sram         (way_sram),
     .way_changing     (way_changing),

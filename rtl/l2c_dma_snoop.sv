@@ -24,6 +24,7 @@ module l2c_dma_snoop
   input  logic [33:0]  write_cmd_data,
 
   input  logic [WBEAT_LOG2:0] wbeat_count,
+  input  logic         wbeat_arrived,
   input  logic         wbeat_pop,
 
   input  logic [3:0]   way_sram,
@@ -103,6 +104,10 @@ module l2c_dma_snoop
   logic        burst_wrap_q;
   logic        burst_error_q;
   logic [2:0]  burst_entry_q;
+  // A copy of burst_line_q for the queries and the snoop request, which go
+  // across the column. Its loads are all at the far end, so it is a register
+  // of its own that can be placed there.
+  logic [24:0] query_line_q;
   logic        tainted_q;
   logic [3:0]  snoop_beat_q;
   logic [63:0] snoop_half_q;
@@ -134,7 +139,7 @@ module l2c_dma_snoop
   // the issue stages' request checks do not reach the command FIFOs.
   assign hand_free  = burst_write_q ? ~write_hand_valid : ~read_hand_valid;
 
-  assign dma_query_line = burst_line_q;
+  assign dma_query_line = query_line_q;
 
   // --------------------------------------------------------------------------
   // Lookup registers
@@ -177,40 +182,126 @@ module l2c_dma_snoop
   assign alloc_error = quarter_bad;
   assign alloc_line  = burst_line_q;
 
-  assign idle = ~burst_valid_q & ~read_hand_valid & ~write_hand_valid;
+  // --------------------------------------------------------------------------
+  // Next burst registers
+  // --------------------------------------------------------------------------
+  // The head command of each FIFO moves into a register of its own, so that
+  // the burst choice below starts from flops and no path from the FIFO
+  // storage on dma_clk runs through it. Both are emptied while the link is
+  // down, because the FIFOs' core halves are then cleared as well.
+  logic                read_next_valid_q;
+  logic [33:0]         read_next_q;
+  logic                write_next_valid_q;
+  logic [33:0]         write_next_q;
+  logic [WBEAT_LOG2:0] write_next_beats_q;
+  logic                take_read;
+  logic                take_write;
+  logic                write_first;
+
+  assign read_cmd_ready  = linked & ~read_next_valid_q;
+  assign write_cmd_ready = linked & ~write_next_valid_q;
+
+  assign idle = ~burst_valid_q & ~read_hand_valid & ~write_hand_valid
+              & ~read_next_valid_q & ~write_next_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_next_valid_q  <= 1'b0;
+      write_next_valid_q <= 1'b0;
+    end else begin
+      if (!linked)
+        read_next_valid_q <= 1'b0;
+      else if (read_cmd_valid && read_cmd_ready)
+        read_next_valid_q <= 1'b1;
+      else if (take_read)
+        read_next_valid_q <= 1'b0;
+
+      if (!linked)
+        write_next_valid_q <= 1'b0;
+      else if (write_cmd_valid && write_cmd_ready)
+        write_next_valid_q <= 1'b1;
+      else if (take_write)
+        write_next_valid_q <= 1'b0;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_next_q        <= '0;
+      write_next_q       <= '0;
+      write_next_beats_q <= '0;
+    end else begin
+      if (read_cmd_valid && read_cmd_ready)
+        read_next_q <= read_cmd_data;
+      if (write_cmd_valid && write_cmd_ready) begin
+        write_next_q       <= write_cmd_data;
+        write_next_beats_q <= (WBEAT_LOG2+1)'(write_cmd_data[4:1]) + 1'b1;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Next burst
   // --------------------------------------------------------------------------
   // A write is taken only once all of its beats are on the core side, so that
   // no snoop hold or L1D read of its line waits on dma_clk. Beats are claimed
-  // in burst order, and a claim ends as the issue stage takes each beat.
-  logic [WBEAT_LOG2:0] claim_q;
-  logic [WBEAT_LOG2:0] write_beats;
-  logic                write_ready;
-  logic                burst_free;
-  logic                take_read;
-  logic                take_write;
-  logic                prefer_write_q;
+  // in burst order, and a claim ends as the issue stage takes each beat. The
+  // next burst loads as a snooped burst leaves its hand-over state, and after
+  // a burst passed in its check only once the register is empty, so that the
+  // check does not reach the burst register's enables.
+  //
+  // The check is registered, and the claim takes each pop one cycle late, so
+  // that the pops stay off both. The beats a write needs are therefore less
+  // the pop of the cycle before, which the count has already lost, and less
+  // a beat that has arrived but is not yet in the count. Only a taken write
+  // lowers the unclaimed beats, and it also empties the next-write register,
+  // so a check passed in one cycle still holds in the next.
+  logic [WBEAT_LOG2:0]   claim_q;
+  logic [WBEAT_LOG2:0]   claim_kept;
+  logic [WBEAT_LOG2:0]   claim_taken;
+  logic [WBEAT_LOG2+1:0] write_need;
+  logic                  write_enough;
+  logic                  pop_q;
+  logic                  write_ready_q;
+  logic                  write_ready;
+  logic                  burst_free;
+  logic                  prefer_write_q;
 
-  assign write_beats = (WBEAT_LOG2+1)'(write_cmd_data[4:1]) + 1'b1;
-  assign write_ready = write_cmd_valid & ({1'b0, wbeat_count} >= {1'b0, claim_q} + {1'b0, write_beats});
-  assign burst_free  = linked & (~burst_valid_q | leave);
-  assign take_write  = burst_free & write_ready & (~read_cmd_valid | prefer_write_q);
-  assign take_read   = burst_free & read_cmd_valid & ~take_write;
+  assign write_ready = write_next_valid_q & write_ready_q;
+  assign claim_kept  = claim_q - (WBEAT_LOG2+1)'(pop_q);
+  assign claim_taken = claim_kept + write_next_beats_q;
+  assign write_need  = {1'b0, claim_q} + {1'b0, write_next_beats_q} - (WBEAT_LOG2+2)'(pop_q);
 
-  assign read_cmd_ready  = take_read;
-  assign write_cmd_ready = take_write;
+  // Both compares are formed ahead, and the arrival only selects one
+  always_comb
+    if (wbeat_arrived)
+      write_enough = {1'b0, wbeat_count} >= write_need - 1'b1;
+    else
+      write_enough = {1'b0, wbeat_count} >= write_need;
+  assign burst_free  = linked & (~burst_valid_q | ((state_q == ST_HAND) & hand_free));
+  assign write_first = write_ready & (~read_next_valid_q | prefer_write_q);
+  assign take_write  = burst_free & write_first;
+  assign take_read   = burst_free & read_next_valid_q & ~write_first;
+
+  // The copy of the line loads whenever the burst register can load, and so
+  // equals burst_line_q whenever burst_valid_q is set.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      query_line_q <= '0;
+    else if (burst_free)
+      query_line_q <= write_first ? write_next_q[33:9] : read_next_q[33:9];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       claim_q        <= '0;
+      pop_q          <= 1'b0;
+      write_ready_q  <= 1'b0;
       prefer_write_q <= 1'b0;
     end else begin
+      pop_q         <= wbeat_pop;
+      write_ready_q <= write_next_valid_q & ~take_write & write_enough;
       if (!linked)
         claim_q <= '0;
       else
-        claim_q <= claim_q + (take_write ? write_beats : '0) - (WBEAT_LOG2+1)'(wbeat_pop);
+        claim_q <= take_write ? claim_taken : claim_kept;
       if (take_read || take_write)
         prefer_write_q <= take_read;
     end
@@ -287,7 +378,7 @@ module l2c_dma_snoop
   // The write buffer holds writes to the line only once the answer turns out
   // dirty. Holding them from the request on could deadlock, because the L1
   // data cache finishes a write-back of the line before it answers.
-  assign snp_req_addr  = {burst_line_q, 7'd0};
+  assign snp_req_addr  = {query_line_q, 7'd0};
   assign snp_req_inv   = burst_write_q;
 
   // Two dirty beats make one full row, which is written before the burst's
@@ -375,17 +466,17 @@ module l2c_dma_snoop
       if (take_write) begin
         burst_valid_q <= 1'b1;
         burst_write_q <= 1'b1;
-        burst_line_q  <= write_cmd_data[33:9];
-        burst_beat_q  <= write_cmd_data[8:5];
-        burst_len_q   <= write_cmd_data[4:1];
-        burst_wrap_q  <= write_cmd_data[0];
+        burst_line_q  <= write_next_q[33:9];
+        burst_beat_q  <= write_next_q[8:5];
+        burst_len_q   <= write_next_q[4:1];
+        burst_wrap_q  <= write_next_q[0];
       end else if (take_read) begin
         burst_valid_q <= 1'b1;
         burst_write_q <= 1'b0;
-        burst_line_q  <= read_cmd_data[33:9];
-        burst_beat_q  <= read_cmd_data[8:5];
-        burst_len_q   <= read_cmd_data[4:1];
-        burst_wrap_q  <= read_cmd_data[0];
+        burst_line_q  <= read_next_q[33:9];
+        burst_beat_q  <= read_next_q[8:5];
+        burst_len_q   <= read_next_q[4:1];
+        burst_wrap_q  <= read_next_q[0];
       end else if (leave) begin
         burst_valid_q <= 1'b0;
       end
@@ -426,13 +517,20 @@ module l2c_dma_snoop
   // --------------------------------------------------------------------------
   // Hand-over registers
   // --------------------------------------------------------------------------
-  logic hand_load;
-  logic read_load;
-  logic write_load;
+  // The fields of an empty register load in every cycle with the burst that
+  // a load would hand over, so that only the valid waits for the check. A
+  // burst passed directly hands over in ST_CHECK with its new entry.
+  logic       hand_load;
+  logic       read_load;
+  logic       write_load;
+  logic [2:0] hand_entry;
+  logic       hand_error;
 
   assign hand_load  = direct | ((state_q == ST_HAND) & hand_free);
   assign read_load  = hand_load & ~burst_write_q;
   assign write_load = hand_load & burst_write_q;
+  assign hand_entry = (state_q == ST_CHECK) ? alloc_entry : burst_entry_q;
+  assign hand_error = (state_q == ST_CHECK) ? quarter_bad : burst_error_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -458,9 +556,9 @@ module l2c_dma_snoop
       read_hand_beat  <= '0;
       read_hand_len   <= '0;
       read_hand_wrap  <= 1'b0;
-    end else if (read_load) begin
-      read_hand_entry <= direct ? alloc_entry : burst_entry_q;
-      read_hand_error <= direct ? quarter_bad : burst_error_q;
+    end else if (!read_hand_valid) begin
+      read_hand_entry <= hand_entry;
+      read_hand_error <= hand_error;
       read_hand_line  <= burst_line_q;
       read_hand_beat  <= burst_beat_q;
       read_hand_len   <= burst_len_q;
@@ -475,9 +573,9 @@ module l2c_dma_snoop
       write_hand_beat  <= '0;
       write_hand_len   <= '0;
       write_hand_wrap  <= 1'b0;
-    end else if (write_load) begin
-      write_hand_entry <= direct ? alloc_entry : burst_entry_q;
-      write_hand_error <= direct ? quarter_bad : burst_error_q;
+    end else if (!write_hand_valid) begin
+      write_hand_entry <= hand_entry;
+      write_hand_error <= hand_error;
       write_hand_line  <= burst_line_q;
       write_hand_beat  <= burst_beat_q;
       write_hand_len   <= burst_len_q;

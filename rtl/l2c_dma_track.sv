@@ -114,6 +114,23 @@ module l2c_dma_track
     assign entry_complete[e] = entry_valid_q[e] & entry_done_q[e] & (entry_count_q[e] == 5'd0);
   end
 
+  // The line and error of the free entry at the tail load in every cycle, so
+  // that the snoop stage's check stays off their enables. Every reader of
+  // them also looks at the entry's valid.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_error_q[e] <= 1'b0;
+        entry_line_q[e]  <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++)
+        if (!entry_valid_q[e] && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
+          entry_error_q[e] <= alloc_error;
+          entry_line_q[e]  <= alloc_line;
+        end
+    end
+
   // A row is counted one cycle after the crossbar hands it over, so that its
   // head selection does not reach the counts. The entry then stays busy one
   // cycle longer, which only delays the reads that wait for it.
@@ -132,10 +149,8 @@ module l2c_dma_track
       tail_q <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_valid_q[e] <= 1'b0;
-        entry_error_q[e] <= 1'b0;
         entry_done_q[e]  <= 1'b0;
         entry_count_q[e] <= '0;
-        entry_line_q[e]  <= '0;
       end
     end else begin
       if (alloc_take)
@@ -146,9 +161,7 @@ module l2c_dma_track
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_take && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
           entry_valid_q[e] <= 1'b1;
-          entry_error_q[e] <= alloc_error;
           entry_done_q[e]  <= 1'b0;
-          entry_line_q[e]  <= alloc_line;
         end else begin
           if (head_free && head == ENTRIES_LOG2'(e))
             entry_valid_q[e] <= 1'b0;
