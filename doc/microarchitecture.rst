@@ -188,15 +188,16 @@ at both ends, so it crosses the column once and its answer is exact in the
 cycle the read is sent.
 
 The DMA port's read and write stages each hold the line of their burst, and the
-buffer answers one issue query a cycle. ``dma_issue_line`` carries the write
-stage's line while its burst waits for a clear answer, and otherwise the read
-stage's. The stage that has the query compares ``l1d_write_line`` with its line
-and registers the result together with the answer of ``wmb_issue_busy``, both
-taken in the same cycle. A write accepted up to the history lookup of an access
-is in the L1 port until the buffer takes it and in the buffer until the
+buffer answers one issue query a cycle. ``dma_issue_line`` is a register that
+takes the write stage's line while its burst waits for a clear answer, and
+otherwise the read stage's, so the buffer answers for a stage's line one cycle
+after the stage has the query. In the cycle of the answer the stage compares
+``l1d_write_line`` with its line and registers the result together with the
+answer of ``wmb_issue_busy``. A write accepted up to the history lookup of an
+access is in the L1 port until the buffer takes it and in the buffer until the
 crossbar takes it, so the registered answer misses none of them. A burst sends
 its first row only after one clear answer for its line taken after the burst
-entered its stage, so its first row leaves one cycle after it enters at the
+entered its stage, so its first row leaves two cycles after it enters at the
 earliest, and a read burst waits while a write burst holds the query. Later
 writes are concurrent with the access. A write queued behind an L1D read that
 waits for a DMA access is not reported, to avoid a deadlock with that access.
@@ -204,7 +205,9 @@ Such a write was accepted after the access's history lookup, and any other
 access to its line is still held at its lookup by ``l1d_line_busy``.
 
 The DMA tracker counts a response row one cycle after the crossbar hands it
-over, so an entry stays busy one cycle longer than its last row.
+over, so an entry stays busy one cycle longer than its last row. It takes the
+rows that the issue stages send and the ends of their bursts one cycle late as
+well, so an entry is never complete before its last row is counted.
 
 =========================  ==========  ===============================================
 Signal                     From        Meaning
@@ -224,9 +227,9 @@ snoop_active               dma_port    the answer to a snoop has turned out dirt
                                        the crossbar
 snoop_line[24:0]           dma_port    its line; the buffer sends no write to this line
                                        while snoop_active is 1
-dma_issue_line[24:0]       dma_port    line of the write stage's burst while it waits
-                                       for a clear answer, otherwise of the read
-                                       stage's burst
+dma_issue_line[24:0]       dma_port    line of the write stage's burst while it waited
+                                       for a clear answer in the cycle before,
+                                       otherwise of the read stage's burst
 wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line in
                                        an entry or in a request register not yet
                                        taken by the crossbar

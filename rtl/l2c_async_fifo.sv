@@ -3,9 +3,10 @@
 // ============================================================================
 
 module l2c_async_fifo #(
-  parameter int unsigned WIDTH      = 64,
-  parameter int unsigned DEPTH_LOG2 = 2,
-  parameter bit          SLOTS      = 1'b0
+  parameter int unsigned WIDTH        = 64,
+  parameter int unsigned DEPTH_LOG2   = 2,
+  parameter bit          SLOTS        = 1'b0,
+  parameter bit          ONE_HOT_READ = 1'b0
 ) (
   input  logic                            wr_clk,
   input  logic                            wr_rst_n,
@@ -15,6 +16,7 @@ module l2c_async_fifo #(
   output logic [DEPTH_LOG2:0]             wr_free,
 
   // Reserved slots, used only with SLOTS set
+  input  logic                            wr_reserve_valid,
   input  logic [DEPTH_LOG2:0]             wr_reserve,
   output logic [DEPTH_LOG2-1:0]           wr_reserve_base,
   input  logic [1:0]                      wr_slot_valid,
@@ -40,7 +42,6 @@ module l2c_async_fifo #(
   logic [PTR_WIDTH-1:0] wr_bin_next;
   logic [PTR_WIDTH-1:0] rd_gray_at_wr;
   logic [PTR_WIDTH-1:0] rd_bin_at_wr;
-  logic [PTR_WIDTH-1:0] wr_used;
   logic                 push;
 
   logic [PTR_WIDTH-1:0] rd_bin_q;
@@ -52,7 +53,11 @@ module l2c_async_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  logic [PTR_WIDTH-1:0] wr_bin_after;
+  logic [PTR_WIDTH-1:0] wr_bin_kept;
+  logic [PTR_WIDTH-1:0] wr_bin_moved;
+  logic                 wr_moving;
+  logic [PTR_WIDTH-1:0] wr_free_kept;
+  logic [PTR_WIDTH-1:0] wr_free_moved;
   logic [PTR_WIDTH-1:0] wr_free_q;
 
   assign wr_bin_next = wr_bin_q + 1'b1;
@@ -74,14 +79,16 @@ module l2c_async_fifo #(
   // The free count is registered after this cycle's push or reservation,
   // against the read pointer of this cycle, so it lags the reader by one
   // cycle and never overstates the room. Its users then start from a flop
-  // rather than from the Gray decode and two subtractions.
-  assign wr_used = wr_bin_after - rd_bin_at_wr;
+  // rather than from the Gray decode and two subtractions. Both counts are
+  // formed ahead, and the push or reservation, which comes late, selects one.
+  assign wr_free_kept  = PTR_WIDTH'(DEPTH) - (wr_bin_kept - rd_bin_at_wr);
+  assign wr_free_moved = PTR_WIDTH'(DEPTH) - (wr_bin_moved - rd_bin_at_wr);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n)
       wr_free_q <= PTR_WIDTH'(DEPTH);
     else
-      wr_free_q <= PTR_WIDTH'(DEPTH) - wr_used;
+      wr_free_q <= wr_moving ? wr_free_moved : wr_free_kept;
 
   assign wr_free  = wr_free_q;
   assign wr_ready = (wr_free_q != '0);
@@ -95,7 +102,9 @@ module l2c_async_fifo #(
     logic [DEPTH-1:0]     filled_set;
 
     assign push            = filled_q[wr_bin_q[DEPTH_LOG2-1:0]];
-    assign wr_bin_after    = reserve_q + wr_reserve;
+    assign wr_bin_kept     = reserve_q;
+    assign wr_bin_moved    = reserve_q + wr_reserve;
+    assign wr_moving       = wr_reserve_valid;
     assign wr_reserve_base = reserve_q[DEPTH_LOG2-1:0];
 
     always_comb begin
@@ -110,7 +119,7 @@ module l2c_async_fifo #(
         reserve_q <= '0;
         filled_q  <= '0;
       end else begin
-        reserve_q <= wr_bin_after;
+        reserve_q <= wr_moving ? wr_bin_moved : wr_bin_kept;
         filled_q  <= (filled_q & ~(DEPTH'(push) << wr_bin_q[DEPTH_LOG2-1:0])) | filled_set;
       end
 
@@ -120,7 +129,9 @@ module l2c_async_fifo #(
           store_q[wr_slot_index[p]] <= wr_slot_data[p];
   end else begin : g_queue
     assign push            = wr_valid & wr_ready;
-    assign wr_bin_after    = push ? wr_bin_next : wr_bin_q;
+    assign wr_bin_kept     = wr_bin_q;
+    assign wr_bin_moved    = wr_bin_next;
+    assign wr_moving       = push;
     assign wr_reserve_base = '0;
 
     // The free slot at the write pointer loads in every cycle with room, so
@@ -147,7 +158,26 @@ module l2c_async_fifo #(
     end
 
   assign rd_valid = (rd_gray_q != wr_gray_at_rd);
-  assign rd_data  = store_q[rd_bin_q[DEPTH_LOG2-1:0]];
+
+  if (ONE_HOT_READ) begin : g_one_hot
+    // The read slot is also kept one-hot, so that the data select is an
+    // AND-OR of the words and no pointer bit drives the select of every word.
+    logic [DEPTH-1:0] rd_slot_q;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n)
+      if (!rd_rst_n)
+        rd_slot_q <= DEPTH'(1);
+      else if (pop)
+        rd_slot_q <= {rd_slot_q[DEPTH-2:0], rd_slot_q[DEPTH-1]};
+
+    always_comb begin
+      rd_data = '0;
+      for (int i = 0; i < DEPTH; i++)
+        rd_data = rd_data | (store_q[i] & {WIDTH{rd_slot_q[i]}});
+    end
+  end else begin : g_binary
+    assign rd_data = store_q[rd_bin_q[DEPTH_LOG2-1:0]];
+  end
 
   // The count of entries on the read side, before this cycle's pop, taken
   // against the write pointer of the cycle before, so that it starts from

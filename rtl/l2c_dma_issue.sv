@@ -56,6 +56,7 @@ module l2c_dma_issue
   output logic [3:0]            start_beat,
   output logic [3:0]            start_len,
   output logic                  start_wrap,
+  output logic                  rbeat_reserve_go,
   output logic [RBEAT_LOG2:0]   rbeat_reserve,
   input  logic [RBEAT_LOG2:0]   rbeat_space,
 
@@ -101,6 +102,36 @@ module l2c_dma_issue
   // A wrap burst that starts on the high beat of a row ends on the low beat
   // of the same row. That row is read once and its low beat kept as a tail,
   // or written once by holding its high beat until the end.
+  //
+  // The kind of the next step is a register, loaded together with the burst
+  // state from the values that the state takes, so that the request checks
+  // start from flops. It always equals step_of() of the burst state.
+  typedef struct packed {
+    logic two;
+    logic capture;
+    logic tail;
+    logic last;
+  } step_t;
+
+  function automatic step_t step_of(logic [4:0] left, logic high_first, logic first, logic wrap_odd);
+    step_of = '0;
+    if (wrap_odd && first && left == 5'd2) begin
+      step_of.two = 1'b1;
+    end else if (wrap_odd && first) begin
+      step_of.capture = 1'b1;
+    end else if (!high_first && left >= 5'd2) begin
+      step_of.two  = 1'b1;
+      step_of.tail = wrap_odd && left == 5'd3;
+    end
+    if (step_of.tail)
+      step_of.last = left == 5'd3;
+    else if (step_of.two)
+      step_of.last = left == 5'd2;
+    else
+      step_of.last = left == 5'd1;
+  endfunction
+
+  step_t       step_q;
   logic        step_high_first;
   logic        step_two;
   logic        step_capture;
@@ -109,23 +140,12 @@ module l2c_dma_issue
   logic [3:0]  step_next;
   logic [2:0]  step_row;
 
-  always_comb begin
-    step_high_first = beat_q[0];
-    step_two        = 1'b0;
-    step_capture    = 1'b0;
-    step_tail       = 1'b0;
-    if (wrap_odd_q && first_q && left_q == 5'd2) begin
-      step_two = 1'b1;
-    end else if (wrap_odd_q && first_q) begin
-      step_capture = 1'b1;
-    end else if (!beat_q[0] && left_q >= 5'd2) begin
-      step_two  = 1'b1;
-      step_tail = wrap_odd_q && left_q == 5'd3;
-    end
-  end
-
-  assign step_take  = 5'd1 + 5'(step_two) + 5'(step_tail);
-  assign step_row   = beat_q[3:1];
+  assign step_high_first = beat_q[0];
+  assign step_two        = step_q.two;
+  assign step_capture    = step_q.capture;
+  assign step_tail       = step_q.tail;
+  assign step_take       = 5'd1 + 5'(step_two) + 5'(step_tail);
+  assign step_row        = beat_q[3:1];
 
   always_comb begin
     if (wrap_q)
@@ -134,21 +154,22 @@ module l2c_dma_issue
       step_next = beat_q + 4'(step_take);
   end
 
-  // Checks for each step size, selected once the step is known
   logic       step_last;
   logic [4:0] step_left;
 
+  assign step_last = step_q.last;
+  assign step_left = left_q - step_take;
+
+  // Kind of the step after a whole step, formed for each step size
+  step_t step_after;
+
   always_comb begin
-    if (step_tail) begin
-      step_last = left_q == 5'd3;
-      step_left = left_q - 5'd3;
-    end else if (step_two) begin
-      step_last = left_q == 5'd2;
-      step_left = left_q - 5'd2;
-    end else begin
-      step_last = left_q == 5'd1;
-      step_left = left_q - 5'd1;
-    end
+    if (step_tail)
+      step_after = step_of(left_q - 5'd3, step_next[0], 1'b0, wrap_odd_q);
+    else if (step_two)
+      step_after = step_of(left_q - 5'd2, step_next[0], 1'b0, wrap_odd_q);
+    else
+      step_after = step_of(left_q - 5'd1, step_next[0], 1'b0, wrap_odd_q);
   end
 
   // R FIFO slots that a read row reserves. The first row of a wrap burst
@@ -214,6 +235,7 @@ module l2c_dma_issue
   // are concurrent with the access. The buffer answers one query a cycle,
   // which the port gives to the read and the write stage in turn.
   logic [1:0] held_on_line;
+  logic       query_q;
   logic       sample_q;
   logic       held_q;
   logic       checked_q;
@@ -227,12 +249,17 @@ module l2c_dma_issue
     assign held_on_line[w] = l1d_write_held[w] & (l1d_write_line[w] == line_q);
   end
 
+  // The port registers the query line, so the buffer answers for this
+  // stage's line one cycle after the stage has the query. query_q marks that
+  // cycle, and sample_q the one after it, in which the answer is read.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      query_q  <= 1'b0;
       sample_q <= 1'b0;
       held_q   <= 1'b1;
     end else begin
-      sample_q <= issue_want & issue_turn & ~(hand_valid & hand_ready);
+      query_q  <= issue_want & issue_turn & ~(hand_valid & hand_ready);
+      sample_q <= query_q & ~(hand_valid & hand_ready);
       held_q   <= wmb_issue_busy | (|held_on_line);
     end
 
@@ -251,7 +278,10 @@ module l2c_dma_issue
   // register, which must reach their bank first.
   assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & ~issue_line_busy & ~order_wait & step_room;
 
-  assign start_valid = read_go & first_q;
+  // The tracker takes the burst's fields in every cycle up to and including
+  // the one that sends its first row, so that the R FIFO base it keeps is the
+  // one that row reserves from, and read_go stays off the tracker's enables.
+  assign start_valid = busy_q & first_q & ~write_q & ~error_q;
   assign start_entry = entry_q;
   assign start_beat  = beat_q;
   assign start_len   = 4'(left_q - 5'd1);
@@ -301,7 +331,8 @@ module l2c_dma_issue
 
   assign wbeat_ready = write_pop | error_pop;
 
-  assign rbeat_reserve = read_go ? (RBEAT_LOG2+1)'(step_slots) : (RBEAT_LOG2+1)'(error_go);
+  assign rbeat_reserve_go = read_go | error_go;
+  assign rbeat_reserve    = error_q ? (RBEAT_LOG2+1)'(1) : (RBEAT_LOG2+1)'(step_slots);
 
   // --------------------------------------------------------------------------
   // Burst end and hand-over
@@ -314,7 +345,9 @@ module l2c_dma_issue
                    | (write_go & tail_pending_q)
                    | abort;
 
-  assign hand_ready  = ~busy_q | burst_end;
+  // A burst is taken only into an idle stage, so that the end of the burst
+  // before it does not reach the enables of the burst registers.
+  assign hand_ready  = ~busy_q;
   assign started     = busy_q & ~first_q;
   assign starting    = first_q & (read_go | write_pop);
   assign done_valid  = burst_end;
@@ -334,11 +367,9 @@ module l2c_dma_issue
       left_q         <= '0;
       first_q        <= 1'b0;
       wrap_odd_q     <= 1'b0;
+      step_q         <= '0;
       gathered_q     <= 1'b0;
       tail_pending_q <= 1'b0;
-      half_q         <= '0;
-      hold_q         <= '0;
-      hold_row_q     <= '0;
     end else begin
       if (hand_valid && hand_ready) begin
         busy_q         <= 1'b1;
@@ -352,6 +383,7 @@ module l2c_dma_issue
         left_q         <= 5'(hand_len) + 5'd1;
         first_q        <= 1'b1;
         wrap_odd_q     <= hand_wrap & hand_beat[0];
+        step_q         <= step_of(5'(hand_len) + 5'd1, hand_beat[0], 1'b1, hand_wrap & hand_beat[0]);
         gathered_q     <= 1'b0;
         tail_pending_q <= 1'b0;
       end else if (burst_end) begin
@@ -360,34 +392,57 @@ module l2c_dma_issue
         beat_q  <= step_next;
         left_q  <= step_left;
         first_q <= 1'b0;
+        step_q  <= step_after;
       end else if (error_go || error_pop) begin
         left_q <= left_q - 5'd1;
+        step_q <= step_of(left_q - 5'd1, beat_q[0], first_q, wrap_odd_q);
       end else if (write_pop) begin
         if (step_capture) begin
-          hold_q     <= wbeat_data;
-          hold_row_q <= step_row;
           beat_q     <= step_next;
           left_q     <= left_q - 5'd1;
           first_q    <= 1'b0;
+          step_q     <= step_of(left_q - 5'd1, step_next[0], 1'b0, wrap_odd_q);
         end else if (step_two && !gathered_q) begin
-          half_q     <= wbeat_data;
           gathered_q <= 1'b1;
         end else if (step_two && step_tail) begin
           gathered_q     <= 1'b0;
           tail_pending_q <= 1'b1;
           left_q         <= 5'd1;
+          step_q         <= step_of(5'd1, beat_q[0], first_q, wrap_odd_q);
         end else begin
           gathered_q <= 1'b0;
           beat_q     <= step_next;
           left_q     <= step_left;
           first_q    <= 1'b0;
+          step_q     <= step_after;
         end
+      end
+    end
+
+  // Beat registers of a row. Each loads the head beat in every cycle in
+  // which its content is not yet needed, so the beat that the pop takes is
+  // in it without the pop on its enable. half_q is read only once gathered_q
+  // is set, and hold_q only after the capture of a burst's first beat.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      half_q     <= '0;
+      hold_q     <= '0;
+      hold_row_q <= '0;
+    end else begin
+      if (wbeat_valid && !gathered_q)
+        half_q <= wbeat_data;
+      if (wbeat_valid && first_q) begin
+        hold_q     <= wbeat_data;
+        hold_row_q <= step_row;
       end
     end
 
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
+  // The fields load in every cycle in which the register is empty, with the
+  // row that a load would send, so that only the valid waits for the
+  // decision. The crossbar reads them only with the valid.
   logic request_load;
 
   assign request_load = (dirty_valid & request_free) | read_go | write_go;
@@ -402,29 +457,33 @@ module l2c_dma_issue
       dma_bank_id    <= '0;
       dma_bank_wdata <= '0;
       dma_bank_wstrb <= '0;
-    end else if (request_load) begin
-      dma_bank_valid <= 1'b1;
-      if (dirty_valid) begin
-        dma_bank_op    <= OP_WRITE_ROW;
-        dma_bank_addr  <= dirty_addr;
-        dma_bank_id    <= {DEST_DMA, 1'b1, dirty_entry};
-        dma_bank_wdata <= dirty_data;
-        dma_bank_wstrb <= '1;
-      end else if (read_go) begin
-        dma_bank_op    <= OP_READ_ROW;
-        dma_bank_addr  <= {line_q, step_row};
-        dma_bank_id    <= {DEST_DMA, 1'b0, entry_q};
-        dma_bank_wdata <= '0;
-        dma_bank_wstrb <= '0;
-      end else begin
-        dma_bank_op    <= OP_WRITE_ROW;
-        dma_bank_addr  <= {line_q, write_row};
-        dma_bank_id    <= {DEST_DMA, 1'b1, entry_q};
-        dma_bank_wdata <= write_data;
-        dma_bank_wstrb <= write_strb;
+    end else begin
+      if (request_load)
+        dma_bank_valid <= 1'b1;
+      else if (dma_bank_ready)
+        dma_bank_valid <= 1'b0;
+
+      if (request_free) begin
+        if (dirty_valid) begin
+          dma_bank_op    <= OP_WRITE_ROW;
+          dma_bank_addr  <= dirty_addr;
+          dma_bank_id    <= {DEST_DMA, 1'b1, dirty_entry};
+          dma_bank_wdata <= dirty_data;
+          dma_bank_wstrb <= '1;
+        end else if (!write_q) begin
+          dma_bank_op    <= OP_READ_ROW;
+          dma_bank_addr  <= {line_q, step_row};
+          dma_bank_id    <= {DEST_DMA, 1'b0, entry_q};
+          dma_bank_wdata <= '0;
+          dma_bank_wstrb <= '0;
+        end else begin
+          dma_bank_op    <= OP_WRITE_ROW;
+          dma_bank_addr  <= {line_q, write_row};
+          dma_bank_id    <= {DEST_DMA, 1'b1, entry_q};
+          dma_bank_wdata <= write_data;
+          dma_bank_wstrb <= write_strb;
+        end
       end
-    end else if (dma_bank_ready) begin
-      dma_bank_valid <= 1'b0;
     end
 
   assign dma_bank_sram = 1'b1;

@@ -238,6 +238,7 @@ module l2c_dma_port
   logic [1:0][64:0]            rbeat_data;
   logic [RBEAT_LOG2:0]         rbeat_free;
   logic [RBEAT_LOG2-1:0]       rbeat_base;
+  logic                        rbeat_reserve_go;
   logic [RBEAT_LOG2:0]         rbeat_reserve;
 
   logic                  bdone_valid;
@@ -253,11 +254,12 @@ module l2c_dma_port
     .wr_ready (read_cmd_in_ready),
     .wr_data  (read_cmd_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
     .rd_clk     (core_clk_int),
     .rd_rst_n   (core_side_rst_n),
     .rd_valid   (read_cmd_valid),
@@ -277,11 +279,12 @@ module l2c_dma_port
     .wr_ready (write_cmd_in_ready),
     .wr_data  (write_cmd_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
     .rd_clk     (core_clk_int),
     .rd_rst_n   (core_side_rst_n),
     .rd_valid   (write_cmd_valid),
@@ -293,7 +296,8 @@ module l2c_dma_port
 
   l2c_async_fifo #(
     .WIDTH      (72),
-    .DEPTH_LOG2 (WBEAT_LOG2)
+    .DEPTH_LOG2 (WBEAT_LOG2),
+    .ONE_HOT_READ (1'b1)
   ) u_wbeat_fifo (
     .wr_clk   (dma_clk_int),
     .wr_rst_n (dma_side_rst_n),
@@ -301,11 +305,12 @@ module l2c_dma_port
     .wr_ready (wbeat_in_ready),
     .wr_data  (wbeat_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
     .rd_clk     (core_clk_int),
     .rd_rst_n   (core_side_rst_n),
     .rd_valid   (wbeat_valid),
@@ -326,11 +331,12 @@ module l2c_dma_port
     .wr_ready (),
     .wr_data  ('0),
     .wr_free  (rbeat_free),
-    .wr_reserve      (rbeat_reserve),
-    .wr_reserve_base (rbeat_base),
-    .wr_slot_valid   (rbeat_valid),
-    .wr_slot_index   (rbeat_slot),
-    .wr_slot_data    (rbeat_data),
+    .wr_reserve_valid (rbeat_reserve_go),
+    .wr_reserve       (rbeat_reserve),
+    .wr_reserve_base  (rbeat_base),
+    .wr_slot_valid    (rbeat_valid),
+    .wr_slot_index    (rbeat_slot),
+    .wr_slot_data     (rbeat_data),
     .rd_clk     (dma_clk_int),
     .rd_rst_n   (dma_side_rst_n),
     .rd_valid   (rbeat_out_valid),
@@ -350,11 +356,12 @@ module l2c_dma_port
     .wr_ready (),
     .wr_data  (bdone_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
     .rd_clk     (dma_clk_int),
     .rd_rst_n   (dma_side_rst_n),
     .rd_valid   (bdone_out_valid),
@@ -519,10 +526,19 @@ module l2c_dma_port
       write_last_q <= 1'b0;
 
   // The write-merge buffer's issue query goes to the stage that waits for its
-  // first clear answer, the write stage first.
+  // first clear answer, the write stage first. The line is registered before
+  // it crosses the column, so the answer comes back in the next cycle.
+  logic [24:0] issue_query_line_q;
+
   assign write_turn     = write_want;
-  assign dma_issue_line = write_turn ? write_issue_line : read_issue_line;
+  assign dma_issue_line = issue_query_line_q;
   assign back_idle      = read_idle & write_idle;
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      issue_query_line_q <= '0;
+    else
+      issue_query_line_q <= write_turn ? write_issue_line : read_issue_line;
 
   l2c_dma_issue #(
     .RBEAT_LOG2 (RBEAT_LOG2)
@@ -563,6 +579,7 @@ module l2c_dma_port
     .start_beat       (start_beat),
     .start_len        (start_len),
     .start_wrap       (start_wrap),
+    .rbeat_reserve_go (rbeat_reserve_go),
     .rbeat_reserve    (rbeat_reserve),
     .rbeat_space      (rbeat_free),
     .error_beat_valid (error_beat_valid),
@@ -620,6 +637,7 @@ module l2c_dma_port
     .start_beat       (),
     .start_len        (),
     .start_wrap       (),
+    .rbeat_reserve_go (),
     .rbeat_reserve    (),
     .rbeat_space      ('0),
     .error_beat_valid (),

@@ -104,6 +104,15 @@ module l2c_dma_track
   logic                    rsp_take_q;
   logic [ENTRIES_LOG2-1:0] rsp_entry_q;
 
+  logic                    read_issue_q;
+  logic [ENTRIES_LOG2-1:0] read_issue_entry_q;
+  logic                    write_issue_q;
+  logic [ENTRIES_LOG2-1:0] write_issue_entry_q;
+  logic                    read_done_q;
+  logic [ENTRIES_LOG2-1:0] read_done_entry_q;
+  logic                    write_done_q;
+  logic [ENTRIES_LOG2-1:0] write_done_entry_q;
+
   assign head          = head_q[ENTRIES_LOG2-1:0];
   assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
   assign alloc_entry   = 3'(tail_q[ENTRIES_LOG2-1:0]);
@@ -113,6 +122,30 @@ module l2c_dma_track
   for (genvar e = 0; e < ENTRIES; e++) begin : g_complete
     assign entry_complete[e] = entry_valid_q[e] & entry_done_q[e] & (entry_count_q[e] == 5'd0);
   end
+
+  // Issued rows and burst ends are registered before they reach the records,
+  // so that the issue stages' decisions stay off the counters. Both take the
+  // same cycle, so an entry never looks complete before its last row counts.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_issue_q        <= 1'b0;
+      read_issue_entry_q  <= '0;
+      write_issue_q       <= 1'b0;
+      write_issue_entry_q <= '0;
+      read_done_q         <= 1'b0;
+      read_done_entry_q   <= '0;
+      write_done_q        <= 1'b0;
+      write_done_entry_q  <= '0;
+    end else begin
+      read_issue_q        <= read_issue_valid;
+      read_issue_entry_q  <= read_issue_entry[ENTRIES_LOG2-1:0];
+      write_issue_q       <= write_issue_valid;
+      write_issue_entry_q <= write_issue_entry[ENTRIES_LOG2-1:0];
+      read_done_q         <= read_done_valid;
+      read_done_entry_q   <= read_done_entry[ENTRIES_LOG2-1:0];
+      write_done_q        <= write_done_valid;
+      write_done_entry_q  <= write_done_entry[ENTRIES_LOG2-1:0];
+    end
 
   // The line and error of the free entry at the tail load in every cycle, so
   // that the snoop stage's check stays off their enables. Every reader of
@@ -165,14 +198,14 @@ module l2c_dma_track
         end else begin
           if (head_free && head == ENTRIES_LOG2'(e))
             entry_valid_q[e] <= 1'b0;
-          if ((read_done_valid && read_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
-              || (write_done_valid && write_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)))
+          if ((read_done_q && read_done_entry_q == ENTRIES_LOG2'(e))
+              || (write_done_q && write_done_entry_q == ENTRIES_LOG2'(e)))
             entry_done_q[e] <= 1'b1;
         end
 
         entry_count_q[e] <= entry_count_q[e]
-                          + 5'(read_issue_valid && read_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
-                          + 5'(write_issue_valid && write_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+                          + 5'(read_issue_q && read_issue_entry_q == ENTRIES_LOG2'(e))
+                          + 5'(write_issue_q && write_issue_entry_q == ENTRIES_LOG2'(e))
                           - 5'(rsp_take_q && rsp_entry_q == ENTRIES_LOG2'(e));
       end
     end
@@ -205,8 +238,8 @@ module l2c_dma_track
       for (int e = 0; e < ENTRIES; e++)
         answer_entry_q[e] <= '0;
     end else begin
-      if (write_done_valid) begin
-        answer_entry_q[answer_tail_q[ENTRIES_LOG2-1:0]] <= write_done_entry[ENTRIES_LOG2-1:0];
+      if (write_done_q) begin
+        answer_entry_q[answer_tail_q[ENTRIES_LOG2-1:0]] <= write_done_entry_q;
         answer_tail_q <= answer_tail_q + 1'b1;
       end
       if (answer_take)
