@@ -705,8 +705,19 @@ module l2c_dma_port
   );
 
   // Snooped line for the write buffer: the snoop itself, then its last dirty
-  // row until the crossbar has taken it
+  // row until the crossbar has taken it. The register follows the burst's
+  // line while no snoop is active and holds it while one is, so that
+  // snoop_busy selects nothing on its way across the column. The next burst
+  // passes its check only after the last dirty row has gone.
+  logic [24:0] snoop_line_q;
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      snoop_line_q <= '0;
+    else if (!snoop_active)
+      snoop_line_q <= dma_query_line;
+
   assign snoop_active = snoop_busy | dirty_held;
-  assign snoop_line   = snoop_busy ? dma_query_line : dma_bank_addr[27:3];
+  assign snoop_line   = snoop_line_q;
 
 endmodule
