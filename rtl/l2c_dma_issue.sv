@@ -86,7 +86,6 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   logic        busy_q;
   logic [2:0]  entry_q;
-  logic        write_q;
   logic        error_q;
   logic [24:0] line_q;
   logic        wrap_q;
@@ -275,13 +274,14 @@ module l2c_dma_issue
       checked_q <= 1'b1;
 
   // A read also waits for the dirty snoop rows in the write stage's request
-  // register, which must reach their bank first.
-  assign read_go = busy_q & linked & ~write_q & ~error_q & back_free & ~issue_line_busy & ~order_wait & step_room;
+  // register, which must reach their bank first. hand_write is tied at each
+  // stage, whose bursts are all of one kind.
+  assign read_go = busy_q & linked & ~hand_write & ~error_q & back_free & ~issue_line_busy & ~order_wait & step_room;
 
   // The tracker takes the burst's fields in every cycle up to and including
   // the one that sends its first row, so that the R FIFO base it keeps is the
   // one that row reserves from, and read_go stays off the tracker's enables.
-  assign start_valid = busy_q & first_q & ~write_q & ~error_q;
+  assign start_valid = busy_q & first_q & ~hand_write & ~error_q;
   assign start_entry = entry_q;
   assign start_beat  = beat_q;
   assign start_len   = 4'(left_q - 5'd1);
@@ -293,7 +293,7 @@ module l2c_dma_issue
   // Two beats of a row are merged into one row write. Beats not written keep
   // their strobes low, and the bank merges partial rows itself.
   assign write_request = tail_pending_q | (step_two & gathered_q) | (~step_two & ~step_capture);
-  assign write_pop     = busy_q & linked & write_q & ~error_q & wbeat_valid
+  assign write_pop     = busy_q & linked & hand_write & ~error_q & wbeat_valid
                        & (~write_request | (back_free & ~issue_line_busy & ~order_wait));
   assign write_go      = write_pop & write_request;
 
@@ -325,9 +325,9 @@ module l2c_dma_issue
   // --------------------------------------------------------------------------
   // A read sends SLVERR beats into slots of its own. A write takes and drops
   // its beats.
-  assign error_beat_valid = busy_q & linked & error_q & ~write_q;
+  assign error_beat_valid = busy_q & linked & error_q & ~hand_write;
   assign error_go         = error_beat_valid & error_beat_ready;
-  assign error_pop        = busy_q & linked & error_q & write_q & wbeat_valid;
+  assign error_pop        = busy_q & linked & error_q & hand_write & wbeat_valid;
 
   assign wbeat_ready = write_pop | error_pop;
 
@@ -358,7 +358,6 @@ module l2c_dma_issue
     if (!rst_n) begin
       busy_q         <= 1'b0;
       entry_q        <= '0;
-      write_q        <= 1'b0;
       error_q        <= 1'b0;
       line_q         <= '0;
       wrap_q         <= 1'b0;
@@ -374,7 +373,6 @@ module l2c_dma_issue
       if (hand_valid && hand_ready) begin
         busy_q         <= 1'b1;
         entry_q        <= hand_entry;
-        write_q        <= hand_write;
         error_q        <= hand_error;
         line_q         <= hand_line;
         wrap_q         <= hand_wrap;
@@ -386,35 +384,40 @@ module l2c_dma_issue
         step_q         <= step_of(5'(hand_len) + 5'd1, hand_beat[0], 1'b1, hand_wrap & hand_beat[0]);
         gathered_q     <= 1'b0;
         tail_pending_q <= 1'b0;
-      end else if (burst_end) begin
-        busy_q <= 1'b0;
-      end else if (read_go) begin
-        beat_q  <= step_next;
-        left_q  <= step_left;
-        first_q <= 1'b0;
-        step_q  <= step_after;
-      end else if (error_go || error_pop) begin
-        left_q <= left_q - 5'd1;
-        step_q <= step_of(left_q - 5'd1, beat_q[0], first_q, wrap_odd_q);
-      end else if (write_pop) begin
-        if (step_capture) begin
-          beat_q     <= step_next;
-          left_q     <= left_q - 5'd1;
-          first_q    <= 1'b0;
-          step_q     <= step_of(left_q - 5'd1, step_next[0], 1'b0, wrap_odd_q);
-        end else if (step_two && !gathered_q) begin
-          gathered_q <= 1'b1;
-        end else if (step_two && step_tail) begin
-          gathered_q     <= 1'b0;
-          tail_pending_q <= 1'b1;
-          left_q         <= 5'd1;
-          step_q         <= step_of(5'd1, beat_q[0], first_q, wrap_odd_q);
-        end else begin
-          gathered_q <= 1'b0;
-          beat_q     <= step_next;
-          left_q     <= step_left;
-          first_q    <= 1'b0;
-          step_q     <= step_after;
+      end else begin
+        // The state after the last step is not used, so the burst's end
+        // does not hold it and stays off its enables.
+        if (burst_end)
+          busy_q <= 1'b0;
+
+        if (read_go) begin
+          beat_q  <= step_next;
+          left_q  <= step_left;
+          first_q <= 1'b0;
+          step_q  <= step_after;
+        end else if (error_go || error_pop) begin
+          left_q <= left_q - 5'd1;
+          step_q <= step_of(left_q - 5'd1, beat_q[0], first_q, wrap_odd_q);
+        end else if (write_pop) begin
+          if (step_capture) begin
+            beat_q  <= step_next;
+            left_q  <= left_q - 5'd1;
+            first_q <= 1'b0;
+            step_q  <= step_of(left_q - 5'd1, step_next[0], 1'b0, wrap_odd_q);
+          end else if (step_two && !gathered_q) begin
+            gathered_q <= 1'b1;
+          end else if (step_two && step_tail) begin
+            gathered_q     <= 1'b0;
+            tail_pending_q <= 1'b1;
+            left_q         <= 5'd1;
+            step_q         <= step_of(5'd1, beat_q[0], first_q, wrap_odd_q);
+          end else begin
+            gathered_q <= 1'b0;
+            beat_q     <= step_next;
+            left_q     <= step_left;
+            first_q    <= 1'b0;
+            step_q     <= step_after;
+          end
         end
       end
     end
@@ -470,7 +473,7 @@ module l2c_dma_issue
           dma_bank_id    <= {DEST_DMA, 1'b1, dirty_entry};
           dma_bank_wdata <= dirty_data;
           dma_bank_wstrb <= '1;
-        end else if (!write_q) begin
+        end else if (!hand_write) begin
           dma_bank_op    <= OP_READ_ROW;
           dma_bank_addr  <= {line_q, step_row};
           dma_bank_id    <= {DEST_DMA, 1'b0, entry_q};
