@@ -104,6 +104,15 @@ module l2c_dma_track
   logic                    rsp_take_q;
   logic [ENTRIES_LOG2-1:0] rsp_entry_q;
 
+  logic                    read_issue_q;
+  logic [ENTRIES_LOG2-1:0] read_issue_entry_q;
+  logic                    write_issue_q;
+  logic [ENTRIES_LOG2-1:0] write_issue_entry_q;
+  logic                    read_done_q;
+  logic [ENTRIES_LOG2-1:0] read_done_entry_q;
+  logic                    write_done_q;
+  logic [ENTRIES_LOG2-1:0] write_done_entry_q;
+
   assign head          = head_q[ENTRIES_LOG2-1:0];
   assign alloc_ready   = (tail_q - head_q) != (ENTRIES_LOG2+1)'(ENTRIES);
   assign alloc_entry   = 3'(tail_q[ENTRIES_LOG2-1:0]);
@@ -113,6 +122,47 @@ module l2c_dma_track
   for (genvar e = 0; e < ENTRIES; e++) begin : g_complete
     assign entry_complete[e] = entry_valid_q[e] & entry_done_q[e] & (entry_count_q[e] == 5'd0);
   end
+
+  // Issued rows and burst ends are registered before they reach the records,
+  // so that the issue stages' decisions stay off the counters. Both take the
+  // same cycle, so an entry never looks complete before its last row counts.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_issue_q        <= 1'b0;
+      read_issue_entry_q  <= '0;
+      write_issue_q       <= 1'b0;
+      write_issue_entry_q <= '0;
+      read_done_q         <= 1'b0;
+      read_done_entry_q   <= '0;
+      write_done_q        <= 1'b0;
+      write_done_entry_q  <= '0;
+    end else begin
+      read_issue_q        <= read_issue_valid;
+      read_issue_entry_q  <= read_issue_entry[ENTRIES_LOG2-1:0];
+      write_issue_q       <= write_issue_valid;
+      write_issue_entry_q <= write_issue_entry[ENTRIES_LOG2-1:0];
+      read_done_q         <= read_done_valid;
+      read_done_entry_q   <= read_done_entry[ENTRIES_LOG2-1:0];
+      write_done_q        <= write_done_valid;
+      write_done_entry_q  <= write_done_entry[ENTRIES_LOG2-1:0];
+    end
+
+  // The line and error of the free entry at the tail load in every cycle, so
+  // that the snoop stage's check stays off their enables. Every reader of
+  // them also looks at the entry's valid.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_error_q[e] <= 1'b0;
+        entry_line_q[e]  <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++)
+        if (!entry_valid_q[e] && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
+          entry_error_q[e] <= alloc_error;
+          entry_line_q[e]  <= alloc_line;
+        end
+    end
 
   // A row is counted one cycle after the crossbar hands it over, so that its
   // head selection does not reach the counts. The entry then stays busy one
@@ -132,10 +182,8 @@ module l2c_dma_track
       tail_q <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_valid_q[e] <= 1'b0;
-        entry_error_q[e] <= 1'b0;
         entry_done_q[e]  <= 1'b0;
         entry_count_q[e] <= '0;
-        entry_line_q[e]  <= '0;
       end
     end else begin
       if (alloc_take)
@@ -146,20 +194,18 @@ module l2c_dma_track
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_take && tail_q[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)) begin
           entry_valid_q[e] <= 1'b1;
-          entry_error_q[e] <= alloc_error;
           entry_done_q[e]  <= 1'b0;
-          entry_line_q[e]  <= alloc_line;
         end else begin
           if (head_free && head == ENTRIES_LOG2'(e))
             entry_valid_q[e] <= 1'b0;
-          if ((read_done_valid && read_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
-              || (write_done_valid && write_done_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e)))
+          if ((read_done_q && read_done_entry_q == ENTRIES_LOG2'(e))
+              || (write_done_q && write_done_entry_q == ENTRIES_LOG2'(e)))
             entry_done_q[e] <= 1'b1;
         end
 
         entry_count_q[e] <= entry_count_q[e]
-                          + 5'(read_issue_valid && read_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
-                          + 5'(write_issue_valid && write_issue_entry[ENTRIES_LOG2-1:0] == ENTRIES_LOG2'(e))
+                          + 5'(read_issue_q && read_issue_entry_q == ENTRIES_LOG2'(e))
+                          + 5'(write_issue_q && write_issue_entry_q == ENTRIES_LOG2'(e))
                           - 5'(rsp_take_q && rsp_entry_q == ENTRIES_LOG2'(e));
       end
     end
@@ -192,8 +238,8 @@ module l2c_dma_track
       for (int e = 0; e < ENTRIES; e++)
         answer_entry_q[e] <= '0;
     end else begin
-      if (write_done_valid) begin
-        answer_entry_q[answer_tail_q[ENTRIES_LOG2-1:0]] <= write_done_entry[ENTRIES_LOG2-1:0];
+      if (write_done_q) begin
+        answer_entry_q[answer_tail_q[ENTRIES_LOG2-1:0]] <= write_done_entry_q;
         answer_tail_q <= answer_tail_q + 1'b1;
       end
       if (answer_take)
@@ -250,7 +296,7 @@ module l2c_dma_track
   // selection nor its ready reaches the R FIFO in one cycle. A row is counted
   // complete for its entry when the crossbar hands it over. The row fields
   // load in every cycle, to keep the crossbar's valid off their enables.
-  // Every row leaves in the next cycle, since its slots are reserved.
+  // Every row moves on in the next cycle, since its slots are reserved.
   logic                    row_valid_q;
   logic                    row_write_q;
   logic                    row_error_q;
@@ -280,47 +326,72 @@ module l2c_dma_track
   // --------------------------------------------------------------------------
   // Beat 2r of a burst is the low half of row r. A WRAP burst covers whole
   // rows of its window, an INCR burst the beats from its start to its end.
-  logic                    read_row;
-  logic [2:0]              row_index;
-  logic [3:0]              row_start;
-  logic [3:0]              row_len;
-  logic                    row_wrap;
-  logic [2:0]              row_mask;
-  logic [2:0]              row_next;
-  logic [1:0]              half_in;
-  logic [1:0][RBEAT_LOG2-1:0] half_slot;
+  // The slots are formed for the next row of every entry, and the row's
+  // entry only selects among them.
+  logic                                read_row;
+  logic [ENTRIES-1:0][2:0]             row_next;
+  logic [ENTRIES-1:0][1:0]             entry_half_in;
+  logic [ENTRIES-1:0][1:0][RBEAT_LOG2-1:0] entry_half_slot;
+  logic [1:0]                          half_in;
+  logic [1:0][RBEAT_LOG2-1:0]          half_slot;
 
-  assign read_row  = row_valid_q & ~row_write_q & linked;
-  assign row_index = read_row_q[row_entry_q];
-  assign row_start = read_beat_q[row_entry_q];
-  assign row_len   = read_len_q[row_entry_q];
-  assign row_wrap  = read_wrap_q[row_entry_q];
-  assign row_mask  = row_wrap ? row_len[3:1] : 3'b111;
-  assign row_next  = (row_index & ~row_mask) | ((row_index + 3'd1) & row_mask);
+  assign read_row = row_valid_q & ~row_write_q & linked;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [3:0] beat;
-    logic [3:0] offset;
-    logic [3:0] position;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_row
+    logic [2:0] mask;
 
-    assign beat       = {row_index, 1'(h)};
-    assign offset     = beat - row_start;
-    assign position   = row_wrap ? (offset & row_len) : offset;
-    assign half_in[h] = row_wrap | ((beat >= row_start) & (offset <= row_len));
+    assign mask        = read_wrap_q[e] ? read_len_q[e][3:1] : 3'b111;
+    assign row_next[e] = (read_row_q[e] & ~mask) | ((read_row_q[e] + 3'd1) & mask);
 
-    assign half_slot[h] = read_base_q[row_entry_q] + RBEAT_LOG2'(position);
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [3:0] beat;
+      logic [3:0] offset;
+      logic [3:0] position;
+
+      assign beat                  = {read_row_q[e], 1'(h)};
+      assign offset                = beat - read_beat_q[e];
+      assign position              = read_wrap_q[e] ? (offset & read_len_q[e]) : offset;
+      assign entry_half_in[e][h]   = read_wrap_q[e] | ((beat >= read_beat_q[e]) & (offset <= read_len_q[e]));
+      assign entry_half_slot[e][h] = read_base_q[e] + RBEAT_LOG2'(position);
+    end
   end
+
+  assign half_in   = entry_half_in[row_entry_q];
+  assign half_slot = entry_half_slot[row_entry_q];
 
   // An error burst's SLVERR beats take one slot each as they are reserved,
   // in a cycle without a read row, through the first write port.
   assign error_beat_ready = ~read_row & (rbeat_free != '0);
 
-  assign rbeat_valid[0] = (read_row & half_in[0]) | (error_beat_valid & error_beat_ready);
-  assign rbeat_valid[1] = read_row & half_in[1];
-  assign rbeat_slot[0]  = read_row ? half_slot[0] : rbeat_base;
-  assign rbeat_slot[1]  = half_slot[1];
-  assign rbeat_data[0]  = read_row ? {row_error_q, row_data_q[63:0]} : {1'b1, 64'd0};
-  assign rbeat_data[1]  = {row_error_q, row_data_q[127:64]};
+  // --------------------------------------------------------------------------
+  // Beat write register
+  // --------------------------------------------------------------------------
+  // The slots and beats are registered before they are written, so that the
+  // slot arithmetic and the decode onto the R FIFO's storage take a cycle
+  // each. A beat is written one cycle after its slot is reserved at the
+  // earliest, and its slot stays reserved until then, so nothing else can
+  // take it. The writes stop at once when the link drops.
+  logic [1:0]                  beat_valid_q;
+  logic [1:0][RBEAT_LOG2-1:0]  beat_slot_q;
+  logic [1:0][64:0]            beat_data_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_valid_q <= '0;
+      beat_slot_q  <= '0;
+      beat_data_q  <= '0;
+    end else begin
+      beat_valid_q[0] <= (read_row & half_in[0]) | (error_beat_valid & error_beat_ready);
+      beat_valid_q[1] <= read_row & half_in[1];
+      beat_slot_q[0]  <= read_row ? half_slot[0] : rbeat_base;
+      beat_slot_q[1]  <= half_slot[1];
+      beat_data_q[0]  <= read_row ? {row_error_q, row_data_q[63:0]} : {1'b1, 64'd0};
+      beat_data_q[1]  <= {row_error_q, row_data_q[127:64]};
+    end
+
+  assign rbeat_valid = beat_valid_q & {2{linked}};
+  assign rbeat_slot  = beat_slot_q;
+  assign rbeat_data  = beat_data_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -340,7 +411,7 @@ module l2c_dma_track
           read_wrap_q[e] <= start_wrap;
           read_row_q[e]  <= start_beat[3:1];
         end else if (row_valid_q && !row_write_q && row_entry_q == ENTRIES_LOG2'(e)) begin
-          read_row_q[e] <= row_next;
+          read_row_q[e] <= row_next[e];
         end
       end
     end
