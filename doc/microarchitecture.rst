@@ -99,7 +99,11 @@ change holds every access to its window quarter until its sweep of set
 operations has ended. It loads a bank's request register in the cycle it takes
 a request for an idle bank. The bank's wake request is already 1 in that cycle,
 because it is raised by any requester register that offers a request for the
-bank and by any row of the bank that the write-merge buffer holds.
+bank and by any row of the bank that the write-merge buffer holds. The payload
+of a bank's request register loads at every ``bank_fall`` edge and means
+something only while ``req_valid`` is 1. Only the write-merge buffer and the
+DMA port send write data, and the L1 ports and the configuration port drive
+``<r>_bank_wdata`` and ``<r>_bank_wstrb`` with 0.
 
 Each destination gets rows on a response channel:
 
@@ -124,10 +128,12 @@ takes every row that reaches it, on either path. A bank sends at most one row
 a bank cycle, so two paths of one row a core cycle carry the rows of all four
 banks at once and no bank waits for an L1 port. Each port gives the crossbar
 the entry of the line it streams (``<d>_stream_valid``,
-``<d>_stream_entry[2:0]``). A row of that line goes first, on path 0, so that
-the port's beats never wait on another line, and path 1 takes the last bank in
-round-robin order among the others. Lines from different banks therefore
-interleave on the two paths.
+``<d>_stream_entry[2:0]``), which the crossbar registers. A row of that line
+goes first, on path 0, so that the port's beats never wait on another line, and
+path 1 takes the last bank in round-robin order among the others. In the first
+cycle of a port's next line the register still names the line that ended, whose
+rows have all arrived, so the banks then go in round-robin order on both paths.
+Lines from different banks therefore interleave on the two paths.
 
 In place of the kind, each path of ``l1p`` and ``l1d`` carries
 ``<d>_rsp_return``, which is 1 for an RSP_RETURN row, the one row of a line

@@ -124,14 +124,16 @@ module l2c_mem_port
 
   assign beat_room = beat_count_q <= 3'(BEATS - 2);
 
-  // The two free tail slots load in every cycle that waits for a victim row
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      beat_data_q <= '0;
-    else if (collect_q && beat_room) begin
-      beat_data_q[beat_tail_q]        <= row_data[63:0];
-      beat_data_q[beat_tail_q + 2'd1] <= row_data[127:64];
-    end
+  // The two free tail slots load in every cycle that waits for a victim row.
+  // The tail moves by whole rows, so even slots take the lower beat and odd
+  // slots the upper one.
+  for (genvar i = 0; i < BEATS; i++) begin : g_beat
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        beat_data_q[i] <= '0;
+      else if (collect_q && beat_room && beat_tail_q[1] == 1'(i / 2))
+        beat_data_q[i] <= row_data[64 * (i % 2) +: 64];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

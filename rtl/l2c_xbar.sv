@@ -158,39 +158,60 @@ module l2c_xbar
   localparam int unsigned FALL_RESPONSE = NUM_BANKS;
   localparam int unsigned FALL_FILL     = 2 * NUM_BANKS;
 
+  // Banks that go before bank b in round-robin order after last, and banks
+  // that go after it. The picks are then one AND with the offers.
+  function automatic logic [3:0][3:0] bank_ahead(input logic [1:0] last);
+    logic [3:0][3:0] ahead;
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < 4; j++)
+        ahead[b][j] = ((j + 7 - last) % 4) < ((b + 7 - last) % 4);
+    return ahead;
+  endfunction
+
+  function automatic logic [3:0][3:0] bank_behind(input logic [1:0] last);
+    logic [3:0][3:0] behind;
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < 4; j++)
+        behind[b][j] = ((j + 7 - last) % 4) > ((b + 7 - last) % 4);
+    return behind;
+  endfunction
+
   // First wanting index after last, wrapping round
   function automatic logic [3:0] round_robin(input logic [3:0] want, input logic [1:0] last);
-    logic [3:0] upper;
-    logic [3:0] pool;
-    upper = want & (4'b1110 << last);
-    pool  = (upper != 4'd0) ? upper : want;
-    return pool & ~(pool - 4'd1);
+    logic [3:0][3:0] ahead;
+    logic [3:0]      pick;
+    ahead = bank_ahead(last);
+    for (int b = 0; b < 4; b++)
+      pick[b] = want[b] & ~|(want & ahead[b]);
+    return pick;
   endfunction
 
   // Last wanting index in the same order, for the second L1 path
   function automatic logic [3:0] round_robin_last(input logic [3:0] want, input logic [1:0] last);
-    logic [3:0] lower;
-    logic [3:0] pool;
-    lower = want & ~(4'b1110 << last);
-    pool  = (lower != 4'd0) ? lower : want;
-    return {pool[3], pool[2] & ~pool[3], pool[1] & ~|pool[3:2], pool[0] & ~|pool[3:1]};
+    logic [3:0][3:0] behind;
+    logic [3:0]      pick;
+    behind = bank_behind(last);
+    for (int b = 0; b < 4; b++)
+      pick[b] = want[b] & ~|(want & behind[b]);
+    return pick;
   endfunction
 
   function automatic logic [1:0] encode4(input logic [3:0] onehot);
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
-  // The same over the five requesters
-  function automatic logic [4:0] request_round_robin(input logic [4:0] want, input logic [2:0] last);
-    logic [4:0] upper;
-    logic [4:0] pool;
-    upper = want & (5'b11110 << last);
-    pool  = (upper != 5'd0) ? upper : want;
-    return pool & ~(pool - 5'd1);
-  endfunction
-
   function automatic logic [2:0] encode5(input logic [4:0] onehot);
     return {onehot[4], onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
+  // Requesters that go before requester r in round-robin order after last,
+  // one mask for each r, so that the pick is a single AND with the wants
+  function automatic logic [4:0][4:0] request_ahead(input logic [2:0] last);
+    logic [4:0][4:0] ahead;
+    for (int r = 0; r < 5; r++)
+      for (int j = 0; j < 5; j++)
+        ahead[r][j] = ((j + 9 - last) % 5) < ((r + 9 - last) % 5);
+    return ahead;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -211,8 +232,6 @@ module l2c_xbar
     logic [REQUESTERS-1:0]               request_valid;
     logic [REQUESTERS-1:0]               request_sram;
     logic [REQUESTERS-1:0][27:0]         request_addr;
-    logic [REQUESTERS-1:0][127:0]        request_wdata;
-    logic [REQUESTERS-1:0][15:0]         request_wstrb;
     logic [REQUESTERS-1:0]               want;
     logic [2:0]                          winner;
 
@@ -220,8 +239,6 @@ module l2c_xbar
     assign request_valid = {dma_read_valid, cfg_bank_valid, dma_bank_valid, wmb_bank_valid[b], l1_bank_valid};
     assign request_sram  = {1'b1,           cfg_bank_sram,  dma_bank_sram,  wmb_bank_sram[b],  l1_bank_sram};
     assign request_addr  = {dma_read_addr,  cfg_bank_addr,  dma_bank_addr,  wmb_bank_addr[b],  l1_bank_addr};
-    assign request_wdata = {128'd0,         cfg_bank_wdata, dma_bank_wdata, wmb_bank_wdata[b], l1_bank_wdata};
-    assign request_wstrb = {16'd0,          cfg_bank_wstrb, dma_bank_wstrb, wmb_bank_wstrb[b], l1_bank_wstrb};
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_want
       assign want[r] = request_valid[r] & (request_addr[r][4:3] == 2'(b));
@@ -230,17 +247,82 @@ module l2c_xbar
     // Loads only on edges where the bank clock falls, one request a bank cycle.
     // A set operation of the configuration port goes first, because a way
     // change holds every access to its quarter until its sweep ends.
-    logic [REQUESTERS-1:0] order;
+    logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+    logic [REQUESTERS-1:0]                 order;
 
-    assign order    = want[REQ_CFG] ? REQUESTERS'(1 << REQ_CFG) : request_round_robin(want, req_last_q[b]);
-    assign grant[b] = (bank_fall[b] && req_credit_q[b] != 2'd0) ? order : '0;
+    assign ahead = request_ahead(req_last_q[b]);
+
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_order
+      if (r == REQ_CFG) begin : g_first
+        assign order[r] = want[r];
+      end else begin : g_turn
+        assign order[r] = want[r] & ~want[REQ_CFG] & ~|(want & ahead[r]);
+      end
+    end
+
+    // A grant is made whenever a request is on offer, so whether one is made
+    // does not wait for the pick
+    logic granted;
+
+    assign granted  = bank_fall[b] & (req_credit_q[b] != 2'd0) & (|want);
+    assign grant[b] = granted ? order : '0;
     assign winner   = encode5(grant[b]);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         bank_req_valid[b] <= 1'b0;
       else if (bank_fall[b])
-        bank_req_valid[b] <= |grant[b];
+        bank_req_valid[b] <= granted;
+
+    // The payload loads at every bank_fall edge, granted or not, so that the
+    // wide registers are enabled by a flop and the pick reaches only their
+    // data. The bank reads the payload only with bank_req_valid.
+    //
+    // The L1 ports' and the write-merge buffer's valids come last, so their
+    // requests are picked in front of the others: the L1 request when it
+    // wins, else the buffer's when it wins over the rest, else the winner of
+    // the rest, which is found without those two.
+    typedef struct packed {
+      logic [2:0]  op;
+      logic        sram;
+      logic [27:0] addr;
+      logic [6:0]  id;
+    } request_t;
+
+    request_t [REQUESTERS-1:0] request;
+    request_t                  pick_rest;
+    request_t                  pick;
+    logic [REQUESTERS-1:0]     want_rest;
+    logic                      wmb_over_rest;
+    logic [127:0]              pick_wdata;
+    logic [15:0]               pick_wstrb;
+
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_fields
+      assign request[r] = '{op: request_op[r], sram: request_sram[r], addr: request_addr[r], id: request_id[r]};
+    end
+
+    assign want_rest     = want & ~(REQUESTERS'(1 << REQ_L1) | REQUESTERS'(1 << REQ_WMB));
+    assign wmb_over_rest = want[REQ_WMB] & ~want[REQ_CFG] & ~|(want_rest & ahead[REQ_WMB]);
+
+    always_comb begin
+      pick_rest = '0;
+      for (int r = 0; r < REQUESTERS; r++)
+        if (r != REQ_L1 && r != REQ_WMB)
+          if (want_rest[r] && (r == REQ_CFG || (!want[REQ_CFG] && (want_rest & ahead[r]) == '0)))
+            pick_rest = pick_rest | request[r];
+    end
+
+    assign pick = order[REQ_L1] ? request[REQ_L1] : wmb_over_rest ? request[REQ_WMB] : pick_rest;
+
+    // The L1 ports and the configuration port send no write data, and the
+    // bank reads it only for a write. The data therefore comes from the DMA
+    // port when it goes before the write-merge buffer and from the buffer
+    // otherwise, which keeps the other requesters off its select.
+    logic dma_write_first;
+
+    assign dma_write_first = want[REQ_DMA] & ~(want[REQ_WMB] & ahead[REQ_DMA][REQ_WMB]);
+    assign pick_wdata      = dma_write_first ? dma_bank_wdata : wmb_bank_wdata[b];
+    assign pick_wstrb      = dma_write_first ? dma_bank_wstrb : wmb_bank_wstrb[b];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -250,23 +332,27 @@ module l2c_xbar
         bank_req_id[b]    <= '0;
         bank_req_wdata[b] <= '0;
         bank_req_wstrb[b] <= '0;
-        req_last_q[b]     <= '0;
-      end else if (|grant[b]) begin
-        bank_req_op[b]    <= request_op[winner];
-        bank_req_sram[b]  <= request_sram[winner];
-        bank_req_addr[b]  <= request_addr[winner];
-        bank_req_id[b]    <= request_id[winner];
-        bank_req_wdata[b] <= request_wdata[winner];
-        bank_req_wstrb[b] <= request_wstrb[winner];
-        req_last_q[b]     <= winner;
+      end else if (bank_fall[b]) begin
+        bank_req_op[b]    <= pick.op;
+        bank_req_sram[b]  <= pick.sram;
+        bank_req_addr[b]  <= pick.addr;
+        bank_req_id[b]    <= pick.id;
+        bank_req_wdata[b] <= pick_wdata;
+        bank_req_wstrb[b] <= pick_wstrb;
       end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        req_last_q[b] <= '0;
+      else if (granted)
+        req_last_q[b] <= winner;
 
     // Request credits, none out of reset
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         req_credit_q[b] <= 2'd0;
       else if (bank_fall[b])
-        req_credit_q[b] <= req_credit_q[b] + 2'(bank_req_credit[b]) - 2'(|grant[b]);
+        req_credit_q[b] <= req_credit_q[b] + 2'(bank_req_credit[b]) - 2'(granted);
 
     assign bank_credit[b] = req_credit_q[b] != 2'd0;
   end
@@ -337,6 +423,8 @@ module l2c_xbar
   logic [NUM_BANKS-1:0]                    pop;
   logic [NUM_BANKS-1:0]                    pop_q;
   logic [NUM_BANKS-1:0]                    err_pending_q;
+  logic [NUM_BANKS-1:0]                    err_pending_next;
+  logic [DESTINATIONS-1:0][NUM_BANKS-1:0]  avail_q;
   logic [NUM_BANKS-1:0][7:0]               err_where_q;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
@@ -413,6 +501,51 @@ module l2c_xbar
 
     assign head_data[b] = slot_data_q[read_ptr_q];
 
+    // Destination the head offers its row to in the next cycle, held in
+    // flops so that routing starts from them. A row from the partition edge
+    // takes the same multiplexer as the head fields, to keep the crossing
+    // short.
+    logic       held_valid;
+
+    assign held_valid = count_q != 3'(pop_q[b]);
+
+    // The slot the head moves to, one-hot
+    logic [ROW_SLOTS-1:0] read_onehot_q;
+    logic [ROW_SLOTS-1:0] held_onehot;
+    logic [6:4]           held_dest;
+    logic                 held_error;
+
+    assign held_onehot = pop_q[b] ? {read_onehot_q[ROW_SLOTS-2:0], read_onehot_q[ROW_SLOTS-1]} : read_onehot_q;
+
+    always_comb begin
+      held_dest  = '0;
+      held_error = 1'b0;
+      for (int i = 0; i < ROW_SLOTS; i++) begin
+        held_dest  = held_dest  | (slot_id_q[i][6:4] & {3{held_onehot[i]}});
+        held_error = held_error | (slot_err_q[i] & held_onehot[i]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        read_onehot_q <= ROW_SLOTS'(1);
+      else
+        read_onehot_q <= held_onehot;
+
+    for (genvar d = 0; d < DESTINATIONS; d++) begin : g_avail
+      logic from_input;
+      logic from_slot;
+
+      assign from_input = (bank_rsp_id[b][6:4] == 3'(d)) & ~(bank_rsp_err[b] & err_pending_next[b]);
+      assign from_slot  = held_valid & (held_dest == 3'(d)) & ~(held_error & err_pending_next[b]);
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          avail_q[d][b] <= 1'b0;
+        else
+          avail_q[d][b] <= head_from_input ? from_input : from_slot;
+    end
+
     // Credit return. tokens_q counts the credits held by the bank or spent on
     // rows not yet captured. Returning a credit only when its row is forwarded
     // closes the loop in five bank cycles, one too many for four credits, so
@@ -461,49 +594,99 @@ module l2c_xbar
   logic [DESTINATIONS-1:0][1:0]            dest_bank;
   logic [1:0][NUM_BANKS-1:0]               second_select;
   logic [1:0]                              second_valid;
-  logic [1:0][1:0]                         second_bank;
-  logic [NUM_BANKS-1:0]                    offer_err_ok;
 
-  // An error row waits while its bank still has one to report, so every
-  // error reaches the log. A bank whose row was taken in the previous cycle
-  // is not offered, because its head moves only now.
-  assign offer_err_ok = ~(head_err & err_pending_q) & ~pop_q;
-
+  // avail_q holds back an error row while its bank still has one to report,
+  // so every error reaches the log. A bank whose row was taken in the
+  // previous cycle is not offered, because its head moves only now.
+  //
   // An L1 port holds a line buffer for every line read it has in flight,
   // so it takes a row on each of its two paths in every cycle and lines may
   // interleave here. Two paths of one row a core cycle carry four banks at
   // their rate. Rows of the line the port streams go first, so that its
   // beats never wait on another line. An RSP_RETURN row takes no line
   // buffer and is flagged to the port on its path.
-  logic [1:0]           stream_valid;
-  logic [1:0][2:0]      stream_entry;
+  //
+  // The streamed line is taken from flops loaded from the ports' stream
+  // registers, so that the long route from the ports ends here and not in
+  // the row registers. In the first cycle of a new line the line that ended
+  // is named, whose rows have all been taken, and the banks go in
+  // round-robin order.
+  logic [1:0]           stream_valid_q;
+  logic [1:0][2:0]      stream_entry_q;
 
-  assign stream_valid = {l1d_stream_valid, l1p_stream_valid};
-  assign stream_entry = {l1d_stream_entry, l1p_stream_entry};
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stream_valid_q <= '0;
+      stream_entry_q <= '0;
+    end else begin
+      stream_valid_q <= {l1d_stream_valid, l1p_stream_valid};
+      stream_entry_q <= {l1d_stream_entry, l1p_stream_entry};
+    end
+
+  // Identifier, error and RSP_RETURN flag of a row, picked apart from its
+  // data so that the L1 ports' buffer choice does not wait for the wide
+  // selects
+  typedef struct packed {
+    logic       is_return;
+    logic [6:0] id;
+    logic       err;
+  } tag_t;
+
+  tag_t [NUM_BANKS-1:0]      head_tag;
+  tag_t [1:0][1:0]           l1_tag;
+  logic [1:0]                l1_streamed;
+  logic [1:0][NUM_BANKS-1:0] l1_streaming;
+  logic [1:0][NUM_BANKS-1:0] l1_first_pick;
+  logic [1:0][NUM_BANKS-1:0] l1_second_streamed;
+  logic [1:0][NUM_BANKS-1:0] l1_second_pick;
+
+  function automatic tag_t pick_tag(input logic [NUM_BANKS-1:0] onehot, input tag_t [NUM_BANKS-1:0] tags);
+    tag_t picked;
+    picked = '0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      picked = picked | (tags[b] & {$bits(tag_t){onehot[b]}});
+    return picked;
+  endfunction
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_head_tag
+    assign head_tag[b] = '{is_return: head_kind[b] == RSP_RETURN, id: head_id[b], err: head_err[b]};
+  end
 
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_route
     logic [NUM_BANKS-1:0] offer;
     logic [1:0]           last_bank_q;
 
+    assign offer = avail_q[d] & ~pop_q;
+
     if (d == DEST_L1P || d == DEST_L1D) begin : g_line_buffer
       logic [NUM_BANKS-1:0] streaming;
+      logic                 streamed;
       logic                 several;
+      logic [NUM_BANKS-1:0] first_pick;
+      logic [NUM_BANKS-1:0] second_streamed;
+      logic [NUM_BANKS-1:0] second_pick;
 
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
-        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
-        assign streaming[b] = offer[b] & stream_valid[d] & (stream_entry[d] == head_id[b][2:0]);
+        assign streaming[b] = offer[b] & stream_valid_q[d] & (stream_entry_q[d] == head_id[b][2:0]);
       end
 
       // Path 1 takes the last bank in round-robin order, which path 0 takes
       // only when it is the one bank on offer, so both picks are made side by
       // side and not one after the other.
+      assign streamed         = streaming != '0;
       assign several          = (offer & (offer - 4'd1)) != 4'd0;
-      assign select[d]        = (streaming != '0) ? streaming : round_robin(offer, last_bank_q);
-      assign second_select[d] = (streaming != '0) ? round_robin_last(offer & ~streaming, last_bank_q)
-                              : several           ? round_robin_last(offer, last_bank_q)
-                              : '0;
+      assign first_pick       = round_robin(offer, last_bank_q);
+      assign second_streamed  = round_robin_last(offer & ~streaming, last_bank_q);
+      assign second_pick      = several ? round_robin_last(offer, last_bank_q) : '0;
+      assign select[d]        = streamed ? streaming : first_pick;
+      assign second_select[d] = streamed ? second_streamed : second_pick;
       assign second_valid[d]  = |second_select[d];
-      assign second_bank[d]   = encode4(second_select[d]);
+
+      assign l1_streamed[d]        = streamed;
+      assign l1_streaming[d]       = streaming;
+      assign l1_first_pick[d]      = first_pick;
+      assign l1_second_streamed[d] = second_streamed;
+      assign l1_second_pick[d]     = second_pick;
 
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -515,7 +698,6 @@ module l2c_xbar
       logic [NUM_BANKS-1:0] lock_mask;
 
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
-        assign offer[b]     = head_valid[b] & (head_id[b][6:4] == 3'(d)) & offer_err_ok[b];
         assign lock_mask[b] = last_bank_q == 2'(b);
       end
 
@@ -533,6 +715,11 @@ module l2c_xbar
 
     assign dest_valid[d] = |select[d];
     assign dest_bank[d]  = encode4(select[d]);
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_l1_tag
+    assign l1_tag[p][0] = l1_streamed[p] ? pick_tag(l1_streaming[p], head_tag) : pick_tag(l1_first_pick[p], head_tag);
+    assign l1_tag[p][1] = l1_streamed[p] ? pick_tag(l1_second_streamed[p], head_tag) : pick_tag(l1_second_pick[p], head_tag);
   end
 
   always_comb begin
@@ -555,29 +742,68 @@ module l2c_xbar
   // and only their errors are kept. The L1 ports always have room.
   assign dest_ready = {mem_rsp_ready, cfg_rsp_ready, dma_rsp_ready, 1'b1, 1'b1, 1'b1};
 
+  // Rows to the destinations, picked by AND and OR with the one-hot
+  // selects, so that the selects drive the wide multiplexers directly
+  typedef struct packed {
+    logic         is_return;
+    logic [1:0]   kind;
+    logic [6:0]   id;
+    logic         last;
+    logic         err;
+    logic [127:0] data;
+  } row_t;
+
+  row_t [NUM_BANKS-1:0] head_row;
+  row_t                 l1p_row0;
+  row_t                 l1p_row1;
+  row_t                 l1d_row0;
+  row_t                 l1d_row1;
+  row_t                 dma_row;
+  row_t                 mem_row;
+
+  function automatic row_t pick_row(input logic [NUM_BANKS-1:0] onehot, input row_t [NUM_BANKS-1:0] rows);
+    row_t picked;
+    picked = '0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      picked = picked | (rows[b] & {$bits(row_t){onehot[b]}});
+    return picked;
+  endfunction
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_head_row
+    assign head_row[b] = '{is_return: head_kind[b] == RSP_RETURN, kind: head_kind[b], id: head_id[b],
+                           last: head_last[b], err: head_err[b], data: head_data[b]};
+  end
+
+  assign l1p_row0 = pick_row(select[DEST_L1P], head_row);
+  assign l1p_row1 = pick_row(second_select[1'(DEST_L1P)], head_row);
+  assign l1d_row0 = pick_row(select[DEST_L1D], head_row);
+  assign l1d_row1 = pick_row(second_select[1'(DEST_L1D)], head_row);
+  assign dma_row  = pick_row(select[DEST_DMA], head_row);
+  assign mem_row  = pick_row(select[DEST_MEM], head_row);
+
   assign l1p_rsp_valid  = {second_valid[1'(DEST_L1P)], dest_valid[DEST_L1P]};
-  assign l1p_rsp_return = {head_kind[second_bank[1'(DEST_L1P)]] == RSP_RETURN, head_kind[dest_bank[DEST_L1P]] == RSP_RETURN};
-  assign l1p_rsp_id     = {head_id[second_bank[1'(DEST_L1P)]], head_id[dest_bank[DEST_L1P]]};
-  assign l1p_rsp_err    = {head_err[second_bank[1'(DEST_L1P)]], head_err[dest_bank[DEST_L1P]]};
-  assign l1p_rsp_data   = {head_data[second_bank[1'(DEST_L1P)]], head_data[dest_bank[DEST_L1P]]};
+  assign l1p_rsp_return = {l1_tag[1'(DEST_L1P)][1].is_return, l1_tag[1'(DEST_L1P)][0].is_return};
+  assign l1p_rsp_id     = {l1_tag[1'(DEST_L1P)][1].id, l1_tag[1'(DEST_L1P)][0].id};
+  assign l1p_rsp_err    = {l1_tag[1'(DEST_L1P)][1].err, l1_tag[1'(DEST_L1P)][0].err};
+  assign l1p_rsp_data   = {l1p_row1.data, l1p_row0.data};
 
   assign l1d_rsp_valid  = {second_valid[1'(DEST_L1D)], dest_valid[DEST_L1D]};
-  assign l1d_rsp_return = {head_kind[second_bank[1'(DEST_L1D)]] == RSP_RETURN, head_kind[dest_bank[DEST_L1D]] == RSP_RETURN};
-  assign l1d_rsp_id     = {head_id[second_bank[1'(DEST_L1D)]], head_id[dest_bank[DEST_L1D]]};
-  assign l1d_rsp_err    = {head_err[second_bank[1'(DEST_L1D)]], head_err[dest_bank[DEST_L1D]]};
-  assign l1d_rsp_data   = {head_data[second_bank[1'(DEST_L1D)]], head_data[dest_bank[DEST_L1D]]};
+  assign l1d_rsp_return = {l1_tag[1'(DEST_L1D)][1].is_return, l1_tag[1'(DEST_L1D)][0].is_return};
+  assign l1d_rsp_id     = {l1_tag[1'(DEST_L1D)][1].id, l1_tag[1'(DEST_L1D)][0].id};
+  assign l1d_rsp_err    = {l1_tag[1'(DEST_L1D)][1].err, l1_tag[1'(DEST_L1D)][0].err};
+  assign l1d_rsp_data   = {l1d_row1.data, l1d_row0.data};
 
   assign dma_rsp_valid = dest_valid[DEST_DMA];
-  assign dma_rsp_id    = head_id[dest_bank[DEST_DMA]];
-  assign dma_rsp_err   = head_err[dest_bank[DEST_DMA]];
-  assign dma_rsp_data  = head_data[dest_bank[DEST_DMA]];
+  assign dma_rsp_id    = dma_row.id;
+  assign dma_rsp_err   = dma_row.err;
+  assign dma_rsp_data  = dma_row.data;
 
   assign cfg_rsp_valid = dest_valid[DEST_CFG];
 
   assign mem_rsp_valid = dest_valid[DEST_MEM];
-  assign mem_rsp_kind  = head_kind[dest_bank[DEST_MEM]];
-  assign mem_rsp_last  = head_last[dest_bank[DEST_MEM]];
-  assign mem_rsp_data  = head_data[dest_bank[DEST_MEM]];
+  assign mem_rsp_kind  = mem_row.kind;
+  assign mem_rsp_last  = mem_row.last;
+  assign mem_rsp_data  = mem_row.data;
   assign mem_rsp_bank  = dest_bank[DEST_MEM];
 
   // --------------------------------------------------------------------------
@@ -633,16 +859,19 @@ module l2c_xbar
   assign err_report_where = err_where_q[err_report_bank];
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_err
+    assign err_pending_next[b] = err_taken[b] | (err_pending_q[b] & ~err_report[b]);
+
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+      if (!rst_n)
         err_pending_q[b] <= 1'b0;
-        err_where_q[b]   <= '0;
-      end else if (err_taken[b]) begin
-        err_pending_q[b] <= 1'b1;
-        err_where_q[b]   <= head_data[b][7:0];
-      end else if (err_report[b]) begin
-        err_pending_q[b] <= 1'b0;
-      end
+      else
+        err_pending_q[b] <= err_pending_next[b];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        err_where_q[b] <= '0;
+      else if (err_taken[b])
+        err_where_q[b] <= head_data[b][7:0];
   end
 
   always_ff @(posedge clk or negedge rst_n)
