@@ -250,10 +250,12 @@ dma_entry_busy[3:0]        dma_port    the tracker entry holds a DMA access that
                                        snoop is not yet written there; an L1D read
                                        of its line is not sent
 dma_entry_line[3:0][24:0]  dma_port    line of each tracker entry
-wmb_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
-wmb_older_busy             wmb         the buffer holds a write to wmb_query_line in
-                                       an entry or in a request register not yet
-                                       taken by the crossbar
+wmb_entry_valid[3:0]       wmb         the buffer's entry holds a beat
+wmb_entry_line[3:0][24:0]  wmb         line of each entry
+wmb_row_pending[3:0]       wmb         the bank's request register holds a row not
+                                       yet taken by the crossbar
+wmb_row_line[3:0][22:0]    wmb         line bits [31:9] of that row; the bank gives
+                                       bits [8:7]
 =========================  ==========  ===============================================
 
 The configuration port gives the way state to the others: ``way_sram[3:0]`` (way
@@ -411,7 +413,12 @@ A returned read keeps its miss entry, which is marked until the read is sent
 again, and it leaves the lines in flight when its RSP_RETURN row arrives, since
 it never took a line buffer. A port sends its marked reads again, lowest entry
 first and ahead of its waiting reads and new misses, once ``bank_room`` and
-``bank_credit`` of their bank are 1 (design review D2).
+``bank_credit`` of their bank are 1 (design review D2). The port samples both
+into flops. The crossbar changes them only at ``bank_fall`` edges, so the
+copies are exact in every cycle that ends in a ``bank_fall`` edge, where grants
+and withdrawals are decided, and at most one bank cycle old in the cycle
+between. The crossbar grants a request only with a credit in hand, so a stale
+copy can only move a resend by a cycle.
 
 A read in a port's request register that finds its bank without request
 credit at two ``bank_fall`` edges is withdrawn on the next edge, when no grant
@@ -428,9 +435,13 @@ checks below, which it passed before it took its entry. Its entry counts for
 ``l1d_line_busy`` until its last beat, so a DMA history lookup of the line
 waits for a returned read as for any other accepted one.
 
-An L1D read waits at the head of its queue while ``wmb_older_busy`` or
-a tracker entry of the DMA port holds its line, and later L1D requests wait
-behind it. A read of a
+An L1D read waits at the head of its queue while the write-merge buffer holds a
+write to its line, in an entry or in a request register not yet taken by the
+crossbar, or while a tracker entry of the DMA port holds its line, and later
+L1D requests wait behind it. The buffer exports the lines of its entries and
+request registers from flops, and the port compares both of its request
+registers against them and against the tracker's lines, so the address does
+not travel to the buffer and back within the cycle. A read of a
 window quarter whose way is changing waits as well. A read of a quarter in
 cache mode is answered with one error beat, placed between two responses.
 
@@ -468,8 +479,13 @@ The worse bank phase gives 16 core cycles, which is the specification's limit.
 ----------------------
 
 The buffer holds four beats with their byte strobes. A write to a beat that an
-entry holds is merged into the youngest such entry in the same cycle, and the
-later bytes win. A write with no strobe set is accepted and dropped.
+entry holds is merged into that entry in the same cycle, and the later bytes
+win. At most one entry holds a given beat, since a beat that is held is always
+merged. A write with no strobe set is accepted and dropped. A full buffer
+refuses every write with bytes, also one that would merge, so that
+``write_ready`` depends on the entries' valid flags alone and not on the merge
+or drain decision. A refused write stays in the L1D port's request register,
+and the buffer frees an entry without it, as below.
 
 Each bank has a request register that drives the crossbar. The oldest entry
 of each bank leaves for its bank's register, so rows of one bank leave in the
