@@ -79,7 +79,8 @@ reason = "the DMA port's asynchronous FIFOs pass their Gray-coded pointers throu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dma_port.u_bdone_fifo.rd_bin_q[2]", "u_dma_port.u_read_cmd_fifo.rd_bin_q[2]", "u_dma_port.u_write_cmd_fifo.rd_bin_q[2]",
+from = ["u_dma_port.u_bdone_fifo.wr_bin_kept[2]", "u_dma_port.u_read_cmd_fifo.wr_bin_kept[2]", "u_dma_port.u_write_cmd_fifo.wr_bin_kept[2]",
+        "u_dma_port.u_wbeat_fifo.rd_bin_q[5]", "u_dma_port.u_wbeat_fifo.wr_bin_kept[5]",
         "u_dma_port.u_rbeat_fifo.rd_bin_q[5]", "u_dma_port.u_rbeat_fifo.wr_bin_q[5]"]
 reason = "top bits of Gray-coded FIFO pointers: a Gray pointer's top bit equals its binary count's, so synthesis keeps one flop for both, and the bit passes through the pointer's two-stage synchronizer like the others"
 
