@@ -99,7 +99,11 @@ change holds every access to its window quarter until its sweep of set
 operations has ended. It loads a bank's request register in the cycle it takes
 a request for an idle bank. The bank's wake request is already 1 in that cycle,
 because it is raised by any requester register that offers a request for the
-bank and by any row of the bank that the write-merge buffer holds.
+bank and by any row of the bank that the write-merge buffer holds. The payload
+of a bank's request register loads at every ``bank_fall`` edge and means
+something only while ``req_valid`` is 1. Only the write-merge buffer and the
+DMA port send write data, and the L1 ports and the configuration port drive
+``<r>_bank_wdata`` and ``<r>_bank_wstrb`` with 0.
 
 Each destination gets rows on a response channel:
 
@@ -124,10 +128,12 @@ takes every row that reaches it, on either path. A bank sends at most one row
 a bank cycle, so two paths of one row a core cycle carry the rows of all four
 banks at once and no bank waits for an L1 port. Each port gives the crossbar
 the entry of the line it streams (``<d>_stream_valid``,
-``<d>_stream_entry[2:0]``). A row of that line goes first, on path 0, so that
-the port's beats never wait on another line, and path 1 takes the last bank in
-round-robin order among the others. Lines from different banks therefore
-interleave on the two paths.
+``<d>_stream_entry[2:0]``), which the crossbar registers. A row of that line
+goes first, on path 0, so that the port's beats never wait on another line, and
+path 1 takes the last bank in round-robin order among the others. In the first
+cycle of a port's next line the register still names the line that ended, whose
+rows have all arrived, so the banks then go in round-robin order on both paths.
+Lines from different banks therefore interleave on the two paths.
 
 In place of the kind, each path of ``l1p`` and ``l1d`` carries
 ``<d>_rsp_return``, which is 1 for an RSP_RETURN row, the one row of a line
@@ -188,15 +194,16 @@ at both ends, so it crosses the column once and its answer is exact in the
 cycle the read is sent.
 
 The DMA port's read and write stages each hold the line of their burst, and the
-buffer answers one issue query a cycle. ``dma_issue_line`` carries the write
-stage's line while its burst waits for a clear answer, and otherwise the read
-stage's. The stage that has the query compares ``l1d_write_line`` with its line
-and registers the result together with the answer of ``wmb_issue_busy``, both
-taken in the same cycle. A write accepted up to the history lookup of an access
-is in the L1 port until the buffer takes it and in the buffer until the
+buffer answers one issue query a cycle. ``dma_issue_line`` is a register that
+takes the write stage's line while its burst waits for a clear answer, and
+otherwise the read stage's, so the buffer answers for a stage's line one cycle
+after the stage has the query. In the cycle of the answer the stage compares
+``l1d_write_line`` with its line and registers the result together with the
+answer of ``wmb_issue_busy``. A write accepted up to the history lookup of an
+access is in the L1 port until the buffer takes it and in the buffer until the
 crossbar takes it, so the registered answer misses none of them. A burst sends
 its first row only after one clear answer for its line taken after the burst
-entered its stage, so its first row leaves one cycle after it enters at the
+entered its stage, so its first row leaves two cycles after it enters at the
 earliest, and a read burst waits while a write burst holds the query. Later
 writes are concurrent with the access. A write queued behind an L1D read that
 waits for a DMA access is not reported, to avoid a deadlock with that access.
@@ -204,7 +211,9 @@ Such a write was accepted after the access's history lookup, and any other
 access to its line is still held at its lookup by ``l1d_line_busy``.
 
 The DMA tracker counts a response row one cycle after the crossbar hands it
-over, so an entry stays busy one cycle longer than its last row.
+over, so an entry stays busy one cycle longer than its last row. It takes the
+rows that the issue stages send and the ends of their bursts one cycle late as
+well, so an entry is never complete before its last row is counted.
 
 =========================  ==========  ===============================================
 Signal                     From        Meaning
@@ -224,9 +233,9 @@ snoop_active               dma_port    the answer to a snoop has turned out dirt
                                        the crossbar
 snoop_line[24:0]           dma_port    its line; the buffer sends no write to this line
                                        while snoop_active is 1
-dma_issue_line[24:0]       dma_port    line of the write stage's burst while it waits
-                                       for a clear answer, otherwise of the read
-                                       stage's burst
+dma_issue_line[24:0]       dma_port    line of the write stage's burst while it waited
+                                       for a clear answer in the cycle before,
+                                       otherwise of the read stage's burst
 wmb_issue_busy             wmb         the buffer holds a write to dma_issue_line in
                                        an entry or in a request register not yet
                                        taken by the crossbar
@@ -241,10 +250,12 @@ dma_entry_busy[3:0]        dma_port    the tracker entry holds a DMA access that
                                        snoop is not yet written there; an L1D read
                                        of its line is not sent
 dma_entry_line[3:0][24:0]  dma_port    line of each tracker entry
-wmb_query_line[24:0]       l1_port     line of the L1D read that wants to be sent
-wmb_older_busy             wmb         the buffer holds a write to wmb_query_line in
-                                       an entry or in a request register not yet
-                                       taken by the crossbar
+wmb_entry_valid[3:0]       wmb         the buffer's entry holds a beat
+wmb_entry_line[3:0][24:0]  wmb         line of each entry
+wmb_row_pending[3:0]       wmb         the bank's request register holds a row not
+                                       yet taken by the crossbar
+wmb_row_line[3:0][22:0]    wmb         line bits [31:9] of that row; the bank gives
+                                       bits [8:7]
 =========================  ==========  ===============================================
 
 The configuration port gives the way state to the others: ``way_sram[3:0]`` (way
@@ -402,7 +413,12 @@ A returned read keeps its miss entry, which is marked until the read is sent
 again, and it leaves the lines in flight when its RSP_RETURN row arrives, since
 it never took a line buffer. A port sends its marked reads again, lowest entry
 first and ahead of its waiting reads and new misses, once ``bank_room`` and
-``bank_credit`` of their bank are 1 (design review D2).
+``bank_credit`` of their bank are 1 (design review D2). The port samples both
+into flops. The crossbar changes them only at ``bank_fall`` edges, so the
+copies are exact in every cycle that ends in a ``bank_fall`` edge, where grants
+and withdrawals are decided, and at most one bank cycle old in the cycle
+between. The crossbar grants a request only with a credit in hand, so a stale
+copy can only move a resend by a cycle.
 
 A read in a port's request register that finds its bank without request
 credit at two ``bank_fall`` edges is withdrawn on the next edge, when no grant
@@ -419,9 +435,13 @@ checks below, which it passed before it took its entry. Its entry counts for
 ``l1d_line_busy`` until its last beat, so a DMA history lookup of the line
 waits for a returned read as for any other accepted one.
 
-An L1D read waits at the head of its queue while ``wmb_older_busy`` or
-a tracker entry of the DMA port holds its line, and later L1D requests wait
-behind it. A read of a
+An L1D read waits at the head of its queue while the write-merge buffer holds a
+write to its line, in an entry or in a request register not yet taken by the
+crossbar, or while a tracker entry of the DMA port holds its line, and later
+L1D requests wait behind it. The buffer exports the lines of its entries and
+request registers from flops, and the port compares both of its request
+registers against them and against the tracker's lines, so the address does
+not travel to the buffer and back within the cycle. A read of a
 window quarter whose way is changing waits as well. A read of a quarter in
 cache mode is answered with one error beat, placed between two responses.
 
@@ -459,8 +479,13 @@ The worse bank phase gives 16 core cycles, which is the specification's limit.
 ----------------------
 
 The buffer holds four beats with their byte strobes. A write to a beat that an
-entry holds is merged into the youngest such entry in the same cycle, and the
-later bytes win. A write with no strobe set is accepted and dropped.
+entry holds is merged into that entry in the same cycle, and the later bytes
+win. At most one entry holds a given beat, since a beat that is held is always
+merged. A write with no strobe set is accepted and dropped. A full buffer
+refuses every write with bytes, also one that would merge, so that
+``write_ready`` depends on the entries' valid flags alone and not on the merge
+or drain decision. A refused write stays in the L1D port's request register,
+and the buffer frees an entry without it, as below.
 
 Each bank has a request register that drives the crossbar. The oldest entry
 of each bank leaves for its bank's register, so rows of one bank leave in the

@@ -231,12 +231,14 @@ module l2c_dma_port
   logic                  wbeat_ready;
   logic [71:0]           wbeat_data;
   logic [WBEAT_LOG2:0]   wbeat_count;
+  logic                  wbeat_arrived;
 
   logic [1:0]                  rbeat_valid;
   logic [1:0][RBEAT_LOG2-1:0]  rbeat_slot;
   logic [1:0][64:0]            rbeat_data;
   logic [RBEAT_LOG2:0]         rbeat_free;
   logic [RBEAT_LOG2-1:0]       rbeat_base;
+  logic                        rbeat_reserve_go;
   logic [RBEAT_LOG2:0]         rbeat_reserve;
 
   logic                  bdone_valid;
@@ -252,17 +254,19 @@ module l2c_dma_port
     .wr_ready (read_cmd_in_ready),
     .wr_data  (read_cmd_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (read_cmd_valid),
-    .rd_ready (read_cmd_ready),
-    .rd_data  (read_cmd_data),
-    .rd_count ()
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (read_cmd_valid),
+    .rd_ready   (read_cmd_ready),
+    .rd_data    (read_cmd_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
@@ -275,22 +279,25 @@ module l2c_dma_port
     .wr_ready (write_cmd_in_ready),
     .wr_data  (write_cmd_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (write_cmd_valid),
-    .rd_ready (write_cmd_ready),
-    .rd_data  (write_cmd_data),
-    .rd_count ()
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (write_cmd_valid),
+    .rd_ready   (write_cmd_ready),
+    .rd_data    (write_cmd_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
     .WIDTH      (72),
-    .DEPTH_LOG2 (WBEAT_LOG2)
+    .DEPTH_LOG2 (WBEAT_LOG2),
+    .ONE_HOT_READ (1'b1)
   ) u_wbeat_fifo (
     .wr_clk   (dma_clk_int),
     .wr_rst_n (dma_side_rst_n),
@@ -298,17 +305,19 @@ module l2c_dma_port
     .wr_ready (wbeat_in_ready),
     .wr_data  (wbeat_in_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
-    .rd_clk   (core_clk_int),
-    .rd_rst_n (core_side_rst_n),
-    .rd_valid (wbeat_valid),
-    .rd_ready (wbeat_ready),
-    .rd_data  (wbeat_data),
-    .rd_count (wbeat_count)
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
+    .rd_clk     (core_clk_int),
+    .rd_rst_n   (core_side_rst_n),
+    .rd_valid   (wbeat_valid),
+    .rd_ready   (wbeat_ready),
+    .rd_data    (wbeat_data),
+    .rd_count   (wbeat_count),
+    .rd_arrived (wbeat_arrived)
   );
 
   l2c_async_fifo #(
@@ -322,17 +331,19 @@ module l2c_dma_port
     .wr_ready (),
     .wr_data  ('0),
     .wr_free  (rbeat_free),
-    .wr_reserve      (rbeat_reserve),
-    .wr_reserve_base (rbeat_base),
-    .wr_slot_valid   (rbeat_valid),
-    .wr_slot_index   (rbeat_slot),
-    .wr_slot_data    (rbeat_data),
-    .rd_clk   (dma_clk_int),
-    .rd_rst_n (dma_side_rst_n),
-    .rd_valid (rbeat_out_valid),
-    .rd_ready (rbeat_out_ready),
-    .rd_data  (rbeat_out_data),
-    .rd_count ()
+    .wr_reserve_valid (rbeat_reserve_go),
+    .wr_reserve       (rbeat_reserve),
+    .wr_reserve_base  (rbeat_base),
+    .wr_slot_valid    (rbeat_valid),
+    .wr_slot_index    (rbeat_slot),
+    .wr_slot_data     (rbeat_data),
+    .rd_clk     (dma_clk_int),
+    .rd_rst_n   (dma_side_rst_n),
+    .rd_valid   (rbeat_out_valid),
+    .rd_ready   (rbeat_out_ready),
+    .rd_data    (rbeat_out_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   l2c_async_fifo #(
@@ -345,17 +356,19 @@ module l2c_dma_port
     .wr_ready (),
     .wr_data  (bdone_data),
     .wr_free  (),
-    .wr_reserve      ('0),
-    .wr_reserve_base (),
-    .wr_slot_valid   ('0),
-    .wr_slot_index   ('0),
-    .wr_slot_data    ('0),
-    .rd_clk   (dma_clk_int),
-    .rd_rst_n (dma_side_rst_n),
-    .rd_valid (bdone_out_valid),
-    .rd_ready (bdone_out_ready),
-    .rd_data  (bdone_out_data),
-    .rd_count ()
+    .wr_reserve_valid (1'b0),
+    .wr_reserve       ('0),
+    .wr_reserve_base  (),
+    .wr_slot_valid    ('0),
+    .wr_slot_index    ('0),
+    .wr_slot_data     ('0),
+    .rd_clk     (dma_clk_int),
+    .rd_rst_n   (dma_side_rst_n),
+    .rd_valid   (bdone_out_valid),
+    .rd_ready   (bdone_out_ready),
+    .rd_data    (bdone_out_data),
+    .rd_count   (),
+    .rd_arrived ()
   );
 
   // --------------------------------------------------------------------------
@@ -429,6 +442,7 @@ module l2c_dma_port
     .write_cmd_ready  (write_cmd_ready),
     .write_cmd_data   (write_cmd_data),
     .wbeat_count      (wbeat_count),
+    .wbeat_arrived    (wbeat_arrived),
     .wbeat_pop        (wbeat_valid & wbeat_ready),
     .way_sram         (way_sram),
     .way_changing     (way_changing),
@@ -512,10 +526,19 @@ module l2c_dma_port
       write_last_q <= 1'b0;
 
   // The write-merge buffer's issue query goes to the stage that waits for its
-  // first clear answer, the write stage first.
+  // first clear answer, the write stage first. The line is registered before
+  // it crosses the column, so the answer comes back in the next cycle.
+  logic [24:0] issue_query_line_q;
+
   assign write_turn     = write_want;
-  assign dma_issue_line = write_turn ? write_issue_line : read_issue_line;
+  assign dma_issue_line = issue_query_line_q;
   assign back_idle      = read_idle & write_idle;
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      issue_query_line_q <= '0;
+    else
+      issue_query_line_q <= write_turn ? write_issue_line : read_issue_line;
 
   l2c_dma_issue #(
     .RBEAT_LOG2 (RBEAT_LOG2)
@@ -556,6 +579,7 @@ module l2c_dma_port
     .start_beat       (start_beat),
     .start_len        (start_len),
     .start_wrap       (start_wrap),
+    .rbeat_reserve_go (rbeat_reserve_go),
     .rbeat_reserve    (rbeat_reserve),
     .rbeat_space      (rbeat_free),
     .error_beat_valid (error_beat_valid),
@@ -613,6 +637,7 @@ module l2c_dma_port
     .start_beat       (),
     .start_len        (),
     .start_wrap       (),
+    .rbeat_reserve_go (),
     .rbeat_reserve    (),
     .rbeat_space      ('0),
     .error_beat_valid (),
@@ -680,8 +705,19 @@ module l2c_dma_port
   );
 
   // Snooped line for the write buffer: the snoop itself, then its last dirty
-  // row until the crossbar has taken it
+  // row until the crossbar has taken it. The register follows the burst's
+  // line while no snoop is active and holds it while one is, so that
+  // snoop_busy selects nothing on its way across the column. The next burst
+  // passes its check only after the last dirty row has gone.
+  logic [24:0] snoop_line_q;
+
+  always_ff @(posedge core_clk_int or negedge core_rst_sync_n)
+    if (!core_rst_sync_n)
+      snoop_line_q <= '0;
+    else if (!snoop_active)
+      snoop_line_q <= dma_query_line;
+
   assign snoop_active = snoop_busy | dirty_held;
-  assign snoop_line   = snoop_busy ? dma_query_line : dma_bank_addr[27:3];
+  assign snoop_line   = snoop_line_q;
 
 endmodule
