@@ -24,7 +24,16 @@ The second picture shows `issoire_l2c` after routing and fill (run top-21, whose
 run rel-t repeats; it was not rendered again from rel-t): the four partitions with
 their pin edges facing the central column of the top's own logic.
 
-## Completion, way-change and reset repairs (main, work in progress)
+## Completion, way-change and reset repairs, and the top's setup cones (main, work in progress)
+
+Since top-27, main also cuts the top's own control cones for setup (run record rtl-07, commits
+a6dd37c to 4da397f): the L1 ports, the write-merge buffer, the crossbar, the L1 beat buffers, the
+memory-side port and the DMA port now take their wide-register enables from flops, with the hit
+latency still at 16 core cycles. A placement trial of that RTL (top-28b) reads -0.356 ns on 355
+endpoints at detailed placement, against -2.473 ns on 6,753 for the RTL that top-27 laid out. The
+full layout of main's RTL, top-28, was started from that placement and is not finished or signed
+off, so the layout and sign-off figures below are those of top-27, whose RTL (commit 1669479) is
+no longer main's.
 
 Main mends three faults of the RTL of commit 9520c55 (run record rtl-05): a DMA write was answered
 before its last row was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted
@@ -52,19 +61,21 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
 | DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
 | AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| Top function checks | lock, design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 95.0%; survivor `~ack`, shown equivalent by `make cfg-ack-proof`) pass | `signoff run --only lock,design,bench,coverage,mutants`, 9f0373b (run record top-27, section 6) | met |
-| Bank rate, workload | 3,369 MB/s at seed 1 against 5,600, unchanged by the mends of rtl-06 (3,476, 3,313, 3,371 at seeds 2 to 4 on 41eb629); probe and counters agree exactly | bench figure on 1669479; `make throughput`, 41eb629 | missed |
+| Top function checks | design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, line buffer 2's row write enable stuck at 1, which the bench's L1 ready pattern does not reach (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
+| Bank rate, workload | 3,431 MB/s at seed 1 against 5,600 (3,431, 3,394, 3,343 at seeds 2 to 4); 3,369 on the RTL of 1669479; probe and counters agree exactly | bench figure and `make throughput` on c144830 (run record rtl-07) | missed |
 | Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
-| Directed streams and bubbles | the same 7 stream misses as before the mends; `make bubbles` fails its eight refill streams | `make streams`, `make bubbles`, 41eb629 (not run again) | listed misses |
+| Directed streams and bubbles | the same 7 stream misses and the same figures as on the RTL of 1669479; `make bubbles` fails its eight refill streams as before | `make streams`, `make bubbles`, c144830 (run record rtl-07) | listed misses |
 | Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation, 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
 | Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um | `make bank-final`, 9f0373b | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record 15 of 15 among them); the die-area goal open | `signoff run`, route-16 | open |
 | Top top-27, to GDS | floorplan to detailed placement as top-25; clock roots with one `sg13g2_buf_16` beside each stop gate, bank clock pins 2.376 to 2.415 ns on estimates (3.371 to 3.430 in top-25); repair after the tree -2.616 ns (TNS -5,623 ns); hold stage 1,761 hold buffers in the functional mode (3,885 in top-25) and 486 in the shift mode; global route no overflow, -2.683 ns; detailed route no markers after seven passes and two antenna rounds, -2.069 ns (TNS -2,010 ns); hold trim 1 hold buffer (+0.064 ns); channel ECO 106 cells out of the channels, two late outputs branched, -2.096 ns; slow-corner hold stage found no miss; hold cell trade stage 136 hold cells made `sg13g2_buf_1` (least hold left 0.056 ns, fast corner, shift mode), TNS -2,025 to -1,976 ns; GDS written at 19:27 | top-27, 9f0373b (run record top-27, section 5) | open |
 | Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL; DRC, run on its own afterwards, passed 3 of 3 items (6,635 s at `-j 4`) | top-27 over route-16 (run record top-27, sections 6 and 9) | failed |
-| DRC of the top | top-26's GDS passed (3 of 3 items, 7,398 s at `-j 4`; density not checked, the partition a black box, passed in its own run). Not run on top-27: its GDS was written at 19:27 and the run takes about two hours, more than the session had left | `signoff run --only drc`, top-26 (run record top-26, section 6) | not run on top-27 |
+| DRC of the top | top-27's GDS passed (3 of 3 items, 6,635 s at `-j 4`; density not checked, the partition a black box, passed in its own run); top-26's passed as well (7,398 s) | `signoff run --only drc`, top-27 (run record top-27, section 9) | met on top-27 |
 | Top own checks, top-27 | scan shift through all 12 chains passes; hold buffers 1.16% (2,246); utilization 64.3% (information); recovery and removal pass (+0.656 / +0.181 ns); clock insertion and skew pass (core_clk 2.65 / 0.43 ns, cfg_clk 2.39 / 0.06, dma_clk 1.99 / 0.27, bank clocks 3.49 to 3.51 / 0.54); crossing skew fails at 0.547 to 0.602 ns against 0.3 (top-26: 1.66 to 1.84; release 1.0: 0.72 to 0.75; pending list); flat timing fails on the setup misses that sign-off reads (core_clk -2.096 ns, maximum-delay group -0.114 ns) and meets hold in both modes and corners (+0.032 ns) | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-27's sign-off (run record top-27, section 7) | partly failed |
 | Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
+| Top setup cones (rtl-07), placement trials | detailed placement, slow corner, placement parasitics: top-27 -2.473 ns, TNS -5,718 ns, 6,753 endpoints; top-28a (L1 port, buffer and DMA changes) -1.386 ns, -1,654 ns, 3,775; top-28b (all changes) -0.356 ns, -27.9 ns, 355; crossings (11 of 11) and structure pass on top-28b's placed database; `make early-top` passes | flow of 9f0373b in a build folder of its own, merge commits aaa72d3 and c144830 (run record rtl-07, section 4) | trial |
+| Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b; not finished in this work | top-28 | not finished |
 
 ![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
 
