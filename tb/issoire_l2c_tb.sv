@@ -2888,6 +2888,31 @@ module issoire_l2c_tb;
       l1_hold_ready[L1D] = 0;
       wait_idle("L1D stall");
 
+      // L1 ports held for long stretches
+      //
+      // Both ports hold ready low for 20 to 40 cycles at a time. Six reads a
+      // port over four banks keep all four line buffers taken, so each buffer
+      // fills all eight rows before its first beats leave, and the fifth and
+      // sixth lines land while an older buffer is still streaming.
+      for (int round = 0; round < 4; round++) begin
+        l1_hold_ready = '{1, 1};
+        for (int i = 0; i < 6; i++) begin
+          l1p_queue.push_back(code_line(i));
+          void'(l1d_read(data_line(4 + i)));
+        end
+        while (!l1_idle()) begin
+          cycles(20 + random_below(21));
+          l1_hold_ready = '{0, 0};
+          cycles(1 + random_below(round < 2 ? 4 : 16));
+          l1_hold_ready = '{1, 1};
+        end
+        l1_hold_ready = '{0, 0};
+        for (int i = 0; i < 6; i++) begin
+          l1d_evict(line_of(data_line(4 + i)));
+        end
+      end
+      wait_idle("L1 ports held for long stretches");
+
       // DMA reads from all four banks with RREADY held low
       set_way_mode(4'b1000);
       fill_window_lines(3, 128, 4);
