@@ -125,12 +125,19 @@ mutants, all and control       96.7%, 95.0%                96.7%, 90.0%
 =============================  ==========================  ==========================
 
 The mutant run left one new survivor (number 90): ``arriving[2]`` stuck at 1
-in the write enable of line buffer 2's rows in ``l2c_l1_beats.sv``. The buffer
-then writes its next row slot on every edge. That slot is empty until the
-line's last row has arrived, after which the pointer wraps to row 0, so the
-mutant changes data only while the L1 cache holds ready low long enough for
-all eight rows to arrive before row 0's beats leave. The bench's ready is
-random on each cycle and never holds that long (section 5).
+in the write enable of line buffer 2's rows in ``l2c_l1_beats.sv``. In the
+mutated netlist its switch feeds one gate, the write enable of row 6 of the
+L1D port's buffer 2, so the mutant writes row 6 only while the buffer waits
+for row 6, and the real row 6 overwrites it on the edge that it arrives.
+Beats 12 and 13 are taken from the buffer only once row 6 has arrived, so
+the mutant changes nothing that leaves the port. That is an argument from the
+netlist and the RTL, not a proof: sign-off's own proof of the mutant ended
+undecided after about 60 s, and no proof of the project's covers it. A bench
+phase was added to run ``miss_storm`` (commit d2af135): both L1 ports hold
+ready low for 20 to 40 cycles at a time with six line reads each, so that
+every line buffer fills before its first beats leave. It passes, keeps the
+mutant score, and fails on a copy of the RTL whose buffer 2 writes its next
+row on every edge; the bench caught that copy without the phase as well.
 
 Two tool faults came up on the way. Strict slang rejected a signal used in
 the L1 port before its declaration, and yosys elaborated an indexed
@@ -171,8 +178,7 @@ working build (its stages hold the same content), with the flow of commit
 5 Open
 ======
 
-- Survivor 90 needs a bench phase in which the L1 cache holds ready low for
-  long stretches with every line buffer full.
+- Survivor 90 is argued equivalent, not proved.
 - Top-28 was not routed or signed off in this record.
 - The logic changes above were timed only by the placement trials; the
   families under 0.4 ns at placement were not changed.

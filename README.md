@@ -61,7 +61,7 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
 | DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
 | AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| Top function checks | design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, line buffer 2's row write enable stuck at 1, which the bench's L1 ready pattern does not reach (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
+| Top function checks | design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, the write enable of row 6 of the L1D port's line buffer 2 stuck at 1, argued equivalent from the netlist but not proved (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
 | Bank rate, workload | 3,431 MB/s at seed 1 against 5,600 (3,431, 3,394, 3,343 at seeds 2 to 4); 3,369 on the RTL of 1669479; probe and counters agree exactly | bench figure and `make throughput` on c144830 (run record rtl-07) | missed |
 | Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
 | Directed streams and bubbles | the same 7 stream misses and the same figures as on the RTL of 1669479; `make bubbles` fails its eight refill streams as before | `make streams`, `make bubbles`, c144830 (run record rtl-07) | listed misses |
@@ -281,6 +281,18 @@ no run hides them.
 - The top holds 13,627 flops (top-19) against a plan of 16,000 cells: the crossbar's response
   buffers, the two line buffers of each L1 port and the DMA port's FIFOs and tracker are flip-flops.
 - The hit latency is 16 core cycles, the limit, with none of the one-cycle margin of the plan.
+- The setup cuts of run record rtl-07 move some edges at the ports, none of them past a stated figure:
+  a full write-merge buffer refuses a write that would merge, the L1P port can take a request a cycle
+  later when one miss entry is left and the L1D read is blocked, and DMA read data, a burst's first
+  row and a DMA write's answer each come one cycle later. The L1 ports sample `bank_room` and
+  `bank_credit`, which the crossbar changes only at `bank_fall` edges, so the copies may be one bank
+  cycle old in the cycle between; the crossbar still grants only with a credit in hand. The crossbar's
+  request registers take write data from the write-merge buffer or the DMA port only, which relies
+  on the L1 ports and the configuration port sending none.
+- Yosys elaborated an indexed assignment with a cast inside a generate block (`l1_tag[1'(d)]`)
+  wrongly during that work: the L1D tags broke in the netlist while the RTL bench passed, and only
+  the mutant check, which reads the design through yosys, showed it. The form was rewritten, and it
+  should not be used again.
 - The Murphi models follow one line each. The buffer model checks the write-merge buffer's snoop hold
   as the RTL has it, and the pipeline model the registered history lookup (`make model`, specification
   section 8). Neither can fail on the rule that a write not yet in the buffer counts, which matters
@@ -297,12 +309,15 @@ no run hides them.
   counts (alone it catches 27 of 30 of the partition's mutants and 18 of 20 of the top's control
   mutants, both above the bars). `dma_bresp_order` and `way_change_writes` fail on the RTL of commit
   cfb4818 and `way_change_dma` on that of 1f7788e, before the mends of run record rtl-05.
-- One mutant survives the top bench: the configuration slave's `~ack` in its start term. `make
+- Two mutants survive the top bench. Number 90 holds the write enable of row 6 of the L1D port's line
+  buffer 2 at 1, which writes that row only while the buffer waits for it, before its real row
+  overwrites it. It is argued equivalent from the netlist (run record rtl-07, section 3), and no proof
+  covers it; sign-off's own proof ended undecided. The other is the configuration slave's `~ack` in its start term. `make
   cfg-ack-proof` proves that ack is low whenever the slave is idle with a transfer waiting, so the
   mutant changes nothing; sign-off's own proof cuts the instances apart and cannot show it. The
   head-drop survivor is caught by `write_drop`, and the partition's four (`in_valid_q` without
   reset, two in `in_behind`, one in `quiet`) by `reset_noise`, `lookup_timing` and the idle check
-  (with the extra benches: top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20).
+  (with the extra benches: top 30 of 30 and 18 of 20 on the RTL of c144830, partition 30 of 30 and 20 of 20).
 - The documents describe test mode with `scan_en` at 0 only by its clocks and the reset bypass
   (integration notes, section 4.1), so the run `test_mode_resets` judges only the L1, DMA and
   configuration ports' readies and held read answers against the reset pins. A port may open one
