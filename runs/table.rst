@@ -80,8 +80,11 @@ the stage's own report with the slow-corner hold stage's hold, and its GDS row s
 (run record top-26). route-16 and top-27 are both levels built again from a clean build folder with the
 flow of commit 9f0373b, whose clock roots stage puts the stop gates' repeaters in order and whose
 stage ``5_7_trade`` trades hold cells for buffers; their clock roots row gives the stage's hold before
-repair, the trade row the stage's own report, and the GDS row sign-off's figures, with DRC not run
-(run record top-27).
+repair, the trade row the stage's own report, and the GDS row sign-off's figures, with DRC run later
+on its own (run record top-27). top-28a and top-28b are placement trials of the RTL of run record
+rtl-07 in a build folder of their own, whose rows give the end of the detailed placement stage's
+repair; top-28 takes top-28b's placement through the flow of commit 9f0373b, and its rows are read
+as top-27's (run record top-28).
 
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
 Run         Level        Source state    Stage reached        WNS ns    TNS ns     Hold ns  Overflow  DRC   Area um2
@@ -190,4 +193,9 @@ top-27      issoire_l2c  ea70d7e376c7    global route         -2.683    -7576.8 
 top-27      issoire_l2c  ea70d7e376c7    detailed route       -2.069    -2009.8    -0.645   n/a       0     n/a
 top-27      issoire_l2c  ea70d7e376c7    hold cell trade      -2.096    -1976.0    n/a      n/a       0     n/a
 top-27      issoire_l2c  ea70d7e376c7    GDS                  -2.096    -1976      +0.034   n/a       n/a   3,039,300
+top-28a     issoire_l2c  39e36b2b4294    detailed placement   -1.386    -1654.4    n/a      n/a       n/a   n/a
+top-28b     issoire_l2c  a1f0f52b059e    detailed placement   -0.356    -27.9      n/a      n/a       n/a   n/a
+top-28      issoire_l2c  a1f0f52b059e    clock roots          -1.000    n/a        -1.104   n/a       n/a   n/a
+top-28      issoire_l2c  a1f0f52b059e    clock tree repair    -0.542    -32.0      +0.092   n/a       n/a   n/a
+top-28      issoire_l2c  a1f0f52b059e    global route         -0.832    -78.4      -0.665   0         n/a   n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

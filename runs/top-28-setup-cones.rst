@@ -1,0 +1,51 @@
+.. ============================================================================
+.. top-28-setup-cones.rst : top layout of the restructured control cones
+.. ============================================================================
+
+=====================================================
+Run top-28: layout of the top after the setup cuts
+=====================================================
+
+1 Run
+=====
+
+Top-28 lays out the RTL of run record rtl-07 (commit 952bef1, synthesis
+hash ``a1f0f52b059e``) with the flow of commit 9f0373b over route-16, under
+``make top-final`` on 8 threads in the working build. Its stages up to
+detailed placement are those of the placement trial top-28b, copied into the
+working build: their inputs hold the same content, so the flow took them as
+up to date and began at the clock tree stage at about 00:21. The partition's
+stages and views were up to date as well.
+
+2 Stages
+========
+
+Each stage read as follows (slow corner for setup, fast for hold, each
+stage's own parasitics), against top-27 over the same partition.
+
+==========================  ======================  ======================
+Stage                       top-27                  top-28
+==========================  ======================  ======================
+detailed placement          -2.473 ns, TNS -5,718   -0.356 ns, TNS -27.9
+clock tree                  -3.106 ns               -1.620 ns
+clock roots                 -3.110 ns               -1.000 ns
+repair after the tree       -2.616 ns, TNS -5,623   -0.542 ns, TNS -32.0
+hold buffers, func / shift  1,761 / 486             1,793 / 839
+hold after the stage        +0.109 / +0.120 ns      +0.092 / +0.120 ns
+global route overflow       0                       0
+global route setup          -2.683 ns, TNS -7,577   -0.832 ns, TNS -78.4
+global route hold (fast)    -0.701 ns               -0.665 ns
+==========================  ======================  ======================
+
+The clock roots stage put the bank clock pins at 2.378 to 2.417 ns on
+estimates, as in top-27. The repair after the tree ran 4,300 passes and
+ended at -0.436 ns against its 0.1 ns margin, with 645 endpoints under it.
+The global router's usage was 70% on Metal2, 64% on Metal3, 39% on Metal4
+and 27% on Metal5 with no overflow, against 71, 65, 37 and 26% in top-27.
+Detailed routing began at 01:43.
+
+3 Open
+======
+
+- Detailed routing, the routed stages, the GDS and sign-off had not run when
+  this record was written.
