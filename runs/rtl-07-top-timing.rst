@@ -132,7 +132,13 @@ for row 6, and the real row 6 overwrites it on the edge that it arrives.
 Beats 12 and 13 are taken from the buffer only once row 6 has arrived, so
 the mutant changes nothing that leaves the port. That is an argument from the
 netlist and the RTL, not a proof: sign-off's own proof of the mutant ended
-undecided after about 60 s, and no proof of the project's covers it. A bench
+undecided after about 60 s. A SymbiYosys proof on ``l2c_l1_beats`` alone,
+that no beat is read from a buffer row before the row's write for its line
+(assumptions: a line is eight rows or one error row, a bank sends at most one
+row every two core cycles, at most four lines in flight, an entry reused only
+after its last beat), found the counterexample of a bad case at step 4, but
+on the design ``abc pdr`` had not decided after 20 minutes, with both covers
+reached. It was not added to the project's checks. A bench
 phase was added to run ``miss_storm`` (commit d2af135): both L1 ports hold
 ready low for 20 to 40 cycles at a time with six line reads each, so that
 every line buffer fills before its first beats leave. It passes, keeps the
