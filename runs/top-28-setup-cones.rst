@@ -44,7 +44,33 @@ The global router's usage was 70% on Metal2, 64% on Metal3, 39% on Metal4
 and 27% on Metal5 with no overflow, against 71, 65, 37 and 26% in top-27.
 Detailed routing began at 01:43.
 
-3 Open
+3 Paths left at global route
+============================
+
+The global route stage's repair ended at -0.814 ns on 912 endpoints, its
+worst the slot register ``u_l1_port.u_data_beats.g_slot[0].arriving_path[1]``,
+as in top-28b. The stage's database timed again with placement parasitics
+(OpenSTA in OpenROAD, slow corner, 5% OCV, the built clock tree) leaves 74
+endpoints under zero, in these families:
+
+==================================================  =========  ==========
+Start to end                                        Endpoints  Worst (ns)
+==================================================  =========  ==========
+buffer's exported entry lines to the L1 port's             22      -0.364
+counters (wait count, in flight, wait tail,
+request valid, held entries)
+crossbar ``pop_q`` to the L1D beat buffers' slots            6      -0.327
+sweep ``l1_way_changing`` to the L1P beat select            23      -0.209
+buffer's way state to the crossbar's write data             11      -0.116
+write-beat FIFO's read slot to the DMA write data            4      -0.103
+others                                                        8      -0.059
+==================================================  =========  ==========
+
+The first family is the L1D read's compare against the buffer's lines,
+which the read must make in the cycle after it is accepted (run record
+rtl-07, section 2), feeding the port's counters.
+
+4 Open
 ======
 
 - Detailed routing, the routed stages, the GDS and sign-off had not run when
