@@ -198,4 +198,5 @@ top-28b     issoire_l2c  a1f0f52b059e    detailed placement   -0.356    -27.9   
 top-28      issoire_l2c  a1f0f52b059e    clock roots          -1.000    n/a        -1.104   n/a       n/a   n/a
 top-28      issoire_l2c  a1f0f52b059e    clock tree repair    -0.542    -32.0      +0.092   n/a       n/a   n/a
 top-28      issoire_l2c  a1f0f52b059e    global route         -0.832    -78.4      -0.665   0         n/a   n/a
+top-28      issoire_l2c  a1f0f52b059e    detailed route       -0.180    -0.6       -0.568   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

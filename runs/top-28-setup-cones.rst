@@ -35,6 +35,8 @@ hold after the stage        +0.109 / +0.120 ns      +0.092 / +0.120 ns
 global route overflow       0                       0
 global route setup          -2.683 ns, TNS -7,577   -0.832 ns, TNS -78.4
 global route hold (fast)    -0.701 ns               -0.665 ns
+detailed route setup        -2.069 ns, TNS -2,010   -0.180 ns, TNS -0.639
+detailed route hold (fast)  -0.645 ns               -0.568 ns
 ==========================  ======================  ======================
 
 The clock roots stage put the bank clock pins at 2.378 to 2.417 ns on
@@ -42,7 +44,10 @@ estimates, as in top-27. The repair after the tree ran 4,300 passes and
 ended at -0.436 ns against its 0.1 ns margin, with 645 endpoints under it.
 The global router's usage was 70% on Metal2, 64% on Metal3, 39% on Metal4
 and 27% on Metal5 with no overflow, against 71, 65, 37 and 26% in top-27.
-Detailed routing began at 01:43.
+Detailed routing ran from 01:43 to 03:00. It went from 51,871 markers
+after its first pass to none after its fifth, and its two antenna rounds
+(347 and 9 nets) to none again. The fast-corner hold misses are left to the
+routed hold trim stage, as in top-27.
 
 3 Paths left at global route
 ============================
@@ -73,5 +78,6 @@ rtl-07, section 2), feeding the port's counters.
 4 Open
 ======
 
-- Detailed routing, the routed stages, the GDS and sign-off had not run when
-  this record was written.
+- The routed stages (hold trim, channel ECO, slow-corner hold, hold cell
+  trade), the GDS and sign-off had not run when this record was written; the
+  hold trim stage began at 03:00.

@@ -31,7 +31,8 @@ a6dd37c to 4da397f): the L1 ports, the write-merge buffer, the crossbar, the L1 
 memory-side port and the DMA port now take their wide-register enables from flops, with the hit
 latency still at 16 core cycles. A placement trial of that RTL (top-28b) reads -0.356 ns on 355
 endpoints at detailed placement, against -2.473 ns on 6,753 for the RTL that top-27 laid out. The
-full layout of main's RTL, top-28, was started from that placement and is not finished or signed
+full layout of main's RTL, top-28, was started from that placement and reached -0.180 ns after
+detailed routing (TNS -0.639 ns, against top-27's -2.069 ns and -2,010 ns); it is not finished or signed
 off, so the layout and sign-off figures below are those of top-27, whose RTL (commit 1669479) is
 no longer main's.
 
@@ -75,7 +76,7 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Top own checks, top-27 | scan shift through all 12 chains passes; hold buffers 1.16% (2,246); utilization 64.3% (information); recovery and removal pass (+0.656 / +0.181 ns); clock insertion and skew pass (core_clk 2.65 / 0.43 ns, cfg_clk 2.39 / 0.06, dma_clk 1.99 / 0.27, bank clocks 3.49 to 3.51 / 0.54); crossing skew fails at 0.547 to 0.602 ns against 0.3 (top-26: 1.66 to 1.84; release 1.0: 0.72 to 0.75; pending list); flat timing fails on the setup misses that sign-off reads (core_clk -2.096 ns, maximum-delay group -0.114 ns) and meets hold in both modes and corners (+0.032 ns) | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-27's sign-off (run record top-27, section 7) | partly failed |
 | Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
 | Top setup cones (rtl-07), placement trials | detailed placement, slow corner, placement parasitics: top-27 -2.473 ns, TNS -5,718 ns, 6,753 endpoints; top-28a (L1 port, buffer and DMA changes) -1.386 ns, -1,654 ns, 3,775; top-28b (all changes) -0.356 ns, -27.9 ns, 355; crossings (11 of 11) and structure pass on top-28b's placed database; `make early-top` passes | flow of 9f0373b in a build folder of its own, merge commits aaa72d3 and c144830 (run record rtl-07, section 4) | trial |
-| Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b: clock roots -1.000 ns; repair after the tree -0.542 ns (TNS -32.0 ns); hold stage 1,793 functional-mode and 839 shift-mode hold buffers; global route no overflow, -0.832 ns (TNS -78.4 ns); detailed routing, the routed stages and sign-off not finished | top-28, 952bef1 (run record top-28) | not finished |
+| Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b: clock roots -1.000 ns; repair after the tree -0.542 ns (TNS -32.0 ns); hold stage 1,793 functional-mode and 839 shift-mode hold buffers; global route no overflow, -0.832 ns (TNS -78.4 ns); detailed route no markers after five passes and two antenna rounds, -0.180 ns (TNS -0.639 ns; top-27: -2.069 ns, TNS -2,010 ns), fast-corner hold -0.568 ns before the routed hold trim; the routed stages, GDS and sign-off not finished | top-28, 952bef1 (run record top-28) | not finished |
 
 ![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
 
