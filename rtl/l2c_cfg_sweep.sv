@@ -45,16 +45,24 @@ module l2c_cfg_sweep
   output logic                  cfg_rsp_ready
 );
 
-  // A way change first holds both L1 request channels and waits until every
-  // L1 access accepted before the hold is done (reads delivered, writes
-  // answered by their banks), because an earlier write still in the
-  // write-merge buffer or in a bank queue would otherwise be looked up under
-  // the new way state. It also waits until every DMA burst admitted to a
-  // changing quarter before way_changing rose has had its last row answered,
-  // since its rows can still wait behind the set operations at the crossbar.
+  // A way change first waits, with the L1 channels still open, until every
+  // DMA burst admitted to a changing quarter before way_changing rose has had
+  // its last row answered, since its rows can still wait behind the set
+  // operations at the crossbar. Such a burst can wait for a snoop that L1D
+  // answers only after the last beat of a write-back, so holding L1 requests
+  // before this point can deadlock. An entry admitted on the edge that raises
+  // way_changing shows in dma_change_idle one cycle later, and dma_quiet_q
+  // adds one more, so dma_quiet_q is first read this many cycles after the
+  // start.
+  localparam int unsigned DMA_WAIT_CYCLES = 3;
+
+  // The change then holds both L1 request channels and waits until every L1
+  // access accepted before the hold is done (reads delivered, writes answered
+  // by their banks), because an earlier write still in the write-merge buffer
+  // or in a bank queue would otherwise be looked up under the new way state.
   // The L1 port takes l1_hold through a register of its own, and l1_idle,
   // wmb_idle and quiet_q add one register each, so quiet_q is first read this
-  // many cycles after the start.
+  // many cycles after the hold.
   localparam int unsigned QUIESCE_CYCLES = 4;
 
   // A way leaving the cache is then taken out of way_alloc. The sweep
@@ -66,6 +74,7 @@ module l2c_cfg_sweep
 
   typedef enum logic [2:0] {
     ST_IDLE,
+    ST_DMA_WAIT,
     ST_QUIESCE,
     ST_SETTLE,
     ST_SWEEP,
@@ -84,6 +93,7 @@ module l2c_cfg_sweep
   logic [NUM_WAYS-1:0] to_sram;
   logic [NUM_WAYS-1:0] to_cache;
   logic [NUM_WAYS-1:0] op_ways;
+  logic                dma_quiet_q;
   logic                quiet_q;
   logic                request_free;
   logic                request_load;
@@ -147,10 +157,13 @@ module l2c_cfg_sweep
   // Earlier accesses done
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      quiet_q <= 1'b0;
-    else
-      quiet_q <= l1_idle & wmb_idle & dma_change_idle;
+    if (!rst_n) begin
+      dma_quiet_q <= 1'b0;
+      quiet_q     <= 1'b0;
+    end else begin
+      dma_quiet_q <= dma_change_idle;
+      quiet_q     <= l1_idle & wmb_idle & dma_change_idle;
+    end
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -177,18 +190,25 @@ module l2c_cfg_sweep
       case (state_q)
         ST_IDLE:
           if (change_start && (to_sram | to_cache) != '0) begin
-            state_q      <= ST_QUIESCE;
+            state_q      <= ST_DMA_WAIT;
             to_sram_q    <= to_sram;
             pending_q    <= to_sram | to_cache;
             way_changing <= to_sram | to_cache;
-            l1_hold      <= 1'b1;
             change_busy  <= 1'b1;
-            settle_q     <= 5'(QUIESCE_CYCLES - 1);
+            settle_q     <= 5'(DMA_WAIT_CYCLES - 1);
           end else if (op_start && op_code != 2'd0 && op_ways != '0) begin
             state_q    <= ST_SWEEP;
             pending_q  <= op_ways;
             op_busy    <= 1'b1;
             cache_op_q <= (op_code == 2'd1) ? OP_CLEAN : (op_code == 2'd2) ? OP_FLUSH : OP_INVAL;
+          end
+        ST_DMA_WAIT:
+          if (settle_q != 5'd0) begin
+            settle_q <= settle_q - 5'd1;
+          end else if (dma_quiet_q) begin
+            state_q  <= ST_QUIESCE;
+            l1_hold  <= 1'b1;
+            settle_q <= 5'(QUIESCE_CYCLES - 1);
           end
         ST_QUIESCE:
           if (settle_q != 5'd0) begin
