@@ -571,12 +571,17 @@ two misses to one set in a bank            served one after the other, in arriva
 requests to one bank from several ports    order free between ports; one port's requests to one
                                            set keep their order
 responses of several banks to one port     one line at a time; order free
-L1 access accepted before a WAY_MODE       completes as without the change; both L1 request
-write that changes a way                   channels refuse requests (l1p_req_ready and
-                                           l1d_req_ready 0) from the core_clk edge two core
-                                           cycles before the one that raises the write's
-                                           cfg_bvalid, and requests accepted up to that
-                                           edge are the earlier ones;
+L1 access accepted before a WAY_MODE       completes as without the change; the change first
+write that changes a way                   waits for the earlier DMA bursts of the next row
+                                           while both L1 request channels still take
+                                           requests; the channels then refuse requests
+                                           (l1p_req_ready and l1d_req_ready 0) from the
+                                           core_clk edge one core cycle after the one that
+                                           raises the write's cfg_bvalid, or from the fifth
+                                           core_clk edge after the DMA port takes the bank's
+                                           answer to the last row of those bursts if that
+                                           is later, and requests accepted up to that edge
+                                           are the earlier ones;
                                            the change waits until every earlier L1 read has
                                            delivered its last beat and every earlier L1D
                                            write is done in its bank, and only then do its
@@ -592,10 +597,13 @@ write                                      after the change ends, and bursts tha
                                            to the edge on which DMA accesses see the change
                                            are the earlier ones; the change waits until every
                                            row of every earlier burst to a changing quarter has
-                                           been answered by its bank, and only then do its ways
-                                           leave victim choice and its set operations start;
-                                           bursts to other quarters are not held and not
-                                           waited for
+                                           been answered by its bank before it holds the L1
+                                           request channels, since such a burst can wait for
+                                           a snoop that the L1 data cache answers only after
+                                           a write-back (section 2.4); its ways leave victim
+                                           choice and its set operations start after the L1
+                                           wait of the previous row; bursts to other quarters
+                                           are not held and not waited for
 way change to SRAM under traffic           the way leaves victim choice in every bank, refills
                                            already bound for it finish, then every set is
                                            flushed; window accesses to the quarter wait

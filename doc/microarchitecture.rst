@@ -264,20 +264,29 @@ in SRAM mode), ``way_alloc[3:0]`` (way may be allocated), ``way_changing[3:0]``
 ``l1_way_changing[3:0]`` (L1 accesses to that window quarter wait, for the L1
 ports and the write-merge buffer).
 
-A way change first raises ``l1_hold``, which the L1 port registers to hold both
-request readies at 0. The sweep then waits for ``l1_idle`` from the L1 port (no
-request in its input registers and no miss entry in use), ``wmb_idle`` from the
+A way change first raises ``way_changing`` and waits, with both L1 request
+channels still open, for ``dma_change_idle`` from the DMA tracker (no entry
+without error whose quarter is in ``way_changing`` still waits for a row answer
+or for its last row to be issued). The DMA snoop stage passes no burst to a
+changing quarter, so only bursts that passed before ``way_changing`` rose can
+hold ``dma_change_idle`` low, and the wait ends. Such a burst can wait for a
+snoop that L1D answers only after the last beat of a write-back, so the L1
+channels must stay open until it is done. An entry admitted on the edge that
+raises ``way_changing`` shows in ``dma_change_idle`` one cycle later, and the
+sweep registers it once more and reads it from the third core edge after the
+one that takes the write.
+
+The sweep then raises ``l1_hold``, which the L1 port registers to hold both
+request readies at 0, and waits for ``l1_idle`` from the L1 port (no request
+in its input registers and no miss entry in use) and ``wmb_idle`` from the
 crossbar (no row in the write-merge buffer and no row write of it taken and not
-yet answered) and ``dma_change_idle`` from the DMA tracker (no entry without
-error whose quarter is in ``way_changing`` still waits for a row answer or for
-its last row to be issued). The DMA snoop stage passes no burst to a changing
-quarter, so only bursts that passed before ``way_changing`` rose can hold
-``dma_change_idle`` low, and the wait ends. All three are flops, and the sweep
-registers them once more and reads them from the fourth core edge after the one
-that takes the write, so the last access accepted before the readies fall is
-seen. An access leaves each unit on the edge that puts it into the next, so it
-shows in one of them in every cycle. Only then does the sweep take the leaving
-ways out of ``way_alloc``, raise ``l1_way_changing`` and drop ``l1_hold``.
+yet answered), with ``dma_change_idle`` still in the same term. All three are
+flops, and the sweep registers them once more and reads them from the fourth
+core edge after the one that raises ``l1_hold``, so the last access accepted
+before the readies fall is seen. An access leaves each unit on the edge that
+puts it into the next, so it shows in one of them in every cycle. Only then
+does the sweep take the leaving ways out of ``way_alloc``, raise
+``l1_way_changing`` and drop ``l1_hold``.
 
 The crossbar gives the configuration port the error log: ``err_valid``,
 ``err_bank[1:0]``, ``err_set[5:0]``, ``err_way[1:0]``, from each RSP_DATA row

@@ -137,7 +137,9 @@ checked in the protocol models of section 8.2 before the RTL was written.
 
 A way change acts only once the L1 accesses accepted before it, and the DMA
 accesses to its window quarters that passed their history lookup before it,
-have completed under the old way state (interface description, section 6). A way changing from
+have completed under the old way state (interface description, section 6). The
+DMA accesses are waited for first, while L1 requests are still taken, because
+a DMA access can wait for an L1D write-back. A way changing from
 cache to SRAM then leaves victim choice in all four banks. The refills already
 bound for it finish, and then every set of the way is written back and
 invalidated. A way changing back to cache is invalidated before it is offered
