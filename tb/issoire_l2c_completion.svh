@@ -710,3 +710,374 @@
       final_flush_check("way change DMA");
       check_err_log_clear();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run way_change_snoop, a way change while a burst's snoop waits for a write-back
+    // ------------------------------------------------------------------------
+    // L1D holds a dirty line of a quarter in SRAM mode, and a two-beat WRAP
+    // burst of the line is taken. L1D starts to write the line back once the
+    // burst's snoop is taken, and answers the snoop after the last beat. L1D
+    // stops after a set number of beats, WAY_MODE turns the quarter's way to
+    // cache mode, and the remaining beats follow once the write is answered,
+    // with an L1D read of the line right behind them. The burst, the
+    // write-back and the read must complete as without the change, and the
+    // read must return the line as written back with the DMA write's bytes
+    // over it. The L1 channels stay open while a change waits for earlier
+    // bursts, so the read is one of the accesses before the change.
+    localparam int DRAIN_LIMIT = 8000;
+
+    static logic [63:0] drain_rdata [2];
+    static logic [1:0]  drain_rresp [2];
+    static int          drain_rbeats     = 0;
+    static logic [1:0]  drain_bresp      = 2'b00;
+    static bit          drain_bseen      = 1'b0;
+    static bit          drain_collecting = 1'b0;
+    static bit          drain_stuck      = 1'b0;
+
+    // R beats or the B response of the one burst in flight
+    static task automatic drain_collect(bit write);
+      drain_rbeats = 0;
+      drain_bseen  = 1'b0;
+      while (drain_collecting && (write ? !drain_bseen : drain_rbeats < 2)) begin
+        @(posedge dma_clk);
+        if (dma_rvalid && dma_rready && drain_rbeats < 2) begin
+          drain_rdata[drain_rbeats] = dma_rdata;
+          drain_rresp[drain_rbeats] = dma_rresp;
+          drain_rbeats++;
+        end
+        if (dma_bvalid && dma_bready) begin
+          drain_bresp = dma_bresp;
+          drain_bseen = 1'b1;
+        end
+      end
+    endtask
+
+    // Bytes of a line that differ, with the first of them in one note
+    static function automatic void drain_compare(string what, logic [31:0] line, logic [1023:0] got,
+                                                 logic [1023:0] want);
+      int    wrong;
+      string first;
+      wrong = 0;
+      for (int b = 0; b < 128; b++) begin
+        if (got[8*b +: 8] !== want[8*b +: 8]) begin
+          if (wrong == 0) begin
+            first = $sformatf("byte %h expected %h, got %h", line + 32'(b), want[8*b +: 8], got[8*b +: 8]);
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 0) begin
+        completion_note($sformatf("%s: %s (%0d bytes differ)", what, first, wrong));
+      end
+    endfunction
+
+    static task automatic completion_drain(logic [31:0] line, logic [31:0] start, logic [3:0] old_mode,
+                                           logic [3:0] new_mode, bit write, int taken, int tag);
+      burst_t        probe;
+      logic [1023:0] written_back;
+      logic [1023:0] expected;
+      logic [1023:0] dma_data;
+      logic [127:0]  dma_strb;
+      logic [31:0]   code;
+      logic [31:0]   data;
+      logic [31:0]   status;
+      logic [31:0]   log_value;
+      logic [31:0]   rdata;
+      logic [1:0]    resp;
+      string         kind;
+      int            x;
+      int            errors_before;
+      int            slverr_before;
+      int            reads_before;
+      int            code_before;
+      int            at_write;
+      int            waited;
+      bit            beats_done;
+      bit            snoop_done;
+      bit            burst_done;
+      bit            read_done;
+      bit            finished;
+      bit            readies;
+      longint        answered;
+      longint        change_start;
+      x             = line_of(line);
+      drain_stuck   = 1'b0;
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      slverr_before = dma_slverr;
+      kind          = "read";
+      if (write) begin
+        kind = "write";
+      end
+      if (way_sram != old_mode) begin
+        set_way_mode(old_mode);
+      end
+
+      // Dirty line in L1D. The stores go to the line directly, because
+      // l1d_local_write keeps L1D off the lines that other runs give to DMA
+      // writes, and this run orders the two through the snoop.
+      void'(l1d_read(line));
+      wait_idle({completion_case, ": L1D read of the line"}, 4000);
+      if (l1d_line_state(x) != ST_CLEAN) begin
+        completion_note($sformatf("L1D read of %h did not fill the line", line));
+        drain_stuck = 1'b1;
+        return;
+      end
+      for (int k = 0; k < 16; k++) begin
+        logic [63:0] beat;
+        beat = {random32(), random32()};
+        l1d_data[x][64*k +: 64] = beat;
+        void'(write_beat(line + 32'(8 * k), beat, 8'hff, now_ps(), now_ps()));
+      end
+      l1d_state[x] = ST_DIRTY;
+      written_back = l1d_data[x];
+
+      // Burst taken, its snoop held
+      probe.addr  = start;
+      probe.len   = 8'd1;
+      probe.burst = 2'b10;
+      dma_data    = random_line();
+      dma_strb    = {112'h0, 8'h5a, 8'hff};
+      expected    = written_back;
+      if (write) begin
+        for (int k = 0; k < 2; k++) begin
+          int j;
+          j = int'(burst_beat_addr(probe, k) - line) / 8;
+          for (int b = 0; b < 8; b++) begin
+            if (dma_strb[8*k + b]) begin
+              expected[64*j + 8*b +: 8] = dma_data[64*k + 8*b +: 8];
+            end
+          end
+        end
+      end
+      snoop_hold            = 1'b1;
+      snoop_drain_writeback = 1'b1;
+      drain_collecting      = 1'b1;
+      fork
+        drain_collect(write);
+      join_none
+      if (write) begin
+        dma_write(start, 2, 2'b10, 3'd3, dma_data, dma_strb);
+      end else begin
+        dma_read(start, 2, 2'b10, 3'd3);
+      end
+      waited = 0;
+      while (!(snoop_pending.size() > 0 && snoop_pending[0].addr == line) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        completion_note($sformatf("no snoop of %h for the DMA %s of %h", line, kind, start));
+        drain_stuck = 1'b1;
+        return;
+      end
+      if (snoop_pending[0].inv != write) begin
+        completion_note($sformatf("snoop of %h for a DMA %s with snp_req_inv %0d", line, kind,
+                                  snoop_pending[0].inv));
+      end
+
+      // Write-back stopped after the set number of beats, the read queued behind it
+      l1d_request_budget = taken;
+      l1d_evict(x);
+      l1d_push(1'b0, line, '0, '0);
+      snoop_hold   = 1'b0;
+      reads_before = l1_done[L1D];
+      waited = 0;
+      while (!(l1d_evict_left[x] == 16 - taken && !l1d_req_valid) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        completion_note($sformatf("%0d of the first %0d write-back beats of %h taken before the WAY_MODE write",
+                                  16 - l1d_evict_left[x], taken, line));
+        drain_stuck = 1'b1;
+        return;
+      end
+
+      // WAY_MODE written while the rest of the write-back waits in L1D. The
+      // bench keeps the old mode, with the changing quarters open to either
+      // outcome, until the change is seen to end.
+      way_uncertain = old_mode ^ new_mode;
+      cfg_access(1'b1, REG_WAY_MODE, {28'h0, new_mode}, rdata, resp);
+      at_write = 16 - l1d_evict_left[x];
+      l1d_request_budget = -1;
+      answered = cycle;
+      if (resp !== RESP_OKAY) begin
+        completion_note($sformatf("WAY_MODE write of %h answered %0d, OKAY due", new_mode, resp));
+      end
+      if (at_write != taken) begin
+        completion_note($sformatf("%0d write-back beats taken before the WAY_MODE answer, %0d intended", at_write,
+                                  taken));
+      end
+
+      // Write-back, snoop answer, burst and read
+      do begin
+        @(posedge core_clk);
+        beats_done = l1d_evict_left[x] == 0;
+        snoop_done = snoop_pending.size() == 0;
+        burst_done = write ? drain_bseen : drain_rbeats == 2;
+        read_done  = l1_done[L1D] > reads_before;
+      end while (!(beats_done && snoop_done && burst_done && read_done) && cycle - answered < DRAIN_LIMIT);
+      drain_collecting = 1'b0;
+      if (!beats_done) begin
+        completion_note($sformatf("%0d of 16 write-back beats of %h taken, the rest not taken within %0d core cycles of the WAY_MODE answer",
+                                  16 - l1d_evict_left[x], line, DRAIN_LIMIT));
+      end
+      if (!snoop_done) begin
+        completion_note($sformatf("snoop of %h not answered", line));
+      end
+      if (!burst_done && write) begin
+        completion_note($sformatf("DMA write of %h not answered", start));
+      end
+      if (!burst_done && !write) begin
+        completion_note($sformatf("DMA read of %h returned %0d of 2 beats", start, drain_rbeats));
+      end
+      if (!read_done) begin
+        completion_note($sformatf("L1D read of %h behind the write-back not answered", line));
+      end
+
+      // Change over, then both L1 request channels open
+      change_start = cycle;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[7:4] != 4'b0000 && cycle - change_start < CHANGE_LIMIT);
+      finished = status[7:4] == 4'b0000;
+      if (!finished) begin
+        completion_note($sformatf("the change did not end, STATUS reads %h %0d core cycles after the WAY_MODE answer",
+                                  status, cycle - answered));
+      end
+      waited = 0;
+      while (!(l1d_req_ready && l1p_req_ready) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      readies = l1d_req_ready && l1p_req_ready;
+      if (!readies) begin
+        completion_note($sformatf("l1d_req_ready %0d and l1p_req_ready %0d %0d core cycles after the WAY_MODE answer",
+                                  l1d_req_ready, l1p_req_ready, cycle - answered));
+      end
+      $display("%s: DMA %s of %h, snoop inv %0d, WAY_MODE answered with %0d of 16 write-back beats taken, change %s",
+               completion_case, kind, start, write, at_write,
+               finished ? $sformatf("over %0d core cycles after the answer", cycle - answered) : "not over");
+
+      // Burst and read as without the change
+      if (burst_done && write && drain_bresp != RESP_OKAY) begin
+        completion_note($sformatf("DMA write of %h answered %0d, OKAY due", start, drain_bresp));
+      end
+      if (burst_done && !write) begin
+        for (int k = 0; k < 2; k++) begin
+          logic [31:0] a;
+          a = burst_beat_addr(probe, k);
+          if (drain_rresp[k] != RESP_OKAY) begin
+            completion_note($sformatf("DMA read of %h beat %0d answered %0d, OKAY due", start, k, drain_rresp[k]));
+          end else if (drain_rdata[k] !== written_back[64*((a - line) / 8) +: 64]) begin
+            completion_note($sformatf("DMA read of %h beat %0d (%h) returns %h, written back %h", start, k, a,
+                                      drain_rdata[k], written_back[64*((a - line) / 8) +: 64]));
+          end
+        end
+      end
+      if (read_done && l1d_line_state(x) != ST_CLEAN) begin
+        completion_note($sformatf("L1D read of %h behind the write-back returned no line", line));
+      end else if (read_done) begin
+        drain_compare($sformatf("L1D read of %h behind the write-back", line), line, l1d_data[x], expected);
+        l1d_evict(x);
+      end
+
+      // Both L1 ports served after the change
+      if (finished && readies) begin
+        code        = set_line(FAR_BASE + 32'h0600_0000, random_below(4), random_below(64), tag);
+        data        = set_line(FAR_BASE + 32'h0a00_0000, random_below(4), random_below(64), tag);
+        code_before = l1_done[L1P];
+        l1p_queue.push_back(code);
+        void'(l1d_read(data));
+        waited = 0;
+        while (!l1_idle() && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (l1_done[L1P] != code_before + 1) begin
+          completion_note($sformatf("L1P read of %h after the change not answered", code));
+        end
+        if (l1d_line_state(line_of(data)) != ST_CLEAN) begin
+          completion_note($sformatf("L1D read of %h after the change not answered", data));
+        end
+        l1d_evict(line_of(data));
+      end
+
+      // Errors
+      if (l1_errors[L1P] + l1_errors[L1D] != errors_before) begin
+        completion_note($sformatf("%0d L1 error responses, none expected", l1_errors[L1P] + l1_errors[L1D] - errors_before));
+      end
+      if (dma_slverr != slverr_before) begin
+        completion_note($sformatf("%0d DMA SLVERR beats or responses, none expected", dma_slverr - slverr_before));
+      end
+      cfg_read(REG_ERR_LOG, log_value, RESP_OKAY);
+      if (log_value !== 32'h0) begin
+        completion_note($sformatf("ERR_LOG reads %h, 0 expected", log_value));
+        cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      end
+
+      // Bench way state, or a hang left for a core reset
+      drain_stuck = !(beats_done && snoop_done && burst_done && read_done && finished && readies && l1_idle() &&
+                      dma_idle());
+      if (!drain_stuck) begin
+        for (int q = 0; q < 4; q++) begin
+          if (way_uncertain[q]) begin
+            forget(WINDOW_BASE + 32'(q * 32'h8000), WINDOW_BASE + 32'(q * 32'h8000) + 32'h7fff);
+          end
+        end
+        way_sram      = new_mode;
+        way_uncertain = 4'b0000;
+      end
+      snoop_drain_writeback = 1'b0;
+    endtask
+
+    // A hung case is cleared with a core reset, which answers its burst with
+    // SLVERR and returns every way to cache mode
+    static task automatic drain_recover();
+      drain_collecting      = 1'b0;
+      l1d_request_budget    = -1;
+      snoop_hold            = 1'b0;
+      snoop_drain_writeback = 1'b0;
+      $display("%s: core reset to clear the hang", completion_case);
+      core_reset_pulse(4, 1'b0);
+      way_uncertain = 4'b0000;
+      cycles(20);
+      wait_idle({completion_case, ": traffic after the core reset"});
+    endtask
+
+    static task automatic run_way_change_snoop();
+      logic [31:0] lines  [2] = '{32'h1001_b600, 32'h1000_e780};
+      logic [31:0] starts [2] = '{32'h1001_b620, 32'h1000_e7f8};
+      logic [3:0]  modes  [2] = '{4'h9, 4'h2};
+      int          taken  [3] = '{1, 8, 15};
+      int          round;
+      int unsigned case_seed;
+      string       kind;
+      watchdog_ns = 3_000_000;
+      round = 0;
+      for (int v = 0; v < 2; v++) begin
+        for (int w = 0; w < 2; w++) begin
+          for (int t = 0; t < 3; t++) begin
+            case_seed = seed * 100 + round;
+            reseed(case_seed);
+            if (w == 1) begin
+              kind = "write";
+            end else begin
+              kind = "read";
+            end
+            completion_begin($sformatf("way_change_snoop seed %0d, line %h, DMA %s, WAY_MODE %h to 0 after %0d of 16 write-back beats",
+                                       case_seed, lines[v], kind, modes[v], taken[t]));
+            completion_drain(lines[v], starts[v], modes[v], 4'h0, w == 1, taken[t], round);
+            completion_verdict();
+            if (drain_stuck) begin
+              drain_recover();
+            end
+            round++;
+          end
+        end
+      end
+      completion_summary("way_change_snoop");
+      set_way_mode(4'b0000);
+      final_flush_check("way change snoop");
+      check_err_log_clear();
+    endtask

@@ -576,6 +576,9 @@ module issoire_l2c_tb;
   // write-back beat has been taken, instead of withdrawing the rest
   bit snoop_drain_writeback = 1'b0;
 
+  // L1D presents only this many more requests while this is not negative
+  int l1d_request_budget = -1;
+
   // L1D holds back the last beat of a dirty snoop answer while this is set
   bit snoop_hold_last = 1'b0;
   bit snoop_last_waiting = 1'b0;
@@ -4784,6 +4787,9 @@ module issoire_l2c_tb;
         bench::l1d_accept(l1d_queue[0]);
         void'(l1d_queue.pop_front());
         l1d_req_valid <= 1'b0;
+        if (l1d_request_budget > 0) begin
+          l1d_request_budget--;
+        end
       end
       if (l1d_rsp_valid && l1d_rsp_ready) begin
         logic [31:0] addr;
@@ -4798,7 +4804,7 @@ module issoire_l2c_tb;
       l1d_req_valid = 1'b0;
       l1d_rsp_ready = 1'b0;
     end else begin
-      if (!l1d_req_valid && l1d_queue.size() > 0 && !chance(l1d_gap_pct)) begin
+      if (!l1d_req_valid && l1d_queue.size() > 0 && l1d_request_budget != 0 && !chance(l1d_gap_pct)) begin
         if (l1d_queue[0].write) begin
           l1d_req_valid = 1'b1;
           l1d_req_write = 1'b1;
@@ -5393,6 +5399,7 @@ module issoire_l2c_tb;
       "dma_bresp_order":   bench::run_dma_bresp_order();
       "way_change_writes": bench::run_way_change_writes();
       "way_change_dma":    bench::run_way_change_dma();
+      "way_change_snoop":  bench::run_way_change_snoop();
       "test_mode_resets":  bench::run_test_mode_resets();
       "dma_clk_stop_core_reset": bench::run_dma_clk_stop_core_reset();
       "dma_reset_readies":       bench::run_dma_reset_readies();
