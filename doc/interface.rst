@@ -572,7 +572,7 @@ requests to one bank from several ports    order free between ports; one port's 
                                            set keep their order
 responses of several banks to one port     one line at a time; order free
 L1 access accepted before a WAY_MODE       completes as without the change; the change first
-write that changes a way                   waits for the earlier DMA bursts of the next row
+write that changes a way                   waits for the earlier DMA bursts to its quarters
                                            while both L1 request channels still take
                                            requests; the channels then refuse requests
                                            (l1p_req_ready and l1d_req_ready 0) from the
@@ -601,9 +601,9 @@ write                                      after the change ends, and bursts tha
                                            request channels, since such a burst can wait for
                                            a snoop that the L1 data cache answers only after
                                            a write-back (section 2.4); its ways leave victim
-                                           choice and its set operations start after the L1
-                                           wait of the previous row; bursts to other quarters
-                                           are not held and not waited for
+                                           choice and its set operations start only after the
+                                           earlier L1 accesses are done as well; bursts to
+                                           other quarters are not held and not waited for
 way change to SRAM under traffic           the way leaves victim choice in every bank, refills
                                            already bound for it finish, then every set is
                                            flushed; window accesses to the quarter wait
