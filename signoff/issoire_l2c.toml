@@ -156,5 +156,6 @@ reason = "every writable field lies in the low byte and a write acts only when w
 top = "issoire_l2c_tb"
 files = ["tb/l2c_ref_model.sv", "tb/issoire_l2c_tb.sv"]
 plusargs = ["+test=model_findings", "+test=lookup_cycle", "+test=write_drop", "+test=dma_bresp_order",
-            "+test=way_change_writes", "+test=way_change_dma", "+test=way_change_snoop", "+test=test_mode_resets",
-            "+test=dma_clk_stop_core_reset", "+test=dma_reset_readies", "+test=cfg_reset_answers"]
+            "+test=way_change_writes", "+test=way_change_dma", "+test=way_change_snoop", "+test=way_change_edge",
+            "+test=test_mode_resets", "+test=dma_clk_stop_core_reset", "+test=dma_reset_readies",
+            "+test=cfg_reset_answers"]

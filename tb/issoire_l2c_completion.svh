@@ -1081,3 +1081,491 @@
       final_flush_check("way change snoop");
       check_err_log_clear();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run way_change_edge, the edge on which a way change closes the L1 channels
+    // ------------------------------------------------------------------------
+    // With no DMA burst open, a way change closes both L1 request channels on
+    // the core_clk edge one core cycle after the edge E that raises cfg_bvalid
+    // of its WAY_MODE write. The channels are idle, or are offered a new read
+    // in every cycle from a set edge near E. With a DMA read of a changing
+    // quarter open and its snoop held by L1D, the channels stay open past E,
+    // take reads there, and close only after the snoop is answered.
+    //
+    // Every sample is taken at a core_clk rising edge before that edge acts
+    // and is named after it, so it shows what the edge before raised. Each
+    // cfg_clk rising edge is also a core_clk rising edge, and the first sample
+    // that shows cfg_bvalid is edge E + 1. That edge lowers both
+    // readies, so they read 1 in its own sample, a read offered there is
+    // taken, and they read 0 from edge E + 2 until the earlier reads are done.
+    localparam int EDGE_LIMIT      = 4000;
+    localparam int EDGE_OPEN_SPAN  = 150;
+    localparam int EDGE_FALL_LIMIT = 200;
+    localparam int EDGE_PORT_SPAN  = 16;
+
+    static bit         edge_writing   = 1'b0;
+    static logic [1:0] edge_resp      = 2'b00;
+    static bit         edge_aw        = 1'b0;
+    static bit         edge_w         = 1'b0;
+    static longint     edge_handshake = -1;
+    static longint     edge_bvalid    = -1;
+    static int         edge_lag       = -1;
+
+    // WAY_MODE written through the bench's way state, or directly with the
+    // changing quarters left open to either outcome
+    static task automatic edge_write(logic [3:0] mode, bit direct);
+      logic [31:0] rdata;
+      edge_writing   = 1'b1;
+      edge_aw        = 1'b0;
+      edge_w         = 1'b0;
+      edge_handshake = -1;
+      edge_bvalid    = -1;
+      if (direct) begin
+        cfg_access(1'b1, REG_WAY_MODE, {28'h0, mode}, rdata, edge_resp);
+      end else begin
+        way_mode_write(mode);
+        edge_resp = RESP_OKAY;
+      end
+      edge_writing = 1'b0;
+    endtask
+
+    // Sample where AW and W of the write have both been taken, and the first
+    // sample that shows its cfg_bvalid
+    static function automatic void edge_sample();
+      if (cfg_clk && cfg_awvalid && cfg_awready) begin
+        edge_aw = 1'b1;
+      end
+      if (cfg_clk && cfg_wvalid && cfg_wready) begin
+        edge_w = 1'b1;
+      end
+      if (edge_handshake < 0 && edge_aw && edge_w) begin
+        edge_handshake = cycle;
+      end
+      if (edge_bvalid < 0 && edge_handshake >= 0 && cfg_bvalid) begin
+        edge_bvalid = cycle;
+      end
+    endfunction
+
+    static function automatic string edge_offset(longint offset);
+      return offset < 0 ? $sformatf("E%0d", offset) : $sformatf("E+%0d", offset);
+    endfunction
+
+    static function automatic string edge_name(longint at);
+      return edge_offset(at - edge_bvalid + 1);
+    endfunction
+
+    static function automatic void edge_reads(logic [31:0] base, int tag, int count);
+      for (int k = 0; k < count; k++) begin
+        l1p_queue.push_back(set_line(base, k % 4, random_below(64), 2 * tag));
+        void'(l1d_read(set_line(base + 32'h0100_0000, k % 4, random_below(64), 2 * tag + 1)));
+      end
+    endfunction
+
+    static task automatic edge_change(logic [3:0] mode, bit loaded, int offset, int tag);
+      string       names [2] = '{"l1p_req_ready", "l1d_req_ready"};
+      logic [31:0] base;
+      logic [31:0] log_value;
+      bit          ready [2];
+      longint      taken [2];
+      longint      refused [2];
+      longint      start;
+      longint      offered;
+      longint      closed;
+      longint      rise;
+      int          errors_before;
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      base          = FAR_BASE + 32'h0e00_0000;
+      wait_idle({completion_case, ": traffic before the change"});
+
+      // Write, readies sampled on every core_clk edge
+      for (int p = 0; p < 2; p++) begin
+        taken[p]   = -1;
+        refused[p] = -1;
+      end
+      offered = -1;
+      closed  = -1;
+      rise    = -1;
+      start   = cycle;
+      fork
+        edge_write(mode, 1'b0);
+      join_none
+      do begin
+        @(posedge core_clk);
+        edge_sample();
+        ready[L1P] = l1p_req_ready;
+        ready[L1D] = l1d_req_ready;
+        if (l1p_req_valid && l1p_req_ready && taken[L1P] < 0) begin
+          taken[L1P] = cycle;
+        end
+        if (l1d_req_valid && l1d_req_ready && taken[L1D] < 0) begin
+          taken[L1D] = cycle;
+        end
+        if (!ready[L1P] && !ready[L1D] && closed < 0) begin
+          closed = cycle;
+        end
+
+        // A channel that has taken a read in this case may refuse for reasons
+        // of its own, which the bench cannot see
+        if (edge_bvalid < 0 || cycle == edge_bvalid) begin
+          for (int p = 0; p < 2; p++) begin
+            if (!ready[p] && taken[p] < 0 && refused[p] < 0) begin
+              refused[p] = cycle;
+            end
+          end
+        end else if (rise < 0 && (ready[L1P] || ready[L1D])) begin
+          rise = cycle;
+        end
+
+        // The agents present what is queued here from the next edge on
+        if (loaded && offered < 0 && edge_handshake >= 0 && edge_lag >= 0 &&
+            cycle >= edge_handshake + edge_lag + offset - 2) begin
+          edge_reads(base, tag, 4);
+          offered = cycle + 1;
+        end
+      end while (rise < 0 && cycle - start < EDGE_LIMIT);
+
+      // Edge of the hold
+      if (edge_bvalid < 0) begin
+        completion_note($sformatf("no cfg_bvalid of the WAY_MODE write within %0d core cycles", EDGE_LIMIT));
+      end else begin
+        if (edge_lag < 0) begin
+          edge_lag = int'(edge_bvalid - edge_handshake);
+        end else if (edge_bvalid - edge_handshake != edge_lag) begin
+          $display("%s: cfg_bvalid first sampled %0d core cycles after the AW and W handshake, %0d before",
+                   completion_case, edge_bvalid - edge_handshake, edge_lag);
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (refused[p] >= 0) begin
+            completion_note($sformatf("%s reads 0 at edge %s, 1 due through edge E+1", names[p],
+                                      edge_name(refused[p])));
+          end
+        end
+        if (rise == edge_bvalid + 1) begin
+          completion_note($sformatf("%s %0d and %s %0d at edge E+2, both 0 due", names[L1P], ready[L1P], names[L1D],
+                                    ready[L1D]));
+        end else if (rise < 0) begin
+          completion_note($sformatf("readies not back to 1 within %0d core cycles of the write", EDGE_LIMIT));
+        end else if (!(ready[L1P] && ready[L1D])) begin
+          completion_note($sformatf("only %s back to 1 at edge %s", names[ready[L1P] ? L1P : L1D], edge_name(rise)));
+        end
+      end
+
+      // Reads offered from a set edge
+      if (loaded && edge_bvalid >= 0) begin
+        if (offered < 0 || offered != edge_bvalid - 1 + offset) begin
+          completion_note($sformatf("reads first offered at edge %s, %s intended", offered < 0 ? "none" :
+                                    edge_name(offered), edge_offset(offset)));
+        end else begin
+          for (int p = 0; p < 2; p++) begin
+            if (offset <= 1 && taken[p] != offered) begin
+              completion_note($sformatf("%s read offered from edge %s taken at %s", p == L1P ? "L1P" : "L1D",
+                                        edge_name(offered), taken[p] < 0 ? "no edge" :
+                                        $sformatf("edge %s", edge_name(taken[p]))));
+            end
+          end
+        end
+      end
+      $display("%s: cfg_bvalid first sampled %0d core cycles after the AW and W handshake, both readies read 0 from edge %s to %s, first reads taken at %s and %s",
+               completion_case, edge_bvalid - edge_handshake, closed < 0 ? "none" : edge_name(closed),
+               rise < 0 ? "none" : edge_name(rise - 1),
+               taken[L1P] < 0 ? "none" : edge_name(taken[L1P]), taken[L1D] < 0 ? "none" : edge_name(taken[L1D]));
+
+      // Change over, reads answered
+      start = cycle;
+      while (edge_writing && cycle - start < EDGE_LIMIT) begin
+        @(posedge core_clk);
+      end
+      way_mode_wait(mode);
+      wait_idle({completion_case, ": reads across the change"});
+      foreach (l1d_state[line]) begin
+        if (l1d_state[line] == ST_CLEAN) begin
+          l1d_evict(line);
+        end
+      end
+      if (l1_errors[L1P] + l1_errors[L1D] != errors_before) begin
+        completion_note($sformatf("%0d L1 error responses, none expected", l1_errors[L1P] + l1_errors[L1D] - errors_before));
+      end
+      cfg_read(REG_ERR_LOG, log_value, RESP_OKAY);
+      if (log_value !== 32'h0) begin
+        completion_note($sformatf("ERR_LOG reads %h, 0 expected", log_value));
+        cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      end
+    endtask
+
+    static task automatic edge_dma(logic [31:0] line, logic [31:0] start, logic [3:0] old_mode, logic [3:0] new_mode,
+                                   int tag);
+      string       names [2] = '{"l1p_req_ready", "l1d_req_ready"};
+      logic [31:0] base;
+      logic [31:0] status;
+      logic [31:0] log_value;
+      bit          ready [2];
+      longint      offers [2];
+      longint      taken [2][2];
+      longint      last_taken [2];
+      longint      closed [2];
+      longint      begun;
+      longint      released;
+      longint      answered;
+      longint      fall;
+      int          x;
+      int          errors_before;
+      int          slverr_before;
+      int          waited;
+      int          round;
+      bit          finished;
+      x             = line_of(line);
+      base          = FAR_BASE + 32'h0e00_0000;
+      drain_stuck   = 1'b0;
+      errors_before = l1_errors[L1P] + l1_errors[L1D];
+      slverr_before = dma_slverr;
+      if (way_sram != old_mode) begin
+        set_way_mode(old_mode);
+      end
+
+      // Dirty line in L1D, as in way_change_snoop
+      void'(l1d_read(line));
+      wait_idle({completion_case, ": L1D read of the line"}, 4000);
+      if (l1d_line_state(x) != ST_CLEAN) begin
+        completion_note($sformatf("L1D read of %h did not fill the line", line));
+        drain_stuck = 1'b1;
+        return;
+      end
+      for (int k = 0; k < 16; k++) begin
+        logic [63:0] beat;
+        beat = {random32(), random32()};
+        l1d_data[x][64*k +: 64] = beat;
+        void'(write_beat(line + 32'(8 * k), beat, 8'hff, now_ps(), now_ps()));
+      end
+      l1d_state[x] = ST_DIRTY;
+
+      // Read burst taken, its snoop held
+      snoop_hold       = 1'b1;
+      drain_collecting = 1'b1;
+      fork
+        drain_collect(1'b0);
+      join_none
+      dma_read(start, 2, 2'b10, 3'd3);
+      waited = 0;
+      while (!(snoop_pending.size() > 0 && snoop_pending[0].addr == line) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        completion_note($sformatf("no snoop of %h for the DMA read of %h", line, start));
+        drain_stuck = 1'b1;
+        return;
+      end
+
+      // WAY_MODE written with the snoop held. Two pairs of reads are offered,
+      // the first from edge E + 2, where the channels would refuse them if no
+      // burst were open.
+      way_uncertain = old_mode ^ new_mode;
+      for (int p = 0; p < 2; p++) begin
+        offers[p]     = -1;
+        taken[p][0]   = -1;
+        taken[p][1]   = -1;
+        last_taken[p] = -1;
+        closed[p]     = -1;
+      end
+      round    = 0;
+      released = -1;
+      answered = -1;
+      fall     = -1;
+      begun    = cycle;
+      fork
+        edge_write(new_mode, 1'b1);
+      join_none
+      do begin
+        @(posedge core_clk);
+        edge_sample();
+        ready[L1P] = l1p_req_ready;
+        ready[L1D] = l1d_req_ready;
+        if (l1p_req_valid && l1p_req_ready) begin
+          last_taken[L1P] = cycle;
+        end
+        if (l1d_req_valid && l1d_req_ready) begin
+          last_taken[L1D] = cycle;
+        end
+        for (int p = 0; p < 2; p++) begin
+          for (int r = 0; r < round; r++) begin
+            if (taken[p][r] < 0 && last_taken[p] == cycle) begin
+              taken[p][r] = cycle;
+            end
+          end
+        end
+
+        // Open while the burst cannot have been answered, apart from the
+        // cycles just after a read is taken
+        if (answered < 0) begin
+          for (int p = 0; p < 2; p++) begin
+            if (!ready[p] && closed[p] < 0 && (last_taken[p] < 0 || cycle - last_taken[p] > EDGE_PORT_SPAN)) begin
+              closed[p] = cycle;
+            end
+          end
+        end
+        if (snp_rsp_valid && snp_rsp_ready && snp_rsp_last && released >= 0 && answered < 0) begin
+          answered = cycle;
+        end
+        if (answered >= 0 && fall < 0 && !ready[L1P] && !ready[L1D]) begin
+          fall = cycle;
+        end
+
+        if (edge_bvalid >= 0 && round < 2 && cycle == edge_bvalid + 64 * round) begin
+          edge_reads(base, 2 * tag + round, 1);
+          offers[round] = cycle + 1;
+          round++;
+        end
+        if (edge_bvalid >= 0 && released < 0 && cycle >= edge_bvalid + EDGE_OPEN_SPAN) begin
+          if (snoop_pending.size() == 0 || drain_rbeats > 0) begin
+            completion_note($sformatf("snoop answered or burst returned %0d beats with the snoop held", drain_rbeats));
+          end
+          snoop_hold = 1'b0;
+          released   = cycle;
+        end
+      end while (fall < 0 && !(answered >= 0 && cycle - answered >= EDGE_FALL_LIMIT) && cycle - begun < EDGE_LIMIT);
+      snoop_hold = 1'b0;
+
+      // Readies against the snoop answer
+      if (edge_bvalid < 0) begin
+        completion_note($sformatf("no cfg_bvalid of the WAY_MODE write within %0d core cycles", EDGE_LIMIT));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (closed[p] >= 0) begin
+          completion_note($sformatf("%s reads 0 at edge %s, %0s", names[p], edge_name(closed[p]),
+                                    closed[p] <= edge_bvalid + EDGE_OPEN_SPAN ? "with the snoop held" :
+                                    "before the snoop answer"));
+        end
+        for (int r = 0; r < 2; r++) begin
+          if (offers[r] >= 0 && taken[p][r] != offers[r]) begin
+            completion_note($sformatf("%s read offered from edge %s taken at %s", p == L1P ? "L1P" : "L1D",
+                                      edge_name(offers[r]), taken[p][r] < 0 ? "no edge" :
+                                      $sformatf("edge %s", edge_name(taken[p][r]))));
+          end
+        end
+      end
+      if (released >= 0 && answered < 0) begin
+        completion_note($sformatf("snoop of %h not answered within %0d core cycles of its release", line,
+                                  cycle - released));
+      end else if (answered >= 0 && fall < 0) begin
+        completion_note($sformatf("readies still 1 %0d core cycles after the snoop answer", cycle - answered));
+      end
+      $display("%s: snoop held to edge %s and answered at %s, both readies 0 at %s",
+               completion_case, released < 0 ? "none" : edge_name(released),
+               answered < 0 ? "none" : edge_name(answered),
+               fall < 0 ? "none" : $sformatf("%s (%0d after the answer)", edge_name(fall), fall - answered));
+
+      // Burst, change and reads over
+      waited = 0;
+      while (drain_rbeats < 2 && waited < DRAIN_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      drain_collecting = 1'b0;
+      waited = 0;
+      while (edge_writing && waited < EDGE_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (edge_resp !== RESP_OKAY) begin
+        completion_note($sformatf("WAY_MODE write of %h answered %0d, OKAY due", new_mode, edge_resp));
+      end
+      if (drain_rbeats != 2) begin
+        completion_note($sformatf("DMA read of %h returned %0d of 2 beats", start, drain_rbeats));
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          if (drain_rresp[k] != RESP_OKAY) begin
+            completion_note($sformatf("DMA read of %h beat %0d answered %0d, OKAY due", start, k, drain_rresp[k]));
+          end
+        end
+      end
+      begun = cycle;
+      do begin
+        cfg_read(REG_STATUS, status, RESP_OKAY);
+      end while (status[7:4] != 4'b0000 && cycle - begun < CHANGE_LIMIT);
+      finished = status[7:4] == 4'b0000;
+      if (!finished) begin
+        completion_note($sformatf("the change did not end, STATUS reads %h", status));
+      end
+      waited = 0;
+      while (!l1_idle() && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (l1_errors[L1P] + l1_errors[L1D] != errors_before) begin
+        completion_note($sformatf("%0d L1 error responses, none expected", l1_errors[L1P] + l1_errors[L1D] - errors_before));
+      end
+      if (dma_slverr != slverr_before) begin
+        completion_note($sformatf("%0d DMA SLVERR beats, none expected", dma_slverr - slverr_before));
+      end
+      cfg_read(REG_ERR_LOG, log_value, RESP_OKAY);
+      if (log_value !== 32'h0) begin
+        completion_note($sformatf("ERR_LOG reads %h, 0 expected", log_value));
+        cfg_write(REG_ERR_LOG, 32'h1, RESP_OKAY);
+      end
+
+      // Bench way state, or a hang left for a core reset
+      drain_stuck = !(drain_rbeats == 2 && finished && l1_idle() && dma_idle() && snoop_pending.size() == 0);
+      if (!drain_stuck) begin
+        for (int q = 0; q < 4; q++) begin
+          if (way_uncertain[q]) begin
+            forget(WINDOW_BASE + 32'(q * 32'h8000), WINDOW_BASE + 32'(q * 32'h8000) + 32'h7fff);
+          end
+        end
+        way_sram      = new_mode;
+        way_uncertain = 4'b0000;
+        foreach (l1d_state[held]) begin
+          if (l1d_state[held] == ST_CLEAN) begin
+            l1d_evict(held);
+          end
+        end
+      end
+    endtask
+
+    static task automatic run_way_change_edge();
+      logic [3:0]  modes   [6] = '{4'b0100, 4'b0000, 4'b1001, 4'b0001, 4'b0010, 4'b0000};
+      int          offsets [6] = '{-2, -1, 0, 1, 2, 1};
+      logic [31:0] lines   [4] = '{32'h1001_b600, 32'h1000_e780, 32'h1001_b600, 32'h1000_e780};
+      logic [31:0] starts  [4] = '{32'h1001_b620, 32'h1000_e7f8, 32'h1001_b620, 32'h1000_e7f8};
+      logic [3:0]  olds    [4] = '{4'h9, 4'h2, 4'h9, 4'h2};
+      logic [3:0]  news    [4] = '{4'h0, 4'h0, 4'h1, 4'h4};
+      int          round;
+      int unsigned case_seed;
+      watchdog_ns = 3_000_000;
+      round = 0;
+
+      // No burst open, L1 idle and then loaded
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 6; i++) begin
+          case_seed = seed * 100 + round;
+          reseed(case_seed);
+          if (pass == 0) begin
+            completion_begin($sformatf("way_change_edge seed %0d, WAY_MODE %h to %h, L1 idle", case_seed, way_sram,
+                                       modes[i]));
+          end else begin
+            completion_begin($sformatf("way_change_edge seed %0d, WAY_MODE %h to %h, L1 reads from edge %s",
+                                       case_seed, way_sram, modes[i], edge_offset(offsets[i])));
+          end
+          edge_change(modes[i], pass == 1, offsets[i], round);
+          completion_verdict();
+          round++;
+        end
+      end
+
+      // Burst to a changing quarter open, its snoop held
+      for (int i = 0; i < 4; i++) begin
+        case_seed = seed * 100 + round;
+        reseed(case_seed);
+        completion_begin($sformatf("way_change_edge seed %0d, WAY_MODE %h to %h, DMA read of %h open, snoop held",
+                                   case_seed, olds[i], news[i], starts[i]));
+        edge_dma(lines[i], starts[i], olds[i], news[i], round);
+        completion_verdict();
+        if (drain_stuck) begin
+          drain_recover();
+        end
+        round++;
+      end
+      completion_summary("way_change_edge");
+      set_way_mode(4'b0000);
+      final_flush_check("way change edge");
+      check_err_log_clear();
+    endtask

@@ -5400,6 +5400,7 @@ module issoire_l2c_tb;
       "way_change_writes": bench::run_way_change_writes();
       "way_change_dma":    bench::run_way_change_dma();
       "way_change_snoop":  bench::run_way_change_snoop();
+      "way_change_edge":   bench::run_way_change_edge();
       "test_mode_resets":  bench::run_test_mode_resets();
       "dma_clk_stop_core_reset": bench::run_dma_clk_stop_core_reset();
       "dma_reset_readies":       bench::run_dma_reset_readies();
