@@ -574,14 +574,13 @@ responses of several banks to one port     one line at a time; order free
 L1 access accepted before a WAY_MODE       completes as without the change; the change first
 write that changes a way                   waits for the earlier DMA bursts to its quarters
                                            while both L1 request channels still take
-                                           requests; the channels then refuse requests
-                                           (l1p_req_ready and l1d_req_ready 0) from the
-                                           core_clk edge one core cycle after the one that
-                                           raises the write's cfg_bvalid, or from the fifth
-                                           core_clk edge after the DMA port takes the bank's
-                                           answer to the last row of those bursts if that
-                                           is later, and requests accepted up to that edge
-                                           are the earlier ones;
+                                           requests; l1p_req_ready and l1d_req_ready then
+                                           fall on the core_clk edge one core cycle after the
+                                           one that raises the write's cfg_bvalid, or on the
+                                           fifth core_clk edge after the DMA port takes the
+                                           bank's answer to the last row of those bursts if
+                                           that is later, and requests accepted up to and on
+                                           that edge are the earlier ones;
                                            the change waits until every earlier L1 read has
                                            delivered its last beat and every earlier L1D
                                            write is done in its bank, and only then do its
