@@ -170,6 +170,13 @@ $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow-force
 $(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/pdn.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))
 
+# The top's timing-driven placement reweights its critical nets at six
+# overflows and up to five times, in place of the placer's two rounds and 1.9.
+# Most of the top's failing paths cross the column between units, with a
+# third or more of their delay in wire buffers: with the stock weights the
+# rtl-08 netlist placed at -1.543 ns (TNS -326 ns), with these at -0.951 ns
+# (TNS -28.8 ns) (run record top-29, section 2). The options stand in
+# global_place.tcl's timing-driven branch, which only the top takes.
 $(TOP)/3_1_global_place.odb: $(TOP)/2_3_pdn.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_COMMON)/global_place.tcl,$<,$@,$(TOP_SDC),$(TOP_ENV))
 

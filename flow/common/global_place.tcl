@@ -147,7 +147,7 @@ if {[info exists place_timing_driven] && $place_timing_driven} {
   if {[info exists ::repair_max_transition]} {
     set_max_transition 2.5 [current_design]
   }
-  global_placement -density $place_density -routability_driven -timing_driven
+  global_placement -density $place_density -routability_driven -timing_driven -timing_driven_net_reweight_overflow {79 64 49 29 21 15} -timing_driven_net_weight_max 5
   # The placer's repair adds buffers, which join the supplies here
   global_connect
   if {[info exists ::repair_max_transition]} {
