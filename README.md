@@ -26,6 +26,17 @@ their pin edges facing the central column of the top's own logic.
 
 ## Completion, way-change and reset repairs, and the top's setup cones (main, work in progress)
 
+Main also mends a hang of the way change (run record rtl-08, commit 51b06dd). A DMA burst to a
+changing quarter, admitted before the WAY_MODE write, can wait for a snoop that the L1 data cache
+answers only after the last beat of a write-back, and the change held the L1 request channels while
+it waited for that burst, so the write-back beat, the snoop, the burst and the change waited for each
+other until a core reset. The change now waits for the earlier DMA bursts with the L1 channels open,
+and only then holds them; the readies fall one core cycle after `cfg_bvalid` or five core cycles
+after the last such row is answered (interface description, section 6). The runs `way_change_snoop`
+and `way_change_edge` fail before the mend and pass after it, and the top's function checks pass on
+it. The layout of this RTL is run top-29, placed with stronger timing-driven net weights (run record
+top-29).
+
 Since top-27, main also cuts the top's own control cones for setup (run record rtl-07, commits
 a6dd37c to 4da397f): the L1 ports, the write-merge buffer, the crossbar, the L1 beat buffers, the
 memory-side port and the DMA port now take their wide-register enables from flops, with the hit
@@ -58,11 +69,12 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 |---|---|---|---|
 | DMA write response (rtl-05, fault 1) | `dma_bresp_order`: 12 of 16 cases fail on cfb4818, all pass after the mend | top bench, extra build | met |
 | Way change with earlier accesses (rtl-05, fault 2) | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e; both pass after the mends | top bench, extra build | met |
+| Way change with a DMA burst whose snoop waits for an L1D write-back (rtl-08) | `way_change_snoop`: 12 of 12 cases hang on 363b692 (seeds 1, 2 and 7), none after the mend; `way_change_edge` (edge on which the L1 readies fall): 15 of 16 fail with the old sweep, none after; `way_change_writes` and `way_change_dma` pass | top bench, extra build, RTL of 51b06dd (run record rtl-08, section 3) | met |
 | Reset assertion against running readers (rtl-05, fault 3) | `make reset-crossings`: cases a, b and c each show their fault on cfb4818; on the RTL of 1669479 64, 12 and 16 trials show none | four-state Icarus run, 6 minutes | met |
 | Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
 | DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
 | AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| Top function checks | design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, the write enable of row 6 of the L1D port's line buffer 2 stuck at 1, argued equivalent from the netlist but not proved (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
+| Top function checks | on the RTL of rtl-08 (commit cba288d): design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.7%) and mutants (all 96.7%, control 90.0%) pass with the same two survivors (run record rtl-08, section 4); on rtl-07: design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, the write enable of row 6 of the L1D port's line buffer 2 stuck at 1, argued equivalent from the netlist but not proved (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
 | Bank rate, workload | 3,431 MB/s at seed 1 against 5,600 (3,431, 3,394, 3,343 at seeds 2 to 4); 3,369 on the RTL of 1669479; probe and counters agree exactly | bench figure and `make throughput` on c144830 (run record rtl-07) | missed |
 | Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
 | Directed streams and bubbles | the same 7 stream misses and the same figures as on the RTL of 1669479; `make bubbles` fails its eight refill streams as before | `make streams`, `make bubbles`, c144830 (run record rtl-07) | listed misses |
@@ -241,6 +253,13 @@ for hold, with 5% OCV.
 The items below were found by probes or reasoning and are not yet fixed. They are listed here so that
 no run hides them.
 
+- Found by reasoning and not simulated (run record rtl-08, section 5): an L1D read accepted before a
+  way change's hold, of a line with a DMA access in a quarter that is not changing, waits for that
+  access, whose snoop waits for an L1D write-back of the same line that the hold refuses. It needs
+  L1D to read a line in the middle of writing it back; no bench run does that.
+- The L1 readies' fall after an open DMA burst (interface description, section 6) is checked only from
+  outside: `way_change_edge` sees that they stay 1 while the burst's snoop is held and fall within 200
+  core cycles of its answer, not the exact edge.
 - A sweep of seeds 1 to 60 of the `dma`, `workload`, `stalls` and `races` runs passes (commit ff552a1).
   It found a DMA read-ordering fault (fixed in 0151e2e) and a snoop check stricter than the rules
   (fixed in ff552a1). The run `lookup_cycle` puts an L1D read accept on every core cycle from 1 to 24
@@ -562,6 +581,9 @@ Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) i
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
+on a clean clone of commit 245bfd3 (rtl-08's RTL and bench, the top's placement weights), with an empty
+home folder, passed all 8 steps in 30 min 45 s beside a layout run on 8 threads; the commits after it
+change records and documents only. A run of `.ci/run`
 on a clean clone of commit b7f8d50 (the bank-rate redesign's RTL, records and pending rows), with an
 empty home folder, passed all 8 steps in 804 s of steps (about 14 minutes in all); the commits after it
 change the top's tree stage, which CI does not run, and records. A run of `.ci/run`
