@@ -10,7 +10,7 @@ Every run of the flow is listed below, with the figures of the last stage it
 reached. Most runs were made on an uncommitted tree, so the source state is the
 first twelve digits of the hash of the synthesis inputs, which the flow keeps
 beside the netlist (``1_synth.v.sha256``). bank-07 is commit bdbe390 and top-04
-the RTL of commit 448db0b. Timing is at the slow corner with placement
+the RTL of commit 448db0b. route-17 is route-16 built again on a new machine from the same inputs. top-29a is the rtl-08 netlist placed with the stock timing-driven weights, top-29b top-28b's netlist with the weights of commit 245bfd3, and top-29 the rtl-08 netlist with those weights (run record top-29). Timing is at the slow corner with placement
 parasitics, scan flops, 5% OCV and the specification's uncertainty, or with
 global-route parasitics for the route rows. Hold is the fast corner's worst
 slack, before any hold repair on placement rows and after it on route rows.
@@ -199,4 +199,12 @@ top-28      issoire_l2c  a1f0f52b059e    clock roots          -1.000    n/a     
 top-28      issoire_l2c  a1f0f52b059e    clock tree repair    -0.542    -32.0      +0.092   n/a       n/a   n/a
 top-28      issoire_l2c  a1f0f52b059e    global route         -0.832    -78.4      -0.665   0         n/a   n/a
 top-28      issoire_l2c  a1f0f52b059e    detailed route       -0.180    -0.6       -0.568   n/a       0     n/a
+route-17    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,780
+top-29a     issoire_l2c  6ccdd2b21908    detailed placement   -1.543    -326.2     n/a      n/a       n/a   n/a
+top-29b     issoire_l2c  a1f0f52b059e    detailed placement   -0.553    -10.7      n/a      n/a       n/a   n/a
+top-29      issoire_l2c  6ccdd2b21908    detailed placement   -0.951    -28.8      n/a      n/a       n/a   n/a
+top-29      issoire_l2c  6ccdd2b21908    clock roots          -1.221    n/a        -1.273   n/a       n/a   n/a
+top-29      issoire_l2c  6ccdd2b21908    clock tree repair    -1.051    -13.0      +0.102   n/a       n/a   n/a
+top-29      issoire_l2c  6ccdd2b21908    global route         -1.047    -137.4     -0.688   97        n/a   n/a
+top-29      issoire_l2c  6ccdd2b21908    detailed route       -0.366    -9.2       -0.581   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========
