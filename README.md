@@ -34,8 +34,10 @@ other until a core reset. The change now waits for the earlier DMA bursts with t
 and only then holds them; the readies fall one core cycle after `cfg_bvalid` or five core cycles
 after the last such row is answered (interface description, section 6). The runs `way_change_snoop`
 and `way_change_edge` fail before the mend and pass after it, and the top's function checks pass on
-it. The layout of this RTL is run top-29, placed with stronger timing-driven net weights (run record
-top-29).
+it. The layout of this RTL, top-29, is placed with stronger timing-driven net weights (commit 245bfd3),
+since the stock weights placed the new netlist 1.2 ns worse than top-28b's; it reached detailed route
+at -0.366 ns (TNS -9.2 ns) and its routed hold trim, and is not finished or signed off (run record
+top-29). The layout and sign-off figures below stay those of top-27.
 
 Since top-27, main also cuts the top's own control cones for setup (run record rtl-07, commits
 a6dd37c to 4da397f): the L1 ports, the write-merge buffer, the crossbar, the L1 beat buffers, the
@@ -80,7 +82,7 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Directed streams and bubbles | the same 7 stream misses and the same figures as on the RTL of 1669479; `make bubbles` fails its eight refill streams as before | `make streams`, `make bubbles`, c144830 (run record rtl-07) | listed misses |
 | Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
 | DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation, 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
-| Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um | `make bank-final`, 9f0373b | see below |
+| Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um; route-17, built again on a new machine, repeats it to the figure, and its `signoff run` ends SIGNOFF OPEN with 29 passed, DRC included (1,254 s at `-j 6`), and the die-area goal open | `make bank-final`, 9f0373b; route-17 at 245bfd3 (run record top-29, section 1) | see below |
 | Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record 15 of 15 among them); the die-area goal open | `signoff run`, route-16 | open |
 | Top top-27, to GDS | floorplan to detailed placement as top-25; clock roots with one `sg13g2_buf_16` beside each stop gate, bank clock pins 2.376 to 2.415 ns on estimates (3.371 to 3.430 in top-25); repair after the tree -2.616 ns (TNS -5,623 ns); hold stage 1,761 hold buffers in the functional mode (3,885 in top-25) and 486 in the shift mode; global route no overflow, -2.683 ns; detailed route no markers after seven passes and two antenna rounds, -2.069 ns (TNS -2,010 ns); hold trim 1 hold buffer (+0.064 ns); channel ECO 106 cells out of the channels, two late outputs branched, -2.096 ns; slow-corner hold stage found no miss; hold cell trade stage 136 hold cells made `sg13g2_buf_1` (least hold left 0.056 ns, fast corner, shift mode), TNS -2,025 to -1,976 ns; GDS written at 19:27 | top-27, 9f0373b (run record top-27, section 5) | open |
 | Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL; DRC, run on its own afterwards, passed 3 of 3 items (6,635 s at `-j 4`) | top-27 over route-16 (run record top-27, sections 6 and 9) | failed |
@@ -89,6 +91,8 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
 | Top setup cones (rtl-07), placement trials | detailed placement, slow corner, placement parasitics: top-27 -2.473 ns, TNS -5,718 ns, 6,753 endpoints; top-28a (L1 port, buffer and DMA changes) -1.386 ns, -1,654 ns, 3,775; top-28b (all changes) -0.356 ns, -27.9 ns, 355; crossings (11 of 11) and structure pass on top-28b's placed database; `make early-top` passes | flow of 9f0373b in a build folder of its own, merge commits aaa72d3 and c144830 (run record rtl-07, section 4) | trial |
 | Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b: clock roots -1.000 ns; repair after the tree -0.542 ns (TNS -32.0 ns); hold stage 1,793 functional-mode and 839 shift-mode hold buffers; global route no overflow, -0.832 ns (TNS -78.4 ns); detailed route no markers after five passes and two antenna rounds, -0.180 ns (TNS -0.639 ns; top-27: -2.069 ns, TNS -2,010 ns), fast-corner hold -0.568 ns before the routed hold trim; the routed stages, GDS and sign-off not finished | top-28, 952bef1 (run record top-28) | not finished |
+| Top placement weights (rtl-08 netlist) | detailed placement, slow corner, placement parasitics: stock timing-driven weights -1.543 ns, TNS -326 ns, 1,609 endpoints (top-29a); six reweighting rounds with weights up to 5 (commit 245bfd3) -0.951 ns, TNS -28.8 ns, 185 endpoints (top-29); on top-28b's netlist the same weights give -0.553 ns, TNS -10.7 ns, 116 endpoints against -0.357 ns, -22.1 ns, 355 (top-29b) | flow in a build folder of its own and in the working build (run record top-29, section 2) | trial |
+| Top top-29, to GDS | rtl-08's RTL over route-17 from an empty build folder: clock roots -1.221 ns, bank clock pins 2.400 to 2.439 ns on estimates; repair after the tree -1.051 ns (TNS -13.0 ns, 98 endpoints); hold stage 1,657 functional-mode and 1,384 shift-mode hold buffers; global route 97 overflows, -1.047 ns (TNS -137.4 ns); detailed route no markers after five passes, one antenna net left after two rounds, -0.366 ns (TNS -9.2 ns), fast-corner hold -0.581 ns; hold trim 1 hold buffer (+0.021 ns, fast corner); the channel, slow-corner hold and trade stages, GDS and sign-off had not finished when this was written | top-29, 245bfd3 (run record top-29) | not finished |
 
 ![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
 
