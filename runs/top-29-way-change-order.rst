@@ -104,3 +104,27 @@ first pass to none after its fifth; its first antenna round found 404 nets
 and put in 557 diodes, the second found 10, and one net was left after it.
 The fast-corner hold misses are left to the routed hold trim stage, as in
 top-28.
+
+4 Routed stages
+===============
+
+The routed hold trim stage (19:15) put in one hold buffer and took the
+fast-corner hold from -0.073 ns on its own extraction to +0.021 ns; its
+incremental route ran two antenna rounds (385 and 196 markers after the
+first passes, none after). The channel ECO stage started at 19:15; the
+slow-corner hold, hold cell trade and finish stages and the GDS come after
+it.
+
+5 Open
+======
+
+- The routed stages from the channel ECO on, the GDS, sign-off and the own
+  checks had not run when this record was written. Each incremental route
+  of the routed stages took about 20 minutes here with its antenna rounds.
+- Setup at detailed route, -0.366 ns (TNS -9.2 ns). The families left at
+  placement are the crossbar's grant to the DMA issue stage and the beat
+  buffers' row match (section 2); both need RTL cuts that keep the hit
+  latency of 16 cycles, and neither was tried here.
+- The placement weights were judged on two netlists at detailed placement
+  only; on top-28b's netlist they cost 0.2 ns of worst slack while cutting
+  TNS by half.
