@@ -111,9 +111,11 @@ top-28.
 The routed hold trim stage (19:15) put in one hold buffer and took the
 fast-corner hold from -0.073 ns on its own extraction to +0.021 ns; its
 incremental route ran two antenna rounds (385 and 196 markers after the
-first passes, none after). The channel ECO stage started at 19:15; the
-slow-corner hold, hold cell trade and finish stages and the GDS come after
-it.
+first passes, none after). The channel ECO stage, from 19:15, moved 256
+cells out of the channels and branched no output port, and read -0.351 ns
+at the slow corner before its incremental route; that route was in its
+antenna rounds at 19:49, when this record was written. The slow-corner
+hold, hold cell trade and finish stages and the GDS come after it.
 
 5 Open
 ======

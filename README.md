@@ -92,7 +92,7 @@ and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run
 | Top setup cones (rtl-07), placement trials | detailed placement, slow corner, placement parasitics: top-27 -2.473 ns, TNS -5,718 ns, 6,753 endpoints; top-28a (L1 port, buffer and DMA changes) -1.386 ns, -1,654 ns, 3,775; top-28b (all changes) -0.356 ns, -27.9 ns, 355; crossings (11 of 11) and structure pass on top-28b's placed database; `make early-top` passes | flow of 9f0373b in a build folder of its own, merge commits aaa72d3 and c144830 (run record rtl-07, section 4) | trial |
 | Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b: clock roots -1.000 ns; repair after the tree -0.542 ns (TNS -32.0 ns); hold stage 1,793 functional-mode and 839 shift-mode hold buffers; global route no overflow, -0.832 ns (TNS -78.4 ns); detailed route no markers after five passes and two antenna rounds, -0.180 ns (TNS -0.639 ns; top-27: -2.069 ns, TNS -2,010 ns), fast-corner hold -0.568 ns before the routed hold trim; the routed stages, GDS and sign-off not finished | top-28, 952bef1 (run record top-28) | not finished |
 | Top placement weights (rtl-08 netlist) | detailed placement, slow corner, placement parasitics: stock timing-driven weights -1.543 ns, TNS -326 ns, 1,609 endpoints (top-29a); six reweighting rounds with weights up to 5 (commit 245bfd3) -0.951 ns, TNS -28.8 ns, 185 endpoints (top-29); on top-28b's netlist the same weights give -0.553 ns, TNS -10.7 ns, 116 endpoints against -0.357 ns, -22.1 ns, 355 (top-29b) | flow in a build folder of its own and in the working build (run record top-29, section 2) | trial |
-| Top top-29, to GDS | rtl-08's RTL over route-17 from an empty build folder: clock roots -1.221 ns, bank clock pins 2.400 to 2.439 ns on estimates; repair after the tree -1.051 ns (TNS -13.0 ns, 98 endpoints); hold stage 1,657 functional-mode and 1,384 shift-mode hold buffers; global route 97 overflows, -1.047 ns (TNS -137.4 ns); detailed route no markers after five passes, one antenna net left after two rounds, -0.366 ns (TNS -9.2 ns), fast-corner hold -0.581 ns; hold trim 1 hold buffer (+0.021 ns, fast corner); the channel, slow-corner hold and trade stages, GDS and sign-off had not finished when this was written | top-29, 245bfd3 (run record top-29) | not finished |
+| Top top-29, to GDS | rtl-08's RTL over route-17 from an empty build folder: clock roots -1.221 ns, bank clock pins 2.400 to 2.439 ns on estimates; repair after the tree -1.051 ns (TNS -13.0 ns, 98 endpoints); hold stage 1,657 functional-mode and 1,384 shift-mode hold buffers; global route 97 overflows, -1.047 ns (TNS -137.4 ns); detailed route no markers after five passes, one antenna net left after two rounds, -0.366 ns (TNS -9.2 ns), fast-corner hold -0.581 ns; hold trim 1 hold buffer (+0.021 ns, fast corner); channel ECO 256 cells out of the channels, -0.351 ns before its incremental route; that route, the slow-corner hold and trade stages, GDS and sign-off had not finished when this was written | top-29, 245bfd3 (run record top-29) | not finished |
 
 ![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
 
