@@ -154,13 +154,16 @@ $(TOP)/5_4_setup.odb: $(TOP)/5_3_trim.odb flow-force
 
 # Cells out of the channels between partitions, own branches for output
 # ports at the end of buffer chains and buffers for weak drivers on the routed wires, with the slow
-# corner alone loaded, then an incremental route of the changed nets
+# corner alone loaded, then an incremental route of the changed nets. A trial
+# stage: top-final no longer takes it, since on top-30 its incremental route
+# took setup from -0.351 to -2.583 ns and left 48 pins over 1.5 ns of slew,
+# where the hold trim's database had none (run record top-30, section 2)
 $(TOP)/5_5_channel.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_channel.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # Hold cells in at the slow corner alone on the routed wires, then an
 # incremental route of the changed nets
-$(TOP)/5_6_hold_slow.odb: $(TOP)/5_5_channel.odb flow-force
+$(TOP)/5_6_hold_slow.odb: $(TOP)/5_3_trim.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_hold_slow.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
 
 # Hold cells on paths that miss setup made plain buffers where hold allows
