@@ -81,7 +81,7 @@ bank-route-check: $(BANK)/final.odb
 # Top level, from the placed top and the routed partition's views
 # ----------------------------------------------------------------------------
 .PHONY: top-cts top-repair top-hold top-global-route top-detail-route top-eco top-trim top-setup \
-        top-channel top-hold-slow top-trade top-finish top-final
+        top-channel top-hold-slow top-trade top-hold-shift top-finish top-final
 
 TOP_VIEWS     = $(BANK)/l2c_bank_slow.lib $(BANK)/l2c_bank_fast.lib
 TOP_SHIFT_SDC = $(FLOW_DIR)/sdc/issoire_l2c_shift.sdc
@@ -107,6 +107,7 @@ top-setup:        $(TOP)/5_4_setup.odb
 top-channel:      $(TOP)/5_5_channel.odb
 top-hold-slow:    $(TOP)/5_6_hold_slow.odb
 top-trade:        $(TOP)/5_7_trade.odb
+top-hold-shift:   $(TOP)/5_8_hold_shift.odb
 top-finish:       $(TOP)/final.odb
 top-final:        top-finish
 
@@ -172,6 +173,15 @@ $(TOP)/5_6_hold_slow.odb: $(TOP)/5_3_trim.odb flow-force
 # nets
 $(TOP)/5_7_trade.odb: $(TOP)/5_6_hold_slow.odb flow-force
 	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_trade.tcl,$<,$@,$(TOP_SDC) $(TOP_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_DIR)/issoire_l2c/trade_check.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow)
+
+# Hold cells in at the slow corner alone in the shift mode on the routed
+# wires, then an incremental route of the changed nets. A trial stage:
+# top-final does not take it. On top-30 no routed stage repaired shift-mode
+# hold, and sign-off found the DMA write beat FIFO into the DMA issue stage
+# -0.928 ns short at the slow corner, the DMA tree reached from scan_clk
+# 1.5 ns before the core tree (run record top-30, section 3)
+$(TOP)/5_8_hold_shift.odb: $(TOP)/5_7_trade.odb flow-force
+	$(call flow_stage,issoire_l2c,$(FLOW_DIR)/issoire_l2c/eco_hold_shift.tcl,$<,$@,$(TOP_SHIFT_SDC) $(TOP_VIEWS) $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_procs.tcl,$(TOP_ROUTE_ENV) FLOW_CORNERS=slow FLOW_SDC=$(TOP_SHIFT_SDC))
 
 # The partition's GDS is merged into the top's
 $(TOP)/6_final.odb: $(TOP)/5_7_trade.odb $(BANK)/final.gds flow-force
