@@ -10,7 +10,7 @@ Every run of the flow is listed below, with the figures of the last stage it
 reached. Most runs were made on an uncommitted tree, so the source state is the
 first twelve digits of the hash of the synthesis inputs, which the flow keeps
 beside the netlist (``1_synth.v.sha256``). bank-07 is commit bdbe390 and top-04
-the RTL of commit 448db0b. route-17 is route-16 built again on a new machine from the same inputs. top-29a is the rtl-08 netlist placed with the stock timing-driven weights, top-29b top-28b's netlist with the weights of commit 245bfd3, and top-29 the rtl-08 netlist with those weights (run record top-29). Timing is at the slow corner with placement
+the RTL of commit 448db0b. route-17 is route-16 built again on a new machine from the same inputs. top-29a is the rtl-08 netlist placed with the stock timing-driven weights, top-29b top-28b's netlist with the weights of commit 245bfd3, and top-29 the rtl-08 netlist with those weights (run record top-29). route-18 and top-30 are route-17 and top-29 built again from an empty build folder at commit b20a884, to GDS; top-30's channel ECO row is that stage's own extraction after its route, which top-final no longer takes since commit 6ccfaef, and its trade row the hold cell trade stage's, taken from the hold trim's database, with the trim's fast hold; its GDS row gives sign-off's setup and the fast corner's worst hold, in the shift mode, and top-30b, a trial of the shift-mode hold stage on top-30's trade database, the same from a sign-off run of the slack check alone (run record top-30). Timing is at the slow corner with placement
 parasitics, scan flops, 5% OCV and the specification's uncertainty, or with
 global-route parasitics for the route rows. Hold is the fast corner's worst
 slack, before any hold repair on placement rows and after it on route rows.
@@ -207,4 +207,11 @@ top-29      issoire_l2c  6ccdd2b21908    clock roots          -1.221    n/a     
 top-29      issoire_l2c  6ccdd2b21908    clock tree repair    -1.051    -13.0      +0.102   n/a       n/a   n/a
 top-29      issoire_l2c  6ccdd2b21908    global route         -1.047    -137.4     -0.688   97        n/a   n/a
 top-29      issoire_l2c  6ccdd2b21908    detailed route       -0.366    -9.2       -0.581   n/a       0     n/a
+route-18    l2c_bank     b067a6b847e7    GDS and views        +0.080    0.0        +0.032   0         0     469,780
+top-30      issoire_l2c  6ccdd2b21908    detailed placement   -0.951    -28.8      n/a      n/a       n/a   n/a
+top-30      issoire_l2c  6ccdd2b21908    detailed route       -0.366    -9.2       -0.581   n/a       0     n/a
+top-30      issoire_l2c  6ccdd2b21908    channel ECO (trial)  -2.583    -32.8      n/a      n/a       0     n/a
+top-30      issoire_l2c  6ccdd2b21908    hold cell trade      -0.343    -7.8       +0.021   n/a       0     n/a
+top-30      issoire_l2c  6ccdd2b21908    GDS                  -0.343    -3.3       -0.379   n/a       0     n/a
+top-30b     issoire_l2c  6ccdd2b21908    GDS (trial)          -0.984    n/a        -0.044   n/a       0     n/a
 ==========  ===========  ==============  ===================  ========  =========  =======  ========  ====  ========

@@ -130,3 +130,6 @@ hold, hold cell trade and finish stages and the GDS come after it.
 - The placement weights were judged on two netlists at detailed placement
   only; on top-28b's netlist they cost 0.2 ns of worst slack while cutting
   TNS by half.
+- Top-29's build folder was lost with its machine before the channel
+  ECO's route ended. Run record top-30 builds the same inputs again from an
+  empty build folder, to GDS and sign-off.

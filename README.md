@@ -9,248 +9,118 @@ top holds the L1 ports and miss pipeline, the write-merge buffer, the crossbar w
 to the divided and gated bank clocks, the memory-side port, the DMA port, the configuration port and the
 clock and reset unit.
 
-![l2c_bank after routing](runs/img/l2c_bank_routed.png)
+![issoire_l2c of top-30 after routing and fill](runs/img/issoire_l2c_top30_routed.png)
 
-The picture shows `l2c_bank` after routing and fill (run route-10, partition flow of commit a691339;
-rendered again from release 1.0's run rel-b, it is the same file byte for byte):
-the data macros along the north edge, the tag macros along the south edge, the datapath band between
-them, and the column of port registers, queue and control along the east edge. The partition pins lie
-on that edge between 30 and 560 um, level with the band. Its global-route congestion map stands in
-`runs/img/l2c_bank_congestion.png` (run record bank-route-09).
+The picture shows `issoire_l2c` of run top-30 after routing and fill (rendered from its final DEF with
+`scripts/layout_png.py`, the partitions by their outlines): the four partitions with their pin edges
+facing the central column of the top's own logic.
 
-![issoire_l2c after routing](runs/img/issoire_l2c_routed.png)
+![l2c_bank of route-18](runs/img/l2c_bank_route13.png)
 
-The second picture shows `issoire_l2c` after routing and fill (run top-21, whose figures release 1.0's
-run rel-t repeats; it was not rendered again from rel-t): the four partitions with
-their pin edges facing the central column of the top's own logic.
+The picture shows `l2c_bank` after routing and fill: the data macros along the north edge, the tag
+macros along the south edge, the datapath band between them, and the port registers, queue and control
+along the east edge, where the partition pins lie. It was rendered from route-13's final DEF; rendered
+from route-18's, the partition that top-30 holds, it is the same file byte for byte.
 
-## Completion, way-change and reset repairs, and the top's setup cones (main, work in progress)
+## State of main
 
-Main also mends a hang of the way change (run record rtl-08, commit 51b06dd). A DMA burst to a
-changing quarter, admitted before the WAY_MODE write, can wait for a snoop that the L1 data cache
-answers only after the last beat of a write-back, and the change held the L1 request channels while
-it waited for that burst, so the write-back beat, the snoop, the burst and the change waited for each
-other until a core reset. The change now waits for the earlier DMA bursts with the L1 channels open,
-and only then holds them; the readies fall one core cycle after `cfg_bvalid` or five core cycles
-after the last such row is answered (interface description, section 6). The runs `way_change_snoop`
-and `way_change_edge` fail before the mend and pass after it, and the top's function checks pass on
-it. The layout of this RTL, top-29, is placed with stronger timing-driven net weights (commit 245bfd3),
-since the stock weights placed the new netlist 1.2 ns worse than top-28b's; it reached detailed route
-at -0.366 ns (TNS -9.2 ns) and its routed hold trim, and is not finished or signed off (run record
-top-29). The layout and sign-off figures below stay those of top-27.
+**Neither level is signed off, and main is not a release.** Main's RTL is that of commit 51b06dd (run
+record rtl-08); later commits change no RTL. Its layout is route-18 (the partition) and top-30 (the top
+over it), built from an empty build folder with `make bank-final`, `make top-place` and `make
+top-final` on 8 threads: the flow of commit b20a884 up to the hold trim, and of commit 6ccfaef, which
+leaves out the channel ECO stage, from there (run record top-30). Top-30 reached GDS; its sign-off fails on slack:
 
-Since top-27, main also cuts the top's own control cones for setup (run record rtl-07, commits
-a6dd37c to 4da397f): the L1 ports, the write-merge buffer, the crossbar, the L1 beat buffers, the
-memory-side port and the DMA port now take their wide-register enables from flops, with the hit
-latency still at 16 core cycles. A placement trial of that RTL (top-28b) reads -0.356 ns on 355
-endpoints at detailed placement, against -2.473 ns on 6,753 for the RTL that top-27 laid out. The
-full layout of main's RTL, top-28, was started from that placement and reached -0.180 ns after
-detailed routing (TNS -0.639 ns, against top-27's -2.069 ns and -2,010 ns); it is not finished or signed
-off, so the layout and sign-off figures below are those of top-27, whose RTL (commit 1669479) is
-no longer main's.
+- `l2c_bank`, route-18: `signoff run` ends **SIGNOFF OPEN l2c_bank**, 29 checks passed (DRC, LVS,
+  IR drop, electrical, slack with setup +0.080 ns and hold +0.032 ns, bench, gatesim, coverage,
+  mutants and the record check among them), the die-area goal open.
+- `issoire_l2c`, top-30: the layout run of every check but DRC, coverage and mutants (`-j 6`, beside DRC and other runs) was killed for want of memory after its power check and wrote no verdict. Fifteen checks had passed (lock, design, bench, size, antenna, placement, structure, equiv, crossings 11 of 11, grid, macros, parasitics, electrical 19 of 19, corners and power), the rtl check ended ERROR when its yosys was killed for memory, and slack failed. The checks that had not ended (gatesim, IR drop, LVS, routing, clocks, sdc, constrained, exceptions, levels, goals and the record check) and DRC each run again in a run of their own, which had not ended when this was written; with slack failed, no run of them can give SIGNOFF PASS or OPEN. Slack fails 7 of its 42 items. Functional setup misses by 0.343
+  ns on 26 endpoints (TNS -3.316 ns), the listed row of the pending list, against top-27's -2.096 ns
+  on 4,740. Shift-mode hold misses at every corner, by up to 0.928 ns on 153 to 176 endpoints from
+  the DMA write beat FIFO into the DMA issue stage, and by up to 0.053 ns on `scan_out[10]`: in this
+  layout scan_clk reaches the DMA tree about 1.5 ns before the core tree, and no routed stage
+  repairs shift-mode hold (known weaknesses). This miss is not on the pending list.
+- The own checks on top-30: flat timing fails on the same two misses and meets every other group
+  (the DMA-to-core maximum-delay group +0.177 ns, functional hold +0.032 ns); the crossing skew
+  fails (0.496 to 0.555 ns against 0.3); recovery and removal, clock insertion and skew, hold-buffer
+  share and utilization pass. Scan shift passes through all 12 chains.
 
-Main mends three faults of the RTL of commit 9520c55 (run record rtl-05): a DMA write was answered
-before its last row was in the bank, a way change to SRAM could drop L1D writes and DMA rows accepted
-before it, and reset assertions reached flops that a running domain reads. It also mends three faults
-that the reset mend left (run record rtl-06): a core reset pulse while dma_clk was stopped never
-reached the DMA side, the DMA readies stayed 1 on the first dma_clk edge after `dma_rst_n` fell, and
-the configuration slave raised answers and kept its readies for two cfg_clk edges after `cfg_rst_n`
-fell. Each mend has a run of the own testbench that fails before it and passes after it. Both levels
-were built again from an empty build folder with the RTL of commit 1669479, which later commits leave
-unchanged, and the flow of commit 9f0373b: the partition as route-16, which repeats route-15's
-sign-off figures, and the top as top-27 (run record top-27). In top-27 the clock roots stage puts the
-stop gates' repeaters in order from gate to partition pin, which brings the bank clock pins about a
-nanosecond earlier, and the routed stage `5_7_trade` makes hold cells on setup-critical paths plain
-buffers where every corner's hold allows it. **Neither level is signed off, and main is not a
-release.** The top misses setup by 2.096 ns on the logic of run record rtl-04, which
-needs RTL work outside these mends (run record top-24, section 9), and under the same failing item the
-DMA write command FIFO's crossing into the snoop stage misses by 0.114 ns on 4 endpoints, through wire buffers
-and no hold cell (run record top-27, section 6). DRC of top-27's GDS passed (run record top-27, section 9).
+Top-30 is the first finished layout of an RTL with the way-change hang mended (run record rtl-08),
+and the hang's runs pass on that RTL (below). What is open: the top's setup and shift-mode hold, the die-area and
+bank-rate goals, the crossing skew, and the checks named above that have not run to an end on
+top-30.
 
-| Item | Figure | Run, commit | State |
-|---|---|---|---|
-| DMA write response (rtl-05, fault 1) | `dma_bresp_order`: 12 of 16 cases fail on cfb4818, all pass after the mend | top bench, extra build | met |
-| Way change with earlier accesses (rtl-05, fault 2) | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e; both pass after the mends | top bench, extra build | met |
-| Way change with a DMA burst whose snoop waits for an L1D write-back (rtl-08) | `way_change_snoop`: 12 of 12 cases hang on 363b692 (seeds 1, 2 and 7), none after the mend; `way_change_edge` (edge on which the L1 readies fall): 15 of 16 fail with the old sweep, none after; `way_change_writes` and `way_change_dma` pass | top bench, extra build, RTL of 51b06dd (run record rtl-08, section 3) | met |
-| Reset assertion against running readers (rtl-05, fault 3) | `make reset-crossings`: cases a, b and c each show their fault on cfb4818; on the RTL of 1669479 64, 12 and 16 trials show none | four-state Icarus run, 6 minutes | met |
-| Core reset while dma_clk is stopped (rtl-06, fault 1) | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d (bursts never answered, OKAY from the third edge); passes at seeds 1 to 6 on 1669479 | top bench, extra build | met |
-| DMA readies in `dma_rst_n` (rtl-06, fault 2) | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| AXI4-Lite outputs in `cfg_rst_n` (rtl-06, fault 3) | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d at seeds 1 to 4; passes at seeds 1 to 6 | top bench, extra build | met |
-| Top function checks | on the RTL of rtl-08 (commit cba288d): design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.7%) and mutants (all 96.7%, control 90.0%) pass with the same two survivors (run record rtl-08, section 4); on rtl-07: design (14 of 14), bench (18 of 18), coverage (lines 99.7%, branches 98.8%) and mutants (all 96.7%, control 90.0%) pass; survivors `~ack` (shown equivalent by `make cfg-ack-proof`) and number 90, the write enable of row 6 of the L1D port's line buffer 2 stuck at 1, argued equivalent from the netlist but not proved (run record rtl-07, section 3). On 1669479: the same with control 95.0% and `~ack` alone | `signoff run --only design,bench,coverage,mutants`, merge commit c144830 (run record rtl-07, section 3); lock passes on main | met |
-| Bank rate, workload | 3,431 MB/s at seed 1 against 5,600 (3,431, 3,394, 3,343 at seeds 2 to 4); 3,369 on the RTL of 1669479; probe and counters agree exactly | bench figure and `make throughput` on c144830 (run record rtl-07) | missed |
-| Port rates at seed 1, rows a bank cycle | L1P 0.938, L1D reads 0.121, L1D writes 0.226, DMA reads 0.143, DMA writes 0.135, refills 0.353, victims 0.351 | `make throughput`, 41eb629 (not run again) | information |
-| Directed streams and bubbles | the same 7 stream misses and the same figures as on the RTL of 1669479; `make bubbles` fails its eight refill streams as before | `make streams`, `make bubbles`, c144830 (run record rtl-07) | listed misses |
-| Configuration answer | three core cycles after the edge that takes the transfer, so that a core reset clears an answer read from clearing registers | interface description section 5 | information |
-| DMA port after a release | accepts at dma_clk edge 12 after a power-on release in an RTL simulation, 17 at the latest, since the dma_clk copy of `core_rst_n` is released only after the core domain has seen it low | integration notes section 3.1 | information |
-| Partition route-16 (clean rebuild) | repeats route-15 to the figure: 284 rows, 2,018,600 um2, placed cells 469,780 um2, setup +0.080 ns, hold +0.032 ns, wire 2,005,700 um; route-17, built again on a new machine, repeats it to the figure, and its `signoff run` ends SIGNOFF OPEN with 29 passed, DRC included (1,254 s at `-j 6`), and the die-area goal open | `make bank-final`, 9f0373b; route-17 at 245bfd3 (run record top-29, section 1) | see below |
-| Partition sign-off | SIGNOFF OPEN, 29 checks passed (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants, record 15 of 15 among them); the die-area goal open | `signoff run`, route-16 | open |
-| Top top-27, to GDS | floorplan to detailed placement as top-25; clock roots with one `sg13g2_buf_16` beside each stop gate, bank clock pins 2.376 to 2.415 ns on estimates (3.371 to 3.430 in top-25); repair after the tree -2.616 ns (TNS -5,623 ns); hold stage 1,761 hold buffers in the functional mode (3,885 in top-25) and 486 in the shift mode; global route no overflow, -2.683 ns; detailed route no markers after seven passes and two antenna rounds, -2.069 ns (TNS -2,010 ns); hold trim 1 hold buffer (+0.064 ns); channel ECO 106 cells out of the channels, two late outputs branched, -2.096 ns; slow-corner hold stage found no miss; hold cell trade stage 136 hold cells made `sg13g2_buf_1` (least hold left 0.056 ns, fast corner, shift mode), TNS -2,025 to -1,976 ns; GDS written at 19:27 | top-27, 9f0373b (run record top-27, section 5) | open |
-| Top sign-off, top-27 | function run (lock, design 14 of 14, bench 18 of 18, coverage, mutants) passes; layout run of every other check but DRC and the record check: 21 passed (size, antenna, structure, equiv, crossings 11 of 11, grid, placement, macros, electrical 19 of 19, parasitics, corners, gatesim 24 of 24, rtl, power, lvs, exceptions, clocks, constrained, sdc, routing, ir); failed: slack, on setup alone (-2.096 ns, 4,740 of 46,944 endpoints, TNS -1,976 ns; core_clk from `u_wmb.addr_q` into the L1 port's write address; the maximum-delay group -0.114 ns on 4 endpoints; dma_clk met, +0.040 ns), hold met (+0.034 ns); goals failed, its die-area item as listed and its two bench items for want of the bench figures, which the function run measured (3,369 MB/s, 16 cycles); open: levels (the partition's goal); the verdict line reads SIGNOFF FAIL; DRC, run on its own afterwards, passed 3 of 3 items (6,635 s at `-j 4`) | top-27 over route-16 (run record top-27, sections 6 and 9) | failed |
-| DRC of the top | top-27's GDS passed (3 of 3 items, 6,635 s at `-j 4`; density not checked, the partition a black box, passed in its own run); top-26's passed as well (7,398 s) | `signoff run --only drc`, top-27 (run record top-27, section 9) | met on top-27 |
-| Top own checks, top-27 | scan shift through all 12 chains passes; hold buffers 1.16% (2,246); utilization 64.3% (information); recovery and removal pass (+0.656 / +0.181 ns); clock insertion and skew pass (core_clk 2.65 / 0.43 ns, cfg_clk 2.39 / 0.06, dma_clk 1.99 / 0.27, bank clocks 3.49 to 3.51 / 0.54); crossing skew fails at 0.547 to 0.602 ns against 0.3 (top-26: 1.66 to 1.84; release 1.0: 0.72 to 0.75; pending list); flat timing fails on the setup misses that sign-off reads (core_clk -2.096 ns, maximum-delay group -0.114 ns) and meets hold in both modes and corners (+0.032 ns) | `make scan-shift hold-buffer-share utilization flat-timing recovery-removal clock-insertion-skew crossing-skew` on top-27's sign-off (run record top-27, section 7) | partly failed |
-| Top top-26 (superseded by top-27) | sign-off: 27 passed with DRC; slack failed on setup alone (-2.054 ns; dma_clk -0.718 ns and the DMA-to-core max-delay group -0.414 ns through hold cells); crossing skew 1.66 to 1.84 ns, its stop gates' repeaters in reverse order | top-26 over route-15 (run record top-26) | superseded |
-| Top setup cones (rtl-07), placement trials | detailed placement, slow corner, placement parasitics: top-27 -2.473 ns, TNS -5,718 ns, 6,753 endpoints; top-28a (L1 port, buffer and DMA changes) -1.386 ns, -1,654 ns, 3,775; top-28b (all changes) -0.356 ns, -27.9 ns, 355; crossings (11 of 11) and structure pass on top-28b's placed database; `make early-top` passes | flow of 9f0373b in a build folder of its own, merge commits aaa72d3 and c144830 (run record rtl-07, section 4) | trial |
-| Top top-28, to GDS | started from top-28b's placement in the working build, flow of 9f0373b: clock roots -1.000 ns; repair after the tree -0.542 ns (TNS -32.0 ns); hold stage 1,793 functional-mode and 839 shift-mode hold buffers; global route no overflow, -0.832 ns (TNS -78.4 ns); detailed route no markers after five passes and two antenna rounds, -0.180 ns (TNS -0.639 ns; top-27: -2.069 ns, TNS -2,010 ns), fast-corner hold -0.568 ns before the routed hold trim; the routed stages, GDS and sign-off not finished | top-28, 952bef1 (run record top-28) | not finished |
-| Top placement weights (rtl-08 netlist) | detailed placement, slow corner, placement parasitics: stock timing-driven weights -1.543 ns, TNS -326 ns, 1,609 endpoints (top-29a); six reweighting rounds with weights up to 5 (commit 245bfd3) -0.951 ns, TNS -28.8 ns, 185 endpoints (top-29); on top-28b's netlist the same weights give -0.553 ns, TNS -10.7 ns, 116 endpoints against -0.357 ns, -22.1 ns, 355 (top-29b) | flow in a build folder of its own and in the working build (run record top-29, section 2) | trial |
-| Top top-29, to GDS | rtl-08's RTL over route-17 from an empty build folder: clock roots -1.221 ns, bank clock pins 2.400 to 2.439 ns on estimates; repair after the tree -1.051 ns (TNS -13.0 ns, 98 endpoints); hold stage 1,657 functional-mode and 1,384 shift-mode hold buffers; global route 97 overflows, -1.047 ns (TNS -137.4 ns); detailed route no markers after five passes, one antenna net left after two rounds, -0.366 ns (TNS -9.2 ns), fast-corner hold -0.581 ns; hold trim 1 hold buffer (+0.021 ns, fast corner); channel ECO 256 cells out of the channels, -0.351 ns before its incremental route; that route, the slow-corner hold and trade stages, GDS and sign-off had not finished when this was written | top-29, 245bfd3 (run record top-29) | not finished |
+The design mends, since release 1.0, seven faults of its RTL that reports found. Each has a run that
+fails before the mend and passes after it: a run of the own testbench in its second build
+(`[[extra_bench]]`), or for the reset assertions `make reset-crossings`:
 
-![issoire_l2c of top-27 after routing and fill](runs/img/issoire_l2c_top27_routed.png)
+| Fault | Run, and what it shows | Run record |
+|---|---|---|
+| A DMA write was answered before its last row was in the bank | `dma_bresp_order`: 12 of 16 cases fail on cfb4818 | rtl-05, fault 1 |
+| A way change to SRAM could drop L1D writes and DMA rows accepted before it | `way_change_writes`: 33 of 50 fail on cfb4818; `way_change_dma`: 25 of 50 fail on 1f7788e | rtl-05, fault 2 |
+| Reset assertions reached flops that a running domain reads | `make reset-crossings`: cases a, b and c each show their fault on cfb4818 (four-state Icarus, outside CI) | rtl-05, fault 3 |
+| A core reset pulse while dma_clk was stopped never reached the DMA side | `dma_clk_stop_core_reset`: fails at seeds 1 to 6 on 20b964d | rtl-06, fault 1 |
+| The DMA readies stayed 1 on the first dma_clk edge after `dma_rst_n` fell | `dma_reset_readies`: 8 of 8 rounds fail on 20b964d | rtl-06, fault 2 |
+| The configuration slave kept its answers and readies two cfg_clk edges after `cfg_rst_n` fell | `cfg_reset_answers`: 16 of 16 trials fail on 20b964d | rtl-06, fault 3 |
+| A way change hung with a DMA burst whose snoop waited for an L1D write-back | `way_change_snoop`: 12 of 12 cases hang on 363b692; `way_change_edge` (the edge on which the L1 readies fall, interface description, section 6): 15 of 16 fail with the old sweep | rtl-08 |
 
-The picture shows top-27 after routing and fill (rendered from its final DEF with
-`scripts/layout_png.py`, the partitions by their outlines): the four partitions beside the filled
-central column.
-
-The picture of top-24c after routing and fill, which run record top-24 shows, stands in
-`runs/img/issoire_l2c_top24_routed.png`.
-
-![East channel of top-24c](runs/img/issoire_l2c_top24c_channel.png)
-![East channel of top-24d](runs/img/issoire_l2c_top24d_channel.png)
-
-The two pictures show the channel between the east partitions, from the column's edge (3,800 to
-4,700 um across, 1,040 to 1,180 um up), in top-24c and in top-24d (each rendered from its final DEF
-with `scripts/layout_png.py` and a window): the cells in the channel's rows in the first are gone in
-the second.
-
-![issoire_l2c of top-24 after the clock tree](runs/img/issoire_l2c_top24_cts.png)
-
-The picture shows top-24 after its clock tree (rendered from the clock roots step's DEF with
-`scripts/layout_png.py`): the four partitions' abstracts beside the central column of the top's own
-cells.
-
-The top's detailed placement stage takes the registers' clock pins and the scan enable's loads off
-their nets for its `repair_design` and joins them again after it (`flow/issoire_l2c/detail_place.tcl`),
-since after each resized flop the repair estimated the wires of scan_en again and timed the unbuffered
-core_clk_int net again (2 hours 8 minutes in top-24). In top-25, the first whole run with it, the stage
-took 13 minutes.
-
-The bench runs of the faults stand in the second bench build (`[[extra_bench]]`), so coverage and
-mutants run them and the bench check does not. `make reset-crossings` gives each flop its own reset
-and capture delay and finds each fault of run record rtl-05 only in some trials (a in trial 15 of 64,
-b in 2 of 12, c in 10 of 16 on cfb4818), so its pass is moderate evidence; it runs outside CI and has
-no case with dma_clk stopped. A reset pulse must span two periods of every clock that samples the
-input (integration notes, section 3.1); dma_clk no longer samples `core_rst_n`.
-
-## Bank-rate redesign after release 1.0 (main, work in progress)
-
-Main now holds the first attempt of a redesign of the top's sources of bank work, so that every port
-can run at its full rate while the others do, and the design counts its own bank rate (run record
-rtl-04). **Neither level is signed off, and main is not a release.** The figures below come from
-the commits and runs named in each row.
-
-| Item | Figure | Run, commit | State |
-|---|---|---|---|
-| Bank rate, workload (counted by the design's bank access counters) | 3,392 MB/s at seed 1 (3,384, 3,295, 3,415 at seeds 2 to 4) against 5,600; 2,432 under the same workload before the redesign | `make throughput`, RTL of 3e50d65 | missed |
-| Port rates in the window, rows a bank cycle | L1P 0.921, L1D reads 0.121, L1D writes 0.231, DMA reads 0.163, DMA writes 0.152, refills 0.352, victims 0.352 | `make throughput` seed 1, 3e50d65 | information |
-| Top design check (no bind into the design) | design 14 of 14, bench 18 of 18, hit latency 16 core cycles | `signoff run --only design,bench`, 3e50d65 | met |
-| Top function checks | lock, design, bench, coverage and mutants pass; two control survivors (`~ack` of the configuration slave, shown equivalent by `make cfg-ack-proof`, and `data_held < SHARE` of the L1 ports' entry share, caught since commit c43edca by run miss_storm) | CI step function-top on a clean clone of b7f8d50 (RTL of 3e50d65); mutants again after c43edca | met |
-| Directed stream cases | 55 of 61 pass on 3e50d65; misses: partial writes at 0.25 of a bank's rate (D6), victims 0.768 and 0.451 beside L1P (D1), refills beside L1P 0.653; the case l1d_share added later (commit c43edca) misses too, since L1D can hold six of the eight miss entries while L1P waits | `make streams`, 3e50d65 | 7 listed misses |
-| `make bubbles` | fails on each of its eight refill streams (2 bank cycles between refill and read, 1 allowed) | 3e50d65 | listed miss |
-| Protocol models | 38 of 38 runs pass, the bad ones each caught | `make model`, 3e50d65 | met |
-| Partition route-13 | 284 rows, die 1,854.24 x 1,088.64 um (2,018,616 um2), 469,777 um2 of placed cells after routing, 56.12%; setup +0.080 ns, hold +0.032 ns | `signoff run`, partition of b711d90's RTL, flow of 795c124 | see sign-off below |
-| Partition sign-off | 28 checks pass (DRC, LVS, IR, electrical, slack, bench, gatesim, coverage, mutants among them); the die-area goal open; the record check failed until the figures were recorded again | route-13 sign-off | open |
-| Partition clock tree (slow view, behind the bank_clk pin) | port-register branch 0.858 ns (budget 1.0), latest flops and macro pins 1.384 ns (budget 1.6), 0.53 ns apart (skew 0.7) | route-13 views | met in the partition's view; flat figure needs the top routed |
-| Top over route-13 | floorplan 5,841.12 x 2,222.64 um (12,982,707 um2), column 2,112.48 um at 64%, 582 rows; after the tree and its repair setup -2.627 ns (TNS -7,619 ns), hold -1.500 ns at the slow corner before the hold stage; global route was running when these records were written | run top-23, RTL of 3e50d65, flow of the commits after it | setup far outside 5% of the period, open |
-
-![l2c_bank of route-13](runs/img/l2c_bank_route13.png)
-
-The picture shows route-13's partition after routing and fill (rendered from its final DEF with
-`scripts/layout_png.py`).
-
-**Status of release 1.0: not signed off. Release 1.0 is declared with open items.** Neither level ends SIGNOFF
-PASS. Release 1.0 is the `make signoff` run of a clean clone of commit 755760e (runs rel-b and rel-t,
-run record release-1.0-clean-run), which built both levels from synthesis to GDS, signed off both and
-ran every own check and the hand-off views. Every check that the `signoff` command makes passes on
-both levels apart from the die-area goals, the bank-rate goal and the bench's probes, which stand open
-under their rows in `signoff/pending`, and the top's levels check, which follows the partition's open
-goal. Every own check passes except the crossing skew.
-
-- `l2c_bank`, run rel-b: `make signoff` ends **SIGNOFF OPEN l2c_bank** with 29 checks passed, among
-  them DRC, LVS, IR drop, antenna, the electrical limits, slack (setup +0.098 ns, hold +0.036 ns),
-  bench, gatesim, coverage, equivalence, mutants and the record check. The goals check stays open on
-  the die area (1,983,555 um2 against 1,942,000). `signoff run --release` ends **SIGNOFF FAIL
-  l2c_bank** on that goal alone (29 passed).
-- `issoire_l2c`, run rel-t over rel-b: `make signoff` ends **SIGNOFF OPEN issoire_l2c** with 28 checks passed. All 42 slack items pass
-  (setup +0.080 ns, hold +0.038 ns), and so do size (64,503 cells, buffers and ties aside, against
-  the 130,000 planned), clocks in both modes, crossings, electrical, routing, DRC, LVS, IR drop,
-  power, equivalence, bench, gatesim, coverage, mutants and the record check. The goals check stays
-  open on the die area (10,849,040 um2 against 10,690,000) and the bank rate (2,700 MB/s against
-  5,600), the design check on the bench's probes (a `tool:` row, tried again with signoff 1.6d and
-  failing the same way), and the levels check on the partition's open goal. `signoff run --release`
-  ends **SIGNOFF FAIL issoire_l2c** (28 passed; failed: design, levels, goals), since a release run
-  fails every item that the ordinary run holds open.
-- Own checks of the same run: scan shift through all 12 chains (1,863 flops in each
-  partition chain), the four-state reset simulation, restart latency on the RTL (3.0 bank cycles from
-  the wake) and on the final netlists (1.5), tag parity, tag initialization from random macro
-  contents, the configuration ack proof, the throughput and bubble runs, flat timing in both modes
-  and corners (setup +0.080 ns, hold +0.036 ns), recovery and removal, clock insertion and skew,
-  hold-buffer share (2.06% on both levels) and utilization (partition 55.5%) pass. The crossing skew
-  fails (0.72 to 0.75 ns against 0.3 ns). `make handoff` wrote the 20 views and the tree reports.
-
-Both builds repeat the working runs route-10 and top-21: the stage reports read (global route, detailed
-route and every routed ECO stage of both levels, listed in the run record) gave the same slack
-figures, the record check passed on both levels against the figures recorded for route-10 and
-top-21, and the partition's picture rendered from the clean run is byte for byte route-10's.
-
-What this round changed:
-- RTL (commit 8003a45): one request slot more per bank for the lookup in flight, so that a request
-  credit no longer waits a cycle at queue depth 2. The workload's bank rate rose from 2,326 to 2,700
-  MB/s, against a goal of 5,600 (run records rtl-01 to rtl-03). RTL (commit 49270c1): the bank clock
-  divider has a clock multiplexer of its own, so that in shift mode it hangs on a leaf of the scan
-  clock's tree; the shift-mode clocks item now passes.
-- Outlines: the partition at 56% after routing (279 rows), the top over it with channels of at most
-  30 um. Both dies lie about 2% over their goals, which were derived before the request slot.
-- Clock plan: the partition's input port registers on a branch of their own off the clock pin
-  (listed under `[[timing.offset]]`), 1.097 ns behind it in the slow view against 1.22 to 1.45 ns at
-  the tree's leaves before; the top's clock tree stage keeps the divider's multiplexer out of the tree
-  builder's latency balancing, which had put 50 delay buffers on core_clk (commit 1998b63).
-- Partition flow: an electrical stage after the ECO stages repairs every pin over slew and
-  capacitance limits tightened by 25% and 20% on the extracted wires (route-09f's sign-off had failed
-  on a 2.85 ns slew and a 357.6 fF load).
-
-**RTL freeze.** The RTL was frozen at commit ff552a1. Commits d3a7a95 to c86e8d2, 4b11fbe, 8003a45 and
-49270c1 changed it, each for a report, a sign-off miss or a goal named in its commit message; any later
-RTL change needs such a reason from a report, a review or a failing test.
+On commit b20a884 (RTL of 51b06dd) every one of these runs passes: the eight bench runs in both of the mutant
+check's clean runs of `make function-top`, and `make reset-crossings` in 64, 12 and 16 trials (run
+record top-30, section 5).
 
 ## Targets and measured results
 
-The table gives each target against the figure of release 1.0: runs rel-b (the partition) and rel-t
-(the top over it), which `make signoff` built, signed off and checked on a clean clone of commit
-755760e (run record release-1.0-clean-run). Their RTL, flow and sign-off configuration are those of
-the working runs route-10 and top-21 (run records bank-route-10 and top-21), whose figures they
-repeat. Figures that rest
-on the SRAMs' Liberty models are estimates. Timing is at the slow corner for setup and the fast corner
-for hold, with 5% OCV.
+The table gives each target against the figures of top-30 over route-18, the layout of the RTL of
+commit 51b06dd, and of the function and own checks run on that RTL and layout (run record top-30).
+Figures that rest on the SRAMs' Liberty models are estimates. Timing is at the slow corner for setup
+and the fast corner for hold, with 5% OCV.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Top bench, 12 runs on RTL and on the netlists | all pass | bench 18 of 18 items, gatesim 24 of 24 on the synthesized and final netlists | rel-t sign-off | met |
-| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15 and gatesim 24 of 24 items | rel-b sign-off | met |
-| Coverage, top (lines, branches) | 90%, 90% | 99.4%, 98.3% by the bench alone | rel-t sign-off | met |
-| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% by the bench alone | rel-b sign-off | met |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 100%, 90% by the bench alone; of the two control survivors, `~ack` is shown equivalent by `make cfg-ack-proof` and the write-merge buffer's head drop is caught by the run `write_drop` of the second bench build | rel-t sign-off | met |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 90%, 100% by the bench alone | rel-b sign-off | met |
-| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, rel-t sign-off | met, no margin |
-| Stopped bank: first tag read after a request | within 3 bank cycles | RTL: 3.0 bank cycles from the wake, 1.5 from the request register (40 restarts, 4 banks, both phases); final netlists: 1.5 from the request (39 restarts) | `make restart-latency` (RTL of 755760e) and `make restart-latency-netlist` (rel-t over rel-b) | met, no margin from the wake |
-| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim`, RTL of 755760e | met |
-| Scan shift through all 12 chains | every bit | final netlists: all 12 pass (1,863 x 8, 6,362, 6,363, 106, 796 flops) | `make scan-shift`, rel-t over rel-b | met |
-| Sustained bank throughput | at least 5600 MB/s | 2700, row accesses at the data macros' pins in 4,096 bank cycles | `make throughput` and rel-t sign-off, RTL of 755760e | missed |
-| Partition setup and hold after routing | no negative slack | setup +0.098 ns, hold +0.036 ns | rel-b sign-off | met |
-| Partition antennas, slew, capacitance, fanout | kit and Liberty limits | all pass | rel-b sign-off | met |
-| Partition DRC, LVS, IR drop | clean, 1.5% | clean, clean, pass | rel-b sign-off | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, the die-area goal open; `--release`: SIGNOFF FAIL on that goal | rel-b sign-off | open |
-| Partition die area | at most 1,942,000 um2 | 1,983,555 um2 (279 rows) | rel-b sign-off | missed |
-| Partition utilization | 56% | 55.5% of the core less the macros and keep-outs (52.1% less the macros alone) | rel-b, `make utilization` | met |
-| Partition hold buffers | at most 10% of cell area | 2.06% (561 buffers) | rel-b, `make hold-buffer-share` | met |
-| Top setup, hold, recovery after routing | no negative slack | all 42 slack items pass: setup +0.080 ns (slow), hold +0.038 ns (fast) | rel-t sign-off | met |
-| Top routing, DRC, LVS, antennas, electrical | clean | routing, DRC (density not checked), LVS, antenna and electrical pass; 0 detailed-route markers | rel-t sign-off | met |
-| Top die area | at most 10,690,000 um2 | 10,849,040 um2 (572 rows) | rel-t sign-off | missed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; design (bench probes, a `tool:` row), levels and goals open; `--release`: SIGNOFF FAIL on those three | rel-t sign-off | open |
-| Top hold buffers | at most 10% of cell area | 2.06% (2,176 buffers) | rel-t, `make hold-buffer-share` | met |
-| Top size | at most 130,000 cells | 64,503 cells, buffers and ties aside (132,230 synthesized), 13,627 flops | rel-t sign-off | met |
-| Flat timing, both modes and corners | no negative slack | setup +0.080 ns (func, slow, core_clk), hold +0.036 ns (func, fast, bank_clk0); every group of both modes and corners met | rel-t over rel-b, `make flat-timing` | met |
-| Recovery and removal, flat | no negative slack | 27,423 reset endpoints: recovery +0.822 ns, removal +0.087 ns | rel-t over rel-b, `make recovery-removal` | met |
-| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.57/0.36, cfg_clk 2.42/0.02, dma_clk 2.15/0.18, bank clocks 3.52 to 3.57/0.51 | rel-t over rel-b, `make clock-insertion-skew` | met |
-| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.72 to 0.75 ns (top-19: 1.20 to 1.25; trial top-22: 0.47 to 0.53 with core_clk's insertion at 2.706 ns, over its limit) | rel-t over rel-b, `make crossing-skew` | missed |
+| Top bench, 12 runs on RTL and on the netlists | all pass | bench 18 of 18 items; gatesim not ended on top-30 | `make function-top` at b20a884; top-30 sign-off | met on the RTL; netlists open |
+| Partition bench, 12 runs on RTL and on the routed netlist | all pass | bench 15 of 15, gatesim 24 of 24 items | route-18 sign-off | met |
+| Coverage, top (lines, branches) | 90%, 90% | 99.7%, 98.7% by the bench alone | `make function-top` at b20a884 | met |
+| Coverage, partition (lines, branches) | 90%, 90% | 99.4%, 98.9% by the bench alone | route-18 sign-off | met |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 96.7%, 90.0% by the bench alone; survivors 90 (argued equivalent, not proved) and 104 (`~ack`, shown equivalent by `make cfg-ack-proof`) | `make function-top` at b20a884 | met |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 90.0%, 100% by the bench alone | route-18 sign-off | met |
+| First beat of an L2 hit, running bank | at most 16 core cycles | 16 | bench hit_latency, `make function-top` at b20a884 | met, no margin |
+| Stopped bank: first tag read after a request | within 3 bank cycles | RTL: 3.0 bank cycles from the wake, 1.5 from the request register (35 restarts, 4 banks, both phases); final netlists not run | `make restart-latency` at b20a884 | met on the RTL, no margin from the wake |
+| No control output unknown after reset (Icarus, four-state) | none | 50 control outputs known from core cycle 1 after release, every reset alone and together | `make reset-sim` at b20a884 | met |
+| Sustained bank throughput | at least 5,600 MB/s | 3,431 MB/s at seed 1 (3,431, 3,394, 3,343 at seeds 2 to 4), counters and probe agree | `make throughput` at b20a884 | missed (pending list) |
+| Directed streams and bubbles | each stream at its rate | 7 of 62 stream checks miss (partial writes, L1D share, refills and victims beside L1P); `make bubbles` fails its eight refill streams (2 bank cycles between refill and read, 1 allowed) | `make streams`, `make bubbles` at b20a884 | listed misses |
+| Scan shift through all 12 chains | every bit | all 12 chains on the final netlists (1,968 flops in each of the eight partition chains; 10,158, 10,158, 108 and 2,983 in the top's) | `make scan-shift`, top-30 over route-18 | met |
+| Partition setup and hold after routing | no negative slack | setup +0.080 ns, hold +0.032 ns | route-18 sign-off | met |
+| Partition DRC, LVS, IR drop, antennas, electrical | clean, 1.5% | all pass | route-18 sign-off | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, the die-area goal open | route-18 sign-off | open |
+| Partition die area | at most 1,942,000 um2 | 2,018,616 um2 (284 rows) | route-18 sign-off | missed (pending list) |
+| Partition utilization | 56% | 56.1% of the core less the macros and keep-outs (52.8% less the macros alone) | `make utilization`, route-18 | met |
+| Partition hold buffers | at most 10% of cell area | 1.71% (493 buffers) | `make hold-buffer-share`, route-18 | met |
+| Top setup after routing | no negative slack | -0.343 ns on 26 of 48,120 endpoints, TNS -3.316 ns (core_clk, `u_xbar.pop_q[3]` into the L1 beat buffers' row match, and `u_l1_port.withdraw_q[1]` into the DMA issue stage, -0.332 ns); top-27: -2.096 ns on 4,740 | top-30 sign-off | missed (pending list) |
+| Top hold after routing | no negative slack | functional mode met at every corner; shift mode missed at every corner: -0.928 ns (slow), -0.586 (typical), -0.379 (fast) on 153 to 176 endpoints from the DMA write beat FIFO into the DMA issue stage, and `scan_out[10]` -0.030 to -0.053 ns | top-30 sign-off | failed |
+| Top routing, DRC, LVS, antennas, electrical | clean | no detailed-route marker; antenna (1 of 1) and electrical (19 of 19) pass; routing, LVS and DRC not ended on top-30 | top-30 sign-off | open |
+| Top die area | at most 10,690,000 um2 | 13,056,321 um2 (5,874.24 x 2,222.64 um, a core of 582 rows, the column 2,145.60 um sized by area at 64%) | top-30 sign-off | missed (pending list) |
+| Top sign-off | SIGNOFF PASS | no verdict: the layout run was killed for memory after slack had failed 7 of 42 items (setup -0.343 ns, shift-mode hold -0.928 ns) | top-30 sign-off | failed |
+| Top hold buffers | at most 10% of cell area | 1.62% (2,980 buffers) | `make hold-buffer-share`, top-30 | met |
+| Top size | at most 130,000 cells | the size check passed (2 of 2 items); its figures were lost with the run's report (section State of main) | top-30 sign-off | met |
+| Top utilization | information | 62.1% of the core less the partitions and keep-outs | `make utilization`, top-30 | information |
+| Flat timing, both modes and corners | no negative slack | setup -0.343 ns (func, slow, core_clk, 26 endpoints); shift-mode hold -0.928 ns (slow, 154 endpoints) and -0.379 ns (fast, 159); every other group met, among them the DMA-to-core maximum-delay group (+0.177 ns) and functional hold (+0.032 ns, fast, bank clocks); 1,499 drivers without parasitics in each session, not read | `make flat-timing`, top-30 over route-18 | failed |
+| Recovery and removal, flat | no negative slack | 34,355 reset endpoints: recovery +0.690 ns, removal +0.234 ns | `make recovery-removal`, top-30 over route-18 | met |
+| Clock insertion and skew, flat, slow corner | core, cfg, dma 2.7/0.5 ns; bank 5.1/0.7 ns | core_clk 2.56/0.33, cfg_clk 2.20/0.04, dma_clk 1.92/0.24, bank clocks 3.33 to 3.40/0.54 | `make clock-insertion-skew`, top-30 over route-18 | met |
+| Crossing registers of the top and the partitions, flat, slow corner | within 0.3 ns of each other | 0.496 to 0.555 ns (top-27: 0.547 to 0.602; release 1.0: 0.72 to 0.75) | `make crossing-skew`, top-30 over route-18 | missed (pending list) |
+
+## Earlier layouts
+
+Release 1.0 (commit 755760e, runs rel-b and rel-t, run record release-1.0-clean-run) is the last
+layout whose top met timing: both levels ended SIGNOFF OPEN, the top with all 42 slack items met
+(setup +0.080 ns, hold +0.038 ns), on the RTL before the bank-rate redesign of run record rtl-04
+(section Release). Top-27 (run record top-27) is the last finished layout of the RTL of commit
+1669479, which has the way-change hang of run record rtl-08; its sign-off failed on setup alone
+(-2.096 ns). Top-28 and top-29 were not finished; top-30 repeats top-29 to the figure through every
+stage that both ran. `runs/table.rst` lists every flow run with its figures. Pictures of earlier layouts stand in
+`runs/img/`: top-27 after routing and fill (`issoire_l2c_top27_routed.png`), the east channel of
+top-24c and top-24d (`issoire_l2c_top24c_channel.png`, `issoire_l2c_top24d_channel.png`, run record
+top-24, section 10), top-21 after routing (`issoire_l2c_routed.png`) and route-10 after routing
+(`l2c_bank_routed.png`, with its congestion map in `l2c_bank_congestion.png`, run record
+bank-route-09).
 
 ## Known weaknesses
 
@@ -275,16 +145,29 @@ no run hides them.
   at an L1 port (238 to 283) makes most of the rest; the request credit costs none. Since commit
   8003a45 a bank takes a row in every bank cycle of a stream of requests (`make bubbles`, case
   request_credit; before it, five rows in six bank cycles, design review R4).
-- The top's floorplan leaves the rows of the two channels between partitions open to the placer. Only
-  the routed channel ECO stage (`5_5_channel`) blocks them and moves the cells out (179 on top-24d,
-  run record top-24, section 10), so a full run places cells there again, and their nets can leave a
-  channel only at its mouth until the floorplan blocks the channels itself.
+- The top's floorplan leaves the rows of the two channels between partitions open to the placer, and
+  since commit 6ccfaef `top-final` leaves the cells there: the channel ECO stage (`5_5_channel`,
+  `make top-channel`), which blocks the channels and moves their cells to the column's edge, took
+  top-30 from -0.351 to -2.583 ns and left 48 pins over 1.5 ns of slew, most of them on the
+  crossbar's fill-data registers (run record top-30, section 2). On top-24c, before that stage
+  existed, two nets of channel cells ran along the die's east edge (4.045 ns of slew); in top-30
+  the hold trim's database, which the later stages take, had no pin over 1.5 ns. The stage stays in
+  the tree as a trial and runs at commit 6ccfaef; the floorplan does not yet block the channels.
 - The DMA tree's shift-mode balance against the core tree rests on the tree stage and the hold
-  stage, which build and repair it in the shift mode; no routed stage moves it since top-26. From
-  top-24d to top-25 the channel ECO stage put a fixed pair of `sg13g2_dlygate4sd3_1` on the DMA clock
-  multiplexer's scan input, chosen by a timer trial on top-24c; on top-25's tree the pair made the
-  DMA tree a nanosecond late, and sign-off's shift-mode hold missed by up to 0.437 ns on 47 to 95
-  endpoints (run record top-26, section 2). That stage runs at commit 152446d.
+  stage, which build and repair it in the shift mode at placement; no routed stage repairs
+  shift-mode hold. In top-30 scan_clk reaches the DMA clock multiplexer about 0.85 ns after the port and
+  the core clock multiplexer about 2.35 ns after it at the slow corner (through two `sg13g2_buf_2`
+  repeaters, one driving 214 fF at 0.69 ns of slew), and sign-off's shift-mode hold misses by
+  0.928 ns (slow), 0.586 ns (typical) and 0.379 ns (fast) on 153 to 176 endpoints from the DMA write
+  beat FIFO into the DMA issue stage (run record top-30, section 3). A trial stage that repairs
+  shift-mode hold on the routed wires (`5_8_hold_shift`, `make top-hold-shift`, at commit
+  dff03b0) put 5 hold buffers on those paths; its sign-off slack run read shift-mode hold
+  within 0.044 ns but functional setup -0.984 ns on 120 endpoints of the same FIFO's read path, so
+  `top-final` does not take it. The mend belongs on the clock side: the scan_clk branch to the DMA
+  multiplexer delayed to the core branch, or the core branch made faster. From top-24d to top-25 the
+  channel ECO stage put a fixed pair of `sg13g2_dlygate4sd3_1` on the DMA clock multiplexer's scan
+  input, chosen by a timer trial on top-24c; on top-25's tree the pair made the DMA tree a nanosecond
+  late (run record top-26, section 2). That stage runs at commit 152446d.
 - Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
   views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
   against +0.094 ns through the partition's slow view. The hold stages repair against the views.
@@ -298,7 +181,8 @@ no run hides them.
 - The hold stages load one corner at a time and cannot see what a delay cell costs setup at the slow
   corner. The routed stage `5_7_trade` makes each hold cell whose output lies on a path under 0.05 ns
   of setup slack an `sg13g2_buf_1` where each corner and mode keeps 0.05 ns of hold through it: in
-  top-27, 136 of 136 candidates, the least hold left 0.056 ns (fast corner, shift mode). It reads
+  top-27, 136 of 136 candidates, the least hold left 0.056 ns (fast corner, shift mode); in top-30,
+  24 of 47 (the shift mode kept 26 and 25 of them at the slow and fast corners). It reads
   each cell's output pin once, with the cells before it already changed, and not again after the
   later ones; sign-off's hold check judges the result. It trades no other
   cell: wire buffers on a path that misses setup stay.
@@ -584,7 +468,10 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts with OpenROAD and Yos
 Verilator, KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. `rumur` (Debian) is needed only for
 `make model`. `build/` may be a link to a cache folder; CI starts from an empty one.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it uses. A run of `.ci/run`
+The test command is `make ci`, which `.ci/run` calls after installing what it uses. `.ci/run` was not
+run on the commits after b20a884, which change the top's routed stages in `flow/route.mk` (which CI
+does not build), add a trial stage's script, and change records and documents; on them `make -n ci`
+reads the Makefiles and `make lock` passes. A run of `.ci/run`
 on a clean clone of commit 245bfd3 (rtl-08's RTL and bench, the top's placement weights), with an empty
 home folder, passed all 8 steps in 30 min 45 s beside a layout run on 8 threads; the commits after it
 change records and documents only. A run of `.ci/run`
