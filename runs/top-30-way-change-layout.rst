@@ -104,9 +104,18 @@ power           5 of 5
 The checks that had not ended (gatesim, ir, lvs, routing, clocks, sdc,
 constrained, exceptions, levels, goals, faults and record, with bench for
 the goals' figures) started again at 21:31 in a run of their own (``-j 4``,
-``--out build/signoff/top30-rest``), beside DRC; bench passed 18 of 18, and
-the rest had not ended when this record was written. DRC had not ended
-either: at 21:45 two of its rule decks were still running.
+``--out build/signoff/top30-rest``), beside DRC. By 22:05 bench (18 of 18),
+lvs (10 of 10), exceptions (3 of 3), constrained (19 of 19), sdc (23 of
+23) and ir (2 of 2) had passed, and clocks had failed 1 of 16 items:
+``port_skew/shift/slow_1p08V_125C/scan_clk``, 1.802 ns against 1.2, the
+DMA write beat FIFO's registers at 1.964 ns against a mean of 3.767 ns,
+2,710 of 21,045 port registers over; the cause is the one of the
+shift-mode hold misses below. Gatesim, routing, levels, goals, faults and
+record had not ended when this record was written.
+
+DRC (``--only drc -j 8 --out build/signoff/top30-drc``, 19:54 to 22:01)
+passed 3 of 3 items in 7,622 s, the partitions black boxes (passed in their
+own run) and density not checked.
 
 Slack: functional setup -0.343 ns at the slow corner on 26 of 48,120
 endpoints (TNS -3.316 ns), from ``u_xbar.pop_q[3]`` into the L1 beat
@@ -185,10 +194,14 @@ Check                             top-30
 Flat timing noted 1,499 drivers without parasitics in each session; the
 list was not read.
 
-``make handoff`` started on top-30 and route-18 at 21:34; it had written the
-partition's views and the top's GDS, netlist, SPEF, LEF and Liberty, and was
-writing the SDC, when this record was written.
-
+``make -j1 handoff HANDOFF_THREADS=2`` ran on top-30 and route-18 from
+21:34: it wrote the 20 views and ``MANIFEST.sha256``, and its clock and
+reset tree reports (``make clock-trees``) failed on one item: ``reset
+cfg_rst_n: synchronizer u_cru.u_cfg_port_rst_sync reaches no asynchronous
+reset pin``. The tree reports read, at the slow corner: core_clk 2.019 to
+2.564 ns, bank clocks up to 3.399 ns, cfg_clk 1.956 to 2.203, dma_clk 1.524
+to 1.923, and scan_clk in the shift mode 1.866 to 4.460 ns (skew 2.397 ns).
+``make sdc-check``, which follows in the target, did not run.
 
 5 Function checks on the RTL laid out
 =====================================
@@ -219,9 +232,13 @@ misses as before.
   latency of 16 cycles.
 - Shift-mode hold, -0.928 ns at the slow corner, not on the pending list:
   the scan_clk branches to the DMA and core clock multiplexers (section 3).
-- The layout run ended without a verdict (memory); gatesim, IR drop, LVS, routing, clocks,
-  sdc, constrained, exceptions, levels, goals, the record check, the rtl
-  check and DRC had not ended on top-30 when this record was written.
+- Shift-mode port skew, 1.802 ns against 1.2 (clocks), from the same
+  cause.
+- The layout run ended without a verdict (memory); the rtl check ended
+  ERROR, and gatesim, routing, levels, goals and the record check had not
+  ended on top-30 when this record was written.
+- The hand-off tree reports fail on ``cfg_rst_n``, and ``make sdc-check``
+  did not run.
 - The crossing skew, 0.496 to 0.555 ns against 0.3 ns (pending list).
 - The die-area goals of both levels and the bank-rate goal (pending list).
 

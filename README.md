@@ -33,7 +33,7 @@ leaves out the channel ECO stage, from there (run record top-30). Top-30 reached
 - `l2c_bank`, route-18: `signoff run` ends **SIGNOFF OPEN l2c_bank**, 29 checks passed (DRC, LVS,
   IR drop, electrical, slack with setup +0.080 ns and hold +0.032 ns, bench, gatesim, coverage,
   mutants and the record check among them), the die-area goal open.
-- `issoire_l2c`, top-30: the layout run of every check but DRC, coverage and mutants (`-j 6`, beside DRC and other runs) was killed for want of memory after its power check and wrote no verdict. Fifteen checks had passed (lock, design, bench, size, antenna, placement, structure, equiv, crossings 11 of 11, grid, macros, parasitics, electrical 19 of 19, corners and power), the rtl check ended ERROR when its yosys was killed for memory, and slack failed. The checks that had not ended (gatesim, IR drop, LVS, routing, clocks, sdc, constrained, exceptions, levels, goals and the record check) and DRC each run again in a run of their own, which had not ended when this was written; with slack failed, no run of them can give SIGNOFF PASS or OPEN. Slack fails 7 of its 42 items. Functional setup misses by 0.343
+- `issoire_l2c`, top-30: the layout run of every check but DRC, coverage and mutants (`-j 6`, beside DRC and other runs) was killed for want of memory after its power check and wrote no verdict. Fifteen checks had passed (lock, design, bench, size, antenna, placement, structure, equiv, crossings 11 of 11, grid, macros, parasitics, electrical 19 of 19, corners and power), the rtl check ended ERROR when its yosys was killed for memory, and slack failed. DRC, in a run of its own (`-j 8`), passed 3 of 3 items in 7,622 s. The checks that had not ended ran again in a run of their own (`-j 4`): LVS (10 of 10), IR drop, sdc, constrained and exceptions passed, and clocks failed on shift-mode port skew (1.802 ns against 1.2 on 2,710 of 21,045 port registers, the DMA tree's early scan_clk below); gatesim, routing, levels, goals and the record check had not ended when this was written. With slack and clocks failed, no run can give SIGNOFF PASS or OPEN. Slack fails 7 of its 42 items. Functional setup misses by 0.343
   ns on 26 endpoints (TNS -3.316 ns), the listed row of the pending list, against top-27's -2.096 ns
   on 4,740. Shift-mode hold misses at every corner, by up to 0.928 ns on 153 to 176 endpoints from
   the DMA write beat FIFO into the DMA issue stage, and by up to 0.053 ns on `scan_out[10]`: in this
@@ -46,8 +46,8 @@ leaves out the channel ECO stage, from there (run record top-30). Top-30 reached
 
 Top-30 is the first finished layout of an RTL with the way-change hang mended (run record rtl-08),
 and the hang's runs pass on that RTL (below). What is open: the top's setup and shift-mode hold, the die-area and
-bank-rate goals, the crossing skew, and the checks named above that have not run to an end on
-top-30.
+bank-rate goals, the crossing skew, the shift-mode port skew, the rtl check, the checks named above that had not ended on top-30, and
+the clock and reset tree reports of `make handoff`, which failed on `cfg_rst_n` (known weaknesses).
 
 The design mends, since release 1.0, seven faults of its RTL that reports found. Each has a run that
 fails before the mend and passes after it: a run of the own testbench in its second build
@@ -96,9 +96,9 @@ and the fast corner for hold, with 5% OCV.
 | Partition hold buffers | at most 10% of cell area | 1.71% (493 buffers) | `make hold-buffer-share`, route-18 | met |
 | Top setup after routing | no negative slack | -0.343 ns on 26 of 48,120 endpoints, TNS -3.316 ns (core_clk, `u_xbar.pop_q[3]` into the L1 beat buffers' row match, and `u_l1_port.withdraw_q[1]` into the DMA issue stage, -0.332 ns); top-27: -2.096 ns on 4,740 | top-30 sign-off | missed (pending list) |
 | Top hold after routing | no negative slack | functional mode met at every corner; shift mode missed at every corner: -0.928 ns (slow), -0.586 (typical), -0.379 (fast) on 153 to 176 endpoints from the DMA write beat FIFO into the DMA issue stage, and `scan_out[10]` -0.030 to -0.053 ns | top-30 sign-off | failed |
-| Top routing, DRC, LVS, antennas, electrical | clean | no detailed-route marker; antenna (1 of 1) and electrical (19 of 19) pass; routing, LVS and DRC not ended on top-30 | top-30 sign-off | open |
+| Top routing, DRC, LVS, antennas, electrical | clean | no detailed-route marker; DRC (3 of 3, 7,622 s; density not checked, the partitions black boxes passed in their own run), LVS (10 of 10), IR drop, antenna (1 of 1) and electrical (19 of 19) pass; the routing check had not ended | top-30 sign-off | met but routing |
 | Top die area | at most 10,690,000 um2 | 13,056,321 um2 (5,874.24 x 2,222.64 um, a core of 582 rows, the column 2,145.60 um sized by area at 64%) | top-30 sign-off | missed (pending list) |
-| Top sign-off | SIGNOFF PASS | no verdict: the layout run was killed for memory after slack had failed 7 of 42 items (setup -0.343 ns, shift-mode hold -0.928 ns) | top-30 sign-off | failed |
+| Top sign-off | SIGNOFF PASS | no verdict: slack failed 7 of 42 items (setup -0.343 ns, shift-mode hold -0.928 ns) and clocks 1 of 16 (shift-mode port skew 1.802 ns); the rtl check ended ERROR (memory); gatesim, routing, levels, goals and record had not ended | top-30 sign-off | failed |
 | Top hold buffers | at most 10% of cell area | 1.62% (2,980 buffers) | `make hold-buffer-share`, top-30 | met |
 | Top size | at most 130,000 cells | the size check passed (2 of 2 items); its figures were lost with the run's report (section State of main) | top-30 sign-off | met |
 | Top utilization | information | 62.1% of the core less the partitions and keep-outs | `make utilization`, top-30 | information |
@@ -168,6 +168,12 @@ no run hides them.
   channel ECO stage put a fixed pair of `sg13g2_dlygate4sd3_1` on the DMA clock multiplexer's scan
   input, chosen by a timer trial on top-24c; on top-25's tree the pair made the DMA tree a nanosecond
   late (run record top-26, section 2). That stage runs at commit 152446d.
+- `make handoff` on top-30 and route-18 wrote the 20 views and `MANIFEST.sha256`, and its clock and
+  reset tree reports (`make clock-trees`) failed: `reset cfg_rst_n: synchronizer u_cru.u_cfg_port_rst_sync
+  reaches no asynchronous reset pin`. Since run record rtl-06 that synchronizer gates the configuration
+  port's ready and valid outputs, and the report script looks for the reset pins that it reaches; whether
+  the script's expectation or the netlist is at fault was not looked into. `make sdc-check`, which follows
+  it in the target, did not run (run record top-30, section 4).
 - Flat timing of top-24e finds one hold miss that sign-off, which times the partitions by their
   views, does not: `u_xbar.bank_req_op[2]` to `u_bank0/in_id_q[6]`, -0.014 ns flat at the slow corner
   against +0.094 ns through the partition's slow view. The hold stages repair against the views.
