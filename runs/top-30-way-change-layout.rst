@@ -110,8 +110,16 @@ lvs (10 of 10), exceptions (3 of 3), constrained (19 of 19), sdc (23 of
 ``port_skew/shift/slow_1p08V_125C/scan_clk``, 1.802 ns against 1.2, the
 DMA write beat FIFO's registers at 1.964 ns against a mean of 3.767 ns,
 2,710 of 21,045 port registers over; the cause is the one of the
-shift-mode hold misses below. Gatesim, routing, levels, goals, faults and
-record had not ended when this record was written.
+shift-mode hold misses below. Gatesim (24 of 24) and routing (6 of 6)
+passed; levels stayed open on the partition's goal; goals open on the bank
+rate, with an error on the die area, which that run did not measure; the
+record check failed 5 of 11 items against the figures recorded for release
+1.0's top (wire 12,431,000 um against 6,571,500, timed endpoints 134,240
+against 82,953, excepted endpoints 1,016 against 890, port rate 3,247
+against 2,336 MB/s, among them), which were not recorded again. The run
+ended SIGNOFF FAIL (8 passed; failed clocks and record). The rtl check ran
+again alone (``--only rtl -j 2``) from 22:05 and had not ended when this
+record was written.
 
 DRC (``--only drc -j 8 --out build/signoff/top30-drc``, 19:54 to 22:01)
 passed 3 of 3 items in 7,622 s, the partitions black boxes (passed in their
@@ -235,8 +243,9 @@ misses as before.
 - Shift-mode port skew, 1.802 ns against 1.2 (clocks), from the same
   cause.
 - The layout run ended without a verdict (memory); the rtl check ended
-  ERROR, and gatesim, routing, levels, goals and the record check had not
-  ended on top-30 when this record was written.
+  ERROR there and had not ended again when this record was written; the
+  record check fails against release 1.0's recorded figures, and top-30's
+  were not recorded, since no single run measured them all.
 - The hand-off tree reports fail on ``cfg_rst_n``, and ``make sdc-check``
   did not run.
 - The crossing skew, 0.496 to 0.555 ns against 0.3 ns (pending list).
