@@ -118,8 +118,10 @@ record check failed 5 of 11 items against the figures recorded for release
 against 82,953, excepted endpoints 1,016 against 890, port rate 3,247
 against 2,336 MB/s, among them), which were not recorded again. The run
 ended SIGNOFF FAIL (8 passed; failed clocks and record). The rtl check ran
-again alone (``--only rtl -j 2``) from 22:05 and had not ended when this
-record was written.
+again alone (``--only rtl -j 2``) from 22:05 and ended ERROR again after
+644 s: the kernel killed its yosys (``read_slang`` of the written netlist)
+at 48 GB of resident memory, all that the machine has. It passed on
+top-27.
 
 DRC (``--only drc -j 8 --out build/signoff/top30-drc``, 19:54 to 22:01)
 passed 3 of 3 items in 7,622 s, the partitions black boxes (passed in their
@@ -243,7 +245,7 @@ misses as before.
 - Shift-mode port skew, 1.802 ns against 1.2 (clocks), from the same
   cause.
 - The layout run ended without a verdict (memory); the rtl check ended
-  ERROR there and had not ended again when this record was written; the
+  ERROR there and again alone (yosys killed at 48 GB); the
   record check fails against release 1.0's recorded figures, and top-30's
   were not recorded, since no single run measured them all.
 - The hand-off tree reports fail on ``cfg_rst_n``, and ``make sdc-check``

@@ -33,7 +33,7 @@ leaves out the channel ECO stage, from there (run record top-30). Top-30 reached
 - `l2c_bank`, route-18: `signoff run` ends **SIGNOFF OPEN l2c_bank**, 29 checks passed (DRC, LVS,
   IR drop, electrical, slack with setup +0.080 ns and hold +0.032 ns, bench, gatesim, coverage,
   mutants and the record check among them), the die-area goal open.
-- `issoire_l2c`, top-30: the layout run of every check but DRC, coverage and mutants (`-j 6`, beside DRC and other runs) was killed for want of memory after its power check and wrote no verdict. Fifteen checks had passed (lock, design, bench, size, antenna, placement, structure, equiv, crossings 11 of 11, grid, macros, parasitics, electrical 19 of 19, corners and power), the rtl check ended ERROR when its yosys was killed for memory, and slack failed. DRC, in a run of its own (`-j 8`), passed 3 of 3 items in 7,622 s. The checks that had not ended ran again in a run of their own (`-j 4`): LVS (10 of 10), IR drop, sdc, constrained and exceptions passed, gatesim (24 of 24) and routing (6 of 6) passed, and clocks failed on shift-mode port skew (1.802 ns against 1.2 on 2,710 of 21,045 port registers, the DMA tree's early scan_clk below); the record check failed 5 of 11 items against the figures recorded for release 1.0's top (wire 12,431,000 um against 6,571,500, among others), which were not recorded again; levels stays open on the partition's goal, and goals on the bank rate, with the die area unmeasured in that run. That run ended SIGNOFF FAIL. The rtl check ran again alone and had not ended when this was written. Slack fails 7 of its 42 items. Functional setup misses by 0.343
+- `issoire_l2c`, top-30: the layout run of every check but DRC, coverage and mutants (`-j 6`, beside DRC and other runs) was killed for want of memory after its power check and wrote no verdict. Fifteen checks had passed (lock, design, bench, size, antenna, placement, structure, equiv, crossings 11 of 11, grid, macros, parasitics, electrical 19 of 19, corners and power), the rtl check ended ERROR when its yosys was killed for memory, and slack failed. DRC, in a run of its own (`-j 8`), passed 3 of 3 items in 7,622 s. The checks that had not ended ran again in a run of their own (`-j 4`): LVS (10 of 10), IR drop, sdc, constrained and exceptions passed, gatesim (24 of 24) and routing (6 of 6) passed, and clocks failed on shift-mode port skew (1.802 ns against 1.2 on 2,710 of 21,045 port registers, the DMA tree's early scan_clk below); the record check failed 5 of 11 items against the figures recorded for release 1.0's top (wire 12,431,000 um against 6,571,500, among others), which were not recorded again; levels stays open on the partition's goal, and goals on the bank rate, with the die area unmeasured in that run. That run ended SIGNOFF FAIL. The rtl check ran again alone and ended ERROR again: its yosys, reading the written netlist with `read_slang`, was killed at 48 GB, the machine's memory (it passed on top-27). Slack fails 7 of its 42 items. Functional setup misses by 0.343
   ns on 26 endpoints (TNS -3.316 ns), the listed row of the pending list, against top-27's -2.096 ns
   on 4,740. Shift-mode hold misses at every corner, by up to 0.928 ns on 153 to 176 endpoints from
   the DMA write beat FIFO into the DMA issue stage, and by up to 0.053 ns on `scan_out[10]`: in this
@@ -98,7 +98,7 @@ and the fast corner for hold, with 5% OCV.
 | Top hold after routing | no negative slack | functional mode met at every corner; shift mode missed at every corner: -0.928 ns (slow), -0.586 (typical), -0.379 (fast) on 153 to 176 endpoints from the DMA write beat FIFO into the DMA issue stage, and `scan_out[10]` -0.030 to -0.053 ns | top-30 sign-off | failed |
 | Top routing, DRC, LVS, antennas, electrical | clean | no detailed-route marker; routing (6 of 6), DRC (3 of 3, 7,622 s; density not checked, the partitions black boxes passed in their own run), LVS (10 of 10), IR drop, antenna (1 of 1) and electrical (19 of 19) pass | top-30 sign-off | met |
 | Top die area | at most 10,690,000 um2 | 13,056,321 um2 (5,874.24 x 2,222.64 um, a core of 582 rows, the column 2,145.60 um sized by area at 64%) | top-30 sign-off | missed (pending list) |
-| Top sign-off | SIGNOFF PASS | no verdict: slack failed 7 of 42 items (setup -0.343 ns, shift-mode hold -0.928 ns) and clocks 1 of 16 (shift-mode port skew 1.802 ns); record failed against release 1.0's figures; the rtl check ended ERROR (memory) and was running again | top-30 sign-off | failed |
+| Top sign-off | SIGNOFF PASS | no verdict: slack failed 7 of 42 items (setup -0.343 ns, shift-mode hold -0.928 ns) and clocks 1 of 16 (shift-mode port skew 1.802 ns); record failed against release 1.0's figures; the rtl check ended ERROR twice, its yosys killed for memory | top-30 sign-off | failed |
 | Top hold buffers | at most 10% of cell area | 1.62% (2,980 buffers) | `make hold-buffer-share`, top-30 | met |
 | Top size | at most 130,000 cells | the size check passed (2 of 2 items); its figures were lost with the run's report (section State of main) | top-30 sign-off | met |
 | Top utilization | information | 62.1% of the core less the partitions and keep-outs | `make utilization`, top-30 | information |
